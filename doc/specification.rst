@@ -1,0 +1,428 @@
+Carnelian-IRU specification
+===========================
+
+Carnelian-IRU is the nested interrupt remapping unit of one I/O root
+complex. An MSI write arrives on the fabric clock, crosses into the core
+clock through the intake FIFO and is looked up in a shadow cache of 2,048
+composed entries. A hit leaves as a posted interrupt. A miss takes an entry
+of the in-flight tracker, and the walker reads the guest and host remapping
+entries over AXI, translating the guest table address through a
+second-stage cache. The composer merges the two entries into a shadow entry,
+installs it and sends the interrupt, or sends a fault record. Invalidations
+and configuration packets arrive on the command stream; the invalidation
+engine marks matching walks stale and kills matching shadow entries through
+a reverse map.
+
+The ports, the formats in memory and the outcomes seen from outside are
+given in Carnelian-IRU interface. This document gives the structure that
+produces them. The block is one flat level ``iru``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``iru_intake``
+     - asynchronous FIFO of 8 entries of 128 bits with Gray pointers, the
+       format check, key and set hash
+   * - ``iru_lookup``
+     - shadow cache pipeline with 8 tag and 8 entry macros, tag compare,
+       way select, parity check, source validation, replacement state, the
+       replay buffer, the interrupt queue and the single array port shared
+       by lookups, installs and kills
+   * - ``iru_tracker``
+     - ``WALK_ENTRIES`` walk entries with their keys, stale bits and the
+       miss merge
+   * - ``iru_walker``
+     - walk sequencer, second-stage cache (8 macros), walk context (2
+       macros), AXI read master
+   * - ``iru_composer``
+     - entry checks, merge into a shadow entry or a fault record, install
+       request
+   * - ``iru_inval``
+     - command decode, broadcast, reverse map (8 macros), chain heads, kill
+       sequencing, sweeps and wait completion
+   * - ``iru_config``
+     - domain slots, host table base, error injection
+   * - ``iru_events``
+     - arbitration of fault records, parity reports, completions and command
+       errors onto the event stream
+   * - ``iru_sram_*``, ``iru_clock_gate``, ``iru_sync``
+     - wrappers of the macros, the clock-gating cell and synchronizers
+
+``WALK_ENTRIES`` is the sizing parameter, 16 to 96, with 64 planned. The
+value used is the one that brings the synthesized cell count nearest 85,000.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 869.5 ps (1.15 GHz)
+     - all logic except the write side of the intake FIFO
+   * - ``fab_clk``
+     - 1250 ps (800 MHz)
+     - write side of the intake FIFO, asynchronous to ``clk``
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
+``scan_en`` is 1 and both resets are held inactive. Setup uncertainty is 3%
+of each period and hold uncertainty 8 ps. Clock gating uses
+``iru_clock_gate``, whose test enable is ``scan_en``.
+
+The only crossings are the intake FIFO (Gray pointers through two-stage
+synchronizers, data words read under the synchronized write pointer) and
+the resets.
+
+Resets
+------
+
+``rst_n`` and ``fab_rst_n`` are each synchronized in their own domain by a
+two-stage ``iru_sync`` whose flops are asserted asynchronously. All other
+registers use a synchronous reset or none, because the kit's scan flops have
+no asynchronous reset. Each domain's synchronized reset is passed through a
+further two-stage synchronizer into the other domain, likewise asserted
+asynchronously. A FIFO side is held in reset while its own reset or the
+other domain's reset is asserted, so both sides are held until both have
+seen the release.
+
+A domain's synchronous logic needs its reset asserted for at least one
+rising edge of its clock, and the cross-domain copy needs the same in the
+other domain. The synchronizer releases two edges after the pin, so the
+logic sees at least two edges in reset whatever the pin's length. The
+minimum length of 4 cycles of each clock is set so that the pin is sampled
+low at two consecutive edges of both clocks, which also tolerates a
+synchronizer stage that resolves late. With both resets, each side releases
+two to three of its cycles after the later of the two pins.
+
+A core reset alone clears everything in the core domain, empties the FIFO
+and forgets the AXI reads in flight. Beats that arrive after the release
+with an ID that no walk has outstanding are taken and dropped. A fabric
+reset alone empties the FIFO; MSIs already read stay in the pipeline and
+complete. No port accepts a transfer while the logic behind it is in reset.
+
+Clear sweep
+~~~~~~~~~~~
+
+The macros are not reset. After each release of the core reset a sweep
+writes row 0 to 255 of all 8 shadow tag macros and all 8 reverse-map macros,
+and rows 0 to 31 of the 4 second-stage tag macros, with valid 0 and correct
+parity, all ways in parallel, one row a cycle. The FIFO is not read and
+``cmd_ready`` is low until the sweep ends. A core reset therefore leaves no
+entry that an invalidation could not reach, and no lookup reads an
+unwritten word.
+
+Hit pipeline
+------------
+
+Cycle 0 is the cycle in which an MSI leaves the intake FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 0
+     - FIFO read or replay, format check, index add, key and set hash,
+       registered
+   * - 1
+     - set address to the 16 macros; the macro read happens at the end of
+       the cycle
+   * - 2
+     - macro data out; tag compare and tag parity on the raw macro outputs;
+       all outputs registered beside their macros
+   * - 3
+     - way select inside each pair of entry macros, 4 words of 128 bits
+       registered
+   * - 4
+     - final OR of the 4 words, entry parity, source validation, registered
+   * - 5
+     - interrupt composed into the output register
+   * - 6
+     - ``irq_valid`` high
+
+Cycle 6 is the seventh cycle, so a hit meets the limit of 7 cycles with no
+spare stage. The input of cycle 0 selects, in priority order, an install or
+kill that holds the array port, a replayed lookup, and the FIFO head.
+
+The interrupt queue behind the output register has 8 entries. A lookup
+enters cycle 0 only if the queue, less the interrupts already in the
+pipeline, has room for it, so the pipeline never stops once a lookup has
+started. Install operations travel down the same pipeline and compose the
+leader's interrupt in cycle 5 from the entry that they write, so every
+interrupt leaves through the same register.
+
+Array port
+~~~~~~~~~~
+
+The tag, entry and reverse-map macros of one way are written only in the
+array write cycle of an install, a kill or the clear sweep, which takes
+cycle 1 of the pipeline in place of a lookup. A kill writes valid 0 to the
+tag of any subset of the 8 ways of one set in one cycle.
+
+Replay buffer
+~~~~~~~~~~~~~
+
+The replay buffer holds up to 16 lookups that must be looked up again:
+followers that wait for a walk of their key, misses that found the tracker
+full, and lookups of a key that an install wrote after they read the tags.
+A waiting entry becomes ready when the tracker entry that it waits for is
+freed, or when any entry is freed for a full tracker. A ready entry goes
+into cycle 0 ahead of the FIFO head. When the buffer cannot take another
+entry, no new lookup enters the pipeline.
+
+At every array write of an install, each lookup in cycles 2 to 4 whose key
+equals the installed key is marked for replay. A marked lookup that misses
+is replayed and does not reach the tracker. At most one valid copy of a key
+is therefore ever in the shadow cache.
+
+Shadow cache words
+~~~~~~~~~~~~~~~~~~
+
+Parity is even over the whole word, so a word with correct parity has an
+even number of ones.
+
+.. list-table:: Tag word, 34 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - key (domain ID 31:16, interrupt index 15:0)
+   * - 32
+     - valid
+   * - 33
+     - parity
+
+.. list-table:: Entry word, 128 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 41:0
+     - posted-descriptor address 47:6
+   * - 49:42
+     - guest vector
+   * - 57:50
+     - notification vector
+   * - 89:58
+     - destination
+   * - 90
+     - urgent
+   * - 106:91
+     - source ID
+   * - 108:107
+     - source-validation type
+   * - 126:109
+     - 0
+   * - 127
+     - parity
+
+Replacement is round robin per set, with a 3-bit pointer for each of the 256
+sets, advanced at each install into the set.
+
+Walks
+-----
+
+A miss that is not marked for replay goes to the tracker. If its key equals
+the key of an allocated entry it becomes a follower and is parked in the
+replay buffer against that entry. Otherwise it takes a free entry, which
+becomes the walk's leader, or is parked for a full tracker.
+
+A walk first finds the domain's slot. With no valid slot it ends with fault
+reason 2. It computes the guest page ``P`` of its guest entry, and reads the
+second-stage cache. At that read it writes the guest-page and second-stage
+keys, ``{did, P}``, into its tracker entry. On a hit it issues the guest
+entry read, on a miss the descriptor read, and fills the cache when the
+descriptor returns and the walk is not stale. When the guest entry returns,
+the walk writes its host-entry key ``h`` into the tracker entry, stores the
+guest fields in the walk context and issues the host entry read. When the
+host entry returns, the composer checks both entries and either requests an
+install or produces a fault record.
+
+A walk has at most one read outstanding. The walk context holds one word of
+128 bits for each tracker entry, split over the two macros.
+
+.. list-table:: Walk-context word, 128 bits (bits 63:0 in macro 0, 127:64 in macro 1)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - requester ID of the leader
+   * - 31:16
+     - ``msi_data[31:16]`` of the leader
+   * - 39:32
+     - guest vector
+   * - 55:40
+     - virtual CPU
+   * - 57:56
+     - source-validation type
+   * - 62:58
+     - 0
+   * - 63
+     - parity of bits 63:0
+   * - 79:64
+     - source ID
+   * - 115:80
+     - host page number of the guest entry
+   * - 126:116
+     - 0
+   * - 127
+     - parity of bits 127:64
+
+The second-stage cache has 4 ways of 32 sets. The set is ``P[4:0]``.
+
+.. list-table:: Second-stage tag word, 46 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 14:0
+     - ``P[19:5]``
+   * - 18:15
+     - domain slot
+   * - 19
+     - valid
+   * - 44:20
+     - 0
+   * - 45
+     - parity
+
+.. list-table:: Second-stage data word, 46 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 35:0
+     - host page number
+   * - 44:36
+     - 0
+   * - 45
+     - parity
+
+Stale walks
+~~~~~~~~~~~
+
+A broadcast that matches a tracker entry sets its stale bit at the end of
+the broadcast cycle. A stale walk that has a read outstanding drops the beat
+when it returns, clears its stale bit and restarts at the second-stage
+lookup. A stale walk with no read outstanding restarts at once. A stale walk
+never fills the second-stage cache.
+
+The tracker entry stays allocated until its install is written. The install
+checks the stale bit in its array write cycle, and compares its keys against
+a broadcast in that same cycle. Either match drops the install and restarts
+the walk.
+
+Invalidation
+------------
+
+An invalidation is decoded and its key registered, then broadcast. In the
+broadcast cycle the key is compared with every tracker entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - matches a tracker entry whose
+   * - guest page ``{did, P}``
+     - guest-page key equals it, or whose domain ID equals ``did`` and
+       guest-page key is not yet written
+   * - host entry ``h``
+     - host-entry key equals it, or is not yet written
+   * - second-stage ``{did, P}``
+     - guest-page key equals it, or whose domain ID equals ``did`` and
+       guest-page key is not yet written
+   * - domain ``did``
+     - domain ID equals ``did``
+   * - all
+     - every entry
+
+A second-stage invalidation first drops the matching line from the
+second-stage cache. It holds the walker's cache port from its first read of
+the set until the broadcast has set the stale bits, so that no fill can be
+written between the drop and the broadcast.
+
+A domain slot or host table configuration first takes the cache port and
+drops every line of the affected slots (32 sets, two cycles each), then
+writes the register in the broadcast cycle with a domain or all broadcast,
+and releases the port. It then sweeps the shadow tags, reading one set a
+cycle through the array port and killing every way whose key's domain ID is
+one of the affected domains, or every valid way for the host table.
+
+Reverse map
+~~~~~~~~~~~
+
+Every shadow slot (way, set) has one reverse-map word, in the reverse-map
+macro of its way at its set.
+
+.. list-table:: Reverse-map word, 64 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - install count of this slot
+   * - 21:2
+     - guest-page chain: valid, next slot (11 bits), next slot's count
+       (2 bits), this slot's bucket (6 bits)
+   * - 41:22
+     - host-entry chain, the same fields
+   * - 61:42
+     - second-stage chain, the same fields
+   * - 62
+     - 0
+   * - 63
+     - parity
+
+The three key classes each have 64 buckets. The bucket of a key is the XOR
+of its 6-bit groups, counted from bit 0 with the top group padded with zeros (keys ``{did, P}`` of 36 bits and ``h`` of 16 bits). Each bucket has a head in flops: valid, slot and count,
+14 bits, 2,688 flops in all.
+
+An install first reads the victim slot's reverse-map word, one cycle before
+its array write. In the write cycle it writes the word with the count
+incremented, each chain linked to the current head of its bucket, and the
+slot's three buckets; it sets the three heads to the slot. Links are
+removed lazily.
+
+An invalidation of a guest page, host entry or second-stage page reads the
+head of its bucket in the cycle after the broadcast and walks the chain,
+one reverse-map read and at most one kill a cycle. Every visited slot whose
+bucket equals the invalidation's bucket is killed. The walk falls back to a
+sweep of the bucket when a link's recorded count differs from its target's
+count, when a target's bucket differs, on a reverse-map parity error, or
+after 64 steps. The next read is issued from the raw link and is discarded
+one cycle later if the checks fail, so one kill a cycle is kept.
+
+A sweep clears the head first, then reads every set of the reverse map (256
+cycles) and kills every way whose word has the invalidation's bucket in the
+class. Installs during the sweep start a new chain, which is kept.
+
+Wait descriptors
+~~~~~~~~~~~~~~~~
+
+Commands are executed in order. A wait starts once every earlier command's
+kills are written. It then counts the interrupts already composed: those in
+cycles 2 to 5 of the pipeline and in the interrupt queue. Each interrupt
+taken at the port decrements the count, and at zero the completion record is
+queued to the event stream. Later commands wait until then.
+
+Parity and error injection
+--------------------------
+
+Every macro word carries even parity. An error in a tag or entry word makes
+the lookup a miss and kills the slot. An error in a second-stage word drops
+the line. An error in a reverse-map word sends the invalidation to a sweep.
+An error in a walk-context word ends the walk with fault reason 10. Each
+error is reported once with a parity report.
+
+An injection packet arms the named array. Its next write stores the word
+with the parity bit inverted and disarms it.
