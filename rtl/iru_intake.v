@@ -1,0 +1,127 @@
+module iru_intake (
+  input         fab_clk,
+  input         fab_side_rst,
+  input         clk,
+  input         core_side_rst,
+  input         scan_en,
+
+  input         msi_valid,
+  output        msi_ready,
+  input  [63:0] msi_addr,
+  input  [31:0] msi_data,
+  input  [15:0] msi_rid,
+  input  [15:0] msi_did,
+
+  output        head_valid,
+  input         head_ready,
+  output        head_malformed,
+  output [31:0] head_key,
+  output [7:0]  head_set,
+  output [15:0] head_rid,
+  output [15:0] head_data_hi
+);
+
+  wire [1023:0] words;
+
+  reg  [3:0] read_bin;
+  reg  [3:0] read_gray;
+
+  // write side
+  reg  [3:0] write_bin;
+  reg  [3:0] write_gray;
+  wire [3:0] read_gray_sync;
+
+  iru_sync #(.WIDTH(4)) u_read_sync (
+    .clk    (fab_clk),
+    .arst_n (1'b1),
+    .d      (read_gray),
+    .q      (read_gray_sync)
+  );
+
+  wire full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
+
+  assign msi_ready = ~full & ~fab_side_rst;
+
+  wire       push           = msi_valid & msi_ready;
+  wire [3:0] write_bin_next = write_bin + 4'd1;
+
+  always @(posedge fab_clk) begin
+    if (fab_side_rst) begin
+      write_bin  <= 4'd0;
+      write_gray <= 4'd0;
+    end else if (push) begin
+      write_bin  <= write_bin_next;
+      write_gray <= write_bin_next ^ {1'b0, write_bin_next[3:1]};
+    end
+  end
+
+  // fifo words, one clock gate each
+  genvar i;
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_word
+      wire         gclk;
+      reg  [127:0] stored;
+
+      iru_clock_gate u_gate (
+        .clk     (fab_clk),
+        .en      (push & (write_bin[2:0] == i)),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always @(posedge gclk) begin
+        stored <= {msi_did, msi_rid, msi_data, msi_addr};
+      end
+
+      assign words[128*i+:128] = stored;
+    end
+  endgenerate
+
+  // read side
+  wire [3:0] write_gray_sync;
+
+  iru_sync #(.WIDTH(4)) u_write_sync (
+    .clk    (clk),
+    .arst_n (1'b1),
+    .d      (write_gray),
+    .q      (write_gray_sync)
+  );
+
+  // The reset gates the valid directly: the cross-domain reset copy asserts
+  // before the other side's pointer can move, so no emptied word is shown.
+  assign head_valid = (read_gray != write_gray_sync) & ~core_side_rst;
+
+  wire       pop           = head_valid & head_ready;
+  wire [3:0] read_bin_next = read_bin + 4'd1;
+
+  always @(posedge clk) begin
+    if (core_side_rst) begin
+      read_bin  <= 4'd0;
+      read_gray <= 4'd0;
+    end else if (pop) begin
+      read_bin  <= read_bin_next;
+      read_gray <= read_bin_next ^ {1'b0, read_bin_next[3:1]};
+    end
+  end
+
+  // format check, index and set hash
+  wire [127:0] word = words[128*read_bin[2:0]+:128];
+  wire [63:0]  addr = word[63:0];
+  wire [31:0]  data = word[95:64];
+  wire [15:0]  did  = word[127:112];
+
+  wire well_formed = (addr[63:32] == 32'd0)
+                   & (addr[31:20] == 12'hfee)
+                   & addr[4]
+                   & (addr[1:0] == 2'd0);
+
+  wire [15:0] handle = {addr[2], addr[19:5]};
+  wire [15:0] index  = handle + (addr[3] ? data[15:0] : 16'd0);
+
+  assign head_malformed = ~well_formed;
+  assign head_key       = {did, well_formed ? index : addr[19:4]};
+  assign head_set       = head_key[31:24] ^ head_key[23:16] ^ head_key[15:8] ^ head_key[7:0];
+  assign head_rid       = word[111:96];
+  assign head_data_hi   = data[31:16];
+
+endmodule
