@@ -1,0 +1,257 @@
+Carnelian-IRU floorplan, clocking and power
+===========================================
+
+The block is one flat level ``iru`` on ASAP7, with 34 SRAM macros and about
+85,000 standard cells. The floorplan follows the hit path. An MSI enters on
+the west edge, is looked up in the shadow cache along the north edge and
+leaves on the interrupt pins above it. Misses run from the tracker in the
+middle to the walker and the AXI pins on the east edge. Commands enter on
+the south edge beside the reverse map.
+
+Outline
+-------
+
+The core is a rectangle of aspect 1.3:1, wider east to west. Its area is
+set so that standard cells and macros fill 62% of the core less the
+keep-out. Macro areas are the kit's LEF sizes.
+
+====================== ============ ========== ===== ===========
+macro                  size (um)    area (um2) count total (um2)
+====================== ============ ========== ===== ===========
+``fakeram7_256x34``    8.93 x 42.0  375.1      8     3,000.5
+``fakeram_256x128``    16.72 x 84.0 1,404.5    8     11,235.8
+``fakeram_256x64``     16.72 x 42.0 702.2      8     5,617.9
+``fakeram_32x46``      6.08 x 11.2  68.1       8     544.8
+``fakeregfile_128x64`` 8.36 x 33.6  280.9      2     561.8
+all                                            34    20,960.8
+====================== ============ ========== ===== ===========
+
+Before the first synthesis the standard cells are estimated at 14,800 um2.
+About 20,000 flops of the pipelines, tracker, queues and intake FIFO and the
+2,688 chain-head flops are counted as the kit's scan flop ``SDFHx1``
+(1.35 x 0.27 um), which gives 8,270 um2. About 65,000 gates at an average of
+0.10 um2 add 6,500 um2.
+
+The core area is then (14,800 + 20,961) / 0.62 + 1,600 = 59,280 um2, where
+the last term is the keep-out. At 1.3:1 this is 277.6 by 213.5 um, rounded
+to 278 by 214 um. Measured over the whole core, keep-out included, the same
+design fills 60%. The floorplan step recomputes the outline by the same
+rule from the cell area of the scan-inserted netlist. The die is therefore
+set by the first netlist, not by this estimate.
+
+Macro placement
+---------------
+
+Every signal pin of the kit's macros lies on one vertical edge, on M4. In
+orientation N that is the west edge, with the read data at the south end and
+the address, enables and clock at the north end. Macros are placed in pairs
+whose pin edges face each other across a channel of logic, and only in
+orientations N, FN, S and FS. In the sketch a bar marks such a channel. E, T
+and R are the shadow entry, shadow tag and reverse-map macros of ways 0 to
+7, S are the second-stage tag and data macros (one pair a way) and C the two
+walk-context macros.
+
+::
+
+                          north pins: irq_*, evt_*
+   +------------------------------------------------------------------+
+   | E0|E1   E2|E3   T0|T1   T2|T3   E4|E5   E6|E7                    |
+   |                 T4|T5   T6|T7                                    |
+   |   way select in each channel        compose, output registers   |
+   |                                                                  |
+   | intake     lookup control,   tracker      walker,      S0|S1    |
+   | FIFO,      array port        composer     AXI master   S2|S3    |
+   | hash                         events                    S4|S5    |
+   |                                                        S6|S7    |
+   |            invalidation engine, command decode         C0|C1    |
+   |                                                   +--------------+
+   | R0|R1   R2|R3     (cmd pins)     R4|R5   R6|R7    |   keep-out   |
+   +---------------------------------------------------+--------------+
+     west pins: msi_*, fab_*     east pins: axi_*
+     south pins: cmd_*, clk, rst_n, scan_*
+
+The shadow cache takes the north edge, because the hit path runs from the
+intake on the west to the interrupt pins on the north, and a cache along
+that edge needs no return wire to reach them. The eight tag macros sit in
+the middle as two stacks of four (two tags are the height of one entry
+macro), and the entry macros stand in facing pairs on both sides. Way select
+is split by pair. Each entry channel selects between its two ways and
+registers one 128-bit word in cycle 3. Only 512 bits rather than 1,024 then
+converge on the final OR and the compose stage below the eastern pairs.
+North-row macros use N and FN, which put the read data at the south end,
+next to the logic.
+
+The north row holds 8 x 16.72 + 4 x 8.93 = 169.5 um of macros. Across 278 um
+that leaves 108.5 um, or about 18 um for each of its six channels when the
+backs of neighbouring pairs abut. This is the tightest figure of the plan
+and is checked again when the outline is recomputed.
+
+The set address leaves its cycle-0 register and must reach the address pins
+of all 16 macros, at the north end of the row, within cycle 1. The register
+is placed under the middle of the row, about 210 um from the farthest pin,
+rather than at the intake, about 370 um from it. The hit pipeline has no
+spare stage to take a longer wire.
+
+The reverse-map macros stand along the south edge in four facing pairs, two
+west and two east of the command decode, all west of the keep-out. They use
+S and FS, which put the read data at the north end. A chain walk issues its
+next read from a raw link that can name any way. That loop spans the whole
+row, which is why the row is kept together around the decode.
+
+The second-stage and walk-context macros stand on the east side beside the
+walker and the AXI master, north of the keep-out. The tag and data macros of
+each second-stage way face each other, and so do the two context macros.
+Stacked, they take 4 x 11.2 + 33.6 = 78.4 um of the 214 - 84 - 40 = 90 um
+between the keep-out and the north row. The tracker sits in the middle,
+between the broadcast source in the south and the walker in the east.
+
+Pins
+----
+
+================== ====================================== ===== ==========================================
+interface          ports                                  edge  position
+================== ====================================== ===== ==========================================
+intake             ``msi_*``, ``fab_clk``, ``fab_rst_n``  west  between the south and north macro rows
+interrupts, events ``irq_*``, ``evt_*``                   north above the eastern entry pairs
+AXI read master    ``axi_*``                              east  north of the keep-out, beside the walker
+command stream     ``cmd_*``                              south between R3 and R4, at the command decode
+core clock, reset  ``clk``, ``rst_n``                     south west of the keep-out
+scan               ``scan_en``, ``scan_in``, ``scan_out`` south west of the keep-out
+================== ====================================== ===== ==========================================
+
+The 188 north pins reach their output registers over the entry macros on M5
+to M7, since the macros block only M1 to M4.
+
+Keep-out and layers
+-------------------
+
+A 40 by 40 um square at the southeast corner of the die is kept for the
+die's process monitor. It holds no instances and no signal routing on M1 to
+M4, and the standard-cell rows stop at its edge. Signals on M5 to M7 and the
+power grid above M4 may cross it. Elsewhere signals and clocks use M1 to
+M7, and M8 and M9 carry only the power mesh.
+
+Power grid
+----------
+
+The grid is made of M1 rails along the rows, vertical straps on M5 and
+horizontal straps on M6, and a mesh on M8 and M9 joined to them through M7.
+The macros' power pins are horizontal M4 bars across their full width, and
+the M5 straps cross every macro so that each one is fed wherever a strap
+passes over it.
+
+The supply is assumed to enter from the SoC's bump array at M9, with VDD and
+VSS feed points each on a 40 um pitch, about 35 a rail on a 278 by 214 um
+core. The static IR drop is at most 3% of the supply on each rail, counted
+from those feed points.
+
+The kit's SRAM Liberty has a typical view only, so macro power is an
+assumption: 2 mW for each of the 24 macros of 256 words and 0.8 mW for each
+of the 10 smaller ones, 48 + 8 = 56 mW in all. IR drop figures that include
+it are estimates.
+
+Clocks and modes
+----------------
+
+=========== =========== ============ ================= ================ ==================================
+clock       func period shift period setup uncertainty hold uncertainty domain
+=========== =========== ============ ================= ================ ==================================
+``clk``     869.5 ps    10 ns        26.1 ps           8 ps             all logic but the FIFO write side
+``fab_clk`` 1250 ps     10 ns        37.5 ps           8 ps             write side of the intake FIFO
+=========== =========== ============ ================= ================ ==================================
+
+The clocks are asynchronous to each other. Setup uncertainty is 3% of the
+period in each mode (300 ps in shift). In ``shift``, ``scan_en`` is 1 and
+both resets are held inactive. Cells and nets are derated by 5%, early and
+late. The macros have only a typical view, which stands in at both corners,
+and their delays are derated by 10%. Their access time of 218 ps becomes 240
+ps for setup, and their setup and hold times are 50 ps. These macro figures
+are estimates, and so is every slack on a path through a macro.
+
+Data crosses between the clocks only in the intake FIFO. These paths are
+bounded to one core period without clock latency, so that the bits of a
+Gray pointer reach their synchronizers within one capture cycle of each
+other. The reset pins are bounded to half a core period on their way to the
+reset synchronizers. Neither has a hold check, because a synchronizer takes
+any arrival.
+
+Port budgets
+------------
+
+The outside figure is the input or output delay of the constraints, counted
+from the mean clock arrival at the block's registers, and a percentage is
+of the period of the port's clock. The inside figure is what the period
+less setup uncertainty leaves for the block's own path, from the pin to the
+setup of the capturing register or from the launching clock to the pin.
+Every input is driven by ``BUFx4_ASAP7_75t_R``, clocks included.
+
+===================== ======== ======================== ======================== =====
+interface             clock    outside                  inside                   load
+===================== ======== ======================== ======================== =====
+intake                fab_clk  625 ps (50%)             587.5 ps                 5 fF
+interrupts, events    clk      350 ps                   493.4 ps                 5 fF
+AXI read master       clk      470 ps                   373.4 ps                 10 fF
+command stream        clk      390 ps                   453.4 ps                 5 fF
+scan, chains 0 to 14  clk      434.8 ps (50%)           408.7 ps                 5 fF
+scan, chain 15        fab_clk  625 ps (50%)             587.5 ps                 5 fF
+every port in shift   either   5,000 ps (50%)           4,700 ps                 5 fF
+===================== ======== ======================== ======================== =====
+
+Every input is captured by a register near its pin and every output is
+driven by one. The inside time is then spent on the input buffer and the
+wire. The ready inputs (``irq_ready``, ``evt_ready``, ``axi_arready``) show
+why. A ready that stopped the pipeline behind its port directly would reach
+the enables of every stage across the block, which 493.4 ps (373.4 ps for
+AXI) cannot carry. Each ready is therefore registered at its port behind a
+skid buffer of two entries, which takes the transfer already under way in
+the cycle in which the registered ready falls.
+
+Clock tree
+----------
+
+The clock tree uses only buffers and inverters of drive 4 or more and the
+kit's clock gates (``ICGx*``). Delay cells are used only for hold repair.
+The ``clk`` tree starts at its pin on the south edge. The ``fab_clk`` tree
+serves only the write side of the intake FIFO, about 1,040 flops, from its
+west pin.
+
+The macros' clock pins hang on the register tree, not on a separate macro
+tree. Each macro is then balanced against the registers that drive its
+address and capture its read data, and its 50 ps hold time needs no long
+buffer chains. Because the port budgets count from the mean clock arrival,
+the tree keeps every register on a port path close to that mean.
+
+Stage margins
+-------------
+
+Timing repair at each stage of the flow aims past zero slack by a setup
+margin for that stage. Each margin covers what that stage cannot yet see,
+and the margins shrink from stage to stage.
+
+At placement the clocks are ideal and wires are estimated from placement.
+The margin covers the skew that the tree will add beyond the uncertainty,
+and the detours that routing will take around the macros and through the
+channels. After the clock tree the clocks are propagated, but wires are
+still estimates, and the margin covers the routing detour and the layers
+that the router will assign. At global route, parasitics come from the
+global routes with the per-layer R and C fitted to this block's extraction.
+The margin covers the remaining error, which the correlation target bounds
+at 30 ps for the 500 worst endpoints.
+
+These errors belong to the kit and the flow rather than to a design. The
+margins are therefore the same for every block, and a block that needs more
+has a fault of its own to fix. The values stand in the flow's stage settings.
+
+Scan
+----
+
+The block has full scan with 16 chains, stitched by placement after global
+placement. Chains 0 to 14 hold the ``clk`` registers and chain 15 the
+``fab_clk`` registers, and no chain crosses a clock domain. Synchronizer
+stages are not scanned. No chain holds more than 2,000 flops. Of about
+22,700 flops, about 1,040 are on ``fab_clk``. Chains 0 to 14 then hold about
+1,440 each, and their 30,000 places leave room for a third more.
+
+The test enable of every clock gate is ``scan_en``, which lets every gated
+clock run in shift. ``scan_en`` is distributed by a buffer tree from its
+south pin.
