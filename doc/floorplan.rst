@@ -89,8 +89,9 @@ and is checked again when the outline is recomputed.
 The set address leaves its cycle-0 register and must reach the address pins
 of all 16 macros, at the north end of the row, within cycle 1. The register
 is placed under the middle of the row, about 210 um from the farthest pin,
-rather than at the intake, about 370 um from it. The hit pipeline has no
-spare stage to take a longer wire.
+rather than at the intake, about 370 um from it. The hit pipeline has one
+spare cycle within its limit of 7, which can take a register stage on the
+set address if placement needs one.
 
 The reverse-map macros stand along the south edge in four facing pairs, two
 west and two east of the command decode, all west of the keep-out. They use

@@ -591,7 +591,7 @@ Throughput
 The hit pipeline takes one lookup per core cycle, so it accepts MSIs at the
 full fabric rate of one per ``fab_clk`` cycle while every output is ready.
 With no contention, ``irq_valid`` of a hit is high in the sixth cycle after
-the cycle in which the MSI is read from the intake FIFO, so the hit takes 7
-cycles counting that one.
+the cycle in which the MSI is read from the intake FIFO. The limit is the
+seventh cycle after it.
 With ``WALK_ENTRIES`` = 64 and 300 cycles of memory latency, misses complete
 about one every 10 cycles.

@@ -148,8 +148,9 @@ Cycle 0 is the cycle in which an MSI leaves the intake FIFO.
    * - 6
      - ``irq_valid`` high
 
-Cycle 6 is the seventh cycle, so a hit meets the limit of 7 cycles with no
-spare stage. The input of cycle 0 selects, in priority order, an install or
+The limit is ``irq_valid`` high at most 7 cycles after cycle 0. The pipeline
+reaches it in cycle 6, which leaves one cycle for a register stage on the
+set address if placement needs one. The input of cycle 0 selects, in priority order, an install or
 kill that holds the array port, a replayed lookup, and the FIFO head.
 
 The interrupt queue behind the output register has 8 entries. A lookup
