@@ -142,7 +142,7 @@ high, and a source holds its valid and data until the transfer.
      - 4, 3
      - ``clk``
      - constant 4'b0010 (normal, non-cacheable, non-bufferable) and 3'b010
-       (privileged, non-secure, data)
+       (unprivileged, non-secure, data)
    * - ``axi_rvalid``, ``axi_rready``
      - in, out
      - 1, 1
@@ -208,8 +208,8 @@ sides until both domains have seen the release.
      - 4 cycles of ``clk`` and 4 cycles of ``fab_clk``, with both clocks
        running
      - clears every pipeline, walk, queue, configuration register and chain
-       head, and empties the intake FIFO; AXI reads in flight are forgotten
-       and their beats, if any arrive after the release, are dropped
+       head, and empties the intake FIFO; AXI reads in flight are forgotten,
+       and the AXI slave must be reset with it
    * - ``fab_rst_n``
      - 4 cycles of ``fab_clk`` and 4 cycles of ``clk``, with both clocks
        running
@@ -233,6 +233,14 @@ read, at most 300 ``clk`` cycles after the release of ``rst_n``. After a
 reset the configuration is empty: no domain slot is valid and the host table
 base is 0, so every MSI ends in a fault record until software configures the
 domains.
+
+A reset is asserted asynchronously at the pin. Every valid and ready output
+of the core domain falls while ``rst_n`` is low, and ``msi_ready`` while
+``fab_rst_n`` is low or the fabric side has seen a core reset. MSIs that
+are in the intake FIFO when either reset is asserted, MSIs taken in the
+fabric cycles before the fabric side sees a core reset (at most three), and
+MSIs in the core pipeline at a core reset are lost without an outcome.
+These are the only MSIs that end without one.
 
 MSI intake
 ----------
@@ -440,7 +448,8 @@ A domain slot configuration writes slot ``slot``: the domain ID, the guest
 table base GTB and the second-stage table base S2B, and its valid bit. A
 host table configuration writes HTB. Both take effect as an invalidation of
 everything built from the old value: of the slot's old domain and of its new
-domain for a slot, and of every domain for the host table. An MSI whose
+domain for a slot, with their second-stage translations, and of every
+shadow entry and walk for the host table. An MSI whose
 domain ID matches no valid slot ends in a fault record with reason 2. If two
 valid slots hold the same domain ID the lower slot is used.
 
@@ -454,7 +463,10 @@ are ignored.
 Events
 ------
 
-Every event is a 64-bit record. Bits 63:60 give the type.
+Every event is a 64-bit record. Bits 63:60 give the type. Records of
+different causes may leave in any order: a fault record of an earlier MSI
+can follow a later completion, and only the rule for waits orders a
+completion against interrupts.
 
 .. list-table:: Fault record, type 1
    :header-rows: 1
@@ -506,11 +518,11 @@ Every event is a 64-bit record. Bits 63:60 give the type.
    * - 59:56
      - array, coded as for injection
    * - 55:48
-     - way (0 for the walk context)
+     - way, or for the walk context the half (0 for bits 63:0, 1 for 127:64)
    * - 47:40
      - 0
    * - 39:32
-     - row
+     - row (for the walk context, the walk number)
    * - 31:0
      - 0
 
@@ -542,7 +554,9 @@ the slot, so the MSI is served by a walk. A second-stage error drops the
 line and the walk reads the descriptor again. A reverse-map error makes the
 invalidation engine kill conservatively. A walk-context error ends the walk
 with a fault record of reason 10 for the MSI that started it; MSIs that
-waited on the walk are looked up again.
+waited on the walk are looked up again. A tag with bad parity never
+matches, so an MSI can still hit another way of the same set. A bad word
+read by several MSIs before it is killed can be reported more than once.
 
 Outcomes where requests meet
 ----------------------------
@@ -554,8 +568,10 @@ Outcomes where requests meet
      - outcome
    * - two MSIs of one key, the first a miss
      - one walk; the second MSI waits for it and is then looked up again, so
-       it gets an interrupt from the installed entry or, if the walk ended in
-       a fault, a walk of its own. Both MSIs get an outcome, in either order.
+       it gets an interrupt from the installed entry. If the walk ends in a
+       fault, the second MSI gets a fault record of the same reason with its
+       own requester ID, or, after a walk-context parity error, is looked up
+       again. Both MSIs get an outcome, in either order.
    * - an MSI that reads the tags just before an install of its key
      - the MSI is looked up again; there is never a second copy of a key
    * - two keys in one set, both missing
@@ -594,4 +610,6 @@ With no contention, ``irq_valid`` of a hit is high in the sixth cycle after
 the cycle in which the MSI is read from the intake FIFO. The limit is the
 seventh cycle after it.
 With ``WALK_ENTRIES`` = 64 and 300 cycles of memory latency, misses complete
-about one every 10 cycles.
+about one every 10 cycles while their second-stage translations are cached,
+so that each walk makes two reads. A walk that also reads a descriptor
+takes about 300 cycles more.

@@ -93,20 +93,31 @@ asynchronously. A FIFO side is held in reset while its own reset or the
 other domain's reset is asserted, so both sides are held until both have
 seen the release.
 
+The core-side copy of the fabric reset, which resets the read side of the
+FIFO, and the fabric-side copy of the core reset are synchronized on both
+edges, so that each FIFO side enters and leaves reset at an edge of its own
+clock. Every valid and ready output of the core domain is forced low while
+the core reset is asserted, from the moment that it is asserted at the pin,
+and ``msi_ready`` likewise while the fabric side is in reset.
+
 A domain's synchronous logic needs its reset asserted for at least one
 rising edge of its clock, and the cross-domain copy needs the same in the
 other domain. The synchronizer releases two edges after the pin, so the
 logic sees at least two edges in reset whatever the pin's length. The
 minimum length of 4 cycles of each clock is set so that the pin is sampled
 low at two consecutive edges of both clocks, which also tolerates a
-synchronizer stage that resolves late. With both resets, each side releases
-two to three of its cycles after the later of the two pins.
+synchronizer stage that resolves late. A FIFO side releases two to three of
+its own cycles after its own pin, or, when the other domain's pin releases
+later, two to three cycles of the other clock and then two to three of its
+own after that pin.
 
 A core reset alone clears everything in the core domain, empties the FIFO
-and forgets the AXI reads in flight. Beats that arrive after the release
-with an ID that no walk has outstanding are taken and dropped. A fabric
-reset alone empties the FIFO; MSIs already read stay in the pipeline and
-complete. No port accepts a transfer while the logic behind it is in reset.
+and forgets the AXI reads in flight. The AXI slave is reset with ``rst_n``,
+so no beat of a read from before the reset returns. A fabric reset alone
+empties the FIFO; MSIs already read stay in the pipeline and complete. No
+port accepts a transfer while the logic behind it is in reset. MSIs in the
+FIFO, and in the pipeline or replay buffer at a core reset, are lost
+without an outcome.
 
 Clear sweep
 ~~~~~~~~~~~
@@ -150,13 +161,17 @@ Cycle 0 is the cycle in which an MSI leaves the intake FIFO.
 
 The limit is ``irq_valid`` high at most 7 cycles after cycle 0. The pipeline
 reaches it in cycle 6, which leaves one cycle for a register stage on the
-set address if placement needs one. The input of cycle 0 selects, in priority order, an install or
-kill that holds the array port, a replayed lookup, and the FIFO head.
+set address if placement needs one.
 
-The interrupt queue behind the output register has 8 entries. A lookup
-enters cycle 0 only if the queue, less the interrupts already in the
-pipeline, has room for it, so the pipeline never stops once a lookup has
-started. Install operations travel down the same pipeline and compose the
+The input of cycle 0 selects, in priority order, the clear sweep, a kill,
+an install, the oldest ready replay and the FIFO head. Every item that can
+produce an interrupt or an event, which is a lookup, an install or a
+follower's fault, enters cycle 0 only if three resources have room for it
+and for every such item already in the pipeline: the interrupt queue of 8
+entries behind the output register, the lookup's own event queue (one fault
+record and one parity report for each item), and the replay buffer (for
+items that are not replays). The pipeline therefore never stops once an
+item has entered. Installs travel down the same pipeline and compose the
 leader's interrupt in cycle 5 from the entry that they write, so every
 interrupt leaves through the same register.
 
@@ -166,7 +181,8 @@ Array port
 The tag, entry and reverse-map macros of one way are written only in the
 array write cycle of an install, a kill or the clear sweep, which takes
 cycle 1 of the pipeline in place of a lookup. A kill writes valid 0 to the
-tag of any subset of the 8 ways of one set in one cycle.
+tag of any subset of the 8 ways of one set in one cycle. Kills are written
+at once; an install waits behind kills, and lookups wait behind both.
 
 Replay buffer
 ~~~~~~~~~~~~~
@@ -174,15 +190,27 @@ Replay buffer
 The replay buffer holds up to 16 lookups that must be looked up again:
 followers that wait for a walk of their key, misses that found the tracker
 full, and lookups of a key that an install wrote after they read the tags.
-A waiting entry becomes ready when the tracker entry that it waits for is
-freed, or when any entry is freed for a full tracker. A ready entry goes
-into cycle 0 ahead of the FIFO head. When the buffer cannot take another
-entry, no new lookup enters the pipeline.
+A replayed lookup keeps its entry until it resolves, so replays never wait
+for room. Ready entries go into cycle 0 oldest first, ahead of the FIFO head.
 
-At every array write of an install, each lookup in cycles 2 to 4 whose key
-equals the installed key is marked for replay. A marked lookup that misses
-is replayed and does not reach the tracker. At most one valid copy of a key
-is therefore ever in the shadow cache.
+A follower becomes ready when the walk that it waits for frees its tracker
+entry, at once if that happens in the cycle in which it is parked. If the
+walk ended with a fault of reason 2 to 6, 8 or 9, the follower enters the
+pipeline as a fault item and produces the same fault record with its own
+requester ID, domain and index, with no walk of its own. After reason 10 it
+is looked up again.
+
+A miss that finds the tracker full is parked until an entry is freed. Each
+free wakes only the oldest such entry and reserves a tracker entry for it:
+a miss that holds no reservation allocates only while the free entries
+exceed the reserved ones. The woken lookup gives its reservation back at
+its tracker cycle whatever its outcome.
+
+The miss consults the tracker in cycle 5. An allocation is seen by the
+merge compare of the next cycle. At every array write of an install, each
+lookup in cycles 2 to 5 whose key equals the installed key is marked for
+replay. A marked lookup that misses is replayed and does not allocate. At
+most one valid copy of a key is therefore ever in the shadow cache.
 
 Shadow cache words
 ~~~~~~~~~~~~~~~~~~
@@ -227,7 +255,17 @@ even number of ones.
      - parity
 
 Replacement is round robin per set, with a 3-bit pointer for each of the 256
-sets, advanced at each install into the set.
+sets. The victim is chosen, and the pointer advanced, in the install's
+reverse-map read cycle, so back-to-back installs into a set take different
+ways.
+
+A tag compare ignores ways with bad parity. The lookup hits if a way with
+good parity matches and is a miss otherwise, and every way with bad tag
+parity is killed in one kill. An entry word with bad parity makes the hit a
+miss and kills its slot. Each detection gives one parity report, so a bad
+word that several lookups read before its kill can be reported more than
+once. When the armed injection meets a kill of several ways, the lowest of
+them takes the inverted parity.
 
 Walks
 -----
@@ -237,19 +275,25 @@ the key of an allocated entry it becomes a follower and is parked in the
 replay buffer against that entry. Otherwise it takes a free entry, which
 becomes the walk's leader, or is parked for a full tracker.
 
-A walk first finds the domain's slot. With no valid slot it ends with fault
-reason 2. It computes the guest page ``P`` of its guest entry, and reads the
+A walk first finds the domain's slot, the lowest valid slot holding its
+domain ID. With no valid slot it ends with fault reason 2. It computes the guest page ``P`` of its guest entry, and reads the
 second-stage cache. At that read it writes the guest-page and second-stage
 keys, ``{did, P}``, into its tracker entry. On a hit it issues the guest
 entry read, on a miss the descriptor read, and fills the cache when the
-descriptor returns and the walk is not stale. When the guest entry returns,
+descriptor returns. The fill checks the stale bit in its write cycle, and
+overwrites the way that already holds the page for the slot if there is
+one, else the set's round-robin victim. When the guest entry returns,
 the walk writes its host-entry key ``h`` into the tracker entry, stores the
 guest fields in the walk context and issues the host entry read. When the
 host entry returns, the composer checks both entries and either requests an
 install or produces a fault record.
 
-A walk has at most one read outstanding. The walk context holds one word of
-128 bits for each tracker entry, split over the two macros.
+A walk has at most one read outstanding, counted from the cycle in which the
+walker queues the request until its beat returns. Beats whose ID has no
+read outstanding are taken and dropped. The walk context holds one word of
+128 bits for each tracker entry, split over the two macros. Half 0 is
+written whole when the walk starts, and half 1 when the guest entry returns.
+A fault before that reads half 0 alone, and the composer reads both.
 
 .. list-table:: Walk-context word, 128 bits (bits 63:0 in macro 0, 127:64 in macro 1)
    :header-rows: 1
@@ -258,28 +302,26 @@ A walk has at most one read outstanding. The walk context holds one word of
      - field
    * - 15:0
      - requester ID of the leader
-   * - 31:16
-     - ``msi_data[31:16]`` of the leader
-   * - 39:32
-     - guest vector
-   * - 55:40
-     - virtual CPU
-   * - 57:56
-     - source-validation type
-   * - 62:58
+   * - 62:16
      - 0
    * - 63
      - parity of bits 63:0
-   * - 79:64
+   * - 71:64
+     - guest vector
+   * - 87:72
+     - virtual CPU
+   * - 103:88
      - source ID
-   * - 115:80
-     - host page number of the guest entry
-   * - 126:116
+   * - 105:104
+     - source-validation type
+   * - 126:106
      - 0
    * - 127
      - parity of bits 127:64
 
-The second-stage cache has 4 ways of 32 sets. The set is ``P[4:0]``.
+The second-stage cache has 4 ways of 32 sets. The set is ``P[4:0]``, and
+replacement is round robin per set. A way with bad tag parity is dropped
+and ignored, as in the shadow cache.
 
 .. list-table:: Second-stage tag word, 46 bits
    :header-rows: 1
@@ -314,8 +356,8 @@ Stale walks
 
 A broadcast that matches a tracker entry sets its stale bit at the end of
 the broadcast cycle. A stale walk that has a read outstanding drops the beat
-when it returns, clears its stale bit and restarts at the second-stage
-lookup. A stale walk with no read outstanding restarts at once. A stale walk
+when it returns, clears its stale bit and restarts at the slot lookup, so
+that it finds the slot and computes ``P`` again. A stale walk with no read outstanding restarts at once. A stale walk
 never fills the second-stage cache.
 
 The tracker entry stays allocated until its install is written. The install
@@ -327,7 +369,9 @@ Invalidation
 ------------
 
 An invalidation is decoded and its key registered, then broadcast. In the
-broadcast cycle the key is compared with every tracker entry:
+broadcast cycle the key is compared with every tracker entry. A key that
+the walk has not yet written does not match, because the read that it
+governs is issued after the key is written and so sees the new table.
 
 .. list-table::
    :header-rows: 1
@@ -335,63 +379,78 @@ broadcast cycle the key is compared with every tracker entry:
    * - class
      - matches a tracker entry whose
    * - guest page ``{did, P}``
-     - guest-page key equals it, or whose domain ID equals ``did`` and
-       guest-page key is not yet written
+     - guest-page key is written and equals it
    * - host entry ``h``
-     - host-entry key equals it, or is not yet written
+     - host-entry key is written and equals it
    * - second-stage ``{did, P}``
-     - guest-page key equals it, or whose domain ID equals ``did`` and
-       guest-page key is not yet written
+     - guest-page key is written and equals it
    * - domain ``did``
-     - domain ID equals ``did``
+     - lookup key holds ``did``
    * - all
      - every entry
 
-A second-stage invalidation first drops the matching line from the
-second-stage cache. It holds the walker's cache port from its first read of
-the set until the broadcast has set the stale bits, so that no fill can be
-written between the drop and the broadcast.
+A second-stage invalidation first drops every line of set ``P[4:0]`` whose
+page bits equal ``P[19:5]``, whatever its slot. It holds the walker's cache
+port from its first read of the set until the broadcast has set the stale
+bits, so that no fill can be written between the drop and the broadcast.
 
-A domain slot or host table configuration first takes the cache port and
-drops every line of the affected slots (32 sets, two cycles each), then
-writes the register in the broadcast cycle with a domain or all broadcast,
-and releases the port. It then sweeps the shadow tags, reading one set a
-cycle through the array port and killing every way whose key's domain ID is
-one of the affected domains, or every valid way for the host table.
+A domain slot configuration first takes the cache port and drops every
+line of each slot that holds the slot's old or new domain ID, and of the
+slot itself (32 sets, two cycles each). It then writes the slot in the
+broadcast cycle, with a domain broadcast of the old and the new domain ID,
+and releases the port. Last, it sweeps the shadow tags, one set a cycle
+through the array port, killing every way whose key holds either domain ID.
+A host table configuration drops no second-stage line, because the host
+table plays no part in the translation. It writes the base in an all
+broadcast and sweeps the shadow tags, killing every valid way.
 
 Reverse map
 ~~~~~~~~~~~
 
 Every shadow slot (way, set) has one reverse-map word, in the reverse-map
-macro of its way at its set.
+macro of its way at its set. The slot number is ``{way, set}``, 11 bits.
 
 .. list-table:: Reverse-map word, 64 bits
    :header-rows: 1
 
    * - bits
      - field
-   * - 1:0
+   * - 3:0
      - install count of this slot
-   * - 21:2
-     - guest-page chain: valid, next slot (11 bits), next slot's count
-       (2 bits), this slot's bucket (6 bits)
-   * - 41:22
-     - host-entry chain, the same fields
-   * - 61:42
-     - second-stage chain, the same fields
-   * - 62
+   * - 4
+     - guest-page chain, link valid
+   * - 15:5
+     - guest-page chain, next slot
+   * - 19:16
+     - guest-page chain, next slot's count when linked
+   * - 25:20
+     - this slot's guest-page bucket
+   * - 26
+     - host-entry chain, link valid
+   * - 37:27
+     - host-entry chain, next slot
+   * - 41:38
+     - host-entry chain, next slot's count when linked
+   * - 47:42
+     - this slot's host-entry bucket
+   * - 62:48
      - 0
    * - 63
      - parity
 
-The three key classes each have 64 buckets. The bucket of a key is the XOR
-of its 6-bit groups, counted from bit 0 with the top group padded with zeros (keys ``{did, P}`` of 36 bits and ``h`` of 16 bits). Each bucket has a head in flops: valid, slot and count,
-14 bits, 2,688 flops in all.
+There are two chain classes. Guest-page and second-stage invalidations
+name the same key ``{did, P}`` and share the guest-page chains, and
+host-entry invalidations use the host-entry chains. Each class has 64
+buckets. The bucket of a key is the XOR of its 6-bit groups, counted from
+bit 0 with the top group padded with zeros (keys ``{did, P}`` of 36 bits and
+``h`` of 16 bits). Each bucket has a head in flops, holding valid, slot and
+count, 16 bits, so 2,048 flops in all.
 
 An install first reads the victim slot's reverse-map word, one cycle before
 its array write. In the write cycle it writes the word with the count
 incremented, each chain linked to the current head of its bucket, and the
-slot's three buckets; it sets the three heads to the slot. Links are
+slot's two buckets, and it sets both heads to the slot. If the read found
+bad parity, the count restarts at 0 and a parity report is sent. Links are
 removed lazily.
 
 An invalidation of a guest page, host entry or second-stage page reads the
@@ -405,25 +464,35 @@ one cycle later if the checks fail, so one kill a cycle is kept.
 
 A sweep clears the head first, then reads every set of the reverse map (256
 cycles) and kills every way whose word has the invalidation's bucket in the
-class. Installs during the sweep start a new chain, which is kept.
+class, or has bad parity. Installs during the sweep start a new chain,
+which is kept. Chain and sweep reads use the reverse-map macros only. An
+install's read and write of the reverse map go first, and a chain or sweep
+read waits a cycle for them. Because every slot that was once in a chain
+and has since been reused breaks the count check, most invalidations under
+a steady stream of misses end in a sweep. An invalidation therefore costs
+up to 64 cycles on a chain and up to 256 on a sweep, plus one array cycle
+for each set with a kill.
 
 Wait descriptors
 ~~~~~~~~~~~~~~~~
 
 Commands are executed in order. A wait starts once every earlier command's
-kills are written. It then counts the interrupts already composed: those in
-cycles 2 to 5 of the pipeline and in the interrupt queue. Each interrupt
-taken at the port decrements the count, and at zero the completion record is
-queued to the event stream. Later commands wait until then.
+kills are written. It then marks every item that has been composed or may
+still compose an interrupt: lookups and installs in cycles 2 to 6 of the
+pipeline, the output register included, and every entry of the interrupt
+queue. A mark leaves with its item, when the interrupt is taken at the port
+or when the item ends without an interrupt (a miss or a fault). When no
+marked item remains, the completion record is queued to the event stream.
+Later commands wait until then.
 
 Parity and error injection
 --------------------------
 
-Every macro word carries even parity. An error in a tag or entry word makes
-the lookup a miss and kills the slot. An error in a second-stage word drops
-the line. An error in a reverse-map word sends the invalidation to a sweep.
-An error in a walk-context word ends the walk with fault reason 10. Each
-error is reported once with a parity report.
+Every macro word carries even parity. An error in a tag or entry word is
+handled as the hit pipeline describes. An error in a second-stage word
+drops the line. An error in a reverse-map word sends the invalidation to a
+sweep, which kills that way. An error in a walk-context word ends the walk
+with fault reason 10. Each detection gives a parity report.
 
 An injection packet arms the named array. Its next write stores the word
 with the parity bit inverted and disarms it.
