@@ -1,0 +1,56 @@
+# cell lists for every stage; patterns match all three threshold flavours
+
+# barred everywhere
+# weak and fractional drives crowd the pins, DFFHQx4 has no scan twin,
+# and delay cells (HB*xp67) are held back for hold repair
+set cells_dont_use {
+    *x1p*_ASAP7_75t_*
+    *xp*_ASAP7_75t_*
+    DFFHQx4_ASAP7_75t_*
+    DFFLQx4_ASAP7_75t_*
+    DFFLQNx*_ASAP7_75t_*
+    DHLx*_ASAP7_75t_*
+    DLLx*_ASAP7_75t_*
+}
+
+# synthesis alone
+# scan flops are swapped in after the floorplan, and the async-reset flop is for synchronizers only
+set cells_dont_use_synthesis [concat $cells_dont_use {
+    SDFHx*_ASAP7_75t_*
+    SDFLx*_ASAP7_75t_*
+}]
+
+# hold repair
+set cells_hold {
+    HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+    BUFx2_ASAP7_75t_R
+}
+
+# clock tree: drive 4 or more, low threshold
+set cells_clock_buffers {
+    BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set cells_clock_inverters {
+    INVx4_ASAP7_75t_L INVx5_ASAP7_75t_L INVx6_ASAP7_75t_L INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L
+}
+set cells_clock_gates {ICGx*_ASAP7_75t_*}
+
+# scan
+# SDFH has only QN, like the DFFHQN that synthesis maps to, so the swap keeps the output pin
+set cells_scan_swap {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set cells_scan_enable_buffer BUFx4_ASAP7_75t_R
+
+set cells_tie_high {TIEHIx1_ASAP7_75t_R H}
+set cells_tie_low {TIELOx1_ASAP7_75t_R L}
+set cells_fill {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

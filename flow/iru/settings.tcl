@@ -1,0 +1,23 @@
+# die
+set die_utilization 0.62
+set die_aspect 1.3
+set die_core_space 1.08
+
+# process monitor keep-out, southeast corner of the die
+set keepout_size 40.0
+set keepout_layers {M1 M2 M3 M4}
+
+# macros
+# rows stay this far from macros; channels are between the pin edges of a facing pair
+set macro_halo 2.0
+set macro_channel_east 10.0
+set macro_column_gap 4.0
+set macro_stack_gap 1.08
+set macro_keepout_gap 10.0
+
+# pins, horizontal edges on M5 and vertical edges on M6, above the macros' blockages
+set pin_layer_horizontal_edges M5
+set pin_layer_vertical_edges M6
+
+# placement
+set place_density 0.68
