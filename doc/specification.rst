@@ -215,8 +215,12 @@ most one valid copy of a key is therefore ever in the shadow cache.
 Shadow cache words
 ~~~~~~~~~~~~~~~~~~
 
-Parity is even over the whole word, so a word with correct parity has an
-even number of ones.
+Parity is odd over the whole word, so a word with correct parity has an odd
+number of ones. Odd parity is chosen because a failing memory most often
+reads as all zeros or all ones, and with an even number of bits in every
+word both fail an odd check (Adapting Semiconductor Memory to Small Machine
+Applications, Chapter V, Parity). The same rule holds for every macro word
+below.
 
 .. list-table:: Tag word, 34 bits
    :header-rows: 1
@@ -488,7 +492,7 @@ Later commands wait until then.
 Parity and error injection
 --------------------------
 
-Every macro word carries even parity. An error in a tag or entry word is
+Every macro word carries odd parity. An error in a tag or entry word is
 handled as the hit pipeline describes. An error in a second-stage word
 drops the line. An error in a reverse-map word sends the invalidation to a
 sweep, which kills that way. An error in a walk-context word ends the walk
