@@ -49,12 +49,19 @@ module iru_lookup (
   output     [31:0]  miss_key,
   output     [15:0]  miss_rid,
   output     [15:0]  miss_data_hi,
+  output             miss_reserved,
+  output             reserve_release,
+  output             wake_full,
   input              park_valid,
   input              park_now,
+  input      [3:0]   park_fault,
   input              park_full,
   input      [6:0]   park_walk,
   input              free_valid,
   input      [6:0]   free_walk,
+  input              end_valid,
+  input      [6:0]   end_walk,
+  input      [3:0]   end_reason,
   output             write_valid,
   output     [6:0]   write_walk,
   input              write_drop,
@@ -90,6 +97,7 @@ module iru_lookup (
   localparam [2:0] OP_KILL      = 3'd4;
   localparam [2:0] OP_SWEEP     = 3'd5;
   localparam [2:0] OP_CLEAR     = 3'd6;
+  localparam [2:0] OP_FAULT     = 3'd7;
 
   localparam [3:0] IRQ_CREDITS   = 4'd10;
   localparam [3:0] EVENT_CREDITS = 4'd10;
@@ -102,7 +110,7 @@ module iru_lookup (
   reg  [15:0]  c1_rid;
   reg  [15:0]  c1_data_hi;
   reg  [7:0]   c1_ways;
-  reg          c1_replay_credit;
+  reg  [9:0]   c1_info;
 
   reg  [2:0]   c2_op;
   reg  [7:0]   c2_set;
@@ -111,7 +119,7 @@ module iru_lookup (
   reg  [15:0]  c2_data_hi;
   reg          c2_live;
   reg          c2_mark;
-  reg          c2_replay_credit;
+  reg  [9:0]   c2_info;
 
   reg  [2:0]   c3_op;
   reg  [7:0]   c3_set;
@@ -120,7 +128,7 @@ module iru_lookup (
   reg  [15:0]  c3_data_hi;
   reg          c3_live;
   reg          c3_mark;
-  reg          c3_replay_credit;
+  reg  [9:0]   c3_info;
 
   reg  [2:0]   c4_op;
   reg  [7:0]   c4_set;
@@ -129,7 +137,7 @@ module iru_lookup (
   reg  [15:0]  c4_data_hi;
   reg          c4_live;
   reg          c4_mark;
-  reg          c4_replay_credit;
+  reg  [9:0]   c4_info;
   reg  [511:0] c4_pairs;
   reg          c4_hit;
   reg  [2:0]   c4_hit_way;
@@ -144,7 +152,7 @@ module iru_lookup (
   reg  [15:0]  c5_data_hi;
   reg          c5_live;
   reg          c5_mark;
-  reg          c5_replay_credit;
+  reg  [9:0]   c5_info;
   reg  [90:0]  c5_fields;
   reg          c5_hit;
   reg          c5_source_ok;
@@ -156,6 +164,8 @@ module iru_lookup (
 
   reg          c6_park;
   reg          c6_replay;
+  reg          c6_done;
+  reg  [4:0]   c6_entry;
   reg  [31:0]  c6_key;
   reg  [15:0]  c6_rid;
   reg  [15:0]  c6_data_hi;
@@ -229,6 +239,9 @@ module iru_lookup (
   reg  [7:0] internal_kill_ways;
 
   wire        replay_valid;
+  wire [3:0]  replay_index;
+  wire [3:0]  replay_fault;
+  wire        replay_reserved;
   wire [31:0] replay_key;
   wire [15:0] replay_rid;
   wire [15:0] replay_data_hi;
@@ -257,7 +270,7 @@ module iru_lookup (
 
   // ops that reserve an interrupt and two event credits
   wire reserve        = take_install | take_sweep | take_replay | take_head;
-  wire reserve_replay = take_head;
+  wire reserve_replay = take_head & ~head_malformed;
 
   always @(posedge clk) begin
     if (rst)
@@ -285,7 +298,7 @@ module iru_lookup (
     else if (take_sweep)
       c1_op <= OP_SWEEP;
     else if (take_replay)
-      c1_op <= OP_LOOKUP;
+      c1_op <= (replay_fault != 4'd0) ? OP_FAULT : OP_LOOKUP;
     else if (take_head)
       c1_op <= head_malformed ? OP_MALFORMED : OP_LOOKUP;
     else
@@ -295,7 +308,7 @@ module iru_lookup (
   wire [7:0] replay_set = replay_key[31:24] ^ replay_key[23:16] ^ replay_key[15:8] ^ replay_key[7:0];
 
   always @(posedge clk) begin
-    c1_replay_credit <= take_replay | take_head;
+    c1_info <= take_replay ? {1'b1, replay_index, replay_reserved, replay_fault} : 10'd0;
     if (clear_active) begin
       c1_set <= clear_set;
     end else if (internal_kill) begin
@@ -383,14 +396,15 @@ module iru_lookup (
   always @(posedge clk) begin
     if (c1_clear)
       victim[c1_set] <= 3'd0;
-    else if (install_write)
-      victim[c1_set] <= ins_way + 3'd1;
+    else if (take_install)
+      victim[ins_set] <= ins_way + 3'd1;
   end
 
   // install of a key marks the lookups that read the tags before it
   wire mark_c2 = c1_install & (c2_key == c1_key);
   wire mark_c3 = c1_install & (c3_key == c1_key);
   wire mark_c4 = c1_install & (c4_key == c1_key);
+  wire mark_c5 = c1_install & (c5_key == c1_key);
 
   // macros and cycle 2, per way
   genvar w;
@@ -462,7 +476,7 @@ module iru_lookup (
     c2_data_hi       <= c1_data_hi;
     c2_live          <= ~(c1_install & write_drop);
     c2_mark          <= 1'b0;
-    c2_replay_credit <= c1_replay_credit;
+    c2_info         <= c1_info;
 
     c3_set           <= c2_set;
     c3_key           <= c2_key;
@@ -470,7 +484,7 @@ module iru_lookup (
     c3_data_hi       <= c2_data_hi;
     c3_live          <= c2_live;
     c3_mark          <= c2_mark | mark_c2;
-    c3_replay_credit <= c2_replay_credit;
+    c3_info         <= c2_info;
 
     c4_set           <= c3_set;
     c4_key           <= c3_key;
@@ -478,7 +492,7 @@ module iru_lookup (
     c4_data_hi       <= c3_data_hi;
     c4_live          <= c3_live;
     c4_mark          <= c3_mark | mark_c3;
-    c4_replay_credit <= c3_replay_credit;
+    c4_info         <= c3_info;
 
     c5_set           <= c4_set;
     c5_key           <= c4_key;
@@ -486,7 +500,7 @@ module iru_lookup (
     c5_data_hi       <= c4_data_hi;
     c5_live          <= c4_live;
     c5_mark          <= c4_mark | mark_c4;
-    c5_replay_credit <= c4_replay_credit;
+    c5_info         <= c4_info;
   end
 
   // cycle 3: way select inside each pair
@@ -506,7 +520,6 @@ module iru_lookup (
   end
 
   wire       tag_error_any = |c3_tag_error;
-  wire [7:0] error_way_bit = 8'd1 << error_way;
 
   genvar p;
   generate
@@ -523,7 +536,7 @@ module iru_lookup (
     c4_hit_way       <= hit_way;
     c4_tag_error     <= tag_error_any;
     c4_tag_error_way <= error_way;
-    c4_kill_ways     <= c3_sweep_hit | (tag_error_any ? error_way_bit : 8'd0);
+    c4_kill_ways     <= c3_sweep_hit | c3_tag_error;
   end
 
   // cycle 4: final merge, entry parity and source validation
@@ -556,13 +569,18 @@ module iru_lookup (
   wire c5_lookup    = (c5_op == OP_LOOKUP);
   wire c5_install   = (c5_op == OP_INSTALL) & c5_live;
   wire c5_malformed = (c5_op == OP_MALFORMED);
-  wire c5_reserved  = c5_lookup | c5_malformed | (c5_op == OP_INSTALL) | (c5_op == OP_SWEEP);
+  wire c5_fault     = (c5_op == OP_FAULT);
+  wire c5_credited  = c5_lookup | c5_malformed | c5_fault | (c5_op == OP_INSTALL) | (c5_op == OP_SWEEP);
+  wire c5_marked    = c5_mark | mark_c5;
+  wire c5_claim     = c5_info[4];
 
   wire c5_served  = c5_hit | c5_install;
   wire irq_new    = c5_served & c5_source_ok;
   wire c5_missed  = c5_lookup & ~c5_hit;
 
-  assign miss_valid   = c5_missed & ~c5_mark;
+  assign miss_valid      = c5_missed & ~c5_marked;
+  assign miss_reserved   = c5_claim;
+  assign reserve_release = c5_claim & (c5_lookup | c5_fault);
   assign miss_key     = c5_key;
   assign miss_rid     = c5_rid;
   assign miss_data_hi = c5_data_hi;
@@ -572,10 +590,11 @@ module iru_lookup (
   // events of one op: a tag parity report, then a fault or an entry report
   wire        event_tag   = c5_tag_error;
   wire        fault_source = c5_served & ~c5_source_ok;
-  wire        event_other = c5_malformed | fault_source | c5_entry_error;
+  wire        event_other = c5_malformed | c5_fault | fault_source | c5_entry_error;
+  wire [3:0]  fault_reason = c5_malformed ? 4'd1 : c5_fault ? c5_info[3:0] : 4'd7;
   wire [63:0] tag_report  = {4'd2, 4'd0, 5'd0, c5_tag_error_way, 8'd0, c5_set, 32'd0};
   wire [63:0] other_event = c5_entry_error ? {4'd2, 4'd1, 5'd0, c5_hit_way, 8'd0, c5_set, 32'd0}
-                                           : {4'd1, c5_malformed ? 4'd1 : 4'd7, c5_key, c5_rid, 8'd0};
+                                           : {4'd1, fault_reason, c5_key, c5_rid, 8'd0};
 
   iru_lookup_queue #(
     .WIDTH       (64),
@@ -648,12 +667,13 @@ module iru_lookup (
   end
 
   // credits
-  wire c3_reserved   = (c3_op == OP_LOOKUP) | (c3_op == OP_MALFORMED) | (c3_op == OP_INSTALL) | (c3_op == OP_SWEEP);
-  wire event_c3_back = c3_reserved & ~tag_error_any;
-  wire event_c5_back = c5_reserved & ~event_other;
+  wire c3_credited   = (c3_op != OP_NONE) & (c3_op != OP_KILL) & (c3_op != OP_CLEAR);
+  wire event_c3_back = c3_credited & ~tag_error_any;
+  wire event_c5_back = c5_credited & ~event_other;
   wire event_pop     = event_valid & event_ready;
-  wire irq_c5_back   = c5_reserved & ~irq_new;
-  wire replay_back   = (c5_replay_credit & ~c5_missed) | (c6_park & ~park_valid);
+  wire irq_c5_back   = c5_credited & ~irq_new;
+  wire leader        = c6_park & ~park_valid;
+  wire replay_back   = c6_done | leader;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -685,10 +705,13 @@ module iru_lookup (
     if (rst) begin
       c6_park   <= 1'b0;
       c6_replay <= 1'b0;
+      c6_done   <= 1'b0;
     end else begin
       c6_park   <= miss_valid;
-      c6_replay <= c5_missed & c5_mark;
+      c6_replay <= c5_missed & c5_marked;
+      c6_done   <= (c5_lookup & ~c5_missed) | c5_fault;
     end
+    c6_entry   <= c5_info[9:5];
     c6_key     <= c5_key;
     c6_rid     <= c5_rid;
     c6_data_hi <= c5_data_hi;
@@ -699,7 +722,10 @@ module iru_lookup (
     .rst          (rst),
     .scan_en      (scan_en),
     .park_valid   (c6_replay | (c6_park & park_valid)),
+    .park_reuse   (c6_entry[4]),
+    .park_index   (c6_entry[3:0]),
     .park_now     (c6_replay | park_now),
+    .park_fault   (c6_replay ? 4'd0 : park_fault),
     .park_full    (park_full),
     .park_walk    (park_walk),
     .park_key     (c6_key),
@@ -707,8 +733,17 @@ module iru_lookup (
     .park_data_hi (c6_data_hi),
     .free_valid   (free_valid),
     .free_walk    (free_walk),
+    .end_valid    (end_valid),
+    .end_walk     (end_walk),
+    .end_reason   (end_reason),
+    .release_valid (c6_entry[4] & (c6_done | leader)),
+    .release_index (c6_entry[3:0]),
+    .wake_full    (wake_full),
     .out_valid    (replay_valid),
     .out_take     (take_replay),
+    .out_index    (replay_index),
+    .out_fault    (replay_fault),
+    .out_reserved (replay_reserved),
     .out_key      (replay_key),
     .out_rid      (replay_rid),
     .out_data_hi  (replay_data_hi)
