@@ -1,0 +1,1187 @@
+module iru_walker #(
+  parameter WALK_ENTRIES = 64
+) (
+  input              clk,
+  input              rst,
+
+  // walks from the tracker
+  input              walk_start_valid,
+  output             walk_start_ready,
+  input      [6:0]   walk_start_walk,
+  input      [31:0]  walk_start_key,
+  input      [15:0]  walk_start_rid,
+  input      [15:0]  walk_start_data_hi,
+  output             walk_gkey_valid,
+  output     [6:0]   walk_gkey_walk,
+  output     [35:0]  walk_gkey,
+  output             walk_hkey_valid,
+  output     [6:0]   walk_hkey_walk,
+  output     [15:0]  walk_hkey,
+  input      [95:0]  trk_stale,
+  output             walk_restart_valid,
+  output     [6:0]   walk_restart_walk,
+
+  // install results
+  input              inst_done_valid,
+  input      [6:0]   inst_done_walk,
+  input              inst_done_dropped,
+
+  // second-stage port of the invalidation engine
+  input              s2_hold,
+  input              s2_drop_valid,
+  output             s2_drop_ready,
+  input              s2_drop_all,
+  input      [15:0]  s2_drop_slots,
+  input      [15:0]  s2_drop_did,
+  input      [19:0]  s2_drop_page,
+  output reg         s2_drop_done,
+
+  // configuration
+  input      [15:0]  cfg_slot_valid,
+  input      [255:0] cfg_slot_did,
+  input      [319:0] cfg_slot_gtb,
+  input      [575:0] cfg_slot_s2b,
+  input      [35:0]  cfg_htb,
+  input      [2:0]   inject_arm,
+  output     [2:0]   inject_take,
+
+  // composer
+  output             cmp_valid,
+  input              cmp_ready,
+  output     [6:0]   cmp_walk,
+  output     [3:0]   cmp_reason,
+  output     [31:0]  cmp_key,
+  output     [3:0]   cmp_slot,
+  output     [127:0] cmp_host,
+  output     [127:0] ctx_rdata,
+  input              cmp_evt_valid,
+  output             cmp_evt_ready,
+  input      [63:0]  cmp_evt_data,
+
+  // event source
+  output reg         evt_valid,
+  input              evt_ready,
+  output reg [63:0]  evt_data,
+
+  // AXI read master
+  output             axi_arvalid,
+  input              axi_arready,
+  output     [47:0]  axi_araddr,
+  output     [6:0]   axi_arid,
+  input              axi_rvalid,
+  output             axi_rready,
+  input      [127:0] axi_rdata,
+  input      [6:0]   axi_rid,
+  input      [1:0]   axi_rresp,
+  input              axi_rlast
+);
+
+  localparam N  = WALK_ENTRIES;
+  localparam AW = $clog2(N);
+  localparam [6:0] LAST = 7'(N - 1);
+
+  localparam [1:0] PHASE_NONE  = 2'd0;
+  localparam [1:0] PHASE_DESC  = 2'd1;
+  localparam [1:0] PHASE_GUEST = 2'd2;
+  localparam [1:0] PHASE_HOST  = 2'd3;
+
+  localparam [3:0] REASON_SLOT  = 4'd2;
+  localparam [3:0] REASON_DESC  = 4'd3;
+  localparam [3:0] REASON_GUEST = 4'd4;
+  localparam [3:0] REASON_RSVD  = 4'd5;
+  localparam [3:0] REASON_AXI   = 4'd9;
+
+  localparam [3:0] ENG_SWEEP  = 4'd0;
+  localparam [3:0] ENG_IDLE   = 4'd1;
+  localparam [3:0] ENG_LK_RD  = 4'd2;
+  localparam [3:0] ENG_LK_CMP = 4'd3;
+  localparam [3:0] ENG_LK_RES = 4'd4;
+  localparam [3:0] ENG_FL_RD  = 4'd5;
+  localparam [3:0] ENG_FL_CMP = 4'd6;
+  localparam [3:0] ENG_FL_WR  = 4'd7;
+  localparam [3:0] ENG_DR_RD  = 4'd8;
+  localparam [3:0] ENG_DR_WR  = 4'd9;
+
+  integer i;
+
+  // per-walk state
+  reg  [31:0]  walk_key   [0:N-1];
+  reg  [3:0]   walk_slot  [0:N-1];
+  reg  [1:0]   walk_phase [0:N-1];
+  reg  [N-1:0] walk_out;
+  reg  [N-1:0] walk_par0;
+  reg  [N-1:0] walk_par1;
+  reg  [N-1:0] need_lookup;
+
+  // ---------------------------------------------------------------
+  // walk start register
+  reg          start_valid;
+  reg  [6:0]   start_walk;
+  reg  [31:0]  start_key;
+  reg  [15:0]  start_rid;
+  reg  [15:0]  start_data_hi;
+
+  assign walk_start_ready = ~start_valid;
+
+  // install results, registered
+  reg          done_valid;
+  reg  [6:0]   done_walk;
+
+  always @(posedge clk) begin
+    if (rst)
+      done_valid <= 1'b0;
+    else
+      done_valid <= inst_done_valid & inst_done_dropped;
+  end
+
+  always @(posedge clk) begin
+    done_walk <= inst_done_walk;
+  end
+
+  // ---------------------------------------------------------------
+  // lookup request pipeline
+
+  // round robin pick
+  reg  [6:0]   pick_last;
+  reg  [N-1:0] pick_upper_mask;
+  reg  [6:0]   pick_upper;
+  reg          pick_upper_found;
+  reg  [6:0]   pick_any;
+  reg          pick_any_found;
+
+  always @* begin
+    for (i = 0; i < N; i = i + 1)
+      pick_upper_mask[i] = (i > pick_last);
+  end
+
+  always @* begin
+    pick_upper       = 7'd0;
+    pick_upper_found = 1'b0;
+    pick_any         = 7'd0;
+    pick_any_found   = 1'b0;
+    for (i = N - 1; i >= 0; i = i - 1) begin
+      if (need_lookup[i] & pick_upper_mask[i]) begin
+        pick_upper       = i[6:0];
+        pick_upper_found = 1'b1;
+      end
+      if (need_lookup[i]) begin
+        pick_any       = i[6:0];
+        pick_any_found = 1'b1;
+      end
+    end
+  end
+
+  wire [6:0] pick_walk  = pick_upper_found ? pick_upper : pick_any;
+  wire       pick_found = pick_any_found;
+
+  // stage 1 reads the key, stage 2 finds the slot, stage 3 the page
+  reg          l1_valid;
+  reg  [6:0]   l1_walk;
+  reg          l2_valid;
+  reg  [6:0]   l2_walk;
+  reg  [31:0]  l2_key;
+  reg          l3_valid;
+  reg  [6:0]   l3_walk;
+  reg  [31:0]  l3_key;
+  reg  [3:0]   l3_slot;
+  reg          l3_found;
+  reg          lr_valid;
+  reg  [6:0]   lr_walk;
+  reg  [31:0]  lr_key;
+  reg  [3:0]   lr_slot;
+  reg          lr_found;
+  reg  [19:0]  lr_page;
+  reg  [35:0]  lr_s2b;
+
+  wire         lr_take;
+  wire         lr_move = ~lr_valid | lr_take;
+  wire         l3_move = ~l3_valid | lr_move;
+  wire         l2_move = ~l2_valid | l3_move;
+  wire         l1_move = ~l1_valid | l2_move;
+  wire         pick_take = pick_found & l1_move;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pick_last <= 7'd0;
+    end else if (pick_take) begin
+      pick_last <= pick_walk;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      l1_valid <= 1'b0;
+      l2_valid <= 1'b0;
+      l3_valid <= 1'b0;
+      lr_valid <= 1'b0;
+    end else begin
+      if (l1_move)
+        l1_valid <= pick_take;
+      if (l2_move)
+        l2_valid <= l1_valid;
+      if (l3_move)
+        l3_valid <= l2_valid;
+      if (lr_move)
+        lr_valid <= l3_valid;
+    end
+  end
+
+  // slot of a domain: lowest valid slot holding its ID
+  reg  [3:0]  l2_slot;
+  reg         l2_found;
+
+  always @* begin
+    l2_slot  = 4'd0;
+    l2_found = 1'b0;
+    for (i = 15; i >= 0; i = i - 1) begin
+      if (cfg_slot_valid[i] && cfg_slot_did[16*i+:16] == l2_key[31:16]) begin
+        l2_slot  = i[3:0];
+        l2_found = 1'b1;
+      end
+    end
+  end
+
+  // guest page of the entry: GTB plus index bits 15:8
+  wire [19:0] l3_gtb  = cfg_slot_gtb[20*l3_slot+:20];
+  wire [19:0] l3_page = l3_gtb + {12'd0, l3_key[15:8]};
+
+  always @(posedge clk) begin
+    if (l1_move)
+      l1_walk <= pick_walk;
+    if (l2_move) begin
+      l2_walk <= l1_walk;
+      l2_key  <= walk_key[l1_walk[AW-1:0]];
+    end
+    if (l3_move) begin
+      l3_walk  <= l2_walk;
+      l3_key   <= l2_key;
+      l3_slot  <= l2_slot;
+      l3_found <= l2_found;
+    end
+    if (lr_move) begin
+      lr_walk  <= l3_walk;
+      lr_key   <= l3_key;
+      lr_slot  <= l3_slot;
+      lr_found <= l3_found;
+      lr_page  <= l3_page;
+      lr_s2b   <= cfg_slot_s2b[36*l3_slot+:36];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // second-stage cache engine
+  reg  [3:0]   eng_state;
+  reg  [4:0]   eng_set;
+  reg  [6:0]   eng_walk;
+  reg  [31:0]  eng_key;
+  reg  [3:0]   eng_slot;
+  reg  [19:0]  eng_page;
+  reg  [35:0]  eng_s2b;
+  reg  [35:0]  eng_hpn;
+  reg  [15:0]  drop_mask;
+  reg          drop_all;
+  reg  [14:0]  drop_tag;
+  reg          hold_q;
+  reg  [1:0]   fill_pointer;
+
+  // fill request
+  reg          fill_valid;
+  reg          fill_aged;
+  reg          fill_stale;
+  reg  [6:0]   fill_walk;
+  reg  [3:0]   fill_slot;
+  reg  [19:0]  fill_page;
+  reg  [35:0]  fill_hpn;
+
+  // compare results
+  reg          lk_stale;
+  reg          found_hit;
+  reg  [35:0]  found_hpn;
+  reg          found_err;
+  reg  [1:0]   found_err_way;
+  reg          found_err_data;
+  reg  [1:0]   fill_way;
+  reg          fill_way_err;
+
+  // lookup result
+  reg          res_valid;
+  reg  [6:0]   res_walk;
+  reg  [31:0]  res_key;
+  reg  [3:0]   res_slot;
+  reg  [19:1]  res_page;
+  reg  [35:0]  res_s2b;
+  reg          res_fault;
+  reg          res_hit;
+  reg  [35:0]  res_hpn;
+  reg          res_stale;
+
+  // parity reports of the engine
+  reg          eev_valid;
+  reg  [63:0]  eev_data;
+  wire         eev_taken;
+
+  wire [45:0]  tag_rd  [0:3];
+  wire [45:0]  data_rd [0:3];
+
+  wire         own_ok     = ~s2_hold & ~hold_q;
+  wire         start_drop = (eng_state == ENG_IDLE) & s2_drop_valid & ~eev_valid;
+  wire         start_fill = (eng_state == ENG_IDLE) & ~s2_drop_valid & own_ok & fill_valid & fill_aged & ~eev_valid;
+  wire         start_look = (eng_state == ENG_IDLE) & ~s2_drop_valid & own_ok & ~(fill_valid & fill_aged) & lr_valid & ~res_valid & ~eev_valid;
+
+  assign lr_take       = start_look;
+  assign s2_drop_ready = (eng_state == ENG_IDLE) & ~eev_valid;
+
+  // slots that a page drop names
+  reg  [15:0] drop_did_mask;
+
+  always @* begin
+    for (i = 0; i < 16; i = i + 1)
+      drop_did_mask[i] = (cfg_slot_did[16*i+:16] == s2_drop_did);
+  end
+
+  // tag checks on the raw macro outputs
+  reg  [3:0]  tag_bad;
+  reg  [3:0]  tag_match;
+  reg  [3:0]  data_bad;
+  reg  [3:0]  tag_free;
+  reg  [3:0]  drop_hit;
+
+  always @* begin
+    for (i = 0; i < 4; i = i + 1) begin
+      tag_bad[i]   = ^tag_rd[i];
+      data_bad[i]  = ^data_rd[i];
+      tag_match[i] = tag_rd[i][19] & (tag_rd[i][14:0] == eng_page[19:5]) & (tag_rd[i][18:15] == eng_slot);
+      tag_free[i]  = ~tag_rd[i][19];
+      drop_hit[i]  = tag_bad[i] | (tag_rd[i][19] & drop_mask[tag_rd[i][18:15]] & (drop_all | tag_rd[i][14:0] == drop_tag));
+    end
+  end
+
+  // lookup compare
+  reg  [3:0]  look_hit;
+  reg         look_any;
+  reg  [35:0] look_hpn;
+  reg         look_err;
+  reg  [1:0]  look_err_way;
+  reg         look_err_data;
+
+  always @* begin
+    look_hit = tag_match & ~tag_bad;
+    look_any      = 1'b0;
+    look_hpn      = 36'd0;
+    look_err      = 1'b0;
+    look_err_way  = 2'd0;
+    look_err_data = 1'b0;
+    for (i = 3; i >= 0; i = i - 1) begin
+      if (look_hit[i]) begin
+        look_any = ~data_bad[i];
+        look_hpn = data_rd[i][35:0];
+      end
+    end
+    for (i = 3; i >= 0; i = i - 1) begin
+      if (tag_bad[i] | (look_hit[i] & data_bad[i])) begin
+        look_err      = 1'b1;
+        look_err_way  = i[1:0];
+        look_err_data = ~tag_bad[i];
+      end
+    end
+  end
+
+  // fill victim: the page's own way, else a way with an error, else a free
+  // way, else round robin
+  reg  [1:0]  fill_pick;
+  reg         fill_pick_err;
+
+  always @* begin
+    fill_pick     = fill_pointer;
+    fill_pick_err = 1'b0;
+    for (i = 3; i >= 0; i = i - 1) begin
+      if (tag_free[i] & ~tag_bad[i])
+        fill_pick = i[1:0];
+    end
+    for (i = 3; i >= 0; i = i - 1) begin
+      if (tag_bad[i]) begin
+        fill_pick     = i[1:0];
+        fill_pick_err = 1'b1;
+      end
+    end
+    for (i = 3; i >= 0; i = i - 1) begin
+      if (tag_match[i] & ~tag_bad[i]) begin
+        fill_pick     = i[1:0];
+        fill_pick_err = 1'b0;
+      end
+    end
+  end
+
+  // drop: write every hit way, report the lowest error
+  reg         drop_err;
+  reg  [1:0]  drop_err_way;
+
+  always @* begin
+    drop_err     = 1'b0;
+    drop_err_way = 2'd0;
+    for (i = 3; i >= 0; i = i - 1) begin
+      if (tag_bad[i]) begin
+        drop_err     = 1'b1;
+        drop_err_way = i[1:0];
+      end
+    end
+  end
+
+  wire drop_retry = drop_err & eev_valid;
+  wire drop_last  = ~drop_all | (eng_set == 5'd31);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      eng_state    <= ENG_SWEEP;
+      eng_set      <= 5'd0;
+      fill_pointer <= 2'd0;
+      s2_drop_done <= 1'b0;
+      hold_q       <= 1'b0;
+    end else begin
+      hold_q       <= s2_hold;
+      s2_drop_done <= 1'b0;
+      case (eng_state)
+        ENG_SWEEP: begin
+          eng_set <= eng_set + 5'd1;
+          if (eng_set == 5'd31)
+            eng_state <= ENG_IDLE;
+        end
+        ENG_IDLE: begin
+          if (start_drop) begin
+            eng_set   <= s2_drop_all ? 5'd0 : s2_drop_page[4:0];
+            eng_state <= ENG_DR_RD;
+          end else if (start_fill) begin
+            eng_set <= fill_page[4:0];
+            if (~fill_stale)
+              eng_state <= ENG_FL_RD;
+          end else if (start_look) begin
+            eng_set <= lr_page[4:0];
+            if (lr_found)
+              eng_state <= ENG_LK_RD;
+          end
+        end
+        ENG_LK_RD:  eng_state <= ENG_LK_CMP;
+        ENG_LK_CMP: eng_state <= ENG_LK_RES;
+        ENG_LK_RES: eng_state <= ENG_IDLE;
+        ENG_FL_RD:  eng_state <= ENG_FL_CMP;
+        ENG_FL_CMP: eng_state <= ENG_FL_WR;
+        ENG_FL_WR: begin
+          fill_pointer <= fill_pointer + 2'd1;
+          eng_state    <= ENG_IDLE;
+        end
+        ENG_DR_RD:  eng_state <= ENG_DR_WR;
+        ENG_DR_WR: begin
+          if (drop_retry) begin
+            eng_state <= ENG_DR_RD;
+          end else if (drop_last) begin
+            s2_drop_done <= 1'b1;
+            eng_state    <= ENG_IDLE;
+          end else begin
+            eng_set   <= eng_set + 5'd1;
+            eng_state <= ENG_DR_RD;
+          end
+        end
+        default: eng_state <= ENG_IDLE;
+      endcase
+    end
+  end
+
+  // operands of the engine
+  always @(posedge clk) begin
+    if (start_drop) begin
+      drop_mask <= s2_drop_all ? s2_drop_slots : drop_did_mask;
+      drop_all  <= s2_drop_all;
+      drop_tag  <= s2_drop_page[19:5];
+    end
+    if (start_fill) begin
+      eng_walk <= fill_walk;
+      eng_slot <= fill_slot;
+      eng_page <= fill_page;
+      eng_hpn  <= fill_hpn;
+    end else if (start_look) begin
+      eng_walk <= lr_walk;
+      eng_key  <= lr_key;
+      eng_slot <= lr_slot;
+      eng_page <= lr_page;
+      eng_s2b  <= lr_s2b;
+    end
+  end
+
+  always @(posedge clk) begin
+    lk_stale <= (eng_walk <= LAST) & trk_stale[eng_walk];
+    if (eng_state == ENG_LK_CMP) begin
+      found_hit      <= look_any;
+      found_hpn      <= look_hpn;
+      found_err      <= look_err;
+      found_err_way  <= look_err_way;
+      found_err_data <= look_err_data;
+    end
+    if (eng_state == ENG_LK_RD)
+      found_err <= 1'b0;
+    if (eng_state == ENG_FL_CMP) begin
+      fill_way     <= fill_pick;
+      fill_way_err <= fill_pick_err;
+    end
+  end
+
+  // stale flag of a lookup, sampled in the compare cycle
+  reg lk_stale_res;
+
+  always @(posedge clk) begin
+    if (eng_state == ENG_LK_CMP)
+      lk_stale_res <= lk_stale;
+  end
+
+  // fill request register
+  wire       act_fill;
+  wire [6:0] act_fill_walk;
+  wire [3:0] act_fill_slot;
+  wire [19:0] act_fill_page;
+  wire [35:0] act_fill_hpn;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      fill_valid <= 1'b0;
+      fill_aged  <= 1'b0;
+    end else if (start_fill) begin
+      fill_valid <= 1'b0;
+      fill_aged  <= 1'b0;
+    end else if (act_fill & ~fill_valid) begin
+      fill_valid <= 1'b1;
+      fill_aged  <= 1'b0;
+    end else begin
+      fill_aged <= fill_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (act_fill & ~fill_valid) begin
+      fill_walk <= act_fill_walk;
+      fill_slot <= act_fill_slot;
+      fill_page <= act_fill_page;
+      fill_hpn  <= act_fill_hpn;
+    end
+    fill_stale <= (fill_walk <= LAST) & trk_stale[fill_walk];
+  end
+
+  // lookup result register
+  wire res_take;
+  wire res_load = (start_look & ~lr_found) | (eng_state == ENG_LK_RES);
+
+  always @(posedge clk) begin
+    if (rst)
+      res_valid <= 1'b0;
+    else if (res_load)
+      res_valid <= 1'b1;
+    else if (res_take)
+      res_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (start_look & ~lr_found) begin
+      res_walk  <= lr_walk;
+      res_key   <= lr_key;
+      res_slot  <= lr_slot;
+      res_page  <= lr_page[19:1];
+      res_s2b   <= lr_s2b;
+      res_fault <= 1'b1;
+      res_hit   <= 1'b0;
+      res_stale <= 1'b0;
+    end else if (eng_state == ENG_LK_RES) begin
+      res_walk  <= eng_walk;
+      res_key   <= eng_key;
+      res_slot  <= eng_slot;
+      res_page  <= eng_page[19:1];
+      res_s2b   <= eng_s2b;
+      res_fault <= 1'b0;
+      res_hit   <= found_hit;
+      res_stale <= lk_stale_res;
+    end
+    res_hpn <= found_hpn;
+  end
+
+  // macro pins
+  reg  [3:0]  tag_ce;
+  reg  [3:0]  tag_we;
+  reg  [45:0] tag_wd     [0:3];
+  reg  [3:0]  data_ce;
+  reg  [3:0]  data_we;
+  reg  [45:0] data_wd;
+  reg         tag_inject;
+  reg         data_inject;
+  reg  [3:0]  tag_write_first;
+
+  wire [45:0] fill_tag_word  = {1'b0, 25'd0, 1'b1, eng_slot, eng_page[19:5]};
+  wire        fill_tag_par   = ^fill_tag_word;
+  wire [45:0] fill_data_word = {1'b0, 9'd0, eng_hpn};
+  wire        fill_data_par  = ^fill_data_word;
+
+  always @* begin
+    tag_ce      = 4'd0;
+    tag_we      = 4'd0;
+    data_ce     = 4'd0;
+    data_we     = 4'd0;
+    data_wd     = {fill_data_par ^ inject_arm[1], fill_data_word[44:0]};
+    data_inject = 1'b0;
+    for (i = 0; i < 4; i = i + 1)
+      tag_wd[i] = 46'd0;
+    case (eng_state)
+      ENG_SWEEP: begin
+        tag_ce = 4'hf;
+        tag_we = 4'hf;
+      end
+      ENG_LK_RD: begin
+        tag_ce  = 4'hf;
+        data_ce = 4'hf;
+      end
+      ENG_LK_RES: begin
+        if (found_err) begin
+          tag_ce[found_err_way] = 1'b1;
+          tag_we[found_err_way] = 1'b1;
+        end
+      end
+      ENG_FL_RD: begin
+        tag_ce = 4'hf;
+      end
+      ENG_FL_WR: begin
+        tag_ce[fill_way]  = 1'b1;
+        tag_we[fill_way]  = 1'b1;
+        data_ce[fill_way] = 1'b1;
+        data_we[fill_way] = 1'b1;
+        data_inject       = inject_arm[1];
+        tag_wd[fill_way]  = {fill_tag_par, fill_tag_word[44:0]};
+      end
+      ENG_DR_RD: begin
+        tag_ce = 4'hf;
+      end
+      ENG_DR_WR: begin
+        if (~drop_retry) begin
+          tag_ce = drop_hit;
+          tag_we = drop_hit;
+        end
+      end
+      default: begin
+        tag_ce = 4'd0;
+      end
+    endcase
+
+    // an armed injection inverts the parity of the lowest way written
+    tag_write_first = tag_we & ~(tag_we - 4'd1);
+    tag_inject      = inject_arm[0] & (|tag_we) & (eng_state != ENG_SWEEP);
+    for (i = 0; i < 4; i = i + 1) begin
+      if (tag_inject & tag_write_first[i])
+        tag_wd[i][45] = ~tag_wd[i][45];
+    end
+  end
+
+  genvar way;
+  generate
+    for (way = 0; way < 4; way = way + 1) begin : g_way
+      iru_sram_s2 u_s2tag (
+        .clk     (clk),
+        .ce_in   (tag_ce[way]),
+        .we_in   (tag_we[way]),
+        .addr_in (eng_set),
+        .wd_in   (tag_wd[way]),
+        .rd_out  (tag_rd[way])
+      );
+
+      iru_sram_s2 u_s2data (
+        .clk     (clk),
+        .ce_in   (data_ce[way]),
+        .we_in   (data_we[way]),
+        .addr_in (eng_set),
+        .wd_in   (data_wd),
+        .rd_out  (data_rd[way])
+      );
+    end
+  endgenerate
+
+  // parity reports of the second-stage arrays
+  wire        eev_lookup = (eng_state == ENG_LK_RES) & found_err;
+  wire        eev_fill   = (eng_state == ENG_FL_WR) & fill_way_err;
+  wire        eev_drop   = (eng_state == ENG_DR_WR) & drop_err & ~eev_valid;
+  wire [3:0]  eev_array  = (eev_lookup & found_err_data) ? 4'd3 : 4'd2;
+  wire [1:0]  eev_way    = eev_lookup ? found_err_way : eev_fill ? fill_way : drop_err_way;
+
+  always @(posedge clk) begin
+    if (rst)
+      eev_valid <= 1'b0;
+    else if (eev_lookup | eev_fill | eev_drop)
+      eev_valid <= 1'b1;
+    else if (eev_taken)
+      eev_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (eev_lookup | eev_fill | eev_drop)
+      eev_data <= {4'd2, eev_array, 6'd0, eev_way, 8'd0, 3'd0, eng_set, 32'd0};
+  end
+
+  // second-stage keys go to the tracker in the read cycle
+  assign walk_gkey_valid = (eng_state == ENG_LK_RD);
+  assign walk_gkey_walk  = eng_walk;
+  assign walk_gkey       = {eng_key[31:16], eng_page};
+
+  // ---------------------------------------------------------------
+  // read data path: port buffer, then the walk's state by ID
+  wire         rq_valid;
+  wire         rq_ready;
+  wire [137:0] rq_data;
+
+  iru_skid #(.WIDTH(138)) u_rport (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (axi_rvalid),
+    .in_ready  (axi_rready),
+    .in_data   ({axi_rid, axi_rresp, axi_rlast, axi_rdata}),
+    .out_valid (rq_valid),
+    .out_ready (rq_ready),
+    .out_data  (rq_data)
+  );
+
+  wire [6:0]   rq_walk  = rq_data[137:131];
+  wire         rq_range = (rq_walk <= LAST);
+
+  reg          r2_valid;
+  reg  [6:0]   r2_walk;
+  reg          r2_resp_error;
+  reg          r2_last;
+  reg  [127:0] r2_data;
+  reg          r2_out;
+  reg  [1:0]   r2_phase;
+  reg          r2_stale;
+  reg  [31:0]  r2_key;
+  reg  [3:0]   r2_slot;
+  reg          r2_par0;
+  reg          r2_par1;
+  wire         r2_take;
+
+  assign rq_ready = ~r2_valid | r2_take;
+
+  always @(posedge clk) begin
+    if (rst)
+      r2_valid <= 1'b0;
+    else if (rq_ready)
+      r2_valid <= rq_valid;
+  end
+
+  always @(posedge clk) begin
+    if (rq_ready) begin
+      r2_walk  <= rq_walk;
+      r2_resp_error <= |rq_data[130:129];
+      r2_last  <= rq_data[128];
+      r2_data  <= rq_data[127:0];
+      r2_out   <= rq_range & walk_out[rq_walk[AW-1:0]];
+      r2_phase <= walk_phase[rq_walk[AW-1:0]];
+      r2_stale <= rq_range & trk_stale[rq_walk];
+      r2_key   <= walk_key[rq_walk[AW-1:0]];
+      r2_slot  <= walk_slot[rq_walk[AW-1:0]];
+      r2_par0  <= walk_par0[rq_walk[AW-1:0]];
+      r2_par1  <= walk_par1[rq_walk[AW-1:0]];
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // walk actions, one a cycle: lookup result, read data, walk start
+  wire sel_res   = res_valid;
+  wire sel_r2    = ~res_valid & r2_valid;
+  wire sel_start = ~res_valid & ~r2_valid & start_valid;
+
+  // read data checks
+  wire [19:0]  r2_gtb       = cfg_slot_gtb[20*r2_slot+:20];
+  wire         r2_half      = r2_gtb[0] ^ r2_key[8];
+  // descriptor bits 11:1 and 63:48 are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [63:0]  r2_desc      = r2_half ? r2_data[127:64] : r2_data[63:0];
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire [35:0]  r2_desc_hpn  = r2_desc[47:12];
+  wire         r2_error     = r2_resp_error | ~r2_last;
+  wire         guest_bad    = (|r2_data[7:1]) | (|r2_data[31:28]) | (|r2_data[127:50]) | (&r2_data[49:48]);
+  wire [15:0]  r2_hindex    = {r2_slot, r2_data[27:16]};
+  wire [35:0]  host_line    = cfg_htb + {28'd0, r2_hindex[15:8]};
+
+  reg          act_go;
+  reg          act_restart;
+  reg          act_cmp;
+  reg  [3:0]   act_reason;
+  reg          act_push;
+  reg  [43:0]  act_push_addr;
+  reg  [1:0]   act_phase;
+  reg          act_phase_write;
+  reg          act_slot_write;
+  reg          act_out_clear;
+  reg          act_hkey;
+  reg          act_fill_req;
+  reg          act_ctx_start;
+  reg          act_ctx_host;
+  reg          act_ctx_guest;
+  reg  [6:0]   act_walk;
+
+  always @* begin
+    act_go          = 1'b0;
+    act_restart     = 1'b0;
+    act_cmp         = 1'b0;
+    act_reason      = 4'd0;
+    act_push        = 1'b0;
+    act_push_addr   = 44'd0;
+    act_phase       = PHASE_NONE;
+    act_phase_write = 1'b0;
+    act_slot_write  = 1'b0;
+    act_out_clear   = 1'b0;
+    act_hkey        = 1'b0;
+    act_fill_req    = 1'b0;
+    act_ctx_start   = 1'b0;
+    act_ctx_host    = 1'b0;
+    act_ctx_guest   = 1'b0;
+    act_walk        = sel_res ? res_walk : sel_r2 ? r2_walk : start_walk;
+
+    if (sel_res) begin
+      if (res_fault) begin
+        act_cmp    = 1'b1;
+        act_reason = REASON_SLOT;
+      end else if (res_stale) begin
+        act_restart = 1'b1;
+      end else if (res_hit) begin
+        act_push        = 1'b1;
+        act_push_addr   = {res_hpn, res_key[7:0]};
+        act_phase       = PHASE_GUEST;
+        act_phase_write = 1'b1;
+        act_slot_write  = 1'b1;
+        act_ctx_host    = 1'b1;
+      end else begin
+        act_push        = 1'b1;
+        act_push_addr   = {res_s2b + {25'd0, res_page[19:9]}, res_page[8:1]};
+        act_phase       = PHASE_DESC;
+        act_phase_write = 1'b1;
+        act_slot_write  = 1'b1;
+      end
+    end else if (sel_r2) begin
+      act_out_clear = r2_out;
+      if (~r2_out) begin
+        act_go = 1'b1;
+      end else if (r2_stale) begin
+        act_restart = 1'b1;
+      end else if (r2_error) begin
+        act_cmp    = 1'b1;
+        act_reason = REASON_AXI;
+      end else begin
+        case (r2_phase)
+          PHASE_DESC: begin
+            if (~r2_desc[0]) begin
+              act_cmp    = 1'b1;
+              act_reason = REASON_DESC;
+            end else begin
+              act_push        = 1'b1;
+              act_push_addr   = {r2_desc_hpn, r2_key[7:0]};
+              act_phase       = PHASE_GUEST;
+              act_phase_write = 1'b1;
+              act_ctx_host    = 1'b1;
+              act_fill_req    = 1'b1;
+            end
+          end
+          PHASE_GUEST: begin
+            if (~r2_data[0]) begin
+              act_cmp    = 1'b1;
+              act_reason = REASON_GUEST;
+            end else if (guest_bad) begin
+              act_cmp    = 1'b1;
+              act_reason = REASON_RSVD;
+            end else begin
+              act_push        = 1'b1;
+              act_push_addr   = {host_line, r2_hindex[7:0]};
+              act_phase       = PHASE_HOST;
+              act_phase_write = 1'b1;
+              act_ctx_guest   = 1'b1;
+              act_hkey        = 1'b1;
+            end
+          end
+          PHASE_HOST: begin
+            act_cmp = 1'b1;
+          end
+          default: begin
+            act_go = 1'b1;
+          end
+        endcase
+      end
+    end else if (sel_start) begin
+      act_ctx_start = 1'b1;
+    end
+
+    if (act_restart)
+      act_go = ~done_valid;
+    else if (act_cmp)
+      act_go = cmp_ready;
+    else if (sel_res | sel_start | act_push)
+      act_go = 1'b1;
+  end
+
+  assign res_take = sel_res & act_go;
+  assign r2_take  = sel_r2 & act_go;
+
+  assign act_fill      = act_go & act_fill_req;
+  assign act_fill_walk = r2_walk;
+  assign act_fill_slot = r2_slot;
+  assign act_fill_page = r2_gtb + {12'd0, r2_key[15:8]};
+  assign act_fill_hpn  = r2_desc_hpn;
+
+  // walk start register
+  always @(posedge clk) begin
+    if (rst)
+      start_valid <= 1'b0;
+    else if (walk_start_valid & ~start_valid)
+      start_valid <= 1'b1;
+    else if (sel_start & act_go)
+      start_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (walk_start_valid & ~start_valid) begin
+      start_walk    <= walk_start_walk;
+      start_key     <= walk_start_key;
+      start_rid     <= walk_start_rid;
+      start_data_hi <= walk_start_data_hi;
+    end
+  end
+
+  // restarts and tracker notices
+  assign walk_restart_valid = done_valid | (act_go & act_restart);
+  assign walk_restart_walk  = done_valid ? done_walk : act_walk;
+
+  assign walk_hkey_valid = act_go & act_hkey;
+  assign walk_hkey_walk  = r2_walk;
+  assign walk_hkey       = r2_hindex;
+
+  // composer requests
+  assign cmp_valid  = act_go & act_cmp;
+  assign cmp_walk   = act_walk;
+  assign cmp_reason = act_reason;
+  assign cmp_key    = sel_res ? res_key : r2_key;
+  assign cmp_slot   = sel_res ? res_slot : r2_slot;
+  assign cmp_host   = r2_data;
+
+  // ---------------------------------------------------------------
+  // walk context: word 0 in half 0, word 1 in half 1
+  wire         ctx_inject = inject_arm[2];
+  wire [63:0]  start_word0 = {1'b0, 31'd0, start_data_hi, start_rid};
+  wire         start_par0  = ^start_word0 ^ ctx_inject;
+  wire [63:0]  host_word1  = {1'b0, 11'd0, (sel_res ? res_hpn : r2_desc_hpn), 16'd0};
+  wire         host_par1   = ^host_word1 ^ ctx_inject;
+  wire [25:0]  guest_fields = {r2_data[49:48], r2_data[31:16], r2_data[15:8]};
+  wire         guest_par0  = r2_par0 ^ (^guest_fields) ^ ctx_inject;
+  wire         guest_par1  = r2_par1 ^ (^r2_data[47:32]);
+
+  reg          ctx_wen0;
+  reg          ctx_wen1;
+  reg  [63:0]  ctx_wdata0;
+  reg  [63:0]  ctx_wdata1;
+  reg  [63:0]  ctx_wmask0;
+  reg  [63:0]  ctx_wmask1;
+
+  always @* begin
+    ctx_wen0   = 1'b0;
+    ctx_wen1   = 1'b0;
+    ctx_wdata0 = 64'd0;
+    ctx_wdata1 = 64'd0;
+    ctx_wmask0 = 64'd0;
+    ctx_wmask1 = 64'd0;
+    if (act_go & act_ctx_start) begin
+      ctx_wen0   = 1'b1;
+      ctx_wen1   = 1'b1;
+      ctx_wdata0 = {start_par0, start_word0[62:0]};
+      ctx_wmask0 = {64{1'b1}};
+      ctx_wmask1 = {64{1'b1}};
+    end else if (act_go & act_ctx_host) begin
+      ctx_wen1   = 1'b1;
+      ctx_wdata1 = {host_par1, host_word1[62:0]};
+      ctx_wmask1 = {64{1'b1}};
+    end else if (act_go & act_ctx_guest) begin
+      ctx_wen0   = 1'b1;
+      ctx_wen1   = 1'b1;
+      ctx_wdata0 = {guest_par0, 5'd0, guest_fields, 32'd0};
+      ctx_wmask0 = {1'b1, 5'd0, {26{1'b1}}, 32'd0};
+      ctx_wdata1 = {guest_par1, 47'd0, r2_data[47:32]};
+      ctx_wmask1 = {1'b1, 47'd0, {16{1'b1}}};
+    end
+  end
+
+  wire [63:0] ctx_wdata [0:1];
+  wire [63:0] ctx_wmask [0:1];
+  wire [1:0]  ctx_wen;
+  wire [63:0] ctx_rword [0:1];
+
+  assign ctx_wdata[0] = ctx_wdata0;
+  assign ctx_wdata[1] = ctx_wdata1;
+  assign ctx_wmask[0] = ctx_wmask0;
+  assign ctx_wmask[1] = ctx_wmask1;
+  assign ctx_wen      = {ctx_wen1, ctx_wen0};
+
+  // the composer takes the word in the cycle after its request
+  genvar half;
+  generate
+    for (half = 0; half < 2; half = half + 1) begin : g_half
+      iru_sram_ctx u_ctx (
+        .clk       (clk),
+        .ren_in    (sel_res | sel_r2),
+        .raddr_in  (act_walk),
+        .rdata_out (ctx_rword[half]),
+        .wen_in    (ctx_wen[half]),
+        .waddr_in  (act_walk),
+        .wdata_in  (ctx_wdata[half]),
+        .wmask_in  (ctx_wmask[half])
+      );
+    end
+  endgenerate
+
+  assign ctx_rdata = {ctx_rword[1], ctx_rword[0]};
+
+  wire ctx_write = ctx_wen0 | ctx_wen1;
+
+  assign inject_take = {ctx_write & ctx_inject,
+                        data_inject,
+                        tag_inject};
+
+  // ---------------------------------------------------------------
+  // per-walk state updates
+  always @(posedge clk) begin
+    if (act_go & act_ctx_start)
+      walk_key[start_walk[AW-1:0]] <= start_key;
+    if (act_go & act_slot_write)
+      walk_slot[res_walk[AW-1:0]] <= res_slot;
+    if (act_go & act_ctx_start)
+      walk_phase[start_walk[AW-1:0]] <= PHASE_NONE;
+    else if (act_go & act_phase_write)
+      walk_phase[act_walk[AW-1:0]] <= act_phase;
+  end
+
+  always @(posedge clk) begin
+    if (act_go & act_ctx_start)
+      walk_par0[start_walk[AW-1:0]] <= start_par0;
+    else if (act_go & act_ctx_guest & ctx_inject)
+      walk_par0[r2_walk[AW-1:0]] <= ~r2_par0;
+    if (act_go & act_ctx_host)
+      walk_par1[act_walk[AW-1:0]] <= host_par1;
+  end
+
+  // a read is outstanding from its address handshake to its data
+  reg        ar_fire_q;
+  reg  [6:0] ar_fire_walk;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      walk_out    <= {N{1'b0}};
+      need_lookup <= {N{1'b0}};
+    end else begin
+      for (i = 0; i < N; i = i + 1) begin
+        if (ar_fire_q && ar_fire_walk == i[6:0])
+          walk_out[i] <= 1'b1;
+        else if (act_go && act_out_clear && r2_walk == i[6:0])
+          walk_out[i] <= 1'b0;
+        if ((done_valid && done_walk == i[6:0]) ||
+            (act_go && act_restart && ~done_valid && act_walk == i[6:0]) ||
+            (act_go && act_ctx_start && start_walk == i[6:0]))
+          need_lookup[i] <= 1'b1;
+        else if (pick_take && pick_walk == i[6:0])
+          need_lookup[i] <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // read requests: one queue entry per walk at most, so it never fills
+  reg  [6:0]  arq_walk [0:N-1];
+  reg  [43:0] arq_addr [0:N-1];
+  reg  [6:0]  arq_write;
+  reg  [6:0]  arq_read;
+  reg  [7:0]  arq_count;
+  reg         push_valid;
+  reg  [6:0]  push_walk;
+  reg  [43:0] push_addr;
+  wire        arq_pop;
+  wire        ar_skid_ready;
+
+  always @(posedge clk) begin
+    if (rst)
+      push_valid <= 1'b0;
+    else
+      push_valid <= act_go & act_push;
+  end
+
+  always @(posedge clk) begin
+    push_walk <= act_walk;
+    push_addr <= act_push_addr;
+  end
+
+  assign arq_pop = (arq_count != 8'd0) & ar_skid_ready;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      arq_write <= 7'd0;
+      arq_read  <= 7'd0;
+      arq_count <= 8'd0;
+    end else begin
+      if (push_valid)
+        arq_write <= (arq_write == LAST) ? 7'd0 : arq_write + 7'd1;
+      if (arq_pop)
+        arq_read <= (arq_read == LAST) ? 7'd0 : arq_read + 7'd1;
+      if (push_valid & ~arq_pop)
+        arq_count <= arq_count + 8'd1;
+      else if (arq_pop & ~push_valid)
+        arq_count <= arq_count - 8'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (push_valid) begin
+      arq_walk[arq_write[AW-1:0]] <= push_walk;
+      arq_addr[arq_write[AW-1:0]] <= push_addr;
+    end
+  end
+
+  wire [50:0] ar_out;
+
+  iru_skid #(.WIDTH(51)) u_arport (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (arq_count != 8'd0),
+    .in_ready  (ar_skid_ready),
+    .in_data   ({arq_walk[arq_read[AW-1:0]], arq_addr[arq_read[AW-1:0]]}),
+    .out_valid (axi_arvalid),
+    .out_ready (axi_arready),
+    .out_data  (ar_out)
+  );
+
+  assign axi_arid   = ar_out[50:44];
+  assign axi_araddr = {ar_out[43:0], 4'd0};
+
+  always @(posedge clk) begin
+    if (rst)
+      ar_fire_q <= 1'b0;
+    else
+      ar_fire_q <= axi_arvalid & axi_arready;
+  end
+
+  always @(posedge clk) begin
+    ar_fire_walk <= axi_arid;
+  end
+
+  // ---------------------------------------------------------------
+  // event source: composer records first, then parity reports
+  wire evt_open = ~evt_valid | evt_ready;
+
+  assign cmp_evt_ready = evt_open;
+  assign eev_taken     = evt_open & ~cmp_evt_valid;
+
+  always @(posedge clk) begin
+    if (rst)
+      evt_valid <= 1'b0;
+    else if (evt_open)
+      evt_valid <= cmp_evt_valid | eev_valid;
+  end
+
+  always @(posedge clk) begin
+    if (evt_open)
+      evt_data <= cmp_evt_valid ? cmp_evt_data : eev_data;
+  end
+
+endmodule
