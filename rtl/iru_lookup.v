@@ -99,6 +99,9 @@ module iru_lookup (
   localparam [2:0] OP_CLEAR     = 3'd6;
   localparam [2:0] OP_FAULT     = 3'd7;
 
+  // parity is odd, so an empty tag has its parity bit set
+  localparam [33:0] EMPTY_TAG = {1'b1, 33'd0};
+
   localparam [3:0] IRQ_CREDITS   = 4'd10;
   localparam [3:0] EVENT_CREDITS = 4'd10;
   localparam [4:0] REPLAY_SLOTS  = 5'd16;
@@ -370,8 +373,8 @@ module iru_lookup (
 
   assign inject_take = {entry_inject, |tag_inject};
 
-  wire [33:0]  install_tag   = {^{1'b1, c1_key}, 1'b1, c1_key};
-  wire [127:0] install_entry = {^ins_entry ^ entry_inject, ins_entry};
+  wire [33:0]  install_tag   = {~^{1'b1, c1_key}, 1'b1, c1_key};
+  wire [127:0] install_entry = {~^ins_entry ^ entry_inject, ins_entry};
 
   assign write_valid = c1_install;
   assign write_walk  = ins_walk;
@@ -422,7 +425,7 @@ module iru_lookup (
         .ce_in   (tag_read[w] | tag_write[w]),
         .we_in   (tag_write[w]),
         .addr_in (c1_set),
-        .wd_in   ((install_write & install_way_bit[w] ? install_tag : 34'd0) ^ {tag_inject[w], 33'd0}),
+        .wd_in   ((install_write & install_way_bit[w] ? install_tag : EMPTY_TAG) ^ {tag_inject[w], 33'd0}),
         .rd_out  (tag_word)
       );
 
@@ -437,7 +440,7 @@ module iru_lookup (
 
       // compare and parity on the raw outputs
       wire c2_reads   = (c2_op == OP_LOOKUP) | (c2_op == OP_SWEEP);
-      wire word_error = ^tag_word;
+      wire word_error = ~^tag_word;
       wire did_match  = (sweep_match_valid[0] & (tag_word[31:16] == sweep_match_did[15:0]))
                       | (sweep_match_valid[1] & (tag_word[31:16] == sweep_match_did[31:16]));
 
@@ -544,7 +547,7 @@ module iru_lookup (
   wire         c4_install = (c4_op == OP_INSTALL);
   wire [127:0] merged    = c4_install ? {1'b0, ins_entry}
                                       : c4_pairs[127:0] | c4_pairs[255:128] | c4_pairs[383:256] | c4_pairs[511:384];
-  wire         entry_error = c4_lookup & c4_hit & (^merged);
+  wire         entry_error = c4_lookup & c4_hit & ~(^merged);
 
   wire [15:0] source_id   = merged[106:91];
   wire [1:0]  source_type = merged[108:107];
