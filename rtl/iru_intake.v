@@ -80,6 +80,8 @@ module iru_intake (
   // read side
   wire [3:0] write_gray_sync;
 
+  reg  [3:0] write_gray_late;
+
   iru_sync #(.WIDTH(4)) u_write_sync (
     .clk    (clk),
     .arst_n (1'b1),
@@ -87,9 +89,15 @@ module iru_intake (
     .q      (write_gray_sync)
   );
 
-  // The reset gates the valid directly: the cross-domain reset copy asserts
-  // before the other side's pointer can move, so no emptied word is shown.
-  assign head_valid = (read_gray != write_gray_sync) & ~core_side_rst;
+  // The write pointer takes one stage more than the fabric reset's copy in
+  // this domain, so a pointer cleared by a fabric reset is never seen before
+  // that reset, even when the reset copy resolves a cycle late. The reset
+  // gates the valid directly for the same reason.
+  always @(posedge clk) begin
+    write_gray_late <= write_gray_sync;
+  end
+
+  assign head_valid = (read_gray != write_gray_late) & ~core_side_rst;
 
   wire       pop           = head_valid & head_ready;
   wire [3:0] read_bin_next = read_bin + 4'd1;
