@@ -10,7 +10,10 @@ module iru_walker #(
   input      [6:0]   walk_start_walk,
   input      [31:0]  walk_start_key,
   input      [15:0]  walk_start_rid,
+  // the context keeps no MSI data bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input      [15:0]  walk_start_data_hi,
+  /* verilator lint_on UNUSEDSIGNAL */
   output             walk_gkey_valid,
   output     [6:0]   walk_gkey_walk,
   output     [35:0]  walk_gkey,
@@ -32,7 +35,10 @@ module iru_walker #(
   output             s2_drop_ready,
   input              s2_drop_all,
   input      [15:0]  s2_drop_slots,
+  // a page drop matches the page in every slot
+  /* verilator lint_off UNUSEDSIGNAL */
   input      [15:0]  s2_drop_did,
+  /* verilator lint_on UNUSEDSIGNAL */
   input      [19:0]  s2_drop_page,
   output reg         s2_drop_done,
 
@@ -101,6 +107,7 @@ module iru_walker #(
   localparam [3:0] ENG_FL_WR  = 4'd7;
   localparam [3:0] ENG_DR_RD  = 4'd8;
   localparam [3:0] ENG_DR_WR  = 4'd9;
+  localparam [3:0] ENG_REPORT = 4'd10;
 
   integer i;
 
@@ -109,8 +116,6 @@ module iru_walker #(
   reg  [3:0]   walk_slot  [0:N-1];
   reg  [1:0]   walk_phase [0:N-1];
   reg  [N-1:0] walk_out;
-  reg  [N-1:0] walk_par0;
-  reg  [N-1:0] walk_par1;
   reg  [N-1:0] need_lookup;
 
   // ---------------------------------------------------------------
@@ -119,7 +124,6 @@ module iru_walker #(
   reg  [6:0]   start_walk;
   reg  [31:0]  start_key;
   reg  [15:0]  start_rid;
-  reg  [15:0]  start_data_hi;
 
   assign walk_start_ready = ~start_valid;
 
@@ -270,7 +274,11 @@ module iru_walker #(
 
   // ---------------------------------------------------------------
   // second-stage cache engine
+  localparam [45:0] EMPTY_WORD = {1'b1, 45'd0};
+
   reg  [3:0]   eng_state;
+  reg  [3:0]   eng_return;
+  reg          eng_return_done;
   reg  [4:0]   eng_set;
   reg  [6:0]   eng_walk;
   reg  [31:0]  eng_key;
@@ -278,11 +286,12 @@ module iru_walker #(
   reg  [19:0]  eng_page;
   reg  [35:0]  eng_s2b;
   reg  [35:0]  eng_hpn;
+  reg  [N-1:0] eng_onehot;
   reg  [15:0]  drop_mask;
   reg          drop_all;
   reg  [14:0]  drop_tag;
   reg          hold_q;
-  reg  [1:0]   fill_pointer;
+  reg  [1:0]   fill_pointer [0:31];
 
   // fill request
   reg          fill_valid;
@@ -297,11 +306,14 @@ module iru_walker #(
   reg          lk_stale;
   reg          found_hit;
   reg  [35:0]  found_hpn;
-  reg          found_err;
-  reg  [1:0]   found_err_way;
-  reg          found_err_data;
+  reg  [3:0]   found_kill;
+  reg  [3:0]   found_tag_bad;
+  reg  [3:0]   found_data_bad;
   reg  [1:0]   fill_way;
-  reg          fill_way_err;
+
+  // parity reports still to send
+  reg  [3:0]   report_tag;
+  reg  [3:0]   report_data;
 
   // lookup result
   reg          res_valid;
@@ -323,23 +335,16 @@ module iru_walker #(
   wire [45:0]  tag_rd  [0:3];
   wire [45:0]  data_rd [0:3];
 
+  wire         eng_idle   = (eng_state == ENG_IDLE);
   wire         own_ok     = ~s2_hold & ~hold_q;
-  wire         start_drop = (eng_state == ENG_IDLE) & s2_drop_valid & ~eev_valid;
-  wire         start_fill = (eng_state == ENG_IDLE) & ~s2_drop_valid & own_ok & fill_valid & fill_aged & ~eev_valid;
-  wire         start_look = (eng_state == ENG_IDLE) & ~s2_drop_valid & own_ok & ~(fill_valid & fill_aged) & lr_valid & ~res_valid & ~eev_valid;
+  wire         start_drop = eng_idle & s2_drop_valid;
+  wire         start_fill = eng_idle & ~s2_drop_valid & own_ok & fill_valid & fill_aged;
+  wire         start_look = eng_idle & ~s2_drop_valid & own_ok & ~(fill_valid & fill_aged) & lr_valid & ~res_valid;
 
   assign lr_take       = start_look;
-  assign s2_drop_ready = (eng_state == ENG_IDLE) & ~eev_valid;
+  assign s2_drop_ready = eng_idle;
 
-  // slots that a page drop names
-  reg  [15:0] drop_did_mask;
-
-  always @* begin
-    for (i = 0; i < 16; i = i + 1)
-      drop_did_mask[i] = (cfg_slot_did[16*i+:16] == s2_drop_did);
-  end
-
-  // tag checks on the raw macro outputs
+  // checks on the raw macro outputs; parity is odd
   reg  [3:0]  tag_bad;
   reg  [3:0]  tag_match;
   reg  [3:0]  data_bad;
@@ -348,93 +353,54 @@ module iru_walker #(
 
   always @* begin
     for (i = 0; i < 4; i = i + 1) begin
-      tag_bad[i]   = ^tag_rd[i];
-      data_bad[i]  = ^data_rd[i];
-      tag_match[i] = tag_rd[i][19] & (tag_rd[i][14:0] == eng_page[19:5]) & (tag_rd[i][18:15] == eng_slot);
-      tag_free[i]  = ~tag_rd[i][19];
-      drop_hit[i]  = tag_bad[i] | (tag_rd[i][19] & drop_mask[tag_rd[i][18:15]] & (drop_all | tag_rd[i][14:0] == drop_tag));
+      tag_bad[i]   = ~^tag_rd[i];
+      data_bad[i]  = ~^data_rd[i];
+      tag_match[i] = ~tag_bad[i] & tag_rd[i][19] & (tag_rd[i][14:0] == eng_page[19:5]) & (tag_rd[i][18:15] == eng_slot);
+      tag_free[i]  = tag_bad[i] | ~tag_rd[i][19];
+      drop_hit[i]  = tag_bad[i] | (tag_rd[i][19] & (drop_all ? drop_mask[tag_rd[i][18:15]] : tag_rd[i][14:0] == drop_tag));
     end
   end
 
-  // lookup compare
-  reg  [3:0]  look_hit;
+  // lookup: the lowest matching way with good data hits
   reg         look_any;
   reg  [35:0] look_hpn;
-  reg         look_err;
-  reg  [1:0]  look_err_way;
-  reg         look_err_data;
 
   always @* begin
-    look_hit = tag_match & ~tag_bad;
-    look_any      = 1'b0;
-    look_hpn      = 36'd0;
-    look_err      = 1'b0;
-    look_err_way  = 2'd0;
-    look_err_data = 1'b0;
+    look_any = 1'b0;
+    look_hpn = 36'd0;
     for (i = 3; i >= 0; i = i - 1) begin
-      if (look_hit[i]) begin
-        look_any = ~data_bad[i];
+      if (tag_match[i] & ~data_bad[i]) begin
+        look_any = 1'b1;
         look_hpn = data_rd[i][35:0];
       end
     end
-    for (i = 3; i >= 0; i = i - 1) begin
-      if (tag_bad[i] | (look_hit[i] & data_bad[i])) begin
-        look_err      = 1'b1;
-        look_err_way  = i[1:0];
-        look_err_data = ~tag_bad[i];
-      end
-    end
   end
 
-  // fill victim: the page's own way, else a way with an error, else a free
-  // way, else round robin
+  // fill victim: the page's own way, else a free way, else round robin
   reg  [1:0]  fill_pick;
-  reg         fill_pick_err;
 
   always @* begin
-    fill_pick     = fill_pointer;
-    fill_pick_err = 1'b0;
+    fill_pick = fill_pointer[eng_set];
     for (i = 3; i >= 0; i = i - 1) begin
-      if (tag_free[i] & ~tag_bad[i])
+      if (tag_free[i])
         fill_pick = i[1:0];
     end
     for (i = 3; i >= 0; i = i - 1) begin
-      if (tag_bad[i]) begin
-        fill_pick     = i[1:0];
-        fill_pick_err = 1'b1;
-      end
-    end
-    for (i = 3; i >= 0; i = i - 1) begin
-      if (tag_match[i] & ~tag_bad[i]) begin
-        fill_pick     = i[1:0];
-        fill_pick_err = 1'b0;
-      end
+      if (tag_match[i])
+        fill_pick = i[1:0];
     end
   end
 
-  // drop: write every hit way, report the lowest error
-  reg         drop_err;
-  reg  [1:0]  drop_err_way;
-
-  always @* begin
-    drop_err     = 1'b0;
-    drop_err_way = 2'd0;
-    for (i = 3; i >= 0; i = i - 1) begin
-      if (tag_bad[i]) begin
-        drop_err     = 1'b1;
-        drop_err_way = i[1:0];
-      end
-    end
-  end
-
-  wire drop_retry = drop_err & eev_valid;
-  wire drop_last  = ~drop_all | (eng_set == 5'd31);
+  wire drop_last   = ~drop_all | (eng_set == 5'd31);
+  wire report_any  = (|report_tag) | (|report_data);
+  wire report_send = (eng_state == ENG_REPORT) & ~eev_valid & report_any;
+  wire report_more = (|(report_tag & (report_tag - 4'd1))) | (report_data != 4'd0 && report_tag != 4'd0) | (|(report_data & (report_data - 4'd1)));
+  wire fill_stale_now = |(trk_stale[N-1:0] & eng_onehot);
 
   always @(posedge clk) begin
     if (rst) begin
       eng_state    <= ENG_SWEEP;
       eng_set      <= 5'd0;
-      fill_pointer <= 2'd0;
       s2_drop_done <= 1'b0;
       hold_q       <= 1'b0;
     end else begin
@@ -462,23 +428,37 @@ module iru_walker #(
         end
         ENG_LK_RD:  eng_state <= ENG_LK_CMP;
         ENG_LK_CMP: eng_state <= ENG_LK_RES;
-        ENG_LK_RES: eng_state <= ENG_IDLE;
+        ENG_LK_RES: begin
+          eng_return      <= ENG_IDLE;
+          eng_return_done <= 1'b0;
+          eng_state       <= (|found_kill) ? ENG_REPORT : ENG_IDLE;
+        end
         ENG_FL_RD:  eng_state <= ENG_FL_CMP;
         ENG_FL_CMP: eng_state <= ENG_FL_WR;
         ENG_FL_WR: begin
-          fill_pointer <= fill_pointer + 2'd1;
-          eng_state    <= ENG_IDLE;
+          eng_return      <= ENG_IDLE;
+          eng_return_done <= 1'b0;
+          eng_state       <= (|found_tag_bad) ? ENG_REPORT : ENG_IDLE;
         end
         ENG_DR_RD:  eng_state <= ENG_DR_WR;
         ENG_DR_WR: begin
-          if (drop_retry) begin
-            eng_state <= ENG_DR_RD;
+          if (~drop_last)
+            eng_set <= eng_set + 5'd1;
+          if (|tag_bad) begin
+            eng_return      <= drop_last ? ENG_IDLE : ENG_DR_RD;
+            eng_return_done <= drop_last;
+            eng_state       <= ENG_REPORT;
           end else if (drop_last) begin
             s2_drop_done <= 1'b1;
             eng_state    <= ENG_IDLE;
           end else begin
-            eng_set   <= eng_set + 5'd1;
             eng_state <= ENG_DR_RD;
+          end
+        end
+        ENG_REPORT: begin
+          if (report_send & ~report_more) begin
+            s2_drop_done <= eng_return_done;
+            eng_state    <= eng_return;
           end
         end
         default: eng_state <= ENG_IDLE;
@@ -489,7 +469,7 @@ module iru_walker #(
   // operands of the engine
   always @(posedge clk) begin
     if (start_drop) begin
-      drop_mask <= s2_drop_all ? s2_drop_slots : drop_did_mask;
+      drop_mask <= s2_drop_slots;
       drop_all  <= s2_drop_all;
       drop_tag  <= s2_drop_page[19:5];
     end
@@ -505,6 +485,10 @@ module iru_walker #(
       eng_page <= lr_page;
       eng_s2b  <= lr_s2b;
     end
+    for (i = 0; i < N; i = i + 1) begin
+      if (start_fill)
+        eng_onehot[i] <= (fill_walk == i[6:0]);
+    end
   end
 
   always @(posedge clk) begin
@@ -512,38 +496,92 @@ module iru_walker #(
     if (eng_state == ENG_LK_CMP) begin
       found_hit      <= look_any;
       found_hpn      <= look_hpn;
-      found_err      <= look_err;
-      found_err_way  <= look_err_way;
-      found_err_data <= look_err_data;
+      found_tag_bad  <= tag_bad;
+      found_data_bad <= tag_match & data_bad;
+      found_kill     <= tag_bad | (tag_match & data_bad);
     end
-    if (eng_state == ENG_LK_RD)
-      found_err <= 1'b0;
     if (eng_state == ENG_FL_CMP) begin
-      fill_way     <= fill_pick;
-      fill_way_err <= fill_pick_err;
+      fill_way      <= fill_pick;
+      found_tag_bad <= tag_bad;
     end
   end
 
-  // stale flag of a lookup, sampled in the compare cycle
-  reg lk_stale_res;
+  // per-set replacement pointers
+  always @(posedge clk) begin
+    if (rst) begin
+      for (i = 0; i < 32; i = i + 1)
+        fill_pointer[i] <= 2'd0;
+    end else if (eng_state == ENG_FL_WR && ~fill_stale_now) begin
+      fill_pointer[eng_set] <= fill_pointer[eng_set] + 2'd1;
+    end
+  end
+
+  // parity reports, one a cycle, tags before data
+  reg  [3:0] report_tag_first;
+  reg  [3:0] report_data_first;
+  reg  [1:0] report_way;
+
+  always @* begin
+    report_tag_first  = report_tag & ~(report_tag - 4'd1);
+    report_data_first = report_data & ~(report_data - 4'd1);
+    report_way        = 2'd0;
+    for (i = 3; i >= 0; i = i - 1) begin
+      if (report_tag != 4'd0 ? report_tag[i] : report_data[i])
+        report_way = i[1:0];
+    end
+  end
 
   always @(posedge clk) begin
-    if (eng_state == ENG_LK_CMP)
-      lk_stale_res <= lk_stale;
+    if (rst) begin
+      report_tag  <= 4'd0;
+      report_data <= 4'd0;
+    end else if (eng_state == ENG_LK_RES) begin
+      report_tag  <= found_tag_bad;
+      report_data <= found_data_bad;
+    end else if (eng_state == ENG_FL_WR) begin
+      report_tag  <= found_tag_bad;
+      report_data <= 4'd0;
+    end else if (eng_state == ENG_DR_WR) begin
+      report_tag  <= tag_bad;
+      report_data <= 4'd0;
+    end else if (report_send) begin
+      if (report_tag != 4'd0)
+        report_tag <= report_tag & ~report_tag_first;
+      else
+        report_data <= report_data & ~report_data_first;
+    end
   end
 
-  // fill request register
+  always @(posedge clk) begin
+    if (rst)
+      eev_valid <= 1'b0;
+    else if (report_send)
+      eev_valid <= 1'b1;
+    else if (eev_taken)
+      eev_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (report_send)
+      eev_data <= {4'd2, (report_tag != 4'd0) ? 4'd2 : 4'd3, 6'd0, report_way, 8'd0, 3'd0, eng_set, 32'd0};
+  end
+
+  // fill request register; a drop or a restart of its walk cancels it
   wire       act_fill;
   wire [6:0] act_fill_walk;
   wire [3:0] act_fill_slot;
   wire [19:0] act_fill_page;
   wire [35:0] act_fill_hpn;
+  wire       restart_any;
+  wire [6:0] restart_walk;
+
+  wire fill_cancel = start_drop | (restart_any & (restart_walk == fill_walk));
 
   always @(posedge clk) begin
     if (rst) begin
       fill_valid <= 1'b0;
       fill_aged  <= 1'b0;
-    end else if (start_fill) begin
+    end else if (start_fill | fill_cancel) begin
       fill_valid <= 1'b0;
       fill_aged  <= 1'b0;
     end else if (act_fill & ~fill_valid) begin
@@ -575,6 +613,14 @@ module iru_walker #(
       res_valid <= 1'b1;
     else if (res_take)
       res_valid <= 1'b0;
+  end
+
+  // stale flag of a lookup, sampled in the compare cycle
+  reg lk_stale_res;
+
+  always @(posedge clk) begin
+    if (eng_state == ENG_LK_CMP)
+      lk_stale_res <= lk_stale;
   end
 
   always @(posedge clk) begin
@@ -611,20 +657,18 @@ module iru_walker #(
   reg         data_inject;
   reg  [3:0]  tag_write_first;
 
-  wire [45:0] fill_tag_word  = {1'b0, 25'd0, 1'b1, eng_slot, eng_page[19:5]};
-  wire        fill_tag_par   = ^fill_tag_word;
-  wire [45:0] fill_data_word = {1'b0, 9'd0, eng_hpn};
-  wire        fill_data_par  = ^fill_data_word;
+  wire [44:0] fill_tag_bits  = {25'd0, 1'b1, eng_slot, eng_page[19:5]};
+  wire [44:0] fill_data_bits = {9'd0, eng_hpn};
 
   always @* begin
     tag_ce      = 4'd0;
     tag_we      = 4'd0;
     data_ce     = 4'd0;
     data_we     = 4'd0;
-    data_wd     = {fill_data_par ^ inject_arm[1], fill_data_word[44:0]};
+    data_wd     = {~^fill_data_bits ^ inject_arm[1], fill_data_bits};
     data_inject = 1'b0;
     for (i = 0; i < 4; i = i + 1)
-      tag_wd[i] = 46'd0;
+      tag_wd[i] = EMPTY_WORD;
     case (eng_state)
       ENG_SWEEP: begin
         tag_ce = 4'hf;
@@ -635,30 +679,30 @@ module iru_walker #(
         data_ce = 4'hf;
       end
       ENG_LK_RES: begin
-        if (found_err) begin
-          tag_ce[found_err_way] = 1'b1;
-          tag_we[found_err_way] = 1'b1;
-        end
+        tag_ce = found_kill;
+        tag_we = found_kill;
       end
       ENG_FL_RD: begin
         tag_ce = 4'hf;
       end
       ENG_FL_WR: begin
-        tag_ce[fill_way]  = 1'b1;
-        tag_we[fill_way]  = 1'b1;
-        data_ce[fill_way] = 1'b1;
-        data_we[fill_way] = 1'b1;
-        data_inject       = inject_arm[1];
-        tag_wd[fill_way]  = {fill_tag_par, fill_tag_word[44:0]};
+        tag_ce = found_tag_bad;
+        tag_we = found_tag_bad;
+        if (~fill_stale_now) begin
+          tag_ce[fill_way]  = 1'b1;
+          tag_we[fill_way]  = 1'b1;
+          data_ce[fill_way] = 1'b1;
+          data_we[fill_way] = 1'b1;
+          data_inject       = inject_arm[1];
+          tag_wd[fill_way]  = {~^fill_tag_bits, fill_tag_bits};
+        end
       end
       ENG_DR_RD: begin
         tag_ce = 4'hf;
       end
       ENG_DR_WR: begin
-        if (~drop_retry) begin
-          tag_ce = drop_hit;
-          tag_we = drop_hit;
-        end
+        tag_ce = drop_hit;
+        tag_we = drop_hit;
       end
       default: begin
         tag_ce = 4'd0;
@@ -697,27 +741,6 @@ module iru_walker #(
     end
   endgenerate
 
-  // parity reports of the second-stage arrays
-  wire        eev_lookup = (eng_state == ENG_LK_RES) & found_err;
-  wire        eev_fill   = (eng_state == ENG_FL_WR) & fill_way_err;
-  wire        eev_drop   = (eng_state == ENG_DR_WR) & drop_err & ~eev_valid;
-  wire [3:0]  eev_array  = (eev_lookup & found_err_data) ? 4'd3 : 4'd2;
-  wire [1:0]  eev_way    = eev_lookup ? found_err_way : eev_fill ? fill_way : drop_err_way;
-
-  always @(posedge clk) begin
-    if (rst)
-      eev_valid <= 1'b0;
-    else if (eev_lookup | eev_fill | eev_drop)
-      eev_valid <= 1'b1;
-    else if (eev_taken)
-      eev_valid <= 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (eev_lookup | eev_fill | eev_drop)
-      eev_data <= {4'd2, eev_array, 6'd0, eev_way, 8'd0, 3'd0, eng_set, 32'd0};
-  end
-
   // second-stage keys go to the tracker in the read cycle
   assign walk_gkey_valid = (eng_state == ENG_LK_RD);
   assign walk_gkey_walk  = eng_walk;
@@ -753,8 +776,6 @@ module iru_walker #(
   reg          r2_stale;
   reg  [31:0]  r2_key;
   reg  [3:0]   r2_slot;
-  reg          r2_par0;
-  reg          r2_par1;
   wire         r2_take;
 
   assign rq_ready = ~r2_valid | r2_take;
@@ -777,8 +798,6 @@ module iru_walker #(
       r2_stale <= rq_range & trk_stale[rq_walk];
       r2_key   <= walk_key[rq_walk[AW-1:0]];
       r2_slot  <= walk_slot[rq_walk[AW-1:0]];
-      r2_par0  <= walk_par0[rq_walk[AW-1:0]];
-      r2_par1  <= walk_par1[rq_walk[AW-1:0]];
     end
   end
 
@@ -814,7 +833,6 @@ module iru_walker #(
   reg          act_hkey;
   reg          act_fill_req;
   reg          act_ctx_start;
-  reg          act_ctx_host;
   reg          act_ctx_guest;
   reg  [6:0]   act_walk;
 
@@ -832,7 +850,6 @@ module iru_walker #(
     act_hkey        = 1'b0;
     act_fill_req    = 1'b0;
     act_ctx_start   = 1'b0;
-    act_ctx_host    = 1'b0;
     act_ctx_guest   = 1'b0;
     act_walk        = sel_res ? res_walk : sel_r2 ? r2_walk : start_walk;
 
@@ -848,7 +865,6 @@ module iru_walker #(
         act_phase       = PHASE_GUEST;
         act_phase_write = 1'b1;
         act_slot_write  = 1'b1;
-        act_ctx_host    = 1'b1;
       end else begin
         act_push        = 1'b1;
         act_push_addr   = {res_s2b + {25'd0, res_page[19:9]}, res_page[8:1]};
@@ -876,7 +892,6 @@ module iru_walker #(
               act_push_addr   = {r2_desc_hpn, r2_key[7:0]};
               act_phase       = PHASE_GUEST;
               act_phase_write = 1'b1;
-              act_ctx_host    = 1'b1;
               act_fill_req    = 1'b1;
             end
           end
@@ -940,13 +955,12 @@ module iru_walker #(
       start_walk    <= walk_start_walk;
       start_key     <= walk_start_key;
       start_rid     <= walk_start_rid;
-      start_data_hi <= walk_start_data_hi;
     end
   end
 
   // restarts and tracker notices
-  assign walk_restart_valid = done_valid | (act_go & act_restart);
-  assign walk_restart_walk  = done_valid ? done_walk : act_walk;
+  assign walk_restart_valid = restart_any;
+  assign walk_restart_walk  = restart_walk;
 
   assign walk_hkey_valid = act_go & act_hkey;
   assign walk_hkey_walk  = r2_walk;
@@ -961,60 +975,22 @@ module iru_walker #(
   assign cmp_host   = r2_data;
 
   // ---------------------------------------------------------------
-  // walk context: word 0 in half 0, word 1 in half 1
-  wire         ctx_inject = inject_arm[2];
-  wire [63:0]  start_word0 = {1'b0, 31'd0, start_data_hi, start_rid};
-  wire         start_par0  = ^start_word0 ^ ctx_inject;
-  wire [63:0]  host_word1  = {1'b0, 11'd0, (sel_res ? res_hpn : r2_desc_hpn), 16'd0};
-  wire         host_par1   = ^host_word1 ^ ctx_inject;
-  wire [25:0]  guest_fields = {r2_data[49:48], r2_data[31:16], r2_data[15:8]};
-  wire         guest_par0  = r2_par0 ^ (^guest_fields) ^ ctx_inject;
-  wire         guest_par1  = r2_par1 ^ (^r2_data[47:32]);
-
-  reg          ctx_wen0;
-  reg          ctx_wen1;
-  reg  [63:0]  ctx_wdata0;
-  reg  [63:0]  ctx_wdata1;
-  reg  [63:0]  ctx_wmask0;
-  reg  [63:0]  ctx_wmask1;
-
-  always @* begin
-    ctx_wen0   = 1'b0;
-    ctx_wen1   = 1'b0;
-    ctx_wdata0 = 64'd0;
-    ctx_wdata1 = 64'd0;
-    ctx_wmask0 = 64'd0;
-    ctx_wmask1 = 64'd0;
-    if (act_go & act_ctx_start) begin
-      ctx_wen0   = 1'b1;
-      ctx_wen1   = 1'b1;
-      ctx_wdata0 = {start_par0, start_word0[62:0]};
-      ctx_wmask0 = {64{1'b1}};
-      ctx_wmask1 = {64{1'b1}};
-    end else if (act_go & act_ctx_host) begin
-      ctx_wen1   = 1'b1;
-      ctx_wdata1 = {host_par1, host_word1[62:0]};
-      ctx_wmask1 = {64{1'b1}};
-    end else if (act_go & act_ctx_guest) begin
-      ctx_wen0   = 1'b1;
-      ctx_wen1   = 1'b1;
-      ctx_wdata0 = {guest_par0, 5'd0, guest_fields, 32'd0};
-      ctx_wmask0 = {1'b1, 5'd0, {26{1'b1}}, 32'd0};
-      ctx_wdata1 = {guest_par1, 47'd0, r2_data[47:32]};
-      ctx_wmask1 = {1'b1, 47'd0, {16{1'b1}}};
-    end
-  end
+  // walk context: half 0 written at the start, half 1 at the guest entry
+  wire         ctx_inject  = inject_arm[2];
+  wire [62:0]  start_bits  = {47'd0, start_rid};
+  wire [62:0]  guest_bits  = {21'd0, r2_data[49:48], r2_data[47:32], r2_data[31:16], r2_data[15:8]};
+  wire         ctx_write0  = act_go & act_ctx_start;
+  wire         ctx_write1  = act_go & act_ctx_guest;
+  wire [63:0]  ctx_word0   = {~^start_bits ^ ctx_inject, start_bits};
+  wire [63:0]  ctx_word1   = {~^guest_bits ^ ctx_inject, guest_bits};
 
   wire [63:0] ctx_wdata [0:1];
-  wire [63:0] ctx_wmask [0:1];
   wire [1:0]  ctx_wen;
   wire [63:0] ctx_rword [0:1];
 
-  assign ctx_wdata[0] = ctx_wdata0;
-  assign ctx_wdata[1] = ctx_wdata1;
-  assign ctx_wmask[0] = ctx_wmask0;
-  assign ctx_wmask[1] = ctx_wmask1;
-  assign ctx_wen      = {ctx_wen1, ctx_wen0};
+  assign ctx_wdata[0] = ctx_word0;
+  assign ctx_wdata[1] = ctx_word1;
+  assign ctx_wen      = {ctx_write1, ctx_write0};
 
   // the composer takes the word in the cycle after its request
   genvar half;
@@ -1028,16 +1004,14 @@ module iru_walker #(
         .wen_in    (ctx_wen[half]),
         .waddr_in  (act_walk),
         .wdata_in  (ctx_wdata[half]),
-        .wmask_in  (ctx_wmask[half])
+        .wmask_in  ({64{1'b1}})
       );
     end
   endgenerate
 
   assign ctx_rdata = {ctx_rword[1], ctx_rword[0]};
 
-  wire ctx_write = ctx_wen0 | ctx_wen1;
-
-  assign inject_take = {ctx_write & ctx_inject,
+  assign inject_take = {(ctx_write0 | ctx_write1) & ctx_inject,
                         data_inject,
                         tag_inject};
 
@@ -1054,18 +1028,9 @@ module iru_walker #(
       walk_phase[act_walk[AW-1:0]] <= act_phase;
   end
 
-  always @(posedge clk) begin
-    if (act_go & act_ctx_start)
-      walk_par0[start_walk[AW-1:0]] <= start_par0;
-    else if (act_go & act_ctx_guest & ctx_inject)
-      walk_par0[r2_walk[AW-1:0]] <= ~r2_par0;
-    if (act_go & act_ctx_host)
-      walk_par1[act_walk[AW-1:0]] <= host_par1;
-  end
-
-  // a read is outstanding from its address handshake to its data
-  reg        ar_fire_q;
-  reg  [6:0] ar_fire_walk;
+  // a read is outstanding from its queue entry to its data
+  assign restart_any  = done_valid | (act_go & act_restart);
+  assign restart_walk = done_valid ? done_walk : act_walk;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -1073,12 +1038,11 @@ module iru_walker #(
       need_lookup <= {N{1'b0}};
     end else begin
       for (i = 0; i < N; i = i + 1) begin
-        if (ar_fire_q && ar_fire_walk == i[6:0])
+        if (act_go && act_push && act_walk == i[6:0])
           walk_out[i] <= 1'b1;
         else if (act_go && act_out_clear && r2_walk == i[6:0])
           walk_out[i] <= 1'b0;
-        if ((done_valid && done_walk == i[6:0]) ||
-            (act_go && act_restart && ~done_valid && act_walk == i[6:0]) ||
+        if ((restart_any && restart_walk == i[6:0]) ||
             (act_go && act_ctx_start && start_walk == i[6:0]))
           need_lookup[i] <= 1'b1;
         else if (pick_take && pick_walk == i[6:0])
@@ -1153,17 +1117,6 @@ module iru_walker #(
 
   assign axi_arid   = ar_out[50:44];
   assign axi_araddr = {ar_out[43:0], 4'd0};
-
-  always @(posedge clk) begin
-    if (rst)
-      ar_fire_q <= 1'b0;
-    else
-      ar_fire_q <= axi_arvalid & axi_arready;
-  end
-
-  always @(posedge clk) begin
-    ar_fire_walk <= axi_arid;
-  end
 
   // ---------------------------------------------------------------
   // event source: composer records first, then parity reports
