@@ -27,6 +27,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 source flow/report.tcl
+source flow/ir.tcl
 
 write_db $::env(RESULTS)/3_place.odb
 write_def $::env(RESULTS)/3_place.def

@@ -21,3 +21,17 @@ set pin_layer_vertical_edges M6
 
 # placement
 set place_density 0.68
+
+# supply: bumps on M9 at this pitch for each rail, slow-corner voltage for the flow's own drop analysis
+set feed_pitch 40.0
+set feed_size 2.0
+set supply_volts 0.63
+
+# macro power for the drop analysis, in watts
+set macro_power {
+    fakeram7_256x34 2.0e-3
+    fakeram_256x128 2.0e-3
+    fakeram_256x64 2.0e-3
+    fakeram_32x46 0.8e-3
+    fakeregfile_128x64 0.8e-3
+}
