@@ -1,0 +1,1955 @@
+module iru_tb;
+  import iru_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // clocks and resets
+
+  real  period_ns = 0.8695;
+  real  fab_period_ns = 1.25;
+  real  fab_phase_ns;
+  logic clk = 1'b0;
+  logic fab_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic fab_rst_n = 1'b0;
+
+  // ports
+
+  logic         msi_valid = 1'b0;
+  wire          msi_ready;
+  logic [63:0]  msi_addr = '0;
+  logic [31:0]  msi_data = '0;
+  logic [15:0]  msi_rid = '0;
+  logic [15:0]  msi_did = '0;
+  wire          irq_valid;
+  logic         irq_ready = 1'b0;
+  wire  [47:0]  irq_addr;
+  wire  [7:0]   irq_gvec;
+  wire  [7:0]   irq_nvec;
+  wire  [31:0]  irq_dest;
+  wire  [7:0]   irq_flags;
+  wire  [15:0]  irq_did;
+  wire          evt_valid;
+  logic         evt_ready = 1'b0;
+  wire  [63:0]  evt_data;
+  wire          axi_arvalid;
+  logic         axi_arready = 1'b0;
+  wire  [47:0]  axi_araddr;
+  wire  [6:0]   axi_arid;
+  wire  [7:0]   axi_arlen;
+  wire  [2:0]   axi_arsize;
+  wire  [1:0]   axi_arburst;
+  wire  [3:0]   axi_arcache;
+  wire  [2:0]   axi_arprot;
+  logic         axi_rvalid = 1'b0;
+  wire          axi_rready;
+  logic [127:0] axi_rdata = '0;
+  logic [6:0]   axi_rid = '0;
+  logic [1:0]   axi_rresp = '0;
+  logic         axi_rlast = 1'b0;
+  logic         cmd_valid = 1'b0;
+  wire          cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  iru dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .fab_clk    (fab_clk),
+    .fab_rst_n  (fab_rst_n),
+    .msi_valid  (msi_valid),
+    .msi_ready  (msi_ready),
+    .msi_addr   (msi_addr),
+    .msi_data   (msi_data),
+    .msi_rid    (msi_rid),
+    .msi_did    (msi_did),
+    .irq_valid  (irq_valid),
+    .irq_ready  (irq_ready),
+    .irq_addr   (irq_addr),
+    .irq_gvec   (irq_gvec),
+    .irq_nvec   (irq_nvec),
+    .irq_dest   (irq_dest),
+    .irq_flags  (irq_flags),
+    .irq_did    (irq_did),
+    .evt_valid  (evt_valid),
+    .evt_ready  (evt_ready),
+    .evt_data   (evt_data),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr (axi_araddr),
+    .axi_arid   (axi_arid),
+    .axi_arlen  (axi_arlen),
+    .axi_arsize (axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arcache(axi_arcache),
+    .axi_arprot (axi_arprot),
+    .axi_rvalid (axi_rvalid),
+    .axi_rready (axi_rready),
+    .axi_rdata  (axi_rdata),
+    .axi_rid    (axi_rid),
+    .axi_rresp  (axi_rresp),
+    .axi_rlast  (axi_rlast),
+    .cmd_valid  (cmd_valid),
+    .cmd_ready  (cmd_ready),
+    .cmd_data   (cmd_data),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  iru_model model = new();
+
+  string test_name = "lookup";
+  int    seed = 1;
+  real   watchdog_ns = 30000.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed * 7919 + test_name.len()));
+    fab_phase_ns = real'((seed * 397 + test_name.len() * 131) % 1250) / 1000.0;
+  end
+
+  initial begin
+    #0.2;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #0.2;
+    #(fab_phase_ns);
+    forever begin
+      #(fab_period_ns / 2.0);
+      fab_clk = ~fab_clk;
+    end
+  end
+
+  longint cycle = 0;
+  longint fab_cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+  always @(posedge fab_clk)
+    fab_cycle <= fab_cycle + 1;
+
+  function automatic logic [31:0] mix(logic [31:0] x);
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846ca68b;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic int chance(int pct);
+    return $urandom_range(99) < pct;
+  endfunction
+
+  // reset observation: edges counted while a pin is low
+
+  int core_low_edges = 0;
+  int fab_low_edges = 0;
+  int core_low_fab_edges = 0;
+  int core_quiet_edges = 0;
+  always @(posedge clk) begin
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+    core_quiet_edges <= rst_n ? core_quiet_edges + 1 : 0;
+  end
+  always @(posedge fab_clk) begin
+    fab_low_edges <= fab_rst_n ? 0 : fab_low_edges + 1;
+    core_low_fab_edges <= rst_n ? 0 : core_low_fab_edges + 1;
+  end
+
+  // the first edge after a pin falls may still see pre-reset outputs
+  always @(posedge clk)
+    if (!rst_n && core_low_edges >= 1) begin
+      if (cmd_ready || axi_rready || irq_valid || evt_valid || axi_arvalid)
+        model.error($sformatf("core in reset: cmd_ready=%b axi_rready=%b irq_valid=%b evt_valid=%b axi_arvalid=%b",
+                              cmd_ready, axi_rready, irq_valid, evt_valid, axi_arvalid));
+    end
+  always @(posedge fab_clk)
+    if ((!fab_rst_n && fab_low_edges >= 1) || (!rst_n && core_low_fab_edges >= 1)) begin
+      if (msi_ready)
+        model.error("msi_ready high while an intake reset is asserted");
+    end
+
+  // MSI driver
+
+  typedef struct {
+    logic [63:0] addr;
+    logic [31:0] data;
+    logic [15:0] rid;
+    logic [15:0] did;
+  } msi_req_t;
+
+  msi_req_t msi_q[$];
+  logic     msi_busy = 1'b0;
+  int       msi_gap_pct = 0;
+  logic     msi_enable = 1'b1;
+  logic     reset_junk = 1'b0;
+  int       msi_sent = 0;
+  real      msi_last_accept_ns = 0.0;
+  logic     hit_measure = 1'b0;
+  longint   hit_valid_cycles = 0;
+  longint   hit_accept_cycles = 0;
+
+  always @(posedge fab_clk) begin
+    if (hit_measure && msi_valid) begin
+      hit_valid_cycles++;
+      if (msi_ready)
+        hit_accept_cycles++;
+    end
+    if (msi_valid && msi_ready) begin
+      model.msi_accepted(msi_addr, msi_data, msi_rid, msi_did, msi_busy && rst_n && fab_rst_n);
+      msi_sent++;
+      msi_last_accept_ns = $realtime;
+      msi_busy = 1'b0;
+    end
+    if (!msi_busy) begin
+      if (msi_enable && rst_n && fab_rst_n && msi_q.size() > 0 && !chance(msi_gap_pct)) begin
+        msi_req_t r;
+        r = msi_q.pop_front();
+        msi_valid <= 1'b1;
+        msi_addr <= r.addr;
+        msi_data <= r.data;
+        msi_rid <= r.rid;
+        msi_did <= r.did;
+        msi_busy = 1'b1;
+      end else if (reset_junk && (!rst_n || !fab_rst_n)) begin
+        msi_valid <= 1'($urandom);
+        msi_addr <= {$urandom, $urandom};
+        msi_data <= $urandom;
+        msi_rid <= 16'($urandom);
+        msi_did <= 16'($urandom);
+      end else begin
+        msi_valid <= 1'b0;
+      end
+    end
+  end
+
+  // command driver
+
+  logic [127:0] cmd_q[$];
+  logic         cmd_busy = 1'b0;
+  logic         cmd_enable = 1'b1;
+  int           cmd_sent = 0;
+  longint       cmd_last_accept_cycle = 0;
+
+  always @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      cmd_sent++;
+      cmd_last_accept_cycle = cycle;
+      cmd_busy = 1'b0;
+    end
+    if (!rst_n) begin
+      cmd_busy = 1'b0;
+      cmd_valid <= reset_junk ? 1'($urandom) : 1'b0;
+      cmd_data <= {$urandom, $urandom, $urandom, $urandom};
+    end else if (!cmd_busy) begin
+      if (cmd_enable && cmd_q.size() > 0) begin
+        cmd_valid <= 1'b1;
+        cmd_data <= cmd_q.pop_front();
+        cmd_busy = 1'b1;
+      end else begin
+        cmd_valid <= 1'b0;
+      end
+    end
+  end
+
+  // interrupt and event sinks
+
+  int     irq_ready_pct = 100;
+  logic   irq_hold_low = 1'b0;
+  int     evt_ready_pct = 100;
+  logic   evt_hold_low = 1'b0;
+  int     irq_count = 0;
+  int     evt_count = 0;
+  longint irq_last_cycle = 0;
+  longint evt_last_cycle = 0;
+  logic   irq_waiting = 1'b0;
+  logic   evt_waiting = 1'b0;
+  irq_t   irq_prev;
+  logic [63:0] evt_prev;
+
+  // irq completion times, kept for the throughput figure
+  logic   irq_record = 1'b0;
+  longint irq_times[$];
+
+  always @(posedge clk) begin
+    irq_t x;
+    x.addr = irq_addr;
+    x.gvec = irq_gvec;
+    x.nvec = irq_nvec;
+    x.dest = irq_dest;
+    x.flags = irq_flags;
+    x.did = irq_did;
+    if (rst_n && core_quiet_edges >= 1 && irq_waiting && (!irq_valid || x != irq_prev))
+      model.error($sformatf("irq_valid dropped or payload changed before irq_ready (%s -> valid %b %s)",
+                            model.irq_text(irq_prev), irq_valid, model.irq_text(x)));
+    if (irq_valid && irq_ready) begin
+      irq_count++;
+      irq_last_cycle = cycle;
+      if (irq_record)
+        irq_times.push_back(cycle);
+      model.irq_seen(x);
+    end
+    irq_waiting = irq_valid && !irq_ready;
+    irq_prev = x;
+    if (!rst_n && reset_junk)
+      irq_ready <= 1'($urandom);
+    else
+      irq_ready <= !irq_hold_low && chance(irq_ready_pct);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && core_quiet_edges >= 1 && evt_waiting && (!evt_valid || evt_data != evt_prev))
+      model.error($sformatf("evt_valid dropped or evt_data changed before evt_ready (%h)", evt_prev));
+    if (evt_valid && evt_ready) begin
+      evt_count++;
+      evt_last_cycle = cycle;
+      model.evt_seen(evt_data);
+    end
+    evt_waiting = evt_valid && !evt_ready;
+    evt_prev = evt_data;
+    if (!rst_n && reset_junk)
+      evt_ready <= 1'($urandom);
+    else
+      evt_ready <= !evt_hold_low && chance(evt_ready_pct);
+  end
+
+  // AXI read slave: data is taken from the tables when the address is
+  // accepted, so that a beat held back carries the data of that moment
+
+  typedef struct {
+    int           id;
+    logic [47:0]  addr;
+    logic [127:0] data;
+    logic [1:0]   resp;
+    logic         last;
+    longint       due;
+    int           kind;
+    logic         orphan;
+  } beat_t;
+
+  beat_t  beats[$];
+  beat_t  beat_now;
+  logic   beat_busy = 1'b0;
+  logic   id_busy[128];
+  int     ar_ready_pct = 100;
+  logic   ar_hold_low = 1'b0;
+  int     r_valid_pct = 100;
+  int     lat_min = 8;
+  int     lat_max = 30;
+  logic   r_random_order = 1'b0;
+  int     r_hold_mask = 0;
+  logic   keep_beats_on_reset = 1'b0;
+  int     ar_total = 0;
+  int     ar_kind_total[3];
+  int     ar_at[logic [47:0]];
+  int     last_ar_id = 0;
+  int     outstanding = 0;
+  int     outstanding_max = 0;
+  logic   ar_waiting = 1'b0;
+  logic [47:0] ar_prev_addr;
+  logic [6:0]  ar_prev_id;
+  int     beats_dropped_ok = 0;
+
+  // 0 second-stage descriptor, 1 guest entry, 2 host entry
+  function automatic int addr_kind(logic [47:0] a);
+    if (a[47])
+      return 1;
+    if (a[47:30] == 18'd1)
+      return 2;
+    return 0;
+  endfunction
+
+  initial
+    foreach (id_busy[i])
+      id_busy[i] = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && core_quiet_edges >= 1 && ar_waiting && (!axi_arvalid || axi_araddr != ar_prev_addr || axi_arid != ar_prev_id))
+      model.error("axi_arvalid dropped or address changed before axi_arready");
+    if (axi_arvalid && axi_arready && rst_n) begin
+      beat_t  b;
+      word_t  w;
+      if (axi_arlen != 8'd0 || axi_arsize != 3'd4 || axi_arburst != 2'd1 || axi_arcache != 4'b0010 || axi_arprot != 3'b010)
+        model.error($sformatf("AR attributes len=%0d size=%0d burst=%0d cache=%b prot=%b", axi_arlen, axi_arsize,
+                              axi_arburst, axi_arcache, axi_arprot));
+      if (axi_araddr[3:0] != 4'h0)
+        model.error($sformatf("AR address %h not 16-byte aligned", axi_araddr));
+      if (axi_arid >= 7'd96)
+        model.error($sformatf("AR ID %0d is no walk number", axi_arid));
+      if (id_busy[axi_arid])
+        model.error($sformatf("second read outstanding for walk %0d (address %h)", axi_arid, axi_araddr));
+      id_busy[axi_arid] = 1'b1;
+      w = model.mem_read(axi_araddr, model.cur_ver);
+      b.id = axi_arid;
+      b.addr = axi_araddr;
+      b.data = w.data;
+      b.resp = w.resp;
+      b.last = w.last;
+      b.due = cycle + $urandom_range(lat_max, lat_min);
+      b.kind = addr_kind(axi_araddr);
+      b.orphan = 1'b0;
+      beats.push_back(b);
+      ar_total++;
+      ar_kind_total[b.kind]++;
+      ar_at[axi_araddr] = ar_at.exists(axi_araddr) ? ar_at[axi_araddr] + 1 : 1;
+      last_ar_id = axi_arid;
+      outstanding++;
+      if (outstanding > outstanding_max)
+        outstanding_max = outstanding;
+    end
+    ar_waiting = axi_arvalid && !axi_arready && rst_n;
+    ar_prev_addr = axi_araddr;
+    ar_prev_id = axi_arid;
+
+    if (axi_rvalid && axi_rready && rst_n) begin
+      if (!beat_now.orphan) begin
+        id_busy[beat_now.id] = 1'b0;
+        outstanding--;
+      end else
+        beats_dropped_ok++;
+      beat_busy = 1'b0;
+    end
+
+    if (!rst_n) begin
+      beat_busy = 1'b0;
+      axi_rvalid <= 1'b0;
+    end else if (!beat_busy) begin
+      int pick;
+      int eligible;
+      pick = -1;
+      eligible = 0;
+      if (chance(r_valid_pct))
+        foreach (beats[i])
+          if (beats[i].due <= cycle && ((r_hold_mask >> beats[i].kind) & 1) == 0) begin
+            eligible++;
+            if (pick < 0 || (r_random_order && $urandom_range(eligible - 1) == 0))
+              pick = i;
+          end
+      if (pick >= 0) begin
+        beat_now = beats[pick];
+        beats.delete(pick);
+        beat_busy = 1'b1;
+        axi_rvalid <= 1'b1;
+        axi_rid <= beat_now.id[6:0];
+        axi_rdata <= beat_now.data;
+        axi_rresp <= beat_now.resp;
+        axi_rlast <= beat_now.last;
+      end else begin
+        axi_rvalid <= 1'b0;
+        axi_rdata <= {$urandom, $urandom, $urandom, $urandom};
+      end
+    end
+
+    if (!rst_n && reset_junk)
+      axi_arready <= 1'($urandom);
+    else
+      axi_arready <= !ar_hold_low && chance(ar_ready_pct);
+  end
+
+  // a core reset forgets the reads in flight; their beats may still be
+  // delivered after the release, with IDs that no walk has outstanding
+  task automatic axi_forget();
+    if (keep_beats_on_reset)
+      foreach (beats[i])
+        beats[i].orphan = 1'b1;
+    else
+      beats.delete();
+    foreach (id_busy[i])
+      id_busy[i] = 1'b0;
+    outstanding = 0;
+  endtask
+
+  // tables in memory
+
+  int          dom_slot_valid[16];
+  logic [15:0] dom_did[16];
+  logic [19:0] dom_gtb[16];
+  logic [35:0] dom_s2b[16];
+  logic [35:0] htb = 36'h40000;
+
+  logic [35:0] page_map[logic [55:0]];
+  int          key_gen[logic [31:0]];
+  int          host_gen[logic [15:0]];
+  logic [1:0]  key_svt[logic [31:0]];
+  logic        populated[logic [31:0]];
+  int          page_gen[logic [55:0]];
+
+  function automatic logic [19:0] page_of(int slot, logic [15:0] index);
+    logic [31:0] gpa;
+    gpa = {dom_gtb[slot], 12'h0} + {12'h0, index, 4'h0};
+    return gpa[31:12];
+  endfunction
+
+  function automatic logic [31:0] gpa_of(int slot, logic [15:0] index);
+    return {dom_gtb[slot], 12'h0} + {12'h0, index, 4'h0};
+  endfunction
+
+  function automatic logic [47:0] desc_addr(int slot, logic [19:0] page);
+    return {dom_s2b[slot], 12'h0} + {25'h0, page, 3'h0};
+  endfunction
+
+  function automatic logic [47:0] desc_beat(int slot, logic [19:0] page);
+    logic [47:0] a;
+    a = desc_addr(slot, page);
+    return {a[47:4], 4'h0};
+  endfunction
+
+  function automatic logic [47:0] host_addr(int slot, logic [11:0] vcpu);
+    return {htb, 12'h0} + {28'h0, slot[3:0], vcpu, 4'h0};
+  endfunction
+
+  function automatic logic [15:0] sid_of(logic [15:0] did, logic [15:0] index);
+    logic [31:0] h;
+    h = mix({did, index} ^ 32'h5bd1e995);
+    return h[15:0];
+  endfunction
+
+  function automatic logic [127:0] guest_word(logic [15:0] did, logic [15:0] index, int gen, logic [1:0] svt);
+    logic [127:0] w;
+    logic [31:0]  h;
+    h = mix({did, index});
+    w = '0;
+    w[0] = 1'b1;
+    w[15:8] = h[7:0] + 8'(gen * 29);
+    w[27:16] = index[11:0];
+    w[47:32] = sid_of(did, index);
+    w[49:48] = svt;
+    return w;
+  endfunction
+
+  function automatic logic [127:0] host_word(int slot, logic [11:0] vcpu, int gen);
+    logic [127:0] w;
+    logic [31:0]  h;
+    logic [31:0]  g;
+    h = mix({16'(slot), 4'h0, vcpu} ^ 32'h1b873593);
+    g = mix(h ^ gen);
+    w = '0;
+    w[0] = 1'b1;
+    w[1] = h[20];
+    w[15:8] = h[7:0] + 8'(gen * 29);
+    w[47:16] = {h[31:16], 4'(slot), vcpu} ^ 32'(gen << 24);
+    w[111:70] = {g[9:0], g[31:0]};
+    return w;
+  endfunction
+
+  function automatic logic [35:0] new_host_page(int slot, int gen, logic [19:0] page);
+    return {4'h8, 4'(slot), 8'(gen), page};
+  endfunction
+
+  function automatic void put_desc(int slot, logic [19:0] page, logic [35:0] hpage, logic present = 1'b1,
+                                   logic [1:0] resp = RESP_OKAY, logic last = 1'b1);
+    logic [47:0]  a;
+    word_t        w;
+    logic [127:0] d;
+    logic [63:0]  half;
+    a = desc_addr(slot, page);
+    w = model.mem_read(a, model.cur_ver);
+    d = w.data;
+    half = {16'($urandom), hpage, 11'($urandom), present};
+    if (page[0])
+      d[127:64] = half;
+    else
+      d[63:0] = half;
+    model.mem_write(a, d, resp, last);
+    page_map[{dom_s2b[slot], page}] = hpage;
+  endfunction
+
+  function automatic logic [35:0] hpage_now(int slot, logic [19:0] page);
+    logic [55:0] k;
+    k = {dom_s2b[slot], page};
+    return page_map.exists(k) ? page_map[k] : 36'h0;
+  endfunction
+
+  function automatic logic [47:0] guest_addr(int slot, logic [15:0] index);
+    logic [31:0] gpa;
+    gpa = gpa_of(slot, index);
+    return {hpage_now(slot, gpa[31:12]), gpa[11:0]};
+  endfunction
+
+  function automatic void put_guest_raw(int slot, logic [15:0] index, logic [127:0] w, logic [1:0] resp = RESP_OKAY,
+                                        logic last = 1'b1);
+    model.mem_write(guest_addr(slot, index), w, resp, last);
+  endfunction
+
+  function automatic void put_guest(int slot, logic [15:0] index);
+    logic [31:0] k;
+    k = {16'(slot), index};
+    if (!key_gen.exists(k))
+      key_gen[k] = 0;
+    if (!key_svt.exists(k))
+      key_svt[k] = 2'(index % 3);
+    put_guest_raw(slot, index, guest_word(dom_did[slot], index, key_gen[k], key_svt[k]));
+  endfunction
+
+  function automatic void put_host(int slot, logic [11:0] vcpu);
+    logic [15:0] k;
+    k = {slot[3:0], vcpu};
+    if (!host_gen.exists(k))
+      host_gen[k] = 0;
+    model.mem_write(host_addr(slot, vcpu), host_word(slot, vcpu, host_gen[k]));
+  endfunction
+
+  function automatic void ensure_page(int slot, logic [19:0] page);
+    if (hpage_now(slot, page) == 36'h0)
+      put_desc(slot, page, new_host_page(slot, 0, page));
+  endfunction
+
+  function automatic void populate(int slot, int first, int count);
+    for (int i = first; i < first + count; i++) begin
+      ensure_page(slot, page_of(slot, 16'(i)));
+      put_guest(slot, 16'(i));
+      put_host(slot, 12'(i));
+      populated[{16'(slot), 16'(i)}] = 1'b1;
+    end
+  endfunction
+
+  // new data for every populated key of a guest page
+  function automatic void change_page_guests(int slot, logic [19:0] page);
+    logic [15:0] base;
+    base = 16'((page - dom_gtb[slot]) * 256);
+    for (int i = 0; i < 256; i++)
+      if (populated.exists({16'(slot), base + 16'(i)})) begin
+        key_gen[{16'(slot), base + 16'(i)}]++;
+        put_guest(slot, base + 16'(i));
+      end
+  endfunction
+
+  // a new host page for a guest page, with new guest entries in it
+  function automatic void remap_page(int slot, logic [19:0] page);
+    logic [55:0] k;
+    k = {dom_s2b[slot], page};
+    page_gen[k] = page_gen.exists(k) ? page_gen[k] + 1 : 1;
+    put_desc(slot, page, new_host_page(slot, page_gen[k], page));
+    change_page_guests(slot, page);
+  endfunction
+
+  function automatic void change_host(int slot, logic [11:0] vcpu);
+    host_gen[{slot[3:0], vcpu}]++;
+    put_host(slot, vcpu);
+  endfunction
+
+  // commands
+
+  function automatic void cmd_push(logic [127:0] c);
+    model.cmd_queued(c);
+    cmd_q.push_back(c);
+  endfunction
+
+  function automatic void cmd_slot(int slot);
+    logic [127:0] c;
+    c = '0;
+    c[3:0] = 4'd8;
+    c[11:8] = 4'(slot);
+    c[12] = dom_slot_valid[slot] != 0;
+    c[31:16] = dom_did[slot];
+    c[51:32] = dom_gtb[slot];
+    c[99:64] = dom_s2b[slot];
+    cmd_push(c);
+  endfunction
+
+  function automatic void cmd_htb();
+    logic [127:0] c;
+    c = '0;
+    c[3:0] = 4'd9;
+    c[99:64] = htb;
+    cmd_push(c);
+  endfunction
+
+  function automatic logic [127:0] junk_fields();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  logic junk_commands = 1'b0;
+
+  function automatic void cmd_inval(int kind, logic [15:0] did, logic [19:0] page, logic [15:0] hidx = 16'h0);
+    logic [127:0] c;
+    c = junk_commands ? junk_fields() : '0;
+    c[3:0] = 4'(kind);
+    if (kind == 2)
+      c[47:32] = hidx;
+    else begin
+      c[31:16] = did;
+      c[51:32] = page;
+    end
+    cmd_push(c);
+  endfunction
+
+  int wait_tag = 16'h100;
+
+  function automatic int cmd_wait();
+    logic [127:0] c;
+    c = junk_commands ? junk_fields() : '0;
+    c[3:0] = 4'd4;
+    wait_tag++;
+    c[31:16] = 16'(wait_tag);
+    cmd_push(c);
+    return wait_tag;
+  endfunction
+
+  function automatic void cmd_inject(int array);
+    logic [127:0] c;
+    c = '0;
+    c[3:0] = 4'd10;
+    c[10:8] = 3'(array);
+    cmd_push(c);
+  endfunction
+
+  function automatic void reconfigure();
+    cmd_htb();
+    for (int s = 0; s < 16; s++)
+      if (dom_slot_valid[s] != 0)
+        cmd_slot(s);
+  endfunction
+
+  function automatic void set_domain(int slot, logic [15:0] did, logic [19:0] gtb, logic [35:0] s2b);
+    dom_slot_valid[slot] = 1;
+    dom_did[slot] = did;
+    dom_gtb[slot] = gtb;
+    dom_s2b[slot] = s2b;
+  endfunction
+
+  // MSIs
+
+  function automatic logic [63:0] msi_address(logic [15:0] handle, logic shv);
+    return {32'h0, 12'hFEE, handle[14:0], 1'b1, shv, handle[15], 2'b00};
+  endfunction
+
+  function automatic void send_raw(logic [63:0] addr, logic [31:0] data, logic [15:0] rid, logic [15:0] did);
+    msi_req_t r;
+    r.addr = addr;
+    r.data = data;
+    r.rid = rid;
+    r.did = did;
+    msi_q.push_back(r);
+  endfunction
+
+  function automatic void send_key(int slot, logic [15:0] index, int copies = 1);
+    for (int n = 0; n < copies; n++)
+      if (chance(30)) begin
+        logic [15:0] sub;
+        sub = 16'($urandom);
+        send_raw(msi_address(index - sub, 1'b1), {16'($urandom), sub}, sid_of(dom_did[slot], index), dom_did[slot]);
+      end else
+        send_raw(msi_address(index, 1'b0), $urandom, sid_of(dom_did[slot], index), dom_did[slot]);
+  endfunction
+
+  function automatic logic [7:0] set_of(logic [15:0] did, logic [15:0] index);
+    return did[15:8] ^ did[7:0] ^ index[15:8] ^ index[7:0];
+  endfunction
+
+  // waiting
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic logic quiet();
+    return model.owed() == 0 && msi_q.size() == 0 && !msi_busy && cmd_q.size() == 0 && !cmd_busy;
+  endfunction
+
+  task automatic show_state(string what);
+    $display("[%0t] state at %s: owed=%0d pending=%0d msi_q=%0d cmd_q=%0d cmd_busy=%0d beats=%0d outstanding=%0d cmd_events=%0d parity=%0d",
+             $time, what, model.owed(), model.pend.size(), msi_q.size(), cmd_q.size(), cmd_busy, beats.size(),
+             outstanding, model.cmd_events.size(), model.parity_expects.size());
+    foreach (model.pend[i])
+      if (i < 6)
+        $display("    pending did=%h index=%h rid=%h malformed=%0d required=%0d taken at %0.3f ns expects %s", model.pend[i].did,
+                 model.pend[i].index, model.pend[i].rid, model.pend[i].malformed, model.pend[i].required, model.pend[i].accepted_ns,
+                 model.outcome_text(model.outcome_now(model.pend[i].did, model.pend[i].index, model.pend[i].rid)));
+  endtask
+
+  task automatic drain(string what, int limit = 20000);
+    int n;
+    n = 0;
+    while (!quiet()) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        model.error({"outcomes still owed after ", what});
+        show_state(what);
+        return;
+      end
+    end
+    cycles(20);
+  endtask
+
+  task automatic wait_commands(int limit = 5000);
+    int n;
+    n = 0;
+    while (cmd_q.size() > 0 || cmd_busy || model.cmd_events.size() > 0) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        model.error("command stream or completion stuck");
+        show_state("commands");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ar(int kind, int count, int limit = 3000);
+    int n;
+    n = 0;
+    while (ar_kind_total[kind] < count) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        model.error($sformatf("expected %0d reads of kind %0d, saw %0d", count, kind, ar_kind_total[kind]));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int ar_count(logic [47:0] a);
+    return ar_at.exists(a) ? ar_at[a] : 0;
+  endfunction
+
+  task automatic check_reads(string what, logic [47:0] a, int expected);
+    if (ar_count(a) != expected)
+      model.error($sformatf("%s: %0d reads of %h, expected %0d", what, ar_count(a), a, expected));
+  endtask
+
+  // resets
+
+  real core_release_ns = 0.0;
+  real fab_release_ns = 0.0;
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    model.core_reset(1.5 * period_ns);
+    cmd_q.delete();
+    axi_forget();
+  endtask
+
+  task automatic fab_reset_assert(real keep_ns);
+    fab_rst_n = 1'b0;
+    $display("[%0t] fabric reset", $time);
+    model.fab_reset(keep_ns);
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    #(20.0 + $urandom_range(1000) / 100.0);
+    fab_rst_n = 1'b1;
+    #($urandom_range(3000) / 1000.0);
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+  endtask
+
+  // domains used by every test
+
+  function automatic void standard_domains(int count);
+    for (int s = 0; s < count; s++)
+      set_domain(s, {8'(s + 1), 8'(8'h31 + s * 7)}, 20'h00100 + 20'(s * 20'h40), 36'h10000 + 36'(s * 36'h1000));
+    htb = 36'h40000;
+  endfunction
+
+  task automatic bring_up();
+    power_on();
+    reconfigure();
+    wait_commands();
+  endtask
+
+  function automatic int kind_change(int kind, int slot, logic [15:0] index);
+    logic [19:0] page;
+    page = page_of(slot, index);
+    case (kind)
+      1: begin
+        model.bump();
+        change_page_guests(slot, page);
+        cmd_inval(1, dom_did[slot], page);
+      end
+      2: begin
+        model.bump();
+        change_host(slot, index[11:0]);
+        cmd_inval(2, 16'h0, 20'h0, {slot[3:0], index[11:0]});
+      end
+      default: begin
+        model.bump();
+        remap_page(slot, page);
+        cmd_inval(3, dom_did[slot], page);
+      end
+    endcase
+    return 0;
+  endfunction
+
+  task automatic install(int slot, int first, int count);
+    for (int i = first; i < first + count; i++)
+      send_key(slot, 16'(i));
+    drain("install");
+  endtask
+
+  // lookups, walks and faults
+
+  task automatic test_lookup();
+    logic [47:0]  a;
+    logic [127:0] w;
+    int           reads0;
+    real          t0;
+    real          latency;
+    logic [15:0]  did0;
+
+    standard_domains(3);
+    set_domain(3, dom_did[0], 20'h00900, 36'h13000);
+    set_domain(4, 16'h4444, 20'h00a00, 36'h14000);
+    populate(0, 0, 768);
+    populate(1, 0, 256);
+    populate(3, 0, 256);
+    dom_slot_valid[4] = 0;
+    bring_up();
+    cmd_slot(4);
+    wait_commands();
+    did0 = dom_did[0];
+
+    // second-stage miss makes three reads, in order
+    lat_min = 20;
+    lat_max = 20;
+    reads0 = ar_total;
+    send_key(0, 16'd5);
+    drain("first miss");
+    check_reads("second-stage miss", desc_beat(0, page_of(0, 16'd5)), 1);
+    check_reads("second-stage miss", guest_addr(0, 16'd5), 1);
+    check_reads("second-stage miss", host_addr(0, 12'd5), 1);
+    if (ar_total - reads0 != 3)
+      model.error($sformatf("second-stage miss made %0d reads, expected 3", ar_total - reads0));
+
+    // second-stage hit makes two
+    reads0 = ar_total;
+    send_key(0, 16'd6);
+    drain("second miss");
+    if (ar_total - reads0 != 2)
+      model.error($sformatf("second-stage hit made %0d reads, expected 2", ar_total - reads0));
+
+    // shadow hit makes none, and leaves within the hit latency
+    reads0 = ar_total;
+    begin
+      int n0;
+      n0 = irq_count;
+      send_key(0, 16'd5);
+      wait (msi_sent > 0 && msi_q.size() == 0 && !msi_busy);
+      t0 = msi_last_accept_ns;
+      while (irq_count == n0)
+        @(posedge clk);
+      latency = ($realtime - t0) / period_ns;
+      $display("hit latency %0.1f core cycles from the intake transfer", latency);
+      if (latency > 11.0)
+        model.error($sformatf("hit took %0.1f core cycles from the intake transfer", latency));
+    end
+    drain("hit");
+    if (ar_total != reads0)
+      model.error("a hit made a read");
+
+    // followers share one walk
+    lat_min = 150;
+    lat_max = 150;
+    send_key(0, 16'd7, 6);
+    send_key(1, 16'd7, 3);
+    drain("followers");
+    check_reads("followers", guest_addr(0, 16'd7), 1);
+    check_reads("followers", guest_addr(1, 16'd7), 1);
+
+    // many walks at once, responses out of order
+    lat_min = 5;
+    lat_max = 160;
+    r_random_order = 1'b1;
+    for (int i = 0; i < 120; i++)
+      if (chance(50))
+        send_key(0, 16'($urandom_range(767)));
+      else if (chance(70))
+        send_key(1, 16'($urandom_range(255)));
+      else
+        send_key(2, 16'($urandom_range(63)));
+    drain("mixed walks");
+    populate(2, 0, 64);
+    install(2, 0, 64);
+
+    // index wraps modulo 65536 with a subhandle
+    send_raw(msi_address(16'hFFF0, 1'b1), 32'hA5A5_0025, sid_of(did0, 16'h0015), did0);
+    drain("subhandle wrap");
+
+    // malformed addresses
+    send_raw(msi_address(16'h0040, 1'b0) | 64'h1_0000_0000, 0, 16'h1111, did0);
+    send_raw(msi_address(16'h0041, 1'b0) ^ 64'h0010_0000, 0, 16'h1112, did0);
+    send_raw(msi_address(16'h0042, 1'b0) & ~64'h10, 0, 16'h1113, did0);
+    send_raw(msi_address(16'h0043, 1'b0) | 64'h1, 0, 16'h1114, did0);
+    send_raw(msi_address(16'h0044, 1'b1) | 64'h2, 0, 16'h1115, 16'h7777);
+
+    // domain in no valid slot
+    send_raw(msi_address(16'h0001, 1'b0), 0, 16'h2222, 16'h4444);
+    send_raw(msi_address(16'h0002, 1'b0), 0, 16'h2223, 16'h7777);
+
+    // second-stage descriptor absent or not present
+    send_key(0, 16'h3000);
+    put_desc(0, page_of(0, 16'h3100), new_host_page(0, 0, page_of(0, 16'h3100)), 1'b0);
+    send_key(0, 16'h3100);
+
+    // guest entry faults
+    ensure_page(0, page_of(0, 16'h2000));
+    w = guest_word(did0, 16'h2000, 0, 2'd0);
+    w[0] = 1'b0;
+    put_guest_raw(0, 16'h2000, w);
+    w = guest_word(did0, 16'h2001, 0, 2'd0);
+    w[3] = 1'b1;
+    put_guest_raw(0, 16'h2001, w);
+    w = guest_word(did0, 16'h2002, 0, 2'd0);
+    w[30] = 1'b1;
+    put_guest_raw(0, 16'h2002, w);
+    w = guest_word(did0, 16'h2003, 0, 2'd0);
+    w[100] = 1'b1;
+    put_guest_raw(0, 16'h2003, w);
+    put_guest_raw(0, 16'h2004, guest_word(did0, 16'h2004, 0, 2'd3));
+
+    // host entry faults
+    for (int i = 5; i <= 8; i++) begin
+      w = guest_word(did0, 16'h2000 + 16'(i), 0, 2'd0);
+      w[27:16] = 12'hF00 + 12'(i);
+      put_guest_raw(0, 16'h2000 + 16'(i), w);
+      w = host_word(0, 12'hF00 + 12'(i), 0);
+      case (i)
+        5: w[0] = 1'b0;
+        6: w[5] = 1'b1;
+        7: w[60] = 1'b1;
+        default: w[120] = 1'b1;
+      endcase
+      model.mem_write(host_addr(0, 12'hF00 + 12'(i)), w);
+    end
+    for (int i = 0; i <= 8; i++)
+      send_key(0, 16'h2000 + 16'(i), 2);
+
+    // source validation
+    for (int i = 9; i <= 12; i++) begin
+      put_guest_raw(0, 16'h2000 + 16'(i), guest_word(did0, 16'h2000 + 16'(i), 0, i == 9 ? 2'd1 : i == 12 ? 2'd0 : 2'd2));
+      put_host(0, 12'(16'h2000 + 16'(i)));
+    end
+    send_raw(msi_address(16'h2009, 1'b0), 0, sid_of(did0, 16'h2009) ^ 16'h0001, did0);
+    send_raw(msi_address(16'h200A, 1'b0), 0, sid_of(did0, 16'h200A) ^ 16'h0100, did0);
+    send_raw(msi_address(16'h200B, 1'b0), 0, sid_of(did0, 16'h200B) ^ 16'h0001, did0);
+    send_raw(msi_address(16'h200C, 1'b0), 0, 16'hBEEF, did0);
+    drain("faults");
+    send_raw(msi_address(16'h2009, 1'b0), 0, sid_of(did0, 16'h2009), did0);
+    send_raw(msi_address(16'h2009, 1'b0), 0, 16'h0000, did0);
+    send_raw(msi_address(16'h200A, 1'b0), 0, sid_of(did0, 16'h200A) ^ 16'h00FF, did0);
+    drain("source validation on hits");
+    check_reads("source validation keeps the entry", guest_addr(0, 16'h2009), 1);
+    check_reads("source validation keeps the entry", guest_addr(0, 16'h200A), 1);
+
+    // AXI error responses
+    put_guest_raw(0, 16'h2010, guest_word(did0, 16'h2010, 0, 2'd0), RESP_SLVERR);
+    put_guest_raw(0, 16'h2011, guest_word(did0, 16'h2011, 0, 2'd0), RESP_DECERR);
+    put_guest_raw(0, 16'h2012, guest_word(did0, 16'h2012, 0, 2'd0), RESP_OKAY, 1'b0);
+    for (int i = 3; i <= 5; i++) begin
+      w = guest_word(did0, 16'h2010 + 16'(i), 0, 2'd0);
+      w[27:16] = 12'hF10 + 12'(i);
+      put_guest_raw(0, 16'h2010 + 16'(i), w);
+      model.mem_write(host_addr(0, 12'hF10 + 12'(i)), host_word(0, 12'hF10 + 12'(i), 0),
+                      i == 3 ? RESP_SLVERR : i == 4 ? RESP_DECERR : RESP_OKAY, i != 5);
+    end
+    put_desc(0, page_of(0, 16'h3200), new_host_page(0, 0, page_of(0, 16'h3200)), 1'b1, RESP_DECERR);
+    put_desc(0, page_of(0, 16'h3400), new_host_page(0, 0, page_of(0, 16'h3400)), 1'b1, RESP_OKAY, 1'b0);
+    put_desc(0, page_of(0, 16'h3600), new_host_page(0, 0, page_of(0, 16'h3600)), 1'b1, RESP_SLVERR);
+    for (int i = 0; i <= 5; i++)
+      send_key(0, 16'h2010 + 16'(i), 2);
+    send_key(0, 16'h3200, 2);
+    send_key(0, 16'h3400, 2);
+    send_key(0, 16'h3600);
+    drain("error responses");
+
+    // unknown opcodes and ignored injection codes
+    for (int op = 0; op < 16; op++)
+      if (op == 0 || (op >= 5 && op <= 7) || op >= 11) begin
+        logic [127:0] c;
+        c = junk_fields();
+        c[3:0] = 4'(op);
+        cmd_push(c);
+      end
+    cmd_inject(6);
+    cmd_inject(7);
+    void'(cmd_wait());
+    wait_commands();
+    install(0, 0, 32);
+    install(1, 200, 32);
+    drain("after commands");
+  endtask
+
+  // invalidations after installs, loops in the reverse map, install races and table bases
+
+  task automatic test_inval();
+    int          reads0;
+    logic [15:0] base;
+    logic [15:0] did0;
+
+    standard_domains(3);
+    populate(0, 0, 1024);
+    populate(1, 0, 256);
+    populate(2, 0, 256);
+    bring_up();
+    did0 = dom_did[0];
+    lat_min = 10;
+    lat_max = 60;
+
+    // each class after installs
+    for (int kind = 1; kind <= 3; kind++) begin
+      base = 16'(kind * 256);
+      install(0, base, 24);
+      void'(kind_change(kind, 0, base + 16'd3));
+      void'(cmd_wait());
+      wait_commands();
+      install(0, base, 24);
+    end
+
+    // kill, reinstall and invalidate one slot (a chain through its own slot)
+    for (int c = 0; c < 4; c++) begin
+      logic [15:0] keys[8];
+      logic [7:0]  set;
+      int          kill_kind;
+      int          walk_kind;
+      kill_kind = c == 1 ? 1 : c == 3 ? 3 : 2;
+      walk_kind = c == 0 ? 1 : c == 1 ? 2 : c == 2 ? 3 : 1;
+      set = 8'(8'h40 + c * 37);
+      for (int j = 0; j < 8; j++) begin
+        logic [7:0] hi;
+        hi = 8'(8'h10 + c * 8 + j);
+        keys[j] = {hi, set ^ did0[15:8] ^ did0[7:0] ^ hi};
+        populate(0, keys[j], 1);
+      end
+      for (int j = 0; j < 8; j++) begin
+        send_key(0, keys[j]);
+        drain("fill one set");
+      end
+      void'(kind_change(kill_kind, 0, keys[0]));
+      void'(cmd_wait());
+      wait_commands();
+      send_key(0, keys[0]);
+      drain("reinstall");
+      reads0 = ar_total;
+      void'(kind_change(walk_kind, 0, keys[0]));
+      void'(cmd_wait());
+      wait_commands();
+      for (int j = 0; j < 8; j++)
+        send_key(0, keys[j], 2);
+      drain("keys of a reused slot");
+    end
+
+    // back-to-back installs against an invalidation of their page
+    for (int it = 0; it < 10; it++) begin
+      base = 16'h3000 + 16'(it * 256);
+      populate(0, base, 8);
+      populate(0, base + 16'd200, 1);
+      install(0, base + 16'd200, 1);
+      reads0 = ar_kind_total[2];
+      r_hold_mask = 4;
+      for (int i = 0; i < 6; i++)
+        send_key(0, base + 16'(i));
+      wait_ar(2, reads0 + 6);
+      model.bump();
+      change_page_guests(0, page_of(0, base));
+      r_hold_mask = 0;
+      cycles(it * 2);
+      cmd_inval(1, did0, page_of(0, base));
+      void'(cmd_wait());
+      wait_commands();
+      drain("installs against an invalidation");
+      for (int i = 0; i < 6; i++)
+        send_key(0, base + 16'(i));
+      send_key(0, base + 16'd200);
+      drain("after installs against an invalidation");
+    end
+
+    // MSIs that read the tags around the install of their key
+    for (int it = 0; it < 11; it++) begin
+      logic [15:0] key;
+      base = 16'h5000 + 16'(it * 256);
+      key = base + 16'd1;
+      populate(0, base, 2);
+      populate(0, base + 16'd200, 1);
+      install(0, base + 16'd200, 1);
+      reads0 = ar_kind_total[2];
+      r_hold_mask = 4;
+      send_key(0, key);
+      wait_ar(2, reads0 + 1);
+      // new data with no invalidation yet, so that a second copy would differ
+      model.bump();
+      key_gen[{16'h0, key}]++;
+      put_guest(0, key);
+      msi_gap_pct = 0;
+      send_key(0, key, 24);
+      cycles(it * 3);
+      r_hold_mask = 0;
+      drain("lookups around an install");
+      check_reads("lookups around an install", guest_addr(0, key), 1);
+      cmd_inval(1, did0, page_of(0, key));
+      void'(cmd_wait());
+      wait_commands();
+      send_key(0, key, 2);
+      drain("after lookups around an install");
+    end
+
+    // table bases changed with walks in flight and entries installed
+    populate(1, 0, 160);
+    install(1, 0, 64);
+    for (int step = 0; step < 4; step++) begin
+      reads0 = ar_kind_total[1];
+      r_hold_mask = 2;
+      for (int i = 64; i < 72; i++)
+        send_key(1, 16'(i + step * 16));
+      send_key(0, 16'(step));
+      wait_ar(1, reads0 + 8);
+      model.bump();
+      case (step)
+        0: begin
+          dom_gtb[1] = 20'h00800;
+          for (int i = 0; i < 160; i++)
+            key_gen[{16'd1, 16'(i)}]++;
+          populate(1, 0, 160);
+          cmd_slot(1);
+        end
+        1: begin
+          dom_s2b[1] = 36'h31000;
+          for (int i = 0; i < 160; i++) begin
+            logic [19:0] page;
+            page = page_of(1, 16'(i));
+            if (hpage_now(1, page) == 36'h0)
+              put_desc(1, page, new_host_page(1, 40, page));
+            key_gen[{16'd1, 16'(i)}]++;
+            put_guest(1, 16'(i));
+          end
+          cmd_slot(1);
+        end
+        2: begin
+          logic seen[logic [15:0]];
+          htb = 36'h50000;
+          foreach (populated[k])
+            if (!seen.exists({k[19:16], k[11:0]})) begin
+              seen[{k[19:16], k[11:0]}] = 1'b1;
+              host_gen[{k[19:16], k[11:0]}]++;
+              put_host(int'(k[31:16]), k[11:0]);
+            end
+          cmd_htb();
+        end
+        default: begin
+          logic [15:0] old;
+          old = dom_did[1];
+          dom_did[1] = 16'h0999;
+          for (int i = 0; i < 160; i++)
+            put_guest(1, 16'(i));
+          cmd_slot(1);
+          send_raw(msi_address(16'd3, 1'b0), 0, sid_of(old, 16'd3), old);
+        end
+      endcase
+      void'(cmd_wait());
+      wait_commands();
+      r_random_order = 1'b1;
+      r_hold_mask = 0;
+      drain("walks across a table base change");
+      for (int i = 0; i < 72; i++)
+        send_key(1, 16'(i + (i >= 64 ? step * 16 : 0)));
+      install(0, 0, 8);
+      drain("after a table base change");
+    end
+  endtask
+
+  // stale walks, held reads and held interrupts
+
+  task automatic test_order();
+    int          reads0;
+    logic [15:0] base;
+    logic [15:0] did0;
+
+    standard_domains(2);
+    populate(0, 0, 512);
+    populate(1, 0, 512);
+    bring_up();
+    did0 = dom_did[0];
+    lat_min = 10;
+    lat_max = 80;
+    r_random_order = 1'b1;
+    install(0, 0, 64);
+
+    // walks made stale during each of their reads, beats reordered
+    for (int stage = 0; stage < 3; stage++)
+      for (int kind = 1; kind <= 3; kind++) begin
+        base = 16'h1000 + 16'((stage * 3 + kind) * 256);
+        populate(0, base, 8);
+        populate(0, base + 16'd200, 1);
+        if (stage != 0)
+          install(0, base + 16'd200, 1);
+        reads0 = ar_kind_total[stage];
+        r_hold_mask = 1 << stage;
+        for (int i = 0; i < 6; i++)
+          send_key(0, base + 16'(i));
+        wait_ar(stage, reads0 + (stage == 0 ? 1 : 6));
+        if (kind == 2) begin
+          model.bump();
+          for (int i = 0; i < 6; i++) begin
+            change_host(0, 12'(base + 16'(i)));
+            cmd_inval(2, 16'h0, 20'h0, {4'h0, 12'(base + 16'(i))});
+          end
+        end else
+          void'(kind_change(kind, 0, base));
+        void'(cmd_wait());
+        wait_commands();
+        cycles(30);
+        r_hold_mask = 0;
+        drain("stale walks");
+        for (int i = 0; i < 6; i++)
+          send_key(0, base + 16'(i));
+        send_key(0, base + 16'd200);
+        drain("after stale walks");
+      end
+
+    // a walk that holds a second-stage translation waits on the address channel
+    base = 16'h4000;
+    populate(0, base, 4);
+    populate(0, base + 16'd200, 1);
+    install(0, base + 16'd200, 1);
+    begin
+      int held;
+      ar_hold_low = 1'b1;
+      send_key(0, base + 16'd1);
+      held = 0;
+      while (held < 20) begin
+        @(posedge clk);
+        if (axi_arvalid)
+          held++;
+      end
+      model.bump();
+      remap_page(0, page_of(0, base));
+      cmd_inval(3, did0, page_of(0, base));
+      void'(cmd_wait());
+      wait_commands();
+      cycles(100);
+      ar_hold_low = 1'b0;
+      drain("held address across a second-stage invalidation");
+      send_key(0, base + 16'd200);
+      send_key(0, base + 16'd2);
+      send_key(0, base + 16'd1);
+      drain("after the held address");
+      if (ar_count(desc_beat(0, page_of(0, base))) < 2)
+        model.error("the descriptor was not read again after a second-stage invalidation");
+    end
+
+    // interrupts held at the port across an invalidation and a wait
+    for (int it = 0; it < 3; it++) begin
+      base = 16'h5000 + 16'(it * 256);
+      populate(0, base, 16);
+      install(0, base, 4);
+      irq_hold_low = 1'b1;
+      for (int i = 0; i < 4; i++)
+        send_key(0, base + 16'(i), 3);
+      send_key(0, base + 16'd8, 4);
+      cycles(300);
+      void'(kind_change(it + 1, 0, base));
+      void'(cmd_wait());
+      cycles(600);
+      irq_hold_low = 1'b0;
+      wait_commands();
+      drain("interrupts held across a wait");
+      for (int i = 0; i < 9; i++)
+        send_key(0, base + 16'(i));
+      drain("after interrupts held across a wait");
+    end
+
+    // events held at the port
+    evt_hold_low = 1'b1;
+    for (int i = 0; i < 20; i++)
+      send_key(0, 16'h7000 + 16'(i));
+    void'(cmd_wait());
+    cycles(400);
+    evt_hold_low = 1'b0;
+    wait_commands();
+    drain("held events");
+  endtask
+
+  // random traffic with backpressure everywhere
+
+  int fresh_index[4];
+
+  task automatic random_change();
+    int          slot;
+    logic [15:0] index;
+    slot = $urandom_range(3);
+    index = 16'($urandom_range(1023));
+    void'(kind_change($urandom_range(3, 1), slot, index));
+  endtask
+
+  task automatic random_msi();
+    int slot;
+    int r;
+    slot = $urandom_range(3);
+    r = $urandom_range(99);
+    if (r < 60)
+      send_key(slot, 16'($urandom_range(127)));
+    else if (r < 85)
+      send_key(slot, 16'($urandom_range(1023)));
+    else if (r < 90) begin
+      send_key(slot, 16'(1024 + fresh_index[slot] % 1024));
+      fresh_index[slot]++;
+    end else if (r < 93)
+      send_key(slot, 16'h2000 + 16'($urandom_range(8)));
+    else if (r < 96)
+      send_key(slot, 16'h3000 + 16'($urandom_range(3)) * 16'h200);
+    else if (r < 98)
+      send_raw({$urandom, $urandom} & 64'hFFFF_FFFF_FFFF_FFF7, $urandom, 16'($urandom), dom_did[slot]);
+    else
+      send_raw(msi_address(16'($urandom), 1'b0), 0, 16'($urandom), 16'h6666);
+  endtask
+
+  task automatic stress_setup();
+    logic [127:0] w;
+    standard_domains(4);
+    for (int s = 0; s < 4; s++) begin
+      populate(s, 0, 2048);
+      // error entries
+      ensure_page(s, page_of(s, 16'h2000));
+      w = guest_word(dom_did[s], 16'h2000, 0, 2'd0);
+      put_guest_raw(s, 16'h2000, w, RESP_SLVERR);
+      put_guest_raw(s, 16'h2001, guest_word(dom_did[s], 16'h2001, 0, 2'd0), RESP_DECERR);
+      put_guest_raw(s, 16'h2002, guest_word(dom_did[s], 16'h2002, 0, 2'd0), RESP_OKAY, 1'b0);
+      for (int i = 3; i <= 8; i++) begin
+        w = guest_word(dom_did[s], 16'h2000 + 16'(i), 0, 2'd0);
+        w[27:16] = 12'hE00 + 12'(i);
+        put_guest_raw(s, 16'h2000 + 16'(i), w);
+        w = host_word(s, 12'hE00 + 12'(i), 0);
+        if (i == 6)
+          w[0] = 1'b0;
+        if (i == 7)
+          w[9] = 1'b1;
+        model.mem_write(host_addr(s, 12'hE00 + 12'(i)), w, i == 3 ? RESP_SLVERR : i == 4 ? RESP_DECERR : RESP_OKAY, i != 5);
+      end
+      put_desc(s, page_of(s, 16'h3000), new_host_page(s, 0, page_of(s, 16'h3000)), 1'b1, RESP_SLVERR);
+      put_desc(s, page_of(s, 16'h3200), new_host_page(s, 0, page_of(s, 16'h3200)), 1'b1, RESP_OKAY, 1'b0);
+      put_desc(s, page_of(s, 16'h3400), new_host_page(s, 0, page_of(s, 16'h3400)), 1'b1, RESP_DECERR);
+    end
+  endtask
+
+  task automatic test_stress(int rounds);
+    stress_setup();
+    bring_up();
+    junk_commands = 1'b1;
+    for (int s = 0; s < 4; s++)
+      install(s, 0, 128);
+    for (int round = 0; round < rounds; round++) begin
+      irq_ready_pct = $urandom_range(100, 30);
+      evt_ready_pct = $urandom_range(100, 30);
+      ar_ready_pct = $urandom_range(100, 30);
+      r_valid_pct = $urandom_range(100, 30);
+      msi_gap_pct = $urandom_range(60);
+      lat_min = $urandom_range(40, 2);
+      lat_max = lat_min + $urandom_range(300);
+      r_random_order = 1'($urandom);
+      for (int step = 0; step < 300; step++) begin
+        if (msi_q.size() < 24)
+          random_msi();
+        if (chance(2))
+          random_change();
+        if (chance(1))
+          void'(cmd_wait());
+        if (chance(1)) begin
+          logic [127:0] c;
+          c = junk_fields();
+          c[3:0] = chance(50) ? 4'd13 : 4'd10;
+          if (c[3:0] == 4'd10)
+            c[10:8] = 3'(6 + $urandom_range(1));
+          cmd_push(c);
+        end
+        cycles($urandom_range(3));
+      end
+      // a full tracker: more distinct misses than walk entries
+      if (round % 3 == 1) begin
+        lat_min = 300;
+        lat_max = 320;
+        msi_gap_pct = 0;
+        for (int i = 0; i < 130; i++) begin
+          int slot;
+          slot = i % 4;
+          send_key(slot, 16'(1024 + fresh_index[slot] % 1024));
+          fresh_index[slot]++;
+        end
+      end
+      void'(cmd_wait());
+      drain("stress round", 60000);
+    end
+    irq_ready_pct = 100;
+    evt_ready_pct = 100;
+    ar_ready_pct = 100;
+    r_valid_pct = 100;
+    void'(cmd_wait());
+    wait_commands();
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 40; i++)
+        send_key(s, 16'($urandom_range(1023)));
+    drain("stress end");
+  endtask
+
+  // parity errors forced by injection
+
+  task automatic arm(int array);
+    cmd_inject(array);
+    wait_commands();
+    cycles(20);
+  endtask
+
+  task automatic test_parity();
+    logic [15:0] did0;
+    logic [15:0] key;
+    int          walk;
+
+    standard_domains(2);
+    populate(0, 0, 2048);
+    populate(1, 0, 256);
+    bring_up();
+    did0 = dom_did[0];
+    lat_min = 20;
+    lat_max = 40;
+    install(0, 0, 16);
+
+    // shadow tag and entry: the lookup misses and a walk serves it
+    for (int array = 0; array < 2; array++) begin
+      key = 16'(64 + array);
+      arm(array);
+      send_key(0, key);
+      drain("install with a forced parity error");
+      model.expect_parity(array, set_of(did0, key), 8);
+      send_key(0, key);
+      drain("lookup of a corrupt word");
+      check_reads("lookup of a corrupt word", guest_addr(0, key), 2);
+      send_key(0, key);
+      drain("lookup after the refetch");
+      check_reads("lookup after the refetch", guest_addr(0, key), 2);
+    end
+
+    // second-stage tag and data: the line is dropped and read again
+    for (int array = 2; array < 4; array++) begin
+      logic [15:0] base;
+      base = 16'(array * 256 + 256);
+      arm(array);
+      send_key(0, base);
+      drain("second-stage fill with a forced parity error");
+      model.expect_parity(array, page_of(0, base) % 32, 4);
+      send_key(0, base + 16'd1);
+      drain("second-stage lookup of a corrupt word");
+      check_reads("second-stage lookup of a corrupt word", desc_beat(0, page_of(0, base)), 2);
+      send_key(0, base + 16'd2);
+      drain("second-stage lookup after the refetch");
+      check_reads("second-stage lookup after the refetch", desc_beat(0, page_of(0, base)), 2);
+    end
+
+    // walk context: the walk ends in a fault, its followers walk again
+    key = 16'd1100;
+    arm(4);
+    model.allow_ctx_fault(did0, key);
+    lat_min = 100;
+    lat_max = 100;
+    begin
+      int reads0;
+      reads0 = ar_total;
+      send_key(0, key, 3);
+      while (ar_total == reads0)
+        @(posedge clk);
+      walk = last_ar_id;
+    end
+    model.expect_parity(4, walk, 1);
+    drain("walk with a corrupt context");
+    send_key(0, key);
+    drain("walk after a corrupt context");
+    lat_min = 20;
+    lat_max = 40;
+
+    // reverse map: the invalidation falls back and still kills
+    key = 16'd1300;
+    arm(5);
+    send_key(0, key);
+    drain("install with a corrupt reverse-map word");
+    model.expect_parity(5, set_of(did0, key), 8);
+    void'(kind_change(1, 0, key));
+    void'(cmd_wait());
+    wait_commands();
+    send_key(0, key, 2);
+    drain("after an invalidation through a corrupt word");
+
+    // a second injection replaces the first
+    key = 16'd1500;
+    arm(0);
+    arm(1);
+    send_key(0, key);
+    drain("install after two injections");
+    model.expect_parity(1, set_of(did0, key), 8);
+    send_key(0, key);
+    drain("lookup after two injections");
+
+    // codes 6 and 7 arm nothing
+    arm(6);
+    arm(7);
+    install(0, 1700, 8);
+    install(0, 1700, 8);
+    install(1, 0, 16);
+    void'(kind_change(1, 0, 16'd1700));
+    void'(cmd_wait());
+    wait_commands();
+    install(0, 1700, 8);
+  endtask
+
+  // resets
+
+  task automatic release_core();
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+  endtask
+
+  task automatic test_reset_core();
+    logic [15:0] did0;
+    int          tag;
+    int          sent0;
+    longint      release_cycle;
+
+    standard_domains(2);
+    populate(0, 0, 1024);
+    populate(1, 0, 256);
+    bring_up();
+    did0 = dom_did[0];
+    lat_min = 40;
+    lat_max = 200;
+    install(0, 0, 64);
+    install(0, 300, 1);
+    install(0, 600, 1);
+
+    for (int round = 0; round < 2; round++) begin
+      // mid-traffic: hits, walks with reads in flight, commands queued
+      keep_beats_on_reset = 1'b1;
+      irq_ready_pct = round == 0 ? 100 : 40;
+      evt_ready_pct = round == 0 ? 100 : 40;
+      for (int i = 0; i < 40; i++)
+        send_key(0, 16'($urandom_range(63)));
+      for (int i = 0; i < 10; i++)
+        send_key(0, 16'(400 + round * 20 + i));
+      void'(kind_change(1, 0, 16'd2));
+      void'(cmd_wait());
+      cycles(60 + round * 7);
+      // new data with no invalidation: only the reset makes it visible
+      model.bump();
+      key_gen[{16'h0, 16'd300}]++;
+      put_guest(0, 16'd300);
+
+      core_reset_assert();
+      msi_q.delete();
+      cycles(12);
+      // the first access: a command and an MSI in the first cycle after the reset
+      tag = cmd_wait();
+      send_key(0, 16'd5);
+      sent0 = msi_sent;
+      irq_ready_pct = 100;
+      evt_ready_pct = 100;
+      @(negedge clk);
+      release_core();
+      release_cycle = cycle;
+      while (cmd_sent == 0 || cmd_last_accept_cycle < release_cycle) begin
+        @(posedge clk);
+        if (cycle - release_cycle > 300) begin
+          model.error("no command taken within 300 cycles of the core reset");
+          break;
+        end
+      end
+      $display("first command taken %0d cycles after the core reset", cmd_last_accept_cycle - release_cycle);
+      while (model.required_pending() != 0 && cycle - release_cycle < 400)
+        @(posedge clk);
+      if (model.required_pending() != 0)
+        model.error("first MSI after the core reset had no outcome within 400 cycles");
+      if (beats.size() != 0)
+        model.error($sformatf("%0d beats of reads from before the reset were not taken", beats.size()));
+      keep_beats_on_reset = 1'b0;
+      reconfigure();
+      wait_commands();
+      drain("after the core reset");
+
+      // the key installed before the reset is reached by an invalidation
+      void'(kind_change(1, 0, 16'd600));
+      void'(cmd_wait());
+      wait_commands();
+      send_key(0, 16'd300);
+      send_key(0, 16'd600);
+      install(0, 0, 64);
+    end
+  endtask
+
+  task automatic test_reset_fab();
+    int     sent0;
+    longint release_cycle;
+
+    standard_domains(2);
+    populate(0, 0, 1024);
+    bring_up();
+    lat_min = 40;
+    lat_max = 120;
+    install(0, 0, 64);
+
+    for (int round = 0; round < 3; round++) begin
+      msi_gap_pct = 20;
+      for (int i = 0; i < 120; i++)
+        send_key(0, 16'($urandom_range(63)));
+      for (int i = 0; i < 6; i++)
+        send_key(0, 16'(200 + round * 10 + i));
+      cycles(80 + round * 5);
+      fab_reset_assert(120.0 * period_ns);
+      // the core side goes on: a command completes while the fabric is in reset
+      void'(kind_change(1, 0, 16'd10));
+      void'(cmd_wait());
+      wait_commands();
+      cycles(10);
+      #(3.3);
+      fab_rst_n = 1'b1;
+      fab_release_ns = $realtime;
+      sent0 = msi_sent;
+      release_cycle = cycle;
+      while (msi_sent == sent0) begin
+        @(posedge clk);
+        if (cycle - release_cycle > 300) begin
+          model.error("no MSI taken within 300 cycles of the fabric reset");
+          break;
+        end
+      end
+      $display("first MSI taken %0.1f ns after the fabric reset", msi_last_accept_ns - fab_release_ns);
+      drain("after the fabric reset");
+      install(0, 0, 64);
+    end
+  endtask
+
+  // minimum-length resets, alone and together, from a random state
+
+  task automatic min_reset(int kind, real skew_ns);
+    reset_junk = 1'b1;
+    if (kind == 0) begin
+      core_reset_assert();
+      #(5.0);
+      release_core();
+    end else if (kind == 1) begin
+      fab_reset_assert(1.0e9);
+      #(5.0);
+      fab_rst_n = 1'b1;
+    end else begin
+      if (skew_ns >= 0.0) begin
+        core_reset_assert();
+        #(skew_ns);
+        fab_reset_assert(1.0e9);
+        #(5.0);
+        release_core();
+        #(skew_ns);
+        fab_rst_n = 1'b1;
+      end else begin
+        fab_reset_assert(1.0e9);
+        #(-skew_ns);
+        core_reset_assert();
+        #(5.0 + skew_ns);
+        fab_rst_n = 1'b1;
+        #(-skew_ns);
+        release_core();
+      end
+    end
+    reset_junk = 1'b0;
+  endtask
+
+  task automatic recover(int kind);
+    if (kind != 1) begin
+      reconfigure();
+      wait_commands();
+    end
+    for (int i = 0; i < 8; i++)
+      send_key(0, 16'($urandom_range(127)));
+    send_key(1, 16'($urandom_range(1023)));
+    drain("recovery after a reset");
+  endtask
+
+  task automatic test_reset_min(int rounds);
+    standard_domains(2);
+    populate(0, 0, 1024);
+    populate(1, 0, 1024);
+    bring_up();
+    install(0, 0, 64);
+    for (int round = 0; round < rounds; round++) begin
+      int kind;
+      int steps;
+      irq_ready_pct = $urandom_range(100, 20);
+      evt_ready_pct = $urandom_range(100, 20);
+      ar_ready_pct = $urandom_range(100, 20);
+      r_valid_pct = $urandom_range(100, 20);
+      lat_min = $urandom_range(30, 2);
+      lat_max = lat_min + $urandom_range(200);
+      r_random_order = 1'($urandom);
+      msi_gap_pct = $urandom_range(50);
+      steps = $urandom_range(300, 20);
+      for (int step = 0; step < steps; step++) begin
+        if (msi_q.size() < 16)
+          send_key($urandom_range(1), 16'($urandom_range(chance(70) ? 127 : 1023)));
+        if (chance(2))
+          void'(kind_change($urandom_range(3, 1), $urandom_range(1), 16'($urandom_range(1023))));
+        if (chance(1))
+          void'(cmd_wait());
+        cycles(1);
+      end
+      #($urandom_range(1250) / 1000.0);
+      kind = $urandom_range(2);
+      min_reset(kind, real'(int'($urandom_range(6000)) - 3000) / 1000.0);
+      irq_ready_pct = 100;
+      evt_ready_pct = 100;
+      ar_ready_pct = 100;
+      r_valid_pct = 100;
+      cycles(2);
+      recover(kind);
+    end
+  endtask
+
+  // resets swept across the crossing of one MSI
+
+  task automatic test_reset_sweep();
+    standard_domains(2);
+    populate(0, 0, 256);
+    populate(1, 0, 1024);
+    bring_up();
+    install(0, 0, 32);
+    lat_min = 10;
+    lat_max = 30;
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < 20; step++) begin
+        int sent0;
+        sent0 = msi_sent;
+        send_key(0, 16'(step % 32));
+        wait (msi_sent != sent0);
+        #(step * period_ns / 2.0);
+        min_reset(kind, kind == 2 ? real'(step % 5) * 0.4 - 0.8 : 0.0);
+        cycles(2);
+        recover(kind);
+      end
+  endtask
+
+  // sustained workload for throughput and power
+
+  task automatic test_workload();
+    int     hit_keys;
+    int     reads0;
+    int     skip;
+    int     count;
+    longint first;
+    longint last;
+
+    standard_domains(4);
+    for (int s = 0; s < 4; s++)
+      populate(s, 0, 1536);
+    bring_up();
+    lat_min = 20;
+    lat_max = 40;
+
+    // warm: the hit set, and one walk per guest page of the miss phase
+    hit_keys = 128;
+    for (int s = 0; s < 4; s++)
+      install(s, 0, hit_keys);
+    for (int s = 0; s < 4; s++)
+      for (int p = 1; p < 6; p++)
+        send_key(s, 16'(p * 256));
+    drain("warm");
+
+    // hits at the full fabric rate, every ready high
+    msi_gap_pct = 0;
+    for (int i = 0; i < 3000; i++) begin
+      int s;
+      logic [15:0] index;
+      s = $urandom_range(3);
+      index = 16'($urandom_range(hit_keys - 1));
+      send_raw(msi_address(index, 1'b0), $urandom, sid_of(dom_did[s], index), dom_did[s]);
+    end
+    wait (msi_busy);
+    hit_measure = 1'b1;
+    while (msi_q.size() > 0)
+      @(posedge fab_clk);
+    hit_measure = 1'b0;
+    drain("hit phase");
+    $display("FIGURE hit_accept_pct %0.2f", 100.0 * real'(hit_accept_cycles) / real'(hit_valid_cycles));
+
+    // misses at 300 cycles of memory latency, second stage cached
+    lat_min = 300;
+    lat_max = 300;
+    outstanding_max = 0;
+    irq_times.delete();
+    irq_record = 1'b1;
+    for (int i = 0; i < 1200; i++) begin
+      int s;
+      int k;
+      s = i % 4;
+      k = 257 + i / 4;
+      if (k >= 512)
+        k++;
+      send_key(s, 16'(k));
+    end
+    drain("miss phase", 80000);
+    irq_record = 1'b0;
+    skip = 200;
+    count = irq_times.size() - 2 * skip;
+    if (count < 100)
+      model.error($sformatf("miss phase completed only %0d interrupts", irq_times.size()));
+    else begin
+      first = irq_times[skip];
+      last = irq_times[skip + count - 1];
+      $display("FIGURE miss_interval_cycles %0.2f", real'(last - first) / real'(count - 1));
+    end
+    $display("FIGURE walk_entries %0d", outstanding_max);
+  endtask
+
+  // run control
+
+  task automatic finish_run();
+    drain("end of run");
+    cycles(300);
+    model.final_check();
+    $display("msis %0d interrupts %0d faults %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d completions %0d command errors %0d parity reports %0d reads %0d max outstanding %0d",
+             model.msis, model.irqs, model.faults[1], model.faults[2], model.faults[3], model.faults[4], model.faults[5],
+             model.faults[6], model.faults[7], model.faults[8], model.faults[9], model.faults[10], model.completions,
+             model.command_errors, model.parity_reports, ar_total, outstanding_max);
+    $display("simulated %0d core cycles", cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", model.errors);
+    $finish;
+  endtask
+
+  initial begin
+    #0.1;
+    case (test_name)
+      "workload": watchdog_ns = 200000.0;
+      "stress": watchdog_ns = 200000.0;
+      default: watchdog_ns = 120000.0;
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        model.error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+        show_state("watchdog");
+        $display("BENCH FAIL (watchdog)");
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "lookup": test_lookup();
+      "inval": test_inval();
+      "order": test_order();
+      "stress": test_stress(6);
+      "parity": test_parity();
+      "reset_core": test_reset_core();
+      "reset_fab": test_reset_fab();
+      "reset_min": test_reset_min(24);
+      "reset_sweep": test_reset_sweep();
+      "workload": test_workload();
+      default: model.error({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+endmodule
