@@ -147,13 +147,10 @@ module iru #(
   wire         miss_valid;
   wire [31:0]  miss_key;
   wire [15:0]  miss_rid;
-  wire [15:0]  miss_data_hi;
   wire         miss_reserved;
   wire         reserve_release;
   wire         wake_full;
   wire         park_valid;
-  wire         park_now;
-  wire [3:0]   park_fault;
   wire         park_full;
   wire [6:0]   park_walk;
   wire         free_valid;
@@ -192,7 +189,6 @@ module iru #(
   wire [6:0]   walk_start_walk;
   wire [31:0]  walk_start_key;
   wire [15:0]  walk_start_rid;
-  wire [15:0]  walk_start_data_hi;
   wire         walk_gkey_valid;
   wire [6:0]   walk_gkey_walk;
   wire [35:0]  walk_gkey;
@@ -216,9 +212,9 @@ module iru #(
   wire         s2_drop_done;
 
   wire         bcast_valid;
-  wire [2:0]   bcast_class;
+  wire [1:0]   bcast_class;
   wire [35:0]  bcast_key;
-  wire [15:0]  bcast_did_mask;
+  wire [1:0]   bcast_did_valid;
 
   wire         cmp_valid;
   wire         cmp_ready;
@@ -295,13 +291,13 @@ module iru #(
     .miss_valid        (miss_valid),
     .miss_key          (miss_key),
     .miss_rid          (miss_rid),
-    .miss_data_hi      (miss_data_hi),
+    .miss_data_hi      (),
     .miss_reserved     (miss_reserved),
     .reserve_release   (reserve_release),
     .wake_full         (wake_full),
     .park_valid        (park_valid),
-    .park_now          (park_now),
-    .park_fault        (park_fault),
+    .park_now          (1'b0),
+    .park_fault        (4'd0),
     .park_full         (park_full),
     .park_walk         (park_walk),
     .free_valid        (free_valid),
@@ -344,13 +340,10 @@ module iru #(
     .miss_valid         (miss_valid),
     .miss_key           (miss_key),
     .miss_rid           (miss_rid),
-    .miss_data_hi       (miss_data_hi),
     .miss_reserved      (miss_reserved),
     .reserve_release    (reserve_release),
     .wake_full          (wake_full),
     .park_valid         (park_valid),
-    .park_now           (park_now),
-    .park_fault         (park_fault),
     .park_full          (park_full),
     .park_walk          (park_walk),
     .free_valid         (free_valid),
@@ -366,7 +359,6 @@ module iru #(
     .walk_start_walk    (walk_start_walk),
     .walk_start_key     (walk_start_key),
     .walk_start_rid     (walk_start_rid),
-    .walk_start_data_hi (walk_start_data_hi),
     .walk_gkey_valid    (walk_gkey_valid),
     .walk_gkey_walk     (walk_gkey_walk),
     .walk_gkey          (walk_gkey),
@@ -382,7 +374,7 @@ module iru #(
     .bcast_valid        (bcast_valid),
     .bcast_class        (bcast_class),
     .bcast_key          (bcast_key),
-    .bcast_did_mask     (bcast_did_mask)
+    .bcast_did_valid    (bcast_did_valid)
   );
 
   // ---------------------------------------------------------------
@@ -398,7 +390,7 @@ module iru #(
     .walk_start_walk    (walk_start_walk),
     .walk_start_key     (walk_start_key),
     .walk_start_rid     (walk_start_rid),
-    .walk_start_data_hi (walk_start_data_hi),
+    .walk_start_data_hi (16'd0),
     .walk_gkey_valid    (walk_gkey_valid),
     .walk_gkey_walk     (walk_gkey_walk),
     .walk_gkey          (walk_gkey),
@@ -511,7 +503,7 @@ module iru #(
     .bcast_valid      (bcast_valid),
     .bcast_class      (bcast_class),
     .bcast_key        (bcast_key),
-    .bcast_did_mask   (bcast_did_mask),
+    .bcast_did_valid  (bcast_did_valid),
     .kill_valid       (kill_valid),
     .kill_ready       (kill_ready),
     .kill_set         (kill_set),
@@ -526,6 +518,7 @@ module iru #(
     .rmap_free        (rmap_free),
     .rmap_read_valid  (rmap_read_valid),
     .rmap_write_valid (rmap_write_valid),
+    .write_drop       (write_drop),
     .rmap_way         (rmap_way),
     .rmap_set         (rmap_set),
     .rmap_gkey        (rmap_gkey),

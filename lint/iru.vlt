@@ -1,0 +1,7 @@
+`verilator_config
+
+// command fields that no command uses are ignored
+lint_off -rule UNUSEDSIGNAL -file "*rtl/iru_inval.v" -match "*cmd_data*"
+
+// the lookup carries the MSI data bits, which no walk needs
+lint_off -rule PINCONNECTEMPTY -file "*rtl/iru.v" -match "*miss_data_hi*"
