@@ -3,9 +3,11 @@
   "files": [
     "rtl/iru.v",
     "rtl/iru_clock_gate.v",
+    "rtl/iru_composer.v",
     "rtl/iru_config.v",
     "rtl/iru_events.v",
     "rtl/iru_intake.v",
+    "rtl/iru_inval.v",
     "rtl/iru_lookup.v",
     "rtl/iru_lookup_queue.v",
     "rtl/iru_lookup_replay.v",
@@ -16,6 +18,7 @@
     "rtl/iru_sram_s2.v",
     "rtl/iru_sram_tag.v",
     "rtl/iru_sync.v",
+    "rtl/iru_tracker.v",
     "rtl/iru_walker.v"
   ],
   "inc": [],
@@ -56,11 +59,12 @@
       "+test=lookup",
       "+test=inval",
       "+test=order",
-      "+test=stress",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
       "+test=parity",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=reset_min",
+      "+test=reset_min +seed=3",
       "+test=reset_sweep",
       "+test=workload"
     ]
