@@ -357,7 +357,15 @@ module iru_inval (
   reg          sweep_issue;
   reg  [7:0]   sweep_row;
 
-  wire rmap_busy = rmap_read_valid | rmap_write_valid;
+  wire         rmap_busy = rmap_read_valid | rmap_write_valid;
+
+  // A word with bad parity is killed, reported once and rewritten empty, so
+  // that later reads of it raise no second report. Two repairs cover the
+  // read that is already in flight when the first error is found.
+  reg  [7:0]   repair_ways [0:1];
+  reg  [7:0]   repair_set  [0:1];
+  wire         repair_pending = (repair_ways[0] != 8'd0) | (repair_ways[1] != 8'd0);
+  wire         repair_write   = (repair_ways[0] != 8'd0) & ~rmap_busy & (state != ST_CLEAR);
 
   always @* begin
     macro_ce   = 8'd0;
@@ -373,6 +381,11 @@ module iru_inval (
       macro_ce[rmap_way] = rmap_read_valid | install_write;
       macro_we[rmap_way] = install_write;
       macro_addr         = rmap_set;
+    end else if (repair_write) begin
+      macro_ce   = repair_ways[0];
+      macro_we   = repair_ways[0];
+      macro_addr = repair_set[0];
+      macro_wd   = EMPTY_WORD;
     end else if (chain_issue) begin
       macro_ce[chain_issue_way] = 1'b1;
       macro_addr                = chain_issue_set;
@@ -416,7 +429,7 @@ module iru_inval (
   wire         chain_fail   = chain_arrive & (~chain_good | (raw_valid & (steps == 7'd64)));
   wire         next_valid   = arrive ? raw_valid : link_pending;
   wire [14:0]  next_link    = arrive ? raw_link : link;
-  wire         read_room    = ~rmap_busy & (kills_owed <= 3'd3) & (reports_owed <= 3'd3);
+  wire         read_room    = ~rmap_busy & ~repair_pending & (kills_owed <= 3'd3) & (reports_owed <= 3'd3);
 
   always @* begin
     chain_issue     = chain_state & next_valid & read_room;
@@ -505,13 +518,55 @@ module iru_inval (
 
   wire sweep_end = (state == ST_SWEEP) & sweep_last & ~sweep_arrive;
 
+  // repairs, dropped for a slot that an install rewrites first
+  wire         detect      = (chain_arrive & ~chain_parity) | (sweep_arrive & (|sweep_bad));
+  wire [7:0]   detect_ways = sweep_arrive ? sweep_bad : 8'd1 << arrive_way;
+  wire [7:0]   detect_set  = sweep_arrive ? sweep_arrive_row : arrive_set;
+  reg  [7:0]   next_ways [0:1];
+  reg  [7:0]   next_set  [0:1];
+
+  always @* begin
+    next_ways[0] = repair_write ? repair_ways[1] : repair_ways[0];
+    next_set[0]  = repair_write ? repair_set[1] : repair_set[0];
+    next_ways[1] = repair_write ? 8'd0 : repair_ways[1];
+    next_set[1]  = repair_set[1];
+    for (i = 0; i < 2; i = i + 1) begin
+      if (install_write & (next_set[i] == rmap_set))
+        next_ways[i] = next_ways[i] & ~(8'd1 << rmap_way);
+    end
+    if (next_ways[0] == 8'd0) begin
+      next_ways[0] = next_ways[1];
+      next_set[0]  = next_set[1];
+      next_ways[1] = 8'd0;
+    end
+    if (detect & (next_ways[0] == 8'd0)) begin
+      next_ways[0] = detect_ways;
+      next_set[0]  = detect_set;
+    end else if (detect) begin
+      next_ways[1] = detect_ways;
+      next_set[1]  = detect_set;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      repair_ways[0] <= 8'd0;
+      repair_ways[1] <= 8'd0;
+    end else begin
+      repair_ways[0] <= next_ways[0];
+      repair_ways[1] <= next_ways[1];
+    end
+    repair_set[0] <= next_set[0];
+    repair_set[1] <= next_set[1];
+  end
+
   // kills and reports of chain and sweep words, and of install pre-reads
   always @(posedge clk) begin
     if (rst) begin
       kill_push   <= 1'b0;
       report_push <= 1'b0;
     end else begin
-      kill_push   <= (chain_arrive & chain_good) | (sweep_arrive & (|sweep_kill));
+      kill_push   <= (chain_arrive & (chain_good | ~chain_parity)) | (sweep_arrive & (|sweep_kill));
       report_push <= (rmap_write_valid & install_bad) | (chain_arrive & ~chain_parity) | (sweep_arrive & (|sweep_bad));
     end
     kill_word <= sweep_arrive ? {sweep_arrive_row, sweep_kill} : {arrive_set, 8'd1 << arrive_way};
@@ -586,7 +641,7 @@ module iru_inval (
 
   // ---------------------------------------------------------------
   // command sequence
-  wire drained = ~kill_valid & ~kill_push & ~arrive & ~sweep_arrive;
+  wire drained = ~kill_valid & ~kill_push & ~arrive & ~sweep_arrive & ~repair_pending;
 
   always @(posedge clk) begin
     if (rst) begin

@@ -153,7 +153,7 @@ module iru_tracker #(
       wire        gkey_clk;
       wire        hkey_clk;
       reg  [31:0] key;
-      reg  [35:0] gkey;
+      reg  [19:0] page;
       reg  [15:0] hkey;
 
       wire gkey_load = walk_gkey_valid & (walk_gkey_walk == e);
@@ -186,8 +186,9 @@ module iru_tracker #(
         key <= miss_key;
       end
 
+      // the domain half of the guest-page key is the lookup key's
       always @(posedge gkey_clk) begin
-        gkey <= walk_gkey;
+        page <= walk_gkey[19:0];
       end
 
       always @(posedge hkey_clk) begin
@@ -198,7 +199,7 @@ module iru_tracker #(
 
       assign miss_hit[e]  = allocated[e] & (key == miss_key);
       assign bcast_hit[e] = allocated[e] & (class_all
-                          | (class_page & gkey_written[e] & (gkey == bcast_key))
+                          | (class_page & gkey_written[e] & ({key[31:16], page} == bcast_key))
                           | (class_host & hkey_written[e] & (hkey == bcast_key[15:0]))
                           | (class_domain & bcast_did_valid[0] & (key[31:16] == bcast_key[15:0]))
                           | (class_domain & bcast_did_valid[1] & (key[31:16] == bcast_key[31:16])));
