@@ -34,7 +34,7 @@ close $sync_list
 
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $env(SYNTH_SDC)] $env(SYNTH_SDC)
 
-synthesize -stages $env(SYNTH_OUT).stages
+synthesize -effort high -stages $env(SYNTH_OUT).stages
 
 write_netlist -flat $env(SYNTH_OUT)
 report_cell_usage -flat > $env(SYNTH_OUT).cells.rpt

@@ -10,7 +10,7 @@ synthesize = TECH_DIR=$(TECH_DIR) SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL)" \
 	$(SYNTHESIS_TOOL) tools/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log
 
 # $(call layout,script,stage)
-layout = TECH_DIR=$(TECH_DIR) DESIGN=$(DESIGN) RESULTS=$(RESULTS) REPORTS=$(REPORTS) STAGE=$(2) \
+layout = LAYOUT_HOOK=tools/layout.tcl TECH_DIR=$(TECH_DIR) DESIGN=$(DESIGN) RESULTS=$(RESULTS) REPORTS=$(REPORTS) STAGE=$(2) \
 	NETLIST=$(RESULTS)/synth.v SYNC_LIST=$(RESULTS)/synth.v.sync SDC=constraints/$(DESIGN)_func.sdc THREADS=$(THREADS) \
 	$(LAYOUT_TOOL) -exit -no_init $(1) 2>&1 | tee $(LOGS)/$(2).log
 
