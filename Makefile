@@ -31,9 +31,9 @@ picture: $(RESULTS)/3_place.png
 settings_synth = WALK_ENTRIES=$(WALK_ENTRIES)
 $(TECH_DIR)/tech.sum: flow/tech.tcl
 $(RESULTS)/synth.sum: $(RTL) tools/synth.tcl flow/cells.tcl $(wildcard constraints/*.sdc) $(TECH_DIR)/kit.tcl
-$(RESULTS)/floorplan.sum: $(RESULTS)/synth.v flow/floorplan.tcl flow/load.tcl flow/cells.tcl flow/margins.tcl \
+$(RESULTS)/floorplan.sum: $(RESULTS)/synth.v tools/layout.tcl flow/floorplan.tcl flow/load.tcl flow/cells.tcl flow/margins.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
-$(RESULTS)/place.sum: $(RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/ir.tcl flow/load.tcl \
+$(RESULTS)/place.sum: $(RESULTS)/2_floorplan.odb tools/layout.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/ir.tcl flow/load.tcl \
 	flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
 
 $(TECH_DIR)/kit.tcl: $(TECH_DIR)/tech.sum

@@ -18,3 +18,8 @@ foreach lib [concat $kit_slow_libs $kit_macro_libs] {
 foreach lib [concat $kit_fast_libs $kit_macro_libs] {
     read_liberty -corner fast $lib
 }
+
+# settings of the router itself, kept with the tools
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}

@@ -20,7 +20,7 @@ set pin_layer_horizontal_edges M5
 set pin_layer_vertical_edges M6
 
 # placement
-set place_density 0.68
+set place_density 0.72
 
 # supply: bumps on M9 at this pitch for each rail, slow-corner voltage for the flow's own drop analysis
 set feed_pitch 40.0
