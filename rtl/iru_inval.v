@@ -334,10 +334,12 @@ module iru_inval (
   // install word from the pre-read of its slot
   wire [63:0]  install_old   = rmap_word[rmap_way];
   wire         install_bad   = ~^install_old;
-  wire [14:0]  old_page_head = page_head[install_page_bucket];
-  wire [14:0]  old_host_head = host_head[install_host_bucket];
   wire         old_page_ok   = page_head_valid[install_page_bucket];
   wire         old_host_ok   = host_head_valid[install_host_bucket];
+
+  // an empty head links nothing, and its unwritten bank is not copied
+  wire [14:0]  old_page_head = {15{old_page_ok}} & page_head[install_page_bucket];
+  wire [14:0]  old_host_head = {15{old_host_ok}} & host_head[install_host_bucket];
 
   assign install_count = install_bad ? 4'd0 : install_old[3:0] + 4'd1;
 

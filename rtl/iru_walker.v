@@ -803,9 +803,11 @@ module iru_walker #(
 
   // ---------------------------------------------------------------
   // walk actions, one a cycle: lookup result, read data, walk start
+  // A start goes ahead of a beat while the composer is full, so that walks
+  // keep starting while a burst of host entries waits for installs.
   wire sel_res   = res_valid;
-  wire sel_r2    = ~res_valid & r2_valid;
-  wire sel_start = ~res_valid & ~r2_valid & start_valid;
+  wire sel_start = ~res_valid & start_valid & (~r2_valid | ~cmp_ready);
+  wire sel_r2    = ~res_valid & r2_valid & ~sel_start;
 
   // read data checks
   wire [19:0]  r2_gtb       = cfg_slot_gtb[20*r2_slot+:20];
