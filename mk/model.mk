@@ -4,7 +4,7 @@ MODEL_THREADS := 4
 MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuttering
 MODEL_CC := cc -O2 -mcx16
 
-# each verifier exits non-zero on a violation, a failed liveness property or a deadlock
+# each verifier exits non-zero on a violation, a failed liveness or cover property or a deadlock
 .PHONY: model
 model:
 	@mkdir -p $(MODEL_DIR)
@@ -20,3 +20,77 @@ model:
 	  grep -q 'No error found' $(MODEL_DIR)/$$name.log; \
 	  grep -A2 'State Space Explored' $(MODEL_DIR)/$$name.log | tail -1; \
 	done
+
+# each mutant removes one rule and must fail the named check
+
+mutant.hold.model := messages
+mutant.hold.edit := -e 's/return phase = E_BROADCAST &/return false \&/'
+mutant.hold.check := second-stage line is current
+
+mutant.page-keys-late.model := messages
+mutant.page-keys-late.edit := -e '/rule "second-stage lookup"/,/^  end;/{/pageKeys := true/d}' \
+  -e 's/beats\[w\]\.value := memoryGuest;/&\n      walks[w].pageKeys := true;/'
+mutant.page-keys-late.check := current
+
+mutant.host-key-late.model := messages
+mutant.host-key-late.edit := -e '/case W_GUEST_R:/,/W_HOST_AR/{/hostKey := true/d}' \
+  -e 's/walks\[w\]\.data\.host := beat\.value;/&\n        walks[w].hostKey := true;/'
+mutant.host-key-late.check := current
+
+mutant.no-key-match.model := messages
+mutant.no-key-match.edit := -e 's/if walks\[w\]\.pageKeys then/if false then/' \
+  -e 's/if walks\[w\]\.hostKey & walks\[w\]\.key = c\.key then/if false then/'
+mutant.no-key-match.check := current
+
+mutant.restart-at-cache.model := messages
+mutant.restart-at-cache.edit := -e '/^procedure Restart/,/^end;/{s/W_SLOT/W_LOOKUP/;/undefine walks\[w\]\.data\.config;/d}'
+mutant.restart-at-cache.check := current
+
+mutant.stale-fill.model := messages
+mutant.stale-fill.edit := -e '/rule "second-stage fill"/,/^  end;/s/if walks\[w\]\.stale then/if false then/'
+mutant.stale-fill.check := second-stage line is current
+
+mutant.follower-fault.model := messages
+mutant.follower-fault.edit := -e 's/if fault then follower\[k\] := F_FAULT; else/if true then follower[k] := F_NONE; else/'
+mutant.follower-fault.check := each msi owes one outcome
+
+mutant.install-stale.model := pipeline
+mutant.install-stale.edit := -e 's/if walks\[writer\]\.stale | Matches(writer) then/if Matches(writer) then/'
+mutant.install-stale.check := completion with an old shadow entry
+
+mutant.install-replay.model := pipeline
+mutant.install-replay.edit := -e 's/elsif stage2\.installSeen | (written & writtenKey = stage2\.key) then/elsif false then/'
+mutant.install-replay.check := no walk for a key with a valid copy
+
+mutant.wait-composed.model := pipeline
+mutant.wait-composed.edit := -e '/if stage2\.valid then stage2\.counted := true; endif;/d' \
+  -e '/if stage3\.valid then stage3\.counted := true; endif;/d'
+mutant.wait-composed.check := completion with an old interrupt in flight
+
+mutant.pipeline-no-key-match.model := pipeline
+mutant.pipeline-no-key-match.edit := -e 's/if phase != E_BROADCAST | walks\[w\]\.state = W_FREE then return false; endif;/return false;/'
+mutant.pipeline-no-key-match.check := completion with a walk of old data
+
+mutant.pipeline-host-key-late.model := pipeline
+mutant.pipeline-host-key-late.edit := -e '/^function HostKeyWritten/,/^end;/s/return walks\[w\]\.state = W_HOST | /return /'
+mutant.pipeline-host-key-late.check := completion with
+
+MODEL_MUTANTS := hold page-keys-late host-key-late no-key-match restart-at-cache stale-fill \
+  follower-fault install-stale install-replay wait-composed pipeline-no-key-match \
+  pipeline-host-key-late
+
+.PHONY: model-mutants
+model-mutants: $(addprefix model-mutant-,$(MODEL_MUTANTS))
+
+model-mutant-%:
+	@mkdir -p $(MODEL_DIR)/mutants
+	@sed $(mutant.$*.edit) model/murphi/$(mutant.$*.model).m > $(MODEL_DIR)/mutants/$*.m
+	@if cmp -s model/murphi/$(mutant.$*.model).m $(MODEL_DIR)/mutants/$*.m; then \
+	  echo "mutant $* changes nothing"; exit 1; fi
+	@$(MODEL_RUMUR) --output $(MODEL_DIR)/mutants/$*.c $(MODEL_DIR)/mutants/$*.m
+	@$(MODEL_CC) -o $(MODEL_DIR)/mutants/$* $(MODEL_DIR)/mutants/$*.c -lpthread
+	@if $(MODEL_DIR)/mutants/$* > $(MODEL_DIR)/mutants/$*.log 2>&1; then \
+	  echo "mutant $* passed every check"; exit 1; fi
+	@grep -q '$(mutant.$*.check)' $(MODEL_DIR)/mutants/$*.log || \
+	  { echo "mutant $* failed another check, see $(MODEL_DIR)/mutants/$*.log"; exit 1; }
+	@echo "mutant $*: $$(grep -m1 -E "\" failed|Assertion failed|deadlock" $(MODEL_DIR)/mutants/$*.log | sed "s/^[[:space:]]*//")"

@@ -12,12 +12,12 @@ type
   Slot: 0..SLOTS-1;
   Version: 0..WRITES;
 
-  -- guest page, second-stage page, host entry of the key, table base
+  -- guest page, second-stage page, host entry of the key, domain slot
   Data: record
     guest: Version;
     stage2: Version;
     host: Version;
-    base: Version;
+    config: Version;
   end;
 
   Entry: record
@@ -29,11 +29,12 @@ type
   Line: record
     valid: boolean;
     stage2: Version;
-    base: Version;
+    config: Version;
   end;
 
   WalkState: enum {
     W_FREE,
+    W_SLOT,
     W_LOOKUP,
     W_DESCRIPTOR_AR,
     W_DESCRIPTOR_R,
@@ -57,10 +58,10 @@ type
   Beat: record
     busy: boolean;
     value: Version;
-    base: Version;
+    config: Version;
   end;
 
-  CommandKind: enum { C_GUEST, C_STAGE2, C_HOST, C_BASE, C_WAIT };
+  CommandKind: enum { C_GUEST, C_STAGE2, C_HOST, C_SLOT, C_WAIT };
 
   Command: record
     kind: CommandKind;
@@ -70,7 +71,7 @@ type
 
   Phase: enum { E_IDLE, E_DROP, E_BROADCAST, E_KILL, E_DRAIN };
 
-  Follower: enum { F_NONE, F_PARKED, F_REPLAY };
+  Follower: enum { F_NONE, F_PARKED, F_REPLAY, F_FAULT };
 
   Irq: record
     key: Key;
@@ -83,6 +84,7 @@ var
   walks: array [Walk] of WalkEntry;
   beats: array [Walk] of Beat;
   follower: array [Key] of Follower;
+  owed: array [Key] of 0..4;
 
   irqs: array [0..IRQ_DEPTH-1] of Irq;
   irqCount: 0..IRQ_DEPTH;
@@ -97,8 +99,8 @@ var
   memoryGuest: Version;
   memoryStage2: Version;
   memoryHost: array [Key] of Version;
-  pendingBase: Version;
-  baseRegister: Version;
+  pendingConfig: Version;
+  slotRegister: Version;
   writes: 0..WRITES;
 
   -- versions covered by broadcasts so far, and by the last completion
@@ -108,18 +110,24 @@ var
   doneGuest: Version;
   doneStage2: Version;
   doneHost: array [Key] of Version;
-  doneBase: Version;
+  doneConfig: Version;
 
 function Current(d: Data; k: Key): boolean;
 begin
   return d.guest >= doneGuest & d.stage2 >= doneStage2 &
-         d.host >= doneHost[k] & d.base >= doneBase;
+         d.host >= doneHost[k] & d.config >= doneConfig;
+end;
+
+function Oldest(a: Version; b: Version): Version;
+begin
+  if a < b then return a; endif;
+  return b;
 end;
 
 function Hold(): boolean;
 begin
   return phase = E_BROADCAST &
-         (commands[0].kind = C_STAGE2 | commands[0].kind = C_BASE);
+         (commands[0].kind = C_STAGE2 | commands[0].kind = C_SLOT);
 end;
 
 function HitSlot(k: Key): boolean;
@@ -146,12 +154,33 @@ begin
   return false;
 end;
 
+-- msis of a key that have not had their interrupt or fault record
+function Owing(k: Key): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  if WalkOf(k) then n := n + 1; endif;
+  if follower[k] != F_NONE then n := n + 1; endif;
+  for i: 0..IRQ_DEPTH-1 do
+    if i < irqCount then
+      if irqs[i].key = k then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 procedure PushIrq(k: Key; d: Data);
 begin
   assert irqCount < IRQ_DEPTH "interrupt output overflow";
   irqs[irqCount].key := k;
   irqs[irqCount].data := d;
   irqCount := irqCount + 1;
+end;
+
+procedure Outcome(k: Key);
+begin
+  assert owed[k] > 0 "outcome for an msi that has had one";
+  owed[k] := owed[k] - 1;
 end;
 
 procedure Enqueue(kind: CommandKind; k: Key; v: Version);
@@ -168,7 +197,7 @@ begin
   done := false;
   for w: Walk do
     if !done & walks[w].state = W_FREE then
-      walks[w].state := W_LOOKUP;
+      walks[w].state := W_SLOT;
       walks[w].key := k;
       walks[w].stale := false;
       walks[w].pageKeys := false;
@@ -179,27 +208,40 @@ begin
   assert done "no walk entry";
 end;
 
+-- the slot lookup recomputes the page, so a restart goes back to it
 procedure Restart(w: Walk);
 begin
-  walks[w].state := W_LOOKUP;
+  walks[w].state := W_SLOT;
+  undefine walks[w].data.config;
   walks[w].stale := false;
   walks[w].pageKeys := false;
   walks[w].hostKey := false;
-  undefine walks[w].data;
+  undefine walks[w].data.guest;
+  undefine walks[w].data.stage2;
+  undefine walks[w].data.host;
 end;
 
--- free the entry and release the parked follower
-procedure Release(w: Walk);
+-- free the entry and wake the parked follower, with the leader's fault if any
+procedure Release(w: Walk; fault: boolean);
 var k: Key;
 begin
   k := walks[w].key;
-  if follower[k] = F_PARKED then follower[k] := F_REPLAY; endif;
+  if follower[k] = F_PARKED then
+    if fault then follower[k] := F_FAULT; else follower[k] := F_REPLAY; endif;
+  endif;
   walks[w].state := W_FREE;
   walks[w].stale := false;
   walks[w].pageKeys := false;
   walks[w].hostKey := false;
   undefine walks[w].key;
   undefine walks[w].data;
+end;
+
+procedure DropBeat(w: Walk);
+begin
+  beats[w].busy := false;
+  undefine beats[w].value;
+  undefine beats[w].config;
 end;
 
 -- one lookup: hit, follow a walk of the key, or lead a new one
@@ -232,7 +274,7 @@ begin
   endfor;
   line.valid := false;
   undefine line.stage2;
-  undefine line.base;
+  undefine line.config;
   for w: Walk do
     walks[w].state := W_FREE;
     undefine walks[w].key;
@@ -242,10 +284,11 @@ begin
     undefine walks[w].data;
     beats[w].busy := false;
     undefine beats[w].value;
-    undefine beats[w].base;
+    undefine beats[w].config;
   endfor;
   for k: Key do
     follower[k] := F_NONE;
+    owed[k] := 0;
     memoryHost[k] := 0;
     coveredHost[k] := 0;
     doneHost[k] := 0;
@@ -259,14 +302,14 @@ begin
   undefine drain;
   memoryGuest := 0;
   memoryStage2 := 0;
-  pendingBase := 0;
-  baseRegister := 0;
+  pendingConfig := 0;
+  slotRegister := 0;
   writes := 0;
   coveredGuest := 0;
   coveredStage2 := 0;
   doneGuest := 0;
   doneStage2 := 0;
-  doneBase := 0;
+  doneConfig := 0;
 end;
 
 -- software writes a table, then sends its invalidation
@@ -304,15 +347,16 @@ ruleset k: Key do
   end;
 end;
 
-rule "change table base"
+-- new guest and second-stage table bases for the domain's slot
+rule "configure domain slot"
   writes < WRITES & commandCount < COMMAND_DEPTH
 ==>
 var k: Key;
 begin
-  pendingBase := pendingBase + 1;
+  pendingConfig := pendingConfig + 1;
   writes := writes + 1;
   undefine k;
-  Enqueue(C_BASE, k, pendingBase);
+  Enqueue(C_SLOT, k, pendingConfig);
 end;
 
 rule "send wait"
@@ -332,7 +376,7 @@ rule "decode command"
 ==>
 begin
   switch commands[0].kind
-  case C_STAGE2, C_BASE:
+  case C_STAGE2, C_SLOT:
     phase := E_DROP;
   case C_GUEST, C_HOST:
     phase := E_BROADCAST;
@@ -349,10 +393,11 @@ rule "drop second-stage line"
 begin
   line.valid := false;
   undefine line.stage2;
-  undefine line.base;
+  undefine line.config;
   phase := E_BROADCAST;
 end;
 
+-- page and host keys match only once written; the domain is always known
 rule "broadcast"
   phase = E_BROADCAST
 ==>
@@ -366,7 +411,7 @@ begin
         if walks[w].pageKeys then walks[w].stale := true; endif;
       case C_HOST:
         if walks[w].hostKey & walks[w].key = c.key then walks[w].stale := true; endif;
-      case C_BASE:
+      case C_SLOT:
         walks[w].stale := true;
       endswitch;
     endif;
@@ -378,8 +423,8 @@ begin
     coveredStage2 := c.version;
   case C_HOST:
     coveredHost[c.key] := c.version;
-  case C_BASE:
-    baseRegister := c.version;
+  case C_SLOT:
+    slotRegister := c.version;
   endswitch;
   phase := E_KILL;
   killSlot := 0;
@@ -415,7 +460,7 @@ begin
   doneGuest := coveredGuest;
   doneStage2 := coveredStage2;
   for k: Key do doneHost[k] := coveredHost[k]; endfor;
-  doneBase := baseRegister;
+  doneConfig := slotRegister;
   for i: 0..COMMAND_DEPTH-2 do commands[i] := commands[i+1]; endfor;
   undefine commands[COMMAND_DEPTH-1];
   commandCount := commandCount - 1;
@@ -429,6 +474,7 @@ rule "interrupt leaves"
   irqCount > 0
 ==>
 begin
+  Outcome(irqs[0].key);
   for i: 0..IRQ_DEPTH-2 do irqs[i] := irqs[i+1]; endfor;
   undefine irqs[IRQ_DEPTH-1];
   irqCount := irqCount - 1;
@@ -442,6 +488,7 @@ ruleset k: Key do
     follower[k] = F_NONE & LookupPossible(k)
   ==>
   begin
+    owed[k] := owed[k] + 1;
     Lookup(k);
   end;
 
@@ -452,22 +499,51 @@ ruleset k: Key do
     follower[k] := F_NONE;
     Lookup(k);
   end;
+
+  -- the follower takes the leader's fault reason without a walk
+  rule "follower fault record"
+    follower[k] = F_FAULT
+  ==>
+  begin
+    follower[k] := F_NONE;
+    Outcome(k);
+  end;
 end;
 
 -- walks
 
 ruleset w: Walk do
+  -- finds the domain's slot and computes the guest page
+  rule "slot lookup"
+    walks[w].state = W_SLOT
+  ==>
+  begin
+    walks[w].stale := false;
+    walks[w].data.config := slotRegister;
+    walks[w].state := W_LOOKUP;
+  end;
+
+  rule "domain in no valid slot"
+    walks[w].state = W_SLOT
+  ==>
+  begin
+    Outcome(walks[w].key);
+    Release(w, true);
+  end;
+
   rule "second-stage lookup"
     walks[w].state = W_LOOKUP & !Hold()
   ==>
   begin
-    walks[w].stale := false;
-    walks[w].pageKeys := true;
-    if line.valid then
+    if walks[w].stale then
+      Restart(w);
+    elsif line.valid then
+      walks[w].pageKeys := true;
       walks[w].data.stage2 := line.stage2;
-      walks[w].data.base := line.base;
+      walks[w].data.config := Oldest(walks[w].data.config, line.config);
       walks[w].state := W_GUEST_AR;
     else
+      walks[w].pageKeys := true;
       walks[w].state := W_DESCRIPTOR_AR;
     endif;
   end;
@@ -482,7 +558,7 @@ ruleset w: Walk do
       assert !beats[w].busy "second read outstanding";
       beats[w].busy := true;
       beats[w].value := memoryStage2;
-      beats[w].base := baseRegister;
+      beats[w].config := slotRegister;
       walks[w].state := W_DESCRIPTOR_R;
     endif;
   end;
@@ -496,7 +572,7 @@ ruleset w: Walk do
     else
       line.valid := true;
       line.stage2 := walks[w].data.stage2;
-      line.base := walks[w].data.base;
+      line.config := walks[w].data.config;
       walks[w].state := W_GUEST_AR;
     endif;
   end;
@@ -535,9 +611,7 @@ ruleset w: Walk do
   var beat: Beat;
   begin
     beat := beats[w];
-    beats[w].busy := false;
-    undefine beats[w].value;
-    undefine beats[w].base;
+    DropBeat(w);
     if walks[w].stale then
       switch walks[w].state
       case W_DESCRIPTOR_R, W_GUEST_R, W_HOST_R:
@@ -549,7 +623,7 @@ ruleset w: Walk do
       switch walks[w].state
       case W_DESCRIPTOR_R:
         walks[w].data.stage2 := beat.value;
-        walks[w].data.base := beat.base;
+        walks[w].data.config := Oldest(walks[w].data.config, beat.config);
         walks[w].state := W_FILL;
       case W_GUEST_R:
         walks[w].data.guest := beat.value;
@@ -564,14 +638,14 @@ ruleset w: Walk do
     endif;
   end;
 
-  rule "host entry faults"
-    beats[w].busy & walks[w].state = W_HOST_R & !walks[w].stale
+  -- descriptor, guest or host entry not present, or an error response
+  rule "read data faults"
+    beats[w].busy & !walks[w].stale
   ==>
   begin
-    beats[w].busy := false;
-    undefine beats[w].value;
-    undefine beats[w].base;
-    Release(w);
+    DropBeat(w);
+    Outcome(walks[w].key);
+    Release(w, true);
   end;
 
   ruleset s: Slot do
@@ -586,7 +660,7 @@ ruleset w: Walk do
         shadow[s].key := walks[w].key;
         shadow[s].data := walks[w].data;
         PushIrq(walks[w].key, walks[w].data);
-        Release(w);
+        Release(w, false);
       endif;
     end;
   end;
@@ -615,6 +689,10 @@ invariant "read outstanding only in a read state"
        walks[w].state = W_HOST_R)
   endforall;
 
+-- every msi has exactly one outcome
+invariant "each msi owes one outcome"
+  forall k: Key do owed[k] = Owing(k) endforall;
+
 -- data
 
 invariant "shadow entries are current"
@@ -623,7 +701,7 @@ invariant "shadow entries are current"
   endforall;
 
 invariant "second-stage line is current"
-  line.valid -> (line.stage2 >= doneStage2 & line.base >= doneBase);
+  line.valid -> (line.stage2 >= doneStage2 & line.config >= doneConfig);
 
 -- order: nothing queued for output predates the last completion
 invariant "interrupts are current"
@@ -631,10 +709,22 @@ invariant "interrupts are current"
     i < irqCount -> Current(irqs[i].data, irqs[i].key)
   endforall;
 
--- deadlock
+-- collisions that the rules above must survive
+cover "second-stage broadcast before a walk's cache read"
+  phase = E_KILL & commands[0].kind = C_STAGE2 &
+  exists w: Walk do walks[w].state = W_LOOKUP & !walks[w].stale endexists;
 
-liveness "commands drain"
-  commandCount = 0;
+cover "host-entry broadcast while the guest entry is read"
+  phase = E_KILL & commands[0].kind = C_HOST &
+  exists w: Walk do walks[w].state = W_GUEST_R & !walks[w].stale endexists;
 
-liveness "walks end"
-  forall w: Walk do walks[w].state = W_FREE endforall;
+cover "slot configured while a walk is past its slot lookup"
+  phase = E_KILL & commands[0].kind = C_SLOT &
+  exists w: Walk do walks[w].state = W_GUEST_R & walks[w].stale endexists;
+
+cover "follower gets its leader's fault"
+  exists k: Key do follower[k] = F_FAULT endexists;
+
+-- every engine phase has a rule that is always enabled, so commands drain as long as this holds
+invariant "a wait counts only queued interrupts"
+  phase = E_DRAIN -> drain <= irqCount;

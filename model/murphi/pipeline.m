@@ -8,26 +8,23 @@ const
   MSI_PER_KEY: 2;
   MSI_TOTAL: 2;
 
-  -- true: a wait also counts hits that read the tags before the last kill
-  COUNT_READS: true;
-
 type
   Key: 0..KEYS-1;
   Walk: 0..WALKS-1;
   Slot: 0..SLOTS-1;
-  Count: 0..3;
+  -- installs into the target since the count was recorded, modulo 16
+  Age: 0..15;
   Step: 1..STEP_LIMIT;
 
   Link: record
     valid: boolean;
     target: Slot;
-    count: Count;
+    age: Age;
   end;
 
   -- reverse-map word; the guest class has one bucket, the host class one per key
   Word: record
     valid: boolean;
-    count: Count;
     guestLink: Link;
     hostLink: Link;
     hostSignature: Key;
@@ -39,7 +36,8 @@ type
     old: boolean;
   end;
 
-  WalkState: enum { W_FREE, W_STAGE2, W_GUEST, W_HOST, W_COMPOSED, W_WRITE };
+  -- W_SLOT covers the slot lookup and the second-stage read, before any key is written
+  WalkState: enum { W_FREE, W_SLOT, W_GUEST, W_HOST, W_COMPOSED, W_WRITE };
 
   WalkEntry: record
     state: WalkState;
@@ -47,7 +45,6 @@ type
     stale: boolean;
     old: boolean;
     victim: Slot;
-    victimCount: Count;
   end;
 
   -- a lookup or interrupt in flight
@@ -72,7 +69,7 @@ type
   Read: record
     valid: boolean;
     slot: Slot;
-    count: Count;
+    age: Age;
     step: Step;
   end;
 
@@ -120,7 +117,7 @@ procedure ClearRead(var r: Read);
 begin
   r.valid := false;
   undefine r.slot;
-  undefine r.count;
+  undefine r.age;
   undefine r.step;
 end;
 
@@ -128,7 +125,7 @@ procedure ClearLink(var l: Link);
 begin
   l.valid := false;
   undefine l.target;
-  undefine l.count;
+  undefine l.age;
 end;
 
 procedure FreeWalk(w: Walk);
@@ -138,36 +135,48 @@ begin
   walks[w].stale := false;
   walks[w].old := false;
   undefine walks[w].victim;
-  undefine walks[w].victimCount;
 end;
 
 procedure Restart(w: Walk);
 begin
-  walks[w].state := W_STAGE2;
+  walks[w].state := W_SLOT;
   walks[w].stale := false;
   walks[w].old := false;
   undefine walks[w].victim;
-  undefine walks[w].victimCount;
 end;
 
-function GuestKnown(w: Walk): boolean;
+-- walks that may have read the guest entry or the host entry
+function GuestRead(w: Walk): boolean;
 begin
   return walks[w].state = W_GUEST | walks[w].state = W_HOST |
          walks[w].state = W_COMPOSED | walks[w].state = W_WRITE;
 end;
 
-function HostKnown(w: Walk): boolean;
+function HostRead(w: Walk): boolean;
 begin
   return walks[w].state = W_HOST | walks[w].state = W_COMPOSED |
          walks[w].state = W_WRITE;
 end;
 
--- the broadcast key of this cycle against a walk's keys
+-- keys are written before the reads that they govern are issued
+function GuestKeyWritten(w: Walk): boolean;
+begin
+  return walks[w].state = W_GUEST | walks[w].state = W_HOST |
+         walks[w].state = W_COMPOSED | walks[w].state = W_WRITE;
+end;
+
+function HostKeyWritten(w: Walk): boolean;
+begin
+  return walks[w].state = W_HOST | walks[w].state = W_COMPOSED |
+         walks[w].state = W_WRITE;
+end;
+
+-- the broadcast key of this cycle against the written keys of a walk
 function Matches(w: Walk): boolean;
 begin
   if phase != E_BROADCAST | walks[w].state = W_FREE then return false; endif;
-  if command.kind = C_GUEST then return GuestKnown(w); endif;
-  return HostKnown(w) & walks[w].key = command.key;
+  if command.kind = C_GUEST then return GuestKeyWritten(w); endif;
+  return HostKeyWritten(w) & walks[w].key = command.key;
 end;
 
 function WalkOf(k: Key): boolean;
@@ -183,6 +192,33 @@ begin
   if !words[s].valid then return false; endif;
   if command.kind = C_GUEST then return true; endif;
   return words[s].hostSignature = command.key;
+end;
+
+-- an install bumps the slot's count, which ages every count recorded for it
+procedure AgeLink(var l: Link; s: Slot);
+begin
+  if l.valid then
+    if l.target = s then l.age := (l.age + 1) % 16; endif;
+  endif;
+end;
+
+procedure AgeRead(var r: Read; s: Slot);
+begin
+  if r.valid then
+    if r.slot = s then r.age := (r.age + 1) % 16; endif;
+  endif;
+end;
+
+procedure Reinstall(s: Slot);
+begin
+  for t: Slot do
+    AgeLink(words[t].guestLink, s);
+    AgeLink(words[t].hostLink, s);
+  endfor;
+  AgeLink(guestHead, s);
+  for k: Key do AgeLink(hostHead[k], s); endfor;
+  AgeRead(chainRead, s);
+  AgeRead(chainNext, s);
 end;
 
 procedure Kill(s: Slot);
@@ -244,7 +280,6 @@ begin
     undefine tags[s].key;
     tags[s].old := false;
     words[s].valid := false;
-    undefine words[s].count;
     ClearLink(words[s].guestLink);
     ClearLink(words[s].hostLink);
     undefine words[s].hostSignature;
@@ -287,7 +322,7 @@ rule "cycle"
   (action = 2 | softwareKey = 0) &
   (action != 1 | software = SW_IDLE) &
   (action != 3 | software = SW_WRITTEN) &
-  (fetch = 0 | walks[fetch-1].state = W_STAGE2 | walks[fetch-1].state = W_GUEST |
+  (fetch = 0 | walks[fetch-1].state = W_SLOT | walks[fetch-1].state = W_GUEST |
                walks[fetch-1].state = W_HOST) &
   ((walks[installer].state = W_COMPOSED &
     (!tags[victim].valid | forall s: Slot do tags[s].valid endforall)) |
@@ -307,7 +342,6 @@ var
   link: Link;
   item: Item;
   wk: Key;
-  count: Count;
   found: boolean;
   leaderReady: boolean;
 begin
@@ -320,8 +354,8 @@ begin
     endfor;
     for w: Walk do
       if walks[w].state != W_FREE then
-        if action = 1 & GuestKnown(w) then walks[w].old := true; endif;
-        if action = 2 & HostKnown(w) & walks[w].key = softwareKey then walks[w].old := true; endif;
+        if action = 1 & GuestRead(w) then walks[w].old := true; endif;
+        if action = 2 & HostRead(w) & walks[w].key = softwareKey then walks[w].old := true; endif;
       endif;
     endfor;
     if action = 1 then
@@ -357,21 +391,20 @@ begin
       written := true;
       wk := walks[writer].key;
       writtenKey := wk;
-      count := (walks[writer].victimCount + 1) % 4;
+      Reinstall(walks[writer].victim);
       tags[walks[writer].victim].valid := true;
       tags[walks[writer].victim].key := wk;
       tags[walks[writer].victim].old := walks[writer].old;
       words[walks[writer].victim].valid := true;
-      words[walks[writer].victim].count := count;
       words[walks[writer].victim].guestLink := guestHead;
       words[walks[writer].victim].hostLink := hostHead[wk];
       words[walks[writer].victim].hostSignature := wk;
       guestHead.valid := true;
       guestHead.target := walks[writer].victim;
-      guestHead.count := count;
+      guestHead.age := 0;
       hostHead[wk].valid := true;
       hostHead[wk].target := walks[writer].victim;
-      hostHead[wk].count := count;
+      hostHead[wk].age := 0;
       leader.valid := true;
       leader.key := wk;
       leader.hit := true;
@@ -391,11 +424,6 @@ begin
     starting := true;
     walks[installer].state := W_WRITE;
     walks[installer].victim := victim;
-    if words[victim].valid then
-      walks[installer].victimCount := words[victim].count;
-    else
-      walks[installer].victimCount := 0;
-    endif;
   endif;
 
   -- installs take both ports ahead of the engine and lookups
@@ -408,14 +436,13 @@ begin
     if commandCount > 0 then
       command := commands[0];
       if command.kind = C_WAIT then
+        -- every item past the tag read may still compose an interrupt
         phase := E_DRAIN;
+        if stage2.valid then stage2.counted := true; endif;
+        if stage3.valid then stage3.counted := true; endif;
         if stage5.valid then stage5.counted := true; endif;
         if output.valid then output.counted := true; endif;
         if leader.valid then leader.counted := true; endif;
-        if COUNT_READS then
-          if stage2.valid & stage2.hit then stage2.counted := true; endif;
-          if stage3.valid then stage3.counted := true; endif;
-        endif;
       else
         phase := E_BROADCAST;
       endif;
@@ -434,7 +461,7 @@ begin
     elsif !rmBusy then
       chainRead.valid := true;
       chainRead.slot := link.target;
-      chainRead.count := link.count;
+      chainRead.age := link.age;
       chainRead.step := 1;
       phase := E_CHAIN;
     endif;
@@ -451,7 +478,7 @@ begin
       else
         assert !arrayBusy "kill and install in one cycle";
         arrayBusy := true;
-        ok := words[chainRead.slot].valid & words[chainRead.slot].count = chainRead.count &
+        ok := words[chainRead.slot].valid & chainRead.age = 0 &
               Signature(chainRead.slot);
         if ok then Kill(chainRead.slot); endif;
         if command.kind = C_GUEST then
@@ -465,7 +492,7 @@ begin
         elsif !ok | chainRead.step = STEP_LIMIT then
           if !rmBusy & link.valid & chainRead.step < STEP_LIMIT then
             chainRead.slot := link.target;
-            chainRead.count := link.count;
+            chainRead.age := link.age;
             chainRead.step := chainRead.step + 1;
             chainFail := true;
           else
@@ -476,12 +503,12 @@ begin
           endif;
         elsif !rmBusy then
           chainRead.slot := link.target;
-          chainRead.count := link.count;
+          chainRead.age := link.age;
           chainRead.step := chainRead.step + 1;
         else
           chainNext.valid := true;
           chainNext.slot := link.target;
-          chainNext.count := link.count;
+          chainNext.age := link.age;
           chainNext.step := chainRead.step + 1;
           ClearRead(chainRead);
         endif;
@@ -536,7 +563,7 @@ begin
   -- walk progress: second-stage read writes the guest key, guest entry the host key
   if fetch > 0 then
     switch walks[fetch-1].state
-    case W_STAGE2:
+    case W_SLOT:
       walks[fetch-1].state := W_GUEST;
     case W_GUEST:
       if walks[fetch-1].stale then Restart(fetch-1); else walks[fetch-1].state := W_HOST; endif;
@@ -574,7 +601,7 @@ begin
         for w: Walk do
           if !found & walks[w].state = W_FREE then
             found := true;
-            walks[w].state := W_STAGE2;
+            walks[w].state := W_SLOT;
             walks[w].key := stage2.key;
           endif;
         endfor;
