@@ -579,7 +579,7 @@ Outcomes where requests meet
        evict the other or an older entry
    * - a walk and an invalidation that covers data it has read or will read
      - the walk is marked stale; when its read in flight returns, it is
-       dropped and the walk starts again from the second-stage lookup, so
+       dropped and the walk starts again from the slot lookup, so
        its install and its interrupts carry data read after the invalidation
    * - an install and an invalidation that covers it, in one cycle
      - the install is dropped and the walk starts again

@@ -191,7 +191,9 @@ The replay buffer holds up to 16 lookups that must be looked up again:
 followers that wait for a walk of their key, misses that found the tracker
 full, and lookups of a key that an install wrote after they read the tags.
 A replayed lookup keeps its entry until it resolves, so replays never wait
-for room. Ready entries go into cycle 0 oldest first, ahead of the FIFO head.
+for room, and the room rule applies to FIFO lookups only. An install never
+waits for the replay buffer, since followers in it may wait for that very
+install. Ready entries go into cycle 0 oldest first, ahead of the FIFO head.
 
 A follower becomes ready when the walk that it waits for frees its tracker
 entry, at once if that happens in the cycle in which it is parked. If the
@@ -207,7 +209,10 @@ exceed the reserved ones. The woken lookup gives its reservation back at
 its tracker cycle whatever its outcome.
 
 The miss consults the tracker in cycle 5. An allocation is seen by the
-merge compare of the next cycle. At every array write of an install, each
+merge compare of the next cycle. The tracker reports a free one cycle after
+it releases the entry, so a miss compared in the cycle of the release finds
+the entry still allocated, parks against it and is woken by the report.
+New walks wait for the walker in a queue as deep as the tracker. At every array write of an install, each
 lookup in cycles 2 to 5 whose key equals the installed key is marked for
 replay. A marked lookup that misses is replayed and does not allocate. At
 most one valid copy of a key is therefore ever in the shadow cache.
@@ -450,8 +455,10 @@ bit 0 with the top group padded with zeros (keys ``{did, P}`` of 36 bits and
 ``h`` of 16 bits). Each bucket has a head in flops, holding valid, slot and
 count, 16 bits, so 2,048 flops in all.
 
-An install first reads the victim slot's reverse-map word, one cycle before
-its array write. In the write cycle it writes the word with the count
+Installs are taken one at a time, each holding the install stage from its
+acceptance to its cycle 4, so at most one install is written every 6
+cycles, against one miss completing about every 10. An install first reads
+the victim slot's reverse-map word, one cycle before its array write. In the write cycle it writes the word with the count
 incremented, each chain linked to the current head of its bucket, and the
 slot's two buckets, and it sets both heads to the slot. If the read found
 bad parity, the count restarts at 0 and a parity report is sent. Links are
@@ -495,8 +502,42 @@ Parity and error injection
 Every macro word carries odd parity. An error in a tag or entry word is
 handled as the hit pipeline describes. An error in a second-stage word
 drops the line. An error in a reverse-map word sends the invalidation to a
-sweep, which kills that way. An error in a walk-context word ends the walk
-with fault reason 10. Each detection gives a parity report.
+sweep, which kills that way. A reverse-map word found bad on a chain or a
+sweep is rewritten empty with good parity, unless an install rewrites that
+slot first. An error in a walk-context word ends the walk with fault reason
+10; half 1 is checked only when the host entry has returned, and each bad
+half is reported before the fault record. Each detection gives a parity
+report, and a sweep reports only the lowest bad way of a set.
 
 An injection packet arms the named array. Its next write stores the word
 with the parity bit inverted and disarms it.
+
+Protocol models
+---------------
+
+The protocol among lookups, walks, installs, kills and completions was
+checked in two Murphi models before the tracker, composer and invalidation
+engine were written, and checked again after the rules above were settled
+(``make model``; Protocol models, in the model folder's notes, gives the
+sizes and run times). The message model has one rule for each message among
+lookup, slot lookup, second-stage lookup and fill, guest and host fetch,
+install, kill, broadcast, slot configuration and wait, with 2 keys, 2 walks
+and 2 shadow slots, and treats a message that a state does not expect as an
+error. The pipeline model steps the tracker, the two-cycle install, the
+broadcast, the reverse-map chains with 4-bit counts and the shared array
+port one cycle at a time, with one shadow slot that every install reuses.
+Both check that a key has at most one valid copy, that no entry, line or
+interrupt holds data older than the last completion covers, and that each
+MSI gets one outcome. Neither checks liveness, parity errors or more than
+one domain in the pipeline model, and the pipeline model has no second slot
+or third MSI in flight.
+
+The pipeline model showed that a wait which counted only interrupts already
+composed could complete while a hit that had read the tags before the kill
+was still being composed. The wait therefore marks every item from the tag
+compare to the output register, as the section on waits states. Each rule
+that the models guard was also removed once, and a check then failed: the
+second-stage port hold, keys written when first obtained, the install's
+stale check, the replay after an install, written-key matching, the restart
+from the slot lookup and the faults given to followers.
+
