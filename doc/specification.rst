@@ -528,9 +528,8 @@ broadcast, the reverse-map chains with 4-bit counts and the shared array
 port one cycle at a time, with one shadow slot that every install reuses.
 Both check that a key has at most one valid copy, that no entry, line or
 interrupt holds data older than the last completion covers, and that each
-MSI gets one outcome. Neither checks liveness, parity errors or more than
-one domain in the pipeline model, and the pipeline model has no second slot
-or third MSI in flight.
+MSI gets one outcome. Neither checks liveness or parity errors. The
+pipeline model has one domain, no second slot and no third MSI in flight.
 
 The pipeline model showed that a wait which counted only interrupts already
 composed could complete while a hit that had read the tags before the kill
