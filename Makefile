@@ -4,7 +4,7 @@ REPORTS := $(RESULTS)/reports
 LOGS := $(RESULTS)/logs
 TECH_DIR := build/tech
 RTL ?= $(sort $(wildcard rtl/*.v))
-WALK_ENTRIES ?= 55
+WALK_ENTRIES ?= 59
 THREADS ?= 8
 
 SHELL := /bin/bash

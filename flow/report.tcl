@@ -8,6 +8,13 @@ set summary [open $prefix.summary.rpt w]
 puts $summary [format "setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
 puts $summary [format "hold WNS %.1f ps, TNS %.1f ps" [worst_slack -min] [total_negative_slack -min]]
 
+# the same with scan_en held at 0, as sign-off's functional mode has it
+set_case_analysis 0 [get_ports scan_en]
+puts $summary [format "functional setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+puts $summary [format "functional hold WNS %.1f ps, TNS %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 1 > $prefix.setup_functional.rpt
+unset_case_analysis [get_ports scan_en]
+
 # threshold mix over all cells but macros
 set counts [dict create R 0 L 0 SL 0]
 set total 0
