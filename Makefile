@@ -11,6 +11,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := place
 include tools/tools.mk
 -include mk/*.mk
 
