@@ -176,7 +176,8 @@ module iru_tb;
   always @(posedge fab_clk)
     if ((!fab_rst_n && fab_low_edges >= 1) || (!rst_n && core_low_fab_edges >= 1)) begin
       if (msi_ready)
-        model.error("msi_ready high while an intake reset is asserted");
+        model.error($sformatf("msi_ready high while an intake reset is asserted (rst_n=%b low for %0d fab_clk edges, fab_rst_n=%b low for %0d, msi_valid=%b)",
+                              rst_n, core_low_fab_edges, fab_rst_n, fab_low_edges, msi_valid));
     end
 
   // MSI driver
