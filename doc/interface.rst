@@ -236,10 +236,9 @@ domains.
 
 A reset is asserted asynchronously at the pin. Every valid and ready output
 of the core domain falls while ``rst_n`` is low, and ``msi_ready`` while
-``fab_rst_n`` is low or the fabric side has seen a core reset. MSIs that
-are in the intake FIFO when either reset is asserted, MSIs taken in the
-fabric cycles before the fabric side sees a core reset (at most three), and
-MSIs in the core pipeline at a core reset are lost without an outcome.
+either reset pin is low and until the fabric side has left reset. MSIs that
+are in the intake FIFO when either reset is asserted, and MSIs in the core
+pipeline at a core reset, are lost without an outcome.
 These are the only MSIs that end without one.
 
 MSI intake

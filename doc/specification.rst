@@ -94,11 +94,14 @@ other domain's reset is asserted, so both sides are held until both have
 seen the release.
 
 The core-side copy of the fabric reset, which resets the read side of the
-FIFO, and the fabric-side copy of the core reset are synchronized on both
-edges, so that each FIFO side enters and leaves reset at an edge of its own
-clock. Every valid and ready output of the core domain is forced low while
-the core reset is asserted, from the moment that it is asserted at the pin,
-and ``msi_ready`` likewise while the fabric side is in reset.
+FIFO, is synchronized on both edges, because the rest of the core domain
+keeps running and the read side must enter reset at an edge of ``clk``. The
+fabric-side copy of the core reset is asserted asynchronously and released
+through two stages. A core reset resets the core side too, so nothing that
+reads the write side is running while that copy asserts. Every valid and
+ready output of the core domain is forced low while the core reset is
+asserted, from the moment that it is asserted at the pin, and ``msi_ready``
+likewise while either reset pin is low or the fabric side is in reset.
 
 A domain's synchronous logic needs its reset asserted for at least one
 rising edge of its clock, and the cross-domain copy needs the same in the
