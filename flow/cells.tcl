@@ -20,10 +20,9 @@ set cells_dont_use_synthesis [concat $cells_dont_use {
     SDFLx*_ASAP7_75t_*
 }]
 
-# hold repair
+# hold repair, delay cells alone
 set cells_hold {
     HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-    BUFx2_ASAP7_75t_R
 }
 
 # clock tree: drive 4 or more, low threshold
@@ -53,4 +52,10 @@ set cells_scan_enable_buffer BUFx4_ASAP7_75t_R
 
 set cells_tie_high {TIEHIx1_ASAP7_75t_R H}
 set cells_tie_low {TIELOx1_ASAP7_75t_R L}
-set cells_fill {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# fill, in each flavour, since a gap takes the implant of the cells beside it
+set cells_fill {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend cells_fill ${cell}_ASAP7_75t_$flavour
+    }
+}

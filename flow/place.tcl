@@ -8,19 +8,20 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $kit_signal_layers -] -clock [join $kit_clock_layers -]
 set_dont_use $cells_dont_use
 
-# The functional constraints hold scan_en at 0. It is left free here, so that the shift paths
-# are timed and repaired too; sign-off holds it in each mode.
-unset_case_analysis [get_ports scan_en]
-
 # global placement at the real clock
 global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
 
 # repair on placement estimates
+# scan_en is freed for port buffers and its tree, since both skip a port under case analysis.
+# Setup is repaired with it at 0, as the functional mode has it: at the core period its paths
+# to every scan enable are false, and at the shift period they have ten times the time.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $margin_setup_place
 detailed_placement
 check_placement -verbose

@@ -35,3 +35,10 @@ set macro_power {
     fakeram_32x46 0.8e-3
     fakeregfile_128x64 0.8e-3
 }
+
+# clock tree
+# The slew aim leaves room under sign-off's 60 ps at clock pins, which is read at the typical corner.
+set cells_clock_root BUFx24_ASAP7_75t_L
+set clock_max_slew 50
+set clock_max_skew 30
+set clock_slew_limit 60

@@ -1,0 +1,45 @@
+source flow/load.tcl
+source flow/$::env(DESIGN)/settings.tcl
+
+read_db $::env(RESULTS)/3_place.odb
+read_sdc $::env(SDC)
+source $kit_rc
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $kit_signal_layers -] -clock [join $kit_clock_layers -]
+set_dont_use $cells_dont_use
+unset_case_analysis [get_ports scan_en]
+
+# tree of clock buffers and inverters, the clock gates as they stand
+clock_tree_synthesis -buf_list [concat $cells_clock_buffers $cells_clock_inverters] -root_buf $cells_clock_root \
+    -max_slew $clock_max_slew -max_skew $clock_max_skew -no_gate_clones
+
+# Port budgets count from the registers' mean arrival once the tree exists, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# repair at both corners on the real tree
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $margin_setup_cts
+unset_case_analysis [get_ports scan_en]
+
+# Hold is repaired with delay cells alone, so every other buffer is barred for this step.
+# scan_en stays free here, so that the shift paths get their hold repair too.
+set_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
+unset_dont_use $cells_hold
+repair_timing -hold -hold_margin $margin_hold
+unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
+set_dont_use $cells_dont_use
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS)/4_cts.odb
+write_def $::env(RESULTS)/4_cts.def
+
+estimate_parasitics -placement
+source flow/report.tcl
+source flow/clock_report.tcl
