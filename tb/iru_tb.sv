@@ -748,6 +748,19 @@ module iru_tb;
     return did[15:8] ^ did[7:0] ^ index[15:8] ^ index[7:0];
   endfunction
 
+  function automatic logic [15:0] index_in_set(logic [15:0] did, logic [7:0] set, logic [7:0] high);
+    return {high, set ^ did[15:8] ^ did[7:0] ^ high};
+  endfunction
+
+  // reverse-map bucket of a guest-page key {did, P} or a host index
+  function automatic logic [5:0] bucket_of(logic [35:0] key);
+    logic [5:0] b;
+    b = '0;
+    for (int g = 0; g < 6; g++)
+      b ^= key[g * 6 +: 6];
+    return b;
+  endfunction
+
   // waiting
 
   task automatic cycles(int n);
@@ -1066,6 +1079,53 @@ module iru_tb;
     send_key(0, 16'h3600);
     drain("error responses");
 
+    // followers of a walk that faults: one walk, and a record for each with its own requester ID
+    lat_min = 150;
+    lat_max = 150;
+    for (int reason = 0; reason < 4; reason++) begin
+      logic [15:0] index;
+      int          reads0[3];
+      int          expected[3];
+      index = 16'h2400 + 16'(reason * 512);
+      case (reason)
+        0: begin
+          put_desc(0, page_of(0, index), new_host_page(0, 0, page_of(0, index)), 1'b0);
+          expected = '{1, 0, 0};
+        end
+        1: begin
+          ensure_page(0, page_of(0, index));
+          w = guest_word(did0, index, 0, 2'd0);
+          w[0] = 1'b0;
+          put_guest_raw(0, index, w);
+          expected = '{1, 1, 0};
+        end
+        2: begin
+          ensure_page(0, page_of(0, index));
+          w = guest_word(did0, index, 0, 2'd0);
+          w[27:16] = 12'hF20;
+          put_guest_raw(0, index, w);
+          w = host_word(0, 12'hF20, 0);
+          w[0] = 1'b0;
+          model.mem_write(host_addr(0, 12'hF20), w);
+          expected = '{1, 1, 1};
+        end
+        default: begin
+          ensure_page(0, page_of(0, index));
+          put_guest_raw(0, index, guest_word(did0, index, 0, 2'd0), RESP_SLVERR);
+          expected = '{1, 1, 0};
+        end
+      endcase
+      for (int k = 0; k < 3; k++)
+        reads0[k] = ar_kind_total[k];
+      for (int n = 0; n < 6; n++)
+        send_raw(msi_address(index, 1'b0), 0, 16'hC000 + 16'(reason * 16 + n), did0);
+      drain("followers of a faulting walk");
+      for (int k = 0; k < 3; k++)
+        if (ar_kind_total[k] - reads0[k] != expected[k])
+          model.error($sformatf("six MSIs of one faulting key (case %0d) made %0d reads of kind %0d, expected %0d",
+                                reason, ar_kind_total[k] - reads0[k], k, expected[k]));
+    end
+
     // unknown opcodes and ignored injection codes
     for (int op = 0; op < 16; op++)
       if (op == 0 || (op >= 5 && op <= 7) || op >= 11) begin
@@ -1078,6 +1138,45 @@ module iru_tb;
     cmd_inject(7);
     void'(cmd_wait());
     wait_commands();
+
+    // one domain ID in two slots: the lower slot's page is invalidated, then
+    // the lower slot is made invalid, and misses go through the upper slot
+    begin
+      logic [15:0] shared;
+      logic [19:0] page;
+      lat_min = 10;
+      lat_max = 40;
+      shared = 16'h5A5A;
+      set_domain(5, shared, 20'h00c00, 36'h15000);
+      set_domain(6, shared, 20'h00c00, 36'h16000);
+      populate(5, 0, 32);
+      populate(6, 0, 32);
+      page = page_of(5, 16'd0);
+      dom_slot_valid[5] = 0;
+      cmd_slot(5);
+      cmd_slot(6);
+      wait_commands();
+      install(6, 0, 4);
+      dom_slot_valid[5] = 1;
+      cmd_slot(5);
+      void'(cmd_wait());
+      wait_commands();
+      install(5, 0, 8);
+      model.bump();
+      remap_page(5, page);
+      remap_page(6, page);
+      cmd_inval(3, shared, page);
+      void'(cmd_wait());
+      wait_commands();
+      dom_slot_valid[5] = 0;
+      cmd_slot(5);
+      void'(cmd_wait());
+      wait_commands();
+      install(6, 0, 16);
+      if (ar_count(desc_beat(6, page)) < 2)
+        model.error("the upper slot's descriptor was not read again after its page was invalidated");
+    end
+
     install(0, 0, 32);
     install(1, 200, 32);
     drain("after commands");
@@ -1340,6 +1439,44 @@ module iru_tb;
         model.error("the descriptor was not read again after a second-stage invalidation");
     end
 
+    // two walks of one page both miss the second-stage cache; the page is
+    // then remapped and invalidated before, around or after their fills
+    for (int it = 0; it < 10; it++) begin
+      logic [19:0] page;
+      logic [47:0] desc;
+      int          desc0;
+      base = 16'h8000 + 16'(it * 512);
+      populate(0, base, 8);
+      page = page_of(0, base);
+      desc = desc_beat(0, page);
+      desc0 = ar_kind_total[0];
+      r_hold_mask = 1;
+      send_key(0, base);
+      send_key(0, base + 16'd1);
+      wait_ar(0, desc0 + 2);
+      if (it < 2) begin
+        model.bump();
+        remap_page(0, page);
+        cmd_inval(3, did0, page);
+        cycles(it * 12);
+        r_hold_mask = 0;
+      end else begin
+        r_hold_mask = 0;
+        cycles((it - 2) * 3);
+        model.bump();
+        remap_page(0, page);
+        cmd_inval(3, did0, page);
+      end
+      void'(cmd_wait());
+      wait_commands();
+      drain("two walks of one page");
+      for (int i = 0; i < 8; i++)
+        send_key(0, base + 16'(i));
+      drain("after two walks of one page");
+      if (ar_count(desc) < 3)
+        model.error($sformatf("descriptor of page %h read %0d times, expected a read after its invalidation", page, ar_count(desc)));
+    end
+
     // interrupts held at the port across an invalidation and a wait
     for (int it = 0; it < 3; it++) begin
       base = 16'h5000 + 16'(it * 256);
@@ -1508,12 +1645,52 @@ module iru_tb;
 
     standard_domains(2);
     populate(0, 0, 2048);
-    populate(1, 0, 256);
+    populate(1, 0, 2048);
     bring_up();
     did0 = dom_did[0];
     lat_min = 20;
     lat_max = 40;
     install(0, 0, 16);
+
+    // a bad tag, written by an install or by a kill, beside a live key of the same set
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [15:0] did1;
+      logic [7:0]  set;
+      logic [7:0]  high;
+      logic [15:0] live;
+      logic [15:0] bad;
+      did1 = dom_did[1];
+      set = 8'(8'h90 + variant * 16);
+      live = index_in_set(did1, set, 8'h04);
+      high = 8'h05;
+      bad = index_in_set(did1, set, high);
+      // the kill must not reach the live key through a shared host-entry bucket
+      while (bucket_of({20'h0, 4'd1, bad[11:0]}) == bucket_of({20'h0, 4'd1, live[11:0]})) begin
+        high++;
+        bad = index_in_set(did1, set, high);
+      end
+      install(1, live, 1);
+      if (variant == 0) begin
+        arm(0);
+        install(1, bad, 1);
+      end else begin
+        install(1, bad, 1);
+        arm(0);
+        void'(kind_change(2, 1, bad));
+        void'(cmd_wait());
+        wait_commands();
+      end
+      model.expect_parity(0, set, 8);
+      send_key(1, live);
+      drain("hit beside a bad tag");
+      check_reads("hit beside a bad tag", guest_addr(1, live), 1);
+      send_key(1, bad);
+      drain("lookup of a key with a bad tag");
+      check_reads("lookup of a key with a bad tag", guest_addr(1, bad), 2);
+      send_key(1, live);
+      drain("hit after the bad tag was killed");
+      check_reads("hit after the bad tag was killed", guest_addr(1, live), 1);
+    end
 
     // shadow tag and entry: the lookup misses and a walk serves it
     for (int array = 0; array < 2; array++) begin
@@ -1528,6 +1705,36 @@ module iru_tb;
       send_key(0, key);
       drain("lookup after the refetch");
       check_reads("lookup after the refetch", guest_addr(0, key), 2);
+    end
+
+    // a wait while lookups that end without an interrupt are in the pipeline:
+    // a corrupt entry, source-validation faults and misses
+    begin
+      logic [15:0] checked;
+      checked = 16'd1951;
+      install(0, checked, 1);
+      for (int offset = 0; offset < 12; offset++) begin
+        logic [15:0] corrupt;
+        int          sent0;
+        corrupt = 16'(1960 + offset);
+        arm(1);
+        install(0, corrupt, 1);
+        model.expect_parity(1, set_of(did0, corrupt), 8);
+        sent0 = msi_sent;
+        for (int i = 0; i < 16; i++)
+          if (i == 5)
+            send_key(0, corrupt);
+          else if (i == 9 || i == 12)
+            send_key(0, 16'(1980 + offset * 2 + (i == 12)));
+          else
+            send_raw(msi_address(checked, 1'b0), 0, sid_of(did0, checked) ^ 16'h0001, did0);
+        while (msi_sent == sent0)
+          @(posedge clk);
+        cycles(offset);
+        void'(cmd_wait());
+        wait_commands();
+        drain("a wait across lookups without interrupts");
+      end
     end
 
     // second-stage tag and data: the line is dropped and read again
@@ -1578,6 +1785,54 @@ module iru_tb;
     wait_commands();
     send_key(0, key, 2);
     drain("after an invalidation through a corrupt word");
+
+    // a walk installs into the bucket of a sweep that a corrupt reverse-map
+    // word forced; an invalidation of the new entry must still reach it
+    begin
+      int kept;
+      kept = 0;
+      for (int round = 0; round < 4; round++) begin
+        logic [15:0] swept;
+        logic [15:0] fresh;
+        logic [19:0] swept_page;
+        logic [19:0] fresh_page;
+        int          reads0;
+        swept = 16'h2000 + 16'(round * 256);
+        swept_page = page_of(0, swept);
+        fresh_page = swept_page + 20'd1;
+        while (bucket_of({did0, fresh_page}) != bucket_of({did0, swept_page}))
+          fresh_page++;
+        // a low set, so that the sweep has passed it before the install
+        fresh = index_in_set(did0, 8'(2 + round), 8'(fresh_page - dom_gtb[0]));
+        populate(0, swept, 1);
+        populate(0, fresh, 1);
+        arm(5);
+        send_key(0, swept);
+        drain("install with a corrupt reverse-map word");
+        model.expect_parity(5, set_of(did0, swept), 8);
+        model.bump();
+        change_page_guests(0, swept_page);
+        cmd_inval(1, did0, swept_page);
+        cycles(round * 25);
+        send_key(0, fresh);
+        void'(cmd_wait());
+        wait_commands();
+        drain("install during a sweep");
+        reads0 = ar_count(guest_addr(0, fresh));
+        send_key(0, fresh);
+        drain("lookup of an entry installed during a sweep");
+        if (ar_count(guest_addr(0, fresh)) == reads0)
+          kept++;
+        void'(kind_change(1, 0, fresh));
+        void'(cmd_wait());
+        wait_commands();
+        reads0 = ar_count(guest_addr(0, fresh));
+        send_key(0, fresh);
+        drain("after an invalidation of an entry installed during a sweep");
+        check_reads("invalidation of an entry installed during a sweep", guest_addr(0, fresh), reads0 + 1);
+      end
+      $display("entries installed during a sweep and kept by it: %0d of 4", kept);
+    end
 
     // a second injection replaces the first
     key = 16'd1500;
