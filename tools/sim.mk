@@ -46,11 +46,13 @@ bench-list:
 	@sed '$(BENCH_NAME_SED)' $(BENCH_RUNS)
 
 bench: $(BENCH_BIN)
-	@failed=0; \
+	@failed=0; total=0; \
 	while read -r args; do \
 	  [ -n "$$args" ] || continue; \
 	  $(bench_run); \
+	  total=$$(echo "$$total + $$seconds" | bc); \
 	done < $(BENCH_RUNS); \
+	printf '%-22s       %6.2f s\n' "all runs" "$$total"; \
 	grep -h '^FIGURE' $(BENCH_DIR)/workload.log 2>/dev/null || true; \
 	exit $$failed
 
