@@ -215,6 +215,7 @@ module iru #(
   wire [1:0]   bcast_class;
   wire [35:0]  bcast_key;
   wire [1:0]   bcast_did_valid;
+  wire         bcast_next;
 
   wire         cmp_valid;
   wire         cmp_ready;
@@ -374,7 +375,8 @@ module iru #(
     .bcast_valid        (bcast_valid),
     .bcast_class        (bcast_class),
     .bcast_key          (bcast_key),
-    .bcast_did_valid    (bcast_did_valid)
+    .bcast_did_valid    (bcast_did_valid),
+    .bcast_next         (bcast_next)
   );
 
   // ---------------------------------------------------------------
@@ -504,6 +506,7 @@ module iru #(
     .bcast_class      (bcast_class),
     .bcast_key        (bcast_key),
     .bcast_did_valid  (bcast_did_valid),
+    .bcast_next       (bcast_next),
     .kill_valid       (kill_valid),
     .kill_ready       (kill_ready),
     .kill_set         (kill_set),

@@ -36,6 +36,7 @@ module iru_inval (
   output     [1:0]   bcast_class,
   output     [35:0]  bcast_key,
   output     [1:0]   bcast_did_valid,
+  output             bcast_next,
 
   // kills and tag sweeps through the lookup
   output             kill_valid,
@@ -88,6 +89,7 @@ module iru_inval (
   localparam [3:0] ST_WAIT_KILLS = 4'd11;
   localparam [3:0] ST_WAIT_CLEAR = 4'd12;
   localparam [3:0] ST_EVENT      = 4'd13;
+  localparam [3:0] ST_AHEAD      = 4'd14;
 
   localparam [1:0] CLASS_PAGE   = 2'd0;
   localparam [1:0] CLASS_HOST   = 2'd1;
@@ -616,6 +618,11 @@ module iru_inval (
                          : page_key;
   assign bcast_did_valid = {new_valid, old_valid};
 
+  // The broadcast of the next cycle, whose key has been in place for a
+  // cycle already. A command without a drop waits a cycle in ST_AHEAD for it.
+  assign bcast_next = (op_chain | op_tags)
+                    & ((state == ST_AHEAD) | ((state == ST_DROP_WAIT) & s2_drop_done));
+
   assign cfg_wr_valid = (state == ST_BCAST) & op_cfg;
   assign cfg_wr_cmd   = {28'd0, fields[87:52], 12'd0, fields[51:0]};
 
@@ -671,7 +678,10 @@ module iru_inval (
           else if (op_drop)
             state <= ST_DROP;
           else
-            state <= ST_BCAST;
+            state <= ST_AHEAD;
+        end
+        ST_AHEAD: begin
+          state <= ST_BCAST;
         end
         ST_DROP: begin
           if (s2_drop_ready)

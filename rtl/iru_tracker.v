@@ -53,7 +53,8 @@ module iru_tracker #(
   input              bcast_valid,
   input      [1:0]   bcast_class,
   input      [35:0]  bcast_key,
-  input      [1:0]   bcast_did_valid
+  input      [1:0]   bcast_did_valid,
+  input              bcast_next
 );
 
   localparam N = WALK_ENTRIES;
@@ -75,11 +76,13 @@ module iru_tracker #(
   wire [31:0]  entry_key  [0:N-1];
 
   // broadcast compare, every entry
-  wire [N-1:0] bcast_hit;
-  wire         class_page   = bcast_valid & (bcast_class == CLASS_PAGE);
-  wire         class_host   = bcast_valid & (bcast_class == CLASS_HOST);
-  wire         class_domain = bcast_valid & (bcast_class == CLASS_DOMAIN);
-  wire         class_all    = bcast_valid & (bcast_class == CLASS_ALL);
+  wire [N-1:0] bcast_match;
+  reg  [N-1:0] bcast_match_ahead;
+  wire [N-1:0] bcast_hit    = {N{bcast_valid}} & bcast_match;
+  wire         class_page   = (bcast_class == CLASS_PAGE);
+  wire         class_host   = (bcast_class == CLASS_HOST);
+  wire         class_domain = (bcast_class == CLASS_DOMAIN);
+  wire         class_all    = (bcast_class == CLASS_ALL);
 
   // miss merge compare
   wire [N-1:0] miss_hit;
@@ -197,8 +200,8 @@ module iru_tracker #(
 
       assign entry_key[e]  = key;
 
-      assign miss_hit[e]  = allocated[e] & (key == miss_key);
-      assign bcast_hit[e] = allocated[e] & (class_all
+      assign miss_hit[e]    = allocated[e] & (key == miss_key);
+      assign bcast_match[e] = allocated[e] & (class_all
                           | (class_page & gkey_written[e] & ({key[31:16], page} == bcast_key))
                           | (class_host & hkey_written[e] & (hkey == bcast_key[15:0]))
                           | (class_domain & bcast_did_valid[0] & (key[31:16] == bcast_key[15:0]))
@@ -235,10 +238,19 @@ module iru_tracker #(
 
   assign trk_stale = 96'(stale);
 
-  // the install checks its own walk in its write cycle
+  // The install's walk is known cycles before its write, and the key of a
+  // broadcast two cycles before it, so the drop is taken from registers.
+  // The keys of an installing walk stay put, and it is neither allocated nor
+  // restarted, so no clear of its stale bit is missed.
   wire [AW-1:0] write_index = write_walk[AW-1:0];
+  reg           drop_ahead;
 
-  assign write_drop = write_valid & (stale[write_index] | bcast_hit[write_index]);
+  always @(posedge clk) begin
+    bcast_match_ahead <= bcast_match;
+    drop_ahead        <= stale[write_index] | ((bcast_valid | bcast_next) & bcast_match_ahead[write_index]);
+  end
+
+  assign write_drop = write_valid & drop_ahead;
 
   // walks waiting to start, in allocation order
   reg  [22:0]  start_queue [0:N-1];
