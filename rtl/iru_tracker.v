@@ -252,7 +252,7 @@ module iru_tracker #(
 
   assign write_drop = write_valid & drop_ahead;
 
-  // walks waiting to start, in allocation order
+  // walks waiting to start, in allocation order, behind a head register
   reg  [22:0]  start_queue [0:N-1];
   reg  [6:0]   start_write;
   reg  [6:0]   start_read;
@@ -260,8 +260,15 @@ module iru_tracker #(
   reg          start_push;
   reg  [6:0]   start_push_walk;
   reg  [15:0]  start_push_rid;
+  reg          head_valid;
+  reg  [6:0]   head_walk;
+  reg  [15:0]  head_rid;
 
-  wire start_pop = walk_start_valid & walk_start_ready;
+  wire start_pop   = head_valid & walk_start_ready;
+  wire head_load   = ~head_valid | start_pop;
+  wire queue_empty = (start_count == 8'd0);
+  wire queue_pop   = head_load & ~queue_empty;
+  wire queue_push  = start_push & ~(head_load & queue_empty);
 
   always @(posedge clk) begin
     if (rst)
@@ -278,24 +285,41 @@ module iru_tracker #(
       start_read  <= 7'd0;
       start_count <= 8'd0;
     end else begin
-      if (start_push)
+      if (queue_push)
         start_write <= (start_write == LAST) ? 7'd0 : start_write + 7'd1;
-      if (start_pop)
+      if (queue_pop)
         start_read <= (start_read == LAST) ? 7'd0 : start_read + 7'd1;
-      start_count <= start_count + {7'd0, start_push} - {7'd0, start_pop};
+      start_count <= start_count + {7'd0, queue_push} - {7'd0, queue_pop};
     end
   end
 
   always @(posedge clk) begin
-    if (start_push)
+    if (queue_push)
       start_queue[start_write[AW-1:0]] <= {start_push_walk, start_push_rid};
   end
 
   wire [22:0] start_head = start_queue[start_read[AW-1:0]];
 
-  assign walk_start_valid = (start_count != 8'd0);
-  assign walk_start_walk  = start_head[22:16];
-  assign walk_start_rid   = start_head[15:0];
-  assign walk_start_key   = entry_key[start_head[16+AW-1:16]];
+  always @(posedge clk) begin
+    if (rst)
+      head_valid <= 1'b0;
+    else if (head_load)
+      head_valid <= ~queue_empty | start_push;
+  end
+
+  always @(posedge clk) begin
+    if (queue_pop) begin
+      head_walk <= start_head[22:16];
+      head_rid  <= start_head[15:0];
+    end else if (head_load & start_push) begin
+      head_walk <= start_push_walk;
+      head_rid  <= start_push_rid;
+    end
+  end
+
+  assign walk_start_valid = head_valid;
+  assign walk_start_walk  = head_walk;
+  assign walk_start_rid   = head_rid;
+  assign walk_start_key   = entry_key[head_walk[AW-1:0]];
 
 endmodule
