@@ -155,6 +155,7 @@ module iru_lookup (
   reg  [15:0]  c5_data_hi;
   reg          c5_live;
   reg          c5_mark;
+  reg          c5_mark_install;
   reg  [9:0]   c5_info;
   reg  [90:0]  c5_fields;
   reg          c5_hit;
@@ -407,7 +408,11 @@ module iru_lookup (
   wire mark_c2 = c1_install & (c2_key == c1_key);
   wire mark_c3 = c1_install & (c3_key == c1_key);
   wire mark_c4 = c1_install & (c4_key == c1_key);
-  wire mark_c5 = c1_install & (c5_key == c1_key);
+
+  // the lookup in cycle 5 is compared a cycle early, against the install taken in cycle 0
+  always @(posedge clk) begin
+    c5_mark_install <= take_install & (c4_key == ins_key);
+  end
 
   // macros and cycle 2, per way
   genvar w;
@@ -574,7 +579,7 @@ module iru_lookup (
   wire c5_malformed = (c5_op == OP_MALFORMED);
   wire c5_fault     = (c5_op == OP_FAULT);
   wire c5_credited  = c5_lookup | c5_malformed | c5_fault | (c5_op == OP_INSTALL) | (c5_op == OP_SWEEP);
-  wire c5_marked    = c5_mark | mark_c5;
+  wire c5_marked    = c5_mark | c5_mark_install;
   wire c5_claim     = c5_info[4];
 
   wire c5_served  = c5_hit | c5_install;

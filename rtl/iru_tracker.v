@@ -138,12 +138,16 @@ module iru_tracker #(
   end
 
   // counts seen by allocation, a free counted once the lookup hears of it
+  wire [7:0] free_kept  = free_count + {7'd0, free_valid} + {7'd0, end_valid};
+  wire [7:0] free_taken = free_kept - 8'd1;
+
+  // both sums are ready before the merge compare, which only selects one
   always @(posedge clk) begin
     if (rst) begin
       free_count     <= ENTRIES;
       reserved_count <= 8'd0;
     end else begin
-      free_count     <= free_count + {7'd0, free_valid} + {7'd0, end_valid} - {7'd0, allocate};
+      free_count     <= allocate ? free_taken : free_kept;
       reserved_count <= reserved_count + {7'd0, wake_full} - {7'd0, reserve_release};
     end
   end
