@@ -262,9 +262,8 @@ module iru_inval (
   wire [14:0]  host_head [0:63];
 
   wire         install_write = rmap_write_valid & ~write_drop;
-  wire [5:0]   install_page_bucket = rmap_gkey[5:0] ^ rmap_gkey[11:6] ^ rmap_gkey[17:12]
-                                   ^ rmap_gkey[23:18] ^ rmap_gkey[29:24] ^ rmap_gkey[35:30];
-  wire [5:0]   install_host_bucket = rmap_hkey[5:0] ^ rmap_hkey[11:6] ^ {2'd0, rmap_hkey[15:12]};
+  reg  [5:0]   install_page_bucket;
+  reg  [5:0]   install_host_bucket;
   wire [3:0]   install_count;
   wire [14:0]  install_head = {rmap_way, rmap_set, install_count};
   wire         head_clear;
@@ -333,6 +332,27 @@ module iru_inval (
   reg  [7:0]   macro_addr;
   reg  [63:0]  macro_wd;
 
+  // The keys of an install stay put from its acceptance, and no other
+  // install writes a head between its pre-read and its write, so buckets,
+  // heads and their parity are taken a cycle or two ahead. Head valid bits
+  // can still be cleared, so they are read in the write cycle.
+  reg  [14:0]  page_head_ahead;
+  reg  [14:0]  host_head_ahead;
+  reg          page_head_parity;
+  reg          host_head_parity;
+  reg          bucket_parity;
+
+  always @(posedge clk) begin
+    install_page_bucket <= rmap_gkey[5:0] ^ rmap_gkey[11:6] ^ rmap_gkey[17:12]
+                         ^ rmap_gkey[23:18] ^ rmap_gkey[29:24] ^ rmap_gkey[35:30];
+    install_host_bucket <= rmap_hkey[5:0] ^ rmap_hkey[11:6] ^ {2'd0, rmap_hkey[15:12]};
+    page_head_ahead     <= page_head[install_page_bucket];
+    host_head_ahead     <= host_head[install_host_bucket];
+    page_head_parity    <= ^page_head[install_page_bucket];
+    host_head_parity    <= ^host_head[install_host_bucket];
+    bucket_parity       <= ^{install_page_bucket, install_host_bucket};
+  end
+
   // install word from the pre-read of its slot
   wire [63:0]  install_old   = rmap_word[rmap_way];
   wire         install_bad   = ~^install_old;
@@ -340,17 +360,21 @@ module iru_inval (
   wire         old_host_ok   = host_head_valid[install_host_bucket];
 
   // an empty head links nothing, and its unwritten bank is not copied
-  wire [14:0]  old_page_head = {15{old_page_ok}} & page_head[install_page_bucket];
-  wire [14:0]  old_host_head = {15{old_host_ok}} & host_head[install_host_bucket];
+  wire [14:0]  old_page_head = {15{old_page_ok}} & page_head_ahead;
+  wire [14:0]  old_host_head = {15{old_host_ok}} & host_head_ahead;
 
-  assign install_count = install_bad ? 4'd0 : install_old[3:0] + 4'd1;
+  // A count read with bad parity is still used, and the error is reported.
+  // A wrong count can only send a later chain walk to a sweep.
+  assign install_count = install_old[3:0] + 4'd1;
 
   wire [62:0]  install_bits = {15'd0,
                                install_host_bucket, old_host_head[3:0], old_host_head[14:4], old_host_ok,
                                install_page_bucket, old_page_head[3:0], old_page_head[14:4], old_page_ok,
                                install_count};
   wire         install_inject = install_write & inject_arm;
-  wire [63:0]  install_word   = {~^install_bits ^ install_inject, install_bits};
+  wire         install_ones   = bucket_parity ^ (^install_count)
+                              ^ (old_page_ok & ~page_head_parity) ^ (old_host_ok & ~host_head_parity);
+  wire [63:0]  install_word   = {~install_ones ^ install_inject, install_bits};
 
   assign inject_take = install_inject;
 
