@@ -392,7 +392,10 @@ module iru_inval (
   // read that is already in flight when the first error is found.
   reg  [7:0]   repair_ways [0:1];
   reg  [7:0]   repair_set  [0:1];
-  wire         repair_pending = (repair_ways[0] != 8'd0) | (repair_ways[1] != 8'd0);
+  reg          found;
+  reg  [7:0]   found_ways;
+  reg  [7:0]   found_set;
+  wire         repair_pending = (repair_ways[0] != 8'd0) | (repair_ways[1] != 8'd0) | found;
   wire         repair_write   = (repair_ways[0] != 8'd0) & ~rmap_busy & (state != ST_CLEAR);
 
   always @* begin
@@ -546,18 +549,36 @@ module iru_inval (
 
   wire sweep_end = (state == ST_SWEEP) & sweep_last & ~sweep_arrive;
 
-  // repairs, dropped for a slot that an install rewrites first
+  // Repairs, dropped for a slot that an install rewrites first. A detection
+  // is registered before it is queued, and holds off further reads, so two
+  // repairs still cover the read in flight.
   wire         detect      = (chain_arrive & ~chain_parity) | (sweep_arrive & (|sweep_bad));
   wire [7:0]   detect_ways = sweep_arrive ? sweep_bad : 8'd1 << arrive_way;
   wire [7:0]   detect_set  = sweep_arrive ? sweep_arrive_row : arrive_set;
   reg  [7:0]   next_ways [0:1];
   reg  [7:0]   next_set  [0:1];
 
+  always @(posedge clk) begin
+    if (rst)
+      found <= 1'b0;
+    else
+      found <= detect;
+    found_ways <= detect_ways;
+    found_set  <= detect_set;
+  end
+
   always @* begin
     next_ways[0] = repair_write ? repair_ways[1] : repair_ways[0];
     next_set[0]  = repair_write ? repair_set[1] : repair_set[0];
     next_ways[1] = repair_write ? 8'd0 : repair_ways[1];
     next_set[1]  = repair_set[1];
+    if (found & (next_ways[0] == 8'd0)) begin
+      next_ways[0] = found_ways;
+      next_set[0]  = found_set;
+    end else if (found) begin
+      next_ways[1] = found_ways;
+      next_set[1]  = found_set;
+    end
     for (i = 0; i < 2; i = i + 1) begin
       if (install_write & (next_set[i] == rmap_set))
         next_ways[i] = next_ways[i] & ~(8'd1 << rmap_way);
@@ -566,13 +587,6 @@ module iru_inval (
       next_ways[0] = next_ways[1];
       next_set[0]  = next_set[1];
       next_ways[1] = 8'd0;
-    end
-    if (detect & (next_ways[0] == 8'd0)) begin
-      next_ways[0] = detect_ways;
-      next_set[0]  = detect_set;
-    end else if (detect) begin
-      next_ways[1] = detect_ways;
-      next_set[1]  = detect_set;
     end
   end
 
