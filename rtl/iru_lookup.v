@@ -141,7 +141,8 @@ module iru_lookup (
   reg          c4_live;
   reg          c4_mark;
   reg  [9:0]   c4_info;
-  reg  [511:0] c4_pairs;
+  reg  [435:0] c4_pairs;
+  reg  [3:0]   c4_pair_parity;
   reg          c4_hit;
   reg  [2:0]   c4_hit_way;
   reg          c4_tag_error;
@@ -529,12 +530,20 @@ module iru_lookup (
 
   wire       tag_error_any = |c3_tag_error;
 
+  // At most one way hits, so the parity of the merged word is the XOR of
+  // the parities of the four pair words.
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_pair
+      wire [108:0] pair_word = ({109{c3_hit[2*p]}} & c3_entries[256*p+:109])
+                             | ({109{c3_hit[2*p+1]}} & c3_entries[256*p+128+:109]);
+
+      wire parity_low  = ^c3_entries[256*p+:128];
+      wire parity_high = ^c3_entries[256*p+128+:128];
+
       always @(posedge clk) begin
-        c4_pairs[128*p+:128] <= ({128{c3_hit[2*p]}} & c3_entries[256*p+:128])
-                              | ({128{c3_hit[2*p+1]}} & c3_entries[256*p+128+:128]);
+        c4_pairs[109*p+:109] <= pair_word;
+        c4_pair_parity[p]    <= (c3_hit[2*p] & parity_low) | (c3_hit[2*p+1] & parity_high);
       end
     end
   endgenerate
@@ -550,9 +559,9 @@ module iru_lookup (
   // cycle 4: final merge, entry parity and source validation
   wire         c4_lookup = (c4_op == OP_LOOKUP);
   wire         c4_install = (c4_op == OP_INSTALL);
-  wire [127:0] merged    = c4_install ? {1'b0, ins_entry}
-                                      : c4_pairs[127:0] | c4_pairs[255:128] | c4_pairs[383:256] | c4_pairs[511:384];
-  wire         entry_error = c4_lookup & c4_hit & ~(^merged);
+  wire [108:0] merged    = c4_install ? ins_entry[108:0]
+                                      : c4_pairs[108:0] | c4_pairs[217:109] | c4_pairs[326:218] | c4_pairs[435:327];
+  wire         entry_error = c4_lookup & c4_hit & ~(^c4_pair_parity);
 
   wire [15:0] source_id   = merged[106:91];
   wire [1:0]  source_type = merged[108:107];
