@@ -21,7 +21,7 @@ module iru_intake (
   output [15:0] head_data_hi
 );
 
-  wire [1023:0] words;
+  wire [583:0] words;
 
   reg  [3:0] read_bin;
   reg  [3:0] read_gray;
@@ -55,12 +55,23 @@ module iru_intake (
     end
   end
 
+  // format check, index and set hash, on the way in
+  wire well_formed = (msi_addr[63:32] == 32'd0)
+                   & (msi_addr[31:20] == 12'hfee)
+                   & msi_addr[4]
+                   & (msi_addr[1:0] == 2'd0);
+
+  wire [15:0] handle    = {msi_addr[2], msi_addr[19:5]};
+  wire [15:0] index     = handle + (msi_addr[3] ? msi_data[15:0] : 16'd0);
+  wire [31:0] key       = {msi_did, well_formed ? index : msi_addr[19:4]};
+  wire [7:0]  key_set   = key[31:24] ^ key[23:16] ^ key[15:8] ^ key[7:0];
+
   // fifo words, one clock gate each
   genvar i;
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_word
       wire         gclk;
-      reg  [127:0] stored;
+      reg  [72:0] stored;
 
       iru_clock_gate u_gate (
         .clk     (fab_clk),
@@ -70,10 +81,10 @@ module iru_intake (
       );
 
       always @(posedge gclk) begin
-        stored <= {msi_did, msi_rid, msi_data, msi_addr};
+        stored <= {~well_formed, key_set, msi_data[31:16], msi_rid, key};
       end
 
-      assign words[128*i+:128] = stored;
+      assign words[73*i+:73] = stored;
     end
   endgenerate
 
@@ -112,24 +123,12 @@ module iru_intake (
     end
   end
 
-  // format check, index and set hash
-  wire [127:0] word = words[128*read_bin[2:0]+:128];
-  wire [63:0]  addr = word[63:0];
-  wire [31:0]  data = word[95:64];
-  wire [15:0]  did  = word[127:112];
+  wire [72:0] word = words[73*read_bin[2:0]+:73];
 
-  wire well_formed = (addr[63:32] == 32'd0)
-                   & (addr[31:20] == 12'hfee)
-                   & addr[4]
-                   & (addr[1:0] == 2'd0);
-
-  wire [15:0] handle = {addr[2], addr[19:5]};
-  wire [15:0] index  = handle + (addr[3] ? data[15:0] : 16'd0);
-
-  assign head_malformed = ~well_formed;
-  assign head_key       = {did, well_formed ? index : addr[19:4]};
-  assign head_set       = head_key[31:24] ^ head_key[23:16] ^ head_key[15:8] ^ head_key[7:0];
-  assign head_rid       = word[111:96];
-  assign head_data_hi   = data[31:16];
+  assign head_key       = word[31:0];
+  assign head_rid       = word[47:32];
+  assign head_data_hi   = word[63:48];
+  assign head_set       = word[71:64];
+  assign head_malformed = word[72];
 
 endmodule

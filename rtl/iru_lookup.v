@@ -171,6 +171,7 @@ module iru_lookup (
   reg          c6_replay;
   reg          c6_done;
   reg  [4:0]   c6_entry;
+  reg  [7:0]   c6_set;
   reg  [31:0]  c6_key;
   reg  [15:0]  c6_rid;
   reg  [15:0]  c6_data_hi;
@@ -250,6 +251,7 @@ module iru_lookup (
   wire [31:0] replay_key;
   wire [15:0] replay_rid;
   wire [15:0] replay_data_hi;
+  wire [7:0]  replay_set;
 
   wire irq_room    = (irq_free != 4'd0);
   wire event_room  = (event_free >= 4'd2);
@@ -309,8 +311,6 @@ module iru_lookup (
     else
       c1_op <= OP_NONE;
   end
-
-  wire [7:0] replay_set = replay_key[31:24] ^ replay_key[23:16] ^ replay_key[15:8] ^ replay_key[7:0];
 
   always @(posedge clk) begin
     c1_info <= take_replay ? {1'b1, replay_index, replay_reserved, replay_fault} : 10'd0;
@@ -729,6 +729,7 @@ module iru_lookup (
       c6_done   <= (c5_lookup & ~c5_missed) | c5_fault;
     end
     c6_entry   <= c5_info[9:5];
+    c6_set     <= c5_set;
     c6_key     <= c5_key;
     c6_rid     <= c5_rid;
     c6_data_hi <= c5_data_hi;
@@ -746,6 +747,7 @@ module iru_lookup (
     .park_full    (park_full),
     .park_walk    (park_walk),
     .park_key     (c6_key),
+    .park_set     (c6_set),
     .park_rid     (c6_rid),
     .park_data_hi (c6_data_hi),
     .free_valid   (free_valid),
@@ -762,6 +764,7 @@ module iru_lookup (
     .out_fault    (replay_fault),
     .out_reserved (replay_reserved),
     .out_key      (replay_key),
+    .out_set      (replay_set),
     .out_rid      (replay_rid),
     .out_data_hi  (replay_data_hi)
   );

@@ -12,6 +12,7 @@ module iru_lookup_replay (
   input         park_full,
   input  [6:0]  park_walk,
   input  [31:0] park_key,
+  input  [7:0]  park_set,
   input  [15:0] park_rid,
   input  [15:0] park_data_hi,
 
@@ -34,6 +35,7 @@ module iru_lookup_replay (
   input         out_take,
   output [3:0]  out_index,
   output [31:0] out_key,
+  output [7:0]  out_set,
   output [15:0] out_rid,
   output [15:0] out_data_hi,
   output [3:0]  out_fault,
@@ -51,7 +53,7 @@ module iru_lookup_replay (
   reg  [6:0]            wait_walk [0:ENTRIES-1];
   reg  [3:0]            fault [0:ENTRIES-1];
   reg  [ENTRIES-1:0]    older [0:ENTRIES-1];
-  wire [64*ENTRIES-1:0] payloads;
+  wire [72*ENTRIES-1:0] payloads;
 
   // a new park takes the lowest free entry
   reg  [3:0] free_slot;
@@ -133,7 +135,7 @@ module iru_lookup_replay (
       wire        by_free  = free_valid & ~wait_full[i] & (wait_walk[i] == free_walk);
       wire        by_end   = end_valid & ~wait_full[i] & (wait_walk[i] == end_walk);
       wire        by_full  = wake_full & oldest_waiting[i];
-      reg  [63:0] stored;
+      reg  [71:0] stored;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -186,21 +188,36 @@ module iru_lookup_replay (
       );
 
       always @(posedge gclk) begin
-        stored <= {park_data_hi, park_rid, park_key};
+        stored <= {park_set, park_data_hi, park_rid, park_key};
       end
 
-      assign payloads[64*i+:64] = stored;
+      assign payloads[72*i+:72] = {72{oldest_ready[i]}} & stored;
     end
   endgenerate
 
-  wire [63:0] out_payload = payloads[64*out_slot+:64];
+  // one-hot select of the oldest ready entry
+  reg  [71:0] out_payload;
+  reg  [3:0]  out_fault_or;
+  reg         out_reserved_or;
+
+  always @* begin
+    out_payload     = 72'd0;
+    out_fault_or    = 4'd0;
+    out_reserved_or = 1'b0;
+    for (k = 0; k < ENTRIES; k = k + 1) begin
+      out_payload     = out_payload | payloads[72*k+:72];
+      out_fault_or    = out_fault_or | ({4{oldest_ready[k]}} & fault[k]);
+      out_reserved_or = out_reserved_or | (oldest_ready[k] & reserved[k]);
+    end
+  end
 
   assign out_valid    = |ready;
   assign out_index    = out_slot;
   assign out_key      = out_payload[31:0];
   assign out_rid      = out_payload[47:32];
   assign out_data_hi  = out_payload[63:48];
-  assign out_fault    = fault[out_slot];
-  assign out_reserved = reserved[out_slot];
+  assign out_set      = out_payload[71:64];
+  assign out_fault    = out_fault_or;
+  assign out_reserved = out_reserved_or;
 
 endmodule
