@@ -150,6 +150,7 @@ module iru #(
   wire         miss_reserved;
   wire         reserve_release;
   wire         wake_full;
+  wire         wake_room;
   wire         park_valid;
   wire         park_full;
   wire [6:0]   park_walk;
@@ -296,6 +297,7 @@ module iru #(
     .miss_reserved     (miss_reserved),
     .reserve_release   (reserve_release),
     .wake_full         (wake_full),
+    .wake_room         (wake_room),
     .park_valid        (park_valid),
     .park_now          (1'b0),
     .park_fault        (4'd0),
@@ -344,6 +346,7 @@ module iru #(
     .miss_reserved      (miss_reserved),
     .reserve_release    (reserve_release),
     .wake_full          (wake_full),
+    .wake_room          (wake_room),
     .park_valid         (park_valid),
     .park_full          (park_full),
     .park_walk          (park_walk),

@@ -28,6 +28,7 @@ module iru_lookup_replay (
   input  [3:0]  end_reason,
 
   // full-tracker entries woken this cycle, each holding a reservation
+  input         wake_room,
   output        wake_full,
 
   // oldest ready entry back to cycle 0
@@ -80,10 +81,8 @@ module iru_lookup_replay (
                          : (park_ended & end_fault) ? end_reason
                          : 4'd0;
 
-  // full-tracker waiters: one woken per free, oldest first, extra frees carried
-  reg  [1:0] carry;
+  // full-tracker waiters: the oldest is woken while the tracker has a spare entry
   wire [ENTRIES-1:0] waiting = valid & ~ready & ~flight & wait_full;
-  wire [1:0] units = carry + {1'b0, free_valid} + {1'b0, end_valid};
 
   reg  [ENTRIES-1:0] oldest_waiting;
   reg  [ENTRIES-1:0] oldest_ready;
@@ -103,16 +102,7 @@ module iru_lookup_replay (
     end
   end
 
-  assign wake_full = (units != 2'd0) & (|waiting);
-
-  always @(posedge clk) begin
-    if (rst)
-      carry <= 2'd0;
-    else if (|waiting)
-      carry <= (units == 2'd0) ? 2'd0 : units - 2'd1;
-    else
-      carry <= 2'd0;
-  end
+  assign wake_full = wake_room & (|waiting);
 
   reg  [3:0] out_slot;
 

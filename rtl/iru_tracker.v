@@ -12,6 +12,7 @@ module iru_tracker #(
   input              miss_reserved,
   input              reserve_release,
   input              wake_full,
+  output             wake_room,
   output reg         park_valid,
   output reg         park_full,
   output reg [6:0]   park_walk,
@@ -107,9 +108,15 @@ module iru_tracker #(
   reg  [7:0] reserved_count;
 
   wire merged    = |miss_hit;
-  wire room      = miss_reserved ? (free_count != 8'd0) : (free_count > reserved_count);
+  wire spare     = (free_count > reserved_count);
+  wire room      = miss_reserved ? (free_count != 8'd0) : spare;
   wire allocate  = miss_valid & ~merged & room;
   wire [N-1:0] allocate_onehot = {N{allocate}} & free_lowest;
+
+  // A full-tracker waiter is woken whenever free entries exceed the
+  // reservations, so a wake whose lookup then hits or follows is made good
+  // by the next one. None is woken while an unreserved miss may take the spare entry.
+  assign wake_room = spare & ~(miss_valid & ~miss_reserved);
 
   always @(posedge clk) begin
     if (rst) begin
