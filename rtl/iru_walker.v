@@ -632,7 +632,7 @@ module iru_walker #(
       res_s2b   <= lr_s2b;
       res_fault <= 1'b1;
       res_hit   <= 1'b0;
-      res_stale <= 1'b0;
+      res_stale <= (lr_walk <= LAST) & trk_stale[lr_walk];
     end else if (eng_state == ENG_LK_RES) begin
       res_walk  <= eng_walk;
       res_key   <= eng_key;
@@ -642,6 +642,8 @@ module iru_walker #(
       res_fault <= 1'b0;
       res_hit   <= found_hit;
       res_stale <= lk_stale_res;
+    end else if (res_valid) begin
+      res_stale <= res_stale | ((res_walk <= LAST) & trk_stale[res_walk]);
     end
     res_hpn <= found_hpn;
   end
@@ -856,11 +858,11 @@ module iru_walker #(
     act_walk        = sel_res ? res_walk : sel_r2 ? r2_walk : start_walk;
 
     if (sel_res) begin
-      if (res_fault) begin
+      if (res_stale) begin
+        act_restart = 1'b1;
+      end else if (res_fault) begin
         act_cmp    = 1'b1;
         act_reason = REASON_SLOT;
-      end else if (res_stale) begin
-        act_restart = 1'b1;
       end else if (res_hit) begin
         act_push        = 1'b1;
         act_push_addr   = {res_hpn, res_key[7:0]};
