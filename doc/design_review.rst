@@ -134,7 +134,8 @@ Second review
        installed into the bucket during the sweep.
      - serious
      - The head is cleared before the sweep's first read.
-     - pipeline model; ``parity`` (reverse-map injection forces a sweep)
+     - pipeline model; ``parity`` (an install into the bucket during a
+       forced sweep, then an invalidation of it)
    * - C3
      - A narrow install count wraps, and a chain walk follows a reused slot
        into another bucket and misses live entries.
@@ -174,7 +175,8 @@ Third review
      - serious
      - The wait marks the items from the tag compare to the output
        register, and a mark leaves with its item, interrupt or not.
-     - pipeline model (wait marking); no directed bench case yet
+     - pipeline model (wait marking); ``parity`` (a wait at 12 offsets
+       across an entry parity error, faults and misses)
    * - S3
      - Lookups already in flight overfill the replay buffer.
      - serious
@@ -191,7 +193,8 @@ Third review
        faulting device starves the block.
      - serious
      - Followers get the walk's fault record with their own requester ID.
-     - message model (follower faults); no directed bench case yet
+     - message model (follower faults); ``lookup`` (six followers on each
+       of four faulting walks)
    * - S6
      - Every free wakes every parked full-tracker miss, and replays take the
        array port.
@@ -217,21 +220,23 @@ Third review
      - serious
      - A second-stage invalidation drops the page in every slot; a slot
        change drops every slot with the old or new domain ID.
-     - ``lookup`` (a duplicate domain ID) checks the lower slot is used; the
-       surviving line is not yet checked
+     - ``lookup`` (one domain ID in two slots, an invalidation, then the
+       lower slot made invalid); the stale line itself cannot be made from
+       the ports
    * - S10
      - Two walks fill one page into two ways, and the drop clears one.
      - serious
      - A fill overwrites the way that holds the page; a drop clears every
        matching way.
-     - no directed bench case yet
+     - ``order`` (two walks of one page with both descriptor reads
+       outstanding, then a remap and invalidation)
    * - S11
      - A bad-parity tag in another way turns a hit into a miss and makes a
        second copy.
      - serious
      - Ways with bad tag parity are ignored and killed.
-     - ``parity`` (tag injection); a hit in another way of the same set is
-       not yet checked
+     - ``parity`` (a bad tag written by an install and by a kill while
+       another way of the set hits)
    * - S12
      - A beat of a read from before a core reset reaches the new walk of
        the same ID.

@@ -1,0 +1,2 @@
+# the bench targets, kept with the simulator commands
+include tools/sim.mk
