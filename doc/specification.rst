@@ -205,8 +205,9 @@ pipeline as a fault item and produces the same fault record with its own
 requester ID, domain and index, with no walk of its own. After reason 10 it
 is looked up again.
 
-A miss that finds the tracker full is parked until an entry is freed. Each
-free wakes only the oldest such entry and reserves a tracker entry for it:
+A miss that finds the tracker full is parked until an entry is freed. While
+free entries exceed reservations, the oldest such entry is woken, one a
+cycle, and a tracker entry is reserved for it:
 a miss that holds no reservation allocates only while the free entries
 exceed the reserved ones. The woken lookup gives its reservation back at
 its tracker cycle whatever its outcome.
@@ -380,7 +381,10 @@ the walk.
 Invalidation
 ------------
 
-An invalidation is decoded and its key registered, then broadcast. In the
+An invalidation is decoded and its key registered, then broadcast. A
+command that broadcasts without a second-stage drop waits one more cycle
+before its broadcast, so that the key is stable two cycles ahead of the
+install write that it is compared with. In the
 broadcast cycle the key is compared with every tracker entry. A key that
 the walk has not yet written does not match, because the read that it
 governs is issued after the key is written and so sees the new table.
@@ -464,7 +468,9 @@ cycles, against one miss completing about every 10. An install first reads
 the victim slot's reverse-map word, one cycle before its array write. In the write cycle it writes the word with the count
 incremented, each chain linked to the current head of its bucket, and the
 slot's two buckets, and it sets both heads to the slot. If the read found
-bad parity, the count restarts at 0 and a parity report is sent. Links are
+bad parity, the count is used as read and a parity report is sent a cycle
+later. A wrong count can only send a later chain walk to a sweep, or into a
+loop that the 64-step limit ends. Links are
 removed lazily.
 
 An invalidation of a guest page, host entry or second-stage page reads the
