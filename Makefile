@@ -15,12 +15,16 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include mk/*.mk
 
-.PHONY: tech synth floorplan place picture clean FORCE
+.PHONY: tech synth floorplan place cts grt route gds picture power-sources clean FORCE
 tech: $(TECH_DIR)/kit.tcl
 synth: $(RESULTS)/synth.v
-floorplan: $(RESULTS)/2_floorplan.odb
+floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/power_sources.checked
 place: $(RESULTS)/3_place.odb
-picture: $(RESULTS)/3_place.png
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_2_route.odb
+gds: $(RESULTS)/6_final.gds
+picture: $(RESULTS)/6_final.png
 
 # Stages rerun when the content of their inputs or settings changes, not their dates:
 # each stamp is rewritten only when its checksums differ from the last run's.
@@ -30,12 +34,21 @@ picture: $(RESULTS)/3_place.png
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 settings_synth = WALK_ENTRIES=$(WALK_ENTRIES)
+DESIGN_SETTINGS := flow/$(DESIGN)/settings.tcl flow/$(DESIGN)/macros.tcl flow/$(DESIGN)/pins.tcl
 $(TECH_DIR)/tech.sum: flow/tech.tcl
 $(RESULTS)/synth.sum: $(RTL) tools/synth.tcl flow/cells.tcl $(wildcard constraints/*.sdc) $(TECH_DIR)/kit.tcl
 $(RESULTS)/floorplan.sum: $(RESULTS)/synth.v tools/layout.tcl flow/floorplan.tcl flow/load.tcl flow/cells.tcl flow/margins.tcl \
-	flow/scan_swap.tcl flow/pdn.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
+	flow/scan_swap.tcl flow/pdn.tcl $(DESIGN_SETTINGS) $(wildcard constraints/*.sdc)
 $(RESULTS)/place.sum: $(RESULTS)/2_floorplan.odb tools/layout.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/ir.tcl flow/load.tcl \
+	flow/cells.tcl flow/margins.tcl $(DESIGN_SETTINGS) $(wildcard constraints/*.sdc)
+
+$(RESULTS)/cts.sum: $(RESULTS)/3_place.odb tools/layout.tcl flow/cts.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
+	flow/cells.tcl flow/margins.tcl $(DESIGN_SETTINGS) $(wildcard constraints/*.sdc)
+
+$(RESULTS)/grt.sum: $(RESULTS)/4_cts.odb tools/layout.tcl flow/grt.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
 	flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
+$(RESULTS)/route.sum: $(RESULTS)/5_1_grt.odb tools/layout.tcl flow/route.tcl flow/report.tcl flow/clock_report.tcl flow/ir.tcl \
+	flow/load.tcl flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
 
 $(TECH_DIR)/kit.tcl: $(TECH_DIR)/tech.sum
 	tclsh flow/tech.tcl $(TECH_DIR)
@@ -46,10 +59,33 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.sum
 $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def &: $(RESULTS)/floorplan.sum
 	$(call layout,flow/floorplan.tcl,2_floorplan)
 
-$(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(RESULTS)/place.sum
+# The committed [power] sources of sign-off must be those that the floorplan's grid was built for.
+$(RESULTS)/power_sources.checked: $(RESULTS)/2_floorplan.odb signoff/$(DESIGN).power.toml
+	@if ! cmp -s $(RESULTS)/power_sources.toml signoff/$(DESIGN).power.toml; then \
+		diff signoff/$(DESIGN).power.toml $(RESULTS)/power_sources.toml | head -c 2000; \
+		echo "signoff/$(DESIGN).power.toml differs from the floorplan's; run make power-sources and commit it"; exit 1; fi
+	@touch $@
+
+power-sources: $(RESULTS)/2_floorplan.odb
+	cp $(RESULTS)/power_sources.toml signoff/$(DESIGN).power.toml
+
+$(RESULTS)/3_place.odb $(RESULTS)/3_place.def &: $(RESULTS)/place.sum | $(RESULTS)/power_sources.checked
 	$(call layout,flow/place.tcl,3_place)
 
-$(RESULTS)/3_place.png: $(RESULTS)/3_place.def flow/picture.tcl
+$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def &: $(RESULTS)/cts.sum
+	$(call layout,flow/cts.tcl,4_cts)
+
+$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.def &: $(RESULTS)/grt.sum
+	$(call layout,flow/grt.tcl,5_1_grt)
+
+$(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/route.sum
+	$(call layout,flow/route.tcl,5_2_route)
+
+# GDS merge, with KLayout, from the kit's layer map and cell layouts
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py $(TECH_DIR)/kit.tcl
+	klayout -zz -r flow/gds.py -rd design=$(DESIGN) -rd layout_def=$< -rd stream=$(TECH_DIR)/stream.txt -rd gds=$@ 2>&1 | tee $(LOGS)/6_gds.log
+
+$(RESULTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	$(call picture,$<,$@)
 
 clean:

@@ -68,6 +68,17 @@ puts $kit "set kit_tap_cell TAPCELL_ASAP7_75t_R"
 puts $kit "set kit_tap_distance 25"
 close $kit
 
+# layout streaming: the kit's layer map, views and cell layouts, a file a line after its kind
+set stream [open $out/stream.txt w]
+puts $stream "layer_map [kit_file $platform/KLayout/asap7.lyt]"
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+    puts $stream "lef $lef"
+}
+foreach flavour $flavours {
+    puts $stream "gds [kit_file $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds]"
+}
+close $stream
+
 # plain file lists for synthesis, slow corner, kit libraries first and macros last
 set list [open $out/slow_libs.f w]
 puts $list [join [concat [dict get $libs slow] $macro_libs] "\n"]

@@ -1,0 +1,45 @@
+source flow/load.tcl
+source flow/$::env(DESIGN)/settings.tcl
+source flow/$::env(DESIGN)/routing.tcl
+
+read_db $::env(RESULTS)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $kit_rc
+set_routing_layers -signal [join $kit_signal_layers -] -clock [join $kit_clock_layers -]
+set_dont_use $cells_dont_use
+
+# capacity kept back for pin access and the router's detours, layer by layer
+dict for {layer share} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+global_route -congestion_report_file $::env(REPORTS)/5_1_grt.congestion.rpt -verbose
+
+# repair on global routes
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $margin_setup_grt
+unset_case_analysis [get_ports scan_en]
+set_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
+unset_dont_use $cells_hold
+repair_timing -hold -hold_margin $margin_hold
+unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
+set_dont_use $cells_dont_use
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# the kit has no antenna rules, so this must find nothing
+set antenna_count [check_antennas -report_file $::env(REPORTS)/5_1_grt.antenna.rpt]
+if {$antenna_count > 0} { repair_antennas }
+
+write_db $::env(RESULTS)/5_1_grt.odb
+write_def $::env(RESULTS)/5_1_grt.def
+
+estimate_parasitics -global_routing
+source flow/report.tcl
+source flow/clock_report.tcl
