@@ -84,12 +84,17 @@ module iru #(
   wire fab_rst = ~fab_rst_n_sync;
 
   // each side of the intake FIFO also sees the other domain's reset
-  iru_sync #(.WIDTH(1), .ASYNC_RESET(0)) u_core_rst_to_fab (
+  // the core reset reaches the fabric side at once, so msi_ready falls with the pin
+  wire core_rst_n_in_fab;
+
+  iru_sync #(.WIDTH(1), .ASYNC_RESET(1)) u_core_rst_to_fab (
     .clk    (fab_clk),
-    .arst_n (1'b1),
-    .d      (rst),
-    .q      (core_rst_in_fab)
+    .arst_n (core_rst_n_sync),
+    .d      (1'b1),
+    .q      (core_rst_n_in_fab)
   );
+
+  assign core_rst_in_fab = ~core_rst_n_in_fab;
 
   iru_sync #(.WIDTH(1), .ASYNC_RESET(0)) u_fab_rst_to_core (
     .clk    (clk),
