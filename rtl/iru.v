@@ -1,5 +1,5 @@
 module iru #(
-  parameter WALK_ENTRIES = 64
+  parameter WALK_ENTRIES = 59
 ) (
   input          clk,
   input          rst_n,
