@@ -30,8 +30,8 @@ or the sign-off run folder and the commit they were measured on.
 | starting utilization | 62% | 62.05%, die 283.0 x 217.6 um (1.30:1) | route-a |
 | hit latency | at most 7 cycles | 6 cycles | bench `lookup`, 1b26b9d |
 | hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, 1b26b9d |
-| miss throughput | goal: walks x interval at most 640 | 64 x 9.84 = 630 at the RTL default of 64 walks; not yet measured at 59 | bench `workload`, 1b26b9d |
-| bench | every run passes | all 11 runs pass, 33 to 43 s in all | `make bench`, 5c072a7 |
+| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638 (tight) | bench `workload`, 2a76f18 |
+| bench | every run passes | all 11 runs pass, 33 to 43 s in all (38 s at 2a76f18) | `make bench`, 5c072a7 |
 | coverage | 90% of lines and branches | 98.95% lines, 98.05% branches (nine runs) | build/signoff/tb-mut-nine, 1b26b9d |
 | mutants | 26 of 30, 14 of 20 in control | 17 of 30, 12 of 20 (open) | build/signoff/tb-mut-nine, 1b26b9d |
 | protocol models | no error | message model 11.3 M states, pipeline model 5.7 M, no error | `make model`, 38ae4a8 |
