@@ -19,7 +19,10 @@ dict for {layer share} $route_layer_adjustments {
 global_route -congestion_report_file $::env(REPORTS)/5_1_grt.congestion.rpt -verbose
 
 # repair on global routes
+# Slew keeps a margin for detours, since a scan-enable branch placed within its limit ended 5% over
+# it once routed and extracted.
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $margin_setup_grt
 unset_case_analysis [get_ports scan_en]
