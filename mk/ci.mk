@@ -1,7 +1,7 @@
 # the landing checks: sign-off of the sources and bench, the flow at full size as far as it goes,
 # the early sign-off of the placed design, and the project's own layout checks
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
-CI_FLOW_STAGE ?= place
+CI_FLOW_STAGE ?= route
 
 .PHONY: ci ci-signoff ci-flow ci-early ci-layout-checks
 ci: ci-signoff ci-flow ci-early ci-layout-checks

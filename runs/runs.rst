@@ -53,3 +53,17 @@ place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
 place-timing.rst. route-a is recorded in route-a.rst. No full sign-off run
 has been made yet.
+
+route-b, on the committed flow at d303796 with 59 walk entries, replaced
+route-a: the power via stacks over the macros and the M6 straps had taken
+the only horizontal layer there, and the grid was reworked (M5 straps every
+2.7 um, no M6 straps, two rows of cuts in each stack). Global route then
+left 40 gcell edges over the adjusted capacity, and the router left 4 M4
+spacing markers where the lower and upper tag macros meet. Sign-off's slack
+check on the routed DEF (``--only slack,electrical,clocks``, before the slew
+repair of d303796) passed setup at +158 ps (func, SS) and hold at +8.4 ps
+(FF), while the flow's own extracted check read -29.0 ps of hold into the
+walk-context write data; the difference is not yet explained. The flow's IR
+estimate was 2.23% on VDD and 1.70% on VSS. Its electrical check found 42
+``scan_en`` pins at 336 ps against 320 ps, and its clocks check was stopped
+after 50 minutes.

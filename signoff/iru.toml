@@ -1,4 +1,4 @@
-include = "signoff/iru.limits.toml"
+include = ["signoff/iru.limits.toml", "signoff/iru.power.toml"]
 design = "design.json"
 
 [files]
