@@ -24,7 +24,7 @@ or the sign-off run folder and the commit they were measured on.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock | 869.5 ps at SS with OCV | placed WNS +27.2 ps; routed +24.7 ps (router's timing, not extracted) | place-b, route-a |
-| hold at FF | no negative slack | +10.0 ps after routing (router's timing) | route-a |
+| hold at FF | no negative slack | sign-off slack check +8.4 ps at FF; the flow's extracted check reads -29.0 ps (open) | route-b, d303796 |
 | trial placement bar | WNS no worse than -43 ps | +27.2 ps | place-b |
 | cells | about 85,000 (limit 113,000) | 86,326 at 59 walk entries | place-b, bd7e053 |
 | starting utilization | 62% | 62.05%, die 283.0 x 217.6 um (1.30:1) | route-a |
@@ -35,7 +35,7 @@ or the sign-off run folder and the commit they were measured on.
 | coverage | 90% of lines and branches | 98.95% lines, 98.05% branches (nine runs) | build/signoff/tb-mut-nine, 1b26b9d |
 | mutants | 26 of 30, 14 of 20 in control | 17 of 30, 12 of 20 (open) | build/signoff/tb-mut-nine, 1b26b9d |
 | protocol models | no error | message model 11.3 M states, pipeline model 5.7 M, no error | `make model`, 38ae4a8 |
-| routing | no overflow, no DRC | 42 tracks of overflow, 736 router violations on M4 (open) | route-a |
+| routing | no overflow, no DRC | 40 gcell edges over adjusted capacity, 4 router markers on M4 (open) | route-b, d303796 |
 | static IR drop | 3% per rail | 2.2% VDD, 1.7% VSS (router's estimate, not sign-off's) | route-a |
 | SLVT share | at most 28% | 9,356 SLVT cells, 4.2% of all instances with fill (flow report; the project's own script is not yet written) | route-a |
 | scan | 16 chains, at most 2,000 flops | 16 chains, about 1,566 flops each, fabric chain 904 | place-a |
