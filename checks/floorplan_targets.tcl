@@ -1,5 +1,6 @@
 # Holds a placed layout and the flow's settings to the floorplan and scan targets.
-# openroad -exit -no_init checks/floorplan_targets.tcl, with TECH_DIR, DEF and STAGE (floorplan or place) set.
+# openroad -exit -no_init checks/floorplan_targets.tcl, with TECH_DIR, DEF and STAGE (floorplan or place) set,
+# and at place SYNC_LIST, the synchronizer instances that synthesis listed.
 # Prints one line per target and ends with FLOORPLAN PASS or FLOORPLAN FAIL (exit 1).
 
 source $::env(TECH_DIR)/kit.tcl
@@ -160,10 +161,13 @@ judge "signal layers end at M7" [expr {[lindex $kit_signal_layers end] eq "M7"}]
 judge "M8 and M9 carry power only" [expr {$kit_power_layers eq {M8 M9}}] $kit_power_layers
 
 # scan chains, traced from each scan_in port through buffers and inverters
-# next scan flop on a net: the nearest SI pin behind buffers and inverters, searched breadth first
+# next scan flop on a net: the nearest SI pin behind buffers and inverters, searched breadth first;
+# placement's repair puts a flop's output behind buffer trees of twenty levels and more, so the
+# search goes 64 levels deep and visits each net once
 proc next_scan_pin {net} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set seen [dict create [$net getName] 1]
+    for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
         set following {}
         foreach current $frontier {
             foreach iterm [$current getITerms] {
@@ -175,7 +179,10 @@ proc next_scan_pin {net} {
                 set inst [$iterm getInst]
                 if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
                 foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend following [$out getNet] }
+                    if {![$out isOutputSignal] || [set onward [$out getNet]] eq "NULL"} continue
+                    if {[dict exists $seen [$onward getName]]} continue
+                    dict set seen [$onward getName] 1
+                    lappend following $onward
                 }
             }
         }
@@ -185,7 +192,8 @@ proc next_scan_pin {net} {
 }
 proc reaches_port {net name} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set seen [dict create [$net getName] 1]
+    for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
         set following {}
         foreach current $frontier {
             foreach bterm [$current getBTerms] {
@@ -196,7 +204,10 @@ proc reaches_port {net name} {
                 set inst [$iterm getInst]
                 if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
                 foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend following [$out getNet] }
+                    if {![$out isOutputSignal] || [set onward [$out getNet]] eq "NULL"} continue
+                    if {[dict exists $seen [$onward getName]]} continue
+                    dict set seen [$onward getName] 1
+                    lappend following $onward
                 }
             }
         }
@@ -253,13 +264,32 @@ if {$stage eq "place"} {
     }
     judge "16 chains of at most 2,000 flops, each in one clock domain" [expr {[llength $chain_problems] == 0}] "[llength $chain_problems] problems [lrange $chain_problems 0 3]"
 
+    # the synchronizer instances that synthesis listed (SYNC_LIST), one hierarchical name per line
+    set sync_prefixes {}
+    set list_file [expr {[info exists ::env(SYNC_LIST)] ? $::env(SYNC_LIST) : ""}]
+    if {$list_file eq "" || ![file readable $list_file]} {
+        judge "synchronizer list read" 0 "SYNC_LIST '$list_file' missing"
+    } else {
+        set handle [open $list_file]
+        foreach line [split [read $handle] "\n"] {
+            if {[string trim $line] ne ""} { lappend sync_prefixes "[string trim $line]." }
+        }
+        close $handle
+        judge "synchronizer list read" [expr {[llength $sync_prefixes] > 0}] "[llength $sync_prefixes] synchronizers"
+    }
+    proc in_synchronizer {name prefixes} {
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} { return 1 }
+        }
+        return 0
+    }
     set unchained {}
     set synchronizers_in 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]} continue
         set name [string map {\\ {}} [$inst getName]]
-        set in_sync [regexp {sync} $name]
+        set in_sync [in_synchronizer $name $sync_prefixes]
         if {[dict exists $chained [$inst getName]]} {
             if {$in_sync} { incr synchronizers_in }
         } elseif {!$in_sync} {

@@ -16,7 +16,8 @@ ci-early: ci-flow
 
 ci-layout-checks: ci-flow
 	TECH_DIR=$(TECH_DIR) DEF=$(RESULTS)/2_floorplan.def STAGE=floorplan openroad -exit -no_init checks/floorplan_targets.tcl
-	TECH_DIR=$(TECH_DIR) DEF=$(RESULTS)/3_place.def STAGE=place openroad -exit -no_init checks/floorplan_targets.tcl
+	TECH_DIR=$(TECH_DIR) DEF=$(RESULTS)/3_place.def STAGE=place SYNC_LIST=$(RESULTS)/synth.v.sync \
+		openroad -exit -no_init checks/floorplan_targets.tcl
 	TECH_DIR=$(TECH_DIR) DEF=$(RESULTS)/3_place.def SDC=constraints/$(DESIGN)_func.sdc STAGE=place PENDING=signoff/pending \
 		openroad -exit -no_init checks/flow_gate.tcl
-	checks/selftest.sh $(TECH_DIR) $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+	checks/selftest.sh $(TECH_DIR) $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(RESULTS)/synth.v.sync
