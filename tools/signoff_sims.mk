@@ -8,16 +8,16 @@ SIM_FLAGS ?= --timescale 1ns/1ps --threads 4 --build-threads 4
 SIM_MODELS ?= $(sort $(wildcard models/*.v))
 FLOW_HOME ?= /opt/orfs/flow
 SIM_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SIM_CELL_DIR ?= build/h2-cells
+SIM_CELL_DIR ?= build/sim-cells
 SIM_VTS := R L SL
 SIM_CELLS := $(foreach vt,$(SIM_VTS),$(SIM_CELL_DIR)/asap7_$(vt).v)
 
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_LIST ?= $(RESULTS)/scan_chains.txt
-SCAN_DIR ?= build/h2-scan
+SCAN_DIR ?= build/scan-shift
 RESET_RTL ?= $(RTL)
-RESET_DIR ?= build/h2-reset
-SELFTEST_DIR ?= build/h2-selftest
+RESET_DIR ?= build/reset-x
+SELFTEST_DIR ?= build/sims-selftest
 
 # the kit models RVT cells only; the L and SL copies differ in their names alone
 $(SIM_CELL_DIR)/asap7_%.v: $(wildcard $(SIM_KIT_CELLS)/*.v)
