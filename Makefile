@@ -15,7 +15,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include mk/*.mk
 
-.PHONY: tech synth floorplan place cts grt route gds picture power-sources clean FORCE
+.PHONY: tech synth floorplan place cts grt route eco gds picture power-sources clean FORCE
 tech: $(TECH_DIR)/kit.tcl
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/power_sources.checked
@@ -23,6 +23,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/5_3_eco.odb
 gds: $(RESULTS)/6_final.gds
 picture: $(RESULTS)/6_final.png
 
@@ -48,6 +49,8 @@ $(RESULTS)/cts.sum: $(RESULTS)/3_place.odb tools/layout.tcl flow/cts.tcl flow/re
 $(RESULTS)/grt.sum: $(RESULTS)/4_cts.odb tools/layout.tcl flow/grt.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
 	flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
 $(RESULTS)/route.sum: $(RESULTS)/5_1_grt.odb tools/layout.tcl flow/route.tcl flow/report.tcl flow/clock_report.tcl flow/ir.tcl \
+	flow/load.tcl flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
+$(RESULTS)/eco.sum: $(RESULTS)/5_2_route.odb tools/layout.tcl flow/eco.tcl flow/report.tcl flow/clock_report.tcl flow/ir.tcl \
 	flow/load.tcl flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
 
 $(TECH_DIR)/kit.tcl: $(TECH_DIR)/tech.sum
@@ -78,8 +81,11 @@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def &: $(RESULTS)/cts.sum
 $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.def &: $(RESULTS)/grt.sum
 	$(call layout,flow/grt.tcl,5_1_grt)
 
-$(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/route.sum
+$(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.def &: $(RESULTS)/route.sum
 	$(call layout,flow/route.tcl,5_2_route)
+
+$(RESULTS)/5_3_eco.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/eco.sum
+	$(call layout,flow/eco.tcl,5_3_eco)
 
 # GDS merge, with KLayout, from the kit's layer map and cell layouts
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py $(TECH_DIR)/kit.tcl

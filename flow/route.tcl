@@ -19,11 +19,9 @@ detailed_route -output_drc $::env(REPORTS)/5_2_route.drc.rpt -bottom_routing_lay
 set antenna_count [check_antennas -report_file $::env(REPORTS)/5_2_route.antenna.rpt]
 if {$antenna_count > 0} { error "$antenna_count antenna violations after routing, where the kit has no rules" }
 
-# the final database, written ahead of extraction
+# the routed database, written ahead of extraction
 write_db $::env(RESULTS)/5_2_route.odb
 write_def $::env(RESULTS)/5_2_route.def
-write_def $::env(RESULTS)/6_final.def
-write_verilog -remove_cells [get_lib_cells -quiet [concat $cells_fill $kit_tap_cell]] $::env(RESULTS)/6_final.v
 
 # Extraction refuses a layout with opens or shorts; the stage still reports, on the global routes.
 if {[catch {extract_parasitics -ext_model_file $kit_rcx_rules} message]} {

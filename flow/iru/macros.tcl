@@ -39,15 +39,18 @@ set row_width [expr {8 * [width [dict get $entries 0]] + 4 * [width [dict get $t
 set north_channel [expr {($core_urx - $core_llx - $row_width) / 6.0}]
 set north_y [expr {$core_ury - [height [dict get $entries 0]]}]
 set tag_height [height [dict get $tags 0]]
+# The lower tags stand a gap below the upper ones: abutted, the router could not reach the top pin of
+# each lower tag without coming too close to the upper macro on M4.
+set lower_tags_y [expr {$core_ury - 2 * $tag_height - $macro_stack_gap}]
 set x $core_llx
 set x [place_pair [dict get $entries 0] [dict get $entries 1] $x $north_y $north_channel]
 set x [place_pair [dict get $entries 2] [dict get $entries 3] $x $north_y $north_channel]
 set tags_x $x
 set x [place_pair [dict get $tags 0] [dict get $tags 1] $tags_x [expr {$core_ury - $tag_height}] $north_channel]
-place_pair [dict get $tags 4] [dict get $tags 5] $tags_x [expr {$core_ury - 2 * $tag_height}] $north_channel
+place_pair [dict get $tags 4] [dict get $tags 5] $tags_x $lower_tags_y $north_channel
 set tags_x $x
 set x [place_pair [dict get $tags 2] [dict get $tags 3] $tags_x [expr {$core_ury - $tag_height}] $north_channel]
-place_pair [dict get $tags 6] [dict get $tags 7] $tags_x [expr {$core_ury - 2 * $tag_height}] $north_channel
+place_pair [dict get $tags 6] [dict get $tags 7] $tags_x $lower_tags_y $north_channel
 set x [place_pair [dict get $entries 4] [dict get $entries 5] $x $north_y $north_channel]
 set x [place_pair [dict get $entries 6] [dict get $entries 7] $x $north_y $north_channel]
 

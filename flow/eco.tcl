@@ -1,0 +1,77 @@
+source flow/load.tcl
+source flow/$::env(DESIGN)/settings.tcl
+source flow/$::env(DESIGN)/routing.tcl
+
+read_db $::env(RESULTS)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $kit_rc
+set_routing_layers -signal [join $kit_signal_layers -] -clock [join $kit_clock_layers -]
+set block [ord::get_db_block]
+
+# Hold is repaired once more on extracted wires, because the global routes under-estimate the short
+# wires into the SRAM data pins, where the macros ask 50 ps of hold.
+extract_parasitics -ext_model_file $kit_rcx_rules
+set hold_before [worst_slack -min]
+set setup_before [worst_slack -max]
+
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+remove_fillers
+global_route -start_incremental
+set_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
+unset_dont_use $cells_hold
+repair_timing -hold -hold_margin $margin_hold -setup_margin 0
+unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
+set_dont_use $cells_dont_use
+
+# only the new cells move, into the room that the fill left
+set added {}
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+        lappend added $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# every net of a new cell is routed again
+set rerouted [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $rerouted [$net getName]]} continue
+        dict set rerouted [$net getName] 1
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+puts [format "eco: %d hold cells added, %d nets routed again" [llength $added] [dict size $rerouted]]
+global_route -end_incremental
+
+filler_placement $cells_fill
+global_connect
+detailed_route -output_drc $::env(REPORTS)/5_3_eco.drc.rpt -bottom_routing_layer [lindex $kit_signal_layers 0] \
+    -top_routing_layer [lindex $kit_signal_layers 1] -verbose 1
+set antenna_count [check_antennas -report_file $::env(REPORTS)/5_3_eco.antenna.rpt]
+if {$antenna_count > 0} { error "$antenna_count antenna violations after the ECO, where the kit has no rules" }
+
+write_db $::env(RESULTS)/5_3_eco.odb
+write_def $::env(RESULTS)/6_final.def
+set physical_only [get_lib_cells -quiet [lmap cell [concat $cells_fill $kit_tap_cell] { string cat */ $cell }]]
+write_verilog -remove_cells $physical_only $::env(RESULTS)/6_final.v
+
+extract_parasitics -ext_model_file $kit_rcx_rules
+puts [format "eco: hold %.1f ps before, %.1f ps after; setup %.1f ps before, %.1f ps after" \
+    $hold_before [worst_slack -min] $setup_before [worst_slack -max]]
+source flow/report.tcl
+source flow/clock_report.tcl
+source flow/ir.tcl
