@@ -1,6 +1,8 @@
 # Judges a layout stage for CI: constraints that match nothing, unconstrained endpoints, illegal macros,
-# unconnected supplies and, once routed, unrouted nets; and negative slack that signoff/pending doesn't list.
-# openroad -exit -no_init checks/flow_gate.tcl, with TECH_DIR, DEF, SDC, STAGE (place or route) and PENDING set.
+# unconnected supplies and, once routed, unrouted nets and the router's violations; and negative slack that
+# signoff/pending doesn't list.
+# openroad -exit -no_init checks/flow_gate.tcl, with TECH_DIR, DEF, SDC, STAGE (place or route) and PENDING set,
+# and at route DRC_REPORT, the detailed router's report.
 # Ends with GATE PASS or GATE FAIL (exit 1).
 
 source $::env(TECH_DIR)/kit.tcl
@@ -44,6 +46,10 @@ if {[file exists $::env(PENDING)]} {
 # constraints: every object an SDC line names must exist
 set log [file join [file dirname $::env(DEF)] gate_sdc.log]
 sta::redirect_file_begin $log
+# behind a built tree the port delays follow the clock's mean arrival, as in the flow
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 sta::redirect_file_end
 set file [open $log]
@@ -111,8 +117,28 @@ if {$stage eq "route"} {
     judge "every signal net routed" [expr {$unrouted == 0}] "$unrouted unrouted"
 }
 
-# slack at the stage, with parasitics estimated from placement
-estimate_parasitics -placement
+# the router's violations, unless listed as route_drc
+if {$stage eq "route"} {
+    set markers -1
+    if {[info exists ::env(DRC_REPORT)] && [file readable $::env(DRC_REPORT)]} {
+        set file [open $::env(DRC_REPORT)]
+        set markers [regexp -all -line {^violation type:} [read $file]]
+        close $file
+    }
+    set listed [expr {"route_drc" in $pending}]
+    judge "no router violations, or listed as route_drc" [expr {$markers == 0 || ($markers > 0 && $listed)}] \
+        [expr {$markers < 0 ? "no report" : "$markers markers[expr {$listed ? { (pending)} : {}}]"}]
+}
+
+# slack at the stage: placement estimates before routing, extraction after it
+if {$stage eq "place"} {
+    estimate_parasitics -placement
+} else {
+    set_propagated_clock [all_clocks]
+}
+if {$stage eq "route"} {
+    extract_parasitics -ext_model_file $kit_rcx_rules
+}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 # hold is judged once the clock tree is built; before it the clocks are ideal
@@ -126,6 +152,9 @@ foreach {kind slack} $judged {
     set key "${stage}_${kind}_slack"
     set listed [expr {$key in $pending}]
     judge "$kind slack not negative at $stage, or listed as $key" [expr {$slack >= 0 || $listed}] [format "%.1f ps%s" $slack [expr {$listed ? " (pending)" : ""}]]
+    if {$slack < 0} {
+        report_checks -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -format full_clock_expanded -digits 1
+    }
 }
 
 if {$failures > 0} {

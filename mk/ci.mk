@@ -1,15 +1,19 @@
-# the landing checks: sign-off of the sources and bench, the flow at full size as far as it goes,
-# the early sign-off of the placed design, and the project's own layout checks
+# the landing checks: sign-off of the sources and bench, the flow at full size through the routed ECO,
+# equivalence of its netlist with the RTL, the early sign-off of the placed design, and the project's own
+# layout checks
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
-CI_FLOW_STAGE ?= route
+CI_FLOW_STAGE ?= eco
 
-.PHONY: ci ci-signoff ci-flow ci-early ci-layout-checks
-ci: ci-signoff ci-flow ci-early ci-layout-checks
+.PHONY: ci ci-signoff ci-flow ci-equiv ci-early ci-layout-checks
+ci: ci-signoff ci-flow ci-equiv ci-early ci-layout-checks
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci
 
 ci-flow: $(CI_FLOW_STAGE)
+
+ci-equiv: ci-flow
+	$(MAKE) --no-print-directory equiv
 
 ci-early: ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out build/signoff/ci-early
@@ -20,4 +24,6 @@ ci-layout-checks: ci-flow
 		openroad -exit -no_init checks/floorplan_targets.tcl
 	TECH_DIR=$(TECH_DIR) DEF=$(RESULTS)/3_place.def SDC=constraints/$(DESIGN)_func.sdc STAGE=place PENDING=signoff/pending \
 		openroad -exit -no_init checks/flow_gate.tcl
+	TECH_DIR=$(TECH_DIR) DEF=$(RESULTS)/6_final.def SDC=constraints/$(DESIGN)_func.sdc STAGE=route PENDING=signoff/pending \
+		DRC_REPORT=$(REPORTS)/5_3_eco.drc.rpt openroad -exit -no_init checks/flow_gate.tcl
 	checks/selftest.sh $(TECH_DIR) $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(RESULTS)/synth.v.sync
