@@ -1,0 +1,68 @@
+#!/bin/bash
+# Each layout figure must fail on a bad input, with its own FAIL line.
+# checks/figures_selftest.sh tech_dir design results parasitics layer_rc
+set -u
+tech=$1
+design=$2
+results=$3
+parasitics=$4
+layer_rc=$5
+work=build/figures-selftest
+rm -rf $work
+mkdir -p $work/constraints
+status=0
+
+# expect name log pattern: the run must have failed, on the line that the pattern matches
+expect() {
+  local name=$1 code=$2 log=$3 pattern=$4
+  if [ $code -eq 0 ]; then
+    echo "selftest: $name passed a bad input"
+    status=1
+  elif ! grep -q "$pattern" $log; then
+    echo "selftest: $name failed, but not on '$pattern' (see $log)"
+    status=1
+  else
+    echo "selftest: $name fails as it should: $(grep -m1 "$pattern" $log)"
+  fi
+}
+
+run() {
+  local log=$1
+  shift
+  env "$@" > $log 2>&1
+}
+
+# every logic cell swapped to SLVT
+sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $results/3_place.def > $work/slvt.def
+run $work/slvt.log TECH_DIR=$tech DEF=$work/slvt.def openroad -exit -no_init checks/slvt_share.tcl
+expect "SLVT share" $? $work/slvt.log "^FAIL  SLVT at most 28%"
+
+# a floorplan with its upper rows cut off, so that the core shrinks
+awk '!/^ROW / || $5 < 120000' $results/2_floorplan.def > $work/short_core.def
+run $work/utilization.log TECH_DIR=$tech NETLIST=$results/synth.v DEF=$work/short_core.def \
+  openroad -exit -no_init checks/utilization.tcl
+expect "utilization" $? $work/utilization.log "^FAIL  starting utilization"
+
+# a committed layer table whose M4 capacitance is 30% high
+awk '/-layer M4 / { $NF = sprintf("%.5E", $NF * 1.3) } { print }' $layer_rc > $work/layer_rc.tcl
+run $work/rc_fit.log TECH_DIR=$tech DEF=$results/6_final.def SPEF=$parasitics/SS.spef TABLE=$work/layer_rc.tcl \
+  FIT=$work/fit.tcl openroad -exit -no_init -threads 4 checks/rc_fit.tcl
+expect "RC fit" $? $work/rc_fit.log "^FAIL  committed table.*M4 C"
+
+# a clock-path slew limit far under the tree's slew
+cp constraints/*.sdc $work/constraints/
+echo 'set_max_transition -clock_path 20 [all_clocks]' >> $work/constraints/${design}_func.sdc
+run $work/clock_slew.log TECH_DIR=$tech DESIGN=$design NETLIST=$results/6_final.v SPEF=$parasitics/SS.spef CORNER=SS \
+  MODE=func SDC=$work/constraints/${design}_func.sdc sta -no_splash -exit -threads 4 checks/clock_slew.tcl
+expect "clock slew" $? $work/clock_slew.log "^FAIL  every clock tree pin within its limit"
+
+# extraction with every capacitance doubled
+awk '/^\*D_NET/ { $3 = $3 * 2 } /^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } cap && NF >= 3 { $NF = $NF * 2 } { print }' \
+  $parasitics/SS.spef > $work/doubled.spef
+run $work/correlation.log TECH_DIR=$tech DESIGN=$design DEF=$results/6_final.def SPEF=$work/doubled.spef \
+  SDC=constraints/${design}_func.sdc TABLE=$layer_rc ENDPOINTS=$work/endpoints.tsv \
+  openroad -exit -no_init -threads 4 checks/correlation.tcl
+expect "correlation" $? $work/correlation.log "^FAIL  median ratio within 5%"
+
+rm -f $work/slvt.def $work/short_core.def $work/doubled.spef
+exit $status
