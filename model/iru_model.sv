@@ -58,10 +58,12 @@ package iru_model_pkg;
     int unsigned floor;
   } cmd_event_t;
 
+  // way is -1 where any way below ways is accepted
   typedef struct {
     int array;
     int row;
     int ways;
+    int way;
   } parity_expect_t;
 
   function automatic logic [15:0] msi_index(logic [63:0] addr, logic [31:0] data);
@@ -98,6 +100,8 @@ package iru_model_pkg;
     int          completions;
     int          command_errors;
     int          parity_reports;
+    int          parity_last_way;
+    int          parity_last_row;
     real         last_completion_ns;
     real         reset_grace_until;
 
@@ -318,11 +322,12 @@ package iru_model_pkg;
       endcase
     endfunction
 
-    function void expect_parity(int array, int row, int ways);
+    function void expect_parity(int array, int row, int ways, int way = -1);
       parity_expect_t p;
       p.array = array;
       p.row = row;
       p.ways = ways;
+      p.way = way;
       parity_expects.push_back(p);
     endfunction
 
@@ -460,12 +465,15 @@ package iru_model_pkg;
         4'd1: fault_seen(e);
         4'd2: begin
           parity_reports++;
+          parity_last_way = e[55:48];
+          parity_last_row = e[39:32];
           if (e[47:40] != 0 || e[31:0] != 0)
             error($sformatf("parity report %h has nonzero reserved bits", e));
           foreach (parity_expects[i])
             if (parity_expects[i].array == e[59:56]
                 && (parity_expects[i].row < 0 || parity_expects[i].row == e[39:32])
-                && e[55:48] < parity_expects[i].ways) begin
+                && e[55:48] < parity_expects[i].ways
+                && (parity_expects[i].way < 0 || parity_expects[i].way == e[55:48])) begin
               parity_expects.delete(i);
               return;
             end

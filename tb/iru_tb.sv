@@ -102,6 +102,9 @@ module iru_tb;
 
   iru_model model = new();
 
+  // cycles of an invalidation besides one for each slot its chain visits
+  localparam int INVAL_FIXED = 9;
+
   string test_name = "lookup";
   int    seed = 1;
   real   watchdog_ns = 30000.0;
@@ -241,11 +244,13 @@ module iru_tb;
   logic         cmd_enable = 1'b1;
   int           cmd_sent = 0;
   longint       cmd_last_accept_cycle = 0;
+  longint       cmd_accept_at[int];
 
   always @(posedge clk) begin
     if (cmd_valid && cmd_ready) begin
       cmd_sent++;
       cmd_last_accept_cycle = cycle;
+      cmd_accept_at[cmd_sent] = cycle;
       cmd_busy = 1'b0;
     end
     if (!rst_n) begin
@@ -470,6 +475,20 @@ module iru_tb;
     outstanding = 0;
   endtask
 
+  // a beat whose ID has no read outstanding, to be taken and dropped
+  task automatic stray_beat(int id, logic [127:0] data);
+    beat_t b;
+    b.id = id;
+    b.addr = '0;
+    b.data = data;
+    b.resp = RESP_OKAY;
+    b.last = 1'b1;
+    b.due = cycle;
+    b.kind = 3;
+    b.orphan = 1'b1;
+    beats.push_back(b);
+  endtask
+
   // tables in memory
 
   int          dom_slot_valid[16];
@@ -541,6 +560,12 @@ module iru_tb;
     w[47:16] = {h[31:16], 4'(slot), vcpu} ^ 32'(gen << 24);
     w[111:70] = {g[9:0], g[31:0]};
     return w;
+  endfunction
+
+  function automatic logic [15:0] host_index_of(logic [47:0] a);
+    logic [47:0] offset;
+    offset = a - {htb, 12'h0};
+    return offset[19:4];
   endfunction
 
   function automatic logic [35:0] new_host_page(int slot, int gen, logic [19:0] page);
@@ -964,6 +989,17 @@ module iru_tb;
     if (ar_total != reads0)
       model.error("a hit made a read");
 
+    // the upper slots, configured while the walks below wait on memory;
+    // slot 15's guest pages have bit 19 set
+    for (int s = 7; s < 16; s++) begin
+      set_domain(s, {8'(8'h70 + s), 8'(s * 13)}, s == 15 ? 20'h80100 : 20'h01000 + 20'(s * 20'h40),
+                 36'h20000 + 36'(s * 36'h1000));
+      populate(s, 0, 2);
+      cmd_slot(s);
+    end
+    for (int j = 0; j < 8; j++)
+      populate(15, 16'(j * 16'h2000), 2);
+
     // followers share one walk
     lat_min = 150;
     lat_max = 150;
@@ -1079,7 +1115,13 @@ module iru_tb;
     send_key(0, 16'h3600);
     drain("error responses");
 
-    // followers of a walk that faults: one walk, and a record for each with its own requester ID
+    // slot 4 made valid, for the walks at the end
+    dom_slot_valid[4] = 1;
+    populate(4, 0, 2);
+    cmd_slot(4);
+
+    // followers of a walk that faults: one walk, and a record for each with
+    // its own requester ID; sixteen followers fill the replay buffer
     lat_min = 150;
     lat_max = 150;
     for (int reason = 0; reason < 4; reason++) begin
@@ -1117,12 +1159,13 @@ module iru_tb;
       endcase
       for (int k = 0; k < 3; k++)
         reads0[k] = ar_kind_total[k];
-      for (int n = 0; n < 6; n++)
-        send_raw(msi_address(index, 1'b0), 0, 16'hC000 + 16'(reason * 16 + n), did0);
+      send_raw(msi_address(index, 1'b0), 0, 16'hC000 + 16'(reason), did0);
+      for (int n = 0; n < 16; n++)
+        send_raw(msi_address(index, 1'b0), 0, 16'h0001 << n, did0);
       drain("followers of a faulting walk");
       for (int k = 0; k < 3; k++)
         if (ar_kind_total[k] - reads0[k] != expected[k])
-          model.error($sformatf("six MSIs of one faulting key (case %0d) made %0d reads of kind %0d, expected %0d",
+          model.error($sformatf("seventeen MSIs of one faulting key (case %0d) made %0d reads of kind %0d, expected %0d",
                                 reason, ar_kind_total[k] - reads0[k], k, expected[k]));
     end
 
@@ -1177,6 +1220,31 @@ module iru_tb;
         model.error("the upper slot's descriptor was not read again after its page was invalidated");
     end
 
+    // a walk through every other slot, after later commands
+    send_key(4, 16'd0);
+    for (int s = 7; s < 16; s++)
+      send_key(s, 16'd1);
+    drain("walks through every slot");
+
+    // eight guest pages of one second-stage set with page bit 19 set, so
+    // that every way holds such a tag, then a lookup that reads them all
+    for (int j = 0; j < 8; j++)
+      send_key(15, 16'(j * 16'h2000));
+    drain("pages with bit 19 set");
+    send_key(15, 16'h2001);
+    drain("lookup of a set of pages with bit 19 set");
+
+    // beats whose ID has no read outstanding, on walks that have ended
+    begin
+      logic [127:0] w;
+      w = host_word(0, 12'd5, 0);
+      for (int id = 0; id < 8; id++)
+        stray_beat(id, w);
+      cycles(40);
+      if (beats_dropped_ok < 8)
+        model.error($sformatf("%0d of 8 beats without a read outstanding were taken", beats_dropped_ok));
+    end
+
     install(0, 0, 32);
     install(1, 200, 32);
     drain("after commands");
@@ -1206,6 +1274,36 @@ module iru_tb;
       void'(cmd_wait());
       wait_commands();
       install(0, base, 24);
+    end
+
+    // a slot configuration while walks of the slot wait for the
+    // second-stage port; walks marked stale before their lookup restart
+    // without a read under the old table base
+    begin
+      logic [47:0] old_desc;
+      logic [19:0] page;
+      int          sent0;
+      int          old_reads;
+      base = 16'd100;
+      page = page_of(2, base);
+      old_desc = desc_beat(2, page);
+      model.bump();
+      dom_s2b[2] = 36'h32000;
+      put_desc(2, page, new_host_page(2, 40, page));
+      change_page_guests(2, page);
+      sent0 = cmd_sent;
+      cmd_slot(2);
+      while (cmd_sent == sent0)
+        @(posedge clk);
+      old_reads = ar_count(old_desc);
+      for (int i = 0; i < 4; i++)
+        send_key(2, base + 16'(i));
+      void'(cmd_wait());
+      wait_commands();
+      drain("walks across a slot configuration");
+      if (ar_count(old_desc) != old_reads)
+        model.error($sformatf("%0d reads of the old descriptor after the slot configuration was taken",
+                              ar_count(old_desc) - old_reads));
     end
 
     // kill, reinstall and invalidate one slot (a chain through its own slot)
@@ -1498,6 +1596,53 @@ module iru_tb;
       drain("after interrupts held across a wait");
     end
 
+    // a host-entry invalidation against walks at their host read, matched by
+    // one walk alone, then against a new walk of that walk's entry 0 that has
+    // not yet written its host-entry key
+    begin
+      logic [15:0] walk_host[int];
+      logic [15:0] h;
+      int          target;
+      base = 16'h6000;
+      populate(0, base, 64);
+      install(0, base + 16'd63, 1);
+      lat_min = 20;
+      lat_max = 20;
+      reads0 = ar_kind_total[2];
+      r_hold_mask = 4;
+      for (int i = 0; i < 24; i++)
+        send_key(0, base + 16'(i));
+      wait_ar(2, reads0 + 24);
+      foreach (beats[i])
+        if (beats[i].kind == 2)
+          walk_host[beats[i].id] = host_index_of(beats[i].addr);
+      target = 22;
+      while (!walk_host.exists(target) && target > 0)
+        target--;
+      h = walk_host[target];
+      model.bump();
+      change_host(int'(h[15:12]), h[11:0]);
+      cmd_inval(2, 16'h0, 20'h0, h);
+      void'(cmd_wait());
+      wait_commands();
+      r_hold_mask = 0;
+      drain("one walk's own host-entry invalidation");
+      for (int i = 0; i < 24; i++)
+        send_key(0, base + 16'(i));
+      drain("after one walk's own host-entry invalidation");
+
+      reads0 = ar_kind_total[1];
+      r_hold_mask = 2;
+      send_key(0, base + 16'd24);
+      wait_ar(1, reads0 + 1);
+      cmd_inval(2, 16'h0, 20'h0, walk_host[0]);
+      void'(cmd_wait());
+      wait_commands();
+      r_hold_mask = 0;
+      drain("host-entry invalidation before the key is written");
+      check_reads("host-entry invalidation before the key is written", guest_addr(0, base + 16'd24), 1);
+    end
+
     // events held at the port
     evt_hold_low = 1'b1;
     for (int i = 0; i < 20; i++)
@@ -1642,6 +1787,8 @@ module iru_tb;
     logic [15:0] did0;
     logic [15:0] key;
     int          walk;
+    logic [7:0]  high_set;
+    int          high_way;
 
     standard_domains(2);
     populate(0, 0, 2048);
@@ -1690,6 +1837,23 @@ module iru_tb;
       send_key(1, live);
       drain("hit after the bad tag was killed");
       check_reads("hit after the bad tag was killed", guest_addr(1, live), 1);
+    end
+
+    // fault records in the lookup's event queue when a tag parity report is
+    // queued behind them; each round starts at another queue entry
+    for (int round = 0; round < 3; round++) begin
+      key = 16'(1800 + round);
+      arm(0);
+      install(0, key, 1);
+      model.expect_parity(0, set_of(did0, key), 8);
+      evt_hold_low = 1'b1;
+      for (int i = 0; i < 8; i++)
+        send_raw(msi_address(16'(16'h0050 + i), 1'b0) | 64'h1, 0, 16'(16'h3300 + round * 16 + i), did0);
+      send_key(0, key);
+      wait (msi_q.size() == 0 && !msi_busy);
+      cycles(30);
+      evt_hold_low = 1'b0;
+      drain("fault records ahead of a tag parity report");
     end
 
     // shadow tag and entry: the lookup misses and a walk serves it
@@ -1774,12 +1938,39 @@ module iru_tb;
     lat_min = 20;
     lat_max = 40;
 
+    // The ways of one set are learned from a tag report, since replacement
+    // is round robin, and the reverse-map word of way 5, 6 or 7 is then
+    // written bad. The sweep of the next section must name that way.
+    high_set = 8'h3c;
+    begin
+      logic [15:0] did1;
+      logic [7:0]  set;
+      int          pointer;
+      int          fillers;
+      did1 = dom_did[1];
+      set = high_set;
+      key = index_in_set(did1, set, 8'h00);
+      arm(0);
+      install(1, key, 1);
+      model.expect_parity(0, set, 8);
+      send_key(1, key);
+      drain("lookup of a bad tag, for its way");
+      pointer = (model.parity_last_way + 2) % 8;
+      fillers = pointer >= 5 ? 0 : 5 - pointer;
+      for (int i = 1; i <= fillers; i++)
+        install(1, index_in_set(did1, set, 8'(i)), 1);
+      arm(5);
+      install(1, index_in_set(did1, set, 8'(fillers + 1)), 1);
+      high_way = (pointer + fillers) % 8;
+    end
+
     // reverse map: the invalidation falls back and still kills
     key = 16'd1300;
     arm(5);
     send_key(0, key);
     drain("install with a corrupt reverse-map word");
     model.expect_parity(5, set_of(did0, key), 8);
+    model.expect_parity(5, high_set, 8, high_way);
     void'(kind_change(1, 0, key));
     void'(cmd_wait());
     wait_commands();
@@ -1880,6 +2071,17 @@ module iru_tb;
     install(0, 300, 1);
     install(0, 600, 1);
 
+    // one key in each of 64 guest pages, which fall into the 64 page buckets
+    lat_min = 10;
+    lat_max = 10;
+    for (int p = 0; p < 64; p++) begin
+      populate(0, 16'(p * 256 + 7), 1);
+      send_key(0, 16'(p * 256 + 7));
+    end
+    drain("one key in each page bucket");
+    lat_min = 40;
+    lat_max = 200;
+
     for (int round = 0; round < 2; round++) begin
       // mid-traffic: hits, walks with reads in flight, commands queued
       keep_beats_on_reset = 1'b1;
@@ -1927,6 +2129,35 @@ module iru_tb;
       reconfigure();
       wait_commands();
       drain("after the core reset");
+
+      // The reset cleared every chain head, so each page's chain now holds
+      // only what was installed since, and its invalidation must not sweep.
+      // Two installs, into bucket 29 and then into another, come first.
+      if (round == 0) begin
+        int     first;
+        longint span;
+        longint worst;
+        int     page29;
+        page29 = 0;
+        while (bucket_of({did0, page_of(0, 16'(page29 * 256))}) != 6'd29)
+          page29++;
+        install(0, 16'(page29 * 256 + 7), 1);
+        install(0, 16'(((page29 + 1) % 64) * 256 + 7), 1);
+        first = cmd_sent + 1;
+        for (int p = 0; p < 64; p++)
+          cmd_inval(1, did0, page_of(0, 16'(p * 256)));
+        void'(cmd_wait());
+        wait_commands();
+        worst = 0;
+        for (int p = 0; p < 64; p++) begin
+          span = cmd_accept_at[first + p + 1] - cmd_accept_at[first + p];
+          if (span > worst)
+            worst = span;
+        end
+        $display("longest page invalidation after the reset: %0d cycles", worst);
+        if (worst > INVAL_FIXED + 64)
+          model.error($sformatf("a page invalidation after the reset took %0d cycles, more than a chain of 64", worst));
+      end
 
       // the key installed before the reset is reached by an invalidation
       void'(kind_change(1, 0, 16'd600));
