@@ -730,6 +730,18 @@ module iru_tb;
     cmd_push(c);
   endfunction
 
+  // an invalidation with a wait behind it, on a quiet command stream: cycles
+  // from its acceptance to the wait's, which is taken once it has finished
+  task automatic timed_inval(int kind, logic [15:0] did, logic [19:0] page, logic [15:0] hidx, output longint span);
+    int first;
+    wait_commands();
+    first = cmd_sent + 1;
+    cmd_inval(kind, did, page, hidx);
+    void'(cmd_wait());
+    wait_commands();
+    span = cmd_accept_at[first + 1] - cmd_accept_at[first];
+  endtask
+
   function automatic void reconfigure();
     cmd_htb();
     for (int s = 0; s < 16; s++)
@@ -2390,6 +2402,109 @@ module iru_tb;
     $display("FIGURE walk_entries %0d", outstanding_max);
   endtask
 
+  // steady-state invalidation: a chain that passes a reused slot
+
+  task automatic lookups_missing(logic [15:0] keys[$], output int missing);
+    int reads0[$];
+    foreach (keys[i])
+      reads0.push_back(ar_count(guest_addr(0, keys[i])));
+    foreach (keys[i])
+      send_key(0, keys[i]);
+    drain("lookups after an invalidation");
+    missing = 0;
+    foreach (keys[i])
+      if (ar_count(guest_addr(0, keys[i])) != reads0[i])
+        missing++;
+  endtask
+
+  task automatic test_sweep();
+    logic [15:0] did0;
+    logic [15:0] fresh[$];
+    logic [15:0] worn[$];
+    logic [15:0] turnover[$];
+    logic [15:0] witness;
+    logic [19:0] fresh_page;
+    logic [19:0] worn_page;
+    logic [7:0]  reused_set;
+    longint      span;
+    int          kills;
+    int          missing;
+    logic        swept;
+    real         per_kill;
+
+    standard_domains(1);
+    bring_up();
+    did0 = dom_did[0];
+    lat_min = 10;
+    lat_max = 10;
+
+    // a fresh chain: eight keys of one page in eight sets
+    fresh_page = page_of(0, 16'h1000);
+    for (int i = 0; i < 8; i++) begin
+      fresh.push_back(16'h1000 + 16'(i));
+      populate(0, fresh[i], 1);
+      send_key(0, fresh[i]);
+    end
+    drain("fresh chain");
+    timed_inval(1, did0, fresh_page, 16'h0, span);
+    lookups_missing(fresh, kills);
+    per_kill = real'(span) / real'(kills > 0 ? kills : 1);
+    $display("fresh chain: %0d cycles, %0d kills", span, kills);
+    $display("FIGURE inval_fresh_cycles_per_kill %0.2f", per_kill);
+    if (kills != 8)
+      model.error($sformatf("an invalidation of a page with 8 entries killed %0d", kills));
+    if (real'(span) > INVAL_FIXED + 1.25 * kills)
+      model.error($sformatf("a fresh chain of %0d kills took %0d cycles", kills, span));
+
+    // a worn chain: a witness key, then eight keys of the same page; the set
+    // of the first of them is then turned over, so that its slot is reused
+    worn_page = page_of(0, 16'h2000);
+    witness = 16'h2040;
+    populate(0, witness, 1);
+    install(0, witness, 1);
+    for (int i = 0; i < 8; i++) begin
+      worn.push_back(16'h2050 + 16'(i));
+      populate(0, worn[i], 1);
+    end
+    install(0, worn[0], 1);
+    for (int i = 1; i < 8; i++)
+      send_key(0, worn[i]);
+    drain("worn chain");
+    reused_set = set_of(did0, worn[0]);
+    for (int high = 8'h30; turnover.size() < 8; high++) begin
+      logic [15:0] index;
+      index = index_in_set(did0, reused_set, 8'(high));
+      if (bucket_of({did0, page_of(0, index)}) != bucket_of({did0, worn_page})) begin
+        turnover.push_back(index);
+        populate(0, index, 1);
+        send_key(0, index);
+      end
+    end
+    drain("turnover of one set");
+
+    // The witness sits behind the reused slot, so only a sweep reaches it.
+    // Keys of the turned-over set are in other buckets and must survive.
+    timed_inval(1, did0, worn_page, 16'h0, span);
+    worn.delete(0);
+    lookups_missing(worn, kills);
+    lookups_missing('{witness}, missing);
+    swept = missing != 0;
+    kills += missing;
+    lookups_missing(turnover, missing);
+    if (missing != 0)
+      model.error($sformatf("%0d entries of other buckets were killed", missing));
+    kills += missing;
+    per_kill = real'(span) / real'(kills > 0 ? kills : 1);
+    $display("worn chain: %0d cycles, %0d kills, %0s", span, kills, swept ? "swept" : "no sweep");
+    $display("FIGURE inval_cycles %0d", span);
+    $display("FIGURE inval_kills %0d", kills);
+    $display("FIGURE inval_swept %0d", swept);
+    $display("FIGURE inval_cycles_per_kill %0.2f", per_kill);
+    if (real'(span) > INVAL_FIXED + 1.25 * kills)
+      model.error($sformatf("invalidation of a worn chain took %0d cycles for %0d kills, over %0d + 1.25 per kill",
+                            span, kills, INVAL_FIXED));
+  endtask
+
   // run control
 
   task automatic finish_run();
@@ -2435,6 +2550,7 @@ module iru_tb;
       "reset_min": test_reset_min(24);
       "reset_sweep": test_reset_sweep();
       "workload": test_workload();
+      "sweep": test_sweep();
       default: model.error({"unknown test ", test_name});
     endcase
     finish_run();
