@@ -96,7 +96,7 @@ dict for {name wire} $wires {
     }
     set wire_resistance [expr {$resistance - $via_resistance}]
     if {$capacitance <= 0 || $wire_resistance <= 0} continue
-    lappend rows [list $name $row $capacitance $wire_resistance $length]
+    lappend rows [list $name $row $capacitance $wire_resistance $length [dict get $wire clock]]
     for {set i 0} {$i < $count} {incr i} {
         set a [lindex $row $i]
         set layer_total($i) [expr {$layer_total($i) + $a}]
@@ -155,8 +155,9 @@ set fit_r [solve normal_r right_r $count]
 # residuals of the fit on its own nets, routed lengths against extraction
 set ratios_c {}
 set ratios_r {}
+set ratios_clock {}
 foreach row $rows {
-    lassign $row name lengths capacitance wire_resistance
+    lassign $row name lengths capacitance wire_resistance length clock
     set estimate_c 0.0
     set estimate_r 0.0
     foreach a $lengths c $fit_c r $fit_r {
@@ -164,6 +165,7 @@ foreach row $rows {
         set estimate_r [expr {$estimate_r + $a * $r}]
     }
     lappend ratios_c [expr {$estimate_c / $capacitance}]
+    if {$clock} { lappend ratios_clock [expr {$estimate_c / $capacitance}] }
     lappend ratios_r [expr {$estimate_r / $wire_resistance}]
 }
 
@@ -184,6 +186,9 @@ foreach layer $layers c $fit_c r $fit_r i [lsort -integer [array names layer_tot
 }
 say ""
 say [format "fit residual, capacitance: median ratio %.3f, %.1f%% of nets within 10%%" [median $ratios_c] [within $ratios_c 0.10]]
+if {[llength $ratios_clock]} {
+    say [format "note  the %d clock nets among them: capacitance median ratio %.3f" [llength $ratios_clock] [median $ratios_clock]]
+}
 say [format "fit residual, resistance less vias: median ratio %.3f, %.1f%% of nets within 10%%" [median $ratios_r] [within $ratios_r 0.10]]
 
 set handle [open $::env(FIT) w]

@@ -1,4 +1,4 @@
-# {net {lengths {layer um} cuts {cut count}}} for every routed signal and clock net of the block
+# {net {lengths {layer um} cuts {cut count} clock 0|1}} for every routed signal and clock net of the block
 proc routed_wires {block} {
     set decoder [odb::dbWireDecoder]
     set scale [expr {1.0 / [$block getDbUnitsPerMicron]}]
@@ -30,7 +30,7 @@ proc routed_wires {block} {
             }
         }
         set lengths [dict map {layer run} $lengths { expr {$run * $scale} }]
-        dict set found [$net getName] [dict create lengths $lengths cuts $cuts]
+        dict set found [$net getName] [dict create lengths $lengths cuts $cuts clock [expr {[$net getSigType] eq "CLOCK"}]]
     }
     $decoder -delete
     return $found
