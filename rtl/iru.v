@@ -395,6 +395,7 @@ module iru #(
   iru_walker #(.WALK_ENTRIES(WALK_ENTRIES)) u_walker (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .walk_start_valid   (walk_start_valid),
     .walk_start_ready   (walk_start_ready),
     .walk_start_walk    (walk_start_walk),

@@ -430,6 +430,7 @@ module iru_inval (
     for (w = 0; w < 8; w = w + 1) begin : g_way
       iru_sram_rmap u_rmap (
         .clk     (clk),
+        .test_en (scan_en),
         .ce_in   (macro_ce[w]),
         .we_in   (macro_we[w]),
         .addr_in (macro_addr),

@@ -429,6 +429,7 @@ module iru_lookup (
 
       iru_sram_tag u_tag (
         .clk     (clk),
+        .test_en (scan_en),
         .ce_in   (tag_read[w] | tag_write[w]),
         .we_in   (tag_write[w]),
         .addr_in (c1_set),
@@ -438,6 +439,7 @@ module iru_lookup (
 
       iru_sram_entry u_entry (
         .clk     (clk),
+        .test_en (scan_en),
         .ce_in   (c1_lookup | entry_write[w]),
         .we_in   (entry_write[w]),
         .addr_in (c1_set),

@@ -1,5 +1,6 @@
 module iru_sram_entry (
   input          clk,
+  input          test_en,
   input          ce_in,
   input          we_in,
   input  [7:0]   addr_in,
@@ -7,8 +8,18 @@ module iru_sram_entry (
   output [127:0] rd_out
 );
 
-  fakeram_256x128 u_macro (
+  // the macro is clocked only in cycles that access it, since its clock pin draws most of its power
+  wire gclk;
+
+  iru_clock_gate u_gate (
     .clk     (clk),
+    .en      (ce_in),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (gclk),
     .ce_in   (ce_in),
     .we_in   (we_in),
     .addr_in (addr_in),

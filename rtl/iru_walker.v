@@ -3,6 +3,7 @@ module iru_walker #(
 ) (
   input              clk,
   input              rst,
+  input              scan_en,
 
   // walks from the tracker
   input              walk_start_valid,
@@ -725,6 +726,7 @@ module iru_walker #(
     for (way = 0; way < 4; way = way + 1) begin : g_way
       iru_sram_s2 u_s2tag (
         .clk     (clk),
+        .test_en (scan_en),
         .ce_in   (tag_ce[way]),
         .we_in   (tag_we[way]),
         .addr_in (eng_set),
@@ -734,6 +736,7 @@ module iru_walker #(
 
       iru_sram_s2 u_s2data (
         .clk     (clk),
+        .test_en (scan_en),
         .ce_in   (data_ce[way]),
         .we_in   (data_we[way]),
         .addr_in (eng_set),
@@ -1002,6 +1005,7 @@ module iru_walker #(
     for (half = 0; half < 2; half = half + 1) begin : g_half
       iru_sram_ctx u_ctx (
         .clk       (clk),
+        .test_en   (scan_en),
         .ren_in    (sel_res | sel_r2),
         .raddr_in  (act_walk),
         .rdata_out (ctx_rword[half]),
