@@ -66,7 +66,8 @@
       "+test=reset_fab",
       "+test=reset_min +seed=3",
       "+test=reset_sweep",
-      "+test=workload"
+      "+test=workload",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",
