@@ -69,7 +69,7 @@ dict for {clock value} $worst {
     lassign $value slew pin
     say [format "%-8s worst %.1f ps at %s" $clock $slew $pin]
 }
-say "clock tree pins: [llength $pins], [expr {$judged}] under a limit"
+say "clock tree pins: [llength $pins], $judged under a limit"
 judge "clock tree found" [expr {[llength $pins] > 0}] "[llength $pins] pins"
 if {[dict size $limits]} {
     judge "every clock tree pin within its limit" [expr {[llength $over] == 0}] \
