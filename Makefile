@@ -36,7 +36,7 @@ picture: $(RESULTS)/6_final.png
 
 settings_synth = WALK_ENTRIES=$(WALK_ENTRIES)
 DESIGN_SETTINGS := flow/$(DESIGN)/settings.tcl flow/$(DESIGN)/macros.tcl flow/$(DESIGN)/pins.tcl
-$(TECH_DIR)/tech.sum: flow/tech.tcl
+$(TECH_DIR)/tech.sum: flow/tech.tcl tech/iru_layer_rc.tcl
 $(RESULTS)/synth.sum: $(RTL) tools/synth.tcl flow/cells.tcl $(wildcard constraints/*.sdc) $(TECH_DIR)/kit.tcl
 $(RESULTS)/floorplan.sum: $(RESULTS)/synth.v tools/layout.tcl flow/floorplan.tcl flow/load.tcl flow/cells.tcl flow/margins.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl $(DESIGN_SETTINGS) $(wildcard constraints/*.sdc)

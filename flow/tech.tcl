@@ -43,6 +43,12 @@ set rc_out [open $out/rc.tcl w]
 foreach line $rc_lines {
     if {[regexp {^set_(layer|wire)_rc} $line]} { puts $rc_out $line }
 }
+# M2 to M7 as fitted to this block's extraction, in place of the kit's values
+set fit [open tech/iru_layer_rc.tcl]
+foreach line [split [read $fit] "\n"] {
+    if {[regexp {^set_layer_rc -layer M[2-7] } $line]} { puts $rc_out $line }
+}
+close $fit
 # the kit gives M8 and M9 no resistance, which stops grid analysis; values from the extraction rules
 puts $rc_out "set_layer_rc -layer M8 -resistance 8.4E-03 -capacitance 1e-10"
 puts $rc_out "set_layer_rc -layer M9 -resistance 8.9E-03 -capacitance 1e-10"

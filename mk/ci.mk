@@ -1,7 +1,7 @@
-# the landing checks: sign-off of the sources and bench, the flow at full size through the routed ECO,
+# the landing checks: sign-off of the sources, bench, coverage and mutants, the flow at full size through the routed ECO,
 # equivalence of its netlist with the RTL, the early sign-off of the placed design, and the project's own
 # layout checks
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FLOW_STAGE ?= eco
 
 .PHONY: ci ci-signoff ci-flow ci-equiv ci-early ci-layout-checks
