@@ -1,6 +1,6 @@
 # the project's own layout figures, after sign-off: layer RC fit, correlation, SLVT share,
 # starting utilization and clock-path slew; each writes $(FIGURES)/NAME.txt and fails on a miss
-SIGNOFF_OUT ?= build/signoff/full-b
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 PARASITICS := $(SIGNOFF_OUT)/parasitics
 FIGURES := build/figures
 LAYER_RC := tech/$(DESIGN)_layer_rc.tcl

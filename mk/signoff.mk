@@ -1,5 +1,5 @@
 # sign-off: the command on the finished layout, then the project's own scripts, all of them even after a failure
-SIGNOFF_SCRIPTS ?= scan-shift-sim reset-x-sim
+SIGNOFF_SCRIPTS ?= scan-shift-sim reset-x-sim layout-figures
 
 .PHONY: signoff
 signoff: gds

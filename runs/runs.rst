@@ -48,22 +48,60 @@ netlist at the floorplan.
      - 42
      - 736
      - 36,574
+   * - route-b
+     - d303796, 59 walks
+     - detailed route and GDS; whole sign-off (full-b)
+     - +129.1 (sign-off +33.7)
+     - 0
+     - -29.0 (sign-off +8.4)
+     - 40
+     - 4
+     - 36,574
+   * - route-c
+     - 41dd681, with the ECO stage
+     - routed ECO and GDS; sign-off full-c
+     - +27.3
+     - 0
+     - +10.4
+     - 30
+     - 0
+     - 36,574
+   * - route-d
+     - route-c with a 40 ps hold margin in the ECO
+     - routed ECO
+     - +5.7
+     - 0
+     - +14.3
+     - 30
+     - 0
+     - 36,574
+   * - route-e
+     - 564586a, SRAM clocks gated
+     - routed ECO and GDS
+     - +39.0
+     - 0
+     - +10.3
+     - 59
+     - 0
+     - 36,572
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
-place-timing.rst. route-a is recorded in route-a.rst. No full sign-off run
-has been made yet.
+place-timing.rst. route-a is recorded in route-a.rst.
 
-route-b, on the committed flow at d303796 with 59 walk entries, replaced
-route-a: the power via stacks over the macros and the M6 straps had taken
-the only horizontal layer there, and the grid was reworked (M5 straps every
-2.7 um, no M6 straps, two rows of cuts in each stack). Global route then
-left 40 gcell edges over the adjusted capacity, and the router left 4 M4
-spacing markers where the lower and upper tag macros meet. Sign-off's slack
-check on the routed DEF (``--only slack,electrical,clocks``, before the slew
-repair of d303796) passed setup at +158 ps (func, SS) and hold at +8.4 ps
-(FF), while the flow's own extracted check read -29.0 ps of hold into the
-walk-context write data; the difference is not yet explained. The flow's IR
-estimate was 2.23% on VDD and 1.70% on VSS. Its electrical check found 42
-``scan_en`` pins at 336 ps against 320 ps, and its clocks check was stopped
-after 50 minutes.
+route-b replaced route-a after the power grid was reworked (M5 straps
+every 2.7 um, no M6 straps, two rows of cuts in each stack). It was the first
+layout with a whole sign-off run, full-b, recorded in full-b.rst. Figures in
+the table are the flow's own (the router's extraction) unless marked as
+sign-off's.
+
+route-c added the ECO stage, which repairs hold once more on the routed
+wires, and moved the lower tag macros one stack gap down, which removed the
+four router markers. OpenROAD's extraction of the same layout, in the flow
+gate, reads the worst hold at -19.6 ps and setup at +94.3 ps, against the
+router's +10.4 and +27.3 ps. route-d padded hold to 40 ps in the ECO to
+cover that difference: it took 22,055 delay cells, reached only +14.3 ps and
+cost 22 ps of setup, and was withdrawn.
+
+route-e is the first layout with gated SRAM clocks (564586a). It routes with
+no violation; global route left 59 gcell edges over the adjusted capacity.
