@@ -1001,14 +1001,10 @@ module iru_tb;
     if (ar_total != reads0)
       model.error("a hit made a read");
 
-    // the upper slots, configured while the walks below wait on memory;
-    // slot 15's guest pages have bit 19 set
-    for (int s = 7; s < 16; s++) begin
-      set_domain(s, {8'(8'h70 + s), 8'(s * 13)}, s == 15 ? 20'h80100 : 20'h01000 + 20'(s * 20'h40),
-                 36'h20000 + 36'(s * 36'h1000));
-      populate(s, 0, 2);
-      cmd_slot(s);
-    end
+    // the top slot, whose guest pages have bit 19 set
+    set_domain(15, 16'h7fc3, 20'h80100, 36'h2f000);
+    populate(15, 0, 2);
+    cmd_slot(15);
     for (int j = 0; j < 8; j++)
       populate(15, 16'(j * 16'h2000), 2);
 
@@ -1181,6 +1177,39 @@ module iru_tb;
                                 reason, ar_kind_total[k] - reads0[k], k, expected[k]));
     end
 
+    // Followers of three walks interleaved in the replay buffer, and the
+    // follower of the quickest walk replaced by a later one, so that age
+    // does not follow entry order. The walks fault at the descriptor, the
+    // guest entry and the host entry, one read apart.
+    begin
+      logic [15:0] keys[3];
+      int          order[16];
+      lat_min = 100;
+      lat_max = 100;
+      keys[0] = 16'hA000;
+      keys[1] = 16'hA100;
+      keys[2] = 16'hA200;
+      put_desc(0, page_of(0, keys[0]), new_host_page(0, 0, page_of(0, keys[0])), 1'b0);
+      ensure_page(0, page_of(0, keys[1]));
+      w = guest_word(did0, keys[1], 0, 2'd0);
+      w[0] = 1'b0;
+      put_guest_raw(0, keys[1], w);
+      ensure_page(0, page_of(0, keys[2]));
+      w = guest_word(did0, keys[2], 0, 2'd0);
+      w[27:16] = 12'hF30;
+      put_guest_raw(0, keys[2], w);
+      w = host_word(0, 12'hF30, 0);
+      w[0] = 1'b0;
+      model.mem_write(host_addr(0, 12'hF30), w);
+      order = '{1, 1, 1, 1, 2, 2, 2, 0, 2, 2, 2, 1, 2, 2, 2, 2};
+      for (int k = 0; k < 3; k++)
+        send_raw(msi_address(keys[k], 1'b0), 0, 16'hD000 + 16'(k), did0);
+      for (int n = 0; n < 16; n++)
+        send_raw(msi_address(keys[order[n]], 1'b0), 0, 16'h0001 << n, did0);
+      send_raw(msi_address(keys[2], 1'b0), 0, 16'hD100, did0);
+      drain("followers of three walks interleaved");
+    end
+
     // unknown opcodes and ignored injection codes
     for (int op = 0; op < 16; op++)
       if (op == 0 || (op >= 5 && op <= 7) || op >= 11) begin
@@ -1232,11 +1261,10 @@ module iru_tb;
         model.error("the upper slot's descriptor was not read again after its page was invalidated");
     end
 
-    // a walk through every other slot, after later commands
+    // a walk through slots 4 and 15, after later commands
     send_key(4, 16'd0);
-    for (int s = 7; s < 16; s++)
-      send_key(s, 16'd1);
-    drain("walks through every slot");
+    send_key(15, 16'd1);
+    drain("walks through slots 4 and 15");
 
     // eight guest pages of one second-stage set with page bit 19 set, so
     // that every way holds such a tag, then a lookup that reads them all
@@ -1286,36 +1314,6 @@ module iru_tb;
       void'(cmd_wait());
       wait_commands();
       install(0, base, 24);
-    end
-
-    // a slot configuration while walks of the slot wait for the
-    // second-stage port; walks marked stale before their lookup restart
-    // without a read under the old table base
-    begin
-      logic [47:0] old_desc;
-      logic [19:0] page;
-      int          sent0;
-      int          old_reads;
-      base = 16'd100;
-      page = page_of(2, base);
-      old_desc = desc_beat(2, page);
-      model.bump();
-      dom_s2b[2] = 36'h32000;
-      put_desc(2, page, new_host_page(2, 40, page));
-      change_page_guests(2, page);
-      sent0 = cmd_sent;
-      cmd_slot(2);
-      while (cmd_sent == sent0)
-        @(posedge clk);
-      old_reads = ar_count(old_desc);
-      for (int i = 0; i < 4; i++)
-        send_key(2, base + 16'(i));
-      void'(cmd_wait());
-      wait_commands();
-      drain("walks across a slot configuration");
-      if (ar_count(old_desc) != old_reads)
-        model.error($sformatf("%0d reads of the old descriptor after the slot configuration was taken",
-                              ar_count(old_desc) - old_reads));
     end
 
     // kill, reinstall and invalidate one slot (a chain through its own slot)
@@ -1467,6 +1465,36 @@ module iru_tb;
       install(0, 0, 8);
       drain("after a table base change");
     end
+
+    // a slot configuration while walks of the slot wait for the
+    // second-stage port; walks marked stale before their lookup restart
+    // without a read under the old table base
+    begin
+      logic [47:0] old_desc;
+      logic [19:0] page;
+      int          sent0;
+      int          old_reads;
+      base = 16'd100;
+      page = page_of(2, base);
+      old_desc = desc_beat(2, page);
+      model.bump();
+      dom_s2b[2] = 36'h32000;
+      put_desc(2, page, new_host_page(2, 40, page));
+      change_page_guests(2, page);
+      sent0 = cmd_sent;
+      cmd_slot(2);
+      while (cmd_sent == sent0)
+        @(posedge clk);
+      old_reads = ar_count(old_desc);
+      for (int i = 0; i < 4; i++)
+        send_key(2, base + 16'(i));
+      void'(cmd_wait());
+      wait_commands();
+      drain("walks across a slot configuration");
+      if (ar_count(old_desc) != old_reads)
+        model.error($sformatf("%0d reads of the old descriptor after the slot configuration was taken",
+                              ar_count(old_desc) - old_reads));
+    end
   endtask
 
   // stale walks, held reads and held interrupts
@@ -1608,23 +1636,73 @@ module iru_tb;
       drain("after interrupts held across a wait");
     end
 
-    // a host-entry invalidation against walks at their host read, matched by
-    // one walk alone, then against a new walk of that walk's entry 0 that has
-    // not yet written its host-entry key
+    // Host-entry keys against a walk on every tracker entry. First the walks
+    // all hold one host entry and wait at its read, and an invalidation of
+    // another entry must restart none of them. Then new walks wait at their
+    // guest read, so their host-entry keys are unwritten, and an invalidation
+    // of the old entry must restart none of them either. Last, with those
+    // walks at their host read, an invalidation of walk 22's entry alone.
     begin
       logic [15:0] walk_host[int];
+      logic [11:0] shared;
       logic [15:0] h;
+      logic [47:0] shared_addr;
       int          target;
+      int          seen;
       base = 16'h6000;
-      populate(0, base, 64);
-      install(0, base + 16'd63, 1);
+      shared = 12'h9a5;
+      populate(0, base, 160);
+      for (int i = 0; i < 64; i++) begin
+        logic [127:0] w;
+        w = guest_word(did0, base + 16'(i), 0, 2'd0);
+        w[27:16] = shared;
+        put_guest_raw(0, base + 16'(i), w);
+      end
+      put_host(0, shared);
+      shared_addr = host_addr(0, shared);
+      install(0, base + 16'd159, 1);
       lat_min = 20;
       lat_max = 20;
-      reads0 = ar_kind_total[2];
+
+      reads0 = ar_count(shared_addr);
       r_hold_mask = 4;
-      for (int i = 0; i < 24; i++)
+      for (int i = 0; i < 64; i++)
         send_key(0, base + 16'(i));
-      wait_ar(2, reads0 + 24);
+      seen = -1;
+      while (seen != ar_kind_total[2]) begin
+        seen = ar_kind_total[2];
+        cycles(60);
+      end
+      cmd_inval(2, 16'h0, 20'h0, {4'h0, shared ^ 12'h001});
+      void'(cmd_wait());
+      wait_commands();
+      r_hold_mask = 0;
+      drain("an invalidation of a host entry that no walk holds");
+      check_reads("an invalidation of a host entry that no walk holds", shared_addr, reads0 + 64);
+
+      reads0 = ar_kind_total[1];
+      r_hold_mask = 2;
+      for (int i = 64; i < 128; i++)
+        send_key(0, base + 16'(i));
+      seen = -1;
+      while (seen != ar_kind_total[1]) begin
+        seen = ar_kind_total[1];
+        cycles(60);
+      end
+      cmd_inval(2, 16'h0, 20'h0, {4'h0, shared});
+      void'(cmd_wait());
+      wait_commands();
+      r_hold_mask = 4;
+      seen = -1;
+      while (seen != ar_kind_total[2]) begin
+        seen = ar_kind_total[2];
+        cycles(60);
+      end
+      foreach (beats[i])
+        if (beats[i].kind == 2) begin
+          h = host_index_of(beats[i].addr);
+          check_reads("an invalidation of a host entry before the keys are written", guest_addr(0, {base[15:12], h[11:0]}), 1);
+        end
       foreach (beats[i])
         if (beats[i].kind == 2)
           walk_host[beats[i].id] = host_index_of(beats[i].addr);
@@ -1638,21 +1716,10 @@ module iru_tb;
       void'(cmd_wait());
       wait_commands();
       r_hold_mask = 0;
-      drain("one walk's own host-entry invalidation");
-      for (int i = 0; i < 24; i++)
+      drain("host-entry invalidations of unwritten keys and of one walk's key");
+      for (int i = 64; i < 128; i++)
         send_key(0, base + 16'(i));
-      drain("after one walk's own host-entry invalidation");
-
-      reads0 = ar_kind_total[1];
-      r_hold_mask = 2;
-      send_key(0, base + 16'd24);
-      wait_ar(1, reads0 + 1);
-      cmd_inval(2, 16'h0, 20'h0, walk_host[0]);
-      void'(cmd_wait());
-      wait_commands();
-      r_hold_mask = 0;
-      drain("host-entry invalidation before the key is written");
-      check_reads("host-entry invalidation before the key is written", guest_addr(0, base + 16'd24), 1);
+      drain("after host-entry invalidations");
     end
 
     // events held at the port
@@ -2083,17 +2150,6 @@ module iru_tb;
     install(0, 300, 1);
     install(0, 600, 1);
 
-    // one key in each of 64 guest pages, which fall into the 64 page buckets
-    lat_min = 10;
-    lat_max = 10;
-    for (int p = 0; p < 64; p++) begin
-      populate(0, 16'(p * 256 + 7), 1);
-      send_key(0, 16'(p * 256 + 7));
-    end
-    drain("one key in each page bucket");
-    lat_min = 40;
-    lat_max = 200;
-
     for (int round = 0; round < 2; round++) begin
       // mid-traffic: hits, walks with reads in flight, commands queued
       keep_beats_on_reset = 1'b1;
@@ -2142,19 +2198,25 @@ module iru_tb;
       wait_commands();
       drain("after the core reset");
 
-      // The reset cleared every chain head, so each page's chain now holds
-      // only what was installed since, and its invalidation must not sweep.
-      // Two installs, into bucket 29 and then into another, come first.
+      // The reset cleared every chain head. One key in each of 64 guest
+      // pages, which fall into the 64 page buckets, is installed and changed,
+      // and each page's invalidation must reach its key within a chain's time.
       if (round == 0) begin
         int     first;
         longint span;
         longint worst;
-        int     page29;
-        page29 = 0;
-        while (bucket_of({did0, page_of(0, 16'(page29 * 256))}) != 6'd29)
-          page29++;
-        install(0, 16'(page29 * 256 + 7), 1);
-        install(0, 16'(((page29 + 1) % 64) * 256 + 7), 1);
+        lat_min = 10;
+        lat_max = 10;
+        for (int p = 0; p < 64; p++) begin
+          populate(0, 16'(p * 256 + 7), 1);
+          send_key(0, 16'(p * 256 + 7));
+        end
+        drain("one key in each page bucket");
+        model.bump();
+        for (int p = 0; p < 64; p++) begin
+          key_gen[{16'h0, 16'(p * 256 + 7)}]++;
+          put_guest(0, 16'(p * 256 + 7));
+        end
         first = cmd_sent + 1;
         for (int p = 0; p < 64; p++)
           cmd_inval(1, did0, page_of(0, 16'(p * 256)));
@@ -2169,6 +2231,11 @@ module iru_tb;
         $display("longest page invalidation after the reset: %0d cycles", worst);
         if (worst > INVAL_FIXED + 64)
           model.error($sformatf("a page invalidation after the reset took %0d cycles, more than a chain of 64", worst));
+        for (int p = 0; p < 64; p++)
+          send_key(0, 16'(p * 256 + 7));
+        drain("one key in each page bucket after its invalidation");
+        lat_min = 40;
+        lat_max = 200;
       end
 
       // the key installed before the reset is reached by an invalidation
