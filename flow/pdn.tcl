@@ -29,10 +29,31 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: straps of their own on M5 cross every M4 supply pin inside the outline, where the core's
 # straps met some pins only at their ends and left those vias unbuilt; stacks join them to the mesh
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+# The halo above and below a macro stays inside the stack gap. One that reached over the stacked
+# neighbour cut that macro's straps about 1 um short at each end, so they missed its end pins and
+# the mesh straps there.
+set macro_grid_halo [list $macro_halo [expr {$macro_stack_gap - 0.08}]]
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_grid_halo
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
+
+# small macros of the east side
+# A second-stage macro draws about 4 mW, two to five times the power per area of a large one, through
+# the few places where its straps cross the mesh. With two-row stacks those cuts alone dropped about
+# 30 mV, so here the straps are three times as dense and the stacks are full arrays. Signals still
+# cross these macros on M6 between the M8 straps.
+define_pdn_grid -name second_stage -voltage_domains CORE -macro -cells {fakeram_32x46} -halo $macro_grid_halo
+add_pdn_stripe -grid second_stage -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.6
+add_pdn_connect -grid second_stage -layers {M4 M5}
+add_pdn_connect -grid second_stage -layers {M5 M8} -cut_pitch {0.34 0.08}
+
+# The walk-context files get the dense straps but keep two-row stacks: full arrays over them left
+# one M6 track a gcell for the signals that cross them, and overflowed there.
+define_pdn_grid -name walk_context -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo $macro_grid_halo
+add_pdn_stripe -grid walk_context -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.6
+add_pdn_connect -grid walk_context -layers {M4 M5}
+add_pdn_connect -grid walk_context -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
 
 pdngen -failed_via_report $::env(REPORTS)/pdn_failed_vias.rpt
 
