@@ -67,7 +67,8 @@ First review
      - serious
      - A clear sweep after each core reset; the project's own macro models
        with a plain overwrite.
-     - ``reset_core`` (invalidation of a key installed before the reset)
+     - ``reset_core`` (invalidation of a key installed before the reset, and
+       of every page bucket within the time of a chain)
    * - R7
      - A table base changes while walks and entries built from the old
        table survive.
@@ -193,8 +194,8 @@ Third review
        faulting device starves the block.
      - serious
      - Followers get the walk's fault record with their own requester ID.
-     - message model (follower faults); ``lookup`` (six followers on each
-       of four faulting walks)
+     - message model (follower faults); ``lookup`` (sixteen followers with
+       their own requester IDs on each of four faulting walks)
    * - S6
      - Every free wakes every parked full-tracker miss, and replays take the
        array port.
@@ -206,14 +207,17 @@ Third review
        yet written, a livelock.
      - serious
      - Broadcasts match written keys only.
-     - message model (written-key matching, with its mutant); ``order``
+     - message model (written-key matching, with its mutant); ``order`` (a
+       host-entry invalidation of an entry's earlier key before its new walk
+       has written its own)
    * - S8
      - A walk restarted after a slot is reconfigured keeps the old slot and
        page.
      - serious
      - A stale walk restarts from the slot lookup.
      - ``inval`` (table bases and a domain ID changed with walks in
-       flight); message model (slot configuration)
+       flight, and a slot configured while walks wait for the second-stage
+       port); message model (slot configuration)
    * - S9
      - A domain ID in two slots leaves a second-stage line of the other
        slot after its invalidation.
@@ -272,7 +276,8 @@ Third review
      - Most invalidations end in a sweep under steady misses.
      - minor
      - Cost stated; sweeps read the reverse map only, not the array port.
-     - specification, Reverse map
+     - specification, Reverse map; ``sweep`` (a chain through a reused slot,
+       which fails against one kill a cycle)
    * - M5
      - The miss rate assumes cached second-stage translations.
      - minor
