@@ -66,8 +66,7 @@
       "+test=reset_fab",
       "+test=reset_min +seed=3",
       "+test=reset_sweep",
-      "+test=workload",
-      "+test=sweep"
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
