@@ -1,12 +1,12 @@
 Carnelian-IRU design review
 ===========================
 
-The plan was reviewed three times by engineers who had no part in it and read
-only the requirements and the plan. The first round worked through the
-original plan (R1 to R12), the second through the plan with its first fixes
-(C1 to C4), and the third through the specification as written here (S1 to
-S13, M1 to M7). Every finding below was shown with a failing case. The fix is
-now part of the specification or of Carnelian-IRU interface, and the last
+The plan was reviewed three times, each time from the requirements and the
+plan alone. The first round worked through the original plan (R1 to R12),
+the second through the plan with its first fixes (C1 to C5), and the third
+through the specification as written here (S1 to S13, M1 to M7). Every
+finding below was shown with a failing case. Except for C5, which is open,
+the fix is now part of the specification or of the interface, and the last
 column names the testbench run, model or layout run that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -152,6 +152,16 @@ Second review
      - Lookups in cycles 2 to 5 with the installed key are marked and
        replayed.
      - ``inval`` (MSIs that read the tags around the install of their key)
+   * - C5
+     - Links to reused slots are never removed, so once the cache has
+       turned over, most chain walks meet a reused slot and sweep 256
+       rows, far from one kill a cycle.
+     - serious
+     - Open. Guest-page and second-stage keys already share one chain
+       class. Doubly linked chains, in which each install unlinks its
+       victim, would need no counts, but are not built.
+     - ``sweep`` (a chain through a reused slot: 273 cycles for 8 kills),
+       which fails and is listed as a miss
 
 Third review
 ------------

@@ -491,7 +491,10 @@ read waits a cycle for them. Because every slot that was once in a chain
 and has since been reused breaks the count check, most invalidations under
 a steady stream of misses end in a sweep. An invalidation therefore costs
 up to 64 cycles on a chain and up to 256 on a sweep, plus one array cycle
-for each set with a kill.
+for each set with a kill. A sweep falls short of the requirements' one kill
+a cycle, and this stays open: chains without lazy links, doubly linked so
+that each install unlinks its victim, would keep chain walks to one kill a
+cycle, and are not built.
 
 Wait descriptors
 ~~~~~~~~~~~~~~~~
