@@ -34,12 +34,10 @@ resistance. The flow set each macro to the specification's figure (2 mW or
 0.8 mW). Sign-off adds that figure to the macro's Liberty power, and the
 kit's macro Liberty charges 1.345 pJ on each clock edge, about 3.1 mW at
 1.15 GHz plus 0.13 mW of leakage. Each second-stage macro thus drew 4.0 mW
-in sign-off against 0.8 mW in the flow. The resistances agree: the flow
-takes M1 to M7 and the vias from the platform's RC settings, and M8 and M9
-from the kit's extraction rules (8.4 and 8.9 ohm/um at 40 nm, or 0.34 and
-0.36 ohm a square). Sign-off's script uses the same values for M1 to M7 and
-the vias, and 0.40 ohm a square for M8 and M9, which accounts for about 5%
-of the drop. The flow analyses at the slow corner's 0.63 V, sign-off at the
+in sign-off against 0.8 mW in the flow. The flow takes M1 to M7 and the
+vias from the platform's RC settings, and M8 and M9 from the kit's
+extraction rules (8.4 and 8.9 ohm/um at 40 nm, or 0.34 and 0.36 ohm a
+square), and its resistances were not the cause. The flow analyses at the slow corner's 0.63 V, sign-off at the
 typical 0.7 V. For the comparison below, OpenROAD's analyze_power_grid ran
 on route-b's DEF with each layer's resistance set from the kit: M1 to M7 as
 the platform's setRC.tcl value per micron times the technology LEF's
