@@ -1,6 +1,6 @@
 #!/bin/bash
-# Shows that the project's own layout checks fail on bad inputs: a macro turned to E, a scan chain cut from
-# its scan_out port, and a constraint that matches nothing. Each check must print its FAIL line and exit 1.
+# Shows that the project's own layout checks fail on bad inputs: a macro turned to E, a scan chain cut at
+# one flop, and a constraint that matches nothing. Each check must print its FAIL line and exit 1.
 # checks/selftest.sh tech_dir floorplan.def placed.def synchronizer_list
 set -u
 tech=$1
@@ -27,19 +27,20 @@ else
   echo "selftest: floorplan check fails on a macro in orientation E"
 fi
 
-# scan chain 3 cut from its scan_out port
-sed -e 's/^\( *- scan_out\[3\]\) ( PIN scan_out\[3\] )/\1/' $placed > $work/cut.def
+# a scan chain cut: the first scan input in the nets loses its connection (the port's own net in PINS
+# would connect the port again, so the cut is made at a flop)
+sed -e '0,/( [^ ]* SI )/s/( [^ ]* SI )//' $placed > $work/cut.def
 if cmp -s $placed $work/cut.def; then
-  echo "selftest: could not cut scan chain 3 in $placed"
+  echo "selftest: could not cut a scan chain in $placed"
   status=1
 elif TECH_DIR=$tech DEF=$work/cut.def STAGE=place SYNC_LIST=$sync_list openroad -exit -no_init checks/floorplan_targets.tcl > $work/cut.log 2>&1; then
-  echo "selftest: scan check passed a chain cut from its scan_out port"
+  echo "selftest: scan check passed a cut chain"
   status=1
-elif ! grep -q "^FAIL  16 chains.*chain 3 does not reach scan_out" $work/cut.log; then
-  echo "selftest: scan check failed, but not on chain 3"
+elif ! grep -q "^FAIL  16 chains.*does not reach scan_out" $work/cut.log; then
+  echo "selftest: scan check failed, but not on the cut chain"
   status=1
 else
-  echo "selftest: scan check fails on a chain cut from its scan_out port"
+  echo "selftest: scan check fails on a cut chain"
 fi
 
 # a constraint that matches nothing
