@@ -41,12 +41,13 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
 # small macros of the east side
 # A second-stage macro draws about 4 mW, two to five times the power per area of a large one, through
 # the few places where its straps cross the mesh. With two-row stacks those cuts alone dropped about
-# 30 mV, so here the straps are three times as dense and the stacks are full arrays. Signals still
+# 30 mV, so here the straps are three times as dense and the stacks have four rows of cuts. Full
+# arrays under the 1.6 um M8 straps drew M6 pads taller than the deck's 640 nm (M6.W.2). Signals still
 # cross these macros on M6 between the M8 straps.
 define_pdn_grid -name second_stage -voltage_domains CORE -macro -cells {fakeram_32x46} -halo $macro_grid_halo
 add_pdn_stripe -grid second_stage -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.6
 add_pdn_connect -grid second_stage -layers {M4 M5}
-add_pdn_connect -grid second_stage -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid second_stage -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 4
 
 # The walk-context files get the dense straps but keep two-row stacks: full arrays over them left
 # one M6 track a gcell for the signals that cross them, and overflowed there.
