@@ -84,6 +84,24 @@ netlist at the floorplan.
      - 59
      - 0
      - 36,572
+   * - route-f
+     - fd72dff, grid with dense straps over the small macros, fitted RC
+     - routed ECO and GDS; whole sign-off (final)
+     - +18.2 (sign-off +46.1)
+     - 0
+     - +10.4 (sign-off +10.7)
+     - 68
+     - 0 (sign-off DRC: 69 M6.W.2)
+     - 36,572
+   * - route-g
+     - 266d502, four-row stacks over the second-stage macros
+     - routed ECO and GDS; whole sign-off (final-g)
+     - +23.3
+     - 0
+     - +10.4
+     - 62
+     - 0
+     - 36,572
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -105,3 +123,9 @@ cost 22 ps of setup, and was withdrawn.
 
 route-e is the first layout with gated SRAM clocks (564586a). It routes with
 no violation; global route left 59 gcell edges over the adjusted capacity.
+
+route-f took the grid of the static drop record (ir.rst) and the layer RC
+fitted on route-b. Its whole sign-off run passed every check but DRC, where
+the full via arrays over the second-stage macros drew M6 pads taller than
+the deck's 640 nm (69 markers of M6.W.2). route-g holds those stacks to four
+rows of cuts; its sign-off is recorded in final.rst.
