@@ -135,11 +135,14 @@ M7, and M8 and M9 carry only the power mesh.
 Power grid
 ----------
 
-The grid is made of M1 rails along the rows, vertical straps on M5 and
-horizontal straps on M6, and a mesh on M8 and M9 joined to them through M7.
+The grid is made of M1 and M2 rails along the rows, vertical straps on M5
+every 2.7 um, and a mesh on M8 and M9, reached from the M5 straps by via
+stacks of two rows of cuts through M6 and M7, which stay free for signals.
 The macros' power pins are horizontal M4 bars across their full width, and
-the M5 straps cross every macro so that each one is fed wherever a strap
-passes over it.
+each macro has M5 straps of its own that cross every bar. The second-stage
+macros and the walk-context register files, which draw the most power for
+their area, have straps every 0.9 um, and the second-stage macros have
+stacks of four rows.
 
 The supply is assumed to enter from the SoC's bump array at M9, with VDD and
 VSS feed points each on a 40 um pitch, about 35 a rail on a 278 by 214 um
@@ -148,8 +151,10 @@ from those feed points.
 
 The kit's SRAM Liberty has a typical view only, so macro power is an
 assumption: 2 mW for each of the 24 macros of 256 words and 0.8 mW for each
-of the 10 smaller ones, 48 + 8 = 56 mW in all. IR drop figures that include
-it are estimates.
+of the 10 smaller ones, 48 + 8 = 56 mW in all. The Liberty also charges
+1.345 pJ on each edge of a macro's clock pin, so every macro's clock is
+gated with its chip enable. IR drop figures that include macro power are
+estimates.
 
 Clocks and modes
 ----------------
