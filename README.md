@@ -10,37 +10,57 @@ stream; faults, parity reports and completions leave on an event stream.
 The block is one flat level, `iru`, of about 85,000 cells and 34 SRAM
 macros, on ASAP7 at 1.15 GHz.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The picture is the routed layout of run route-a (runs/route-a.rst), which
-still has router violations. It is not signed off.
+The picture is the routed layout of route-g, the final run (runs/runs.rst).
+Its whole sign-off run, final-g, ended SIGNOFF PASS (runs/final.rst). The
+project's own targets that remain open stand in signoff/pending and in the
+table below: one kill a cycle after slots are reused, and the RC
+correlation.
 
 ## Targets and results
 
-The design is not signed off: no full `signoff run` has been made yet, and
-every open item stands in signoff/pending. Figures name their run (runs/)
-or the sign-off run folder and the commit they were measured on.
+`signoff run signoff/iru.toml` is the project's sign-off, and only its
+SIGNOFF PASS signs the block off. Every figure names its run (runs/) and
+commit.
+
+Sign-off runs are named by their folder under build/signoff; layout runs
+are in runs/runs.rst. route-g (flow at 266d502, RTL at 564586a) is the final
+layout, and route-f (flow at fd72dff) the one before it, which differs only
+in the stacks over the second-stage macros.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 869.5 ps at SS with OCV | placed WNS +27.2 ps; routed +24.7 ps (router's timing, not extracted) | place-b, route-a |
-| hold at FF | no negative slack | sign-off slack check +8.4 ps at FF; the flow's extracted check reads -29.0 ps (open) | route-b, d303796 |
-| trial placement bar | WNS no worse than -43 ps | +27.2 ps | place-b |
-| cells | about 85,000 (limit 113,000) | 86,326 at 59 walk entries | place-b, bd7e053 |
-| starting utilization | 62% | 62.05%, die 283.0 x 217.6 um (1.30:1) | route-a |
-| hit latency | at most 7 cycles | 6 cycles | bench `lookup`, 1b26b9d |
-| hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, 1b26b9d |
-| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638 (tight) | bench `workload`, 2a76f18 |
-| bench | every run passes | all 11 runs pass, 33 to 43 s in all (38 s at 2a76f18) | `make bench`, 5c072a7 |
-| coverage | 90% of lines and branches | 98.95% lines, 98.05% branches (nine runs) | build/signoff/tb-mut-nine, 1b26b9d |
-| mutants | 26 of 30, 14 of 20 in control | 17 of 30, 12 of 20 (open) | build/signoff/tb-mut-nine, 1b26b9d |
+| core clock | 869.5 ps at SS with 5% OCV | setup slack +57.9 ps (func, SS); shift mode +276.3 ps | sign-off final-g |
+| hold | no negative slack at FF | +6.4 ps at FF (sign-off); OpenROAD's own extraction in the flow gate reads -15.7 ps (listed) | sign-off final-g; flow gate on route-f |
+| cells | about 85,000 (limit 113,000) | 87,471 at 59 walk entries | route-g |
+| starting utilization | 62%, 1.3:1 | 62.00%, die 282.96 x 217.62 um | project script, route-f |
+| SLVT share | at most 28% | 2.11% of instances | project script, route-f |
+| static IR drop | 3% per rail | 1.37% on VDD, 1.09% on VSS | sign-off final-g |
+| power | for the record | 115.9 mW on the bench's workload | sign-off final-g |
+| routing | no router violation, clean DRC | 0 router violations; DRC deck 0 markers outside the rules that stock blocks break; 62 gcell edges over adjusted capacity at global route | sign-off final-g |
+| LVS, equivalence, gate-level simulation | pass | all pass | sign-off final-g; `make equiv` in CI |
+| crossings, structure, electrical, clocks | pass | all pass; clock skew 16.9 ps, port skew 7.6 ps | sign-off final-g |
+| hit latency | at most 7 cycles | 6 cycles | bench `lookup` |
+| hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, sign-off final-g |
+| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight) | bench `workload`, sign-off final-g |
+| invalidation | one kill a cycle | a fresh chain 2.1 cycles a kill (fixed latency included); a chain through a reused slot sweeps, 34 cycles a kill (open, `kill_rate`) | bench `sweep` |
+| bench | every run passes, under 40 s | the eleven sign-off runs pass, 26.9 s in sign-off; `sweep` fails as listed | sign-off final-g |
+| coverage | 90% of lines and branches | 99.10% of lines, 98.05% of branches | sign-off final-g |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | sign-off final-g |
+| scan | 16 chains of at most 2,000 flops, shifting | 16 chains (1,593, 14 x 1,594, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, route-f |
+| reset | no control output unknown after reset | none unknown in 600 cycles | `make reset-x-sim` |
+| RC fit | M2 to M7 fitted to this block's extraction | table fitted on route-b, in the flow since 8c51e38; route-f's own fit differs by up to 5.9% in capacitance (listed) | project script |
+| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | route-f: median ratio 1.060, 54.7% of nets within 10%, endpoints up to 137.2 ps pessimistic; route-b: 1.050, 55.5%, 67.4 ps (listed) | project script, route-b |
+| clock-path slew | measured where the SDC limits it | the SDC sets no clock-path limit; sign-off's clock slew 32.0 ps; the project script reads 64.8 ps worst at SS on route-f | sign-off final-g |
 | protocol models | no error | message model 11.3 M states, pipeline model 5.7 M, no error | `make model`, 38ae4a8 |
-| routing | no overflow, no DRC | 40 gcell edges over adjusted capacity, 4 router markers on M4 (open) | route-b, d303796 |
-| static IR drop | 3% per rail | 2.2% VDD, 1.7% VSS (router's estimate, not sign-off's) | route-a |
-| SLVT share | at most 28% | 9,356 SLVT cells, 4.2% of all instances with fill (flow report; the project's own script is not yet written) | route-a |
-| scan | 16 chains, at most 2,000 flops | 16 chains, about 1,566 flops each, fabric chain 904 | place-a |
-| RC fit and correlation | 5% median, 10% at 95%; 30 ps on 500 endpoints | not yet made (open) | |
 
+
+RTL freeze: the RTL is frozen at 564586a, the last change that layout and
+sign-off called for (SRAM clocks gated, from the power and static drop
+report of full-b). Later RTL changes state their reason from a report, a
+review or a failing test. Review case C5 (one kill a cycle after slots are
+reused) is open and would be such a change.
 
 ## Documents
 
@@ -57,24 +77,30 @@ or the sign-off run folder and the commit they were measured on.
 ## Building
 
 The project needs the ASAP7 kit and the open flow scripts' platform
-(`$PDK_ROOT`, `$FLOW_HOME`), OpenROAD, Verilator, rumur, and the machine's
-`signoff` command, which is the project's sign-off. The tools that
-synthesize, place and route, simulate and prove equivalence are named in
-tools/README.rst. `build/` may be a link to a scratch folder.
+(`$PDK_ROOT`, `$FLOW_HOME`), OpenROAD, Verilator, KLayout, rumur, and the
+machine's `signoff` command, which is the project's sign-off. The tools
+that synthesize, place and route, simulate and prove equivalence are named
+in tools/README.rst. `build/` may be a link to a scratch folder.
 
 | command | result |
 |---|---|
 | `make synth` | the synthesized netlist, build/iru/synth.v |
 | `make place` | floorplan, power grid, placement and scan chains, build/iru/3_place.def |
-| `make picture` | the layout picture |
+| `make route` | clock tree, global and detailed routing, build/iru/5_2_route.def |
+| `make eco` | hold repair on the routed wires, build/iru/6_final.def and 6_final.v |
+| `make gds picture` | the merged GDS and the layout picture |
+| `make equiv` | equivalence of the final netlist with the RTL |
 | `make bench` | the testbench's runs on the RTL |
+| `make signoff` | the whole sign-off run, then the scan shift and four-state reset simulations and the layout figures (RC fit, correlation, SLVT share, starting utilization, clock-path slew) |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make ci` | the landing checks; `.ci/run` calls it |
 
 The test command is `make ci`. It runs `signoff run signoff/iru.toml
---only lock,design,bench,mutants`, the flow at full size as far as it goes
-(now placement), `signoff run --early` on the placed DEF, and the project's
-own layout checks: the floorplan and scan targets, the flow gate
-(constraints that match nothing, unconstrained endpoints, illegal macros,
-unconnected supplies and negative slack that signoff/pending does not list),
-and a self-test that shows both checks failing on bad inputs.
+--only lock,design,bench,coverage,mutants`, the flow at full size through
+detailed routing and the ECO, equivalence of the final netlist with the
+RTL, `signoff run --early` on the placed DEF, and the project's own layout
+checks: the floorplan and scan targets, the flow gate at placement and on
+the final layout (constraints that match nothing, unconstrained endpoints,
+illegal macros, unconnected supplies, unrouted nets, router violations and
+negative slack that signoff/pending does not list), and a self-test that
+shows those checks failing on bad inputs.
