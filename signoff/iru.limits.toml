@@ -97,3 +97,8 @@ max = 640.0
 [[goal]]
 figure = "bench_hit_accept_pct"
 min = 99.0
+
+# outline at RTL freeze: 62% starting utilization at 1.3:1, 282.96 x 217.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 61600.0
