@@ -43,8 +43,8 @@ Units
      - entry checks, merge into a shadow entry or a fault record, install
        request
    * - ``iru_inval``
-     - command decode, broadcast, reverse map (8 macros), chain heads, kill
-       sequencing, sweeps and wait completion
+     - command decode, broadcast, reverse map (8 macros), chain heads, link
+       engine, chain walks, kill sequencing, sweeps and wait completion
    * - ``iru_config``
      - domain slots, host table base, error injection
    * - ``iru_events``
@@ -268,8 +268,8 @@ below.
      - parity
 
 Replacement is round robin per set, with a 3-bit pointer for each of the 256
-sets. The victim is chosen, and the pointer advanced, in the install's
-reverse-map read cycle, so back-to-back installs into a set take different
+sets. The victim is chosen, and the pointer advanced, in the cycle before the
+install's array write, so back-to-back installs into a set take different
 ways.
 
 A tag compare ignores ways with bad parity. The lookup hits if a way with
@@ -425,76 +425,122 @@ Reverse map
 
 Every shadow slot (way, set) has one reverse-map word, in the reverse-map
 macro of its way at its set. The slot number is ``{way, set}``, 11 bits.
+Each installed slot is a member of two doubly linked chains, one for each
+key class. Guest-page and second-stage invalidations name the same key
+``{did, P}`` and share the page chains, and host-entry invalidations use the
+host chains. A chain holds every linked slot whose key falls in its bucket,
+so an invalidation finds every entry built from its key by following its
+chain alone.
 
 .. list-table:: Reverse-map word, 64 bits
    :header-rows: 1
 
    * - bits
      - field
-   * - 3:0
-     - install count of this slot
-   * - 4
-     - guest-page chain, link valid
-   * - 15:5
-     - guest-page chain, next slot
-   * - 19:16
-     - guest-page chain, next slot's count when linked
-   * - 25:20
-     - this slot's guest-page bucket
-   * - 26
-     - host-entry chain, link valid
-   * - 37:27
-     - host-entry chain, next slot
-   * - 41:38
-     - host-entry chain, next slot's count when linked
-   * - 47:42
-     - this slot's host-entry bucket
-   * - 62:48
-     - 0
+   * - 0
+     - linked
+   * - 1
+     - page chain, first (the previous field holds the bucket)
+   * - 12:2
+     - page chain, previous slot, or the bucket in bits 8:2 when first
+   * - 13
+     - page chain, next valid
+   * - 24:14
+     - page chain, next slot
+   * - 31:25
+     - page signature
+   * - 32
+     - host chain, first
+   * - 43:33
+     - host chain, previous slot, or the bucket in bits 39:33 when first
+   * - 44
+     - host chain, next valid
+   * - 55:45
+     - host chain, next slot
+   * - 62:56
+     - host signature
    * - 63
      - parity
 
-There are two chain classes. Guest-page and second-stage invalidations
-name the same key ``{did, P}`` and share the guest-page chains, and
-host-entry invalidations use the host-entry chains. Each class has 64
-buckets. The bucket of a key is the XOR of its 6-bit groups, counted from
-bit 0 with the top group padded with zeros (keys ``{did, P}`` of 36 bits and
-``h`` of 16 bits). Each bucket has a head in flops, holding valid, slot and
-count, 16 bits, so 2,048 flops in all.
+Each class has 128 buckets. Both keys are split into 7-bit groups from bit
+0, the top group padded with zeros. The bucket is the XOR of the groups, and
+the signature is the XOR of the groups each rotated left by its group number
+(group 0 not rotated). For a host entry ``h`` the pair of bucket and
+signature is shared by at most 4 values of ``h``. Each bucket has a head in
+flops, holding valid and the first slot, 12 bits, so 3,072 flops for the
+two classes. The heads and the words are changed only by the link engine
+below, one operation at a time.
 
-Installs are taken one at a time, each holding the install stage from its
-acceptance to its cycle 4, so at most one install is written every 6
-cycles, against one miss completing about every 10. An install first reads
-the victim slot's reverse-map word, one cycle before its array write. In the write cycle it writes the word with the count
-incremented, each chain linked to the current head of its bucket, and the
-slot's two buckets, and it sets both heads to the slot. If the read found
-bad parity, the count is used as read and a parity report is sent a cycle
-later. A wrong count can only send a later chain walk to a sweep, or into a
-loop that the 64-step limit ends. Links are
-removed lazily.
+Link engine
+^^^^^^^^^^^
+
+The array write of an install queues a link job of the slot, its two
+buckets and its two signatures. The queue holds 4 jobs, and an install is
+accepted only while the queue has room for it and for every install already
+accepted. An invalidation walk also waits its turn in this queue, behind
+every job queued before its broadcast, and jobs queued after the broadcast
+wait for the walk. Jobs and walks therefore see the chains as a single
+sequence of whole operations.
+
+A job first reads the slot's own word. If it is linked, the job unlinks the
+slot from both of its chains. In each class the previous slot's next field
+takes the slot's next field, or, when the slot is first, the bucket's head
+takes it. The next slot's previous field and first bit take the slot's own.
+The job then links the slot first in both new buckets. The old head's
+previous field takes the slot, the slot's next field takes the old head, and
+the head takes the slot. The head used is the one left after the unlink, so
+that a slot reinstalled into its own bucket is not linked to itself. Last,
+the slot's word is written with linked 1, first 1 in both classes, the two
+buckets and the two signatures.
+
+These are up to six field updates on up to six other slots. Updates of one
+slot are merged and applied by one read and one write of its word, whole
+with new parity, since the macros have no write mask. Reads and writes go to
+all 8 macros in parallel, one access per macro a cycle, so a job with its
+neighbours in different ways takes 5 cycles from its read to its last
+write. Each read of a neighbour checks the field that it replaces, which
+must name the job's slot, and its parity.
+
+A kill leaves the slot linked. A killed slot stays in its chains until it is
+reused, when its job unlinks it like any other victim. Chains therefore hold
+every slot that was installed since the last clear, valid or not, and
+never a link to a slot that was reused. At 2,048 linked slots a chain holds
+16 on average.
+
+Chain walk
+^^^^^^^^^^
 
 An invalidation of a guest page, host entry or second-stage page reads the
-head of its bucket in the cycle after the broadcast and walks the chain,
-one reverse-map read and at most one kill a cycle. Every visited slot whose
-bucket equals the invalidation's bucket is killed. The walk falls back to a
-sweep of the bucket when a link's recorded count differs from its target's
-count, when a target's bucket differs, on a reverse-map parity error, or
-after 64 steps. The next read is issued from the raw link and is discarded
-one cycle later if the checks fail, so one kill a cycle is kept.
+head of its bucket in its turn and walks the chain, one reverse-map read a
+cycle. Each visited slot whose signature in the class equals the
+invalidation's is killed, at most one kill a cycle. The next read is issued
+from the raw next field of the word that has just been read, and its result
+is discarded a cycle later if the word's parity fails. The walk ends at a
+slot with next valid 0.
 
-A sweep clears the head first, then reads every set of the reverse map (256
-cycles) and kills every way whose word has the invalidation's bucket in the
-class, or has bad parity. Installs during the sweep start a new chain,
-which is kept. Chain and sweep reads use the reverse-map macros only. An
-install's read and write of the reverse map go first, and a chain or sweep
-read waits a cycle for them. Because every slot that was once in a chain
-and has since been reused breaks the count check, most invalidations under
-a steady stream of misses end in a sweep. An invalidation therefore costs
-up to 64 cycles on a chain and up to 256 on a sweep, plus one array cycle
-for each set with a kill. A sweep falls short of the requirements' one kill
-a cycle, and this stays open: chains without lazy links, doubly linked so
-that each install unlinks its victim, would keep chain walks to one kill a
-cycle, and are not built.
+A walk kills an entry not built from its key only when that entry's bucket
+and signature both match. With 16 slots in a chain and a 7-bit signature
+that is 15/128, about 0.12 extra kills for each invalidation, about one
+refetch in eight invalidations. Killing every slot of the chain instead
+would cost about 15 refetches, or 150 cycles of miss throughput, for every
+invalidation. A walk takes the chain's length in cycles, plus 3 cycles from
+its turn to its first kill, so its cycles for each kill are the chain's
+length over the entries of the key in it.
+
+Flush
+^^^^^
+
+A parity error in a word read by a job or a walk, a neighbour whose field
+does not name the job's slot, or a walk longer than 2,048 steps means that
+the chains can no longer be trusted. The engine then flushes. It reports the
+first bad slot once, discards the jobs queued when it starts, clears every
+head and writes every reverse-map word empty, all 8 macros a row a cycle,
+while a tag sweep kills every shadow way through the array port. The
+discarded jobs' slots were written before the tag sweep started, so the
+sweep kills them. Jobs queued during the flush run after it, on empty
+words. An invalidation that meets a flush is complete when the flush is,
+since every shadow entry has been killed. A flush is the only sweep of the
+reverse map, and follows only an error.
 
 Wait descriptors
 ~~~~~~~~~~~~~~~~
@@ -513,10 +559,8 @@ Parity and error injection
 
 Every macro word carries odd parity. An error in a tag or entry word is
 handled as the hit pipeline describes. An error in a second-stage word
-drops the line. An error in a reverse-map word sends the invalidation to a
-sweep, which kills that way. A reverse-map word found bad on a chain or a
-sweep is rewritten empty with good parity, unless an install rewrites that
-slot first. An error in a walk-context word ends the walk with fault reason
+drops the line. An error in a reverse-map word flushes the reverse map, as its section
+describes. An error in a walk-context word ends the walk with fault reason
 10; half 1 is checked only when the host entry has returned, and each bad
 half is reported before the fault record. Each detection gives a parity
 report, and a sweep reports only the lowest bad way of a set.
