@@ -1,10 +1,13 @@
 # the landing checks: sign-off of the sources, bench, coverage and mutants, the flow at full size through the routed ECO,
 # equivalence of its netlist with the RTL, the early sign-off of the placed design, and the project's own
 # layout checks
+#
+# Run with make -j: the source checks run beside the flow, and the early sign-off and the placed-design checks
+# start once placement is written, while the clock tree and routing go on. Each stage is built once.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_FLOW_STAGE ?= eco
 
-.PHONY: ci ci-signoff ci-flow ci-equiv ci-early ci-layout-checks
+.PHONY: ci ci-signoff ci-flow ci-equiv ci-early ci-layout-checks ci-place-checks ci-route-checks
 ci: ci-signoff ci-flow ci-equiv ci-early ci-layout-checks
 
 ci-signoff:
@@ -15,15 +18,19 @@ ci-flow: $(CI_FLOW_STAGE)
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv
 
-ci-early: ci-flow
+ci-early: place
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out build/signoff/ci-early
 
-ci-layout-checks: ci-flow
+ci-layout-checks: ci-place-checks ci-route-checks
+
+ci-place-checks: place
 	TECH_DIR=$(TECH_DIR) DEF=$(RESULTS)/2_floorplan.def STAGE=floorplan openroad -exit -no_init checks/floorplan_targets.tcl
 	TECH_DIR=$(TECH_DIR) DEF=$(RESULTS)/3_place.def STAGE=place SYNC_LIST=$(RESULTS)/synth.v.sync \
 		openroad -exit -no_init checks/floorplan_targets.tcl
 	TECH_DIR=$(TECH_DIR) DEF=$(RESULTS)/3_place.def SDC=constraints/$(DESIGN)_func.sdc STAGE=place PENDING=signoff/pending \
 		openroad -exit -no_init checks/flow_gate.tcl
+	checks/selftest.sh $(TECH_DIR) $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(RESULTS)/synth.v.sync
+
+ci-route-checks: ci-flow
 	TECH_DIR=$(TECH_DIR) DEF=$(RESULTS)/6_final.def SDC=constraints/$(DESIGN)_func.sdc STAGE=route PENDING=signoff/pending \
 		DRC_REPORT=$(REPORTS)/5_3_eco.drc.rpt openroad -exit -no_init checks/flow_gate.tcl
-	checks/selftest.sh $(TECH_DIR) $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(RESULTS)/synth.v.sync

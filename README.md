@@ -93,9 +93,9 @@ in tools/README.rst. `build/` may be a link to a scratch folder.
 | `make bench` | the testbench's runs on the RTL |
 | `make signoff` | the whole sign-off run, then the scan shift and four-state reset simulations and the layout figures (RC fit, correlation, SLVT share, starting utilization, clock-path slew) |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make ci` | the landing checks; `.ci/run` calls it |
+| `make -j4 ci` | the landing checks, the source checks beside the flow; `.ci/run` calls it |
 
-The test command is `make ci`. It runs `signoff run signoff/iru.toml
+The test command is `make -j4 --output-sync=target ci THREADS=8`. It runs `signoff run signoff/iru.toml
 --only lock,design,bench,coverage,mutants`, the flow at full size through
 detailed routing and the ECO, equivalence of the final netlist with the
 RTL, `signoff run --early` on the placed DEF, and the project's own layout
