@@ -50,6 +50,7 @@ foreach line [split [read $fit] "\n"] {
 }
 close $fit
 # the kit gives M8 and M9 no resistance, which stops grid analysis; values from the extraction rules
+# the capacitance is a token value, like the kit's own for M1, since no signal runs there
 puts $rc_out "set_layer_rc -layer M8 -resistance 8.4E-03 -capacitance 1e-10"
 puts $rc_out "set_layer_rc -layer M9 -resistance 8.9E-03 -capacitance 1e-10"
 close $rc_out
@@ -68,6 +69,7 @@ puts $kit "set kit_tracks [list [kit_file $platform/openRoad/make_tracks.tcl]]"
 puts $kit "set kit_rc [list [file normalize $out/rc.tcl]]"
 puts $kit "set kit_rcx_rules [list [kit_file $platform/rcx_patterns.rules]]"
 puts $kit "set kit_signal_layers {M2 M7}"
+# clocks from M4 up, where the kit gives 20.3 ohm/um against 46.2 on M2
 puts $kit "set kit_clock_layers {M4 M7}"
 puts $kit "set kit_power_layers {M8 M9}"
 puts $kit "set kit_tap_cell TAPCELL_ASAP7_75t_R"
