@@ -1,0 +1,341 @@
+Carnelian-IRU flow library
+==========================
+
+The flow library is the part of the layout flow that stays the same for
+every block on ASAP7. It holds the technology set-up taken from the
+installed kit, the cell lists, the per-layer RC table and the margins of
+each stage. Synthesis reads the set-up and the cell lists, and each layout
+stage reads all four files through flow/load.tcl before the block's own
+settings in flow/iru/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - read by
+   * - flow/tech.tcl
+     - libraries, views, layers, layer RC, extraction rules, tap cell and
+       the GDS merge's inputs, written to build/tech/ by ``make tech``
+     - synthesis, every layout stage, the GDS merge and the layout figures
+   * - flow/cells.tcl
+     - barred cells, and the cells of the clock tree, hold repair, scan
+       swap, ties and fill
+     - synthesis and every layout stage
+   * - tech/iru_layer_rc.tcl
+     - R and C per um of M2 to M7, fitted to this block's extraction
+     - flow/tech.tcl, which copies it into build/tech/rc.tcl
+   * - flow/margins.tcl
+     - setup margins of placement, clock tree and global route, and the
+       hold margin
+     - every layout stage
+
+The floorplan, macro and pin placement, routing adjustments and clock-tree
+aims belong to the block and are described in Carnelian-IRU floorplan,
+clocking and power. Runs are named as in runs/runs.rst. The kit's SRAM
+Liberty has a typical view only, so a slack on a path that starts or ends
+at a macro is marked as an estimate.
+
+Technology set-up
+-----------------
+
+``make tech`` runs flow/tech.tcl. It reads the kit and the platform folder
+of the open flow scripts, stops when a folder is missing or a file is not
+found exactly once, and writes kit.tcl, rc.tcl, stream.txt and slow_libs.f
+to build/tech/. It copies and changes none of the kit's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - setting
+   * - standard cells
+     - RVT, LVT and SLVT Liberty (NLDM) of the families AO, INVBUF, OA, SEQ
+       and SIMPLE; cell LEFs ``asap7sc7p5t_28_*_1x_220121a``
+   * - corners
+     - SS for setup and FF for hold; the TT view, the SRAM-threshold
+       cells and the FAKE flop libraries are not read
+   * - macros
+     - the five SRAM types of the block, LEF as shipped; the typical
+       Liberty stands in at both corners
+   * - technology
+     - ``asap7_tech_1x_201209.lef``, site ``asap7sc7p5t`` and the
+       platform's track file
+   * - routing layers
+     - signals on M2 to M7, clocks on M4 to M7, power only on M8 and M9;
+       M1 holds the cells' own shapes and the rails
+   * - layer RC
+     - the platform's setRC.tcl for M1 and the vias, M2 to M7 from the
+       fitted table, and resistance for M8 and M9
+   * - extraction
+     - the kit's ``rcx_patterns.rules``, one set for both corners
+   * - taps
+     - ``TAPCELL_ASAP7_75t_R`` at 25 um, the platform's cell and distance
+   * - GDS merge
+     - the kit's layer map ``asap7.lyt``, the LEFs above and the cell
+       layouts of the three thresholds
+
+Clocks start at M4 because the kit's table gives M4 20.31 ohm/um against
+46.23 on M2 and 36.33 on M3. The macros' typical view is derated by 10%
+early and late in the constraints, twice the 5% of the cells.
+
+Every item above chooses from the kit or narrows it, except two, which set
+values of their own. The fitted table replaces the kit's R and C on M2 to
+M7, as the specification requires, and it is lower than the kit's values
+on most layers (see Layer RC). The platform's setRC.tcl gives M8 and M9 no
+resistance, which stops the flow's grid analysis, so the set-up adds the
+resistance that the kit's extraction rules give at the 40 nm width (8.4
+and 8.9 ohm/um) and a token capacitance. Both reach only the flow's own
+estimates, which are the parasitics for repair at placement, clock tree and
+global route and the flow's drop analysis. The flow extracts the routed
+layout with the kit's rules, and sign-off extracts afresh and takes the
+kit's resistances for its drop analysis, so no sign-off figure rests on
+either.
+
+Layer RC
+--------
+
+``make layer-rc`` writes tech/iru_layer_rc.tcl with checks/rc_fit.tcl from
+a routed layout (its DEF) and sign-off's extraction of it at SS. Only
+signal nets routed over 20 um or more are used, since vias and pin shapes
+dominate shorter ones. For each net the script takes its wire length on
+each layer from the DEF, and its total capacitance and resistance from the
+extraction, less the kit's resistance of every via cut on the net. C and R
+per um of each layer then follow from plain least squares over those nets.
+M1 is not fitted and keeps the kit's value, and its column is left out of
+the fit when less than 1,000 um of wire lies on it.
+Weighting each net by its extracted value, to fit relative error, left the
+median ratio at 0.94, so the fit is unweighted (route-b).
+
+The flow repairs timing on this table, so a new table changes the layout
+that it was fitted on. The table is therefore fitted again on the layout
+that was built with it, until a fresh fit is within 2% of the table that
+built the layout. ``make rc-fit`` fails when the committed table is
+further than 2% from a fresh fit. The rounds are recorded in
+runs/rc-fit.rst.
+
+.. list-table:: Committed table, fitted on route-b with the extraction of sign-off run full-b
+   :header-rows: 1
+
+   * - layer
+     - R kit ohm/um
+     - R fitted ohm/um
+     - C kit fF/um
+     - C fitted fF/um
+   * - M2
+     - 46.23
+     - 30.70
+     - 0.1845
+     - 0.1855
+   * - M3
+     - 36.33
+     - 32.34
+     - 0.1540
+     - 0.1464
+   * - M4
+     - 20.31
+     - 18.57
+     - 0.1894
+     - 0.1794
+   * - M5
+     - 19.30
+     - 19.16
+     - 0.1716
+     - 0.1477
+   * - M6
+     - 11.86
+     - 11.94
+     - 0.1761
+     - 0.1529
+   * - M7
+     - 12.53
+     - 12.71
+     - 0.1470
+     - 0.1657
+
+On its own 12,144 nets of route-b, the fitted resistance has a median ratio
+of 1.001 to extraction with every net within 10%, and the fitted
+capacitance a median ratio of 0.996 with 44% of nets within 10%
+(runs/figures.rst). The 649 clock nets among them get 17% more capacitance
+from the table than extraction finds (median ratio 1.173), because a
+per-layer table cannot tell clock nets from signal nets. A fresh fit on
+route-f differed from this table by up to 5.9% in capacitance (M2, 0.175
+against 0.186 fF/um), which stands in signoff/pending as ``rc_fit``.
+
+Cell lists
+----------
+
+Every pattern names all three thresholds unless a threshold is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - list
+     - cells
+     - used by
+     - reason
+   * - ``cells_dont_use``
+     - ``*x1p*``, ``*xp*``, ``DFFHQx4``, ``DFFLQx4``, ``DFFLQNx*``,
+       ``DHLx*``, ``DLLx*``
+     - synthesis and every layout stage
+     - Weak and fractional drives crowd the pins. ``DFFHQx4`` has no scan
+       twin with the same output. The negative-edge flops and the latches
+       would stay out of the scan chains, since the swap pairs only the
+       rising-edge ``DFFHQN`` flops. The delay cells fall under ``*xp*``
+       and are freed only for hold repair.
+   * - ``cells_dont_use_synthesis``
+     - the above, and ``SDFHx*``, ``SDFLx*``
+     - synthesis
+     - Scan flops are swapped in after the floorplan.
+   * - ``cells_hold``
+     - ``HB1xp67`` to ``HB4xp67``, RVT
+     - hold repair at clock tree, global route and ECO
+     - Every other buffer is barred for the hold step, so delay cells
+       alone repair hold. RVT gives the most delay for the area.
+   * - ``cells_clock_buffers``, ``cells_clock_inverters``
+     - ``BUFx4`` to ``BUFx24`` (10 cells) and ``INVx4`` to ``INVx13`` (6
+       cells), LVT
+     - clock tree
+     - Drive 4 or more, as the specification requires. LVT gives faster
+       edges than RVT at the slow corner, and the specification limits
+       only SLVT.
+   * - ``cells_clock_gates``
+     - ``ICGx*``
+     - synthesis, clock tree
+     - The kit's clock gates, in the wrapper ``iru_clock_gate``.
+   * - ``cells_scan_swap``
+     - ``DFFHQNx1`` to ``x3`` with ``SDFHx1`` to ``x3``, by threshold
+     - floorplan
+     - ``SDFH`` has only ``QN``, like the ``DFFHQN`` that synthesis maps
+       to, so the swap keeps the output pin.
+   * - ``cells_tie_high``, ``cells_tie_low``
+     - ``TIEHIx1``, ``TIELOx1``, RVT
+     - synthesis
+     -
+   * - ``cells_fill``
+     - ``DECAPx10`` to ``DECAPx1``, ``FILLER``, ``FILLERxp5``
+     - routing and ECO
+     - Fill in every threshold, since a gap takes the implant of the
+       cells beside it.
+
+``cells_scan_enable_buffer`` is set but read by no stage.
+
+The clock tree of route-g was traced from ``clk`` and ``fab_clk`` through
+its buffers and gates in the final netlist. It holds 1,701 buffers, all
+LVT from ``BUFx4`` to ``BUFx24``, no inverter, and 383 clock gates from
+``ICGx2`` to ``ICGx8DC``. Hold repair left 4,315 delay cells (``HB1xp67``
+to ``HB3xp67``). No script of the project repeats this count.
+
+Stage margins
+-------------
+
+Placement, clock tree and global route each repair setup until the slack
+passes that stage's margin, and the later stages repair hold until it
+passes the hold margin. A margin covers what its stage
+cannot see yet, so the setup margins shrink from stage to stage. The
+values were set when the flow was first written, before any layout of
+this block, and have not been fitted to it. The errors they cover belong to
+the kit and the flow, so the values are the same for every block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - ps
+     - stage
+     - covers
+   * - ``margin_setup_place``
+     - 40
+     - placement
+     - Clocks are ideal and wires are estimated without detours. The
+       margin covers the skew of the tree beyond the uncertainty, and the
+       global router's detours around the macros and through the channels.
+   * - ``margin_setup_cts``
+     - 25
+     - clock tree
+     - Clocks are propagated, but wires are still estimated. The margin
+       covers the detours and coupling that global routing adds.
+   * - ``margin_setup_grt``
+     - 15
+     - global route
+     - The difference between the global-route estimate and extraction,
+       which the correlation target bounds at 30 ps on the 500 worst
+       endpoints.
+   * - ``margin_hold``
+     - 10
+     - clock tree, global route and ECO
+     - Flat timing at a top level reads hold 4 to 6 ps worse than the
+       block alone. This figure comes from the sign-off command's notes on
+       other blocks and was not measured here, since the block has no top
+       level in this project.
+
+The worst functional setup slack at the end of each stage is below, from
+the flow's stage reports at SS. Placement, clock tree and global route use
+estimated wires, detailed route and ECO the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin ps
+     - route-c
+     - route-e
+     - route-g
+   * - placement
+     - 40
+     - +34.3
+     - -7.6 (estimate)
+     - +64.2
+   * - clock tree
+     - 25
+     - +6.4
+     - +41.2
+     - +34.6
+   * - global route
+     - 15
+     - +4.5
+     - +45.5
+     - +38.2
+   * - detailed route
+     - none
+     - +93.9
+     - +96.3 (estimate)
+     - +90.8 (estimate)
+   * - ECO, hold repair on extracted wires
+     - setup 0
+     - +27.3
+     - +39.0
+     - +23.3 (estimate)
+   * - sign-off, func SS
+     -
+     - not recorded
+     - not recorded
+     - +57.9 (final-g)
+
+Repair does not always reach the margin. route-e ended placement at
+-7.6 ps and route-c ended the clock tree at +6.4 ps, and both closed at the
+ECO. On route-g the clock arrivals at the ``clk`` registers spread over
+14.7 ps at SS (317.3 to 332.0 ps), and the macros' clock pins arrive 18.5 to
+31.4 ps after the registers' mean (estimate), which is what the placement
+margin has to cover beyond the 26.1 ps setup uncertainty.
+
+The global-route margin rests on a correlation target that is not met. On
+route-b the check's global-route estimate was pessimistic by a median of
+20.8 ps and by up to 67.4 ps at a reverse-map macro's address pin
+(estimate), and on route-f by a median of 50 ps and up to 137.2 ps
+(``correlation`` in signoff/pending). Since the error is pessimistic, the
+15 ps add to it rather than cover it.
+
+For hold, the flow reads +10.4 ps after the ECO of route-g and sign-off
+reads +6.4 ps at FF on the same layout (final-g), so the margin covered
+sign-off's 4.0 ps difference. OpenROAD's own extraction of route-f reads
+-15.7 ps into an SRAM data pin (estimate), which stands in signoff/pending
+as ``route_hold_slack``. A 40 ps hold margin in the ECO (route-d) took
+22,055 delay cells, reached only +14.3 ps and cost 22 ps of setup, and was
+withdrawn.
+
+Two repair settings in the stage scripts are not margins of the library.
+Global route repairs slew and capacitance with 10% in hand, because a
+scan-enable branch placed within its limit ended 5% over it once routed and
+extracted. The ECO repairs hold with a setup margin of 0, so that no hold
+cell takes a path below zero setup slack.
