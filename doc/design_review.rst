@@ -1,14 +1,15 @@
 Carnelian-IRU design review
 ===========================
 
-The plan was reviewed three times, each time from the requirements and the
+The plan was reviewed four times, each time from the requirements and the
 plan alone. The first round worked through the original plan (R1 to R12),
-the second through the plan with its first fixes (C1 to C5), and the third
-through the specification as written here (S1 to S13, M1 to M7). Every
-finding below was shown with a failing case. Except for C5, which is open,
-the fix is now part of the specification or of the interface, and the last
-column names the testbench run, model or layout run that covers it. Bench
-runs are named by their ``+test`` argument.
+the second through the plan with its first fixes (C1 to C5), the third
+through the specification as written here (S1 to S13, M1 to M7), and the
+fourth through the reverse map as redesigned after C5 (C6 to C15). Every
+finding below was shown with a failing case. Except for C5 and C6 to C15,
+which are open, the fix is now part of the specification or of the
+interface, and the last column names the testbench run, model or layout run
+that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -304,3 +305,224 @@ Third review
      - minor
      - It no longer drops them.
      - ``inval`` (table bases changed)
+
+Fourth review
+-------------
+
+The fourth review took the doubly linked chains, the link engine, the chain
+walk and the flush of the specification's Reverse map section, with the
+array port, installs, invalidation, parity and the clear sweep that they
+depend on. Slots are written (way, set). The fixes below are proposed and
+are not yet in the specification, and every run named in the last column is
+still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C6
+     - The link job's check rejects a legal old head. The old head of the
+       new bucket holds first 1 and the bucket in the field that the job
+       replaces, not the job's slot, so every install into an occupied
+       bucket flushes the whole cache. Read as "the old head must be
+       first", the check still fails on a legal reinstall. Slot (2,17) is
+       the newest member of page bucket 40, with next (5,90). Seven
+       installs of other buckets follow into set 17, and the eighth, with
+       no install into bucket 40 in between, is another key of the same
+       page and takes (2,17) again. After the unlink (5,90) is the head,
+       but its word as read still shows previous (2,17) and first 0, and
+       the job flushes.
+     - serious
+     - Check each word against its role, with the unlink's updates merged
+       first. A previous slot's next and a next slot's previous must name
+       the slot, an old head must be first in its bucket, and when the slot
+       is first, its old bucket's head must name it. The walk also checks
+       that each word's previous field names the slot that it came from
+       (the bucket for the first), discarded a cycle later like parity.
+     - ``relink``, to be written: installs into occupied buckets of both
+       classes, the reinstall above, and a victim whose page next is also
+       its host previous, each without a reverse-map parity report, then
+       invalidations of every page and host entry used, after which exactly
+       their keys refetch; pipeline model, to be written, with 3 slots and
+       2 buckets of each class, checking every chain after every job
+   * - C7
+     - Two kills meet at cycle 0 and neither has a place to wait. A page
+       walk kills (2,40) and (5,41) in consecutive steps while a lookup of
+       key X finds bad entry parity in (1,9) and asks for its kill in the
+       same cycle. Cycle 0 takes one kill, and the walk reads on. If the
+       walk's kill is lost, (2,40) keeps the invalidated entry after the
+       wait completes. If the parity kill is lost, X misses, walks and
+       installs a second valid copy of X in set 9. A tag-parity kill in
+       cycle 2 and an entry-parity kill in cycle 4 of two lookups collide
+       in the same way.
+     - serious
+     - Kills from the pipeline wait in a queue with a place for every kill
+       that the lookups in flight can still ask for, and take cycle 0 ahead
+       of the walk. The walk's kill waits in a register, and the walk
+       issues no read while it is full, so it loses one cycle for each
+       parity kill and none otherwise. A wait counts held kills as
+       unwritten, and a configuration's tag sweep starts only after every
+       earlier walk has ended.
+     - ``kill_clash``, to be written: entry-parity and tag-parity injections
+       on keys of other sets, met by a walk that kills at least 8 entries
+       in consecutive steps, with the parity lookup moved over 12 offsets;
+       after the wait every key of the page refetches, and each key with
+       the bad word gives one interrupt from a single refetch
+   * - C8
+     - The queue's room counts installs, but a walk also takes a place in
+       it. Jobs J1 and J2 wait behind a running job, and installs I3 and I4
+       are accepted into the last two places. An invalidation broadcasts and
+       its walk takes the third place. I3 and I4 then write the array with
+       unrelated keys and need places four and five. An accepted install
+       cannot stop, so a job is lost, and its slot holds the new key while
+       its word still links the old buckets. An invalidation of the new key
+       walks its bucket, misses the slot and leaves the entry valid.
+     - serious
+     - The walk takes no place in the queue. At its broadcast it records
+       how many jobs are ahead of it and starts when they have finished,
+       while later jobs wait in the queue. A broadcast that needs a chain
+       walk waits until the previous walk has ended, so at most one walk is
+       pending.
+     - ``link_queue``, to be written: the engine held by a walk over 64
+       entries of one page, two jobs queued and two installs accepted, and
+       a host-entry broadcast at every offset from 3 cycles before to 3
+       after the acceptances; every key installed is then invalidated by
+       page and by host entry, and each refetches
+   * - C9
+     - An install dropped at its array write still queues a job, since the
+       Link engine section has every array write of an install queue one.
+       Slot (3,17) holds key A, linked in page bucket 12. A walk of key B in
+       set 17 is made stale by a broadcast, and its install reaches its
+       array write with (3,17) as the victim and is dropped. Its job unlinks
+       (3,17) from A's chains and links it into B's buckets while the tag
+       still holds A. An invalidation of A's page walks bucket 12, misses
+       the slot, and A survives.
+     - serious
+     - An install dropped in its array write cycle writes no macro, queues
+       no job and gives back its place in the queue.
+     - ``inval`` addition, to be written: key A installed in set 17 with the
+       round-robin pointer on its way, then a walk of key B in set 17 made
+       stale by a broadcast in each cycle from 2 before to 1 after its
+       install's write; A's page and host entry are then invalidated, and
+       A's next MSI must refetch
+   * - C10
+     - Rotation keeps the number of ones, so a signature always has the
+       parity of its bucket. Only 64 signatures occur in a bucket, and each
+       pair of bucket and signature is shared by 8 values of a 16-bit host
+       key, not 4 (h and h XOR 0x3FFF always share it). Extra kills are
+       15/64 for each invalidation, about one refetch in four, not one in
+       eight.
+     - minor
+     - Multiply group i by x to the power i in GF(2^7), with the polynomial
+       x^7 + x + 1, before the XOR. This costs a few XOR gates for each
+       group, and each pair is then shared by exactly 4 host keys.
+     - reference model hash check, to be written: the 65,536 host keys fill
+       each of the 16,384 pairs exactly 4 times
+   * - C11
+     - The Array port section still has the reverse-map macros written only
+       in the array write of an install, a kill or the clear sweep, while
+       the link engine and the flush now write them in their own cycles.
+       Taken literally, an install writes a reverse-map word in a cycle in
+       which the engine may use the same single-port macro. The clear sweep
+       writes reverse-map words with valid 0, a field that they do not
+       have, and the Flush section calls the flush the only sweep of the
+       reverse map.
+     - minor
+     - Array port names the tag and entry macros only. The reverse-map
+       macros are written by the link engine, the flush and the clear
+       sweep, which writes linked 0 with correct parity. The flush is the
+       only sweep of the reverse map apart from the clear sweep.
+     - specification text
+   * - C12
+     - A job takes 5 cycles only when all seven words lie in different ways,
+       which is 2% of jobs with random ways. Counting one more cycle for each
+       further access to one macro, in the reads after the own word and in
+       the writes, the mean is 7.6 cycles and 19% of jobs take 9 or more. At
+       one install every 10 cycles the engine is 76% busy before any walk,
+       and walks of about 19 cycles back up installs once invalidations
+       exceed about one every 80 cycles.
+     - minor
+     - State the mean job time and the share of the engine left for walks.
+       The two old heads, known from the flops, can be read in the cycle of
+       the own word when their ways differ from it.
+     - ``workload`` with invalidations at one every 40, 80 and 160 cycles,
+       to be written, measuring cycles per job and install stall cycles
+   * - C13
+     - The order of a job against a walk is given for jobs queued before and
+       after the broadcast, not in its cycle. An engine that enters a job a
+       cycle after its array write puts the job of an install of key A,
+       written in the cycle before A's broadcast and so neither stale nor
+       compared, beside the walk in the broadcast cycle. If the walk goes
+       first it misses the slot.
+     - minor
+     - Order by the install's array write. A job written before the
+       broadcast cycle is ahead of the walk. One written in that cycle or
+       later may go either side, because a matching install is dropped.
+     - ``inval`` addition, to be written: an install of the invalidated key
+       written 3, 2, 1 and 0 cycles before the broadcast and 1 after, each
+       followed by a wait and an MSI of the key, which must refetch
+   * - C14
+     - The flush completes "an invalidation that meets" it without saying
+       which, and its tag sweep has no place in the order of cycle 0. If the
+       sweep yields to installs and an invalidation broadcast during the
+       flush is completed with it, an install of that key written into a
+       set after the sweep had passed it, and before the broadcast,
+       survives.
+     - minor
+     - The flush completes the invalidation that found the error and the
+       walk pending when it starts. Later broadcasts walk after the flush.
+       Its tag sweep takes cycle 0 after the clear sweep and ahead of every
+       kill and install.
+     - ``parity`` addition, to be written: a reverse-map injection that
+       flushes with a second invalidation pending and a third broadcast
+       during the flush after installs of its key; both keys refetch after
+       the wait
+   * - C15
+     - A killed slot stays in its chains until round robin reuses it, after
+       4.5 installs into its set on average, or 11,500 cycles at one miss
+       every 10 cycles. A host entry with 4 entries that is invalidated and missed
+       again every 1,000 cycles collects about 45 dead slots in its bucket.
+       Each of its walks then takes about 65 steps and 50 kills for 4
+       entries, and the kills of dead slots keep lookups from the array
+       port. Kills still come one a cycle, but entries are found far more
+       slowly.
+     - minor
+     - Prefer a way that the leader's miss saw invalid over the round-robin
+       victim, so that a killed slot usually takes its own key's refetch
+       back into its bucket. Otherwise state this cost beside the chain
+       length.
+     - ``workload`` variant, to be written: 4 keys of one host entry
+       invalidated and missed again every 1,000 cycles under one miss every
+       10 cycles, recording walk steps and kills for each invalidation
+
+The following cases were worked through the reverse map without a fault:
+
+* An install and a kill on one chain in one cycle. The array port takes the
+  kill and the install waits, and the install's job waits for the walk.
+* An install whose victim is the slot that a walk is reading. The walk may
+  kill the new entry, which costs one refetch, and the job later moves the
+  slot to its new buckets.
+* A kill that empties a bucket. A kill unlinks nothing, and the unlink of a
+  bucket's last member copies next valid 0 into the head.
+* A parity error in the middle of a chain. The read issued from the bad
+  word is discarded, the flush kills every way, and the jobs that it
+  discards belong to slots written before its tag sweep.
+* A core reset during a walk or a job. The reset clears the heads and the
+  queue, and the clear sweep empties every word and tag.
+* An install written in the broadcast cycle. A matching key is dropped, and
+  the job of any other key is safe on either side of the walk (C13 gives the
+  order to state).
+* Neighbours shared across the classes, such as a victim whose page next is
+  also its host previous. The updates touch different fields and merge into
+  one write.
+* A full link queue. Installs wait at acceptance, and nothing that a job or
+  a walk waits for needs an install, so the wait cannot close a loop.
+* The head flops (3,072, each valid and an 11-bit slot) and the word's
+  fields (63 bits and parity).
+* Completion of invalidations and waits after a walk or a flush, given C7's
+  rule that held kills count as unwritten.
