@@ -485,8 +485,9 @@ still to be written.
    * - C15
      - A killed slot stays in its chains until round robin reuses it, after
        4.5 installs into its set on average, or 11,500 cycles at one miss
-       every 10 cycles. A host entry with 4 entries that is invalidated and missed
-       again every 1,000 cycles collects about 45 dead slots in its bucket.
+       every 10 cycles. A host entry with 4 entries that is invalidated and
+       missed again every 1,000 cycles collects about 45 dead slots in its
+       bucket.
        Each of its walks then takes about 65 steps and 50 kills for 4
        entries, and the kills of dead slots keep lookups from the array
        port. Kills still come one a cycle, but entries are found far more
