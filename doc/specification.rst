@@ -127,8 +127,9 @@ Clear sweep
 
 The macros are not reset. After each release of the core reset a sweep
 writes row 0 to 255 of all 8 shadow tag macros and all 8 reverse-map macros,
-and rows 0 to 31 of the 4 second-stage tag macros, with valid 0 and correct
-parity, all ways in parallel, one row a cycle. The FIFO is not read and
+and rows 0 to 31 of the 4 second-stage tag macros, with valid 0 in the
+tags, linked 0 in the reverse map and correct parity, all ways in parallel,
+one row a cycle, and every chain head is cleared. The FIFO is not read and
 ``cmd_ready`` is low until the sweep ends. A core reset therefore leaves no
 entry that an invalidation could not reach, and no lookup reads an
 unwritten word.
@@ -181,7 +182,7 @@ interrupt leaves through the same register.
 Array port
 ~~~~~~~~~~
 
-The tag, entry and reverse-map macros of one way are written only in the
+The tag and entry macros of one way are written only in the
 array write cycle of an install, a kill or the clear sweep, which takes
 cycle 1 of the pipeline in place of a lookup. A kill writes valid 0 to the
 tag of any subset of the 8 ways of one set in one cycle. Kills are written
@@ -462,11 +463,14 @@ chain alone.
    * - 63
      - parity
 
-Each class has 128 buckets. Both keys are split into 7-bit groups from bit
-0, the top group padded with zeros. The bucket is the XOR of the groups, and
-the signature is the XOR of the groups each rotated left by its group number
-(group 0 not rotated). For a host entry ``h`` the pair of bucket and
-signature is shared by at most 4 values of ``h``. Each bucket has a head in
+Each class has 128 buckets. Both keys are split into 7-bit groups ``g0``,
+``g1`` and so on from bit 0, the top group padded with zeros. The bucket is
+the XOR of the groups. The signature is the XOR of the products ``gi * x^i``
+in GF(2^7) modulo ``x^7 + x + 1``, so ``g0`` enters as it is and ``g1`` is
+multiplied by ``x``. A rotation in place of the product would keep each
+group's parity, so that the signature would repeat the bucket's parity and
+hold only 6 bits of its own. For a host entry ``h`` each pair of bucket and
+signature is shared by exactly 4 values of ``h``. Each bucket has a head in
 flops, holding valid and the first slot, 12 bits, so 3,072 flops for the
 two classes. The heads and the words are changed only by the link engine
 below, one operation at a time.
@@ -475,12 +479,16 @@ Link engine
 ^^^^^^^^^^^
 
 The array write of an install queues a link job of the slot, its two
-buckets and its two signatures. The queue holds 4 jobs, and an install is
-accepted only while the queue has room for it and for every install already
-accepted. An invalidation walk also waits its turn in this queue, behind
-every job queued before its broadcast, and jobs queued after the broadcast
-wait for the walk. Jobs and walks therefore see the chains as a single
-sequence of whole operations.
+buckets and its two signatures, in the order of the array writes. An
+install that is dropped in its write cycle (stale, or matching the
+broadcast of that cycle) writes nothing and queues no job. The queue holds
+4 jobs, and an install is accepted only while the queue has room for it and
+for every install already accepted and not dropped. A walk takes no place in
+the queue. At its broadcast it records how many jobs are queued, those of
+installs written in the broadcast cycle included, and starts when they have
+finished. Jobs queued later wait until the walk has ended. Commands run in
+order, so at most one walk is pending. Jobs and walks therefore see the
+chains as a single sequence of whole operations.
 
 A job first reads the slot's own word. If it is linked, the job unlinks the
 slot from both of its chains. In each class the previous slot's next field
@@ -498,14 +506,26 @@ slot are merged and applied by one read and one write of its word, whole
 with new parity, since the macros have no write mask. Reads and writes go to
 all 8 macros in parallel, one access per macro a cycle, so a job with its
 neighbours in different ways takes 5 cycles from its read to its last
-write. Each read of a neighbour checks the field that it replaces, which
-must name the job's slot, and its parity.
+write. Neighbours fall in the same way often, and a job takes about 8
+cycles on average (an estimate, from random ways), against one install
+about every 10 cycles under misses.
+
+Every word that a job reads is checked for parity and against its role,
+with the job's earlier updates to the same word merged first. The previous
+slot's next field and the next slot's previous field must name the job's
+slot, an old head must be first in its bucket, and when the job's slot is
+first in a class, the head of its old bucket must name it.
 
 A kill leaves the slot linked. A killed slot stays in its chains until it is
 reused, when its job unlinks it like any other victim. Chains therefore hold
 every slot that was installed since the last clear, valid or not, and
 never a link to a slot that was reused. At 2,048 linked slots a chain holds
-16 on average.
+16 on average. Under misses the cache turns over in about 2,048 installs,
+about 20,000 cycles. A key that is invalidated and refetched again and
+again within that time leaves its killed slots in its buckets, and each
+later walk of those buckets visits them. A host entry of 4 entries
+invalidated every 1,000 cycles, for example, reaches walks of about 65
+steps.
 
 Chain walk
 ^^^^^^^^^^
@@ -515,12 +535,19 @@ head of its bucket in its turn and walks the chain, one reverse-map read a
 cycle. Each visited slot whose signature in the class equals the
 invalidation's is killed, at most one kill a cycle. The next read is issued
 from the raw next field of the word that has just been read, and its result
-is discarded a cycle later if the word's parity fails. The walk ends at a
-slot with next valid 0.
+is discarded a cycle later if the word's parity fails or its previous field
+does not name the slot that the walk came from (first 1 with the bucket, for
+the first slot). The walk ends at a slot with next valid 0.
+
+Kills from the pipeline (tag and entry parity) take cycle 0 ahead of the
+walk's. The walk's kill waits in a register, and the walk issues no read
+while that register is full, so it loses one cycle for each parity kill and
+none otherwise. A wait counts a held kill as unwritten.
 
 A walk kills an entry not built from its key only when that entry's bucket
 and signature both match. With 16 slots in a chain and a 7-bit signature
-that is 15/128, about 0.12 extra kills for each invalidation, about one
+that is 15/128, about 0.12 extra kills for each invalidation (more where
+killed slots have piled up), about one
 refetch in eight invalidations. Killing every slot of the chain instead
 would cost about 15 refetches, or 150 cycles of miss throughput, for every
 invalidation. A walk takes the chain's length in cycles, plus 3 cycles from
@@ -530,17 +557,19 @@ length over the entries of the key in it.
 Flush
 ^^^^^
 
-A parity error in a word read by a job or a walk, a neighbour whose field
-does not name the job's slot, or a walk longer than 2,048 steps means that
-the chains can no longer be trusted. The engine then flushes. It reports the
+A parity error in a word read by a job or a walk, a word that fails its
+role check, or a walk longer than 2,048 steps means that the chains can no
+longer be trusted. The engine then flushes. It reports the
 first bad slot once, discards the jobs queued when it starts, clears every
 head and writes every reverse-map word empty, all 8 macros a row a cycle,
 while a tag sweep kills every shadow way through the array port. The
 discarded jobs' slots were written before the tag sweep started, so the
 sweep kills them. Jobs queued during the flush run after it, on empty
-words. An invalidation that meets a flush is complete when the flush is,
-since every shadow entry has been killed. A flush is the only sweep of the
-reverse map, and follows only an error.
+words. The tag sweep takes cycle 0 one set a cycle, like the sweep of a
+host table configuration. The invalidation whose walk or earlier job met
+the error is complete when the flush is, since every shadow entry has been
+killed. Apart from the clear sweep after reset, a flush is the only sweep of
+the reverse map, and follows only an error.
 
 Wait descriptors
 ~~~~~~~~~~~~~~~~
