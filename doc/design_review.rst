@@ -6,10 +6,11 @@ plan alone. The first round worked through the original plan (R1 to R12),
 the second through the plan with its first fixes (C1 to C5), the third
 through the specification as written here (S1 to S13, M1 to M7), and the
 fourth through the reverse map as redesigned after C5 (C6 to C15). Every
-finding below was shown with a failing case. Except for C5 and C6 to C15,
-which are open, the fix is now part of the specification or of the
-interface, and the last column names the testbench run, model or layout run
-that covers it. Bench runs are named by their ``+test`` argument.
+finding below was shown with a failing case. The fix is now part of the
+specification or of the interface, and the last column names the testbench
+run, model or layout run that covers it. C5 stays open until the redesigned
+reverse map is built and its runs pass, and C6 to C15 until their runs are
+written. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
@@ -312,9 +313,10 @@ Fourth review
 The fourth review took the doubly linked chains, the link engine, the chain
 walk and the flush of the specification's Reverse map section, with the
 array port, installs, invalidation, parity and the clear sweep that they
-depend on. Slots are written (way, set). The fixes below are proposed and
-are not yet in the specification, and every run named in the last column is
-still to be written.
+depend on. Slots are written (way, set). The fixes below were taken into the
+specification as proposed, except C15, for which the specification states
+the cost and the victim choice is unchanged. Every run named in the last
+column is still to be written.
 
 .. list-table::
    :header-rows: 1
