@@ -7,30 +7,140 @@ writes from its root complex on the west edge, sends posted interrupts and
 events to the adjacent interrupt controller from the north edge, reads the
 remapping tables over an AXI4 read port on the east edge and takes
 invalidations and configuration on a command stream on the south edge. The
-outline is about 278 by 214 um. The delivered LEF gives the exact figure,
-which is derived in Carnelian-IRU floorplan, clocking and power, section
-Outline.
+die of route-g is 282.96 by 217.62 um. The floorplan step sizes it from the
+netlist, as Carnelian-IRU floorplan, clocking and power derives in section
+Outline, and the delivered LEF gives the figure of each release.
+
+Figures below name the run that measured them. The routed layout is route-g
+and its sign-off run final-g (runs/final.rst, runs/signoff.csv). The kit's
+SRAM models have a typical view only, so a figure that rests on their
+timing or power is marked as an estimate.
 
 Views
 -----
 
-========= ================================================================
-view      contents
-========= ================================================================
-GDS       the routed block, with the macros' layouts merged
-LEF       outline, pins, routing obstructions and the M9 supply pins
-Liberty   the block's timing model at the slow corner (SS, 0.63 V,
-          100 C) and at the fast corner (FF), for the functional mode
-netlist   the routed gate-level netlist, scan chains included
-SPEF      parasitics extracted from the routed block, for flat timing
-SDC       one file for each mode, ``func`` and ``shift``
-========= ================================================================
+``make handoff`` writes the views of the final layout. Each view is read
+back by a tool other than the one that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents and how it is made
+     - read back by
+   * - GDS
+     - the routed block with the kit's cell layouts merged, the file that
+       sign-off reads
+     - KLayout
+   * - LEF
+     - abstract with the outline, the signal pins, obstructions on M1 to
+       M7 as routed, the VDD and VSS pins, and the keep-out left open on
+       M1 to M4
+     - KLayout
+   * - Liberty
+     - timing model at SS (0.63 V, 100 C) and at FF, in the ``func`` mode,
+       written from the final netlist with extracted parasitics in one
+       session for each corner, from an SDC without ``set_driving_cell``
+     - OpenSTA, with the netlist
+   * - netlist
+     - the routed gate-level netlist with the scan chains, once with the
+       physical-only cells (taps, fill and decap) and once without them
+     - OpenSTA
+   * - SPEF
+     - the parasitics that sign-off extracted, one file for each corner
+     - OpenSTA, with the netlist
+   * - SDC
+     - one stand-alone file for each mode, ``func`` and ``shift``, with
+       the port delays written as numbers for the final tree, and the
+       layout that they belong to named in a comment
+     - OpenSTA, with the netlist
+
+The Liberty model is written from an SDC without ``set_driving_cell``,
+because the timing model otherwise counts the clock port's driver into
+every arc, which makes hold at the top read better than flat timing. Each
+corner has its own session, because with both corners loaded the fast
+model takes the slow clock-to-output delay. The stand-alone SDC gives each
+port delay as a number rather than as a reference to the tree, so that a
+tool without the sign-off command's procedures can read it. Those numbers
+hold for the tree of the layout that the file names, and are written again
+with each layout.
 
 Every functional input is captured by a register and every output is driven
-by one, and no path runs from an input to an output inside the block. No
-port path passes through a macro, so the Liberty arcs do not depend on the
-macros' typical-only timing. For flat timing at the top, the netlist and
-SPEF are read once for each copy's instance path.
+by one. On the netlist of final-g, the timer found no path from a data
+input to an output or to a macro pin, and none from a macro to an output,
+so the Liberty arcs do not depend on the macros' typical-only timing. The
+resets are the exception, given under Resets. For flat timing at the top,
+the netlist and SPEF are read once for each copy's instance path.
+
+Pins
+----
+
+Pins on the north and south edges are on M5, and pins on the east and west
+edges on M6, above the macros, which block M1 to M4. Positions are along the
+edge from the die's lower-left corner, in orientation N.
+
+.. list-table:: Pins of route-g
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge, layer
+     - position um
+     - pins
+   * - intake
+     - ``msi_*``, ``fab_clk``, ``fab_rst_n``
+     - west, M6
+     - y 114.32 to 161.30; the unread ``msi_data[31:16]`` at y 2.06 to
+       3.47 and 214.54 to 214.93
+     - 132
+   * - interrupts, events
+     - ``irq_*``, ``evt_*``
+     - north, M5
+     - x 85.36 to 201.52
+     - 188
+   * - AXI read master
+     - ``axi_*``
+     - east, M6
+     - y 42.00 to 120.98
+     - 217
+   * - command stream
+     - ``cmd_*``
+     - south, M5
+     - x 107.15 to 126.92
+     - 130
+   * - core clock, reset and scan
+     - ``clk``, ``rst_n``, ``scan_*``
+     - south, M5
+     - x 235.02 to 240.88
+     - 35
+
+``clk`` lies at x 235.21 on the south edge and ``fab_clk`` at y 116.37 on the
+west edge. The south pins stay west of the keep-out, which starts at x
+242.96, and the east pins north of it (y 40). The block has 702 signal pins.
+
+Ports and budgets
+-----------------
+
+===================== ============================= ===== ======== ================ =====
+interface             far side                      edge  clock    outside delay    load
+===================== ============================= ===== ======== ================ =====
+intake                the root complex's fabric     west  fab_clk  625 ps (50%)     5 fF
+interrupts, events    the adjacent interrupt        north clk      350 ps           5 fF
+                      controller
+AXI read master       the coherent fabric           east  clk      470 ps           10 fF
+command stream        the command source            south clk      390 ps           5 fF
+scan, chains 0 to 14  the tester                    south clk      50% of period    5 fF
+scan, chain 15        the tester                    south fab_clk  50% of period    5 fF
+===================== ============================= ===== ======== ================ =====
+
+The outside delay is the SoC's share of the period on the far side of the
+port. It counts from the mean clock arrival at the block's registers of the
+port's clock, which the Clocks table gives for each corner. In shift every
+port has 50% of the 10 ns period. Each input is assumed to be driven by
+``BUFx4_ASAP7_75t_R``, and each output loaded as shown. A weaker driver or a
+larger load takes time from the block's side. What each budget leaves
+inside the block is given in Carnelian-IRU floorplan, clocking and power,
+section Port budgets.
 
 Clocks
 ------
@@ -46,10 +156,56 @@ clock       source                      functional shift
 The two clocks are asynchronous, and the block needs no phase or frequency
 relation between them. The intake FIFO is the only data crossing. In shift
 no scan chain crosses between the clocks, so the tester may drive both from
-one source or from two. Port budgets count from the mean clock arrival at
-the block's registers, which the Liberty model gives as the block's clock
-latency. The SoC balances its own registers on the far side of each port
-against that latency.
+one source or from two. Both modes use the same tree.
+
+.. list-table:: Clock tree of route-g
+   :header-rows: 1
+
+   * - figure
+     - ``clk``
+     - ``fab_clk``
+     - run
+   * - mean arrival at the registers, SS
+     - 322.9 ps
+     - 196.8 ps
+     - final-g
+   * - mean arrival at the registers, TT
+     - 243.9 ps
+     - 145.4 ps
+     - final-g
+   * - mean arrival at the registers, FF
+     - 199.9 ps
+     - 116.8 ps
+     - final-g
+   * - arrival range at the registers, SS
+     - 317.3 to 332.0 ps (23,955 pins)
+     - 195.6 to 200.2 ps (476 pins)
+     - route-g
+   * - arrival range at the registers, FF
+     - 193.0 to 207.8 ps
+     - 113.9 to 120.9 ps
+     - route-g
+   * - port registers, furthest from the mean
+     - 5.8 ps at SS, 7.6 ps at FF (635 registers)
+     - 3.8 ps at SS, 4.9 ps at FF (470 registers)
+     - final-g
+   * - macro clock pins after the registers' mean, SS (estimate)
+     - 18.5 to 31.4 ps
+     -
+     - route-g
+   * - clock skew
+     - 16.9 ps
+     -
+     - final-g
+   * - worst slew at a clock pin, TT
+     - 32.0 ps (limit 60)
+     -
+     - final-g
+
+The mean arrival is the block's insertion delay, and the port budgets count
+from it. The SoC balances its own registers on the far side of each port
+against it. The route-g rows are the flow's clock report on the router's
+extraction, and the final-g rows are sign-off's on its own extraction.
 
 Resets
 ------
@@ -66,65 +222,48 @@ it, and ``msi_ready`` stays low until then. The root complex must therefore
 treat ``rst_n`` as a reset of its intake port, even when ``fab_rst_n`` stays
 high.
 
-Either pin may be asserted and released at any time relative to either
-clock. Each reset must last at least 4 cycles of ``clk`` and 4 cycles of
-``fab_clk`` with both clocks running, which at the functional frequencies is
-5 ns, set by ``fab_clk``. The same length serves when both are asserted.
-After each release of ``rst_n`` the block clears its arrays, and it accepts
-the first command at most 300 ``clk`` cycles later. The outcomes of each
-reset are given in Carnelian-IRU interface, section Reset and first access,
-and the derivation of the lengths in Carnelian-IRU specification, section
-Resets.
+.. list-table::
+   :header-rows: 1
 
-Supply
-------
+   * - reset
+     - minimum length
+     - effect when asserted alone
+   * - ``rst_n``
+     - 4 cycles of ``clk`` and 4 of ``fab_clk``, both clocks running
+     - clears the core domain, empties the intake FIFO, forgets the AXI
+       reads in flight, and starts a clear sweep of the arrays at its
+       release
+   * - ``fab_rst_n``
+     - 4 cycles of ``fab_clk`` and 4 of ``clk``, both clocks running
+     - empties the intake FIFO; MSIs already read complete normally
+   * - both
+     - the longer of the two
+     - as ``rst_n``
 
-The block has one supply, VDD and VSS, with no power domains or switches.
-Its supply pins are the M9 mesh. The design assumes that VDD and VSS enter
-from the SoC's bump array at M9, with feed points on a 40 um pitch for each
-rail over the whole block. The block's static IR drop is at most 3% of the
-supply on each rail, counted from those feed points. Any drop in the bumps,
-the package or an SoC grid above them is outside that figure and must be
-budgeted by the SoC.
+At the functional frequencies the minimum length is 5 ns, set by
+``fab_clk``. Either pin may be asserted and released at any time relative
+to either clock. After each release of ``rst_n`` the block clears its
+arrays, and it accepts the first command at most 300 ``clk`` cycles later.
+The four-state reset simulation saw ``cmd_ready`` rise 260 cycles after the
+release (runs/sims.rst). The outcomes of each reset are given in
+Carnelian-IRU interface, section Reset and first access, and the derivation
+of the lengths in Carnelian-IRU specification, section Resets.
 
-The macro power in the IR analysis is assumed at 2 mW for each 256-word
-macro and 0.8 mW for each smaller one, 56 mW a copy, because the kit's SRAM
-models give typical figures only.
+A reset takes effect at the outputs as soon as the pin falls, through the
+asynchronous clear of the reset synchronizers. These paths are not clocked,
+and the block's constraints time them only to the synchronizers. The timer
+measured them at SS on the netlist and extraction of final-g.
 
-The block uses every layer from M1 to M9, so SoC wires route around it.
+.. list-table:: From reset assertion to the outputs, SS
+   :header-rows: 1
 
-Process monitor keep-out
-------------------------
-
-A 40 by 40 um square at the southeast corner of the block is kept for the
-die's process monitor. The block places no instance and routes no signal on
-M1 to M4 there, and its LEF leaves those layers of the square open. Block
-signals on M5 to M7 and the power straps and mesh above M4 cross the
-square, so the monitor and its wires must stay on M1 to M4. They reach it
-across the south or east edge of the block, where no block pin lies within
-the square. Every copy has the keep-out.
-
-Ports and budgets
------------------
-
-=================== ============================= ===== ================ =====
-interface           far side                      edge  outside delay    load
-=================== ============================= ===== ================ =====
-intake              the root complex's fabric     west  625 ps           5 fF
-interrupts, events  the adjacent interrupt        north 350 ps           5 fF
-                    controller
-AXI read master     the coherent fabric           east  470 ps           10 fF
-command stream      the command source            south 390 ps           5 fF
-scan                the tester                    south 50% of period    5 fF
-=================== ============================= ===== ================ =====
-
-The outside delay is the SoC's share of the period on the far side of the
-port, counted from the mean clock arrival at the block's registers. In
-shift every port has 50% of the 10 ns period. Each input is assumed to be
-driven by ``BUFx4_ASAP7_75t_R``, and each output loaded as shown. A weaker
-driver or a larger load takes time from the block's side. What each budget
-leaves inside the block is given in Carnelian-IRU floorplan, clocking and
-power, section Port budgets.
+   * - pin
+     - output low after
+   * - ``rst_n``
+     - ``cmd_ready`` 464 ps, ``axi_rready`` 498 ps, ``axi_arvalid`` 500
+       ps, ``evt_valid`` 586 ps, ``irq_valid`` 620 ps, ``msi_ready`` 721 ps
+   * - ``fab_rst_n``
+     - ``msi_ready`` 323 ps
 
 AXI read port
 -------------
@@ -142,16 +281,118 @@ field             value   meaning
 ``axi_arsize``    4       16 bytes
 ``axi_arburst``   1       INCR
 ``axi_arcache``   4'b0010 normal, non-cacheable, non-bufferable
-``axi_arprot``    3'b010  privileged, non-secure, data
+``axi_arprot``    3'b010  unprivileged, non-secure, data
 ================= ======= ====================================================
 
-``axi_arid`` is the number of the walk, below ``WALK_ENTRIES`` (64 planned).
-Each ID has at most one read outstanding, and up to ``WALK_ENTRIES`` reads
-may be outstanding together. Beats may return in any order between IDs.
-Every beat must have ``axi_rlast`` high, and SLVERR or DECERR ends the walk
-with a fault record. The miss throughput was sized for a read latency of
-300 core cycles. The four copies use the same ID values, so the
-interconnect must extend the ID to tell them apart.
+``axi_arid`` is the number of the walk, below ``WALK_ENTRIES`` (59 in this
+build). Each ID has at most one read outstanding, and up to
+``WALK_ENTRIES`` reads may be outstanding together. Beats may return in any
+order between IDs. Every beat must have ``axi_rlast`` high, and SLVERR or
+DECERR ends the walk with a fault record. The miss throughput was sized for
+a read latency of 300 core cycles. The four copies use the same ID values,
+so the interconnect must extend the ID to tell them apart.
+
+Scan
+----
+
+================= ===== ======================================================
+port              width use
+================= ===== ======================================================
+``scan_en``       1     shift enable, 1 in shift and 0 in functional operation
+``scan_in``       16    chain inputs, bit 15 for the ``fab_clk`` chain
+``scan_out``      16    chain outputs, bit 15 for the ``fab_clk`` chain
+================= ===== ======================================================
+
+Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``fab_clk``. In shift
+``scan_en`` is 1, both resets are held high, and every clock gate passes its
+clock. Synchronizer stages and the macros are not in the chains. For
+power-on test of the arrays, a configuration packet can force a parity
+error, as given in Carnelian-IRU interface, section Commands.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``clk``
+     - 1,593
+     - inverted
+   * - 1 to 14
+     - ``clk``
+     - 1,594 each
+     - true
+   * - 15
+     - ``fab_clk``
+     - 464
+     - true
+
+The lengths are those of route-g's stitch, 24 flops are left out as
+synchronizer stages, and one load takes at most 1,594 shift cycles, 15.9 us
+at 100 MHz. The polarity is that which the scan shift simulation traced on
+route-f. The netlist gives the order of each chain.
+
+Supply and static drop
+----------------------
+
+The block has one supply, VDD and VSS, with no power domains or switches.
+Its supply pins are the M9 straps, 2 um wide and vertical, one pair every
+8 um with VDD and VSS 4 um apart, over the whole core. M8 runs horizontal
+straps of 1.6 um below them. The block uses every layer from M1 to M9, so
+SoC wires route around it.
+
+The design assumes that VDD and VSS enter from the SoC's bump array at M9,
+with feed points on a 40 um pitch for each rail, each VSS point half a
+pitch north of a VDD point and 4 um east of it. On the die of route-g that
+gives 35 VDD and 42 VSS points, listed in signoff/iru.power.toml. The
+block's static drop is counted from those points, which sign-off takes as
+ideal supplies.
+
+.. list-table:: Static drop of route-g, at 0.7 V on the workload's power (estimate)
+   :header-rows: 1
+
+   * - rail
+     - feed points
+     - worst drop
+     - at
+     - run
+   * - VDD
+     - 35
+     - 1.37% (9.56 mV)
+     - ``u_lookup.g_way[2].u_tag.u_macro``
+     - final-g
+   * - VSS
+     - 42
+     - 1.09% (7.65 mV)
+     - ``u_walker.g_way[2].u_s2data.u_macro``
+     - final-g
+
+The workload drew 115.9 mW, of which 77.9 mW in the macros. The macro power
+is the kit's Liberty power plus 2 mW for each 256-word macro and 0.8 mW for
+each smaller one, because the kit's SRAM models give typical figures only,
+so the drop is an estimate.
+
+The specification gives the block 3% of the supply on each rail, counted
+from the feed points. In the chip the drops of the levels add, so the SoC
+must budget its bumps, package and any grid above the block within the
+chip's total less this 3%. The chip should budget against the 3% rather
+than the measured drop, since the measured one rests on estimated macro
+power and will change with each layout.
+
+Process monitor keep-out
+------------------------
+
+A 40 by 40 um square at the southeast corner of the block is kept for the
+die's process monitor. The block places no instance and routes no signal on
+M1 to M4 there, and its LEF leaves those layers of the square open. Block
+signals on M5 to M7 and the power straps and mesh above M4 cross the
+square, so the monitor and its wires must stay on M1 to M4. They reach it
+across the south or east edge of the block, where no block pin lies within
+the square. Every copy has the keep-out. On route-g, 12 wire segments on M5,
+12 on M6 and 3 on M7 of block signals cross the square, and none on M1 to
+M4.
 
 Four copies
 -----------
@@ -168,21 +409,18 @@ The views describe the block in orientation N. A copy placed in FN, S or FS
 keeps its macros in legal orientations, and its pin edges and keep-out move
 with it.
 
-Scan
-----
+What was not checked
+--------------------
 
-================= ===== ======================================================
-port              width use
-================= ===== ======================================================
-``scan_en``       1     shift enable, 1 in shift and 0 in functional operation
-``scan_in``       16    chain inputs, bit 15 for the ``fab_clk`` chain
-``scan_out``      16    chain outputs, bit 15 for the ``fab_clk`` chain
-================= ===== ======================================================
-
-Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``fab_clk``. No chain
-is longer than 2,000 flops, so one load takes at most 2,000 shift cycles,
-20 us at 100 MHz. The netlist gives the order and length of each chain. In
-shift ``scan_en`` is 1, both resets are held high, and every clock gate
-passes its clock. Synchronizer stages and the macros are not in the chains.
-For power-on test of the arrays, a configuration packet can force a parity
-error, as given in Carnelian-IRU interface, section Commands.
+* No top level was built, so the views were not timed in a chip, and flat
+  timing across the boundary was not run.
+* The reset assertion paths to the outputs were measured once with the
+  timer and are not part of the block's timing model.
+* The count of wires over the keep-out was made once on route-g. The flow
+  sets routing obstructions on M1 to M4 there, and the layout checks of CI
+  confirm them at floorplan and placement, but no script checks the routed
+  wires.
+* The SoC's drop above the feed points, and the drop with the bumps at
+  other places, were not analysed.
+* The macro timing and power rest on the kit's typical-only models, which
+  stand in at both corners.
