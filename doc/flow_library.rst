@@ -223,8 +223,8 @@ Every pattern names all three thresholds unless a threshold is given.
 The clock tree of route-g was traced from ``clk`` and ``fab_clk`` through
 its buffers and gates in the final netlist. It holds 1,701 buffers, all
 LVT from ``BUFx4`` to ``BUFx24``, no inverter, and 383 clock gates from
-``ICGx2`` to ``ICGx8DC``. Hold repair left 4,315 delay cells (``HB1xp67``
-to ``HB3xp67``). No script of the project repeats this count.
+``ICGx2`` to ``ICGx8DC``. Hold repair left 4,316 delay cells (``HB1xp67``
+to ``HB4xp67``). No script of the project repeats this count.
 
 Stage margins
 -------------
