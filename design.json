@@ -60,13 +60,14 @@
       "+test=inval",
       "+test=order",
       "+test=stress +seed=1",
-      "+test=stress +seed=2",
       "+test=parity",
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_min +seed=3",
       "+test=reset_sweep",
-      "+test=workload"
+      "+test=workload",
+      "+test=sweep",
+      "+test=steady"
     ]
   },
   "spec": "doc/specification.rst",

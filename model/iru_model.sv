@@ -105,6 +105,10 @@ package iru_model_pkg;
     real         last_completion_ns;
     real         reset_grace_until;
 
+    // keys {did, index} of the interrupts in the order they were taken
+    logic        record_irq_keys;
+    logic [31:0] irq_keys[$];
+
     function new();
       config_rec_t empty;
       empty.ver = 0;
@@ -390,6 +394,8 @@ package iru_model_pkg;
         for (int unsigned v = floor_ver; v <= cur_ver; v++) begin
           o = outcome(pend[i].did, pend[i].index, pend[i].rid, v);
           if (o.is_irq && o.irq == x) begin
+            if (record_irq_keys)
+              irq_keys.push_back({pend[i].did, pend[i].index});
             pend.delete(i);
             irqs++;
             return;

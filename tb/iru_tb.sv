@@ -102,8 +102,10 @@ module iru_tb;
 
   iru_model model = new();
 
-  // cycles of an invalidation besides one for each slot its chain visits
+  // cycles of an invalidation on a quiet engine besides one for each slot of
+  // its chain; a second-stage drop takes two more
   localparam int INVAL_FIXED = 9;
+  localparam int INVAL_FIXED_DROP = 11;
 
   string test_name = "lookup";
   int    seed = 1;
@@ -789,13 +791,49 @@ module iru_tb;
     return {high, set ^ did[15:8] ^ did[7:0] ^ high};
   endfunction
 
-  // reverse-map bucket of a guest-page key {did, P} or a host index
-  function automatic logic [5:0] bucket_of(logic [35:0] key);
-    logic [5:0] b;
+  // reverse-map bucket and signature of a page key {did, P} or a host index
+
+  // times x in GF(2^7) modulo x^7 + x + 1
+  function automatic logic [6:0] times_x(logic [6:0] v);
+    return {v[5:0], 1'b0} ^ (v[6] ? 7'h03 : 7'h00);
+  endfunction
+
+  function automatic logic [6:0] rmap_bucket(logic [35:0] key);
+    logic [41:0] padded;
+    logic [6:0]  b;
+    padded = {6'h0, key};
     b = '0;
     for (int g = 0; g < 6; g++)
-      b ^= key[g * 6 +: 6];
+      b ^= padded[g * 7 +: 7];
     return b;
+  endfunction
+
+  function automatic logic [6:0] rmap_signature(logic [35:0] key);
+    logic [41:0] padded;
+    logic [6:0]  s;
+    logic [6:0]  term;
+    padded = {6'h0, key};
+    s = '0;
+    for (int g = 0; g < 6; g++) begin
+      term = padded[g * 7 +: 7];
+      for (int i = 0; i < g; i++)
+        term = times_x(term);
+      s ^= term;
+    end
+    return s;
+  endfunction
+
+  // the keys of an entry in each class, for guest words whose virtual CPU is the index
+  function automatic logic [35:0] page_key(int slot, logic [15:0] index);
+    return {dom_did[slot], page_of(slot, index)};
+  endfunction
+
+  function automatic logic [35:0] host_key(int slot, logic [15:0] index);
+    return {20'h0, slot[3:0], index[11:0]};
+  endfunction
+
+  function automatic logic [35:0] class_key(int kind, int slot, logic [15:0] index);
+    return kind == 2 ? host_key(slot, index) : page_key(slot, index);
   endfunction
 
   // waiting
@@ -1862,12 +1900,38 @@ module iru_tb;
     cycles(20);
   endtask
 
+  // whether neither bucket of a key holds one of the keys {slot, index} given
+  function automatic logic apart(int slot, logic [15:0] index, logic [31:0] codes[$]);
+    foreach (codes[i]) begin
+      if (rmap_bucket(page_key(slot, index)) == rmap_bucket(page_key(int'(codes[i][31:16]), codes[i][15:0])))
+        return 1'b0;
+      if (rmap_bucket(host_key(slot, index)) == rmap_bucket(host_key(int'(codes[i][31:16]), codes[i][15:0])))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // after a flush every entry misses, whatever its buckets
+  task automatic flush_lookups(logic [31:0] codes[$], string what);
+    int reads0[$];
+    foreach (codes[i])
+      reads0.push_back(ar_count(guest_addr(int'(codes[i][31:16]), codes[i][15:0])));
+    foreach (codes[i])
+      send_key(int'(codes[i][31:16]), codes[i][15:0]);
+    drain(what);
+    foreach (codes[i])
+      if (ar_count(guest_addr(int'(codes[i][31:16]), codes[i][15:0])) != reads0[i] + 1)
+        model.error($sformatf("%s: key %h was read %0d times after it, expected once", what, codes[i],
+                              ar_count(guest_addr(int'(codes[i][31:16]), codes[i][15:0])) - reads0[i]));
+  endtask
+
   task automatic test_parity();
     logic [15:0] did0;
     logic [15:0] key;
     int          walk;
     logic [7:0]  high_set;
     int          high_way;
+    logic [31:0] linked[$];
 
     standard_domains(2);
     populate(0, 0, 2048);
@@ -1876,6 +1940,128 @@ module iru_tb;
     did0 = dom_did[0];
     lat_min = 20;
     lat_max = 40;
+
+    // The reverse map comes first, while every chain is empty. The ways of
+    // one set are learned from a tag report, since replacement is round
+    // robin, so that a corrupt reverse-map word can be put in way 5, 6 or 7.
+    high_set = 8'h3c;
+    begin
+      logic [15:0] did1;
+      logic [7:0]  set;
+      int          pointer;
+      int          fillers;
+      int          high;
+      logic [15:0] target;
+      did1 = dom_did[1];
+      set = high_set;
+      key = index_in_set(did1, set, 8'h00);
+      arm(0);
+      install(1, key, 1);
+      model.expect_parity(0, set, 8);
+      send_key(1, key);
+      drain("lookup of a bad tag, for its way");
+      linked.push_back({16'd1, key});
+      pointer = (model.parity_last_way + 2) % 8;
+      fillers = pointer >= 5 ? 0 : 5 - pointer;
+      for (int i = 1; i <= fillers; i++) begin
+        install(1, index_in_set(did1, set, 8'(i)), 1);
+        linked.push_back({16'd1, index_in_set(did1, set, 8'(i))});
+      end
+      high_way = (pointer + fillers) % 8;
+
+      // Both buckets of the target are empty, so the corrupt word is its own,
+      // the only reverse-map write of its install. The chain walk of its page
+      // then meets the word and flushes: one report that names the slot, and
+      // every entry killed, those of other buckets included.
+      high = fillers + 1;
+      target = index_in_set(did1, set, 8'(high));
+      while (!apart(1, target, linked)) begin
+        high++;
+        target = index_in_set(did1, set, 8'(high));
+      end
+      populate(1, target, 1);
+      arm(5);
+      install(1, target, 1);
+      model.expect_parity(5, set, 8, high_way);
+      void'(kind_change(1, 1, target));
+      void'(cmd_wait());
+      wait_commands();
+      linked.push_back({16'd1, target});
+      flush_lookups(linked, "a flush by a chain walk");
+
+      // a link job that reads a corrupt neighbour flushes without an invalidation
+      begin
+        logic [15:0] first;
+        logic [15:0] second;
+        first = index_in_set(did0, 8'h50, 8'h40);
+        while (!apart(0, first, linked))
+          first = first + 16'h0100;
+        second = first ^ 16'h0001;
+        populate(0, first, 1);
+        populate(0, second, 1);
+        arm(5);
+        install(0, first, 1);
+        model.expect_parity(5, set_of(did0, first), 8);
+        install(0, second, 1);
+        linked.push_back({16'd0, first});
+        linked.push_back({16'd0, second});
+        flush_lookups(linked, "a flush by a link job");
+      end
+    end
+
+    // A walk installs into the bucket of a chain walk that a corrupt word
+    // sent to a flush. Its link job runs after the flush, so an invalidation
+    // of the new entry must reach it.
+    begin
+      int kept;
+      kept = 0;
+      for (int round = 0; round < 4; round++) begin
+        logic [15:0] swept;
+        logic [15:0] fresh;
+        logic [19:0] swept_page;
+        logic [19:0] fresh_page;
+        int          reads0;
+        swept = 16'h2000 + 16'(round * 256);
+        while (!apart(0, swept, linked))
+          swept = swept + 16'h0010;
+        swept_page = page_of(0, swept);
+        fresh_page = swept_page + 20'd1;
+        while (rmap_bucket({did0, fresh_page}) != rmap_bucket({did0, swept_page}))
+          fresh_page++;
+        // a low set, so that the tag sweep has passed it before the install
+        fresh = index_in_set(did0, 8'(2 + round), 8'(fresh_page - dom_gtb[0]));
+        populate(0, swept, 1);
+        populate(0, fresh, 1);
+        arm(5);
+        send_key(0, swept);
+        drain("install with a corrupt reverse-map word");
+        model.expect_parity(5, set_of(did0, swept), 8);
+        model.bump();
+        change_page_guests(0, swept_page);
+        cmd_inval(1, did0, swept_page);
+        cycles(round * 25);
+        send_key(0, fresh);
+        void'(cmd_wait());
+        wait_commands();
+        drain("install during a flush");
+        reads0 = ar_count(guest_addr(0, fresh));
+        send_key(0, fresh);
+        drain("lookup of an entry installed during a flush");
+        if (ar_count(guest_addr(0, fresh)) == reads0)
+          kept++;
+        void'(kind_change(1, 0, fresh));
+        void'(cmd_wait());
+        wait_commands();
+        reads0 = ar_count(guest_addr(0, fresh));
+        send_key(0, fresh);
+        drain("after an invalidation of an entry installed during a flush");
+        check_reads("invalidation of an entry installed during a flush", guest_addr(0, fresh), reads0 + 1);
+        linked.delete();
+        linked.push_back({16'd0, fresh});
+      end
+      $display("entries installed during a flush and kept by it: %0d of 4", kept);
+    end
+
     install(0, 0, 16);
 
     // a bad tag, written by an install or by a kill, beside a live key of the same set
@@ -1891,7 +2077,7 @@ module iru_tb;
       high = 8'h05;
       bad = index_in_set(did1, set, high);
       // the kill must not reach the live key through a shared host-entry bucket
-      while (bucket_of({20'h0, 4'd1, bad[11:0]}) == bucket_of({20'h0, 4'd1, live[11:0]})) begin
+      while (rmap_bucket(host_key(1, bad)) == rmap_bucket(host_key(1, live))) begin
         high++;
         bad = index_in_set(did1, set, high);
       end
@@ -2017,93 +2203,6 @@ module iru_tb;
     lat_min = 20;
     lat_max = 40;
 
-    // The ways of one set are learned from a tag report, since replacement
-    // is round robin, and the reverse-map word of way 5, 6 or 7 is then
-    // written bad. The sweep of the next section must name that way.
-    high_set = 8'h3c;
-    begin
-      logic [15:0] did1;
-      logic [7:0]  set;
-      int          pointer;
-      int          fillers;
-      did1 = dom_did[1];
-      set = high_set;
-      key = index_in_set(did1, set, 8'h00);
-      arm(0);
-      install(1, key, 1);
-      model.expect_parity(0, set, 8);
-      send_key(1, key);
-      drain("lookup of a bad tag, for its way");
-      pointer = (model.parity_last_way + 2) % 8;
-      fillers = pointer >= 5 ? 0 : 5 - pointer;
-      for (int i = 1; i <= fillers; i++)
-        install(1, index_in_set(did1, set, 8'(i)), 1);
-      arm(5);
-      install(1, index_in_set(did1, set, 8'(fillers + 1)), 1);
-      high_way = (pointer + fillers) % 8;
-    end
-
-    // reverse map: the invalidation falls back and still kills
-    key = 16'd1300;
-    arm(5);
-    send_key(0, key);
-    drain("install with a corrupt reverse-map word");
-    model.expect_parity(5, set_of(did0, key), 8);
-    model.expect_parity(5, high_set, 8, high_way);
-    void'(kind_change(1, 0, key));
-    void'(cmd_wait());
-    wait_commands();
-    send_key(0, key, 2);
-    drain("after an invalidation through a corrupt word");
-
-    // a walk installs into the bucket of a sweep that a corrupt reverse-map
-    // word forced; an invalidation of the new entry must still reach it
-    begin
-      int kept;
-      kept = 0;
-      for (int round = 0; round < 4; round++) begin
-        logic [15:0] swept;
-        logic [15:0] fresh;
-        logic [19:0] swept_page;
-        logic [19:0] fresh_page;
-        int          reads0;
-        swept = 16'h2000 + 16'(round * 256);
-        swept_page = page_of(0, swept);
-        fresh_page = swept_page + 20'd1;
-        while (bucket_of({did0, fresh_page}) != bucket_of({did0, swept_page}))
-          fresh_page++;
-        // a low set, so that the sweep has passed it before the install
-        fresh = index_in_set(did0, 8'(2 + round), 8'(fresh_page - dom_gtb[0]));
-        populate(0, swept, 1);
-        populate(0, fresh, 1);
-        arm(5);
-        send_key(0, swept);
-        drain("install with a corrupt reverse-map word");
-        model.expect_parity(5, set_of(did0, swept), 8);
-        model.bump();
-        change_page_guests(0, swept_page);
-        cmd_inval(1, did0, swept_page);
-        cycles(round * 25);
-        send_key(0, fresh);
-        void'(cmd_wait());
-        wait_commands();
-        drain("install during a sweep");
-        reads0 = ar_count(guest_addr(0, fresh));
-        send_key(0, fresh);
-        drain("lookup of an entry installed during a sweep");
-        if (ar_count(guest_addr(0, fresh)) == reads0)
-          kept++;
-        void'(kind_change(1, 0, fresh));
-        void'(cmd_wait());
-        wait_commands();
-        reads0 = ar_count(guest_addr(0, fresh));
-        send_key(0, fresh);
-        drain("after an invalidation of an entry installed during a sweep");
-        check_reads("invalidation of an entry installed during a sweep", guest_addr(0, fresh), reads0 + 1);
-      end
-      $display("entries installed during a sweep and kept by it: %0d of 4", kept);
-    end
-
     // a second injection replaces the first
     key = 16'd1500;
     arm(0);
@@ -2198,40 +2297,42 @@ module iru_tb;
       wait_commands();
       drain("after the core reset");
 
-      // The reset cleared every chain head. One key in each of 64 guest
-      // pages, which fall into the 64 page buckets, is installed and changed,
-      // and each page's invalidation must reach its key within a chain's time.
+      // The reset cleared every chain head and word. One key in each of 128
+      // guest pages, which fall into the 128 page buckets, is installed and
+      // changed, and each page's invalidation must reach its key within the
+      // time of its chain, which holds that key and, for page 0, the first
+      // MSI's key as well.
       if (round == 0) begin
         int     first;
         longint span;
         longint worst;
         lat_min = 10;
         lat_max = 10;
-        for (int p = 0; p < 64; p++) begin
+        for (int p = 0; p < 128; p++) begin
           populate(0, 16'(p * 256 + 7), 1);
           send_key(0, 16'(p * 256 + 7));
         end
         drain("one key in each page bucket");
         model.bump();
-        for (int p = 0; p < 64; p++) begin
+        for (int p = 0; p < 128; p++) begin
           key_gen[{16'h0, 16'(p * 256 + 7)}]++;
           put_guest(0, 16'(p * 256 + 7));
         end
         first = cmd_sent + 1;
-        for (int p = 0; p < 64; p++)
+        for (int p = 0; p < 128; p++)
           cmd_inval(1, did0, page_of(0, 16'(p * 256)));
         void'(cmd_wait());
         wait_commands();
         worst = 0;
-        for (int p = 0; p < 64; p++) begin
+        for (int p = 0; p < 128; p++) begin
           span = cmd_accept_at[first + p + 1] - cmd_accept_at[first + p];
           if (span > worst)
             worst = span;
         end
         $display("longest page invalidation after the reset: %0d cycles", worst);
-        if (worst > INVAL_FIXED + 64)
-          model.error($sformatf("a page invalidation after the reset took %0d cycles, more than a chain of 64", worst));
-        for (int p = 0; p < 64; p++)
+        if (worst > INVAL_FIXED + 2)
+          model.error($sformatf("a page invalidation after the reset took %0d cycles, over %0d + 2 slots", worst, INVAL_FIXED));
+        for (int p = 0; p < 128; p++)
           send_key(0, 16'(p * 256 + 7));
         drain("one key in each page bucket after its invalidation");
         lat_min = 40;
@@ -2469,7 +2570,7 @@ module iru_tb;
     $display("FIGURE walk_entries %0d", outstanding_max);
   endtask
 
-  // steady-state invalidation: a chain that passes a reused slot
+  // a fresh chain and a chain that passed a reused slot, each timed
 
   task automatic lookups_missing(logic [15:0] keys[$], output int missing);
     int reads0[$];
@@ -2496,8 +2597,6 @@ module iru_tb;
     longint      span;
     int          kills;
     int          missing;
-    logic        swept;
-    real         per_kill;
 
     standard_domains(1);
     bring_up();
@@ -2515,16 +2614,16 @@ module iru_tb;
     drain("fresh chain");
     timed_inval(1, did0, fresh_page, 16'h0, span);
     lookups_missing(fresh, kills);
-    per_kill = real'(span) / real'(kills > 0 ? kills : 1);
     $display("fresh chain: %0d cycles, %0d kills", span, kills);
-    $display("FIGURE inval_fresh_cycles_per_kill %0.2f", per_kill);
+    $display("FIGURE fresh_chain_cycles %0d", span);
     if (kills != 8)
       model.error($sformatf("an invalidation of a page with 8 entries killed %0d", kills));
-    if (real'(span) > INVAL_FIXED + 1.25 * kills)
-      model.error($sformatf("a fresh chain of %0d kills took %0d cycles", kills, span));
+    if (span > INVAL_FIXED + 8)
+      model.error($sformatf("a fresh chain of 8 slots took %0d cycles, over %0d + 8", span, INVAL_FIXED));
 
     // a worn chain: a witness key, then eight keys of the same page; the set
-    // of the first of them is then turned over, so that its slot is reused
+    // of the first of them is then turned over by keys of other buckets, so
+    // that its slot is reused and leaves the chain
     worn_page = page_of(0, 16'h2000);
     witness = 16'h2040;
     populate(0, witness, 1);
@@ -2541,7 +2640,7 @@ module iru_tb;
     for (int high = 8'h30; turnover.size() < 8; high++) begin
       logic [15:0] index;
       index = index_in_set(did0, reused_set, 8'(high));
-      if (bucket_of({did0, page_of(0, index)}) != bucket_of({did0, worn_page})) begin
+      if (rmap_bucket(page_key(0, index)) != rmap_bucket(page_key(0, 16'h2000))) begin
         turnover.push_back(index);
         populate(0, index, 1);
         send_key(0, index);
@@ -2549,27 +2648,399 @@ module iru_tb;
     end
     drain("turnover of one set");
 
-    // The witness sits behind the reused slot, so only a sweep reaches it.
-    // Keys of the turned-over set are in other buckets and must survive.
+    // The chain runs through seven of the eight keys to the witness, eight
+    // slots. Keys of the turned-over set are in other buckets and must survive.
     timed_inval(1, did0, worn_page, 16'h0, span);
     worn.delete(0);
     lookups_missing(worn, kills);
     lookups_missing('{witness}, missing);
-    swept = missing != 0;
+    if (missing == 0)
+      model.error("the witness behind the reused slot survived the invalidation of its page");
     kills += missing;
     lookups_missing(turnover, missing);
     if (missing != 0)
       model.error($sformatf("%0d entries of other buckets were killed", missing));
     kills += missing;
-    per_kill = real'(span) / real'(kills > 0 ? kills : 1);
-    $display("worn chain: %0d cycles, %0d kills, %0s", span, kills, swept ? "swept" : "no sweep");
-    $display("FIGURE inval_cycles %0d", span);
-    $display("FIGURE inval_kills %0d", kills);
-    $display("FIGURE inval_swept %0d", swept);
-    $display("FIGURE inval_cycles_per_kill %0.2f", per_kill);
-    if (real'(span) > INVAL_FIXED + 1.25 * kills)
-      model.error($sformatf("invalidation of a worn chain took %0d cycles for %0d kills, over %0d + 1.25 per kill",
-                            span, kills, INVAL_FIXED));
+    $display("worn chain: %0d cycles, %0d kills", span, kills);
+    $display("FIGURE reused_chain_cycles %0d", span);
+    $display("FIGURE reused_chain_kills %0d", kills);
+    $display("FIGURE reused_chain_cycles_per_kill %0.2f", real'(span) / real'(kills > 0 ? kills : 1));
+    if (kills != 8)
+      model.error($sformatf("an invalidation of a page with 8 entries killed %0d", kills));
+    if (span > INVAL_FIXED + 8)
+      model.error($sformatf("a chain of 8 slots that passed a reused slot took %0d cycles, over %0d + 8", span, INVAL_FIXED));
+
+    // A slot that heads its page bucket, with a next, is reused by a key of
+    // another page of the same bucket after seven installs of other buckets
+    // into its set. Its job unlinks it, which leaves the next slot first, and
+    // links it first again in the same bucket. No flush may follow, and each
+    // page's invalidation must kill exactly its own keys.
+    begin
+      logic [15:0] older;
+      logic [15:0] newer;
+      logic [15:0] again;
+      logic [15:0] fillers[$];
+      logic [7:0]  set;
+      int          high;
+      int          other;
+      high = 8'h60;
+      set = 8'h21;
+      older = index_in_set(did0, 8'h20, 8'(high));
+      newer = index_in_set(did0, set, 8'(high));
+      other = high + 1;
+      while (rmap_bucket(page_key(0, index_in_set(did0, set, 8'(other)))) != rmap_bucket(page_key(0, newer))
+             || rmap_signature(page_key(0, index_in_set(did0, set, 8'(other)))) == rmap_signature(page_key(0, newer)))
+        other++;
+      again = index_in_set(did0, set, 8'(other));
+      for (int h = 8'h70; fillers.size() < 7; h++)
+        if (rmap_bucket(page_key(0, index_in_set(did0, set, 8'(h)))) != rmap_bucket(page_key(0, newer)))
+          fillers.push_back(index_in_set(did0, set, 8'(h)));
+      populate(0, older, 1);
+      populate(0, newer, 1);
+      populate(0, again, 1);
+      foreach (fillers[i])
+        populate(0, fillers[i], 1);
+      install(0, older, 1);
+      install(0, newer, 1);
+      foreach (fillers[i])
+        install(0, fillers[i], 1);
+      install(0, again, 1);
+      relink_check(1, older, '{older}, '{again, fillers[0], fillers[6]});
+      relink_check(1, again, '{again}, '{fillers[0], fillers[6]});
+    end
+
+    // Two slots of one page that also share a host bucket: the newer one's
+    // next is the older one in both classes, so its unlink, when its set is
+    // turned over, merges two updates into one write of the older word.
+    begin
+      logic [15:0] older;
+      logic [15:0] newer;
+      logic [15:0] turnover2[$];
+      older = index_in_set(did0, 8'h30, 8'h68);
+      newer = older ^ 16'h0081;
+      if (rmap_bucket(host_key(0, older)) != rmap_bucket(host_key(0, newer)))
+        model.error("bench: the two keys do not share a host bucket");
+      populate(0, older, 1);
+      populate(0, newer, 1);
+      install(0, older, 1);
+      install(0, newer, 1);
+      for (int h = 8'h80; turnover2.size() < 8; h++) begin
+        logic [15:0] index;
+        index = index_in_set(did0, set_of(did0, newer), 8'(h));
+        if (rmap_bucket(page_key(0, index)) != rmap_bucket(page_key(0, older))
+            && rmap_bucket(host_key(0, index)) != rmap_bucket(host_key(0, older))) begin
+          turnover2.push_back(index);
+          populate(0, index, 1);
+          install(0, index, 1);
+        end
+      end
+      relink_check(1, older, '{older}, '{turnover2[0], turnover2[7]});
+      relink_check(2, older, '{older}, '{turnover2[0], turnover2[7]});
+    end
+  endtask
+
+  // an invalidation of a key's page (1) or host entry (2) with new data,
+  // after which exactly the keys named first refetch
+  task automatic relink_check(int kind, logic [15:0] index, logic [15:0] killed[$], logic [15:0] kept[$]);
+    int missing;
+    void'(kind_change(kind, 0, index));
+    void'(cmd_wait());
+    wait_commands();
+    lookups_missing(killed, missing);
+    if (missing != killed.size())
+      model.error($sformatf("class %0d invalidation of key %h: %0d of %0d keys refetched", kind, index, missing, killed.size()));
+    lookups_missing(kept, missing);
+    if (missing != 0)
+      model.error($sformatf("class %0d invalidation of key %h killed %0d keys of other buckets", kind, index, missing));
+  endtask
+
+  // steady state: misses at the workload's rate until every shadow slot has
+  // been reused, then invalidations of each class, timed on a quiet engine
+
+  typedef struct {
+    logic [31:0] code;
+    logic        valid;
+  } shadow_slot_t;
+
+  // every slot's last installed key {slot, index}, oldest first in each set,
+  // so that the front is the round-robin victim
+  shadow_slot_t shadow_slots[256][$];
+  logic         install_pending[logic [31:0]];
+  int           installs_in_set[256];
+
+  function automatic int slot_of_did(logic [15:0] did);
+    for (int s = 0; s < 16; s++)
+      if (dom_slot_valid[s] != 0 && dom_did[s] == did)
+        return s;
+    return -1;
+  endfunction
+
+  function automatic logic [7:0] set_of_code(logic [31:0] code);
+    return set_of(dom_did[code[31:16]], code[15:0]);
+  endfunction
+
+  function automatic void shadow_install(logic [31:0] code);
+    shadow_slot_t entry;
+    logic [7:0]   set;
+    set = set_of_code(code);
+    foreach (shadow_slots[set][i])
+      if (shadow_slots[set][i].code == code && shadow_slots[set][i].valid)
+        model.error($sformatf("key %h installed while the bench holds it valid", code));
+    entry.code = code;
+    entry.valid = 1'b1;
+    shadow_slots[set].push_back(entry);
+    if (shadow_slots[set].size() > 8)
+      void'(shadow_slots[set].pop_front());
+    installs_in_set[set]++;
+  endfunction
+
+  // interrupts of installs leave in the order of their array writes
+  function automatic int take_installs(logic every);
+    int count;
+    count = 0;
+    while (model.irq_keys.size() > 0) begin
+      logic [31:0] seen;
+      logic [31:0] code;
+      seen = model.irq_keys.pop_front();
+      code = {16'(slot_of_did(seen[31:16])), seen[15:0]};
+      if (every || install_pending.exists(code)) begin
+        install_pending.delete(code);
+        shadow_install(code);
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void shadow_kill(logic [31:0] code);
+    logic [7:0] set;
+    set = set_of_code(code);
+    foreach (shadow_slots[set][i])
+      if (shadow_slots[set][i].code == code)
+        shadow_slots[set][i].valid = 1'b0;
+  endfunction
+
+  function automatic logic [31:0] any_valid_slot();
+    for (int tries = 0; tries < 100000; tries++) begin
+      int set;
+      int i;
+      set = $urandom_range(255);
+      i = $urandom_range(shadow_slots[set].size() - 1);
+      if (shadow_slots[set][i].valid)
+        return shadow_slots[set][i].code;
+    end
+    model.error("no valid entry left in the shadow cache");
+    return '0;
+  endfunction
+
+  typedef struct {
+    longint cycles;
+    int     kills;
+    int     extra;
+    int     slots;
+    int     others;
+    int     count;
+  } inval_sum_t;
+
+  task automatic test_steady();
+    longint     span;
+    int         fixed_worst;
+    inval_sum_t sum[4];
+
+    // the hash as specified: each pair of bucket and signature is shared by
+    // exactly 4 host keys
+    begin
+      int pairs[16384];
+      for (int h = 0; h < 65536; h++)
+        pairs[{rmap_bucket(36'(h)), rmap_signature(36'(h))}]++;
+      foreach (pairs[i])
+        if (pairs[i] != 4) begin
+          model.error($sformatf("bucket %0d and signature %0d are shared by %0d host keys", i / 128, i % 128, pairs[i]));
+          break;
+        end
+    end
+
+    // eight domains of sixteen pages each: the 128 pages fill the second-stage
+    // cache exactly, four to a set, so that walks make two reads
+    for (int s = 0; s < 8; s++)
+      set_domain(s, {8'(s + 1), 8'(8'h31 + s * 7)}, 20'h00100 + 20'(s * 20'h40 + s % 2 * 16), 36'h10000 + 36'(s * 36'h1000));
+    htb = 36'h40000;
+    bring_up();
+
+    // sixteen rounds of one new key in every set, each page twice a round
+    lat_min = 300;
+    lat_max = 300;
+    msi_gap_pct = 0;
+    model.record_irq_keys = 1'b1;
+    irq_times.delete();
+    irq_record = 1'b1;
+    for (int round = 0; round < 16; round++)
+      for (int set = 0; set < 256; set++) begin
+        int          page;
+        int          slot;
+        logic [15:0] index;
+        page = (set + round * 37) % 128;
+        slot = page % 8;
+        index = index_in_set(dom_did[slot], 8'(set), 8'(page / 8));
+        populate(slot, index, 1);
+        send_key(slot, index);
+      end
+    drain("steady fill", 120000);
+    irq_record = 1'b0;
+    if (take_installs(1'b1) != 4096)
+      model.error("the fill did not install every key once");
+    foreach (installs_in_set[set])
+      if (installs_in_set[set] != 16)
+        model.error($sformatf("set %0d took %0d installs of the fill, expected 16", set, installs_in_set[set]));
+    if (irq_times.size() > 500)
+      $display("FIGURE steady_miss_interval_cycles %0.2f",
+               real'(irq_times[irq_times.size() - 201] - irq_times[200]) / real'(irq_times.size() - 401));
+
+    // Each invalidation names the key of a valid entry. Its chain holds every
+    // slot whose key falls in its bucket; the valid ones are looked up with
+    // sixteen entries of other buckets, whose beats are held until every
+    // lookup has read the tags, so that no refetch evicts a key still to be
+    // looked up.
+    lat_min = 20;
+    lat_max = 20;
+    fixed_worst = 0;
+    for (int n = 0; n < 48; n++) begin
+      int          kind;
+      logic [31:0] named;
+      int          slot;
+      logic [15:0] index;
+      logic [35:0] key;
+      logic [6:0]  bucket;
+      logic [6:0]  signature;
+      int          slots;
+      int          others;
+      logic [31:0] looked[$];
+      int          reads0[$];
+      logic        own[logic [31:0]];
+      logic        alike[logic [31:0]];
+      logic        chained[logic [31:0]];
+      int          kills;
+      int          extra;
+      int          limit;
+
+      kind = n % 3 + 1;
+      named = any_valid_slot();
+      slot = int'(named[31:16]);
+      index = named[15:0];
+      key = class_key(kind, slot, index);
+      bucket = rmap_bucket(key);
+      signature = rmap_signature(key);
+      slots = 0;
+      others = 0;
+      for (int set = 0; set < 256; set++)
+        foreach (shadow_slots[set][i]) begin
+          logic [31:0] code;
+          logic [35:0] member;
+          code = shadow_slots[set][i].code;
+          member = class_key(kind, int'(code[31:16]), code[15:0]);
+          if (rmap_bucket(member) == bucket) begin
+            slots++;
+            if (member != key)
+              others++;
+            if (shadow_slots[set][i].valid) begin
+              looked.push_back(code);
+              chained[code] = 1'b1;
+              if (member == key)
+                own[code] = 1'b1;
+              else if (rmap_signature(member) == signature)
+                alike[code] = 1'b1;
+            end
+          end
+        end
+      for (int k = 0; k < 16; k++) begin
+        logic [31:0] code;
+        code = any_valid_slot();
+        if (!chained.exists(code) && rmap_bucket(class_key(kind, int'(code[31:16]), code[15:0])) != bucket) begin
+          chained[code] = 1'b1;
+          looked.push_back(code);
+        end
+      end
+
+      drain("before a timed invalidation");
+      model.bump();
+      case (kind)
+        1: change_page_guests(slot, page_of(slot, index));
+        2: change_host(slot, index[11:0]);
+        default: remap_page(slot, page_of(slot, index));
+      endcase
+      timed_inval(kind, dom_did[slot], page_of(slot, index), {slot[3:0], index[11:0]}, span);
+
+      foreach (looked[i])
+        reads0.push_back(ar_count(guest_addr(int'(looked[i][31:16]), looked[i][15:0])));
+      model.irq_keys.delete();
+      r_hold_mask = 6;
+      foreach (looked[i])
+        send_key(int'(looked[i][31:16]), looked[i][15:0]);
+      wait (msi_q.size() == 0 && !msi_busy);
+      cycles(30);
+      r_hold_mask = 0;
+      drain("lookups after a timed invalidation");
+
+      kills = 0;
+      extra = 0;
+      foreach (looked[i]) begin
+        logic missed;
+        missed = ar_count(guest_addr(int'(looked[i][31:16]), looked[i][15:0])) != reads0[i];
+        if (own.exists(looked[i])) begin
+          if (!missed)
+            model.error($sformatf("invalidation %0d (class %0d, key %h) left entry %h of its key valid", n, kind, key, looked[i]));
+        end else if (alike.exists(looked[i])) begin
+          if (!missed)
+            model.error($sformatf("invalidation %0d (class %0d, key %h) left entry %h of its bucket and signature valid",
+                                  n, kind, key, looked[i]));
+          else
+            extra++;
+        end else if (missed)
+          model.error($sformatf("invalidation %0d (class %0d, key %h) killed entry %h outside its bucket and signature",
+                                n, kind, key, looked[i]));
+        if (missed) begin
+          kills++;
+          shadow_kill(looked[i]);
+          install_pending[looked[i]] = 1'b1;
+        end
+      end
+      void'(take_installs(1'b0));
+      if (install_pending.size() != 0) begin
+        model.error($sformatf("%0d refetched keys gave no interrupt", install_pending.size()));
+        install_pending.delete();
+      end
+
+      limit = (kind == 3 ? INVAL_FIXED_DROP : INVAL_FIXED) + slots;
+      if (span > limit)
+        model.error($sformatf("invalidation %0d (class %0d) of a chain of %0d slots took %0d cycles, over %0d",
+                              n, kind, slots, span, limit));
+      if (span - slots > fixed_worst)
+        fixed_worst = int'(span - slots);
+      sum[kind].cycles += span;
+      sum[kind].kills += kills;
+      sum[kind].extra += extra;
+      sum[kind].slots += slots;
+      sum[kind].others += others;
+      sum[kind].count++;
+      sum[0].cycles += span;
+      sum[0].kills += kills;
+      sum[0].extra += extra;
+      sum[0].slots += slots;
+      sum[0].others += others;
+      sum[0].count++;
+    end
+
+    foreach (sum[kind])
+      $display("class %0d: %0d invalidations, %0d cycles, %0d kills of which %0d extra, %0d chain slots of which %0d of other keys",
+               kind, sum[kind].count, sum[kind].cycles, sum[kind].kills, sum[kind].extra, sum[kind].slots, sum[kind].others);
+    $display("FIGURE inval_cycles_per_kill %0.2f", real'(sum[0].cycles) / real'(sum[0].kills));
+    $display("FIGURE inval_extra_kills %0.3f", real'(sum[0].extra) / real'(sum[0].count));
+    $display("FIGURE inval_page_cycles_per_kill %0.2f", real'(sum[1].cycles) / real'(sum[1].kills));
+    $display("FIGURE inval_host_cycles_per_kill %0.2f", real'(sum[2].cycles) / real'(sum[2].kills));
+    $display("FIGURE inval_s2_cycles_per_kill %0.2f", real'(sum[3].cycles) / real'(sum[3].kills));
+    $display("FIGURE inval_chain_slots %0.2f", real'(sum[0].slots) / real'(sum[0].count));
+    $display("FIGURE inval_other_slots %0.2f", real'(sum[0].others) / real'(sum[0].count));
+    $display("FIGURE inval_fixed_cycles %0d", fixed_worst);
   endtask
 
   // run control
@@ -2595,6 +3066,7 @@ module iru_tb;
     case (test_name)
       "workload": watchdog_ns = 200000.0;
       "stress": watchdog_ns = 200000.0;
+      "steady": watchdog_ns = 200000.0;
       default: watchdog_ns = 120000.0;
     endcase
     fork
@@ -2610,7 +3082,7 @@ module iru_tb;
       "lookup": test_lookup();
       "inval": test_inval();
       "order": test_order();
-      "stress": test_stress(6);
+      "stress": test_stress(12);
       "parity": test_parity();
       "reset_core": test_reset_core();
       "reset_fab": test_reset_fab();
@@ -2618,6 +3090,7 @@ module iru_tb;
       "reset_sweep": test_reset_sweep();
       "workload": test_workload();
       "sweep": test_sweep();
+      "steady": test_steady();
       default: model.error({"unknown test ", test_name});
     endcase
     finish_run();
