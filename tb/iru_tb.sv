@@ -1387,8 +1387,9 @@ module iru_tb;
       drain("keys of a reused slot");
     end
 
-    // back-to-back installs against an invalidation of their page
-    for (int it = 0; it < 10; it++) begin
+    // back-to-back installs against an invalidation of their page, the
+    // broadcast moved a cycle at a time across their array writes
+    for (int it = 0; it < 20; it++) begin
       base = 16'h3000 + 16'(it * 256);
       populate(0, base, 8);
       populate(0, base + 16'd200, 1);
@@ -1401,7 +1402,7 @@ module iru_tb;
       model.bump();
       change_page_guests(0, page_of(0, base));
       r_hold_mask = 0;
-      cycles(it * 2);
+      cycles(it);
       cmd_inval(1, did0, page_of(0, base));
       void'(cmd_wait());
       wait_commands();
@@ -1410,6 +1411,47 @@ module iru_tb;
         send_key(0, base + 16'(i));
       send_key(0, base + 16'd200);
       drain("after installs against an invalidation");
+    end
+
+    // An install dropped by a broadcast in its write cycle writes nothing and
+    // queues no link job. Its victim, on which seven installs have left the
+    // round-robin pointer, keeps its entry and its chains, so an invalidation
+    // of the victim's page (even rounds) or host entry (odd rounds) must
+    // still reach it.
+    for (int it = 0; it < 12; it++) begin
+      logic [15:0] victim;
+      logic [15:0] walker;
+      logic [7:0]  set;
+      set = 8'(8'h60 + it);
+      victim = index_in_set(did0, set, 8'h50);
+      walker = index_in_set(did0, set, 8'h51);
+      populate(0, victim, 1);
+      populate(0, walker, 1);
+      install(0, victim, 1);
+      for (int h = 0; h < 7; h++) begin
+        populate(0, index_in_set(did0, set, 8'(8'h52 + h)), 1);
+        send_key(0, index_in_set(did0, set, 8'(8'h52 + h)));
+      end
+      drain("seven installs behind a victim");
+      reads0 = ar_kind_total[2];
+      r_hold_mask = 4;
+      send_key(0, walker);
+      wait_ar(2, reads0 + 1);
+      model.bump();
+      change_page_guests(0, page_of(0, walker));
+      r_hold_mask = 0;
+      cycles(it);
+      cmd_inval(1, did0, page_of(0, walker));
+      void'(cmd_wait());
+      wait_commands();
+      drain("a walk whose install meets a broadcast");
+      void'(kind_change(it % 2 == 0 ? 1 : 2, 0, victim));
+      void'(cmd_wait());
+      wait_commands();
+      reads0 = ar_count(guest_addr(0, victim));
+      send_key(0, victim);
+      drain("the victim of a dropped install");
+      check_reads("the victim of a dropped install", guest_addr(0, victim), reads0 + 1);
     end
 
     // MSIs that read the tags around the install of their key
@@ -2060,6 +2102,91 @@ module iru_tb;
         linked.push_back({16'd0, fresh});
       end
       $display("entries installed during a flush and kept by it: %0d of 4", kept);
+    end
+
+    // A flush with a second invalidation pending behind it, and a third
+    // broadcast during it after a walk of its key has read the old data.
+    // The second key must refetch, and neither may give old data after the wait.
+    begin
+      logic [15:0] corrupt;
+      logic [15:0] second;
+      logic [15:0] third;
+      int          reads0;
+      second = 16'h2900;
+      third = 16'h2a00;
+      populate(0, second, 1);
+      populate(0, third, 1);
+      install(0, second, 1);
+      linked.push_back({16'd0, second});
+      corrupt = 16'h2800;
+      while (!apart(0, corrupt, linked))
+        corrupt = corrupt + 16'h0010;
+      populate(0, corrupt, 1);
+      arm(5);
+      install(0, corrupt, 1);
+      model.expect_parity(5, set_of(did0, corrupt), 8);
+      model.bump();
+      change_page_guests(0, page_of(0, corrupt));
+      change_page_guests(0, page_of(0, second));
+      cmd_inval(1, did0, page_of(0, corrupt));
+      cmd_inval(1, did0, page_of(0, second));
+      reads0 = ar_kind_total[1];
+      send_key(0, third);
+      wait_ar(1, reads0 + 1);
+      model.bump();
+      change_page_guests(0, page_of(0, third));
+      cmd_inval(1, did0, page_of(0, third));
+      void'(cmd_wait());
+      wait_commands();
+      drain("invalidations behind a flush");
+      reads0 = ar_count(guest_addr(0, second));
+      send_key(0, second);
+      send_key(0, third);
+      drain("keys of invalidations behind a flush");
+      check_reads("a key invalidated behind a flush", guest_addr(0, second), reads0 + 1);
+    end
+
+    // Kills from the pipeline against a walk's kills: a lookup finds a bad
+    // entry (even rounds) or tag (odd rounds) while a page walk kills eight
+    // entries in consecutive steps, the lookup moved a cycle a round. Every
+    // key of the page refetches, and the bad key refetches once and then hits.
+    for (int round = 0; round < 12; round++) begin
+      logic [15:0] keys[$];
+      logic [15:0] bad;
+      logic [19:0] page;
+      int          array;
+      int          bad_reads;
+      int          missing;
+      for (int i = 0; i < 8; i++) begin
+        keys.push_back(16'h9000 + 16'(round * 256 + i));
+        populate(0, keys[i], 1);
+      end
+      page = page_of(0, keys[0]);
+      bad = 16'hb010 + 16'(round * 256);
+      populate(0, bad, 1);
+      array = round % 2 == 0 ? 1 : 0;
+      arm(array);
+      install(0, bad, 1);
+      model.expect_parity(array, set_of(did0, bad), 8);
+      foreach (keys[i])
+        send_key(0, keys[i]);
+      drain("a page of eight entries");
+      model.bump();
+      change_page_guests(0, page);
+      bad_reads = ar_count(guest_addr(0, bad));
+      cmd_inval(1, did0, page);
+      void'(cmd_wait());
+      cycles(round);
+      send_key(0, bad);
+      wait_commands();
+      drain("a parity kill against a walk's kills");
+      lookups_missing(keys, missing);
+      if (missing != 8)
+        model.error($sformatf("round %0d: %0d of 8 keys of the page refetched after a parity kill met its walk", round, missing));
+      check_reads("a bad word met by a walk", guest_addr(0, bad), bad_reads + 1);
+      send_key(0, bad);
+      drain("the refetched key of a bad word");
+      check_reads("the refetched key of a bad word", guest_addr(0, bad), bad_reads + 1);
     end
 
     install(0, 0, 16);
@@ -2736,6 +2863,53 @@ module iru_tb;
       end
       relink_check(1, older, '{older}, '{turnover2[0], turnover2[7]});
       relink_check(2, older, '{older}, '{turnover2[0], turnover2[7]});
+    end
+
+    // Installs that reach the link queue while a long walk holds the engine,
+    // with a host-entry invalidation moved a cycle a round behind them. The
+    // 64 entries of one page are killed once and their slots stay in its
+    // chain, so each later invalidation of the page walks them all. Four
+    // walks of other buckets wait for their host beats, which are released
+    // during that walk, and each key installed must then be reached by its
+    // page and by its host entry.
+    begin
+      logic [19:0] long_page;
+      long_page = page_of(0, 16'h4000);
+      for (int i = 0; i < 64; i++) begin
+        populate(0, 16'h4000 + 16'(i), 1);
+        send_key(0, 16'h4000 + 16'(i));
+      end
+      drain("a page of 64 entries");
+      void'(kind_change(1, 0, 16'h4000));
+      void'(cmd_wait());
+      wait_commands();
+      for (int round = 0; round < 7; round++) begin
+        logic [15:0] keys[$];
+        int          reads0;
+        for (int j = 0; j < 4; j++) begin
+          keys.push_back(index_in_set(did0, 8'(8'h80 + round * 4 + j), 8'(8'h70 + j)));
+          populate(0, keys[j], 1);
+        end
+        reads0 = ar_kind_total[2];
+        r_hold_mask = 4;
+        foreach (keys[j])
+          send_key(0, keys[j]);
+        wait_ar(2, reads0 + 4);
+        cmd_inval(1, did0, long_page);
+        cycles(8);
+        r_hold_mask = 0;
+        cycles(round);
+        model.bump();
+        change_host(0, keys[0][11:0]);
+        cmd_inval(2, 16'h0, 20'h0, {4'h0, keys[0][11:0]});
+        void'(cmd_wait());
+        wait_commands();
+        drain("installs behind a long walk");
+        foreach (keys[j]) begin
+          relink_check(1, keys[j], '{keys[j]}, '{});
+          relink_check(2, keys[j], '{keys[j]}, '{});
+        end
+      end
     end
   endtask
 
