@@ -20,8 +20,18 @@ foreach lib [concat $kit_fast_libs $kit_macro_libs] {
 }
 read_def $::env(DEF)
 source $kit_rc
-
 set stage $::env(STAGE)
+
+# routed wires, extracted as sign-off extracts them
+# extract_parasitics alone leaves the timer without wires, so the result is written out and read back.
+# It is read ahead of the constraints, because the port delays take their reference register from timing.
+if {$stage eq "route"} {
+    set spef [file join [file dirname $::env(DEF)] gate.spef]
+    extract_parasitics -ext_model_file $kit_rcx_rules
+    write_spef $spef
+    read_spef $spef
+}
+
 set failures 0
 proc judge {name ok figure} {
     global failures
@@ -135,9 +145,6 @@ if {$stage eq "place"} {
     estimate_parasitics -placement
 } else {
     set_propagated_clock [all_clocks]
-}
-if {$stage eq "route"} {
-    extract_parasitics -ext_model_file $kit_rcx_rules
 }
 set setup [worst_slack -max]
 set hold [worst_slack -min]
