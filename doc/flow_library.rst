@@ -270,8 +270,11 @@ the kit and the flow, so the values are the same for every block.
        level in this project.
 
 The worst functional setup slack at the end of each stage is below, from
-the flow's stage reports at SS. Placement, clock tree and global route use
-estimated wires, detailed route and ECO the flow's extraction.
+the flow's stage reports at SS. Placement, clock tree and global route time
+estimated wires. The route stage's own report is left out, because it timed
+the routed layout without any wires, and the closing figure of the ECO is
+the router's estimate after its incremental global route, not extraction
+(runs/gate-hold.rst).
 
 .. list-table::
    :header-rows: 1
@@ -296,16 +299,16 @@ estimated wires, detailed route and ECO the flow's extraction.
      - +4.5
      - +45.5
      - +38.2
-   * - detailed route
-     - none
-     - +93.9
-     - +96.3 (estimate)
-     - +90.8 (estimate)
-   * - ECO, hold repair on extracted wires
+   * - ECO, after hold repair
      - setup 0
      - +27.3
      - +39.0
      - +23.3 (estimate)
+   * - flow gate on the extraction
+     -
+     - not recorded
+     - not recorded
+     - +57.1
    * - sign-off, func SS
      -
      - not recorded
@@ -314,10 +317,11 @@ estimated wires, detailed route and ECO the flow's extraction.
 
 Repair does not always reach the margin. route-e ended placement at
 -7.6 ps and route-c ended the clock tree at +6.4 ps, and both closed at the
-ECO. On route-g the clock arrivals at the ``clk`` registers spread over
-14.7 ps at SS (317.3 to 332.0 ps), and the macros' clock pins arrive 18.5 to
-31.4 ps after the registers' mean (estimate), which is what the placement
-margin has to cover beyond the 26.1 ps setup uncertainty.
+ECO. In the flow's clock report after the ECO of route-g, the clock
+arrivals at the ``clk`` registers spread over 14.7 ps at SS (317.3 to
+332.0 ps), and the macros' clock pins arrive 18.5 to 31.4 ps after the
+registers' mean (estimate). That is what the placement margin has to cover
+beyond the 26.1 ps setup uncertainty.
 
 The global-route margin rests on a correlation target that is not met. On
 route-b the check's global-route estimate was pessimistic by a median of
@@ -326,13 +330,12 @@ route-b the check's global-route estimate was pessimistic by a median of
 (``correlation`` in signoff/pending). Since the error is pessimistic, the
 15 ps add to it rather than cover it.
 
-For hold, the flow reads +10.4 ps after the ECO of route-g and sign-off
-reads +6.4 ps at FF on the same layout (final-g), so the margin covered
-sign-off's 4.0 ps difference. OpenROAD's own extraction of route-f reads
--15.7 ps into an SRAM data pin (estimate), which stands in signoff/pending
-as ``route_hold_slack``. A 40 ps hold margin in the ECO (route-d) took
-22,055 delay cells, reached only +14.3 ps and cost 22 ps of setup, and was
-withdrawn.
+For hold, the ECO of route-g closes at +10.4 ps on the router's estimate,
+the flow gate reads +5.6 ps on the extraction, and sign-off reads +6.4 ps
+at FF (final-g). The margin therefore covered a difference of 4.0 to
+4.8 ps between the flow's last estimate and extraction. A 40 ps hold
+margin in the ECO (route-d) took 22,055 delay cells, reached only +14.3 ps
+and cost 22 ps of setup, and was withdrawn.
 
 Two repair settings in the stage scripts are not margins of the library.
 Global route repairs slew and capacitance with 10% in hand, because a
