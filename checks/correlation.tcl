@@ -1,13 +1,19 @@
-# openroad -exit -no_init checks/correlation.tcl, with TECH_DIR, DESIGN, DEF (routed), SPEF (extracted, slow corner),
-# SDC (functional), TABLE (fitted layer RC), ENDPOINTS (a list written for the record) and FIGURES set
+# openroad -exit -no_init checks/correlation.tcl, with TECH_DIR, DESIGN, DEF (routed), SPEF (extracted, slow
+# corner), SDC (functional), ESTIMATE (the folder of make grt-estimate), ENDPOINTS (a list written for the
+# record) and FIGURES set
 
 source checks/verdict.tcl
 source checks/routed_wires.tcl
+source checks/path_parts.tcl
 set title "CORRELATION"
-require $title {TECH_DIR DESIGN DEF SPEF SDC TABLE ENDPOINTS} {DEF SPEF SDC TABLE}
+require $title {TECH_DIR DESIGN DEF SPEF SDC ESTIMATE ENDPOINTS} {DEF SPEF SDC}
+foreach name {nets.tsv endpoints.tsv lengths.tsv estimate.spef} {
+    if {![file readable $::env(ESTIMATE)/$name]} { judge "input $name" 0 "$::env(ESTIMATE)/$name is missing" }
+}
+if {$failures} { finish $title }
 source $::env(TECH_DIR)/kit.tcl
-source flow/$::env(DESIGN)/routing.tcl
 set_thread_count 4
+set layers {M2 M3 M4 M5 M6 M7}
 
 # slow corner only, as setup is judged there
 read_lef $kit_tech_lef
@@ -19,120 +25,232 @@ foreach lib [concat $kit_slow_libs $kit_macro_libs] {
 }
 read_def $::env(DEF)
 set block [ord::get_db_block]
-source $kit_rc
-source $::env(TABLE)
 
+# routed length by layer, and the half perimeter of the pins of short signal nets
 set routed {}
 dict for {name wire} [routed_wires $block] {
-    dict set routed [plain_name $name] [tcl::mathop::+ 0.0 {*}[dict values [dict get $wire lengths]]]
+    dict set routed [plain_name $name] [dict get $wire lengths]
 }
+set half_perimeters {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 3} continue
+    set name [plain_name [$net getName]]
+    if {![dict exists $routed $name] || [tcl::mathop::+ 0.0 {*}[dict values [dict get $routed $name]]] < 20.0} continue
+    set boxes [concat [lmap iterm [$net getITerms] { $iterm getBBox }] [lmap bterm [$net getBTerms] { $bterm getBBox }]]
+    if {[llength $boxes] < 2} continue
+    set xs [lmap box $boxes { expr {([$box xMin] + [$box xMax]) / 2.0} }]
+    set ys [lmap box $boxes { expr {([$box yMin] + [$box yMax]) / 2.0} }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    dict set half_perimeters $name [expr {$span / [$block getDbUnitsPerMicron]}]
+}
+
+# the global-route stage's view of the same netlist, from the router
+set estimated {}
+set handle [open $::env(ESTIMATE)/nets.tsv]
+gets $handle
+while {[gets $handle line] >= 0} {
+    set fields [split $line "\t"]
+    dict set estimated [plain_name [lindex $fields 0]] [lrange $fields 1 end]
+}
+close $handle
+set estimated_ends {}
+set handle [open $::env(ESTIMATE)/endpoints.tsv]
+gets $handle
+while {[gets $handle line] >= 0} {
+    set fields [split $line "\t"]
+    lappend estimated_ends [lindex $fields 0] [lrange $fields 1 end]
+}
+close $handle
+set route_totals {}
+set handle [open $::env(ESTIMATE)/lengths.tsv]
+gets $handle
+while {[gets $handle line] >= 0} {
+    lappend route_totals {*}[split $line "\t"]
+}
+close $handle
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-
-# The routed wires are removed so that the global router routes every net afresh, with the flow's settings.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [set wire [$net getWire]] ne "NULL"} { odb::dbWire_destroy $wire }
-}
-set_routing_layers -signal [join $kit_signal_layers -] -clock [join $kit_clock_layers -]
-dict for {layer share} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $share
-}
-global_route -allow_congestion
-
-# net capacitance {name {total wire}} in fF, and setup slack {endpoint slack} in ps
 set scene [sta::cmd_scene]
-proc net_capacitances {} {
-    global routed scene
-    set found {}
-    foreach net [get_nets *] {
-        set name [plain_name [get_full_name $net]]
-        if {![dict exists $routed $name] || [dict get $routed $name] < 20.0} continue
-        dict set found $name [list [$net capacitance $scene max] [$net wire_capacitance $scene max]]
-    }
-    return $found
+set scratch [file rootname $::env(ENDPOINTS)].json
+
+# the 500 worst endpoints of the estimate, in the router's own timing
+set worst {}
+foreach {name values} $estimated_ends {
+    set pin [expr {[llength [get_pins -quiet $name]] ? [get_pins $name] : [get_ports -quiet $name]}]
+    if {$pin eq ""} continue
+    lappend worst $pin $values
+    if {[llength $worst] >= 1200} break
 }
-proc endpoint_slacks {} {
-    set found {}
-    foreach pin [sta::endpoints] {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && abs($slack) < 1e6} { dict set found [get_full_name $pin] $slack }
+proc timed_parts {} {
+    global worst scratch
+    set parts [path_parts [lmap {pin values} $worst { set pin }] $scratch]
+    lmap {pin values} $worst {
+        set name [get_full_name $pin]
+        if {[dict exists $parts $name]} {
+            lmap value [dict get $parts $name] { expr {$value * 1e12} }
+        } else {
+            list [get_property $pin slack_max]
+        }
     }
-    return $found
 }
 
-estimate_parasitics -global_routing
-set estimated_caps [net_capacitances]
-set estimated_slacks [endpoint_slacks]
-set estimated_wns [worst_slack -max]
+# the estimate's own parasitics in this timer, to tell the two timers apart
+read_spef $::env(ESTIMATE)/estimate.spef
+set timer_parts [timed_parts]
 
 read_spef $::env(SPEF)
-set extracted_caps [net_capacitances]
-set extracted_slacks [endpoint_slacks]
+set extracted_parts [timed_parts]
 set extracted_wns [worst_slack -max]
-
-# capacitance of nets routed over 20 um, global-route estimate against extraction
-set total_ratios {}
-set wire_ratios {}
-dict for {name values} $estimated_caps {
-    if {![dict exists $extracted_caps $name]} continue
-    lassign $values total wire
-    lassign [dict get $extracted_caps $name] extracted_total extracted_wire
-    if {$extracted_total <= 0 || $extracted_wire <= 0} continue
-    lappend total_ratios [expr {$total / $extracted_total}]
-    lappend wire_ratios [expr {$wire / $extracted_wire}]
+set extracted_caps {}
+foreach net [get_nets *] {
+    dict set extracted_caps [plain_name [get_full_name $net]] [list [expr {1e15 * [$net capacitance $scene max]}] [expr {1e15 * [$net wire_capacitance $scene max]}]]
 }
-say "Correlation at the slow corner, global-route estimate with $::env(TABLE) against $::env(SPEF)"
-say "routed layout: $::env(DEF); global routes made afresh on its netlist"
-say ""
-say "net capacitance, [llength $total_ratios] nets routed over 20 um, pins and wire"
+file delete $scratch
+
+# capacitance of nets routed over 20 um: estimate against extraction, and each net's error split into
+# length (the estimate's against the routed wire) and capacitance per length
+set rows {}
+dict for {name values} $estimated {
+    if {![dict exists $routed $name] || ![dict exists $extracted_caps $name]} continue
+    set routed_length [tcl::mathop::+ 0.0 {*}[dict values [dict get $routed $name]]]
+    if {$routed_length < 20.0} continue
+    lassign $values clock pin_cap wire_cap
+    set layer_lengths [lrange $values 3 8]
+    set estimated_length [tcl::mathop::+ 0.0 {*}$layer_lengths]
+    lassign [dict get $extracted_caps $name] extracted_total extracted_wire
+    if {$extracted_total <= 0 || $extracted_wire <= 0 || $estimated_length <= 0} continue
+    set length_ratio [expr {$estimated_length / $routed_length}]
+    set wire_ratio [expr {$wire_cap / $extracted_wire}]
+    lappend rows [list $name $clock [expr {($pin_cap + $wire_cap) / $extracted_total}] $wire_ratio $length_ratio \
+        [expr {$wire_ratio / $length_ratio}] $routed_length $estimated_length [lindex $values 9]]
+}
+set total_ratios [lmap row $rows { lindex $row 2 }]
 set median_total [median $total_ratios]
 set within_total [within $total_ratios 0.10]
+say "Correlation at the slow corner: the global-route stage's estimate of the final netlist against $::env(SPEF)"
+say "routed layout: $::env(DEF); estimate: $::env(ESTIMATE)"
+say ""
+say "net capacitance, [llength $rows] nets routed over 20 um, pins and wire"
 judge "median ratio within 5%" [expr {abs($median_total - 1.0) <= 0.05}] [format "%.4f" $median_total]
 judge "95% of nets within 10%" [expr {$within_total >= 95.0}] [format "%.1f%% within 10%%" $within_total]
-say [format "note  wire alone: median ratio %.3f, %.1f%% within 10%%" [median $wire_ratios] [within $wire_ratios 0.10]]
-judge "nets compared" [expr {[llength $total_ratios] > 1000}] "[llength $total_ratios]"
-
-# the 500 worst endpoints at global route, the same pins after extraction
-set ranked [lsort -real -stride 2 -index 1 $estimated_slacks]
-set worst {}
-foreach {pin slack} $ranked {
-    if {![dict exists $extracted_slacks $pin]} continue
-    lappend worst $pin $slack [dict get $extracted_slacks $pin]
-    if {[llength $worst] >= 1500} break
+judge "nets compared" [expr {[llength $rows] > 1000}] "[llength $rows]"
+say ""
+say "wire capacitance, estimate over extraction = length ratio x capacitance per um ratio (medians, share within 10%)"
+say [format "%-7s %6s %16s %16s %16s" nets count "wire" "length" "per um"]
+foreach class {0 1} label {signal clock} {
+    set chosen [lsearch -all -inline -index 1 $rows $class]
+    if {![llength $chosen]} continue
+    set line [format "%-7s %6d" $label [llength $chosen]]
+    foreach column {3 4 5} {
+        set ratios [lmap row $chosen { lindex $row $column }]
+        append line [format " %8.3f %6.1f%%" [median $ratios] [within $ratios 0.10]]
+    }
+    say $line
 }
-set largest 0.0
-set largest_pin ""
+
+# where the length goes, by layer and for nets whose shortest route is known
+say ""
+say "wire length by layer, um, on every net: routed, and the estimate's routes"
+foreach layer $layers {
+    set routed_totals($layer) 0.0
+    set estimated_totals($layer) 0.0
+}
+dict for {name lengths} $routed {
+    dict for {layer length} $lengths {
+        if {$layer in $layers} { set routed_totals($layer) [expr {$routed_totals($layer) + $length}] }
+    }
+}
+dict for {name values} $estimated {
+    foreach layer $layers length [lrange $values 3 8] {
+        set estimated_totals($layer) [expr {$estimated_totals($layer) + $length}]
+    }
+}
+set all_routed 0.0
+set all_estimated 0.0
+foreach layer $layers {
+    set routed_total $routed_totals($layer)
+    set estimated_total $estimated_totals($layer)
+    say [format "%-4s %10.0f %10.0f  %+6.1f%%" $layer $routed_total $estimated_total [expr {100.0 * ($estimated_total / $routed_total - 1.0)}]]
+    set all_routed [expr {$all_routed + $routed_total}]
+    set all_estimated [expr {$all_estimated + $estimated_total}]
+}
+say [format "%-4s %10.0f %10.0f  %+6.1f%%" all $all_routed $all_estimated [expr {100.0 * ($all_estimated / $all_routed - 1.0)}]]
+set centres_total [tcl::mathop::+ 0.0 {*}[lmap {name values} $estimated { lindex $values 9 }]]
+say [format "note  priced from gcell centres, the same routes are %.0f um (%+.1f%% on routed)" $centres_total \
+    [expr {100.0 * ($centres_total / $all_routed - 1.0)}]]
+foreach {route total} $route_totals {
+    say [format "note  estimated length, global route with %s: %.0f um" $route $total]
+}
+set short {}
+foreach row $rows {
+    set name [lindex $row 0]
+    if {![dict exists $half_perimeters $name] || [dict get $half_perimeters $name] <= 0} continue
+    set shortest [dict get $half_perimeters $name]
+    lappend short [list [expr {[lindex $row 6] / $shortest}] [expr {[lindex $row 7] / $shortest}] [expr {[lindex $row 8] / $shortest}]]
+}
+if {[llength $short]} {
+    say [format "note  %d signal nets of two or three pins, over their shortest route: routed %.3f, estimate %.3f, gcell centres %.3f (medians)" \
+        [llength $short] [median [lmap row $short { lindex $row 0 }]] [median [lmap row $short { lindex $row 1 }]] [median [lmap row $short { lindex $row 2 }]]]
+}
+
+# setup slack of the 500 worst endpoints: the router's estimate against extraction, split into parts
+set names {slack launch data capture crpr setup}
+proc split_parts {parts} {
+    if {[llength $parts] < 6} { return [list [lindex $parts 0]] }
+    lassign $parts slack arrival launch capture crpr setup
+    list $slack $launch [expr {$arrival - $launch}] $capture $crpr $setup
+}
 set differences {}
+set part_differences {}
+set timer_differences {}
+set largest 0.0
+set largest_row {}
 set handle [open $::env(ENDPOINTS) w]
-puts $handle "endpoint\tglobal_route_ps\textracted_ps\tdifference_ps"
-foreach {pin estimated extracted} $worst {
-    set difference [expr {$estimated - $extracted}]
+puts $handle [join [concat endpoint [lmap name $names { string cat estimate_ $name _ps }] [lmap name $names { string cat extracted_ $name _ps }] timer_slack_ps] "\t"]
+set counted 0
+foreach {pin values} $worst estimate_parts $timer_parts extracted $extracted_parts {
+    if {$counted >= 500} break
+    set extracted [split_parts $extracted]
+    if {[lindex $extracted 0] eq "" || abs([lindex $extracted 0]) > 1e6} continue
+    incr counted
+    set estimate [split_parts $values]
+    set difference [expr {[lindex $estimate 0] - [lindex $extracted 0]}]
     lappend differences $difference
+    lappend timer_differences [expr {[lindex $estimate 0] - [lindex [split_parts $estimate_parts] 0]}]
+    if {[llength $estimate] == 6 && [llength $extracted] == 6} {
+        lappend part_differences [lmap a $estimate b $extracted { expr {$a - $b} }]
+    }
     if {abs($difference) > abs($largest)} {
         set largest $difference
-        set largest_pin $pin
+        set largest_row [list [get_full_name $pin] $estimate $extracted]
     }
-    puts $handle [format "%s\t%.1f\t%.1f\t%.1f" $pin $estimated $extracted $difference]
+    puts $handle [join [concat [list [get_full_name $pin]] [lmap value $estimate { format %.1f $value }] \
+        [lmap value $extracted { format %.1f $value }] [format %.1f [lindex [split_parts $estimate_parts] 0]]] "\t"]
 }
 close $handle
-say ""
-say [format "setup slack, 500 worst endpoints at global route (WNS %.1f ps estimated, %.1f ps extracted)" $estimated_wns $extracted_wns]
 set sorted [lsort -real $differences]
-say [format "note  global route less extracted: min %.1f, median %.1f, max %.1f ps" [lindex $sorted 0] [median $differences] [lindex $sorted end]]
+say ""
+say [format "setup slack, 500 worst endpoints at global route (WNS %.1f ps estimated, %.1f ps extracted)" \
+    [lindex $estimated_ends 1 0] $extracted_wns]
+say [format "note  estimate less extracted: min %.1f, median %.1f, max %.1f ps" [lindex $sorted 0] [median $differences] [lindex $sorted end]]
 judge "500 endpoints compared" [expr {[llength $differences] == 500}] "[llength $differences]"
-judge "every one within 30 ps of extracted" [expr {abs($largest) <= 30.0}] [format "largest %.1f ps at %s" $largest $largest_pin]
-
-# the same on the 500 worst after extraction, for the record
-set ranked [lsort -real -stride 2 -index 1 $extracted_slacks]
-set largest_extracted 0.0
-set counted 0
-foreach {pin extracted} $ranked {
-    if {![dict exists $estimated_slacks $pin]} continue
-    set difference [expr {[dict get $estimated_slacks $pin] - $extracted}]
-    if {abs($difference) > abs($largest_extracted)} { set largest_extracted $difference }
-    if {[incr counted] >= 500} break
+judge "every one within 30 ps of extracted" [expr {abs($largest) <= 30.0}] [format "largest %.1f ps at %s" $largest [lindex $largest_row 0]]
+say ""
+say "estimate less extracted by part of the path, ps ([llength $part_differences] endpoints with a timed path; slack = capture + crpr - launch - data - setup + period)"
+say [format "%-8s %8s %8s %8s" part min median max]
+foreach name $names index {0 1 2 3 4 5} {
+    set values [lsort -real [lmap row $part_differences { lindex $row $index }]]
+    say [format "%-8s %8.1f %8.1f %8.1f" $name [lindex $values 0] [median $values] [lindex $values end]]
 }
-say [format "note  on the 500 worst extracted endpoints instead, the largest difference is %.1f ps" $largest_extracted]
+if {[llength [lindex $largest_row 1]] == 6 && [llength [lindex $largest_row 2]] == 6} {
+    say "worst endpoint [lindex $largest_row 0], estimate and extracted:"
+    foreach name $names a [lindex $largest_row 1] b [lindex $largest_row 2] {
+        say [format "  %-8s %8.1f %8.1f" $name $a $b]
+    }
+}
+set sorted [lsort -real $timer_differences]
+say [format "note  the router's timer less this one on the same estimated parasitics: min %.1f, median %.1f, max %.1f ps" \
+    [lindex $sorted 0] [median $timer_differences] [lindex $sorted end]]
 finish $title

@@ -1,12 +1,13 @@
 #!/bin/bash
 # Each layout figure must fail on a bad input, with its own FAIL line.
-# checks/figures_selftest.sh tech_dir design results parasitics layer_rc
+# checks/figures_selftest.sh tech_dir design results parasitics layer_rc estimate
 set -u
 tech=$1
 design=$2
 results=$3
 parasitics=$4
 layer_rc=$5
+estimate=$6
 work=build/figures-selftest
 rm -rf $work
 mkdir -p $work/constraints
@@ -56,13 +57,28 @@ run $work/clock_slew.log TECH_DIR=$tech DESIGN=$design NETLIST=$results/6_final.
   MODE=func SDC=$work/constraints/${design}_func.sdc sta -no_splash -exit -threads 4 checks/clock_slew.tcl
 expect "clock slew" $? $work/clock_slew.log "^FAIL  every clock tree pin within its limit"
 
+# constraints that set no clock-path limit
+sed -e '/set_max_transition -clock_path/d' constraints/${design}_func.sdc > $work/constraints/${design}_func_open.sdc
+run $work/clock_slew_open.log TECH_DIR=$tech DESIGN=$design NETLIST=$results/6_final.v SPEF=$parasitics/SS.spef CORNER=SS \
+  MODE=func SDC=$work/constraints/${design}_func_open.sdc sta -no_splash -exit -threads 4 checks/clock_slew.tcl
+expect "clock slew without limit" $? $work/clock_slew_open.log "^FAIL  the SDC limits clock-path slew"
+
 # extraction with every capacitance doubled
 awk '/^\*D_NET/ { $3 = $3 * 2 } /^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } cap && NF >= 3 { $NF = $NF * 2 } { print }' \
   $parasitics/SS.spef > $work/doubled.spef
 run $work/correlation.log TECH_DIR=$tech DESIGN=$design DEF=$results/6_final.def SPEF=$work/doubled.spef \
-  SDC=constraints/${design}_func.sdc TABLE=$layer_rc ENDPOINTS=$work/endpoints.tsv \
+  SDC=constraints/${design}_func.sdc ESTIMATE=$estimate ENDPOINTS=$work/endpoints.tsv \
   openroad -exit -no_init -threads 4 checks/correlation.tcl
 expect "correlation" $? $work/correlation.log "^FAIL  median ratio within 5%"
 
-rm -f $work/slvt.def $work/short_core.def $work/doubled.spef
+# a global-route estimate whose endpoints read 40 ps less slack
+mkdir -p $work/estimate
+cp $estimate/nets.tsv $estimate/lengths.tsv $estimate/estimate.spef $work/estimate/
+awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $2 = $2 - 40 } { print }' $estimate/endpoints.tsv > $work/estimate/endpoints.tsv
+run $work/correlation_slack.log TECH_DIR=$tech DESIGN=$design DEF=$results/6_final.def SPEF=$parasitics/SS.spef \
+  SDC=constraints/${design}_func.sdc ESTIMATE=$work/estimate ENDPOINTS=$work/endpoints.tsv \
+  openroad -exit -no_init -threads 4 checks/correlation.tcl
+expect "correlation slack" $? $work/correlation_slack.log "^FAIL  every one within 30 ps"
+
+rm -rf $work/slvt.def $work/short_core.def $work/doubled.spef $work/estimate
 exit $status

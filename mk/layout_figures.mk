@@ -6,7 +6,7 @@ FIGURES := build/figures
 LAYER_RC := tech/$(DESIGN)_layer_rc.tcl
 FIGURE_THREADS := 4
 
-.PHONY: layout-figures rc-fit correlation slvt-share utilization clock-slew layer-rc layout-figures-selftest
+.PHONY: layout-figures rc-fit grt-estimate correlation slvt-share utilization clock-slew layer-rc layout-figures-selftest
 layout-figures: rc-fit correlation slvt-share utilization clock-slew
 
 # $(call figure_run,script,name,variables)
@@ -24,9 +24,15 @@ layer-rc:
 	test -s $(FIGURES)/layer_rc.tcl
 	cp $(FIGURES)/layer_rc.tcl $(LAYER_RC)
 
-correlation:
+# the global-route stage's routes and estimate of the final netlist, made by the router
+ESTIMATE := $(FIGURES)/estimate
+grt-estimate:
+	mkdir -p $(ESTIMATE)
+	$(call layout_figure,tools/grt_estimate.tcl,$(ESTIMATE)/grt_estimate.log,ESTIMATE=$(ESTIMATE) THREADS=$(FIGURE_THREADS))
+
+correlation: grt-estimate
 	$(call figure_run,correlation,correlation,DEF=$(RESULTS)/6_final.def SPEF=$(PARASITICS)/SS.spef \
-		SDC=constraints/$(DESIGN)_func.sdc TABLE=$(LAYER_RC) ENDPOINTS=$(FIGURES)/correlation_endpoints.tsv)
+		SDC=constraints/$(DESIGN)_func.sdc ESTIMATE=$(ESTIMATE) ENDPOINTS=$(FIGURES)/correlation_endpoints.tsv)
 
 slvt-share:
 	$(call figure_run,slvt_share,slvt_share,DEF=$(RESULTS)/6_final.def)
@@ -46,5 +52,5 @@ $(CLOCK_SLEW_RUNS): clock-slew-%:
 		sta -no_splash -exit -threads $(FIGURE_THREADS) checks/clock_slew.tcl 2>&1 | tee $(FIGURES)/clock_slew_$(subst -,_,$*).log
 
 # each check must fail on a bad input
-layout-figures-selftest:
-	checks/figures_selftest.sh $(TECH_DIR) $(DESIGN) $(RESULTS) $(PARASITICS) $(LAYER_RC)
+layout-figures-selftest: grt-estimate
+	checks/figures_selftest.sh $(TECH_DIR) $(DESIGN) $(RESULTS) $(PARASITICS) $(LAYER_RC) $(ESTIMATE)
