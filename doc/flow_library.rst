@@ -323,12 +323,14 @@ arrivals at the ``clk`` registers spread over 14.7 ps at SS (317.3 to
 registers' mean (estimate). That is what the placement margin has to cover
 beyond the 26.1 ps setup uncertainty.
 
-The global-route margin rests on a correlation target that is not met. On
-route-b the check's global-route estimate was pessimistic by a median of
-20.8 ps and by up to 67.4 ps at a reverse-map macro's address pin
-(estimate), and on route-f by a median of 50 ps and up to 137.2 ps
-(``correlation`` in signoff/pending). Since the error is pessimistic, the
-15 ps add to it rather than cover it.
+The global-route margin rests on a correlation target that is not met.
+With a fresh global route of OpenROAD, the estimate was pessimistic by a
+median of 20.8 ps and by up to 67.4 ps at a reverse-map macro's address pin
+on route-b (estimate), and by a median of 50 ps and up to 137.2 ps on
+route-f (``correlation`` in signoff/pending). On the flow's own global
+route of route-g the worst endpoint reads 49.0 ps pessimistic (``make
+correlation`` at 0fa24ef). Since the error is pessimistic, the 15 ps add to
+it rather than cover it.
 
 For hold, the ECO of route-g closes at +10.4 ps on the router's estimate,
 the flow gate reads +5.6 ps on the extraction, and sign-off reads +6.4 ps
