@@ -173,19 +173,19 @@ module iru #(
   wire [7:0]   kill_set;
   wire [7:0]   kill_ways;
   wire         sweep_valid;
+  wire         sweep_first;
   wire         sweep_ready;
   wire [7:0]   sweep_set;
   wire         sweep_all;
   wire [1:0]   sweep_did_valid;
   wire [31:0]  sweep_did;
   wire         kills_pending;
-  wire         rmap_free;
-  wire         rmap_read_valid;
-  wire         rmap_write_valid;
-  wire [2:0]   rmap_way;
-  wire [7:0]   rmap_set;
-  wire [35:0]  rmap_gkey;
-  wire [15:0]  rmap_hkey;
+  wire         link_room;
+  wire         link_valid;
+  wire [2:0]   link_way;
+  wire [7:0]   link_set;
+  wire [35:0]  link_gkey;
+  wire [15:0]  link_hkey;
   wire         wait_start;
   wire         wait_clear;
   wire         clear_busy;
@@ -321,19 +321,19 @@ module iru #(
     .kill_set          (kill_set),
     .kill_ways         (kill_ways),
     .sweep_valid       (sweep_valid),
+    .sweep_first       (sweep_first),
     .sweep_ready       (sweep_ready),
     .sweep_set         (sweep_set),
     .sweep_all         (sweep_all),
     .sweep_did_valid   (sweep_did_valid),
     .sweep_did         (sweep_did),
     .kills_pending     (kills_pending),
-    .rmap_free         (rmap_free),
-    .rmap_read_valid   (rmap_read_valid),
-    .rmap_write_valid  (rmap_write_valid),
-    .rmap_way          (rmap_way),
-    .rmap_set          (rmap_set),
-    .rmap_gkey         (rmap_gkey),
-    .rmap_hkey         (rmap_hkey),
+    .link_room         (link_room),
+    .link_valid        (link_valid),
+    .link_way          (link_way),
+    .link_set          (link_set),
+    .link_gkey         (link_gkey),
+    .link_hkey         (link_hkey),
     .wait_start        (wait_start),
     .wait_clear        (wait_clear),
     .clear_busy        (clear_busy)
@@ -521,20 +521,20 @@ module iru #(
     .kill_set         (kill_set),
     .kill_ways        (kill_ways),
     .sweep_valid      (sweep_valid),
+    .sweep_first      (sweep_first),
     .sweep_ready      (sweep_ready),
     .sweep_set        (sweep_set),
     .sweep_all        (sweep_all),
     .sweep_did_valid  (sweep_did_valid),
     .sweep_did        (sweep_did),
     .kills_pending    (kills_pending),
-    .rmap_free        (rmap_free),
-    .rmap_read_valid  (rmap_read_valid),
-    .rmap_write_valid (rmap_write_valid),
+    .link_room        (link_room),
+    .link_valid       (link_valid),
     .write_drop       (write_drop),
-    .rmap_way         (rmap_way),
-    .rmap_set         (rmap_set),
-    .rmap_gkey        (rmap_gkey),
-    .rmap_hkey        (rmap_hkey),
+    .link_way         (link_way),
+    .link_set         (link_set),
+    .link_gkey        (link_gkey),
+    .link_hkey        (link_hkey),
     .wait_start       (wait_start),
     .wait_clear       (wait_clear),
     .clear_busy       (clear_busy)

@@ -44,6 +44,7 @@ module iru_inval (
   output     [7:0]   kill_set,
   output     [7:0]   kill_ways,
   output             sweep_valid,
+  output             sweep_first,
   input              sweep_ready,
   output     [7:0]   sweep_set,
   output             sweep_all,
@@ -51,15 +52,14 @@ module iru_inval (
   output     [31:0]  sweep_did,
   input              kills_pending,
 
-  // reverse-map words of installs
-  output             rmap_free,
-  input              rmap_read_valid,
-  input              rmap_write_valid,
+  // link jobs of installs
+  output             link_room,
+  input              link_valid,
   input              write_drop,
-  input      [2:0]   rmap_way,
-  input      [7:0]   rmap_set,
-  input      [35:0]  rmap_gkey,
-  input      [15:0]  rmap_hkey,
+  input      [2:0]   link_way,
+  input      [7:0]   link_set,
+  input      [35:0]  link_gkey,
+  input      [15:0]  link_hkey,
 
   // waits
   output             wait_start,
@@ -81,15 +81,18 @@ module iru_inval (
   localparam [3:0] ST_DROP       = 4'd3;
   localparam [3:0] ST_DROP_WAIT  = 4'd4;
   localparam [3:0] ST_BCAST      = 4'd5;
-  localparam [3:0] ST_HEAD       = 4'd6;
-  localparam [3:0] ST_CHAIN      = 4'd7;
-  localparam [3:0] ST_SWEEP      = 4'd8;
-  localparam [3:0] ST_TAGS       = 4'd9;
-  localparam [3:0] ST_DRAIN      = 4'd10;
-  localparam [3:0] ST_WAIT_KILLS = 4'd11;
-  localparam [3:0] ST_WAIT_CLEAR = 4'd12;
-  localparam [3:0] ST_EVENT      = 4'd13;
-  localparam [3:0] ST_AHEAD      = 4'd14;
+  localparam [3:0] ST_CHAIN      = 4'd6;
+  localparam [3:0] ST_TAGS       = 4'd7;
+  localparam [3:0] ST_DRAIN      = 4'd8;
+  localparam [3:0] ST_WAIT_KILLS = 4'd9;
+  localparam [3:0] ST_WAIT_CLEAR = 4'd10;
+  localparam [3:0] ST_EVENT      = 4'd11;
+  localparam [3:0] ST_AHEAD      = 4'd12;
+
+  localparam [1:0] EN_FLUSH = 2'd0;
+  localparam [1:0] EN_IDLE  = 2'd1;
+  localparam [1:0] EN_JOB   = 2'd2;
+  localparam [1:0] EN_WALK  = 2'd3;
 
   localparam [1:0] CLASS_PAGE   = 2'd0;
   localparam [1:0] CLASS_HOST   = 2'd1;
@@ -99,9 +102,33 @@ module iru_inval (
   // parity is odd, so an empty word has its parity bit set
   localparam [63:0] EMPTY_WORD = {1'b1, 63'd0};
 
+  // bucket and signature of a key, {bucket, signature}: the signature sums
+  // group g times x^g in GF(2^7) modulo x^7 + x + 1
+  function [13:0] key_hash;
+    input [41:0] key;
+    reg   [6:0]  group;
+    reg   [6:0]  bucket;
+    reg   [6:0]  signature;
+    integer      g;
+    integer      n;
+    begin
+      bucket    = 7'd0;
+      signature = 7'd0;
+      for (g = 0; g < 6; g = g + 1) begin
+        group  = key[7*g+:7];
+        bucket = bucket ^ group;
+        for (n = 0; n < g; n = n + 1)
+          group = {group[5:0], 1'b0} ^ {5'd0, group[6], group[6]};
+        signature = signature ^ group;
+      end
+      key_hash = {bucket, signature};
+    end
+  endfunction
+
   integer i;
 
   reg  [3:0]   state;
+  reg  [1:0]   engine;
 
   // command fields
   reg  [3:0]   opcode;
@@ -109,8 +136,6 @@ module iru_inval (
   reg  [15:0]  old_did;
   reg          old_valid;
   reg  [15:0]  drop_slots;
-  reg          host_class;
-  reg  [5:0]   bucket;
 
   wire [15:0]  cmd_did    = fields[31:16];
   wire [19:0]  cmd_page   = fields[51:32];
@@ -119,13 +144,8 @@ module iru_inval (
   wire         new_valid  = fields[12];
   wire [35:0]  page_key   = {cmd_did, cmd_page};
 
-  wire [5:0] page_bucket = page_key[5:0] ^ page_key[11:6] ^ page_key[17:12]
-                         ^ page_key[23:18] ^ page_key[29:24] ^ page_key[35:30];
-  wire [5:0] host_bucket = cmd_host[5:0] ^ cmd_host[11:6] ^ {2'd0, cmd_host[15:12]};
-
-  // clear sweep after reset
-  reg  [7:0]   clear_row;
-  reg          clear_done;
+  wire [13:0]  page_code  = key_hash({6'd0, page_key});
+  wire [13:0]  host_code  = key_hash({26'd0, cmd_host});
 
   assign cmd_ready = (state == ST_IDLE);
 
@@ -138,13 +158,18 @@ module iru_inval (
     end
   end
 
-  // decode: old domain of a slot and the second-stage slots to drop
+  // decode: old domain of a slot, second-stage slots to drop, chain of a walk
+  reg          walk_host;
+  reg  [6:0]   walk_bucket;
+  reg  [6:0]   walk_signature;
+
   always @(posedge clk) begin
     if (state == ST_DECODE) begin
-      old_did    <= cfg_slot_did[16*cmd_slot+:16];
-      old_valid  <= cfg_slot_valid[cmd_slot];
-      host_class <= (opcode == OP_HOST);
-      bucket     <= (opcode == OP_HOST) ? host_bucket : page_bucket;
+      old_did        <= cfg_slot_did[16*cmd_slot+:16];
+      old_valid      <= cfg_slot_valid[cmd_slot];
+      walk_host      <= (opcode == OP_HOST);
+      walk_bucket    <= (opcode == OP_HOST) ? host_code[13:7] : page_code[13:7];
+      walk_signature <= (opcode == OP_HOST) ? host_code[6:0] : page_code[6:0];
       for (i = 0; i < 16; i = i + 1)
         drop_slots[i] <= (cfg_slot_did[16*i+:16] == cfg_slot_did[16*cmd_slot+:16])
                        | (cfg_slot_did[16*i+:16] == cmd_did)
@@ -159,7 +184,6 @@ module iru_inval (
   wire op_tags  = (opcode == OP_SLOT) | (opcode == OP_TABLE);
   wire op_cfg   = (opcode == OP_SLOT) | (opcode == OP_TABLE) | (opcode == OP_INJECT);
 
-  // ---------------------------------------------------------------
   // kill queue to the lookup
   reg  [15:0]  kill_queue [0:3];
   reg  [1:0]   kill_write;
@@ -193,448 +217,622 @@ module iru_inval (
       kill_queue[kill_write] <= kill_word;
   end
 
-  // ---------------------------------------------------------------
-  // parity reports, ahead of command records
-  reg  [10:0]  report_queue [0:3];
-  reg  [1:0]   report_write;
-  reg  [1:0]   report_read;
-  reg  [2:0]   report_count;
-  reg          report_push;
-  reg  [10:0]  report_word;
-  reg          record_valid;
-  reg  [63:0]  record_data;
+  // link jobs, one per install written
+  reg  [38:0]  job_queue [0:3];
+  reg  [1:0]   job_write;
+  reg  [1:0]   job_read;
+  reg  [2:0]   job_count;
+  reg          job_pop;
+  reg          failure;
 
-  wire event_open  = ~event_valid | event_ready;
-  wire report_pop  = event_open & (report_count != 3'd0);
-  wire record_pop  = event_open & (report_count == 3'd0) & record_valid;
+  wire         job_push  = link_valid & ~write_drop;
+  wire [13:0]  push_page = key_hash({6'd0, link_gkey});
+  wire [13:0]  push_host = key_hash({26'd0, link_hkey});
 
+  // An install is taken only while its job has room. At most one install is
+  // between acceptance and its array write, and none is accepted meanwhile.
+  assign link_room = (job_count != 3'd4);
+
+  // a failure discards the queued jobs, and the job of the same cycle
   always @(posedge clk) begin
-    if (rst) begin
-      report_write <= 2'd0;
-      report_read  <= 2'd0;
-      report_count <= 3'd0;
+    if (rst | failure) begin
+      job_write <= 2'd0;
+      job_read  <= 2'd0;
+      job_count <= 3'd0;
     end else begin
-      if (report_push)
-        report_write <= report_write + 2'd1;
-      if (report_pop)
-        report_read <= report_read + 2'd1;
-      report_count <= report_count + {2'd0, report_push} - {2'd0, report_pop};
+      if (job_push)
+        job_write <= job_write + 2'd1;
+      if (job_pop)
+        job_read <= job_read + 2'd1;
+      job_count <= job_count + {2'd0, job_push} - {2'd0, job_pop};
     end
   end
 
   always @(posedge clk) begin
-    if (report_push)
-      report_queue[report_write] <= report_word;
+    if (job_push)
+      job_queue[job_write] <= {link_way, link_set, push_page, push_host};
   end
 
-  wire [10:0] report_head = report_queue[report_read];
-
-  always @(posedge clk) begin
-    if (rst)
-      event_valid <= 1'b0;
-    else if (event_open)
-      event_valid <= (report_count != 3'd0) | record_valid;
-  end
-
-  always @(posedge clk) begin
-    if (report_pop)
-      event_data <= {4'd2, 4'd5, 5'd0, report_head[10:8], 8'd0, report_head[7:0], 32'd0};
-    else if (record_pop)
-      event_data <= record_data;
-  end
-
-  // Every read of the reverse map can add one kill and one report. A read
-  // is issued only while both queues have room for it and for every read
-  // whose kill or report has not yet been queued.
-  reg          arrive;
-  reg          sweep_arrive;
-
-  wire [2:0]   reports_owed = report_count + {2'd0, report_push} + {2'd0, arrive | sweep_arrive} + {2'd0, rmap_write_valid};
-  wire [2:0]   kills_owed   = kill_count + {2'd0, kill_push} + {2'd0, arrive | sweep_arrive};
-
-  assign rmap_free = (reports_owed <= 3'd3);
+  wire [2:0]   job_count_next = job_count + {2'd0, job_push} - {2'd0, job_pop};
 
   // ---------------------------------------------------------------
-  // chain heads: valid bits reset, slot and count in gated banks
-  reg  [63:0]  page_head_valid;
-  reg  [63:0]  host_head_valid;
-  wire [14:0]  page_head [0:63];
-  wire [14:0]  host_head [0:63];
+  // chain heads, {slot, valid}, in gated banks
+  wire [11:0]  page_head [0:127];
+  wire [11:0]  host_head [0:127];
+  reg          page_head_write;
+  reg  [6:0]   page_head_bucket;
+  reg  [11:0]  page_head_data;
+  reg          host_head_write;
+  reg  [6:0]   host_head_bucket;
+  reg  [11:0]  host_head_data;
+  reg          flush_begin;
 
-  wire         install_write = rmap_write_valid & ~write_drop;
-  reg  [5:0]   install_page_bucket;
-  reg  [5:0]   install_host_bucket;
-  wire [3:0]   install_count;
-  wire [14:0]  install_head = {rmap_way, rmap_set, install_count};
-  wire         head_clear;
+  wire         head_clear = rst | flush_begin;
 
   genvar b;
   generate
-    for (b = 0; b < 64; b = b + 1) begin : g_bucket
+    for (b = 0; b < 128; b = b + 1) begin : g_bucket
       wire        page_clk;
       wire        host_clk;
-      reg  [14:0] page_link;
-      reg  [14:0] host_link;
-      localparam [5:0] INDEX = b;
-
-      wire        page_load = install_write & (install_page_bucket == INDEX);
-      wire        host_load = install_write & (install_host_bucket == INDEX);
+      reg  [11:0] page_link;
+      reg  [11:0] host_link;
+      localparam [6:0] INDEX = b;
 
       iru_clock_gate u_page_gate (
         .clk     (clk),
-        .en      (page_load),
+        .en      (head_clear | (page_head_write & (page_head_bucket == INDEX))),
         .test_en (scan_en),
         .gclk    (page_clk)
       );
 
       iru_clock_gate u_host_gate (
         .clk     (clk),
-        .en      (host_load),
+        .en      (head_clear | (host_head_write & (host_head_bucket == INDEX))),
         .test_en (scan_en),
         .gclk    (host_clk)
       );
 
       always @(posedge page_clk) begin
-        page_link <= install_head;
+        page_link <= head_clear ? 12'd0 : page_head_data;
       end
 
       always @(posedge host_clk) begin
-        host_link <= install_head;
+        host_link <= head_clear ? 12'd0 : host_head_data;
       end
 
       assign page_head[b] = page_link;
       assign host_head[b] = host_link;
-
-      // an install into the bucket wins over a clear in the same cycle
-      always @(posedge clk) begin
-        if (rst) begin
-          page_head_valid[b] <= 1'b0;
-          host_head_valid[b] <= 1'b0;
-        end else begin
-          if (page_load)
-            page_head_valid[b] <= 1'b1;
-          else if (head_clear & ~host_class & (bucket == INDEX))
-            page_head_valid[b] <= 1'b0;
-          if (host_load)
-            host_head_valid[b] <= 1'b1;
-          else if (head_clear & host_class & (bucket == INDEX))
-            host_head_valid[b] <= 1'b0;
-        end
-      end
     end
   endgenerate
 
   // ---------------------------------------------------------------
-  // reverse-map macros
+  // reverse-map macros, each with its own address and data
   wire [63:0]  rmap_word [0:7];
   reg  [7:0]   macro_ce;
   reg  [7:0]   macro_we;
-  reg  [7:0]   macro_addr;
-  reg  [63:0]  macro_wd;
+  reg  [63:0]  macro_addr;
+  reg  [511:0] macro_wd;
 
-  // The keys of an install stay put from its acceptance, and no other
-  // install writes a head between its pre-read and its write, so buckets,
-  // heads and their parity are taken a cycle or two ahead. Head valid bits
-  // can still be cleared, so they are read in the write cycle.
-  reg  [14:0]  page_head_ahead;
-  reg  [14:0]  host_head_ahead;
-  reg          page_head_parity;
-  reg          host_head_parity;
-  reg          bucket_parity;
-
-  always @(posedge clk) begin
-    install_page_bucket <= rmap_gkey[5:0] ^ rmap_gkey[11:6] ^ rmap_gkey[17:12]
-                         ^ rmap_gkey[23:18] ^ rmap_gkey[29:24] ^ rmap_gkey[35:30];
-    install_host_bucket <= rmap_hkey[5:0] ^ rmap_hkey[11:6] ^ {2'd0, rmap_hkey[15:12]};
-    page_head_ahead     <= page_head[install_page_bucket];
-    host_head_ahead     <= host_head[install_host_bucket];
-    page_head_parity    <= ^page_head[install_page_bucket];
-    host_head_parity    <= ^host_head[install_host_bucket];
-    bucket_parity       <= ^{install_page_bucket, install_host_bucket};
-  end
-
-  // install word from the pre-read of its slot
-  wire [63:0]  install_old   = rmap_word[rmap_way];
-  wire         install_bad   = ~^install_old;
-  wire         old_page_ok   = page_head_valid[install_page_bucket];
-  wire         old_host_ok   = host_head_valid[install_host_bucket];
-
-  // an empty head links nothing, and its unwritten bank is not copied
-  wire [14:0]  old_page_head = {15{old_page_ok}} & page_head_ahead;
-  wire [14:0]  old_host_head = {15{old_host_ok}} & host_head_ahead;
-
-  // A count read with bad parity is still used, and the error is reported.
-  // A wrong count can only send a later chain walk to a sweep.
-  assign install_count = install_old[3:0] + 4'd1;
-
-  wire [62:0]  install_bits = {15'd0,
-                               install_host_bucket, old_host_head[3:0], old_host_head[14:4], old_host_ok,
-                               install_page_bucket, old_page_head[3:0], old_page_head[14:4], old_page_ok,
-                               install_count};
-  wire         install_inject = install_write & inject_arm;
-  wire         install_ones   = bucket_parity ^ (^install_count)
-                              ^ (old_page_ok & ~page_head_parity) ^ (old_host_ok & ~host_head_parity);
-  wire [63:0]  install_word   = {~install_ones ^ install_inject, install_bits};
-
-  assign inject_take = install_inject;
-
-  // chain and sweep reads
-  reg          chain_issue;
-  reg  [2:0]   chain_issue_way;
-  reg  [7:0]   chain_issue_set;
-  reg          sweep_issue;
-  reg  [7:0]   sweep_row;
-
-  wire         rmap_busy = rmap_read_valid | rmap_write_valid;
-
-  // A word with bad parity is killed, reported once and rewritten empty, so
-  // that later reads of it raise no second report. Two repairs cover the
-  // read that is already in flight when the first error is found.
-  reg  [7:0]   repair_ways [0:1];
-  reg  [7:0]   repair_set  [0:1];
-  reg          found;
-  reg  [7:0]   found_ways;
-  reg  [7:0]   found_set;
-  wire         repair_pending = (repair_ways[0] != 8'd0) | (repair_ways[1] != 8'd0) | found;
-  wire         repair_write   = (repair_ways[0] != 8'd0) & ~rmap_busy & (state != ST_CLEAR);
-
-  always @* begin
-    macro_ce   = 8'd0;
-    macro_we   = 8'd0;
-    macro_addr = sweep_row;
-    macro_wd   = install_word;
-    if (state == ST_CLEAR) begin
-      macro_ce   = {8{~clear_done}};
-      macro_we   = {8{~clear_done}};
-      macro_addr = clear_row;
-      macro_wd   = EMPTY_WORD;
-    end else if (rmap_busy) begin
-      macro_ce[rmap_way] = rmap_read_valid | install_write;
-      macro_we[rmap_way] = install_write;
-      macro_addr         = rmap_set;
-    end else if (repair_write) begin
-      macro_ce   = repair_ways[0];
-      macro_we   = repair_ways[0];
-      macro_addr = repair_set[0];
-      macro_wd   = EMPTY_WORD;
-    end else if (chain_issue) begin
-      macro_ce[chain_issue_way] = 1'b1;
-      macro_addr                = chain_issue_set;
-    end else if (sweep_issue) begin
-      macro_ce = 8'hff;
-    end
-  end
-
-  genvar w;
+  genvar m;
   generate
-    for (w = 0; w < 8; w = w + 1) begin : g_way
+    for (m = 0; m < 8; m = m + 1) begin : g_way
       iru_sram_rmap u_rmap (
         .clk     (clk),
         .test_en (scan_en),
-        .ce_in   (macro_ce[w]),
-        .we_in   (macro_we[w]),
-        .addr_in (macro_addr),
-        .wd_in   (macro_wd),
-        .rd_out  (rmap_word[w])
+        .ce_in   (macro_ce[m]),
+        .we_in   (macro_we[m]),
+        .addr_in (macro_addr[8*m+:8]),
+        .wd_in   (macro_wd[64*m+:64]),
+        .rd_out  (rmap_word[m])
       );
     end
   endgenerate
 
+  // the one word in flight for a walk step or a job's own read
+  reg  [2:0]   read_way;
+  reg  [7:0]   read_set;
+
+  wire [63:0]  raw_word = rmap_word[read_way];
+  wire         raw_good = ^raw_word;
+
   // ---------------------------------------------------------------
-  // chain walk: the next read leaves from the raw link, and its word is
-  // discarded a cycle later when the checks on this word fail
-  reg  [2:0]   arrive_way;
-  reg  [7:0]   arrive_set;
-  reg  [3:0]   arrive_count;
-  reg  [14:0]  link;
-  reg          link_pending;
-  reg  [6:0]   steps;
+  // link engine: the job being run
+  reg  [10:0]  job_slot;
+  reg  [6:0]   job_page_bucket;
+  reg  [6:0]   job_page_signature;
+  reg  [6:0]   job_host_bucket;
+  reg  [6:0]   job_host_signature;
+  reg  [2:0]   job_phase;
+  reg  [11:0]  page_first;
+  reg  [11:0]  host_first;
+  reg          own_good;
+  reg          own_linked;
+  reg  [11:0]  own_page_prev;
+  reg  [11:0]  own_page_next;
+  reg  [11:0]  own_host_prev;
+  reg  [11:0]  own_host_next;
 
-  wire [63:0]  chain_word   = rmap_word[arrive_way];
-  wire         chain_parity = ^chain_word;
-  wire [5:0]   chain_bucket = host_class ? chain_word[47:42] : chain_word[25:20];
-  wire         chain_good   = chain_parity & (chain_word[3:0] == arrive_count) & (chain_bucket == bucket);
-  wire         raw_valid    = host_class ? chain_word[26] : chain_word[4];
-  wire [14:0]  raw_link     = host_class ? {chain_word[37:27], chain_word[41:38]} : {chain_word[15:5], chain_word[19:16]};
-  wire         chain_state  = (state == ST_CHAIN);
-  wire         chain_arrive = chain_state & arrive;
-  wire         chain_fail   = chain_arrive & (~chain_good | (raw_valid & (steps == 7'd64)));
-  wire         next_valid   = arrive ? raw_valid : link_pending;
-  wire [14:0]  next_link    = arrive ? raw_link : link;
-  wire         read_room    = ~rmap_busy & ~repair_pending & (kills_owed <= 3'd3) & (reports_owed <= 3'd3);
+  wire         job_run = (engine == EN_JOB);
 
-  always @* begin
-    chain_issue     = chain_state & next_valid & read_room;
-    chain_issue_way = next_link[14:12];
-    chain_issue_set = next_link[11:4];
+  // heads of the new buckets in phase 0, of the slot's old buckets after
+  wire         new_heads = job_run & (job_phase == 3'd0);
+  wire [11:0]  page_head_read = page_head[new_heads ? job_page_bucket : job_run ? own_page_prev[7:1] : walk_bucket];
+  wire [11:0]  host_head_read = host_head[new_heads ? job_host_bucket : job_run ? own_host_prev[7:1] : walk_bucket];
+
+  // A slot reinstalled first in its own bucket keeps its place. The old head
+  // after the unlink is its own next slot, whose previous field the link
+  // sets back to the slot, so that slot is read, checked and rewritten as it
+  // was.
+  wire         page_relink = own_linked & (own_page_prev == {4'd0, job_page_bucket, 1'b1});
+  wire         host_relink = own_linked & (own_host_prev == {4'd0, job_host_bucket, 1'b1});
+  wire         page_unlink = own_linked & ~page_relink;
+  wire         host_unlink = own_linked & ~host_relink;
+
+  // Neighbour updates, by position: 0 and 3 take the next field of the
+  // previous slot, 1 and 4 the previous field of the next slot, 2 and 5 the
+  // previous field of the old head.
+  wire [5:0]   near_valid = {~host_relink & host_first[0], own_linked & own_host_next[0], host_unlink & ~own_host_prev[0],
+                             ~page_relink & page_first[0], own_linked & own_page_next[0], page_unlink & ~own_page_prev[0]};
+  wire [11:0]  page_next_prev = page_relink ? {job_slot, 1'b0} : own_page_prev;
+  wire [11:0]  host_next_prev = host_relink ? {job_slot, 1'b0} : own_host_prev;
+
+  // when the slot is first, the head of its old bucket must name it
+  wire         own_head_bad = own_linked & ((own_page_prev[0] & (page_head_read != {job_slot, 1'b1}))
+                                          | (own_host_prev[0] & (host_head_read != {job_slot, 1'b1})));
+  wire [65:0]  near_slot  = {host_first[11:1], own_host_next[11:1], own_host_prev[11:1],
+                             page_first[11:1], own_page_next[11:1], own_page_prev[11:1]};
+
+  // the slot's new word, first in both buckets
+  wire [11:0]  new_page_next = page_relink ? own_page_next : page_first;
+  wire [11:0]  new_host_next = host_relink ? own_host_next : host_first;
+  wire [62:0]  new_bits      = {job_host_signature, new_host_next, 4'd0, job_host_bucket, 1'b1,
+                                job_page_signature, new_page_next, 4'd0, job_page_bucket, 1'b1, 1'b1};
+  wire         own_write     = job_run & (job_phase == 3'd2) & own_good;
+  wire         own_inject    = own_write & inject_arm;
+  wire [63:0]  own_new_word  = {~^new_bits ^ own_inject, new_bits};
+
+  // the armed injection takes the first write of a job, its own word
+  assign inject_take = own_inject;
+
+  // neighbour state: to read, read in flight, word held beside its macro
+  reg  [65:0]  near_at;
+  reg  [5:0]   near_read;
+  reg  [5:0]   near_flight;
+  reg  [5:0]   near_hold;
+  reg  [35:0]  near_same;
+
+  // at phase 2 the reads leave straight from the word's fields
+  wire         first_reads = job_run & (job_phase == 3'd2);
+  wire [5:0]   read_want   = first_reads ? (near_valid & {6{own_good}}) : near_read;
+  wire [65:0]  read_slot   = first_reads ? near_slot : near_at;
+
+  // An update of one slot is merged into the position that names it first.
+  // A neighbour equal to the job's slot means that the chains are corrupt.
+  reg  [5:0]   near_owner;
+  reg  [35:0]  same_now;
+  reg          near_self;
+
+  always @* begin : merge_owner
+    integer p;
+    integer q;
+    near_self = 1'b0;
+    for (p = 0; p < 6; p = p + 1) begin
+      near_owner[p] = near_valid[p];
+      if (near_valid[p] & (near_slot[11*p+:11] == job_slot))
+        near_self = 1'b1;
+      for (q = 0; q < 6; q = q + 1) begin
+        same_now[6*p+q] = near_valid[q] & (near_slot[11*p+:11] == near_slot[11*q+:11]);
+        if ((q < p) & same_now[6*p+q])
+          near_owner[p] = 1'b0;
+      end
+    end
   end
 
-  wire [14:0]  head_word  = host_class ? host_head[bucket] : page_head[bucket];
-  wire         head_valid = host_class ? host_head_valid[bucket] : page_head_valid[bucket];
+  // one access per macro a cycle: the own write, then a held word's write,
+  // then the lowest read
+  reg  [7:0]   own_here;
+  reg  [7:0]   hold_here;
+  reg  [5:0]   grant_read;
+  reg  [47:0]  hold_in_way;
+  reg  [7:0]   way_taken;
+
+  always @* begin : access
+    integer v;
+    integer p;
+    grant_read = 6'd0;
+    for (v = 0; v < 8; v = v + 1) begin
+      own_here[v]  = own_write & (job_slot[10:8] == v[2:0]);
+      hold_here[v] = 1'b0;
+      for (p = 0; p < 6; p = p + 1) begin
+        hold_in_way[6*v+p] = near_hold[p] & (near_at[11*p+8+:3] == v[2:0]);
+        hold_here[v]       = hold_here[v] | hold_in_way[6*v+p];
+      end
+      way_taken[v] = own_here[v] | hold_here[v];
+      for (p = 0; p < 6; p = p + 1) begin
+        if (read_want[p] & (read_slot[11*p+8+:3] == v[2:0]) & ~way_taken[v]) begin
+          grant_read[p] = 1'b1;
+          way_taken[v]  = 1'b1;
+        end
+      end
+    end
+  end
+
+  // merged neighbour words, checked against the fields that they replace
+  wire [511:0] way_words;
+  reg  [511:0] merged;
+  reg  [63:0]  hold_set;
+  reg  [7:0]   way_bad;
+
+  always @* begin : merge
+    integer     v;
+    integer     p;
+    reg  [5:0]  replace;
+    reg  [63:0] old;
+    reg  [62:0] bits;
+    for (v = 0; v < 8; v = v + 1) begin
+      replace         = 6'd0;
+      hold_set[8*v+:8] = 8'd0;
+      for (p = 0; p < 6; p = p + 1) begin
+        if (hold_in_way[6*v+p]) begin
+          replace          = replace | near_same[6*p+:6];
+          hold_set[8*v+:8] = hold_set[8*v+:8] | near_at[11*p+:8];
+        end
+      end
+      old  = way_words[64*v+:64];
+      bits = old[62:0];
+      if (replace[0])
+        bits[24:13] = own_page_next;
+      if (replace[1])
+        bits[12:1] = page_next_prev;
+      else if (replace[2])
+        bits[12:1] = {job_slot, 1'b0};
+      if (replace[3])
+        bits[55:44] = own_host_next;
+      if (replace[4])
+        bits[43:32] = host_next_prev;
+      else if (replace[5])
+        bits[43:32] = {job_slot, 1'b0};
+      merged[64*v+:64] = {~^bits, bits};
+      way_bad[v] = hold_here[v]
+                 & (~^old | ~old[0]
+                   | (replace[0] & (old[24:13] != {job_slot, 1'b1}))
+                   | (replace[1] & (old[12:1] != {job_slot, 1'b0}))
+                   | (replace[2] & (old[12:1] != {4'd0, job_page_bucket, 1'b1}))
+                   | (replace[3] & (old[55:44] != {job_slot, 1'b1}))
+                   | (replace[4] & (old[43:32] != {job_slot, 1'b0}))
+                   | (replace[5] & (old[43:32] != {4'd0, job_host_bucket, 1'b1}))
+                   | (replace[1] & replace[2]) | (replace[4] & replace[5]));
+    end
+  end
+
+  // words of neighbours, captured beside their macros a cycle after the read
+  generate
+    for (m = 0; m < 8; m = m + 1) begin : g_hold
+      wire        hold_clk;
+      reg         arriving;
+      reg  [63:0] word;
+
+      always @* begin : arrival
+        integer p;
+        arriving = 1'b0;
+        for (p = 0; p < 6; p = p + 1)
+          arriving = arriving | (near_flight[p] & (near_at[11*p+8+:3] == m));
+      end
+
+      iru_clock_gate u_gate (
+        .clk     (clk),
+        .en      (arriving),
+        .test_en (scan_en),
+        .gclk    (hold_clk)
+      );
+
+      always @(posedge hold_clk) begin
+        word <= rmap_word[m];
+      end
+
+      assign way_words[64*m+:64] = word;
+    end
+  endgenerate
+
+  // job failures, the lowest bad way named
+  reg          job_bad;
+  reg  [10:0]  job_bad_slot;
+
+  always @* begin : bad_way
+    integer v;
+    job_bad      = job_run & (job_phase == 3'd2) & (~own_good | near_self | own_head_bad);
+    job_bad_slot = job_slot;
+    for (v = 7; v >= 0; v = v - 1) begin
+      if (job_run & way_bad[v]) begin
+        job_bad      = 1'b1;
+        job_bad_slot = {v[2:0], hold_set[8*v+:8]};
+      end
+    end
+  end
+
+  wire job_finish = job_run & (job_phase >= 3'd3) & (near_read == 6'd0) & (near_flight == 6'd0) & ~job_bad;
+
+  // heads: the unlink in phase 2, the link in phase 3
+  always @* begin
+    page_head_write  = job_run & (job_phase == 3'd2) & own_good & page_unlink & own_page_prev[0];
+    page_head_bucket = own_page_prev[7:1];
+    page_head_data   = own_page_next;
+    host_head_write  = job_run & (job_phase == 3'd2) & own_good & host_unlink & own_host_prev[0];
+    host_head_bucket = own_host_prev[7:1];
+    host_head_data   = own_host_next;
+    if (job_run & (job_phase == 3'd3)) begin
+      page_head_write  = 1'b1;
+      page_head_bucket = job_page_bucket;
+      page_head_data   = {job_slot, 1'b1};
+      host_head_write  = 1'b1;
+      host_head_bucket = job_host_bucket;
+      host_head_data   = {job_slot, 1'b1};
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // chain walk: the next read leaves from the raw next field, and its word
+  // is discarded a cycle later when this word's parity fails
+  reg          walk_wanted;
+  reg  [2:0]   jobs_ahead;
+  reg          walk_arrive;
+  reg  [11:0]  walk_link;
+  reg  [11:0]  walk_from;
+  reg  [10:0]  walk_steps;
+
+  wire         walk_run  = (engine == EN_WALK);
+  wire [11:0]  raw_next  = walk_host ? raw_word[55:44] : raw_word[24:13];
+  wire [11:0]  raw_prev  = walk_host ? raw_word[43:32] : raw_word[12:1];
+  wire [6:0]   raw_signature  = walk_host ? raw_word[62:56] : raw_word[31:25];
+  wire [11:0]  walk_next = walk_arrive ? raw_next : walk_link;
+  wire [2:0]   kills_owed = kill_count + {2'd0, kill_push} + {2'd0, walk_arrive};
+  wire         walk_issue = walk_run & walk_next[0] & (kills_owed <= 3'd3);
+  wire         walk_bad   = walk_run & walk_arrive
+                          & (~raw_good | (raw_prev != walk_from) | (raw_next[0] & (walk_steps == 11'd2047)));
+  wire         walk_done  = walk_run & ~walk_arrive & ~walk_link[0];
+
+  always @* begin
+    failure = job_bad | walk_bad;
+  end
+
+  // ---------------------------------------------------------------
+  // flush, and the clear after reset
+  reg  [7:0]   flush_row;
+  reg          flush_rows_done;
+  reg          flush_tags;
+  reg  [7:0]   flush_tag_row;
+  reg          report_valid;
+  reg  [10:0]  report_slot;
+
+  reg          record_valid;
+  reg  [63:0]  record_data;
+
+  wire event_open = ~event_valid | event_ready;
+  wire report_pop = event_open & report_valid;
+  wire record_pop = event_open & ~report_valid & record_valid;
+
+  wire         flushing = (engine == EN_FLUSH);
+  wire         flush_write = flushing & ~flush_rows_done;
+  wire         flush_end = flushing & flush_rows_done & ~flush_tags & ~report_valid;
+
+  // engine sequence
+  wire walk_start = (engine == EN_IDLE) & walk_wanted & (jobs_ahead == 3'd0);
+  wire walk_due   = walk_wanted & (jobs_ahead == 3'd0);
+
+  always @* begin
+    job_pop = ((engine == EN_IDLE) | job_finish) & (job_count != 3'd0) & ~walk_due;
+  end
 
   always @(posedge clk) begin
     if (rst) begin
-      arrive       <= 1'b0;
-      link_pending <= 1'b0;
+      engine          <= EN_FLUSH;
+      flush_begin     <= 1'b0;
+      flush_row       <= 8'd0;
+      flush_rows_done <= 1'b0;
+      flush_tags      <= 1'b0;
+      report_valid    <= 1'b0;
+      job_phase       <= 3'd0;
+    end else if (failure) begin
+      engine          <= EN_FLUSH;
+      flush_begin     <= 1'b1;
+      flush_row       <= 8'd0;
+      flush_rows_done <= 1'b0;
+      flush_tags      <= 1'b1;
+      report_valid    <= 1'b1;
     end else begin
-      arrive <= chain_issue;
-      if (state == ST_HEAD)
-        link_pending <= head_valid;
-      else if (chain_state)
-        link_pending <= next_valid & ~chain_issue;
-      else
-        link_pending <= 1'b0;
+      flush_begin <= 1'b0;
+      if (flush_write) begin
+        flush_row <= flush_row + 8'd1;
+        if (flush_row == 8'd255)
+          flush_rows_done <= 1'b1;
+      end
+      if (flush_tags & sweep_ready & (flush_tag_row == 8'd255))
+        flush_tags <= 1'b0;
+      if (report_pop)
+        report_valid <= 1'b0;
+      if (job_phase != 3'd4)
+        job_phase <= job_phase + 3'd1;
+      if (flush_end)
+        engine <= EN_IDLE;
+      else if (walk_start)
+        engine <= EN_WALK;
+      else if (job_pop) begin
+        engine    <= EN_JOB;
+        job_phase <= 3'd0;
+      end else if (job_finish | walk_done)
+        engine <= EN_IDLE;
     end
   end
 
   always @(posedge clk) begin
-    if (state == ST_HEAD)
-      link <= head_word;
-    else if (arrive)
-      link <= raw_link;
-    if (chain_issue) begin
-      arrive_way   <= next_link[14:12];
-      arrive_set   <= next_link[11:4];
-      arrive_count <= next_link[3:0];
-    end
-    if (state == ST_HEAD)
-      steps <= 7'd0;
-    else if (chain_arrive)
-      steps <= steps + 7'd1;
+    if (failure)
+      report_slot <= walk_bad ? {read_way, read_set} : job_bad_slot;
+    if (failure)
+      flush_tag_row <= 8'd0;
+    else if (flush_tags & sweep_ready)
+      flush_tag_row <= flush_tag_row + 8'd1;
   end
 
-  wire chain_end = chain_state & ~chain_fail & ~next_valid & ~arrive;
-
-  // ---------------------------------------------------------------
-  // bucket sweep after a failed chain
-  reg  [7:0]   sweep_arrive_row;
-  reg          sweep_last;
-
-  reg  [7:0]   sweep_kill;
-  reg  [7:0]   sweep_bad;
-  reg  [2:0]   sweep_bad_way;
-
-  always @* begin
-    sweep_bad_way = 3'd0;
-    for (i = 0; i < 8; i = i + 1) begin
-      sweep_bad[i]  = ~^rmap_word[i];
-      sweep_kill[i] = sweep_bad[i] | ((host_class ? rmap_word[i][47:42] : rmap_word[i][25:20]) == bucket);
+  // job registers
+  always @(posedge clk) begin
+    if (job_pop)
+      {job_slot, job_page_bucket, job_page_signature, job_host_bucket, job_host_signature} <= job_queue[job_read];
+    if (job_run & (job_phase == 3'd0)) begin
+      page_first <= page_head_read;
+      host_first <= host_head_read;
     end
-    for (i = 7; i >= 0; i = i - 1) begin
-      if (sweep_bad[i])
-        sweep_bad_way = i[2:0];
+    // the slot's word as read, its links by field group {slot, bit}
+    if (job_run & (job_phase == 3'd1)) begin
+      own_good      <= raw_good;
+      own_linked    <= raw_word[0];
+      own_page_prev <= raw_word[12:1];
+      own_page_next <= raw_word[24:13];
+      own_host_prev <= raw_word[43:32];
+      own_host_next <= raw_word[55:44];
     end
-  end
-
-  always @* begin
-    sweep_issue = (state == ST_SWEEP) & ~sweep_last & read_room;
   end
 
   always @(posedge clk) begin
-    if (rst) begin
-      sweep_arrive <= 1'b0;
+    if (rst | failure | ~job_run) begin
+      near_read   <= 6'd0;
+      near_flight <= 6'd0;
+      near_hold   <= 6'd0;
     end else begin
-      sweep_arrive <= sweep_issue;
+      near_read   <= (first_reads ? (near_owner & {6{own_good}}) : near_read) & ~grant_read;
+      near_flight <= grant_read;
+      near_hold   <= near_flight;
     end
-    sweep_arrive_row <= sweep_row;
-    if (chain_fail) begin
-      sweep_row  <= 8'd0;
-      sweep_last <= 1'b0;
-    end else if (sweep_issue) begin
-      sweep_row  <= sweep_row + 8'd1;
-      sweep_last <= (sweep_row == 8'd255);
+    if (first_reads) begin
+      near_at   <= near_slot;
+      near_same <= same_now;
     end
   end
 
-  assign head_clear = chain_fail;
+  // walk registers
+  always @(posedge clk) begin
+    if (rst | failure) begin
+      walk_wanted <= 1'b0;
+      jobs_ahead  <= 3'd0;
+    end else if (bcast_valid & op_chain) begin
+      walk_wanted <= 1'b1;
+      jobs_ahead  <= job_count_next;
+    end else begin
+      if (walk_start)
+        walk_wanted <= 1'b0;
+      if (job_pop & (jobs_ahead != 3'd0))
+        jobs_ahead <= jobs_ahead - 3'd1;
+    end
+  end
 
-  wire sweep_end = (state == ST_SWEEP) & sweep_last & ~sweep_arrive;
+  always @(posedge clk) begin
+    if (rst | failure | ~walk_run)
+      walk_arrive <= 1'b0;
+    else
+      walk_arrive <= walk_issue;
+    if (walk_start)
+      walk_link <= walk_host ? host_head_read : page_head_read;
+    else if (walk_run)
+      walk_link <= {walk_next[11:1], walk_next[0] & ~walk_issue};
+    // each word must name the slot that the walk came from, or the bucket
+    if (walk_start) begin
+      walk_steps <= 11'd0;
+      walk_from  <= {4'd0, walk_bucket, 1'b1};
+    end else if (walk_arrive) begin
+      walk_steps <= walk_steps + 11'd1;
+      walk_from  <= {read_way, read_set, 1'b0};
+    end
+    if (job_pop)
+      {read_way, read_set} <= job_queue[job_read][38:28];
+    else if (walk_issue)
+      {read_way, read_set} <= walk_next[11:1];
+  end
 
-  // Repairs, dropped for a slot that an install rewrites first. A detection
-  // is registered before it is queued, and holds off further reads, so two
-  // repairs still cover the read in flight.
-  wire         detect      = (chain_arrive & ~chain_parity) | (sweep_arrive & (|sweep_bad));
-  wire [7:0]   detect_ways = sweep_arrive ? sweep_bad : 8'd1 << arrive_way;
-  wire [7:0]   detect_set  = sweep_arrive ? sweep_arrive_row : arrive_set;
-  reg  [7:0]   next_ways [0:1];
-  reg  [7:0]   next_set  [0:1];
-
+  // kills of matching signatures
   always @(posedge clk) begin
     if (rst)
-      found <= 1'b0;
+      kill_push <= 1'b0;
     else
-      found <= detect;
-    found_ways <= detect_ways;
-    found_set  <= detect_set;
-  end
-
-  always @* begin
-    next_ways[0] = repair_write ? repair_ways[1] : repair_ways[0];
-    next_set[0]  = repair_write ? repair_set[1] : repair_set[0];
-    next_ways[1] = repair_write ? 8'd0 : repair_ways[1];
-    next_set[1]  = repair_set[1];
-    if (found & (next_ways[0] == 8'd0)) begin
-      next_ways[0] = found_ways;
-      next_set[0]  = found_set;
-    end else if (found) begin
-      next_ways[1] = found_ways;
-      next_set[1]  = found_set;
-    end
-    for (i = 0; i < 2; i = i + 1) begin
-      if (install_write & (next_set[i] == rmap_set))
-        next_ways[i] = next_ways[i] & ~(8'd1 << rmap_way);
-    end
-    if (next_ways[0] == 8'd0) begin
-      next_ways[0] = next_ways[1];
-      next_set[0]  = next_set[1];
-      next_ways[1] = 8'd0;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst) begin
-      repair_ways[0] <= 8'd0;
-      repair_ways[1] <= 8'd0;
-    end else begin
-      repair_ways[0] <= next_ways[0];
-      repair_ways[1] <= next_ways[1];
-    end
-    repair_set[0] <= next_set[0];
-    repair_set[1] <= next_set[1];
-  end
-
-  // kills and reports of chain and sweep words, and of install pre-reads
-  always @(posedge clk) begin
-    if (rst) begin
-      kill_push   <= 1'b0;
-      report_push <= 1'b0;
-    end else begin
-      kill_push   <= (chain_arrive & (chain_good | ~chain_parity)) | (sweep_arrive & (|sweep_kill));
-      report_push <= (rmap_write_valid & install_bad) | (chain_arrive & ~chain_parity) | (sweep_arrive & (|sweep_bad));
-    end
-    kill_word <= sweep_arrive ? {sweep_arrive_row, sweep_kill} : {arrive_set, 8'd1 << arrive_way};
-    if (rmap_write_valid)
-      report_word <= {rmap_way, rmap_set};
-    else if (sweep_arrive)
-      report_word <= {sweep_bad_way, sweep_arrive_row};
-    else
-      report_word <= {arrive_way, arrive_set};
+      kill_push <= walk_run & walk_arrive & raw_good & (raw_signature == walk_signature);
+    kill_word <= {read_set, 8'd1 << read_way};
   end
 
   // ---------------------------------------------------------------
-  // domain and table sweeps of the shadow tags
+  // macro ports
+  always @* begin : ports
+    integer v;
+    integer p;
+    for (v = 0; v < 8; v = v + 1) begin
+      macro_ce[v]          = 1'b0;
+      macro_we[v]          = 1'b0;
+      macro_addr[8*v+:8]   = 8'd0;
+      macro_wd[64*v+:64]   = merged[64*v+:64];
+      if (flush_write) begin
+        macro_ce[v]        = 1'b1;
+        macro_we[v]        = 1'b1;
+        macro_addr[8*v+:8] = flush_row;
+        macro_wd[64*v+:64] = EMPTY_WORD;
+      end else if (job_run) begin
+        if ((job_phase == 3'd0) & (job_slot[10:8] == v[2:0])) begin
+          macro_ce[v]        = 1'b1;
+          macro_addr[8*v+:8] = job_slot[7:0];
+        end
+        if (own_here[v]) begin
+          macro_ce[v]        = 1'b1;
+          macro_we[v]        = 1'b1;
+          macro_addr[8*v+:8] = job_slot[7:0];
+          macro_wd[64*v+:64] = own_new_word;
+        end
+        if (hold_here[v]) begin
+          macro_ce[v]        = 1'b1;
+          macro_we[v]        = 1'b1;
+          macro_addr[8*v+:8] = hold_set[8*v+:8];
+        end
+        for (p = 0; p < 6; p = p + 1) begin
+          if (grant_read[p] & (read_slot[11*p+8+:3] == v[2:0])) begin
+            macro_ce[v]        = 1'b1;
+            macro_addr[8*v+:8] = read_slot[11*p+:8];
+          end
+        end
+      end else if (walk_run) begin
+        macro_ce[v]        = walk_issue & (walk_next[11:9] == v[2:0]);
+        macro_addr[8*v+:8] = walk_next[8:1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // parity reports, ahead of command records
+  always @(posedge clk) begin
+    if (rst)
+      event_valid <= 1'b0;
+    else if (event_open)
+      event_valid <= report_valid | record_valid;
+  end
+
+  always @(posedge clk) begin
+    if (report_pop)
+      event_data <= {4'd2, 4'd5, 5'd0, report_slot[10:8], 8'd0, report_slot[7:0], 32'd0};
+    else if (record_pop)
+      event_data <= record_data;
+  end
+
+  // ---------------------------------------------------------------
+  // domain and table sweeps of the shadow tags, and the flush's sweep of all
   reg  [7:0]   tag_row;
 
-  assign sweep_valid     = (state == ST_TAGS);
-  assign sweep_set       = tag_row;
-  assign sweep_all       = (opcode == OP_TABLE);
+  wire         command_sweep = (state == ST_TAGS) & ~flush_tags;
+
+  assign sweep_valid     = flush_tags | (state == ST_TAGS);
+  assign sweep_first     = flush_tags;
+  assign sweep_set       = flush_tags ? flush_tag_row : tag_row;
+  assign sweep_all       = flush_tags | (opcode == OP_TABLE);
   assign sweep_did_valid = {new_valid, old_valid};
   assign sweep_did       = {cmd_did, old_did};
 
   always @(posedge clk) begin
     if (state == ST_BCAST)
       tag_row <= 8'd0;
-    else if (sweep_valid & sweep_ready)
+    else if (command_sweep & sweep_ready)
       tag_row <= tag_row + 8'd1;
   end
 
@@ -689,20 +887,19 @@ module iru_inval (
 
   // ---------------------------------------------------------------
   // command sequence
-  wire drained = ~kill_valid & ~kill_push & ~arrive & ~sweep_arrive & ~repair_pending;
+
+  // A walk ends by reaching its last slot, or with the flush that it met,
+  // which kills every shadow entry.
+  wire walk_over = ~walk_wanted & (~walk_run | walk_done) & ~flushing;
+  wire drained   = ~kill_valid & ~kill_push;
 
   always @(posedge clk) begin
     if (rst) begin
-      state      <= ST_CLEAR;
-      clear_row  <= 8'd0;
-      clear_done <= 1'b0;
+      state <= ST_CLEAR;
     end else begin
       case (state)
         ST_CLEAR: begin
-          clear_row <= clear_row + 8'd1;
-          if (clear_row == 8'd255)
-            clear_done <= 1'b1;
-          if (clear_done & ~clear_busy)
+          if (~flushing & ~clear_busy)
             state <= ST_IDLE;
         end
         ST_IDLE: begin
@@ -732,27 +929,18 @@ module iru_inval (
         end
         ST_BCAST: begin
           if (op_chain)
-            state <= ST_HEAD;
+            state <= ST_CHAIN;
           else if (op_tags)
             state <= ST_TAGS;
           else
             state <= ST_IDLE;
         end
-        ST_HEAD: begin
-          state <= ST_CHAIN;
-        end
         ST_CHAIN: begin
-          if (chain_fail)
-            state <= ST_SWEEP;
-          else if (chain_end)
-            state <= ST_DRAIN;
-        end
-        ST_SWEEP: begin
-          if (sweep_end)
+          if (walk_over)
             state <= ST_DRAIN;
         end
         ST_TAGS: begin
-          if (sweep_ready & (tag_row == 8'd255))
+          if (command_sweep & sweep_ready & (tag_row == 8'd255))
             state <= ST_DRAIN;
         end
         ST_DRAIN: begin

@@ -73,19 +73,19 @@ module iru_lookup (
   input      [7:0]   kill_set,
   input      [7:0]   kill_ways,
   input              sweep_valid,
+  input              sweep_first,
   output             sweep_ready,
   input      [7:0]   sweep_set,
   input              sweep_all,
   input      [1:0]   sweep_did_valid,
   input      [31:0]  sweep_did,
   output             kills_pending,
-  input              rmap_free,
-  output             rmap_read_valid,
-  output             rmap_write_valid,
-  output     [2:0]   rmap_way,
-  output     [7:0]   rmap_set,
-  output     [35:0]  rmap_gkey,
-  output     [15:0]  rmap_hkey,
+  input              link_room,
+  output             link_valid,
+  output     [2:0]   link_way,
+  output     [7:0]   link_set,
+  output     [35:0]  link_gkey,
+  output     [15:0]  link_hkey,
   input              wait_start,
   output             wait_clear,
   output             clear_busy
@@ -259,19 +259,23 @@ module iru_lookup (
   wire replay_room = (replay_free != 5'd0);
   wire room        = irq_room & event_room;
 
+  // a flush's tag sweep goes ahead of the engine's kills and of installs
   wire slot_kill    = ~clear_active & ~internal_kill;
-  wire take_kill    = slot_kill & kill_valid;
-  wire slot_install = slot_kill & ~kill_valid;
-  wire install_go   = (ins_state == INS_READY) & rmap_free & room;
+  wire flush_go     = sweep_valid & sweep_first & event_room;
+  wire slot_queue   = slot_kill & ~flush_go;
+  wire take_kill    = slot_queue & kill_valid;
+  wire slot_install = slot_queue & ~kill_valid;
+  wire install_go   = (ins_state == INS_READY) & link_room & room;
   wire take_install = slot_install & install_go;
   wire slot_sweep   = slot_install & ~install_go;
-  wire take_sweep   = slot_sweep & sweep_valid & event_room;
-  wire slot_replay  = slot_sweep & ~(sweep_valid & event_room);
+  wire sweep_go     = sweep_valid & ~sweep_first & event_room;
+  wire take_sweep   = (slot_kill & flush_go) | (slot_sweep & sweep_go);
+  wire slot_replay  = slot_sweep & ~sweep_go;
   wire take_replay  = slot_replay & replay_valid & room;
   wire slot_head    = slot_replay & ~(replay_valid & room);
 
-  assign kill_ready  = slot_kill;
-  assign sweep_ready = slot_sweep & event_room;
+  assign kill_ready  = slot_queue;
+  assign sweep_ready = (sweep_first ? slot_kill : slot_sweep) & event_room;
   assign head_ready  = slot_head & room & replay_room;
 
   wire take_head = head_valid & head_ready;
@@ -342,14 +346,18 @@ module iru_lookup (
     end
   end
 
-  // sweep match, held for the sweep
-  reg        sweep_match_all;
+  // Sweeps of all ways carry their kind down the pipeline, and the domains
+  // of a domain sweep are held, so that a flush's sweep may come between
+  // the sets of a domain sweep.
+  reg        c1_sweep_all;
+  reg        c2_sweep_all;
   reg  [1:0] sweep_match_valid;
   reg  [31:0] sweep_match_did;
 
   always @(posedge clk) begin
-    if (take_sweep) begin
-      sweep_match_all   <= sweep_all;
+    c1_sweep_all <= sweep_all;
+    c2_sweep_all <= c1_sweep_all;
+    if (take_sweep & ~sweep_all) begin
       sweep_match_valid <= sweep_did_valid;
       sweep_match_did   <= sweep_did;
     end
@@ -382,12 +390,11 @@ module iru_lookup (
   assign write_valid = c1_install;
   assign write_walk  = ins_walk;
 
-  assign rmap_read_valid  = take_install;
-  assign rmap_write_valid = c1_install;
-  assign rmap_way         = ins_way;
-  assign rmap_set         = ins_set;
-  assign rmap_gkey        = ins_gkey;
-  assign rmap_hkey        = ins_hkey;
+  assign link_valid = c1_install;
+  assign link_way   = ins_way;
+  assign link_set   = ins_set;
+  assign link_gkey  = ins_gkey;
+  assign link_hkey  = ins_hkey;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -456,7 +463,7 @@ module iru_lookup (
       always @(posedge clk) begin
         hit       <= (c2_op == OP_LOOKUP) & tag_word[32] & (tag_word[31:0] == c2_key) & ~word_error;
         tag_error <= c2_reads & word_error;
-        sweep_hit <= (c2_op == OP_SWEEP) & tag_word[32] & ~word_error & (sweep_match_all | did_match);
+        sweep_hit <= (c2_op == OP_SWEEP) & tag_word[32] & ~word_error & (c2_sweep_all | did_match);
         entry     <= entry_word;
       end
 
