@@ -10,7 +10,9 @@ module iru #(
   input          msi_valid,
   output         msi_ready,
   input  [63:0]  msi_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [31:0]  msi_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  [15:0]  msi_rid,
   input  [15:0]  msi_did,
 
@@ -114,7 +116,6 @@ module iru #(
   wire [31:0]  head_key;
   wire [7:0]   head_set;
   wire [15:0]  head_rid;
-  wire [15:0]  head_data_hi;
 
   wire         intake_msi_ready;
   wire         lookup_irq_valid;
@@ -246,7 +247,7 @@ module iru #(
     .msi_valid      (msi_valid),
     .msi_ready      (intake_msi_ready),
     .msi_addr       (msi_addr),
-    .msi_data       (msi_data),
+    .msi_data       (msi_data[15:0]),
     .msi_rid        (msi_rid),
     .msi_did        (msi_did),
     .head_valid     (head_valid),
@@ -254,8 +255,7 @@ module iru #(
     .head_malformed (head_malformed),
     .head_key       (head_key),
     .head_set       (head_set),
-    .head_rid       (head_rid),
-    .head_data_hi   (head_data_hi)
+    .head_rid       (head_rid)
   );
 
   // ---------------------------------------------------------------
@@ -270,7 +270,6 @@ module iru #(
     .head_key          (head_key),
     .head_set          (head_set),
     .head_rid          (head_rid),
-    .head_data_hi      (head_data_hi),
     .irq_valid         (lookup_irq_valid),
     .irq_ready         (irq_ready),
     .irq_addr          (irq_addr),
@@ -298,7 +297,6 @@ module iru #(
     .miss_valid        (miss_valid),
     .miss_key          (miss_key),
     .miss_rid          (miss_rid),
-    .miss_data_hi      (),
     .miss_reserved     (miss_reserved),
     .reserve_release   (reserve_release),
     .wake_full         (wake_full),
@@ -401,7 +399,6 @@ module iru #(
     .walk_start_walk    (walk_start_walk),
     .walk_start_key     (walk_start_key),
     .walk_start_rid     (walk_start_rid),
-    .walk_start_data_hi (16'd0),
     .walk_gkey_valid    (walk_gkey_valid),
     .walk_gkey_walk     (walk_gkey_walk),
     .walk_gkey          (walk_gkey),

@@ -8,7 +8,7 @@ module iru_intake (
   input         msi_valid,
   output        msi_ready,
   input  [63:0] msi_addr,
-  input  [31:0] msi_data,
+  input  [15:0] msi_data,
   input  [15:0] msi_rid,
   input  [15:0] msi_did,
 
@@ -17,11 +17,10 @@ module iru_intake (
   output        head_malformed,
   output [31:0] head_key,
   output [7:0]  head_set,
-  output [15:0] head_rid,
-  output [15:0] head_data_hi
+  output [15:0] head_rid
 );
 
-  wire [583:0] words;
+  wire [455:0] words;
 
   reg  [3:0] read_bin;
   reg  [3:0] read_gray;
@@ -71,7 +70,7 @@ module iru_intake (
   generate
     for (i = 0; i < 8; i = i + 1) begin : g_word
       wire         gclk;
-      reg  [72:0] stored;
+      reg  [56:0] stored;
 
       iru_clock_gate u_gate (
         .clk     (fab_clk),
@@ -81,10 +80,10 @@ module iru_intake (
       );
 
       always @(posedge gclk) begin
-        stored <= {~well_formed, key_set, msi_data[31:16], msi_rid, key};
+        stored <= {~well_formed, key_set, msi_rid, key};
       end
 
-      assign words[73*i+:73] = stored;
+      assign words[57*i+:57] = stored;
     end
   endgenerate
 
@@ -123,12 +122,11 @@ module iru_intake (
     end
   end
 
-  wire [72:0] word = words[73*read_bin[2:0]+:73];
+  wire [56:0] word = words[57*read_bin[2:0]+:57];
 
   assign head_key       = word[31:0];
   assign head_rid       = word[47:32];
-  assign head_data_hi   = word[63:48];
-  assign head_set       = word[71:64];
-  assign head_malformed = word[72];
+  assign head_set       = word[55:48];
+  assign head_malformed = word[56];
 
 endmodule

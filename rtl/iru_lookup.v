@@ -10,7 +10,6 @@ module iru_lookup (
   input      [31:0]  head_key,
   input      [7:0]   head_set,
   input      [15:0]  head_rid,
-  input      [15:0]  head_data_hi,
 
   // interrupt port
   output             irq_valid,
@@ -48,7 +47,6 @@ module iru_lookup (
   output             miss_valid,
   output     [31:0]  miss_key,
   output     [15:0]  miss_rid,
-  output     [15:0]  miss_data_hi,
   output             miss_reserved,
   output             reserve_release,
   output             wake_full,
@@ -112,7 +110,6 @@ module iru_lookup (
   reg  [7:0]   c1_set;
   reg  [31:0]  c1_key;
   reg  [15:0]  c1_rid;
-  reg  [15:0]  c1_data_hi;
   reg  [7:0]   c1_ways;
   reg  [9:0]   c1_info;
 
@@ -120,7 +117,6 @@ module iru_lookup (
   reg  [7:0]   c2_set;
   reg  [31:0]  c2_key;
   reg  [15:0]  c2_rid;
-  reg  [15:0]  c2_data_hi;
   reg          c2_live;
   reg          c2_mark;
   reg  [9:0]   c2_info;
@@ -129,7 +125,6 @@ module iru_lookup (
   reg  [7:0]   c3_set;
   reg  [31:0]  c3_key;
   reg  [15:0]  c3_rid;
-  reg  [15:0]  c3_data_hi;
   reg          c3_live;
   reg          c3_mark;
   reg  [9:0]   c3_info;
@@ -138,7 +133,6 @@ module iru_lookup (
   reg  [7:0]   c4_set;
   reg  [31:0]  c4_key;
   reg  [15:0]  c4_rid;
-  reg  [15:0]  c4_data_hi;
   reg          c4_live;
   reg          c4_mark;
   reg  [9:0]   c4_info;
@@ -154,7 +148,6 @@ module iru_lookup (
   reg  [7:0]   c5_set;
   reg  [31:0]  c5_key;
   reg  [15:0]  c5_rid;
-  reg  [15:0]  c5_data_hi;
   reg          c5_live;
   reg          c5_mark;
   reg          c5_mark_install;
@@ -175,7 +168,6 @@ module iru_lookup (
   reg  [7:0]   c6_set;
   reg  [31:0]  c6_key;
   reg  [15:0]  c6_rid;
-  reg  [15:0]  c6_data_hi;
 
   // per-way registers beside the macros
   wire [7:0]    c3_hit;
@@ -251,7 +243,6 @@ module iru_lookup (
   wire        replay_reserved;
   wire [31:0] replay_key;
   wire [15:0] replay_rid;
-  wire [15:0] replay_data_hi;
   wire [7:0]  replay_set;
 
   wire irq_room    = (irq_free != 4'd0);
@@ -334,15 +325,13 @@ module iru_lookup (
     end else if (take_sweep) begin
       c1_set <= sweep_set;
     end else if (take_replay) begin
-      c1_set     <= replay_set;
-      c1_key     <= replay_key;
-      c1_rid     <= replay_rid;
-      c1_data_hi <= replay_data_hi;
+      c1_set <= replay_set;
+      c1_key <= replay_key;
+      c1_rid <= replay_rid;
     end else if (take_head) begin
-      c1_set     <= head_set;
-      c1_key     <= head_key;
-      c1_rid     <= head_rid;
-      c1_data_hi <= head_data_hi;
+      c1_set <= head_set;
+      c1_key <= head_key;
+      c1_rid <= head_rid;
     end
   end
 
@@ -492,7 +481,6 @@ module iru_lookup (
     c2_set           <= c1_set;
     c2_key           <= c1_key;
     c2_rid           <= c1_rid;
-    c2_data_hi       <= c1_data_hi;
     c2_live          <= ~(c1_install & write_drop);
     c2_mark          <= 1'b0;
     c2_info         <= c1_info;
@@ -500,7 +488,6 @@ module iru_lookup (
     c3_set           <= c2_set;
     c3_key           <= c2_key;
     c3_rid           <= c2_rid;
-    c3_data_hi       <= c2_data_hi;
     c3_live          <= c2_live;
     c3_mark          <= c2_mark | mark_c2;
     c3_info         <= c2_info;
@@ -508,7 +495,6 @@ module iru_lookup (
     c4_set           <= c3_set;
     c4_key           <= c3_key;
     c4_rid           <= c3_rid;
-    c4_data_hi       <= c3_data_hi;
     c4_live          <= c3_live;
     c4_mark          <= c3_mark | mark_c3;
     c4_info         <= c3_info;
@@ -516,7 +502,6 @@ module iru_lookup (
     c5_set           <= c4_set;
     c5_key           <= c4_key;
     c5_rid           <= c4_rid;
-    c5_data_hi       <= c4_data_hi;
     c5_live          <= c4_live;
     c5_mark          <= c4_mark | mark_c4;
     c5_info         <= c4_info;
@@ -610,7 +595,6 @@ module iru_lookup (
   assign reserve_release = c5_claim & (c5_lookup | c5_fault);
   assign miss_key     = c5_key;
   assign miss_rid     = c5_rid;
-  assign miss_data_hi = c5_data_hi;
 
   wire [119:0] irq_word = {c5_key[31:16], 7'd0, c5_fields[90], c5_fields[89:58], c5_fields[57:50], c5_fields[49:42], c5_fields[41:0], 6'd0};
 
@@ -742,7 +726,6 @@ module iru_lookup (
     c6_set     <= c5_set;
     c6_key     <= c5_key;
     c6_rid     <= c5_rid;
-    c6_data_hi <= c5_data_hi;
   end
 
   iru_lookup_replay u_replay (
@@ -759,7 +742,6 @@ module iru_lookup (
     .park_key     (c6_key),
     .park_set     (c6_set),
     .park_rid     (c6_rid),
-    .park_data_hi (c6_data_hi),
     .free_valid   (free_valid),
     .free_walk    (free_walk),
     .end_valid    (end_valid),
@@ -776,8 +758,7 @@ module iru_lookup (
     .out_reserved (replay_reserved),
     .out_key      (replay_key),
     .out_set      (replay_set),
-    .out_rid      (replay_rid),
-    .out_data_hi  (replay_data_hi)
+    .out_rid      (replay_rid)
   );
 
   // interrupts composed before a wait

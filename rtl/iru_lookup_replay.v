@@ -14,7 +14,6 @@ module iru_lookup_replay (
   input  [31:0] park_key,
   input  [7:0]  park_set,
   input  [15:0] park_rid,
-  input  [15:0] park_data_hi,
 
   // a replayed lookup resolved without parking
   input         release_valid,
@@ -38,7 +37,6 @@ module iru_lookup_replay (
   output [31:0] out_key,
   output [7:0]  out_set,
   output [15:0] out_rid,
-  output [15:0] out_data_hi,
   output [3:0]  out_fault,
   output        out_reserved
 );
@@ -54,7 +52,7 @@ module iru_lookup_replay (
   reg  [6:0]            wait_walk [0:ENTRIES-1];
   reg  [3:0]            fault [0:ENTRIES-1];
   reg  [ENTRIES-1:0]    older [0:ENTRIES-1];
-  wire [72*ENTRIES-1:0] payloads;
+  wire [56*ENTRIES-1:0] payloads;
 
   // a new park takes the lowest free entry
   reg  [3:0] free_slot;
@@ -125,7 +123,7 @@ module iru_lookup_replay (
       wire        by_free  = free_valid & ~wait_full[i] & (wait_walk[i] == free_walk);
       wire        by_end   = end_valid & ~wait_full[i] & (wait_walk[i] == end_walk);
       wire        by_full  = wake_full & oldest_waiting[i];
-      reg  [71:0] stored;
+      reg  [55:0] stored;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -178,24 +176,24 @@ module iru_lookup_replay (
       );
 
       always @(posedge gclk) begin
-        stored <= {park_set, park_data_hi, park_rid, park_key};
+        stored <= {park_set, park_rid, park_key};
       end
 
-      assign payloads[72*i+:72] = {72{oldest_ready[i]}} & stored;
+      assign payloads[56*i+:56] = {56{oldest_ready[i]}} & stored;
     end
   endgenerate
 
   // one-hot select of the oldest ready entry
-  reg  [71:0] out_payload;
+  reg  [55:0] out_payload;
   reg  [3:0]  out_fault_or;
   reg         out_reserved_or;
 
   always @* begin
-    out_payload     = 72'd0;
+    out_payload     = 56'd0;
     out_fault_or    = 4'd0;
     out_reserved_or = 1'b0;
     for (k = 0; k < ENTRIES; k = k + 1) begin
-      out_payload     = out_payload | payloads[72*k+:72];
+      out_payload     = out_payload | payloads[56*k+:56];
       out_fault_or    = out_fault_or | ({4{oldest_ready[k]}} & fault[k]);
       out_reserved_or = out_reserved_or | (oldest_ready[k] & reserved[k]);
     end
@@ -205,8 +203,7 @@ module iru_lookup_replay (
   assign out_index    = out_slot;
   assign out_key      = out_payload[31:0];
   assign out_rid      = out_payload[47:32];
-  assign out_data_hi  = out_payload[63:48];
-  assign out_set      = out_payload[71:64];
+  assign out_set      = out_payload[55:48];
   assign out_fault    = out_fault_or;
   assign out_reserved = out_reserved_or;
 

@@ -11,10 +11,6 @@ module iru_walker #(
   input      [6:0]   walk_start_walk,
   input      [31:0]  walk_start_key,
   input      [15:0]  walk_start_rid,
-  // the context keeps no MSI data bits
-  /* verilator lint_off UNUSEDSIGNAL */
-  input      [15:0]  walk_start_data_hi,
-  /* verilator lint_on UNUSEDSIGNAL */
   output             walk_gkey_valid,
   output     [6:0]   walk_gkey_walk,
   output     [35:0]  walk_gkey,
