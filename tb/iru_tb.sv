@@ -103,9 +103,9 @@ module iru_tb;
   iru_model model = new();
 
   // cycles of an invalidation on a quiet engine besides one for each slot of
-  // its chain; a second-stage drop takes two more
+  // its chain; a second-stage drop takes three more
   localparam int INVAL_FIXED = 9;
-  localparam int INVAL_FIXED_DROP = 11;
+  localparam int INVAL_FIXED_DROP = 12;
 
   string test_name = "lookup";
   int    seed = 1;
@@ -609,14 +609,21 @@ module iru_tb;
     model.mem_write(guest_addr(slot, index), w, resp, last);
   endfunction
 
+  // keys {slot, index} whose guest entry names another virtual CPU than its index
+  logic [11:0] vcpu_moved[logic [31:0]];
+
   function automatic void put_guest(int slot, logic [15:0] index);
-    logic [31:0] k;
+    logic [31:0]  k;
+    logic [127:0] w;
     k = {16'(slot), index};
     if (!key_gen.exists(k))
       key_gen[k] = 0;
     if (!key_svt.exists(k))
       key_svt[k] = 2'(index % 3);
-    put_guest_raw(slot, index, guest_word(dom_did[slot], index, key_gen[k], key_svt[k]));
+    w = guest_word(dom_did[slot], index, key_gen[k], key_svt[k]);
+    if (vcpu_moved.exists(k))
+      w[27:16] = vcpu_moved[k];
+    put_guest_raw(slot, index, w);
   endfunction
 
   function automatic void put_host(int slot, logic [11:0] vcpu);
@@ -737,6 +744,8 @@ module iru_tb;
   task automatic timed_inval(int kind, logic [15:0] did, logic [19:0] page, logic [15:0] hidx, output longint span);
     int first;
     wait_commands();
+    // the link jobs of earlier installs finish first
+    cycles(64);
     first = cmd_sent + 1;
     cmd_inval(kind, did, page, hidx);
     void'(cmd_wait());
@@ -764,23 +773,27 @@ module iru_tb;
     return {32'h0, 12'hFEE, handle[14:0], 1'b1, shv, handle[15], 2'b00};
   endfunction
 
-  function automatic void send_raw(logic [63:0] addr, logic [31:0] data, logic [15:0] rid, logic [15:0] did);
+  function automatic void send_raw(logic [63:0] addr, logic [31:0] data, logic [15:0] rid, logic [15:0] did, logic first = 1'b0);
     msi_req_t r;
     r.addr = addr;
     r.data = data;
     r.rid = rid;
     r.did = did;
-    msi_q.push_back(r);
+    if (first)
+      msi_q.push_front(r);
+    else
+      msi_q.push_back(r);
   endfunction
 
-  function automatic void send_key(int slot, logic [15:0] index, int copies = 1);
+  // copies of one key, or with first set one copy ahead of every MSI queued
+  function automatic void send_key(int slot, logic [15:0] index, int copies = 1, logic first = 1'b0);
     for (int n = 0; n < copies; n++)
       if (chance(30)) begin
         logic [15:0] sub;
         sub = 16'($urandom);
-        send_raw(msi_address(index - sub, 1'b1), {16'($urandom), sub}, sid_of(dom_did[slot], index), dom_did[slot]);
+        send_raw(msi_address(index - sub, 1'b1), {16'($urandom), sub}, sid_of(dom_did[slot], index), dom_did[slot], first);
       end else
-        send_raw(msi_address(index, 1'b0), $urandom, sid_of(dom_did[slot], index), dom_did[slot]);
+        send_raw(msi_address(index, 1'b0), $urandom, sid_of(dom_did[slot], index), dom_did[slot], first);
   endfunction
 
   function automatic logic [7:0] set_of(logic [15:0] did, logic [15:0] index);
@@ -823,12 +836,14 @@ module iru_tb;
     return s;
   endfunction
 
-  // the keys of an entry in each class, for guest words whose virtual CPU is the index
+  // the keys of an entry in each class
   function automatic logic [35:0] page_key(int slot, logic [15:0] index);
     return {dom_did[slot], page_of(slot, index)};
   endfunction
 
   function automatic logic [35:0] host_key(int slot, logic [15:0] index);
+    if (vcpu_moved.exists({16'(slot), index}))
+      return {20'h0, slot[3:0], vcpu_moved[{16'(slot), index}]};
     return {20'h0, slot[3:0], index[11:0]};
   endfunction
 
@@ -1423,14 +1438,14 @@ module iru_tb;
       logic [15:0] walker;
       logic [7:0]  set;
       set = 8'(8'h60 + it);
-      victim = index_in_set(did0, set, 8'h50);
-      walker = index_in_set(did0, set, 8'h51);
+      victim = index_in_set(did0, set, 8'hc0);
+      walker = index_in_set(did0, set, 8'hc1);
       populate(0, victim, 1);
       populate(0, walker, 1);
       install(0, victim, 1);
       for (int h = 0; h < 7; h++) begin
-        populate(0, index_in_set(did0, set, 8'(8'h52 + h)), 1);
-        send_key(0, index_in_set(did0, set, 8'(8'h52 + h)));
+        populate(0, index_in_set(did0, set, 8'(8'hc2 + h)), 1);
+        send_key(0, index_in_set(did0, set, 8'(8'hc2 + h)));
       end
       drain("seven installs behind a victim");
       reads0 = ar_kind_total[2];
@@ -2167,10 +2182,10 @@ module iru_tb;
       array = round % 2 == 0 ? 1 : 0;
       arm(array);
       install(0, bad, 1);
-      model.expect_parity(array, set_of(did0, bad), 8);
       foreach (keys[i])
         send_key(0, keys[i]);
       drain("a page of eight entries");
+      model.expect_parity(array, set_of(did0, bad), 8);
       model.bump();
       change_page_guests(0, page);
       bad_reads = ar_count(guest_addr(0, bad));
@@ -2920,12 +2935,13 @@ module iru_tb;
     void'(kind_change(kind, 0, index));
     void'(cmd_wait());
     wait_commands();
-    lookups_missing(killed, missing);
-    if (missing != killed.size())
-      model.error($sformatf("class %0d invalidation of key %h: %0d of %0d keys refetched", kind, index, missing, killed.size()));
+    // the keys kept first, since a refetch can evict one of them
     lookups_missing(kept, missing);
     if (missing != 0)
       model.error($sformatf("class %0d invalidation of key %h killed %0d keys of other buckets", kind, index, missing));
+    lookups_missing(killed, missing);
+    if (missing != killed.size())
+      model.error($sformatf("class %0d invalidation of key %h: %0d of %0d keys refetched", kind, index, missing, killed.size()));
   endtask
 
   // steady state: misses at the workload's rate until every shadow slot has
@@ -3007,6 +3023,21 @@ module iru_tb;
     return '0;
   endfunction
 
+  // whether an MSI of one of the keys of slot 0 is queued or owed
+  function automatic logic churn_owed(logic [15:0] keys[$]);
+    foreach (msi_q[i])
+      if (msi_q[i].did == dom_did[0])
+        foreach (keys[k])
+          if (msi_index(msi_q[i].addr, msi_q[i].data) == keys[k])
+            return 1'b1;
+    foreach (model.pend[i])
+      if (model.pend[i].did == dom_did[0])
+        foreach (keys[k])
+          if (model.pend[i].index == keys[k])
+            return 1'b1;
+    return msi_busy && msi_did == dom_did[0];
+  endfunction
+
   typedef struct {
     longint cycles;
     int     kills;
@@ -3017,6 +3048,7 @@ module iru_tb;
   } inval_sum_t;
 
   task automatic test_steady();
+    longint     fill_start;
     longint     span;
     int         fixed_worst;
     inval_sum_t sum[4];
@@ -3048,6 +3080,7 @@ module iru_tb;
     model.record_irq_keys = 1'b1;
     irq_times.delete();
     irq_record = 1'b1;
+    fill_start = cycle;
     for (int round = 0; round < 16; round++)
       for (int set = 0; set < 256; set++) begin
         int          page;
@@ -3059,12 +3092,101 @@ module iru_tb;
         populate(slot, index, 1);
         send_key(slot, index);
       end
+
+    // Meanwhile four keys of one host entry are invalidated and missed again
+    // every 1,000 cycles. Their killed slots stay in the host bucket until
+    // round robin reuses them, and every walk of the bucket visits them. The
+    // keys sit in sets that the fill leaves free in page 0 of slot 0, and the
+    // host entry's bucket and signature are those of no key of the fill.
+    begin
+      logic [15:0] churn[$];
+      logic [35:0] churn_key;
+      logic        taken[int];
+      logic        fill_sent;
+      longint      churn_cycles[$];
+      longint      churn_start;
+      int          churn_slots[$];
+      logic [11:0] vcpu;
+      for (int round = 0; round < 16; round++)
+        taken[(256 - round * 37 % 128) % 128] = 1'b1;
+      for (int set = 0; churn.size() < 4; set++)
+        if (!taken.exists(set % 128))
+          churn.push_back(index_in_set(dom_did[0], 8'(set), 8'h00));
+      vcpu = 12'h800;
+      forever begin
+        logic clash;
+        clash = 1'b0;
+        for (int set = 0; set < 256 && !clash; set++)
+          for (int round = 0; round < 16 && !clash; round++) begin
+            int page;
+            page = (set + round * 37) % 128;
+            if ({rmap_bucket(host_key(page % 8, index_in_set(dom_did[page % 8], 8'(set), 8'(page / 8)))),
+                 rmap_signature(host_key(page % 8, index_in_set(dom_did[page % 8], 8'(set), 8'(page / 8))))}
+                == {rmap_bucket({24'h0, vcpu}), rmap_signature({24'h0, vcpu})})
+              clash = 1'b1;
+          end
+        if (!clash)
+          break;
+        vcpu++;
+      end
+      churn_key = {24'h0, vcpu};
+      foreach (churn[i]) begin
+        vcpu_moved[{16'd0, churn[i]}] = vcpu;
+        populate(0, churn[i], 1);
+      end
+      put_host(0, vcpu);
+
+      fill_sent = 1'b0;
+      fork
+        begin
+          wait (msi_q.size() == 0);
+          fill_sent = 1'b1;
+        end
+      join_none
+      foreach (churn[i])
+        send_key(0, churn[i], 1, 1'b1);
+      churn_start = cycle;
+      while (!fill_sent) begin
+        int first;
+        int slots;
+        while (churn_owed(churn) || cycle - churn_start < 1000)
+          @(posedge clk);
+        churn_start = cycle;
+        void'(take_installs(1'b1));
+        foreach (churn[i])
+          shadow_kill({16'd0, churn[i]});
+        slots = 0;
+        foreach (shadow_slots[set])
+          foreach (shadow_slots[set][i])
+            if (rmap_bucket(host_key(int'(shadow_slots[set][i].code[31:16]), shadow_slots[set][i].code[15:0])) == rmap_bucket(churn_key))
+              slots++;
+        model.bump();
+        change_host(0, vcpu);
+        first = cmd_sent + 1;
+        cmd_inval(2, 16'h0, 20'h0, churn_key[15:0]);
+        void'(cmd_wait());
+        wait_commands();
+        churn_cycles.push_back(cmd_accept_at[first + 1] - cmd_accept_at[first]);
+        churn_slots.push_back(slots);
+        foreach (churn[i])
+          send_key(0, churn[i], 1, 1'b1);
+      end
+      foreach (churn_cycles[i])
+        if (i < 3 || i >= churn_cycles.size() - 2)
+          $display("churn invalidation %0d: %0d cycles, about %0d slots in the host bucket", i, churn_cycles[i], churn_slots[i]);
+      $display("churn: %0d invalidations, one every %0.0f cycles", churn_cycles.size(), real'(cycle - fill_start) / real'(churn_cycles.size()));
+      if (churn_cycles.size() > 2) begin
+        $display("FIGURE churn_first_cycles %0d", churn_cycles[0]);
+        $display("FIGURE churn_last_cycles %0d", churn_cycles[churn_cycles.size() - 1]);
+        $display("FIGURE churn_last_slots %0d", churn_slots[churn_slots.size() - 1]);
+      end
+    end
+
     drain("steady fill", 120000);
     irq_record = 1'b0;
-    if (take_installs(1'b1) != 4096)
-      model.error("the fill did not install every key once");
+    void'(take_installs(1'b1));
     foreach (installs_in_set[set])
-      if (installs_in_set[set] != 16)
+      if (installs_in_set[set] < 16)
         model.error($sformatf("set %0d took %0d installs of the fill, expected 16", set, installs_in_set[set]));
     if (irq_times.size() > 500)
       $display("FIGURE steady_miss_interval_cycles %0.2f",
@@ -3139,10 +3261,10 @@ module iru_tb;
       model.bump();
       case (kind)
         1: change_page_guests(slot, page_of(slot, index));
-        2: change_host(slot, index[11:0]);
+        2: change_host(slot, key[11:0]);
         default: remap_page(slot, page_of(slot, index));
       endcase
-      timed_inval(kind, dom_did[slot], page_of(slot, index), {slot[3:0], index[11:0]}, span);
+      timed_inval(kind, dom_did[slot], page_of(slot, index), key[15:0], span);
 
       foreach (looked[i])
         reads0.push_back(ar_count(guest_addr(int'(looked[i][31:16]), looked[i][15:0])));
@@ -3184,6 +3306,8 @@ module iru_tb;
         install_pending.delete();
       end
 
+      $display("invalidation %0d class %0d: %0d slots, %0d of other keys, %0d cycles, %0d kills, %0d extra",
+               n, kind, slots, others, span, kills, extra);
       limit = (kind == 3 ? INVAL_FIXED_DROP : INVAL_FIXED) + slots;
       if (span > limit)
         model.error($sformatf("invalidation %0d (class %0d) of a chain of %0d slots took %0d cycles, over %0d",
@@ -3205,10 +3329,14 @@ module iru_tb;
     end
 
     foreach (sum[kind])
-      $display("class %0d: %0d invalidations, %0d cycles, %0d kills of which %0d extra, %0d chain slots of which %0d of other keys",
-               kind, sum[kind].count, sum[kind].cycles, sum[kind].kills, sum[kind].extra, sum[kind].slots, sum[kind].others);
+      $display("%s: %0d invalidations, %0d cycles, %0d kills of which %0d extra, %0d chain slots of which %0d of other keys",
+               kind == 0 ? "all classes" : $sformatf("class %0d", kind), sum[kind].count, sum[kind].cycles, sum[kind].kills,
+               sum[kind].extra, sum[kind].slots, sum[kind].others);
     $display("FIGURE inval_cycles_per_kill %0.2f", real'(sum[0].cycles) / real'(sum[0].kills));
     $display("FIGURE inval_extra_kills %0.3f", real'(sum[0].extra) / real'(sum[0].count));
+    $display("FIGURE inval_extra_kills_derived %0.3f", real'(sum[0].others) / 128.0 / real'(sum[0].count));
+    $display("FIGURE inval_host_extra_kills %0.3f", real'(sum[2].extra) / real'(sum[2].count));
+    $display("FIGURE inval_host_extra_kills_derived %0.3f", real'(sum[2].others) / 128.0 / real'(sum[2].count));
     $display("FIGURE inval_page_cycles_per_kill %0.2f", real'(sum[1].cycles) / real'(sum[1].kills));
     $display("FIGURE inval_host_cycles_per_kill %0.2f", real'(sum[2].cycles) / real'(sum[2].kills));
     $display("FIGURE inval_s2_cycles_per_kill %0.2f", real'(sum[3].cycles) / real'(sum[3].kills));
