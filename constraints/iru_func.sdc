@@ -6,11 +6,13 @@ source $constraints/iru_ports.sdc
 create_clock -name clk -period 869.5 [get_ports clk]
 set_clock_uncertainty -setup 26.1 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition -clock_path 60 [get_clocks clk]
 
 # fabric clock, 800 MHz, asynchronous to clk
 create_clock -name fab_clk -period 1250 [get_ports fab_clk]
 set_clock_uncertainty -setup 37.5 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+set_max_transition -clock_path 60 [get_clocks fab_clk]
 
 # functional mode holds scan shift off
 set_case_analysis 0 [get_ports scan_en]

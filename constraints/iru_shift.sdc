@@ -6,9 +6,11 @@ source $constraints/iru_ports.sdc
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 300 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+set_max_transition -clock_path 60 [get_clocks clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 300 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
+set_max_transition -clock_path 60 [get_clocks fab_clk]
 
 # shift mode holds scan enable on
 set_case_analysis 1 [get_ports scan_en]

@@ -227,6 +227,18 @@ address and capture its read data, and its 50 ps hold time needs no long
 buffer chains. Because the port budgets count from the mean clock arrival,
 the tree keeps every register on a port path close to that mean.
 
+The tree is built for a slew of 50 ps at the register clock pins at SS. The
+constraints of both modes limit the slew at every pin of the clock paths to
+60 ps, at every corner. The limit is the target with a fifth added, because
+the nets above the leaves load the large clock pins of the gates and the
+tree builder sees only estimated wires. The limit is also sign-off's bar for
+clock pins, which sign-off reads at the typical corner alone, so a tree
+that meets it at SS meets that bar with room. The tree builder holds the
+limit on every net that it builds. The wire from a clock pin to the root
+buffer is driven by the input driver of the constraints, which cannot hold
+it over the 50 um by which the builder may set the root into the core.
+Each clock pin therefore drives a buffer of its own, placed at the pin.
+
 Stage margins
 -------------
 

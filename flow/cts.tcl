@@ -13,6 +13,24 @@ unset_case_analysis [get_ports scan_en]
 clock_tree_synthesis -buf_list [concat $cells_clock_buffers $cells_clock_inverters] -root_buf $cells_clock_root \
     -max_slew $clock_max_slew -max_skew $clock_max_skew -no_gate_clones
 
+# buffer at each clock pin
+# The tree builder can stand a root buffer some 50 um into the core, and over that wire the input driver
+# of the constraints breaks the clock-path slew limit. A buffer at the pin drives the wire instead.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set root_master [[ord::get_db] findMaster $cells_clock_root]
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set name [get_name $port]
+        set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$root_master getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$root_master getHeight])}]
+        insert_buffer -buffer_cell $cells_clock_root -net $name -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name clkbuf_pin_$name -net_name clknet_pin_$name
+    }
+}
+
 # Port budgets count from the registers' mean arrival once the tree exists, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
