@@ -30,9 +30,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 say "Clock-path slew, $::env(MODE) mode at $corner, on $::env(NETLIST) with $::env(SPEF)"
-if {![dict size $limits]} {
-    say "note  $::env(SDC) sets no clock-path slew limit (set_max_transition -clock_path), so nothing is judged"
-}
+judge "the SDC limits clock-path slew" [expr {[dict size $limits] > 0}] \
+    [expr {[dict size $limits] ? "[dict size $limits] clocks" : "no set_max_transition -clock_path in $::env(SDC)"}]
 dict for {clock limit} $limits {
     say [format "limit %s %.1f ps" $clock [sta::time_sta_ui $limit]]
 }
@@ -71,8 +70,7 @@ dict for {clock value} $worst {
 }
 say "clock tree pins: [llength $pins], $judged under a limit"
 judge "clock tree found" [expr {[llength $pins] > 0}] "[llength $pins] pins"
-if {[dict size $limits]} {
-    judge "every clock tree pin within its limit" [expr {[llength $over] == 0}] \
-        "[llength $over] over [join [lrange $over 0 4] {, }]"
-}
+judge "every clock tree pin under a limit" [expr {$judged == [llength $pins]}] "$judged of [llength $pins]"
+judge "every clock tree pin within its limit" [expr {[llength $over] == 0}] \
+    "[llength $over] over [join [lrange $over 0 4] {, }]"
 finish $title
