@@ -19,51 +19,68 @@ timing or power is marked as an estimate.
 Views
 -----
 
-``make handoff`` writes the views of the final layout. Each view is read
-back by a tool other than the one that wrote it.
+``make handoff`` writes the views of the final layout to
+``build/iru/handoff/`` and reads each one back. It also copies the flow
+library there, as Carnelian-IRU flow library describes it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents and how it is made
+     - file
+     - how it is made
      - read back by
    * - GDS
-     - the routed block with the kit's cell layouts merged, the file that
-       sign-off reads
-     - KLayout
+     - ``iru.gds``
+     - the merged GDS of the flow, the file that sign-off reads
+     - KLayout: one top cell of the LEF's outline, the cell layouts
+       present, every pin label at its LEF pin, nothing on M1 to M4 in the
+       keep-out
    * - LEF
-     - abstract with the outline, the signal pins, obstructions on M1 to
-       M7 as routed, the VDD and VSS pins, and the keep-out left open on
-       M1 to M4
-     - KLayout
-   * - Liberty
-     - timing model at SS (0.63 V, 100 C) and at FF, in the ``func`` mode,
-       written from the final netlist with extracted parasitics in one
-       session for each corner, from an SDC without ``set_driving_cell``
-     - OpenSTA, with the netlist
+     - ``iru.lef``
+     - OpenROAD's abstract of the final DEF, with the signal pins, the
+       obstructions of M1 to M8 as routed, and VDD and VSS pins on the M9
+       straps; the keep-out's routing blockages are taken out, so the
+       square is open on M1 to M4
+     - KLayout: every signal pin on its edge and layer, obstructions on M1
+       to M7, none on M1 to M4 in the keep-out, supply pins present
    * - netlist
-     - the routed gate-level netlist with the scan chains, once with the
-       physical-only cells (taps, fill and decap) and once without them
-     - OpenSTA
+     - ``iru.v``, ``iru_physical.v``
+     - written from the final DEF, once without the physical-only cells
+       (taps, fill and decap), and once with them and the VDD and VSS
+       ports
+     - OpenSTA: the physical netlist holds every instance of the layout,
+       and its cells without Liberty touch only the supplies
    * - SPEF
-     - the parasitics that sign-off extracted, one file for each corner
-     - OpenSTA, with the netlist
+     - ``iru_SS.spef``, ``iru_FF.spef``
+     - sign-off's extraction, taken only when sign-off read the same DEF
+     - OpenSTA, with the netlist and the hand-off SDC
    * - SDC
-     - one stand-alone file for each mode, ``func`` and ``shift``, with
-       the port delays written as numbers for the final tree, and the
-       layout that they belong to named in a comment
-     - OpenSTA, with the netlist
+     - ``iru_func.sdc``, ``iru_shift.sdc``
+     - the committed constraints of each mode in one file, with each port
+       delay as a number of the final tree for SS and FF, and the DEF
+       with its checksum named in a comment
+     - OpenSTA: every port's setup and hold slack, at SS and FF, equal to
+       that of the committed constraints on the same netlist and SPEF
+   * - Liberty
+     - ``iru_SS.lib``, ``iru_FF.lib``
+     - OpenROAD's timing model in the ``func`` mode, from the netlist, the
+       SPEF and the hand-off SDC without ``set_driving_cell``, in one
+       session for each corner
+     - OpenSTA: the model alone in a top times every port near the flat
+       netlist
 
-The Liberty model is written from an SDC without ``set_driving_cell``,
-because the timing model otherwise counts the clock port's driver into
-every arc, which makes hold at the top read better than flat timing. Each
-corner has its own session, because with both corners loaded the fast
-model takes the slow clock-to-output delay. The stand-alone SDC gives each
-port delay as a number rather than as a reference to the tree, so that a
-tool without the sign-off command's procedures can read it. Those numbers
-hold for the tree of the layout that the file names, and are written again
-with each layout.
+The Liberty model is written from constraints without
+``set_driving_cell``, because the timing model otherwise counts the clock
+port's driver into every arc, which makes hold at the top read better than
+flat timing. Each corner has its own session, because with both corners
+loaded the fast model takes the slow clock-to-output delay. The hand-off
+SDC gives each port delay as a number rather than as a reference to a
+register of the tree, so that it needs neither the committed files nor the
+sign-off command's procedures. A variable ``corner`` (SS or FF) selects the
+numbers, and they hold only for the layout that the file names. The GDS is
+merged and read back by KLayout alike, and sign-off's DRC and LVS read the
+same file.
 
 Every functional input is captured by a register and every output is driven
 by one. On the netlist of final-g, the timer found no path from a data
@@ -193,19 +210,28 @@ one source or from two. Both modes use the same tree.
      - 18.5 to 31.4 ps
      -
      - route-g
-   * - clock skew
+   * - widest arrival range at the registers, over both clocks and the
+       three corners (sign-off's clock skew)
      - 16.9 ps
      -
      - final-g
-   * - worst slew at a clock pin, TT
-     - 32.0 ps (limit 60)
+   * - worst slew at a register clock pin, TT (sign-off, limit 60)
+     - 32.0 ps
      -
      - final-g
+   * - worst slew on the clock paths, SS (the constraints' limit, 60)
+     - 63.4 ps, 8 pins over
+     -
+     - route-g
 
 The mean arrival is the block's insertion delay, and the port budgets count
 from it. The SoC balances its own registers on the far side of each port
-against it. The route-g rows are the flow's clock report on the router's
-extraction, and the final-g rows are sign-off's on its own extraction.
+against it. The constraints of both modes limit the slew on every pin of
+the clock paths to 60 ps at every corner, which ``make signoff`` checks on
+the final layout. route-g was built before that limit and misses it at SS.
+The route-g rows come from the flow's clock report at the end
+of the ECO, on the router's estimate of the wires, and the final-g rows from
+sign-off's timing on its own extraction.
 
 Resets
 ------
