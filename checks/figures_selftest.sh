@@ -38,11 +38,11 @@ sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $resu
 run $work/slvt.log TECH_DIR=$tech DEF=$work/slvt.def openroad -exit -no_init checks/slvt_share.tcl
 expect "SLVT share" $? $work/slvt.log "^FAIL  SLVT at most 28%"
 
-# a floorplan with its upper rows cut off, so that the core shrinks
-awk '!/^ROW / || $5 < 120000' $results/2_floorplan.def > $work/short_core.def
-run $work/utilization.log TECH_DIR=$tech NETLIST=$results/synth.v DEF=$work/short_core.def \
+# a floorplan whose die is 4 um wider than the frozen outline
+awk '/^DIEAREA / { $7 += 4000 } { print }' $results/2_floorplan.def > $work/wide_die.def
+run $work/utilization.log TECH_DIR=$tech NETLIST=$results/synth.v DEF=$work/wide_die.def \
   openroad -exit -no_init checks/utilization.tcl
-expect "utilization" $? $work/utilization.log "^FAIL  starting utilization"
+expect "utilization" $? $work/utilization.log "^FAIL  die is the frozen outline"
 
 # a committed layer table whose M4 capacitance is 30% high
 awk '/-layer M4 / { $NF = sprintf("%.5E", $NF * 1.3) } { print }' $layer_rc > $work/layer_rc.tcl

@@ -83,8 +83,13 @@ set core_y1 [um [$core yMax]]
 set ko_core [expr {max(0.0, $core_x1 - max($ko_x0, $core_x0)) * max(0.0, min($ko_y1, $core_y1) - $core_y0)}]
 set usable [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $ko_core}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $usable}]
+# The outline was sized at 62% with the RTL freeze and is kept since, so the die is judged and utilization noted.
 if {$stage eq "floorplan"} {
-    judge "starting utilization 62%" [expr {abs($utilization - 62.0) <= 1.0}] [format "%.2f%%" $utilization]
+    set die_w [expr {$die_x1 - $die_x0}]
+    set die_h [expr {$die_y1 - $die_y0}]
+    judge "die is the frozen outline 282.96 x 217.62 um" [expr {abs($die_w - 282.96) < 0.01 && abs($die_h - 217.62) < 0.01}] \
+        [format "%.3f x %.3f um" $die_w $die_h]
+    puts [format "note  starting utilization %.2f%% (62%% sized the outline at the freeze)" $utilization]
 } else {
     puts [format "note  utilization after placement %.2f%% (judged at the floorplan only)" $utilization]
 }

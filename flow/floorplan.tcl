@@ -36,6 +36,13 @@ set space $die_core_space
 set die_height [expr {(2 * $space * ($die_aspect + 1) + sqrt((2 * $space * ($die_aspect + 1)) ** 2 - 4 * $die_aspect * (4 * $space ** 2 - $core_target))) / (2 * $die_aspect)}]
 set rows [expr {round(($die_height - 2 * $space) / $row_height)}]
 set sites [expr {round(($die_aspect * $die_height - 2 * $space) / $site_width)}]
+puts [format "outline at %.0f%% utilization: %d rows of %d sites" [expr {100 * $die_utilization}] $rows $sites]
+
+# a frozen outline stands in place of the sized one
+if {[info exists die_rows]} {
+    set rows $die_rows
+    set sites $die_sites
+}
 initialize_floorplan -site $kit_site -rows $rows -sites $sites -core_space $space
 source $kit_tracks
 align_tracks
