@@ -250,23 +250,25 @@ module iru_lookup (
   wire replay_room = (replay_free != 5'd0);
   wire room        = irq_room & event_room;
 
-  // a flush's tag sweep goes ahead of the engine's kills and of installs
+  // A flush's tag sweep goes ahead of the engine's kills and of installs.
+  // Sweeps hold an interrupt credit down the pipeline like any other item,
+  // so they wait for room too, to keep the credit count from wrapping.
   wire slot_kill    = ~clear_active & ~internal_kill;
-  wire flush_go     = sweep_valid & sweep_first & event_room;
+  wire flush_go     = sweep_valid & sweep_first & room;
   wire slot_queue   = slot_kill & ~flush_go;
   wire take_kill    = slot_queue & kill_valid;
   wire slot_install = slot_queue & ~kill_valid;
   wire install_go   = (ins_state == INS_READY) & link_room & room;
   wire take_install = slot_install & install_go;
   wire slot_sweep   = slot_install & ~install_go;
-  wire sweep_go     = sweep_valid & ~sweep_first & event_room;
+  wire sweep_go     = sweep_valid & ~sweep_first & room;
   wire take_sweep   = (slot_kill & flush_go) | (slot_sweep & sweep_go);
   wire slot_replay  = slot_sweep & ~sweep_go;
   wire take_replay  = slot_replay & replay_valid & room;
   wire slot_head    = slot_replay & ~(replay_valid & room);
 
   assign kill_ready  = slot_queue;
-  assign sweep_ready = (sweep_first ? slot_kill : slot_sweep) & event_room;
+  assign sweep_ready = (sweep_first ? slot_kill : slot_sweep) & room;
   assign head_ready  = slot_head & room & replay_room;
 
   wire take_head = head_valid & head_ready;
