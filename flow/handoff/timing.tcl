@@ -1,0 +1,125 @@
+# Every port's worst setup and hold slack at one corner. With the committed constraints it records the
+# clock arrivals that their port delays count from. With the hand-off constraints it compares each slack
+# with that record: the netlist and extraction must give it to the 0.001 ps that the numbers are written
+# with, the timing model within TOLERANCE ps.
+
+source flow/handoff/design.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# An input that nothing reads has a slack of its own arrival, which means nothing, so it is left out.
+set ports {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {[get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+    lappend ports $port
+}
+set slacks [dict create]
+foreach side {max min} {
+    dict set slacks all $side [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+    foreach port $ports {
+        set slack [get_property $port slack_$side]
+        if {$slack ne "INF"} { dict set slacks [get_full_name $port] $side [format %.3f $slack] }
+    }
+}
+set table [open $::env(SLACKS) w]
+dict for {port sides} $slacks {
+    dict for {side slack} $sides { puts $table [list $port $side $slack] }
+}
+close $table
+
+# the register that each clock's port delays count from, as the timer holds it
+if {[info exists ::env(ARRIVALS)]} {
+    set effective $::env(ARRIVALS).sdc
+    write_sdc -no_timestamp $effective
+    set stream [open $effective]
+    set text [read $stream]
+    close $stream
+    set references [dict create]
+    foreach {match clock pin} [regexp -all -inline {\-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        dict set references $clock $pin 1
+    }
+    set record [open $::env(ARRIVALS) w]
+    dict for {clock pins} $references {
+        if {[dict size $pins] != 1} { error "$clock port delays count from [dict size $pins] registers" }
+        set pin [get_pins [dict keys $pins]]
+        puts $record [list $clock [get_full_name $pin] [get_property $pin arrival_max_rise] \
+            [get_property $pin arrival_min_rise] [mean_clock_arrival $clock]]
+    }
+    close $record
+}
+
+if {[info exists ::env(REFERENCE)]} {
+    set failures {}
+
+    # netlist: every instance has a timing view; extraction: every driver with a load is annotated
+    if {![info exists ::env(MODEL)]} {
+        set unlinked [llength [lmap instance [get_cells *] { if {[get_property $instance liberty_cell] ne "NULL"} continue; set instance }]]
+        if {$unlinked} { lappend failures "$unlinked instances without Liberty" }
+        with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+        set loaded {}
+        foreach name [lrange [split $annotation "\n"] 1 end] {
+            set name [string trim $name]
+            if {$name eq "" || [string match Found* $name]} continue
+            set net [expr {[string first / $name] < 0 ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins $name]]}]
+            if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend loaded $name }
+        }
+        if {[llength $loaded]} { lappend failures "[llength $loaded] loaded drivers without parasitics: [lrange $loaded 0 4]" }
+    }
+
+    # The model has no derates inside, scalar checks and only the longest clock-to-output paths, and arcs
+    # that count from its clock pin. Its setup slacks on clocked ports are held to TOLERANCE, its hold
+    # slacks and the unclocked inputs (the resets) only to being timed at all.
+    set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 0.002}]
+    set model [info exists ::env(MODEL)]
+    set stream [open $::env(REFERENCE)]
+    set reference [dict create]
+    foreach line [split [string trim [read $stream]] "\n"] {
+        dict set reference {*}$line
+    }
+    close $stream
+    if {$model} {
+        dict unset reference all
+        dict unset slacks all
+    }
+    set compared 0
+    set differences {}
+    set worst [dict create]
+    dict for {port sides} $reference {
+        set kind [expr {$port eq "all" ? "all" : [get_property [get_ports $port] direction]}]
+        set clocked 1
+        if {$model && $kind eq "input"} {
+            set end [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+            set clocked [expr {$end ne "" && [get_property $end startpoint_clock] ni {"" NULL}}]
+            if {!$clocked} { set kind unclocked }
+        }
+        dict for {side expected} $sides {
+            incr compared
+            if {![dict exists $slacks $port $side]} {
+                lappend differences "$port $side unconstrained"
+                continue
+            }
+            set difference [expr {[dict get $slacks $port $side] - $expected}]
+            if {![dict exists $worst $kind,$side] || abs($difference) > abs([dict get $worst $kind,$side])} {
+                dict set worst $kind,$side $difference
+            }
+            set judged [expr {!$model || ($side eq "max" && $clocked)}]
+            if {$judged && abs($difference) > $tolerance} { lappend differences "$port $side [format %+.3f $difference]" }
+        }
+    }
+    set extra [expr {[llength [concat {*}[dict values $slacks]]] / 2 - $compared}]
+    if {$extra} { lappend failures "[expr {$compared + $extra}] slacks against $compared in the reference" }
+    if {[llength $differences]} { lappend failures "[llength $differences] of $compared slacks differ: [lrange $differences 0 4]" }
+
+    set largest [join [lmap {key difference} $worst { format "%s %+.3f" $key $difference }] ", "]
+    set result [format "%s at %s: %d port slacks compared, allowed %s ps, largest differences (%s)" \
+        [file tail [expr {$model ? $::env(MODEL) : $::env(SDC)}]] $corner $compared $tolerance $largest]
+    puts $result
+    if {[llength $failures]} { error [join $failures "; "] }
+    set stream [open $::env(RESULT) w]
+    puts $stream $result
+    close $stream
+}
