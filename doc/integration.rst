@@ -67,20 +67,84 @@ library there, as Carnelian-IRU flow library describes it.
      - OpenROAD's timing model in the ``func`` mode, from the netlist, the
        SPEF and the hand-off SDC without ``set_driving_cell``, in one
        session for each corner
-     - OpenSTA: the model alone in a top times every port near the flat
-       netlist
+     - OpenSTA: the model as the one instance of a top gives every clocked
+       input and output a setup slack within 40 ps of the flat netlist's
 
 The Liberty model is written from constraints without
 ``set_driving_cell``, because the timing model otherwise counts the clock
 port's driver into every arc, which makes hold at the top read better than
 flat timing. Each corner has its own session, because with both corners
 loaded the fast model takes the slow clock-to-output delay. The hand-off
-SDC gives each port delay as a number rather than as a reference to a
-register of the tree, so that it needs neither the committed files nor the
-sign-off command's procedures. A variable ``corner`` (SS or FF) selects the
-numbers, and they hold only for the layout that the file names. The GDS is
-merged and read back by KLayout alike, and sign-off's DRC and LVS read the
-same file.
+SDC gives each port delay as its budget plus the arrival of the clock at
+the register that the committed constraints count from, so that it needs
+neither the committed files nor the sign-off command's procedures. A
+variable ``corner`` (SS or FF) selects the numbers, and they hold only for
+the layout that the file names. The GDS is merged and read back by KLayout
+alike, and sign-off's DRC and LVS read the same file.
+
+.. list-table:: Read-back of the views of route-g, with the extraction of final-g
+   :header-rows: 1
+
+   * - view
+     - result
+   * - LEF, GDS
+     - outline 282.96 by 217.62 um; 702 signal pins on their edges and
+       layers, each labelled at the same place in the GDS; VDD and VSS of
+       35 straps each on M9; obstructions on M1 to M8; M1 to M4 open over
+       the keep-out in both
+   * - netlist
+     - 227,574 instances, as many as the layout, 125,649 of them
+       physical-only; supply ports VDD and VSS
+   * - SDC with netlist and SPEF
+     - 1,226 port slacks in ``func`` and 994 in ``shift``, at SS and FF,
+       each within 0.001 ps of the committed constraints
+   * - Liberty at SS
+     - setup 27.4 ps more at the inputs and 33.1 ps less at the outputs
+       than flat, at most; hold 25.3 ps more at the inputs and 218.9 ps
+       more at the outputs
+   * - Liberty at FF
+     - setup 16.4 ps more at the inputs and 14.8 ps less at the outputs;
+       hold 15.1 ps more at the inputs and 139.4 ps more at the outputs
+
+The timing model holds no derates, scalar checks and only the longest
+clock-to-output paths, so it is held to 40 ps on setup alone. Its hold
+slacks are larger than flat timing's, by up to 218.9 ps at the outputs, so
+hold across the block's boundary must be timed flat, with the netlist and
+SPEF of each copy. In the model the reset pins are unclocked inputs.
+
+.. list-table:: Clock arrivals in the hand-off SDC of route-g, ps
+   :header-rows: 1
+
+   * - mode, corner
+     - ``clk`` late
+     - ``clk`` early
+     - ``fab_clk`` late
+     - ``fab_clk`` early
+   * - func, SS
+     - 346.157
+     - 299.552
+     - 212.510
+     - 181.094
+   * - func, FF
+     - 214.985
+     - 184.742
+     - 125.651
+     - 107.980
+   * - shift, SS
+     - 347.324
+     - 298.155
+     - 213.058
+     - 184.756
+   * - shift, FF
+     - 215.421
+     - 185.092
+     - 124.858
+     - 109.036
+
+An input delay of the hand-off SDC is its budget plus the late arrival
+(``-max``) or the early arrival (``-min``), and an output delay its budget
+less the same arrival. The arrivals are those of one register near the
+mean, with the derates of the constraints.
 
 Every functional input is captured by a register and every output is driven
 by one. On the netlist of final-g, the timer found no path from a data
@@ -440,12 +504,17 @@ What was not checked
 
 * No top level was built, so the views were not timed in a chip, and flat
   timing across the boundary was not run.
+* The Liberty model is checked against flat timing on setup at clocked
+  ports only. Its hold slacks and the reset inputs are not held to any
+  bound.
+* The GDS is merged and read back by the same tool, KLayout.
 * The reset assertion paths to the outputs were measured once with the
-  timer and are not part of the block's timing model.
+  timer, and no script repeats that.
 * The count of wires over the keep-out was made once on route-g. The flow
   sets routing obstructions on M1 to M4 there, and the layout checks of CI
   confirm them at floorplan and placement, but no script checks the routed
-  wires.
+  wires. The read-back of the views checks that the GDS has no shape on M1
+  to M4 in the square.
 * The SoC's drop above the feed points, and the drop with the bumps at
   other places, were not analysed.
 * The macro timing and power rest on the kit's typical-only models, which
