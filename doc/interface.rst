@@ -550,8 +550,8 @@ completion against interrupts.
 A parity error is handled where it is found and is always reported with one
 parity report. A shadow tag or entry error makes the lookup a miss and kills
 the slot, so the MSI is served by a walk. A second-stage error drops the
-line and the walk reads the descriptor again. A reverse-map error makes the
-invalidation engine kill conservatively. A walk-context error ends the walk
+line and the walk reads the descriptor again. A reverse-map error flushes the
+reverse map and kills every shadow entry, which are then refetched. A walk-context error ends the walk
 with a fault record of reason 10 for the MSI that started it; MSIs that
 waited on the walk are looked up again. A tag with bad parity never
 matches, so an MSI can still hit another way of the same set. A bad word

@@ -514,7 +514,12 @@ Every word that a job reads is checked for parity and against its role,
 with the job's earlier updates to the same word merged first. The previous
 slot's next field and the next slot's previous field must name the job's
 slot, an old head must be first in its bucket, and when the job's slot is
-first in a class, the head of its old bucket must name it.
+first in a class, the head of its old bucket must name it. Every neighbour
+must also be linked and must not be the job's slot, and no field of a word
+may take two updates in one job, except the next slot's previous field when
+the slot is reinstalled first into its own bucket. In that case the unlink
+and the link cancel, the head is left as it is, and the next slot's word is
+read, checked and written back unchanged.
 
 A kill leaves the slot linked. A killed slot stays in its chains until it is
 reused, when its job unlinks it like any other victim. Chains therefore hold
@@ -540,9 +545,10 @@ does not name the slot that the walk came from (first 1 with the bucket, for
 the first slot). The walk ends at a slot with next valid 0.
 
 Kills from the pipeline (tag and entry parity) take cycle 0 ahead of the
-walk's. The walk's kill waits in a register, and the walk issues no read
-while that register is full, so it loses one cycle for each parity kill and
-none otherwise. A wait counts a held kill as unwritten.
+walk's, and never wait. The walk's kills wait in a queue of 4, and the walk
+issues a read only while the queue has room for the kill of that read and of
+the read already in flight, so it loses one cycle for each parity kill and
+none otherwise. A wait counts a queued kill as unwritten.
 
 A walk kills an entry not built from its key only when that entry's bucket
 and signature both match. With 16 slots in a chain and a 7-bit signature
@@ -565,8 +571,12 @@ head and writes every reverse-map word empty, all 8 macros a row a cycle,
 while a tag sweep kills every shadow way through the array port. The
 discarded jobs' slots were written before the tag sweep started, so the
 sweep kills them. Jobs queued during the flush run after it, on empty
-words. The tag sweep takes cycle 0 one set a cycle, like the sweep of a
-host table configuration. The invalidation whose walk or earlier job met
+words. The tag sweep takes cycle 0 one set a cycle, behind the clear
+sweep and the pipeline's parity kills, which have nowhere to wait, and
+ahead of the engine's kills, installs, other sweeps, replays and the FIFO.
+A failed role check or the step limit is reported like a parity error, as a
+reverse-map parity report of the slot last read. The flush ends only when
+its report has left the engine, so a second flush cannot overwrite it. The invalidation whose walk or earlier job met
 the error is complete when the flush is, since every shadow entry has been
 killed. Apart from the clear sweep after reset, a flush is the only sweep of
 the reverse map, and follows only an error.
@@ -595,7 +605,9 @@ half is reported before the fault record. Each detection gives a parity
 report, and a sweep reports only the lowest bad way of a set.
 
 An injection packet arms the named array. Its next write stores the word
-with the parity bit inverted and disarms it.
+with the parity bit inverted and disarms it. In the reverse map that is the
+next word that a link job writes for its own slot; the flush and the clear
+sweep never take it.
 
 Protocol models
 ---------------
