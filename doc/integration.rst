@@ -510,11 +510,11 @@ What was not checked
 * The GDS is merged and read back by the same tool, KLayout.
 * The reset assertion paths to the outputs were measured once with the
   timer, and no script repeats that.
-* The count of wires over the keep-out was made once on route-g. The flow
-  sets routing obstructions on M1 to M4 there, and the layout checks of CI
-  confirm them at floorplan and placement, but no script checks the routed
-  wires. The read-back of the views checks that the GDS has no shape on M1
-  to M4 in the square.
+* Over the keep-out, the flow sets routing obstructions on M1 to M4, the
+  layout checks of CI confirm them at floorplan and placement, and the
+  read-back of the views finds no GDS shape on those layers there. The
+  count of block wires on M5 to M7 over the square was made once on
+  route-g.
 * The SoC's drop above the feed points, and the drop with the bumps at
   other places, were not analysed.
 * The macro timing and power rest on the kit's typical-only models, which
