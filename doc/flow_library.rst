@@ -6,7 +6,8 @@ every block on ASAP7. It holds the technology set-up taken from the
 installed kit, the cell lists, the per-layer RC table and the margins of
 each stage. Synthesis reads the set-up and the cell lists, and each layout
 stage reads all four files through flow/load.tcl before the block's own
-settings in flow/iru/.
+settings in flow/iru/. ``make handoff`` copies the four files, with the
+set-up's outputs in build/tech/, into the flow folder of the hand-off.
 
 .. list-table::
    :header-rows: 1
