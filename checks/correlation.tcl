@@ -77,7 +77,7 @@ set scratch [file rootname $::env(ENDPOINTS)].json
 
 # the 500 worst endpoints of the estimate, in the router's own timing
 set worst {}
-foreach {name values} $estimated_ends {
+foreach {name values} [lsort -real -stride 2 -index {1 0} $estimated_ends] {
     set pin [expr {[llength [get_pins -quiet $name]] ? [get_pins $name] : [get_ports -quiet $name]}]
     if {$pin eq ""} continue
     lappend worst $pin $values
@@ -212,9 +212,15 @@ puts $handle [join [concat endpoint [lmap name $names { string cat estimate_ $na
 set counted 0
 foreach {pin values} $worst estimate_parts $timer_parts extracted $extracted_parts {
     if {$counted >= 500} break
-    set extracted [split_parts $extracted]
     if {[lindex $extracted 0] eq "" || abs([lindex $extracted 0]) > 1e6} continue
     incr counted
+    # The two timers differ on whether an input delay that counts from a clock pin has a launch clock
+    # path; where one has none, the launch goes into the data path on both sides.
+    if {[llength $values] == 6 && [llength $extracted] == 6 && ([lindex $values 2] == 0.0 || [lindex $extracted 2] == 0.0)} {
+        lset values 2 0.0
+        lset extracted 2 0.0
+    }
+    set extracted [split_parts $extracted]
     set estimate [split_parts $values]
     set difference [expr {[lindex $estimate 0] - [lindex $extracted 0]}]
     lappend differences $difference
@@ -226,8 +232,15 @@ foreach {pin values} $worst estimate_parts $timer_parts extracted $extracted_par
         set largest $difference
         set largest_row [list [get_full_name $pin] $estimate $extracted]
     }
-    puts $handle [join [concat [list [get_full_name $pin]] [lmap value $estimate { format %.1f $value }] \
-        [lmap value $extracted { format %.1f $value }] [format %.1f [lindex [split_parts $estimate_parts] 0]]] "\t"]
+    set columns [list [get_full_name $pin]]
+    foreach parts [list $estimate $extracted] {
+        foreach index {0 1 2 3 4 5} {
+            set value [lindex $parts $index]
+            lappend columns [expr {$value eq "" ? "" : [format %.1f $value]}]
+        }
+    }
+    lappend columns [format %.1f [lindex [split_parts $estimate_parts] 0]]
+    puts $handle [join $columns "\t"]
 }
 close $handle
 set sorted [lsort -real $differences]
@@ -235,6 +248,13 @@ say ""
 say [format "setup slack, 500 worst endpoints at global route (WNS %.1f ps estimated, %.1f ps extracted)" \
     [lindex $estimated_ends 1 0] $extracted_wns]
 say [format "note  estimate less extracted: min %.1f, median %.1f, max %.1f ps" [lindex $sorted 0] [median $differences] [lindex $sorted end]]
+set apart 0
+set parasitics_apart 0
+foreach difference $differences timer $timer_differences {
+    if {abs($difference) > 30.0} { incr apart }
+    if {abs($difference - $timer) > 30.0} { incr parasitics_apart }
+}
+say "note  $apart of them more than 30 ps apart, $parasitics_apart once the two timers' own difference is taken out"
 judge "500 endpoints compared" [expr {[llength $differences] == 500}] "[llength $differences]"
 judge "every one within 30 ps of extracted" [expr {abs($largest) <= 30.0}] [format "largest %.1f ps at %s" $largest [lindex $largest_row 0]]
 say ""
