@@ -44,11 +44,13 @@ run $work/utilization.log TECH_DIR=$tech NETLIST=$results/synth.v DEF=$work/wide
   openroad -exit -no_init checks/utilization.tcl
 expect "utilization" $? $work/utilization.log "^FAIL  die is the frozen outline"
 
-# a committed layer table whose M4 capacitance is 30% high
-awk '/-layer M4 / { $NF = sprintf("%.5E", $NF * 1.3) } { print }' $layer_rc > $work/layer_rc.tcl
-run $work/rc_fit.log TECH_DIR=$tech DEF=$results/6_final.def SPEF=$parasitics/SS.spef TABLE=$work/layer_rc.tcl \
-  FIT=$work/fit.tcl openroad -exit -no_init -threads 4 checks/rc_fit.tcl
-expect "RC fit" $? $work/rc_fit.log "^FAIL  committed table.*M4 C"
+# a committed layer table whose M4 capacitance is 30% high against a fresh fit, the other values as fitted
+run $work/rc_fit_fresh.log TECH_DIR=$tech DEF=$results/6_final.def SPEF=$parasitics/SS.spef ESTIMATE=$estimate \
+  TABLE=$layer_rc FIT=$work/fit.tcl openroad -exit -no_init -threads 4 checks/rc_fit.tcl
+awk '/-layer M4 / { $NF = sprintf("%.5E", $NF * 1.3) } { print }' $work/fit.tcl > $work/layer_rc.tcl
+run $work/rc_fit.log TECH_DIR=$tech DEF=$results/6_final.def SPEF=$parasitics/SS.spef ESTIMATE=$estimate \
+  TABLE=$work/layer_rc.tcl FIT=$work/refit.tcl openroad -exit -no_init -threads 4 checks/rc_fit.tcl
+expect "RC fit" $? $work/rc_fit.log "^FAIL  committed table.*fit: M4 C [0-9.e-]* against [0-9.e-]*; make"
 
 # a clock-path slew limit far under the tree's slew
 cp constraints/*.sdc $work/constraints/
@@ -71,14 +73,30 @@ run $work/correlation.log TECH_DIR=$tech DESIGN=$design DEF=$results/6_final.def
   openroad -exit -no_init -threads 4 checks/correlation.tcl
 expect "correlation" $? $work/correlation.log "^FAIL  median ratio within 5%"
 
-# a global-route estimate whose endpoints read 40 ps less slack
-mkdir -p $work/estimate
-cp $estimate/nets.tsv $estimate/lengths.tsv $estimate/estimate.spef $work/estimate/
-awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $2 = $2 - 40 } { print }' $estimate/endpoints.tsv > $work/estimate/endpoints.tsv
+# An estimate whose endpoints read the extracted slack passes the slack bar, and fails it once they read
+# 40 ps less. The first run gives the extracted slack of each endpoint.
+run $work/correlation_plain.log TECH_DIR=$tech DESIGN=$design DEF=$results/6_final.def SPEF=$parasitics/SS.spef \
+  SDC=constraints/${design}_func.sdc ESTIMATE=$estimate ENDPOINTS=$work/endpoints.tsv \
+  openroad -exit -no_init -threads 4 checks/correlation.tcl
+mkdir -p $work/exact $work/late
+cp $estimate/nets.tsv $estimate/lengths.tsv $estimate/estimate.spef $work/exact/
+cp $estimate/nets.tsv $estimate/lengths.tsv $estimate/estimate.spef $work/late/
+awk -F'\t' 'BEGIN { OFS = "\t" } NR == 1 { print "endpoint", "slack_ps"; next }
+  { print $1, $8 }' $work/endpoints.tsv > $work/exact/endpoints.tsv
+awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 { $2 = $2 - 40 } { print }' $work/exact/endpoints.tsv > $work/late/endpoints.tsv
+run $work/correlation_exact.log TECH_DIR=$tech DESIGN=$design DEF=$results/6_final.def SPEF=$parasitics/SS.spef \
+  SDC=constraints/${design}_func.sdc ESTIMATE=$work/exact ENDPOINTS=$work/endpoints_exact.tsv \
+  openroad -exit -no_init -threads 4 checks/correlation.tcl
+if grep -q "^pass  every one within 30 ps" $work/correlation_exact.log; then
+  echo "selftest: correlation slack passes an exact estimate: $(grep -m1 'every one within 30 ps' $work/correlation_exact.log)"
+else
+  echo "selftest: correlation slack does not pass an exact estimate (see $work/correlation_exact.log)"
+  status=1
+fi
 run $work/correlation_slack.log TECH_DIR=$tech DESIGN=$design DEF=$results/6_final.def SPEF=$parasitics/SS.spef \
-  SDC=constraints/${design}_func.sdc ESTIMATE=$work/estimate ENDPOINTS=$work/endpoints.tsv \
+  SDC=constraints/${design}_func.sdc ESTIMATE=$work/late ENDPOINTS=$work/endpoints_late.tsv \
   openroad -exit -no_init -threads 4 checks/correlation.tcl
 expect "correlation slack" $? $work/correlation_slack.log "^FAIL  every one within 30 ps"
 
-rm -rf $work/slvt.def $work/short_core.def $work/doubled.spef $work/estimate
+rm -rf $work/slvt.def $work/short_core.def $work/doubled.spef $work/exact $work/late
 exit $status

@@ -13,16 +13,29 @@ layout-figures: rc-fit correlation slvt-share utilization clock-slew
 figure_run = mkdir -p $(FIGURES) && $(3) TECH_DIR=$(TECH_DIR) DESIGN=$(DESIGN) FIGURES=$(FIGURES)/$(2).txt \
 	openroad -exit -no_init -threads $(FIGURE_THREADS) checks/$(1).tcl 2>&1 | tee $(FIGURES)/$(2).log
 
-rc_fit_inputs = DEF=$(RESULTS)/6_final.def SPEF=$(PARASITICS)/SS.spef TABLE=$(LAYER_RC) FIT=$(FIGURES)/layer_rc.tcl
+rc_fit_inputs = DEF=$(RESULTS)/6_final.def SPEF=$(PARASITICS)/SS.spef ESTIMATE=$(ESTIMATE) TABLE=$(LAYER_RC) \
+	FIT=$(FIGURES)/layer_rc.tcl
 
-rc-fit:
+# fails when the committed table is more than 2% from a fresh fit on the layout that it built
+rc-fit: grt-estimate
 	$(call figure_run,rc_fit,rc_fit,$(rc_fit_inputs))
 
 # writes the committed table again from a fresh fit
-layer-rc:
+layer-rc: grt-estimate
 	$(call figure_run,rc_fit,rc_fit,$(rc_fit_inputs)) || true
 	test -s $(FIGURES)/layer_rc.tcl
 	cp $(FIGURES)/layer_rc.tcl $(LAYER_RC)
+
+# The clock tree and the global route read the table, so a new table rebuilds the layout from the tree on.
+$(RESULTS)/cts.sum $(RESULTS)/grt.sum: $(LAYER_RC)
+
+# One round towards a table that fits the layout that it builds: refit on the last layout, rebuild,
+# extract as sign-off does and judge the drift. Rounds go on until rc-fit passes; commit the table then.
+.PHONY: layer-rc-round
+layer-rc-round: layer-rc
+	$(MAKE) gds
+	signoff run signoff/$(DESIGN).toml --only parasitics -D results=$(RESULTS) --out $(SIGNOFF_OUT)
+	$(MAKE) rc-fit
 
 # the global-route stage's routes and estimate of the final netlist, made by the router
 ESTIMATE := $(FIGURES)/estimate
