@@ -96,24 +96,33 @@ either.
 Layer RC
 --------
 
-``make layer-rc`` writes tech/iru_layer_rc.tcl with checks/rc_fit.tcl from
-a routed layout (its DEF) and sign-off's extraction of it at SS. Only
-signal nets routed over 20 um or more are used, since vias and pin shapes
-dominate shorter ones. For each net the script takes its wire length on
-each layer from the DEF, and its total capacitance and resistance from the
-extraction, less the kit's resistance of every via cut on the net. C and R
-per um of each layer then follow from plain least squares over those nets.
-M1 is not fitted and keeps the kit's value, and its column is left out of
-the fit when less than 1,000 um of wire lies on it.
-Weighting each net by its extracted value, to fit relative error, left the
-median ratio at 0.94, so the fit is unweighted (route-b).
+``make layer-rc`` writes tech/iru_layer_rc.tcl with checks/rc_fit.tcl. It
+reads the routed layout (its DEF), sign-off's extraction of it at SS, and
+the flow's own global route and estimate of the same netlist (``make
+grt-estimate``). Only nets routed over 20 um are used, since vias and pin
+shapes dominate shorter ones. For each net it takes the total capacitance
+and resistance from the extraction, and takes off the kit's resistance of
+every via cut on the net.
 
-The flow repairs timing on this table, so a new table changes the layout
-that it was fitted on. The table is therefore fitted again on the layout
-that was built with it, until a fresh fit is within 2% of the table that
-built the layout. ``make rc-fit`` fails when the committed table is
-further than 2% from a fresh fit. The rounds are recorded in
-runs/rc-fit.rst.
+Resistance per um of each layer is fitted by plain least squares to each
+net's routed length by layer. Capacitance per um is fitted to each net's
+length by layer in the global-route estimate, because the table serves that
+estimate, whose routes run longer than the routed wires and put part of a
+net on other layers. Two layers of one direction are hard to tell apart in
+capacitance (M2 and M4 traded 4% between two builds of one netlist), so each
+capacitance is held toward the kit's value times a scale common to all
+layers, with a tenth of an average layer's weight. M1 is not fitted and
+keeps the kit's value. Weighting each net by its extracted value, to fit
+relative error, left the median ratio at 0.94 on route-b, so the fit is
+unweighted.
+
+The clock tree and the global route repair timing on this table, so a new
+table changes the layout that it was fitted on. ``make layer-rc-round``
+does one round: a fresh fit on the last layout, a rebuild from the clock
+tree on, sign-off's extraction of the new layout, and ``make rc-fit``,
+which fails when the committed table is further than 2% from a fresh fit
+on the layout that it built. Rounds go on until it passes, and the rounds
+are recorded in runs/rc-fit.rst. The table below is the one committed.
 
 .. list-table:: Committed table, fitted on route-b with the extraction of sign-off run full-b
    :header-rows: 1
@@ -154,7 +163,9 @@ runs/rc-fit.rst.
      - 0.1470
      - 0.1657
 
-On its own 12,144 nets of route-b, the fitted resistance has a median ratio
+This table was fitted before capacitance moved to the global-route
+lengths, on routed lengths alone. On its own 12,144 nets of route-b, the
+fitted resistance has a median ratio
 of 1.001 to extraction with every net within 10%, and the fitted
 capacitance a median ratio of 0.996 with 44% of nets within 10%
 (runs/figures.rst). The 649 clock nets among them get 17% more capacitance
