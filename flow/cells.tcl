@@ -3,6 +3,7 @@
 # barred everywhere
 # weak and fractional drives crowd the pins, DFFHQx4 has no scan twin,
 # and delay cells (HB*xp67) are held back for hold repair
+# negative-edge flops and latches would stay out of the chains, since the swap pairs only DFFHQN
 set cells_dont_use {
     *x1p*_ASAP7_75t_*
     *xp*_ASAP7_75t_*
@@ -20,12 +21,13 @@ set cells_dont_use_synthesis [concat $cells_dont_use {
     SDFLx*_ASAP7_75t_*
 }]
 
-# hold repair, delay cells alone
+# hold repair, delay cells alone, RVT for the most delay per area
 set cells_hold {
     HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 }
 
 # clock tree: drive 4 or more, low threshold
+# LVT gives faster edges than RVT at the slow corner, and the specification limits only SLVT
 set cells_clock_buffers {
     BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
