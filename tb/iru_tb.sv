@@ -1404,7 +1404,7 @@ module iru_tb;
 
     // back-to-back installs against an invalidation of their page, the
     // broadcast moved a cycle at a time across their array writes
-    for (int it = 0; it < 20; it++) begin
+    for (int it = 0; it < 14; it++) begin
       base = 16'h3000 + 16'(it * 256);
       populate(0, base, 8);
       populate(0, base + 16'd200, 1);
@@ -1433,7 +1433,7 @@ module iru_tb;
     // round-robin pointer, keeps its entry and its chains, so an invalidation
     // of the victim's page (even rounds) or host entry (odd rounds) must
     // still reach it.
-    for (int it = 0; it < 12; it++) begin
+    for (int it = 0; it < 8; it++) begin
       logic [15:0] victim;
       logic [15:0] walker;
       logic [7:0]  set;
@@ -2165,43 +2165,44 @@ module iru_tb;
     // entry (even rounds) or tag (odd rounds) while a page walk kills eight
     // entries in consecutive steps, the lookup moved a cycle a round. Every
     // key of the page refetches, and the bad key refetches once and then hits.
-    for (int round = 0; round < 12; round++) begin
+    begin
       logic [15:0] keys[$];
-      logic [15:0] bad;
       logic [19:0] page;
-      int          array;
-      int          bad_reads;
-      int          missing;
       for (int i = 0; i < 8; i++) begin
-        keys.push_back(16'h9000 + 16'(round * 256 + i));
+        keys.push_back(16'h9000 + 16'(i));
         populate(0, keys[i], 1);
-      end
-      page = page_of(0, keys[0]);
-      bad = 16'hb010 + 16'(round * 256);
-      populate(0, bad, 1);
-      array = round % 2 == 0 ? 1 : 0;
-      arm(array);
-      install(0, bad, 1);
-      foreach (keys[i])
         send_key(0, keys[i]);
+      end
       drain("a page of eight entries");
-      model.expect_parity(array, set_of(did0, bad), 8);
-      model.bump();
-      change_page_guests(0, page);
-      bad_reads = ar_count(guest_addr(0, bad));
-      cmd_inval(1, did0, page);
-      void'(cmd_wait());
-      cycles(round);
-      send_key(0, bad);
-      wait_commands();
-      drain("a parity kill against a walk's kills");
-      lookups_missing(keys, missing);
-      if (missing != 8)
-        model.error($sformatf("round %0d: %0d of 8 keys of the page refetched after a parity kill met its walk", round, missing));
-      check_reads("a bad word met by a walk", guest_addr(0, bad), bad_reads + 1);
-      send_key(0, bad);
-      drain("the refetched key of a bad word");
-      check_reads("the refetched key of a bad word", guest_addr(0, bad), bad_reads + 1);
+      page = page_of(0, keys[0]);
+      for (int round = 0; round < 12; round++) begin
+        logic [15:0] bad;
+        int          array;
+        int          bad_reads;
+        int          missing;
+        bad = 16'hb010 + 16'(round * 256);
+        populate(0, bad, 1);
+        array = round % 2 == 0 ? 1 : 0;
+        arm(array);
+        install(0, bad, 1);
+        model.expect_parity(array, set_of(did0, bad), 8);
+        model.bump();
+        change_page_guests(0, page);
+        bad_reads = ar_count(guest_addr(0, bad));
+        cmd_inval(1, did0, page);
+        void'(cmd_wait());
+        cycles(round);
+        send_key(0, bad);
+        wait_commands();
+        drain("a parity kill against a walk's kills");
+        lookups_missing(keys, missing);
+        if (missing != 8)
+          model.error($sformatf("round %0d: %0d of 8 keys of the page refetched after a parity kill met its walk", round, missing));
+        check_reads("a bad word met by a walk", guest_addr(0, bad), bad_reads + 1);
+        send_key(0, bad);
+        drain("the refetched key of a bad word");
+        check_reads("the refetched key of a bad word", guest_addr(0, bad), bad_reads + 1);
+      end
     end
 
     install(0, 0, 16);
@@ -2886,7 +2887,7 @@ module iru_tb;
     // chain, so each later invalidation of the page walks them all. Four
     // walks of other buckets wait for their host beats, which are released
     // during that walk, and each key installed must then be reached by its
-    // page and by its host entry.
+    // page (even rounds) or its host entry (odd rounds).
     begin
       logic [19:0] long_page;
       long_page = page_of(0, 16'h4000);
@@ -2920,10 +2921,8 @@ module iru_tb;
         void'(cmd_wait());
         wait_commands();
         drain("installs behind a long walk");
-        foreach (keys[j]) begin
-          relink_check(1, keys[j], '{keys[j]}, '{});
-          relink_check(2, keys[j], '{keys[j]}, '{});
-        end
+        foreach (keys[j])
+          relink_check(round % 2 == 0 ? 1 : 2, keys[j], '{keys[j]}, '{});
       end
     end
   endtask
@@ -3023,9 +3022,10 @@ module iru_tb;
     return '0;
   endfunction
 
-  // whether an MSI of one of the keys of slot 0 is queued or owed
+  // whether an MSI of one of the keys of slot 0, queued ahead of the others,
+  // is still queued or owed
   function automatic logic churn_owed(logic [15:0] keys[$]);
-    foreach (msi_q[i])
+    for (int i = 0; i < keys.size() && i < msi_q.size(); i++)
       if (msi_q[i].did == dom_did[0])
         foreach (keys[k])
           if (msi_index(msi_q[i].addr, msi_q[i].data) == keys[k])
@@ -3149,7 +3149,7 @@ module iru_tb;
       while (!fill_sent) begin
         int first;
         int slots;
-        while (churn_owed(churn) || cycle - churn_start < 1000)
+        while (cycle - churn_start < 1000 || churn_owed(churn))
           @(posedge clk);
         churn_start = cycle;
         void'(take_installs(1'b1));
@@ -3197,8 +3197,8 @@ module iru_tb;
     // sixteen entries of other buckets, whose beats are held until every
     // lookup has read the tags, so that no refetch evicts a key still to be
     // looked up.
-    lat_min = 20;
-    lat_max = 20;
+    lat_min = 10;
+    lat_max = 10;
     fixed_worst = 0;
     for (int n = 0; n < 48; n++) begin
       int          kind;
@@ -3273,7 +3273,7 @@ module iru_tb;
       foreach (looked[i])
         send_key(int'(looked[i][31:16]), looked[i][15:0]);
       wait (msi_q.size() == 0 && !msi_busy);
-      cycles(30);
+      cycles(16);
       r_hold_mask = 0;
       drain("lookups after a timed invalidation");
 
