@@ -27,7 +27,7 @@ $(HANDOFF)/readback.txt: $(handoff_views) $(handoff_readbacks)
 
 # $(call handoff_run,tool and script,log,variables)
 handoff_run = @echo "handoff: $(2)" && mkdir -p $(HANDOFF_WORK) && $(3) TECH_DIR=$(TECH_DIR) DESIGN=$(DESIGN) \
-	HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 \
+	HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 && test -s $@ \
 	|| { tail -20 $(HANDOFF_WORK)/$(2).log; echo "handoff: $(2) failed, see $(HANDOFF_WORK)/$(2).log"; exit 1; }
 openroad_run = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
 sta_run = sta -no_splash -threads $(HANDOFF_THREADS) -exit

@@ -3,6 +3,7 @@
 #   -rd settings=SETTINGS -rd result=OUT
 import fnmatch
 import re
+import sys
 import pya
 
 failures = []
@@ -50,7 +51,8 @@ abstract = pya.Layout()
 abstract.read(lef, options)
 macro = abstract.cell(design)
 if macro is None:
-    raise SystemExit("no macro %s in %s" % (design, lef))
+    print("no macro %s in %s" % (design, lef))
+    sys.exit(1)
 outline = macro.dbbox()
 width, height = outline.width(), outline.height()
 keepout = pya.DBox(width - keepout_size, 0, width, keepout_size)
@@ -151,7 +153,9 @@ summary = ("layout: abstract %s of %.2f x %.2f um, %d signal pins on their edges
     design, width, height, len(boxes), ",".join(supply_layers),
     " ".join("%s:%d" % item for item in sorted(obstructed.items())), design, layout.cells(),
     len(boxes) - len(unmatched), ",".join(keepout_layers))
-print(summary)
+# KLayout ends with status 0 on a SystemExit with a message, so a failure exits with a number.
 if failures:
-    raise SystemExit("layout read-back failed: " + "; ".join(failures))
+    print("layout read-back failed: " + "; ".join(failures))
+    sys.exit(1)
+print(summary)
 open(result, "w").write(summary + "\n")
