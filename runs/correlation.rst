@@ -1,0 +1,261 @@
+Correlation at global route
+===========================
+
+The correlation targets compare what the flow's global-route stage sees of a
+layout with sign-off's extraction of it. ``make correlation`` measures this
+on the final netlist. The router takes fill and routed wires out of the
+final database and routes the netlist globally with the settings of
+``flow/grt.tcl``, and its parasitics estimate gives each net's capacitance
+and each endpoint's setup slack (``make grt-estimate``). The check reads the
+routed DEF and sign-off's SS extraction into one OpenSTA session and times
+the same endpoints there. Up to route-f the check had routed the netlist
+afresh with OpenROAD's global router, whose routes and estimate are not the
+flow's, so its figures did not describe this flow.
+
+Each net's wire capacitance error is split into a length ratio (the
+estimate's wire against the routed wire) and a ratio of capacitance per um.
+The estimate's length on each layer is read off estimates with one layer at
+1 fF/um and the others at 0. Each of the 500 worst endpoints' slack error is
+split into launch clock, data path, capture clock, reconvergence credit and
+setup time. The estimate is timed once more in OpenSTA, which tells the two
+timers' own difference apart from that of the parasitics.
+
+Route-g as the flow now sees it
+-------------------------------
+
+Run h-corr-0 is main at 0fa24ef built again. Its final DEF is the same as
+route-g's, and sign-off's extraction of it (``build/signoff/h-corr-0``)
+gives::
+
+    net capacitance, 12295 nets routed over 20 um, pins and wire
+    pass  median ratio within 5%: 1.0298
+    FAIL  95% of nets within 10%: 72.7% within 10%
+
+    nets     count             wire           length           per um
+    signal   11653    1.058   53.1%    1.037   59.4%    1.014   47.2%
+    clock      642    1.210   11.8%    1.043   68.4%    1.167   20.6%
+
+    setup slack, 500 worst endpoints at global route (WNS 40.9 ps estimated, 55.7 ps extracted)
+    note  estimate less extracted: min -49.0, median -23.4, max -4.6 ps
+    FAIL  every one within 30 ps of extracted: largest -49.0 ps at u_walker.push_addr[34]$_DFF_P_/D
+
+The columns give medians and the share of nets within 10%. On the 495
+endpoints with a timed path in both timers, the estimate is pessimistic in
+every part but the setup time.
+
+.. list-table:: Estimate less extraction by part, h-corr-0, ps
+   :header-rows: 1
+
+   * - part
+     - median
+     - at the worst endpoint
+   * - launch clock
+     - +15.3
+     - +16.5
+   * - data path
+     - +17.8
+     - +26.5
+   * - capture clock
+     - +10.5
+     - +5.8
+   * - reconvergence credit
+     - +1.1
+     - +0.7
+   * - setup time
+     - -0.4
+     - +12.6
+   * - slack
+     - -23.4
+     - -49.0
+
+The router's timer and OpenSTA agree on the same estimated parasitics
+within 0.3 ps at the median. They differ by up to 27 ps on output ports and
+on ports whose delay counts from a clock pin (``scan_out``, ``cmd_ready``),
+and in later runs by over 100 ps at a few full adders' ``CON`` pins, where a
+combinational loop is cut and each timer reports another path.
+
+Length
+------
+
+The 27% by which global routes ran longer than the routed wires was
+OpenROAD's measure, which prices each route from gcell centre to gcell
+centre. The router counts a whole gcell for every wire and reports 1,117,015
+um against 895,687 um routed (+24.7%). Priced from gcell centres the same
+routes give 1,011,545 um (+12.9%). The flow's estimate pulls each route taut
+between its pins and gives 935,121 um (+4.4%). The rest is not congestion
+and not the layer adjustments: global routing with no adjustment gives
+934,599 um, and the stage's route leaves 59 gcell edges over their adjusted
+capacity, each with free tracks. On the 4,355 signal nets of two or three
+pins, whose shortest route is the half perimeter of their pins, the routed
+wire is 1.004 times that and the estimate 1.026 times, so the global route
+itself runs about 2% longer than the detailed router's wire.
+
+The layers differ far more than the lengths. The global route moves wire
+from M2 and M5 to M6 and M7, and over a quarter of a net's wire (median) lies
+on another layer than the detailed router puts it.
+
+.. list-table:: Wire by layer, h-corr-0, um
+   :header-rows: 1
+
+   * - layer
+     - routed
+     - estimate
+   * - M2
+     - 125,809
+     - 102,345 (-18.7%)
+   * - M3
+     - 188,084
+     - 194,063 (+3.2%)
+   * - M4
+     - 192,183
+     - 205,066 (+6.7%)
+   * - M5
+     - 127,818
+     - 99,003 (-22.5%)
+   * - M6
+     - 194,990
+     - 246,847 (+26.6%)
+   * - M7
+     - 66,802
+     - 87,797 (+31.4%)
+
+Capacitance per um
+------------------
+
+The table was fitted on routed lengths, so its capacitance per um suits the
+signal nets (median 1.014) and charges the estimate's 3.7% of extra length
+in full. The clock nets carry 17% less capacitance per um in extraction than
+the table gives, so every clock arrival is late in the estimate: by 15 ps at
+a launching register and 10 ps at a capturing one. Only the 29 root nets of
+the two trees have the double-spaced rule, so the difference lies in the
+leaf nets' surroundings, which a per-layer table does not see.
+
+The spread is what misses the second target. A per-layer table fitted on
+this layout, given each net's own routed lengths by layer, puts only 67.6%
+of the nets over 20 um within 10% of sign-off's capacitance, pins included.
+The router's own extraction of the finished wires, with the same rules
+file, reads the signal nets' wire capacitance 8.3% above sign-off's at the
+median, and only 63% of them within 10%. A net's coupling to its neighbours
+sets its capacitance per um, and the neighbours are not known before
+detailed routing.
+
+Attempts
+--------
+
+Each attempt was judged on h-corr-0's final netlist at global route first.
+
+1. Layer adjustments that follow the detailed router's use of each layer
+   (M2 0.3, M3 0.3, M4 0.15, M5 0.15, M6 0.5, M7 0.5, from M2 0.5, M3 0.3
+   and 0.15 above). The layer shares came closer (M2 -6.9%, M6 +6.3%,
+   M7 +21.7%), but a net still had 30% of its wire on other layers, the
+   route left 1,797 gcell edges over capacity and detoured long nets, and the
+   stage's own WNS fell from +40.9 to -3.9 ps. Not kept.
+2. Capacitance fitted on the lengths by layer that the estimate uses, with
+   resistance still fitted on the routed lengths (``checks/rc_fit.tcl``).
+   It takes the estimate's extra length and layer shift into the table. On
+   h-corr-0 the median came to 1.010 and the median endpoint to -17.3 ps.
+   Rebuilt with this table (h-corr-2), the layout met timing with more room
+   and routed clean, so the change is kept. Fitting resistance on those
+   lengths too matched only 35% of the nets within 10%, since a layer's
+   resistance per um differs by up to 2.5 times from its neighbour's.
+3. Clock nets routed in detail ahead of the signal nets' estimate, and
+   timed from their own extraction, emulated on h-corr-0 by keeping the
+   routed clock wires and extracting them alone, with the table of
+   attempt 2. Without the signal wires beside them the clock nets read 20%
+   under sign-off's capacitance, so clock arrivals turned early by 19 ps at
+   launch and 17 ps at capture. The medians barely moved, and 150 of the 500
+   endpoints fell more than 30 ps apart, against 18 with the table alone.
+   Not built into the flow.
+
+.. list-table:: Attempts against the targets
+   :header-rows: 1
+
+   * - run
+     - median ratio
+     - nets within 10%
+     - signal, clock wire ratio
+     - endpoints, median and worst, ps
+     - endpoints over 30 ps (on parasitics alone)
+     - global-route overflow, stage WNS
+   * - h-corr-0, route-g as built
+     - 1.0298
+     - 72.7%
+     - 1.058, 1.210
+     - -23.4, -49.0
+     - 171 (160)
+     - 59 edges, +40.9 ps
+   * - 1, layer adjustments
+     - 1.0308
+     - 71.3%
+     - 1.060, 1.212
+     - -32.4, -151.3
+     - 262 (249)
+     - 1,797 edges, -3.9 ps
+   * - 2, capacitance on estimated lengths
+     - 1.0099
+     - 75.7%
+     - 1.015, 1.164
+     - -17.3, -54.6
+     - 18 (17)
+     - 59 edges, +42.3 ps
+   * - 2, rebuilt (h-corr-2)
+     - 1.0049
+     - 75.5%
+     - 1.004, 1.192
+     - -14.9, -55.9
+     - 11 (3)
+     - 78 edges, +56.6 ps
+   * - 3, clock nets routed first
+     - 1.0028
+     - 75.2%
+     - 1.015, 0.804
+     - -16.1, -50.3
+     - 150 (164)
+     - 70 edges, +45.7 ps
+
+h-corr-2 ended with a flow WNS of +61.2 ps against route-g's +23.3 ps, hold
++10.3 ps, no router violation, and 80 tracks of global-route overflow on 79
+gcell edges against 62 tracks. Its extraction times at +72.2 ps in the
+check against 55.7 ps on h-corr-0. Its 11 endpoints more than 30 ps apart
+are ``scan_out[5]`` (-55.8 ps, of which 26.9 ps is the timers' own
+difference), the second-stage data pins ``wd_in[45]`` (13.6 ps of timer),
+six registers of the lookup and the walker, and two loop cuts (+105 ps, all
+of it the timers').
+
+On the new reverse-map RTL
+--------------------------
+
+h-corr-3 is main at 1e3c9c0, with the new reverse-map RTL at the frozen
+outline, built with the table of attempt 2 refitted on h-corr-2 (see the
+layer RC record). Against sign-off's extraction ``build/signoff/h-corr-3``::
+
+    net capacitance, 14145 nets routed over 20 um, pins and wire
+    pass  median ratio within 5%: 0.9982
+    FAIL  95% of nets within 10%: 75.4% within 10%
+    signal   13204    0.987   58.9%    1.049   59.2%    0.937   44.8%
+    clock      941    1.151   28.4%    1.042   75.9%    1.106   46.9%
+    setup slack, 500 worst endpoints at global route (WNS 6.2 ps estimated, 24.1 ps extracted)
+    note  estimate less extracted: min -86.1, median -11.9, max 14.2 ps
+    note  57 of them more than 30 ps apart, 10 once the two timers' own difference is taken out
+    FAIL  every one within 30 ps of extracted: largest -86.1 ps at u_lookup.c4_pairs[174]$_DFF_P_/SI
+
+This layout is more crowded (214 tracks of overflow at the global-route
+stage, 189 on route-h0), and the global route takes longer detours: 1.043
+times the shortest route on short signal nets, against 1.026 on route-g.
+The worst endpoint is one of them. The scan hop ``net14410`` into
+``u_lookup.c4_pairs[174]`` is 46.1 um routed and 128.8 um in the estimate,
+mostly on M6 and M7, and its data path reads 81.6 ps slow. Of the 57
+endpoints more than 30 ps apart, 28 owe 15 ps or more to the two timers and
+20 owe 5 to 15 ps. The timers differ on the AXI ready and valid outputs, on
+clock-gate enables (52 ps at ``u_inval.g_hold[6].u_gate.u_cell/ENA``) and on
+registers of the invalidation engine's job queue.
+
+What was not checked
+--------------------
+
+Attempt 3 was emulated on the final clock wires, which the detailed router
+laid out among the signal wires; clocks routed ahead of them would lie
+differently. Attempt 1 was not built through detailed routing. The figures
+of attempts 1 and 3 and the first row of attempt 2 are of one layout. Both
+targets are missed after the three attempts, and signoff/pending lists the
+best figures.
