@@ -23,9 +23,9 @@ timers' own difference apart from that of the parasitics.
 Route-g as the flow now sees it
 -------------------------------
 
-Run h-corr-0 is main at 0fa24ef built again. Its final DEF is the same as
-route-g's, and sign-off's extraction of it (``build/signoff/h-corr-0``)
-gives::
+Run h-corr-0 is main built again just before these changes, with
+route-g's flow and RTL. Its final DEF is the same as route-g's, and
+sign-off's extraction of it (``build/signoff/h-corr-0``) gives::
 
     net capacitance, 12295 nets routed over 20 um, pins and wire
     pass  median ratio within 5%: 1.0298
