@@ -250,6 +250,15 @@ endpoints more than 30 ps apart, 28 owe 15 ps or more to the two timers and
 clock-gate enables (52 ps at ``u_inval.g_hold[6].u_gate.u_cell/ENA``) and on
 registers of the invalidation engine's job queue.
 
+route-h1, built from the same RTL with the committed table, gives a
+median ratio of 1.0022 and 76.6% of nets within 10%, but 114 of the 500
+worst endpoints more than 30 ps apart (21 on parasitics alone), the worst
+151.3 ps pessimistic at ``u_inval.fields[83]``, whose data path reads
+163.4 ps slow. Thirteen nets of route-h1 are more than twice as long in the
+estimate as routed, plus 20 um, by up to 98 um (``_027716_``, 204.5 um
+against 106.0 um). The router offers no command to shorten such detours
+after the fact (its ``repair_detours`` does nothing).
+
 What was not checked
 --------------------
 
