@@ -256,8 +256,8 @@ worst endpoints more than 30 ps apart (21 on parasitics alone), the worst
 151.3 ps pessimistic at ``u_inval.fields[83]``, whose data path reads
 163.4 ps slow. Thirteen nets of route-h1 are more than twice as long in the
 estimate as routed, plus 20 um, by up to 98 um (``_027716_``, 204.5 um
-against 106.0 um). The router offers no command to shorten such detours
-after the fact (its ``repair_detours`` does nothing).
+against 106.0 um). The router has no working step that shortens such
+detours once the global route is made.
 
 What was not checked
 --------------------
