@@ -17,7 +17,23 @@ if {[info commands read_lef] ne ""} {
 # the macros have a typical view only, which stands in at both corners
 set corner_libs [dict create SS $kit_slow_libs FF $kit_fast_libs]
 foreach lib [concat [dict get $corner_libs $corner] $kit_macro_libs] {
-    read_liberty $lib
+    if {![string match *_SEQ_* [file tail $lib]]} {
+        read_liberty $lib
+        continue
+    }
+    # The clock gates' clock arcs hold only when (ENA) + (!ENA * SE), and OpenSTA passes no edge through
+    # a gate whose SE is held at 1, so in shift every register behind a gate went untimed. The
+    # sequential library is read from a copy without that condition.
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {} text
+    set copy $::env(HANDOFF_WORK)/[pid]_[file tail $lib]
+    set stream [open $copy w]
+    puts -nonewline $stream $text
+    close $stream
+    read_liberty $copy
+    file delete $copy
 }
 
 if {![info exists ::env(MODEL)]} {
