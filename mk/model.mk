@@ -75,9 +75,54 @@ mutant.pipeline-host-key-late.model := pipeline
 mutant.pipeline-host-key-late.edit := -e '/^function HostKeyWritten/,/^end;/s/return walks\[w\]\.state = W_HOST | /return /'
 mutant.pipeline-host-key-late.check := completion with
 
+mutant.follower-dropped.model := pipeline
+mutant.follower-dropped.edit := -e '/parked\[stage2\.key\] := parked\[stage2\.key\] + 1;/d'
+mutant.follower-dropped.check := each msi owes one outcome
+
+mutant.walk-before-jobs.model := pipeline
+mutant.walk-before-jobs.edit := -e 's/^    walkAhead := jobCount;$$/    walkAhead := 0;/'
+mutant.walk-before-jobs.check := completion with an old shadow entry
+
+mutant.link-head-before-unlink.model := pipeline
+mutant.link-head-before-unlink.edit := -e '/-- heads left after the unlink/,/hostFirst := hostHead;/d' \
+  -e 's/^  -- unlink from both chains$$/  pageFirst := pageHead[k];\n  hostFirst := hostHead;\n&/'
+mutant.link-head-before-unlink.check := role check: the old head is first
+
+# a slot that heads the host bucket is its own old head, and one behind another slot closes a loop
+mutant.unlink-page-only.model := pipeline
+mutant.unlink-page-only.edit := -e '/^    Unlink(s, HOST, previousUpdated);$$/d'
+mutant.unlink-page-only.check := role check: the old head is first\|no chain has a cycle
+
+mutant.host-previous-kept.model := pipeline
+mutant.host-previous-kept.edit := -e 's/^    words\[p\]\.chain\[c\]\.next := own\.next;$$/    if c = PAGE then words[p].chain[c].next := own.next; endif;/'
+mutant.host-previous-kept.check := no chain has a cycle
+
+mutant.next-keeps-previous.model := pipeline
+mutant.next-keeps-previous.edit := -e '/words\[n\]\.chain\[c\]\.previous := own\.previous;/d'
+mutant.next-keeps-previous.check := no link to a slot whose word was rewritten since
+
+# a slot that returns to its own bucket fails the old head's role check, and one that moves leaves links that are not mutual
+mutant.next-keeps-first.model := pipeline
+mutant.next-keeps-first.edit := -e '/words\[n\]\.chain\[c\]\.first := own\.first;/d'
+mutant.next-keeps-first.check := role check: the old head is first\|links are mutual
+
+mutant.own-bucket-twice.model := pipeline
+mutant.own-bucket-twice.edit := -e 's/assert !previousUpdated\[first\.slot\]\[c\] | returning/assert !previousUpdated[first.slot][c]/'
+mutant.own-bucket-twice.check := role check: no field takes two updates
+
+mutant.old-head-keeps-first.model := pipeline
+mutant.old-head-keeps-first.edit := -e '/words\[first\.slot\]\.chain\[c\]\.first := false;/d'
+mutant.old-head-keeps-first.check := links are mutual
+
+mutant.head-kept.model := pipeline
+mutant.head-kept.edit := -e '/^  FreshLink(pageHead\[k\], s);$$/d'
+mutant.head-kept.check := each linked slot is in exactly the chain of its bucket
+
 MODEL_MUTANTS := hold page-keys-late host-key-late no-key-match restart-at-cache stale-fill \
   follower-fault install-stale install-replay wait-composed pipeline-no-key-match \
-  pipeline-host-key-late
+  pipeline-host-key-late follower-dropped walk-before-jobs \
+  link-head-before-unlink unlink-page-only host-previous-kept next-keeps-previous next-keeps-first \
+  own-bucket-twice old-head-keeps-first head-kept
 
 .PHONY: model-mutants
 model-mutants: $(addprefix model-mutant-,$(MODEL_MUTANTS))
