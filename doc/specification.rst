@@ -612,28 +612,51 @@ sweep never take it.
 Protocol models
 ---------------
 
-The protocol among lookups, walks, installs, kills and completions was
-checked in two Murphi models before the tracker, composer and invalidation
-engine were written, and checked again after the rules above were settled
-(``make model``; Protocol models, in the model folder's notes, gives the
-sizes and run times). The message model has one rule for each message among
-lookup, slot lookup, second-stage lookup and fill, guest and host fetch,
-install, kill, broadcast, slot configuration and wait, with 2 keys, 2 walks
-and 2 shadow slots, and treats a message that a state does not expect as an
-error. The pipeline model steps the tracker, the two-cycle install, the
-broadcast, the reverse-map chains with 4-bit counts and the shared array
-port one cycle at a time, with one shadow slot that every install reuses.
-Both check that a key has at most one valid copy, that no entry, line or
+The protocol among lookups, walks, installs, link jobs, kills and
+completions was checked in two Murphi models before the tracker, composer
+and invalidation engine were written, and checked again after the rules
+above were settled (``make model``; Protocol models, in the model folder's
+notes, gives the sizes and run times). The message model has one rule for
+each message among lookup, slot lookup, second-stage lookup and fill, guest
+and host fetch, install, kill, broadcast, slot configuration and wait, with
+2 keys, 2 walks and 2 shadow slots, and treats a message that a state does
+not expect as an error. The pipeline model steps the tracker, the two-cycle
+install, the broadcast, the link engine with its queue of jobs and walks,
+the chain walk and the shared array port one cycle at a time. It has 2
+shadow slots and 2 keys whose host entries share a bucket, with equal
+signatures in one start state and different ones in the other. Both models
+check that a key has at most one valid copy, that no entry, line or
 interrupt holds data older than the last completion covers, and that each
-MSI gets one outcome. Neither checks liveness or parity errors. The
-pipeline model has one domain, no second slot and no third MSI in flight.
+MSI gets one outcome. The pipeline model also checks the chains after every
+job: no chain has a cycle, no link names a slot whose word was rewritten
+since the link was recorded, each linked slot is in exactly the chain of its
+bucket in each class, and links are mutual. It requires every role check of
+a job or a walk to pass, since without errors a flush is never justified.
+Neither model checks liveness or parity errors, so the flush is not
+modelled. The pipeline model has one domain, no third slot or key and no
+third MSI in flight.
 
 The pipeline model showed that a wait which counted only interrupts already
 composed could complete while a hit that had read the tags before the kill
 was still being composed. The wait therefore marks every item from the tag
-compare to the output register, as the section on waits states. Each rule
-that the models guard was also removed once, and a check then failed: the
-second-stage port hold, keys written when first obtained, the install's
-stale check, the replay after an install, written-key matching, the restart
-from the slot lookup and the faults given to followers.
+compare to the output register, as the section on waits states.
 
+It also showed that a walk can kill an entry outside its bucket. An install
+written after the broadcast writes its tag at once, but its job waits
+behind the walk, so the slot's word still names the key that the slot held
+before. When that key has the walk's bucket and signature, the walk kills
+the new entry, which is then refetched. With the job of an install written
+in the broadcast cycle ahead of the walk, the install's same-cycle compare
+decides nothing at the model's size. With that job behind the walk, the
+compare is what keeps an install of old data written in that cycle out of
+the shadow cache, and both orders pass.
+
+Each rule that the models guard was also removed once, and a check then
+failed: the second-stage port hold, keys written when first obtained, the
+install's stale check, the replay after an install, written-key matching,
+the restart from the slot lookup, the faults given to followers, the walk's
+wait for earlier jobs, the head left after the unlink, the unlink from both
+chains, each neighbour update and the role checks' exception for a slot
+reinstalled first into its own bucket. The wait of later jobs for a walk is
+not guarded at this size, because no chain of the model holds two keys in a
+class where a slot can move to another bucket.
