@@ -486,7 +486,7 @@ broadcast of that cycle) writes nothing and queues no job. The queue holds
 for every install already accepted and not dropped. A walk takes no place in
 the queue. At its broadcast it records how many jobs are queued, those of
 installs written in the broadcast cycle included, and starts when they have
-finished. Jobs queued later wait until the walk has ended. Commands run in
+finished. Jobs queued later wait until the walk has read its last word. Commands run in
 order, so at most one walk is pending. Jobs and walks therefore see the
 chains as a single sequence of whole operations.
 
@@ -550,8 +550,11 @@ issues a read only while the queue has room for the kill of that read and of
 the read already in flight, so it loses one cycle for each parity kill and
 none otherwise. A wait counts a queued kill as unwritten.
 
-A walk kills an entry not built from its key only when that entry's bucket
-and signature both match. With 16 slots in a chain and a 7-bit signature
+A walk kills an entry not built from its key when that entry's bucket and
+signature both match, and when an install written after the broadcast took
+a slot that the walk has yet to visit, since that install's job waits behind
+the walk and the slot's word still names its earlier key. Both entries are
+refetched. With 16 slots in a chain and a 7-bit signature
 that is 15/128, about 0.12 extra kills for each invalidation (more where
 killed slots have piled up), about one
 refetch in eight invalidations. Killing every slot of the chain instead
