@@ -102,6 +102,24 @@ netlist at the floorplan.
      - 62
      - 0
      - 36,572
+   * - route-h0
+     - 1247436, doubly linked reverse map, 59 walks
+     - routed ECO; flow gate
+     - -1.5 (flow gate +7.6)
+     - -2.4
+     - +10.1 (flow gate +6.1)
+     - 189
+     - 0
+     - 37,629
+   * - route-h1
+     - 1247436, table refitted on route-h0
+     - routed ECO and GDS; flow gate
+     - -2.3 (flow gate +20.7)
+     - -2.3
+     - +10.2 (flow gate +5.6)
+     - 168
+     - 0
+     - 37,629
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -129,3 +147,10 @@ fitted on route-b. Its whole sign-off run passed every check but DRC, where
 the full via arrays over the second-stage macros drew M6 pads taller than
 the deck's 640 nm (69 markers of M6.W.2). route-g holds those stacks to four
 rows of cuts; its sign-off is recorded in final.rst.
+
+route-h0 and route-h1 carry the redesigned reverse map (route-h.rst). The
+outline stays at the frozen 282.96 x 217.62 um, so starting utilization is
+63.84% where the frozen RTL had 62.04%. route-h1 differs from route-h0 only
+in the layer RC table, refitted on route-h0 (rc-fit.rst). Their ECO figures
+are the timer's on the ECO's own extraction; the flow gate's, in brackets,
+time the extraction written to SPEF and read back (gate-hold.rst).
