@@ -1,6 +1,15 @@
 # Streams a routed DEF to GDS with KLayout: klayout -zz -r flow/gds.py -rd design=NAME -rd layout_def=DEF -rd stream=LIST -rd gds=OUT
 # LIST names the kit's layer map (a .lyt), the LEF views and the cell layouts, one file a line after its kind.
+import sys
+
 import pya
+
+
+# KLayout ends with status 0 on a SystemExit with a message, so a failure prints and exits with a number.
+def fail(message):
+    print("gds: " + message, file=sys.stderr)
+    sys.exit(1)
+
 
 files = {"layer_map": [], "lef": [], "gds": []}
 for line in open(stream):
@@ -20,7 +29,7 @@ layout = pya.Layout()
 layout.read(layout_def, options)
 top = layout.cell(design)
 if top is None:
-    raise SystemExit("no top cell %s in %s" % (design, layout_def))
+    fail("no top cell %s in %s" % (design, layout_def))
 
 # cells that are placed but have neither a layout nor LEF geometry
 empty = [cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index() and cell.is_empty()]
@@ -28,6 +37,6 @@ macros = [name for name in empty if name.startswith("fake")]
 missing = [name for name in empty if not name.startswith("fake")]
 print("gds: %d cells, %d macros as abstracts, empty: %s" % (layout.cells(), len(macros), " ".join(missing) or "none"))
 if missing:
-    raise SystemExit("cells without layout: " + " ".join(missing))
+    fail("cells without layout: " + " ".join(missing))
 
 top.write(gds)
