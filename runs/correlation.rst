@@ -259,6 +259,16 @@ estimate as routed, plus 20 um, by up to 98 um (``_027716_``, 204.5 um
 against 106.0 um). The router has no working step that shortens such
 detours once the global route is made.
 
+Self-test
+---------
+
+``checks/figures_selftest.sh`` on h-corr-3 gave the check an extraction
+with every capacitance doubled (median ratio 0.6282, fails), an estimate
+whose endpoints read exactly the extracted slack (largest difference
+0.0 ps, passes the slack bar) and the same 40 ps late (fails at -40.0 ps).
+The layer RC check failed on a fresh fit with M4 capacitance 30% high, on
+M4 alone.
+
 What was not checked
 --------------------
 
