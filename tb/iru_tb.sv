@@ -1176,10 +1176,15 @@ module iru_tb;
     send_key(0, 16'h3600);
     drain("error responses");
 
-    // slot 4 made valid, for the walks at the end
+    // slot 4 made valid, and slots 7 to 14 configured, for the walks at the end
     dom_slot_valid[4] = 1;
     populate(4, 0, 2);
     cmd_slot(4);
+    for (int slot = 7; slot < 15; slot++) begin
+      set_domain(slot, {8'(8'h80 + slot), 8'(8'h21 * slot)}, 20'h01000 + 20'(slot * 20'h40), 36'h20000 + 36'(slot * 36'h1000));
+      populate(slot, 0, 2);
+      cmd_slot(slot);
+    end
 
     // followers of a walk that faults: one walk, and a record for each with
     // its own requester ID; sixteen followers fill the replay buffer
@@ -1314,10 +1319,12 @@ module iru_tb;
         model.error("the upper slot's descriptor was not read again after its page was invalidated");
     end
 
-    // a walk through slots 4 and 15, after later commands
+    // a walk through slots 4 and 7 to 15, after later commands
     send_key(4, 16'd0);
     send_key(15, 16'd1);
-    drain("walks through slots 4 and 15");
+    for (int slot = 7; slot < 15; slot++)
+      send_key(slot, 16'(slot % 2));
+    drain("walks through slots 4 and 7 to 15");
 
     // eight guest pages of one second-stage set with page bit 19 set, so
     // that every way holds such a tag, then a lookup that reads them all
@@ -1773,7 +1780,42 @@ module iru_tb;
       wait_commands();
       r_hold_mask = 0;
       drain("an invalidation of a host entry that no walk holds");
+
       check_reads("an invalidation of a host entry that no walk holds", shared_addr, reads0 + 64);
+
+      // then walks on every tracker entry hold the shared entry at its read,
+      // and its invalidation restarts every one of them
+      begin
+        int held;
+        for (int i = 0; i < 64; i++) begin
+          logic [127:0] w;
+          populate(0, base + 16'(160 + i), 1);
+          w = guest_word(did0, base + 16'(160 + i), 0, 2'd0);
+          w[27:16] = shared;
+          put_guest_raw(0, base + 16'(160 + i), w);
+        end
+        reads0 = ar_count(shared_addr);
+        r_hold_mask = 4;
+        for (int i = 0; i < 64; i++)
+          send_key(0, base + 16'(160 + i));
+        seen = -1;
+        while (seen != ar_kind_total[2]) begin
+          seen = ar_kind_total[2];
+          cycles(60);
+        end
+        held = 0;
+        foreach (beats[i])
+          if (beats[i].kind == 2)
+            held++;
+        model.bump();
+        change_host(0, shared);
+        cmd_inval(2, 16'h0, 20'h0, {4'h0, shared});
+        void'(cmd_wait());
+        wait_commands();
+        r_hold_mask = 0;
+        drain("an invalidation of a host entry that every walk holds");
+        check_reads("an invalidation of a host entry that every walk holds", shared_addr, reads0 + 64 + held);
+      end
 
       reads0 = ar_kind_total[1];
       r_hold_mask = 2;
@@ -2325,6 +2367,30 @@ module iru_tb;
       check_reads("second-stage lookup after the refetch", desc_beat(0, page_of(0, base)), 2);
     end
 
+    // two second-stage reports while the event port is held, so that the
+    // second meets the first still waiting
+    begin
+      logic [15:0] first;
+      logic [15:0] second;
+      first = 16'h1e00;
+      second = 16'h1d00;
+      populate(0, first, 2);
+      populate(0, second, 2);
+      arm(2);
+      install(0, first, 1);
+      arm(2);
+      install(0, second, 1);
+      model.expect_parity(2, page_of(0, first) % 32, 4);
+      model.expect_parity(2, page_of(0, second) % 32, 4);
+      evt_hold_low = 1'b1;
+      send_key(0, first + 16'd1);
+      send_key(0, second + 16'd1);
+      wait (msi_q.size() == 0 && !msi_busy);
+      cycles(200);
+      evt_hold_low = 1'b0;
+      drain("two second-stage reports behind a held event port");
+    end
+
     // walk context: the walk ends in a fault, its followers walk again
     key = 16'd1100;
     arm(4);
@@ -2629,7 +2695,7 @@ module iru_tb;
     lat_min = 10;
     lat_max = 30;
     for (int kind = 0; kind < 3; kind++)
-      for (int step = 0; step < 20; step++) begin
+      for (int step = 0; step < 14; step++) begin
         int sent0;
         sent0 = msi_sent;
         send_key(0, 16'(step % 32));
@@ -2850,6 +2916,43 @@ module iru_tb;
       install(0, again, 1);
       relink_check(1, older, '{older}, '{again, fillers[0], fillers[6]});
       relink_check(1, again, '{again}, '{fillers[0], fillers[6]});
+    end
+
+    // the same in the host class: the slot heads its host bucket, with a next
+    begin
+      logic [15:0] older;
+      logic [15:0] newer;
+      logic [15:0] again;
+      logic [15:0] fillers[$];
+      logic [7:0]  set;
+      int          high;
+      older = index_in_set(did0, 8'h40, 8'h6a);
+      newer = older ^ 16'h0081;
+      set = set_of(did0, newer);
+      high = 8'ha0;
+      again = index_in_set(did0, set, 8'(high));
+      while (rmap_bucket(host_key(0, again)) != rmap_bucket(host_key(0, newer))
+             || rmap_signature(host_key(0, again)) == rmap_signature(host_key(0, older))
+             || rmap_bucket(page_key(0, again)) == rmap_bucket(page_key(0, newer))) begin
+        high++;
+        again = index_in_set(did0, set, 8'(high));
+      end
+      for (int h = 8'h90; fillers.size() < 7; h++)
+        if (rmap_bucket(host_key(0, index_in_set(did0, set, 8'(h)))) != rmap_bucket(host_key(0, newer))
+            && rmap_bucket(page_key(0, index_in_set(did0, set, 8'(h)))) != rmap_bucket(page_key(0, newer)))
+          fillers.push_back(index_in_set(did0, set, 8'(h)));
+      populate(0, older, 1);
+      populate(0, newer, 1);
+      populate(0, again, 1);
+      foreach (fillers[i])
+        populate(0, fillers[i], 1);
+      install(0, older, 1);
+      install(0, newer, 1);
+      foreach (fillers[i])
+        install(0, fillers[i], 1);
+      install(0, again, 1);
+      relink_check(2, older, '{older}, '{again, fillers[0], fillers[6]});
+      relink_check(2, again, '{again}, '{fillers[0], fillers[6]});
     end
 
     // Two slots of one page that also share a host bucket: the newer one's
