@@ -7,14 +7,18 @@ writes from its root complex on the west edge, sends posted interrupts and
 events to the adjacent interrupt controller from the north edge, reads the
 remapping tables over an AXI4 read port on the east edge and takes
 invalidations and configuration on a command stream on the south edge. The
-die of route-g is 282.96 by 217.62 um. The floorplan step sizes it from the
-netlist, as Carnelian-IRU floorplan, clocking and power derives in section
-Outline, and the delivered LEF gives the figure of each release.
+die is 282.96 by 217.62 um. This outline was sized at 62% utilization, as
+Carnelian-IRU floorplan, clocking and power derives in section Outline, and
+was frozen with the RTL. The floorplan now takes it as a setting, and the
+cells of the final netlist start at 63.84% utilization in it.
 
-Figures below name the run that measured them. The routed layout is route-g
-and its sign-off run final-g (runs/final.rst, runs/signoff.csv). The kit's
-SRAM models have a typical view only, so a figure that rests on their
-timing or power is marked as an estimate.
+Figures below name the run that measured them. The routed layout is
+route-h1, the redesigned reverse map at the frozen outline
+(runs/route-h.rst), and h1-par is sign-off's extraction of it. Figures of a
+whole sign-off run and of the hand-off views are still those of route-g and
+its sign-off run final-g (runs/final.rst, runs/signoff.csv), and are named
+so. The kit's SRAM models have a typical view only, so a figure that rests
+on their timing or power is marked as an estimate.
 
 Views
 -----
@@ -147,11 +151,12 @@ less the same arrival. The arrivals are those of one register near the
 mean, with the derates of the constraints.
 
 Every functional input is captured by a register and every output is driven
-by one. On the netlist of final-g, the timer found no path from a data
-input to an output or to a macro pin, and none from a macro to an output,
-so the Liberty arcs do not depend on the macros' typical-only timing. The
-resets are the exception, given under Resets. For flat timing at the top,
-the netlist and SPEF are read once for each copy's instance path.
+by one. On the netlist of route-h1, as sign-off exported it for h1-par, the
+timer found no path from a data input to an output or to a macro pin, and
+none from a macro to an output, so the Liberty arcs do not depend on the
+macros' typical-only timing. The resets are the exception, given under
+Resets. For flat timing at the top, the netlist and SPEF are read once for
+each copy's instance path.
 
 Pins
 ----
@@ -160,7 +165,7 @@ Pins on the north and south edges are on M5, and pins on the east and west
 edges on M6, above the macros, which block M1 to M4. Positions are along the
 edge from the die's lower-left corner, in orientation N.
 
-.. list-table:: Pins of route-g
+.. list-table:: Pins of route-h1
    :header-rows: 1
 
    * - interface
@@ -171,18 +176,18 @@ edge from the die's lower-left corner, in orientation N.
    * - intake
      - ``msi_*``, ``fab_clk``, ``fab_rst_n``
      - west, M6
-     - y 114.32 to 161.30; the unread ``msi_data[31:16]`` at y 2.06 to
+     - y 118.16 to 169.74; the unread ``msi_data[31:16]`` at y 2.06 to
        3.47 and 214.54 to 214.93
      - 132
    * - interrupts, events
      - ``irq_*``, ``evt_*``
      - north, M5
-     - x 85.36 to 201.52
+     - x 83.44 to 166.19
      - 188
    * - AXI read master
      - ``axi_*``
      - east, M6
-     - y 42.00 to 120.98
+     - y 72.98 to 174.48
      - 217
    * - command stream
      - ``cmd_*``
@@ -195,7 +200,7 @@ edge from the die's lower-left corner, in orientation N.
      - x 235.02 to 240.88
      - 35
 
-``clk`` lies at x 235.21 on the south edge and ``fab_clk`` at y 116.37 on the
+``clk`` lies at x 235.21 on the south edge and ``fab_clk`` at y 124.30 on the
 west edge. The south pins stay west of the keep-out, which starts at x
 242.96, and the east pins north of it (y 40). The block has 702 signal pins.
 
@@ -239,7 +244,7 @@ relation between them. The intake FIFO is the only data crossing. In shift
 no scan chain crosses between the clocks, so the tester may drive both from
 one source or from two. Both modes use the same tree.
 
-.. list-table:: Clock tree of route-g
+.. list-table:: Clock tree
    :header-rows: 1
 
    * - figure
@@ -259,21 +264,21 @@ one source or from two. Both modes use the same tree.
      - 116.8 ps
      - final-g
    * - arrival range at the registers, SS
-     - 317.3 to 332.0 ps (23,955 pins)
-     - 195.6 to 200.2 ps (476 pins)
-     - route-g
+     - 353.6 to 371.2 ps (25,760 pins)
+     - 190.8 to 194.3 ps (476 pins)
+     - route-h1
    * - arrival range at the registers, FF
-     - 193.0 to 207.8 ps
-     - 113.9 to 120.9 ps
-     - route-g
+     - 217.4 to 233.7 ps
+     - 110.1 to 116.6 ps
+     - route-h1
    * - port registers, furthest from the mean
      - 5.8 ps at SS, 7.6 ps at FF (635 registers)
      - 3.8 ps at SS, 4.9 ps at FF (470 registers)
      - final-g
    * - macro clock pins after the registers' mean, SS (estimate)
-     - 18.5 to 31.4 ps
+     - 20.4 to 35.1 ps
      -
-     - route-g
+     - route-h1
    * - widest arrival range at the registers, over both clocks and the
        three corners (sign-off's clock skew)
      - 16.9 ps
@@ -283,19 +288,19 @@ one source or from two. Both modes use the same tree.
      - 32.0 ps
      -
      - final-g
-   * - worst slew on the clock paths, SS (the constraints' limit, 60)
-     - 63.4 ps, 8 pins over
+   * - worst slew at a clock pin, SS and FF (the constraints' limit,
+       60)
+     - 51.7 ps, none of 28,438 pins over
      -
-     - route-g
+     - route-h1
 
 The mean arrival is the block's insertion delay, and the port budgets count
 from it. The SoC balances its own registers on the far side of each port
 against it. The constraints of both modes limit the slew on every pin of
 the clock paths to 60 ps at every corner, which ``make signoff`` checks on
-the final layout. route-g was built before that limit and misses it at SS.
-The route-g rows come from the flow's clock report at the end
-of the ECO, on the router's estimate of the wires, and the final-g rows from
-sign-off's timing on its own extraction.
+the final layout. The route-h1 rows come from the flow's clock report at
+the end of the ECO, on the router's estimate of the wires. The final-g rows
+come from sign-off's timing of route-g's layout on its own extraction.
 
 Resets
 ------
@@ -342,7 +347,7 @@ of the lengths in Carnelian-IRU specification, section Resets.
 A reset takes effect at the outputs as soon as the pin falls, through the
 asynchronous clear of the reset synchronizers. These paths are not clocked,
 and the block's constraints time them only to the synchronizers. The timer
-measured them at SS on the netlist and extraction of final-g.
+measured them at SS on the netlist and extraction of route-h1 (h1-par).
 
 .. list-table:: From reset assertion to the outputs, SS
    :header-rows: 1
@@ -350,10 +355,10 @@ measured them at SS on the netlist and extraction of final-g.
    * - pin
      - output low after
    * - ``rst_n``
-     - ``cmd_ready`` 464 ps, ``axi_rready`` 498 ps, ``axi_arvalid`` 500
-       ps, ``evt_valid`` 586 ps, ``irq_valid`` 620 ps, ``msi_ready`` 721 ps
+     - ``axi_arvalid`` 485 ps, ``axi_rready`` 487 ps, ``cmd_ready`` 501
+       ps, ``evt_valid`` 548 ps, ``irq_valid`` 548 ps, ``msi_ready`` 909 ps
    * - ``fab_rst_n``
-     - ``msi_ready`` 323 ps
+     - ``msi_ready`` 259 ps
 
 AXI read port
 -------------
@@ -406,23 +411,24 @@ error, as given in Carnelian-IRU interface, section Commands.
      - clock
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0
+   * - 0 to 2, 4 to 6, 8 to 10, 12 and 13
      - ``clk``
-     - 1,593
-     - inverted
-   * - 1 to 14
-     - ``clk``
-     - 1,594 each
+     - 1,714 each
      - true
+   * - 3, 7, 11 and 14
+     - ``clk``
+     - 1,715 each
+     - inverted
    * - 15
      - ``fab_clk``
      - 464
      - true
 
-The lengths are those of route-g's stitch, 24 flops are left out as
-synchronizer stages, and one load takes at most 1,594 shift cycles, 15.9 us
-at 100 MHz. The polarity is that which the scan shift simulation traced on
-route-f. The netlist gives the order of each chain.
+The lengths are those of route-h1's stitch, 24 flops are left out as
+synchronizer stages, and one load takes at most 1,715 shift cycles, 17.2 us
+at 100 MHz. The polarity was traced in the netlist of route-h1 from each
+``scan_in`` to its ``scan_out``, and follows the parity of the chain's
+flops. The netlist gives the order of each chain.
 
 Supply and static drop
 ----------------------
@@ -435,7 +441,7 @@ SoC wires route around it.
 
 The design assumes that VDD and VSS enter from the SoC's bump array at M9,
 with feed points on a 40 um pitch for each rail, each VSS point half a
-pitch north of a VDD point and 4 um east of it. On the die of route-g that
+pitch north of a VDD point and 4 um east of it. On the frozen outline that
 gives 35 VDD and 42 VSS points, listed in signoff/iru.power.toml. The
 block's static drop is counted from those points, which sign-off takes as
 ideal supplies.
@@ -480,9 +486,9 @@ M1 to M4 there, and its LEF leaves those layers of the square open. Block
 signals on M5 to M7 and the power straps and mesh above M4 cross the
 square, so the monitor and its wires must stay on M1 to M4. They reach it
 across the south or east edge of the block, where no block pin lies within
-the square. Every copy has the keep-out. On route-g, 12 wire segments on M5,
-12 on M6 and 3 on M7 of block signals cross the square, and none on M1 to
-M4.
+the square. Every copy has the keep-out. On route-h1, 9 block signal nets
+cross the square in 4 wire segments on M5, 9 on M6 and 5 on M7, and none on
+M1 to M4.
 
 Four copies
 -----------
@@ -510,11 +516,16 @@ What was not checked
 * The GDS is merged and read back by the same tool, KLayout.
 * The reset assertion paths to the outputs were measured once with the
   timer, and no script repeats that.
+* The scan chains of route-h1 were traced in its netlist, but not shifted
+  in simulation. The project's chain trace stops at the ``CKINVDCx20``
+  inverter that timing repair put behind ``scan_in[2]``, so it fails chain
+  2 of this netlist. The polarity above was traced with that cell taken as
+  an inverter.
 * Over the keep-out, the flow sets routing obstructions on M1 to M4, the
   layout checks of CI confirm them at floorplan and placement, and the
   read-back of the views finds no GDS shape on those layers there. The
   count of block wires on M5 to M7 over the square was made once on
-  route-g.
+  route-h1.
 * The SoC's drop above the feed points, and the drop with the bumps at
   other places, were not analysed.
 * The macro timing and power rest on the kit's typical-only models, which
