@@ -124,7 +124,7 @@ which fails when the committed table is further than 2% from a fresh fit
 on the layout that it built. Rounds go on until it passes, and the rounds
 are recorded in runs/rc-fit.rst. The table below is the one committed.
 
-.. list-table:: Committed table, fitted on route-b with the extraction of sign-off run full-b
+.. list-table:: Committed table, fitted on route-h0 with sign-off's extraction h0-par
    :header-rows: 1
 
    * - layer
@@ -134,45 +134,44 @@ are recorded in runs/rc-fit.rst. The table below is the one committed.
      - C fitted fF/um
    * - M2
      - 46.23
-     - 30.70
+     - 30.92
      - 0.1845
-     - 0.1855
+     - 0.1677
    * - M3
      - 36.33
-     - 32.34
+     - 32.45
      - 0.1540
-     - 0.1464
+     - 0.1413
    * - M4
      - 20.31
-     - 18.57
+     - 18.40
      - 0.1894
-     - 0.1794
+     - 0.1717
    * - M5
      - 19.30
-     - 19.16
+     - 19.12
      - 0.1716
-     - 0.1477
+     - 0.1567
    * - M6
      - 11.86
-     - 11.94
+     - 11.95
      - 0.1761
-     - 0.1529
+     - 0.1570
    * - M7
      - 12.53
-     - 12.71
+     - 12.66
      - 0.1470
-     - 0.1657
+     - 0.1367
 
-This table was fitted before capacitance moved to the global-route
-lengths, on routed lengths alone. On its own 12,144 nets of route-b, the
-fitted resistance has a median ratio
-of 1.001 to extraction with every net within 10%, and the fitted
-capacitance a median ratio of 0.996 with 44% of nets within 10%
-(runs/figures.rst). The 649 clock nets among them get 17% more capacitance
-from the table than extraction finds (median ratio 1.173), because a
-per-layer table cannot tell clock nets from signal nets. A fresh fit on
-route-f differed from this table by up to 5.9% in capacitance (M2, 0.175
-against 0.186 fF/um), which stands in signoff/pending as ``rc_fit``.
+route-h1 was built with this table, and a fresh fit on route-h1 with
+sign-off's extraction h1-par lies within 1.0% of it in every value, so the
+table is at its fixed point and ``make rc-fit`` passes (runs/rc-fit.rst).
+On the 14,193 nets of route-h1 routed over 20 um, the fresh fit's
+capacitance has a median ratio of 1.002 to extraction with 58.4% of nets
+within 10%, and its resistance less the vias a median ratio of 1.000 with
+100.0% of nets within 10%. The 961 clock nets among them get 14.5% more
+capacitance from the fit than extraction finds (median ratio 1.145),
+because a per-layer table cannot tell clock nets from signal nets.
 
 Cell lists
 ----------
@@ -232,11 +231,12 @@ Every pattern names all three thresholds unless a threshold is given.
 
 ``cells_scan_enable_buffer`` is set but read by no stage.
 
-The clock tree of route-g was traced from ``clk`` and ``fab_clk`` through
-its buffers and gates in the final netlist. It holds 1,701 buffers, all
-LVT from ``BUFx4`` to ``BUFx24``, no inverter, and 383 clock gates from
-``ICGx2`` to ``ICGx8DC``. Hold repair left 4,316 delay cells (``HB1xp67``
-to ``HB4xp67``). No script of the project repeats this count.
+The clock tree of route-h1 was traced from ``clk`` and ``fab_clk`` through
+its buffers and gates in the final netlist. It holds 1,683 buffers, all
+LVT from ``BUFx4`` to ``BUFx24``, no inverter, and 519 clock gates from
+``ICGx1`` to ``ICGx8DC`` in all three thresholds. Hold repair left 7,518
+delay cells, all RVT (6,984 ``HB1xp67``, 497 ``HB2xp67``, 35 ``HB3xp67``
+and 2 ``HB4xp67``). No script of the project repeats this count.
 
 Stage margins
 -------------
@@ -296,42 +296,51 @@ the router's estimate after its incremental global route, not extraction
      - route-c
      - route-e
      - route-g
+     - route-h1
    * - placement
      - 40
      - +34.3
      - -7.6 (estimate)
      - +64.2
+     - +22.6
    * - clock tree
      - 25
      - +6.4
      - +41.2
      - +34.6
+     - +7.1
    * - global route
      - 15
      - +4.5
      - +45.5
      - +38.2
+     - +13.5
    * - ECO, after hold repair
      - setup 0
      - +27.3
      - +39.0
      - +23.3 (estimate)
+     - -2.3 (estimate)
    * - flow gate on the extraction
      -
      - not recorded
      - not recorded
      - +57.1
+     - +20.7
    * - sign-off, func SS
      -
      - not recorded
      - not recorded
      - +57.9 (final-g)
+     - not run
 
 Repair does not always reach the margin. route-e ended placement at
 -7.6 ps and route-c ended the clock tree at +6.4 ps, and both closed at the
-ECO. In the flow's clock report after the ECO of route-g, the clock
-arrivals at the ``clk`` registers spread over 14.7 ps at SS (317.3 to
-332.0 ps), and the macros' clock pins arrive 18.5 to 31.4 ps after the
+ECO. route-h1 fell short of the margin at placement, clock tree and global
+route, and ended the ECO at -2.3 ps on the router's estimate
+(runs/route-h.rst), where the flow gate times its extraction at +20.7 ps. In the flow's clock report after the ECO of route-h1, the clock
+arrivals at the ``clk`` registers spread over 17.6 ps at SS (353.6 to
+371.2 ps), and the macros' clock pins arrive 20.4 to 35.1 ps after the
 registers' mean (estimate). That is what the placement margin has to cover
 beyond the 26.1 ps setup uncertainty.
 
@@ -339,20 +348,26 @@ The global-route margin rests on a correlation target that is not met.
 With a fresh global route of OpenROAD, the estimate was pessimistic by a
 median of 20.8 ps and by up to 67.4 ps at a reverse-map macro's address pin
 on route-b (estimate), and by a median of 50 ps and up to 137.2 ps on
-route-f (``correlation`` in signoff/pending). On the flow's own global
-route of route-g the worst endpoint reads 49.0 ps pessimistic (``make
-correlation`` at 0fa24ef). Since the error is pessimistic, the 15 ps add to
-it rather than cover it.
+route-f. On the flow's own global route of route-h1 the estimate is
+pessimistic by a median of 13.0 ps on the 500 worst endpoints, and 114 of
+them read more than 30 ps pessimistic, the worst by 151.3 ps at
+``u_inval.fields[83]`` after a few long detours of the global route
+(runs/correlation.rst, ``correlation`` in signoff/pending). None reads
+more than 9.1 ps optimistic, so the 15 ps add to the error rather than
+cover it.
 
-For hold, the ECO of route-g closes at +10.4 ps on the router's estimate,
-the flow gate reads +5.6 ps on the extraction, and sign-off reads +6.4 ps
-at FF (final-g). The margin therefore covered a difference of 4.0 to
-4.8 ps between the flow's last estimate and extraction. A 40 ps hold
-margin in the ECO (route-d) took 22,055 delay cells, reached only +14.3 ps
-and cost 22 ps of setup, and was withdrawn.
+For hold, the ECO of route-h1 closes at +10.2 ps on the router's estimate,
+and the flow gate reads +5.6 ps on the extraction. The margin therefore
+covered a difference of 4.6 ps between the flow's last estimate and
+extraction. On route-g it covered 4.0 to 4.8 ps (ECO +10.4 ps, flow gate
++5.6 ps, sign-off +6.4 ps at FF in final-g). A 40 ps hold margin in the ECO
+(route-d) took 22,055 delay cells, reached only +14.3 ps and cost 22 ps of
+setup, and was withdrawn.
 
 Two repair settings in the stage scripts are not margins of the library.
 Global route repairs slew and capacitance with 10% in hand, because a
 scan-enable branch placed within its limit ended 5% over it once routed and
 extracted. The ECO repairs hold with a setup margin of 0, so that no hold
-cell takes a path below zero setup slack.
+cell takes a path below zero setup slack. On route-h1 a delay cell on a
+net shared with a setup path still left that path at -2.3 ps on the
+router's estimate.
