@@ -137,8 +137,8 @@ Second review
        installed into the bucket during the sweep.
      - serious
      - The head is cleared before the sweep's first read.
-     - pipeline model; ``parity`` (an install into the bucket during a
-       forced sweep, then an invalidation of it)
+     - pipeline model; ``parity`` (an install into the bucket of a chain
+       walk that a corrupt word sent to a flush, then an invalidation of it)
    * - C3
      - A narrow install count wraps, and a chain walk follows a reused slot
        into another bucket and misses live entries.
@@ -162,8 +162,10 @@ Second review
      - Open. Guest-page and second-stage keys already share one chain
        class. Doubly linked chains, in which each install unlinks its
        victim, would need no counts, but are not built.
-     - ``sweep`` (a chain through a reused slot: 273 cycles for 8 kills),
-       which fails and is listed as a miss
+     - ``sweep`` (a chain that passed a reused slot: 17 cycles for 8 kills,
+       273 before the doubly linked chains); ``steady`` (48 invalidations
+       after every slot has been reused, each within 9 cycles, 12 for a
+       second-stage page, and one a slot of its chain)
 
 Third review
 ------------
@@ -288,8 +290,8 @@ Third review
      - Most invalidations end in a sweep under steady misses.
      - minor
      - Cost stated; sweeps read the reverse map only, not the array port.
-     - specification, Reverse map; ``sweep`` (a chain through a reused slot,
-       which fails against one kill a cycle)
+     - specification, Reverse map; ``sweep`` and ``steady`` (chains that
+       passed reused slots, walked one slot a cycle)
    * - M5
      - The miss rate assumes cached second-stage translations.
      - minor
@@ -346,12 +348,13 @@ column is still to be written.
        is first, its old bucket's head must name it. The walk also checks
        that each word's previous field names the slot that it came from
        (the bucket for the first), discarded a cycle later like parity.
-     - ``relink``, to be written: installs into occupied buckets of both
-       classes, the reinstall above, and a victim whose page next is also
-       its host previous, each without a reverse-map parity report, then
-       invalidations of every page and host entry used, after which exactly
-       their keys refetch; pipeline model, to be written, with 3 slots and
-       2 buckets of each class, checking every chain after every job
+     - ``sweep`` (a slot that heads its bucket with a next slot, reused by a
+       key of another page of the bucket after seven installs into its set,
+       and a victim whose next slot is the same in both classes, each without
+       a reverse-map report, then invalidations after which exactly their
+       keys refetch); ``steady`` (4,096 installs into occupied buckets with no
+       flush); pipeline model, to be written, with 3 slots and 2 buckets of
+       each class, checking every chain after every job
    * - C7
      - Two kills meet at cycle 0 and neither has a place to wait. A page
        walk kills (2,40) and (5,41) in consecutive steps while a lookup of
@@ -370,11 +373,10 @@ column is still to be written.
        parity kill and none otherwise. A wait counts held kills as
        unwritten, and a configuration's tag sweep starts only after every
        earlier walk has ended.
-     - ``kill_clash``, to be written: entry-parity and tag-parity injections
-       on keys of other sets, met by a walk that kills at least 8 entries
-       in consecutive steps, with the parity lookup moved over 12 offsets;
-       after the wait every key of the page refetches, and each key with
-       the bad word gives one interrupt from a single refetch
+     - ``parity`` (entry and tag parity injections on keys of other sets,
+       met by a walk that kills 8 entries in consecutive steps, the lookup
+       moved over 12 cycles; every key of the page refetches, and the bad
+       key refetches once and then hits)
    * - C8
      - The queue's room counts installs, but a walk also takes a place in
        it. Jobs J1 and J2 wait behind a running job, and installs I3 and I4
@@ -390,11 +392,10 @@ column is still to be written.
        while later jobs wait in the queue. A broadcast that needs a chain
        walk waits until the previous walk has ended, so at most one walk is
        pending.
-     - ``link_queue``, to be written: the engine held by a walk over 64
-       entries of one page, two jobs queued and two installs accepted, and
-       a host-entry broadcast at every offset from 3 cycles before to 3
-       after the acceptances; every key installed is then invalidated by
-       page and by host entry, and each refetches
+     - ``sweep`` (four installs released into the link queue while a walk
+       over 64 slots of one page holds the engine, a host-entry invalidation
+       moved over 7 cycles behind them; every key installed is then
+       invalidated by page or by host entry, and each refetches)
    * - C9
      - An install dropped at its array write still queues a job, since the
        Link engine section has every array write of an install queue one.
@@ -407,11 +408,10 @@ column is still to be written.
      - serious
      - An install dropped in its array write cycle writes no macro, queues
        no job and gives back its place in the queue.
-     - ``inval`` addition, to be written: key A installed in set 17 with the
-       round-robin pointer on its way, then a walk of key B in set 17 made
-       stale by a broadcast in each cycle from 2 before to 1 after its
-       install's write; A's page and host entry are then invalidated, and
-       A's next MSI must refetch
+     - ``inval`` (key A with the round-robin pointer on its way after seven
+       installs into its set, then a walk of key B in that set whose install
+       meets a broadcast of B's page moved over 8 cycles; A's page or host
+       entry is then invalidated, and A's next MSI must refetch)
    * - C10
      - Rotation keeps the number of ones, so a signature always has the
        parity of its bucket. Only 64 signatures occur in a bucket, and each
@@ -423,8 +423,9 @@ column is still to be written.
      - Multiply group i by x to the power i in GF(2^7), with the polynomial
        x^7 + x + 1, before the XOR. This costs a few XOR gates for each
        group, and each pair is then shared by exactly 4 host keys.
-     - reference model hash check, to be written: the 65,536 host keys fill
-       each of the 16,384 pairs exactly 4 times
+     - ``steady`` (the bench's hash, as specified, gives each of the 16,384
+       pairs of bucket and signature to exactly 4 of the 65,536 host keys,
+       and extra kills are checked entry by entry against it)
    * - C11
      - The Array port section still has the reverse-map macros written only
        in the array write of an install, a kill or the clear sweep, while
@@ -465,9 +466,10 @@ column is still to be written.
      - Order by the install's array write. A job written before the
        broadcast cycle is ahead of the walk. One written in that cycle or
        later may go either side, because a matching install is dropped.
-     - ``inval`` addition, to be written: an install of the invalidated key
-       written 3, 2, 1 and 0 cycles before the broadcast and 1 after, each
-       followed by a wait and an MSI of the key, which must refetch
+     - ``inval`` (six installs of a page against the invalidation of the
+       page, the broadcast moved a cycle at a time over 14 offsets, each
+       followed by a wait and MSIs of the keys, which must carry the new
+       data)
    * - C14
      - The flush completes "an invalidation that meets" it without saying
        which, and its tag sweep has no place in the order of cycle 0. If the
@@ -480,10 +482,10 @@ column is still to be written.
        walk pending when it starts. Later broadcasts walk after the flush.
        Its tag sweep takes cycle 0 after the clear sweep and ahead of every
        kill and install.
-     - ``parity`` addition, to be written: a reverse-map injection that
-       flushes with a second invalidation pending and a third broadcast
-       during the flush after installs of its key; both keys refetch after
-       the wait
+     - ``parity`` (a reverse-map injection that flushes with a second
+       invalidation pending and a third broadcast during the flush after a
+       walk of its key has read the old data; the second key refetches, and
+       neither gives old data after the wait)
    * - C15
      - A killed slot stays in its chains until round robin reuses it, after
        4.5 installs into its set on average, or 11,500 cycles at one miss
@@ -499,9 +501,10 @@ column is still to be written.
        victim, so that a killed slot usually takes its own key's refetch
        back into its bucket. Otherwise state this cost beside the chain
        length.
-     - ``workload`` variant, to be written: 4 keys of one host entry
-       invalidated and missed again every 1,000 cycles under one miss every
-       10 cycles, recording walk steps and kills for each invalidation
+     - ``steady`` (4 keys of one host entry invalidated and missed again
+       every 1,000 cycles under one miss every 10.9 cycles, each
+       invalidation timed with the slots of its bucket: 17 cycles with 4
+       slots at the first, 53 with about 39 at the last)
 
 The following cases were worked through the reverse map without a fault:
 
