@@ -12,9 +12,9 @@ set handle [open $netlist_file]
 while {[gets $handle line] >= 0} {
     if {[regexp {^ (\S+) +(\S+) +\(} $line -> cell_name instance]} {
         set cell ""
-        if {[regexp {^(SDF|BUF|HB|INV)} $cell_name -> kind]} {
+        if {[regexp {^(SDF|BUF|HB|INV|CKINV)} $cell_name -> kind]} {
             set cell [string trimleft $instance \\]
-            if {$kind eq "INV"} { dict set inverting $cell 1 }
+            if {$kind in {INV CKINV}} { dict set inverting $cell 1 }
         }
     } elseif {[regexp {^ assign (\S+) = (\S+);} $line -> target source]} {
         dict lappend loads $source [list assign $target]
