@@ -66,6 +66,28 @@ in one session with the kit's Liberty as installed, while sign-off times one
 corner a session with its own copies of the register libraries, which may
 account for the remaining 0.8 ps.
 
+The gate followed sign-off on the two layouts built after the fix as well
+(records in the clock-path slew run record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - gate setup ps
+     - sign-off setup ps
+     - gate hold ps
+     - sign-off hold ps
+   * - h-flow-run1 (route-g's netlist, new clock tree)
+     - +29.1
+     - +28.4
+     - +6.7
+     - +7.8
+   * - h-flow-run2 (main at 6c9af54)
+     - +20.8
+     - +22.0
+     - +7.0
+     - +8.4
+
 The route stage's report and the first reading of the ECO stage use the
 router's ``extract_parasitics`` in the same way and show the same figures
 (``5_2_route.summary.rpt``: setup 90.8 ps, hold -13.0 ps). The ECO's
@@ -75,5 +97,4 @@ keeps after its incremental global route, not from extraction.
 Not checked
 -----------
 
-The gate was run on the one layout of route-g at the functional SDC alone,
-as CI runs it. The shift mode was not timed in the gate.
+The gate was run at the functional SDC alone, as CI runs it. The shift mode was not timed in the gate.
