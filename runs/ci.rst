@@ -1,0 +1,48 @@
+CI with the source checks beside the flow (ci-a)
+================================================
+
+``.ci/run`` now calls ``make -j4 --output-sync=target ci THREADS=8``. The
+source checks (``signoff run --only lock,design,bench,coverage,mutants``)
+run beside the flow, and the early sign-off and the placed-design checks
+start once placement is written, while the clock tree and routing go on.
+Each stage is built once. No check was dropped.
+
+A clone of dad3035 ran ``.ci/run`` with an empty HOME while a release run,
+a bench build and two sign-off runs shared the machine (load average 15 to
+25 on 15 cores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - from, to (UTC)
+     - minutes
+   * - synthesis and flow through the ECO
+     - 01:44 to 01:58
+     - 14
+   * - early sign-off on the placed DEF
+     - 01:48 to 01:58
+     - 10
+   * - equivalence and layout checks
+     - 01:58 to 02:03
+     - 5
+   * - source checks (design, bench, coverage, mutants)
+     - 01:44 to 02:23
+     - 39
+
+The whole run took 2,367 s (39.5 minutes), against 52 minutes for the
+serial CI of 3fb4c93 on a quieter machine. The source checks are now the
+longest branch. In the last serial run alone they took 15 minutes (design
+61 s, bench 177 s, coverage 209 s, mutants 459 s), so on a quiet machine the
+run would be near the flow's branch, about 25 minutes. That figure is an
+estimate and was not measured.
+
+Every step passed except the mutants check, at 24 of 30 in the first draw:
+dad3035 carried the bench before the cases for the new reverse map's
+survivors (b3779b2). With that bench the same check passes, 26 of 30 and
+16 of 20 in control (build/signoff/lead-mut). ``.ci/run`` was not run again
+after b3779b2; the release run covers the same checks.
+
+The lock check reads N/A in a clone outside the project's own folder,
+since it compares with a lock that only the project's machine holds;
+``signoff lock`` in the checkout passes.
