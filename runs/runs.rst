@@ -152,5 +152,6 @@ route-h0 and route-h1 carry the redesigned reverse map (route-h.rst). The
 outline stays at the frozen 282.96 x 217.62 um, so starting utilization is
 63.84% where the frozen RTL had 62.04%. route-h1 differs from route-h0 only
 in the layer RC table, refitted on route-h0 (rc-fit.rst). Their ECO figures
-are the timer's on the ECO's own extraction; the flow gate's, in brackets,
-time the extraction written to SPEF and read back (gate-hold.rst).
+are the router's own estimate, since the ECO's extraction does not reach
+its timer; the flow gate's, in brackets, time the extraction written to
+SPEF and read back (gate-hold.rst).
