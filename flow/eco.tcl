@@ -28,6 +28,24 @@ repair_timing -hold -hold_margin $margin_hold -setup_margin 0
 unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 set_dont_use $cells_dont_use
 
+# Remapping in timing repair can hang logic straight on an input port beside its buffer (msi_did[3] and
+# msi_did[9] on route-h1, where sign-off's port check failed), so such a port gets one buffer for all its loads.
+set port_buffer BUFx4_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+        -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    puts "eco: buffer at input [$bterm getName]"
+}
+
 # only the new cells move, into the room that the fill left
 set added {}
 foreach inst [$block getInsts] {
