@@ -2367,28 +2367,31 @@ module iru_tb;
       check_reads("second-stage lookup after the refetch", desc_beat(0, page_of(0, base)), 2);
     end
 
-    // two second-stage reports while the event port is held, so that the
-    // second meets the first still waiting
+    // Three second-stage reports while the event port is held behind six
+    // fault records, which fill the event queue and the port: the first
+    // report waits in the walker's event register, the second behind it,
+    // and the third must wait for them.
     begin
-      logic [15:0] first;
-      logic [15:0] second;
-      first = 16'h1e00;
-      second = 16'h1d00;
-      populate(0, first, 2);
-      populate(0, second, 2);
-      arm(2);
-      install(0, first, 1);
-      arm(2);
-      install(0, second, 1);
-      model.expect_parity(2, page_of(0, first) % 32, 4);
-      model.expect_parity(2, page_of(0, second) % 32, 4);
+      logic [15:0] pages[3];
+      pages = '{16'h1e00, 16'h1d00, 16'h1c00};
+      foreach (pages[i]) begin
+        populate(0, pages[i], 2);
+        arm(2);
+        install(0, pages[i], 1);
+      end
+      foreach (pages[i])
+        model.expect_parity(2, page_of(0, pages[i]) % 32, 4);
       evt_hold_low = 1'b1;
-      send_key(0, first + 16'd1);
-      send_key(0, second + 16'd1);
+      for (int i = 0; i < 6; i++)
+        send_raw(msi_address(16'(16'h0060 + i), 1'b0) | 64'h1, 0, 16'(16'h3400 + i), did0);
       wait (msi_q.size() == 0 && !msi_busy);
-      cycles(200);
+      cycles(30);
+      foreach (pages[i])
+        send_key(0, pages[i] + 16'd1);
+      wait (msi_q.size() == 0 && !msi_busy);
+      cycles(300);
       evt_hold_low = 1'b0;
-      drain("two second-stage reports behind a held event port");
+      drain("three second-stage reports behind a held event port");
     end
 
     // walk context: the walk ends in a fault, its followers walk again
