@@ -120,6 +120,15 @@ netlist at the floorplan.
      - 168
      - 0
      - 37,629
+   * - release-b
+     - 1247436; eb75d7b, the ECO buffers two input ports
+     - routed ECO and GDS from a clean checkout; whole sign-off, SIGNOFF PASS
+     - +20.8 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 168
+     - 0
+     - 37,629
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -155,3 +164,7 @@ in the layer RC table, refitted on route-h0 (rc-fit.rst). Their ECO figures
 are the router's own estimate, since the ECO's extraction does not reach
 its timer; the flow gate's, in brackets, time the extraction written to
 SPEF and read back (gate-hold.rst).
+
+release-b is the release run of 1.0 (release-b.rst): route-h1's flow from a
+clean checkout of eb75d7b, whose ECO stage also buffers the two input ports
+that release-a's sign-off found bare (release-a.rst).
