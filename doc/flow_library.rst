@@ -332,7 +332,7 @@ the router's estimate after its incremental global route, not extraction
      - not recorded
      - not recorded
      - +57.9 (final-g)
-     - not run
+     - +20.8 (release-b, with two port buffers more)
 
 Repair does not always reach the margin. route-e ended placement at
 -7.6 ps and route-c ended the clock tree at +6.4 ps, and both closed at the
@@ -357,8 +357,9 @@ more than 9.1 ps optimistic, so the 15 ps add to the error rather than
 cover it.
 
 For hold, the ECO of route-h1 closes at +10.2 ps on the router's estimate,
-and the flow gate reads +5.6 ps on the extraction. The margin therefore
-covered a difference of 4.6 ps between the flow's last estimate and
+the flow gate reads +5.6 ps on the extraction, and sign-off reads +6.8 ps
+at FF on the release layout (release-b). The margin therefore covered a
+difference of 3.4 to 4.6 ps between the flow's last estimate and
 extraction. On route-g it covered 4.0 to 4.8 ps (ECO +10.4 ps, flow gate
 +5.6 ps, sign-off +6.4 ps at FF in final-g). A 40 ps hold margin in the ECO
 (route-d) took 22,055 delay cells, reached only +14.3 ps and cost 22 ps of

@@ -14,10 +14,11 @@ cells of the final netlist start at 63.84% utilization in it.
 
 Figures below name the run that measured them. The routed layout is
 route-h1, the redesigned reverse map at the frozen outline
-(runs/route-h.rst), and h1-par is sign-off's extraction of it. Figures of a
-whole sign-off run and of the hand-off views are still those of route-g and
-its sign-off run final-g (runs/final.rst, runs/signoff.csv), and are named
-so. The kit's SRAM models have a typical view only, so a figure that rests
+(runs/route-h.rst), and h1-par is sign-off's extraction of it. Figures of the
+whole sign-off run and of the hand-off views are those of release-b, the
+release run of 1.0 from a clean checkout of eb75d7b (runs/release-b.rst,
+runs/signoff.csv), whose layout is route-h1's with two input ports
+buffered in the ECO stage. The kit's SRAM models have a typical view only, so a figure that rests
 on their timing or power is marked as an estimate.
 
 Views
@@ -86,7 +87,7 @@ variable ``corner`` (SS or FF) selects the numbers, and they hold only for
 the layout that the file names. The GDS is merged and read back by KLayout
 alike, and sign-off's DRC and LVS read the same file.
 
-.. list-table:: Read-back of the views of route-g, with the extraction of final-g
+.. list-table:: Read-back of the views of release-b
    :header-rows: 1
 
    * - view
@@ -97,26 +98,26 @@ alike, and sign-off's DRC and LVS read the same file.
        35 straps each on M9; obstructions on M1 to M8; M1 to M4 open over
        the keep-out in both
    * - netlist
-     - 227,574 instances, as many as the layout, 125,649 of them
+     - 237,213 instances, as many as the layout, 126,802 of them
        physical-only; supply ports VDD and VSS
    * - SDC with netlist and SPEF
-     - 1,226 port slacks in ``func`` and 994 in ``shift``, at SS and FF,
-       each within 0.001 ps of the committed constraints
+     - 1,226 port slacks in each mode, at SS and FF, each within 0.001 ps
+       of the committed constraints
    * - Liberty at SS
-     - setup 27.4 ps more at the inputs and 33.1 ps less at the outputs
-       than flat, at most; hold 25.3 ps more at the inputs and 218.9 ps
-       more at the outputs
+     - setup 34.6 ps more at the inputs and 33.7 ps less at the outputs
+       than flat, at most; hold 29.4 ps more at the inputs and 177.7 ps
+       more at the outputs; the unclocked reset inputs up to 339.9 ps
    * - Liberty at FF
-     - setup 16.4 ps more at the inputs and 14.8 ps less at the outputs;
-       hold 15.1 ps more at the inputs and 139.4 ps more at the outputs
+     - setup 19.4 ps more at the inputs and 15.0 ps less at the outputs;
+       hold 18.5 ps more at the inputs and 105.9 ps more at the outputs
 
 The timing model holds no derates, scalar checks and only the longest
 clock-to-output paths, so it is held to 40 ps on setup alone. Its hold
-slacks are larger than flat timing's, by up to 218.9 ps at the outputs, so
+slacks are larger than flat timing's, by up to 177.7 ps at the outputs, so
 hold across the block's boundary must be timed flat, with the netlist and
 SPEF of each copy. In the model the reset pins are unclocked inputs.
 
-.. list-table:: Clock arrivals in the hand-off SDC of route-g, ps
+.. list-table:: Clock arrivals in the hand-off SDC of release-b, ps
    :header-rows: 1
 
    * - mode, corner
@@ -124,26 +125,16 @@ SPEF of each copy. In the model the reset pins are unclocked inputs.
      - ``clk`` early
      - ``fab_clk`` late
      - ``fab_clk`` early
-   * - func, SS
-     - 346.157
-     - 299.552
-     - 212.510
-     - 181.094
-   * - func, FF
-     - 214.985
-     - 184.742
-     - 125.651
-     - 107.980
-   * - shift, SS
-     - 347.324
-     - 298.155
-     - 213.058
-     - 184.756
-   * - shift, FF
-     - 215.421
-     - 185.092
-     - 124.858
-     - 109.036
+   * - func and shift, SS
+     - 389.167
+     - 334.751
+     - 205.937
+     - 177.880
+   * - func and shift, FF
+     - 241.391
+     - 208.343
+     - 121.443
+     - 103.918
 
 An input delay of the hand-off SDC is its budget plus the late arrival
 (``-max``) or the early arrival (``-min``), and an output delay its budget
@@ -252,17 +243,17 @@ one source or from two. Both modes use the same tree.
      - ``fab_clk``
      - run
    * - mean arrival at the registers, SS
-     - 322.9 ps
-     - 196.8 ps
-     - final-g
+     - 362.0 ps
+     - 191.9 ps
+     - release-b
    * - mean arrival at the registers, TT
-     - 243.9 ps
-     - 145.4 ps
-     - final-g
+     - 273.9 ps
+     - 140.9 ps
+     - release-b
    * - mean arrival at the registers, FF
-     - 199.9 ps
-     - 116.8 ps
-     - final-g
+     - 224.9 ps
+     - 112.7 ps
+     - release-b
    * - arrival range at the registers, SS
      - 353.6 to 371.2 ps (25,760 pins)
      - 190.8 to 194.3 ps (476 pins)
@@ -272,22 +263,22 @@ one source or from two. Both modes use the same tree.
      - 110.1 to 116.6 ps
      - route-h1
    * - port registers, furthest from the mean
-     - 5.8 ps at SS, 7.6 ps at FF (635 registers)
-     - 3.8 ps at SS, 4.9 ps at FF (470 registers)
-     - final-g
+     - 5.8 ps at SS, 6.2 ps at FF (638 registers)
+     - 3.3 ps at SS, 4.8 ps at FF (470 registers)
+     - release-b
    * - macro clock pins after the registers' mean, SS (estimate)
      - 20.4 to 35.1 ps
      -
      - route-h1
    * - widest arrival range at the registers, over both clocks and the
        three corners (sign-off's clock skew)
-     - 16.9 ps
+     - 18.5 ps
      -
-     - final-g
+     - release-b
    * - worst slew at a register clock pin, TT (sign-off, limit 60)
-     - 32.0 ps
+     - 34.7 ps
      -
-     - final-g
+     - release-b
    * - worst slew at a clock pin, SS and FF (the constraints' limit,
        60)
      - 51.7 ps, none of 28,438 pins over
@@ -299,8 +290,8 @@ from it. The SoC balances its own registers on the far side of each port
 against it. The constraints of both modes limit the slew on every pin of
 the clock paths to 60 ps at every corner, which ``make signoff`` checks on
 the final layout. The route-h1 rows come from the flow's clock report at
-the end of the ECO, on the router's estimate of the wires. The final-g rows
-come from sign-off's timing of route-g's layout on its own extraction.
+the end of the ECO, on the router's estimate of the wires. The release-b rows
+come from sign-off's timing of the release layout on its own extraction.
 
 Resets
 ------
@@ -446,7 +437,7 @@ gives 35 VDD and 42 VSS points, listed in signoff/iru.power.toml. The
 block's static drop is counted from those points, which sign-off takes as
 ideal supplies.
 
-.. list-table:: Static drop of route-g, at 0.7 V on the workload's power (estimate)
+.. list-table:: Static drop of release-b, at 0.7 V on the workload's power (estimate)
    :header-rows: 1
 
    * - rail
@@ -456,16 +447,16 @@ ideal supplies.
      - run
    * - VDD
      - 35
-     - 1.37% (9.56 mV)
+     - 1.41% (9.83 mV)
      - ``u_lookup.g_way[2].u_tag.u_macro``
-     - final-g
+     - release-b
    * - VSS
      - 42
-     - 1.09% (7.65 mV)
+     - 1.08% (7.57 mV)
      - ``u_walker.g_way[2].u_s2data.u_macro``
-     - final-g
+     - release-b
 
-The workload drew 115.9 mW, of which 77.9 mW in the macros. The macro power
+The workload drew 118.5 mW, of which 79.1 mW in the macros (release-b). The macro power
 is the kit's Liberty power plus 2 mW for each 256-word macro and 0.8 mW for
 each smaller one, because the kit's SRAM models give typical figures only,
 so the drop is an estimate.
