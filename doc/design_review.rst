@@ -8,9 +8,10 @@ through the specification as written here (S1 to S13, M1 to M7), and the
 fourth through the reverse map as redesigned after C5 (C6 to C15). Every
 finding below was shown with a failing case. The fix is now part of the
 specification or of the interface, and the last column names the testbench
-run, model or layout run that covers it. C5 stays open until the redesigned
-reverse map is built and its runs pass, and C6 to C15 until their runs are
-written. Bench runs are named by their ``+test`` argument.
+run, model or layout run that covers it. The redesigned reverse map of C5 and
+the fixes of C6 to C15 are built, and their runs pass in the release run
+release-b. Kills still come slower than one a cycle where a chain holds
+other keys' slots, which signoff/pending lists as kill_rate. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------

@@ -6,61 +6,62 @@ each one up in a shadow cache of 2,048 composed entries, and sends a posted
 interrupt for the host. Misses are served by walks that read the guest and
 host remapping entries over an AXI4 read port, through a second-stage
 translation cache. Invalidations and configuration arrive on a command
-stream; faults, parity reports and completions leave on an event stream.
-The block is one flat level, `iru`, of about 85,000 cells and 34 SRAM
-macros, on ASAP7 at 1.15 GHz.
+stream; faults, parity reports and completions leave on an event stream,
+and a reverse map of doubly linked chains finds every shadow entry of an
+invalidated key. The block is one flat level, `iru`, of about 92,000 cells
+and 34 SRAM macros, on ASAP7 at 1.15 GHz.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of route-g, the final run (runs/runs.rst).
-Its whole sign-off run, final-g, ended SIGNOFF PASS (runs/final.rst). The
-project's own targets that remain open stand in signoff/pending and in the
-table below: one kill a cycle after slots are reused, and the RC
-correlation.
+**Release 1.0 is commit eb75d7b.** The picture is its routed layout, as the
+release run release-b rebuilt it from a clean checkout (runs/release-b.rst).
+Its whole sign-off run ended SIGNOFF PASS in both modes (27 checks passed;
+lock, frozen, antenna, rebuilt, levels and faults not applicable), and
+`make handoff` built and read back every view. Two of the project's own
+targets remain open, as signoff/pending lists and the table below says:
+invalidations kill more slowly than one a cycle, and the RC correlation
+hand-off target is not met.
 
 ## Targets and results
 
 `signoff run signoff/iru.toml` is the project's sign-off, and only its
 SIGNOFF PASS signs the block off. Every figure names its run (runs/) and
-commit.
-
-Sign-off runs are named by their folder under build/signoff; layout runs
-are in runs/runs.rst. route-g (flow at 266d502, RTL at 564586a) is the final
-layout, and route-f (flow at fd72dff) the one before it, which differs only
-in the stacks over the second-stage macros.
+commit. Figures of release-b are from a clean checkout of eb75d7b; route-h1
+is the same netlist and layout before the ECO stage buffered two input
+ports (runs/route-h.rst).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 869.5 ps at SS with 5% OCV | setup slack +57.9 ps (func, SS); shift mode +276.3 ps | sign-off final-g |
-| hold | no negative slack at FF | +6.4 ps at FF (sign-off); OpenROAD's own extraction in the flow gate reads -15.7 ps (listed) | sign-off final-g; flow gate on route-f |
-| cells | about 85,000 (limit 113,000) | 87,471 at 59 walk entries | route-g |
-| starting utilization | 62%, 1.3:1 | 62.00%, die 282.96 x 217.62 um | project script, route-f |
-| SLVT share | at most 28% | 2.11% of instances | project script, route-f |
-| static IR drop | 3% per rail | 1.37% on VDD, 1.09% on VSS | sign-off final-g |
-| power | for the record | 115.9 mW on the bench's workload | sign-off final-g |
-| routing | no router violation, clean DRC | 0 router violations; DRC deck 0 markers outside the rules that stock blocks break; 62 gcell edges over adjusted capacity at global route | sign-off final-g |
-| LVS, equivalence, gate-level simulation | pass | all pass | sign-off final-g; `make equiv` in CI |
-| crossings, structure, electrical, clocks | pass | all pass; clock skew 16.9 ps, port skew 7.6 ps | sign-off final-g |
-| hit latency | at most 7 cycles | 6 cycles | bench `lookup` |
-| hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, sign-off final-g |
-| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight) | bench `workload`, sign-off final-g |
-| invalidation | one kill a cycle | a fresh chain 2.1 cycles a kill (fixed latency included); a chain through a reused slot sweeps, 34 cycles a kill (open, `kill_rate`) | bench `sweep` |
-| bench | every run passes, under 40 s | the eleven sign-off runs pass, 26.9 s in sign-off; `sweep` fails as listed | sign-off final-g |
-| coverage | 90% of lines and branches | 99.10% of lines, 98.05% of branches | sign-off final-g |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | sign-off final-g |
-| scan | 16 chains of at most 2,000 flops, shifting | 16 chains (1,593, 14 x 1,594, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, route-f |
-| reset | no control output unknown after reset | none unknown in 600 cycles | `make reset-x-sim` |
-| RC fit | M2 to M7 fitted to this block's extraction | table fitted on route-b, in the flow since 8c51e38; route-f's own fit differs by up to 5.9% in capacitance (listed) | project script |
-| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | route-f: median ratio 1.060, 54.7% of nets within 10%, endpoints up to 137.2 ps pessimistic; route-b: 1.050, 55.5%, 67.4 ps (listed) | project script, route-b |
-| clock-path slew | measured where the SDC limits it | the SDC sets no clock-path limit; sign-off's clock slew 32.0 ps; the project script reads 64.8 ps worst at SS on route-f | sign-off final-g |
-| protocol models | no error | message model 11.3 M states, pipeline model 5.7 M, no error | `make model`, 38ae4a8 |
+| core clock | 869.5 ps at SS with 5% OCV | setup slack +20.8 ps (func, SS); shift mode +195.1 ps | release-b, eb75d7b |
+| hold | no negative slack at FF | +6.8 ps at FF; the flow gate read +5.6 ps on route-h1 | release-b; flow gate, route-h1 |
+| cells | about 85,000 (limit 113,000) | 91,503 at 59 walk entries, 26,202 registers | release-b |
+| outline | die at most 61,600 um2, kept from the freeze | 282.96 x 217.62 um, 61,578 um2; starting utilization 63.80% (62% sized the outline at the freeze) | release-b; utilization script, release-b |
+| SLVT share | at most 28% | 5.32% of instances | project script, release-b |
+| static IR drop | 3% per rail | 1.41% on VDD, 1.08% on VSS | release-b |
+| power | for the record | 118.5 mW on the bench's workload, 79.1 mW of it in macros | release-b |
+| routing | no router violation, clean DRC | 0 router violations; DRC deck 0 markers outside the rules that stock blocks break; 168 tracks over adjusted capacity at global route | release-b; route-h1 |
+| LVS, equivalence, gate-level simulation | pass | all pass | release-b |
+| crossings, structure, electrical, clocks | pass | all pass; clock skew 18.5 ps, port skew 6.2 ps, register clock slew 34.7 ps at TT | release-b |
+| hit latency | at most 7 cycles | 6 cycles | bench `lookup`, release-b |
+| hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, release-b |
+| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight) | bench `workload`, release-b |
+| invalidation | one kill a cycle | every entry found by its chains, no sweep; through a reused slot 17 cycles for 8 kills (was 273); in steady state 3.96 cycles a kill (guest page 3.05, second-stage 3.53, host entry 20.94), 0.042 extra kills an invalidation (open, `kill_rate`) | bench `sweep` and `steady`, release-b |
+| bench | every run passes | the twelve runs pass, 33.1 s of simulation in sign-off | release-b |
+| coverage | 90% of lines and branches | 99.37% of lines, 98.58% of branches | release-b |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | release-b |
+| scan | 16 chains of at most 2,000 flops, shifting | 16 chains (11 x 1,714, 4 x 1,715, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, release-b |
+| reset | no control output unknown after reset | none unknown in 600 cycles | `make reset-x-sim`, release-b |
+| RC fit | M2 to M7 fitted to this block's extraction | the committed table, fitted on route-h0, within 2% of a fresh fit on the release layout in all 12 values | project script, release-b |
+| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | median ratio 1.002 (met); 76.5% of nets within 10%; 111 of the 500 worst endpoints more than 30 ps apart, worst 83.2 ps pessimistic (not met, listed) | project script, release-b |
+| clock-path slew | 60 ps in both modes' SDC | 51.1 ps worst at SS and 43.0 ps at FF in both modes, no pin over | project script, release-b |
+| protocol models | no error | message model 11.3 M states, pipeline model 541,542 states, no error; 22 model mutants each fail | `make model`, 7c131af |
 
-
-RTL freeze: the RTL is frozen at 564586a, the last change that layout and
-sign-off called for (SRAM clocks gated, from the power and static drop
-report of full-b). Later RTL changes state their reason from a report, a
-review or a failing test. Review case C5 (one kill a cycle after slots are
-reused) is open and would be such a change.
+RTL freeze: the RTL was frozen at 564586a with the outline. Three changes
+followed, each for a stated reason: the reverse map of doubly linked chains
+(f829a59, review case C5 and the failing `sweep` run), the MSI data bits
+31:16 dropped from the pipeline (1e1a7fa, unused by the interface), and tag
+sweeps waiting for interrupt room (1247436, a credit wrap found by the
+bench). The outline stayed as frozen.
 
 ## Documents
 
@@ -69,7 +70,9 @@ reused) is open and would be such a change.
 | doc/specification.rst | the specification: units, clocks, resets, hit pipeline, walks, invalidation, reverse map, parity, protocol models |
 | doc/floorplan.rst | floorplan, clocking, port budgets, power grid and scan |
 | doc/interface.rst | ports, memory formats, commands, events and the outcome wherever requests meet |
-| doc/integration.rst | integration notes |
+| doc/integration.rst | integration notes: pins, budgets, clocks, resets, scan, supply, keep-out and the hand-off views |
+| doc/flow_library.rst | the flow library handed off with the block: technology set-up, cell lists, layer RC table and stage margins |
+| doc/release_notes.rst | what release 1.0 contains, its hand-off views and its open items |
 | doc/design_review.rst | review findings, their fixes and the runs that cover them |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
@@ -90,9 +93,12 @@ in tools/README.rst. `build/` may be a link to a scratch folder.
 | `make eco` | hold repair on the routed wires, build/iru/6_final.def and 6_final.v |
 | `make gds picture` | the merged GDS and the layout picture |
 | `make equiv` | equivalence of the final netlist with the RTL |
+| `make handoff` | the hand-off views of the final layout in build/iru/handoff, each read back (after `make signoff`, whose extraction it takes) |
+| `make handoff-selftest` | breaks each view in turn and requires its read-back to fail |
 | `make bench` | the testbench's runs on the RTL |
 | `make signoff` | the whole sign-off run, then the scan shift and four-state reset simulations and the layout figures (RC fit, correlation, SLVT share, starting utilization, clock-path slew) |
 | `make model` | the two Murphi protocol models (outside CI) |
+| `make rc-fit`, `make layer-rc-round` | the layer RC table against a fresh fit on the final layout, and one round of its fixed point |
 | `make -j4 ci` | the landing checks, the source checks beside the flow; `.ci/run` calls it |
 
 The test command is `make -j4 --output-sync=target ci THREADS=8`. It runs `signoff run signoff/iru.toml
