@@ -20,7 +20,11 @@ lock, frozen, antenna, rebuilt, levels and faults not applicable), and
 `make handoff` built and read back every view. Two of the project's own
 targets remain open, as signoff/pending lists and the table below says:
 invalidations kill more slowly than one a cycle, and the RC correlation
-hand-off target is not met.
+hand-off target is not met. `make signoff` therefore exits non-zero: its
+correlation script fails on those targets, while the scan shift, reset, RC
+fit, SLVT, outline and clock-slew scripts pass. The lock check reads N/A in
+a clone outside the project's folder; `signoff lock` in the checkout
+passes.
 
 ## Targets and results
 
