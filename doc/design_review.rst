@@ -318,8 +318,8 @@ walk and the flush of the specification's Reverse map section, with the
 array port, installs, invalidation, parity and the clear sweep that they
 depend on. Slots are written (way, set). The fixes below were taken into the
 specification as proposed, except C15, for which the specification states
-the cost and the victim choice is unchanged. Every run named in the last
-column is still to be written.
+the cost and the victim choice is unchanged. The runs named in the last column
+were written after the review and pass in the release run release-b.
 
 .. list-table::
    :header-rows: 1

@@ -26,6 +26,11 @@ fit, SLVT, outline and clock-slew scripts pass. The lock check reads N/A in
 a clone outside the project's folder; `signoff lock` in the checkout
 passes.
 
+After the release commit the bench gained one directed case in the
+`parity` run (21ee978), for a control mutant. Its bench, coverage and
+mutant checks were run alone on that bench (26 of 30 and 17 of 20 mutants,
+99.4% and 98.6% coverage, runs/bench-rmap.rst), not in a whole sign-off run.
+
 ## Targets and results
 
 `signoff run signoff/iru.toml` is the project's sign-off, and only its
