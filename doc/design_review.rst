@@ -160,9 +160,12 @@ Second review
        turned over, most chain walks meet a reused slot and sweep 256
        rows, far from one kill a cycle.
      - serious
-     - Open. Guest-page and second-stage keys already share one chain
-       class. Doubly linked chains, in which each install unlinks its
-       victim, would need no counts, but are not built.
+     - Built as doubly linked chains, in which each install unlinks its
+       victim, so a walk never meets a reused slot and no sweep runs
+       except after an error (fourth review, C6 to C15). Open in part:
+       a killed slot stays in its chains until it is reused, and a chain
+       holds every key of its bucket, so kills come at 3.96 cycles each
+       in ``steady`` (release-b), listed as ``kill_rate``.
      - ``sweep`` (a chain that passed a reused slot: 17 cycles for 8 kills,
        273 before the doubly linked chains); ``steady`` (48 invalidations
        after every slot has been reused, each within 9 cycles, 12 for a
