@@ -61,7 +61,6 @@ module iru #(
   output [15:0]  scan_out
 );
 
-  // ---------------------------------------------------------------
   // resets
   wire core_rst_n_sync;
   wire fab_rst_n_sync;
@@ -108,7 +107,6 @@ module iru #(
   wire fab_side_rst  = fab_rst | core_rst_in_fab;
   wire core_side_rst = rst | fab_rst_in_core;
 
-  // ---------------------------------------------------------------
   // unit connections
   wire         head_valid;
   wire         head_ready;
@@ -236,7 +234,6 @@ module iru #(
   wire         cmp_evt_ready;
   wire [63:0]  cmp_evt_data;
 
-  // ---------------------------------------------------------------
   // intake
   iru_intake u_intake (
     .fab_clk        (fab_clk),
@@ -258,7 +255,6 @@ module iru #(
     .head_rid       (head_rid)
   );
 
-  // ---------------------------------------------------------------
   // shadow cache
   iru_lookup u_lookup (
     .clk               (clk),
@@ -337,7 +333,6 @@ module iru #(
     .clear_busy        (clear_busy)
   );
 
-  // ---------------------------------------------------------------
   // in-flight walks
   iru_tracker #(.WALK_ENTRIES(WALK_ENTRIES)) u_tracker (
     .clk                (clk),
@@ -385,7 +380,6 @@ module iru #(
     .bcast_next         (bcast_next)
   );
 
-  // ---------------------------------------------------------------
   // walks
   wire [47:0] walker_araddr;
   wire [6:0]  walker_arid;
@@ -452,7 +446,6 @@ module iru #(
     .axi_rlast          (axi_rlast)
   );
 
-  // ---------------------------------------------------------------
   // entry checks and installs
   iru_composer u_composer (
     .clk             (clk),
@@ -482,7 +475,6 @@ module iru #(
     .evt_data        (cmp_evt_data)
   );
 
-  // ---------------------------------------------------------------
   // commands, invalidation and reverse map
   iru_inval u_inval (
     .clk              (clk),
@@ -537,7 +529,6 @@ module iru #(
     .clear_busy       (clear_busy)
   );
 
-  // ---------------------------------------------------------------
   // configuration and events
   iru_config u_config (
     .clk            (clk),
@@ -564,7 +555,6 @@ module iru #(
     .evt_data    (evt_data)
   );
 
-  // ---------------------------------------------------------------
   // ports
   // Valid and ready outputs drop as soon as their domain's reset is
   // asserted, before the synchronous reset reaches the registers.

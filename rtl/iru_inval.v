@@ -255,7 +255,6 @@ module iru_inval (
 
   wire [2:0]   job_count_next = job_count + {2'd0, job_push} - {2'd0, job_pop};
 
-  // ---------------------------------------------------------------
   // chain heads, {slot, valid}, in gated banks
   wire [11:0]  page_head [0:127];
   wire [11:0]  host_head [0:127];
@@ -305,7 +304,6 @@ module iru_inval (
     end
   endgenerate
 
-  // ---------------------------------------------------------------
   // reverse-map macros, each with its own address and data
   wire [63:0]  rmap_word [0:7];
   reg  [7:0]   macro_ce;
@@ -335,7 +333,6 @@ module iru_inval (
   wire [63:0]  raw_word = rmap_word[read_way];
   wire         raw_good = ^raw_word;
 
-  // ---------------------------------------------------------------
   // link engine: the job being run
   reg  [10:0]  job_slot;
   reg  [6:0]   job_page_bucket;
@@ -570,7 +567,6 @@ module iru_inval (
     end
   end
 
-  // ---------------------------------------------------------------
   // chain walk: the next read leaves from the raw next field, and its word
   // is discarded a cycle later when this word's parity fails
   reg          walk_wanted;
@@ -595,7 +591,6 @@ module iru_inval (
     failure = job_bad | walk_bad;
   end
 
-  // ---------------------------------------------------------------
   // flush, and the clear after reset
   reg  [7:0]   flush_row;
   reg          flush_rows_done;
@@ -756,7 +751,6 @@ module iru_inval (
     kill_word <= {read_set, 8'd1 << read_way};
   end
 
-  // ---------------------------------------------------------------
   // macro ports
   always @* begin : ports
     integer v;
@@ -800,7 +794,6 @@ module iru_inval (
     end
   end
 
-  // ---------------------------------------------------------------
   // parity reports, ahead of command records
   always @(posedge clk) begin
     if (rst)
@@ -816,7 +809,6 @@ module iru_inval (
       event_data <= record_data;
   end
 
-  // ---------------------------------------------------------------
   // domain and table sweeps of the shadow tags, and the flush's sweep of all
   reg  [7:0]   tag_row;
 
@@ -836,7 +828,6 @@ module iru_inval (
       tag_row <= tag_row + 8'd1;
   end
 
-  // ---------------------------------------------------------------
   // second-stage drop, broadcast and configuration write
   assign s2_hold       = op_drop & ((state == ST_DROP) | (state == ST_DROP_WAIT) | (state == ST_BCAST));
   assign s2_drop_valid = (state == ST_DROP);
@@ -863,7 +854,6 @@ module iru_inval (
   assign cfg_wr_valid = (state == ST_BCAST) & op_cfg;
   assign cfg_wr_cmd   = {28'd0, fields[87:52], 12'd0, fields[51:0]};
 
-  // ---------------------------------------------------------------
   // waits and command records
   assign wait_start = (state == ST_WAIT_KILLS) & ~kill_valid & ~kills_pending;
 
@@ -885,7 +875,6 @@ module iru_inval (
       record_data <= {4'd3, 28'd0, cmd_did, 16'd0};
   end
 
-  // ---------------------------------------------------------------
   // command sequence
 
   // A walk ends by reaching its last slot, or with the flush that it met,

@@ -115,7 +115,6 @@ module iru_walker #(
   reg  [N-1:0] walk_out;
   reg  [N-1:0] need_lookup;
 
-  // ---------------------------------------------------------------
   // walk start register
   reg          start_valid;
   reg  [6:0]   start_walk;
@@ -139,7 +138,6 @@ module iru_walker #(
     done_walk <= inst_done_walk;
   end
 
-  // ---------------------------------------------------------------
   // lookup request pipeline
 
   // round robin pick
@@ -269,7 +267,6 @@ module iru_walker #(
     end
   end
 
-  // ---------------------------------------------------------------
   // second-stage cache engine
   localparam [45:0] EMPTY_WORD = {1'b1, 45'd0};
 
@@ -747,7 +744,6 @@ module iru_walker #(
   assign walk_gkey_walk  = eng_walk;
   assign walk_gkey       = {eng_key[31:16], eng_page};
 
-  // ---------------------------------------------------------------
   // read data path: port buffer, then the walk's state by ID
   wire         rq_valid;
   wire         rq_ready;
@@ -802,7 +798,6 @@ module iru_walker #(
     end
   end
 
-  // ---------------------------------------------------------------
   // walk actions, one a cycle: lookup result, read data, walk start
   // A start goes ahead of a beat while the composer is full, so that walks
   // keep starting while a burst of host entries waits for installs.
@@ -977,7 +972,6 @@ module iru_walker #(
   assign cmp_slot   = sel_res ? res_slot : r2_slot;
   assign cmp_host   = r2_data;
 
-  // ---------------------------------------------------------------
   // walk context: half 0 written at the start, half 1 at the guest entry
   wire         ctx_inject  = inject_arm[2];
   wire [62:0]  start_bits  = {47'd0, start_rid};
@@ -1019,7 +1013,6 @@ module iru_walker #(
                         data_inject,
                         tag_inject};
 
-  // ---------------------------------------------------------------
   // per-walk state updates
   always @(posedge clk) begin
     if (act_go & act_ctx_start)
@@ -1055,7 +1048,6 @@ module iru_walker #(
     end
   end
 
-  // ---------------------------------------------------------------
   // read requests: one queue entry per walk at most, so it never fills
   reg  [6:0]  arq_walk [0:N-1];
   reg  [43:0] arq_addr [0:N-1];
@@ -1122,7 +1114,6 @@ module iru_walker #(
   assign axi_arid   = ar_out[50:44];
   assign axi_araddr = {ar_out[43:0], 4'd0};
 
-  // ---------------------------------------------------------------
   // event source: composer records first, then parity reports
   wire evt_open = ~evt_valid | evt_ready;
 
