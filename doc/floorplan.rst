@@ -39,6 +39,73 @@ design fills 60%. The floorplan step recomputes the outline by the same
 rule from the cell area of the scan-inserted netlist. The die is therefore
 set by the first netlist, not by this estimate.
 
+Chain heads
+-----------
+
+The reverse map keeps a head of 12 bits in flops for every bucket of its two
+classes, with a clock gate for each head, one read select and one write
+decode for each class (Carnelian-IRU specification, Reverse map). Release
+1.0 had 128 buckets a class. The third reverse map takes as many as the
+area, the scan chains and the cell limit allow, because the steps of an
+invalidation's walk fall with the number of slots in a bucket.
+
+The cost of the heads was measured by synthesizing them alone, built as
+release 1.0 builds them, at four bucket counts with the flow's synthesis
+settings and the core clock. Areas count each flop at the size of the scan
+flop that replaces it (1.35 by 0.27 um rather than 1.08 by 0.27 um), as the
+floorplan does.
+
+============== ========== ====== ================ ====================
+buckets, class head flops cells  area (um2, scan) head read, slack
+============== ========== ====== ================ ====================
+128            3,072      5,377  1,471            11 ps
+256            6,144      10,487 2,907            9 ps
+512            12,288     20,684 5,768            3 ps
+1,024          24,576     41,546 11,528           5 ps
+============== ========== ====== ================ ====================
+
+A head costs about 20 cells and 5.6 um2 of scan-inserted area at every
+count. The slack is synthesis's own estimate of the layout for a read from
+a registered bucket to a registered head, which fills the cycle at every
+count. The rest of the new engine (the registers at the macro inputs, the
+walk's held word, four more places in the link queue, the dead lists and
+the compares of the walk and the kill queue) is estimated at about 420
+flops, 1,500 cells and 300 um2, since it has not been synthesized.
+
+Release 1.0 synthesized to 91,537 cells (91,503 after layout), with 16,668
+um2 of standard cells and 20,961 um2 of macros in the frozen core of 58,944
+um2 less the keep-out, 63.84% starting utilization. Its rows hold 33,430
+um2, and its layout grew the cells by 11.5% (18,592 um2 after the ECO
+stage), to 55.6% of the rows. The table adds each count's increase over 128
+buckets and the rest of the engine to those figures.
+
+============== ========= ====================== ============================ =========================
+buckets, class cells     starting utilization   rows filled after layout     ``clk`` scan flops a chain
+============== ========= ====================== ============================ =========================
+128 (1.0)      91,537    63.84%                 55.6%                        1,714
+256            98,147    66.8%                  61.4%                        1,948
+512            108,344   71.6%                  71.0%                        2,357
+1,024          129,206   81.4%                  90.2%                        3,177
+============== ========= ====================== ============================ =========================
+
+Three limits apply. The cell limit is 113,000. Chains 0 to 14 hold every
+``clk`` flop in at most 2,000 flops each, 30,000 in all, and the scan ports
+fix the number of chains. The rows may be filled to at most 62% after
+layout, 10 points under the placement density of 72% that the flow's
+settings give the placer. The margin is wide because the heads are read
+and written by the invalidation engine, and every one of the 151 congested
+places of release 1.0's global route lies within x = 120 to 160 um and y = 0
+to 60 um, around the command pins where that engine sits. At 256 buckets a
+class the block stays within all three, with 14,853 cells under the limit,
+790 places in the chains and 0.6 points of row fill. At 512 the chains
+would hold more than 2,000 flops and the rows more than 62%, and the cells
+would come within 4,700 of the limit. The third reverse map therefore has
+256 buckets a class.
+
+For the same reason the layout of the third reverse map must place the page
+heads west of the command decode and the host heads east of it, in the band
+north of the reverse-map macros, away from the command pins.
+
 Macro placement
 ---------------
 

@@ -43,8 +43,9 @@ Units
      - entry checks, merge into a shadow entry or a fault record, install
        request
    * - ``iru_inval``
-     - command decode, broadcast, reverse map (8 macros), chain heads, link
-       engine, chain walks, kill sequencing, sweeps and wait completion
+     - command decode, broadcast, reverse map (8 macros), chain heads and
+       dead lists, link engine, chain walks, drains, kill sequencing, sweeps
+       and wait completion
    * - ``iru_config``
      - domain slots, host table base, error injection
    * - ``iru_events``
@@ -129,7 +130,8 @@ The macros are not reset. After each release of the core reset a sweep
 writes row 0 to 255 of all 8 shadow tag macros and all 8 reverse-map macros,
 and rows 0 to 31 of the 4 second-stage tag macros, with valid 0 in the
 tags, linked 0 in the reverse map and correct parity, all ways in parallel,
-one row a cycle, and every chain head is cleared. The FIFO is not read and
+one row a cycle, and every chain head and both dead lists are cleared. The
+FIFO is not read and
 ``cmd_ready`` is low until the sweep ends. A core reset therefore leaves no
 entry that an invalidation could not reach, and no lookup reads an
 unwritten word.
@@ -426,12 +428,14 @@ Reverse map
 
 Every shadow slot (way, set) has one reverse-map word, in the reverse-map
 macro of its way at its set. The slot number is ``{way, set}``, 11 bits.
-Each installed slot is a member of two doubly linked chains, one for each
-key class. Guest-page and second-stage invalidations name the same key
+Each valid slot is a member of two doubly linked chains, one for each key
+class. Guest-page and second-stage invalidations name the same key
 ``{did, P}`` and share the page chains, and host-entry invalidations use the
-host chains. A chain holds every linked slot whose key falls in its bucket,
+host chains. A chain holds the linked slots whose key falls in its bucket,
 so an invalidation finds every entry built from its key by following its
-chain alone.
+chain alone. A walk takes each slot that it kills out of the chain that it
+walks, and the link engine takes the slot out of its other chain before it
+runs any later job or walk.
 
 .. list-table:: Reverse-map word, 64 bits
    :header-rows: 1
@@ -441,9 +445,10 @@ chain alone.
    * - 0
      - linked
    * - 1
-     - page chain, first (the previous field holds the bucket)
+     - page chain, first
    * - 12:2
-     - page chain, previous slot, or the bucket in bits 8:2 when first
+     - page chain, previous slot, or when first the bucket in bits 9:2, or
+       0x100 for a slot on the page dead list
    * - 13
      - page chain, next valid
    * - 24:14
@@ -453,7 +458,8 @@ chain alone.
    * - 32
      - host chain, first
    * - 43:33
-     - host chain, previous slot, or the bucket in bits 39:33 when first
+     - host chain, previous slot, or when first the bucket in bits 40:33, or
+       0x100 for a slot on the host dead list
    * - 44
      - host chain, next valid
    * - 55:45
@@ -463,32 +469,94 @@ chain alone.
    * - 63
      - parity
 
-Each class has 128 buckets. Both keys are split into 7-bit groups ``g0``,
-``g1`` and so on from bit 0, the top group padded with zeros. The bucket is
-the XOR of the groups. The signature is the XOR of the products ``gi * x^i``
-in GF(2^7) modulo ``x^7 + x + 1``, so ``g0`` enters as it is and ``g1`` is
-multiplied by ``x``. A rotation in place of the product would keep each
-group's parity, so that the signature would repeat the bucket's parity and
-hold only 6 bits of its own. For a host entry ``h`` each pair of bucket and
-signature is shared by exactly 4 values of ``h``. Each bucket has a head in
-flops, holding valid and the first slot, 12 bits, so 3,072 flops for the
-two classes. The heads and the words are changed only by the link engine
-below, one operation at a time.
+.. list-table:: States of a reverse-map word
+   :header-rows: 1
+
+   * - state
+     - linked
+     - page fields
+     - host fields
+   * - free
+     - 0
+     - unused
+     - unused
+   * - in its chains
+     - 1
+     - in the chain of its page bucket
+     - in the chain of its host bucket
+   * - killed by a page walk
+     - 1
+     - first 1, previous 0x100, next on the page dead list
+     - in the chain of its host bucket
+   * - killed by a host walk
+     - 1
+     - in the chain of its page bucket
+     - first 1, previous 0x100, next on the host dead list
+
+The clear sweep, the flush and the drain write words free, and nothing else
+does.
+
+Each class has 256 buckets. A key is split into 8-bit groups ``g0``, ``g1``
+and so on from bit 0, five for a page key of 36 bits and two for a host
+entry ``h`` of 16 bits, the top group padded with zeros. The bucket is the
+XOR of the products ``gi * x^(3i)`` in GF(2^8) modulo
+``x^8 + x^6 + x^3 + x^2 + 1``. The signature splits the key into 7-bit
+groups and is the XOR of the products ``gi * x^i`` in GF(2^7) modulo
+``x^7 + x + 1``, so ``g0`` enters as it is and ``g1`` is multiplied by
+``x``. A rotation in place of the product would keep each group's parity,
+so that the signature would repeat part of the bucket. With the weights
+``x^i`` or ``x^(2i)`` in the bucket, no primitive polynomial of degree 8
+makes the bucket and the signature independent over host entries, and each
+of their pairs is shared by 4 values of ``h``. With ``x^(3i)`` nine of the
+sixteen do, and the lowest of them is used. Each pair of bucket and
+signature is then shared by exactly 2 values of ``h``. For example ``h`` =
+0x1234 has bucket 164 and signature 124, and ``h`` = 0x0100 has bucket 8
+and signature 4.
+
+Each bucket has a head in flops, holding valid and the first slot, 12 bits,
+so 6,144 flops for the two classes. Each class also has a dead-list head of
+12 bits. Carnelian-IRU floorplan, clocking and power derives the bucket count
+from the area and scan budgets in its section Chain heads. Each class has
+one read port and one write port on its heads. A read takes a whole cycle
+from a registered bucket to a registered head, since the select of one of
+256 heads fills that cycle. The heads, the dead lists and the words are
+changed only by the link engine, one operation at a time.
+
+The chip enable, write enable, address and write data of each reverse-map
+macro come from registers placed beside the macro, loaded a cycle ahead.
+The one exception is the read that a walk issues from the word that it has
+just read. Its address and chip enable pass from the read data through the
+way select, the select of the walk's class and a two-way select beside each
+macro, because a chain is followed one link at a time, and a register in
+that loop would make every step take two cycles. Every other path into a
+macro is one register and at most one select. In release 1.0 every macro
+input was selected in the engine from all of its sources, and the worst
+setup path of the block ran from the engine's state through 15 levels to a
+macro address, at +20.75 ps at SS. A macro takes one access a cycle, and a
+walk's read takes it ahead of any write.
 
 Link engine
 ^^^^^^^^^^^
+
+The engine runs three kinds of operation, one at a time and each whole: the
+link job of an install, the walk of an invalidation and, after each walk,
+the drain of the slots that the walk killed.
 
 The array write of an install queues a link job of the slot, its two
 buckets and its two signatures, in the order of the array writes. An
 install that is dropped in its write cycle (stale, or matching the
 broadcast of that cycle) writes nothing and queues no job. The queue holds
-4 jobs, and an install is accepted only while the queue has room for it and
-for every install already accepted and not dropped. A walk takes no place in
-the queue. At its broadcast it records how many jobs are queued, those of
+8 jobs, and an install is accepted only while the queue has room for it and
+for every install already accepted and not dropped. A walk takes no place
+in the queue. At its broadcast it records how many jobs are queued, those of
 installs written in the broadcast cycle included, and starts when they have
-finished. Jobs queued later wait until the walk has read its last word. Commands run in
-order, so at most one walk is pending. Jobs and walks therefore see the
-chains as a single sequence of whole operations.
+finished. The drain of a walk follows the walk at once, and jobs queued
+later wait until the drain has ended. Commands run in order, so at most one
+walk is pending. The command stream does not wait for a drain, since an
+invalidation is complete once its last kill is written, but the next walk
+does, because it waits for every job queued before its broadcast. Jobs,
+walks and drains therefore see the chains as a single sequence of whole
+operations, and every dead list is empty when a walk starts.
 
 A job first reads the slot's own word. If it is linked, the job unlinks the
 slot from both of its chains. In each class the previous slot's next field
@@ -499,90 +567,294 @@ previous field takes the slot, the slot's next field takes the old head, and
 the head takes the slot. The head used is the one left after the unlink, so
 that a slot reinstalled into its own bucket is not linked to itself. Last,
 the slot's word is written with linked 1, first 1 in both classes, the two
-buckets and the two signatures.
+buckets and the two signatures. A slot that a walk killed has been drained
+before its job runs, so its word is free and the job only links it.
 
 These are up to six field updates on up to six other slots. Updates of one
 slot are merged and applied by one read and one write of its word, whole
-with new parity, since the macros have no write mask. Reads and writes go to
-all 8 macros in parallel, one access per macro a cycle, so a job with its
-neighbours in different ways takes 5 cycles from its read to its last
-write. Neighbours fall in the same way often, and a job takes about 8
-cycles on average (an estimate, from random ways), against one install
-about every 10 cycles under misses.
+with new parity, since the macros have no write mask. A word is read,
+merged and checked as it leaves its macro, loaded into the write register
+beside the macro and written two cycles after its read, so that a second
+word of the same macro can be read in the cycle between. The registers at
+the macro inputs add two cycles to a job, from its own read to the reads of
+its neighbours. To keep them out of the engine's time, the own word of the
+next job is read early, in a cycle in which its macro is free, and a write
+of that slot by the running job replaces the early copy. Every other word
+of the next job is read after the running job's last write.
 
 Every word that a job reads is checked for parity and against its role,
 with the job's earlier updates to the same word merged first. The previous
 slot's next field and the next slot's previous field must name the job's
 slot, an old head must be first in its bucket, and when the job's slot is
 first in a class, the head of its old bucket must name it. Every neighbour
-must also be linked and must not be the job's slot, and no field of a word
-may take two updates in one job, except the next slot's previous field when
-the slot is reinstalled first into its own bucket. In that case the unlink
-and the link cancel, the head is left as it is, and the next slot's word is
-read, checked and written back unchanged.
+must also be linked, must not be on a dead list and must not be the job's
+slot, and no field of a word may take two updates in one job, except the
+next slot's previous field when the slot is reinstalled first into its own
+bucket. In that case the unlink and the link cancel, the head is left as it
+is, and the next slot's word is read, checked and written back unchanged.
 
-A kill leaves the slot linked. A killed slot stays in its chains until it is
-reused, when its job unlinks it like any other victim. Chains therefore hold
-every slot that was installed since the last clear, valid or not, and
-never a link to a slot that was reused. At 2,048 linked slots a chain holds
-16 on average. Under misses the cache turns over in about 2,048 installs,
-about 20,000 cycles. A key that is invalidated and refetched again and
-again within that time leaves its killed slots in its buckets, and each
-later walk of those buckets visits them. A host entry of 4 entries
-invalidated every 1,000 cycles, for example, reaches walks of about 65
-steps.
+.. list-table:: Engine time of each operation, from the cycle in which its addresses are loaded to its last write, with the slots' ways at random
+   :header-rows: 1
+
+   * - operation
+     - accesses
+     - mean
+     - most
+   * - install job, victim linked
+     - own word written, up to 4 neighbours and 2 old heads read and written
+     - 5.8 cycles
+     - 14 cycles
+   * - install job, victim free
+     - own word written, 2 old heads read and written
+     - 4.4 cycles
+     - 6 cycles
+   * - drain of one slot
+     - own word written, up to 2 neighbours in the other class read and
+       written
+     - 4.3 cycles
+     - 6 cycles
+   * - walk of a chain of L slots
+     - L reads, at most one write for each slot visited
+     - L plus about 2%
+     - 2L cycles
+
+The most is reached when every word of the operation lies in one macro. An
+operation that starts on an idle engine takes 2 cycles more for its own
+read. Release 1.0 read each neighbour from the raw word and took at least 5
+cycles for a job, against 4 here.
 
 Chain walk
 ^^^^^^^^^^
 
-An invalidation of a guest page, host entry or second-stage page reads the
-head of its bucket in its turn and walks the chain, one reverse-map read a
-cycle. Each visited slot whose signature in the class equals the
-invalidation's is killed, at most one kill a cycle. The next read is issued
-from the raw next field of the word that has just been read, and its result
-is discarded a cycle later if the word's parity fails or its previous field
-does not name the slot that the walk came from (first 1 with the bucket, for
-the first slot). The walk ends at a slot with next valid 0.
+An invalidation of a guest page, host entry or second-stage page walks the
+chain of its bucket in its class. From its broadcast until the walk starts,
+the head of that bucket is read into a register in every cycle in which no
+job uses the class's head port, and the walk starts only after a cycle in
+which that read saw no head of the class written. In its first cycle the
+walk loads the head's slot into the address register of its macro, and
+from the next cycle it reads one word a cycle. Its first read is therefore
+in the same cycle as in release 1.0, and an invalidation takes at most 9
+cycles besides its walk (12 for a second-stage page, for its drop), from
+its acceptance to the acceptance of a wait behind it on a quiet engine.
+
+The next read is issued from the raw next field of the word that has just
+been read, and is discarded a cycle later if that word's parity fails or its
+previous field does not name the slot that the walk came from (first 1 with
+the bucket, for the first slot). The walk ends at a slot with next valid 0,
+and takes at most 2,048 steps.
+
+Each visited slot is decided in the cycle after its read. It is killed when
+its signature in the class equals the invalidation's, unless an install has
+written the slot since the broadcast, which the walk sees as a job of the
+slot that is queued or being queued in that cycle. Such a slot's word still
+names its earlier key, while its tags hold an entry written after the
+broadcast, which is fresh for this invalidation. The walk treats it as a
+kept slot, and its job later moves it to its new chains.
+
+The walk takes each killed slot out of its chain. It holds the last kept
+slot with its word as read, or the bucket before the first kept slot. When
+the next kept slot is found after one or more kills, the last kept slot's
+next field takes it, and its previous field takes the last kept slot (first
+1 and the bucket, with the head written, when there is none). When the
+chain ends after kills, the last kept slot's next valid becomes 0, or the
+head is cleared. A kept slot whose fields change is written once, when the
+walk has decided its successor among the kept slots or has ended. Each
+killed slot's word is written with first 1 and previous 0x100 in the class,
+its next field takes the class's dead-list head, and the dead-list head
+takes the slot. Its fields in the other class stay as they are for the
+drain.
+
+Every write of a walk is made from a word that passed its parity and role
+checks. It waits in the write register beside its macro until a cycle in
+which the walk reads another macro. When a write finds that register still
+full, the walk issues no read in that cycle, and every waiting write is
+made in it. A walk makes at most one write for each slot that it visits, so
+a chain of L slots takes at most 2L cycles of walk and, with the ways at
+random, about 2% more than L (section Expected walks).
 
 Kills from the pipeline (tag and entry parity) take cycle 0 ahead of the
 walk's, and never wait. The walk's kills wait in a queue of 4, and the walk
-issues a read only while the queue has room for the kill of that read and of
-the read already in flight, so it loses one cycle for each parity kill and
-none otherwise. A wait counts a queued kill as unwritten.
+issues a read only while the queue has room for the kill of that read and
+of the read already in flight, so it loses one cycle for each parity kill
+and none otherwise. A kill leaves the queue without effect when an install
+writes its slot after the walk has read that slot's word, and the lookup
+likewise drops from a kill in cycle 0 the way that the install in cycle 1
+writes. No kill of a walk therefore reaches an entry written after its
+broadcast. A wait counts a queued kill as unwritten.
 
-A walk kills an entry not built from its key when that entry's bucket and
-signature both match, and when an install written after the broadcast took
-a slot that the walk has yet to visit, since that install's job waits behind
-the walk and the slot's word still names its earlier key. Both entries are
-refetched. With 16 slots in a chain and a 7-bit signature
-that is 15/128, about 0.12 extra kills for each invalidation (more where
-killed slots have piled up), about one
-refetch in eight invalidations. Killing every slot of the chain instead
-would cost about 15 refetches, or 150 cycles of miss throughput, for every
-invalidation. A walk takes the chain's length in cycles, plus 3 cycles from
-its turn to its first kill, so its cycles for each kill are the chain's
-length over the entries of the key in it.
+A walk kills an entry that is not built from its key only when that entry's
+bucket and signature both match the key's. A host entry shares its bucket
+with about 8 other slots, each matching the signature with a chance of
+1/128, so about 0.06 extra kills come with each host invalidation, one
+refetch in sixteen. Killing every slot of the chain instead would cost about
+8 refetches, or 80 cycles of miss throughput, for every invalidation.
+
+Drain
+^^^^^
+
+The drain empties the dead list of the walk's class from its head. For each
+slot it reads the word and checks that the slot is linked and on the dead
+list of the class. It then unlinks the slot from its chain in the other
+class as a job unlinks its victim, with the same role checks, writes the
+word free, and moves the dead-list head to the slot's next field in the
+class. The drain of K slots takes about 4.3 K cycles of the engine.
+
+A slot that a walk kills is therefore out of the walked chain once the walk
+has passed it, and out of its other chain when the drain ends, before any
+later job or walk runs. A slot is linked again only by the job of the
+install that reuses it, which finds its word free. Between that install's
+array write and its job the slot stays in the chains of its earlier key,
+and every walk treats it as kept. No chain links a slot that was killed and
+reused.
+
+Slots killed in other ways stay linked until they are reused, and are
+unlinked then by the reusing job as its victim. These are the kills of the
+pipeline after a tag or entry parity error and the tag sweeps of a domain
+slot or host table configuration. A walk that visits such a slot decides it
+like any other. After a host table configuration every slot is of this
+kind, and walks visit killed slots, as in release 1.0, until the cache has
+turned over (about 2,048 installs).
 
 Flush
 ^^^^^
 
-A parity error in a word read by a job or a walk, a word that fails its
-role check, or a walk longer than 2,048 steps means that the chains can no
-longer be trusted. The engine then flushes. It reports the
-first bad slot once, discards the jobs queued when it starts, clears every
-head and writes every reverse-map word empty, all 8 macros a row a cycle,
-while a tag sweep kills every shadow way through the array port. The
-discarded jobs' slots were written before the tag sweep started, so the
-sweep kills them. Jobs queued during the flush run after it, on empty
-words. The tag sweep takes cycle 0 one set a cycle, behind the clear
-sweep and the pipeline's parity kills, which have nowhere to wait, and
-ahead of the engine's kills, installs, other sweeps, replays and the FIFO.
-A failed role check or the step limit is reported like a parity error, as a
-reverse-map parity report of the slot last read. The flush ends only when
-its report has left the engine, so a second flush cannot overwrite it. The invalidation whose walk or earlier job met
-the error is complete when the flush is, since every shadow entry has been
+A parity error in a word read by a job, a walk or a drain, a word that
+fails its role check, or a walk longer than 2,048 steps means that the
+chains can no longer be trusted. The engine then flushes. It reports the
+first bad slot once, discards the jobs queued when it starts and the writes
+waiting beside the macros, clears every head and both dead lists, and writes
+every reverse-map word free, all 8 macros a row a cycle, while a tag sweep
+kills every shadow way through the array port. No word is written from a
+read whose check failed. The discarded jobs' slots were written before the
+tag sweep started, so the sweep kills them. Jobs queued during the flush run
+after it, on free words. The tag sweep takes cycle 0 one set a cycle, behind
+the clear sweep and the pipeline's parity kills, which have nowhere to wait,
+and ahead of the engine's kills, installs, other sweeps, replays and the
+FIFO. A failed role check or the step limit is reported like a parity
+error, as a reverse-map parity report of the slot last read. The flush ends
+only when its report has left the engine, so a second flush cannot
+overwrite it. The flush completes the invalidation whose walk met the
+error and the walk pending when it starts, since every shadow entry has been
 killed. Apart from the clear sweep after reset, a flush is the only sweep of
 the reverse map, and follows only an error.
+
+Expected walks
+^^^^^^^^^^^^^^
+
+The figures below are derived for the ``steady`` run of the testbench,
+which the testbench's description sets out. After its fill the shadow cache
+holds 2,048 valid entries, the last 8 of the 16 installs of every set. They
+belong to 128 pages of 16 entries (8 domains of 16 pages) and to 2,048 host
+entries of one entry each. Each figure is the mean over every valid entry
+taken in turn as the one whose key is invalidated, on a quiet engine,
+without parity kills, with the ways of the slots at random. The walk is
+taken as one read a cycle with the write rule above. The same count with
+release 1.0's 128 buckets reproduces its measured figures to within about
+10%. The 48 timed invalidations of the run draw 16 keys of each class, so
+their figures scatter about these means.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0, measured (release-b)
+     - 1.0, derived
+     - this design, derived
+   * - slots walked a chain, all classes
+     - 30.1
+     - 29.5
+     - 16.2
+   * - slots walked, guest page, host entry, second-stage page
+     -
+     - 36.0, 16.6, 36.0
+     - 20.0, 8.7, 20.0
+   * - kills an invalidation, same order
+     -
+     - 16, 1.10, 16
+     - 16, 1.04, 16
+   * - walk cycles a kill, all classes
+     -
+     - 2.68
+     - 1.50
+   * - walk cycles a kill, same order
+     -
+     - 2.25, 15.07, 2.25
+     - 1.27, 8.36, 1.28
+   * - all cycles a kill, all classes
+     - 3.96
+     - 3.58
+     - 2.41
+   * - all cycles a kill, same order
+     - 3.05, 20.94, 3.53
+     - 2.81, 23.24, 3.00
+     - 1.84, 16.99, 2.03
+   * - extra kills an invalidation
+     - 0.042
+     - 0.034
+     - 0.014
+
+The page chains shrink because the 128 pages take 112 of the 256 buckets,
+where they took 64 of 128, and the host chains because 2,048 host entries
+spread over twice the buckets. An invalidation of a host entry kills one
+entry or two, so its 9 cycles besides the walk still make most of its
+cycles a kill. For keys without the run's structure a chain holds its own
+entries and about 8 slots of other keys (2,048 over 256), 24 slots for a
+page of 16 entries and 9 for a host entry of one.
+
+During the fill four keys of one host entry are invalidated and missed
+again every 1,000 cycles. Under release 1.0 their killed slots stayed in
+the host bucket, and walks grew to about 65 steps (review case C15). Here
+each walk visits the 4 entries of the key and the N valid entries of other
+keys in the bucket at its broadcast. The host entry that the run takes with
+this hash is ``h`` = 0x0800 (the first from 0x0800 that shares its bucket
+and signature with no key of the fill), in bucket 64, where N grows from 1
+to 8 over the fill and ends at 7, so no such walk visits more than 12
+slots. On a quiet engine such an invalidation takes at most
+9 + 2(4 + N) cycles. Under the fill's misses it may also wait for up to 8
+queued jobs of at most 14 cycles each.
+
+Under misses alone, at one install every 10.8 cycles (the ``workload``
+run), jobs hold the engine for 54% of the cycles, installs find room in the
+queue as in release 1.0, and the miss occupancy of 638.38 does not change.
+A page invalidation of 16 entries in a chain of 20 holds the engine for
+about 20 cycles of walk and 70 of drain, in which at most 8 installs arrive
+at that rate, and the queue of 8 takes them. The engine's remaining 46%
+sustains a page invalidation of 16 entries every 200 cycles, or a host
+invalidation every 30. In the ``steady`` fill the churned invalidations take
+about 30 cycles of walk and drain in every 1,000, 3% of the engine.
+
+The ``steady`` run prints the figures below, and fails when a timed
+invalidation takes more than 9 + 2L cycles (12 + 2L for a second-stage
+page), L being the valid entries of its bucket in its class, when the walk cycles of all its timed
+invalidations together exceed their slots by more than 5%, or when a churned
+invalidation takes more than 9 + 2(4 + N) + 8 x 14 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derived
+     - meaning
+   * - ``inval_walk_cycles_per_kill``
+     - 1.50
+     - walk cycles over kills of the timed invalidations, the walk cycles
+       of each being its cycles less 9 (12 for a second-stage page)
+   * - ``inval_page_walk_cycles_per_kill``
+     - 1.27
+     - the same for guest pages
+   * - ``inval_host_walk_cycles_per_kill``
+     - 8.36
+     - the same for host entries
+   * - ``inval_s2_walk_cycles_per_kill``
+     - 1.28
+     - the same for second-stage pages
+   * - ``inval_chain_slots``
+     - 16.2
+     - mean valid entries of the bucket of a timed invalidation in its
+       class, the slots that its walk visits
+   * - ``churn_walk_slots``
+     - at most 12
+     - most slots that a churned invalidation walks, 4 + N
 
 Wait descriptors
 ~~~~~~~~~~~~~~~~
@@ -609,8 +881,8 @@ report, and a sweep reports only the lowest bad way of a set.
 
 An injection packet arms the named array. Its next write stores the word
 with the parity bit inverted and disarms it. In the reverse map that is the
-next word that a link job writes for its own slot; the flush and the clear
-sweep never take it.
+next word that an install's link job writes for its own slot. Walks, drains,
+the flush and the clear sweep never take it.
 
 Protocol models
 ---------------
@@ -653,6 +925,13 @@ in the broadcast cycle ahead of the walk, the install's same-cycle compare
 decides nothing at the model's size. With that job behind the walk, the
 compare is what keeps an install of old data written in that cycle out of
 the shadow cache, and both orders pass.
+
+Both models describe the reverse map of release 1.0, in which a killed
+slot stayed linked until it was reused and a walk killed the entry of an
+install written after its broadcast. The splice of killed slots, the dead
+lists and the drain, the walk's treatment of a slot whose job is queued, and
+the dropping of a queued kill by an install of its slot are not yet in the
+pipeline model, which must take them before the engine's RTL follows them.
 
 Each rule that the models guard was also removed once, and a check then
 failed: the second-stage port hold, keys written when first obtained, the
