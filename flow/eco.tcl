@@ -3,16 +3,19 @@ source flow/$::env(DESIGN)/settings.tcl
 source flow/$::env(DESIGN)/routing.tcl
 
 read_db $::env(RESULTS)/5_2_route.odb
+
+# Hold is repaired once more on the extracted wires, because the global routes under-estimate the short
+# wires into the SRAM data pins, where the macros ask 50 ps of hold. Extraction reaches the timer only
+# through a SPEF file, and it is read ahead of the constraints, whose port delays follow the tree's arrival.
+source $kit_rc
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $::env(RESULTS)/5_2_route.spef
+read_spef $::env(RESULTS)/5_2_route.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $kit_rc
 set_routing_layers -signal [join $kit_signal_layers -] -clock [join $kit_clock_layers -]
 set block [ord::get_db_block]
-
-# Hold is repaired once more on extracted wires, because the global routes under-estimate the short
-# wires into the SRAM data pins, where the macros ask 50 ps of hold.
-extract_parasitics -ext_model_file $kit_rcx_rules
 set hold_before [worst_slack -min]
 set setup_before [worst_slack -max]
 
@@ -24,7 +27,8 @@ remove_fillers
 global_route -start_incremental
 set_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 unset_dont_use $cells_hold
-repair_timing -hold -hold_margin $margin_hold -setup_margin 0
+if {![info exists router_hold_options]} { set router_hold_options {} }
+repair_timing -hold -hold_margin $margin_hold -setup_margin 0 {*}$router_hold_options
 unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 set_dont_use $cells_dont_use
 
@@ -88,7 +92,9 @@ set physical_only [get_lib_cells -quiet [lmap cell [concat $cells_fill $kit_tap_
 write_verilog -remove_cells $physical_only $::env(RESULTS)/6_final.v
 
 extract_parasitics -ext_model_file $kit_rcx_rules
-puts [format "eco: hold %.1f ps before, %.1f ps after; setup %.1f ps before, %.1f ps after" \
+write_spef $::env(RESULTS)/6_final.spef
+read_spef $::env(RESULTS)/6_final.spef
+puts [format "eco: hold %.1f ps before, %.1f ps after; setup %.1f ps before, %.1f ps after, on extracted wires" \
     $hold_before [worst_slack -min] $setup_before [worst_slack -max]]
 source flow/report.tcl
 source flow/clock_report.tcl

@@ -24,10 +24,18 @@ write_db $::env(RESULTS)/5_2_route.odb
 write_def $::env(RESULTS)/5_2_route.def
 
 # Extraction refuses a layout with opens or shorts; the stage still reports, on the global routes.
+# Its result reaches the timer only through a SPEF file.
 if {[catch {extract_parasitics -ext_model_file $kit_rcx_rules} message]} {
     puts "WARNING extraction failed, timing below is on global-route estimates: $message"
     estimate_parasitics -global_routing
+} else {
+    write_spef $::env(RESULTS)/5_2_route.spef
+    read_spef $::env(RESULTS)/5_2_route.spef
 }
+
+# the port delays follow the tree's arrival on these wires
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 source flow/report.tcl
 source flow/clock_report.tcl
 source flow/ir.tcl
