@@ -2,3 +2,7 @@
 
 # high effort took placed setup on iru from -124 ps to -63 ps for the same time
 set_effort high
+
+# Hold repair by default also pads ends that meet its margin narrowly. On the extracted wires of release
+# 1.0's routed layout that took 3,186 buffers where 8 ends missed the margin, so the ECO mends only misses.
+set router_hold_options {-hold_missed_only}
