@@ -4,14 +4,21 @@
 #
 # Run with make -j: the source checks run beside the flow, and the early sign-off and the placed-design checks
 # start once placement is written, while the clock tree and routing go on. Each stage is built once.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+# The source checks run as three sign-off runs side by side, each in its own folder, since the mutants alone
+# take as long as the flow.
+CI_SIGNOFF_GROUPS ?= lock,design bench,coverage mutants
 CI_FLOW_STAGE ?= eco
 
 .PHONY: ci ci-signoff ci-flow ci-equiv ci-early ci-layout-checks ci-place-checks ci-route-checks
 ci: ci-signoff ci-flow ci-equiv ci-early ci-layout-checks
 
-ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/ci
+comma := ,
+ci_signoff_targets := $(addprefix ci-signoff-,$(subst $(comma),-,$(CI_SIGNOFF_GROUPS)))
+ci-signoff: $(ci_signoff_targets)
+
+.PHONY: $(ci_signoff_targets)
+$(ci_signoff_targets): ci-signoff-%:
+	signoff run signoff/$(DESIGN).toml --only $(subst -,$(comma),$*) --out build/signoff/ci-$*
 
 ci-flow: $(CI_FLOW_STAGE)
 

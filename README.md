@@ -108,10 +108,13 @@ in tools/README.rst. `build/` may be a link to a scratch folder.
 | `make signoff` | the whole sign-off run, then the scan shift and four-state reset simulations and the layout figures (RC fit, correlation, SLVT share, starting utilization, clock-path slew) |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make rc-fit`, `make layer-rc-round` | the layer RC table against a fresh fit on the final layout, and one round of its fixed point |
-| `make -j4 ci` | the landing checks, the source checks beside the flow; `.ci/run` calls it |
+| `make -j6 ci` | the landing checks, the source checks beside the flow; `.ci/run` calls it |
 
-The test command is `make -j4 --output-sync=target ci THREADS=8`. It runs `signoff run signoff/iru.toml
---only lock,design,bench,coverage,mutants`, the flow at full size through
+The test command is `make -j6 --output-sync=target ci THREADS=8`, which
+`.ci/run` calls in a fresh, empty build folder of its own (a checkout that
+already has build/ keeps it, and CI then runs on a copy of the committed
+tree). It runs `signoff run signoff/iru.toml --only` on lock and design, on
+bench and coverage, and on mutants, as three runs side by side, the flow at full size through
 detailed routing and the ECO, equivalence of the final netlist with the
 RTL, `signoff run --early` on the placed DEF, and the project's own layout
 checks: the floorplan and scan targets, the flow gate at placement and on
