@@ -554,7 +554,7 @@ finished. The drain of a walk follows the walk at once, and jobs queued
 later wait until the drain has ended. Commands run in order, so at most one
 walk is pending. The command stream does not wait for a drain, since an
 invalidation is complete once its last kill is written, but the next walk
-does, because it waits for every job queued before its broadcast. Jobs,
+starts only after the drain and the jobs queued before its broadcast. Jobs,
 walks and drains therefore see the chains as a single sequence of whole
 operations, and every dead list is empty when a walk starts.
 
@@ -578,17 +578,18 @@ beside the macro and written two cycles after its read, so that a second
 word of the same macro can be read in the cycle between. The registers at
 the macro inputs add two cycles to a job, from its own read to the reads of
 its neighbours. To keep them out of the engine's time, the own word of the
-next job is read early, in a cycle in which its macro is free, and a write
-of that slot by the running job replaces the early copy. Every other word
-of the next job is read after the running job's last write.
+job or drain step that runs next is read early, during the operation just
+before it, in a cycle in which its macro is free, and a write of that slot
+by that operation replaces the early copy. Every other word of the next job
+or step is read after that operation's last write.
 
 Every word that a job reads is checked for parity and against its role,
 with the job's earlier updates to the same word merged first. The previous
 slot's next field and the next slot's previous field must name the job's
 slot, an old head must be first in its bucket, and when the job's slot is
 first in a class, the head of its old bucket must name it. Every neighbour
-must also be linked, must not be on a dead list and must not be the job's
-slot, and no field of a word may take two updates in one job, except the
+must also be linked, with chain fields rather than a dead-list mark in the
+class of its update, and must not be the job's slot, and no field of a word may take two updates in one job, except the
 next slot's previous field when the slot is reinstalled first into its own
 bucket. In that case the unlink and the link cancel, the head is left as it
 is, and the next slot's word is read, checked and written back unchanged.
@@ -629,8 +630,9 @@ Chain walk
 An invalidation of a guest page, host entry or second-stage page walks the
 chain of its bucket in its class. From its broadcast until the walk starts,
 the head of that bucket is read into a register in every cycle in which no
-job uses the class's head port, and the walk starts only after a cycle in
-which that read saw no head of the class written. In its first cycle the
+job uses the class's head port. The walk starts once the operations ahead
+of it have ended and the register holds a read made after their last head
+write. In its first cycle the
 walk loads the head's slot into the address register of its macro, and
 from the next cycle it reads one word a cycle. Its first read is therefore
 in the same cycle as in release 1.0, and an invalidation takes at most 9
@@ -692,12 +694,15 @@ refetch in sixteen. Killing every slot of the chain instead would cost about
 Drain
 ^^^^^
 
-The drain empties the dead list of the walk's class from its head. For each
-slot it reads the word and checks that the slot is linked and on the dead
-list of the class. It then unlinks the slot from its chain in the other
-class as a job unlinks its victim, with the same role checks, writes the
-word free, and moves the dead-list head to the slot's next field in the
-class. The drain of K slots takes about 4.3 K cycles of the engine.
+The drain empties the dead list of the walk's class from its head, one slot
+a step. For each slot it reads the word and checks that the slot is linked
+and on the dead list of the class. It then unlinks the slot from its chain
+in the other class as a job unlinks its victim, with the same role checks,
+writes the word free, and moves the dead-list head to the slot's next field
+in the class. A neighbour in the other class may itself wait on the dead
+list, as when two killed entries of one key lie next to each other in both
+chains. Its word then keeps its dead-list fields, and its own step reads
+the word as the earlier step left it. The drain of K slots takes about 4.3 K cycles of the engine.
 
 A slot that a walk kills is therefore out of the walked chain once the walk
 has passed it, and out of its other chain when the drain ends, before any
@@ -811,7 +816,8 @@ and signature with no key of the fill), in bucket 64, where N grows from 1
 to 8 over the fill and ends at 7, so no such walk visits more than 12
 slots. On a quiet engine such an invalidation takes at most
 9 + 2(4 + N) cycles. Under the fill's misses it may also wait for up to 8
-queued jobs of at most 14 cycles each.
+queued jobs of at most 14 cycles each, and 2 cycles for the first job's own
+read.
 
 Under misses alone, at one install every 10.8 cycles (the ``workload``
 run), jobs hold the engine for 54% of the cycles, installs find room in the
@@ -823,11 +829,12 @@ sustains a page invalidation of 16 entries every 200 cycles, or a host
 invalidation every 30. In the ``steady`` fill the churned invalidations take
 about 30 cycles of walk and drain in every 1,000, 3% of the engine.
 
-The ``steady`` run prints the figures below, and fails when a timed
+The ``steady`` run prints the figures below. It fails when a timed
 invalidation takes more than 9 + 2L cycles (12 + 2L for a second-stage
-page), L being the valid entries of its bucket in its class, when the walk cycles of all its timed
-invalidations together exceed their slots by more than 5%, or when a churned
-invalidation takes more than 9 + 2(4 + N) + 8 x 14 cycles.
+page), L being the entries of its bucket in its class that are valid at its
+broadcast, when the walk cycles of all the timed invalidations together
+exceed their slots by more than 5%, or when a churned invalidation takes
+more than 9 + 2(4 + N) + 114 cycles.
 
 .. list-table::
    :header-rows: 1
