@@ -589,9 +589,9 @@ slot's next field and the next slot's previous field must name the job's
 slot, an old head must be first in its bucket, and when the job's slot is
 first in a class, the head of its old bucket must name it. Every neighbour
 must also be linked, with chain fields rather than a dead-list mark in the
-class of its update, and must not be the job's slot, and no field of a word may take two updates in one job, except the
-next slot's previous field when the slot is reinstalled first into its own
-bucket. In that case the unlink and the link cancel, the head is left as it
+class of its update, and must not be the job's slot. No field of a word may
+take two updates in one job, except the next slot's previous field when the
+slot is reinstalled first into its own bucket. In that case the unlink and the link cancel, the head is left as it
 is, and the next slot's word is read, checked and written back unchanged.
 
 .. list-table:: Engine time of each operation, from the cycle in which its addresses are loaded to its last write, with the slots' ways at random
