@@ -583,16 +583,17 @@ before it, in a cycle in which its macro is free, and a write of that slot
 by that operation replaces the early copy. Every other word of the next job
 or step is read after that operation's last write.
 
-Every word that a job reads is checked for parity and against its role,
-with the job's earlier updates to the same word merged first. The previous
-slot's next field and the next slot's previous field must name the job's
-slot, an old head must be first in its bucket, and when the job's slot is
-first in a class, the head of its old bucket must name it. Every neighbour
-must also be linked, with chain fields rather than a dead-list mark in the
-class of its update, and must not be the job's slot. No field of a word may
-take two updates in one job, except the next slot's previous field when the
-slot is reinstalled first into its own bucket. In that case the unlink and the link cancel, the head is left as it
-is, and the next slot's word is read, checked and written back unchanged.
+Every word that a job reads is checked for parity and against its role, with
+the job's earlier updates to the same word merged first. The previous slot's
+next field and the next slot's previous field must name the job's slot, an
+old head must be first in its bucket, and when the job's slot is first in a
+class, the head of its old bucket must name it. Every neighbour must also be
+linked, with chain fields rather than a dead-list mark in the class of its
+update, and must not be the job's slot. No field of a word may take two
+updates in one job, except the next slot's previous field when the slot is
+reinstalled first into its own bucket. In that case the unlink and the link
+cancel, the head is left as it is, and the next slot's word is read, checked
+and written back unchanged.
 
 .. list-table:: Engine time of each operation, from the cycle in which its addresses are loaded to its last write, with the slots' ways at random
    :header-rows: 1
@@ -701,8 +702,9 @@ in the other class as a job unlinks its victim, with the same role checks,
 writes the word free, and moves the dead-list head to the slot's next field
 in the class. A neighbour in the other class may itself wait on the dead
 list, as when two killed entries of one key lie next to each other in both
-chains. Its word then keeps its dead-list fields, and its own step reads
-the word as the earlier step left it. The drain of K slots takes about 4.3 K cycles of the engine.
+chains. Its word then keeps its dead-list fields, and its own step reads the
+word as the earlier step left it. The drain of K slots takes about 4.3 K
+cycles of the engine.
 
 A slot that a walk kills is therefore out of the walked chain once the walk
 has passed it, and out of its other chain when the drain ends, before any
