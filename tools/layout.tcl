@@ -6,3 +6,8 @@ set_effort high
 # Hold repair by default also pads ends that meet its margin narrowly. On the extracted wires of release
 # 1.0's routed layout that took 3,186 buffers where 8 ends missed the margin, so the ECO mends only misses.
 set router_hold_options {-hold_missed_only}
+
+# laypnr slows a gate where several inputs switch together (set_joint_inputs 1, its default), which
+# sign-off's timer does not: on the release layout it read clock-gate enables up to 56 ps and register
+# and SRAM inputs up to 42 ps worse than sign-off on the same extraction. Each input is timed alone, as there.
+set_joint_inputs 0
