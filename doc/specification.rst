@@ -54,8 +54,16 @@ Units
    * - ``iru_sram_*``, ``iru_clock_gate``, ``iru_sync``
      - wrappers of the macros, the clock-gating cell and synchronizers
 
-``WALK_ENTRIES`` is the sizing parameter, 16 to 96, with 64 planned. The
-value used is the one that brings the synthesized cell count nearest 85,000.
+``WALK_ENTRIES`` is the sizing parameter, 16 to 96, with 64 planned. It is
+59. A walk holds its entry for the miss occupancy (638.38 cycles in release
+1.0) whatever the number of entries, so misses complete one every 638.38 /
+``WALK_ENTRIES`` cycles, 10.82 at 59, and the miss goal (walk entries times
+that interval at most 640) was set for one about every 10 cycles. The value
+is therefore never lowered to save cells. It was taken at the RTL freeze as
+the one nearest the planned 85,000 cells (84,545), and the cells added since
+are paid in the count, which the third reverse map brings to about 96,200
+(Carnelian-IRU floorplan, clocking and power, section Chain heads), within
+the limit of 113,000. Only a count above that limit would lower it.
 
 Clocks and modes
 ----------------
@@ -458,7 +466,7 @@ runs any later job or walk.
    * - 32
      - host chain, first
    * - 43:33
-     - host chain, previous slot, or when first the bucket in bits 40:33, or
+     - host chain, previous slot, or when first the bucket in bits 39:33, or
        0x100 for a slot on the host dead list
    * - 44
      - host chain, next valid
@@ -478,8 +486,8 @@ runs any later job or walk.
      - host fields
    * - free
      - 0
-     - unused
-     - unused
+     - 0
+     - 0
    * - in its chains
      - 1
      - in the chain of its page bucket
@@ -493,33 +501,40 @@ runs any later job or walk.
      - in the chain of its page bucket
      - first 1, previous 0x100, next on the host dead list
 
-The clear sweep, the flush and the drain write words free, and nothing else
-does.
+A free word is zero but for its parity bit, which is 1. The clear sweep,
+the flush and the drain write words free, and nothing else does.
 
-Each class has 256 buckets. A key is split into 8-bit groups ``g0``, ``g1``
-and so on from bit 0, five for a page key of 36 bits and two for a host
-entry ``h`` of 16 bits, the top group padded with zeros. The bucket is the
-XOR of the products ``gi * x^(3i)`` in GF(2^8) modulo
-``x^8 + x^6 + x^3 + x^2 + 1``. The signature splits the key into 7-bit
-groups and is the XOR of the products ``gi * x^i`` in GF(2^7) modulo
+The page class has 256 buckets and the host class 128. A key is split into
+8-bit groups ``g0``, ``g1`` and so on from bit 0, five for a page key of 36
+bits and two for a host entry ``h`` of 16 bits, the top group padded with
+zeros. The hash is the XOR of the products ``gi * x^(3i)`` in GF(2^8)
+modulo ``x^8 + x^6 + x^3 + x^2 + 1``. A page key's bucket is the whole hash,
+and a host entry's bucket is its bits 6:0. The signature splits the key into
+7-bit groups and is the XOR of the products ``gi * x^i`` in GF(2^7) modulo
 ``x^7 + x + 1``, so ``g0`` enters as it is and ``g1`` is multiplied by
 ``x``. A rotation in place of the product would keep each group's parity,
-so that the signature would repeat part of the bucket. With the weights
-``x^i`` or ``x^(2i)`` in the bucket, no primitive polynomial of degree 8
-makes the bucket and the signature independent over host entries, and each
-of their pairs is shared by 4 values of ``h``. With ``x^(3i)`` nine of the
-sixteen do, and the lowest of them is used. Each pair of bucket and
-signature is then shared by exactly 2 values of ``h``. For example ``h`` =
-0x1234 has bucket 164 and signature 124, and ``h`` = 0x0100 has bucket 8
-and signature 4.
+so that the signature would repeat part of the bucket.
+
+The weights ``x^(3i)`` make the 8-bit hash and the signature independent
+over host entries. With the weights ``x^i``, each pair of hash and signature
+is shared by 4 values of ``h`` for every primitive polynomial of degree 8.
+With ``x^(2i)`` it is shared by 32, or by 64 for ``x^8 + x^7 + x^2 + x +
+1``. With ``x^(3i)``, nine of the sixteen polynomials give exactly 2, and
+the lowest of them is used. The two values are ``h`` and ``h`` XOR 0x31C5.
+Since the host class drops bit 7 of the hash, each of its pairs of bucket
+and signature is shared by exactly 4 values, ``h`` and ``h`` XOR 0x31C5,
+0x5DF2 and 0x6C37. For example ``h`` = 0x1234 has hash 164, host bucket 36
+and signature 124, and ``h`` = 0x0100 has hash 8, host bucket 8 and
+signature 4.
 
 Each bucket has a head in flops, holding valid and the first slot, 12 bits,
-so 6,144 flops for the two classes. Each class also has a dead-list head of
-12 bits. Carnelian-IRU floorplan, clocking and power derives the bucket count
-from the area and scan budgets in its section Chain heads. Each class has
+so 3,072 flops for the page class and 1,536 for the host class. Each class
+also has a dead-list head of 12 bits. Carnelian-IRU floorplan, clocking and
+power derives the bucket counts from the cell limit, the scan chains and
+the starting utilization in its section Chain heads. Each class has
 one read port and one write port on its heads. A read takes a whole cycle
 from a registered bucket to a registered head, since the select of one of
-256 heads fills that cycle. The heads, the dead lists and the words are
+256 page heads fills that cycle. The heads, the dead lists and the words are
 changed only by the link engine, one operation at a time.
 
 The chip enable, write enable, address and write data of each reverse-map
@@ -538,37 +553,42 @@ walk's read takes it ahead of any write.
 Link engine
 ^^^^^^^^^^^
 
-The engine runs three kinds of operation, one at a time and each whole: the
-link job of an install, the walk of an invalidation and, after each walk,
-the drain of the slots that the walk killed.
+The engine runs four kinds of operation, one at a time and each whole: the
+link job of an install, the walk of an invalidation, after each walk the
+drain of the slots that the walk killed, and the flush after an error
+(section Flush).
 
-The array write of an install queues a link job of the slot, its two
-buckets and its two signatures, in the order of the array writes. An
-install that is dropped in its write cycle (stale, or matching the
-broadcast of that cycle) writes nothing and queues no job. The queue holds
-8 jobs, and an install is accepted only while the queue has room for it and
-for every install already accepted and not dropped. A walk takes no place
-in the queue. At its broadcast it records how many jobs are queued, those of
-installs written in the broadcast cycle included, and starts when they have
-finished. The drain of a walk follows the walk at once, and jobs queued
-later wait until the drain has ended. Commands run in order, so at most one
-walk is pending. The command stream does not wait for a drain, since an
-invalidation is complete once its last kill is written, but the next walk
-starts only after the drain and the jobs queued before its broadcast. Jobs,
-walks and drains therefore see the chains as a single sequence of whole
-operations, and every dead list is empty when a walk starts.
+The array write of an install queues a link job of the slot, its two buckets
+and its two signatures, in the order of the array writes. An install that is
+dropped in its write cycle (stale, or matching the broadcast of that cycle)
+writes nothing and queues no job. The queue holds 16 jobs, and a job keeps
+its place until it has ended. An install is accepted only while the queue
+has room for it and for every install already accepted and not dropped. The
+depth covers a page invalidation of 16 entries under the ``workload`` run's
+misses (section Expected walks), so that installs do not wait for room
+behind a walk and its drain. A walk takes no place in the queue. At its
+broadcast it records how many jobs are queued, those of installs written in
+the broadcast cycle included, and starts when they have finished. The drain
+of a walk follows the walk at once, and jobs queued later wait until the
+drain has ended. Commands run in order, so at most one walk is pending. The
+command stream does not wait for a drain, since an invalidation is complete
+once its last kill is written, but the next walk starts only after the drain
+and the jobs queued before its broadcast. Jobs, walks and drains therefore
+see the chains as a single sequence of whole operations, and every dead list
+is empty when a walk starts.
 
 A job first reads the slot's own word. If it is linked, the job unlinks the
 slot from both of its chains. In each class the previous slot's next field
 takes the slot's next field, or, when the slot is first, the bucket's head
 takes it. The next slot's previous field and first bit take the slot's own.
 The job then links the slot first in both new buckets. The old head's
-previous field takes the slot, the slot's next field takes the old head, and
-the head takes the slot. The head used is the one left after the unlink, so
-that a slot reinstalled into its own bucket is not linked to itself. Last,
-the slot's word is written with linked 1, first 1 in both classes, the two
-buckets and the two signatures. A slot that a walk killed has been drained
-before its job runs, so its word is free and the job only links it.
+previous field takes the slot and its first bit is cleared, the slot's next
+field takes the old head, and the head takes the slot. The head used is the
+one left after the unlink, so that a slot reinstalled into its own bucket is
+not linked to itself. Last, the slot's word is written with linked 1, first
+1 in both classes, the two buckets and the two signatures. A slot that a
+walk killed has been drained before its job runs, so its word is free and
+the job only links it.
 
 These are up to six field updates on up to six other slots. Updates of one
 slot are merged and applied by one read and one write of its word, whole
@@ -641,10 +661,12 @@ cycles besides its walk (12 for a second-stage page, for its drop), from
 its acceptance to the acceptance of a wait behind it on a quiet engine.
 
 The next read is issued from the raw next field of the word that has just
-been read, and is discarded a cycle later if that word's parity fails or its
-previous field does not name the slot that the walk came from (first 1 with
-the bucket, for the first slot). The walk ends at a slot with next valid 0,
-and takes at most 2,048 steps.
+been read, and is discarded a cycle later if that word fails its checks. The
+word must have good parity and linked 1, its fields in the class must be
+chain fields rather than a dead-list mark, and its previous field must name
+the slot that the walk came from (first 1 with the bucket, for the first
+slot). A free word fails the check on linked alone. The walk ends at a slot
+with next valid 0, and takes at most 2,048 steps.
 
 Each visited slot is decided in the cycle after its read. It is killed when
 its signature in the class equals the invalidation's, unless an install has
@@ -663,17 +685,23 @@ chain ends after kills, the last kept slot's next valid becomes 0, or the
 head is cleared. A kept slot whose fields change is written once, when the
 walk has decided its successor among the kept slots or has ended. Each
 killed slot's word is written with first 1 and previous 0x100 in the class,
-its next field takes the class's dead-list head, and the dead-list head
-takes the slot. Its fields in the other class stay as they are for the
-drain.
+its next slot and next valid take the class's dead-list head and its valid
+bit, and the dead-list head takes the slot. Its fields in the other class
+stay as they are for the drain.
 
 Every write of a walk is made from a word that passed its parity and role
 checks. It waits in the write register beside its macro until a cycle in
 which the walk reads another macro. When a write finds that register still
 full, the walk issues no read in that cycle, and every waiting write is
-made in it. A walk makes at most one write for each slot that it visits, so
-a chain of L slots takes at most 2L cycles of walk and, with the ways at
-random, about 2% more than L (section Expected walks).
+made in it. The decision of the last slot can leave two writes for one
+macro, the last killed slot's and the last kept slot's. When the chain
+ends, every write still waiting is therefore made in the cycles that
+follow, one a macro a cycle and all macros in parallel, and the walk ends
+with its last write. The drain's first access, and any job's, comes after
+that. A walk makes at most one write for each slot that it visits, so a
+chain of L slots takes at most 2L cycles of walk, its last writes included,
+and, with the ways at random, about 2% more than L (section Expected
+walks).
 
 Kills from the pipeline (tag and entry parity) take cycle 0 ahead of the
 walk's, and never wait. The walk's kills wait in a queue of 4, and the walk
@@ -683,14 +711,22 @@ and none otherwise. A kill leaves the queue without effect when an install
 writes its slot after the walk has read that slot's word, and the lookup
 likewise drops from a kill in cycle 0 the way that the install in cycle 1
 writes. No kill of a walk therefore reaches an entry written after its
-broadcast. A wait counts a queued kill as unwritten.
+broadcast. A kill from the pipeline likewise leaves out every way that an
+install has written in its set since the lookup read the tags, because the
+parity error belonged to the word that the install replaced. A wait counts
+a queued kill as unwritten.
 
 A walk kills an entry that is not built from its key only when that entry's
-bucket and signature both match the key's. A host entry shares its bucket
-with about 8 other slots, each matching the signature with a chance of
-1/128, so about 0.06 extra kills come with each host invalidation, one
-refetch in sixteen. Killing every slot of the chain instead would cost about
-8 refetches, or 80 cycles of miss throughput, for every invalidation.
+bucket and signature both match the key's. For a host entry ``h`` these are
+exactly the entries of the three other host entries that share its pair
+(``h`` XOR 0x31C5, 0x5DF2 and 0x6C37), so a host walk makes an extra kill
+only when one of them is cached. With 2,048 entries of distinct host entries
+spread over all 65,536, that is about 3 x 2,048 / 65,536 = 0.09 extra kills
+an invalidation. The ``steady`` fill holds its host entries among 32,768
+values, one in 16 of them cached, which gives 3 / 16 = 0.19. No two pages of
+the fill share a pair, so its page walks make no extra kill. Killing every
+slot of the chain instead would cost about 16 refetches, or 170 cycles of
+miss throughput, for every host invalidation.
 
 Drain
 ^^^^^
@@ -704,7 +740,7 @@ in the class. A neighbour in the other class may itself wait on the dead
 list, as when two killed entries of one key lie next to each other in both
 chains. Its word then keeps its dead-list fields, and its own step reads the
 word as the earlier step left it. The drain of K slots takes about 4.3 K
-cycles of the engine.
+cycles of the engine, and at most 6 K.
 
 A slot that a walk kills is therefore out of the walked chain once the walk
 has passed it, and out of its other chain when the drain ends, before any
@@ -738,11 +774,15 @@ after it, on free words. The tag sweep takes cycle 0 one set a cycle, behind
 the clear sweep and the pipeline's parity kills, which have nowhere to wait,
 and ahead of the engine's kills, installs, other sweeps, replays and the
 FIFO. A failed role check or the step limit is reported like a parity
-error, as a reverse-map parity report of the slot last read. The flush ends
-only when its report has left the engine, so a second flush cannot
-overwrite it. The flush completes the invalidation whose walk met the
-error and the walk pending when it starts, since every shadow entry has been
-killed. Apart from the clear sweep after reset, a flush is the only sweep of
+error, as a reverse-map parity report of the slot last read. The flush runs
+whole, like every operation of the engine. Jobs, walks and drains wait
+until it ends, and so does every later command that needs the engine. It
+ends when every reverse-map word has been written free, the tag sweep has
+passed every set and its report has left the engine, so that a second flush
+cannot overwrite the report. The flush completes the invalidation whose
+walk met the error and the walk pending when it starts, since every shadow
+entry has been killed, and their kills count as written at its end, for a
+wait. Apart from the clear sweep after reset, a flush is the only sweep of
 the reverse map, and follows only an error.
 
 Expected walks
@@ -755,10 +795,23 @@ belong to 128 pages of 16 entries (8 domains of 16 pages) and to 2,048 host
 entries of one entry each. Each figure is the mean over every valid entry
 taken in turn as the one whose key is invalidated, on a quiet engine,
 without parity kills, with the ways of the slots at random. The walk is
-taken as one read a cycle with the write rule above. The same count with
-release 1.0's 128 buckets reproduces its measured figures to within about
-10%. The 48 timed invalidations of the run draw 16 keys of each class, so
-their figures scatter about these means.
+taken as one read a cycle with the write rule above. The 48 timed
+invalidations of the run draw 16 keys of each class, so their figures
+scatter about these means.
+
+The same count with release 1.0's 128 buckets comes within 10% of release
+1.0's measured figures for slots walked (2% under), guest pages (8% under)
+and all classes (10% under). It is 11% over for host entries, and 15% and
+19% under for second-stage pages and extra kills. The count leaves out two
+things that the measurement contains, and the gaps have not been shared out
+between them. The measured figures rest on 16 invalidations of each class
+and on about 2 extra kills in all. In release 1.0 the slots that a timed
+invalidation killed also stayed linked, and a later walk of their bucket
+visited them. Neither touches the fixed cycles of one invalidation, which
+release 1.0 measured at 12 at most for a second-stage page and 9 for the
+others, as its bounds assume. In this design killed slots leave the chains,
+and the 5% rule below compares each walk with its own chain, so the draw of
+keys does not enter it.
 
 .. list-table::
    :header-rows: 1
@@ -770,43 +823,64 @@ their figures scatter about these means.
    * - slots walked a chain, all classes
      - 30.1
      - 29.5
-     - 16.2
+     - 19.1
    * - slots walked, guest page, host entry, second-stage page
      -
      - 36.0, 16.6, 36.0
-     - 20.0, 8.7, 20.0
+     - 20.0, 17.4, 20.0
    * - kills an invalidation, same order
      -
      - 16, 1.10, 16
-     - 16, 1.04, 16
+     - 16, 1.19, 16
    * - walk cycles a kill, all classes
      -
      - 2.68
-     - 1.50
+     - 1.75
    * - walk cycles a kill, same order
      -
      - 2.25, 15.07, 2.25
-     - 1.27, 8.36, 1.28
+     - 1.27, 14.65, 1.28
    * - all cycles a kill, all classes
      - 3.96
      - 3.58
-     - 2.41
+     - 2.66
    * - all cycles a kill, same order
      - 3.05, 20.94, 3.53
      - 2.81, 23.24, 3.00
-     - 1.84, 16.99, 2.03
+     - 1.84, 22.2, 2.03
+   * - all cycles a kill back to back, all classes
+     - at most 3.96
+     -
+     - 6.2
+   * - all cycles a kill back to back, same order
+     - at most 3.05, 20.94, 3.53
+     -
+     - 5.7, 20.6, 5.7
    * - extra kills an invalidation
      - 0.042
      - 0.034
-     - 0.014
+     - 0.064
 
-The page chains shrink because the 128 pages take 112 of the 256 buckets,
-where they took 64 of 128, and the host chains because 2,048 host entries
-spread over twice the buckets. An invalidation of a host entry kills one
-entry or two, so its 9 cycles besides the walk still make most of its
-cycles a kill. For keys without the run's structure a chain holds its own
-entries and about 8 slots of other keys (2,048 over 256), 24 slots for a
-page of 16 entries and 9 for a host entry of one.
+The page chains shrink because the 128 pages take 112 of the 256 page
+buckets, where they took 64 of 128. The host class keeps 128 buckets, and
+its chains keep about the length of release 1.0's, so an invalidation of a
+host entry still walks about 17 slots for one or two kills. For keys
+without the run's structure a chain holds its own entries and about 8
+slots of other keys in the page class (2,048 over 256) and 16 in the host
+class, 24 slots for a page of 16 entries and 17 for a host entry of one.
+
+On a quiet engine the drain adds nothing to an invalidation, since it runs
+after the last kill is written. Back to back it does, because each walk
+waits for the drain of the walk before it. A page invalidation of 16
+entries in a chain of 20 then holds the engine for about 91 cycles (20.3
+of walk, 1 for its last writes, 68.8 of drain and 1 to start the next
+walk), 5.7 cycles a kill, and a host invalidation for about 24.6 (17.5, 1,
+5.1 and 1). Release 1.0 had no drain, so its figures measured on a quiet
+engine bound its figures back to back. Back to back, guest-page and
+second-stage invalidations therefore kill at most 54% and 62% as fast as in
+release 1.0. On a quiet engine they are faster (1.84 and 2.03 cycles a
+kill against 2.81 and 3.00 derived for release 1.0), a host invalidation
+takes about as long as in release 1.0, and no walk visits a killed slot.
 
 During the fill four keys of one host entry are invalidated and missed
 again every 1,000 cycles. Under release 1.0 their killed slots stayed in
@@ -814,29 +888,57 @@ the host bucket, and walks grew to about 65 steps (review case C15). Here
 each walk visits the 4 entries of the key and the N valid entries of other
 keys in the bucket at its broadcast. The host entry that the run takes with
 this hash is ``h`` = 0x0800 (the first from 0x0800 that shares its bucket
-and signature with no key of the fill), in bucket 64, where N grows from 1
-to 8 over the fill and ends at 7, so no such walk visits more than 12
-slots. On a quiet engine such an invalidation takes at most
-9 + 2(4 + N) cycles. Under the fill's misses it may also wait for up to 8
-queued jobs of at most 14 cycles each, and 2 cycles for the first job's own
-read.
+and signature with no key of the fill), in host bucket 64, where N grows
+from 0 to at most 17 over the fill and ends at 14, so no such walk visits
+more than 21 slots. On a quiet engine such an invalidation takes at most
+9 + 2(4 + N) cycles. Under the fill's misses it may also wait for the jobs
+queued at its broadcast, at most 16 since a running job keeps its place in
+the queue, of at most 14 cycles each, with 2 cycles for the first job's own
+read and 1 for the head read after the last job's head write, 227 cycles in
+all.
 
 Under misses alone, at one install every 10.8 cycles (the ``workload``
-run), jobs hold the engine for 54% of the cycles, installs find room in the
-queue as in release 1.0, and the miss occupancy of 638.38 does not change.
-A page invalidation of 16 entries in a chain of 20 holds the engine for
-about 20 cycles of walk and 70 of drain, in which at most 8 installs arrive
-at that rate, and the queue of 8 takes them. The engine's remaining 46%
-sustains a page invalidation of 16 entries every 200 cycles, or a host
-invalidation every 30. In the ``steady`` fill the churned invalidations take
-about 30 cycles of walk and drain in every 1,000, 3% of the engine.
+run), a job takes 5.8 cycles and 2 more when it starts on an idle engine,
+so jobs hold the engine for a share ``u`` = (5.8 + 2(1 - ``u``)) / 10.8 =
+0.61 of the cycles. Installs find room in the queue as in release 1.0, and
+the miss occupancy of 638.38 does not change. A page invalidation of 16
+entries in a chain of 20 holds the engine for about 93 cycles (2 to start
+on an idle engine, 20.3 of walk, 1 for its last writes and 68.8 of drain)
+after the J jobs queued at its broadcast. (93 + 5.8 J) / 10.8 installs
+arrive meanwhile, 8.6 with no job queued and 13 with 8. The queue of 16
+takes them, where one of 8 would make installs wait and hold their walk
+entries. The engine's remaining 39% sustains a page invalidation of 16
+entries about every 240 cycles, or a host invalidation about every 65. In
+the ``steady`` fill the churned invalidations take at most about 40 cycles
+of walk and drain in every 1,000, 4% of the engine.
 
-The ``steady`` run prints the figures below. It fails when a timed
-invalidation takes more than 9 + 2L cycles (12 + 2L for a second-stage
-page), L being the entries of its bucket in its class that are valid at its
-broadcast, when the walk cycles of all the timed invalidations together
-exceed their slots by more than 5%, or when a churned invalidation takes
-more than 9 + 2(4 + N) + 114 cycles.
+An invalidation accepted while earlier work is pending takes at most its
+quiet time of 9 + 2L cycles (12 + 2L for a second-stage page), plus the
+rest of the walk ahead of it, 6 cycles for each slot that walk killed, 14
+for each job queued at its broadcast, and 3. A run of n invalidations
+accepted back to back on an idle engine, with a wait behind the last, is
+therefore accepted in full, wait included, within 9 + 2(L1 + ... + Ln) +
+(6 K1 + 2) + ... + (6 K(n-1) + 2) cycles of the first acceptance, with 3
+more for each second-stage page among them, Ki being the kills of
+invalidation i.
+
+The ``steady`` run times each invalidation from its acceptance to the
+acceptance of a wait queued behind it. A timed invalidation must find the
+engine idle, with no job, walk, drain or flush pending. The testbench cannot
+see the engine, so before each timed invalidation it waits until every MSI
+has its outcome and then 240 cycles, the time of a full queue of 16 jobs of
+14 cycles with 16 to spare. After its 48 timed invalidations the run gives
+16 guest-page invalidations of pages with 16 valid entries back to back,
+then one wait. It fails when:
+
+* a timed invalidation takes more than 9 + 2L cycles (12 + 2L for a
+  second-stage page), L being the entries of its bucket in its class that
+  are valid at its broadcast;
+* the walk cycles of all the timed invalidations together exceed their
+  slots by more than 5%;
+* a churned invalidation takes more than 9 + 2(4 + N) + 227 cycles;
+* the back-to-back invalidations and their wait take longer than the bound
+  above for a run of n invalidations.
 
 .. list-table::
    :header-rows: 1
@@ -845,24 +947,28 @@ more than 9 + 2(4 + N) + 114 cycles.
      - derived
      - meaning
    * - ``inval_walk_cycles_per_kill``
-     - 1.50
+     - 1.75
      - walk cycles over kills of the timed invalidations, the walk cycles
        of each being its cycles less 9 (12 for a second-stage page)
    * - ``inval_page_walk_cycles_per_kill``
      - 1.27
      - the same for guest pages
    * - ``inval_host_walk_cycles_per_kill``
-     - 8.36
+     - 14.65
      - the same for host entries
    * - ``inval_s2_walk_cycles_per_kill``
      - 1.28
      - the same for second-stage pages
    * - ``inval_chain_slots``
-     - 16.2
+     - 19.1
      - mean valid entries of the bucket of a timed invalidation in its
        class, the slots that its walk visits
+   * - ``inval_backtoback_cycles_per_kill``
+     - 5.5
+     - cycles from the first acceptance of the back-to-back invalidations
+       to the acceptance of their wait, over their kills
    * - ``churn_walk_slots``
-     - at most 12
+     - at most 21
      - most slots that a churned invalidation walks, 4 + N
 
 Wait descriptors
@@ -935,12 +1041,38 @@ decides nothing at the model's size. With that job behind the walk, the
 compare is what keeps an install of old data written in that cycle out of
 the shadow cache, and both orders pass.
 
-Both models describe the reverse map of release 1.0, in which a killed
-slot stayed linked until it was reused and a walk killed the entry of an
-install written after its broadcast. The splice of killed slots, the dead
-lists and the drain, the walk's treatment of a slot whose job is queued, and
-the dropping of a queued kill by an install of its slot are not yet in the
-pipeline model, which must take them before the engine's RTL follows them.
+Both models as they stand describe the reverse map of release 1.0, in
+which a killed slot stayed linked until it was reused and a walk killed the
+entry of an install written after its broadcast. Before the engine's RTL
+follows the rules above, the pipeline model must take the splice of killed
+slots, the dead lists and the drain, the last writes of a walk, the walk's
+treatment of a slot whose job is queued, the drop of a queued kill by an
+install of its slot, the queue's room rule and the flush's place among the
+operations, without the parity errors that start a flush. None of these can
+be reached with 2 shadow slots. A splice with kept slots on both sides, two
+adjacent kills with a kept slot after them, and a drain step whose
+neighbour waits on the same dead list each need 3. The pipeline model
+therefore has 3 shadow slots and 3 keys. Two of the keys fall in one page
+bucket with the signature of the invalidated key, one built from it and one
+not, and the host entries fall in two host buckets. Besides the checks
+above it checks that:
+
+* every dead list is empty when a walk starts;
+* no job, walk or drain reads a free word as a neighbour, and no job or
+  walk reads a word on the dead list of its own class;
+* a slot that a walk keeps has a job queued or being queued, or a signature
+  in the class that differs from the invalidated key's;
+* when an invalidation completes, no valid entry written before its
+  broadcast holds its key;
+* after every operation the links are mutual and acyclic and name no free
+  word, and exactly one slot of each chain that is not empty has first 1.
+
+Each of the new rules (the kept slot, the drop of a queued kill, the drain
+before later jobs and walks, the head read after the last head write and
+the walk's last writes before the drain) is removed once, and the check
+that then fails is recorded here. Each counterexample becomes a testbench
+case. A model that runs past five minutes is cut down, and this section
+then says what it leaves out.
 
 Each rule that the models guard was also removed once, and a check then
 failed: the second-stage port hold, keys written when first obtained, the
@@ -949,5 +1081,6 @@ the restart from the slot lookup, the faults given to followers, the walk's
 wait for earlier jobs, the head left after the unlink, the unlink from both
 chains, each neighbour update and the role checks' exception for a slot
 reinstalled first into its own bucket. The wait of later jobs for a walk is
-not guarded at this size, because no chain of the model holds two keys in a
-class where a slot can move to another bucket.
+not guarded at 2 slots and 2 keys, because no chain of the model then holds
+two keys in a class where a slot can move to another bucket. The model of 3
+slots and 3 keys must guard it.
