@@ -2,11 +2,11 @@ Carnelian-IRU floorplan, clocking and power
 ===========================================
 
 The block is one flat level ``iru`` on ASAP7, with 34 SRAM macros and about
-85,000 standard cells. The floorplan follows the hit path. An MSI enters on
-the west edge, is looked up in the shadow cache along the north edge and
-leaves on the interrupt pins above it. Misses run from the tracker in the
-middle to the walker and the AXI pins on the east edge. Commands enter on
-the south edge beside the reverse map.
+96,000 standard cells at 59 walk entries. The floorplan follows the hit
+path. An MSI enters on the west edge, is looked up in the shadow cache along
+the north edge and leaves on the interrupt pins above it. Misses run from
+the tracker in the middle to the walker and the AXI pins on the east edge.
+Commands enter on the south edge beside the reverse map.
 
 Outline
 -------
@@ -45,9 +45,10 @@ Chain heads
 The reverse map keeps a head of 12 bits in flops for every bucket of its two
 classes, with a clock gate for each head, one read select and one write
 decode for each class (Carnelian-IRU specification, Reverse map). Release
-1.0 had 128 buckets a class. The third reverse map takes as many as the
-area, the scan chains and the cell limit allow, because the steps of an
-invalidation's walk fall with the number of slots in a bucket.
+1.0 had 128 buckets a class. An invalidation walks every slot of its
+bucket, so more buckets give shorter walks, and the third reverse map takes
+as many as the cell limit, the scan chains and the starting utilization at
+the frozen outline allow.
 
 The cost of the heads was measured by synthesizing them alone, built as
 release 1.0 builds them, at four bucket counts with the flow's synthesis
@@ -65,46 +66,89 @@ buckets, class head flops cells  area (um2, scan) head read, slack
 ============== ========== ====== ================ ====================
 
 A head costs about 20 cells and 5.6 um2 of scan-inserted area at every
-count. The slack is synthesis's own estimate of the layout for a read from
-a registered bucket to a registered head, which fills the cycle at every
-count. The rest of the new engine (the registers at the macro inputs, the
-walk's held word, four more places in the link queue, the dead lists and
-the compares of the walk and the kill queue) is estimated at about 420
-flops, 1,500 cells and 300 um2, since it has not been synthesized.
+count, and a class costs half the figure of its count. The slack is
+synthesis's own estimate of the layout for a read from a registered bucket
+to a registered head, which fills the cycle at every count. The rest of the
+new engine (the registers at the macro inputs, the walk's held word, the
+dead lists and the compares of the walk and the kill queue) is estimated at
+about 420 flops, 1,500 cells and 300 um2, and the link queue's 12 places
+beyond release 1.0's 4 at about 330 flops, 600 cells and 150 um2. None of
+these 450 um2 has been synthesized.
 
-Release 1.0 synthesized to 91,537 cells (91,503 after layout), with 16,668
-um2 of standard cells and 20,961 um2 of macros in the frozen core of 58,944
-um2 less the keep-out, 63.84% starting utilization. Its rows hold 33,430
-um2, and its layout grew the cells by 11.5% (18,592 um2 after the ECO
-stage), to 55.6% of the rows. The table adds each count's increase over 128
-buckets and the rest of the engine to those figures.
+Release 1.0 synthesized to 91,537 cells (91,503 after layout) at 59 walk
+entries, the value that the specification keeps, with 16,668 um2 of
+standard cells and 20,961 um2 of macros in the frozen core of 58,944 um2
+less the keep-out, 63.84% starting utilization. Its rows hold 33,430 um2,
+and its layout grew the cells by 11.5% (18,592 um2 after the ECO stage), to
+55.6% of the rows. The table adds to those figures each choice's heads over
+release 1.0's and the 450 um2 of new logic, once as estimated and once at
+twice the estimate.
 
-============== ========= ====================== ============================ =========================
-buckets, class cells     starting utilization   rows filled after layout     ``clk`` scan flops a chain
-============== ========= ====================== ============================ =========================
-128 (1.0)      91,537    63.84%                 55.6%                        1,714
-256            98,147    66.8%                  61.4%                        1,948
-512            108,344   71.6%                  71.0%                        2,357
-1,024          129,206   81.4%                  90.2%                        3,177
-============== ========= ====================== ============================ =========================
+================== ========== ======= ============ =========== ================= =========================
+buckets, page/host head flops cells   starting     rows after  rows, new logic   ``clk`` scan flops a chain
+                                      utilization  layout      at twice
+================== ========== ======= ============ =========== ================= =========================
+128/128 (1.0)      3,072      91,537  63.84%       55.6%                         1,714
+128/128            3,072      93,637  64.6%        57.1%       58.6%             1,764
+256/128            4,608      96,192  65.8%        59.5%       61.0%             1,866
+256/256            6,144      98,747  67.0%        61.9%       63.4%             1,969
+512/128            7,680      101,290 68.3%        64.3%       65.8%             2,071
+================== ========== ======= ============ =========== ================= =========================
 
-Three limits apply. The cell limit is 113,000. Chains 0 to 14 hold every
-``clk`` flop in at most 2,000 flops each, 30,000 in all, and the scan ports
-fix the number of chains. The rows may be filled to at most 62% after
-layout, 10 points under the placement density of 72% that the flow's
-settings give the placer. The margin is wide because the heads are read
-and written by the invalidation engine, and every one of the 151 congested
-places of release 1.0's global route lies within x = 120 to 160 um and y = 0
-to 60 um, around the command pins where that engine sits. At 256 buckets a
-class the block stays within all three, with 14,853 cells under the limit,
-790 places in the chains and 0.6 points of row fill. At 512 the chains
-would hold more than 2,000 flops and the rows more than 62%, and the cells
-would come within 4,700 of the limit. The third reverse map therefore has
-256 buckets a class.
+The cell limit is 113,000, and every choice in the table is within it.
+Chains 0 to 14 hold every ``clk`` flop in at most 2,000 flops each, 30,000
+in all, and the scan ports fix the number of chains, so 512 page buckets
+are out.
 
-For the same reason the layout of the third reverse map must place the page
-heads west of the command decode and the host heads east of it, in the band
-north of the reverse-map macros, away from the command pins.
+The requirement's starting utilization of 62% sized the outline at the RTL
+freeze, when synthesis gave 84,545 cells. The outline is frozen at 282.96
+by 217.62 um, a die of 61,578 um2 within 22 um2 of the locked limit of
+61,600 um2, so the core cannot grow. Release 1.0 already starts at 63.84%.
+Every cell added since the freeze raises the figure, and with 59 walk
+entries no bucket count brings it back to 62%, since even 128 buckets a
+class start at 64.6% with the rest of the new engine. The figure is
+therefore missed at this outline, and what it was set to protect, room for
+placement and routing, is held by a limit on the rows instead. The rows may
+be filled to at most 62% after layout, 10 points under the placement
+density of 72% that the flow's settings give the placer. The margin is wide
+because the heads are read and written by the invalidation engine, and
+every one of the 151 congested places of release 1.0's global route lies
+within x = 120 to 160 um and y = 0 to 60 um, around the command pins where
+that engine sits. At the frozen outline the rows reach 62% when the cells
+reach 62% x 33,430 / 1.115 = 18,589 um2 before layout, a starting
+utilization of 67.1%. The choice must stay under that with the new logic at
+twice its estimate, since none of it has been synthesized.
+
+256 buckets in both classes stay under it by 35 um2 as estimated and exceed
+it at twice the estimate, so they cost too much. 256 page buckets with 128
+host buckets stay under it with 753 um2 to spare, 61.0% at twice the
+estimate, and so would the reverse. The page class takes the 256, because
+its walks kill 16 entries where a host walk kills one or two. On the
+``steady`` fill this gives 2.66 cycles a kill over all classes on a quiet
+engine, where 128 page and 256 host buckets would give 3.15. The third
+reverse map therefore has 256 page buckets and 128 host buckets, 4,608 head
+flops, about 96,200 cells, a starting utilization of 65.8% and 1,866 flops
+a chain.
+
+The heads are placed away from the command pins, in the band north of the
+reverse-map macros. Every page head flop lies within x = 10 to 105 um and y
+= 45 to 80 um, west of the command decode above R0 to R3, and every host
+head flop within x = 165 to 235 um and y = 45 to 80 um, above R5 to R7. The
+layout is checked against these two regions.
+
+The walk's loop runs in one cycle from the read data of a reverse-map macro
+through the way select, the class select and the two-way select beside a
+macro to that macro's address. At SS the period of 869.5 ps, less 26.1 ps
+of uncertainty and the macro's setup of 50 ps, leaves 793.4 ps, of which
+the macro's access takes 240 ps. That leaves about 553 ps for three selects
+and the wire along the row of reverse-map macros, which spans 232 um. In
+release 1.0 the same loop, with the engine's select of every source in
+place of the two-way select, arrived 475 ps after the macro's output, an
+81 ps hold buffer included, and met the period by 37.5 ps in the ECO stage
+of release-b, with 54.5 ps of clock skew against it. The third design's
+loop has fewer levels. If it missed, every walk would take two cycles a
+slot, so its slack is reported by name in the run record of the first
+layout and checked at timing sign-off.
 
 Macro placement
 ---------------

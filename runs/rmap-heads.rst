@@ -49,10 +49,11 @@ the period of 869.5 ps, as the block's constraints give it.
 
 Each run holds 79 registers of its own around the heads, which cancel in
 the differences. With the scan flops' size the increase over 128 buckets
-is 1,436 um2 at 256, 4,297 at 512 and 10,058 at 1,024. Carnelian-IRU
-floorplan, clocking and power (section Chain heads) sets these against the
-cell limit, the scan chains and the row fill, and takes 256 buckets a
-class.
+is 1,436 um2 at 256, 4,297 at 512 and 10,058 at 1,024, and a class costs
+half of its count's figure. Carnelian-IRU floorplan, clocking and power
+(section Chain heads) sets these against the cell limit, the scan chains
+and the starting utilization at the frozen outline, and takes 256 buckets
+for the page class and 128 for the host class.
 
 Not checked: the rest of the new engine, which is estimated there, and any
 placed timing of the head read, which synthesis alone cannot give.
