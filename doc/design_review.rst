@@ -1,17 +1,21 @@
 Carnelian-IRU design review
 ===========================
 
-The plan was reviewed four times, each time from the requirements and the
+The plan was reviewed five times, each time from the requirements and the
 plan alone. The first round worked through the original plan (R1 to R12),
 the second through the plan with its first fixes (C1 to C5), the third
-through the specification as written here (S1 to S13, M1 to M7), and the
-fourth through the reverse map as redesigned after C5 (C6 to C15). Every
-finding below was shown with a failing case. The fix is now part of the
-specification or of the interface, and the last column names the testbench
-run, model or layout run that covers it. The redesigned reverse map of C5 and
-the fixes of C6 to C15 are built, and their runs pass in the release run
-release-b. Kills still come slower than one a cycle where a chain holds
-other keys' slots, which signoff/pending lists as kill_rate. Bench runs are named by their ``+test`` argument.
+through the specification as written here (S1 to S13, M1 to M7), the fourth
+through the reverse map as redesigned after C5 (C6 to C15), and the fifth
+through the third reverse map (D1 to D14). Every finding below was shown
+with a failing case. The fix is now part of the specification or of the
+interface, and the last column names the testbench run, model or layout run
+that covers it. The redesigned reverse map of C5 and the fixes of C6 to C15
+are built, and their runs pass in the release run release-b. Kills still
+come slower than one a cycle where a chain holds other keys' slots, which
+signoff/pending lists as kill_rate. The third reverse map and the fixes of
+D1 to D14 stand in the specification and the floorplan only, and the runs
+that cover them are written with its RTL. Bench runs are named by their
+``+test`` argument.
 
 First review
 ------------
@@ -536,3 +540,266 @@ The following cases were worked through the reverse map without a fault:
   fields (63 bits and parity).
 * Completion of invalidations and waits after a walk or a flush, given C7's
   rule that held kills count as unwritten.
+
+Fifth review
+------------
+
+The fifth review took the third reverse map of the specification, in which
+a walk splices each slot that it kills onto a dead list and a drain unlinks
+it from its other chain, with the floorplan's section Chain heads. It
+worked the commonest cases first: installs, a walk with kills and kept
+slots, the drain, and an invalidation under misses. Cases are written with
+slots as (way, set). The serious findings are D1 to D4 and the minor ones
+D5 to D14. Every fix below is in the specification or the floorplan. D8 is
+taken in part, as its row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Page bucket b holds A (2,10) and then K (2,40) as its tail, and a
+       walk keeps A and kills K. The decision of K leaves two writes for
+       macro 2, K's dead-list word and A's next valid 0, and the walk reads
+       nothing more, so A's write has no cycle in which to be made. Either
+       the engine hangs, or the drain takes the register and A's write is
+       lost. A then still names K, which the drain writes free, and the next
+       walk of b fails its role check on K and flushes the whole cache.
+     - serious
+     - When the chain ends, every write still waiting is made in the cycles
+       that follow, one a macro a cycle and all macros in parallel. The walk
+       ends with its last write, and the drain's and any job's accesses come
+       after it. A chain of L slots still takes at most 2L cycles of walk.
+     - ``sweep``, to be written with the RTL (a page key whose only entry is
+       the tail of a chain of two in one way is invalidated, then the host
+       entry of the killed slot's host neighbour and the page bucket again;
+       no reverse-map report, and exactly the matching entries refetch);
+       pipeline model (links mutual and naming no free word after every
+       walk and drain)
+   * - D2
+     - The timed bound of 9 + 2L leaves out the drain. A page invalidation
+       that kills 16 of 20 slots is followed at once by a timed one, whose
+       walk waits about 69 cycles for the drain and takes about 85 cycles
+       against 49. The comparison with release 1.0 gave quiet figures only,
+       while back to back each page invalidation holds the engine for about
+       91 cycles, 5.7 a kill against at most 3.05 in release 1.0.
+     - serious
+     - A timed invalidation must find the engine idle, and the testbench
+       waits 240 cycles after the last outcome to ensure it (a full queue of
+       16 jobs of 14 cycles, and 16 more). The steady run's measurement and
+       its earlier pass rules stay. Added are a bound for an invalidation
+       accepted with work pending (the rest of the walk ahead, 6 cycles for
+       each slot that walk killed, 14 for each job queued at the broadcast,
+       and 3) and the bound that follows for a run of n back-to-back
+       invalidations. The figures now include back-to-back rows (page 5.7,
+       host 20.6, all classes 6.2 cycles a kill). They state that, back to
+       back, guest-page and second-stage invalidations kill at most 54% and
+       62% as fast as in release 1.0. A faster drain with overlapped steps
+       was not taken, because it would change the order of operations that
+       the model of D3 checks.
+     - ``steady``, to be written with the RTL (16 guest-page invalidations
+       of 16 entries each back to back, then one wait, within the bound for
+       a run, and ``inval_backtoback_cycles_per_kill`` against its derived
+       5.5; timed invalidations after the 240-cycle spacing)
+   * - D3
+     - The splice of killed slots, the dead lists, the drain, the walk's
+       kept slot and the drop of a queued kill were not model-checked,
+       though the requirements ask for the protocol to be checked before
+       its RTL. The pipeline model's 2 shadow slots cannot reach any of
+       them. A splice with kept slots on both sides, two adjacent kills
+       with a kept slot after them, and a drain step whose neighbour waits
+       on the same dead list each need 3.
+     - serious
+     - The specification (Protocol models) requires the pipeline model to
+       take these rules with 3 shadow slots and 3 keys, two of them in one
+       page bucket with the invalidated key's signature (one built from it
+       and one not) and host entries in two host buckets. It must check that
+       dead lists are empty when a walk starts, that no job, walk or drain
+       reads a free word or a word on its own class's dead list, that a kept
+       slot has a queued job or a different signature, that no entry older
+       than the broadcast keeps the key at completion, and that links are
+       mutual and acyclic and name no free word. Each new rule is removed
+       once and the failing check recorded.
+     - pipeline model at that size (``make model``); each counterexample
+       becomes a bench case
+   * - D4
+     - The rule that took ``WALK_ENTRIES`` nearest 85,000 cells turns
+       against the miss goal once the engine adds its cells. Taken at the
+       floorplan's 98,147 cells, it takes about 21 entries off 59, leaving
+       38, at about 636 cells an entry. Misses then complete one every
+       638.38 / 38 = 16.8 cycles, against the goal's one about every 10 and
+       the workload's install every 10.8. The floorplan meanwhile counted
+       59 entries, so the two documents disagreed.
+     - serious
+     - ``WALK_ENTRIES`` is fixed at 59, the value of release 1.0, and is
+       never lowered to save cells. The interval is the miss occupancy over
+       the entries, 10.82 cycles at 59, so fewer entries would lengthen it.
+       The cells are paid in the count, about 96,200 with the heads chosen
+       in D14, within the limit of 113,000. Only a count above that limit
+       would lower it.
+     - ``workload`` (``walk_entries`` 59 and the miss interval of 10.82
+       cycles, 638.38 against the goal of 640); the cell count of the first
+       synthesis of the third reverse map at 59 walk entries
+   * - D5
+     - The jobs' share of the engine left out the 2 cycles of a job that
+       starts on an idle engine. At one install every 10.8 cycles it is
+       0.61, not 0.54. A page invalidation of 16 entries then holds the
+       engine for about 93 cycles, in which 8.6 installs arrive with no job
+       queued and 13 with 8, so the queue of 8 fills and installs wait,
+       holding their walk entries.
+     - minor
+     - The share is derived with the idle start. The link queue holds 16
+       jobs, so installs find room behind such an invalidation and its
+       drain, and the cycles that installs would lose are recovered. The
+       engine's remaining 39% sustains a page invalidation about every 240
+       cycles, or a host invalidation about every 65.
+     - ``workload``, to be written with the RTL, with a page invalidation
+       of 16 cached entries every 240 cycles in the miss phase (miss
+       interval within 1% of the run without invalidations)
+   * - D6
+     - The extra kills of a host invalidation were taken as 8 slots with a
+       chance of 1/128 each. The 8-bit hash and the signature fix ``h`` up
+       to one alias, ``h`` XOR 0x31C5, so a host walk makes an extra kill
+       only when an alias of ``h`` is cached.
+     - minor
+     - The alias rule is stated. With the host class at 128 buckets (D14)
+       each pair is shared by 4 host entries, ``h`` and ``h`` XOR 0x31C5,
+       0x5DF2 and 0x6C37, which gives about 0.09 extra kills a host
+       invalidation for entries spread over all host entries and 0.19 for
+       the steady fill.
+     - ``steady``, to be written with the RTL (``h`` and its three aliases
+       installed, and a host invalidation of ``h`` kills those four entries
+       and no other; extra kills checked entry by entry)
+   * - D7
+     - The rationale said that each pair of bucket and signature is shared
+       by 4 values of ``h`` with the weights ``x^(2i)``. Enumeration gives 32
+       for 15 of the 16 primitive polynomials and 64 for ``x^8 + x^7 + x^2 +
+       x + 1``. The claims about ``x^(3i)`` and the examples hold.
+     - minor
+     - Corrected.
+     - ``steady`` (the bench's hash against the stated sharing)
+   * - D8
+     - The specification said that its count reproduces release 1.0's
+       measured figures within about 10%. It does for three figures, and
+       is off by 11%, 15% and 19% for host entries, second-stage pages and
+       extra kills. The finding took the second-stage gap as about 8.5
+       cycles an invalidation that the count leaves out, which would break
+       the 5% rule on 16 invalidations.
+     - minor
+     - The agreement is stated figure by figure, with what the count leaves
+       out: the draw of 16 keys a class and about 2 extra kills in all, and
+       the killed slots that stayed linked in release 1.0. The cause of the
+       gap in the finding is not taken. Release 1.0 measured at most 12
+       cycles beyond the chain for every second-stage invalidation,
+       whatever its chain, so no fixed 8.5 cycles exist. The 5% rule
+       compares each walk with its own chain, so the draw of keys does not
+       enter it.
+     - ``steady``, to be written with the RTL (walk cycles less slots
+       printed for each class)
+   * - D9
+     - The churned invalidation's bound of 9 + 2(4 + N) + 114 counted 8
+       queued jobs. A running job that has left the queue makes 9 ahead,
+       the first may start on an idle engine (2 cycles), and the walk needs
+       a head read after the last job's head write (1 cycle).
+     - minor
+     - A job keeps its place in the queue until it has ended, so at most 16
+       are ahead. The bound is 9 + 2(4 + N) + 16 x 14 + 2 + 1, that is
+       9 + 2(4 + N) + 227.
+     - ``steady`` (churn check against the restated bound); ``sweep``, to
+       be written with the RTL (a host invalidation with the queue full at
+       its broadcast)
+   * - D10
+     - The job's link left the old head's first bit as it was, so the next
+       walk of the bucket would find two first slots and flush. The walk's
+       write of a killed slot left its next valid unstated.
+     - minor
+     - The old head's first bit is cleared, and a killed slot's next slot
+       and next valid take the dead-list head and its valid bit.
+     - pipeline model (exactly one slot of each chain that is not empty has
+       first 1)
+   * - D11
+     - The walk checked only parity and the previous field, so a free word,
+       or a word on the walk's own dead list, whose old fields happened to
+       fit would pass. Free words had unused fields.
+     - minor
+     - The walk also requires linked 1 and chain fields in its class. A
+       free word is zero but for its parity bit. The case needs an error
+       that is not a parity error, so it cannot be made from the ports.
+     - pipeline model (no walk reads a free word or a word on its own
+       class's dead list)
+   * - D12
+     - The flush's place among the operations was unstated: whether a
+       walk, job or command that arrives during it waits, which sweep ends
+       it, and when the invalidations that it completes count as written
+       for a wait. No failing case was found.
+     - minor
+     - The flush is a fourth operation of the engine and runs whole. Jobs,
+       walks, drains and later commands that need the engine wait for it. It
+       ends when every word is free, the tag sweep has passed every set and
+       its report has left, and its kills count as written at its end.
+     - ``parity``, to be written with the RTL (a reverse-map injection that
+       flushes, then a host invalidation and a wait accepted during the
+       flush, and the order of their completions)
+   * - D13
+     - A lookup reads set s, finds bad tag parity in way w, and an install
+       writes a new entry into (w, s) in the next cycle. The lookup's kill
+       reaches cycle 0 after the install and kills the new entry, which is
+       refetched. An entry parity kill does the same a few cycles later.
+     - minor
+     - A kill from the pipeline leaves out every way that an install has
+       written in its set since the lookup read the tags, as the walk's
+       kill queue does.
+     - ``parity``, to be written with the RTL (tag injection on a way, then
+       an install into that way 1 to 3 cycles after the reading lookup; the
+       new entry must hit)
+   * - D14
+     - The floorplan's derivation left out four checks. The starting
+       utilization is 63.84% in release 1.0 and 66.8% with 256 buckets a
+       class, against 62%. The rows keep a margin of 0.6 points, about 200
+       um2, below the 300 um2 estimate of the unsynthesized engine. The
+       head placement had no coordinates to check. The walk's one-cycle
+       loop had no timing derivation.
+     - minor
+     - Derived again at the frozen outline. The 62% is missed by every
+       bucket count with 59 walk entries, release 1.0 included, and the
+       rows are held to 62% after layout with the unsynthesized logic
+       (now 450 um2 with the queue of D5) at twice its estimate. 256
+       buckets a class pass by 35 um2 as estimated and fail at twice, so
+       the page class keeps 256 and the host class takes 128: 96,192
+       cells, 65.8% starting utilization, 61.0% of the rows at twice the
+       estimate, 1,866 flops a chain. The head regions are given in
+       coordinates. The loop's budget (553 ps after the macro's access) is
+       set against release 1.0's measured loop, which met the period by
+       37.5 ps.
+     - the cell count and floorplan report of the first synthesis of the
+       third reverse map; the layout check of the head regions; timing
+       sign-off with the walk loop's slack named in its run record
+
+The following cases were worked through the third reverse map without a
+fault:
+
+* An install whose victim is linked. The job reads its own word, unlinks
+  the victim from both chains and links it first under the heads left by
+  the unlink, and every other collision falls on different fields of one
+  word and merges.
+* A walk that kills a slot next to a kept slot whose job is queued behind
+  the walk. The walk splices the killed slot out, and the job later unlinks
+  the kept slot from the chain as the walk left it.
+* Two adjacent kills, also adjacent in the other class. The drain's step of
+  the later one rewrites the earlier one's fields, and the earlier one's
+  step reads its word as left.
+* The kill of a bucket's first slot, and of a chain's only slot. The next
+  kept slot becomes first, or the head is cleared.
+* An install that reuses a killed slot before the drain has unlinked it.
+  Its job waits for the drain, finds the word free and only links it.
+* A core reset during a walk, and an invalidation of a key with no entries.
+
+The chain figures rest on the testbench's fill, which the review did not
+read. They were recomputed from the fill for the fixes of D6, D8 and D14.
+At 256 buckets a class the chain lengths, the kills and the churned host
+entry's bucket came out as the specification had them.
