@@ -913,14 +913,14 @@ the ``steady`` fill the churned invalidations take at most about 40 cycles
 of walk and drain in every 1,000, 4% of the engine.
 
 An invalidation accepted while earlier work is pending takes at most its
-quiet time of 9 + 2L cycles (12 + 2L for a second-stage page), plus the
-rest of the walk ahead of it, 6 cycles for each slot that walk killed, 14
-for each job queued at its broadcast, and 3. A run of n invalidations
-accepted back to back on an idle engine, with a wait behind the last, is
-therefore accepted in full, wait included, within 9 + 2(L1 + ... + Ln) +
-(6 K1 + 2) + ... + (6 K(n-1) + 2) cycles of the first acceptance, with 3
-more for each second-stage page among them, Ki being the kills of
-invalidation i.
+quiet time of 9 + 2L cycles (12 + 2L for a second-stage page), plus the rest
+of the walk ahead of it, 6 cycles for each slot that walk killed, 14 for
+each job queued at its broadcast, and 3. A run of n invalidations accepted
+back to back on an idle engine, with no install among them and a wait behind
+the last, is therefore accepted in full, wait included, within 9 + 2(L1 +
+... + Ln) + (6 K1 + 2) + ... + (6 K(n-1) + 2) cycles of the first
+acceptance, with 3 more for each second-stage page among them, Ki being the
+kills of invalidation i.
 
 The ``steady`` run times each invalidation from its acceptance to the
 acceptance of a wait queued behind it. A timed invalidation must find the
