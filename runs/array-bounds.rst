@@ -11,14 +11,11 @@ were found in the source (``walk_key`` for a read beat, and four more of
 ``trk_stale``). Release 1.0.1 keeps the RTL's function, so the reads were
 shown safe without changing it.
 
-Release 1.0's synthesis log (``logs/1_synth.log`` of its results)::
-
-    Warning: [SV-276] rtl/iru_lookup_queue.v:81: this read of words can pass the end of [639:0]:
-      simulation gives x there, the netlist any value, another synthesis another one (use 2^n entries,
-      or --undefined)
-    Warning: [SV-276] rtl/iru_tracker.v:312: this read of start_queue can pass the end of [0:58]
-    Warning: [SV-276] rtl/iru_walker.v:797: this read of walk_out can pass the end of [58:0]
-    Warning: [SV-276] rtl/iru_walker.v:1116: this read of arq_addr can pass the end of [0:58]
+The warnings are listed, with the first as synthesis prints it, in the
+tools' notes on reads past the end. The first in release 1.0's synthesis log
+is the event queue's ``words`` (``rtl/iru_lookup_queue.v``, line 81), and
+the last are ``arq_walk`` and ``arq_addr`` (``rtl/iru_walker.v``, line 1116,
+now 1108).
 
 Cause
 -----
@@ -102,7 +99,7 @@ design check (``build/signoff/h6-rtlfix-2``) passed 14 of 14 items.
    * - run
      - before (release 1.0)
      - after
-   * - synthesis warnings (SV-276)
+   * - synthesis warnings of reads past the end
      - 12
      - 12, each with its reason in the tools' notes
    * - synthesized netlist
