@@ -9,8 +9,8 @@
 CI_SIGNOFF_GROUPS ?= lock,design bench,coverage mutants
 CI_FLOW_STAGE ?= eco
 
-.PHONY: ci ci-signoff ci-flow ci-equiv ci-early ci-layout-checks ci-place-checks ci-route-checks
-ci: ci-signoff ci-flow ci-equiv ci-early ci-layout-checks
+.PHONY: ci ci-signoff ci-bounds ci-flow ci-equiv ci-early ci-layout-checks ci-place-checks ci-route-checks
+ci: ci-signoff ci-bounds ci-flow ci-equiv ci-early ci-layout-checks
 
 comma := ,
 ci_signoff_targets := $(addprefix ci-signoff-,$(subst $(comma),-,$(CI_SIGNOFF_GROUPS)))
@@ -19,6 +19,10 @@ ci-signoff: $(ci_signoff_targets)
 .PHONY: $(ci_signoff_targets)
 $(ci_signoff_targets): ci-signoff-%:
 	signoff run signoff/$(DESIGN).toml --only $(subst -,$(comma),$*) --out build/signoff/ci-$*
+
+# the array bound checks reach inside the design, so they run in a bench of their own beside sign-off's
+ci-bounds:
+	$(MAKE) --no-print-directory bench BENCH_DIR=build/bounds BENCH_SRC="model/iru_model.sv tb/iru_tb.sv tb/iru_bounds.sv"
 
 ci-flow: $(CI_FLOW_STAGE)
 

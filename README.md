@@ -114,7 +114,8 @@ The test command is `make -j6 --output-sync=target ci THREADS=8`, which
 `.ci/run` calls in a fresh, empty build folder of its own (a checkout that
 already has build/ keeps it, and CI then runs on a copy of the committed
 tree). It runs `signoff run signoff/iru.toml --only` on lock and design, on
-bench and coverage, and on mutants, as three runs side by side, the flow at full size through
+bench and coverage, and on mutants, as three runs side by side, the
+bench's twelve runs again with the array bound checks (tb/README.rst), the flow at full size through
 detailed routing and the ECO, equivalence of the final netlist with the
 RTL, `signoff run --early` on the placed DEF, and the project's own layout
 checks: the floorplan and scan targets, the flow gate at placement and on
