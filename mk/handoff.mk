@@ -8,9 +8,11 @@ HANDOFF_MODES := func shift
 HANDOFF_LAYOUT := $(RESULTS)/6_final.def
 HANDOFF_FLOW := $(TECH_DIR)/kit.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/stream.txt $(TECH_DIR)/slow_libs.f \
 	flow/tech.tcl flow/cells.tcl flow/margins.tcl tech/$(DESIGN)_layer_rc.tcl
-# The timing model has no derates inside, so its setup slacks stray from the flat netlist's by up to
-# 5% of the clock latency and path, about 25 ps at SS.
+# Each model is held to the flat netlist on its own check, within this bound and never optimistic.
+# Its arcs come from the netlist's own slacks, and made this much more pessimistic, because a top's
+# drivers see its lumped pin capacitance (up to 8.1 ps optimistic without, at SS).
 HANDOFF_MODEL_TOLERANCE ?= 40
+HANDOFF_MODEL_MARGIN ?= 10
 
 handoff_views := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _physical.v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
@@ -55,9 +57,10 @@ $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(foreach corner,$(HANDO
 		$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/arrival_$*_$(corner).tcl)
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc \
-		flow/handoff/liberty.tcl flow/handoff/design.tcl
+		flow/handoff/liberty.tcl flow/handoff/arcs.tcl flow/handoff/ports.tcl flow/handoff/design.tcl
 	$(call handoff_run,$(openroad_run) flow/handoff/liberty.tcl,liberty_$*, \
-		CORNER=$* NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN)_$*.spef SDC=$(HANDOFF)/$(DESIGN)_func.sdc LIBERTY=$@)
+		CORNER=$* NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN)_$*.spef SDC=$(HANDOFF)/$(DESIGN)_func.sdc \
+		MARGIN=$(HANDOFF_MODEL_MARGIN) LIBERTY=$@)
 
 # the flow library: kit set-up, cell lists, layer RC and stage margins
 $(handoff_flow) &: $(HANDOFF_FLOW)
@@ -69,13 +72,13 @@ $(handoff_flow) &: $(HANDOFF_FLOW)
 # write out. Read back with the hand-off netlist and extraction, those must give every slack again.
 define handoff_timing
 $(HANDOFF_WORK)/reference_$(1)_$(2).tsv $(HANDOFF_WORK)/arrival_$(1)_$(2).tcl &: $(RESULTS)/6_final.v \
-		$(HANDOFF)/$(DESIGN)_$(2).spef $(wildcard constraints/*.sdc) flow/handoff/timing.tcl flow/handoff/design.tcl
+		$(HANDOFF)/$(DESIGN)_$(2).spef $(wildcard constraints/*.sdc) flow/handoff/timing.tcl flow/handoff/ports.tcl flow/handoff/design.tcl
 	$$(call handoff_run,$$(openroad_run) flow/handoff/timing.tcl,reference_$(1)_$(2),CORNER=$(2) \
 		NETLIST=$(RESULTS)/6_final.v SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef SDC=constraints/$(DESIGN)_$(1).sdc \
 		SLACKS=$(HANDOFF_WORK)/reference_$(1)_$(2).tsv ARRIVALS=$(HANDOFF_WORK)/arrival_$(1)_$(2).tcl)
 
 $(HANDOFF_WORK)/readback_timing_$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$(2).spef \
-		$(HANDOFF)/$(DESIGN)_$(1).sdc $(HANDOFF_WORK)/reference_$(1)_$(2).tsv flow/handoff/timing.tcl flow/handoff/design.tcl
+		$(HANDOFF)/$(DESIGN)_$(1).sdc $(HANDOFF_WORK)/reference_$(1)_$(2).tsv flow/handoff/timing.tcl flow/handoff/ports.tcl flow/handoff/design.tcl
 	$$(call handoff_run,$$(sta_run) flow/handoff/timing.tcl,readback_timing_$(1)_$(2),CORNER=$(2) \
 		NETLIST=$(HANDOFF)/$(DESIGN).v SPEF=$(HANDOFF)/$(DESIGN)_$(2).spef SDC=$(HANDOFF)/$(DESIGN)_$(1).sdc \
 		SLACKS=$(HANDOFF_WORK)/readback_timing_$(1)_$(2).tsv REFERENCE=$(HANDOFF_WORK)/reference_$(1)_$(2).tsv RESULT=$$@)
@@ -94,9 +97,9 @@ $(HANDOFF_WORK)/readback_netlist.txt: $(HANDOFF)/$(DESIGN)_physical.v $(HANDOFF_
 	$(call handoff_run,$(sta_run) flow/handoff/netlist.tcl,readback_netlist, \
 		NETLIST=$< COMPONENTS=$$(grep -m1 '^COMPONENTS ' $(HANDOFF_LAYOUT) | cut -d' ' -f2) RESULT=$@)
 
-# the model, as the one instance of a top, must time every port near the flat netlist
+# the model, as the one instance of a top, must time every port on its own check near the flat netlist
 $(HANDOFF_WORK)/readback_liberty_%.txt: $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func.sdc \
-		$(HANDOFF_WORK)/reference_func_%.tsv flow/handoff/timing.tcl flow/handoff/design.tcl
+		$(HANDOFF_WORK)/reference_func_%.tsv flow/handoff/timing.tcl flow/handoff/ports.tcl flow/handoff/design.tcl
 	$(call handoff_run,$(sta_run) flow/handoff/timing.tcl,readback_liberty_$*, \
 		CORNER=$* MODEL=$< NETLIST=$(HANDOFF)/$(DESIGN).v SDC=$(HANDOFF)/$(DESIGN)_func.sdc \
 		SLACKS=$(HANDOFF_WORK)/readback_liberty_$*.tsv REFERENCE=$(HANDOFF_WORK)/reference_func_$*.tsv \

@@ -16,4 +16,5 @@ read_sdc $undriven
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(LIBERTY)
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(LIBERTY).written
+source flow/handoff/arcs.tcl

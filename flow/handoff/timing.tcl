@@ -4,9 +4,16 @@
 # with, the timing model within TOLERANCE ps.
 
 source flow/handoff/design.tcl
+source flow/handoff/ports.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The model's arcs hold the block's derates already, so its instance is timed without more.
+if {[info exists ::env(MODEL)]} {
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */$::env(DESIGN)]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */$::env(DESIGN)]
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -25,12 +32,6 @@ foreach side {max min} {
         if {$slack ne "INF"} { dict set slacks [get_full_name $port] $side [format %.3f $slack] }
     }
 }
-set table [open $::env(SLACKS) w]
-dict for {port sides} $slacks {
-    dict for {side slack} $sides { puts $table [list $port $side $slack] }
-}
-close $table
-
 # the register that each clock's port delays count from, as the timer holds it
 if {[info exists ::env(ARRIVALS)]} {
     set effective $::env(ARRIVALS).sdc
@@ -52,6 +53,23 @@ if {[info exists ::env(ARRIVALS)]} {
     close $record
 }
 
+# the resets timed by each clock, as a model holds them, under the name port@clock
+set resets [dict get [port_clocks $::env(HANDOFF_WORK)/[pid]_effective.sdc] resets]
+file delete $::env(HANDOFF_WORK)/[pid]_effective.sdc
+dict for {key slack} [reset_slacks $resets] {
+    lassign $key port clock side
+    set name $port@$clock
+    if {![dict exists $slacks $name $side] || $slack < [dict get $slacks $name $side]} {
+        dict set slacks $name $side [format %.3f $slack]
+    }
+}
+
+set table [open $::env(SLACKS) w]
+dict for {port sides} $slacks {
+    dict for {side slack} $sides { puts $table [list $port $side $slack] }
+}
+close $table
+
 if {[info exists ::env(REFERENCE)]} {
     set failures {}
 
@@ -70,31 +88,32 @@ if {[info exists ::env(REFERENCE)]} {
         if {[llength $loaded]} { lappend failures "[llength $loaded] loaded drivers without parasitics: [lrange $loaded 0 4]" }
     }
 
-    # The model has no derates inside, scalar checks and only the longest clock-to-output paths, and arcs
-    # that count from its clock pin. Its setup slacks on clocked ports are held to TOLERANCE, its hold
-    # slacks and the unclocked inputs (the resets) only to being timed at all.
+    # A model is held on the check that it is made for, the slow one on setup and recovery, the fast
+    # one on hold and removal: within TOLERANCE of the netlist and never optimistic. Its other side,
+    # and the resets under their bound without latency, are only reported.
     set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 0.002}]
     set model [info exists ::env(MODEL)]
-    set stream [open $::env(REFERENCE)]
+    set own [dict get {SS max FF min} $corner]
     set reference [dict create]
-    foreach line [split [string trim [read $stream]] "\n"] {
+    foreach line [split [string trim [read_file $::env(REFERENCE)]] "\n"] {
         dict set reference {*}$line
     }
-    close $stream
     if {$model} {
         dict unset reference all
         dict unset slacks all
     }
     set compared 0
     set differences {}
-    set worst [dict create]
+    set range [dict create]
     dict for {port sides} $reference {
-        set kind [expr {$port eq "all" ? "all" : [get_property [get_ports $port] direction]}]
-        set clocked 1
-        if {$model && $kind eq "input"} {
-            set end [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
-            set clocked [expr {$end ne "" && [get_property $end startpoint_clock] ni {"" NULL}}]
-            if {!$clocked} { set kind unclocked }
+        if {$port eq "all"} {
+            set kind all
+        } elseif {[string match *@* $port]} {
+            set kind reset
+        } elseif {$port in $resets} {
+            set kind unclocked
+        } else {
+            set kind [get_property [get_ports $port] direction]
         }
         dict for {side expected} $sides {
             incr compared
@@ -103,20 +122,26 @@ if {[info exists ::env(REFERENCE)]} {
                 continue
             }
             set difference [expr {[dict get $slacks $port $side] - $expected}]
-            if {![dict exists $worst $kind,$side] || abs($difference) > abs([dict get $worst $kind,$side])} {
-                dict set worst $kind,$side $difference
+            set label [expr {$kind eq "reset" ? [dict get {max recovery min removal} $side] : "$kind,$side"}]
+            if {![dict exists $range $label]} { dict set range $label [list $difference $difference] }
+            lassign [dict get $range $label] low high
+            dict set range $label [list [expr {min($low, $difference)}] [expr {max($high, $difference)}]]
+            if {$model && ($side ne $own || $kind eq "unclocked")} continue
+            if {abs($difference) > $tolerance} {
+                lappend differences "$port $side [format %+.3f $difference]"
+            } elseif {$model && $difference > 0.001} {
+                lappend differences "$port $side [format %+.3f $difference] optimistic"
             }
-            set judged [expr {!$model || ($side eq "max" && $clocked)}]
-            if {$judged && abs($difference) > $tolerance} { lappend differences "$port $side [format %+.3f $difference]" }
         }
     }
     set extra [expr {[llength [concat {*}[dict values $slacks]]] / 2 - $compared}]
     if {$extra} { lappend failures "[expr {$compared + $extra}] slacks against $compared in the reference" }
     if {[llength $differences]} { lappend failures "[llength $differences] of $compared slacks differ: [lrange $differences 0 4]" }
 
-    set largest [join [lmap {key difference} $worst { format "%s %+.3f" $key $difference }] ", "]
-    set result [format "%s at %s: %d port slacks compared, allowed %s ps, largest differences (%s)" \
-        [file tail [expr {$model ? $::env(MODEL) : $::env(SDC)}]] $corner $compared $tolerance $largest]
+    set ranges [join [lmap {label bounds} $range { format "%s %+.3f to %+.3f" $label {*}$bounds }] ", "]
+    set held [expr {$model ? "[dict get {max {setup and recovery} min {hold and removal}} $own] within $tolerance ps and never optimistic" : "within $tolerance ps"}]
+    set result [format "%s at %s: %d port slacks compared, %s, differences (%s)" \
+        [file tail [expr {$model ? $::env(MODEL) : $::env(SDC)}]] $corner $compared $held $ranges]
     puts $result
     if {[llength $failures]} { error [join $failures "; "] }
     set stream [open $::env(RESULT) w]
