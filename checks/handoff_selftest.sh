@@ -92,6 +92,25 @@ awk '/pin\("irq_valid"\)/ { pin = 1 }
      pin && /^    }/ { pin = 0 }
      { print }' "$handoff/${design}_SS.lib" > "$scratch/liberty_arcs/${design}_SS.lib"
 
+# the shortest clock-to-output path of an interrupt output made 20 ps longer in the fast model
+prepare liberty_hold
+awk '/pin\("irq_valid"\)/ { pin = 1 }
+     pin && /cell_(rise|fall)\(/ { table = 1 }
+     table && /values\(/ { line = $0; sub(/values\("/, "", line); sub(/"\);.*/, "", line); n = split(line, value, ",")
+         text = sprintf("%.5f", value[1] + 20); for (i = 2; i <= n; i++) text = text "," sprintf("%.5f", value[i] + 20)
+         sub(/values\("[^"]*"/, "values(\"" text "\""); table = 0 }
+     pin && /^    }/ { pin = 0 }
+     { print }' "$handoff/${design}_FF.lib" > "$scratch/liberty_hold/${design}_FF.lib"
+
+# the removal arc of the fabric reset made 20 ps shorter in the fast model
+prepare liberty_removal
+awk '/pin\("fab_rst_n"\)/ { pin = 1 }
+     pin && /timing_type : removal_rising;/ { removal = 1 }
+     removal && /values\(/ { line = $0; sub(/.*values\("/, "", line); sub(/"\);.*/, "", line)
+         sub(/values\("[^"]*"/, "values(\"" sprintf("%.5f", line - 20) "\""); removal = 0 }
+     pin && /^    }/ { pin = 0 }
+     { print }' "$handoff/${design}_FF.lib" > "$scratch/liberty_removal/${design}_FF.lib"
+
 # the slow corner's late clock arrival moved by 1 ps in the functional constraints
 prepare sdc_arrival
 awk '/^set core_late / && !done { for (i = 1; i <= NF; i++) if ($i == "{SS") { $(i + 1) = $(i + 1) + 1; done = 1 } } { print }' \
@@ -120,6 +139,8 @@ cases=(
     "gds_cut|readback_layout.txt|Unexpected end-of-file"
     "netlist_physical|readback_netlist.txt|the physical netlist and the layout differ in instances"
     "liberty_arcs|readback_liberty_SS.txt|irq_valid max unconstrained"
+    "liberty_hold|readback_liberty_FF.txt|{irq_valid min +"
+    "liberty_removal|readback_liberty_FF.txt|{fab_rst_n@fab_clk min +"
     "netlist_logical|readback_timing_func_SS.txt|slacks differ"
     "sdc_arrival|readback_timing_func_SS.txt|slacks differ"
     "spef_net|readback_timing_func_SS.txt|loaded drivers without parasitics"
