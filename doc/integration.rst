@@ -71,9 +71,11 @@ library there, as Carnelian-IRU flow library describes it.
      - ``iru_SS.lib``, ``iru_FF.lib``
      - OpenROAD's timing model in the ``func`` mode, from the netlist, the
        SPEF and the hand-off SDC without ``set_driving_cell``, in one
-       session for each corner
-     - OpenSTA: the model as the one instance of a top gives every clocked
-       input and output a setup slack within 40 ps of the flat netlist's
+       session for each corner, with every port's arcs then written again
+       from that session's own slacks (see Timing models)
+     - OpenSTA: the model as the one instance of a top, the SS model on
+       setup and recovery and the FF model on hold and removal, each
+       within 40 ps of the flat netlist and never optimistic
 
 The Liberty model is written from constraints without
 ``set_driving_cell``, because the timing model otherwise counts the clock
@@ -103,19 +105,8 @@ alike, and sign-off's DRC and LVS read the same file.
    * - SDC with netlist and SPEF
      - 1,226 port slacks in each mode, at SS and FF, each within 0.001 ps
        of the committed constraints
-   * - Liberty at SS
-     - setup 34.6 ps more at the inputs and 33.7 ps less at the outputs
-       than flat, at most; hold 29.4 ps more at the inputs and 177.7 ps
-       more at the outputs; the unclocked reset inputs up to 339.9 ps
-   * - Liberty at FF
-     - setup 19.4 ps more at the inputs and 15.0 ps less at the outputs;
-       hold 18.5 ps more at the inputs and 105.9 ps more at the outputs
-
-The timing model holds no derates, scalar checks and only the longest
-clock-to-output paths, so it is held to 40 ps on setup alone. Its hold
-slacks are larger than flat timing's, by up to 177.7 ps at the outputs, so
-hold across the block's boundary must be timed flat, with the netlist and
-SPEF of each copy. In the model the reset pins are unclocked inputs.
+   * - Liberty
+     - see Timing models (handoff-hold, on the layout of release-b)
 
 .. list-table:: Clock arrivals in the hand-off SDC of release-b, ps
    :header-rows: 1
@@ -148,6 +139,75 @@ none from a macro to an output, so the Liberty arcs do not depend on the
 macros' typical-only timing. The resets are the exception, given under
 Resets. For flat timing at the top, the netlist and SPEF are read once for
 each copy's instance path.
+
+Timing models
+-------------
+
+Each model is made for one check. ``iru_SS.lib`` times setup and the
+recovery of the resets, and ``iru_FF.lib`` times hold and their removal.
+Liberty gives an arc one table for early and late paths, so one file
+cannot carry both the longest and the shortest clock-to-output path. The
+SS model carries the longest path of each output, and the FF model the
+shortest.
+
+The model writer alone kept only the longest clock-to-output paths, left
+the block's derates out of the input checks and gave the resets no removal
+arc. Every port's arcs are therefore written again in the model's own
+session from the flat netlist's slacks, with each clock timed alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - arcs
+   * - outputs
+     - clock to output, rise and fall, by load (1.44 to 92.16 fF): the
+       longest path in the SS model, the shortest in the FF model
+   * - clocked inputs
+     - setup and hold, rise and fall, from the worst path of each
+   * - ``rst_n``, ``fab_rst_n``
+     - recovery and removal of the release against ``clk`` and ``fab_clk``
+       respectively, with the clock tree's latency in them
+
+The arcs contain the block's 5% OCV. The model's instance must therefore be
+timed with a cell derate of 1.0 (``set_timing_derate -cell_delay -early
+1.0`` and ``-late 1.0`` on its cell), and a further derate only adds
+pessimism. Every arc is also 10 ps more pessimistic than the flat
+netlist's, because the model's pins are lumped capacitances where the
+netlist's ports see RC nets, which moved the model's slacks by up to 8.1 ps
+either way with ``BUFx4_ASAP7_75t_R`` drivers. A weaker driver at the top
+can take more than that margin.
+
+.. list-table:: Model slack less flat slack, ps, handoff-hold
+   :header-rows: 1
+
+   * - model
+     - setup
+     - hold
+     - recovery
+     - removal
+   * - SS
+     - -13.5 to -1.9
+     - -14.5 to +232.7, not for hold
+     - -10.8 to -7.5
+     - -10.2 to -6.7
+   * - FF
+     - -11.4 to +153.5, not for setup
+     - -11.4 to -8.4
+     - -10.4 to -9.1
+     - -10.2 to -8.8
+
+The SS model must not be used for hold, nor the FF model for setup. The
+release-b models, from the writer alone, read hold up to 105.9 ps
+optimistic at FF and setup up to 34.6 ps optimistic at SS.
+
+In the FF model the removal of ``rst_n`` is 135.3 ps and that of
+``fab_rst_n`` 122.0 ps, because the synchronizers' clock arrives about
+200 ps after the pin. The synchronizers take a release at any time, so a
+release outside these arcs costs one cycle of reset length, not a fault.
+The block's own bound on the assertion (434.75 ps from the pin, without
+the clock's latency) cannot be held by a model, and the models read it up
+to 301.3 ps optimistic. It is met in the block's sign-off.
 
 Pins
 ----
@@ -501,9 +561,9 @@ What was not checked
 
 * No top level was built, so the views were not timed in a chip, and flat
   timing across the boundary was not run.
-* The Liberty model is checked against flat timing on setup at clocked
-  ports only. Its hold slacks and the reset inputs are not held to any
-  bound.
+* The Liberty models were read back with the constraints' drivers and
+  loads only, so their 10 ps margin is shown for ``BUFx4_ASAP7_75t_R``
+  drivers alone. There is no model of the shift mode.
 * The GDS is merged and read back by the same tool, KLayout.
 * The reset assertion paths to the outputs were measured once with the
   timer, and no script repeats that.
