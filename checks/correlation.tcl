@@ -72,6 +72,11 @@ close $handle
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# checks as sign-off's timing session enables them
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 set scene [sta::cmd_scene]
 set scratch [file rootname $::env(ENDPOINTS)].json
 

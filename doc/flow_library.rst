@@ -93,6 +93,59 @@ layout with the kit's rules, and sign-off extracts afresh and takes the
 kit's resistances for its drop analysis, so no sign-off figure rests on
 either.
 
+Timing as sign-off reads it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's timer must see the arcs, checks and port references that
+sign-off's timer sees, or repair works on other paths than those that
+sign-off judges. Both read the libraries and constraints above, with the
+5% derates and the macros' 10% from the constraints, and both infer
+clock-gating checks. Two readings of the router differ by default, and the
+set-up changes both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sign-off's timer
+     - router, as set up
+   * - gates with several inputs
+     - each input timed alone
+     - the same (``set_joint_inputs 0`` in the router's own settings); by
+       default the router slows a gate whose other inputs may switch with
+       it
+   * - output delay with a reference pin
+     - the pin's late arrival for setup and early arrival for hold, with
+       no reconvergence credit
+     - the same, given as network latency by flow/load.tcl from the slow
+       corner's late arrival and the fast corner's early arrival, and set
+       again whenever the parasitics change; by default the router takes
+       the other arrival less the credit
+
+On release-b's layout, with sign-off's own SS and FF extraction in both
+timers, the router's defaults read endpoints up to 56 ps worse at setup
+than sign-off (clock-gate enables 56 ps, SRAM inputs 42 ps, outputs 39 ps
+and registers 24 ps) and up to 34 ps worse at hold. Set up as above, every
+one of the 55,380 endpoints that both timers know lies within 2.3 ps of
+sign-off at setup and within 5.0 ps at hold. The worst setup slack reads
+20.7 ps in both, and the worst hold slack 9.2 ps against sign-off's 6.8 ps
+at FF, at an intake register (see below).
+
+Three differences remain, all small. The router picks one reference
+register for both corners, nearest the mean arrival at each, where
+sign-off picks one in each corner's session, which leaves up to 2.3 ps at
+ports and at the intake registers at setup, and 2.8 ps at hold, where the
+flow's hold margin covers it. The router also ends paths at the
+CON pins of 622 full adders, where it cuts the cell's CON to SN arc, and
+sign-off does not. Those ends have over 110 ps of slack, and the registers
+behind them read the same in both timers. Sign-off reads copies of the
+sequential libraries in which the clock gates' CLK to GCLK fall arc has no
+``when`` condition, whereas the set-up reads the kit's files. In the
+functional mode no enable or test enable of a gate is constant there, so
+the arc counts either way. With sign-off's copies in place of the kit's, the
+router's setup and hold slacks on release-b did not change at any endpoint.
+The flow does not time the shift mode, where the condition would count.
+
 Layer RC
 --------
 
