@@ -27,6 +27,7 @@ foreach lib [concat $kit_fast_libs $kit_macro_libs] {
 # corner's late one for -max and the fast corner's early one for -min. A number does not follow the
 # tree as a pin does, so the delays are set again whenever the parasitics change.
 set ::router_output_delays {}
+set ::router_output_delays_held 0
 rename set_output_delay ::router_set_output_delay
 proc set_output_delay {args} {
     set at [lsearch -exact $args -reference_pin]
@@ -36,21 +37,40 @@ proc set_output_delay {args} {
     set clock [get_name [get_clocks [lindex $args [lsearch -exact $args -clock]+1]]]
     set side [expr {"-min" in $args ? "min" : "max"}]
     set ports [lmap port [get_ports [lindex $args end]] { get_full_name $port }]
-    dict set ::router_output_delays [list $ports $side] [list $clock $pin [lindex $args end-1]]
-    router_output_delays
+    set key [list $ports $side]
+    dict set ::router_output_delays $key [list $clock $pin [lindex $args end-1]]
+    if {!$::router_output_delays_held} { router_output_delays [list $key] }
 }
-proc router_output_delays {} {
-    dict for {key budget} $::router_output_delays {
+
+# All arrivals are read before any delay is set, since each new delay makes the timer update again.
+proc router_output_delays {{keys {}}} {
+    if {![llength $keys]} { set keys [dict keys $::router_output_delays] }
+    set settings {}
+    foreach key $keys {
         lassign $key ports side
-        lassign $budget clock pin delay
+        lassign [dict get $::router_output_delays $key] clock pin delay
         lassign [expr {$side eq "max" ? {slow 1} : {fast 0}}] corner index
         with_output_to_variable text { report_arrival -scene $corner -digits 6 [get_pins $pin] }
         if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
             error "no rising arrival of $clock at $pin at $corner"
         }
         set latency [lindex [list $early $late] $index]
-        ::router_set_output_delay -clock $clock -network_latency_included -$side [expr {$delay - $latency}] [get_ports $ports]
+        lappend settings [list $clock $side [expr {$delay - $latency}] $ports]
     }
+    foreach setting $settings {
+        lassign $setting clock side delay ports
+        ::router_set_output_delay -clock $clock -network_latency_included -$side $delay [get_ports $ports]
+    }
+}
+
+# a whole constraints file sets its output delays once, at its end
+rename read_sdc ::router_read_sdc
+proc read_sdc {args} {
+    set ::router_output_delays_held 1
+    set failed [catch {uplevel 1 [list ::router_read_sdc {*}$args]} message options]
+    set ::router_output_delays_held 0
+    if {$failed} { return -options $options $message }
+    if {[dict size $::router_output_delays]} { router_output_delays }
 }
 foreach command {estimate_parasitics read_spef} {
     rename $command ::router_$command
