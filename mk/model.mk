@@ -85,12 +85,12 @@ mutant.walk-before-jobs.check := completion with an old shadow entry
 
 mutant.link-head-before-unlink.model := pipeline
 mutant.link-head-before-unlink.edit := -e '/-- heads left after the unlink/,/hostFirst := hostHead;/d' \
-  -e 's/^  -- unlink from both chains$$/  pageFirst := pageHead[k];\n  hostFirst := hostHead;\n&/'
+  -e 's/^  -- unlink from both chains$$/  pageFirst := Head(PAGE, k);\n  hostFirst := hostHead;\n&/'
 mutant.link-head-before-unlink.check := role check: the old head is first
 
 # a slot that heads the host bucket is its own old head, and one behind another slot closes a loop
 mutant.unlink-page-only.model := pipeline
-mutant.unlink-page-only.edit := -e '/^    Unlink(s, HOST, previousUpdated);$$/d'
+mutant.unlink-page-only.edit := -e '/^    Unlink(s, own\.key, own\.chain\[HOST\], HOST, previousUpdated);$$/d'
 mutant.unlink-page-only.check := role check: the old head is first\|no chain has a cycle
 
 mutant.host-previous-kept.model := pipeline
@@ -115,14 +115,60 @@ mutant.old-head-keeps-first.edit := -e '/words\[first\.slot\]\.chain\[c\]\.first
 mutant.old-head-keeps-first.check := links are mutual
 
 mutant.head-kept.model := pipeline
-mutant.head-kept.edit := -e '/^  FreshLink(pageHead\[k\], s);$$/d'
+mutant.head-kept.edit := -e '/^  SetHead(PAGE, k, link);$$/d'
 mutant.head-kept.check := each linked slot is in exactly the chain of its bucket
+
+mutant.splice-next.model := pipeline
+mutant.splice-next.edit := -e '/^        FreshLink(words\[lastKept\.slot\]\.chain\[c\]\.next, s);$$/d'
+mutant.splice-next.check := no link to a slot whose word was rewritten since
+
+mutant.splice-previous.model := pipeline
+mutant.splice-previous.edit := -e '/^        FreshLink(words\[s\]\.chain\[c\]\.previous, lastKept\.slot);$$/d'
+mutant.splice-previous.check := no link to a slot whose word was rewritten since
+
+mutant.splice-head.model := pipeline
+mutant.splice-head.edit := -e '/^        SetHead(c, command\.key, link);$$/d'
+mutant.splice-head.check := no link to a slot whose word was rewritten since
+
+mutant.splice-end.model := pipeline
+mutant.splice-end.edit := -e '/^      words\[lastKept\.slot\]\.chain\[c\]\.next := none;$$/d'
+mutant.splice-end.check := no link to a slot whose word was rewritten since
+
+mutant.dead-list-dropped.model := pipeline
+mutant.dead-list-dropped.edit := -e 's/^    words\[s\]\.chain\[c\]\.next := deadHead\[c\];$$/    ClearLink(words[s].chain[c].next);/'
+mutant.dead-list-dropped.check := each killed slot is on the dead list of its class exactly once
+
+mutant.drain-keeps-other-chain.model := pipeline
+mutant.drain-keeps-other-chain.edit := -e '/^  Unlink(s, own\.key, own\.chain\[o\], o, previousUpdated);$$/d'
+mutant.drain-keeps-other-chain.check := no link to a slot whose word was rewritten since
+
+mutant.job-during-drain.model := pipeline
+mutant.job-during-drain.edit := -e 's/^  if jobCount > 0 & !walkHolds & !draining then$$/  if jobCount > 0 \& !walkHolds then/'
+mutant.job-during-drain.check := a job's slot is free or in its chains
+
+mutant.walk-during-drain.model := pipeline
+mutant.walk-during-drain.edit := -e 's/^  walkTurn := phase = E_QUEUED & walkAhead = 0 & !draining;$$/  walkTurn := phase = E_QUEUED \& walkAhead = 0;/'
+mutant.walk-during-drain.check := every dead list is empty when a walk starts
+
+mutant.kill-installed.model := pipeline
+mutant.kill-installed.edit := -e 's/^  skip := JobQueued(s);$$/  skip := false;/'
+mutant.kill-installed.check := a walk kills no entry written after its broadcast
+
+mutant.kill-kept.model := pipeline
+mutant.kill-kept.edit := -e '/^        ClearKill(killZero);$$/d'
+mutant.kill-kept.check := a walk kills no entry written after its broadcast
+
+mutant.early-kept.model := pipeline
+mutant.early-kept.edit := -e '/^    early\.word := words\[early\.slot\];$$/d'
+mutant.early-kept.check := role check\|no link to a slot\|links are mutual\|no chain has a cycle\|exactly
 
 MODEL_MUTANTS := hold page-keys-late host-key-late no-key-match restart-at-cache stale-fill \
   follower-fault install-stale install-replay wait-composed pipeline-no-key-match \
   pipeline-host-key-late follower-dropped walk-before-jobs \
   link-head-before-unlink unlink-page-only host-previous-kept next-keeps-previous next-keeps-first \
-  own-bucket-twice old-head-keeps-first head-kept
+  own-bucket-twice old-head-keeps-first head-kept \
+  splice-next splice-previous splice-head splice-end dead-list-dropped drain-keeps-other-chain \
+  job-during-drain walk-during-drain kill-installed kill-kept early-kept
 
 .PHONY: model-mutants
 model-mutants: $(addprefix model-mutant-,$(MODEL_MUTANTS))

@@ -1,9 +1,10 @@
--- tracker, install, broadcast, link engine, chain walks and the shared array port, one rule per cycle
+-- tracker, install, broadcast, link engine, chain walks, drains and the shared array port, one rule per cycle
 
 const
   SLOTS: 2;
   JOBS: 2;
   JOB_CYCLES: 5;
+  DRAIN_CYCLES: 4;
   MSI_PER_KEY: 2;
   MSI_TOTAL: 2;
 
@@ -20,9 +21,11 @@ type
     stale: boolean;
   end;
 
-  -- previous is not valid while first, when the design's field holds the bucket
+  -- previous is not valid while first, when the design's field holds the bucket or the dead-list mark;
+  -- a dead slot waits on the class's dead list, which its next field continues
   Chain: record
     first: boolean;
+    dead: boolean;
     previous: Link;
     next: Link;
   end;
@@ -34,10 +37,12 @@ type
     chain: array [Class] of Chain;
   end;
 
+  -- fresh is not in the design: it marks an entry written after the broadcast of the pending walk
   Tag: record
     valid: boolean;
     key: Key;
     old: boolean;
+    fresh: boolean;
   end;
 
   -- W_SLOT covers the slot lookup and the second-stage read, before any key is written
@@ -68,16 +73,29 @@ type
     key: Key;
   end;
 
-  Phase: enum { E_IDLE, E_BROADCAST, E_QUEUED, E_CHAIN, E_KILL, E_DRAIN };
+  Phase: enum { E_IDLE, E_BROADCAST, E_QUEUED, E_CHAIN, E_KILL, E_WAIT };
 
   SlotRegister: record
     valid: boolean;
     slot: Slot;
   end;
 
+  KillRegister: record
+    valid: boolean;
+    slot: Slot;
+    walk: boolean;
+  end;
+
   Job: record
     slot: Slot;
     key: Key;
+  end;
+
+  -- own word of the next job or drain step, read during the operation before it
+  Early: record
+    valid: boolean;
+    slot: Slot;
+    word: Word;
   end;
 
   Software: enum { SW_IDLE, SW_WRITTEN, SW_WAITING };
@@ -89,14 +107,23 @@ var
   tags: array [Slot] of Tag;
   words: array [Slot] of Word;
 
-  -- each key has a page bucket of its own, and both host entries share one host bucket
-  pageHead: array [Key] of Link;
-  hostHead: Link;
+  -- both keys share one host bucket; each has a page bucket of its own, or both share one page
+  pageShared: boolean;
   sameSignature: boolean;
+  parityKilled: boolean;
+  pageHead: array [Key] of Link;
+  sharedPageHead: Link;
+  hostHead: Link;
+  deadHead: array [Class] of Link;
 
   jobs: array [0..JOBS-1] of Job;
   jobCount: 0..JOBS;
   jobCycle: 0..JOB_CYCLES-1;
+  early: Early;
+
+  draining: boolean;
+  drainClass: Class;
+  drainCycle: 0..DRAIN_CYCLES-1;
 
   walks: array [Walk] of WalkEntry;
   parked: array [Key] of 0..MSI_PER_KEY;
@@ -118,7 +145,12 @@ var
   chainAddress: SlotRegister;
   chainData: SlotRegister;
   chainFrom: SlotRegister;
-  kill: SlotRegister;
+  lastKept: SlotRegister;
+  spliced: boolean;
+
+  -- a kill decided in one cycle passes cycle 0 in the next and is written in cycle 1 after it
+  killQueue: KillRegister;
+  killZero: KillRegister;
 
 procedure ClearItem(var item: Item);
 begin
@@ -140,6 +172,20 @@ procedure LoadRegister(var r: SlotRegister; s: Slot);
 begin
   r.valid := true;
   r.slot := s;
+end;
+
+procedure ClearKill(var r: KillRegister);
+begin
+  r.valid := false;
+  undefine r.slot;
+  r.walk := false;
+end;
+
+procedure ClearEarly();
+begin
+  early.valid := false;
+  undefine early.slot;
+  undefine early.word;
 end;
 
 procedure ClearLink(var l: Link);
@@ -179,6 +225,11 @@ begin
   undefine walks[w].victim;
 end;
 
+function SamePage(a: Key; b: Key): boolean;
+begin
+  return pageShared | a = b;
+end;
+
 -- walks that may have read the guest entry or the host entry
 function GuestRead(w: Walk): boolean;
 begin
@@ -209,9 +260,10 @@ end;
 function Matches(w: Walk): boolean;
 begin
   if phase != E_BROADCAST | walks[w].state = W_FREE then return false; endif;
-  if walks[w].key != command.key then return false; endif;
-  if command.kind = C_PAGE then return PageKeyWritten(w); endif;
-  return HostKeyWritten(w);
+  if command.kind = C_PAGE then
+    return SamePage(walks[w].key, command.key) & PageKeyWritten(w);
+  endif;
+  return walks[w].key = command.key & HostKeyWritten(w);
 end;
 
 function WalkOf(k: Key): boolean;
@@ -228,10 +280,22 @@ begin
   return HOST;
 end;
 
+function Other(c: Class): Class;
+begin
+  if c = PAGE then return HOST; endif;
+  return PAGE;
+end;
+
 function SignatureMatches(s: Slot): boolean;
 begin
-  if words[s].key = command.key then return true; endif;
-  return command.kind = C_HOST & sameSignature;
+  if command.kind = C_PAGE then return SamePage(words[s].key, command.key); endif;
+  return words[s].key = command.key | sameSignature;
+end;
+
+function InBucket(c: Class; s: Slot; k: Key): boolean;
+begin
+  if c = PAGE then return SamePage(words[s].key, k); endif;
+  return true;
 end;
 
 -- the first slot of a walk names the walk's bucket, any other the slot read before it
@@ -241,24 +305,28 @@ var
 begin
   if !words[s].linked then return false; endif;
   own := words[s].chain[CommandClass()];
+  if own.dead then return false; endif;
   if !chainFrom.valid then
-    return own.first & (command.kind = C_HOST | words[s].key = command.key);
+    return own.first & InBucket(CommandClass(), s, command.key);
   endif;
   return !own.first & Names(own.previous, chainFrom.slot);
 end;
 
 function Head(c: Class; k: Key): Link;
 begin
-  if c = PAGE then return pageHead[k]; endif;
-  return hostHead;
+  if c = HOST then return hostHead; endif;
+  if pageShared then return sharedPageHead; endif;
+  return pageHead[k];
 end;
 
 procedure SetHead(c: Class; k: Key; l: Link);
 begin
-  if c = PAGE then
-    pageHead[k] := l;
-  else
+  if c = HOST then
     hostHead := l;
+  elsif pageShared then
+    sharedPageHead := l;
+  else
+    pageHead[k] := l;
   endif;
 end;
 
@@ -267,33 +335,42 @@ begin
   tags[s].valid := false;
   undefine tags[s].key;
   tags[s].old := false;
+  tags[s].fresh := false;
 end;
 
--- a neighbour must be linked and not the job's slot
-function Neighbour(t: Slot; s: Slot): boolean;
+function JobQueued(s: Slot): boolean;
 begin
-  return words[t].linked & t != s;
+  for i: 0..JOBS-1 do
+    if i < jobCount then
+      if jobs[i].slot = s then return true; endif;
+    endif;
+  endfor;
+  return false;
 end;
 
--- the neighbours take the slot's own previous and next fields
-procedure Unlink(s: Slot; c: Class; var previousUpdated: Updated);
+-- a neighbour must be linked, in its chain in the class, and not the operation's slot
+function Neighbour(t: Slot; s: Slot; c: Class): boolean;
+begin
+  return words[t].linked & !words[t].chain[c].dead & t != s;
+end;
+
+-- the neighbours take the slot's own previous and next fields, as read in its own word
+procedure Unlink(s: Slot; k: Key; own: Chain; c: Class; var previousUpdated: Updated);
 var
-  own: Chain;
   p: Slot;
   n: Slot;
 begin
-  own := words[s].chain[c];
   if own.first then
-    assert Names(Head(c, words[s].key), s) "role check: the old bucket's head names the slot";
-    SetHead(c, words[s].key, own.next);
+    assert Names(Head(c, k), s) "role check: the old bucket's head names the slot";
+    SetHead(c, k, own.next);
   else
     p := own.previous.slot;
-    assert Neighbour(p, s) & Names(words[p].chain[c].next, s) "role check: the previous slot names the slot";
+    assert Neighbour(p, s, c) & Names(words[p].chain[c].next, s) "role check: the previous slot names the slot";
     words[p].chain[c].next := own.next;
   endif;
   if own.next.valid then
     n := own.next.slot;
-    assert Neighbour(n, s) & !words[n].chain[c].first & Names(words[n].chain[c].previous, s)
+    assert Neighbour(n, s, c) & !words[n].chain[c].first & Names(words[n].chain[c].previous, s)
       "role check: the next slot names the slot";
     words[n].chain[c].previous := own.previous;
     words[n].chain[c].first := own.first;
@@ -306,30 +383,76 @@ begin
   if Names(l, s) then l.stale := true; endif;
 end;
 
--- every link to the slot that is left when its word is rewritten predates the install
-procedure AgeLinksTo(s: Slot);
+-- links of one class to a slot that leaves its chain
+procedure AgeClassLinksTo(s: Slot; c: Class);
 begin
   for t: Slot do
     if words[t].linked then
-      for c: Class do
-        AgeLink(words[t].chain[c].previous, s);
-        AgeLink(words[t].chain[c].next, s);
-      endfor;
+      AgeLink(words[t].chain[c].previous, s);
+      AgeLink(words[t].chain[c].next, s);
     endif;
   endfor;
-  for k: Key do AgeLink(pageHead[k], s); endfor;
-  AgeLink(hostHead, s);
+  if c = PAGE then
+    for k: Key do AgeLink(pageHead[k], s); endfor;
+    AgeLink(sharedPageHead, s);
+  else
+    AgeLink(hostHead, s);
+  endif;
+  AgeLink(deadHead[c], s);
+end;
+
+-- every link to the slot that is left when its word is rewritten predates the rewrite
+procedure AgeLinksTo(s: Slot);
+begin
+  AgeClassLinksTo(s, PAGE);
+  AgeClassLinksTo(s, HOST);
 end;
 
 -- a slot reinstalled first into its own bucket updates its next slot's previous field twice
 procedure PointBack(first: Link; c: Class; s: Slot; returning: boolean; var previousUpdated: Updated);
 begin
   if first.valid then
-    assert Neighbour(first.slot, s) & words[first.slot].chain[c].first "role check: the old head is first";
+    assert Neighbour(first.slot, s, c) & words[first.slot].chain[c].first "role check: the old head is first";
     assert !previousUpdated[first.slot][c] | returning "role check: no field takes two updates";
     words[first.slot].chain[c].first := false;
     FreshLink(words[first.slot].chain[c].previous, s);
   endif;
+end;
+
+-- own word of an operation: the early copy when one was read, else the word itself
+function OwnWord(s: Slot): Word;
+begin
+  if early.valid then
+    assert early.slot = s "the early read is of the operation that runs next";
+    return early.word;
+  endif;
+  return words[s];
+end;
+
+-- early read of the next operation's own word, and the write that replaces it
+procedure ReadEarly(s: Slot);
+begin
+  early.valid := true;
+  early.slot := s;
+  early.word := words[s];
+end;
+
+procedure ReplaceEarly();
+begin
+  if early.valid then
+    cover "an operation writes the own word of the operation after it"
+      words[early.slot].linked != early.word.linked |
+      (early.word.linked & (words[early.slot].chain[PAGE].first != early.word.chain[PAGE].first |
+                            words[early.slot].chain[HOST].first != early.word.chain[HOST].first));
+    early.word := words[early.slot];
+  endif;
+end;
+
+-- whether a job, and not the pending walk, runs after the operation ending now
+function JobNext(ahead: 0..JOBS): boolean;
+begin
+  if jobCount <= ahead then return false; endif;
+  return !(phase = E_QUEUED & walkAhead = ahead);
 end;
 
 -- one job, whose merged read-modify-writes all land in its last cycle
@@ -337,14 +460,19 @@ procedure RunJob();
 var
   s: Slot;
   k: Key;
+  own: Word;
   pageFirst: Link;
   hostFirst: Link;
   pageReturning: boolean;
   hostReturning: boolean;
   previousUpdated: Updated;
+  link: Link;
 begin
   s := jobs[0].slot;
   k := jobs[0].key;
+  own := OwnWord(s);
+  ClearEarly();
+  if JobNext(1) then ReadEarly(jobs[1].slot); endif;
   for t: Slot do
     for c: Class do previousUpdated[t][c] := false; endfor;
   endfor;
@@ -352,15 +480,16 @@ begin
   hostReturning := false;
 
   -- unlink from both chains
-  if words[s].linked then
-    pageReturning := words[s].chain[PAGE].first & words[s].key = k;
-    hostReturning := words[s].chain[HOST].first;
-    Unlink(s, PAGE, previousUpdated);
-    Unlink(s, HOST, previousUpdated);
+  if own.linked then
+    assert !own.chain[PAGE].dead & !own.chain[HOST].dead "a job's slot is free or in its chains";
+    pageReturning := own.chain[PAGE].first & SamePage(own.key, k);
+    hostReturning := own.chain[HOST].first;
+    Unlink(s, own.key, own.chain[PAGE], PAGE, previousUpdated);
+    Unlink(s, own.key, own.chain[HOST], HOST, previousUpdated);
   endif;
 
   -- heads left after the unlink
-  pageFirst := pageHead[k];
+  pageFirst := Head(PAGE, k);
   hostFirst := hostHead;
 
   -- own word, first in both new buckets
@@ -368,6 +497,7 @@ begin
   words[s].key := k;
   for c: Class do
     words[s].chain[c].first := true;
+    words[s].chain[c].dead := false;
     ClearLink(words[s].chain[c].previous);
   endfor;
   words[s].chain[PAGE].next := pageFirst;
@@ -377,8 +507,51 @@ begin
   -- old heads point back, and the heads take the slot
   PointBack(pageFirst, PAGE, s, pageReturning, previousUpdated);
   PointBack(hostFirst, HOST, s, hostReturning, previousUpdated);
-  FreshLink(pageHead[k], s);
-  FreshLink(hostHead, s);
+  FreshLink(link, s);
+  SetHead(PAGE, k, link);
+  hostHead := link;
+  ReplaceEarly();
+end;
+
+function InDeadList(c: Class; s: Slot): boolean;
+begin
+  return words[s].linked & words[s].chain[c].dead;
+end;
+
+-- one drain step: the dead-list head leaves its other chain and is written free
+procedure DrainStep();
+var
+  s: Slot;
+  own: Word;
+  c: Class;
+  o: Class;
+  previousUpdated: Updated;
+begin
+  c := drainClass;
+  o := Other(c);
+  s := deadHead[c].slot;
+  own := OwnWord(s);
+  ClearEarly();
+  assert own.linked & own.chain[c].dead "drain: the slot waits on the dead list of the class";
+  if own.chain[c].next.valid then
+    ReadEarly(own.chain[c].next.slot);
+  elsif JobNext(0) then
+    ReadEarly(jobs[0].slot);
+  endif;
+  for t: Slot do
+    for d: Class do previousUpdated[t][d] := false; endfor;
+  endfor;
+
+  cover "a drain step updates a neighbour that waits on the dead list"
+    (own.chain[o].previous.valid & InDeadList(c, own.chain[o].previous.slot)) |
+    (own.chain[o].next.valid & InDeadList(c, own.chain[o].next.slot));
+  Unlink(s, own.key, own.chain[o], o, previousUpdated);
+  deadHead[c] := own.chain[c].next;
+  AgeLinksTo(s);
+  words[s].linked := false;
+  undefine words[s].key;
+  undefine words[s].chain;
+  ReplaceEarly();
 end;
 
 procedure PopJob();
@@ -389,9 +562,11 @@ begin
   jobCycle := 0;
 end;
 
-procedure MarkOld(var item: Item; k: Key);
+procedure MarkOld(var item: Item; k: Key; page: boolean);
 begin
-  if item.valid & item.hit & item.key = k then item.old := true; endif;
+  if item.valid & item.hit then
+    if item.key = k | (page & pageShared) then item.old := true; endif;
+  endif;
 end;
 
 procedure PopCommand();
@@ -402,6 +577,7 @@ begin
   phase := E_IDLE;
   undefine command;
   walkAhead := 0;
+  for s: Slot do tags[s].fresh := false; endfor;
 end;
 
 function AnyCounted(): boolean;
@@ -495,13 +671,20 @@ begin
   return !l.stale;
 end;
 
+-- a dead slot's next names another dead slot; a slot in its chain is linked both ways
 function Mutual(c: Class; s: Slot): boolean;
 var
   own: Chain;
 begin
   own := words[s].chain[c];
+  if own.dead then
+    if !own.first | own.previous.valid then return false; endif;
+    if !own.next.valid then return true; endif;
+    return words[own.next.slot].linked & words[own.next.slot].chain[c].dead;
+  endif;
   if own.next.valid then
     if !words[own.next.slot].linked then return false; endif;
+    if words[own.next.slot].chain[c].dead then return false; endif;
     if words[own.next.slot].chain[c].first then return false; endif;
     if !Names(words[own.next.slot].chain[c].previous, s) then return false; endif;
   endif;
@@ -511,17 +694,23 @@ begin
   endif;
   if !own.previous.valid then return false; endif;
   if !words[own.previous.slot].linked then return false; endif;
+  if words[own.previous.slot].chain[c].dead then return false; endif;
   return Names(words[own.previous.slot].chain[c].next, s);
 end;
 
-function HeadMutual(c: Class; head: Link): boolean;
+function HeadMutual(c: Class; head: Link; dead: boolean): boolean;
 begin
   if !head.valid then return true; endif;
   if !words[head.slot].linked then return false; endif;
-  return words[head.slot].chain[c].first;
+  return words[head.slot].chain[c].first & words[head.slot].chain[c].dead = dead;
 end;
 
--- the chains change only here, so they are checked after every job
+function InChain(c: Class; s: Slot; k: Key): boolean;
+begin
+  return words[s].linked & !words[s].chain[c].dead & InBucket(c, s, k);
+end;
+
+-- the chains change only in jobs, walks and drain steps, and are checked after each
 procedure CheckChains();
 begin
   for s: Slot do
@@ -541,17 +730,24 @@ begin
     endfor;
   endfor;
   for k: Key do
-    assert Fresh(pageHead[k]) "no link to a slot whose word was rewritten since";
+    assert Fresh(Head(PAGE, k)) "no link to a slot whose word was rewritten since";
   endfor;
   assert Fresh(hostHead) "no link to a slot whose word was rewritten since";
+  for c: Class do
+    assert Fresh(deadHead[c]) "no link to a slot whose word was rewritten since";
+  endfor;
 
   for s: Slot do
     for k: Key do
-      assert Visits(PAGE, pageHead[k], s) = (words[s].linked & words[s].key = k ? 1 : 0)
+      assert Visits(PAGE, Head(PAGE, k), s) = (InChain(PAGE, s, k) ? 1 : 0)
         "each linked slot is in exactly the chain of its bucket";
     endfor;
-    assert Visits(HOST, hostHead, s) = (words[s].linked ? 1 : 0)
+    assert Visits(HOST, hostHead, s) = (words[s].linked & !words[s].chain[HOST].dead ? 1 : 0)
       "each linked slot is in exactly the chain of its bucket";
+    for c: Class do
+      assert Visits(c, deadHead[c], s) = (InDeadList(c, s) ? 1 : 0)
+        "each killed slot is on the dead list of its class exactly once";
+    endfor;
   endfor;
 
   for s: Slot do
@@ -562,20 +758,97 @@ begin
     endfor;
   endfor;
   for k: Key do
-    assert HeadMutual(PAGE, pageHead[k]) "links are mutual";
+    assert HeadMutual(PAGE, Head(PAGE, k), false) "links are mutual";
   endfor;
-  assert HeadMutual(HOST, hostHead) "links are mutual";
+  assert HeadMutual(HOST, hostHead, false) "links are mutual";
+  for c: Class do
+    assert HeadMutual(c, deadHead[c], true) "links are mutual";
+  endfor;
+end;
+
+-- walk of one word: splice a killed slot onto the dead list, or close the splice before a kept one
+procedure Decide(s: Slot);
+var
+  c: Class;
+  skip: boolean;
+  link: Link;
+begin
+  c := CommandClass();
+  skip := JobQueued(s);
+  cover "a walk keeps a slot installed after its broadcast" skip & SignatureMatches(s);
+  if SignatureMatches(s) & !skip then
+    cover "a walk kills the first slot of its bucket" !chainFrom.valid;
+    cover "a walk kills two adjacent slots one after the other" spliced;
+    cover "a host walk kills an entry of the other host entry" command.kind = C_HOST & words[s].key != command.key;
+    killQueue.valid := true;
+    killQueue.slot := s;
+    killQueue.walk := true;
+    AgeClassLinksTo(s, c);
+    words[s].chain[c].first := true;
+    words[s].chain[c].dead := true;
+    ClearLink(words[s].chain[c].previous);
+    words[s].chain[c].next := deadHead[c];
+    FreshLink(deadHead[c], s);
+    spliced := true;
+  else
+    if spliced then
+      cover "a walk splices next to a slot whose job is queued"
+        skip | (lastKept.valid & JobQueued(lastKept.slot));
+      if lastKept.valid then
+        FreshLink(words[lastKept.slot].chain[c].next, s);
+        words[s].chain[c].first := false;
+        FreshLink(words[s].chain[c].previous, lastKept.slot);
+      else
+        words[s].chain[c].first := true;
+        ClearLink(words[s].chain[c].previous);
+        FreshLink(link, s);
+        SetHead(c, command.key, link);
+      endif;
+      spliced := false;
+      CheckChains();
+    endif;
+    LoadRegister(lastKept, s);
+  endif;
+end;
+
+-- end of a walk: the last kept slot, or the head, ends the chain
+procedure CloseChain();
+var
+  c: Class;
+  none: Link;
+begin
+  c := CommandClass();
+  if spliced then
+    cover "a walk splices next to a slot whose job is queued" lastKept.valid & JobQueued(lastKept.slot);
+    ClearLink(none);
+    if lastKept.valid then
+      words[lastKept.slot].chain[c].next := none;
+    else
+      SetHead(c, command.key, none);
+    endif;
+    spliced := false;
+    CheckChains();
+  endif;
+  ClearRegister(lastKept);
+  if deadHead[c].valid then
+    draining := true;
+    drainClass := c;
+    drainCycle := 0;
+  endif;
 end;
 
 -- the two host entries have equal signatures in one start state and different ones in the other
-ruleset same: boolean do
+ruleset same: boolean; shared: boolean do
 startstate
 begin
   sameSignature := same;
+  pageShared := shared;
+  parityKilled := false;
   for s: Slot do
     tags[s].valid := false;
     undefine tags[s].key;
     tags[s].old := false;
+    tags[s].fresh := false;
     words[s].linked := false;
     undefine words[s].key;
     undefine words[s].chain;
@@ -586,10 +859,16 @@ begin
     replay[k] := 0;
     inflight[k] := 0;
   endfor;
+  ClearLink(sharedPageHead);
   ClearLink(hostHead);
+  for c: Class do ClearLink(deadHead[c]); endfor;
   undefine jobs;
   jobCount := 0;
   jobCycle := 0;
+  ClearEarly();
+  draining := false;
+  undefine drainClass;
+  drainCycle := 0;
   for w: Walk do FreeWalk(w); endfor;
   ClearItem(stage2);
   ClearItem(stage3);
@@ -605,15 +884,20 @@ begin
   ClearRegister(chainAddress);
   ClearRegister(chainData);
   ClearRegister(chainFrom);
-  ClearRegister(kill);
+  ClearRegister(lastKept);
+  spliced := false;
+  ClearKill(killQueue);
+  ClearKill(killZero);
 end;
 end;
 
--- inputs: an msi of a key, software (0 none, 1 guest page write of a key,
--- 2 host entry write of a key, 3 wait), irq_ready, a walk's fetch returning,
--- and the composed walk and victim slot for an install; unused key and walk
--- inputs are tied to others to keep duplicate rules down
-ruleset msiValid: boolean; msi: Key; action: 0..3; softwareKey: Key; ready: boolean;
+-- inputs: an msi of a key, software or the pipeline (0 none, 1 guest page write of a key,
+-- 2 host entry write of a key, 3 wait, 4 a parity kill of the victim input's slot),
+-- irq_ready, a walk's fetch returning, and the composed walk and victim slot for an install;
+-- unused key and walk inputs are tied to others to keep duplicate rules down.
+-- One parity kill is allowed, on a quiet engine, to leave a linked slot without its entry:
+-- with 2 keys nothing else lets a key refetch while both slots hold valid entries.
+ruleset msiValid: boolean; msi: Key; action: 0..4; softwareKey: Key; ready: boolean;
         fetchValid: boolean; fetch: Walk; installer: Walk; victim: Slot do
 rule "cycle"
   (msiValid | msi = softwareKey) &
@@ -622,6 +906,7 @@ rule "cycle"
   (output.valid | !ready) &
   ((action != 1 & action != 2) | software = SW_IDLE) &
   (action != 3 | software = SW_WRITTEN) &
+  (action != 4 | (tags[victim].valid & !parityKilled & software = SW_IDLE & phase = E_IDLE & jobCount = 0 & !draining)) &
   (!fetchValid | walks[fetch].state = W_SLOT | walks[fetch].state = W_GUEST |
                  walks[fetch].state = W_HOST) &
   (walks[installer].state = W_COMPOSED |
@@ -634,6 +919,7 @@ var
   written: boolean;
   writtenKey: Key;
   arrayBusy: boolean;
+  zeroBusy: boolean;
   walkTurn: boolean;
   walkHolds: boolean;
   advance: boolean;
@@ -641,41 +927,55 @@ var
   next: Link;
   item: Item;
   wk: Key;
+  v: Slot;
   found: boolean;
   leaderReady: boolean;
 begin
   leaderReady := leader.valid;
-  walkTurn := phase = E_QUEUED & walkAhead = 0;
+  walkTurn := phase = E_QUEUED & walkAhead = 0 & !draining;
   walkHolds := walkTurn | phase = E_CHAIN;
 
   -- software writes a table before it sends the invalidation
   if action = 1 | action = 2 then
     for s: Slot do
-      if tags[s].valid & tags[s].key = softwareKey then tags[s].old := true; endif;
+      if tags[s].valid then
+        if tags[s].key = softwareKey | (action = 1 & pageShared) then tags[s].old := true; endif;
+      endif;
     endfor;
     for w: Walk do
       if walks[w].state != W_FREE then
-        if walks[w].key = softwareKey & action = 1 & GuestRead(w) then walks[w].old := true; endif;
-        if walks[w].key = softwareKey & action = 2 & HostRead(w) then walks[w].old := true; endif;
+        if action = 1 & SamePage(walks[w].key, softwareKey) & GuestRead(w) then walks[w].old := true; endif;
+        if action = 2 & walks[w].key = softwareKey & HostRead(w) then walks[w].old := true; endif;
       endif;
     endfor;
-    MarkOld(stage2, softwareKey);
-    MarkOld(stage3, softwareKey);
-    MarkOld(stage5, softwareKey);
-    MarkOld(output, softwareKey);
-    MarkOld(leader, softwareKey);
+    MarkOld(stage2, softwareKey, action = 1);
+    MarkOld(stage3, softwareKey, action = 1);
+    MarkOld(stage5, softwareKey, action = 1);
+    MarkOld(output, softwareKey, action = 1);
+    MarkOld(leader, softwareKey, action = 1);
   endif;
 
-  -- kill decided from last cycle's chain data; it takes the array port first
+  -- kills: cycle 1 writes the kill that passed cycle 0 last cycle, ahead of an install
   arrayBusy := false;
-  if kill.valid then
-    Kill(kill.slot);
-    ClearRegister(kill);
+  if killZero.valid then
+    if killZero.walk then
+      assert !tags[killZero.slot].fresh "a walk kills no entry written after its broadcast";
+    endif;
+    Kill(killZero.slot);
     arrayBusy := true;
   endif;
+  killZero := killQueue;
+  ClearKill(killQueue);
+  if action = 4 then
+    killZero.valid := true;
+    killZero.slot := victim;
+    killZero.walk := false;
+    parityKilled := true;
+  endif;
+  zeroBusy := killZero.valid;
 
-  -- link engine: the job at the front runs unless the walk has its turn
-  if jobCount > 0 & !walkHolds then
+  -- link engine: the job at the front runs unless the walk has its turn or a drain runs
+  if jobCount > 0 & !walkHolds & !draining then
     if jobCycle = JOB_CYCLES - 1 then
       RunJob();
       CheckChains();
@@ -683,6 +983,20 @@ begin
       if phase = E_QUEUED then walkAhead := walkAhead - 1; endif;
     else
       jobCycle := jobCycle + 1;
+    endif;
+  endif;
+
+  if draining then
+    if drainCycle = DRAIN_CYCLES - 1 then
+      DrainStep();
+      CheckChains();
+      drainCycle := 0;
+      if !deadHead[drainClass].valid then
+        draining := false;
+        undefine drainClass;
+      endif;
+    else
+      drainCycle := drainCycle + 1;
     endif;
   endif;
 
@@ -705,10 +1019,18 @@ begin
       written := true;
       wk := walks[writer].key;
       writtenKey := wk;
-      tags[walks[writer].victim].valid := true;
-      tags[walks[writer].victim].key := wk;
-      tags[walks[writer].victim].old := walks[writer].old;
-      jobs[jobCount].slot := walks[writer].victim;
+      v := walks[writer].victim;
+      cover "an install reuses a slot that waits on a dead list"
+        words[v].linked & (words[v].chain[PAGE].dead | words[v].chain[HOST].dead);
+      if killZero.valid & killZero.slot = v then
+        cover "an install drops a walk's kill of its slot" killZero.walk;
+        ClearKill(killZero);
+      endif;
+      tags[v].valid := true;
+      tags[v].key := wk;
+      tags[v].old := walks[writer].old;
+      tags[v].fresh := phase = E_QUEUED | phase = E_CHAIN | phase = E_KILL;
+      jobs[jobCount].slot := v;
       jobs[jobCount].key := wk;
       jobCount := jobCount + 1;
       leader.valid := true;
@@ -737,7 +1059,7 @@ begin
       command := commands[0];
       if command.kind = C_WAIT then
         -- every item past the tag read may still compose an interrupt
-        phase := E_DRAIN;
+        phase := E_WAIT;
         if stage2.valid then stage2.counted := true; endif;
         if stage3.valid then stage3.counted := true; endif;
         if stage5.valid then stage5.counted := true; endif;
@@ -757,6 +1079,8 @@ begin
 
   case E_QUEUED:
     if walkTurn then
+      assert !deadHead[PAGE].valid & !deadHead[HOST].valid "every dead list is empty when a walk starts";
+      assert !early.valid "the early read is of the operation that runs next";
       head := Head(CommandClass(), command.key);
       if head.valid then
         LoadRegister(chainAddress, head.slot);
@@ -773,22 +1097,23 @@ begin
     else
       -- data of last cycle's read; the next read goes out from the raw link
       assert CameFrom(chainData.slot) "role check: the walk's word names the slot it came from";
-      if SignatureMatches(chainData.slot) then LoadRegister(kill, chainData.slot); endif;
       next := Follow(CommandClass(), chainData.slot);
+      Decide(chainData.slot);
       if next.valid then
         LoadRegister(chainFrom, chainData.slot);
         chainData.slot := next.slot;
       else
         ClearRegister(chainData);
         ClearRegister(chainFrom);
-        if kill.valid then phase := E_KILL; else PopCommand(); endif;
+        CloseChain();
+        if killQueue.valid | killZero.valid then phase := E_KILL; else PopCommand(); endif;
       endif;
     endif;
 
   case E_KILL:
-    PopCommand();
+    if !killQueue.valid & !killZero.valid then PopCommand(); endif;
 
-  case E_DRAIN:
+  case E_WAIT:
     if !AnyCounted() then
       CheckCompletion();
       PopCommand();
@@ -864,9 +1189,9 @@ begin
       ClearItem(stage2);
     endif;
 
-    -- tag read on the shared port: replays before new msis, in either order among keys
+    -- tag read, after kills in cycle 0 and writes in cycle 1: replays before new msis
     found := false;
-    if !arrayBusy then
+    if !arrayBusy & !zeroBusy then
       if replay[msi] > 0 then
         found := true;
         replay[msi] := replay[msi] - 1;
@@ -930,24 +1255,19 @@ invariant "each msi owes one outcome"
   forall k: Key do inflight[k] = Owed(k) endforall;
 
 -- collisions that the rules above must survive
-cover "a host walk kills an entry of the other host entry"
-  kill.valid & phase != E_IDLE & command.kind = C_HOST & words[kill.slot].key != command.key;
-
 cover "a host walk passes an entry of the other host entry"
-  phase = E_CHAIN & chainData.valid & command.kind = C_HOST &
+  phase = E_CHAIN & chainData.valid & !chainAddress.valid & command.kind = C_HOST &
   words[chainData.slot].key != command.key & !sameSignature;
 
-cover "a walk kills an entry installed after its broadcast over a word of another key"
-  kill.valid & tags[kill.slot].valid & tags[kill.slot].key != words[kill.slot].key;
-
 cover "a walk reads the second slot of its chain"
-  phase = E_CHAIN & chainData.valid & !words[chainData.slot].chain[CommandClass()].first;
+  phase = E_CHAIN & chainData.valid & chainFrom.valid;
 
 cover "a slot is reinstalled into its own page bucket"
   jobCount > 0 & jobCycle = JOB_CYCLES - 1 & words[jobs[0].slot].linked & words[jobs[0].slot].key = jobs[0].key;
 
 cover "a slot is reinstalled into another page bucket"
-  jobCount > 0 & jobCycle = JOB_CYCLES - 1 & words[jobs[0].slot].linked & words[jobs[0].slot].key != jobs[0].key;
+  jobCount > 0 & jobCycle = JOB_CYCLES - 1 & !pageShared & words[jobs[0].slot].linked &
+  words[jobs[0].slot].key != jobs[0].key;
 
 cover "a job unlinks a slot that has a neighbour in both chains"
   jobCount > 0 & jobCycle = JOB_CYCLES - 1 & words[jobs[0].slot].linked &
@@ -961,10 +1281,16 @@ cover "a walk waits for a job queued before its broadcast"
 cover "a job waits for a walk"
   phase = E_CHAIN & jobCount > 0;
 
+cover "a job waits for a drain"
+  draining & jobCount > 0;
+
+cover "a walk waits for a drain"
+  draining & phase = E_QUEUED;
+
 cover "an install waits for room in the link queue"
   jobCount = JOBS & !leader.valid &
   exists w: Walk do walks[w].state = W_COMPOSED endexists &
   forall w: Walk do walks[w].state != W_WRITE endforall;
 
 cover "an install waits behind a kill"
-  kill.valid & exists w: Walk do walks[w].state = W_WRITE endexists;
+  killZero.valid & exists w: Walk do walks[w].state = W_WRITE endexists;
