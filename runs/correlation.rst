@@ -259,6 +259,165 @@ estimate as routed, plus 20 um, by up to 98 um (``_027716_``, 204.5 um
 against 106.0 um). The router has no working step that shortens such
 detours once the global route is made.
 
+The two timers read alike (h6-corr)
+-----------------------------------
+
+Of the 111 endpoints of the release layout (release-b) that missed by more
+than 30 ps, only 11 missed on parasitics alone. The rest came from the
+router's timer itself, so the fourth attempt gives that timer sign-off's
+view. The router timed release-b's final database with the flow's
+libraries, the functional constraints and sign-off's own SS and FF
+extraction of release-b, and each endpoint's slack was set against the
+slack that sign-off's timing session wrote for it. The worst paths were
+then compared arc by arc in both timers.
+
+Clock arrivals, cell and wire delays, derates (the macros' 10% included)
+and check values agreed to a fraction of a picosecond. Two readings did
+not. The router slows a gate when its other inputs may switch at the same
+time, which sign-off's timer does not model, so on one path to
+``u_inval.g_hold[7].u_gate.u_cell/ENA`` an OA33x2 read 84.9 ps against
+71.8 ps and two OA331x1 72.1 and 82.9 ps against 51.6 and 61.4 ps. That
+path's slack read 145.0 ps against sign-off's 200.6 ps. At the outputs,
+sign-off's timer counts the budget from the reference register's late
+arrival for setup and its early one for hold, without reconvergence
+credit. The router took the early arrival for setup (and the late one for
+hold) less the credit, and also picked another register nearest the mean
+arrival, since it weighs both corners at once::
+
+    sign-off  u_tracker.start_push_walk[0]$_DFF_P_/CLK  1258.67  clock reconvergence pessimism 0.00   slack 262.39
+    router    u_composer.key[0][7]$_DFFE_PP_/CLK        1206.08  clock reconvergence pessimism 13.80  slack 223.54
+
+The libraries differ too. Sign-off reads copies of the sequential
+libraries in which the clock gates' CLK to GCLK fall arc has no ``when``
+condition. Read by the router in place of the kit's, they changed no setup
+or hold slack of release-b, since no enable is constant in the functional
+mode, so the set-up still reads the kit's files. Both timers infer clock
+gating checks, and they know the same 55,380 endpoints. The router also
+ends paths at the CON pins of 622 full adders, all with over 110 ps of
+slack.
+
+The router now times each input of a gate alone (``tools/layout.tcl``),
+and the router's set-up (``flow/load.tcl``) gives each output delay with
+a reference pin that pin's arrivals as network latency, the slow corner's
+late one for -max and the fast corner's early one for -min. These are set
+again whenever the parasitics change. Synthesis and sign-off read the
+constraints as before.
+
+.. list-table:: Router less sign-off on release-b with sign-off's extraction, setup (SS), ps
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - before, worst
+     - before, over 5 ps
+     - after, range
+   * - clock-gate enables
+     - 519
+     - -55.6
+     - 75
+     - -2.2 to +0.2
+   * - SRAM inputs
+     - 2,428
+     - -42.2
+     - 170
+     - -0.7 to +0.4
+   * - output ports
+     - 257
+     - -38.8
+     - 257
+     - +0.3 to +2.3
+   * - register data and resets
+     - 25,998
+     - -23.8
+     - 1,035
+     - -2.2 to +0.4
+   * - scan inputs
+     - 26,178
+     - -2.0
+     - 0
+     - -2.0 to +0.3
+
+At hold, against the worse of sign-off's SS and FF slacks, the router read
+up to 34.0 ps worse before (6,446 endpoints over 5 ps) and lies within
+-2.8 and +5.0 ps after (one over 5 ps). Worst setup slack reads 20.73 ps
+against sign-off's 20.75 ps. Worst hold slack reads 9.19 ps against
+6.76 ps, at ``u_intake.g_word[6].stored[39]``, whose input delay counts
+from a register that the two timers pick differently (2.8 ps). The flow's
+10 ps hold margin covers that.
+
+``make correlation`` on release-b with these settings, which changes only
+the timers, gives 23 of the 500 worst endpoints more than 30 ps apart, each
+of them on parasitics alone. The timers differ by -2.1 to +0.2 ps on the
+same estimated parasitics, against -41.0 to +0.1 ps before, and the check
+now also enables sign-off's timing checks (on-chip variation, recovery and
+removal, inferred clock gating).
+
+The layout was then built again from the floorplan at main with these
+settings (h6-corr), and sign-off's
+slack check passed (``build/signoff/h6-corr-1``)::
+
+    PASS  slack        42 of 42 items passed, 640 s
+    figures: period_ns=0.8695 setup_slack_ns=0.025592 hold_slack_ns=0.009142
+
+    pass  median ratio within 5%: 1.0076
+    FAIL  95% of nets within 10%: 75.4% within 10%
+    setup slack, 500 worst endpoints at global route (WNS 24.7 ps estimated, 25.6 ps extracted)
+    note  estimate less extracted: min -57.1, median -14.4, max 3.0 ps
+    note  57 of them more than 30 ps apart, 57 once the two timers' own difference is taken out
+    FAIL  every one within 30 ps of extracted: largest -57.1 ps at u_inval.g_way[7].u_rmap.u_macro/wd_in[49]
+    note  the router's timer less this one on the same estimated parasitics: min -3.4, median -0.1, max 0.2 ps
+
+With h6-corr's own extraction the router lies within -3.3 and +2.0 ps of
+sign-off at setup and -2.1 and +3.8 ps at hold on every endpoint. With
+fewer paths that only the router's timer saw to repair, SLVT fell from 5.1%
+to 3.1% of cells and cell area from 39,553 to 39,199 um2, and the
+global-route stage ended at +27.1 ps against +13.5 ps. These figures also
+carry the RTL and ECO changes made since release-b, so they are not the
+timers' alone.
+
+.. list-table:: Attempts against the targets, continued
+   :header-rows: 1
+
+   * - run
+     - median ratio
+     - nets within 10%
+     - endpoints, median and worst, ps
+     - endpoints over 30 ps (on parasitics alone)
+     - timers on the same estimate, ps
+     - sign-off setup, hold, ps
+   * - release-b as built
+     - 1.0022
+     - 76.5%
+     - -12.8, -83.2
+     - 111 (11)
+     - -41.0 to +0.1
+     - +20.7, +6.8
+   * - 4, timers alike, on release-b
+     - 1.0019
+     - 76.6%
+     - -8.7, -105.2
+     - 23 (23)
+     - -2.1 to +0.2
+     - not run
+   * - 4, rebuilt (h6-corr)
+     - 1.0076
+     - 75.4%
+     - -14.4, -57.1
+     - 57 (57)
+     - -3.4 to +0.2
+     - +25.6, +9.1
+
+Every endpoint that still misses now misses on parasitics. On release-b
+the worst is ``u_inval.fields[57]``, whose data path reads 118.7 ps slow
+in the estimate over the detours noted above. On h6-corr the 57 are
+mostly registers of the invalidation engine (job queue, flush and report
+rows), with data paths up to 51.7 ps and launch clocks up to 36.0 ps slow
+in the estimate, where the clock nets carry 12% more capacitance per um
+than extracted. The global route differs between the two estimates of
+release-b's netlist (``u_inval.fields[57]`` read 1,093.6 ps of data
+before and 1,116.1 ps now), so a single endpoint can move by some 20 ps
+with the route alone.
+
 Self-test
 ---------
 
@@ -275,6 +434,8 @@ What was not checked
 Attempt 3 was emulated on the final clock wires, which the detailed router
 laid out among the signal wires; clocks routed ahead of them would lie
 differently. Attempt 1 was not built through detailed routing. The figures
-of attempts 1 and 3 and the first row of attempt 2 are of one layout. Both
-targets are missed after the three attempts, and signoff/pending lists the
-best figures.
+of attempts 1 and 3 and the first row of attempt 2 are of one layout. The
+timers were compared on sign-off's extraction in the functional mode only,
+since the flow does not time the shift mode, and on release-b and h6-corr
+alone. Sign-off's other checks were not run on h6-corr. Both targets are
+missed after four attempts, and signoff/pending lists the best figures.
