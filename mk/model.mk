@@ -144,7 +144,7 @@ mutant.drain-keeps-other-chain.check := no link to a slot whose word was rewritt
 
 mutant.job-during-drain.model := pipeline
 mutant.job-during-drain.edit := -e 's/^  if jobCount > 0 & !walkHolds & !draining then$$/  if jobCount > 0 \& !walkHolds then/'
-mutant.job-during-drain.check := a job's slot is free or in its chains
+mutant.job-during-drain.check := slot is free or in its chains
 
 mutant.walk-during-drain.model := pipeline
 mutant.walk-during-drain.edit := -e 's/^  walkTurn := phase = E_QUEUED & walkAhead = 0 & !draining;$$/  walkTurn := phase = E_QUEUED \& walkAhead = 0;/'

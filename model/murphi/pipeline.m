@@ -4,7 +4,7 @@ const
   SLOTS: 2;
   JOBS: 2;
   JOB_CYCLES: 5;
-  DRAIN_CYCLES: 4;
+  DRAIN_CYCLES: 5;
   MSI_PER_KEY: 2;
   MSI_TOTAL: 2;
 
