@@ -1,5 +1,5 @@
 MODEL_DIR := build/model
-MODEL_SOURCES := model/murphi/messages.m model/murphi/pipeline.m
+MODEL_SOURCES := model/murphi/messages.m model/murphi/pipeline.m model/murphi/chains.m
 MODEL_THREADS := 4
 MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuttering
 MODEL_CC := cc -O2 -mcx16
@@ -118,11 +118,11 @@ mutant.head-kept.model := pipeline
 mutant.head-kept.edit := -e '/^  SetHead(PAGE, k, link);$$/d'
 mutant.head-kept.check := each linked slot is in exactly the chain of its bucket
 
-mutant.splice-next.model := pipeline
+mutant.splice-next.model := chains
 mutant.splice-next.edit := -e '/^        FreshLink(words\[lastKept\.slot\]\.chain\[c\]\.next, s);$$/d'
 mutant.splice-next.check := no link to a slot whose word was rewritten since
 
-mutant.splice-previous.model := pipeline
+mutant.splice-previous.model := chains
 mutant.splice-previous.edit := -e '/^        FreshLink(words\[s\]\.chain\[c\]\.previous, lastKept\.slot);$$/d'
 mutant.splice-previous.check := no link to a slot whose word was rewritten since
 
@@ -144,7 +144,7 @@ mutant.drain-keeps-other-chain.check := no link to a slot whose word was rewritt
 
 mutant.job-during-drain.model := pipeline
 mutant.job-during-drain.edit := -e 's/^  if jobCount > 0 & !walkHolds & !draining then$$/  if jobCount > 0 \& !walkHolds then/'
-mutant.job-during-drain.check := slot is free or in its chains
+mutant.job-during-drain.check := slot is free or in its chains\|the early read is of the operation that runs next
 
 mutant.walk-during-drain.model := pipeline
 mutant.walk-during-drain.edit := -e 's/^  walkTurn := phase = E_QUEUED & walkAhead = 0 & !draining;$$/  walkTurn := phase = E_QUEUED \& walkAhead = 0;/'
@@ -158,6 +158,14 @@ mutant.kill-kept.model := pipeline
 mutant.kill-kept.edit := -e '/^        ClearKill(killZero);$$/d'
 mutant.kill-kept.check := a walk kills no entry written after its broadcast
 
+mutant.chains-walk-before-jobs.model := chains
+mutant.chains-walk-before-jobs.edit := -e 's/^  walkAhead := jobCount;$$/  walkAhead := 0;/'
+mutant.chains-walk-before-jobs.check := an entry of the invalidated key survives its walk
+
+mutant.chains-kill-installed.model := chains
+mutant.chains-kill-installed.edit := -e 's/^  skip := JobQueued(s);$$/  skip := false;/'
+mutant.chains-kill-installed.check := a walk kills no entry written after its broadcast
+
 mutant.early-kept.model := pipeline
 mutant.early-kept.edit := -e '/^    early\.word := words\[early\.slot\];$$/d'
 mutant.early-kept.check := role check\|no link to a slot\|links are mutual\|no chain has a cycle\|exactly
@@ -168,7 +176,8 @@ MODEL_MUTANTS := hold page-keys-late host-key-late no-key-match restart-at-cache
   link-head-before-unlink unlink-page-only host-previous-kept next-keeps-previous next-keeps-first \
   own-bucket-twice old-head-keeps-first head-kept \
   splice-next splice-previous splice-head splice-end dead-list-dropped drain-keeps-other-chain \
-  job-during-drain walk-during-drain kill-installed kill-kept early-kept
+  job-during-drain walk-during-drain kill-installed kill-kept early-kept \
+  chains-walk-before-jobs chains-kill-installed
 
 .PHONY: model-mutants
 model-mutants: $(addprefix model-mutant-,$(MODEL_MUTANTS))
