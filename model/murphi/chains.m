@@ -1,12 +1,15 @@
--- reverse map alone: link jobs, walks with their splices, drains and kills, with installs,
--- parity kills and invalidations at any time between engine steps
+-- reverse map alone: link jobs, walks with their splices, drains and kills, with installs
+-- and invalidations at any time between engine steps
 
 const
   SLOTS: 3;
   JOBS: 2;
 
 type
-  Key: scalarset(2);
+  -- keys 0 and 1 share a page bucket and a page signature, key 2 has the other page bucket;
+  -- keys 0 and 2 share a host bucket, key 1 has the other
+  Key: 0..2;
+  Bucket: 0..1;
   Slot: scalarset(SLOTS);
   Class: enum { PAGE, HOST };
 
@@ -71,10 +74,9 @@ var
   tags: array [Slot] of Tag;
   words: array [Slot] of Word;
 
-  -- each key has a page bucket of its own, and both keys share one host bucket
   sameSignature: boolean;
-  pageHead: array [Key] of Link;
-  hostHead: Link;
+  pageHead: array [Bucket] of Link;
+  hostHead: array [Bucket] of Link;
   deadHead: array [Class] of Link;
 
   jobs: array [0..JOBS-1] of Job;
@@ -132,9 +134,23 @@ begin
   return l.slot = s;
 end;
 
-function SamePage(a: Key; b: Key): boolean;
+function PageBucket(k: Key): Bucket;
 begin
-  return a = b;
+  if k = 2 then return 1; endif;
+  return 0;
+end;
+
+function HostBucket(k: Key): Bucket;
+begin
+  if k = 1 then return 1; endif;
+  return 0;
+end;
+
+-- keys 0 and 2 have equal host signatures in one start state
+function HostSignature(k: Key): 0..1;
+begin
+  if k = 2 & !sameSignature then return 1; endif;
+  return 0;
 end;
 
 function CommandClass(): Class;
@@ -151,14 +167,14 @@ end;
 
 function SignatureMatches(s: Slot): boolean;
 begin
-  if command.kind = C_PAGE then return SamePage(words[s].key, command.key); endif;
-  return words[s].key = command.key | sameSignature;
+  if command.kind = C_PAGE then return PageBucket(words[s].key) = PageBucket(command.key); endif;
+  return HostSignature(words[s].key) = HostSignature(command.key);
 end;
 
 function InBucket(c: Class; s: Slot; k: Key): boolean;
 begin
-  if c = PAGE then return SamePage(words[s].key, k); endif;
-  return true;
+  if c = PAGE then return PageBucket(words[s].key) = PageBucket(k); endif;
+  return HostBucket(words[s].key) = HostBucket(k);
 end;
 
 -- the first slot of a walk names the walk's bucket, any other the slot read before it
@@ -177,16 +193,16 @@ end;
 
 function Head(c: Class; k: Key): Link;
 begin
-  if c = HOST then return hostHead; endif;
-  return pageHead[k];
+  if c = HOST then return hostHead[HostBucket(k)]; endif;
+  return pageHead[PageBucket(k)];
 end;
 
 procedure SetHead(c: Class; k: Key; l: Link);
 begin
   if c = HOST then
-    hostHead := l;
+    hostHead[HostBucket(k)] := l;
   else
-    pageHead[k] := l;
+    pageHead[PageBucket(k)] := l;
   endif;
 end;
 
@@ -252,9 +268,9 @@ begin
     endif;
   endfor;
   if c = PAGE then
-    for k: Key do AgeLink(pageHead[k], s); endfor;
+    for b: Bucket do AgeLink(pageHead[b], s); endfor;
   else
-    AgeLink(hostHead, s);
+    for b: Bucket do AgeLink(hostHead[b], s); endfor;
   endif;
   AgeLink(deadHead[c], s);
 end;
@@ -340,15 +356,15 @@ begin
   -- unlink from both chains
   if own.linked then
     assert !own.chain[PAGE].dead & !own.chain[HOST].dead "a job's slot is free or in its chains";
-    pageReturning := own.chain[PAGE].first & SamePage(own.key, k);
-    hostReturning := own.chain[HOST].first;
+    pageReturning := own.chain[PAGE].first & PageBucket(own.key) = PageBucket(k);
+    hostReturning := own.chain[HOST].first & HostBucket(own.key) = HostBucket(k);
     Unlink(s, own.key, own.chain[PAGE], PAGE, previousUpdated);
     Unlink(s, own.key, own.chain[HOST], HOST, previousUpdated);
   endif;
 
   -- heads left after the unlink
   pageFirst := Head(PAGE, k);
-  hostFirst := hostHead;
+  hostFirst := Head(HOST, k);
 
   -- own word, first in both new buckets
   words[s].linked := true;
@@ -367,7 +383,7 @@ begin
   PointBack(hostFirst, HOST, s, hostReturning, previousUpdated);
   FreshLink(link, s);
   SetHead(PAGE, k, link);
-  hostHead := link;
+  SetHead(HOST, k, link);
   ReplaceEarly();
 end;
 
@@ -520,20 +536,19 @@ begin
     endfor;
   endfor;
   for k: Key do
-    assert Fresh(Head(PAGE, k)) "no link to a slot whose word was rewritten since";
+    assert Fresh(Head(PAGE, k)) & Fresh(Head(HOST, k)) "no link to a slot whose word was rewritten since";
   endfor;
-  assert Fresh(hostHead) "no link to a slot whose word was rewritten since";
   for c: Class do
     assert Fresh(deadHead[c]) "no link to a slot whose word was rewritten since";
   endfor;
 
   for s: Slot do
     for k: Key do
-      assert Visits(PAGE, Head(PAGE, k), s) = (InChain(PAGE, s, k) ? 1 : 0)
-        "each linked slot is in exactly the chain of its bucket";
+      for c: Class do
+        assert Visits(c, Head(c, k), s) = (InChain(c, s, k) ? 1 : 0)
+          "each linked slot is in exactly the chain of its bucket";
+      endfor;
     endfor;
-    assert Visits(HOST, hostHead, s) = (words[s].linked & !words[s].chain[HOST].dead ? 1 : 0)
-      "each linked slot is in exactly the chain of its bucket";
     for c: Class do
       assert Visits(c, deadHead[c], s) = (InDeadList(c, s) ? 1 : 0)
         "each killed slot is on the dead list of its class exactly once";
@@ -548,9 +563,10 @@ begin
     endfor;
   endfor;
   for k: Key do
-    assert HeadMutual(PAGE, Head(PAGE, k), false) "links are mutual";
+    for c: Class do
+      assert HeadMutual(c, Head(c, k), false) "links are mutual";
+    endfor;
   endfor;
-  assert HeadMutual(HOST, hostHead, false) "links are mutual";
   for c: Class do
     assert HeadMutual(c, deadHead[c], true) "links are mutual";
   endfor;
@@ -651,8 +667,10 @@ begin
     undefine words[s].key;
     undefine words[s].chain;
   endfor;
-  for k: Key do ClearLink(pageHead[k]); endfor;
-  ClearLink(hostHead);
+  for b: Bucket do
+    ClearLink(pageHead[b]);
+    ClearLink(hostHead[b]);
+  endfor;
   for c: Class do ClearLink(deadHead[c]); endfor;
   undefine jobs;
   jobCount := 0;
@@ -691,15 +709,6 @@ begin
 end;
 end;
 
--- a parity kill leaves the slot linked until it is reused
-ruleset v: Slot do
-rule "parity kill"
-  tags[v].valid
-==>
-begin
-  Kill(v);
-end;
-end;
 
 -- an invalidation broadcasts, and its walk waits for the jobs queued so far and the drain before it
 ruleset host: boolean; k: Key do
