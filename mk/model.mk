@@ -95,7 +95,7 @@ mutant.unlink-page-only.check := role check: the old head is first\|no chain has
 
 mutant.host-previous-kept.model := pipeline
 mutant.host-previous-kept.edit := -e 's/^    words\[p\]\.chain\[c\]\.next := own\.next;$$/    if c = PAGE then words[p].chain[c].next := own.next; endif;/'
-mutant.host-previous-kept.check := no chain has a cycle
+mutant.host-previous-kept.check := no chain has a cycle\|no link to a slot whose word was rewritten since
 
 mutant.next-keeps-previous.model := pipeline
 mutant.next-keeps-previous.edit := -e '/words\[n\]\.chain\[c\]\.previous := own\.previous;/d'
