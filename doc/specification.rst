@@ -1041,38 +1041,45 @@ decides nothing at the model's size. With that job behind the walk, the
 compare is what keeps an install of old data written in that cycle out of
 the shadow cache, and both orders pass.
 
-Both models as they stand describe the reverse map of release 1.0, in
-which a killed slot stayed linked until it was reused and a walk killed the
-entry of an install written after its broadcast. Before the engine's RTL
-follows the rules above, the pipeline model must take the splice of killed
-slots, the dead lists and the drain, the last writes of a walk, the walk's
-treatment of a slot whose job is queued, the drop of a queued kill by an
-install of its slot, the queue's room rule and the flush's place among the
-operations, without the parity errors that start a flush. None of these can
-be reached with 2 shadow slots. A splice with kept slots on both sides, two
-adjacent kills with a kept slot after them, and a drain step whose
-neighbour waits on the same dead list each need 3. The pipeline model
-therefore has 3 shadow slots and 3 keys. Two of the keys fall in one page
-bucket with the signature of the invalidated key, one built from it and one
-not, and the host entries fall in two host buckets. Besides the checks
-above it checks that:
+The reverse map of this section needs 3 shadow slots for a splice with kept
+slots on both sides, for two adjacent kills with a kept slot after them and
+for a drain step whose neighbour waits on the same dead list. At that size
+with 3 keys the pipeline model does not finish within five minutes, so the
+reverse map is checked in two parts. The pipeline model keeps 2 shadow
+slots and 2 keys and takes the splice of killed slots, the dead lists, the
+drain before later jobs and walks, the walk's treatment of a slot whose job
+is queued, the drop of a queued kill by an install of its slot and the
+early read of the next job's word, with one parity kill on a quiet engine so
+that a splice can meet a link job. A third model, of the chains alone, has
+3 shadow slots and 3 keys without timing or data. Two of its keys fall in
+one page bucket with the same signature, and the host entries fall in two
+host buckets. Jobs, walk steps, drain steps and kills interleave in it with
+installs, parity kills and invalidations. Besides the checks above, these
+models check that:
 
 * every dead list is empty when a walk starts;
 * no job, walk or drain reads a free word as a neighbour, and no job or
   walk reads a word on the dead list of its own class;
-* a slot that a walk keeps has a job queued or being queued, or a signature
-  in the class that differs from the invalidated key's;
 * when an invalidation completes, no valid entry written before its
   broadcast holds its key;
 * after every operation the links are mutual and acyclic and name no free
   word, and exactly one slot of each chain that is not empty has first 1.
 
-Each of the new rules (the kept slot, the drop of a queued kill, the drain
-before later jobs and walks, the head read after the last head write and
-the walk's last writes before the drain) is removed once, and the check
-that then fails is recorded here. Each counterexample becomes a testbench
-case. A model that runs past five minutes is cut down, and this section
-then says what it leaves out.
+That a slot which a walk keeps has a job queued or a signature that differs
+is the walk's own decision rule in the models, not a separate check. The
+head read after the last head write and the walk's last writes before its
+drain are single steps in the models, so removing them cannot be shown
+there. The link queue's room rule, the flush and the walk's kill queue are
+not modelled. Each other new rule is removed once, and the check that then
+fails is recorded in the model folder's notes. The models found no
+counterexample. Their covered cases become testbench cases of the
+invalidation engine: an install that takes a killed slot in the cycle the
+walk decides it, and one a cycle later while the kill waits; two entries of
+one host bucket and signature killed together with one refetched before the
+drain; two installs into one slot back to back; kills of the head, the tail
+and the middle of a chain; two entries of one page killed together; and an
+install written before the broadcast whose job is still queued when the
+walk is due.
 
 Each rule that the models guard was also removed once, and a check then
 failed: the second-stage port hold, keys written when first obtained, the
