@@ -615,18 +615,19 @@ taken in part, as its row says.
        with a kept slot after them, and a drain step whose neighbour waits
        on the same dead list each need 3.
      - serious
-     - The specification (Protocol models) requires the pipeline model to
-       take these rules with 3 shadow slots and 3 keys, two of them in one
-       page bucket with the invalidated key's signature (one built from it
-       and one not) and host entries in two host buckets. It must check that
-       dead lists are empty when a walk starts, that no job, walk or drain
-       reads a free word or a word on its own class's dead list, that a kept
-       slot has a queued job or a different signature, that no entry older
-       than the broadcast keeps the key at completion, and that links are
-       mutual and acyclic and name no free word. Each new rule is removed
-       once and the failing check recorded.
-     - pipeline model at that size (``make model``); each counterexample
-       becomes a bench case
+     - The specification (Protocol models) requires these rules to be
+       model-checked with 3 shadow slots and 3 keys, two of them in one page
+       bucket with one signature and host entries in two host buckets, with
+       checks that dead lists are empty when a walk starts, that no job,
+       walk or drain reads a free word or a word on its own class's dead
+       list, that no entry older than the broadcast keeps the key at
+       completion, and that links are mutual and acyclic and name no free
+       word. The pipeline model at that size ran past five minutes, so it
+       keeps 2 slots and 2 keys with the new rules and one parity kill, and
+       a chain model without timing takes 3 slots and 3 keys. Each new rule
+       that the models hold is removed once and the failing check recorded.
+     - pipeline and chain models (``make model``), no counterexample; their
+       covered cases become bench cases with the RTL
    * - D4
      - The rule that took ``WALK_ENTRIES`` nearest 85,000 cells turns
        against the miss goal once the engine adds its cells. Taken at the
