@@ -46,3 +46,53 @@ after b3779b2; the release run covers the same checks.
 The lock check reads N/A in a clone outside the project's own folder,
 since it compares with a lock that only the project's machine holds;
 ``signoff lock`` in the checkout passes.
+
+A fresh build folder and split source checks (ci-b)
+===================================================
+
+``.ci/run`` linked ``build/`` to a fixed cache folder that outlived each run,
+so a second run could begin from the first one's results. It now makes a
+fresh, empty folder for every run (``mktemp`` under ``/var/tmp``, or under
+``CI_BUILD_ROOT``), links ``build/`` to it, and removes it after a passing
+run. In a checkout that already has ``build/`` the developer's link is left
+alone and CI runs on a copy of the committed tree. The source checks now run
+as three sign-off runs side by side (lock and design, bench and coverage,
+mutants), with ``make -j6``, and the bench runs a second time with the array
+bound checks of ``tb/iru_bounds.sv``, which sign-off's bench cannot hold. No
+check was dropped.
+
+A clone of 3a35dc1 ran ``.ci/run`` with HOME set to an empty folder, from
+10:01:30 to 10:47:26 UTC, and passed (exit 0). The machine was shared with
+the release run of 1.0.1 (its flow and then its whole sign-off run), a
+sign-off check of the same layout built in a developer's folder and a
+model check, so the load average stood at 15 to 26 on 15 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - minutes
+     - from the log
+   * - lock and design
+     - 0.2
+     - design 14 s
+   * - synthesis, flow through the ECO, equivalence
+     - 26
+     - equivalence passed at 10:27:21
+   * - early sign-off on the placed DEF
+     - 16.5
+     - its last check (sdc) at 987 s
+   * - bench and coverage
+     - 38
+     - bench at 2,254 s, coverage at 2,286 s
+   * - mutants
+     - about 45
+     - the run's end, 2,682 s
+   * - bench with the array bound checks
+     - under 45
+     - twelve runs, 224.2 s of simulation
+
+The whole run took 2,682 s (44.7 minutes). The sign-off runs of the bench
+and of the mutants are the longest branches, and on this machine they were
+slowed most by the load: mutants alone took 22 minutes in an earlier run
+beside two lighter jobs. The flow's branch took 26 minutes.
