@@ -129,6 +129,33 @@ netlist at the floorplan.
      - 168
      - 0
      - 37,629
+   * - eco-x
+     - 1247436; release-b's routed database, ECO of c192f2c
+     - ECO on the extraction, sign-off slack check only
+     - +30.0 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 168
+     - 0
+     - 37,629
+   * - h6-corr
+     - 1247436; flow of 1984981 (timers read alike)
+     - routed ECO and GDS; sign-off slack check only
+     - +25.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 175
+     - 0
+     - 37,629
+   * - release-c
+     - 1247436; 3a35dc1, release 1.0.1
+     - routed ECO and GDS from a clean checkout; whole sign-off, SIGNOFF PASS
+     - +25.6 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 175
+     - 0
+     - 37,629
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -168,3 +195,10 @@ SPEF and read back (gate-hold.rst).
 release-b is the release run of 1.0 (release-b.rst): route-h1's flow from a
 clean checkout of eb75d7b, whose ECO stage also buffers the two input ports
 that release-a's sign-off found bare (release-a.rst).
+
+eco-x is release-b's routed database taken through the ECO stage that
+repairs hold on the extraction (eco-extraction.rst). h6-corr is the layout
+rebuilt with the router's timer reading as sign-off's (correlation.rst).
+release-c is the release run of 1.0.1 (release-c.rst); its final DEF is
+byte-identical to those of h6-corr and of a developer's build of the same
+commit (h6-dev).

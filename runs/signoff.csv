@@ -21,17 +21,17 @@ iru,bench_reused_chain_cycles_per_kill,2.12
 iru,bench_reused_chain_kills,8
 iru,bench_steady_miss_interval_cycles,10.87
 iru,bench_walk_entries,59
-iru,cell_area_um2,18338.1
+iru,cell_area_um2,17983.9
 iru,core_area_um2,60501.2
 iru,die_area_um2,61577.8
 iru,excepted_endpoints,304
 iru,exceptions,10
-iru,hold_slack_ns,0.006763
+iru,hold_slack_ns,0.009142
 iru,max_delays_ns,1.30425
 iru,miss_occupancy_cycles,638.38
 iru,period_ns,0.8695
-iru,power_mw,118.461
-iru,setup_slack_ns,0.02075
+iru,power_mw,115.902
+iru,setup_slack_ns,0.025592
 iru,synth_cells,91503
 iru,timed_endpoints,110756
-iru,wire_length_um,1.00215e+06
+iru,wire_length_um,990965
