@@ -9,61 +9,67 @@ translation cache. Invalidations and configuration arrive on a command
 stream; faults, parity reports and completions leave on an event stream,
 and a reverse map of doubly linked chains finds every shadow entry of an
 invalidated key. The block is one flat level, `iru`, of about 92,000 cells
-and 34 SRAM macros, on ASAP7 at 1.15 GHz.
+and 34 SRAM macros, on ASAP7 at 1.15 GHz. The block is not signed off by
+the project's own definition: the sign-off command ends SIGNOFF PASS on the
+release layout, but `make signoff` fails on its correlation script, and the
+invalidation kill rate is open (signoff/pending).
 
 ![routed layout](runs/layout.png)
 
-**Release 1.0 is commit eb75d7b.** The picture is its routed layout, as the
-release run release-b rebuilt it from a clean checkout (runs/release-b.rst).
-Its whole sign-off run ended SIGNOFF PASS in both modes (27 checks passed;
-lock, frozen, antenna, rebuilt, levels and faults not applicable), and
-`make handoff` built and read back every view. Two of the project's own
-targets remain open, as signoff/pending lists and the table below says:
-invalidations kill more slowly than one a cycle, and the RC correlation
-hand-off target is not met. `make signoff` therefore exits non-zero: its
-correlation script fails on those targets, while the scan shift, reset, RC
+**Release 1.0.1 is commit 3a35dc1.** The picture is its routed layout, as
+the release run release-c rebuilt it from a clean checkout with an empty
+build folder (runs/release-c.rst). Its whole sign-off run ended SIGNOFF
+PASS in both modes (27 checks passed; lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable), and `make handoff` built and read
+back every view. Release 1.0.1 keeps the netlist of 1.0 and changes the
+flow and the hand-off: the ECO stage repairs hold on the routed layout's
+extraction, the router's timer reads as sign-off's, and the timing models
+hold hold and the resets (doc/release_notes.rst). Two of the project's own
+targets remain open, as the table below says: invalidations kill more
+slowly than one a cycle, and the RC correlation hand-off target is not met.
+`make signoff` therefore exits non-zero, while its scan shift, reset, RC
 fit, SLVT, outline and clock-slew scripts pass. The lock check reads N/A in
 a clone outside the project's folder; `signoff lock` in the checkout
-passes.
+passes. Release 1.0 is commit eb75d7b and stays buildable from it.
 
-After the release commit the bench gained one directed case in the
-`parity` run (21ee978), for a control mutant. Its bench, coverage and
-mutant checks were run alone on that bench (26 of 30 and 17 of 20 mutants,
-99.4% and 98.6% coverage, runs/bench-rmap.rst), not in a whole sign-off run.
+The third design of the reverse map, aimed at one kill a cycle, is
+specified and reviewed (doc/specification.rst, doc/design_review.rst, fifth
+review) and its protocol is model-checked; its RTL is not yet written.
 
 ## Targets and results
 
-`signoff run signoff/iru.toml` is the project's sign-off, and only its
-SIGNOFF PASS signs the block off. Every figure names its run (runs/) and
-commit. Figures of release-b are from a clean checkout of eb75d7b; route-h1
-is the same netlist and layout before the ECO stage buffered two input
-ports (runs/route-h.rst).
+`signoff run signoff/iru.toml` is the project's sign-off command. The
+project counts the block signed off only when that command ends SIGNOFF PASS
+and every script of `make signoff` passes with no row left in
+signoff/pending. Every figure names its run (runs/) and commit. Figures of
+release-c are from a clean checkout of 3a35dc1 with an empty build folder.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 869.5 ps at SS with 5% OCV | setup slack +20.8 ps (func, SS); shift mode +195.1 ps | release-b, eb75d7b |
-| hold | no negative slack at FF | +6.8 ps at FF; the flow gate read +5.6 ps on route-h1 | release-b; flow gate, route-h1 |
-| cells | about 85,000 (limit 113,000) | 91,503 at 59 walk entries, 26,202 registers | release-b |
-| outline | die at most 61,600 um2, kept from the freeze | 282.96 x 217.62 um, 61,578 um2; starting utilization 63.80% (62% sized the outline at the freeze) | release-b; utilization script, release-b |
-| SLVT share | at most 28% | 5.32% of instances | project script, release-b |
-| static IR drop | 3% per rail | 1.41% on VDD, 1.08% on VSS | release-b |
-| power | for the record | 118.5 mW on the bench's workload, 79.1 mW of it in macros | release-b |
-| routing | no router violation, clean DRC | 0 router violations; DRC deck 0 markers outside the rules that stock blocks break; 168 tracks over adjusted capacity at global route | release-b; route-h1 |
-| LVS, equivalence, gate-level simulation | pass | all pass | release-b |
-| crossings, structure, electrical, clocks | pass | all pass; clock skew 18.5 ps, port skew 6.2 ps, register clock slew 34.7 ps at TT | release-b |
-| hit latency | at most 7 cycles | 6 cycles | bench `lookup`, release-b |
-| hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, release-b |
-| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight) | bench `workload`, release-b |
-| invalidation | one kill a cycle | every entry found by its chains, no sweep; through a reused slot 17 cycles for 8 kills (was 273); in steady state 3.96 cycles a kill (guest page 3.05, second-stage 3.53, host entry 20.94), 0.042 extra kills an invalidation (open, `kill_rate`) | bench `sweep` and `steady`, release-b |
-| bench | every run passes | the twelve runs pass, 33.1 s of simulation in sign-off | release-b |
-| coverage | 90% of lines and branches | 99.37% of lines, 98.58% of branches | release-b |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | release-b |
-| scan | 16 chains of at most 2,000 flops, shifting | 16 chains (11 x 1,714, 4 x 1,715, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, release-b |
-| reset | no control output unknown after reset | none unknown in 600 cycles | `make reset-x-sim`, release-b |
-| RC fit | M2 to M7 fitted to this block's extraction | the committed table, fitted on route-h0, within 2% of a fresh fit on the release layout in all 12 values | project script, release-b |
-| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | median ratio 1.002 (met); 76.5% of nets within 10%; 111 of the 500 worst endpoints more than 30 ps apart, worst 83.2 ps pessimistic (not met, listed) | project script, release-b |
-| clock-path slew | 60 ps in both modes' SDC | 51.1 ps worst at SS and 43.0 ps at FF in both modes, no pin over | project script, release-b |
-| protocol models | no error | message model 11.3 M states, pipeline model 541,542 states, no error; 22 model mutants each fail | `make model`, 7c131af |
+| core clock | 869.5 ps at SS with 5% OCV | setup slack +25.6 ps (func, SS); shift mode +300.5 ps | release-c, 3a35dc1 |
+| hold | no negative slack at FF | +9.1 ps at FF; the ECO stage read +10.3 ps on the same extraction | release-c |
+| cells | about 85,000 (limit 113,000) | 91,503 at 59 walk entries, 26,202 registers | release-c |
+| outline | die at most 61,600 um2, kept from the freeze | 282.96 x 217.62 um, 61,578 um2; starting utilization 63.80% (62% sized the outline at the freeze) | release-c; utilization script, release-c |
+| SLVT share | at most 28% | 3.20% of instances | project script, release-c |
+| static IR drop | 3% per rail | 1.40% on VDD, 1.07% on VSS | release-c |
+| power | for the record | 115.9 mW on the bench's workload, 79.1 mW of it in macros | release-c |
+| routing | no router violation, clean DRC | 0 router violations; DRC deck 0 markers outside the rules that stock blocks break; 175 tracks over adjusted capacity at global route | release-c |
+| LVS, equivalence, gate-level simulation | pass | all pass | release-c |
+| crossings, structure, electrical, clocks | pass | all pass; clock skew 36.3 ps, port skew 22.1 ps (limit 43.5 ps), register clock slew 33.9 ps at TT | release-c |
+| hit latency | at most 7 cycles | 6 cycles | bench `lookup`, release-c |
+| hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, release-c |
+| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight) | bench `workload`, release-c |
+| invalidation | one kill a cycle | every entry found by its chains, no sweep; through a reused slot 17 cycles for 8 kills (was 273); in steady state 3.96 cycles a kill (guest page 3.05, second-stage 3.53, host entry 20.94), 0.042 extra kills an invalidation (open, `kill_rate`) | bench `sweep` and `steady`, release-c |
+| bench | every run passes | the twelve runs pass; the array bound checks pass in CI's second bench | release-c; ci-b |
+| coverage | 90% of lines and branches | 99.37% of lines, 98.72% of branches | release-c |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | release-c |
+| scan | 16 chains of at most 2,000 flops, shifting | 16 chains (11 x 1,714, 4 x 1,715, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, release-c |
+| reset | no control output unknown after reset | none unknown in 600 cycles | `make reset-x-sim`, release-c |
+| RC fit | M2 to M7 fitted to this block's extraction | the committed table, fitted on route-h0, within 2% of a fresh fit on the release layout in all 12 values | project script, release-c |
+| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | median ratio 1.008 (met); 75.4% of nets within 10%; 57 of the 500 worst endpoints more than 30 ps apart, worst 57.1 ps pessimistic, all on parasitics, the two timers within 3.4 ps (not met, listed) | project script, release-c |
+| clock-path slew | 60 ps in both modes' SDC | 53.8 ps worst at SS and 46.0 ps at FF in both modes, no pin over | project script, release-c |
+| timing models | each model within 40 ps of the flat netlist and never optimistic on its own check | SS model (setup, recovery) -18.3 to 0.0 ps; FF model (hold, removal) -12.2 to 0.0 ps | `make handoff`, release-c |
+| protocol models | no error | message model 11.3 M states, pipeline model 1,201,227 states, chain model of the third reverse map 896,583 states, no error; each new model mutant fails its check | model runs of 02407e2 and e977f47 (model/murphi/README.rst) |
 
 RTL freeze: the RTL was frozen at 564586a with the outline. Three changes
 followed, each for a stated reason: the reverse map of doubly linked chains
@@ -81,7 +87,7 @@ bench). The outline stayed as frozen.
 | doc/interface.rst | ports, memory formats, commands, events and the outcome wherever requests meet |
 | doc/integration.rst | integration notes: pins, budgets, clocks, resets, scan, supply, keep-out and the hand-off views |
 | doc/flow_library.rst | the flow library handed off with the block: technology set-up, cell lists, layer RC table and stage margins |
-| doc/release_notes.rst | what release 1.0 contains, its hand-off views and its open items |
+| doc/release_notes.rst | what releases 1.0 and 1.0.1 contain, their hand-off views and their open items |
 | doc/design_review.rst | review findings, their fixes and the runs that cover them |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
