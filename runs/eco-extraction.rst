@@ -82,3 +82,13 @@ the routed database reads 7.7 ps of hold; read before it, 9.3 ps.
 Not checked here: the route stage's closing figures were not rerun on this
 database (they are in the rebuilt layout of release 1.0.1), and sign-off's
 other checks were not run on eco-x.
+
+On release 1.0.1
+----------------
+
+The release run release-c (3a35dc1) built the whole flow with this ECO and
+with the router's timer reading as sign-off's. The route stage closed at
++18.6 ps of setup and +8.2 ps of hold on its extraction, the ECO added one
+port buffer and three delay cells and closed at +18.6 and +10.3 ps, and
+sign-off read +25.6 and +9.1 ps on the same layout. The flow now reads hold
+1.2 ps better than sign-off and setup 7.0 ps worse.
