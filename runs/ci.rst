@@ -96,3 +96,38 @@ The whole run took 2,682 s (44.7 minutes). The sign-off runs of the bench
 and of the mutants are the longest branches, and on this machine they were
 slowed most by the load: mutants alone took 22 minutes in an earlier run
 beside two lighter jobs. The flow's branch took 26 minutes.
+
+A clone of 48b7757 (the same flow and checks as 3a35dc1, with records
+added) ran ``.ci/run`` again with an empty HOME from 12:04:53 to 12:32:51
+UTC and passed in 1,678 s (28.0 minutes), on a machine that still ran the
+release run's project scripts (correlation and clock-path slew) until 12:25.
+Its build folder under ``/var/tmp`` was removed at the end, as a passing
+run does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - minutes
+     - from the log
+   * - lock and design
+     - 0.2
+     - design 10 s
+   * - synthesis, flow through the ECO, equivalence
+     - 14.2
+     - equivalence passed at 12:19:06
+   * - early sign-off on the placed DEF
+     - 8.4
+     - its last check (sdc) at 502 s
+   * - bench and coverage
+     - 24.5
+     - bench at 1,390 s, coverage at 1,471 s
+   * - mutants
+     - 27.8
+     - 1,666 s
+   * - bench with the array bound checks
+     - under 28
+     - twelve runs, 81.4 s of simulation
+
+The mutants are the longest branch, and the whole run ends within the
+30-minute aim on a machine with light other work.
