@@ -111,9 +111,8 @@ set-up changes both.
      - router, as set up
    * - gates with several inputs
      - each input timed alone
-     - the same (``set_joint_inputs 0`` in the router's own settings); by
-       default the router slows a gate whose other inputs may switch with
-       it
+     - the same, by a setting of the router's own (tools/); by default
+       the router slows a gate whose other inputs may switch with it
    * - output delay with a reference pin
      - the pin's late arrival for setup and early arrival for hold, with
        no reconvergence credit

@@ -3,11 +3,10 @@ ECO hold repair on the extraction (eco-x)
 
 The ECO stage called ``extract_parasitics`` and then repaired hold, but the
 extraction does not reach the timer on its own. Hold repair found no
-parasitics, estimated them from the placement, and repaired on those::
+parasitics, warned that it estimated them from the placement, and repaired
+2 ends that missed on that estimate with 54 buffers (the router's own log
+lines are quoted in tools/README.rst)::
 
-    [WARNING EST-0328] no estimated parasitics. They are estimated from the placement now.
-    [INFO RSZ-0046] Found 2 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 54 hold buffers.
     eco: hold -27.4 ps before, 10.2 ps after; setup 66.9 ps before, -2.3 ps after
 
 The "before" figures were timed with no wires at all and the "after" ones on
@@ -63,10 +62,8 @@ on a copy of it (build/h6-eco), and sign-off's slack check read the result
      - +6.8
      - +30.0
 
-::
+Hold repair found 41 ends under the 10 ps margin and inserted 21 buffers::
 
-    [INFO RSZ-0046] Found 41 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 21 hold buffers.
     eco: 23 hold cells added, 46 nets routed again
     eco: hold 7.7 ps before, 10.2 ps after; setup 19.6 ps before, 19.6 ps after, on extracted wires
     PASS  slack        42 of 42 items passed, 578 s
