@@ -24,13 +24,14 @@ levels, faults and record not applicable), and `make handoff` built and read
 back every view. Release 1.0.1 keeps the netlist of 1.0 and changes the
 flow and the hand-off: the ECO stage repairs hold on the routed layout's
 extraction, the router's timer reads as sign-off's, and the timing models
-hold hold and the resets (doc/release_notes.rst). Two of the project's own
+are made safe for hold and carry recovery and removal arcs for the resets
+(doc/release_notes.rst). Two of the project's own
 targets remain open, as the table below says: invalidations kill more
 slowly than one a cycle, and the RC correlation hand-off target is not met.
 `make signoff` therefore exits non-zero, while its scan shift, reset, RC
 fit, SLVT, outline and clock-slew scripts pass. The lock check reads N/A in
 a clone outside the project's folder; `signoff lock` in the checkout
-passes. Release 1.0 is commit eb75d7b and stays buildable from it.
+passes. Release 1.0 remains commit eb75d7b (runs/release-b.rst).
 
 The third design of the reverse map, aimed at one kill a cycle, is
 specified and reviewed (doc/specification.rst, doc/design_review.rst, fifth
@@ -119,7 +120,8 @@ in tools/README.rst. `build/` may be a link to a scratch folder.
 The test command is `make -j6 --output-sync=target ci THREADS=8`, which
 `.ci/run` calls in a fresh, empty build folder of its own (a checkout that
 already has build/ keeps it, and CI then runs on a copy of the committed
-tree). It runs `signoff run signoff/iru.toml --only` on lock and design, on
+tree). A run from a clean clone took 28.0 minutes (runs/ci.rst, ci-c). It
+runs `signoff run signoff/iru.toml --only` on lock and design, on
 bench and coverage, and on mutants, as three runs side by side, the
 bench's twelve runs again with the array bound checks (tb/README.rst), the flow at full size through
 detailed routing and the ECO, equivalence of the final netlist with the
