@@ -593,7 +593,7 @@ the job only links it.
 These are up to six field updates on up to six other slots. Updates of one
 slot are merged and applied by one read and one write of its word, whole
 with new parity, since the macros have no write mask. A word is read,
-merged and checked as it leaves its macro, loaded into the write register
+merged and checked as it leaves its macro, loaded into the write queue
 beside the macro and written two cycles after its read, so that a second
 word of the same macro can be read in the cycle between. The registers at
 the macro inputs add two cycles to a job, from its own read to the reads of
@@ -637,7 +637,7 @@ and written back unchanged.
      - 6 cycles
    * - walk of a chain of L slots
      - L reads, at most one write for each slot visited
-     - L plus about 2%
+     - L plus about 0.02%
      - 2L cycles
 
 The most is reached when every word of the operation lies in one macro. An
@@ -690,18 +690,25 @@ bit, and the dead-list head takes the slot. Its fields in the other class
 stay as they are for the drain.
 
 Every write of a walk is made from a word that passed its parity and role
-checks. It waits in the write register beside its macro until a cycle in
-which the walk reads another macro. When a write finds that register still
-full, the walk issues no read in that cycle, and every waiting write is
-made in it. The decision of the last slot can leave two writes for one
-macro, the last killed slot's and the last kept slot's. When the chain
-ends, every write still waiting is therefore made in the cycles that
-follow, one a macro a cycle and all macros in parallel, and the walk ends
-with its last write. The drain's first access, and any job's, comes after
-that. A walk makes at most one write for each slot that it visits, so a
-chain of L slots takes at most 2L cycles of walk, its last writes included,
-and, with the ways at random, about 2% more than L (section Expected
-walks).
+checks. It waits in the write queue beside its macro, three words deep,
+until a cycle in which the walk reads another macro, and the head of the
+queue drives the macro. When a write finds the queue of its macro full, the
+walk issues no read in that cycle, and the head of every queue is written
+in it. When the chain ends, every write still waiting is made in the
+cycles that follow, one a macro a cycle and all macros in parallel, and the
+walk ends with its last write. The drain's first access, and any job's,
+comes after that. The command stream does not wait for these writes, since
+the invalidation is complete once its last kill is written. A walk makes at
+most one write for each slot that it visits, so a chain of L slots takes at
+most 2L cycles of walk, its last writes included.
+
+With the ways at random, a walk of the ``steady`` run's mix stalls for a
+full queue on about 0.02% of its steps, against 1.8% with a queue of one
+word, which stalled about one walk in six. The counts come from
+``model/walk_writes.py``, which applies the write rule above to 20,000
+random walks, half of 16 kills in 20 slots and half of 1 kill in 17. The queue of three costs about 1,200
+flops, and holds a timed invalidation of that run to one read a cycle
+(section Expected walks).
 
 Kills from the pipeline (tag and entry parity) take cycle 0 ahead of the
 walk's, and never wait. The walk's kills wait in a queue of 4, and the walk
@@ -795,7 +802,9 @@ belong to 128 pages of 16 entries (8 domains of 16 pages) and to 2,048 host
 entries of one entry each. Each figure is the mean over every valid entry
 taken in turn as the one whose key is invalidated, on a quiet engine,
 without parity kills, with the ways of the slots at random. The walk is
-taken as one read a cycle with the write rule above. The 48 timed
+taken as one read a cycle with a write register of one word, which adds
+about 2% to the walk, so the walk figures of this design are up to 2% high
+for the queue of three. The 48 timed
 invalidations of the run draw 16 keys of each class, so their figures
 scatter about these means.
 
@@ -931,9 +940,10 @@ has its outcome and then 240 cycles, the time of a full queue of 16 jobs of
 16 guest-page invalidations of pages with 16 valid entries back to back,
 then one wait. It fails when:
 
-* a timed invalidation takes more than 9 + 2L cycles (12 + 2L for a
+* a timed invalidation takes more than 9 + L cycles (12 + L for a
   second-stage page), L being the entries of its bucket in its class that
-  are valid at its broadcast;
+  are valid at its broadcast, which holds each walk to one read a cycle as
+  in release 1.0;
 * the walk cycles of all the timed invalidations together exceed their
   slots by more than 5%;
 * a churned invalidation takes more than 9 + 2(4 + N) + 227 cycles;
