@@ -89,6 +89,7 @@ package iru_model_pkg;
     msi_t           pend[$];
     cmd_event_t     cmd_events[$];
     parity_expect_t parity_expects[$];
+    parity_expect_t parity_allowed[$];
     int             ctx_fault_tokens[logic [31:0]];
 
     int unsigned serial;
@@ -335,6 +336,17 @@ package iru_model_pkg;
       parity_expects.push_back(p);
     endfunction
 
+    // a report that may come or not, as when an install overwrites a bad
+    // tag around the lookup that reads it
+    function void allow_parity(int array, int row, int ways);
+      parity_expect_t p;
+      p.array = array;
+      p.row = row;
+      p.ways = ways;
+      p.way = -1;
+      parity_allowed.push_back(p);
+    endfunction
+
     function void allow_ctx_fault(logic [15:0] did, logic [15:0] index);
       ctx_fault_tokens[{did, index}] = ctx_fault_tokens.exists({did, index}) ? ctx_fault_tokens[{did, index}] + 1 : 1;
     endfunction
@@ -360,6 +372,7 @@ package iru_model_pkg;
       reset_grace_until = $realtime + grace_ns;
       cmd_events.delete();
       parity_expects.delete();
+      parity_allowed.delete();
       ctx_fault_tokens.delete();
     endfunction
 
@@ -483,6 +496,9 @@ package iru_model_pkg;
               parity_expects.delete(i);
               return;
             end
+          foreach (parity_allowed[i])
+            if (parity_allowed[i].array == e[59:56] && parity_allowed[i].row == e[39:32] && e[55:48] < parity_allowed[i].ways)
+              return;
           error($sformatf("unexpected parity report array %0d way %0d row %0d", e[59:56], e[55:48], e[39:32]));
         end
         4'd3, 4'd4: begin

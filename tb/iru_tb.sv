@@ -107,6 +107,10 @@ module iru_tb;
   localparam int INVAL_FIXED = 9;
   localparam int INVAL_FIXED_DROP = 12;
 
+  // cycles after the last outcome for the link engine to be idle: a full
+  // queue of 16 jobs of 14 cycles, with 16 to spare
+  localparam int INVAL_SPACING = 240;
+
   string test_name = "lookup";
   int    seed = 1;
   real   watchdog_ns = 30000.0;
@@ -744,8 +748,7 @@ module iru_tb;
   task automatic timed_inval(int kind, logic [15:0] did, logic [19:0] page, logic [15:0] hidx, output longint span);
     int first;
     wait_commands();
-    // the link jobs of earlier installs finish first
-    cycles(64);
+    cycles(INVAL_SPACING);
     first = cmd_sent + 1;
     cmd_inval(kind, did, page, hidx);
     void'(cmd_wait());
@@ -806,19 +809,38 @@ module iru_tb;
 
   // reverse-map bucket and signature of a page key {did, P} or a host index
 
+  // times x in GF(2^8) modulo x^8 + x^6 + x^3 + x^2 + 1
+  function automatic logic [7:0] times_x8(logic [7:0] v);
+    return {v[6:0], 1'b0} ^ (v[7] ? 8'h4d : 8'h00);
+  endfunction
+
   // times x in GF(2^7) modulo x^7 + x + 1
   function automatic logic [6:0] times_x(logic [6:0] v);
     return {v[5:0], 1'b0} ^ (v[6] ? 7'h03 : 7'h00);
   endfunction
 
-  function automatic logic [6:0] rmap_bucket(logic [35:0] key);
-    logic [41:0] padded;
-    logic [6:0]  b;
-    padded = {6'h0, key};
-    b = '0;
-    for (int g = 0; g < 6; g++)
-      b ^= padded[g * 7 +: 7];
-    return b;
+  // 8-bit groups weighted by x^(3i); a host index has zeros above bit 15,
+  // which add nothing
+  function automatic logic [7:0] rmap_hash(logic [35:0] key);
+    logic [39:0] padded;
+    logic [7:0]  h;
+    logic [7:0]  term;
+    padded = {4'h0, key};
+    h = '0;
+    for (int g = 0; g < 5; g++) begin
+      term = padded[g * 8 +: 8];
+      for (int i = 0; i < 3 * g; i++)
+        term = times_x8(term);
+      h ^= term;
+    end
+    return h;
+  endfunction
+
+  // the whole hash for the page class, its bits 6:0 for the host class (2)
+  function automatic logic [7:0] rmap_bucket(int kind, logic [35:0] key);
+    logic [7:0] h;
+    h = rmap_hash(key);
+    return kind == 2 ? {1'b0, h[6:0]} : h;
   endfunction
 
   function automatic logic [6:0] rmap_signature(logic [35:0] key);
@@ -834,6 +856,17 @@ module iru_tb;
       s ^= term;
     end
     return s;
+  endfunction
+
+  // a key of the domain slot in a set whose guest page falls in a page
+  // bucket; with a guest table base on a multiple of 256 pages, each bucket
+  // holds exactly one page of the slot
+  function automatic logic [15:0] index_in_bucket(int slot, logic [7:0] bucket, logic [7:0] set);
+    for (int high = 0; high < 256; high++)
+      if (rmap_bucket(1, {dom_did[slot], dom_gtb[slot] + 20'(high)}) == bucket)
+        return index_in_set(dom_did[slot], set, 8'(high));
+    model.error($sformatf("bench: no page of slot %0d in page bucket %0d", slot, bucket));
+    return 16'h0;
   endfunction
 
   // the keys of an entry in each class
@@ -967,6 +1000,7 @@ module iru_tb;
 
   function automatic int kind_change(int kind, int slot, logic [15:0] index);
     logic [19:0] page;
+    logic [35:0] host;
     page = page_of(slot, index);
     case (kind)
       1: begin
@@ -976,8 +1010,9 @@ module iru_tb;
       end
       2: begin
         model.bump();
-        change_host(slot, index[11:0]);
-        cmd_inval(2, 16'h0, 20'h0, {slot[3:0], index[11:0]});
+        host = host_key(slot, index);
+        change_host(slot, host[11:0]);
+        cmd_inval(2, 16'h0, 20'h0, host[15:0]);
       end
       default: begin
         model.bump();
@@ -1352,12 +1387,320 @@ module iru_tb;
 
   // invalidations after installs, loops in the reverse map, install races and table bases
 
+  // Cases of the link engine from the protocol models' covers, driven from
+  // the ports. The engine's cycles are not visible, so each case moves its
+  // stimulus over a range of cycles. A flush would give a reverse-map parity
+  // report, which no case expects.
+
+  // one key of slot 0 in a set, naming a host entry of its own choice
+  function automatic logic [15:0] engine_key(logic [7:0] set, logic [7:0] high, logic [11:0] vcpu);
+    logic [15:0] index;
+    index = index_in_set(dom_did[0], set, high);
+    vcpu_moved[{16'd0, index}] = vcpu;
+    populate(0, index, 1);
+    put_host(0, vcpu);
+    return index;
+  endfunction
+
+  // seven installs into a set after its first, so that round robin points
+  // at the first key's way again
+  task automatic wrap_set(logic [7:0] set, logic [7:0] high);
+    for (int h = 0; h < 7; h++) begin
+      populate(0, index_in_set(dom_did[0], set, 8'(high + h)), 1);
+      send_key(0, index_in_set(dom_did[0], set, 8'(high + h)));
+    end
+    drain("installs around a set");
+  endtask
+
+  // whether a key of slot 0 misses, which reads its guest entry again
+  task automatic expect_miss(logic [15:0] key, logic missing, string what);
+    int reads0;
+    reads0 = ar_count(guest_addr(0, key));
+    send_key(0, key);
+    drain(what);
+    if ((ar_count(guest_addr(0, key)) != reads0) != missing)
+      model.error($sformatf("%s: key %h %s", what, key, missing ? "still hit" : "missed"));
+  endtask
+
+  // Chains of known content, built while every bucket is empty.
+  task automatic chain_cases();
+    logic [15:0] did0;
+    int          missing;
+    did0 = dom_did[0];
+
+    // A page bucket holds two entries, both first in fresh sets and so in
+    // one way, and a walk keeps the head and kills the tail, which leaves two
+    // writes for one macro as the chain ends. The killed entry's host
+    // neighbour and the page bucket are then invalidated in turn.
+    begin
+      logic [15:0] tail;
+      logic [15:0] head;
+      logic [15:0] neighbour;
+      logic [11:0] vcpu;
+      vcpu = 12'hd40;
+      neighbour = engine_key(8'd70, 8'hd8, vcpu ^ 12'h080);
+      tail = engine_key(8'd40, 8'hd0, vcpu);
+      head = index_in_bucket(1, rmap_bucket(1, page_key(0, tail)), 8'd10);
+      if (rmap_signature(page_key(1, head)) == rmap_signature(page_key(0, tail)))
+        model.error("bench: the two pages of one bucket share a signature");
+      populate(1, head, 1);
+      install(0, neighbour, 1);
+      install(0, tail, 1);
+      install(1, head, 1);
+      void'(kind_change(1, 0, tail));
+      void'(cmd_wait());
+      wait_commands();
+      expect_miss(neighbour, 1'b0, "the host neighbour of a killed tail");
+      lookups_missing('{head}, missing, 1);
+      if (missing != 0)
+        model.error("the head of a page chain was killed with its tail");
+      model.bump();
+      change_host(0, vcpu ^ 12'h080);
+      cmd_inval(2, 16'h0, 20'h0, {4'h0, vcpu ^ 12'h080});
+      void'(cmd_wait());
+      wait_commands();
+      lookups_missing('{head}, missing, 1);
+      if (missing != 0)
+        model.error("the head of a page chain was killed by a host invalidation");
+      void'(kind_change(1, 1, head));
+      void'(cmd_wait());
+      wait_commands();
+      expect_miss(tail, 1'b1, "a killed tail");
+      expect_miss(neighbour, 1'b1, "the host neighbour of a killed tail");
+      lookups_missing('{head}, missing, 1);
+      if (missing != 1)
+        model.error("the head of a page chain survived the invalidation of its page");
+    end
+
+    // Three host entries of one host bucket and different signatures, one
+    // entry each, installed in turn, so that the last is first in the chain.
+    // The head, the middle and the tail are killed in turn, and the two left
+    // must then be found through the chain as the walk left it.
+    for (int position = 0; position < 3; position++) begin
+      logic [11:0] vcpus[3];
+      logic [15:0] keys[3];
+      int          target;
+      vcpus[0] = 12'(12'hb00 + position * 16);
+      vcpus[1] = vcpus[0] ^ 12'h080;
+      vcpus[2] = vcpus[0] ^ 12'h108;
+      foreach (keys[j]) begin
+        keys[j] = engine_key(8'(8'he0 + position * 4 + j), 8'hb0, vcpus[j]);
+        install(0, keys[j], 1);
+      end
+      target = 2 - position;
+      model.bump();
+      change_host(0, vcpus[target]);
+      cmd_inval(2, 16'h0, 20'h0, {4'h0, vcpus[target]});
+      void'(cmd_wait());
+      wait_commands();
+      foreach (keys[j])
+        if (j != target)
+          expect_miss(keys[j], 1'b0, $sformatf("an entry beside the %s killed", position == 0 ? "head" : position == 1 ? "middle" : "tail"));
+      expect_miss(keys[target], 1'b1, $sformatf("the %s of a host chain", position == 0 ? "head" : position == 1 ? "middle" : "tail"));
+      foreach (keys[j])
+        if (j != target) begin
+          model.bump();
+          change_host(0, vcpus[j]);
+          cmd_inval(2, 16'h0, 20'h0, {4'h0, vcpus[j]});
+          void'(cmd_wait());
+          wait_commands();
+          expect_miss(keys[j], 1'b1, "an entry of a spliced chain");
+        end
+    end
+
+    // Two entries of one guest page, next to each other in their page
+    // chain and in a host chain with an entry of another page behind them.
+    // The page walk kills both, and the drain takes each out of the host
+    // chain, the second step reading the word that the first left. A walk
+    // of the host bucket then finds the third entry alone.
+    for (int round = 0; round < 4; round++) begin
+      logic [11:0] vcpu;
+      logic [15:0] kept;
+      logic [15:0] pair[2];
+      vcpu = 12'(12'hc00 + round * 16);
+      kept = engine_key(8'(8'hf0 + round), 8'(8'hc8 + round), vcpu ^ 12'h108);
+      pair[0] = engine_key(8'(8'hf4 + round), 8'(8'hc0 + round), vcpu);
+      pair[1] = engine_key(8'(8'hf8 + round), 8'(8'hc0 + round), vcpu ^ 12'h080);
+      install(0, kept, 1);
+      install(0, pair[0], 1);
+      install(0, pair[1], 1);
+      void'(kind_change(1, 0, pair[0]));
+      void'(cmd_wait());
+      wait_commands();
+      expect_miss(kept, 1'b0, "an entry of another page behind two killed entries");
+      model.bump();
+      change_host(0, vcpu ^ 12'h108);
+      cmd_inval(2, 16'h0, 20'h0, {4'h0, vcpu ^ 12'h108});
+      void'(cmd_wait());
+      wait_commands();
+      expect_miss(kept, 1'b1, "the entry left in a host chain after a drain");
+      expect_miss(pair[0], 1'b1, "an entry of a page killed with its neighbour");
+      expect_miss(pair[1], 1'b1, "an entry of a page killed with its neighbour");
+    end
+
+  endtask
+
+  task automatic engine_cases();
+    logic [15:0] did0;
+    did0 = dom_did[0];
+
+    // An install that takes the slot of an entry that a walk kills, around
+    // the cycle in which the walk decides the slot: before the broadcast
+    // its job is ahead of the walk, after it the walk keeps the slot, and
+    // once the kill is queued the install drops it. The new entry must hit.
+    for (int kind = 1; kind <= 2; kind++)
+      for (int offset = -4; offset < 8; offset++) begin
+        logic [7:0]  set;
+        logic [15:0] victim;
+        logic [15:0] taker;
+        int          reads0;
+        set = 8'(8'h80 + (kind - 1) * 16 + offset + 4);
+        victim = engine_key(set, 8'h80, 12'(12'h900 + (kind - 1) * 16 + offset + 4));
+        install(0, victim, 1);
+        wrap_set(set, 8'h81);
+        taker = index_in_set(did0, set, 8'h88);
+        populate(0, taker, 1);
+        reads0 = ar_kind_total[2];
+        r_hold_mask = 4;
+        send_key(0, taker);
+        wait_ar(2, reads0 + 1);
+        model.bump();
+        if (kind == 1)
+          change_page_guests(0, page_of(0, victim));
+        else
+          change_host(0, vcpu_moved[{16'd0, victim}]);
+        if (offset < 0) begin
+          r_hold_mask = 0;
+          cycles(-offset);
+        end
+        cmd_inval(kind, did0, page_of(0, victim), {4'h0, vcpu_moved[{16'd0, victim}]});
+        if (offset >= 0) begin
+          cycles(offset);
+          r_hold_mask = 0;
+        end
+        void'(cmd_wait());
+        wait_commands();
+        drain("an install into the slot of a killed entry");
+        expect_miss(taker, 1'b0, $sformatf("install over a killed slot, class %0d, offset %0d", kind, offset));
+        expect_miss(victim, 1'b1, $sformatf("the evicted entry, class %0d, offset %0d", kind, offset));
+      end
+
+    // Two entries of one host entry, killed together by its walk; one is
+    // missed again at once, and its install takes its own slot while the
+    // drain may still hold it. Odd rounds put a wait and a walk of the
+    // first entry's page right behind, which may start as the drain ends.
+    // A second invalidation of the host entry must find both again.
+    lat_min = 2;
+    lat_max = 4;
+    for (int round = 0; round < 12; round++) begin
+      logic [7:0]  set_b;
+      logic [11:0] vcpu;
+      logic [15:0] first;
+      logic [15:0] second;
+      set_b = 8'(8'hc0 + round);
+      vcpu = 12'(12'ha00 + round);
+      first = engine_key(8'(8'hb0 + round), 8'h90, vcpu);
+      second = engine_key(set_b, 8'h98, vcpu);
+      install(0, first, 1);
+      install(0, second, 1);
+      wrap_set(set_b, 8'h91);
+      model.bump();
+      change_host(0, vcpu);
+      cmd_inval(2, 16'h0, 20'h0, {4'h0, vcpu});
+      if (round % 2 == 1) begin
+        void'(cmd_wait());
+        model.bump();
+        change_page_guests(0, page_of(0, first));
+        cmd_inval(1, did0, page_of(0, first));
+      end
+      cycles(round / 2);
+      send_key(0, second);
+      void'(cmd_wait());
+      wait_commands();
+      drain("a refetch into a slot that the drain holds");
+      expect_miss(first, 1'b1, $sformatf("first entry of a host entry, round %0d", round));
+      send_key(0, first);
+      send_key(0, second);
+      drain("entries of a host entry after a drain");
+      model.bump();
+      change_host(0, vcpu);
+      cmd_inval(2, 16'h0, 20'h0, {4'h0, vcpu});
+      void'(cmd_wait());
+      wait_commands();
+      expect_miss(second, 1'b1, $sformatf("entries of a host entry killed again, round %0d", round));
+      expect_miss(first, 1'b1, $sformatf("entries of a host entry killed again, round %0d", round));
+    end
+    lat_min = 10;
+    lat_max = 60;
+
+    // Nine installs into one set released together, so that the ninth
+    // takes the slot of the first while the first one's link job is queued
+    // or running. The order of the installs is not known, so every key's
+    // page (even rounds) or host entry (odd rounds) is changed and
+    // invalidated, and no old data may follow the wait.
+    for (int round = 0; round < 2; round++) begin
+      logic [15:0] keys[$];
+      int          reads0;
+      for (int j = 0; j < 9; j++) begin
+        keys.push_back(index_in_set(did0, 8'(8'hd0 + round), 8'(8'ha0 + j)));
+        populate(0, keys[j], 1);
+      end
+      reads0 = ar_kind_total[1];
+      r_hold_mask = 2;
+      foreach (keys[j])
+        send_key(0, keys[j]);
+      wait_ar(1, reads0 + 9);
+      r_hold_mask = 0;
+      drain("nine installs into one set");
+      foreach (keys[j])
+        void'(kind_change(round % 2 + 1, 0, keys[j]));
+      void'(cmd_wait());
+      wait_commands();
+      foreach (keys[j])
+        send_key(0, keys[j]);
+      drain("lookups after nine installs into one set");
+    end
+
+    // An install of the invalidated page written just before the
+    // broadcast, behind fifteen installs of other pages, so that its link
+    // job is still queued when the walk is due. The walk must wait for it:
+    // the model then rejects an interrupt of the old data after the wait.
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [15:0] keys[$];
+      logic [15:0] late;
+      int          reads0;
+      for (int j = 0; j < 15; j++) begin
+        keys.push_back(index_in_set(did0, 8'(offset * 16 + j), 8'(8'hd0 + j)));
+        populate(0, keys[j], 1);
+      end
+      late = index_in_set(did0, 8'(offset * 16 + 15), 8'(8'he0 + offset));
+      populate(0, late, 1);
+      reads0 = ar_kind_total[2];
+      r_hold_mask = 4;
+      foreach (keys[j])
+        send_key(0, keys[j]);
+      send_key(0, late);
+      wait_ar(2, reads0 + 16);
+      model.bump();
+      change_page_guests(0, page_of(0, late));
+      r_hold_mask = 0;
+      cycles(offset);
+      cmd_inval(1, did0, page_of(0, late));
+      void'(cmd_wait());
+      wait_commands();
+      drain("an install whose job is queued at the broadcast");
+      send_key(0, late, 2);
+      drain("lookups of a key installed around its invalidation");
+    end
+  endtask
+
   task automatic test_inval();
     int          reads0;
     logic [15:0] base;
     logic [15:0] did0;
 
     standard_domains(3);
+    dom_gtb[1] = 20'h00200;
     populate(0, 0, 1024);
     populate(1, 0, 256);
     populate(2, 0, 256);
@@ -1365,6 +1708,7 @@ module iru_tb;
     did0 = dom_did[0];
     lat_min = 10;
     lat_max = 60;
+    chain_cases();
 
     // each class after installs
     for (int kind = 1; kind <= 3; kind++) begin
@@ -1597,6 +1941,8 @@ module iru_tb;
         model.error($sformatf("%0d reads of the old descriptor after the slot configuration was taken",
                               ar_count(old_desc) - old_reads));
     end
+
+    engine_cases();
   endtask
 
   // stale walks, held reads and held interrupts
@@ -2002,9 +2348,9 @@ module iru_tb;
   // whether neither bucket of a key holds one of the keys {slot, index} given
   function automatic logic apart(int slot, logic [15:0] index, logic [31:0] codes[$]);
     foreach (codes[i]) begin
-      if (rmap_bucket(page_key(slot, index)) == rmap_bucket(page_key(int'(codes[i][31:16]), codes[i][15:0])))
+      if (rmap_bucket(1, page_key(slot, index)) == rmap_bucket(1, page_key(int'(codes[i][31:16]), codes[i][15:0])))
         return 1'b0;
-      if (rmap_bucket(host_key(slot, index)) == rmap_bucket(host_key(int'(codes[i][31:16]), codes[i][15:0])))
+      if (rmap_bucket(2, host_key(slot, index)) == rmap_bucket(2, host_key(int'(codes[i][31:16]), codes[i][15:0])))
         return 1'b0;
     end
     return 1'b1;
@@ -2033,6 +2379,7 @@ module iru_tb;
     logic [31:0] linked[$];
 
     standard_domains(2);
+    dom_gtb[1] = 20'h00200;
     populate(0, 0, 2048);
     populate(1, 0, 2048);
     bring_up();
@@ -2118,19 +2465,16 @@ module iru_tb;
         logic [15:0] swept;
         logic [15:0] fresh;
         logic [19:0] swept_page;
-        logic [19:0] fresh_page;
         int          reads0;
         swept = 16'h2000 + 16'(round * 256);
         while (!apart(0, swept, linked))
           swept = swept + 16'h0010;
         swept_page = page_of(0, swept);
-        fresh_page = swept_page + 20'd1;
-        while (rmap_bucket({did0, fresh_page}) != rmap_bucket({did0, swept_page}))
-          fresh_page++;
-        // a low set, so that the tag sweep has passed it before the install
-        fresh = index_in_set(did0, 8'(2 + round), 8'(fresh_page - dom_gtb[0]));
+        // a page of slot 1 in the same bucket, in a low set, so that the tag
+        // sweep has passed it before the install
+        fresh = index_in_bucket(1, rmap_bucket(1, {did0, swept_page}), 8'(2 + round));
         populate(0, swept, 1);
-        populate(0, fresh, 1);
+        populate(1, fresh, 1);
         arm(5);
         send_key(0, swept);
         drain("install with a corrupt reverse-map word");
@@ -2139,24 +2483,24 @@ module iru_tb;
         change_page_guests(0, swept_page);
         cmd_inval(1, did0, swept_page);
         cycles(round * 25);
-        send_key(0, fresh);
+        send_key(1, fresh);
         void'(cmd_wait());
         wait_commands();
         drain("install during a flush");
-        reads0 = ar_count(guest_addr(0, fresh));
-        send_key(0, fresh);
+        reads0 = ar_count(guest_addr(1, fresh));
+        send_key(1, fresh);
         drain("lookup of an entry installed during a flush");
-        if (ar_count(guest_addr(0, fresh)) == reads0)
+        if (ar_count(guest_addr(1, fresh)) == reads0)
           kept++;
-        void'(kind_change(1, 0, fresh));
+        void'(kind_change(1, 1, fresh));
         void'(cmd_wait());
         wait_commands();
-        reads0 = ar_count(guest_addr(0, fresh));
-        send_key(0, fresh);
+        reads0 = ar_count(guest_addr(1, fresh));
+        send_key(1, fresh);
         drain("after an invalidation of an entry installed during a flush");
-        check_reads("invalidation of an entry installed during a flush", guest_addr(0, fresh), reads0 + 1);
+        check_reads("invalidation of an entry installed during a flush", guest_addr(1, fresh), reads0 + 1);
         linked.delete();
-        linked.push_back({16'd0, fresh});
+        linked.push_back({16'd1, fresh});
       end
       $display("entries installed during a flush and kept by it: %0d of 4", kept);
     end
@@ -2201,6 +2545,96 @@ module iru_tb;
       send_key(0, third);
       drain("keys of invalidations behind a flush");
       check_reads("a key invalidated behind a flush", guest_addr(0, second), reads0 + 1);
+    end
+
+    // A link job meets a corrupt word and flushes. A host invalidation of
+    // another entry, two waits and a page invalidation between them are
+    // sent at offsets after the install, so that they are accepted during
+    // the flush. The completions must come in order, and every entry is
+    // missed once afterwards.
+    for (int offset = 0; offset < 6; offset++) begin
+      logic [15:0] first;
+      logic [15:0] second;
+      logic [15:0] other;
+      logic [31:0] codes[$];
+      int          reads0;
+      linked.delete();
+      other = 16'(16'h0600 + offset);
+      install(0, other, 1);
+      linked.push_back({16'd0, other});
+      first = index_in_set(did0, 8'h70, 8'(8'h48 + offset * 2));
+      while (!apart(0, first, linked))
+        first = first + 16'h0100;
+      second = first ^ 16'h0001;
+      populate(0, first, 1);
+      populate(0, second, 1);
+      arm(5);
+      install(0, first, 1);
+      model.expect_parity(5, set_of(did0, first), 8);
+      reads0 = ar_kind_total[2];
+      r_hold_mask = 4;
+      send_key(0, second);
+      wait_ar(2, reads0 + 1);
+      r_hold_mask = 0;
+      cycles(offset * 4);
+      model.bump();
+      change_host(0, other[11:0]);
+      cmd_inval(2, 16'h0, 20'h0, {4'h0, other[11:0]});
+      void'(cmd_wait());
+      change_page_guests(0, page_of(0, 16'h0700));
+      cmd_inval(1, did0, page_of(0, 16'h0700));
+      void'(cmd_wait());
+      wait_commands();
+      drain("commands during a flush by a link job");
+      codes = '{{16'd0, first}, {16'd0, second}, {16'd0, other}};
+      flush_lookups(codes, "commands during a flush by a link job");
+    end
+
+    // A lookup finds bad parity on a tag (even rounds) or an entry (odd
+    // rounds) of one way, and an install writes a new entry into that way
+    // around the cycle in which the lookup reads the set. The kill of the
+    // bad word must leave the new entry alone. Whether the lookup still
+    // sees the bad word depends on the offset, so its report is allowed
+    // rather than expected.
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [15:0] did1;
+      logic [7:0]  set;
+      logic [15:0] bad;
+      logic [15:0] fresh;
+      logic [15:0] reader;
+      int          array;
+      int          reads0;
+      int          sent0;
+      did1 = dom_did[1];
+      set = 8'(8'h20 + offset);
+      array = offset % 2;
+      bad = index_in_set(did1, set, 8'he0);
+      fresh = index_in_set(did1, set, 8'he8);
+      reader = array == 0 ? index_in_set(did1, set, 8'he1) : bad;
+      for (int h = 8'he0; h <= 8'he8; h++)
+        populate(1, index_in_set(did1, set, 8'(h)), 1);
+      arm(array);
+      install(1, bad, 1);
+      model.allow_parity(array, set, 8);
+      for (int h = 8'he1; h <= 8'he7; h++)
+        send_key(1, index_in_set(did1, set, 8'(h)));
+      drain("installs around a bad word");
+      reads0 = ar_kind_total[2];
+      r_hold_mask = 4;
+      send_key(1, fresh);
+      wait_ar(2, reads0 + 1);
+      sent0 = msi_sent;
+      send_key(1, reader);
+      while (msi_sent == sent0)
+        @(posedge clk);
+      cycles(offset / 2);
+      r_hold_mask = 0;
+      drain("an install into the way of a bad word");
+      reads0 = ar_count(guest_addr(1, fresh));
+      send_key(1, fresh);
+      drain("lookup of an entry written over a bad word");
+      check_reads("an entry written over a bad word", guest_addr(1, fresh), reads0);
+      model.parity_allowed.delete();
     end
 
     // Kills from the pipeline against a walk's kills: a lookup finds a bad
@@ -2262,7 +2696,7 @@ module iru_tb;
       high = 8'h05;
       bad = index_in_set(did1, set, high);
       // the kill must not reach the live key through a shared host-entry bucket
-      while (rmap_bucket(host_key(1, bad)) == rmap_bucket(host_key(1, live))) begin
+      while (rmap_bucket(2, host_key(1, bad)) == rmap_bucket(2, host_key(1, live))) begin
         high++;
         bad = index_in_set(did1, set, high);
       end
@@ -2510,14 +2944,15 @@ module iru_tb;
       drain("after the core reset");
 
       // The reset cleared every chain head and word. One key in each of 128
-      // guest pages, which fall into the 128 page buckets, is installed and
-      // changed, and each page's invalidation must reach its key within the
-      // time of its chain, which holds that key and, for page 0, the first
-      // MSI's key as well.
+      // guest pages, which fall into 128 page buckets, is installed and
+      // changed, and the pages are invalidated back to back. Each chain holds
+      // its key and, for page 0, the first MSI's key as well, and the run
+      // must end within the bound for back-to-back invalidations.
       if (round == 0) begin
         int     first;
         longint span;
         longint worst;
+        longint limit;
         lat_min = 10;
         lat_max = 10;
         for (int p = 0; p < 128; p++) begin
@@ -2536,14 +2971,19 @@ module iru_tb;
         void'(cmd_wait());
         wait_commands();
         worst = 0;
+        limit = INVAL_FIXED;
         for (int p = 0; p < 128; p++) begin
           span = cmd_accept_at[first + p + 1] - cmd_accept_at[first + p];
           if (span > worst)
             worst = span;
+          limit += 2 * (p == 0 ? 2 : 1);
+          if (p < 127)
+            limit += 6 * (p == 0 ? 2 : 1) + 2;
         end
-        $display("longest page invalidation after the reset: %0d cycles", worst);
-        if (worst > INVAL_FIXED + 2)
-          model.error($sformatf("a page invalidation after the reset took %0d cycles, over %0d + 2 slots", worst, INVAL_FIXED));
+        span = cmd_accept_at[first + 128] - cmd_accept_at[first];
+        $display("page invalidations after the reset: %0d cycles for 128, longest %0d, bound %0d", span, worst, limit);
+        if (span > limit)
+          model.error($sformatf("128 page invalidations after the reset took %0d cycles, over %0d", span, limit));
         for (int p = 0; p < 128; p++)
           send_key(0, 16'(p * 256 + 7));
         drain("one key in each page bucket after its invalidation");
@@ -2780,20 +3220,75 @@ module iru_tb;
       $display("FIGURE miss_interval_cycles %0.2f", real'(last - first) / real'(count - 1));
     end
     $display("FIGURE walk_entries %0d", outstanding_max);
+
+    // The same misses with a guest-page invalidation of 16 cached entries
+    // every 240 cycles, which the link engine's share left by installs must
+    // sustain without slowing the misses by more than 1%.
+    begin
+      real    plain;
+      real    loaded;
+      int     pages;
+      logic   stop;
+      plain = real'(last - first) / real'(count - 1);
+      lat_min = 20;
+      lat_max = 40;
+      for (int s = 0; s < 4; s++)
+        for (int p = 8; p < 17; p++) begin
+          populate(s, p * 256, 16);
+          for (int j = 0; j < 16; j++)
+            send_key(s, 16'(p * 256 + j));
+        end
+      drain("pages to invalidate");
+      lat_min = 300;
+      lat_max = 300;
+      irq_times.delete();
+      irq_record = 1'b1;
+      for (int i = 0; i < 800; i++)
+        send_key(i % 4, 16'(769 + i / 4));
+      stop = 1'b0;
+      pages = 0;
+      fork
+        begin
+          wait (msi_busy);
+          while (!stop && pages < 36) begin
+            model.bump();
+            change_page_guests(pages % 4, page_of(pages % 4, 16'((8 + pages / 4) * 256)));
+            cmd_inval(1, dom_did[pages % 4], page_of(pages % 4, 16'((8 + pages / 4) * 256)));
+            pages++;
+            cycles(240);
+          end
+        end
+      join_none
+      drain("miss phase with invalidations", 80000);
+      stop = 1'b1;
+      irq_record = 1'b0;
+      void'(cmd_wait());
+      wait_commands();
+      count = irq_times.size() - 2 * skip;
+      if (count < 100)
+        model.error($sformatf("miss phase with invalidations completed only %0d interrupts", irq_times.size()));
+      else begin
+        loaded = real'(irq_times[skip + count - 1] - irq_times[skip]) / real'(count - 1);
+        $display("miss interval %0.2f cycles with %0d page invalidations, %0.2f without", loaded, pages, plain);
+        $display("FIGURE miss_interval_inval_cycles %0.2f", loaded);
+        if (loaded > plain * 1.01)
+          model.error($sformatf("page invalidations every 240 cycles slowed misses from %0.2f to %0.2f cycles", plain, loaded));
+      end
+    end
   endtask
 
   // a fresh chain and a chain that passed a reused slot, each timed
 
-  task automatic lookups_missing(logic [15:0] keys[$], output int missing);
+  task automatic lookups_missing(logic [15:0] keys[$], output int missing, input int slot = 0);
     int reads0[$];
     foreach (keys[i])
-      reads0.push_back(ar_count(guest_addr(0, keys[i])));
+      reads0.push_back(ar_count(guest_addr(slot, keys[i])));
     foreach (keys[i])
-      send_key(0, keys[i]);
+      send_key(slot, keys[i]);
     drain("lookups after an invalidation");
     missing = 0;
     foreach (keys[i])
-      if (ar_count(guest_addr(0, keys[i])) != reads0[i])
+      if (ar_count(guest_addr(slot, keys[i])) != reads0[i])
         missing++;
   endtask
 
@@ -2810,7 +3305,8 @@ module iru_tb;
     int          kills;
     int          missing;
 
-    standard_domains(1);
+    standard_domains(2);
+    dom_gtb[1] = 20'h00200;
     bring_up();
     did0 = dom_did[0];
     lat_min = 10;
@@ -2852,7 +3348,7 @@ module iru_tb;
     for (int high = 8'h30; turnover.size() < 8; high++) begin
       logic [15:0] index;
       index = index_in_set(did0, reused_set, 8'(high));
-      if (rmap_bucket(page_key(0, index)) != rmap_bucket(page_key(0, 16'h2000))) begin
+      if (rmap_bucket(1, page_key(0, index)) != rmap_bucket(1, page_key(0, 16'h2000))) begin
         turnover.push_back(index);
         populate(0, index, 1);
         send_key(0, index);
@@ -2886,67 +3382,74 @@ module iru_tb;
     // another page of the same bucket after seven installs of other buckets
     // into its set. Its job unlinks it, which leaves the next slot first, and
     // links it first again in the same bucket. No flush may follow, and each
-    // page's invalidation must kill exactly its own keys.
+    // page's invalidation must kill exactly its own keys. Pages of one slot
+    // fall in buckets of their own, so the other page is one of slot 1.
     begin
       logic [15:0] older;
       logic [15:0] newer;
       logic [15:0] again;
       logic [15:0] fillers[$];
       logic [7:0]  set;
-      int          high;
-      int          other;
-      high = 8'h60;
+      int          missing;
       set = 8'h21;
-      older = index_in_set(did0, 8'h20, 8'(high));
-      newer = index_in_set(did0, set, 8'(high));
-      other = high + 1;
-      while (rmap_bucket(page_key(0, index_in_set(did0, set, 8'(other)))) != rmap_bucket(page_key(0, newer))
-             || rmap_signature(page_key(0, index_in_set(did0, set, 8'(other)))) == rmap_signature(page_key(0, newer)))
-        other++;
-      again = index_in_set(did0, set, 8'(other));
+      older = index_in_set(did0, 8'h20, 8'h60);
+      newer = index_in_set(did0, set, 8'h60);
+      again = index_in_bucket(1, rmap_bucket(1, page_key(0, newer)), set);
+      if (rmap_signature(page_key(1, again)) == rmap_signature(page_key(0, newer)))
+        model.error("bench: the two pages share a signature");
       for (int h = 8'h70; fillers.size() < 7; h++)
-        if (rmap_bucket(page_key(0, index_in_set(did0, set, 8'(h)))) != rmap_bucket(page_key(0, newer)))
-          fillers.push_back(index_in_set(did0, set, 8'(h)));
+        fillers.push_back(index_in_set(did0, set, 8'(h)));
       populate(0, older, 1);
       populate(0, newer, 1);
-      populate(0, again, 1);
+      populate(1, again, 1);
       foreach (fillers[i])
         populate(0, fillers[i], 1);
       install(0, older, 1);
       install(0, newer, 1);
       foreach (fillers[i])
         install(0, fillers[i], 1);
-      install(0, again, 1);
-      relink_check(1, older, '{older}, '{again, fillers[0], fillers[6]});
-      relink_check(1, again, '{again}, '{fillers[0], fillers[6]});
+      install(1, again, 1);
+      relink_check(1, older, '{older}, '{fillers[0], fillers[6]});
+      lookups_missing('{again}, missing, 1);
+      if (missing != 0)
+        model.error($sformatf("the invalidation of key %h killed key %h of another page of its bucket", older, again));
+      void'(kind_change(1, 1, again));
+      void'(cmd_wait());
+      wait_commands();
+      lookups_missing('{fillers[0], fillers[6]}, missing);
+      if (missing != 0)
+        model.error($sformatf("the invalidation of key %h of slot 1 killed %0d keys of other buckets", again, missing));
+      lookups_missing('{again}, missing, 1);
+      if (missing != 1)
+        model.error($sformatf("the invalidation of key %h of slot 1 left it valid", again));
     end
 
-    // the same in the host class: the slot heads its host bucket, with a next
+    // The same in the host class: the slot heads its host bucket, with a
+    // next. The key that reuses it names a host entry of the same hash and
+    // another signature (h ^ 0x108), and a page of another bucket.
     begin
       logic [15:0] older;
       logic [15:0] newer;
       logic [15:0] again;
       logic [15:0] fillers[$];
       logic [7:0]  set;
-      int          high;
       older = index_in_set(did0, 8'h40, 8'h6a);
-      newer = older ^ 16'h0081;
+      newer = older ^ 16'h0080;
+      if (rmap_bucket(2, host_key(0, older)) != rmap_bucket(2, host_key(0, newer)))
+        model.error("bench: the two keys do not share a host bucket");
       set = set_of(did0, newer);
-      high = 8'ha0;
-      again = index_in_set(did0, set, 8'(high));
-      while (rmap_bucket(host_key(0, again)) != rmap_bucket(host_key(0, newer))
-             || rmap_signature(host_key(0, again)) == rmap_signature(host_key(0, older))
-             || rmap_bucket(page_key(0, again)) == rmap_bucket(page_key(0, newer))) begin
-        high++;
-        again = index_in_set(did0, set, 8'(high));
-      end
+      again = index_in_set(did0, set, 8'ha0);
+      vcpu_moved[{16'd0, again}] = newer[11:0] ^ 12'h108;
+      if (rmap_bucket(2, host_key(0, again)) != rmap_bucket(2, host_key(0, newer))
+          || rmap_signature(host_key(0, again)) == rmap_signature(host_key(0, older)))
+        model.error("bench: the reusing key is not in the host bucket with another signature");
       for (int h = 8'h90; fillers.size() < 7; h++)
-        if (rmap_bucket(host_key(0, index_in_set(did0, set, 8'(h)))) != rmap_bucket(host_key(0, newer))
-            && rmap_bucket(page_key(0, index_in_set(did0, set, 8'(h)))) != rmap_bucket(page_key(0, newer)))
+        if (rmap_bucket(2, host_key(0, index_in_set(did0, set, 8'(h)))) != rmap_bucket(2, host_key(0, newer)))
           fillers.push_back(index_in_set(did0, set, 8'(h)));
       populate(0, older, 1);
       populate(0, newer, 1);
       populate(0, again, 1);
+      put_host(0, vcpu_moved[{16'd0, again}]);
       foreach (fillers[i])
         populate(0, fillers[i], 1);
       install(0, older, 1);
@@ -2966,8 +3469,8 @@ module iru_tb;
       logic [15:0] newer;
       logic [15:0] turnover2[$];
       older = index_in_set(did0, 8'h30, 8'h68);
-      newer = older ^ 16'h0081;
-      if (rmap_bucket(host_key(0, older)) != rmap_bucket(host_key(0, newer)))
+      newer = older ^ 16'h0080;
+      if (rmap_bucket(2, host_key(0, older)) != rmap_bucket(2, host_key(0, newer)))
         model.error("bench: the two keys do not share a host bucket");
       populate(0, older, 1);
       populate(0, newer, 1);
@@ -2976,8 +3479,8 @@ module iru_tb;
       for (int h = 8'h80; turnover2.size() < 8; h++) begin
         logic [15:0] index;
         index = index_in_set(did0, set_of(did0, newer), 8'(h));
-        if (rmap_bucket(page_key(0, index)) != rmap_bucket(page_key(0, older))
-            && rmap_bucket(host_key(0, index)) != rmap_bucket(host_key(0, older))) begin
+        if (rmap_bucket(1, page_key(0, index)) != rmap_bucket(1, page_key(0, older))
+            && rmap_bucket(2, host_key(0, index)) != rmap_bucket(2, host_key(0, older))) begin
           turnover2.push_back(index);
           populate(0, index, 1);
           install(0, index, 1);
@@ -2989,46 +3492,70 @@ module iru_tb;
 
     // Installs that reach the link queue while a long walk holds the engine,
     // with a host-entry invalidation moved a cycle a round behind them. The
-    // 64 entries of one page are killed once and their slots stay in its
-    // chain, so each later invalidation of the page walks them all. Four
-    // walks of other buckets wait for their host beats, which are released
-    // during that walk, and each key installed must then be reached by its
-    // page (even rounds) or its host entry (odd rounds).
+    // bucket of one page holds 64 entries of a page of slot 1 with another
+    // signature, which every invalidation of the first page walks and keeps.
+    // Sixteen walks of other buckets wait for their host beats, which are
+    // released during that walk, so that up to 16 link jobs are queued when
+    // the host invalidation broadcasts. Four of the keys installed must
+    // then be reached by their page (even rounds) or host entry (odd rounds).
     begin
       logic [19:0] long_page;
+      logic [15:0] kept[$];
       long_page = page_of(0, 16'h4000);
       for (int i = 0; i < 64; i++) begin
-        populate(0, 16'h4000 + 16'(i), 1);
-        send_key(0, 16'h4000 + 16'(i));
+        kept.push_back(index_in_bucket(1, rmap_bucket(1, {did0, long_page}), 8'(i)));
+        populate(1, kept[i], 1);
+        send_key(1, kept[i]);
       end
-      drain("a page of 64 entries");
-      void'(kind_change(1, 0, 16'h4000));
-      void'(cmd_wait());
-      wait_commands();
+      if (rmap_signature(page_key(1, kept[0])) == rmap_signature({did0, long_page}))
+        model.error("bench: the two pages of the long chain share a signature");
+      drain("64 entries in the bucket of a page");
       for (int round = 0; round < 7; round++) begin
         logic [15:0] keys[$];
+        logic [35:0] host;
         int          reads0;
-        for (int j = 0; j < 4; j++) begin
-          keys.push_back(index_in_set(did0, 8'(8'h80 + round * 4 + j), 8'(8'h70 + j)));
+        int          first;
+        int          slots;
+        int          missing;
+        longint      span;
+        longint      limit;
+        for (int j = 0; j < 16; j++) begin
+          keys.push_back(index_in_set(did0, 8'(8'h80 + round * 16 + j), 8'(8'h70 + j)));
           populate(0, keys[j], 1);
         end
+        host = host_key(0, keys[0]);
         reads0 = ar_kind_total[2];
         r_hold_mask = 4;
         foreach (keys[j])
           send_key(0, keys[j]);
-        wait_ar(2, reads0 + 4);
+        wait_ar(2, reads0 + 16);
+        first = cmd_sent + 2;
         cmd_inval(1, did0, long_page);
         cycles(8);
         r_hold_mask = 0;
         cycles(round);
         model.bump();
-        change_host(0, keys[0][11:0]);
-        cmd_inval(2, 16'h0, 20'h0, {4'h0, keys[0][11:0]});
+        change_host(0, host[11:0]);
+        cmd_inval(2, 16'h0, 20'h0, host[15:0]);
         void'(cmd_wait());
         wait_commands();
+        span = cmd_accept_at[first + 1] - cmd_accept_at[first];
+
+        // every key of the run in the host bucket counts, valid or not
+        slots = 0;
+        foreach (populated[code])
+          if (rmap_bucket(2, host_key(int'(code[31:16]), code[15:0])) == rmap_bucket(2, host))
+            slots++;
+        limit = INVAL_FIXED + 2 * slots + 14 * 16 + 3;
+        $display("host invalidation behind a long walk, round %0d: %0d cycles, at most %0d slots, bound %0d", round, span, slots, limit);
+        if (span > limit)
+          model.error($sformatf("a host invalidation behind a long walk and 16 installs took %0d cycles, over %0d", span, limit));
         drain("installs behind a long walk");
-        foreach (keys[j])
+        for (int j = 0; j < 16; j += 5)
           relink_check(round % 2 == 0 ? 1 : 2, keys[j], '{keys[j]}, '{});
+        lookups_missing(kept, missing, 1);
+        if (missing != 0)
+          model.error($sformatf("%0d of the 64 entries of another signature in the long chain were killed", missing));
       end
     end
   endtask
@@ -3144,8 +3671,13 @@ module iru_tb;
     return msi_busy && msi_did == dom_did[0];
   endfunction
 
+  // host entries that share a host bucket and signature with h are h and
+  // these offsets from it
+  logic [15:0] HOST_ALIAS[4] = '{16'h0000, 16'h31c5, 16'h5df2, 16'h6c37};
+
   typedef struct {
     longint cycles;
+    longint walk;
     int     kills;
     int     extra;
     int     slots;
@@ -3153,23 +3685,154 @@ module iru_tb;
     int     count;
   } inval_sum_t;
 
+  function automatic logic shadow_valid(logic [31:0] code);
+    logic [7:0] set;
+    set = set_of_code(code);
+    foreach (shadow_slots[set][i])
+      if (shadow_slots[set][i].code == code && shadow_slots[set][i].valid)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic shadow_holds(logic [31:0] code);
+    logic [7:0] set;
+    set = set_of_code(code);
+    foreach (shadow_slots[set][i])
+      if (shadow_slots[set][i].code == code)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The chain of a key's bucket at its broadcast: every valid entry whose
+  // key falls in the bucket, since a walk takes the slots that it kills out
+  // of the chain. Entries of the key, and of other keys with its signature,
+  // are those that the walk must kill.
+  logic [31:0] chain_members[$];
+  logic        chain_own[logic [31:0]];
+  logic        chain_alike[logic [31:0]];
+  int          chain_others;
+
+  function automatic void chain_at(int kind, logic [35:0] key);
+    logic [7:0] bucket;
+    logic [6:0] signature;
+    bucket = rmap_bucket(kind, key);
+    signature = rmap_signature(key);
+    chain_members.delete();
+    chain_own.delete();
+    chain_alike.delete();
+    chain_others = 0;
+    for (int set = 0; set < 256; set++)
+      foreach (shadow_slots[set][i])
+        if (shadow_slots[set][i].valid) begin
+          logic [31:0] code;
+          logic [35:0] member;
+          code = shadow_slots[set][i].code;
+          member = class_key(kind, int'(code[31:16]), code[15:0]);
+          if (rmap_bucket(kind, member) == bucket) begin
+            chain_members.push_back(code);
+            if (member == key)
+              chain_own[code] = 1'b1;
+            else begin
+              chain_others++;
+              if (rmap_signature(member) == signature)
+                chain_alike[code] = 1'b1;
+            end
+          end
+        end
+  endfunction
+
+  // Lookups whose beats are held until every one has read the tags, so that
+  // no refetch evicts a key still to be looked up. An entry missed when its
+  // guest entry is read again.
+  logic looked_missed[logic [31:0]];
+
+  task automatic look_up(logic [31:0] codes[$]);
+    int reads0[$];
+    looked_missed.delete();
+    foreach (codes[i])
+      reads0.push_back(ar_count(guest_addr(int'(codes[i][31:16]), codes[i][15:0])));
+    model.irq_keys.delete();
+    r_hold_mask = 6;
+    foreach (codes[i])
+      send_key(int'(codes[i][31:16]), codes[i][15:0]);
+    wait (msi_q.size() == 0 && !msi_busy);
+    cycles(16);
+    r_hold_mask = 0;
+    drain("lookups after an invalidation");
+    foreach (codes[i])
+      looked_missed[codes[i]] = ar_count(guest_addr(int'(codes[i][31:16]), codes[i][15:0])) != reads0[i];
+  endtask
+
+  // Entries of the key and of its bucket and signature must have been
+  // killed, and no other. Killed entries were refetched by their lookup and
+  // go back into the bench's sets.
+  logic judge_own[logic [31:0]];
+  logic judge_alike[logic [31:0]];
+  int   judge_kills;
+  int   judge_extra;
+
+  function automatic void judge(string what, logic [31:0] codes[$]);
+    judge_kills = 0;
+    judge_extra = 0;
+    foreach (codes[i]) begin
+      logic missed;
+      missed = looked_missed[codes[i]];
+      if (judge_own.exists(codes[i])) begin
+        if (!missed)
+          model.error($sformatf("%s left entry %h of its key valid", what, codes[i]));
+      end else if (judge_alike.exists(codes[i])) begin
+        if (!missed)
+          model.error($sformatf("%s left entry %h of its bucket and signature valid", what, codes[i]));
+        else
+          judge_extra++;
+      end else if (missed)
+        model.error($sformatf("%s killed entry %h outside its bucket and signature", what, codes[i]));
+      if (missed) begin
+        judge_kills++;
+        shadow_kill(codes[i]);
+        install_pending[codes[i]] = 1'b1;
+      end
+    end
+    void'(take_installs(1'b0));
+    if (install_pending.size() != 0) begin
+      model.error($sformatf("%0d refetched keys gave no interrupt", install_pending.size()));
+      install_pending.delete();
+    end
+  endfunction
+
   task automatic test_steady();
     longint     fill_start;
     longint     span;
     int         fixed_worst;
     inval_sum_t sum[4];
+    logic [31:0] page_members[128][$];
 
-    // the hash as specified: each pair of bucket and signature is shared by
-    // exactly 4 host keys
+    // the hash against the specification's examples, and its sharing: each
+    // 8-bit hash and signature by h and h ^ 0x31c5, each host bucket and
+    // signature by exactly 4 host entries
     begin
       int pairs[16384];
-      for (int h = 0; h < 65536; h++)
-        pairs[{rmap_bucket(36'(h)), rmap_signature(36'(h))}]++;
+      if (rmap_hash(36'h1234) != 8'd164 || rmap_bucket(2, 36'h1234) != 8'd36 || rmap_signature(36'h1234) != 7'd124)
+        model.error($sformatf("hash of 0x1234: %0d, host bucket %0d, signature %0d", rmap_hash(36'h1234),
+                              rmap_bucket(2, 36'h1234), rmap_signature(36'h1234)));
+      if (rmap_hash(36'h0100) != 8'd8 || rmap_bucket(2, 36'h0100) != 8'd8 || rmap_signature(36'h0100) != 7'd4)
+        model.error($sformatf("hash of 0x0100: %0d, host bucket %0d, signature %0d", rmap_hash(36'h0100),
+                              rmap_bucket(2, 36'h0100), rmap_signature(36'h0100)));
+      for (int h = 0; h < 65536; h++) begin
+        logic [7:0] bucket;
+        bucket = rmap_bucket(2, 36'(h));
+        pairs[{bucket[6:0], rmap_signature(36'(h))}]++;
+        if (rmap_hash(36'(h ^ 16'h31c5)) != rmap_hash(36'(h)) || rmap_signature(36'(h ^ 16'h31c5)) != rmap_signature(36'(h)))
+          model.error($sformatf("host entries %h and %h differ in hash or signature", h, h ^ 16'h31c5));
+      end
       foreach (pairs[i])
         if (pairs[i] != 4) begin
-          model.error($sformatf("bucket %0d and signature %0d are shared by %0d host keys", i / 128, i % 128, pairs[i]));
+          model.error($sformatf("host bucket %0d and signature %0d are shared by %0d host keys", i / 128, i % 128, pairs[i]));
           break;
         end
+      foreach (HOST_ALIAS[a])
+        if (rmap_bucket(2, 36'(16'h1234 ^ HOST_ALIAS[a])) != 8'd36 || rmap_signature(36'(16'h1234 ^ HOST_ALIAS[a])) != 7'd124)
+          model.error($sformatf("host entry %h does not share the pair of 0x1234", 16'h1234 ^ HOST_ALIAS[a]));
     end
 
     // eight domains of sixteen pages each: the 128 pages fill the second-stage
@@ -3197,13 +3860,15 @@ module iru_tb;
         index = index_in_set(dom_did[slot], 8'(set), 8'(page / 8));
         populate(slot, index, 1);
         send_key(slot, index);
+        if (round >= 8)
+          page_members[page].push_back({16'(slot), index});
       end
 
     // Meanwhile four keys of one host entry are invalidated and missed again
-    // every 1,000 cycles. Their killed slots stay in the host bucket until
-    // round robin reuses them, and every walk of the bucket visits them. The
-    // keys sit in sets that the fill leaves free in page 0 of slot 0, and the
-    // host entry's bucket and signature are those of no key of the fill.
+    // every 1,000 cycles. Each walk visits the four and the N valid entries
+    // of other keys in the host bucket. The keys sit in sets that the fill
+    // leaves free in page 0 of slot 0, and the host entry's bucket and
+    // signature are those of no key of the fill.
     begin
       logic [15:0] churn[$];
       logic [35:0] churn_key;
@@ -3212,6 +3877,7 @@ module iru_tb;
       longint      churn_cycles[$];
       longint      churn_start;
       int          churn_slots[$];
+      int          churn_most;
       logic [11:0] vcpu;
       for (int round = 0; round < 16; round++)
         taken[(256 - round * 37 % 128) % 128] = 1'b1;
@@ -3224,11 +3890,11 @@ module iru_tb;
         clash = 1'b0;
         for (int set = 0; set < 256 && !clash; set++)
           for (int round = 0; round < 16 && !clash; round++) begin
-            int page;
+            int          page;
+            logic [35:0] member;
             page = (set + round * 37) % 128;
-            if ({rmap_bucket(host_key(page % 8, index_in_set(dom_did[page % 8], 8'(set), 8'(page / 8)))),
-                 rmap_signature(host_key(page % 8, index_in_set(dom_did[page % 8], 8'(set), 8'(page / 8))))}
-                == {rmap_bucket({24'h0, vcpu}), rmap_signature({24'h0, vcpu})})
+            member = host_key(page % 8, index_in_set(dom_did[page % 8], 8'(set), 8'(page / 8)));
+            if (rmap_bucket(2, member) == rmap_bucket(2, {24'h0, vcpu}) && rmap_signature(member) == rmap_signature({24'h0, vcpu}))
               clash = 1'b1;
           end
         if (!clash)
@@ -3236,6 +3902,9 @@ module iru_tb;
         vcpu++;
       end
       churn_key = {24'h0, vcpu};
+      $display("churned host entry %h, host bucket %0d", churn_key[15:0], rmap_bucket(2, churn_key));
+      if (vcpu != 12'h800)
+        model.error($sformatf("the churned host entry is %h, where the fill gives 0x0800", churn_key[15:0]));
       foreach (churn[i]) begin
         vcpu_moved[{16'd0, churn[i]}] = vcpu;
         populate(0, churn[i], 1);
@@ -3252,39 +3921,58 @@ module iru_tb;
       foreach (churn[i])
         send_key(0, churn[i], 1, 1'b1);
       churn_start = cycle;
+      churn_most = 0;
       while (!fill_sent) begin
-        int first;
-        int slots;
+        int          first;
+        int          others;
+        int          limit;
+        logic [31:0] churn_codes[logic [31:0]];
         while (cycle - churn_start < 1000 || churn_owed(churn))
           @(posedge clk);
         churn_start = cycle;
         void'(take_installs(1'b1));
-        foreach (churn[i])
+        foreach (churn[i]) begin
           shadow_kill({16'd0, churn[i]});
-        slots = 0;
-        foreach (shadow_slots[set])
-          foreach (shadow_slots[set][i])
-            if (rmap_bucket(host_key(int'(shadow_slots[set][i].code[31:16]), shadow_slots[set][i].code[15:0])) == rmap_bucket(churn_key))
-              slots++;
+          churn_codes[{16'd0, churn[i]}] = 1'b1;
+        end
+        chain_at(2, churn_key);
+        others = chain_members.size();
         model.bump();
         change_host(0, vcpu);
         first = cmd_sent + 1;
         cmd_inval(2, 16'h0, 20'h0, churn_key[15:0]);
         void'(cmd_wait());
         wait_commands();
-        churn_cycles.push_back(cmd_accept_at[first + 1] - cmd_accept_at[first]);
-        churn_slots.push_back(slots);
+        span = cmd_accept_at[first + 1] - cmd_accept_at[first];
+        // installs whose interrupts have not been taken yet may have been
+        // written before the broadcast, so they count as well
+        foreach (model.irq_keys[i]) begin
+          logic [31:0] code;
+          code = {16'(slot_of_did(model.irq_keys[i][31:16])), model.irq_keys[i][15:0]};
+          if (!churn_codes.exists(code)
+              && rmap_bucket(2, host_key(int'(code[31:16]), code[15:0])) == rmap_bucket(2, churn_key))
+            others++;
+        end
+        limit = INVAL_FIXED + 2 * (4 + others) + 227;
+        if (span > limit)
+          model.error($sformatf("churned invalidation %0d with N = %0d took %0d cycles, over %0d",
+                                churn_cycles.size(), others, span, limit));
+        churn_cycles.push_back(span);
+        churn_slots.push_back(4 + others);
+        if (4 + others > churn_most)
+          churn_most = 4 + others;
         foreach (churn[i])
           send_key(0, churn[i], 1, 1'b1);
       end
       foreach (churn_cycles[i])
         if (i < 3 || i >= churn_cycles.size() - 2)
-          $display("churn invalidation %0d: %0d cycles, about %0d slots in the host bucket", i, churn_cycles[i], churn_slots[i]);
+          $display("churn invalidation %0d: %0d cycles, at most %0d slots walked", i, churn_cycles[i], churn_slots[i]);
       $display("churn: %0d invalidations, one every %0.0f cycles", churn_cycles.size(), real'(cycle - fill_start) / real'(churn_cycles.size()));
       if (churn_cycles.size() > 2) begin
         $display("FIGURE churn_first_cycles %0d", churn_cycles[0]);
         $display("FIGURE churn_last_cycles %0d", churn_cycles[churn_cycles.size() - 1]);
         $display("FIGURE churn_last_slots %0d", churn_slots[churn_slots.size() - 1]);
+        $display("FIGURE churn_walk_slots %0d", churn_most);
       end
     end
 
@@ -3298,11 +3986,9 @@ module iru_tb;
       $display("FIGURE steady_miss_interval_cycles %0.2f",
                real'(irq_times[irq_times.size() - 201] - irq_times[200]) / real'(irq_times.size() - 401));
 
-    // Each invalidation names the key of a valid entry. Its chain holds every
-    // slot whose key falls in its bucket; the valid ones are looked up with
-    // sixteen entries of other buckets, whose beats are held until every
-    // lookup has read the tags, so that no refetch evicts a key still to be
-    // looked up.
+    // Each invalidation names the key of a valid entry. The valid entries
+    // of its chain are looked up afterwards with sixteen entries of other
+    // buckets.
     lat_min = 10;
     lat_max = 10;
     fixed_worst = 0;
@@ -3312,53 +3998,31 @@ module iru_tb;
       int          slot;
       logic [15:0] index;
       logic [35:0] key;
-      logic [6:0]  bucket;
-      logic [6:0]  signature;
       int          slots;
       int          others;
+      int          fixed;
       logic [31:0] looked[$];
-      int          reads0[$];
-      logic        own[logic [31:0]];
-      logic        alike[logic [31:0]];
-      logic        chained[logic [31:0]];
-      int          kills;
-      int          extra;
-      int          limit;
+      logic        listed[logic [31:0]];
+      string       what;
 
       kind = n % 3 + 1;
       named = any_valid_slot();
       slot = int'(named[31:16]);
       index = named[15:0];
       key = class_key(kind, slot, index);
-      bucket = rmap_bucket(key);
-      signature = rmap_signature(key);
-      slots = 0;
-      others = 0;
-      for (int set = 0; set < 256; set++)
-        foreach (shadow_slots[set][i]) begin
-          logic [31:0] code;
-          logic [35:0] member;
-          code = shadow_slots[set][i].code;
-          member = class_key(kind, int'(code[31:16]), code[15:0]);
-          if (rmap_bucket(member) == bucket) begin
-            slots++;
-            if (member != key)
-              others++;
-            if (shadow_slots[set][i].valid) begin
-              looked.push_back(code);
-              chained[code] = 1'b1;
-              if (member == key)
-                own[code] = 1'b1;
-              else if (rmap_signature(member) == signature)
-                alike[code] = 1'b1;
-            end
-          end
-        end
+      chain_at(kind, key);
+      looked = chain_members;
+      judge_own = chain_own;
+      judge_alike = chain_alike;
+      slots = chain_members.size();
+      others = chain_others;
+      foreach (looked[i])
+        listed[looked[i]] = 1'b1;
       for (int k = 0; k < 16; k++) begin
         logic [31:0] code;
         code = any_valid_slot();
-        if (!chained.exists(code) && rmap_bucket(class_key(kind, int'(code[31:16]), code[15:0])) != bucket) begin
-          chained[code] = 1'b1;
+        if (!listed.exists(code) && rmap_bucket(kind, class_key(kind, int'(code[31:16]), code[15:0])) != rmap_bucket(kind, key)) begin
+          listed[code] = 1'b1;
           looked.push_back(code);
         end
       end
@@ -3371,74 +4035,36 @@ module iru_tb;
         default: remap_page(slot, page_of(slot, index));
       endcase
       timed_inval(kind, dom_did[slot], page_of(slot, index), key[15:0], span);
+      look_up(looked);
+      what = $sformatf("invalidation %0d (class %0d, key %h)", n, kind, key);
+      judge(what, looked);
 
-      foreach (looked[i])
-        reads0.push_back(ar_count(guest_addr(int'(looked[i][31:16]), looked[i][15:0])));
-      model.irq_keys.delete();
-      r_hold_mask = 6;
-      foreach (looked[i])
-        send_key(int'(looked[i][31:16]), looked[i][15:0]);
-      wait (msi_q.size() == 0 && !msi_busy);
-      cycles(16);
-      r_hold_mask = 0;
-      drain("lookups after a timed invalidation");
-
-      kills = 0;
-      extra = 0;
-      foreach (looked[i]) begin
-        logic missed;
-        missed = ar_count(guest_addr(int'(looked[i][31:16]), looked[i][15:0])) != reads0[i];
-        if (own.exists(looked[i])) begin
-          if (!missed)
-            model.error($sformatf("invalidation %0d (class %0d, key %h) left entry %h of its key valid", n, kind, key, looked[i]));
-        end else if (alike.exists(looked[i])) begin
-          if (!missed)
-            model.error($sformatf("invalidation %0d (class %0d, key %h) left entry %h of its bucket and signature valid",
-                                  n, kind, key, looked[i]));
-          else
-            extra++;
-        end else if (missed)
-          model.error($sformatf("invalidation %0d (class %0d, key %h) killed entry %h outside its bucket and signature",
-                                n, kind, key, looked[i]));
-        if (missed) begin
-          kills++;
-          shadow_kill(looked[i]);
-          install_pending[looked[i]] = 1'b1;
-        end
-      end
-      void'(take_installs(1'b0));
-      if (install_pending.size() != 0) begin
-        model.error($sformatf("%0d refetched keys gave no interrupt", install_pending.size()));
-        install_pending.delete();
-      end
-
-      $display("invalidation %0d class %0d: %0d slots, %0d of other keys, %0d cycles, %0d kills, %0d extra",
-               n, kind, slots, others, span, kills, extra);
-      limit = (kind == 3 ? INVAL_FIXED_DROP : INVAL_FIXED) + slots;
-      if (span > limit)
-        model.error($sformatf("invalidation %0d (class %0d) of a chain of %0d slots took %0d cycles, over %0d",
-                              n, kind, slots, span, limit));
+      fixed = kind == 3 ? INVAL_FIXED_DROP : INVAL_FIXED;
+      $display("invalidation %0d class %0d: %0d slots, %0d of other keys, %0d cycles, %0d of walk, %0d kills, %0d extra",
+               n, kind, slots, others, span, span - fixed, judge_kills, judge_extra);
+      if (span > fixed + slots)
+        model.error($sformatf("%s of a chain of %0d slots took %0d cycles, over %0d", what, slots, span, fixed + slots));
       if (span - slots > fixed_worst)
         fixed_worst = int'(span - slots);
-      sum[kind].cycles += span;
-      sum[kind].kills += kills;
-      sum[kind].extra += extra;
-      sum[kind].slots += slots;
-      sum[kind].others += others;
-      sum[kind].count++;
-      sum[0].cycles += span;
-      sum[0].kills += kills;
-      sum[0].extra += extra;
-      sum[0].slots += slots;
-      sum[0].others += others;
-      sum[0].count++;
+      for (int c = 0; c <= kind; c += kind) begin
+        sum[c].cycles += span;
+        sum[c].walk += span - fixed;
+        sum[c].kills += judge_kills;
+        sum[c].extra += judge_extra;
+        sum[c].slots += slots;
+        sum[c].others += others;
+        sum[c].count++;
+      end
     end
 
     foreach (sum[kind])
-      $display("%s: %0d invalidations, %0d cycles, %0d kills of which %0d extra, %0d chain slots of which %0d of other keys",
-               kind == 0 ? "all classes" : $sformatf("class %0d", kind), sum[kind].count, sum[kind].cycles, sum[kind].kills,
-               sum[kind].extra, sum[kind].slots, sum[kind].others);
+      $display("%s: %0d invalidations, %0d cycles, %0d of walk against %0d slots, %0d kills of which %0d extra, %0d of other keys in the chains",
+               kind == 0 ? "all classes" : $sformatf("class %0d", kind), sum[kind].count, sum[kind].cycles, sum[kind].walk,
+               sum[kind].slots, sum[kind].kills, sum[kind].extra, sum[kind].others);
+    if (sum[0].walk * 100 > longint'(sum[0].slots) * 105)
+      model.error($sformatf("the timed walks took %0d cycles for %0d slots, more than 5%% over", sum[0].walk, sum[0].slots));
     $display("FIGURE inval_cycles_per_kill %0.2f", real'(sum[0].cycles) / real'(sum[0].kills));
+    $display("FIGURE inval_walk_cycles_per_kill %0.2f", real'(sum[0].walk) / real'(sum[0].kills));
     $display("FIGURE inval_extra_kills %0.3f", real'(sum[0].extra) / real'(sum[0].count));
     $display("FIGURE inval_extra_kills_derived %0.3f", real'(sum[0].others) / 128.0 / real'(sum[0].count));
     $display("FIGURE inval_host_extra_kills %0.3f", real'(sum[2].extra) / real'(sum[2].count));
@@ -3446,9 +4072,167 @@ module iru_tb;
     $display("FIGURE inval_page_cycles_per_kill %0.2f", real'(sum[1].cycles) / real'(sum[1].kills));
     $display("FIGURE inval_host_cycles_per_kill %0.2f", real'(sum[2].cycles) / real'(sum[2].kills));
     $display("FIGURE inval_s2_cycles_per_kill %0.2f", real'(sum[3].cycles) / real'(sum[3].kills));
+    $display("FIGURE inval_page_walk_cycles_per_kill %0.2f", real'(sum[1].walk) / real'(sum[1].kills));
+    $display("FIGURE inval_host_walk_cycles_per_kill %0.2f", real'(sum[2].walk) / real'(sum[2].kills));
+    $display("FIGURE inval_s2_walk_cycles_per_kill %0.2f", real'(sum[3].walk) / real'(sum[3].kills));
     $display("FIGURE inval_chain_slots %0.2f", real'(sum[0].slots) / real'(sum[0].count));
     $display("FIGURE inval_other_slots %0.2f", real'(sum[0].others) / real'(sum[0].count));
     $display("FIGURE inval_fixed_cycles %0d", fixed_worst);
+
+    // Sixteen guest pages of sixteen valid entries each, invalidated back to
+    // back with one wait behind them. The refetches of the timed
+    // invalidations evicted entries of other pages, so the pages with the
+    // most valid entries are chosen and their missing entries missed again.
+    begin
+      int          chosen[$];
+      logic        picked[int];
+      logic [31:0] members[$];
+      logic        listed[logic [31:0]];
+      longint      limit;
+      int          first;
+      int          kills;
+      int          short_pages;
+      for (int k = 0; k < 16; k++) begin
+        int best;
+        int best_count;
+        best = -1;
+        best_count = -1;
+        for (int p = 0; p < 128; p++)
+          if (!picked.exists(p)) begin
+            int count;
+            count = 0;
+            foreach (page_members[p][i])
+              if (shadow_valid(page_members[p][i]))
+                count++;
+            if (count > best_count) begin
+              best = p;
+              best_count = count;
+            end
+          end
+        picked[best] = 1'b1;
+        chosen.push_back(best);
+      end
+      for (int pass = 0; pass < 4; pass++) begin
+        short_pages = 0;
+        model.irq_keys.delete();
+        foreach (chosen[k])
+          foreach (page_members[chosen[k]][i])
+            if (!shadow_valid(page_members[chosen[k]][i])) begin
+              send_key(int'(page_members[chosen[k]][i][31:16]), page_members[chosen[k]][i][15:0]);
+              short_pages++;
+            end
+        drain("entries of the back-to-back pages");
+        void'(take_installs(1'b1));
+        if (short_pages == 0)
+          break;
+      end
+      foreach (chosen[k])
+        foreach (page_members[chosen[k]][i])
+          if (!shadow_valid(page_members[chosen[k]][i]))
+            model.error($sformatf("bench: page %0d of the back-to-back invalidations is short of an entry", chosen[k]));
+
+      // each walk finds the chain as the walks before it left it
+      cycles(INVAL_SPACING);
+      judge_own.delete();
+      judge_alike.delete();
+      limit = INVAL_FIXED;
+      foreach (chosen[k]) begin
+        logic [31:0] code;
+        code = page_members[chosen[k]][0];
+        chain_at(1, page_key(int'(code[31:16]), code[15:0]));
+        limit += 2 * chain_members.size();
+        if (k < chosen.size() - 1)
+          limit += 6 * (chain_own.size() + chain_alike.size()) + 2;
+        foreach (chain_members[i])
+          if (!listed.exists(chain_members[i])) begin
+            listed[chain_members[i]] = 1'b1;
+            members.push_back(chain_members[i]);
+          end
+        foreach (chain_own[c]) begin
+          judge_own[c] = 1'b1;
+          shadow_kill(c);
+        end
+        foreach (chain_alike[c]) begin
+          judge_alike[c] = 1'b1;
+          shadow_kill(c);
+        end
+      end
+
+      model.bump();
+      foreach (chosen[k])
+        change_page_guests(int'(page_members[chosen[k]][0][31:16]), page_of(int'(page_members[chosen[k]][0][31:16]), page_members[chosen[k]][0][15:0]));
+      first = cmd_sent + 1;
+      foreach (chosen[k])
+        cmd_inval(1, dom_did[page_members[chosen[k]][0][31:16]],
+                  page_of(int'(page_members[chosen[k]][0][31:16]), page_members[chosen[k]][0][15:0]));
+      void'(cmd_wait());
+      wait_commands();
+      span = cmd_accept_at[first + chosen.size()] - cmd_accept_at[first];
+
+      // lookups a few chains at a time, leaving out entries that refetches
+      // have evicted meanwhile
+      kills = 0;
+      while (members.size() > 0) begin
+        logic [31:0] batch[$];
+        while (members.size() > 0 && batch.size() < 24) begin
+          if (shadow_holds(members[0]))
+            batch.push_back(members[0]);
+          void'(members.pop_front());
+        end
+        look_up(batch);
+        judge("the back-to-back invalidations", batch);
+        kills += judge_kills;
+      end
+      $display("back to back: %0d page invalidations, %0d cycles to the wait, %0d kills, bound %0d", chosen.size(), span, kills, limit);
+      $display("FIGURE inval_backtoback_cycles %0d", span);
+      $display("FIGURE inval_backtoback_cycles_per_kill %0.2f", real'(span) / real'(kills > 0 ? kills : 1));
+      if (span > limit)
+        model.error($sformatf("%0d back-to-back page invalidations and their wait took %0d cycles, over %0d", chosen.size(), span, limit));
+    end
+
+    // A host entry and its three aliases, one entry of each: a host
+    // invalidation of the first kills all four and no other.
+    begin
+      logic [15:0] host;
+      logic [31:0] codes[4];
+      logic [31:0] looked[$];
+      int          slots;
+      host = 16'h0123;
+      foreach (HOST_ALIAS[a]) begin
+        logic [15:0] alias_host;
+        int          slot;
+        logic [15:0] index;
+        alias_host = host ^ HOST_ALIAS[a];
+        slot = int'(alias_host[15:12]);
+        index = index_in_set(dom_did[slot], 8'(8'h15 + a * 8'h21), 8'h40);
+        codes[a] = {16'(slot), index};
+        vcpu_moved[codes[a]] = alias_host[11:0];
+        populate(slot, index, 1);
+        put_host(slot, alias_host[11:0]);
+        send_key(slot, index);
+      end
+      drain("a host entry and its aliases");
+      void'(take_installs(1'b1));
+      chain_at(2, {20'h0, host});
+      looked = chain_members;
+      judge_own = chain_own;
+      judge_alike = chain_alike;
+      slots = chain_members.size();
+      foreach (codes[a])
+        if (!chain_own.exists(codes[a]) && !chain_alike.exists(codes[a]))
+          model.error($sformatf("bench: alias %h of host entry %h is not in its bucket and signature", codes[a], host));
+      model.bump();
+      change_host(0, host[11:0]);
+      timed_inval(2, 16'h0, 20'h0, host, span);
+      look_up(looked);
+      judge($sformatf("the invalidation of host entry %h", host), looked);
+      $display("host entry %h and its aliases: %0d slots, %0d cycles, %0d kills, %0d extra", host, slots, span, judge_kills, judge_extra);
+      if (judge_extra < 3)
+        model.error($sformatf("the invalidation of host entry %h made %0d extra kills, expected its 3 aliases at least", host, judge_extra));
+      if (span > INVAL_FIXED + slots)
+        model.error($sformatf("the invalidation of host entry %h of a chain of %0d slots took %0d cycles, over %0d", host, slots, span,
+                              INVAL_FIXED + slots));
+    end
   endtask
 
   // run control
