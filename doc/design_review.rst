@@ -575,11 +575,11 @@ taken in part, as its row says.
        that follow, one a macro a cycle and all macros in parallel. The walk
        ends with its last write, and the drain's and any job's accesses come
        after it. A chain of L slots still takes at most 2L cycles of walk.
-     - ``sweep``, to be written with the RTL (a page key whose only entry is
-       the tail of a chain of two in one way is invalidated, then the host
-       entry of the killed slot's host neighbour and the page bucket again;
-       no reverse-map report, and exactly the matching entries refetch);
-       pipeline model (links mutual and naming no free word after every
+     - ``inval`` (a page key whose only entry is the tail of a chain of two
+       in one way, both first installs of fresh sets, is invalidated, then
+       the host entry of the killed slot's host neighbour and the page
+       bucket again; no reverse-map report, and exactly the matching entries
+       refetch); pipeline model (links mutual and naming no free word after every
        walk and drain)
    * - D2
      - The timed bound of 9 + 2L leaves out the drain. A page invalidation
@@ -602,10 +602,11 @@ taken in part, as its row says.
        62% as fast as in release 1.0. A faster drain with overlapped steps
        was not taken, because it would change the order of operations that
        the model of D3 checks.
-     - ``steady``, to be written with the RTL (16 guest-page invalidations
-       of 16 entries each back to back, then one wait, within the bound for
-       a run, and ``inval_backtoback_cycles_per_kill`` against its derived
-       5.5; timed invalidations after the 240-cycle spacing)
+     - ``steady`` (16 guest-page invalidations of 16 entries each back to
+       back, then one wait, within the bound for a run, and
+       ``inval_backtoback_cycles_per_kill`` against its derived 5.5; timed
+       invalidations after the 240-cycle spacing); ``reset_core`` (128 page
+       invalidations back to back within the same bound)
    * - D3
      - The splice of killed slots, the dead lists, the drain, the walk's
        kept slot and the drop of a queued kill were not model-checked,
@@ -627,7 +628,12 @@ taken in part, as its row says.
        a chain model without timing takes 3 slots and 3 keys. Each new rule
        that the models hold is removed once and the failing check recorded.
      - pipeline and chain models (``make model``), no counterexample; their
-       covered cases become bench cases with the RTL
+       covered cases are cases of ``inval``: an install over the slot of a
+       killed entry moved over 12 offsets around the walk's decision, two
+       entries of one host entry killed with one missed again during the
+       drain and a page walk behind, nine installs into one set, kills of
+       the head, middle and tail of a host chain, two entries of one page
+       killed together, and an install whose job is queued at the broadcast
    * - D4
      - The rule that took ``WALK_ENTRIES`` nearest 85,000 cells turns
        against the miss goal once the engine adds its cells. Taken at the
@@ -659,9 +665,9 @@ taken in part, as its row says.
        drain, and the cycles that installs would lose are recovered. The
        engine's remaining 39% sustains a page invalidation about every 240
        cycles, or a host invalidation about every 65.
-     - ``workload``, to be written with the RTL, with a page invalidation
-       of 16 cached entries every 240 cycles in the miss phase (miss
-       interval within 1% of the run without invalidations)
+     - ``workload`` (a second miss phase with a page invalidation of 16
+       cached entries every 240 cycles, miss interval within 1% of the first
+       phase's)
    * - D6
      - The extra kills of a host invalidation were taken as 8 slots with a
        chance of 1/128 each. The 8-bit hash and the signature fix ``h`` up
@@ -673,9 +679,9 @@ taken in part, as its row says.
        0x5DF2 and 0x6C37, which gives about 0.09 extra kills a host
        invalidation for entries spread over all host entries and 0.19 for
        the steady fill.
-     - ``steady``, to be written with the RTL (``h`` and its three aliases
-       installed, and a host invalidation of ``h`` kills those four entries
-       and no other; extra kills checked entry by entry)
+     - ``steady`` (host entry 0x0123 and its three aliases installed, and a
+       host invalidation of 0x0123 kills those four entries and no other;
+       extra kills checked entry by entry)
    * - D7
      - The rationale said that each pair of bucket and signature is shared
        by 4 values of ``h`` with the weights ``x^(2i)``. Enumeration gives 32
@@ -683,7 +689,8 @@ taken in part, as its row says.
        x + 1``. The claims about ``x^(3i)`` and the examples hold.
      - minor
      - Corrected.
-     - ``steady`` (the bench's hash against the stated sharing)
+     - ``steady`` (the bench's hash against the stated examples and
+       sharing)
    * - D8
      - The specification said that its count reproduces release 1.0's
        measured figures within about 10%. It does for three figures, and
@@ -700,8 +707,8 @@ taken in part, as its row says.
        whatever its chain, so no fixed 8.5 cycles exist. The 5% rule
        compares each walk with its own chain, so the draw of keys does not
        enter it.
-     - ``steady``, to be written with the RTL (walk cycles less slots
-       printed for each class)
+     - ``steady`` (walk cycles against slots printed for each class, and the
+       5% rule over all timed walks)
    * - D9
      - The churned invalidation's bound of 9 + 2(4 + N) + 114 counted 8
        queued jobs. A running job that has left the queue makes 9 ahead,
@@ -711,9 +718,9 @@ taken in part, as its row says.
      - A job keeps its place in the queue until it has ended, so at most 16
        are ahead. The bound is 9 + 2(4 + N) + 16 x 14 + 2 + 1, that is
        9 + 2(4 + N) + 227.
-     - ``steady`` (churn check against the restated bound); ``sweep``, to
-       be written with the RTL (a host invalidation with the queue full at
-       its broadcast)
+     - ``steady`` (churn check against the restated bound); ``sweep`` (a
+       host invalidation behind a walk of 64 kept slots, with 16 installs
+       released during that walk, held to 9 + 2L + 16 x 14 + 3)
    * - D10
      - The job's link left the old head's first bit as it was, so the next
        walk of the bucket would find two first slots and flush. The walk's
@@ -743,9 +750,9 @@ taken in part, as its row says.
        walks, drains and later commands that need the engine wait for it. It
        ends when every word is free, the tag sweep has passed every set and
        its report has left, and its kills count as written at its end.
-     - ``parity``, to be written with the RTL (a reverse-map injection that
-       flushes, then a host invalidation and a wait accepted during the
-       flush, and the order of their completions)
+     - ``parity`` (a reverse-map injection that a link job meets, then a
+       host invalidation, a page invalidation and two waits sent during the
+       flush at six offsets; completions in order, every entry missed once)
    * - D13
      - A lookup reads set s, finds bad tag parity in way w, and an install
        writes a new entry into (w, s) in the next cycle. The lookup's kill
@@ -755,9 +762,9 @@ taken in part, as its row says.
      - A kill from the pipeline leaves out every way that an install has
        written in its set since the lookup read the tags, as the walk's
        kill queue does.
-     - ``parity``, to be written with the RTL (tag injection on a way, then
-       an install into that way 1 to 3 cycles after the reading lookup; the
-       new entry must hit)
+     - ``parity`` (tag or entry injection on a way, then an install into
+       that way moved over six offsets around the reading lookup; the new
+       entry must hit)
    * - D14
      - The floorplan's derivation left out four checks. The starting
        utilization is 63.84% in release 1.0 and 66.8% with 256 buckets a
