@@ -762,9 +762,9 @@ taken in part, as its row says.
      - A kill from the pipeline leaves out every way that an install has
        written in its set since the lookup read the tags, as the walk's
        kill queue does.
-     - ``parity`` (tag or entry injection on a way, then an install into
-       that way moved over six offsets around the reading lookup; the new
-       entry must hit)
+     - ``parity`` (a bad tag or entry in one way, then an install into
+       that way moved over 12 offsets each around the reading lookup; the
+       new entry must hit)
    * - D14
      - The floorplan's derivation left out four checks. The starting
        utilization is 63.84% in release 1.0 and 66.8% with 256 buckets a

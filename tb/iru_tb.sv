@@ -2590,32 +2590,39 @@ module iru_tb;
       flush_lookups(codes, "commands during a flush by a link job");
     end
 
-    // A lookup finds bad parity on a tag (even rounds) or an entry (odd
-    // rounds) of one way, and an install writes a new entry into that way
-    // around the cycle in which the lookup reads the set. The kill of the
-    // bad word must leave the new entry alone. Whether the lookup still
-    // sees the bad word depends on the offset, so its report is allowed
-    // rather than expected.
-    for (int offset = 0; offset < 12; offset++) begin
+    // A lookup finds bad parity on a tag or an entry of one way, and an
+    // install writes a new entry into that way around the cycle in which the
+    // lookup reads the set. The kill of the bad word must leave the new entry
+    // alone. The bad tag is written by the kill of a host invalidation after
+    // the set's other installs, since their lookups would find it earlier,
+    // and a hit in the set reads it. The bad entry is read by its own key's
+    // lookup. The install's beat is released before that lookup's MSI is
+    // taken (negative offsets) or after. Whether the lookup still sees the
+    // bad word depends on the offset, so its report is allowed rather than
+    // expected, and printed.
+    for (int step = 0; step < 24; step++) begin
       logic [15:0] did1;
       logic [7:0]  set;
       logic [15:0] bad;
       logic [15:0] fresh;
       logic [15:0] reader;
       int          array;
+      int          offset;
       int          reads0;
       int          sent0;
+      int          reports0;
       did1 = dom_did[1];
-      set = 8'(8'h20 + offset);
-      array = offset % 2;
+      set = 8'(8'h20 + step);
+      array = step < 12 ? 0 : 1;
+      offset = step < 12 ? step - 3 : step - 36;
       bad = index_in_set(did1, set, 8'he0);
       fresh = index_in_set(did1, set, 8'he8);
       reader = array == 0 ? index_in_set(did1, set, 8'he1) : bad;
       for (int h = 8'he0; h <= 8'he8; h++)
         populate(1, index_in_set(did1, set, 8'(h)), 1);
-      arm(array);
+      if (array == 1)
+        arm(1);
       install(1, bad, 1);
-      model.allow_parity(array, set, 8);
       for (int h = 8'he1; h <= 8'he7; h++)
         send_key(1, index_in_set(did1, set, 8'(h)));
       drain("installs around a bad word");
@@ -2623,13 +2630,29 @@ module iru_tb;
       r_hold_mask = 4;
       send_key(1, fresh);
       wait_ar(2, reads0 + 1);
+      if (array == 0) begin
+        arm(0);
+        void'(kind_change(2, 1, bad));
+        void'(cmd_wait());
+        wait_commands();
+      end
+      model.allow_parity(array, set, 8);
+      reports0 = model.parity_reports;
+      if (offset < 0) begin
+        r_hold_mask = 0;
+        cycles(-offset);
+      end
       sent0 = msi_sent;
       send_key(1, reader);
       while (msi_sent == sent0)
         @(posedge clk);
-      cycles(offset / 2);
-      r_hold_mask = 0;
+      if (offset >= 0) begin
+        cycles(offset);
+        r_hold_mask = 0;
+      end
       drain("an install into the way of a bad word");
+      $display("bad %s word and an install into its way at offset %0d: %0d reports", array == 0 ? "tag" : "entry", offset,
+               model.parity_reports - reports0);
       reads0 = ar_count(guest_addr(1, fresh));
       send_key(1, fresh);
       drain("lookup of an entry written over a bad word");
