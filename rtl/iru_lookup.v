@@ -229,6 +229,19 @@ module iru_lookup (
       ins_way <= victim[ins_set];
   end
 
+  // the way that the install in cycle 1 writes, if it writes this set
+  function [7:0] written_in;
+    input       write;
+    input [7:0] write_set;
+    input [2:0] way;
+    input [7:0] set;
+    begin
+      written_in = (write & (write_set == set)) ? (8'd1 << way) : 8'd0;
+    end
+  endfunction
+
+  wire install_now = (c1_op == OP_INSTALL) & ~write_drop;
+
   // slot owners of cycle 0, in priority order
   reg  [3:0] irq_free;
   reg  [3:0] event_free;
@@ -316,10 +329,10 @@ module iru_lookup (
       c1_set <= clear_set;
     end else if (internal_kill) begin
       c1_set  <= internal_kill_set;
-      c1_ways <= internal_kill_ways;
+      c1_ways <= internal_kill_ways & ~written_in(install_now, c1_set, ins_way, internal_kill_set);
     end else if (take_kill) begin
       c1_set  <= kill_set;
-      c1_ways <= kill_ways;
+      c1_ways <= kill_ways & ~written_in(install_now, c1_set, ins_way, kill_set);
     end else if (take_install) begin
       c1_set <= ins_set;
       c1_key <= ins_key;
@@ -700,14 +713,28 @@ module iru_lookup (
     end
   end
 
-  // internal kills: parity errors and sweep matches
+  // Internal kills: parity errors and sweep matches. A way that an install
+  // has written since the lookup read the tags is left out, because the
+  // error or the match belonged to the entry that the install replaced.
+  reg  [7:0] c3_written;
+  reg  [7:0] c4_written;
+  reg  [7:0] c5_written;
+
+  wire [7:0] c5_kill_left = c5_kill_ways & ~c5_written & ~written_in(install_now, c1_set, ins_way, c5_set);
+
+  always @(posedge clk) begin
+    c3_written <= written_in(install_now, c1_set, ins_way, c2_set);
+    c4_written <= c3_written | written_in(install_now, c1_set, ins_way, c3_set);
+    c5_written <= c4_written | written_in(install_now, c1_set, ins_way, c4_set);
+  end
+
   always @(posedge clk) begin
     if (rst)
       internal_kill <= 1'b0;
     else
-      internal_kill <= |c5_kill_ways;
+      internal_kill <= |c5_kill_left;
     internal_kill_set  <= c5_set;
-    internal_kill_ways <= c5_kill_ways;
+    internal_kill_ways <= c5_kill_left;
   end
 
   assign kills_pending = internal_kill | c1_kill
