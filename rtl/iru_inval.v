@@ -482,6 +482,8 @@ module iru_inval (
         walk_push      = 1'b1;
         walk_push_slot = dec_slot;
         walk_push_bits = killed_bits;
+        walk_hw        = dec_last & ~held_valid;
+        walk_hw_data   = 12'd0;
       end else if (kills_since) begin
         walk_push      = held_valid;
         walk_push_bits = with_next(held_bits, run_host, {dec_slot, 1'b1});
@@ -490,14 +492,8 @@ module iru_inval (
         walk_push      = held_valid & held_dirty;
       end
     end else if (close_pending) begin
-      if (kills_since) begin
-        walk_push      = held_valid;
-        walk_push_bits = with_next(held_bits, run_host, 12'd0);
-        walk_hw        = ~held_valid;
-        walk_hw_data   = 12'd0;
-      end else begin
-        walk_push      = held_valid & held_dirty;
-      end
+      walk_push      = 1'b1;
+      walk_push_bits = kills_since ? with_next(held_bits, run_host, 12'd0) : held_bits;
     end
   end
 
@@ -1232,7 +1228,9 @@ module iru_inval (
       host_dead     <= 12'd0;
       close_pending <= 1'b0;
     end else begin
-      close_pending <= dec_valid & ~dec_bad & dec_last;
+      // the last kept slot is written after the last decision when the
+      // chain ends in kills or its own fields have changed
+      close_pending <= dec_valid & ~dec_bad & dec_last & (dec_kill ? held_valid : kills_since);
       if (dec_valid & ~dec_bad & dec_kill) begin
         if (run_host)
           host_dead <= {dec_slot, 1'b1};
