@@ -3008,6 +3008,8 @@ module iru_tb;
         $display("page invalidations after the reset: %0d cycles for 128, longest %0d, bound %0d", span, worst, limit);
         if (span > limit)
           model.error($sformatf("128 page invalidations after the reset took %0d cycles, over %0d", span, limit));
+        if (worst > INVAL_FIXED + 2)
+          model.error($sformatf("a page invalidation after the reset took %0d cycles, over %0d + 2 slots", worst, INVAL_FIXED));
         for (int p = 0; p < 128; p++)
           send_key(0, 16'(p * 256 + 7));
         drain("one key in each page bucket after its invalidation");
@@ -3337,10 +3339,8 @@ module iru_tb;
     lat_max = 10;
 
     // A fresh chain: eight keys of one page in eight sets. Each is the
-    // first install of its set, so all eight lie in one way, and the write
-    // of each killed slot waits in the queue beside that one macro, which
-    // the walk reads in every cycle. These chains are held to the quiet
-    // bound of 9 + 2L, since each kill may then cost a cycle of its own.
+    // first install of its set, so all eight lie in one way, and the walk
+    // reads that one macro in every cycle.
     fresh_page = page_of(0, 16'h1000);
     for (int i = 0; i < 8; i++) begin
       fresh.push_back(16'h1000 + 16'(i));
@@ -3354,8 +3354,8 @@ module iru_tb;
     $display("FIGURE fresh_chain_cycles %0d", span);
     if (kills != 8)
       model.error($sformatf("an invalidation of a page with 8 entries killed %0d", kills));
-    if (span > INVAL_FIXED + 2 * 8)
-      model.error($sformatf("a fresh chain of 8 slots took %0d cycles, over %0d + 2 x 8", span, INVAL_FIXED));
+    if (span > INVAL_FIXED + 8)
+      model.error($sformatf("a fresh chain of 8 slots took %0d cycles, over %0d + 8", span, INVAL_FIXED));
 
     // a worn chain: a witness key, then eight keys of the same page; the set
     // of the first of them is then turned over by keys of other buckets, so
@@ -3403,8 +3403,8 @@ module iru_tb;
     $display("FIGURE reused_chain_cycles_per_kill %0.2f", real'(span) / real'(kills > 0 ? kills : 1));
     if (kills != 8)
       model.error($sformatf("an invalidation of a page with 8 entries killed %0d", kills));
-    if (span > INVAL_FIXED + 2 * 8)
-      model.error($sformatf("a chain of 8 slots that passed a reused slot took %0d cycles, over %0d + 2 x 8", span, INVAL_FIXED));
+    if (span > INVAL_FIXED + 8)
+      model.error($sformatf("a chain of 8 slots that passed a reused slot took %0d cycles, over %0d + 8", span, INVAL_FIXED));
 
     // A slot that heads its page bucket, with a next, is reused by a key of
     // another page of the same bucket after seven installs of other buckets
