@@ -482,8 +482,6 @@ module iru_inval (
         walk_push      = 1'b1;
         walk_push_slot = dec_slot;
         walk_push_bits = killed_bits;
-        walk_hw        = dec_last & ~held_valid;
-        walk_hw_data   = 12'd0;
       end else if (kills_since) begin
         walk_push      = held_valid;
         walk_push_bits = with_next(held_bits, run_host, {dec_slot, 1'b1});
@@ -492,8 +490,14 @@ module iru_inval (
         walk_push      = held_valid & held_dirty;
       end
     end else if (close_pending) begin
-      walk_push      = 1'b1;
-      walk_push_bits = kills_since ? with_next(held_bits, run_host, 12'd0) : held_bits;
+      if (kills_since) begin
+        walk_push      = held_valid;
+        walk_push_bits = with_next(held_bits, run_host, 12'd0);
+        walk_hw        = ~held_valid;
+        walk_hw_data   = 12'd0;
+      end else begin
+        walk_push      = held_valid & held_dirty;
+      end
     end
   end
 
@@ -570,8 +574,8 @@ module iru_inval (
 
   // Neighbour positions: 0 and 3 the previous slot's next field, 1 and 4 the
   // next slot's previous field, 2 and 5 the old head's previous field.
-  wire [11:0]  page_head_now = op_live ? {pos_head_slot[10:0], 1'b1} : page_head_q;
-  wire [11:0]  host_head_now = op_live ? {pos_head_slot[21:11], 1'b1} : host_head_q;
+  wire [11:0]  page_head_now = op_p1 ? page_head_q : {pos_head_slot[10:0], 1'b1};
+  wire [11:0]  host_head_now = op_p1 ? host_head_q : {pos_head_slot[21:11], 1'b1};
   wire [5:0]   near_valid    = {op_job & ~host_relink & host_head_now[0],
                                 (host_unlink | host_relink) & own_host_next[0],
                                 host_unlink & ~own_host_first,
@@ -580,7 +584,7 @@ module iru_inval (
                                 page_unlink & ~own_page_first};
   wire [65:0]  near_slot     = {host_head_now[11:1], own_host_next[11:1], own_host_prev[11:1],
                                 page_head_now[11:1], own_page_next[11:1], own_page_prev[11:1]};
-  wire [5:0]   near_use      = op_live ? pos_valid : 6'b111111;
+  wire [5:0]   near_use      = ~op_live ? 6'b011011 : op_p1 ? 6'b111111 : pos_valid;
   wire [5:0]   near_on       = near_valid & near_use;
 
   reg  [35:0]  same_now;
@@ -597,13 +601,13 @@ module iru_inval (
         near_self = 1'b1;
       for (q = 0; q < 6; q = q + 1) begin
         same_now[6*p+q] = near_on[q] & (near_slot[11*p+:11] == near_slot[11*q+:11]);
-        if ((q < p) & same_now[6*p+q])
+        if ((q != p) & same_now[6*p+q] & ((q < p) | ((p == 2) | (p == 5)) & (q != 2) & (q != 5)))
           owner_now[p] = 1'b0;
       end
     end
   end
 
-  wire [5:0]   new_owners = op_start ? owner_now : 6'd0;
+  wire [5:0]   new_owners = op_start ? (owner_now & 6'b011011) : op_p1 ? (owner_now & 6'b100100) : 6'd0;
   wire [5:0]   pending    = pos_pending | new_owners;
 
   // own word checks
@@ -681,7 +685,7 @@ module iru_inval (
 
   always @* begin : bad_way
     integer v;
-    op_bad      = (op_start & (own_bad | near_self)) | (op_p2 & old_head_bad);
+    op_bad      = (op_start & own_bad) | (op_p1 & near_self) | (op_p2 & old_head_bad);
     op_bad_slot = op_slot;
     for (v = 7; v >= 0; v = v - 1) begin
       if (way_bad[v]) begin
@@ -1078,7 +1082,7 @@ module iru_inval (
     end
     if (op_start)
       own_q <= ahead_word;
-    if (op_start) begin
+    if (op_p1) begin
       page_first <= (op_job & ~page_relink) ? page_head_q : 12'd0;
       host_first <= (op_job & ~host_relink) ? host_head_q : 12'd0;
     end
@@ -1092,26 +1096,32 @@ module iru_inval (
       own_pending <= 1'b0;
     end else begin
       if (op_start) begin
-        pos_valid   <= near_on;
+        pos_valid   <= near_on & 6'b011011;
         pos_left    <= new_owners;
-        own_pending <= 1'b1;
+        own_pending <= ~op_job;
       end else begin
+        if (op_p1) begin
+          pos_valid[2] <= near_on[2];
+          pos_valid[5] <= near_on[5];
+          pos_left     <= pos_left | new_owners;
+        end
         for (i = 0; i < 8; i = i + 1)
           if (merge_here[i])
             pos_left[got_tag[3*i+:3]] <= 1'b0;
-        if (own_issued)
+        if (op_p2 & op_job)
+          own_pending <= 1'b1;
+        else if (own_issued)
           own_pending <= 1'b0;
       end
       pos_pending <= pending & ~issued;
     end
-    if (op_start) begin
+    if (op_p1) begin
       pos_same      <= same_now;
       pos_head_slot <= {host_head_q[11:1], page_head_q[11:1]};
     end
   end
 
-  // head ports: a job's new buckets read in the cycle before its own word is
-  // used, its old buckets in the cycle after
+  // head ports: the new buckets read before a job, its old buckets after its own word
   always @(posedge clk) begin
     page_hr_bucket <= op_start ? own[9:2] : job_before_walk ? upcoming[28:21] : walk_bucket;
     host_hr_bucket <= op_start ? own[39:33] : job_before_walk ? upcoming[13:7] : walk_bucket[6:0];
@@ -1228,9 +1238,7 @@ module iru_inval (
       host_dead     <= 12'd0;
       close_pending <= 1'b0;
     end else begin
-      // the last kept slot is written after the last decision when the
-      // chain ends in kills or its own fields have changed
-      close_pending <= dec_valid & ~dec_bad & dec_last & (dec_kill ? held_valid : kills_since);
+      close_pending <= dec_valid & ~dec_bad & dec_last;
       if (dec_valid & ~dec_bad & dec_kill) begin
         if (run_host)
           host_dead <= {dec_slot, 1'b1};
