@@ -97,8 +97,8 @@ in one way.
 bf7177c read a job's new heads one cycle earlier and wrote its own word
 before its neighbours. Built with the testbench at sha256 fcb6417b, it
 flushed the reverse map in ``inval`` (3 reports), ``parity`` and
-``steady`` with the role check of a neighbour, where ff23883 flushes in no
-run, so 1248809 returns to ff23883's engine. The cause was not found in the
+``steady`` (reverse-map reports with no error injected), where ff23883
+flushes in no run, so 1248809 returns to ff23883's engine. The cause was not found in the
 time, and the engine-alone test below did not show it.
 
 Synthesis
@@ -136,7 +136,7 @@ Engine alone
 A scratch testbench of ``iru_inval`` alone, not kept in the repository,
 drove random installs and invalidations against a model of the shadow
 cache and compared every chain with the heads after each quiet spell. Each
-of its runs at ff23883, with up to 1,313 installs and 1,091 kills, ended
+of its 12 runs at ff23883, with up to 1,322 installs and 1,276 kills, ended
 without a chain error, a missed kill, a kill of an entry written after its
 broadcast or an unexpected flush, and an armed injection flushed each time
 it was taken. No walk stalled on a full write queue there, since its
