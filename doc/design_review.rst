@@ -13,9 +13,11 @@ that covers it. The redesigned reverse map of C5 and the fixes of C6 to C15
 are built, and their runs pass in the release run release-b. Kills still
 come slower than one a cycle where a chain holds other keys' slots, which
 signoff/pending lists as kill_rate. The third reverse map and the fixes of
-D1 to D14 stand in the specification and the floorplan only, and the runs
-that cover them are written with its RTL. Bench runs are named by their
-``+test`` argument.
+D1 to D14 were built at ff23883, and the testbench written for them found
+four more faults in the design itself (B1 to B4, under First build of the
+third reverse map). Their fixes stand in the specification and the
+floorplan, and are not yet built. Bench runs are named by their ``+test``
+argument.
 
 First review
 ------------
@@ -811,3 +813,76 @@ The chain figures rest on the testbench's fill, which the review did not
 read. They were recomputed from the fill for the fixes of D6, D8 and D14.
 At 256 buckets a class the chain lengths, the kills and the churned host
 entry's bucket came out as the specification had them.
+
+First build of the third reverse map
+------------------------------------
+
+The RTL of the third reverse map (ff23883) was run against the testbench
+written for it from the specification. Eight of the twelve runs pass. The
+four that fail show faults of the design rather than of the RTL, since the
+RTL does what the specification asks in each case. They are listed here as
+the reviews' findings are. B1 to B3 fail release 1.0's own bounds, which
+no later design may loosen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Eight keys of one page are each the first install of their set, so
+       all eight slots lie in way 0. Their page's invalidation kills all
+       eight, and each killed slot's word is written onto the dead list
+       while the walk reads way 0 in every cycle. The write queue of three
+       fills and the walk stalls, 21 cycles against release 1.0's 9 + 8.
+       The specification's stall figure assumed the ways at random, which
+       the round-robin fill does not give, and 7 of the 48 timed ``steady``
+       invalidations miss 9 + L for the same reason.
+     - serious
+     - The dead lists are held in flops, 16 slots a class, and a walk
+       writes no killed slot's word. Only kept slots beside a run of kills
+       are written, so each macro needs one write register again. A kill
+       that finds its dead list full leaves the slot linked, as a parity
+       kill does.
+     - ``sweep`` (two chains of eight kills in one way), ``steady``
+       (9 + L for each timed invalidation)
+   * - B2
+     - 128 page invalidations of one or two entries each are sent back to
+       back. Each walk waits for the drain of the walk before it, about 11
+       cycles an invalidation against release 1.0's 9 + 2, and the 16
+       page invalidations of 16 entries that ``steady`` sends back to back
+       take 7.31 cycles a kill against release 1.0's 3.96 at most.
+     - serious
+     - A walk of the same class runs ahead of the drain of the walk before
+       it, since the slots on the dead list are in no chain of that class.
+       A walk of the other class and a job wait for every dead list to be
+       empty.
+     - ``reset_core`` (9 + 2 cycles for each of the 128), ``steady``
+       (back-to-back bound)
+   * - B3
+     - Misses run at the workload's rate while a page invalidation of 16
+       entries comes every 240 cycles. A job takes 6 cycles from its own
+       word to its last write, because the RTL registers each word before
+       it merges and checks it, against the 4 of the specification. The
+       misses slow from 10.82 to 10.96 cycles, more than the 1% allowed.
+     - minor
+     - The merge on the word as it leaves its macro, as the specification
+       gives it, with its timing budget stated.
+     - ``workload`` (second phase)
+   * - B4
+     - The build has 30,570 registers, of which 30,082 are scanned on
+       ``clk``, more than the 30,000 that 15 chains of 2,000 flops hold,
+       and the placement flow stops at the scan stitch. Its 108,232 cells
+       start at 68.40% of the frozen core against the 65.8% derived. The
+       estimate of the engine beyond its heads (420 flops) left out the
+       words held beside each macro.
+     - serious
+     - Removing the write queue (B1) saves about 1,180 flops, and the dead
+       lists cost 352. The sizes are derived again from the build in the
+       floorplan.
+     - the placement flow's scan stitch and floorplan report
+
