@@ -156,6 +156,15 @@ netlist at the floorplan.
      - 175
      - 0
      - 37,629
+   * - trial-r3
+     - 6a70b5a, third reverse map
+     - routed ECO and GDS in a scratch copy with chains of 2,100 flops; no sign-off
+     - +44.5 (flow)
+     - 0
+     - +10.0 (flow)
+     - 56
+     - 0
+     - 40,456
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -202,3 +211,7 @@ rebuilt with the router's timer reading as sign-off's (correlation.rst).
 release-c is the release run of 1.0.1 (release-c.rst); its final DEF is
 byte-identical to those of h6-corr and of a developer's build of the same
 commit (h6-dev).
+
+trial-r3 took the first RTL of the third reverse map through the flow with
+the scan stitch's limit raised in a scratch copy, since its 30,082 scanned
+``clk`` flops overflow the 15 chains (trial-third.rst).
