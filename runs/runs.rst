@@ -215,3 +215,5 @@ commit (h6-dev).
 trial-r3 took the first RTL of the third reverse map through the flow with
 the scan stitch's limit raised in a scratch copy, since its 30,082 scanned
 ``clk`` flops overflow the 15 chains (trial-third.rst).
+The RTL of that design, its bench results and its synthesis are recorded
+in rmap-third.rst.
