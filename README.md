@@ -33,9 +33,17 @@ fit, SLVT, outline and clock-slew scripts pass. The lock check reads N/A in
 a clone outside the project's folder; `signoff lock` in the checkout
 passes. Release 1.0 remains commit eb75d7b (runs/release-b.rst).
 
-The third design of the reverse map, aimed at one kill a cycle, is
-specified and reviewed (doc/specification.rst, doc/design_review.rst, fifth
-review) and its protocol is model-checked; its RTL is not yet written.
+The main branch after 1.0.1 carries the first build of the reverse map's
+third design, aimed at one kill a cycle, and is not a release. Its RTL
+(ff23883) passes eight of the twelve bench runs. The other four show
+faults of the design (design review, First build of the third reverse
+map): walks stall on chains whose kills share one macro, each walk waits
+for the drain of the one before it, jobs slow the misses by 1.3% under
+invalidations, and its 30,082 scanned flops overflow the 15 scan chains, so
+the flow stops at the scan stitch. A layout trial with longer chains routed
+it at the frozen outline with setup +44.5 ps and hold +10.0 ps by the
+flow's own figures (runs/trial-third.rst). The fixes are being specified.
+Release 1.0.1 above is built from its own commit.
 
 ## Targets and results
 
