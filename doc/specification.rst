@@ -442,8 +442,9 @@ class. Guest-page and second-stage invalidations name the same key
 host chains. A chain holds the linked slots whose key falls in its bucket,
 so an invalidation finds every entry built from its key by following its
 chain alone. A walk takes each slot that it kills out of the chain that it
-walks, and the link engine takes the slot out of its other chain before it
-runs any later job or walk.
+walks and records it on the dead list of that class, and the drain takes
+the slot out of its other chain before any later job, or walk of the other
+class, runs.
 
 .. list-table:: Reverse-map word, 64 bits
    :header-rows: 1
@@ -455,8 +456,7 @@ runs any later job or walk.
    * - 1
      - page chain, first
    * - 12:2
-     - page chain, previous slot, or when first the bucket in bits 9:2, or
-       0x100 for a slot on the page dead list
+     - page chain, previous slot, or when first the bucket in bits 9:2
    * - 13
      - page chain, next valid
    * - 24:14
@@ -466,8 +466,7 @@ runs any later job or walk.
    * - 32
      - host chain, first
    * - 43:33
-     - host chain, previous slot, or when first the bucket in bits 39:33, or
-       0x100 for a slot on the host dead list
+     - host chain, previous slot, or when first the bucket in bits 39:33
    * - 44
      - host chain, next valid
    * - 55:45
@@ -492,17 +491,13 @@ runs any later job or walk.
      - 1
      - in the chain of its page bucket
      - in the chain of its host bucket
-   * - killed by a page walk
-     - 1
-     - first 1, previous 0x100, next on the page dead list
-     - in the chain of its host bucket
-   * - killed by a host walk
-     - 1
-     - in the chain of its page bucket
-     - first 1, previous 0x100, next on the host dead list
 
 A free word is zero but for its parity bit, which is 1. The clear sweep,
-the flush and the drain write words free, and nothing else does.
+the flush and the drain write words free, and nothing else does. A slot that
+a walk has put on a dead list keeps the word that the walk read, so its
+fields in the walked class are stale. They name neighbours that the walk
+has since linked to each other, and nothing reads them before the drain
+writes the word free.
 
 The page class has 256 buckets and the host class 128. A key is split into
 8-bit groups ``g0``, ``g1`` and so on from bit 0, five for a page key of 36
@@ -528,10 +523,13 @@ and signature 124, and ``h`` = 0x0100 has hash 8, host bucket 8 and
 signature 4.
 
 Each bucket has a head in flops, holding valid and the first slot, 12 bits,
-so 3,072 flops for the page class and 1,536 for the host class. Each class
-also has a dead-list head of 12 bits. Carnelian-IRU floorplan, clocking and
-power derives the bucket counts from the cell limit, the scan chains and
-the starting utilization in its section Chain heads. Each class has
+so 3,072 flops for the page class and 1,536 for the host class.
+Carnelian-IRU floorplan, clocking and power derives the bucket counts from
+the cell limit, the scan chains and the starting utilization in its section
+Chain heads. Each class also has a dead list in flops, a first-in first-out
+queue of 16 slot numbers of 11 bits with its read and write pointers, which
+holds the slots that walks of the class have killed and taken out of their
+chains, until the drain unlinks them from the other class. Each class has
 one read port and one write port on its heads. A read takes a whole cycle
 from a registered bucket to a registered head, since the select of one of
 256 page heads fills that cycle. The heads, the dead lists and the words are
@@ -554,9 +552,8 @@ Link engine
 ^^^^^^^^^^^
 
 The engine runs four kinds of operation, one at a time and each whole: the
-link job of an install, the walk of an invalidation, after each walk the
-drain of the slots that the walk killed, and the flush after an error
-(section Flush).
+link job of an install, the walk of an invalidation, the drain step of one
+slot on a dead list, and the flush after an error (section Flush).
 
 The array write of an install queues a link job of the slot, its two buckets
 and its two signatures, in the order of the array writes. An install that is
@@ -568,14 +565,30 @@ depth covers a page invalidation of 16 entries under the ``workload`` run's
 misses (section Expected walks), so that installs do not wait for room
 behind a walk and its drain. A walk takes no place in the queue. At its
 broadcast it records how many jobs are queued, those of installs written in
-the broadcast cycle included, and starts when they have finished. The drain
-of a walk follows the walk at once, and jobs queued later wait until the
-drain has ended. Commands run in order, so at most one walk is pending. The
-command stream does not wait for a drain, since an invalidation is complete
-once its last kill is written, but the next walk starts only after the drain
-and the jobs queued before its broadcast. Jobs, walks and drains therefore
-see the chains as a single sequence of whole operations, and every dead list
-is empty when a walk starts.
+the broadcast cycle included. It starts when they have finished and the walk
+before it has made its last write, and a walk of the other class than a
+dead list that is not empty starts only when the drain has emptied that
+list. A job starts only when both dead lists are empty, so jobs queued after
+a broadcast wait for the walk and for the drain behind it. Commands run in
+order, so at most one walk is pending, and at most one class has slots on
+its dead list at a time.
+
+The drain runs after a walk that has put slots on its dead list, one step a
+slot, until the list is empty. It waits while the next operation due is a
+walk of the same class. That is the case when an invalidation of that class
+has been broadcast with no job queued ahead of it, or is being decoded or
+waits at the command port while no job is queued. A walk that falls due
+while the drain runs waits for the step under way and then goes ahead of
+the remaining steps. Back-to-back invalidations of one class therefore run
+walk after walk, and one drain follows the last of them. Their kills that
+find the dead list full leave their slots linked (section Chain walk), as
+release 1.0 left every killed slot. The command stream does not wait for a drain, since an
+invalidation is complete once its last kill is written.
+
+Jobs, walks and drain steps therefore see the chains as a single sequence
+of whole operations. A walk never meets a slot on the dead list of its own
+class, which an earlier walk has taken out of the chains of that class, and
+the dead list of the other class is empty when it starts.
 
 A job first reads the slot's own word. If it is linked, the job unlinks the
 slot from both of its chains. In each class the previous slot's next field
@@ -593,7 +606,7 @@ the job only links it.
 These are up to six field updates on up to six other slots. Updates of one
 slot are merged and applied by one read and one write of its word, whole
 with new parity, since the macros have no write mask. A word is read,
-merged and checked as it leaves its macro, loaded into the write queue
+merged and checked as it leaves its macro, loaded into the write register
 beside the macro and written two cycles after its read, so that a second
 word of the same macro can be read in the cycle between. The registers at
 the macro inputs add two cycles to a job, from its own read to the reads of
@@ -608,8 +621,7 @@ the job's earlier updates to the same word merged first. The previous slot's
 next field and the next slot's previous field must name the job's slot, an
 old head must be first in its bucket, and when the job's slot is first in a
 class, the head of its old bucket must name it. Every neighbour must also be
-linked, with chain fields rather than a dead-list mark in the class of its
-update, and must not be the job's slot. No field of a word may take two
+linked and must not be the job's slot. No field of a word may take two
 updates in one job, except the next slot's previous field when the slot is
 reinstalled first into its own bucket. In that case the unlink and the link
 cancel, the head is left as it is, and the next slot's word is read, checked
@@ -645,6 +657,21 @@ operation that starts on an idle engine takes 2 cycles more for its own
 read. Release 1.0 read each neighbour from the raw word and took at least 5
 cycles for a job, against 4 here.
 
+The 4 cycles rest on the merge of a word as it leaves its macro. That path
+starts at the macro's clock and takes its access of 240 ps at SS
+(Carnelian-IRU floorplan, clocking and power, section Clocks and modes), the
+merge of the operation's updates (one two-way select a bit), the parity of
+the merged word (six levels of two-input exclusive OR) and the setup of the
+write register, about 40 ps. Of the period of 869.5 ps, less 26.1 ps of
+uncertainty, this leaves about 563 ps for the merge, the parity and the wire
+within the channel beside the macro. The parity and role checks of the word
+run beside the merge, and their result is registered and holds back the
+write in the next cycle, so it is on no path into the macro. A word
+registered before its merge makes a neighbour's write come three cycles
+after its read and a job take 6 cycles, which slows the ``workload`` run's
+misses by 1.3% under a page invalidation every 240 cycles, more than the 1%
+that run allows.
+
 Chain walk
 ^^^^^^^^^^
 
@@ -662,11 +689,13 @@ its acceptance to the acceptance of a wait behind it on a quiet engine.
 
 The next read is issued from the raw next field of the word that has just
 been read, and is discarded a cycle later if that word fails its checks. The
-word must have good parity and linked 1, its fields in the class must be
-chain fields rather than a dead-list mark, and its previous field must name
+word must have good parity and linked 1, and its previous field must name
 the slot that the walk came from (first 1 with the bucket, for the first
-slot). A free word fails the check on linked alone. The walk ends at a slot
-with next valid 0, and takes at most 2,048 steps.
+slot). A free word fails the check on linked alone. A word on the dead list
+of the walk's class cannot be told from its word, since the walk that put
+it there did not write it. No link of that class names it once that walk
+has passed, which is what keeps later walks of the class away from it. The
+walk ends at a slot with next valid 0, and takes at most 2,048 steps.
 
 Each visited slot is decided in the cycle after its read. It is killed when
 its signature in the class equals the invalidation's, unless an install has
@@ -676,39 +705,73 @@ names its earlier key, while its tags hold an entry written after the
 broadcast, which is fresh for this invalidation. The walk treats it as a
 kept slot, and its job later moves it to its new chains.
 
-The walk takes each killed slot out of its chain. It holds the last kept
-slot with its word as read, or the bucket before the first kept slot. When
-the next kept slot is found after one or more kills, the last kept slot's
-next field takes it, and its previous field takes the last kept slot (first
-1 and the bucket, with the head written, when there is none). When the
-chain ends after kills, the last kept slot's next valid becomes 0, or the
-head is cleared. A kept slot whose fields change is written once, when the
-walk has decided its successor among the kept slots or has ended. Each
-killed slot's word is written with first 1 and previous 0x100 in the class,
-its next slot and next valid take the class's dead-list head and its valid
-bit, and the dead-list head takes the slot. Its fields in the other class
-stay as they are for the drain.
+A killed slot whose class has room on its dead list is taken out of the
+chain and its number is pushed on the dead list. Its own word is not
+written. The walk holds the last kept slot with its word as read, or the
+bucket before the first kept slot. When the next kept slot is found after
+one or more slots taken out, the last kept slot's next field takes it, and
+its previous field takes the last kept slot (first 1 and the bucket, with
+the head written, when there is none). When the chain ends after slots
+taken out, the last kept slot's next valid becomes 0, or the head is
+cleared. A kept slot whose fields change is written once, when the walk has
+decided its successor among the kept slots or has ended.
+
+A killed slot that finds its dead list full has its tags killed all the
+same but stays linked in both chains, as a slot killed by a parity kill or
+a tag sweep does, and counts as a kept slot for the splice. The install that
+reuses it unlinks it as its victim, and until then every walk of its
+buckets visits it.
 
 Every write of a walk is made from a word that passed its parity and role
-checks. It waits in the write queue beside its macro, three words deep,
-until a cycle in which the walk reads another macro, and the head of the
-queue drives the macro. When a write finds the queue of its macro full, the
-walk issues no read in that cycle, and the head of every queue is written
-in it. When the chain ends, every write still waiting is made in the
-cycles that follow, one a macro a cycle and all macros in parallel, and the
-walk ends with its last write. The drain's first access, and any job's,
-comes after that. The command stream does not wait for these writes, since
-the invalidation is complete once its last kill is written. A walk makes at
-most one write for each slot that it visits, so a chain of L slots takes at
-most 2L cycles of walk, its last writes included.
+checks, and only kept slots are written. Each write waits in the write
+register beside its macro, the register that drives the macro's inputs,
+until a cycle in which the walk reads another macro. When a write finds the
+register of its macro full, the walk issues no read in that cycle, and
+every register is written in it. When the chain ends, every write still
+waiting is made in the cycles that follow, all macros in parallel, and the
+walk ends with its last write. The command stream does not wait for these
+writes, since the invalidation is complete once its last kill is written.
+A walk writes a kept slot only where a slot was taken out beside it, so a
+chain of L slots with k kept slots takes at most L + k cycles of walk, and
+at most 2L, its last writes included.
 
-With the ways at random, a walk of the ``steady`` run's mix stalls for a
-full queue on about 0.02% of its steps, against 1.8% with a queue of one
-word, which stalled about one walk in six. The counts come from
-``model/walk_writes.py``, which applies the write rule above to 20,000
-random walks, half of 16 kills in 20 slots and half of 1 kill in 17. The queue of three costs about 1,200
-flops, and holds a timed invalidation of that run to one read a cycle
-(section Expected walks).
+A chain whose walk kills every slot that it visits writes no word at all,
+only the head in flops, and never stalls, whatever its ways. That is the
+case of a page's entries in a bucket of their own, and of a chain of kills
+in one macro, which took about 2L cycles while each killed slot's word was
+written beside the one macro that the walk reads. A stall needs two kept
+slots of one macro written in turn while every read between the two writes
+is of that macro. The first of them is the kept slot before a run of kills
+and is written when the kept slot after the run has been decided. That slot
+is written in turn when its own successor among the kept slots has been
+decided. The shortest case is therefore a kept slot, one or more kills, a
+kept slot in the same macro, a kept slot right after it, and a next read
+again in that macro. With the ways at random this stalls once in 64 such
+places, and each kill between the second and third kept slots makes it 8
+times rarer. A stall delays every kill after it by a cycle.
+
+In the ``steady`` run 96 of the 112 page buckets in use hold one page, so
+three quarters of the page walks kill every slot that they visit. A walk of
+a bucket of two pages visits 32 slots with 16 kills among them, and with
+the order of the two pages and the ways at random it stalls about once in
+16 walks, or once in 10 when the two pages' entries alternate in pairs. A
+host walk meets such a place at most once, after its only kill, so it
+stalls once in about 90 walks and its kills are never delayed. Over the
+run's mix of walks this is about 0.07% of the steps, which is rare, against
+1.8% when each killed slot's word was written through the same register.
+The figures were counted by applying the rule above to 100,000 random walks
+of each kind.
+
+The timed invalidations' bound of 9 + L holds for a walk without a stall.
+With the ways at random, about 0.5 of the run's 32 timed page and
+second-stage walks would stall before a kill and miss the bound by a cycle.
+The fill's ways are not at random. In every set that the churned keys do
+not share, its round robin puts the install of each round into one way, the
+same in every set, so a bucket of two pages holds its slots in runs of 4 of
+one way, each run in a different way. The shortest case above spans 5
+slots with the first and the last in one macro, so it cannot occur in such
+a bucket before its entries are refetched. The bound is therefore expected
+to hold on that fill, but no count of its actual ways has been made.
 
 Kills from the pipeline (tag and entry parity) take cycle 0 ahead of the
 walk's, and never wait. The walk's kills wait in a queue of 4, and the walk
@@ -738,30 +801,33 @@ miss throughput, for every host invalidation.
 Drain
 ^^^^^
 
-The drain empties the dead list of the walk's class from its head, one slot
-a step. For each slot it reads the word and checks that the slot is linked
-and on the dead list of the class. It then unlinks the slot from its chain
-in the other class as a job unlinks its victim, with the same role checks,
-writes the word free, and moves the dead-list head to the slot's next field
-in the class. A neighbour in the other class may itself wait on the dead
-list, as when two killed entries of one key lie next to each other in both
-chains. Its word then keeps its dead-list fields, and its own step reads the
-word as the earlier step left it. The drain of K slots takes about 4.3 K
-cycles of the engine, and at most 6 K.
+The drain empties a dead list in the order in which its slots were pushed,
+one slot a step. For each slot it reads the word and checks its parity and
+that it is linked. It does not check the fields of the walked class, which
+are stale. It then unlinks the slot from its chain in the other class as a
+job unlinks its victim, with the same role checks, and writes the word
+free. A neighbour in the other class may itself wait on the dead list, as
+when two killed entries of one key lie next to each other in both chains.
+Only its fields in the other class are updated, its stale fields in the
+walked class stay as they are, and its own step reads the word as the
+earlier step left it. The drain of K slots takes about 4.3 K cycles of the
+engine, and at most 6 K.
 
-A slot that a walk kills is therefore out of the walked chain once the walk
-has passed it, and out of its other chain when the drain ends, before any
-later job or walk runs. A slot is linked again only by the job of the
-install that reuses it, which finds its word free. Between that install's
-array write and its job the slot stays in the chains of its earlier key,
-and every walk treats it as kept. No chain links a slot that was killed and
-reused.
+A slot that a walk puts on a dead list is therefore out of the walked chain
+once the walk has passed it, and out of its other chain when its drain step
+has run, before any job or walk of the other class. A slot is linked again
+only by the job of the install that reuses it, which finds its word free.
+Between that install's array write and its job the slot stays in the chains
+of its earlier key, and every walk treats it as kept. No chain links a slot
+that was killed and reused.
 
 Slots killed in other ways stay linked until they are reused, and are
 unlinked then by the reusing job as its victim. These are the kills of the
-pipeline after a tag or entry parity error and the tag sweeps of a domain
-slot or host table configuration. A walk that visits such a slot decides it
-like any other. After a host table configuration every slot is of this
+pipeline after a tag or entry parity error, the tag sweeps of a domain slot
+or host table configuration, and the kills of a walk that found its dead
+list full. A walk that visits such a slot decides it like any other, so a
+walk of the same key kills it again, and takes it out of the chain when its
+dead list has room. After a host table configuration every slot is of this
 kind, and walks visit killed slots, as in release 1.0, until the cache has
 turned over (about 2,048 installs).
 
