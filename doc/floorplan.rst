@@ -2,7 +2,7 @@ Carnelian-IRU floorplan, clocking and power
 ===========================================
 
 The block is one flat level ``iru`` on ASAP7, with 34 SRAM macros and about
-96,000 standard cells at 59 walk entries. The floorplan follows the hit
+105,500 standard cells at 59 walk entries. The floorplan follows the hit
 path. An MSI enters on the west edge, is looked up in the shadow cache along
 the north edge and leaves on the interrupt pins above it. Misses run from
 the tracker in the middle to the walker and the AXI pins on the east edge.
@@ -68,32 +68,39 @@ buckets, class head flops cells  area (um2, scan) head read, slack
 A head costs about 20 cells and 5.6 um2 of scan-inserted area at every
 count, and a class costs half the figure of its count. The slack is
 synthesis's own estimate of the layout for a read from a registered bucket
-to a registered head, which fills the cycle at every count. The rest of the
-new engine (the registers at the macro inputs, the walk's held word, the
-dead lists and the compares of the walk and the kill queue) is estimated at
-about 420 flops, 1,500 cells and 300 um2, and the link queue's 12 places
-beyond release 1.0's 4 at about 330 flops, 600 cells and 150 um2. None of
-these 450 um2 has been synthesized.
+to a registered head, which fills the cycle at every count. Before the first
+build the rest of the new engine (the registers at the macro inputs, the
+walk's held word, the dead lists and the compares of the walk and the kill
+queue) was estimated at about 420 flops, 1,500 cells and 300 um2, and the
+link queue's 12 places beyond release 1.0's 4 at about 330 flops, 600 cells
+and 150 um2, 450 um2 in all.
 
 Release 1.0 synthesized to 91,537 cells (91,503 after layout) at 59 walk
 entries, the value that the specification keeps, with 16,668 um2 of
 standard cells and 20,961 um2 of macros in the frozen core of 58,944 um2
 less the keep-out, 63.84% starting utilization. Its rows hold 33,430 um2,
 and its layout grew the cells by 11.5% (18,592 um2 after the ECO stage), to
-55.6% of the rows. The table adds to those figures each choice's heads over
-release 1.0's and the 450 um2 of new logic, once as estimated and once at
-twice the estimate.
+55.6% of the rows. The estimated rows of the table add to those figures
+each choice's heads over release 1.0's and the 450 um2 of new logic, once
+as estimated and once at twice the estimate. The row of ff23883 is the
+first build of the third reverse map, synthesized and measured at the
+floorplan. The last row is that build with its dead lists in flops,
+derived from it below. Rows after layout take release 1.0's growth of
+11.5% in every row.
 
-================== ========== ======= ============ =========== ================= =========================
-buckets, page/host head flops cells   starting     rows after  rows, new logic   ``clk`` scan flops a chain
-                                      utilization  layout      at twice
-================== ========== ======= ============ =========== ================= =========================
-128/128 (1.0)      3,072      91,537  63.84%       55.6%                         1,714
-128/128            3,072      93,637  64.6%        57.1%       58.6%             1,764
-256/128            4,608      96,192  65.8%        59.5%       61.0%             1,866
-256/256            6,144      98,747  67.0%        61.9%       63.4%             1,969
-512/128            7,680      101,290 68.3%        64.3%       65.8%             2,071
-================== ========== ======= ============ =========== ================= =========================
+========================== ========== ======== ============ =========== ================= =========================
+buckets, page/host         head flops cells    starting     rows after  rows, new logic   ``clk`` scan flops a chain
+                                               utilization  layout      at twice
+========================== ========== ======== ============ =========== ================= =========================
+128/128 (1.0, measured)    3,072      91,537   63.84%       55.6%                         1,714
+128/128, estimated         3,072      93,637   64.6%        57.1%       58.6%             1,764
+256/128, estimated         4,608      96,192   65.8%        59.5%       61.0%             1,866
+256/256, estimated         6,144      98,747   67.0%        61.9%       63.4%             1,969
+512/128, estimated         7,680      101,290  68.3%        64.3%       65.8%             2,071
+256/128, ff23883, measured 4,608      108,232  68.40%       64.6%                         2,006
+256/128, dead lists in     4,608      105,500  67.6%        62.9%                         1,951
+flops, derived
+========================== ========== ======== ============ =========== ================= =========================
 
 The cell limit is 113,000, and every choice in the table is within it.
 Chains 0 to 14 hold every ``clk`` flop in at most 2,000 flops each, 30,000
@@ -116,19 +123,80 @@ every one of the 151 congested places of release 1.0's global route lies
 within x = 120 to 160 um and y = 0 to 60 um, around the command pins where
 that engine sits. At the frozen outline the rows reach 62% when the cells
 reach 62% x 33,430 / 1.115 = 18,589 um2 before layout, a starting
-utilization of 67.1%. The choice must stay under that with the new logic at
-twice its estimate, since none of it has been synthesized.
+utilization of 67.1%. The bucket count was chosen to stay under that with
+the new logic at twice its estimate.
 
 256 buckets in both classes stay under it by 35 um2 as estimated and exceed
 it at twice the estimate, so they cost too much. 256 page buckets with 128
 host buckets stay under it with 753 um2 to spare, 61.0% at twice the
 estimate, and so would the reverse. The page class takes the 256, because
 its walks kill 16 entries where a host walk kills one or two. On the
-``steady`` fill this gives 2.66 cycles a kill over all classes on a quiet
-engine, where 128 page and 256 host buckets would give 3.15. The third
-reverse map therefore has 256 page buckets and 128 host buckets, 4,608 head
-flops, about 96,200 cells, a starting utilization of 65.8% and 1,866 flops
-a chain.
+``steady`` fill this gives 2.63 cycles a kill over all classes on a quiet
+engine, where 128 page and 256 host buckets would give about 3.1. The
+third reverse map therefore has 256 page buckets and 128 host buckets, and
+4,608 head flops.
+
+The first build (ff23883) came to 108,232 cells and 30,570 registers, of
+which 30,082 are scanned on ``clk``, 2,006 a chain, so the scan stitch
+stops. Its cells start at 68.40%, which is 19,355 um2, 766 um2 over the
+rows' limit. The invalidation engine holds 8,774 of the registers: 4,608 in
+the heads, 640 in the link queue, and 2,048 in the four words of 64 bits
+beside each of the 8 macros (the macro input register, two places of a
+write queue and the word read), with their addresses. The estimate had left
+those words out. Holding the dead lists in flops (Carnelian-IRU
+specification, Reverse map) changes the build as follows. The figures of
+removed logic are counted in the build's netlist, where the cells are those
+that feed nothing but the removed flops, and areas count every flop as a
+scan flop. The added logic is estimated.
+
+========================================================== ====== ====== ==========
+change                                                     flops  cells  area (um2)
+========================================================== ====== ====== ==========
+write queue, two places a macro (word, address and valid)  -1,168 -3,658 -674
+dead-list heads, 12 bits a class                           -24    -66    -14
+dead lists, 16 places of 11 bits and two 5-bit pointers    +372   +1,000 +200
+a class
+all                                                        -820   -2,724 -488
+========================================================== ====== ====== ==========
+
+This gives 29,750 registers and 29,262 scanned ``clk`` flops, at most
+1,951 a chain, 738 under the 30,000 of the 15 chains. The cells come to
+about 105,500 and start at about 18,870 um2, a starting utilization of
+67.6%, still 280 um2 over the rows' limit, and 62.9% of the rows after
+layout at release 1.0's growth. The word registered beside each macro
+before its merge (600 flops with its tag and address), which the merge on
+the raw word makes unnecessary, is still counted.
+
+The build therefore grew the cells more than the limit on the rows allows.
+The first layout trial of the third reverse map (6a70b5a, not kept) shows
+what that costs. It took the RTL of 6a70b5a, whose engine differs from
+ff23883's in two shortenings and whose cells are 1.1% more, through global
+and detailed routing at the frozen outline, with the scan stitch's limit
+raised to 2,100 flops a chain in a scratch copy only.
+
+=============================================== ============ ===========
+figure                                          release-c    trial
+=============================================== ============ ===========
+starting utilization                            63.84%       68.63%
+rows after the ECO stage                        54.6%        63.2%
+core after the ECO stage, macros included       65.0%        69.8%
+global-route overflow, tracks                   175          56
+functional setup at global route                +27.1 ps     +37.2 ps
+hold at global route                            +10.3 ps     +10.3 ps
+walk loop at global route                       +42.5 ps     +51.9 ps
+walk loop after the ECO stage                   +53.6 ps     +45.2 ps
+=============================================== ============ ===========
+
+Release-c is the layout of release 1.0.1, whose RTL is release 1.0's, and
+release-b, the layout of release 1.0, met the walk loop by 37.5 ps after
+its ECO stage. The trial's cells grew by 8.4% in layout, less than release
+1.0's 11.5%, and filled 63.2% of the rows, over the limit. Even so, it
+routed with a third of release-c's overflow, no detailed-route violation
+and more setup slack at global route, so the room that the limit protects
+was still there. The limit stays the bar of the layout, and this design
+misses it by its derivation. With the dead lists in flops the cells fill
+about 61.2% of the rows at the trial's growth and 62.9% at release 1.0's,
+so the layout of that RTL decides it.
 
 The heads are placed away from the command pins, in the band north of the
 reverse-map macros. Every page head flop lies within x = 10 to 105 um and y
@@ -147,8 +215,10 @@ place of the two-way select, arrived 475 ps after the macro's output, an
 81 ps hold buffer included, and met the period by 37.5 ps in the ECO stage
 of release-b, with 54.5 ps of clock skew against it. The third design's
 loop has fewer levels. If it missed, every walk would take two cycles a
-slot, so its slack is reported by name in the run record of the first
-layout and checked at timing sign-off.
+slot, so its slack is reported by name in the run record of each layout
+and checked at timing sign-off. The first layout trial of the third
+reverse map met it by 51.9 ps at global route and by 45.2 ps after the ECO
+stage.
 
 Macro placement
 ---------------
@@ -377,9 +447,11 @@ Scan
 The block has full scan with 16 chains, stitched by placement after global
 placement. Chains 0 to 14 hold the ``clk`` registers and chain 15 the
 ``fab_clk`` registers, and no chain crosses a clock domain. Synchronizer
-stages are not scanned. No chain holds more than 2,000 flops. Of about
-22,700 flops, about 1,040 are on ``fab_clk``. Chains 0 to 14 then hold about
-1,440 each, and their 30,000 places leave room for a third more.
+stages are not scanned. No chain holds more than 2,000 flops. The first
+build of the third reverse map scans 30,082 ``clk`` flops, 2,006 a chain,
+which is over the limit, and 464 ``fab_clk`` flops in chain 15. With the
+dead lists in flops the ``clk`` flops come to 29,262, at most 1,951 a chain,
+which leaves 738 of the 30,000 places (section Chain heads).
 
 The test enable of every clock gate is ``scan_en``, which lets every gated
 clock run in shift. ``scan_en`` is distributed by a buffer tree from its
