@@ -61,9 +61,10 @@ Units
 that interval at most 640) was set for one about every 10 cycles. The value
 is therefore never lowered to save cells. It was taken at the RTL freeze as
 the one nearest the planned 85,000 cells (84,545), and the cells added since
-are paid in the count, which the third reverse map brings to about 96,200
-(Carnelian-IRU floorplan, clocking and power, section Chain heads), within
-the limit of 113,000. Only a count above that limit would lower it.
+are paid in the count, which the third reverse map with its dead lists in
+flops brings to about 105,500 (Carnelian-IRU floorplan, clocking and power,
+section Chain heads), within the limit of 113,000. Only a count above that
+limit would lower it.
 
 Clocks and modes
 ----------------
@@ -582,8 +583,8 @@ while the drain runs waits for the step under way and then goes ahead of
 the remaining steps. Back-to-back invalidations of one class therefore run
 walk after walk, and one drain follows the last of them. Their kills that
 find the dead list full leave their slots linked (section Chain walk), as
-release 1.0 left every killed slot. The command stream does not wait for a drain, since an
-invalidation is complete once its last kill is written.
+release 1.0 left every killed slot. The command stream does not wait for a
+drain, since an invalidation is complete once its last kill is written.
 
 Jobs, walks and drain steps therefore see the chains as a single sequence
 of whole operations. A walk never meets a slot on the dead list of its own
@@ -600,8 +601,8 @@ field takes the old head, and the head takes the slot. The head used is the
 one left after the unlink, so that a slot reinstalled into its own bucket is
 not linked to itself. Last, the slot's word is written with linked 1, first
 1 in both classes, the two buckets and the two signatures. A slot that a
-walk killed has been drained before its job runs, so its word is free and
-the job only links it.
+walk put on a dead list has been drained before its job runs, so its word
+is free and the job only links it.
 
 These are up to six field updates on up to six other slots. Updates of one
 slot are merged and applied by one read and one write of its word, whole
@@ -647,10 +648,10 @@ and written back unchanged.
        written
      - 4.3 cycles
      - 6 cycles
-   * - walk of a chain of L slots
-     - L reads, at most one write for each slot visited
-     - L plus about 0.02%
-     - 2L cycles
+   * - walk of a chain of L slots with k kept slots
+     - L reads, one write for each kept slot beside a slot taken out
+     - L plus about 0.07%
+     - L + k cycles, at most 2L
 
 The most is reached when every word of the operation lies in one macro. An
 operation that starts on an idle engine takes 2 cycles more for its own
@@ -868,11 +869,9 @@ belong to 128 pages of 16 entries (8 domains of 16 pages) and to 2,048 host
 entries of one entry each. Each figure is the mean over every valid entry
 taken in turn as the one whose key is invalidated, on a quiet engine,
 without parity kills, with the ways of the slots at random. The walk is
-taken as one read a cycle with a write register of one word, which adds
-about 2% to the walk, so the walk figures of this design are up to 2% high
-for the queue of three. The 48 timed
-invalidations of the run draw 16 keys of each class, so their figures
-scatter about these means.
+taken as one read a cycle, since its stalls add less than 0.1% to it
+(section Chain walk). The 48 timed invalidations of the run draw 16 keys of
+each class, so their figures scatter about these means.
 
 The same count with release 1.0's 128 buckets comes within 10% of release
 1.0's measured figures for slots walked (2% under), guest pages (8% under)
@@ -884,9 +883,10 @@ and on about 2 extra kills in all. In release 1.0 the slots that a timed
 invalidation killed also stayed linked, and a later walk of their bucket
 visited them. Neither touches the fixed cycles of one invalidation, which
 release 1.0 measured at 12 at most for a second-stage page and 9 for the
-others, as its bounds assume. In this design killed slots leave the chains,
-and the 5% rule below compares each walk with its own chain, so the draw of
-keys does not enter it.
+others, as its bounds assume. In this design killed slots leave the chains
+while their dead list has room, which it always has on a quiet engine in
+this run, and the 5% rule below compares each walk with its own chain, so
+the draw of keys does not enter it.
 
 .. list-table::
    :header-rows: 1
@@ -910,27 +910,27 @@ keys does not enter it.
    * - walk cycles a kill, all classes
      -
      - 2.68
-     - 1.75
+     - 1.73
    * - walk cycles a kill, same order
      -
      - 2.25, 15.07, 2.25
-     - 1.27, 14.65, 1.28
+     - 1.25, 14.65, 1.25
    * - all cycles a kill, all classes
      - 3.96
      - 3.58
-     - 2.66
+     - 2.63
    * - all cycles a kill, same order
      - 3.05, 20.94, 3.53
      - 2.81, 23.24, 3.00
-     - 1.84, 22.2, 2.03
-   * - all cycles a kill back to back, all classes
+     - 1.81, 22.2, 2.00
+   * - all cycles a kill back to back, the classes in turn
      - at most 3.96
      -
-     - 6.2
-   * - all cycles a kill back to back, same order
+     - 4.5
+   * - all cycles a kill back to back, each class alone
      - at most 3.05, 20.94, 3.53
      -
-     - 5.7, 20.6, 5.7
+     - 1.81, 22.2, 2.00
    * - extra kills an invalidation
      - 0.042
      - 0.034
@@ -945,17 +945,40 @@ slots of other keys in the page class (2,048 over 256) and 16 in the host
 class, 24 slots for a page of 16 entries and 17 for a host entry of one.
 
 On a quiet engine the drain adds nothing to an invalidation, since it runs
-after the last kill is written. Back to back it does, because each walk
-waits for the drain of the walk before it. A page invalidation of 16
-entries in a chain of 20 then holds the engine for about 91 cycles (20.3
-of walk, 1 for its last writes, 68.8 of drain and 1 to start the next
-walk), 5.7 cycles a kill, and a host invalidation for about 24.6 (17.5, 1,
-5.1 and 1). Release 1.0 had no drain, so its figures measured on a quiet
-engine bound its figures back to back. Back to back, guest-page and
-second-stage invalidations therefore kill at most 54% and 62% as fast as in
-release 1.0. On a quiet engine they are faster (1.84 and 2.03 cycles a
-kill against 2.81 and 3.00 derived for release 1.0), a host invalidation
-takes about as long as in release 1.0, and no walk visits a killed slot.
+after the last kill is written, and no walk visits a killed slot.
+Invalidations of one class back to back do not wait for the drain either.
+Each walk runs ahead of the drain of the walks before it, so each
+invalidation takes its quiet time of 9 + L cycles (12 + L for a
+second-stage page), and one drain follows the last. Guest-page and
+second-stage invalidations back to back then take 1.81 and 2.00 cycles a
+kill, as on a quiet engine, against at most 3.05 and 3.53 in release 1.0,
+whose figures on a quiet engine bound its figures back to back since it had
+no drain. Host invalidations take 22.2 cycles a kill either way, about as
+long as in release 1.0.
+
+The first walks of such a run fill the dead list of the class, and the
+later kills leave their slots linked in both chains until installs reuse
+them, as release 1.0 left every killed slot. The ``steady`` run's 16 page
+invalidations of 16 entries back to back fill the page dead list with the
+first walk's kills, and the other 15 walks leave up to 240 killed slots
+linked. A later walk of one of their page buckets, or of the host bucket of
+any of those slots, visits them until they are reused, and kills them
+again when its signature matches, which takes them out of the chain when
+its dead list has room. Until the cache has turned over, the host chains
+are longer by up to 240 / 128 = 1.9 slots on average.
+
+Invalidations of changing classes still wait for the drain, since a walk of
+the other class waits until the dead list is empty. With the three classes
+in turn back to back (guest page, host entry, second-stage page), the page
+walk ends about 26 cycles after its acceptance and its drain of 16 slots
+takes 68.8 cycles more, so the host walk starts about 96 cycles after the
+page acceptance, 63 cycles later than on a quiet engine. The drain of the
+host walk's 1.19 slots ends within the second-stage invalidation's drop.
+The next page invalidation follows a walk of its own class, whose 16 kills
+fill the dead list, so its own kills stay linked. The three take about 29 +
+89 + 32 = 150 cycles for 33.2 kills, 4.5 cycles a kill, slower than the
+3.96 at most of release 1.0, and every second page-class walk of such a
+stream leaves its kills linked.
 
 During the fill four keys of one host entry are invalidated and missed
 again every 1,000 cycles. Under release 1.0 their killed slots stayed in
@@ -977,10 +1000,11 @@ run), a job takes 5.8 cycles and 2 more when it starts on an idle engine,
 so jobs hold the engine for a share ``u`` = (5.8 + 2(1 - ``u``)) / 10.8 =
 0.61 of the cycles. Installs find room in the queue as in release 1.0, and
 the miss occupancy of 638.38 does not change. A page invalidation of 16
-entries in a chain of 20 holds the engine for about 93 cycles (2 to start
-on an idle engine, 20.3 of walk, 1 for its last writes and 68.8 of drain)
-after the J jobs queued at its broadcast. (93 + 5.8 J) / 10.8 installs
-arrive meanwhile, 8.6 with no job queued and 13 with 8. The queue of 16
+entries in a chain of 20 holds the engine for about 92 cycles (2 to start
+on an idle engine, 20 of walk, 1 for its last writes and 68.8 of drain)
+after the J jobs queued at its broadcast, since with jobs queued behind it
+the drain runs at once. (92 + 5.8 J) / 10.8 installs arrive meanwhile,
+8.5 with no job queued and 13 with 8. The queue of 16
 takes them, where one of 8 would make installs wait and hold their walk
 entries. The engine's remaining 39% sustains a page invalidation of 16
 entries about every 240 cycles, or a host invalidation about every 65. In
@@ -989,20 +1013,35 @@ of walk and drain in every 1,000, 4% of the engine.
 
 An invalidation accepted while earlier work is pending takes at most its
 quiet time of 9 + 2L cycles (12 + 2L for a second-stage page), plus the rest
-of the walk ahead of it, 6 cycles for each slot that walk killed, 14 for
-each job queued at its broadcast, and 3. A run of n invalidations accepted
-back to back on an idle engine, with no install among them and a wait behind
-the last, is therefore accepted in full, wait included, within 9 + 2(L1 +
-... + Ln) + (6 K1 + 2) + ... + (6 K(n-1) + 2) cycles of the first
-acceptance, with 3 more for each second-stage page among them, Ki being the
-kills of invalidation i.
+of the walk ahead of it, 14 cycles for each job queued at its broadcast, 6
+for each slot of a dead list that is drained before its walk, and 3. L
+counts every slot of its chain at its broadcast, killed slots that are
+still linked included. A dead list is drained before the walk when it
+belongs to the other class or a job is queued at the broadcast. Otherwise
+the walk waits at most for the drain step under way, 6 cycles.
+
+A run of n invalidations of one class accepted back to back on an idle
+engine, with no install among them and a wait behind the last, is
+therefore accepted in full, wait included, within (9 + 2 L1) + ... + (9 + 2
+Ln) cycles of the first acceptance, with 3 more for each second-stage page
+among them. No drain step starts while the next invalidation waits at the
+command port, so each invalidation of the run is followed by the next
+acceptance within its quiet time, 9 + Li cycles when its walk does not
+stall. A walk that kills every slot of its chain, or whose kills all find
+the dead list full, writes no word and cannot stall. In ``reset_core`` every
+one of the 128 invalidations of 1 or 2 entries is of that kind, so each is
+held to 9 + 2 cycles as in release 1.0, and in ``steady`` every walk of the
+back-to-back run once the first has filled the dead list.
 
 The ``steady`` run times each invalidation from its acceptance to the
 acceptance of a wait queued behind it. A timed invalidation must find the
 engine idle, with no job, walk, drain or flush pending. The testbench cannot
 see the engine, so before each timed invalidation it waits until every MSI
 has its outcome and then 240 cycles, the time of a full queue of 16 jobs of
-14 cycles with 16 to spare. After its 48 timed invalidations the run gives
+14 cycles with 16 to spare. The drain of the timed invalidation before has
+ended by then, since it starts when that walk ends and the refetches that
+the walk causes take two memory reads each. After its 48 timed
+invalidations the run gives
 16 guest-page invalidations of pages with 16 valid entries back to back,
 then one wait. It fails when:
 
@@ -1023,24 +1062,24 @@ then one wait. It fails when:
      - derived
      - meaning
    * - ``inval_walk_cycles_per_kill``
-     - 1.75
+     - 1.73
      - walk cycles over kills of the timed invalidations, the walk cycles
        of each being its cycles less 9 (12 for a second-stage page)
    * - ``inval_page_walk_cycles_per_kill``
-     - 1.27
+     - 1.25
      - the same for guest pages
    * - ``inval_host_walk_cycles_per_kill``
      - 14.65
      - the same for host entries
    * - ``inval_s2_walk_cycles_per_kill``
-     - 1.28
+     - 1.25
      - the same for second-stage pages
    * - ``inval_chain_slots``
      - 19.1
      - mean valid entries of the bucket of a timed invalidation in its
        class, the slots that its walk visits
    * - ``inval_backtoback_cycles_per_kill``
-     - 5.5
+     - 1.8
      - cycles from the first acceptance of the back-to-back invalidations
        to the acceptance of their wait, over their kills
    * - ``churn_walk_slots``
@@ -1080,9 +1119,9 @@ Protocol models
 
 The protocol among lookups, walks, installs, link jobs, kills and
 completions was checked in two Murphi models before the tracker, composer
-and invalidation engine were written, and checked again after the rules
-above were settled (``make model``; Protocol models, in the model folder's
-notes, gives the sizes and run times). The message model has one rule for
+and invalidation engine were written, and checked again after each earlier
+redesign of the reverse map (``make model``; Protocol models, in the model
+folder's notes, gives the sizes and run times). The message model has one rule for
 each message among lookup, slot lookup, second-stage lookup and fill, guest
 and host fetch, install, kill, broadcast, slot configuration and wait, with
 2 keys, 2 walks and 2 shadow slots, and treats a message that a state does
@@ -1123,39 +1162,54 @@ for a drain step whose neighbour waits on the same dead list. At that size
 with 3 keys the pipeline model does not finish within five minutes, so the
 reverse map is checked in two parts. The pipeline model keeps 2 shadow
 slots and 2 keys and takes the splice of killed slots, the dead lists, the
-drain before later jobs and walks, the walk's treatment of a slot whose job
-is queued, the drop of a queued kill by an install of its slot and the
-early read of the next job's word, with one parity kill on a quiet engine so
-that a splice can meet a link job. A third model, of the chains alone, has
-3 shadow slots and 3 keys without timing or data. Two of its keys fall in
-one page bucket with the same signature, and the host entries fall in two
-host buckets. Jobs, walk steps, drain steps and kills interleave in it with
-installs, parity kills and invalidations. Besides the checks above, these
-models check that:
+drain and its place among jobs and walks of both classes, the walk's
+treatment of a slot whose job is queued, the drop of a queued kill by an
+install of its slot and the early read of the next job's word, with one
+parity kill on a quiet engine so that a splice can meet a link job. A third
+model, of the chains alone, has 3 shadow slots and 3 keys without timing or
+data. Two of its keys fall in one page bucket with the same signature, and
+the host entries fall in two host buckets. Jobs, walk steps, drain steps
+and kills interleave in it with installs, parity kills and invalidations of
+both classes, so that walks of one class can follow each other ahead of
+their drain. Each model gives a dead list fewer places than it has slots,
+so that kills that find it full are reached. Besides the checks above,
+these models check that:
 
-* every dead list is empty when a walk starts;
-* no job, walk or drain reads a free word as a neighbour, and no job or
-  walk reads a word on the dead list of its own class;
+* a slot on a dead list is in no chain of the class of that list, and no
+  walk writes its word;
+* no job, and no walk of the other class, starts while a dead list is not
+  empty, while a walk of the same class may start before the drain;
+* a kill that finds its dead list full leaves its slot linked in both
+  chains, and later walks decide it like any other slot;
+* no job, walk or drain step reads a free word as a neighbour, and no walk
+  reaches a slot on the dead list of its own class;
 * when an invalidation completes, no valid entry written before its
   broadcast holds its key;
 * after every operation the links are mutual and acyclic and name no free
-  word, and exactly one slot of each chain that is not empty has first 1.
+  word, leaving aside the stale fields of slots on a dead list, and exactly
+  one slot of each chain that is not empty has first 1.
 
 That a slot which a walk keeps has a job queued or a signature that differs
 is the walk's own decision rule in the models, not a separate check. The
-head read after the last head write and the walk's last writes before its
-drain are single steps in the models, so removing them cannot be shown
-there. The link queue's room rule, the flush and the walk's kill queue are
-not modelled. Each other new rule is removed once, and the check that then
-fails is recorded in the model folder's notes. The models found no
-counterexample. Their covered cases become testbench cases of the
-invalidation engine: an install that takes a killed slot in the cycle the
-walk decides it, and one a cycle later while the kill waits; two entries of
-one host bucket and signature killed together with one refetched before the
-drain; two installs into one slot back to back; kills of the head, the tail
-and the middle of a chain; two entries of one page killed together; and an
-install written before the broadcast whose job is still queued when the
-walk is due.
+head read after the last head write and the walk's last writes before the
+next operation are single steps in the models, so removing them cannot be
+shown there. The link queue's room rule, the flush and the walk's kill
+queue are not modelled. Each other new rule is removed once, and the check
+that then fails is recorded in the model folder's notes. The models found no
+counterexample to the reverse map as it stood before the dead lists moved
+into flops, with each killed slot's word written onto a list in the words
+and a drain after every walk. The checks of the dead lists in flops, of
+kills that find their list full and of walks ahead of the drain are the
+ones that the models must still pass. Their covered cases become testbench
+cases of the invalidation engine: an install that takes a killed slot in
+the cycle the walk decides it, and one a cycle later while the kill waits;
+two entries of one host bucket and signature killed together with one
+refetched before the drain; two installs into one slot back to back; kills
+of the head, the tail and the middle of a chain; two entries of one page
+killed together; an install written before the broadcast whose job is
+still queued when the walk is due; and walks of one class back to back
+that fill the dead list, followed by a walk of one of their buckets and one
+of the other class.
 
 Each rule that the models guard was also removed once, and a check then
 failed: the second-stage port hold, keys written when first obtained, the
