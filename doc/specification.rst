@@ -566,10 +566,9 @@ depth covers a page invalidation of 16 entries under the ``workload`` run's
 misses (section Expected walks), so that installs do not wait for room
 behind a walk and its drain. A walk takes no place in the queue. At its
 broadcast it records how many jobs are queued, those of installs written in
-the broadcast cycle included. It starts when they have finished and the walk
-before it has made its last write, and a walk of the other class than a
-dead list that is not empty starts only when the drain has emptied that
-list. A job starts only when both dead lists are empty, so jobs queued after
+the broadcast cycle included. It starts when they have finished, the walk
+before it has made its last write and the dead list of the other class is
+empty. A job starts only when both dead lists are empty, so jobs queued after
 a broadcast wait for the walk and for the drain behind it. Commands run in
 order, so at most one walk is pending, and at most one class has slots on
 its dead list at a time.
@@ -756,20 +755,21 @@ three quarters of the page walks kill every slot that they visit. A walk of
 a bucket of two pages visits 32 slots with 16 kills among them, and with
 the order of the two pages and the ways at random it stalls about once in
 16 walks, or once in 10 when the two pages' entries alternate in pairs. A
-host walk meets such a place at most once, after its only kill, so it
-stalls once in about 90 walks and its kills are never delayed. Over the
+host walk of one kill meets such a place at most once, after the kill, so
+it stalls once in about 90 walks and its kill is never delayed. Over the
 run's mix of walks this is about 0.07% of the steps, which is rare, against
 1.8% when each killed slot's word was written through the same register.
 The figures were counted by applying the rule above to 100,000 random walks
 of each kind.
 
 The timed invalidations' bound of 9 + L holds for a walk without a stall.
-With the ways at random, about 0.5 of the run's 32 timed page and
-second-stage walks would stall before a kill and miss the bound by a cycle.
-The fill's ways are not at random. In every set that the churned keys do
-not share, its round robin puts the install of each round into one way, the
-same in every set, so a bucket of two pages holds its slots in runs of 4 of
-one way, each run in a different way. The shortest case above spans 5
+With the ways at random, 0.5 to 0.8 of the run's 32 timed page and
+second-stage walks would stall before a kill and miss the bound by a cycle,
+so about every second run would fail it. The fill's ways are not at random.
+Every set takes one install a round, and the churned keys add installs to
+four sets only. In every other set the round robin puts the install of each
+round into the same way, so a bucket of two pages holds its slots in runs
+of 4 of one way, each run in a different way. The shortest case above spans 5
 slots with the first and the last in one macro, so it cannot occur in such
 a bucket before its entries are refetched. The bound is therefore expected
 to hold on that fill, but no count of its actual ways has been made.
