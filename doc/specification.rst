@@ -62,7 +62,7 @@ that interval at most 640) was set for one about every 10 cycles. The value
 is therefore never lowered to save cells. It was taken at the RTL freeze as
 the one nearest the planned 85,000 cells (84,545), and the cells added since
 are paid in the count, which the third reverse map with its dead lists in
-flops brings to about 105,500 (Carnelian-IRU floorplan, clocking and power,
+flops brings to about 105,700 (Carnelian-IRU floorplan, clocking and power,
 section Chain heads), within the limit of 113,000. Only a count above that
 limit would lower it.
 
@@ -649,7 +649,7 @@ and written back unchanged.
      - 6 cycles
    * - walk of a chain of L slots with k kept slots
      - L reads, one write for each kept slot beside a slot taken out
-     - L plus about 0.07%
+     - L plus under 0.01%
      - L + k cycles, at most 2L
 
 The most is reached when every word of the operation lies in one macro. An
@@ -725,9 +725,11 @@ buckets visits it.
 Every write of a walk is made from a word that passed its parity and role
 checks, and only kept slots are written. Each write waits in the write
 register beside its macro, the register that drives the macro's inputs,
-until a cycle in which the walk reads another macro. When a write finds the
-register of its macro full, the walk issues no read in that cycle, and
-every register is written in it. When the chain ends, every write still
+until a cycle in which the walk reads another macro. A write that finds the
+register of its macro full waits in the engine's one spare write register,
+a word and its slot, and moves into its macro's register in the first cycle
+in which that is free. When a write finds both full, the walk issues no
+read in that cycle, and every register is written in it. When the chain ends, every write still
 waiting is made in the cycles that follow, all macros in parallel, and the
 walk ends with its last write. The command stream does not wait for these
 writes, since the invalidation is complete once its last kill is written.
@@ -746,33 +748,33 @@ and is written when the kept slot after the run has been decided. That slot
 is written in turn when its own successor among the kept slots has been
 decided. The shortest case is therefore a kept slot, one or more kills, a
 kept slot in the same macro, a kept slot right after it, and a next read
-again in that macro. With the ways at random this stalls once in 64 such
-places, and each kill between the second and third kept slots makes it 8
-times rarer. A stall delays every kill after it by a cycle.
+again in that macro. With the ways at random this needs the spare register
+once in 64 such places, and each kill between the second and third kept
+slots makes it 8 times rarer. A stall needs a third write while the spare
+register is still held. A stall delays every kill after it by a cycle.
 
 In the ``steady`` run 96 of the 112 page buckets in use hold one page, so
-three quarters of the page walks kill every slot that they visit. A walk of
-a bucket of two pages visits 32 slots with 16 kills among them, and with
-the order of the two pages and the ways at random it stalls about once in
-16 walks, or once in 10 when the two pages' entries alternate in pairs. A
-host walk of one kill meets such a place at most once, after the kill, so
-it stalls once in about 90 walks and its kill is never delayed. Over the
-run's mix of walks this is about 0.07% of the steps, which is rare, against
-1.8% when each killed slot's word was written through the same register.
-The figures were counted by applying the rule above to 100,000 random walks
-of each kind.
+three quarters of the page walks kill every slot that they visit and write
+nothing. A walk of a bucket of two pages visits 32 slots with 16 kills
+among them. With the order of the two pages and the ways at random it needs
+the spare register about once in 17 walks and stalls about once in 1,900,
+where without the spare register it would stall once in 17. A host walk of
+one kill stalls once in about 90 walks without the spare register and was
+not seen to stall with it. These figures come from ``model/walk_writes.py``,
+which applies the rule above to 100,000 random walks of each kind, a page
+in a bucket of its own, two pages in one bucket, and a host entry of one
+kill among 17 slots. The spare register costs about 75 flops.
 
 The timed invalidations' bound of 9 + L holds for a walk without a stall.
-With the ways at random, 0.5 to 0.8 of the run's 32 timed page and
-second-stage walks would stall before a kill and miss the bound by a cycle,
-so about every second run would fail it. The fill's ways are not at random.
-Every set takes one install a round, and the churned keys add installs to
-four sets only. In every other set the round robin puts the install of each
-round into the same way, so a bucket of two pages holds its slots in runs
-of 4 of one way, each run in a different way. The shortest case above spans 5
-slots with the first and the last in one macro, so it cannot occur in such
-a bucket before its entries are refetched. The bound is therefore expected
-to hold on that fill, but no count of its actual ways has been made.
+Without the spare register, about 0.5 of the run's 32 timed page and
+second-stage walks would stall, so about every second run would fail the
+bound by a cycle. With it, a stall of any of the 48 is expected in about
+one run in 250. The fill's ways are not at random either. Every set takes
+one install a round, and the churned keys add installs to four sets only,
+so in most sets the round robin puts the install of each round into the
+same way, and a bucket of two pages holds its slots in runs of 4 of one
+way, each run in a different way. No count of the fill's actual ways has
+been made.
 
 Kills from the pipeline (tag and entry parity) take cycle 0 ahead of the
 walk's, and never wait. The walk's kills wait in a queue of 4, and the walk

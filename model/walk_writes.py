@@ -1,78 +1,118 @@
 #!/usr/bin/env python3
-"""Stalls of a chain walk for want of room in the write queues beside the
-reverse-map macros, counted over random walks with the ways at random.
+"""Stalls of a chain walk for want of a free write register beside the
+reverse-map macros, counted over random walks.
 
-A walk reads one slot a cycle. A slot is decided a cycle after its read and
-its write joins the queue of its macro a cycle later: a killed slot's own
-word, or, for a kept slot found after kills, the last kept slot's word. A
-queue's head is written in a cycle in which the walk reads another macro.
-When a write finds its queue full, the walk reads nothing in that cycle and
-every queue's head is written."""
+A walk reads one slot a cycle and decides it a cycle later. Killed slots
+are not written. A kept slot is written once its successor among the kept
+slots has been decided, or when the chain ends, and only when a slot was
+taken out beside it (its next field, or its previous field, changed). Its
+write reaches the register of its macro a cycle after that decision. A
+register is written in a cycle in which the walk reads another macro. With
+a spare register, a write that finds its macro's register full waits there
+and moves into the register once that is free. When a write finds no room,
+the walk reads nothing in that cycle, and every register is written."""
 
 import argparse
 import random
 
 
-def stalls(ways, killed, depth):
-    queued = [0] * 8
+def stalls(ways, killed, spare):
+    length = len(ways)
+    registers = [0] * 8
+    held = []
     arriving = []
     cycle = 0
     step = 0
     count = 0
     last_kept = None
+    last_changed = False
     killed_since = False
-    while step < len(ways) or arriving or any(queued):
+    deciding = None
+    while step < length or deciding is not None or arriving or held or any(registers):
+        # the slot read in the cycle before is decided in this one
+        if deciding is not None:
+            slot = deciding
+            deciding = None
+            if killed[slot]:
+                killed_since = True
+            else:
+                if last_kept is not None and (last_changed or killed_since):
+                    arriving.append((cycle + 1, ways[last_kept]))
+                last_changed = killed_since
+                last_kept = slot
+                killed_since = False
+            if slot == length - 1 and last_kept is not None and (last_changed or killed_since):
+                arriving.append((cycle + 1, ways[last_kept]))
+
+        # writes arriving at their registers
         now = [way for ready, way in arriving if ready <= cycle]
         arriving = [(ready, way) for ready, way in arriving if ready > cycle]
-        full = False
+        waiting = []
         for way in now:
-            full |= queued[way] >= depth
-            queued[way] += 1
-        if full or step >= len(ways):
-            count += full and step < len(ways)
-            queued = [max(0, n - 1) for n in queued]
-            cycle += 1
-            continue
-        read = ways[step]
-        queued = [n if way == read else max(0, n - 1) for way, n in enumerate(queued)]
-        if killed[step]:
-            arriving.append((cycle + 2, read))
-            killed_since = True
-        else:
-            if killed_since and last_kept is not None:
-                arriving.append((cycle + 2, ways[last_kept]))
-            last_kept = step
-            killed_since = False
-        step += 1
+            if registers[way] == 0:
+                registers[way] = 1
+            elif len(held) < spare:
+                held.append(way)
+            else:
+                waiting.append(way)
+        blocked = bool(waiting)
+        reading = step < length and not blocked
+        if blocked and step < length:
+            count += 1
+        read_way = ways[step] if reading else None
+
+        # registers written where the walk does not read
+        for way in range(8):
+            if registers[way] and way != read_way:
+                registers[way] = 0
+        for way in list(held):
+            if registers[way] == 0:
+                registers[way] = 1
+                held.remove(way)
+        for way in waiting:
+            if registers[way] == 0:
+                registers[way] = 1
+            else:
+                held.append(way)
+        if reading:
+            deciding = step
+            step += 1
         cycle += 1
     return count
 
 
+def bucket(generator, kind):
+    if kind == "one page":
+        return [True] * 16
+    if kind == "two pages":
+        order = [True] * 16 + [False] * 16
+        generator.shuffle(order)
+        return order
+    slots = [False] * 17
+    slots[generator.randrange(17)] = True
+    return slots
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--walks", type=int, default=20000)
+    parser.add_argument("--walks", type=int, default=100000)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
-    print("depth  stalls a step  walks with a stall")
-    for depth in (1, 2, 3, 4):
-        generator = random.Random(args.seed)
-        total = 0
-        steps = 0
-        stalled = 0
-        for walk in range(args.walks):
-            # half page walks of 16 kills in 20 slots, half host walks of 1 in 17
-            if walk % 2 == 0:
-                length = 20
-                kills = set(generator.sample(range(length), 16))
-            else:
-                length = 17
-                kills = {generator.randrange(length)}
-            ways = [generator.randrange(8) for _ in range(length)]
-            found = stalls(ways, [slot in kills for slot in range(length)], depth)
-            total += found
-            steps += length
-            stalled += found > 0
-        print(f"{depth:5d}  {total / steps:13.4f}  {stalled / args.walks:18.4f}")
+    print("walk       spare  stalls a step  walks with a stall")
+    for kind in ("one page", "two pages", "host entry"):
+        for spare in (0, 1):
+            generator = random.Random(args.seed)
+            total = 0
+            steps = 0
+            stalled = 0
+            for _ in range(args.walks):
+                killed = bucket(generator, kind)
+                ways = [generator.randrange(8) for _ in killed]
+                found = stalls(ways, killed, spare)
+                total += found
+                steps += len(killed)
+                stalled += found > 0
+            print(f"{kind:10s} {spare:5d}  {total / steps:13.5f}  {stalled / args.walks:18.5f}")
 
 
 if __name__ == "__main__":
