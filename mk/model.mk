@@ -95,11 +95,11 @@ mutant.unlink-page-only.check := role check: the old head is first\|no chain has
 
 mutant.host-previous-kept.model := pipeline
 mutant.host-previous-kept.edit := -e 's/^    words\[p\]\.chain\[c\]\.next := own\.next;$$/    if c = PAGE then words[p].chain[c].next := own.next; endif;/'
-mutant.host-previous-kept.check := no chain has a cycle\|no link to a slot whose word was rewritten since
+mutant.host-previous-kept.check := no chain has a cycle\|no link to a slot that has left its chain or been rewritten since
 
 mutant.next-keeps-previous.model := pipeline
 mutant.next-keeps-previous.edit := -e '/words\[n\]\.chain\[c\]\.previous := own\.previous;/d'
-mutant.next-keeps-previous.check := no link to a slot whose word was rewritten since
+mutant.next-keeps-previous.check := no link to a slot that has left its chain or been rewritten since
 
 # a slot that returns to its own bucket fails the old head's role check, and one that moves leaves links that are not mutual
 mutant.next-keeps-first.model := pipeline
@@ -120,19 +120,19 @@ mutant.head-kept.check := each linked slot is in exactly the chain of its bucket
 
 mutant.splice-next.model := chains
 mutant.splice-next.edit := -e '/^        FreshLink(words\[lastKept\.slot\]\.chain\[c\]\.next, s);$$/d'
-mutant.splice-next.check := no link to a slot whose word was rewritten since
+mutant.splice-next.check := no link to a slot that has left its chain or been rewritten since
 
 mutant.splice-previous.model := chains
 mutant.splice-previous.edit := -e '/^        FreshLink(words\[s\]\.chain\[c\]\.previous, lastKept\.slot);$$/d'
-mutant.splice-previous.check := no link to a slot whose word was rewritten since
+mutant.splice-previous.check := no link to a slot that has left its chain or been rewritten since
 
 mutant.splice-head.model := pipeline
 mutant.splice-head.edit := -e '/^        SetHead(c, command\.key, link);$$/d'
-mutant.splice-head.check := no link to a slot whose word was rewritten since
+mutant.splice-head.check := no link to a slot that has left its chain or been rewritten since
 
 mutant.splice-end.model := pipeline
 mutant.splice-end.edit := -e '/^      words\[lastKept\.slot\]\.chain\[c\]\.next := none;$$/d'
-mutant.splice-end.check := no link to a slot whose word was rewritten since
+mutant.splice-end.check := no link to a slot that has left its chain or been rewritten since
 
 mutant.dead-list-dropped.model := pipeline
 mutant.dead-list-dropped.edit := -e 's/^    words\[s\]\.chain\[c\]\.next := deadHead\[c\];$$/    ClearLink(words[s].chain[c].next);/'
@@ -140,7 +140,7 @@ mutant.dead-list-dropped.check := each killed slot is on the dead list of its cl
 
 mutant.drain-keeps-other-chain.model := pipeline
 mutant.drain-keeps-other-chain.edit := -e '/^  Unlink(s, own\.key, own\.chain\[o\], o, previousUpdated);$$/d'
-mutant.drain-keeps-other-chain.check := no link to a slot whose word was rewritten since
+mutant.drain-keeps-other-chain.check := no link to a slot that has left its chain or been rewritten since
 
 mutant.job-during-drain.model := pipeline
 mutant.job-during-drain.edit := -e 's/^  if jobCount > 0 & !walkHolds & !draining then$$/  if jobCount > 0 \& !walkHolds then/'
@@ -166,6 +166,35 @@ mutant.chains-kill-installed.model := chains
 mutant.chains-kill-installed.edit := -e 's/^  skip := JobQueued(s);$$/  skip := false;/'
 mutant.chains-kill-installed.check := a walk kills no entry written after its broadcast
 
+# the guard and the assertion of the order go together, so that the chains show the fault
+mutant.chains-walk-ahead-of-drain.model := chains
+mutant.chains-walk-ahead-of-drain.edit := -e 's/^  phase = E_QUEUED & walkAhead = 0 & deadList\[Other(CommandClass())\]\.count = 0$$/  phase = E_QUEUED \& walkAhead = 0/' \
+  -e '/^  assert deadList\[Other(CommandClass())\]\.count = 0$$/,/every dead list is empty/d'
+mutant.chains-walk-ahead-of-drain.check := a slot on a dead list is linked and listed once
+
+mutant.chains-job-ahead-of-drain.model := chains
+mutant.chains-job-ahead-of-drain.edit := -e 's/^  jobCount > 0 & phase != E_CHAIN & !(phase = E_QUEUED & walkAhead = 0) & !Draining()$$/  jobCount > 0 \& phase != E_CHAIN \& !(phase = E_QUEUED \& walkAhead = 0)/' \
+  -e '/^  assert !Draining() "every dead list is empty/d'
+mutant.chains-job-ahead-of-drain.check := role check: the old bucket.s head names the slot
+
+mutant.chains-overflow-spliced.model := chains
+mutant.chains-overflow-spliced.edit := -e 's/^  if kill & !DeadListFull(c) then$$/  if kill then/' \
+  -e 's/^    Push(c, s);$$/    if !DeadListFull(c) then Push(c, s); endif;/'
+mutant.chains-overflow-spliced.check := no link to a slot that has left its chain or been rewritten since
+
+mutant.chains-drain-keeps-other-chain.model := chains
+mutant.chains-drain-keeps-other-chain.edit := -e '/^  Unlink(s, own\.key, own\.chain\[o\], o, previousUpdated);$$/d'
+mutant.chains-drain-keeps-other-chain.check := no link to a slot that has left its chain or been rewritten since
+
+mutant.chains-drain-walked-class.model := chains
+mutant.chains-drain-walked-class.edit := -e 's/^  Unlink(s, own\.key, own\.chain\[o\], o, previousUpdated);$$/  Unlink(s, own.key, own.chain[c], c, previousUpdated);/'
+mutant.chains-drain-walked-class.check := role check: the old bucket.s head names the slot
+
+mutant.chains-last-kept-unwritten.model := chains
+mutant.chains-last-kept-unwritten.edit := -e '/^        FreshLink(words\[lastKept\.slot\]\.chain\[c\]\.next, s);$$/d' \
+  -e '/^      words\[lastKept\.slot\]\.chain\[c\]\.next := none;$$/d'
+mutant.chains-last-kept-unwritten.check := no link to a slot that has left its chain or been rewritten since
+
 mutant.early-kept.model := pipeline
 mutant.early-kept.edit := -e '/^    early\.word := words\[early\.slot\];$$/d'
 mutant.early-kept.check := role check\|no link to a slot\|links are mutual\|no chain has a cycle\|exactly
@@ -177,7 +206,9 @@ MODEL_MUTANTS := hold page-keys-late host-key-late no-key-match restart-at-cache
   own-bucket-twice old-head-keeps-first head-kept \
   splice-next splice-previous splice-head splice-end dead-list-dropped drain-keeps-other-chain \
   job-during-drain walk-during-drain kill-installed kill-kept early-kept \
-  chains-walk-before-jobs chains-kill-installed
+  chains-walk-before-jobs chains-kill-installed \
+  chains-walk-ahead-of-drain chains-job-ahead-of-drain chains-overflow-spliced \
+  chains-drain-keeps-other-chain chains-drain-walked-class chains-last-kept-unwritten
 
 .PHONY: model-mutants
 model-mutants: $(addprefix model-mutant-,$(MODEL_MUTANTS))

@@ -4,6 +4,8 @@
 const
   SLOTS: 3;
   JOBS: 2;
+  -- the design's dead lists hold 16 slots; 2 here let a third kill find its list full
+  DEAD_SLOTS: 2;
 
 type
   -- keys 0 and 1 share a page bucket and a page signature, key 2 has the other page bucket;
@@ -13,18 +15,16 @@ type
   Slot: scalarset(SLOTS);
   Class: enum { PAGE, HOST };
 
-  -- stale is not in the design: it marks a link recorded before its target's word was rewritten
+  -- stale is not in the design: it marks a link recorded before its target left the chain or was rewritten
   Link: record
     valid: boolean;
     slot: Slot;
     stale: boolean;
   end;
 
-  -- previous is not valid while first, when the design's field holds the bucket or the dead-list mark;
-  -- a dead slot waits on the class's dead list, which its next field continues
+  -- previous is not valid while first, when the design's field holds the bucket
   Chain: record
     first: boolean;
-    dead: boolean;
     previous: Link;
     next: Link;
   end;
@@ -68,6 +68,14 @@ type
     word: Word;
   end;
 
+  DeadList: record
+    slots: array [0..DEAD_SLOTS-1] of Slot;
+    count: 0..DEAD_SLOTS;
+  end;
+
+  -- not in the design: a kill that found its list full in a class, and a later walk of that class over it
+  Overflow: enum { O_NONE, O_PAGE, O_HOST, O_VISITED };
+
   Updated: array [Slot] of array [Class] of boolean;
 
 var
@@ -77,14 +85,12 @@ var
   sameSignature: boolean;
   pageHead: array [Bucket] of Link;
   hostHead: array [Bucket] of Link;
-  deadHead: array [Class] of Link;
+  deadList: array [Class] of DeadList;
+  overflow: array [Slot] of Overflow;
 
   jobs: array [0..JOBS-1] of Job;
   jobCount: 0..JOBS;
   early: Early;
-
-  draining: boolean;
-  drainClass: Class;
 
   phase: Phase;
   command: Command;
@@ -184,7 +190,6 @@ var
 begin
   if !words[s].linked then return false; endif;
   own := words[s].chain[CommandClass()];
-  if own.dead then return false; endif;
   if !chainFrom.valid then
     return own.first & InBucket(CommandClass(), s, command.key);
   endif;
@@ -223,10 +228,57 @@ begin
   return false;
 end;
 
--- a neighbour must be linked, in its chain in the class, and not the operation's slot
-function Neighbour(t: Slot; s: Slot; c: Class): boolean;
+function OnDeadList(c: Class; s: Slot): boolean;
 begin
-  return words[t].linked & !words[t].chain[c].dead & t != s;
+  for i: 0..DEAD_SLOTS-1 do
+    if i < deadList[c].count then
+      if deadList[c].slots[i] = s then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function Draining(): boolean;
+begin
+  return deadList[PAGE].count > 0 | deadList[HOST].count > 0;
+end;
+
+function DrainClass(): Class;
+begin
+  if deadList[PAGE].count > 0 then return PAGE; endif;
+  return HOST;
+end;
+
+function DeadListFull(c: Class): boolean;
+begin
+  return deadList[c].count = DEAD_SLOTS;
+end;
+
+procedure Push(c: Class; s: Slot);
+begin
+  deadList[c].slots[deadList[c].count] := s;
+  deadList[c].count := deadList[c].count + 1;
+end;
+
+procedure Pop(c: Class);
+begin
+  for i: 0..DEAD_SLOTS-2 do
+    if i + 1 < deadList[c].count then deadList[c].slots[i] := deadList[c].slots[i + 1]; endif;
+  endfor;
+  deadList[c].count := deadList[c].count - 1;
+  undefine deadList[c].slots[deadList[c].count];
+end;
+
+-- a slot on the dead list of a class keeps its stale fields of that class, which no operation may follow
+procedure NotDead(t: Slot; c: Class);
+begin
+  assert !OnDeadList(c, t) "a slot on a dead list is no neighbour in its class";
+end;
+
+-- a neighbour must be linked and not the operation's slot
+function Neighbour(t: Slot; s: Slot): boolean;
+begin
+  return words[t].linked & t != s;
 end;
 
 -- the neighbours take the slot's own previous and next fields, as read in its own word
@@ -240,12 +292,14 @@ begin
     SetHead(c, k, own.next);
   else
     p := own.previous.slot;
-    assert Neighbour(p, s, c) & Names(words[p].chain[c].next, s) "role check: the previous slot names the slot";
+    NotDead(p, c);
+    assert Neighbour(p, s) & Names(words[p].chain[c].next, s) "role check: the previous slot names the slot";
     words[p].chain[c].next := own.next;
   endif;
   if own.next.valid then
     n := own.next.slot;
-    assert Neighbour(n, s, c) & !words[n].chain[c].first & Names(words[n].chain[c].previous, s)
+    NotDead(n, c);
+    assert Neighbour(n, s) & !words[n].chain[c].first & Names(words[n].chain[c].previous, s)
       "role check: the next slot names the slot";
     words[n].chain[c].previous := own.previous;
     words[n].chain[c].first := own.first;
@@ -272,7 +326,6 @@ begin
   else
     for b: Bucket do AgeLink(hostHead[b], s); endfor;
   endif;
-  AgeLink(deadHead[c], s);
 end;
 
 -- every link to the slot that is left when its word is rewritten predates the rewrite
@@ -286,7 +339,8 @@ end;
 procedure PointBack(first: Link; c: Class; s: Slot; returning: boolean; var previousUpdated: Updated);
 begin
   if first.valid then
-    assert Neighbour(first.slot, s, c) & words[first.slot].chain[c].first "role check: the old head is first";
+    NotDead(first.slot, c);
+    assert Neighbour(first.slot, s) & words[first.slot].chain[c].first "role check: the old head is first";
     assert !previousUpdated[first.slot][c] | returning "role check: no field takes two updates";
     words[first.slot].chain[c].first := false;
     FreshLink(words[first.slot].chain[c].previous, s);
@@ -342,6 +396,7 @@ var
   previousUpdated: Updated;
   link: Link;
 begin
+  assert !Draining() "every dead list is empty when a job or a walk of the other class starts";
   s := jobs[0].slot;
   k := jobs[0].key;
   own := OwnWord(s);
@@ -355,7 +410,8 @@ begin
 
   -- unlink from both chains
   if own.linked then
-    assert !own.chain[PAGE].dead & !own.chain[HOST].dead "a job's slot is free or in its chains";
+    cover "a job unlinks a slot whose kill found its dead list full, after a later walk over it"
+      overflow[s] = O_VISITED;
     pageReturning := own.chain[PAGE].first & PageBucket(own.key) = PageBucket(k);
     hostReturning := own.chain[HOST].first & HostBucket(own.key) = HostBucket(k);
     Unlink(s, own.key, own.chain[PAGE], PAGE, previousUpdated);
@@ -371,12 +427,12 @@ begin
   words[s].key := k;
   for c: Class do
     words[s].chain[c].first := true;
-    words[s].chain[c].dead := false;
     ClearLink(words[s].chain[c].previous);
   endfor;
   words[s].chain[PAGE].next := pageFirst;
   words[s].chain[HOST].next := hostFirst;
   AgeLinksTo(s);
+  overflow[s] := O_NONE;
 
   -- old heads point back, and the heads take the slot
   PointBack(pageFirst, PAGE, s, pageReturning, previousUpdated);
@@ -387,12 +443,7 @@ begin
   ReplaceEarly();
 end;
 
-function InDeadList(c: Class; s: Slot): boolean;
-begin
-  return words[s].linked & words[s].chain[c].dead;
-end;
-
--- one drain step: the dead-list head leaves its other chain and is written free
+-- one drain step: the slot at the front of the dead list leaves its other chain and is written free
 procedure DrainStep();
 var
   s: Slot;
@@ -401,14 +452,15 @@ var
   o: Class;
   previousUpdated: Updated;
 begin
-  c := drainClass;
+  c := DrainClass();
   o := Other(c);
-  s := deadHead[c].slot;
+  s := deadList[c].slots[0];
   own := OwnWord(s);
   ClearEarly();
-  assert own.linked & own.chain[c].dead "drain: the slot waits on the dead list of the class";
-  if own.chain[c].next.valid then
-    ReadEarly(own.chain[c].next.slot);
+  assert own.linked "drain: the slot is linked";
+  Pop(c);
+  if deadList[c].count > 0 then
+    ReadEarly(deadList[c].slots[0]);
   elsif JobNext(0) then
     ReadEarly(jobs[0].slot);
   endif;
@@ -417,10 +469,9 @@ begin
   endfor;
 
   cover "a drain step updates a neighbour that waits on the dead list"
-    (own.chain[o].previous.valid & InDeadList(c, own.chain[o].previous.slot)) |
-    (own.chain[o].next.valid & InDeadList(c, own.chain[o].next.slot));
+    (own.chain[o].previous.valid & OnDeadList(c, own.chain[o].previous.slot)) |
+    (own.chain[o].next.valid & OnDeadList(c, own.chain[o].next.slot));
   Unlink(s, own.key, own.chain[o], o, previousUpdated);
-  deadHead[c] := own.chain[c].next;
   AgeLinksTo(s);
   words[s].linked := false;
   undefine words[s].key;
@@ -477,20 +528,19 @@ begin
   return !l.stale;
 end;
 
--- a dead slot's next names another dead slot; a slot in its chain is linked both ways
+-- in its chain, a slot's neighbours are in the chain and name it back
+function InClassChain(c: Class; t: Slot): boolean;
+begin
+  return words[t].linked & !OnDeadList(c, t);
+end;
+
 function Mutual(c: Class; s: Slot): boolean;
 var
   own: Chain;
 begin
   own := words[s].chain[c];
-  if own.dead then
-    if !own.first | own.previous.valid then return false; endif;
-    if !own.next.valid then return true; endif;
-    return words[own.next.slot].linked & words[own.next.slot].chain[c].dead;
-  endif;
   if own.next.valid then
-    if !words[own.next.slot].linked then return false; endif;
-    if words[own.next.slot].chain[c].dead then return false; endif;
+    if !InClassChain(c, own.next.slot) then return false; endif;
     if words[own.next.slot].chain[c].first then return false; endif;
     if !Names(words[own.next.slot].chain[c].previous, s) then return false; endif;
   endif;
@@ -499,29 +549,44 @@ begin
     return Names(Head(c, words[s].key), s);
   endif;
   if !own.previous.valid then return false; endif;
-  if !words[own.previous.slot].linked then return false; endif;
-  if words[own.previous.slot].chain[c].dead then return false; endif;
+  if !InClassChain(c, own.previous.slot) then return false; endif;
   return Names(words[own.previous.slot].chain[c].next, s);
 end;
 
-function HeadMutual(c: Class; head: Link; dead: boolean): boolean;
+function HeadMutual(c: Class; head: Link): boolean;
 begin
   if !head.valid then return true; endif;
-  if !words[head.slot].linked then return false; endif;
-  return words[head.slot].chain[c].first & words[head.slot].chain[c].dead = dead;
+  if !InClassChain(c, head.slot) then return false; endif;
+  return words[head.slot].chain[c].first;
 end;
 
 function InChain(c: Class; s: Slot; k: Key): boolean;
 begin
-  return words[s].linked & !words[s].chain[c].dead & InBucket(c, s, k);
+  return InClassChain(c, s) & InBucket(c, s, k);
 end;
 
--- the chains change only in jobs, walks and drain steps, and are checked after each
+function Listed(s: Slot): 0..2*DEAD_SLOTS;
+var
+  count: 0..2*DEAD_SLOTS;
+begin
+  count := 0;
+  for c: Class do
+    for i: 0..DEAD_SLOTS-1 do
+      if i < deadList[c].count then
+        if deadList[c].slots[i] = s then count := count + 1; endif;
+      endif;
+    endfor;
+  endfor;
+  return count;
+end;
+
+-- the chains change only in jobs, walks and drain steps, and are checked after each;
+-- the fields of a slot in the class of its dead list are stale and not checked
 procedure CheckChains();
 begin
   for s: Slot do
     for c: Class do
-      if words[s].linked then
+      if InClassChain(c, s) then
         assert Ends(c, s) "no chain has a cycle";
       endif;
     endfor;
@@ -529,77 +594,89 @@ begin
 
   for s: Slot do
     for c: Class do
-      if words[s].linked then
+      if InClassChain(c, s) then
         assert Fresh(words[s].chain[c].previous) & Fresh(words[s].chain[c].next)
-          "no link to a slot whose word was rewritten since";
+          "no link to a slot that has left its chain or been rewritten since";
       endif;
     endfor;
   endfor;
   for k: Key do
-    assert Fresh(Head(PAGE, k)) & Fresh(Head(HOST, k)) "no link to a slot whose word was rewritten since";
-  endfor;
-  for c: Class do
-    assert Fresh(deadHead[c]) "no link to a slot whose word was rewritten since";
+    assert Fresh(Head(PAGE, k)) & Fresh(Head(HOST, k))
+      "no link to a slot that has left its chain or been rewritten since";
   endfor;
 
   for s: Slot do
+    assert Listed(s) = 0 | (Listed(s) = 1 & words[s].linked) "a slot on a dead list is linked and listed once";
     for k: Key do
       for c: Class do
         assert Visits(c, Head(c, k), s) = (InChain(c, s, k) ? 1 : 0)
           "each linked slot is in exactly the chain of its bucket";
       endfor;
     endfor;
-    for c: Class do
-      assert Visits(c, deadHead[c], s) = (InDeadList(c, s) ? 1 : 0)
-        "each killed slot is on the dead list of its class exactly once";
-    endfor;
   endfor;
 
   for s: Slot do
     for c: Class do
-      if words[s].linked then
+      if InClassChain(c, s) then
         assert Mutual(c, s) "links are mutual";
       endif;
     endfor;
   endfor;
   for k: Key do
     for c: Class do
-      assert HeadMutual(c, Head(c, k), false) "links are mutual";
+      assert HeadMutual(c, Head(c, k)) "links are mutual";
     endfor;
-  endfor;
-  for c: Class do
-    assert HeadMutual(c, deadHead[c], true) "links are mutual";
   endfor;
 end;
 
--- walk of one word: splice a killed slot onto the dead list, or close the splice before a kept one
+-- a walk writes only kept slots and heads, and never a word that an early read holds
+procedure WalkWrites(s: Slot);
+begin
+  if early.valid then
+    assert early.slot != s "the early read is of the operation that runs next";
+  endif;
+end;
+
+-- walk of one word: a killed slot leaves the chain for the dead list, or stays when the list is full;
+-- a kept slot closes the splice before it
 procedure Decide(s: Slot);
 var
   c: Class;
   skip: boolean;
+  kill: boolean;
   link: Link;
 begin
   c := CommandClass();
   skip := JobQueued(s);
+  kill := SignatureMatches(s) & !skip;
   cover "a walk keeps a slot installed after its broadcast" skip & SignatureMatches(s);
-  if SignatureMatches(s) & !skip then
+  if (c = PAGE & overflow[s] = O_PAGE) | (c = HOST & overflow[s] = O_HOST) then
+    overflow[s] := O_VISITED;
+  endif;
+  if kill then
     cover "a walk kills the first slot of its bucket" !chainFrom.valid;
     cover "a walk kills two adjacent slots one after the other" spliced;
     cover "a host walk kills an entry of the other host entry" command.kind = C_HOST & words[s].key != command.key;
     LoadRegister(killQueue, s);
+  endif;
+
+  if kill & !DeadListFull(c) then
     AgeClassLinksTo(s, c);
-    words[s].chain[c].first := true;
-    words[s].chain[c].dead := true;
-    ClearLink(words[s].chain[c].previous);
-    words[s].chain[c].next := deadHead[c];
-    FreshLink(deadHead[c], s);
+    Push(c, s);
+    overflow[s] := O_NONE;
     spliced := true;
   else
+    if kill then
+      cover "a kill finds its dead list full and leaves its slot linked" true;
+      if overflow[s] = O_NONE then overflow[s] := (c = PAGE ? O_PAGE : O_HOST); endif;
+    endif;
     if spliced then
       cover "a walk splices next to a slot whose job is queued"
         skip | (lastKept.valid & JobQueued(lastKept.slot));
+      WalkWrites(s);
       if lastKept.valid then
         cover "a walk splices killed slots out between two kept slots" true;
+        WalkWrites(lastKept.slot);
         FreshLink(words[lastKept.slot].chain[c].next, s);
         words[s].chain[c].first := false;
         FreshLink(words[s].chain[c].previous, lastKept.slot);
@@ -627,6 +704,7 @@ begin
     cover "a walk splices next to a slot whose job is queued" lastKept.valid & JobQueued(lastKept.slot);
     ClearLink(none);
     if lastKept.valid then
+      WalkWrites(lastKept.slot);
       words[lastKept.slot].chain[c].next := none;
     else
       SetHead(c, command.key, none);
@@ -635,10 +713,6 @@ begin
     CheckChains();
   endif;
   ClearRegister(lastKept);
-  if deadHead[c].valid then
-    draining := true;
-    drainClass := c;
-  endif;
 end;
 
 -- every entry of the key written before the broadcast is gone once the last kill is written
@@ -666,17 +740,19 @@ begin
     words[s].linked := false;
     undefine words[s].key;
     undefine words[s].chain;
+    overflow[s] := O_NONE;
   endfor;
   for b: Bucket do
     ClearLink(pageHead[b]);
     ClearLink(hostHead[b]);
   endfor;
-  for c: Class do ClearLink(deadHead[c]); endfor;
+  for c: Class do
+    undefine deadList[c].slots;
+    deadList[c].count := 0;
+  endfor;
   undefine jobs;
   jobCount := 0;
   ClearEarly();
-  draining := false;
-  undefine drainClass;
   phase := E_IDLE;
   undefine command;
   walkAhead := 0;
@@ -694,8 +770,7 @@ rule "install"
   jobCount < JOBS
 ==>
 begin
-  cover "an install reuses a slot that waits on a dead list"
-    words[v].linked & (words[v].chain[PAGE].dead | words[v].chain[HOST].dead);
+  cover "an install reuses a slot that waits on a dead list" OnDeadList(PAGE, v) | OnDeadList(HOST, v);
   if killQueue.valid & killQueue.slot = v then
     cover "an install drops a walk's kill of its slot" true;
     ClearRegister(killQueue);
@@ -709,8 +784,7 @@ begin
 end;
 end;
 
-
--- an invalidation broadcasts, and its walk waits for the jobs queued so far and the drain before it
+-- an invalidation broadcasts, and its walk waits for the jobs queued so far
 ruleset host: boolean; k: Key do
 rule "invalidation"
   phase = E_IDLE
@@ -724,7 +798,7 @@ end;
 end;
 
 rule "job"
-  jobCount > 0 & phase != E_CHAIN & !(phase = E_QUEUED & walkAhead = 0) & !draining
+  jobCount > 0 & phase != E_CHAIN & !(phase = E_QUEUED & walkAhead = 0) & !Draining()
 ==>
 begin
   RunJob();
@@ -733,26 +807,28 @@ begin
   if phase = E_QUEUED then walkAhead := walkAhead - 1; endif;
 end;
 
+-- the drain waits while a walk of its class is due with no job ahead of it
 rule "drain step"
-  draining
+  Draining() & phase != E_CHAIN & !(phase = E_QUEUED & walkAhead = 0 & CommandClass() = DrainClass())
 ==>
 begin
   DrainStep();
   CheckChains();
-  if !deadHead[drainClass].valid then
-    draining := false;
-    undefine drainClass;
-  endif;
 end;
 
 rule "walk start"
-  phase = E_QUEUED & walkAhead = 0 & !draining
+  phase = E_QUEUED & walkAhead = 0 & deadList[Other(CommandClass())].count = 0
 ==>
 var
   head: Link;
 begin
-  assert !deadHead[PAGE].valid & !deadHead[HOST].valid "every dead list is empty when a walk starts";
-  assert !early.valid "the early read is of the operation that runs next";
+  assert deadList[Other(CommandClass())].count = 0
+    "every dead list is empty when a job or a walk of the other class starts";
+  cover "a walk runs ahead of the drain of the walk before it" Draining();
+  if early.valid then
+    cover "a walk runs while a drain step's early copy waits" true;
+    assert OnDeadList(CommandClass(), early.slot) "the early read is of the operation that runs next";
+  endif;
   head := Head(CommandClass(), command.key);
   if head.valid then
     LoadRegister(chainData, head.slot);
@@ -769,6 +845,7 @@ rule "walk step"
 var
   next: Link;
 begin
+  NotDead(chainData.slot, CommandClass());
   assert CameFrom(chainData.slot) "role check: the walk's word names the slot it came from";
   next := Follow(CommandClass(), chainData.slot);
   Decide(chainData.slot);
@@ -797,4 +874,4 @@ cover "a walk reads the third slot of its chain"
   phase = E_CHAIN & chainFrom.valid & !words[chainFrom.slot].chain[CommandClass()].first;
 
 cover "a job waits for a drain"
-  draining & jobCount > 0;
+  Draining() & jobCount > 0;
