@@ -845,9 +845,10 @@ no later design may loosen.
      - serious
      - The dead lists are held in flops, 16 slots a class, and a walk
        writes no killed slot's word. Only kept slots beside a run of kills
-       are written, so each macro needs one write register again. A kill
-       that finds its dead list full leaves the slot linked, as a parity
-       kill does.
+       are written, so each macro needs one write register again, with one
+       spare write register for a kept slot whose macro's register is
+       still full. A kill that finds its dead list full leaves the slot
+       linked, as a parity kill does.
      - ``sweep`` (two chains of eight kills in one way), ``steady``
        (9 + L for each timed invalidation)
    * - B2
@@ -881,8 +882,9 @@ no later design may loosen.
        estimate of the engine beyond its heads (420 flops) left out the
        words held beside each macro.
      - serious
-     - Removing the write queue (B1) saves about 1,180 flops, and the dead
-       lists cost 352. The sizes are derived again from the build in the
-       floorplan.
+     - Removing the write queue (B1) saves about 1,170 flops, and the dead
+       lists and the spare write register cost about 450. The sizes are
+       derived again from the build in the floorplan: 29,337 scanned
+       ``clk`` flops, at most 1,956 a chain.
      - the placement flow's scan stitch and floorplan report
 
