@@ -111,9 +111,6 @@ module iru_inval (
   // parity is odd, so a free word has its parity bit set
   localparam [63:0] FREE_WORD = {1'b1, 63'd0};
 
-  // previous field and first bit of a slot on a dead list
-  localparam [11:0] DEAD_MARK = {11'h100, 1'b1};
-
   // product in GF(2^8) modulo x^8 + x^6 + x^3 + x^2 + 1
   function [7:0] gf_times;
     input [7:0] value;
@@ -445,8 +442,16 @@ module iru_inval (
   reg  [62:0]  held_bits;
   reg          kills_since;
   reg          close_pending;
-  reg  [11:0]  page_dead;
-  reg  [11:0]  host_dead;
+
+  // slots that walks cut out of their chains, in order, for the drain
+  reg  [10:0]  page_dead [0:15];
+  reg  [10:0]  host_dead [0:15];
+  reg  [3:0]   page_dead_write;
+  reg  [3:0]   page_dead_read;
+  reg  [4:0]   page_dead_count;
+  reg  [3:0]   host_dead_write;
+  reg  [3:0]   host_dead_read;
+  reg  [4:0]   host_dead_count;
 
   // the running walk's class, bucket and signature, since the next command
   // may be decoded before its last writes
@@ -467,9 +472,15 @@ module iru_inval (
   reg          walk_hw;
   reg  [11:0]  walk_hw_data;
 
-  wire [11:0]  dead_head    = run_host ? host_dead : page_dead;
   wire [11:0]  bucket_first = {3'd0, run_bucket, 1'b1};
-  wire [62:0]  killed_bits  = with_prev(with_next(dec_word[62:0], run_host, dead_head), run_host, DEAD_MARK);
+  wire         dead_room    = run_host ? (host_dead_count != 5'd16) : (page_dead_count != 5'd16);
+  wire         dead_empty   = run_host ? (host_dead_count == 5'd0) : (page_dead_count == 5'd0);
+
+  // A kill cuts its slot out of the chain only while its class's queue has
+  // room. Otherwise the slot stays linked and is passed over like a kept
+  // slot, to be unlinked by the job that reuses it.
+  wire         dec_take = dec_valid & ~dec_bad;
+  wire         dec_cut  = dec_take & dec_kill & dead_room;
 
   always @* begin
     walk_push      = 1'b0;
@@ -477,11 +488,9 @@ module iru_inval (
     walk_push_bits = held_bits;
     walk_hw        = 1'b0;
     walk_hw_data   = {dec_slot, 1'b1};
-    if (dec_valid & ~dec_bad) begin
-      if (dec_kill) begin
-        walk_push      = 1'b1;
-        walk_push_slot = dec_slot;
-        walk_push_bits = killed_bits;
+    if (dec_take) begin
+      if (dec_cut) begin
+        walk_push      = 1'b0;
       end else if (kills_since) begin
         walk_push      = held_valid;
         walk_push_bits = with_next(held_bits, run_host, {dec_slot, 1'b1});
@@ -501,11 +510,14 @@ module iru_inval (
     end
   end
 
-  // A fourth waiting write for one macro stops the walk's read for a cycle,
-  // in which every macro makes its oldest waiting write.
-  wire         walk_stall = walk_push & way_full[walk_push_slot[10:8]];
+  // A write whose macro's register is still full, because the walk reads
+  // that macro in this cycle, stops the read, and every register is written.
   wire [2:0]   kills_owed = kill_count + {2'd0, kill_push} + {2'd0, walk_arrive};
-  wire         walk_issue = walk_run & walk_reading & walk_addr[0] & ~walk_stall & (kills_owed <= 3'd3);
+  wire         walk_ready = walk_run & walk_reading & walk_addr[0] & (kills_owed <= 3'd3);
+  wire [2:0]   push_way   = walk_push_slot[10:8];
+  wire         push_held  = walk_push & way_full[push_way];
+  wire         walk_stall = push_held & (walk_addr[11:9] == push_way);
+  wire         walk_issue = walk_ready & ~walk_stall;
 
   // a job of the slot queued or being queued keeps the slot
   reg          slot_queued;
@@ -611,12 +623,8 @@ module iru_inval (
   wire [5:0]   pending    = pos_pending | new_owners;
 
   // own word checks
-  wire         own_dead_page = (own_page_prev == DEAD_MARK);
-  wire         own_dead_host = (own_host_prev == DEAD_MARK);
-  wire         own_bad       = ~^own
-                             | (op_job ? (own_linked & (own_dead_page | own_dead_host))
-                                       : (~own_linked | (drain_host ? (~own_dead_host | own_dead_page)
-                                                                    : (~own_dead_page | own_dead_host))));
+  // the walked class's fields of a drained slot are stale and go unchecked
+  wire         own_bad = ~^own | (~op_job & ~own_linked);
 
   // when the slot is first in a class, the head of its old bucket must name it
   wire         page_old_check = (page_unlink & own_page_first) | page_relink;
@@ -667,8 +675,6 @@ module iru_inval (
       merged[64*v+:64] = {~^bits, bits};
       way_bad[v] = merge_here[v]
                  & (~^old | ~old[0]
-                   | ((|replace[2:0]) & (old[12:1] == DEAD_MARK))
-                   | ((|replace[5:3]) & (old[43:32] == DEAD_MARK))
                    | (replace[0] & (old[24:13] != {op_slot, 1'b1}))
                    | (replace[1] & (old[12:1] != {op_slot, 1'b0}))
                    | (replace[2] & (old[12:1] != {3'd0, op_page_bucket, 1'b1}))
@@ -717,15 +723,45 @@ module iru_inval (
   wire [39:0]  upcoming        = job_entry[upcoming_index];
   wire         job_before_walk = (job_count > {4'd0, running_job}) & (~walk_wanted | (jobs_ahead > {4'd0, running_job}));
 
-  // the next operation, chosen when the engine is idle or one ends
-  wire         choose     = (engine == EN_IDLE) | op_done | walk_done;
-  wire         drain_next = (op_done & ~op_job & (drain_host ? host_dead[0] : page_dead[0]))
-                          | (walk_done & dead_head[0]);
+  // at most one class has slots to drain, since every other operation waits for both queues
+  wire         page_dead_any = (page_dead_count != 5'd0);
+  wire         host_dead_any = (host_dead_count != 5'd0);
+  wire         dead_any      = page_dead_any | host_dead_any;
+  wire         dead_host     = ~page_dead_any;
+  wire [10:0]  dead_slot     = dead_host ? host_dead[host_dead_read] : page_dead[page_dead_read];
+
   wire [4:0]   ahead_left = jobs_ahead - {4'd0, job_end & (jobs_ahead != 5'd0)};
   wire         walk_due   = walk_wanted & (ahead_left == 5'd0);
-  wire         walk_begin = choose & ~drain_next & walk_due & walk_fresh;
-  wire         job_begin  = choose & ~drain_next & ~walk_due & job_before_walk;
-  wire         idle_pick  = job_begin & (engine == EN_IDLE);
+
+  // The drain gives way to a walk of its own class that no job precedes,
+  // whether broadcast, being decoded or waiting at the command port. The
+  // port is seen through a register to keep the input off the engine.
+  reg          port_walk;
+  reg          port_host;
+
+  wire         pipe_walk  = op_chain & ((state == ST_DECODE) | (state == ST_AHEAD) | (state == ST_DROP)
+                                      | (state == ST_DROP_WAIT) | (state == ST_BCAST));
+  wire         drain_hold = (walk_due & (walk_host == dead_host))
+                          | (~walk_wanted & (job_count == 5'd0)
+                            & ((pipe_walk & ((opcode == OP_HOST) == dead_host))
+                              | ((state == ST_IDLE) | (state == ST_CHAIN) | (state == ST_KILLS))
+                                & port_walk & (port_host == dead_host)));
+
+  // the next operation, chosen when the engine is idle or one ends
+  wire         choose     = (engine == EN_IDLE) | op_done | walk_done;
+  wire         drain_next = choose & dead_any & ~drain_hold;
+  wire         walk_begin = choose & ~drain_next & walk_due & walk_fresh & (~dead_any | (walk_host == dead_host));
+  wire         job_begin  = choose & ~drain_next & ~walk_due & job_before_walk & ~dead_any;
+  wire         idle_pick  = (job_begin | drain_next) & (engine == EN_IDLE);
+
+  always @(posedge clk) begin
+    if (rst)
+      port_walk <= 1'b0;
+    else
+      port_walk <= cmd_valid & ~accept
+                 & ((cmd_data[3:0] == OP_PAGE) | (cmd_data[3:0] == OP_HOST) | (cmd_data[3:0] == OP_STAGE));
+    port_host <= (cmd_data[3:0] == OP_HOST);
+  end
 
   always @* begin
     job_end = op_done & op_job;
@@ -738,16 +774,16 @@ module iru_inval (
   always @* begin
     ahead_set      = 1'b0;
     ahead_set_slot = upcoming[39:29];
-    if (op_p1 & ~op_job & (drain_host ? own_host_next[0] : own_page_next[0])) begin
+    if (op_p1 & ~op_job & dead_any) begin
       ahead_set      = 1'b1;
-      ahead_set_slot = drain_host ? own_host_next[11:1] : own_page_next[11:1];
+      ahead_set_slot = dead_slot;
     end else if (op_p1) begin
       ahead_set      = op_job ? ((job_count > 5'd1) & (~walk_wanted | (jobs_ahead > 5'd1)))
                               : job_before_walk;
       ahead_set_slot = op_job ? job_entry[job_read + 4'd1][39:29] : upcoming[39:29];
     end else if (drain_next) begin
       ahead_set      = 1'b1;
-      ahead_set_slot = walk_done ? dead_head[11:1] : (drain_host ? host_dead[11:1] : page_dead[11:1]);
+      ahead_set_slot = dead_slot;
     end else if (job_begin) begin
       ahead_set      = 1'b1;
       ahead_set_slot = upcoming[39:29];
@@ -849,12 +885,6 @@ module iru_inval (
       reg  [7:0]  addr_q;
       reg  [63:0] wd_q;
       reg  [2:0]  tag_q;
-      reg         wait1_valid;
-      reg  [7:0]  wait1_addr;
-      reg  [63:0] wait1_wd;
-      reg         wait2_valid;
-      reg  [7:0]  wait2_addr;
-      reg  [63:0] wait2_wd;
       reg  [2:0]  raw_tag_q;
       reg  [7:0]  raw_addr_q;
       reg  [2:0]  got_tag_q;
@@ -862,7 +892,7 @@ module iru_inval (
       reg  [63:0] got_word_q;
 
       // the walk's next read takes the macro ahead of a waiting write
-      wire        walk_here = walk_issue & (walk_addr[11:9] == m);
+      wire        walk_here = walk_ready & (walk_addr[11:9] == m) & ~(push_held & (push_way == m));
       wire        macro_ce  = walk_here | ce_q;
       wire        macro_we  = we_q & ~walk_here;
       wire [7:0]  macro_addr = walk_here ? walk_addr[8:1] : addr_q;
@@ -885,8 +915,6 @@ module iru_inval (
           ce_q        <= 1'b0;
           we_q        <= 1'b0;
           tag_q       <= TAG_NONE;
-          wait1_valid <= 1'b0;
-          wait2_valid <= 1'b0;
         end else if (flush_load) begin
           ce_q   <= 1'b1;
           we_q   <= 1'b1;
@@ -895,44 +923,14 @@ module iru_inval (
           tag_q  <= TAG_NONE;
         end else if (walk_run) begin
           tag_q <= TAG_NONE;
-          if (pop) begin
-            if (wait1_valid) begin
-              addr_q <= wait1_addr;
-              wd_q   <= wait1_wd;
-            end else if (push) begin
-              addr_q <= walk_push_slot[7:0];
-              wd_q   <= push_wd;
-            end
-            ce_q <= wait1_valid | push;
-            we_q <= wait1_valid | push;
-            if (wait2_valid) begin
-              wait1_addr <= wait2_addr;
-              wait1_wd   <= wait2_wd;
-            end else if (wait1_valid & push) begin
-              wait1_addr <= walk_push_slot[7:0];
-              wait1_wd   <= push_wd;
-            end
-            wait1_valid <= wait2_valid | (wait1_valid & push);
-            if (wait2_valid & push) begin
-              wait2_addr <= walk_push_slot[7:0];
-              wait2_wd   <= push_wd;
-            end
-            wait2_valid <= wait2_valid & push;
-          end else if (push) begin
-            if (~ce_q) begin
-              ce_q   <= 1'b1;
-              we_q   <= 1'b1;
-              addr_q <= walk_push_slot[7:0];
-              wd_q   <= push_wd;
-            end else if (~wait1_valid) begin
-              wait1_valid <= 1'b1;
-              wait1_addr  <= walk_push_slot[7:0];
-              wait1_wd    <= push_wd;
-            end else begin
-              wait2_valid <= 1'b1;
-              wait2_addr  <= walk_push_slot[7:0];
-              wait2_wd    <= push_wd;
-            end
+          if (push) begin
+            ce_q   <= 1'b1;
+            we_q   <= 1'b1;
+            addr_q <= walk_push_slot[7:0];
+            wd_q   <= push_wd;
+          end else if (pop) begin
+            ce_q <= 1'b0;
+            we_q <= 1'b0;
           end
         end else begin
           ce_q   <= load_ce[m];
@@ -959,7 +957,7 @@ module iru_inval (
       end
 
       assign way_busy[m]            = ce_q;
-      assign way_full[m]            = wait2_valid;
+      assign way_full[m]            = ce_q;
       assign way_write[m]           = ce_q & we_q & ~walk_run;
       assign way_addr[8*m+:8]       = addr_q;
       assign way_wd[64*m+:64]       = wd_q;
@@ -972,14 +970,15 @@ module iru_inval (
   endgenerate
 
   // Own word ahead: an early read, replaced by any later write of the slot.
-  // A walk forgets it, and gives the first slot of its drain instead.
+  // A walk forgets it, and gives the word of its first cut slot when that
+  // slot is the first to drain.
   always @(posedge clk) begin : ahead
     integer v;
     if (rst | failure | walk_begin) begin
       ahead_state <= AHEAD_NONE;
-    end else if (dec_valid & ~dec_bad & dec_kill) begin
+    end else if (dec_cut & dead_empty) begin
       ahead_slot  <= dec_slot;
-      ahead_word  <= {~^killed_bits, killed_bits};
+      ahead_word  <= dec_word;
       ahead_state <= AHEAD_READY;
     end else if (ahead_set & ~ahead_known) begin
       ahead_slot  <= ahead_set_slot;
@@ -1069,9 +1068,8 @@ module iru_inval (
       op_phase <= op_phase + 3'd1;
     if (choose & ~flushing & drain_next) begin
       op_job  <= 1'b0;
-      op_slot <= ahead_set_slot;
-      if (walk_done)
-        drain_host <= run_host;
+      op_slot    <= ahead_set_slot;
+      drain_host <= dead_host;
     end else if (choose & ~flushing & job_begin) begin
       op_job            <= 1'b1;
       op_slot           <= upcoming[39:29];
@@ -1231,33 +1229,44 @@ module iru_inval (
     dec_last  <= ~raw_next[0];
   end
 
-  // splice: the last kept slot held with its word, killed slots onto the dead list
+  // splice: the last kept slot held with its word, cut slots queued for the drain
+  wire         dead_pop = op_start & ~op_job;
+
   always @(posedge clk) begin
     if (rst | failure) begin
-      page_dead     <= 12'd0;
-      host_dead     <= 12'd0;
-      close_pending <= 1'b0;
+      page_dead_write <= 4'd0;
+      page_dead_read  <= 4'd0;
+      page_dead_count <= 5'd0;
+      host_dead_write <= 4'd0;
+      host_dead_read  <= 4'd0;
+      host_dead_count <= 5'd0;
+      close_pending   <= 1'b0;
     end else begin
-      close_pending <= dec_valid & ~dec_bad & dec_last;
-      if (dec_valid & ~dec_bad & dec_kill) begin
-        if (run_host)
-          host_dead <= {dec_slot, 1'b1};
-        else
-          page_dead <= {dec_slot, 1'b1};
-      end
-      if (op_start & ~op_job) begin
-        if (drain_host)
-          host_dead <= own_host_next;
-        else
-          page_dead <= own_page_next;
-      end
+      close_pending <= dec_take & dec_last;
+      if (dec_cut & ~run_host)
+        page_dead_write <= page_dead_write + 4'd1;
+      if (dead_pop & ~drain_host)
+        page_dead_read <= page_dead_read + 4'd1;
+      page_dead_count <= page_dead_count + {4'd0, dec_cut & ~run_host} - {4'd0, dead_pop & ~drain_host};
+      if (dec_cut & run_host)
+        host_dead_write <= host_dead_write + 4'd1;
+      if (dead_pop & drain_host)
+        host_dead_read <= host_dead_read + 4'd1;
+      host_dead_count <= host_dead_count + {4'd0, dec_cut & run_host} - {4'd0, dead_pop & drain_host};
     end
+    if (dec_cut & ~run_host)
+      page_dead[page_dead_write] <= dec_slot;
+    if (dec_cut & run_host)
+      host_dead[host_dead_write] <= dec_slot;
+  end
+
+  always @(posedge clk) begin
     if (walk_begin) begin
       held_valid  <= 1'b0;
       held_dirty  <= 1'b0;
       kills_since <= 1'b0;
-    end else if (dec_valid & ~dec_bad) begin
-      if (dec_kill) begin
+    end else if (dec_take) begin
+      if (dec_cut) begin
         kills_since <= 1'b1;
       end else begin
         held_valid  <= 1'b1;
