@@ -147,7 +147,11 @@ module iru_tb;
   always @(posedge fab_clk)
     fab_cycle <= fab_cycle + 1;
 
+  // Functions that use no bench state are kept out of line, because Verilator
+  // otherwise copies each into every call and the C++ of the runs takes many
+  // minutes to compile.
   function automatic logic [31:0] mix(logic [31:0] x);
+    /*verilator no_inline_task*/
     x = x ^ (x >> 16);
     x = x * 32'h7feb352d;
     x = x ^ (x >> 15);
@@ -157,6 +161,7 @@ module iru_tb;
   endfunction
 
   function automatic int chance(int pct);
+    /*verilator no_inline_task*/
     return $urandom_range(99) < pct;
   endfunction
 
@@ -374,6 +379,7 @@ module iru_tb;
 
   // 0 second-stage descriptor, 1 guest entry, 2 host entry
   function automatic int addr_kind(logic [47:0] a);
+    /*verilator no_inline_task*/
     if (a[47])
       return 1;
     if (a[47:30] == 18'd1)
@@ -535,12 +541,14 @@ module iru_tb;
   endfunction
 
   function automatic logic [15:0] sid_of(logic [15:0] did, logic [15:0] index);
+    /*verilator no_inline_task*/
     logic [31:0] h;
     h = mix({did, index} ^ 32'h5bd1e995);
     return h[15:0];
   endfunction
 
   function automatic logic [127:0] guest_word(logic [15:0] did, logic [15:0] index, int gen, logic [1:0] svt);
+    /*verilator no_inline_task*/
     logic [127:0] w;
     logic [31:0]  h;
     h = mix({did, index});
@@ -554,6 +562,7 @@ module iru_tb;
   endfunction
 
   function automatic logic [127:0] host_word(int slot, logic [11:0] vcpu, int gen);
+    /*verilator no_inline_task*/
     logic [127:0] w;
     logic [31:0]  h;
     logic [31:0]  g;
@@ -575,6 +584,7 @@ module iru_tb;
   endfunction
 
   function automatic logic [35:0] new_host_page(int slot, int gen, logic [19:0] page);
+    /*verilator no_inline_task*/
     return {4'h8, 4'(slot), 8'(gen), page};
   endfunction
 
@@ -705,6 +715,7 @@ module iru_tb;
   endfunction
 
   function automatic logic [127:0] junk_fields();
+    /*verilator no_inline_task*/
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
@@ -773,6 +784,7 @@ module iru_tb;
   // MSIs
 
   function automatic logic [63:0] msi_address(logic [15:0] handle, logic shv);
+    /*verilator no_inline_task*/
     return {32'h0, 12'hFEE, handle[14:0], 1'b1, shv, handle[15], 2'b00};
   endfunction
 
@@ -800,10 +812,12 @@ module iru_tb;
   endfunction
 
   function automatic logic [7:0] set_of(logic [15:0] did, logic [15:0] index);
+    /*verilator no_inline_task*/
     return did[15:8] ^ did[7:0] ^ index[15:8] ^ index[7:0];
   endfunction
 
   function automatic logic [15:0] index_in_set(logic [15:0] did, logic [7:0] set, logic [7:0] high);
+    /*verilator no_inline_task*/
     return {high, set ^ did[15:8] ^ did[7:0] ^ high};
   endfunction
 
@@ -811,17 +825,20 @@ module iru_tb;
 
   // times x in GF(2^8) modulo x^8 + x^6 + x^3 + x^2 + 1
   function automatic logic [7:0] times_x8(logic [7:0] v);
+    /*verilator no_inline_task*/
     return {v[6:0], 1'b0} ^ (v[7] ? 8'h4d : 8'h00);
   endfunction
 
   // times x in GF(2^7) modulo x^7 + x + 1
   function automatic logic [6:0] times_x(logic [6:0] v);
+    /*verilator no_inline_task*/
     return {v[5:0], 1'b0} ^ (v[6] ? 7'h03 : 7'h00);
   endfunction
 
   // 8-bit groups weighted by x^(3i); a host index has zeros above bit 15,
   // which add nothing
   function automatic logic [7:0] rmap_hash(logic [35:0] key);
+    /*verilator no_inline_task*/
     logic [39:0] padded;
     logic [7:0]  h;
     logic [7:0]  term;
@@ -838,12 +855,14 @@ module iru_tb;
 
   // the whole hash for the page class, its bits 6:0 for the host class (2)
   function automatic logic [7:0] rmap_bucket(int kind, logic [35:0] key);
+    /*verilator no_inline_task*/
     logic [7:0] h;
     h = rmap_hash(key);
     return kind == 2 ? {1'b0, h[6:0]} : h;
   endfunction
 
   function automatic logic [6:0] rmap_signature(logic [35:0] key);
+    /*verilator no_inline_task*/
     logic [41:0] padded;
     logic [6:0]  s;
     logic [6:0]  term;
@@ -2347,6 +2366,7 @@ module iru_tb;
 
   // whether neither bucket of a key holds one of the keys {slot, index} given
   function automatic logic apart(int slot, logic [15:0] index, logic [31:0] codes[$]);
+    /*verilator no_inline_task*/
     foreach (codes[i]) begin
       if (rmap_bucket(1, page_key(slot, index)) == rmap_bucket(1, page_key(int'(codes[i][31:16]), codes[i][15:0])))
         return 1'b0;
@@ -3626,6 +3646,7 @@ module iru_tb;
   endfunction
 
   function automatic logic [7:0] set_of_code(logic [31:0] code);
+    /*verilator no_inline_task*/
     return set_of(dom_did[code[31:16]], code[15:0]);
   endfunction
 
@@ -4298,19 +4319,21 @@ module iru_tb;
         $finish;
       end
     join_none
+    // each run is a process of its own, so that Verilator makes it a C++
+    // function of its own rather than one function of all twelve
     case (test_name)
-      "lookup": test_lookup();
-      "inval": test_inval();
-      "order": test_order();
-      "stress": test_stress(12);
-      "parity": test_parity();
-      "reset_core": test_reset_core();
-      "reset_fab": test_reset_fab();
-      "reset_min": test_reset_min(24);
-      "reset_sweep": test_reset_sweep();
-      "workload": test_workload();
-      "sweep": test_sweep();
-      "steady": test_steady();
+      "lookup": fork test_lookup(); join
+      "inval": fork test_inval(); join
+      "order": fork test_order(); join
+      "stress": fork test_stress(12); join
+      "parity": fork test_parity(); join
+      "reset_core": fork test_reset_core(); join
+      "reset_fab": fork test_reset_fab(); join
+      "reset_min": fork test_reset_min(24); join
+      "reset_sweep": fork test_reset_sweep(); join
+      "workload": fork test_workload(); join
+      "sweep": fork test_sweep(); join
+      "steady": fork test_steady(); join
       default: model.error({"unknown test ", test_name});
     endcase
     finish_run();
