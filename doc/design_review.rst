@@ -15,8 +15,10 @@ come slower than one a cycle where a chain holds other keys' slots, which
 signoff/pending lists as kill_rate. The third reverse map and the fixes of
 D1 to D14 were built at ff23883, and the testbench written for them found
 four more faults in the design itself (B1 to B4, under First build of the
-third reverse map). Their fixes stand in the specification and the
-floorplan, and are not yet built. Bench runs are named by their ``+test``
+third reverse map). Their fixes, the dead lists in flops and the drain
+behind walks of the same class, were reviewed a sixth time (E1 to E4 and
+the minor findings after them). The fixes of B1, B2 and B4 are being built,
+and those of E1 to E4 stand in the specification. Bench runs are named by their ``+test``
 argument.
 
 First review
@@ -884,7 +886,107 @@ no later design may loosen.
      - serious
      - Removing the write queue (B1) saves about 1,170 flops, and the dead
        lists and the spare write register cost about 450. The sizes are
-       derived again from the build in the floorplan: 29,337 scanned
-       ``clk`` flops, at most 1,956 a chain.
+       derived again from the build in the floorplan: 29,414 scanned
+       ``clk`` flops, at most 1,961 a chain, with the two spare write
+       registers of E3.
      - the placement flow's scan stitch and floorplan report
+
+Sixth review
+------------
+
+The sixth review took the specification with the fixes of B1 to B4: each
+class's dead list in flops, a walk that writes only kept slots, one write
+register a macro with a spare, and a walk of the same class ahead of the
+drain. It worked an install with a linked victim, a walk that kills slots
+between kept slots, its drain and a second walk of the same class first,
+and found no fault in the chains themselves. Splices across a kill that
+finds its dead list full, two walks of one class before one drain, jobs
+queued between them, installs into slots on a dead list, a drain step
+whose neighbour waits on the same list, parity errors in a word that a
+drain or a splice reads, a flush while a drain is pending and a reset
+during a walk all kept every chain mutual and acyclic. The faults are in
+the order of operations and in the walk's stall rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A host invalidation is broadcast with no job queued. An install of a
+       key of its bucket and signature is written a cycle later, and both
+       dead lists are empty. No rule kept its job from running ahead of the
+       walk, which then starts from a head that the job has changed and
+       flushes, or reaches the new slot and kills an entry written after
+       its broadcast.
+     - serious
+     - A job queued after a broadcast starts only once that broadcast's
+       walk has made its last write and both dead lists are empty.
+     - bench case to write: a host invalidation with such an install at 0
+       to 4 cycles after the broadcast, no reverse-map report, the new key
+       still hits
+   * - E2
+     - A job's own word is read early during a walk. The walk then puts
+       two slots on its dead list, the first of which is the job's slot's
+       host neighbour, and the drain step of that slot rewrites the job's
+       word. Only a write by the operation just before the job replaced
+       the early copy, so the job runs on a stale word and flushes.
+     - serious
+     - Every later write of the slot, by any operation, replaces the early
+       copy, and the copy is discarded when the operation that runs next
+       changes. Its checks are made when its own operation starts.
+     - bench case to write from the sequence above; chain model property
+       that the early copy equals the word when its operation starts
+   * - E3
+     - The walk's stall was decided in the cycle in which a slot's word
+       leaves its macro, from that slot's decision, which put the signature
+       compare and the dead list's room into the loop from the read data to
+       the next read's chip enable. Decided from registers instead, with
+       one spare register, a walk of two pages in one bucket stalls about
+       once in 570 walks.
+     - serious
+     - The stall is decided from registers, whatever the slot's decision,
+       and the walk has two spare write registers with valid bits: 3
+       stalls in 100,000 such walks (``model/walk_writes.py``).
+     - the walk loop's slack in the layout's timing; ``steady`` (9 + L)
+   * - E4
+     - A page walk fills its dead list, a host invalidation is broadcast
+       and waits for the drain, and a page invalidation waits at the
+       command port. The drain waited for the page command, which waited
+       for the host walk, which waited for the drain. With no install the
+       engine hung.
+     - serious
+     - The drain waits only while the earliest of the pending walk, the
+       command in decode and the registered command at the port is of its
+       class, with no job queued.
+     - bench case to write: a page invalidation of 16 entries, a host
+       invalidation and a page invalidation back to back with no MSI
+       traffic, then a wait within its bound
+   * - E5
+     - Minor findings M1 to M10 of this review, listed below.
+     - minor
+     - as listed
+     - as listed
+
+The minor findings were these. The ordering sentences of the link engine
+said "ahead of the remaining steps" without "of the same class" (M1,
+reworded). The core reset did not name the write registers, the spare
+registers, the link queue and the kill queue (M2, now named). The bound of
+9 + L can be missed by a conforming design when a walk stalls (M3, made
+rarer by E3, and the bench could count the stalls from the round robin,
+not done). The ``steady`` run's back-to-back invalidations are not kept
+free of installs (M4, open). The dead list's 16 places equal the run's page
+size, so larger pages leave kills linked on a quiet engine (M5, open). The
+sizes rest on 450 estimated flops, and the register before the merge is
+still counted (M6, the valid bits added, the count left to synthesis). The
+table of word states lacks the states on a dead list and killed but linked
+(M7, open). The models have not yet been run on this design and leave out
+the command port (M8, models being changed). Invalidations of the classes
+in turn back to back kill at 4.5 cycles a kill against release 1.0's 3.96
+at most, and no bench case bounds them (M9, open). Two derived delays are
+loose by a few cycles (M10, open).
 

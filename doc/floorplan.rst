@@ -2,7 +2,7 @@ Carnelian-IRU floorplan, clocking and power
 ===========================================
 
 The block is one flat level ``iru`` on ASAP7, with 34 SRAM macros and about
-105,700 standard cells at 59 walk entries. The floorplan follows the hit
+105,800 standard cells at 59 walk entries. The floorplan follows the hit
 path. An MSI enters on the west edge, is looked up in the shadow cache along
 the north edge and leaves on the interrupt pins above it. Misses run from
 the tracker in the middle to the walker and the AXI pins on the east edge.
@@ -98,7 +98,7 @@ buckets, page/host         head flops cells    starting     rows after  rows, ne
 256/256, estimated         6,144      98,747   67.0%        61.9%       63.4%             1,969
 512/128, estimated         7,680      101,290  68.3%        64.3%       65.8%             2,071
 256/128, ff23883, measured 4,608      108,232  68.40%       64.6%                         2,006
-256/128, dead lists in     4,608      105,700  67.6%        63.0%                         1,956
+256/128, dead lists in     4,608      105,800  67.7%        63.2%                         1,961
 flops, derived
 ========================== ========== ======== ============ =========== ================= =========================
 
@@ -156,14 +156,15 @@ write queue, two places a macro (word, address and valid)  -1,168 -3,658 -674
 dead-list heads, 12 bits a class                           -24    -66    -14
 dead lists, 16 places of 11 bits and two 5-bit pointers    +372   +1,000 +200
 a class
-spare write register of the walk, a word and its slot      +75    +150   +35
-all                                                        -745   -2,574 -453
+two spare write registers of the walk, a word, its slot    +152   +300   +70
+and a valid bit each
+all                                                        -668   -2,424 -418
 ========================================================== ====== ====== ==========
 
-This gives 29,825 registers and 29,337 scanned ``clk`` flops, at most
-1,956 a chain, 663 under the 30,000 of the 15 chains. The cells come to
-about 105,700 and start at about 18,905 um2, a starting utilization of
-67.6%, still 315 um2 over the rows' limit, and 63.0% of the rows after
+This gives 29,902 registers and 29,414 scanned ``clk`` flops, at most
+1,961 a chain, 586 under the 30,000 of the 15 chains. The cells come to
+about 105,800 and start at about 18,940 um2, a starting utilization of
+67.7%, still 350 um2 over the rows' limit, and 63.2% of the rows after
 layout at release 1.0's growth. The word registered beside each macro
 before its merge (600 flops with its tag and address), which the merge on
 the raw word makes unnecessary, is still counted.
@@ -451,8 +452,8 @@ placement. Chains 0 to 14 hold the ``clk`` registers and chain 15 the
 stages are not scanned. No chain holds more than 2,000 flops. The first
 build of the third reverse map scans 30,082 ``clk`` flops, 2,006 a chain,
 which is over the limit, and 464 ``fab_clk`` flops in chain 15. With the
-dead lists in flops the ``clk`` flops come to 29,337, at most 1,956 a chain,
-which leaves 663 of the 30,000 places (section Chain heads).
+dead lists in flops the ``clk`` flops come to 29,414, at most 1,961 a chain,
+which leaves 586 of the 30,000 places (section Chain heads).
 
 The test enable of every clock gate is ``scan_en``, which lets every gated
 clock run in shift. ``scan_en`` is distributed by a buffer tree from its

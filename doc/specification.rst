@@ -62,7 +62,7 @@ that interval at most 640) was set for one about every 10 cycles. The value
 is therefore never lowered to save cells. It was taken at the RTL freeze as
 the one nearest the planned 85,000 cells (84,545), and the cells added since
 are paid in the count, which the third reverse map with its dead lists in
-flops brings to about 105,700 (Carnelian-IRU floorplan, clocking and power,
+flops brings to about 105,800 (Carnelian-IRU floorplan, clocking and power,
 section Chain heads), within the limit of 113,000. Only a count above that
 limit would lower it.
 
@@ -140,7 +140,10 @@ writes row 0 to 255 of all 8 shadow tag macros and all 8 reverse-map macros,
 and rows 0 to 31 of the 4 second-stage tag macros, with valid 0 in the
 tags, linked 0 in the reverse map and correct parity, all ways in parallel,
 one row a cycle, and every chain head and both dead lists are cleared. The
-FIFO is not read and
+core reset also empties the write registers beside the reverse-map macros,
+the walk's spare write registers, the link queue and the walk's kill queue,
+so that no write from before the reset reaches a swept word. The FIFO is not
+read and
 ``cmd_ready`` is low until the sweep ends. A core reset therefore leaves no
 entry that an invalidation could not reach, and no lookup reads an
 unwritten word.
@@ -568,18 +571,23 @@ behind a walk and its drain. A walk takes no place in the queue. At its
 broadcast it records how many jobs are queued, those of installs written in
 the broadcast cycle included. It starts when they have finished, the walk
 before it has made its last write and the dead list of the other class is
-empty. A job starts only when both dead lists are empty, so jobs queued after
-a broadcast wait for the walk and for the drain behind it. Commands run in
-order, so at most one walk is pending, and at most one class has slots on
-its dead list at a time.
+empty. A job queued after a broadcast starts only once that broadcast's walk
+has made its last write and both dead lists are empty, so jobs queued after
+a broadcast wait for the walk and for the drain behind it. A job queued
+before a broadcast also waits for both dead lists to be empty. Commands run
+in order, so at most one walk is pending, and since a walk waits for the
+other class's dead list, at most one class has slots on its dead list at a
+time.
 
 The drain runs after a walk that has put slots on its dead list, one step a
-slot, until the list is empty. It waits while the next operation due is a
-walk of the same class. That is the case when an invalidation of that class
-has been broadcast with no job queued ahead of it, or is being decoded or
-waits at the command port while no job is queued. A walk that falls due
-while the drain runs waits for the step under way and then goes ahead of
-the remaining steps. Back-to-back invalidations of one class therefore run
+slot, until the list is empty. It waits only while no job is queued and the
+earliest of these is an invalidation of the dead list's class: the walk
+pending, or else the command being decoded, or else the command registered
+after the command port. A walk of the other class that is pending, or a
+command of the other class ahead, therefore lets the drain run, so the drain
+never waits on a walk that waits for it. A walk of the same class that falls
+due while the drain runs waits for the step under way and then goes ahead
+of the remaining steps. Back-to-back invalidations of one class therefore run
 walk after walk, and one drain follows the last of them. Their kills that
 find the dead list full leave their slots linked (section Chain walk), as
 release 1.0 left every killed slot. The command stream does not wait for a
@@ -612,9 +620,13 @@ word of the same macro can be read in the cycle between. The registers at
 the macro inputs add two cycles to a job, from its own read to the reads of
 its neighbours. To keep them out of the engine's time, the own word of the
 job or drain step that runs next is read early, during the operation just
-before it, in a cycle in which its macro is free, and a write of that slot
-by that operation replaces the early copy. Every other word of the next job
-or step is read after that operation's last write.
+before it, in a cycle in which its macro is free. Every later write of that
+slot, by any operation, replaces the early copy, and the copy is discarded
+when the operation that runs next changes, as when a walk puts slots on a
+dead list or a walk falls due during a drain. Its parity and role checks are
+made when its own operation starts, so a bad early copy flushes in that
+operation. Every other word of the next job or step is read after the last
+write of the operation before it.
 
 Every word that a job reads is checked for parity and against its role, with
 the job's earlier updates to the same word merged first. The previous slot's
@@ -726,10 +738,14 @@ Every write of a walk is made from a word that passed its parity and role
 checks, and only kept slots are written. Each write waits in the write
 register beside its macro, the register that drives the macro's inputs,
 until a cycle in which the walk reads another macro. A write that finds the
-register of its macro full waits in the engine's one spare write register,
-a word and its slot, and moves into its macro's register in the first cycle
-in which that is free. When a write finds both full, the walk issues no
-read in that cycle, and every register is written in it. When the chain ends, every write still
+register of its macro full waits in one of the engine's two spare write
+registers, each a word, its slot and a valid bit, and moves into its
+macro's register in the first cycle in which that is free. The stall is
+decided from registers, so that nothing but the selects lies in the walk's
+loop: in the cycle in which a slot is decided, the walk issues no read when
+the last kept slot has a change pending, the register of its macro is full
+and both spare registers are full, whatever the decision. Every register is
+written in that cycle. When the chain ends, every write still
 waiting is made in the cycles that follow, all macros in parallel, and the
 walk ends with its last write. The command stream does not wait for these
 writes, since the invalidation is complete once its last kill is written.
@@ -748,31 +764,32 @@ and is written when the kept slot after the run has been decided. That slot
 is written in turn when its own successor among the kept slots has been
 decided. The shortest case is therefore a kept slot, one or more kills, a
 kept slot in the same macro, a kept slot right after it, and a next read
-again in that macro. With the ways at random this needs the spare register
+again in that macro. With the ways at random this needs a spare register
 once in 64 such places, and each kill between the second and third kept
-slots makes it 8 times rarer. A stall needs a third write while the spare
-register is still held. A stall delays every kill after it by a cycle.
+slots makes it 8 times rarer. A stall delays every kill after it by a cycle.
 
 In the ``steady`` run 96 of the 112 page buckets in use hold one page, so
 three quarters of the page walks kill every slot that they visit and write
 nothing. A walk of a bucket of two pages visits 32 slots with 16 kills
-among them. With the order of the two pages and the ways at random it needs
-the spare register about once in 17 walks and stalls about once in 1,900,
-where without the spare register it would stall once in 17. A host walk of
-one kill stalls once in about 90 walks without the spare register and was
-not seen to stall with it. These figures come from ``model/walk_writes.py``,
-which applies the rule above to 100,000 random walks of each kind, a page
-in a bucket of its own, two pages in one bucket, and a host entry of one
-kill among 17 slots. The spare register costs about 75 flops.
+among them. With the order of the two pages and the ways at random, and the
+stall decided from registers as above, such a walk stalls about once in 6
+walks with no spare register, once in 570 with one and 3 times in 100,000
+with two. Decided on the word as it leaves the macro, which would put the
+signature compare into the loop, the figures would be once in 17, once in
+1,900 and never. A host walk of one kill stalls once in about 90 walks with
+no spare register and was not seen to stall with one. These figures come
+from ``model/walk_writes.py``, which applies the rule above to 100,000
+random walks of each kind, a page in a bucket of its own, two pages in one
+bucket, and a host entry of one kill among 17 slots. The two spare
+registers cost about 150 flops.
 
 The timed invalidations' bound of 9 + L holds for a walk without a stall.
-Without the spare register, about 0.5 of the run's 32 timed page and
-second-stage walks would stall, so about every second run would fail the
-bound by a cycle. With it, a stall of any of the 48 is expected in about
-one run in 250. The fill's ways are not at random either. Every set takes
-one install a round, and the churned keys add installs to four sets only,
-so in most sets the round robin puts the install of each round into the
-same way, and a bucket of two pages holds its slots in runs of 4 of one
+Of the run's 32 timed page and second-stage walks about 8 are of buckets of
+two pages, so with two spare registers a stall in a run is expected about
+once in 4,000 runs. The fill's ways are not at random either. Every set
+takes one install a round, and the churned keys add installs to four sets
+only, so in most sets the round robin puts the install of each round into
+the same way, and a bucket of two pages holds its slots in runs of 4 of one
 way, each run in a different way. No count of the fill's actual ways has
 been made.
 

@@ -16,7 +16,7 @@ import argparse
 import random
 
 
-def stalls(ways, killed, spare):
+def stalls(ways, killed, spare, ahead):
     length = len(ways)
     registers = [0] * 8
     held = []
@@ -29,6 +29,12 @@ def stalls(ways, killed, spare):
     killed_since = False
     deciding = None
     while step < length or deciding is not None or arriving or held or any(registers):
+        # A stall decided from registers holds the read whenever the slot being
+        # decided could release a write that finds no room.
+        pending = last_kept is not None and (last_changed or killed_since)
+        held_back = (ahead and deciding is not None and pending
+                     and registers[ways[last_kept]] and len(held) >= spare)
+
         # the slot read in the cycle before is decided in this one
         if deciding is not None:
             slot = deciding
@@ -55,7 +61,7 @@ def stalls(ways, killed, spare):
                 held.append(way)
             else:
                 waiting.append(way)
-        blocked = bool(waiting)
+        blocked = bool(waiting) or held_back
         reading = step < length and not blocked
         if blocked and step < length:
             count += 1
@@ -98,21 +104,23 @@ def main():
     parser.add_argument("--walks", type=int, default=100000)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
-    print("walk       spare  stalls a step  walks with a stall")
+    print("walk       stall decided   spare  stalls a step  walks with a stall")
     for kind in ("one page", "two pages", "host entry"):
-        for spare in (0, 1):
-            generator = random.Random(args.seed)
-            total = 0
-            steps = 0
-            stalled = 0
-            for _ in range(args.walks):
-                killed = bucket(generator, kind)
-                ways = [generator.randrange(8) for _ in killed]
-                found = stalls(ways, killed, spare)
-                total += found
-                steps += len(killed)
-                stalled += found > 0
-            print(f"{kind:10s} {spare:5d}  {total / steps:13.5f}  {stalled / args.walks:18.5f}")
+        for ahead in (False, True):
+            for spare in (0, 1, 2):
+                generator = random.Random(args.seed)
+                total = 0
+                steps = 0
+                stalled = 0
+                for _ in range(args.walks):
+                    killed = bucket(generator, kind)
+                    ways = [generator.randrange(8) for _ in killed]
+                    found = stalls(ways, killed, spare, ahead)
+                    total += found
+                    steps += len(killed)
+                    stalled += found > 0
+                decided = "from registers" if ahead else "on the word"
+                print(f"{kind:10s} {decided:15s} {spare:5d}  {total / steps:13.5f}  {stalled / args.walks:18.5f}")
 
 
 if __name__ == "__main__":
