@@ -966,11 +966,6 @@ the order of operations and in the walk's stall rule.
      - bench case to write: a page invalidation of 16 entries, a host
        invalidation and a page invalidation back to back with no MSI
        traffic, then a wait within its bound
-   * - E5
-     - Minor findings M1 to M10 of this review, listed below.
-     - minor
-     - as listed
-     - as listed
 
 The minor findings were these. The ordering sentences of the link engine
 said "ahead of the remaining steps" without "of the same class" (M1,
