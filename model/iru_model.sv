@@ -105,6 +105,9 @@ package iru_model_pkg;
     int          parity_last_row;
     real         last_completion_ns;
     real         reset_grace_until;
+    real         reset_edge_ns = -1.0;
+    int unsigned floor_before_reset;
+    int unsigned ver_before_reset;
 
     // keys {did, index} of the interrupts in the order they were taken
     logic        record_irq_keys;
@@ -363,6 +366,9 @@ package iru_model_pkg;
     // configuration; outcomes may still leave in the first cycle of the reset
     function void core_reset(real grace_ns);
       config_t cfg;
+      reset_edge_ns = $realtime;
+      floor_before_reset = floor_ver;
+      ver_before_reset = cur_ver;
       cfg = '0;
       config_push(cfg);
       floor_ver = cur_ver;
@@ -384,6 +390,20 @@ package iru_model_pkg;
           pend[i].required = 1'b0;
     endfunction
 
+    // When the bench lowers rst_n in the time step of a clock edge, an outcome
+    // taken at that edge was sampled before the pin fell. It is judged by the
+    // floor and versions from before the reset, so it may carry data that only
+    // an invalidation still in progress covers.
+    function void versions_now(output int unsigned low, output int unsigned high);
+      if ($realtime == reset_edge_ns) begin
+        low = floor_before_reset;
+        high = ver_before_reset;
+      end else begin
+        low = floor_ver;
+        high = cur_ver;
+      end
+    endfunction
+
     // outputs
 
     function string irq_text(irq_t x);
@@ -397,14 +417,17 @@ package iru_model_pkg;
     endfunction
 
     function void irq_seen(irq_t x);
-      outcome_t o;
+      outcome_t    o;
+      int unsigned low;
+      int unsigned high;
+      versions_now(low, high);
       purge_orphans();
       // MSIs that must complete are matched ahead of those that may be lost
       for (int pass = 0; pass < 2; pass++)
       foreach (pend[i]) begin
         if (pend[i].malformed || pend[i].did != x.did || (pass == 0) != (pend[i].required && pend[i].orphan_until == 0.0))
           continue;
-        for (int unsigned v = floor_ver; v <= cur_ver; v++) begin
+        for (int unsigned v = low; v <= high; v++) begin
           o = outcome(pend[i].did, pend[i].index, pend[i].rid, v);
           if (o.is_irq && o.irq == x) begin
             if (record_irq_keys)
@@ -415,7 +438,7 @@ package iru_model_pkg;
           end
         end
       end
-      error({"unexpected interrupt ", irq_text(x), $sformatf(" (versions %0d..%0d)", floor_ver, cur_ver)});
+      error({"unexpected interrupt ", irq_text(x), $sformatf(" (versions %0d..%0d)", low, high)});
       foreach (pend[i])
         if (!pend[i].malformed && pend[i].did == x.did && i < 4)
           $display("    pending did=%h index=%h rid=%h expects %s", pend[i].did, pend[i].index, pend[i].rid,
@@ -428,6 +451,9 @@ package iru_model_pkg;
       logic [15:0] index;
       logic [15:0] rid;
       outcome_t    o;
+      int unsigned low;
+      int unsigned high;
+      versions_now(low, high);
       reason = e[59:56];
       did = e[55:40];
       index = e[39:24];
@@ -458,7 +484,7 @@ package iru_model_pkg;
           end
           continue;
         end
-        for (int unsigned v = floor_ver; v <= cur_ver; v++) begin
+        for (int unsigned v = low; v <= high; v++) begin
           o = outcome(did, index, rid, v);
           if (!o.is_irq && o.reason == reason) begin
             pend.delete(i);
@@ -468,7 +494,7 @@ package iru_model_pkg;
         end
       end
       error($sformatf("unexpected fault record reason %0d did=%h index=%h rid=%h (versions %0d..%0d)",
-                      reason, did, index, rid, floor_ver, cur_ver));
+                      reason, did, index, rid, low, high));
       foreach (pend[i])
         if (pend[i].did == did && pend[i].index == index)
           $display("    pending rid=%h malformed=%0d expects %s", pend[i].rid, pend[i].malformed,
