@@ -409,6 +409,8 @@ module iru_inval (
   wire [511:0] way_wd;
   wire [7:0]   way_busy;
   wire [7:0]   way_full;
+  wire [15:0]  spare_in;
+  wire [7:0]   push_in;
   wire [23:0]  got_tag;
   wire [63:0]  got_addr;
   wire [511:0] got_word;
@@ -510,14 +512,24 @@ module iru_inval (
     end
   end
 
-  // A write whose macro's register is still full, because the walk reads
-  // that macro in this cycle, stops the read, and every register is written.
+  // The walk writes only its held slot. A write that finds its macro's
+  // register full waits in a spare register. The stall is decided from
+  // registers alone, to keep it out of the walk's loop: no read while a
+  // decision is due, the held slot has a change pending, its macro's
+  // register is full and both spares are full, and every register is
+  // written in that cycle.
+  reg          spare0_valid;
+  reg  [10:0]  spare0_slot;
+  reg  [63:0]  spare0_word;
+  reg          spare1_valid;
+  reg  [10:0]  spare1_slot;
+  reg  [63:0]  spare1_word;
+
   wire [2:0]   kills_owed = kill_count + {2'd0, kill_push} + {2'd0, walk_arrive};
-  wire         walk_ready = walk_run & walk_reading & walk_addr[0] & (kills_owed <= 3'd3);
-  wire [2:0]   push_way   = walk_push_slot[10:8];
-  wire         push_held  = walk_push & way_full[push_way];
-  wire         walk_stall = push_held & (walk_addr[11:9] == push_way);
-  wire         walk_issue = walk_ready & ~walk_stall;
+  wire         held_change = held_valid & (held_dirty | kills_since);
+  wire         walk_stall = dec_valid & held_change & way_full[held_slot[10:8]] & spare0_valid & spare1_valid;
+  wire         walk_ready = walk_run & walk_reading & walk_addr[0] & (kills_owed <= 3'd3) & ~walk_stall;
+  wire         walk_issue = walk_ready;
 
   // a job of the slot queued or being queued keeps the slot
   reg          slot_queued;
@@ -535,6 +547,7 @@ module iru_inval (
   wire         raw_kill      = (raw_signature == run_signature) & ~slot_queued;
 
   wire         walk_done = walk_run & ~walk_reading & ~walk_arrive & ~dec_valid & ~close_pending
+                         & ~spare0_valid & ~spare1_valid
                          & ~(|way_busy) & ~page_hw_we & ~host_hw_we;
 
   // link jobs and drain steps
@@ -733,19 +746,20 @@ module iru_inval (
   wire [4:0]   ahead_left = jobs_ahead - {4'd0, job_end & (jobs_ahead != 5'd0)};
   wire         walk_due   = walk_wanted & (ahead_left == 5'd0);
 
-  // The drain gives way to a walk of its own class that no job precedes,
-  // whether broadcast, being decoded or waiting at the command port. The
-  // port is seen through a register to keep the input off the engine.
+  // With no job queued, the drain gives way when the earliest of these is
+  // an invalidation of its own class: the walk pending, else the command in
+  // decode, else the command waiting at the port. The port is seen through a
+  // register to keep the input off the engine.
   reg          port_walk;
   reg          port_host;
 
   wire         pipe_walk  = op_chain & ((state == ST_DECODE) | (state == ST_AHEAD) | (state == ST_DROP)
                                       | (state == ST_DROP_WAIT) | (state == ST_BCAST));
-  wire         drain_hold = (walk_due & (walk_host == dead_host))
-                          | (~walk_wanted & (job_count == 5'd0)
-                            & ((pipe_walk & ((opcode == OP_HOST) == dead_host))
-                              | ((state == ST_IDLE) | (state == ST_CHAIN) | (state == ST_KILLS))
-                                & port_walk & (port_host == dead_host)));
+  wire         pipe_free  = (state == ST_IDLE) | (state == ST_CHAIN) | (state == ST_KILLS) | (state == ST_CLEAR);
+  wire         drain_hold = (job_count == 5'd0)
+                          & (walk_wanted ? (walk_host == dead_host)
+                                         : ~pipe_free ? (pipe_walk & ((opcode == OP_HOST) == dead_host))
+                                                      : (port_walk & (port_host == dead_host)));
 
   // the next operation, chosen when the engine is idle or one ends
   wire         choose     = (engine == EN_IDLE) | op_done | walk_done;
@@ -892,12 +906,17 @@ module iru_inval (
       reg  [63:0] got_word_q;
 
       // the walk's next read takes the macro ahead of a waiting write
-      wire        walk_here = walk_ready & (walk_addr[11:9] == m) & ~(push_held & (push_way == m));
+      wire        walk_here = walk_ready & (walk_addr[11:9] == m);
       wire        macro_ce  = walk_here | ce_q;
       wire        macro_we  = we_q & ~walk_here;
       wire [7:0]  macro_addr = walk_here ? walk_addr[8:1] : addr_q;
-      wire        push      = walk_push & (walk_push_slot[10:8] == m);
       wire        pop       = ce_q & ~walk_here;
+      wire        room      = ~ce_q | pop;
+      wire        push      = walk_push & (walk_push_slot[10:8] == m) & room & ~spare_in[2*m] & ~spare_in[2*m+1];
+
+      assign spare_in[2*m]   = spare0_valid & (spare0_slot[10:8] == m) & room;
+      assign spare_in[2*m+1] = spare1_valid & (spare1_slot[10:8] == m) & room & ~spare_in[2*m];
+      assign push_in[m]      = push;
       wire [63:0] push_wd   = {~^walk_push_bits, walk_push_bits};
 
       iru_sram_rmap u_rmap (
@@ -923,7 +942,17 @@ module iru_inval (
           tag_q  <= TAG_NONE;
         end else if (walk_run) begin
           tag_q <= TAG_NONE;
-          if (push) begin
+          if (spare_in[2*m]) begin
+            ce_q   <= 1'b1;
+            we_q   <= 1'b1;
+            addr_q <= spare0_slot[7:0];
+            wd_q   <= spare0_word;
+          end else if (spare_in[2*m+1]) begin
+            ce_q   <= 1'b1;
+            we_q   <= 1'b1;
+            addr_q <= spare1_slot[7:0];
+            wd_q   <= spare1_word;
+          end else if (push) begin
             ce_q   <= 1'b1;
             we_q   <= 1'b1;
             addr_q <= walk_push_slot[7:0];
@@ -1227,6 +1256,35 @@ module iru_inval (
     dec_kill  <= raw_kill;
     dec_bad   <= ~raw_ok;
     dec_last  <= ~raw_next[0];
+  end
+
+  // spare write registers; a write that no macro register takes goes to the first free one
+  wire         spare0_out  = |(spare_in & 16'h5555);
+  wire         spare1_out  = |(spare_in & 16'haaaa);
+  wire         spare0_free = ~spare0_valid | spare0_out;
+  wire         spare1_free = ~spare1_valid | spare1_out;
+  wire         push_left   = walk_push & ~(|push_in);
+
+  always @(posedge clk) begin
+    if (rst | failure | ~walk_run) begin
+      spare0_valid <= 1'b0;
+      spare1_valid <= 1'b0;
+    end else begin
+      if (push_left & spare0_free) begin
+        spare0_valid <= 1'b1;
+        spare0_slot  <= walk_push_slot;
+        spare0_word  <= {~^walk_push_bits, walk_push_bits};
+      end else if (spare0_out) begin
+        spare0_valid <= 1'b0;
+      end
+      if (push_left & ~spare0_free & spare1_free) begin
+        spare1_valid <= 1'b1;
+        spare1_slot  <= walk_push_slot;
+        spare1_word  <= {~^walk_push_bits, walk_push_bits};
+      end else if (spare1_out) begin
+        spare1_valid <= 1'b0;
+      end
+    end
   end
 
   // splice: the last kept slot held with its word, cut slots queued for the drain
