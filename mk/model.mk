@@ -134,21 +134,23 @@ mutant.splice-end.model := pipeline
 mutant.splice-end.edit := -e '/^      words\[lastKept\.slot\]\.chain\[c\]\.next := none;$$/d'
 mutant.splice-end.check := no link to a slot that has left its chain or been rewritten since
 
-mutant.dead-list-dropped.model := pipeline
-mutant.dead-list-dropped.edit := -e 's/^    words\[s\]\.chain\[c\]\.next := deadHead\[c\];$$/    ClearLink(words[s].chain[c].next);/'
-mutant.dead-list-dropped.check := each killed slot is on the dead list of its class exactly once
+mutant.overflow-spliced.model := pipeline
+mutant.overflow-spliced.edit := -e 's/^  if kill & !DeadListFull(c) then$$/  if kill then/' \
+  -e 's/^    Push(c, s);$$/    if !DeadListFull(c) then Push(c, s); endif;/'
+mutant.overflow-spliced.check := no link to a slot that has left its chain or been rewritten since\|each linked slot is in exactly the chain of its bucket
 
 mutant.drain-keeps-other-chain.model := pipeline
 mutant.drain-keeps-other-chain.edit := -e '/^  Unlink(s, own\.key, own\.chain\[o\], o, previousUpdated);$$/d'
 mutant.drain-keeps-other-chain.check := no link to a slot that has left its chain or been rewritten since
 
 mutant.job-during-drain.model := pipeline
-mutant.job-during-drain.edit := -e 's/^  if jobCount > 0 & !walkHolds & !draining then$$/  if jobCount > 0 \& !walkHolds then/'
-mutant.job-during-drain.check := slot is free or in its chains\|the early read is of the operation that runs next
+mutant.job-during-drain.edit := -e 's/^  if jobCount > 0 & !walkHolds & !Draining() then$$/  if jobCount > 0 \& !walkHolds then/' \
+  -e '/^  assert !Draining() "every dead list is empty/d'
+mutant.job-during-drain.check := role check\|the early read is of the operation that runs next\|a slot on a dead list
 
 mutant.walk-during-drain.model := pipeline
-mutant.walk-during-drain.edit := -e 's/^  walkTurn := phase = E_QUEUED & walkAhead = 0 & !draining;$$/  walkTurn := phase = E_QUEUED \& walkAhead = 0;/'
-mutant.walk-during-drain.check := every dead list is empty when a walk starts
+mutant.walk-during-drain.edit := -e 's/^  walkTurn := phase = E_QUEUED & walkAhead = 0 & deadList\[Other(CommandClass())\]\.count = 0 & drainCycle = 0;$$/  walkTurn := phase = E_QUEUED \& walkAhead = 0;/'
+mutant.walk-during-drain.check := every dead list is empty when a job or a walk of the other class starts
 
 mutant.kill-installed.model := pipeline
 mutant.kill-installed.edit := -e 's/^  skip := JobQueued(s);$$/  skip := false;/'
@@ -177,6 +179,10 @@ mutant.chains-job-ahead-of-drain.edit := -e 's/^  jobCount > 0 & phase != E_CHAI
   -e '/^  assert !Draining() "every dead list is empty/d'
 mutant.chains-job-ahead-of-drain.check := role check: the old bucket.s head names the slot
 
+mutant.chains-job-during-walk.model := chains
+mutant.chains-job-during-walk.edit := -e 's/^  jobCount > 0 & phase != E_CHAIN & /  jobCount > 0 \& /'
+mutant.chains-job-during-walk.check := role check: the walk.s word names the slot it came from
+
 mutant.chains-overflow-spliced.model := chains
 mutant.chains-overflow-spliced.edit := -e 's/^  if kill & !DeadListFull(c) then$$/  if kill then/' \
   -e 's/^    Push(c, s);$$/    if !DeadListFull(c) then Push(c, s); endif;/'
@@ -204,10 +210,10 @@ MODEL_MUTANTS := hold page-keys-late host-key-late no-key-match restart-at-cache
   pipeline-host-key-late follower-dropped walk-before-jobs \
   link-head-before-unlink unlink-page-only host-previous-kept next-keeps-previous next-keeps-first \
   own-bucket-twice old-head-keeps-first head-kept \
-  splice-next splice-previous splice-head splice-end dead-list-dropped drain-keeps-other-chain \
+  splice-next splice-previous splice-head splice-end overflow-spliced drain-keeps-other-chain \
   job-during-drain walk-during-drain kill-installed kill-kept early-kept \
   chains-walk-before-jobs chains-kill-installed \
-  chains-walk-ahead-of-drain chains-job-ahead-of-drain chains-overflow-spliced \
+  chains-walk-ahead-of-drain chains-job-ahead-of-drain chains-job-during-walk chains-overflow-spliced \
   chains-drain-keeps-other-chain chains-drain-walked-class chains-last-kept-unwritten
 
 .PHONY: model-mutants

@@ -3,6 +3,8 @@
 const
   SLOTS: 2;
   JOBS: 2;
+  -- the design's dead lists hold 16 slots; 1 here lets the second kill of a walk find its list full
+  DEAD_SLOTS: 1;
   JOB_CYCLES: 5;
   DRAIN_CYCLES: 5;
   MSI_PER_KEY: 2;
@@ -14,18 +16,16 @@ type
   Slot: scalarset(SLOTS);
   Class: enum { PAGE, HOST };
 
-  -- stale is not in the design: it marks a link recorded before its target's word was rewritten
+  -- stale is not in the design: it marks a link recorded before its target left the chain or was rewritten
   Link: record
     valid: boolean;
     slot: Slot;
     stale: boolean;
   end;
 
-  -- previous is not valid while first, when the design's field holds the bucket or the dead-list mark;
-  -- a dead slot waits on the class's dead list, which its next field continues
+  -- previous is not valid while first, when the design's field holds the bucket
   Chain: record
     first: boolean;
-    dead: boolean;
     previous: Link;
     next: Link;
   end;
@@ -100,6 +100,11 @@ type
 
   Software: enum { SW_IDLE, SW_WRITTEN, SW_WAITING };
 
+  DeadList: record
+    slots: array [0..DEAD_SLOTS-1] of Slot;
+    count: 0..DEAD_SLOTS;
+  end;
+
   -- previous fields that a job has updated
   Updated: array [Slot] of array [Class] of boolean;
 
@@ -114,15 +119,13 @@ var
   pageHead: array [Key] of Link;
   sharedPageHead: Link;
   hostHead: Link;
-  deadHead: array [Class] of Link;
+  deadList: array [Class] of DeadList;
 
   jobs: array [0..JOBS-1] of Job;
   jobCount: 0..JOBS;
   jobCycle: 0..JOB_CYCLES-1;
   early: Early;
 
-  draining: boolean;
-  drainClass: Class;
   drainCycle: 0..DRAIN_CYCLES-1;
 
   walks: array [Walk] of WalkEntry;
@@ -305,7 +308,6 @@ var
 begin
   if !words[s].linked then return false; endif;
   own := words[s].chain[CommandClass()];
-  if own.dead then return false; endif;
   if !chainFrom.valid then
     return own.first & InBucket(CommandClass(), s, command.key);
   endif;
@@ -348,10 +350,57 @@ begin
   return false;
 end;
 
--- a neighbour must be linked, in its chain in the class, and not the operation's slot
-function Neighbour(t: Slot; s: Slot; c: Class): boolean;
+function OnDeadList(c: Class; s: Slot): boolean;
 begin
-  return words[t].linked & !words[t].chain[c].dead & t != s;
+  for i: 0..DEAD_SLOTS-1 do
+    if i < deadList[c].count then
+      if deadList[c].slots[i] = s then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function Draining(): boolean;
+begin
+  return deadList[PAGE].count > 0 | deadList[HOST].count > 0;
+end;
+
+function DrainClass(): Class;
+begin
+  if deadList[PAGE].count > 0 then return PAGE; endif;
+  return HOST;
+end;
+
+function DeadListFull(c: Class): boolean;
+begin
+  return deadList[c].count = DEAD_SLOTS;
+end;
+
+procedure Push(c: Class; s: Slot);
+begin
+  deadList[c].slots[deadList[c].count] := s;
+  deadList[c].count := deadList[c].count + 1;
+end;
+
+procedure Pop(c: Class);
+begin
+  for i: 0..DEAD_SLOTS-1 do
+    if i + 1 < deadList[c].count then deadList[c].slots[i] := deadList[c].slots[i + 1]; endif;
+  endfor;
+  deadList[c].count := deadList[c].count - 1;
+  undefine deadList[c].slots[deadList[c].count];
+end;
+
+-- a slot on the dead list of a class keeps its stale fields of that class, which no operation may follow
+procedure NotDead(t: Slot; c: Class);
+begin
+  assert !OnDeadList(c, t) "a slot on a dead list is no neighbour in its class";
+end;
+
+-- a neighbour must be linked and not the operation's slot
+function Neighbour(t: Slot; s: Slot): boolean;
+begin
+  return words[t].linked & t != s;
 end;
 
 -- the neighbours take the slot's own previous and next fields, as read in its own word
@@ -365,12 +414,14 @@ begin
     SetHead(c, k, own.next);
   else
     p := own.previous.slot;
-    assert Neighbour(p, s, c) & Names(words[p].chain[c].next, s) "role check: the previous slot names the slot";
+    NotDead(p, c);
+    assert Neighbour(p, s) & Names(words[p].chain[c].next, s) "role check: the previous slot names the slot";
     words[p].chain[c].next := own.next;
   endif;
   if own.next.valid then
     n := own.next.slot;
-    assert Neighbour(n, s, c) & !words[n].chain[c].first & Names(words[n].chain[c].previous, s)
+    NotDead(n, c);
+    assert Neighbour(n, s) & !words[n].chain[c].first & Names(words[n].chain[c].previous, s)
       "role check: the next slot names the slot";
     words[n].chain[c].previous := own.previous;
     words[n].chain[c].first := own.first;
@@ -398,7 +449,6 @@ begin
   else
     AgeLink(hostHead, s);
   endif;
-  AgeLink(deadHead[c], s);
 end;
 
 -- every link to the slot that is left when its word is rewritten predates the rewrite
@@ -412,7 +462,8 @@ end;
 procedure PointBack(first: Link; c: Class; s: Slot; returning: boolean; var previousUpdated: Updated);
 begin
   if first.valid then
-    assert Neighbour(first.slot, s, c) & words[first.slot].chain[c].first "role check: the old head is first";
+    NotDead(first.slot, c);
+    assert Neighbour(first.slot, s) & words[first.slot].chain[c].first "role check: the old head is first";
     assert !previousUpdated[first.slot][c] | returning "role check: no field takes two updates";
     words[first.slot].chain[c].first := false;
     FreshLink(words[first.slot].chain[c].previous, s);
@@ -468,6 +519,7 @@ var
   previousUpdated: Updated;
   link: Link;
 begin
+  assert !Draining() "every dead list is empty when a job or a walk of the other class starts";
   s := jobs[0].slot;
   k := jobs[0].key;
   own := OwnWord(s);
@@ -481,7 +533,6 @@ begin
 
   -- unlink from both chains
   if own.linked then
-    assert !own.chain[PAGE].dead & !own.chain[HOST].dead "a job's slot is free or in its chains";
     pageReturning := own.chain[PAGE].first & SamePage(own.key, k);
     hostReturning := own.chain[HOST].first;
     Unlink(s, own.key, own.chain[PAGE], PAGE, previousUpdated);
@@ -497,7 +548,6 @@ begin
   words[s].key := k;
   for c: Class do
     words[s].chain[c].first := true;
-    words[s].chain[c].dead := false;
     ClearLink(words[s].chain[c].previous);
   endfor;
   words[s].chain[PAGE].next := pageFirst;
@@ -513,12 +563,7 @@ begin
   ReplaceEarly();
 end;
 
-function InDeadList(c: Class; s: Slot): boolean;
-begin
-  return words[s].linked & words[s].chain[c].dead;
-end;
-
--- one drain step: the dead-list head leaves its other chain and is written free
+-- one drain step: the slot at the front of the dead list leaves its other chain and is written free
 procedure DrainStep();
 var
   s: Slot;
@@ -527,14 +572,15 @@ var
   o: Class;
   previousUpdated: Updated;
 begin
-  c := drainClass;
+  c := DrainClass();
   o := Other(c);
-  s := deadHead[c].slot;
+  s := deadList[c].slots[0];
   own := OwnWord(s);
   ClearEarly();
-  assert own.linked & own.chain[c].dead "drain: the slot waits on the dead list of the class";
-  if own.chain[c].next.valid then
-    ReadEarly(own.chain[c].next.slot);
+  assert own.linked "drain: the slot is linked";
+  Pop(c);
+  if deadList[c].count > 0 then
+    ReadEarly(deadList[c].slots[0]);
   elsif JobNext(0) then
     ReadEarly(jobs[0].slot);
   endif;
@@ -542,11 +588,7 @@ begin
     for d: Class do previousUpdated[t][d] := false; endfor;
   endfor;
 
-  cover "a drain step updates a neighbour that waits on the dead list"
-    (own.chain[o].previous.valid & InDeadList(c, own.chain[o].previous.slot)) |
-    (own.chain[o].next.valid & InDeadList(c, own.chain[o].next.slot));
   Unlink(s, own.key, own.chain[o], o, previousUpdated);
-  deadHead[c] := own.chain[c].next;
   AgeLinksTo(s);
   words[s].linked := false;
   undefine words[s].key;
@@ -671,20 +713,19 @@ begin
   return !l.stale;
 end;
 
--- a dead slot's next names another dead slot; a slot in its chain is linked both ways
+-- in its chain, a slot's neighbours are in the chain and name it back
+function InClassChain(c: Class; t: Slot): boolean;
+begin
+  return words[t].linked & !OnDeadList(c, t);
+end;
+
 function Mutual(c: Class; s: Slot): boolean;
 var
   own: Chain;
 begin
   own := words[s].chain[c];
-  if own.dead then
-    if !own.first | own.previous.valid then return false; endif;
-    if !own.next.valid then return true; endif;
-    return words[own.next.slot].linked & words[own.next.slot].chain[c].dead;
-  endif;
   if own.next.valid then
-    if !words[own.next.slot].linked then return false; endif;
-    if words[own.next.slot].chain[c].dead then return false; endif;
+    if !InClassChain(c, own.next.slot) then return false; endif;
     if words[own.next.slot].chain[c].first then return false; endif;
     if !Names(words[own.next.slot].chain[c].previous, s) then return false; endif;
   endif;
@@ -693,29 +734,44 @@ begin
     return Names(Head(c, words[s].key), s);
   endif;
   if !own.previous.valid then return false; endif;
-  if !words[own.previous.slot].linked then return false; endif;
-  if words[own.previous.slot].chain[c].dead then return false; endif;
+  if !InClassChain(c, own.previous.slot) then return false; endif;
   return Names(words[own.previous.slot].chain[c].next, s);
 end;
 
-function HeadMutual(c: Class; head: Link; dead: boolean): boolean;
+function HeadMutual(c: Class; head: Link): boolean;
 begin
   if !head.valid then return true; endif;
-  if !words[head.slot].linked then return false; endif;
-  return words[head.slot].chain[c].first & words[head.slot].chain[c].dead = dead;
+  if !InClassChain(c, head.slot) then return false; endif;
+  return words[head.slot].chain[c].first;
 end;
 
 function InChain(c: Class; s: Slot; k: Key): boolean;
 begin
-  return words[s].linked & !words[s].chain[c].dead & InBucket(c, s, k);
+  return InClassChain(c, s) & InBucket(c, s, k);
 end;
 
--- the chains change only in jobs, walks and drain steps, and are checked after each
+function Listed(s: Slot): 0..2*DEAD_SLOTS;
+var
+  count: 0..2*DEAD_SLOTS;
+begin
+  count := 0;
+  for c: Class do
+    for i: 0..DEAD_SLOTS-1 do
+      if i < deadList[c].count then
+        if deadList[c].slots[i] = s then count := count + 1; endif;
+      endif;
+    endfor;
+  endfor;
+  return count;
+end;
+
+-- the chains change only in jobs, walks and drain steps, and are checked after each;
+-- the fields of a slot in the class of its dead list are stale and not checked
 procedure CheckChains();
 begin
   for s: Slot do
     for c: Class do
-      if words[s].linked then
+      if InClassChain(c, s) then
         assert Ends(c, s) "no chain has a cycle";
       endif;
     endfor;
@@ -723,78 +779,85 @@ begin
 
   for s: Slot do
     for c: Class do
-      if words[s].linked then
+      if InClassChain(c, s) then
         assert Fresh(words[s].chain[c].previous) & Fresh(words[s].chain[c].next)
-          "no link to a slot whose word was rewritten since";
+          "no link to a slot that has left its chain or been rewritten since";
       endif;
     endfor;
   endfor;
   for k: Key do
-    assert Fresh(Head(PAGE, k)) "no link to a slot whose word was rewritten since";
-  endfor;
-  assert Fresh(hostHead) "no link to a slot whose word was rewritten since";
-  for c: Class do
-    assert Fresh(deadHead[c]) "no link to a slot whose word was rewritten since";
+    assert Fresh(Head(PAGE, k)) & Fresh(Head(HOST, k))
+      "no link to a slot that has left its chain or been rewritten since";
   endfor;
 
   for s: Slot do
+    assert Listed(s) = 0 | (Listed(s) = 1 & words[s].linked) "a slot on a dead list is linked and listed once";
     for k: Key do
-      assert Visits(PAGE, Head(PAGE, k), s) = (InChain(PAGE, s, k) ? 1 : 0)
-        "each linked slot is in exactly the chain of its bucket";
-    endfor;
-    assert Visits(HOST, hostHead, s) = (words[s].linked & !words[s].chain[HOST].dead ? 1 : 0)
-      "each linked slot is in exactly the chain of its bucket";
-    for c: Class do
-      assert Visits(c, deadHead[c], s) = (InDeadList(c, s) ? 1 : 0)
-        "each killed slot is on the dead list of its class exactly once";
+      for c: Class do
+        assert Visits(c, Head(c, k), s) = (InChain(c, s, k) ? 1 : 0)
+          "each linked slot is in exactly the chain of its bucket";
+      endfor;
     endfor;
   endfor;
 
   for s: Slot do
     for c: Class do
-      if words[s].linked then
+      if InClassChain(c, s) then
         assert Mutual(c, s) "links are mutual";
       endif;
     endfor;
   endfor;
   for k: Key do
-    assert HeadMutual(PAGE, Head(PAGE, k), false) "links are mutual";
-  endfor;
-  assert HeadMutual(HOST, hostHead, false) "links are mutual";
-  for c: Class do
-    assert HeadMutual(c, deadHead[c], true) "links are mutual";
+    for c: Class do
+      assert HeadMutual(c, Head(c, k)) "links are mutual";
+    endfor;
   endfor;
 end;
 
--- walk of one word: splice a killed slot onto the dead list, or close the splice before a kept one
+-- a walk writes only kept slots and heads, and never a word that an early read holds
+procedure WalkWrites(s: Slot);
+begin
+  if early.valid then
+    assert early.slot != s "the early read is of the operation that runs next";
+  endif;
+end;
+
+-- walk of one word: a killed slot leaves the chain for the dead list, or stays when the list is full;
+-- a kept slot closes the splice before it
 procedure Decide(s: Slot);
 var
   c: Class;
   skip: boolean;
+  kill: boolean;
   link: Link;
 begin
   c := CommandClass();
   skip := JobQueued(s);
+  kill := SignatureMatches(s) & !skip;
   cover "a walk keeps a slot installed after its broadcast" skip & SignatureMatches(s);
-  if SignatureMatches(s) & !skip then
+  if kill then
     cover "a walk kills the first slot of its bucket" !chainFrom.valid;
     cover "a walk kills two adjacent slots one after the other" spliced;
     cover "a host walk kills an entry of the other host entry" command.kind = C_HOST & words[s].key != command.key;
     killQueue.valid := true;
     killQueue.slot := s;
     killQueue.walk := true;
+  endif;
+
+  if kill & !DeadListFull(c) then
     AgeClassLinksTo(s, c);
-    words[s].chain[c].first := true;
-    words[s].chain[c].dead := true;
-    ClearLink(words[s].chain[c].previous);
-    words[s].chain[c].next := deadHead[c];
-    FreshLink(deadHead[c], s);
+    Push(c, s);
     spliced := true;
   else
+    if kill then
+      cover "a kill finds its dead list full and leaves its slot linked" true;
+    endif;
     if spliced then
       cover "a walk splices next to a slot whose job is queued"
         skip | (lastKept.valid & JobQueued(lastKept.slot));
+      WalkWrites(s);
       if lastKept.valid then
+        WalkWrites(lastKept.slot);
         FreshLink(words[lastKept.slot].chain[c].next, s);
         words[s].chain[c].first := false;
         FreshLink(words[s].chain[c].previous, lastKept.slot);
@@ -822,6 +885,7 @@ begin
     cover "a walk splices next to a slot whose job is queued" lastKept.valid & JobQueued(lastKept.slot);
     ClearLink(none);
     if lastKept.valid then
+      WalkWrites(lastKept.slot);
       words[lastKept.slot].chain[c].next := none;
     else
       SetHead(c, command.key, none);
@@ -830,18 +894,42 @@ begin
     CheckChains();
   endif;
   ClearRegister(lastKept);
-  if deadHead[c].valid then
-    draining := true;
-    drainClass := c;
-    drainCycle := 0;
-  endif;
 end;
 
--- the two host entries have equal signatures in one start state and different ones in the other
+
+function KindClass(k: Kind): Class;
+begin
+  if k = C_PAGE then return PAGE; endif;
+  return HOST;
+end;
+
+-- the next operation due is a walk of the class with no job queued ahead of it: broadcast,
+-- being decoded or waiting at the command port
+function DrainHeld(): boolean;
+var
+  c: Class;
+begin
+  c := DrainClass();
+  switch phase
+  case E_QUEUED:
+    return walkAhead = 0 & CommandClass() = c;
+  case E_BROADCAST:
+    return jobCount = 0 & CommandClass() = c;
+  case E_IDLE:
+    return jobCount = 0 & commandCount > 0 & commands[0].kind != C_WAIT & KindClass(commands[0].kind) = c;
+  case E_KILL, E_WAIT:
+    return jobCount = 0 & commandCount > 1 & commands[1].kind != C_WAIT & KindClass(commands[1].kind) = c;
+  else
+    return false;
+  endswitch;
+end;
+
+-- the two host entries have equal signatures in one start state and different ones in the other;
+-- a shared page is taken with equal signatures only, to keep the run within five minutes
 ruleset same: boolean; shared: boolean do
 startstate
 begin
-  sameSignature := same;
+  sameSignature := same | shared;
   pageShared := shared;
   parityKilled := false;
   for s: Slot do
@@ -861,13 +949,14 @@ begin
   endfor;
   ClearLink(sharedPageHead);
   ClearLink(hostHead);
-  for c: Class do ClearLink(deadHead[c]); endfor;
+  for c: Class do
+    undefine deadList[c].slots;
+    deadList[c].count := 0;
+  endfor;
   undefine jobs;
   jobCount := 0;
   jobCycle := 0;
   ClearEarly();
-  draining := false;
-  undefine drainClass;
   drainCycle := 0;
   for w: Walk do FreeWalk(w); endfor;
   ClearItem(stage2);
@@ -906,7 +995,7 @@ rule "cycle"
   (output.valid | !ready) &
   ((action != 1 & action != 2) | software = SW_IDLE) &
   (action != 3 | software = SW_WRITTEN) &
-  (action != 4 | (tags[victim].valid & !parityKilled & software = SW_IDLE & phase = E_IDLE & jobCount = 0 & !draining)) &
+  (action != 4 | (tags[victim].valid & !parityKilled & software = SW_IDLE & phase = E_IDLE & jobCount = 0 & !Draining())) &
   (!fetchValid | walks[fetch].state = W_SLOT | walks[fetch].state = W_GUEST |
                  walks[fetch].state = W_HOST) &
   (walks[installer].state = W_COMPOSED |
@@ -932,7 +1021,7 @@ var
   leaderReady: boolean;
 begin
   leaderReady := leader.valid;
-  walkTurn := phase = E_QUEUED & walkAhead = 0 & !draining;
+  walkTurn := phase = E_QUEUED & walkAhead = 0 & deadList[Other(CommandClass())].count = 0 & drainCycle = 0;
   walkHolds := walkTurn | phase = E_CHAIN;
 
   -- software writes a table before it sends the invalidation
@@ -974,8 +1063,8 @@ begin
   endif;
   zeroBusy := killZero.valid;
 
-  -- link engine: the job at the front runs unless the walk has its turn or a drain runs
-  if jobCount > 0 & !walkHolds & !draining then
+  -- link engine: the job at the front runs unless the walk has its turn or a dead list is not empty
+  if jobCount > 0 & !walkHolds & !Draining() then
     if jobCycle = JOB_CYCLES - 1 then
       RunJob();
       CheckChains();
@@ -986,15 +1075,12 @@ begin
     endif;
   endif;
 
-  if draining then
+  -- a walk of the drain's class that falls due waits for the step under way and goes ahead of the rest
+  if Draining() & phase != E_CHAIN & !(drainCycle = 0 & DrainHeld()) then
     if drainCycle = DRAIN_CYCLES - 1 then
       DrainStep();
       CheckChains();
       drainCycle := 0;
-      if !deadHead[drainClass].valid then
-        draining := false;
-        undefine drainClass;
-      endif;
     else
       drainCycle := drainCycle + 1;
     endif;
@@ -1020,8 +1106,7 @@ begin
       wk := walks[writer].key;
       writtenKey := wk;
       v := walks[writer].victim;
-      cover "an install reuses a slot that waits on a dead list"
-        words[v].linked & (words[v].chain[PAGE].dead | words[v].chain[HOST].dead);
+      cover "an install reuses a slot that waits on a dead list" OnDeadList(PAGE, v) | OnDeadList(HOST, v);
       if killZero.valid & killZero.slot = v then
         cover "an install drops a walk's kill of its slot" killZero.walk;
         ClearKill(killZero);
@@ -1079,8 +1164,11 @@ begin
 
   case E_QUEUED:
     if walkTurn then
-      assert !deadHead[PAGE].valid & !deadHead[HOST].valid "every dead list is empty when a walk starts";
-      assert !early.valid "the early read is of the operation that runs next";
+      assert deadList[Other(CommandClass())].count = 0
+        "every dead list is empty when a job or a walk of the other class starts";
+      if early.valid then
+        assert OnDeadList(CommandClass(), early.slot) "the early read is of the operation that runs next";
+      endif;
       head := Head(CommandClass(), command.key);
       if head.valid then
         LoadRegister(chainAddress, head.slot);
@@ -1282,10 +1370,7 @@ cover "a job waits for a walk"
   phase = E_CHAIN & jobCount > 0;
 
 cover "a job waits for a drain"
-  draining & jobCount > 0;
-
-cover "a walk waits for a drain"
-  draining & phase = E_QUEUED;
+  Draining() & jobCount > 0;
 
 cover "an install waits for room in the link queue"
   jobCount = JOBS & !leader.valid &
