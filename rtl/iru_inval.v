@@ -807,7 +807,9 @@ module iru_inval (
   wire         ahead_known = (ahead_slot == ahead_set_slot) & (ahead_state != AHEAD_NONE);
   wire [1:0]   ahead_now   = (ahead_set & ~ahead_known) ? AHEAD_WANT : ahead_state;
   wire [10:0]  ahead_target = (ahead_set & ~ahead_known) ? ahead_set_slot : ahead_slot;
-  wire         early_ok    = (ahead_now == AHEAD_WANT) & ((engine == EN_OP) & ~op_done | idle_pick);
+  // the early read may leave in an operation's last cycle when a job or drain step follows
+  wire         early_ok    = (ahead_now == AHEAD_WANT)
+                           & ((engine == EN_OP) & (~op_done | job_begin | drain_next) | idle_pick);
 
   // per macro next access in jobs and drains: a merged write due, a
   // neighbour read, the own write, then the early read
