@@ -165,6 +165,15 @@ netlist at the floorplan.
      - 56
      - 0
      - 40,456
+   * - dev-r3b
+     - 52b7d3f, dead lists in flops
+     - routed ECO and GDS from a clean clone; no sign-off
+     - +5.2 (flow)
+     - 0
+     - +10.1 (flow)
+     - 619
+     - 0
+     - 39,858
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -217,3 +226,11 @@ the scan stitch's limit raised in a scratch copy, since its 30,082 scanned
 ``clk`` flops overflow the 15 chains (trial-third.rst).
 The RTL of that design, its bench results and its synthesis are recorded
 in rmap-third.rst.
+
+dev-r3b is the first build of the dead lists in flops through the real
+flow: 104,707 cells and 29,945 registers after synthesis, scan chains of
+1,961 and 1,962 flops, 67.62% starting utilization and 69.0% after the ECO
+stage. Its worst functional setup paths lie in the reverse-map engine, from
+the job's own word to the parity bit of a macro's write register (+5.2 ps)
+and from the operation's slot to the failure report (+9.6 ps), and the
+walk's loop meets by 43.3 ps. The whole flow took 9 minutes at 8 threads.
