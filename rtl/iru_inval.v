@@ -531,6 +531,10 @@ module iru_inval (
   wire         walk_ready = walk_run & walk_reading & walk_addr[0] & (kills_owed <= 3'd3) & ~walk_stall;
   wire         walk_issue = walk_ready;
 
+  // A register takes a new write only when it is empty or no read can come
+  // in this cycle, so that the walk's raw address stays out of its selects.
+  wire         reads_off  = walk_stall | ~walk_reading | (kills_owed > 3'd3);
+
   // a job of the slot queued or being queued keeps the slot
   reg          slot_queued;
 
@@ -913,7 +917,7 @@ module iru_inval (
       wire        macro_we  = we_q & ~walk_here;
       wire [7:0]  macro_addr = walk_here ? walk_addr[8:1] : addr_q;
       wire        pop       = ce_q & ~walk_here;
-      wire        room      = ~ce_q | pop;
+      wire        room      = ~ce_q | reads_off;
       wire        push      = walk_push & (walk_push_slot[10:8] == m) & room & ~spare_in[2*m] & ~spare_in[2*m+1];
 
       assign spare_in[2*m]   = spare0_valid & (spare0_slot[10:8] == m) & room;
