@@ -3,7 +3,7 @@ Third reverse map with dead lists in flops
 
 The first build of the third reverse map (ff23883, with its engine restored
 at 1248809) failed four bench runs, for the causes that the design review
-lists as B1 to B4. Two commits change ``iru_inval`` to the specification's
+lists as B1 to B4. Four commits change ``iru_inval`` to the specification's
 answer. 8ccf262 holds each class's dead list in a queue of 16 slot numbers
 in flops, so a walk no longer writes the word of a slot that it cuts out of
 its chain, and each macro has one write register again in place of the
@@ -14,7 +14,10 @@ way to a walk of its own class, so back-to-back invalidations run walk after
 walk. 52b7d3f adds the walk's two spare write registers, decides the stall
 from registers alone, and holds the drain only while no job is queued and
 the earliest pending walk or command is of the drain's class, as the
-specification's sixth review gives it.
+specification's sixth review gives it. b63bc4f lets the early read of the
+next operation's own word leave in the last cycle of the operation before
+it, and 545ae74 keeps the walk's raw next address out of the selects of the
+write registers.
 
 Cause and fix
 -------------
@@ -50,80 +53,98 @@ The spare registers of 52b7d3f take such a write, and the stall now depends
 on registers only, so no address of the walk's loop enters it. No timed
 invalidation of ``steady`` stalls on 52b7d3f.
 
+On 52b7d3f ``workload`` still missed its bound, at 10.93 cycles a miss
+against 10.82 and the 10.928 that 1% allows (release 1.0 gives 10.92). With
+printouts in the engine the link queue was full for 256 cycles of the miss
+phase, so installs waited for room. The gap from the end of one job to the
+start of the next was one cycle in most cases, but 3 or 5 cycles in about
+170 of 1,260, where the early read of the next job's own word had found no
+free cycle of its macro before the job ended. b63bc4f also lets that read
+leave in the job's last cycle when a job or drain step follows, and the
+misses take 10.91 cycles.
+
+Synthesis's timing of its own netlist showed that a register beside a macro
+still took a new walk write when the walk did not read that macro in the
+same cycle, which put the walk's raw next address into the select of all 72
+data and address bits. The latest path through a macro's output ran from
+the macro of way 4 through the next field's valid bit to ``addr_q`` of way 2
+and was 27 ps short on b63bc4f (84 ps on 52b7d3f). In 545ae74 a register
+takes a write only when it is empty or no walk read can come in that cycle
+(a stall, no next link, or a full kill queue), all known from registers, and
+the same report gives 118 ps to spare, to a macro's address pin.
+
 Bench
 -----
 
 The bench was built at -O0 from the committed testbench (8fac2c0, sha256
-31114387 of ``tb/iru_tb.sv``, model sha256 b4f3279e) for 52b7d3f, and from
-the testbench before it (2d8a082d) for ff23883. The times are wall-clock
-seconds of the -O0 build with four runs in parallel, so they are about
-three times sign-off's.
+31114387 of ``tb/iru_tb.sv``) and model (bedfc72, sha256 31a46fa2) for
+545ae74, and from the testbench and model before them (2d8a082d, b4f3279e)
+for ff23883. The model's change judges only outcomes taken at the edge at
+which ``rst_n`` falls. The times are wall-clock seconds of the -O0 build
+with four runs in parallel, so they are about three times sign-off's.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - ff23883
-     - 52b7d3f
+     - 545ae74
      - time, s
    * - ``lookup``, ``inval``, ``order``, ``stress``, ``parity``
      - pass
      - pass
-     - 11.4, 58.5, 18.5, 28.1, 33.4
+     - 18.6, 60.6, 21.3, 28.8, 37.6
    * - ``reset_fab``, ``reset_min``, ``reset_sweep``
      - pass
      - pass
-     - 4.7, 31.3, 35.2
+     - 5.4, 33.1, 29.4
    * - ``reset_core``
      - fail, 1,392 cycles for 128 invalidations, an old interrupt
      - pass, 1,280 cycles against 1,289, longest 10
-     - 8.8
+     - 11.1
    * - ``sweep``
      - fail, 21 cycles for each chain of 8 kills
      - pass, 17 and 17
-     - 32.1
+     - 14.1
    * - ``steady``
      - fail, 7 of 48 over 9 + L
      - pass
-     - 64.9
+     - 85.2
    * - ``workload``
      - fail, 10.96 cycles a miss
-     - fail, 10.93 cycles a miss
-     - 32.0
+     - pass, 10.91 cycles a miss
+     - 39.3
 
-From ``steady`` on 52b7d3f::
+From ``steady`` on 545ae74::
 
-    all classes: 48 invalidations, 1295 cycles, 815 of walk against 815 slots, 485 kills of which 1 extra, 331 of other keys in the chains
-    back to back: 16 page invalidations, 450 cycles to the wait, 248 kills, bound 2091
-    host entry 0123 and its aliases: 17 slots, 26 cycles, 4 kills, 3 extra
+    all classes: 48 invalidations, 1334 cycles, 854 of walk against 854 slots, 479 kills of which 1 extra, 376 of other keys in the chains
+    back to back: 16 page invalidations, 422 cycles to the wait, 235 kills, bound 2035
+    host entry 0123 and its aliases: 19 slots, 28 cycles, 4 kills, 3 extra
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ff23883
-     - 52b7d3f
+     - 545ae74
    * - ``inval_cycles_per_kill``
      - 2.70
-     - 2.67
+     - 2.78
    * - ``inval_page_cycles_per_kill``, host, second-stage
      - 1.86, 22.78, 2.00
-     - 1.86, 23.12, 2.00
+     - 1.74, 25.06, 2.20
    * - ``inval_backtoback_cycles_per_kill``
      - 7.31
-     - 1.81
+     - 1.80
    * - ``miss_interval_inval_cycles`` (``workload``, 10.82 without)
      - 10.96
-     - 10.93
+     - 10.91
 
-``workload`` still fails by 0.01 cycles over its 1%, where release 1.0 gives
-10.92. On 8ccf262 with printouts in the engine, the jobs of that run took
-5.9 cycles on average from their own word to their end and the drain steps
-4.2. On the B3 build below, the link queue was full for 324 cycles of the
-miss phase, with 11 or 12 jobs queued at the broadcasts late in it, so
-installs waited for room. The queue was not counted on 52b7d3f itself.
+The timed invalidations are drawn anew whenever the engine's timing moves
+the fill, so the per-kill figures of the classes move with the draw. Every
+timed walk of 545ae74 takes one cycle a slot (854 for 854).
 
-The host entry 0x0123 case passes on 52b7d3f by its draw, not by design.
+The host entry 0x0123 case passes on 545ae74 by its draw, not by design.
 The 16 back-to-back page invalidations kill about 240 slots with their dead
 list full, and these stay linked until reused, as the specification says. A
 walk of their host bucket visits them, while the bench's bound of 9 + L
@@ -137,12 +158,15 @@ Merge on the raw read (B3), not committed
 
 A build that merges and checks each word of a job or drain step as it
 leaves its macro, loads it into the write register unconditionally and holds
-the write back by the registered failure, was run on top of 52b7d3f. Drain
-steps fell from 4.2 to 2.8 cycles and jobs from 5.9 to 5.6, and 600
-registers went. The misses did not speed up (10.97 cycles in ``workload``),
-and ``steady`` failed on the host entry 0x0123 case above, so it was not
-committed. The job and drain figures were measured on 8ccf262 with and
-without the change. Synthesis of the change on 8ccf262 gives 100,701 cells and
+the write back by the registered failure, was run on top of 52b7d3f and of
+b63bc4f. Drain steps fell from 4.2 to 2.8 cycles and jobs from 5.9 to 5.6
+(measured on 8ccf262 with and without the change), and 600 registers went.
+On 52b7d3f the misses did not speed up (10.97 cycles in ``workload``), and
+gaps of 3 or 5 cycles before a job came about 310 times against 167, since
+the shorter operations left the next job's early read fewer free cycles. On
+b63bc4f they took 10.89 cycles. Both times ``steady`` failed on the
+host entry 0x0123 case above (33 and 31 cycles against 29), so the change
+was not committed. Synthesis of the change on 8ccf262 gives 100,701 cells and
 29,159 registers. Its path from the macro's clock through the merge and the
 parity to the write register arrives at 754.6 ps against 813.4 ps required,
 with a macro access of 239.8 ps and a parity chain of 11 exclusive ORs
@@ -175,15 +199,32 @@ Synthesis
      - 29,911
      - 29,423
      - -153 ps
+   * - 545ae74
+     - 103,284
+     - 29,911
+     - 29,423
+     - -133 ps
 
 The scanned counts are the registers less the 488 that are not on a ``clk``
-chain in ff23883, which the change does not touch, so 52b7d3f needs 1,962
+chain in ff23883, which the change does not touch, so 545ae74 needs 1,962
 flops on each of 15 chains, within 1,980. The scan stitch itself was not
 run. The worst path of the estimate lies outside the engine in each build
-(from ``msi_addr`` to the intake FIFO for 52b7d3f).
+(from the core reset's synchronizer to ``axi_arvalid`` for 545ae74). The
+slack of the estimate moves by about 20 ps between builds that differ in a
+few gates.
+
+Synthesis's own timing of its netlist, which estimates wires from the area
+and leaves high-fanout buffers to layout, still finds the engine's schedule
+short. Its latest path into the registers beside the macros starts at
+``op_live`` and runs through the choice of the operation's first accesses
+and the write data select to ``wd_q``, 107 ps short on 545ae74 (126 ps to
+``addr_q`` on 52b7d3f). That path was not changed here.
 
 Not checked
 -----------
 
 The flow beyond synthesis and the scan stitch, equivalence, the reset
-check, coverage and mutants, and the sign-off bench. ``workload`` fails.
+check, coverage and mutants, and the sign-off bench. The bench's bound for
+the host entry 0x0123 case counts only valid entries, while the slots that
+back-to-back invalidations leave linked lengthen its walk, so that case can
+fail on another draw.
