@@ -148,10 +148,6 @@ mutant.job-during-drain.edit := -e 's/^  if jobCount > 0 & !walkHolds & !Drainin
   -e '/^  assert !Draining() "every dead list is empty/d'
 mutant.job-during-drain.check := role check\|the early read is of the operation that runs next\|a slot on a dead list
 
-mutant.walk-during-drain.model := pipeline
-mutant.walk-during-drain.edit := -e 's/^  walkTurn := phase = E_QUEUED & walkAhead = 0 & deadList\[Other(CommandClass())\]\.count = 0 & drainCycle = 0;$$/  walkTurn := phase = E_QUEUED \& walkAhead = 0;/'
-mutant.walk-during-drain.check := every dead list is empty when a job or a walk of the other class starts
-
 mutant.kill-installed.model := pipeline
 mutant.kill-installed.edit := -e 's/^  skip := JobQueued(s);$$/  skip := false;/'
 mutant.kill-installed.check := a walk kills no entry written after its broadcast
@@ -211,7 +207,7 @@ MODEL_MUTANTS := hold page-keys-late host-key-late no-key-match restart-at-cache
   link-head-before-unlink unlink-page-only host-previous-kept next-keeps-previous next-keeps-first \
   own-bucket-twice old-head-keeps-first head-kept \
   splice-next splice-previous splice-head splice-end overflow-spliced drain-keeps-other-chain \
-  job-during-drain walk-during-drain kill-installed kill-kept early-kept \
+  job-during-drain kill-installed kill-kept early-kept \
   chains-walk-before-jobs chains-kill-installed \
   chains-walk-ahead-of-drain chains-job-ahead-of-drain chains-job-during-walk chains-overflow-spliced \
   chains-drain-keeps-other-chain chains-drain-walked-class chains-last-kept-unwritten

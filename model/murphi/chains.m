@@ -262,7 +262,7 @@ end;
 
 procedure Pop(c: Class);
 begin
-  for i: 0..DEAD_SLOTS-2 do
+  for i: 0..DEAD_SLOTS-1 do
     if i + 1 < deadList[c].count then deadList[c].slots[i] := deadList[c].slots[i + 1]; endif;
   endfor;
   deadList[c].count := deadList[c].count - 1;
