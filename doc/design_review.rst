@@ -926,9 +926,9 @@ the order of operations and in the walk's stall rule.
      - serious
      - A job queued after a broadcast starts only once that broadcast's
        walk has made its last write and both dead lists are empty.
-     - bench case to write: a host invalidation with such an install at 0
-       to 4 cycles after the broadcast, no reverse-map report, the new key
-       still hits
+     - ``sweep`` (an install of the alias ``h`` XOR 0x31C5 released at 18
+       offsets around the host command, kept by the walk from the cycle
+       after the broadcast, no reverse-map report)
    * - E2
      - A job's own word is read early during a walk. The walk then puts
        two slots on its dead list, the first of which is the job's slot's
@@ -939,8 +939,10 @@ the order of operations and in the walk's stall rule.
      - Every later write of the slot, by any operation, replaces the early
        copy, and the copy is discarded when the operation that runs next
        changes. Its checks are made when its own operation starts.
-     - bench case to write from the sequence above; chain model property
-       that the early copy equals the word when its operation starts
+     - ``sweep`` (the sequence above, the install released at 12 offsets
+       after the page command, no reverse-map report, the new key hits);
+       chain model property that the early copy equals the word when its
+       operation starts
    * - E3
      - The walk's stall was decided in the cycle in which a slot's word
        leaves its macro, from that slot's decision, which put the signature
@@ -963,9 +965,9 @@ the order of operations and in the walk's stall rule.
      - The drain waits only while the earliest of the pending walk, the
        command in decode and the registered command at the port is of its
        class, with no job queued.
-     - bench case to write: a page invalidation of 16 entries, a host
-       invalidation and a page invalidation back to back with no MSI
-       traffic, then a wait within its bound
+     - ``sweep`` (a page invalidation of 16 entries, a host invalidation
+       and a page invalidation back to back with no MSI traffic, each
+       followed within the bound for pending work, then a wait)
 
 The minor findings were these. The ordering sentences of the link engine
 said "ahead of the remaining steps" without "of the same class" (M1,
@@ -982,6 +984,7 @@ table of word states lacks the states on a dead list and killed but linked
 (M7, open). The models have not yet been run on this design and leave out
 the command port (M8, models being changed). Invalidations of the classes
 in turn back to back kill at 4.5 cycles a kill against release 1.0's 3.96
-at most, and no bench case bounds them (M9, open). Two derived delays are
+at most (M9, ``sweep`` now holds the three classes in turn, twice, to the
+bound for pending work). Two derived delays are
 loose by a few cycles (M10, open).
 

@@ -2996,6 +2996,7 @@ module iru_tb;
         longint span;
         longint worst;
         longint limit;
+        longint run_limit;
         lat_min = 10;
         lat_max = 10;
         for (int p = 0; p < 128; p++) begin
@@ -3014,22 +3015,33 @@ module iru_tb;
           cmd_inval(1, did0, page_of(0, 16'(p * 256)));
         void'(cmd_wait());
         wait_commands();
+
+        // Page 0's chain may still link key 5's slot, killed by the domain's
+        // configuration, so it counts two slots. Every walk kills its whole
+        // chain and writes no word, so none can stall.
         worst = 0;
         limit = INVAL_FIXED;
+        run_limit = 0;
         for (int p = 0; p < 128; p++) begin
+          int slots;
+          slots = p == 0 ? 2 : 1;
           span = cmd_accept_at[first + p + 1] - cmd_accept_at[first + p];
           if (span > worst)
             worst = span;
-          limit += 2 * (p == 0 ? 2 : 1);
+          if (span > INVAL_FIXED + slots)
+            model.error($sformatf("page invalidation %0d after the reset, of a chain of %0d slots, was followed after %0d cycles, over %0d",
+                                  p, slots, span, INVAL_FIXED + slots));
+          run_limit += INVAL_FIXED + 2 * slots;
+          limit += 2 * slots;
           if (p < 127)
-            limit += 6 * (p == 0 ? 2 : 1) + 2;
+            limit += 6 * slots + 2;
         end
         span = cmd_accept_at[first + 128] - cmd_accept_at[first];
-        $display("page invalidations after the reset: %0d cycles for 128, longest %0d, bound %0d", span, worst, limit);
+        $display("page invalidations after the reset: %0d cycles for 128, longest %0d, bounds %0d and %0d", span, worst, run_limit, limit);
+        if (span > run_limit)
+          model.error($sformatf("128 page invalidations after the reset took %0d cycles, over %0d", span, run_limit));
         if (span > limit)
-          model.error($sformatf("128 page invalidations after the reset took %0d cycles, over %0d", span, limit));
-        if (worst > INVAL_FIXED + 2)
-          model.error($sformatf("a page invalidation after the reset took %0d cycles, over %0d + 2 slots", worst, INVAL_FIXED));
+          model.error($sformatf("128 page invalidations after the reset took %0d cycles, over %0d with the drain terms", span, limit));
         for (int p = 0; p < 128; p++)
           send_key(0, 16'(p * 256 + 7));
         drain("one key in each page bucket after its invalidation");
@@ -3338,6 +3350,304 @@ module iru_tb;
         missing++;
   endtask
 
+  // keys of the run in the bucket of a key in a class, valid or not, and
+  // those among them with the key's signature
+  int bucket_keys;
+  int bucket_alike;
+
+  function automatic void count_bucket(int kind, logic [35:0] key);
+    logic [7:0] bucket;
+    logic [6:0] signature;
+    bucket = rmap_bucket(kind, key);
+    signature = rmap_signature(key);
+    bucket_keys = 0;
+    bucket_alike = 0;
+    foreach (populated[code]) begin
+      logic [35:0] member;
+      member = class_key(kind, int'(code[31:16]), code[15:0]);
+      if (rmap_bucket(kind, member) == bucket) begin
+        bucket_keys++;
+        if (rmap_signature(member) == signature)
+          bucket_alike++;
+      end
+    end
+  endfunction
+
+  // a page of slot 0 in a bucket of no key yet
+  function automatic logic [7:0] empty_page(logic [7:0] from);
+    for (int high = from; high < 256; high++) begin
+      count_bucket(1, {dom_did[0], dom_gtb[0] + 20'(high)});
+      if (bucket_keys == 0)
+        return 8'(high);
+    end
+    model.error($sformatf("bench: no empty page bucket from page %0d of slot 0", from));
+    return from;
+  endfunction
+
+  // every host bucket holds keys of the run, so a host entry of slot 0 is
+  // taken from the bucket with the fewest, outside the bucket of avoid
+  function automatic logic [11:0] quiet_host(logic [11:0] from, logic [15:0] avoid = 16'hffff);
+    int          fewest;
+    logic [11:0] best;
+    fewest = 1 << 30;
+    best = from;
+    for (int vcpu = from; vcpu < from + 256; vcpu++) begin
+      if (avoid != 16'hffff && rmap_bucket(2, {24'h0, 12'(vcpu)}) == rmap_bucket(2, {20'h0, avoid}))
+        continue;
+      count_bucket(2, {24'h0, 12'(vcpu)});
+      if (bucket_keys < fewest) begin
+        fewest = bucket_keys;
+        best = 12'(vcpu);
+      end
+    end
+    return best;
+  endfunction
+
+  // Invalidations of the given classes back to back on an idle engine, then
+  // a wait. A page's 16 entries hold its bucket alone, and a host entry's
+  // two share theirs with the fewest keys of the run, all counted as slots
+  // of its chain. The first is held to its quiet time and every later one
+  // to the bound for an invalidation accepted while earlier work is
+  // pending, with the kept slots of the walk ahead as the rest of that walk,
+  // one write each. The bench follows the one dead list that can hold
+  // slots, so the drain before each walk is known: the whole list before a
+  // walk of the other class, else at most the step under way.
+  task automatic classes_in_turn(int kinds[$], string what);
+    logic [15:0] did0;
+    logic [15:0] targets[$];
+    logic [15:0] keys[$];
+    int          slots[$];
+    int          kills[$];
+    int          first;
+    int          listed;
+    int          listed_class;
+    int          missing;
+    longint      total;
+    did0 = dom_did[0];
+
+    foreach (kinds[i])
+      if (kinds[i] != 2) begin
+        logic [7:0] high;
+        high = empty_page(8'h80);
+        for (int j = 0; j < 16; j++) begin
+          keys.push_back(index_in_set(did0, 8'(8'h50 + j), high));
+          populate(0, keys[keys.size() - 1], 1);
+        end
+        targets.push_back(keys[keys.size() - 1]);
+      end else
+        targets.push_back(16'h0);
+    foreach (kinds[i])
+      if (kinds[i] == 2) begin
+        logic [11:0] vcpu;
+        logic [7:0]  high;
+        vcpu = quiet_host(12'h400);
+        high = empty_page(8'h80);
+        for (int j = 0; j < 2; j++)
+          keys.push_back(engine_key(8'(8'h48 + i + j * 4), high, vcpu));
+        targets[i] = keys[keys.size() - 1];
+      end
+    foreach (keys[j])
+      send_key(0, keys[j]);
+    drain({what, ", installs"});
+    cycles(INVAL_SPACING);
+
+    foreach (kinds[i]) begin
+      count_bucket(kinds[i], class_key(kinds[i], 0, targets[i]));
+      slots.push_back(bucket_keys);
+      kills.push_back(bucket_alike);
+      if (bucket_alike != (kinds[i] == 2 ? 2 : 16) || (kinds[i] != 2 && bucket_keys != 16))
+        model.error($sformatf("bench: %s, invalidation %0d has %0d keys in its bucket, %0d of its own", what, i, bucket_keys,
+                              bucket_alike));
+    end
+    first = cmd_sent + 1;
+    foreach (kinds[i])
+      void'(kind_change(kinds[i], 0, targets[i]));
+    void'(cmd_wait());
+    wait_commands();
+
+    listed = 0;
+    listed_class = 0;
+    total = 0;
+    foreach (kinds[i]) begin
+      longint span;
+      longint limit;
+      int     class_now;
+      int     pushed;
+      class_now = kinds[i] == 2 ? 2 : 1;
+      span = cmd_accept_at[first + i + 1] - cmd_accept_at[first + i];
+      total += span;
+      limit = (kinds[i] == 3 ? INVAL_FIXED_DROP : INVAL_FIXED) + (i == 0 && slots[i] == kills[i] ? 1 : 2) * slots[i];
+      if (i > 0)
+        limit += slots[i - 1] - kills[i - 1] + 3;
+      if (listed > 0 && listed_class != class_now) begin
+        limit += 6 * listed;
+        listed = 0;
+      end else if (listed > 0)
+        limit += 6;
+      pushed = kills[i] < 16 - listed ? kills[i] : 16 - listed;
+      listed += pushed;
+      if (listed > 0)
+        listed_class = class_now;
+      $display("%s: invalidation %0d of class %0d, %0d slots, followed after %0d cycles, bound %0d", what, i, kinds[i], slots[i], span,
+               limit);
+      if (span > limit)
+        model.error($sformatf("%s: invalidation %0d of class %0d, a chain of %0d slots, was followed after %0d cycles, over %0d", what, i,
+                              kinds[i], slots[i], span, limit));
+    end
+    lookups_missing(keys, missing);
+    $display("%s: %0d cycles for %0d kills", what, total, missing);
+    if (missing != keys.size())
+      model.error($sformatf("%s: %0d of %0d entries killed", what, missing, keys.size()));
+  endtask
+
+  // Cases of the sixth design review on the link engine's order of
+  // operations, in sets and buckets that the sweep run has not used.
+  // An install is written in cycle 1 of the pipeline and its interrupt is
+  // taken at the end of cycle 6, and an invalidation broadcasts in its
+  // cycle 3, so an interrupt 10 cycles after the acceptance is of an install
+  // written in the cycle after the broadcast.
+  localparam int ALIAS_FRESH = 10;
+
+  task automatic review_cases();
+    logic [15:0] did0;
+    logic        survived;
+    logic        alias_seen[longint];
+    longint      after;
+    did0 = dom_did[0];
+
+    // A walk of a page whose two entries are killed in the order of their
+    // page chain. The first is the host neighbour of a slot that an install
+    // takes after the broadcast, so the drain step of that entry rewrites
+    // the word that the install's link job reads first. The job must run
+    // on the word as rewritten, with no flush.
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [11:0] vcpu;
+      logic [7:0]  set;
+      logic [15:0] neighbour;
+      logic [15:0] behind;
+      logic [15:0] reused;
+      logic [15:0] taker;
+      int          reads0;
+      vcpu = quiet_host(12'h200);
+      set = 8'(8'hf0 + offset);
+      neighbour = engine_key(8'(8'h60 + offset), empty_page(8'h80), vcpu);
+      behind = engine_key(8'(8'h70 + offset), 8'(page_of(0, neighbour) - dom_gtb[0]), quiet_host(12'h200, {4'h0, vcpu}));
+      reused = engine_key(set, empty_page(8'h80), vcpu ^ 12'h080);
+      if (rmap_bucket(2, host_key(0, reused)) != rmap_bucket(2, host_key(0, neighbour)))
+        model.error("bench: the reused slot's key is not in its neighbour's host bucket");
+      install(0, behind, 1);
+      install(0, neighbour, 1);
+      install(0, reused, 1);
+      wrap_set(set, 8'h20);
+      taker = engine_key(set, 8'h28, quiet_host(12'h200, {4'h0, vcpu}));
+      cycles(40);
+      reads0 = ar_kind_total[2];
+      r_hold_mask = 4;
+      send_key(0, taker);
+      wait_ar(2, reads0 + 1);
+      model.bump();
+      change_page_guests(0, page_of(0, neighbour));
+      cmd_inval(1, did0, page_of(0, neighbour));
+      cycles(offset);
+      r_hold_mask = 0;
+      void'(cmd_wait());
+      wait_commands();
+      drain("an install whose job follows the drain of its slot's neighbour");
+      expect_miss(taker, 1'b0, $sformatf("an install into the host neighbour of a killed entry, offset %0d", offset));
+      expect_miss(neighbour, 1'b1, $sformatf("the killed host neighbour of a reused slot, offset %0d", offset));
+      expect_miss(behind, 1'b1, $sformatf("the second killed entry of a page, offset %0d", offset));
+      model.bump();
+      change_host(0, vcpu);
+      cmd_inval(2, 16'h0, 20'h0, {4'h0, vcpu});
+      void'(cmd_wait());
+      wait_commands();
+      expect_miss(neighbour, 1'b1, $sformatf("an entry of a host chain after a job on a drained neighbour, offset %0d", offset));
+      expect_miss(taker, 1'b0, $sformatf("an install after a host walk of its old bucket, offset %0d", offset));
+    end
+
+    // A host invalidation, and an install of a key of another domain slot
+    // whose host entry shares the bucket and signature (h ^ 0x31c5), written
+    // around the broadcast. An install after the broadcast is fresh, and its
+    // job must wait for the walk, which would otherwise reach the new slot
+    // and kill it, or start from a head that the job has changed.
+    survived = 1'b0;
+    set_domain(3, {8'h04, 8'h46}, 20'h001c0, 36'h13000);
+    cmd_slot(3);
+    wait_commands();
+    for (int offset = -14; offset < 4; offset++) begin
+      logic [11:0] vcpu;
+      logic [7:0]  high;
+      logic [15:0] owner;
+      logic [15:0] other;
+      logic [15:0] alias_key;
+      int          reads0;
+      int          missing;
+      int          irq0;
+      longint      alias_irq_cycle;
+      longint      queued_cycle;
+      longint      release_cycle;
+      vcpu = quiet_host(12'h300);
+      high = empty_page(8'h80);
+      owner = engine_key(8'(8'h84 + offset), high, vcpu);
+      other = engine_key(8'(8'h94 + offset), high, vcpu ^ 12'h080);
+      alias_key = index_in_set(dom_did[3], 8'(8'ha4 + offset), 8'h10);
+      vcpu_moved[{16'd3, alias_key}] = vcpu ^ 12'h1c5;
+      populate(3, alias_key, 1);
+      put_host(3, vcpu ^ 12'h1c5);
+      if (rmap_bucket(2, host_key(3, alias_key)) != rmap_bucket(2, host_key(0, owner))
+          || rmap_signature(host_key(3, alias_key)) != rmap_signature(host_key(0, owner)))
+        model.error("bench: the alias does not share its host entry's bucket and signature");
+      install(0, owner, 1);
+      install(0, other, 1);
+      cycles(40);
+      reads0 = ar_kind_total[2];
+      r_hold_mask = 4;
+      send_key(3, alias_key);
+      wait_ar(2, reads0 + 1);
+      irq0 = irq_count;
+      model.bump();
+      change_host(0, vcpu);
+      if (offset < 0) begin
+        r_hold_mask = 0;
+        release_cycle = cycle;
+        cycles(-offset);
+      end
+      queued_cycle = cycle;
+      cmd_inval(2, 16'h0, 20'h0, {4'h0, vcpu});
+      if (offset >= 0) begin
+        cycles(offset);
+        r_hold_mask = 0;
+        release_cycle = cycle;
+      end
+      void'(cmd_wait());
+      wait_commands();
+      wait (irq_count > irq0);
+      alias_irq_cycle = irq_last_cycle;
+      drain("an install of an alias around a host broadcast");
+      lookups_missing('{alias_key}, missing, 3);
+      after = alias_irq_cycle - cmd_accept_at[cmd_sent - 1];
+      alias_seen[after] = 1'b1;
+      $display("alias install, offset %0d: invalidation taken %0d cycles after it was queued, interrupt %0d after the beat's release and %0d after the invalidation was taken, %0d host reads, %s",
+               offset, cmd_accept_at[cmd_sent - 1] - queued_cycle, alias_irq_cycle - release_cycle, after,
+               ar_count(host_addr(3, vcpu ^ 12'h1c5)), missing != 0 ? "killed" : "kept");
+      if (missing != 0 && (survived || after >= ALIAS_FRESH))
+        model.error($sformatf("an alias whose interrupt left %0d cycles after its host entry's invalidation was taken was killed", after));
+      survived |= missing == 0;
+      expect_miss(owner, 1'b1, $sformatf("an entry of an invalidated host entry, offset %0d", offset));
+      expect_miss(other, 1'b0, $sformatf("an entry of another signature in the bucket, offset %0d", offset));
+    end
+
+    for (int after = ALIAS_FRESH; after < ALIAS_FRESH + 4; after++)
+      if (!alias_seen.exists(after))
+        model.error($sformatf("bench: no alias install whose interrupt left %0d cycles after the invalidation was taken", after));
+
+    // a page walk that fills its dead list, a host walk that waits for the
+    // drain and a page invalidation at the command port; then the classes
+    // in turn
+    classes_in_turn('{1, 2, 1}, "page, host, page");
+    classes_in_turn('{1, 2, 3, 1, 2, 3}, "classes in turn");
+  endtask
+
   task automatic test_sweep();
     logic [15:0] did0;
     logic [15:0] fresh[$];
@@ -3606,6 +3916,8 @@ module iru_tb;
           model.error($sformatf("%0d of the 64 entries of another signature in the long chain were killed", missing));
       end
     end
+
+    review_cases();
   endtask
 
   // an invalidation of a key's page (1) or host entry (2) with new data,
@@ -4138,6 +4450,11 @@ module iru_tb;
       logic [31:0] members[$];
       logic        listed[logic [31:0]];
       longint      limit;
+      longint      run_limit;
+      int          room;
+      int          left_linked[logic [7:0]];
+      int          run_slots[$];
+      logic        run_steady[$];
       int          first;
       int          kills;
       int          short_pages;
@@ -4180,15 +4497,34 @@ module iru_tb;
           if (!shadow_valid(page_members[chosen[k]][i]))
             model.error($sformatf("bench: page %0d of the back-to-back invalidations is short of an entry", chosen[k]));
 
-      // each walk finds the chain as the walks before it left it
+      // Each walk finds the chain as the walks before it left it. No drain
+      // step runs between them, so the first 16 kills fill the page dead
+      // list and every later kill stays linked, in the chain of its bucket
+      // for any later walk of that bucket.
       cycles(INVAL_SPACING);
       judge_own.delete();
       judge_alike.delete();
       limit = INVAL_FIXED;
+      run_limit = 0;
+      room = 16;
       foreach (chosen[k]) begin
         logic [31:0] code;
+        logic [7:0]  bucket;
+        int          slots;
+        int          run_kills;
+        int          pushed;
         code = page_members[chosen[k]][0];
         chain_at(1, page_key(int'(code[31:16]), code[15:0]));
+        bucket = rmap_bucket(1, page_key(int'(code[31:16]), code[15:0]));
+        run_kills = chain_own.size() + chain_alike.size();
+        slots = chain_members.size() + (left_linked.exists(bucket) ? left_linked[bucket] : 0);
+        pushed = run_kills < room ? run_kills : room;
+        room -= pushed;
+        if (run_kills > pushed)
+          left_linked[bucket] = (left_linked.exists(bucket) ? left_linked[bucket] : 0) + run_kills - pushed;
+        run_slots.push_back(slots);
+        run_steady.push_back(pushed == 0 || slots == run_kills);
+        run_limit += INVAL_FIXED + 2 * slots;
         limit += 2 * chain_members.size();
         if (k < chosen.size() - 1)
           limit += 6 * (chain_own.size() + chain_alike.size()) + 2;
@@ -4232,11 +4568,24 @@ module iru_tb;
         judge("the back-to-back invalidations", batch);
         kills += judge_kills;
       end
-      $display("back to back: %0d page invalidations, %0d cycles to the wait, %0d kills, bound %0d", chosen.size(), span, kills, limit);
+      $display("back to back: %0d page invalidations, %0d cycles to the wait, %0d kills, bounds %0d and %0d", chosen.size(), span, kills,
+               run_limit, limit);
       $display("FIGURE inval_backtoback_cycles %0d", span);
       $display("FIGURE inval_backtoback_cycles_per_kill %0.2f", real'(span) / real'(kills > 0 ? kills : 1));
+      if (span > run_limit)
+        model.error($sformatf("%0d back-to-back page invalidations and their wait took %0d cycles, over %0d", chosen.size(), span, run_limit));
       if (span > limit)
-        model.error($sformatf("%0d back-to-back page invalidations and their wait took %0d cycles, over %0d", chosen.size(), span, limit));
+        model.error($sformatf("%0d back-to-back page invalidations and their wait took %0d cycles, over %0d with the drain terms",
+                              chosen.size(), span, limit));
+
+      // walks that write no word cannot stall and take their quiet time
+      foreach (chosen[k]) begin
+        longint each;
+        each = cmd_accept_at[first + k + 1] - cmd_accept_at[first + k];
+        if (run_steady[k] && each > INVAL_FIXED + run_slots[k])
+          model.error($sformatf("back-to-back page invalidation %0d of a chain of %0d slots was followed after %0d cycles, over %0d",
+                                k, run_slots[k], each, INVAL_FIXED + run_slots[k]));
+      end
     end
 
     // A host entry and its three aliases, one entry of each: a host
