@@ -614,9 +614,10 @@ is free and the job only links it.
 These are up to six field updates on up to six other slots. Updates of one
 slot are merged and applied by one read and one write of its word, whole
 with new parity, since the macros have no write mask. A word is read,
-merged and checked as it leaves its macro, loaded into the write register
-beside the macro and written two cycles after its read, so that a second
-word of the same macro can be read in the cycle between. The registers at
+registered beside its macro as it leaves it, then merged and checked into
+the write register beside the macro, and written three cycles after its
+read, so that other words of the same macro can be read in the cycles
+between. The registers at
 the macro inputs add two cycles to a job, from its own read to the reads of
 its neighbours. To keep them out of the engine's time, the own word of the
 job or drain step that runs next is read early, during the operation just
@@ -666,23 +667,21 @@ and written back unchanged.
 
 The most is reached when every word of the operation lies in one macro. An
 operation that starts on an idle engine takes 2 cycles more for its own
-read. Release 1.0 read each neighbour from the raw word and took at least 5
-cycles for a job, against 4 here.
+read. The own word of the next operation may be read early in the last
+cycle of the operation before it.
 
-The 4 cycles rest on the merge of a word as it leaves its macro. That path
-starts at the macro's clock and takes its access of 240 ps at SS
-(Carnelian-IRU floorplan, clocking and power, section Clocks and modes), the
-merge of the operation's updates (one two-way select a bit), the parity of
-the merged word (six levels of two-input exclusive OR) and the setup of the
-write register, about 40 ps. Of the period of 869.5 ps, less 26.1 ps of
-uncertainty, this leaves about 563 ps for the merge, the parity and the wire
-within the channel beside the macro. The parity and role checks of the word
-run beside the merge, and their result is registered and holds back the
-write in the next cycle, so it is on no path into the macro. A word
-registered before its merge makes a neighbour's write come three cycles
-after its read and a job take 6 cycles, which slows the ``workload`` run's
-misses by 1.3% under a page invalidation every 240 cycles, more than the 1%
-that run allows.
+The figures of the table were derived for a merge of each word as it
+leaves its macro, which writes a neighbour two cycles after its read and
+ends a job 4 cycles after its own word. The RTL of this release registers
+each word first, which adds a cycle to each neighbour and about 2 cycles
+to a job, and the ``workload`` run with a page invalidation every 240
+cycles measured 10.91 cycles a miss against 10.82 without, within its 1%
+(run record Third reverse map with dead lists in flops). A merge on the raw
+word was built and left out: it took drain steps from 4.2 to 2.8 cycles
+and jobs from 5.9 to 5.6 and saved 600 flops, and its path from the macro's clock through the merge and the
+parity to the write register met the period by 58.8 ps in synthesis, but
+the ``steady`` run then failed on the walk of host entry 0x0123 (section
+Expected walks).
 
 Chain walk
 ^^^^^^^^^^
