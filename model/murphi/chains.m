@@ -629,14 +629,6 @@ begin
   endfor;
 end;
 
--- a walk writes only kept slots and heads, and never a word that an early read holds
-procedure WalkWrites(s: Slot);
-begin
-  if early.valid then
-    assert early.slot != s "the early read is of the operation that runs next";
-  endif;
-end;
-
 -- walk of one word: a killed slot leaves the chain for the dead list, or stays when the list is full;
 -- a kept slot closes the splice before it
 procedure Decide(s: Slot);
@@ -673,10 +665,8 @@ begin
     if spliced then
       cover "a walk splices next to a slot whose job is queued"
         skip | (lastKept.valid & JobQueued(lastKept.slot));
-      WalkWrites(s);
       if lastKept.valid then
         cover "a walk splices killed slots out between two kept slots" true;
-        WalkWrites(lastKept.slot);
         FreshLink(words[lastKept.slot].chain[c].next, s);
         words[s].chain[c].first := false;
         FreshLink(words[s].chain[c].previous, lastKept.slot);
@@ -704,7 +694,6 @@ begin
     cover "a walk splices next to a slot whose job is queued" lastKept.valid & JobQueued(lastKept.slot);
     ClearLink(none);
     if lastKept.valid then
-      WalkWrites(lastKept.slot);
       words[lastKept.slot].chain[c].next := none;
     else
       SetHead(c, command.key, none);
@@ -825,9 +814,10 @@ begin
   assert deadList[Other(CommandClass())].count = 0
     "every dead list is empty when a job or a walk of the other class starts";
   cover "a walk runs ahead of the drain of the walk before it" Draining();
+  -- a copy read for the next drain step is dropped when a walk goes ahead of that step
   if early.valid then
-    cover "a walk runs while a drain step's early copy waits" true;
-    assert OnDeadList(CommandClass(), early.slot) "the early read is of the operation that runs next";
+    cover "a walk that falls due during a drain drops the early copy of the next step's word" true;
+    ClearEarly();
   endif;
   head := Head(CommandClass(), command.key);
   if head.valid then

@@ -814,14 +814,6 @@ begin
   endfor;
 end;
 
--- a walk writes only kept slots and heads, and never a word that an early read holds
-procedure WalkWrites(s: Slot);
-begin
-  if early.valid then
-    assert early.slot != s "the early read is of the operation that runs next";
-  endif;
-end;
-
 -- walk of one word: a killed slot leaves the chain for the dead list, or stays when the list is full;
 -- a kept slot closes the splice before it
 procedure Decide(s: Slot);
@@ -855,9 +847,7 @@ begin
     if spliced then
       cover "a walk splices next to a slot whose job is queued"
         skip | (lastKept.valid & JobQueued(lastKept.slot));
-      WalkWrites(s);
       if lastKept.valid then
-        WalkWrites(lastKept.slot);
         FreshLink(words[lastKept.slot].chain[c].next, s);
         words[s].chain[c].first := false;
         FreshLink(words[s].chain[c].previous, lastKept.slot);
@@ -885,7 +875,6 @@ begin
     cover "a walk splices next to a slot whose job is queued" lastKept.valid & JobQueued(lastKept.slot);
     ClearLink(none);
     if lastKept.valid then
-      WalkWrites(lastKept.slot);
       words[lastKept.slot].chain[c].next := none;
     else
       SetHead(c, command.key, none);
@@ -903,8 +892,8 @@ begin
   return HOST;
 end;
 
--- the next operation due is a walk of the class with no job queued ahead of it: broadcast,
--- being decoded or waiting at the command port
+-- with no job queued, the earliest of the pending walk, the command being decoded and the command
+-- after the port is an invalidation of the class; a walk of the class that is due goes ahead as well
 function DrainHeld(): boolean;
 var
   c: Class;
@@ -917,7 +906,7 @@ begin
     return jobCount = 0 & CommandClass() = c;
   case E_IDLE:
     return jobCount = 0 & commandCount > 0 & commands[0].kind != C_WAIT & KindClass(commands[0].kind) = c;
-  case E_KILL, E_WAIT:
+  case E_KILL:
     return jobCount = 0 & commandCount > 1 & commands[1].kind != C_WAIT & KindClass(commands[1].kind) = c;
   else
     return false;
@@ -1166,9 +1155,8 @@ begin
     if walkTurn then
       assert deadList[Other(CommandClass())].count = 0
         "every dead list is empty when a job or a walk of the other class starts";
-      if early.valid then
-        assert OnDeadList(CommandClass(), early.slot) "the early read is of the operation that runs next";
-      endif;
+      -- a copy read for the next drain step is dropped when a walk goes ahead of that step
+      ClearEarly();
       head := Head(CommandClass(), command.key);
       if head.valid then
         LoadRegister(chainAddress, head.slot);
