@@ -873,8 +873,12 @@ no later design may loosen.
        it merges and checks it, against the 4 of the specification. The
        misses slow from 10.82 to 10.96 cycles, more than the 1% allowed.
      - minor
-     - The merge on the word as it leaves its macro, as the specification
-       gives it, with its timing budget stated.
+     - The early read of the next operation's own word may leave in the
+       last cycle of the operation before it, so jobs follow one another
+       with fewer idle cycles: 10.91 cycles a miss at 545ae74. A merge on
+       the word as it leaves its macro was also built and left out, since
+       ``steady`` then failed (run record Third reverse map with dead lists
+       in flops).
      - ``workload`` (second phase)
    * - B4
      - The build has 30,570 registers, of which 30,082 are scanned on
