@@ -17,9 +17,9 @@ D1 to D14 were built at ff23883, and the testbench written for them found
 four more faults in the design itself (B1 to B4, under First build of the
 third reverse map). Their fixes, the dead lists in flops and the drain
 behind walks of the same class, were reviewed a sixth time (E1 to E4 and
-the minor findings after them). The fixes of B1, B2 and B4 are being built,
-and those of E1 to E4 stand in the specification. Bench runs are named by their ``+test``
-argument.
+the minor findings after them). The fixes of B1 to B4 and E1 to E4 are
+built at 545ae74, on which all twelve bench runs pass, with the merge of
+B3 taken another way. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------
