@@ -33,16 +33,20 @@ fit, SLVT, outline and clock-slew scripts pass. The lock check reads N/A in
 a clone outside the project's folder; `signoff lock` in the checkout
 passes. Release 1.0 remains commit eb75d7b (runs/release-b.rst).
 
-The main branch after 1.0.1 carries the first build of the reverse map's
-third design, aimed at one kill a cycle, and is not a release. Its RTL
-(ff23883) passes eight of the twelve bench runs. The other four show
-faults of the design (design review, First build of the third reverse
-map): walks stall on chains whose kills share one macro, each walk waits
-for the drain of the one before it, jobs slow the misses by 1.3% under
-invalidations, and its 30,082 scanned flops overflow the 15 scan chains, so
-the flow stops at the scan stitch. A layout trial with longer chains routed
-it at the frozen outline with setup +44.5 ps and hold +10.0 ps by the
-flow's own figures (runs/trial-third.rst). The fixes are being specified.
+The main branch after 1.0.1 carries the reverse map's third design, aimed
+at one kill a cycle, and is not a release. Its first build (ff23883) failed
+four bench runs on faults of the design (design review, First build of the
+third reverse map), and the fixes, each class's dead list in flops and the
+drain behind walks of the same class, were reviewed again (Sixth review)
+and built at 545ae74, on which all twelve bench runs pass in the
+simulator's own build. In the ``steady`` run it kills at 2.78 cycles a kill
+on a quiet engine (guest page 1.74, second-stage 2.20, host entry 25.06)
+and 1.80 back to back, against release 1.0's 3.96 (runs/rmap-third-2.rst).
+Its layout from a clean clone of a762388 met the flow's own setup by 13.2
+ps and hold by 10.2 ps at the frozen outline with no routing violation.
+Its sign-off is not passed: the coverage build's ``steady`` run fails the
+host entry 0x0123 case, whose bound does not yet count the killed slots
+that the design leaves linked once a dead list is full.
 Release 1.0.1 above is built from its own commit.
 
 ## Targets and results
