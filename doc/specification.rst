@@ -1180,16 +1180,21 @@ for a drain step whose neighbour waits on the same dead list. At that size
 with 3 keys the pipeline model does not finish within five minutes, so the
 reverse map is checked in two parts. The pipeline model keeps 2 shadow
 slots and 2 keys and takes the splice of killed slots, the dead lists, the
-drain and its place among jobs and walks of both classes, the walk's
-treatment of a slot whose job is queued, the drop of a queued kill by an
-install of its slot and the early read of the next job's word, with one
-parity kill on a quiet engine so that a splice can meet a link job. A third
-model, of the chains alone, has 3 shadow slots and 3 keys without timing or
-data. Two of its keys fall in one page bucket with the same signature, and
-the host entries fall in two host buckets. Jobs, walk steps, drain steps
-and kills interleave in it with installs, parity kills and invalidations of
-both classes, so that walks of one class can follow each other ahead of
-their drain. Each model gives a dead list fewer places than it has slots,
+drain, the walk's treatment of a slot whose job is queued, the drop of a
+queued kill by an install of its slot and the early read of the next job's
+word, with one parity kill on a quiet engine so that a splice can meet a
+link job. Its software waits for each completion, so in ``make model`` no
+walk meets a pending drain there. A variant that queues a second
+invalidation before the wait reaches a walk ahead of a drain and a walk
+waiting for one, and passed in 1,761 s, too long for ``make model``. A
+third model, of the chains alone, has 3 shadow slots and 3 keys without
+timing or data. Two of its keys fall in one page bucket with the same
+signature, and the host entries fall in two host buckets. Jobs, walk steps,
+drain steps and kills interleave in it with installs and invalidations of
+both classes, so that walks of one class follow each other ahead of their
+drain. It has no parity kill, which took it past five minutes, and a kill
+that finds its dead list full leaves the same state, a linked slot with no
+entry. The pipeline model gives a dead list 1 place and the chain model 2,
 so that kills that find it full are reached. Besides the checks above,
 these models check that:
 
@@ -1212,13 +1217,15 @@ is the walk's own decision rule in the models, not a separate check. The
 head read after the last head write and the walk's last writes before the
 next operation are single steps in the models, so removing them cannot be
 shown there. The link queue's room rule, the flush and the walk's kill
-queue are not modelled. Each other new rule is removed once, and the check
-that then fails is recorded in the model folder's notes. The models found no
-counterexample to the reverse map as it stood before the dead lists moved
-into flops, with each killed slot's word written onto a list in the words
-and a drain after every walk. The checks of the dead lists in flops, of
-kills that find their list full and of walks ahead of the drain are the
-ones that the models must still pass. Their covered cases become testbench
+queue are not modelled, nor is the command port, so the hang of the sixth
+review's E4 lies outside them, and neither model checks liveness. Each
+other new rule is removed once, and the check that then fails is recorded
+in the model folder's notes. The models found no counterexample, before the
+dead lists moved into flops or after, with the rules of the sixth review
+(``make model``: 1,197,551 states of the pipeline model in 264 s and
+4,454,428 of the chain model in 71 s). The models' jobs and drain steps take
+5 cycles, and were not checked again against the registered merge of the
+link engine. Their covered cases become testbench
 cases of the invalidation engine: an install that takes a killed slot in
 the cycle the walk decides it, and one a cycle later while the kill waits;
 two entries of one host bucket and signature killed together with one
