@@ -2640,6 +2640,11 @@ module iru_tb;
       reader = array == 0 ? index_in_set(did1, set, 8'he1) : bad;
       for (int h = 8'he0; h <= 8'he8; h++)
         populate(1, index_in_set(did1, set, 8'(h)), 1);
+      // earlier installs move the bad word to way step % 8
+      for (int h = 0; h < step % 8; h++) begin
+        populate(1, index_in_set(did1, set, 8'(8'hd0 + h)), 1);
+        install(1, index_in_set(did1, set, 8'(8'hd0 + h)), 1);
+      end
       if (array == 1)
         arm(1);
       install(1, bad, 1);
@@ -3500,6 +3505,64 @@ module iru_tb;
       model.error($sformatf("%s: %0d of %0d entries killed", what, missing, keys.size()));
   endtask
 
+  // Host invalidations back to back: the first kills 16 entries of one host
+  // entry and fills the host dead list, so the kills of the three after it
+  // stay linked, their walks write no word, and no drain step may start
+  // while the next of them waits at the command port. Each of those is
+  // held to 9 + L and the run to the sum of 9 + 2 L.
+  task automatic host_run();
+    logic [15:0] did0;
+    logic [15:0] targets[4];
+    logic [15:0] keys[$];
+    int          slots[4];
+    int          kills[4];
+    int          first;
+    int          missing;
+    longint      run_limit;
+    did0 = dom_did[0];
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] vcpu;
+      logic [7:0]  high;
+      vcpu = quiet_host(12'h500);
+      high = empty_page(8'h80);
+      for (int j = 0; j < (i == 0 ? 16 : 2); j++)
+        keys.push_back(engine_key(8'(i == 0 ? 8'h50 + j : 8'h48 + i * 2 + j), high, vcpu));
+      targets[i] = keys[keys.size() - 1];
+    end
+    foreach (keys[j])
+      send_key(0, keys[j]);
+    drain("host entries for a run of host invalidations");
+    cycles(INVAL_SPACING);
+    foreach (targets[i]) begin
+      count_bucket(2, host_key(0, targets[i]));
+      slots[i] = bucket_keys;
+      kills[i] = bucket_alike;
+      if (bucket_alike != (i == 0 ? 16 : 2))
+        model.error($sformatf("bench: host invalidation %0d of the run has %0d keys of its bucket and signature", i, bucket_alike));
+    end
+    first = cmd_sent + 1;
+    foreach (targets[i])
+      void'(kind_change(2, 0, targets[i]));
+    void'(cmd_wait());
+    wait_commands();
+    run_limit = 0;
+    foreach (targets[i]) begin
+      longint span;
+      span = cmd_accept_at[first + i + 1] - cmd_accept_at[first + i];
+      run_limit += INVAL_FIXED + 2 * slots[i];
+      $display("host run: invalidation %0d, %0d slots, %0d kills, followed after %0d cycles", i, slots[i], kills[i], span);
+      if ((i > 0 || slots[i] == kills[i]) && span > INVAL_FIXED + slots[i])
+        model.error($sformatf("host invalidation %0d of a run, of a chain of %0d slots, was followed after %0d cycles, over %0d", i,
+                              slots[i], span, INVAL_FIXED + slots[i]));
+    end
+    if (cmd_accept_at[first + 4] - cmd_accept_at[first] > run_limit)
+      model.error($sformatf("4 host invalidations back to back took %0d cycles, over %0d", cmd_accept_at[first + 4] - cmd_accept_at[first],
+                            run_limit));
+    lookups_missing(keys, missing);
+    if (missing != keys.size())
+      model.error($sformatf("a run of host invalidations killed %0d of %0d entries", missing, keys.size()));
+  endtask
+
   // Cases of the sixth design review on the link engine's order of
   // operations, in sets and buckets that the sweep run has not used.
   // An install is written in cycle 1 of the pipeline and its interrupt is
@@ -3646,6 +3709,7 @@ module iru_tb;
     // in turn
     classes_in_turn('{1, 2, 1}, "page, host, page");
     classes_in_turn('{1, 2, 3, 1, 2, 3}, "classes in turn");
+    host_run();
   endtask
 
   task automatic test_sweep();
@@ -3942,6 +4006,7 @@ module iru_tb;
   typedef struct {
     logic [31:0] code;
     logic        valid;
+    logic        linked;
   } shadow_slot_t;
 
   // every slot's last installed key {slot, index}, oldest first in each set,
@@ -3971,6 +4036,7 @@ module iru_tb;
         model.error($sformatf("key %h installed while the bench holds it valid", code));
     entry.code = code;
     entry.valid = 1'b1;
+    entry.linked = 1'b0;
     shadow_slots[set].push_back(entry);
     if (shadow_slots[set].size() > 8)
       void'(shadow_slots[set].pop_front());
@@ -4001,6 +4067,16 @@ module iru_tb;
     foreach (shadow_slots[set][i])
       if (shadow_slots[set][i].code == code)
         shadow_slots[set][i].valid = 1'b0;
+  endfunction
+
+  // a killed slot that its walk left linked, when its dead list was full;
+  // a walk whose kills partly fit is taken to leave all of them
+  function automatic void shadow_linked(logic [31:0] code);
+    logic [7:0] set;
+    set = set_of_code(code);
+    foreach (shadow_slots[set][i])
+      if (shadow_slots[set][i].code == code && !shadow_slots[set][i].valid)
+        shadow_slots[set][i].linked = 1'b1;
   endfunction
 
   function automatic logic [31:0] any_valid_slot();
@@ -4072,6 +4148,7 @@ module iru_tb;
   logic        chain_own[logic [31:0]];
   logic        chain_alike[logic [31:0]];
   int          chain_others;
+  int          chain_linked;
 
   function automatic void chain_at(int kind, logic [35:0] key);
     logic [7:0] bucket;
@@ -4082,9 +4159,15 @@ module iru_tb;
     chain_own.delete();
     chain_alike.delete();
     chain_others = 0;
+    chain_linked = 0;
     for (int set = 0; set < 256; set++)
       foreach (shadow_slots[set][i])
-        if (shadow_slots[set][i].valid) begin
+        if (!shadow_slots[set][i].valid && shadow_slots[set][i].linked) begin
+          logic [31:0] code;
+          code = shadow_slots[set][i].code;
+          if (rmap_bucket(kind, class_key(kind, int'(code[31:16]), code[15:0])) == bucket)
+            chain_linked++;
+        end else if (shadow_slots[set][i].valid) begin
           logic [31:0] code;
           logic [35:0] member;
           code = shadow_slots[set][i].code;
@@ -4452,7 +4535,6 @@ module iru_tb;
       longint      limit;
       longint      run_limit;
       int          room;
-      int          left_linked[logic [7:0]];
       int          run_slots[$];
       logic        run_steady[$];
       int          first;
@@ -4509,19 +4591,15 @@ module iru_tb;
       room = 16;
       foreach (chosen[k]) begin
         logic [31:0] code;
-        logic [7:0]  bucket;
         int          slots;
         int          run_kills;
         int          pushed;
         code = page_members[chosen[k]][0];
         chain_at(1, page_key(int'(code[31:16]), code[15:0]));
-        bucket = rmap_bucket(1, page_key(int'(code[31:16]), code[15:0]));
         run_kills = chain_own.size() + chain_alike.size();
-        slots = chain_members.size() + (left_linked.exists(bucket) ? left_linked[bucket] : 0);
+        slots = chain_members.size() + chain_linked;
         pushed = run_kills < room ? run_kills : room;
         room -= pushed;
-        if (run_kills > pushed)
-          left_linked[bucket] = (left_linked.exists(bucket) ? left_linked[bucket] : 0) + run_kills - pushed;
         run_slots.push_back(slots);
         run_steady.push_back(pushed == 0 || slots == run_kills);
         run_limit += INVAL_FIXED + 2 * slots;
@@ -4536,10 +4614,14 @@ module iru_tb;
         foreach (chain_own[c]) begin
           judge_own[c] = 1'b1;
           shadow_kill(c);
+          if (run_kills > pushed)
+            shadow_linked(c);
         end
         foreach (chain_alike[c]) begin
           judge_alike[c] = 1'b1;
           shadow_kill(c);
+          if (run_kills > pushed)
+            shadow_linked(c);
         end
       end
 
@@ -4615,7 +4697,7 @@ module iru_tb;
       looked = chain_members;
       judge_own = chain_own;
       judge_alike = chain_alike;
-      slots = chain_members.size();
+      slots = chain_members.size() + chain_linked;
       foreach (codes[a])
         if (!chain_own.exists(codes[a]) && !chain_alike.exists(codes[a]))
           model.error($sformatf("bench: alias %h of host entry %h is not in its bucket and signature", codes[a], host));
@@ -4624,7 +4706,8 @@ module iru_tb;
       timed_inval(2, 16'h0, 20'h0, host, span);
       look_up(looked);
       judge($sformatf("the invalidation of host entry %h", host), looked);
-      $display("host entry %h and its aliases: %0d slots, %0d cycles, %0d kills, %0d extra", host, slots, span, judge_kills, judge_extra);
+      $display("host entry %h and its aliases: %0d slots, %0d of them killed and still linked, %0d cycles, %0d kills, %0d extra", host,
+               slots, chain_linked, span, judge_kills, judge_extra);
       if (judge_extra < 3)
         model.error($sformatf("the invalidation of host entry %h made %0d extra kills, expected its 3 aliases at least", host, judge_extra));
       if (span > INVAL_FIXED + slots)
