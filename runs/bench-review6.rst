@@ -69,3 +69,46 @@ Not checked: no RTL with the faults of E1, E2 or E4 was run, since the
 bench is written without reading the engine's RTL. Whether each E2 offset
 met the early read during the walk or the drain is not visible at the
 ports. Sign-off's bench check was not run on these commits.
+
+Coverage and mutants
+--------------------
+
+The first draw of mutants on 545ae74 with bench 9b384d5 caught 25 of 30,
+one short of the 26 required (``build/signoff/h9-tb-mut-1``). Survivor 24
+read the host opcode of the command registered at the port as another
+class, so a drain step could start while the next host invalidation
+waited. A run of four host invalidations back to back, the first filling
+the host dead list, now holds each later one to ``9 + L``. On a bench copy
+built against the mutated RTL the third and fourth took 16 cycles against
+13, and the unmutated RTL 13.
+
+The first coverage run (``build/signoff/h9-tb-cov-1``) failed on
+``steady``: the coverage build drew other pages, and host entry 0x0123 took
+35 cycles for 20 valid slots against 29. Its host bucket also held 6 slots
+that the back-to-back run had killed and left linked, which the
+specification counts in ``L``. bdde960 counts them from the bench's sets
+until an install reuses each slot, and the same build then passed with 26
+slots in 35 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - mutants, all
+     - mutants, control
+     - lines
+     - branches
+   * - 9b384d5
+     - 25 of 30
+     - 16 of 20
+     - ``steady`` failed
+     -
+   * - bdde960
+     - 26 of 30
+     - 16 of 20
+     - 98.83%
+     - 98.48%
+
+Survivor 2 (way 2 left out of the pipeline kill's exclusion) passed the D13
+case with the bad word in way 2 at all 24 offsets, and stays open with the
+five survivors in the link engine, which were not judged.
