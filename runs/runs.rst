@@ -174,6 +174,15 @@ netlist at the floorplan.
      - 619
      - 0
      - 39,858
+   * - rc-r3
+     - 545ae74; a762388, dead lists in flops
+     - routed ECO and GDS from a clean clone; whole sign-off, SIGNOFF FAIL on coverage and mutants
+     - +21.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 483
+     - 0
+     - 39,860
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -234,3 +243,8 @@ stage. Its worst functional setup paths lie in the reverse-map engine, from
 the job's own word to the parity bit of a macro's write register (+5.2 ps)
 and from the operation's slot to the failure report (+9.6 ps), and the
 walk's loop meets by 43.3 ps. The whole flow took 9 minutes at 8 threads.
+
+rc-r3 is the whole sign-off of the dead lists in flops from a clean clone
+(rc-r3.rst): every check of the layout passed, and coverage and mutants
+failed on that commit's bench. The bench's later changes are recorded in
+bench-review6.rst and its build time in bench-build.rst.

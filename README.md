@@ -43,10 +43,16 @@ simulator's own build. In the ``steady`` run it kills at 2.78 cycles a kill
 on a quiet engine (guest page 1.74, second-stage 2.20, host entry 25.06)
 and 1.80 back to back, against release 1.0's 3.96 (runs/rmap-third-2.rst).
 Its layout from a clean clone of a762388 met the flow's own setup by 13.2
-ps and hold by 10.2 ps at the frozen outline with no routing violation.
-Its sign-off is not passed: the coverage build's ``steady`` run fails the
-host entry 0x0123 case, whose bound does not yet count the killed slots
-that the design leaves linked once a dead list is full.
+ps and hold by 10.2 ps at the frozen outline with no routing violation,
+and a whole sign-off run of that layout (run rc-r3) passed every check of
+the layout, timing in both modes included, but failed coverage and mutants
+with the bench of that commit: the coverage build drew a host bucket whose
+bound left out killed slots that the design leaves linked, and 25 of 30
+mutants were caught against 26 required. The bench at a30c52b counts those
+slots and catches one more mutant, and separate sign-off runs of coverage
+and mutants then pass on the same RTL (98.83% of lines, 26 of 30 and 16 of
+20 mutants), but no whole run has yet passed, so the third design is not
+signed off.
 Release 1.0.1 above is built from its own commit.
 
 ## Targets and results
