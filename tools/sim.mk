@@ -59,7 +59,7 @@ bench: $(BENCH_BIN)
 bench-%: $(BENCH_BIN)
 	@failed=0; \
 	args=$$(while read -r line; do \
-	  [ "$$(echo "$$line" | sed '$(BENCH_NAME_SED)')" = "$*" ] && echo "$$line"; \
+	  if [ "$$(echo "$$line" | sed '$(BENCH_NAME_SED)')" = "$*" ]; then echo "$$line"; fi; \
 	done < $(BENCH_RUNS)); \
 	[ -n "$$args" ] || { echo "no run $* in $(BENCH_RUNS)"; exit 1; }; \
 	$(bench_run); \
