@@ -542,7 +542,8 @@ changed only by the link engine, one operation at a time.
 The chip enable, write enable, address and write data of each reverse-map
 macro come from registers placed beside the macro, loaded a cycle ahead.
 The one exception is the read that a walk issues from the word that it has
-just read. Its address and chip enable pass from the read data through the
+just read. Its address and chip enable, and the write enable of the macro
+that it takes from a waiting write, pass from the read data through the
 way select, the select of the walk's class and a two-way select beside each
 macro, because a chain is followed one link at a time, and a register in
 that loop would make every step take two cycles. Every other path into a
