@@ -985,7 +985,7 @@ size, so larger pages leave kills linked on a quiet engine (M5, open). The
 sizes rest on 450 estimated flops, and the register before the merge is
 still counted (M6, the valid bits added, the count left to synthesis). The
 table of word states lacks the states on a dead list and killed but linked
-(M7, open). The models have not yet been run on this design and leave out
+(M7, both states added to the table). The models have not yet been run on this design and leave out
 the command port (M8, models being changed). Invalidations of the classes
 in turn back to back kill at 4.5 cycles a kill against release 1.0's 3.96
 at most (M9, ``sweep`` now holds the three classes in turn, twice, to the

@@ -495,7 +495,22 @@ class, runs.
      - 1
      - in the chain of its page bucket
      - in the chain of its host bucket
+   * - killed, left linked
+     - 1
+     - in the chain of its page bucket
+     - in the chain of its host bucket
+   * - on the page dead list
+     - 1
+     - stale, out of every page chain
+     - in the chain of its host bucket
+   * - on the host dead list
+     - 1
+     - in the chain of its page bucket
+     - stale, out of every host chain
 
+A slot killed, left linked has no valid entry and is unlinked by the job of
+the install that reuses it (section Drain). A slot on a dead
+list leaves it when the drain writes its word free.
 A free word is zero but for its parity bit, which is 1. The clear sweep,
 the flush and the drain write words free, and nothing else does. A slot that
 a walk has put on a dead list keeps the word that the walk read, so its
