@@ -990,5 +990,7 @@ the command port (M8, models being changed). Invalidations of the classes
 in turn back to back kill at 4.5 cycles a kill against release 1.0's 3.96
 at most (M9, ``sweep`` now holds the three classes in turn, twice, to the
 bound for pending work). Two derived delays are
-loose by a few cycles (M10, open).
+loose by a few cycles (M10, the host walk's delay corrected to 61 cycles
+and the drain of its kills counted against the second-stage walk, which
+leaves the 4.5 cycles a kill as it was).
 

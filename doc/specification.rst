@@ -1006,13 +1006,14 @@ the other class waits until the dead list is empty. With the three classes
 in turn back to back (guest page, host entry, second-stage page), the page
 walk ends about 26 cycles after its acceptance and its drain of 16 slots
 takes 68.8 cycles more, so the host walk starts about 96 cycles after the
-page acceptance, 63 cycles later than on a quiet engine. The drain of the
-host walk's 1.19 slots ends within the second-stage invalidation's drop.
-The next page invalidation follows a walk of its own class, whose 16 kills
-fill the dead list, so its own kills stay linked. The three take about 29 +
-89 + 32 = 150 cycles for 33.2 kills, 4.5 cycles a kill, slower than the
-3.96 at most of release 1.0, and every second page-class walk of such a
-stream leaves its kills linked.
+page acceptance, about 61 cycles later than the 35 of a quiet engine. The
+host walk kills 1.19 slots on average, and their drain delays the
+second-stage walk by up to about 4 cycles a slot beyond its drop. The next
+page invalidation follows a walk of its own class, whose 16 kills fill the
+dead list, so its own kills stay linked. The three take about 29 + 87 + 32
+= 148 cycles for 33.2 kills, 4.5 cycles a kill, slower than the 3.96 at
+most of release 1.0, and every second page-class walk of such a stream
+leaves its kills linked.
 
 During the fill four keys of one host entry are invalidated and missed
 again every 1,000 cycles. Under release 1.0 their killed slots stayed in
