@@ -1007,11 +1007,11 @@ in turn back to back (guest page, host entry, second-stage page), the page
 walk ends about 26 cycles after its acceptance and its drain of 16 slots
 takes 68.8 cycles more, so the host walk starts about 96 cycles after the
 page acceptance, about 61 cycles later than the 35 of a quiet engine. The
-host walk kills 1.19 slots on average, and their drain delays the
-second-stage walk by up to about 4 cycles a slot beyond its drop. The next
+host walk kills 1.19 slots on average, whose drain of about 5 cycles
+delays the second-stage walk by about 2 cycles beyond its drop. The next
 page invalidation follows a walk of its own class, whose 16 kills fill the
-dead list, so its own kills stay linked. The three take about 29 + 87 + 32
-= 148 cycles for 33.2 kills, 4.5 cycles a kill, slower than the 3.96 at
+dead list, so its own kills stay linked. The three take about 29 + 87 + 34
+= 150 cycles for 33.2 kills, 4.5 cycles a kill, slower than the 3.96 at
 most of release 1.0, and every second page-class walk of such a stream
 leaves its kills linked.
 
