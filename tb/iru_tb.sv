@@ -2390,6 +2390,150 @@ module iru_tb;
                               ar_count(guest_addr(int'(codes[i][31:16]), codes[i][15:0])) - reads0[i]));
   endtask
 
+  // a fabric edge at a set phase of clk, so that an MSI sent after it
+  // crosses into the core in the same number of cycles every time
+  task automatic fab_edge_at_phase();
+    real phase;
+    do begin
+      @(posedge fab_clk);
+      phase = $realtime - (0.2 + period_ns / 2.0);
+      phase = phase - $floor(phase / period_ns) * period_ns;
+    end while (phase < 0.40 * period_ns || phase > 0.48 * period_ns);
+  endtask
+
+  // The D13 case once more, with the install placed by the interrupts. The
+  // reader's hit and the install's leader each leave in cycle 6, so the
+  // cycles between their interrupts are the cycles by which the install
+  // follows the reader. The release of the install's beat is moved until
+  // the install is written in the cycle after the reader read the set, with
+  // the bad tag in each way in turn.
+  task automatic install_behind_reader();
+    logic [15:0] did1;
+    logic [7:0]  set;
+    logic [7:0]  high;
+    int          pointer;
+    int          release_at;
+    did1 = dom_did[1];
+    release_at = 3;
+    for (int way = 0; way < 8; way++) begin
+      int gap;
+      int tries;
+      // a fresh set for every four ways, its pointer learned from a bad tag
+      if (way % 4 == 0) begin
+        logic [15:0] probe;
+        set = 8'(8'hc4 + way * 4);
+        high = 8'h10;
+        probe = index_in_set(did1, set, high++);
+        populate(1, probe, 1);
+        arm(0);
+        install(1, probe, 1);
+        model.expect_parity(0, set, 8);
+        send_key(1, probe);
+        drain("lookup of a bad tag, for its set's pointer");
+        pointer = (model.parity_last_way + 2) % 8;
+      end
+      gap = 0;
+      tries = 0;
+      while (gap != 1 && tries < 12) begin
+        logic [15:0] bad;
+        logic [15:0] reader;
+        logic [15:0] fresh;
+        logic [15:0] key1;
+        int          reads0;
+        int          reports0;
+        int          seen_way;
+        longint      reader_at;
+        longint      fresh_at;
+        longint      edge_at;
+        tries++;
+        if (high > 8'he8) begin
+          model.error($sformatf("bench: keys of set %0d used up", set));
+          break;
+        end
+        for (int i = 0; i < (way - pointer + 8) % 8; i++) begin
+          key1 = index_in_set(did1, set, high++);
+          populate(1, key1, 1);
+          send_key(1, key1);
+        end
+        drain("installs that turn a set's pointer");
+        bad = index_in_set(did1, set, high++);
+        populate(1, bad, 1);
+        install(1, bad, 1);
+        reader = index_in_set(did1, set, high);
+        for (int i = 0; i < 7; i++) begin
+          key1 = index_in_set(did1, set, high++);
+          populate(1, key1, 1);
+          send_key(1, key1);
+        end
+        drain("installs behind a bad word");
+        fresh = index_in_set(did1, set, high++);
+        populate(1, fresh, 1);
+        reads0 = ar_kind_total[2];
+        r_hold_mask = 4;
+        send_key(1, fresh);
+        wait_ar(2, reads0 + 1);
+        arm(0);
+        void'(kind_change(2, 1, bad));
+        void'(cmd_wait());
+        wait_commands();
+        model.allow_parity(0, set, 8);
+        reports0 = model.parity_reports;
+        model.irq_keys.delete();
+        irq_times.delete();
+        model.record_irq_keys = 1'b1;
+        irq_record = 1'b1;
+        fab_edge_at_phase();
+        edge_at = cycle;
+        fork
+          begin
+            #(0.1 + 2.0 * fab_period_ns);
+            send_raw(msi_address(reader, 1'b0), $urandom, sid_of(did1, reader), did1);
+          end
+          begin
+            cycles(release_at);
+            r_hold_mask = 0;
+          end
+        join
+        drain("an install behind the lookup of a bad tag");
+        model.record_irq_keys = 1'b0;
+        irq_record = 1'b0;
+        reader_at = -1;
+        fresh_at = -1;
+        foreach (model.irq_keys[i])
+          if (i < irq_times.size()) begin
+            if (model.irq_keys[i] == {did1, reader})
+              reader_at = irq_times[i];
+            if (model.irq_keys[i] == {did1, fresh})
+              fresh_at = irq_times[i];
+          end
+        if (reader_at < 0 || fresh_at < 0) begin
+          model.error($sformatf("bench: no interrupt of the reader or the install behind a bad tag in way %0d", way));
+          break;
+        end
+        gap = int'(fresh_at - reader_at);
+        seen_way = model.parity_reports > reports0 ? model.parity_last_way : -1;
+        $display("install %0d cycles behind the lookup of a bad tag, beat released %0d cycles after the phase edge, interrupts %0d and %0d cycles after it, tag report of way %0d",
+                 gap, release_at, reader_at - edge_at, fresh_at - edge_at, seen_way);
+        if (gap >= 1 && seen_way != way)
+          model.error($sformatf("bench: the bad tag was read in way %0d, expected way %0d", seen_way, way));
+        reads0 = ar_count(guest_addr(1, fresh));
+        send_key(1, fresh);
+        drain("lookup of an install behind the lookup of a bad tag");
+        check_reads($sformatf("an install %0d cycles behind the lookup of a bad tag in way %0d", gap, way),
+                    guest_addr(1, fresh), reads0);
+        model.parity_allowed.delete();
+        pointer = (way + 1) % 8;
+        release_at += gap < 1 ? 1 : 1 - gap;
+        if (release_at < 0)
+          release_at = 0;
+        if (release_at > 12)
+          release_at = 12;
+      end
+      if (gap != 1)
+        model.error($sformatf("no install came one cycle behind the lookup of a bad tag in way %0d in %0d tries", way, tries));
+    end
+  endtask
+
   task automatic test_parity();
     logic [15:0] did0;
     logic [15:0] key;
@@ -2917,6 +3061,8 @@ module iru_tb;
     void'(cmd_wait());
     wait_commands();
     install(0, 1700, 8);
+
+    install_behind_reader();
   endtask
 
   // resets
@@ -3982,6 +4128,95 @@ module iru_tb;
     end
 
     review_cases();
+    install_around_broadcast();
+  endtask
+
+  // Installs of a key whose walk read the old guest entry, written around
+  // the broadcast of an invalidation of its page. An install written in the
+  // broadcast cycle or later must be dropped and its walk must read the entry
+  // again, so an interrupt of the old data leaves only from an install
+  // written before the broadcast. The walk reads the guest entry again for
+  // a guest-page invalidation (1) and the descriptor and the guest entry
+  // for a second-stage one (3), whose drop puts its broadcast 3 cycles later.
+  // Its latest interrupt of old data may therefore come at most 3 cycles
+  // later, counted from each command's acceptance.
+  task automatic install_around_broadcast();
+    logic [15:0] did0;
+    logic [7:0]  high;
+    longint      latest_old[int];
+    longint      earliest_new[int];
+    int          kinds[2];
+    did0 = dom_did[0];
+    high = 8'h30;
+    kinds = '{1, 3};
+    foreach (kinds[k])
+      for (int offset = -17; offset < -5; offset++) begin
+        logic [15:0] key;
+        logic [19:0] page;
+        logic [47:0] guest;
+        logic [7:0]  set;
+        int          kind;
+        int          reads0;
+        int          irq0;
+        int          guest_reads;
+        logic        walked;
+        longint      release_cycle;
+        longint      irq_at;
+        longint      after;
+        longint      queued_cycle;
+        kind = kinds[k];
+        set = 8'(8'h40 + k * 16 + offset + 17);
+        key = index_in_set(did0, set, high);
+        while (populated.exists({16'd0, key})) begin
+          high++;
+          key = index_in_set(did0, set, high);
+        end
+        populate(0, key, 1);
+        page = page_of(0, key);
+        reads0 = ar_kind_total[2];
+        r_hold_mask = 4;
+        send_key(0, key);
+        wait_ar(2, reads0 + 1);
+        irq0 = irq_count;
+        model.bump();
+        if (kind == 1)
+          change_page_guests(0, page);
+        else
+          remap_page(0, page);
+        guest = guest_addr(0, key);
+        guest_reads = ar_count(guest);
+        r_hold_mask = 0;
+        release_cycle = cycle;
+        cycles(-offset);
+        queued_cycle = cycle;
+        cmd_inval(kind, did0, page);
+        void'(cmd_wait());
+        wait (irq_count > irq0);
+        irq_at = irq_last_cycle;
+        walked = ar_count(guest) != guest_reads;
+        wait_commands();
+        drain("an install around the broadcast of its page");
+        after = irq_at - cmd_accept_at[cmd_sent - 1];
+        $display("install around the broadcast of a class %0d invalidation of its page, beat released %0d cycles before the command was queued: interrupt %0d after the release and %0d after the acceptance, %s",
+                 kind, -offset, irq_at - release_cycle, after, walked ? "walked again" : "old data");
+        // a command held at the port says nothing of its broadcast
+        if (cmd_accept_at[cmd_sent - 1] - queued_cycle > 2)
+          continue;
+        if (!walked && (!latest_old.exists(kind) || after > latest_old[kind]))
+          latest_old[kind] = after;
+        if (walked && (!earliest_new.exists(kind) || after < earliest_new[kind]))
+          earliest_new[kind] = after;
+      end
+    foreach (kinds[k])
+      if (!latest_old.exists(kinds[k]) || !earliest_new.exists(kinds[k]))
+        model.error($sformatf("bench: installs around a class %0d broadcast were not both kept and dropped", kinds[k]));
+    if (latest_old.exists(1) && latest_old.exists(3)) begin
+      $display("latest interrupt of old data %0d cycles after a guest-page invalidation and %0d after a second-stage one",
+               latest_old[1], latest_old[3]);
+      if (latest_old[3] > latest_old[1] + 3)
+        model.error($sformatf("an install of old data left %0d cycles after a second-stage invalidation of its page, more than 3 after the latest for a guest page (%0d)",
+                              latest_old[3], latest_old[1]));
+    end
   endtask
 
   // an invalidation of a key's page (1) or host entry (2) with new data,
