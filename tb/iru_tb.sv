@@ -111,6 +111,9 @@ module iru_tb;
   // queue of 16 jobs of 14 cycles, with 16 to spare
   localparam int INVAL_SPACING = 240;
 
+  // walk entries of the tracker at the default WALK_ENTRIES
+  localparam int WALK_ENTRIES = 59;
+
   string test_name = "lookup";
   int    seed = 1;
   real   watchdog_ns = 30000.0;
@@ -1966,6 +1969,122 @@ module iru_tb;
 
   // stale walks, held reads and held interrupts
 
+  // A follower becomes ready when its walk's install frees the walk's
+  // tracker entry, while a tag sweep holds cycle 0, and a miss of a domain
+  // without a slot takes that entry, the only free one, and ends with
+  // fault reason 2 during the sweep. The follower must still get the
+  // outcome of the walk that it waited for. The sweep's start is learned
+  // from hits sent around it, and followers of held walks parked in front
+  // move the follower over the first entries of the replay buffer.
+  task automatic follower_behind_sweep();
+    logic [15:0] did0;
+    logic [15:0] warm;
+    logic [15:0] fillers[$];
+    longint      accept_at;
+    int          sweep_start;
+    int          parked;
+    int          sent0;
+    did0 = dom_did[0];
+    lat_min = 10;
+    lat_max = 10;
+    r_random_order = 1'b0;
+    set_domain(6, {8'h07, 8'h6b}, 20'h00400, 36'h16000);
+    cmd_slot(6);
+    dom_did[9] = 16'h7e7e;
+    dom_slot_valid[9] = 0;
+    void'(cmd_wait());
+    wait_commands();
+    warm = 16'h0500;
+    populate(0, warm, 64);
+    install(0, warm, 1);
+    install(0, warm + 16'd1, 1);
+
+    // the sweep of a slot configuration, from the hits that it holds back
+    model.irq_keys.delete();
+    irq_times.delete();
+    irq_record = 1'b1;
+    cmd_slot(9);
+    sent0 = cmd_sent;
+    while (cmd_sent == sent0)
+      @(posedge clk);
+    accept_at = cycle;
+    cycles(50);
+    for (int i = 0; i < 24; i++) begin
+      send_raw(msi_address(warm + 16'd1, 1'b0), 32'(i), sid_of(did0, warm + 16'd1), did0);
+      cycles(1);
+    end
+    wait_commands();
+    drain("hits around a tag sweep");
+    irq_record = 1'b0;
+    sweep_start = -1;
+    foreach (irq_times[i])
+      if (i > 0 && irq_times[i] - irq_times[i - 1] > 100)
+        sweep_start = int'(irq_times[i - 1] - accept_at) - 5;
+    $display("tag sweep of a slot configuration from %0d cycles after its acceptance", sweep_start);
+    if (sweep_start < 0)
+      model.error("bench: no hit was held back by the tag sweep of a slot configuration");
+
+    // walks on every tracker entry but one, held at their descriptor reads
+    for (int i = 0; i < WALK_ENTRIES - 1; i++) begin
+      fillers.push_back(16'(i * 256 + 16'h0021));
+      populate(6, fillers[i], 1);
+    end
+    parked = 0;
+    for (int attempt = 0; attempt < 15; attempt++) begin
+      logic [15:0] key;
+      int          reads0;
+      int          irq0;
+      int          owed0;
+      int          n;
+      key = warm + 16'(8 + attempt);
+      r_hold_mask = 5;
+      // one more follower of a held walk in front at every attempt
+      if (attempt > 0) begin
+        send_key(6, fillers[parked]);
+        parked++;
+        cycles(30);
+      end
+      reads0 = ar_kind_total[2];
+      send_key(0, key, 2);
+      wait_ar(2, reads0 + 1);
+      if (attempt == 0) begin
+        reads0 = ar_kind_total[0];
+        foreach (fillers[i])
+          send_key(6, fillers[i]);
+        wait_ar(0, reads0 + fillers.size());
+      end
+      cycles(20);
+      owed0 = model.owed() - 2;
+      irq0 = irq_count;
+      cmd_slot(9);
+      sent0 = cmd_sent;
+      while (cmd_sent == sent0)
+        @(posedge clk);
+      fork
+        begin
+          cycles(sweep_start - 8);
+          send_raw(msi_address(16'h0001, 1'b0), 0, 16'h1111, 16'h6d6d);
+        end
+        begin
+          cycles(sweep_start - 9 + attempt % 2);
+          r_hold_mask = 1;
+        end
+      join
+      wait (irq_count > irq0);
+      wait_commands();
+      n = 0;
+      while (model.owed() > owed0 && n < 2000) begin
+        @(posedge clk);
+        n++;
+      end
+    end
+    r_hold_mask = 0;
+    drain("followers behind a tag sweep");
+    lat_min = 10;
+    lat_max = 80;
+    r_random_order = 1'b1;
+  endtask
+
   task automatic test_order();
     int          reads0;
     logic [15:0] base;
@@ -2233,6 +2352,8 @@ module iru_tb;
     evt_hold_low = 1'b0;
     wait_commands();
     drain("held events");
+
+    follower_behind_sweep();
   endtask
 
   // random traffic with backpressure everywhere
