@@ -7,9 +7,9 @@ caught 26 of 30 mutants and 16 of 20 in control logic, against the 26 and
 draw names, and its line was changed in a copy of the RTL outside the
 repository (``build/h10-mut/rtl-NN``). Where the draw's netlist applies the
 change to part of an expression only, the copy does the same. Bench cases
-were then written from the specification for the two survivors that change
-an outcome the specification fixes, and the bench of 5d858b2 was built
-against each copy and against the unchanged RTL.
+were then written from the specification for the three survivors that
+change an outcome the specification fixes, and the bench was built against
+each copy and against the unchanged RTL.
 
 .. list-table::
    :header-rows: 1
@@ -33,10 +33,12 @@ against each copy and against the unchanged RTL.
        old data held to 3 cycles after the guest page's
      - yes: old data 11 cycles after the acceptance against 7
    * - 22
-     - a ready follower takes the fault reason of a later walk on its
-       tracker entry
-     - none
-     - not built
+     - replay entry 2, while ready, takes the fault reason of a later walk
+       on its tracker entry
+     - ``order``, followers made ready while a tag sweep holds cycle 0,
+       each behind a walk that ends with fault reason 2 on the entry that
+       it waited for
+     - yes: a fault record of reason 2 for a follower owed an interrupt
    * - 23
      - bits 3 and 4 of the neighbour positions reloaded in every cycle
      - none
@@ -59,12 +61,14 @@ against each copy and against the unchanged RTL.
      - none
      - no port event moves
 
-The two new cases pass against the unchanged RTL, and all twelve runs pass
-there with them (bench built by the simulator at ``-O1``, 80 s for the
-twelve on a loaded machine). Against the copies, the cases fail with::
+The cases of 2 and 98 came first (5d858b2), and the case of 22 after the
+draw below (609acfa). Each passes against the unchanged RTL, and all twelve runs pass
+there with them, built by the simulator at ``-O1``. Against the copies, the
+cases fail with::
 
     [49424000] ERROR: an install 1 cycles behind the lookup of a bad tag in way 2: 2 reads of 8100002619f0, expected 1
     [34438000] ERROR: an install of old data left 11 cycles after a second-stage invalidation of its page, more than 3 after the latest for a guest page (7)
+    [20995000] ERROR: unexpected fault record reason 2 did=0131 index=050a rid=46b8 (versions 29..33)
 
 The D13 case had not caught survivor 2 because it meets each way at one
 offset, and the offsets cross the lookup's read at different ways. The
@@ -76,6 +80,17 @@ of a second-stage invalidation. The walk kills that entry before the
 completion, so the interface's rule on old data is kept, but the
 specification drops such an install, and the interrupt of old data leaves
 one cycle later than any that it allows.
+
+Survivor 22 needs a ready follower left unserved while a new walk on its
+tracker entry ends with a fault. The draw's netlist applies it to replay
+entry 2 alone, as the signal that it names shows. The case fills all
+tracker entries but one with walks held at their descriptor reads, so that
+a miss of a domain without a slot takes the entry freed by the follower's
+walk, and times the release of that walk's install and the miss from the
+start of a tag sweep, which it learns from hits held back by the sweep.
+One more follower of a held walk is parked before each of the 15 tries,
+and a copy with the change in an entry chosen at run time failed at one
+try for each of entries 0 to 14, while the unchanged RTL passed.
 
 Survivors left
 --------------
@@ -103,13 +118,6 @@ by a cycle in any run, 96,895 lines in all.
 * 109: the extra early read is discarded when the walk starts and costs no
   cycle of any operation that the ports see, the ``workload`` run with
   jobs queued at its broadcasts included.
-* 22: this one can change an outcome. A follower made ready when its walk
-  ends must not yet have been served when a new walk on the same tracker
-  entry ends with a fault. It then produces that fault record instead of
-  its interrupt. That needs the entry to be the only free one, cycle 0 held
-  by a tag sweep from the cycle in which the follower becomes ready, and a
-  miss of a domain without a slot in the pipeline when the entry is freed.
-  No case makes it.
 
 Draw and coverage
 -----------------
@@ -145,9 +153,14 @@ One draw and one coverage run were made with the bench of 5d858b2 on RTL
      - ``h10-mut-1``, ``h10-cov-1``
 
 The draw names the same mutants, and 2 and 98 are now caught by
-``parity`` and ``sweep``. The new cases reach no line that the runs did
+``parity`` and ``sweep``. It was made before the case of survivor 22, and
+no second draw was made, so that case is shown on its copy alone. The new cases reach no line that the runs did
 not reach before. The two cases add about 9,200 cycles to ``parity`` and
 3,000 to ``sweep``. The draw's runs of the mutated netlist took 55 s of
 wall time for the twelve on a machine loaded by a whole sign-off run, with
-``parity`` at 6.8 s and ``sweep`` at 5.7 s. Sign-off's bench check, which
-holds the runs' time, was not run on this bench.
+``parity`` at 6.8 s and ``sweep`` at 5.7 s. Sign-off's bench check of
+5d858b2 (``build/signoff/h10-bench-1``) passed all twelve runs in 34.7 s
+of processor time on the same loaded machine, ``parity`` 4.7 s and
+``sweep`` 3.8 s, within the 40 s allowed. The case of survivor 22 adds
+about 8,000 cycles to ``order`` (1.7 s there), and that check was not run
+again with it.
