@@ -162,5 +162,10 @@ wall time for the twelve on a machine loaded by a whole sign-off run, with
 5d858b2 (``build/signoff/h10-bench-1``) passed all twelve runs in 34.7 s
 of processor time on the same loaded machine, ``parity`` 4.7 s and
 ``sweep`` 3.8 s, within the 40 s allowed. The case of survivor 22 adds
-about 8,000 cycles to ``order`` (1.7 s there), and that check was not run
-again with it.
+about 8,000 cycles to ``order``. The same check of 609acfa
+(``build/signoff/h10-bench-2``) passed all twelve runs in 44.6 s and noted
+them over 40 s. ``order`` took 2.6 s against 1.7 s, but every other run
+took 20% to 50% longer than an hour before with no change to it, at a load
+average near 4 from other work, so the share of the three cases is taken
+from their cycles instead: about 20,400 of the 444,411 that the twelve
+runs simulate, under 5%. No run was shortened to make room for them.
