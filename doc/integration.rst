@@ -10,16 +10,16 @@ invalidations and configuration on a command stream on the south edge. The
 die is 282.96 by 217.62 um. This outline was sized at 62% utilization, as
 Carnelian-IRU floorplan, clocking and power derives in section Outline, and
 was frozen with the RTL. The floorplan now takes it as a setting, and the
-cells of the final netlist start at 63.84% utilization in it.
+cells of release 1.1 start at 67.62% utilization in it.
 
-Figures below name the run that measured them. The routed layout is
-route-h1, the redesigned reverse map at the frozen outline
-(runs/route-h.rst), and h1-par is sign-off's extraction of it. Figures of the
-whole sign-off run and of the hand-off views are those of release-b, the
-release run of 1.0 from a clean checkout of eb75d7b (runs/release-b.rst,
-runs/signoff.csv), whose layout is route-h1's with two input ports
-buffered in the ECO stage. The kit's SRAM models have a typical view only, so a figure that rests
-on their timing or power is marked as an estimate.
+Figures below name the run that measured them. The layout, its sign-off
+and its extraction are those of release-d, the release run of 1.1 from a
+clean checkout of 9177e57, which carries the third design of the reverse
+map. Figures of the hand-off views are still those of release-b, the
+release run of 1.0 from a clean checkout of eb75d7b (runs/release-b.rst),
+and of handoff-hold, its models made again on the same layout. The kit's
+SRAM models have a typical view only, so a figure that rests on their
+timing or power is marked as an estimate.
 
 Views
 -----
@@ -133,7 +133,7 @@ less the same arrival. The arrivals are those of one register near the
 mean, with the derates of the constraints.
 
 Every functional input is captured by a register and every output is driven
-by one. On the netlist of route-h1, as sign-off exported it for h1-par, the
+by one. On the netlist of release-d, as sign-off exported it, the
 timer found no path from a data input to an output or to a macro pin, and
 none from a macro to an output, so the Liberty arcs do not depend on the
 macros' typical-only timing. The resets are the exception, given under
@@ -214,9 +214,11 @@ Pins
 
 Pins on the north and south edges are on M5, and pins on the east and west
 edges on M6, above the macros, which block M1 to M4. Positions are along the
-edge from the die's lower-left corner, in orientation N.
+edge from the die's lower-left corner, in orientation N. The floorplan
+gives each interface its edge, and the pin placer chooses the positions
+along it, so they can move from one netlist to the next.
 
-.. list-table:: Pins of route-h1
+.. list-table:: Pins of release-d
    :header-rows: 1
 
    * - interface
@@ -227,18 +229,18 @@ edge from the die's lower-left corner, in orientation N.
    * - intake
      - ``msi_*``, ``fab_clk``, ``fab_rst_n``
      - west, M6
-     - y 118.16 to 169.74; the unread ``msi_data[31:16]`` at y 2.06 to
+     - y 125.84 to 173.46; the unread ``msi_data[31:16]`` at y 2.06 to
        3.47 and 214.54 to 214.93
      - 132
    * - interrupts, events
      - ``irq_*``, ``evt_*``
      - north, M5
-     - x 83.44 to 166.19
+     - x 76.24 to 168.59
      - 188
    * - AXI read master
      - ``axi_*``
      - east, M6
-     - y 72.98 to 174.48
+     - y 47.89 to 193.04
      - 217
    * - command stream
      - ``cmd_*``
@@ -251,7 +253,7 @@ edge from the die's lower-left corner, in orientation N.
      - x 235.02 to 240.88
      - 35
 
-``clk`` lies at x 235.21 on the south edge and ``fab_clk`` at y 124.30 on the
+``clk`` lies at x 235.21 on the south edge and ``fab_clk`` at y 127.63 on the
 west edge. The south pins stay west of the keep-out, which starts at x
 242.96, and the east pins north of it (y 40). The block has 702 signal pins.
 
@@ -295,63 +297,63 @@ relation between them. The intake FIFO is the only data crossing. In shift
 no scan chain crosses between the clocks, so the tester may drive both from
 one source or from two. Both modes use the same tree.
 
-.. list-table:: Clock tree
+.. list-table:: Clock tree of release-d
    :header-rows: 1
 
    * - figure
      - ``clk``
      - ``fab_clk``
-     - run
+     - source
    * - mean arrival at the registers, SS
-     - 362.0 ps
-     - 191.9 ps
-     - release-b
+     - 340.2 ps
+     - 160.6 ps
+     - sign-off
    * - mean arrival at the registers, TT
-     - 273.9 ps
-     - 140.9 ps
-     - release-b
+     - 255.9 ps
+     - 118.5 ps
+     - sign-off
    * - mean arrival at the registers, FF
-     - 224.9 ps
-     - 112.7 ps
-     - release-b
+     - 209.3 ps
+     - 95.4 ps
+     - sign-off
    * - arrival range at the registers, SS
-     - 353.6 to 371.2 ps (25,760 pins)
-     - 190.8 to 194.3 ps (476 pins)
-     - route-h1
+     - 325.4 to 357.1 ps (29,469 pins)
+     - 156.8 to 163.8 ps (476 pins)
+     - flow
    * - arrival range at the registers, FF
-     - 217.4 to 233.7 ps
-     - 110.1 to 116.6 ps
-     - route-h1
+     - 197.2 to 218.5 ps
+     - 91.8 to 98.8 ps
+     - flow
    * - port registers, furthest from the mean
-     - 5.8 ps at SS, 6.2 ps at FF (638 registers)
-     - 3.3 ps at SS, 4.8 ps at FF (470 registers)
-     - release-b
+     - 16.8 ps at SS, 11.8 ps at FF (642 registers)
+     - 4.2 ps at SS, 3.7 ps at FF (470 registers)
+     - sign-off
    * - macro clock pins after the registers' mean, SS (estimate)
-     - 20.4 to 35.1 ps
+     - 30.9 to 45.1 ps
      -
-     - route-h1
+     - flow
    * - widest arrival range at the registers, over both clocks and the
        three corners (sign-off's clock skew)
-     - 18.5 ps
+     - 31.3 ps
      -
-     - release-b
+     - sign-off
    * - worst slew at a register clock pin, TT (sign-off, limit 60)
-     - 34.7 ps
+     - 36.0 ps
      -
-     - release-b
+     - sign-off
    * - worst slew at a clock pin, SS and FF (the constraints' limit,
        60)
-     - 51.7 ps, none of 28,438 pins over
+     - 53.6 ps, none of 31,827 pins over
      -
-     - route-h1
+     - flow
 
 The mean arrival is the block's insertion delay, and the port budgets count
 from it. The SoC balances its own registers on the far side of each port
 against it. The constraints of both modes limit the slew on every pin of
 the clock paths to 60 ps at every corner, which ``make signoff`` checks on
-the final layout. The route-h1 rows come from the flow's clock report at
-the end of the ECO, on the router's estimate of the wires. The release-b rows
-come from sign-off's timing of the release layout on its own extraction.
+the final layout. The flow rows come from the flow's clock report at the
+end of the ECO, on the router's estimate of the wires. The sign-off rows
+come from sign-off's timing of the same layout on its own extraction.
 
 Resets
 ------
@@ -390,15 +392,15 @@ At the functional frequencies the minimum length is 5 ns, set by
 ``fab_clk``. Either pin may be asserted and released at any time relative
 to either clock. After each release of ``rst_n`` the block clears its
 arrays, and it accepts the first command at most 300 ``clk`` cycles later.
-The four-state reset simulation saw ``cmd_ready`` rise 260 cycles after the
-release (runs/sims.rst). The outcomes of each reset are given in
+The four-state reset simulation of the RTL, in release-d's sign-off
+scripts, first saw ``cmd_ready`` high in cycle 262 after the release. The outcomes of each reset are given in
 Carnelian-IRU interface, section Reset and first access, and the derivation
 of the lengths in Carnelian-IRU specification, section Resets.
 
 A reset takes effect at the outputs as soon as the pin falls, through the
 asynchronous clear of the reset synchronizers. These paths are not clocked,
 and the block's constraints time them only to the synchronizers. The timer
-measured them at SS on the netlist and extraction of route-h1 (h1-par).
+measured them at SS on the netlist and extraction of release-d.
 
 .. list-table:: From reset assertion to the outputs, SS
    :header-rows: 1
@@ -406,10 +408,10 @@ measured them at SS on the netlist and extraction of route-h1 (h1-par).
    * - pin
      - output low after
    * - ``rst_n``
-     - ``axi_arvalid`` 485 ps, ``axi_rready`` 487 ps, ``cmd_ready`` 501
-       ps, ``evt_valid`` 548 ps, ``irq_valid`` 548 ps, ``msi_ready`` 909 ps
+     - ``axi_arvalid`` 569 ps, ``axi_rready`` 579 ps, ``cmd_ready`` 615
+       ps, ``evt_valid`` 653 ps, ``irq_valid`` 654 ps, ``msi_ready`` 764 ps
    * - ``fab_rst_n``
-     - ``msi_ready`` 259 ps
+     - ``msi_ready`` 383 ps
 
 AXI read port
 -------------
@@ -462,24 +464,26 @@ error, as given in Carnelian-IRU interface, section Commands.
      - clock
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0 to 2, 4 to 6, 8 to 10, 12 and 13
+   * - 1, 3, 5, 7, 9, 11, 13 and 14
      - ``clk``
-     - 1,714 each
+     - 1,962 each
      - true
-   * - 3, 7, 11 and 14
+   * - 0, 2, 4, 6, 8, 10 and 12
      - ``clk``
-     - 1,715 each
+     - 1,961 each
      - inverted
    * - 15
      - ``fab_clk``
      - 464
      - true
 
-The lengths are those of route-h1's stitch, 24 flops are left out as
-synchronizer stages, and one load takes at most 1,715 shift cycles, 17.2 us
-at 100 MHz. The polarity was traced in the netlist of route-h1 from each
+The lengths are those of release-d's stitch, 24 flops are left out as
+synchronizer stages, and one load takes at most 1,962 shift cycles, 19.6 us
+at 100 MHz. The polarity was traced in the netlist of release-d from each
 ``scan_in`` to its ``scan_out``, and follows the parity of the chain's
-flops. The netlist gives the order of each chain.
+flops. The netlist gives the order of each chain. The scan shift
+simulation of release-d shifted every chain of the routed netlist at 10 ns
+(2,062 edges) with no wrong bit.
 
 Supply and static drop
 ----------------------
@@ -497,7 +501,7 @@ gives 35 VDD and 42 VSS points, listed in signoff/iru.power.toml. The
 block's static drop is counted from those points, which sign-off takes as
 ideal supplies.
 
-.. list-table:: Static drop of release-b, at 0.7 V on the workload's power (estimate)
+.. list-table:: Static drop of release-d, at 0.7 V on the workload's power (estimate)
    :header-rows: 1
 
    * - rail
@@ -507,16 +511,16 @@ ideal supplies.
      - run
    * - VDD
      - 35
-     - 1.41% (9.83 mV)
+     - 1.31% (9.16 mV)
      - ``u_lookup.g_way[2].u_tag.u_macro``
-     - release-b
+     - release-d
    * - VSS
      - 42
-     - 1.08% (7.57 mV)
+     - 1.11% (7.80 mV)
      - ``u_walker.g_way[2].u_s2data.u_macro``
-     - release-b
+     - release-d
 
-The workload drew 118.5 mW, of which 79.1 mW in the macros (release-b). The macro power
+The workload drew 120.8 mW, of which 78.6 mW in the macros (release-d). The macro power
 is the kit's Liberty power plus 2 mW for each 256-word macro and 0.8 mW for
 each smaller one, because the kit's SRAM models give typical figures only,
 so the drop is an estimate.
@@ -537,9 +541,9 @@ M1 to M4 there, and its LEF leaves those layers of the square open. Block
 signals on M5 to M7 and the power straps and mesh above M4 cross the
 square, so the monitor and its wires must stay on M1 to M4. They reach it
 across the south or east edge of the block, where no block pin lies within
-the square. Every copy has the keep-out. On route-h1, 9 block signal nets
-cross the square in 4 wire segments on M5, 9 on M6 and 5 on M7, and none on
-M1 to M4.
+the square. Every copy has the keep-out. On release-d, 26 block signal nets
+cross the square in 24 wire segments on M5, 26 on M6 and 2 on M7, and none
+on M1 to M4.
 
 Four copies
 -----------
@@ -567,16 +571,11 @@ What was not checked
 * The GDS is merged and read back by the same tool, KLayout.
 * The reset assertion paths to the outputs were measured once with the
   timer, and no script repeats that.
-* The scan chains of route-h1 were traced in its netlist, but not shifted
-  in simulation. The project's chain trace stops at the ``CKINVDCx20``
-  inverter that timing repair put behind ``scan_in[2]``, so it fails chain
-  2 of this netlist. The polarity above was traced with that cell taken as
-  an inverter.
 * Over the keep-out, the flow sets routing obstructions on M1 to M4, the
   layout checks of CI confirm them at floorplan and placement, and the
   read-back of the views finds no GDS shape on those layers there. The
   count of block wires on M5 to M7 over the square was made once on
-  route-h1.
+  release-d.
 * The SoC's drop above the feed points, and the drop with the bumps at
   other places, were not analysed.
 * The macro timing and power rest on the kit's typical-only models, which
