@@ -176,7 +176,7 @@ which fails when the committed table is further than 2% from a fresh fit
 on the layout that it built. Rounds go on until it passes, and the rounds
 are recorded in runs/rc-fit.rst. The table below is the one committed.
 
-.. list-table:: Committed table, fitted on route-h0 with sign-off's extraction h0-par
+.. list-table:: Committed table, fitted on rc-r3 with sign-off's extraction of it
    :header-rows: 1
 
    * - layer
@@ -186,43 +186,47 @@ are recorded in runs/rc-fit.rst. The table below is the one committed.
      - C fitted fF/um
    * - M2
      - 46.23
-     - 30.92
+     - 31.03
      - 0.1845
-     - 0.1677
+     - 0.1702
    * - M3
      - 36.33
-     - 32.45
+     - 32.41
      - 0.1540
-     - 0.1413
+     - 0.1432
    * - M4
      - 20.31
-     - 18.40
+     - 18.45
      - 0.1894
-     - 0.1717
+     - 0.1735
    * - M5
      - 19.30
-     - 19.12
+     - 19.10
      - 0.1716
-     - 0.1567
+     - 0.1595
    * - M6
      - 11.86
-     - 11.95
+     - 11.97
      - 0.1761
-     - 0.1570
+     - 0.1612
    * - M7
      - 12.53
-     - 12.66
+     - 12.72
      - 0.1470
-     - 0.1367
+     - 0.1375
 
-route-h1 was built with this table, and a fresh fit on route-h1 with
-sign-off's extraction h1-par lies within 1.0% of it in every value, so the
-table is at its fixed point and ``make rc-fit`` passes (runs/rc-fit.rst).
-On the 14,193 nets of route-h1 routed over 20 um, the fresh fit's
-capacitance has a median ratio of 1.002 to extraction with 58.4% of nets
+The table was fitted on rc-r3, the first layout of the third reverse map
+with a whole sign-off run, where the table before it lay 2.5% from a fresh
+fit in M6 capacitance (runs/rc-r3.rst). The layout rebuilt with it refit
+within 2% in all 12 values, so the table is at its fixed point. release-d,
+the release run of 1.1 from a clean checkout of 9177e57, was built with
+it, and ``make rc-fit`` passes there: a fresh fit with sign-off's
+extraction of release-d lies within 1.1% of the table in every value. On
+the 15,467 nets of release-d routed over 20 um, the fresh fit's
+capacitance has a median ratio of 1.015 to extraction with 57.0% of nets
 within 10%, and its resistance less the vias a median ratio of 1.000 with
-100.0% of nets within 10%. The 961 clock nets among them get 14.5% more
-capacitance from the fit than extraction finds (median ratio 1.145),
+100.0% of nets within 10%. The 781 clock nets among them get 17.1% more
+capacitance from the fit than extraction finds (median ratio 1.171),
 because a per-layer table cannot tell clock nets from signal nets.
 
 Cell lists
@@ -283,12 +287,12 @@ Every pattern names all three thresholds unless a threshold is given.
 
 ``cells_scan_enable_buffer`` is set but read by no stage.
 
-The clock tree of route-h1 was traced from ``clk`` and ``fab_clk`` through
-its buffers and gates in the final netlist. It holds 1,683 buffers, all
-LVT from ``BUFx4`` to ``BUFx24``, no inverter, and 519 clock gates from
-``ICGx1`` to ``ICGx8DC`` in all three thresholds. Hold repair left 7,518
-delay cells, all RVT (6,984 ``HB1xp67``, 497 ``HB2xp67``, 35 ``HB3xp67``
-and 2 ``HB4xp67``). No script of the project repeats this count.
+The clock tree of release-d was traced from ``clk`` and ``fab_clk`` through
+its buffers and gates in the final netlist. It holds 1,243 buffers, all
+LVT from ``BUFx4`` to ``BUFx24``, no inverter, and 639 clock gates from
+``ICGx1`` to ``ICGx8DC`` in all three thresholds. Hold repair left 5,844
+delay cells, all RVT (5,412 ``HB1xp67``, 420 ``HB2xp67`` and 12
+``HB3xp67``). No script of the project repeats this count.
 
 Stage margins
 -------------
@@ -349,52 +353,65 @@ the router's estimate after its incremental global route, not extraction
      - route-e
      - route-g
      - route-h1
+     - release-d
    * - placement
      - 40
      - +34.3
      - -7.6 (estimate)
      - +64.2
      - +22.6
+     - +41.6 (estimate)
    * - clock tree
      - 25
      - +6.4
      - +41.2
      - +34.6
      - +7.1
+     - +39.7 (estimate)
    * - global route
      - 15
      - +4.5
      - +45.5
      - +38.2
      - +13.5
+     - +2.2 (estimate)
    * - ECO, after hold repair
      - setup 0
      - +27.3
      - +39.0
      - +23.3 (estimate)
      - -2.3 (estimate)
+     - +3.2 (estimate)
    * - flow gate on the extraction
      -
      - not recorded
      - not recorded
      - +57.1
      - +20.7
+     - +7.1
    * - sign-off, func SS
      -
      - not recorded
      - not recorded
      - +57.9 (final-g)
      - +20.8 (release-b, with two port buffers more)
+     - +7.1 (estimate)
 
 Repair does not always reach the margin. route-e ended placement at
 -7.6 ps and route-c ended the clock tree at +6.4 ps, and both closed at the
 ECO. route-h1 fell short of the margin at placement, clock tree and global
 route, and ended the ECO at -2.3 ps on the router's estimate
-(runs/route-h.rst), where the flow gate times its extraction at +20.7 ps. In the flow's clock report after the ECO of route-h1, the clock
-arrivals at the ``clk`` registers spread over 17.6 ps at SS (353.6 to
-371.2 ps), and the macros' clock pins arrive 20.4 to 35.1 ps after the
-registers' mean (estimate). That is what the placement margin has to cover
-beyond the 26.1 ps setup uncertainty.
+(runs/route-h.rst), where the flow gate times its extraction at +20.7 ps.
+release-d, the release run of 1.1 from a clean checkout of 9177e57, met
+the margin at placement and clock tree. Global route left it at +2.2 ps,
+on a path from one reverse-map macro's read data to another's write
+enable, and the ECO ended at +3.2 ps on the router's estimate, where the
+flow gate and sign-off both time the extraction at +7.1 ps. In the flow's
+clock report after the ECO of release-d, the clock arrivals at the ``clk``
+registers spread over 31.7 ps at SS (325.4 to 357.1 ps), and the macros'
+clock pins arrive 30.9 to 45.1 ps after the registers' mean (estimate).
+That is what the placement margin has to cover beyond the 26.1 ps setup
+uncertainty.
 
 The global-route margin rests on a correlation target that is not met.
 With a fresh global route of OpenROAD, the estimate was pessimistic by a
@@ -408,12 +425,13 @@ them read more than 30 ps pessimistic, the worst by 151.3 ps at
 more than 9.1 ps optimistic, so the 15 ps add to the error rather than
 cover it.
 
-For hold, the ECO of route-h1 closes at +10.2 ps on the router's estimate,
-the flow gate reads +5.6 ps on the extraction, and sign-off reads +6.8 ps
-at FF on the release layout (release-b). The margin therefore covered a
-difference of 3.4 to 4.6 ps between the flow's last estimate and
-extraction. On route-g it covered 4.0 to 4.8 ps (ECO +10.4 ps, flow gate
-+5.6 ps, sign-off +6.4 ps at FF in final-g). A 40 ps hold margin in the ECO
+For hold, the ECO of release-d closes at +10.2 ps on the router's
+estimate, the flow gate reads +8.2 ps on the extraction, and sign-off reads
++10.2 ps at FF. The margin therefore covered a difference of up to 2.0 ps
+between the flow's last estimate and extraction. On route-h1 and release-b
+it covered 3.4 to 4.6 ps (ECO +10.2 ps, flow gate +5.6 ps, sign-off +6.8 ps
+at FF), and on route-g 4.0 to 4.8 ps (ECO +10.4 ps, flow gate +5.6 ps,
+sign-off +6.4 ps at FF in final-g). A 40 ps hold margin in the ECO
 (route-d) took 22,055 delay cells, reached only +14.3 ps and cost 22 ps of
 setup, and was withdrawn.
 
