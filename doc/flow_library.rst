@@ -145,6 +145,17 @@ the arc counts either way. With sign-off's copies in place of the kit's, the
 router's setup and hold slacks on release-b did not change at any endpoint.
 The flow does not time the shift mode, where the condition would count.
 
+The comparison of every endpoint above was made on release-b and was not
+repeated on release-d. On release-d the correlation check times its 500
+worst endpoints in both timers on the same estimated parasitics, and there
+the timers lie up to 15.8 ps apart, against 3.4 ps on release-c. All 114
+endpoints more than 5 ps apart are ports. The router reads the 112 paths
+from an input port to a register 15.7 to 15.8 ps better than the check's
+own timer, which times with sign-off's settings, and the two paths to an output (``axi_rready`` and
+``scan_out[0]``) 15.7 and 15.8 ps worse. That is the pattern of a port
+reference that reads differently in the two timers, as under the first
+difference above, but larger. The cause was not traced.
+
 Layer RC
 --------
 
@@ -417,13 +428,16 @@ The global-route margin rests on a correlation target that is not met.
 With a fresh global route of OpenROAD, the estimate was pessimistic by a
 median of 20.8 ps and by up to 67.4 ps at a reverse-map macro's address pin
 on route-b (estimate), and by a median of 50 ps and up to 137.2 ps on
-route-f. On the flow's own global route of route-h1 the estimate is
+route-f. On the flow's own global route of route-h1 the estimate was
 pessimistic by a median of 13.0 ps on the 500 worst endpoints, and 114 of
 them read more than 30 ps pessimistic, the worst by 151.3 ps at
 ``u_inval.fields[83]`` after a few long detours of the global route
-(runs/correlation.rst, ``correlation`` in signoff/pending). None reads
-more than 9.1 ps optimistic, so the 15 ps add to the error rather than
-cover it.
+(runs/correlation.rst, ``correlation`` in signoff/pending). On release-d
+the estimate is pessimistic by a median of 14.3 ps, and 14 endpoints read
+more than 30 ps apart (11 on the parasitics alone), the worst 157.1 ps
+pessimistic at ``u_lookup.c4_pairs[10]``. The most optimistic reads
+23.6 ps, more than the margin, so on release-d the 15 ps add to the error
+at most endpoints and do not cover the worst optimistic one.
 
 For hold, the ECO of release-d closes at +10.2 ps on the router's
 estimate, the flow gate reads +8.2 ps on the extraction, and sign-off reads
