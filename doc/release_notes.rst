@@ -1,6 +1,87 @@
 Carnelian-IRU release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 of the block ``iru`` is commit 9177e57. It changes the
+invalidation engine's reverse map, for the kill rate, and keeps the rest of
+the RTL, the outline, the pins and the flow of 1.0.1. Its layout was built
+and signed off from a clean checkout with an empty build folder (release-d
+in the runs folder): SIGNOFF PASS in both modes, 27 checks, setup +7.1 ps
+at SS and hold +10.2 ps at FF.
+
+Changes
+~~~~~~~
+
+* The reverse map's third design. A walk takes each slot that it kills out
+  of the chain that it walks and puts it on its class's dead list, 16 slot
+  numbers in flops, and a drain then takes the slot out of its other chain
+  before any job or walk of the other class. A walk of the same class may
+  run ahead of the drain. A kill that finds the dead list full leaves its
+  slot linked until an install reuses it.
+* The page class has 256 buckets on an 8-bit hash in GF(2^8), the host class
+  128, with 7-bit signatures. The link queue holds 16 jobs.
+* Each reverse-map macro's inputs come from registers beside it, loaded a
+  cycle ahead, but for the walk's read from the word that it has just read.
+  The walk writes only the kept slots beside its cuts, through one write
+  register a macro and two spare write registers. In 1.0 the worst setup
+  path ran from the engine's state through 15 levels to a macro's address.
+* Synthesis gives 103,250 cells and 29,911 registers (91,503 and 26,202 in
+  1.0), in scan chains of 1,961 and 1,962 flops. The outline is unchanged,
+  so the starting utilization is 67.58%.
+* The layer RC table was refitted on the new layout and is at its fixed
+  point.
+* The bench follows the new design: the kill figures of ``steady`` for each
+  class, the bound of a run of invalidations back to back, and cases for
+  each serious finding of the design reviews of the new reverse map. The
+  protocol models follow the dead lists.
+
+Figures
+~~~~~~~
+
+In the ``steady`` bench run, invalidations kill at 2.78 cycles a kill on a
+quiet engine (guest page 1.74, second-stage page 2.20, host entry 25.06)
+and 1.80 back to back, where 1.0 measured 3.96. A chain holds 17.79 slots
+on average. Misses under page invalidations every 240 cycles take 10.91
+cycles, against 10.82 with none, and the miss goal stays at 59 x 10.82 =
+638.38.
+
+Use
+~~~
+
+The timing models, SDC and the rules for their use are those of 1.0.1, on
+the new layout. On the release layout the SS model reads
+setup and recovery 0.0 to 18.8 ps more pessimistic than the flat netlist,
+and the FF model hold and removal 0.0 to 12.1 ps more pessimistic.
+
+Open items
+~~~~~~~~~~
+
+These stand in signoff/pending with their best figures.
+
+* ``kill_rate``: 2.78 cycles a kill in ``steady``, the best of the three
+  designs. Host entries stay near 25 cycles a kill, since a host walk passes
+  about 17 slots of other keys in its bucket for one or two kills.
+  Invalidations of the three classes in turn back to back take 4.29 cycles
+  a kill in the bench, slower than 1.0's 3.96, since a walk of the other
+  class waits for the drain.
+* ``correlation``: the median target is met, but 75.7% of nets lie within
+  10% (target 95%) and 14 of the 500 worst endpoints are more than 30 ps
+  apart, worst 157.1 ps pessimistic.
+
+Known limits
+~~~~~~~~~~~~
+
+* Starting utilization is 67.58% at the frozen outline, where 62% sized it
+  at the RTL freeze.
+* A page invalidation of more than 16 entries, or a second one of its class
+  back to back, leaves the kills beyond the dead list's 16 places linked
+  until their slots are reused, and later walks of their buckets visit them.
+* The worst setup path, +7.1 ps at SS, runs from one reverse-map macro's
+  read data to another's write enable, through a macro's typical-only
+  timing.
+
 Release 1.0.1
 -------------
 

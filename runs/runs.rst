@@ -183,6 +183,15 @@ netlist at the floorplan.
      - 483
      - 0
      - 39,860
+   * - release-d
+     - 545ae74; 9177e57, release 1.1
+     - routed ECO and GDS from a clean checkout; whole sign-off, SIGNOFF PASS
+     - +7.1 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 571
+     - 0
+     - 39,860
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -248,3 +257,9 @@ rc-r3 is the whole sign-off of the dead lists in flops from a clean clone
 (rc-r3.rst): every check of the layout passed, and coverage and mutants
 failed on that commit's bench. The bench's later changes are recorded in
 bench-review6.rst and its build time in bench-build.rst.
+
+release-d is the release run of 1.1 (release-d.rst): the same RTL as rc-r3
+with the layer RC table refitted on rc-r3's layout, from a clean checkout
+of 9177e57. Its final DEF is byte-identical to a developer's build of the
+same commit, on which the refit was checked (``s8-rc1``) and sign-off's
+slack read +7.08 ps (``s8-slack1``) before the release run.

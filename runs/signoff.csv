@@ -1,37 +1,45 @@
 name,figure,value
-iru,bench_churn_first_cycles,17
-iru,bench_churn_last_cycles,53
-iru,bench_churn_last_slots,39
+iru,bench_churn_first_cycles,21
+iru,bench_churn_last_cycles,50
+iru,bench_churn_last_slots,19
+iru,bench_churn_walk_slots,21
 iru,bench_fresh_chain_cycles,17
 iru,bench_hit_accept_pct,100
-iru,bench_inval_chain_slots,30.12
-iru,bench_inval_cycles_per_kill,3.96
-iru,bench_inval_extra_kills,0.042
-iru,bench_inval_extra_kills_derived,0.147
+iru,bench_inval_backtoback_cycles,422
+iru,bench_inval_backtoback_cycles_per_kill,1.8
+iru,bench_inval_chain_slots,17.79
+iru,bench_inval_cycles_per_kill,2.78
+iru,bench_inval_extra_kills,0.021
+iru,bench_inval_extra_kills_derived,0.061
 iru,bench_inval_fixed_cycles,12
-iru,bench_inval_host_cycles_per_kill,20.94
-iru,bench_inval_host_extra_kills,0.125
-iru,bench_inval_host_extra_kills_derived,0.114
-iru,bench_inval_other_slots,18.83
-iru,bench_inval_page_cycles_per_kill,3.05
-iru,bench_inval_s2_cycles_per_kill,3.53
+iru,bench_inval_host_cycles_per_kill,25.06
+iru,bench_inval_host_extra_kills,0.062
+iru,bench_inval_host_extra_kills_derived,0.13
+iru,bench_inval_host_walk_cycles_per_kill,16.59
+iru,bench_inval_other_slots,7.83
+iru,bench_inval_page_cycles_per_kill,1.74
+iru,bench_inval_page_walk_cycles_per_kill,1.12
+iru,bench_inval_s2_cycles_per_kill,2.2
+iru,bench_inval_s2_walk_cycles_per_kill,1.36
+iru,bench_inval_walk_cycles_per_kill,1.78
 iru,bench_miss_interval_cycles,10.82
+iru,bench_miss_interval_inval_cycles,10.91
 iru,bench_reused_chain_cycles,17
 iru,bench_reused_chain_cycles_per_kill,2.12
 iru,bench_reused_chain_kills,8
-iru,bench_steady_miss_interval_cycles,10.87
+iru,bench_steady_miss_interval_cycles,10.8
 iru,bench_walk_entries,59
-iru,cell_area_um2,17983.9
+iru,cell_area_um2,20410.1
 iru,core_area_um2,60501.2
 iru,die_area_um2,61577.8
 iru,excepted_endpoints,304
 iru,exceptions,10
-iru,hold_slack_ns,0.009142
+iru,hold_slack_ns,0.01019
 iru,max_delays_ns,1.30425
 iru,miss_occupancy_cycles,638.38
 iru,period_ns,0.8695
-iru,power_mw,115.902
-iru,setup_slack_ns,0.025592
-iru,synth_cells,91503
-iru,timed_endpoints,110756
-iru,wire_length_um,990965
+iru,power_mw,120.759
+iru,setup_slack_ns,0.00708
+iru,synth_cells,103250
+iru,timed_endpoints,125832
+iru,wire_length_um,1.09033e+06
