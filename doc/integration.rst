@@ -12,14 +12,12 @@ Carnelian-IRU floorplan, clocking and power derives in section Outline, and
 was frozen with the RTL. The floorplan now takes it as a setting, and the
 cells of release 1.1 start at 67.62% utilization in it.
 
-Figures below name the run that measured them. The layout, its sign-off
-and its extraction are those of release-d, the release run of 1.1 from a
-clean checkout of 9177e57, which carries the third design of the reverse
-map. Figures of the hand-off views are still those of release-b, the
-release run of 1.0 from a clean checkout of eb75d7b (runs/release-b.rst),
-and of handoff-hold, its models made again on the same layout. The kit's
-SRAM models have a typical view only, so a figure that rests on their
-timing or power is marked as an estimate.
+Figures below name the run that measured them. The layout, its sign-off,
+its extraction and the hand-off views are those of release-d, the release
+run of 1.1 from a clean checkout of 9177e57, which carries the third
+design of the reverse map. A few figures come from earlier runs, which
+they name. The kit's SRAM models have a typical view only, so a figure
+that rests on their timing or power is marked as an estimate.
 
 Views
 -----
@@ -89,7 +87,7 @@ variable ``corner`` (SS or FF) selects the numbers, and they hold only for
 the layout that the file names. The GDS is merged and read back by KLayout
 alike, and sign-off's DRC and LVS read the same file.
 
-.. list-table:: Read-back of the views of release-b
+.. list-table:: Read-back of the views of release-d
    :header-rows: 1
 
    * - view
@@ -100,15 +98,15 @@ alike, and sign-off's DRC and LVS read the same file.
        35 straps each on M9; obstructions on M1 to M8; M1 to M4 open over
        the keep-out in both
    * - netlist
-     - 237,213 instances, as many as the layout, 126,802 of them
+     - 245,477 instances, as many as the layout, 124,879 of them
        physical-only; supply ports VDD and VSS
    * - SDC with netlist and SPEF
-     - 1,226 port slacks in each mode, at SS and FF, each within 0.001 ps
-       of the committed constraints
+     - 1,230 port slacks in ``func`` and 1,226 in ``shift``, at SS and FF,
+       each within 0.001 ps of the committed constraints
    * - Liberty
-     - see Timing models (handoff-hold, on the layout of release-b)
+     - see Timing models
 
-.. list-table:: Clock arrivals in the hand-off SDC of release-b, ps
+.. list-table:: Clock arrivals in the hand-off SDC of release-d, ps
    :header-rows: 1
 
    * - mode, corner
@@ -117,15 +115,15 @@ alike, and sign-off's DRC and LVS read the same file.
      - ``fab_clk`` late
      - ``fab_clk`` early
    * - func and shift, SS
-     - 389.167
-     - 334.751
-     - 205.937
-     - 177.880
+     - 365.248
+     - 315.227
+     - 174.402
+     - 146.907
    * - func and shift, FF
-     - 241.391
-     - 208.343
-     - 121.443
-     - 103.918
+     - 225.153
+     - 193.446
+     - 102.971
+     - 87.798
 
 An input delay of the hand-off SDC is its budget plus the late arrival
 (``-max``) or the early arrival (``-min``), and an output delay its budget
@@ -175,10 +173,10 @@ timed with a cell derate of 1.0 (``set_timing_derate -cell_delay -early
 pessimism. Every arc is also 10 ps more pessimistic than the flat
 netlist's, because the model's pins are lumped capacitances where the
 netlist's ports see RC nets, which moved the model's slacks by up to 8.1 ps
-either way with ``BUFx4_ASAP7_75t_R`` drivers. A weaker driver at the top
-can take more than that margin.
+either way with ``BUFx4_ASAP7_75t_R`` drivers (handoff-hold, on the layout
+of release-b). A weaker driver at the top can take more than that margin.
 
-.. list-table:: Model slack less flat slack, ps, handoff-hold
+.. list-table:: Model slack less flat slack, ps, release-d
    :header-rows: 1
 
    * - model
@@ -187,27 +185,27 @@ can take more than that margin.
      - recovery
      - removal
    * - SS
-     - -13.5 to -1.9
-     - -14.5 to +232.7, not for hold
-     - -10.8 to -7.5
-     - -10.2 to -6.7
+     - -18.8 to -2.3
+     - -14.6 to +225.0, not for hold
+     - -6.6 to -5.7
+     - -11.8 to -11.0
    * - FF
-     - -11.4 to +153.5, not for setup
-     - -11.4 to -8.4
-     - -10.4 to -9.1
-     - -10.2 to -8.8
+     - -13.4 to +147.5, not for setup
+     - -12.1 to -7.9
+     - -8.8 to -8.5
+     - -10.7 to -10.4
 
 The SS model must not be used for hold, nor the FF model for setup. The
 release-b models, from the writer alone, read hold up to 105.9 ps
 optimistic at FF and setup up to 34.6 ps optimistic at SS.
 
-In the FF model the removal of ``rst_n`` is 135.3 ps and that of
-``fab_rst_n`` 122.0 ps, because the synchronizers' clock arrives about
-200 ps after the pin. The synchronizers take a release at any time, so a
+In the FF model the removal of ``rst_n`` is 85.1 ps and that of
+``fab_rst_n`` 75.4 ps, because the arcs hold the clock tree's latency to
+the synchronizers. The synchronizers take a release at any time, so a
 release outside these arcs costs one cycle of reset length, not a fault.
 The block's own bound on the assertion (434.75 ps from the pin, without
 the clock's latency) cannot be held by a model, and the models read it up
-to 301.3 ps optimistic. It is met in the block's sign-off.
+to 284.7 ps optimistic. It is met in the block's sign-off.
 
 Pins
 ----
@@ -393,7 +391,8 @@ At the functional frequencies the minimum length is 5 ns, set by
 to either clock. After each release of ``rst_n`` the block clears its
 arrays, and it accepts the first command at most 300 ``clk`` cycles later.
 The four-state reset simulation of the RTL, in release-d's sign-off
-scripts, first saw ``cmd_ready`` high in cycle 262 after the release. The outcomes of each reset are given in
+scripts, first saw ``cmd_ready`` high in cycle 262 after the release. The
+outcomes of each reset are given in
 Carnelian-IRU interface, section Reset and first access, and the derivation
 of the lengths in Carnelian-IRU specification, section Resets.
 
@@ -520,10 +519,10 @@ ideal supplies.
      - ``u_walker.g_way[2].u_s2data.u_macro``
      - release-d
 
-The workload drew 120.8 mW, of which 78.6 mW in the macros (release-d). The macro power
-is the kit's Liberty power plus 2 mW for each 256-word macro and 0.8 mW for
-each smaller one, because the kit's SRAM models give typical figures only,
-so the drop is an estimate.
+The workload drew 120.8 mW, of which 78.6 mW in the macros (release-d).
+The macro power is the kit's Liberty power plus 2 mW for each 256-word
+macro and 0.8 mW for each smaller one, because the kit's SRAM models give
+typical figures only, so the drop is an estimate.
 
 The specification gives the block 3% of the supply on each rail, counted
 from the feed points. In the chip the drops of the levels add, so the SoC
