@@ -149,12 +149,13 @@ The comparison of every endpoint above was made on release-b and was not
 repeated on release-d. On release-d the correlation check times its 500
 worst endpoints in both timers on the same estimated parasitics, and there
 the timers lie up to 15.8 ps apart, against 3.4 ps on release-c. All 114
-endpoints more than 5 ps apart are ports. The router reads the 112 paths
-from an input port to a register 15.7 to 15.8 ps better than the check's
-own timer, which times with sign-off's settings, and the two paths to an output (``axi_rready`` and
-``scan_out[0]``) 15.7 and 15.8 ps worse. That is the pattern of a port
-reference that reads differently in the two timers, as under the first
-difference above, but larger. The cause was not traced.
+endpoints more than 5 ps apart lie on paths from or to a port. The router
+reads the 112 paths from an input port to a register 15.7 to 15.8 ps
+better than the check's own timer, which times with sign-off's settings,
+and the two paths to an output (``axi_rready`` and ``scan_out[0]``) 15.7
+and 15.8 ps worse. That is the pattern of a port reference that reads
+differently in the two timers, as under the first difference above, but
+larger. The cause was not traced.
 
 Layer RC
 --------
@@ -417,7 +418,7 @@ release-d, the release run of 1.1 from a clean checkout of 9177e57, met
 the margin at placement and clock tree. Global route left it at +2.2 ps,
 on a path from one reverse-map macro's read data to another's write
 enable, and the ECO ended at +3.2 ps on the router's estimate, where the
-flow gate and sign-off both time the extraction at +7.1 ps. In the flow's
+flow gate and sign-off both read +7.1 ps on their extractions. In the flow's
 clock report after the ECO of release-d, the clock arrivals at the ``clk``
 registers spread over 31.7 ps at SS (325.4 to 357.1 ps), and the macros'
 clock pins arrive 30.9 to 45.1 ps after the registers' mean (estimate).
