@@ -10,7 +10,7 @@ invalidations and configuration on a command stream on the south edge. The
 die is 282.96 by 217.62 um. This outline was sized at 62% utilization, as
 Carnelian-IRU floorplan, clocking and power derives in section Outline, and
 was frozen with the RTL. The floorplan now takes it as a setting, and the
-cells of release 1.1 start at 67.62% utilization in it.
+cells of release 1.1 start at 67.58% utilization in it (utilization script, release-d).
 
 Figures below name the run that measured them. The layout, its sign-off,
 its extraction and the hand-off views are those of release-d, the release
