@@ -186,3 +186,15 @@ ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins and
 extracted no device. Every figure through an SRAM rests on its typical-only
 Liberty. Starting utilization is 67.58% at the frozen outline, over the
 62% that sized it at the freeze.
+
+Earlier releases rebuilt
+------------------------
+
+On the same machine after release-d, clean clones of the two earlier
+releases ran ``make gds THREADS=8`` with empty build folders. Release
+1.0.1 (3a35dc1) took 571 s and gave a final DEF byte-identical to
+release-c's (sha256 d7a22a02...). Release 1.0 (eb75d7b) took 442 s. Its
+release run's DEF was not kept, but its ECO stage printed the same lines
+as in release-b (msi_did[3] and msi_did[9] buffered, 56 hold cells, hold
+-27.4 ps before and +10.2 ps after on the flow's estimate). Neither
+rebuild was signed off again.
