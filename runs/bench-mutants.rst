@@ -169,3 +169,18 @@ took 20% to 50% longer than an hour before with no change to it, at a load
 average near 4 from other work, so the share of the three cases is taken
 from their cycles instead: about 20,400 of the 444,411 that the twelve
 runs simulate, under 5%. No run was shortened to make room for them.
+
+A later draw with the bench of 4e6d9ee (which has the case of survivor 22),
+made by CI's mutant run in a clean clone (``ci-mutants``, 457 s), names the
+same mutants and leaves survivors 23 and 26 among all mutants and 93, 104
+and 109 in control logic, so 28 of 30 and 17 of 20 are caught::
+
+    PASS  mutants      2 of 2 items passed, 457 s
+        note: survivor 23 (all): rtl/iru_inval.v:1131: u_inval.op_start stuck at 1 ...
+        note: survivor 26 (all): rtl/iru_inval.v:677: u_inval.pos_valid[1] stuck at 0 ...
+        note: survivor 93 (control): rtl/iru_walker.v:999: u_walker.sel_r2 stuck at 1 ...
+        note: survivor 104 (control): rtl/iru_inval.v:1029: ... == ahead_slot' stuck at 1 ...
+        note: survivor 109 (control): rtl/iru_inval.v:799: u_inval.walk_wanted stuck at 0 ...
+
+Its percentage lines were not printed in that log, so the counts above are
+taken from the survivors that it lists against the 30 and 20 drawn.

@@ -70,7 +70,7 @@ release-d are from a clean checkout of 9177e57 with an empty build folder.
 | invalidation | one kill a cycle | every entry found by its chains, no sweep; through a reused slot 17 cycles for 8 kills; in steady state 2.78 cycles a kill (guest page 1.74, second-stage 2.20, host entry 25.06), 1.80 back to back, 17.79 slots a chain, 0.021 extra kills an invalidation (open, `kill_rate`) | bench `sweep` and `steady`, release-d |
 | bench | every run passes | the twelve runs pass; the array bound checks pass in CI's second bench | release-d; CI |
 | coverage | 90% of lines and branches | 98.83% of lines, 98.48% of branches | release-d |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; with the later bench of 5d858b2, 27 of 30 and 17 of 20 | release-d; h10-mut-1 (runs/bench-mutants.rst) |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; with the later bench of 4e6d9ee, 28 of 30 and 17 of 20 | release-d; ci-mutants at 4e6d9ee (runs/bench-mutants.rst) |
 | scan | 16 chains of at most 2,000 flops, shifting | 16 chains (7 x 1,961, 8 x 1,962, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, release-d |
 | reset | no control output unknown after reset | none unknown in 600 cycles | `make reset-x-sim`, release-d |
 | RC fit | M2 to M7 fitted to this block's extraction | the committed table, fitted on rc-r3, within 2% of a fresh fit on the release layout in all 12 values | project script, release-d |
