@@ -131,3 +131,11 @@ run does.
 
 The mutants are the longest branch, and the whole run ends within the
 30-minute aim on a machine with light other work.
+
+ci-d ran ``.ci/run`` in a clean clone of 4e6d9ee (release 1.1 with the
+later bench) with an empty ``HOME``, on an otherwise idle machine, and
+passed in 1,166 s. Its mutant draw took 576 s and left the same five
+survivors as the draw recorded in bench-mutants.rst (23 and 26 of all, 93,
+104 and 109 in control). A first attempt with an emptied environment
+stopped at once, because the flow needs ``FLOW_HOME`` from the machine, and
+is not counted.

@@ -128,7 +128,7 @@ in tools/README.rst. `build/` may be a link to a scratch folder.
 The test command is `make -j6 --output-sync=target ci THREADS=8`, which
 `.ci/run` calls in a fresh, empty build folder of its own (a checkout that
 already has build/ keeps it, and CI then runs on a copy of the committed
-tree). A run from a clean clone took 28.0 minutes (runs/ci.rst, ci-c). It
+tree). A run from a clean clone took 19.4 minutes (runs/ci.rst, ci-d). It
 runs `signoff run signoff/iru.toml --only` on lock and design, on
 bench and coverage, and on mutants, as three runs side by side, the
 bench's twelve runs again with the array bound checks (tb/README.rst), the flow at full size through
