@@ -137,5 +137,6 @@ later bench) with an empty ``HOME``, on an otherwise idle machine, and
 passed in 1,166 s. Its mutant draw took 576 s and left the same five
 survivors as the draw recorded in bench-mutants.rst (23 and 26 of all, 93,
 104 and 109 in control). A first attempt with an emptied environment
-stopped at once, because the flow needs ``FLOW_HOME`` from the machine, and
-is not counted.
+stopped its flow branch at once, because the flow needs ``FLOW_HOME`` from
+the machine, and is not counted as a CI run. Its mutant branch ran to the
+end (457 s), and that draw is the one quoted in bench-mutants.rst.
