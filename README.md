@@ -68,7 +68,7 @@ release-d are from a clean checkout of 9177e57 with an empty build folder.
 | hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, release-d |
 | miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight); 10.91 cycles a miss under page invalidations every 240 cycles | bench `workload`, release-d |
 | invalidation | one kill a cycle | every entry found by its chains, no sweep; through a reused slot 17 cycles for 8 kills; in steady state 2.78 cycles a kill (guest page 1.74, second-stage 2.20, host entry 25.06), 1.80 back to back, 17.79 slots a chain, 0.021 extra kills an invalidation (open, `kill_rate`) | bench `sweep` and `steady`, release-d |
-| bench | every run passes | the twelve runs pass; the array bound checks pass in CI's second bench | release-d; CI |
+| bench | every run passes | the twelve runs pass; the array bound checks pass in CI's second bench | release-d; ci-d |
 | coverage | 90% of lines and branches | 98.83% of lines, 98.48% of branches | release-d |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; with the later bench of 4e6d9ee, 28 of 30 and 17 of 20 | release-d; ci-mutants at 4e6d9ee (runs/bench-mutants.rst) |
 | scan | 16 chains of at most 2,000 flops, shifting | 16 chains (7 x 1,961, 8 x 1,962, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, release-d |
