@@ -38,11 +38,11 @@ sed -e '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $resu
 run $work/slvt.log TECH_DIR=$tech DEF=$work/slvt.def openroad -exit -no_init checks/slvt_share.tcl
 expect "SLVT share" $? $work/slvt.log "^FAIL  SLVT at most 28%"
 
-# a floorplan whose die is 4 um wider than the frozen outline
+# a floorplan whose die is 4 um wider than the outline
 awk '/^DIEAREA / { $7 += 4000 } { print }' $results/2_floorplan.def > $work/wide_die.def
-run $work/utilization.log TECH_DIR=$tech NETLIST=$results/synth.v DEF=$work/wide_die.def \
+run $work/utilization.log TECH_DIR=$tech DESIGN=$design NETLIST=$results/synth.v DEF=$work/wide_die.def \
   openroad -exit -no_init checks/utilization.tcl
-expect "utilization" $? $work/utilization.log "^FAIL  die is the frozen outline"
+expect "utilization" $? $work/utilization.log "^FAIL  die is the 62% outline"
 
 # a committed layer table whose M4 capacitance is 30% high against a fresh fit, the other values as fitted
 run $work/rc_fit_fresh.log TECH_DIR=$tech DEF=$results/6_final.def SPEF=$parasitics/SS.spef ESTIMATE=$estimate \

@@ -83,13 +83,25 @@ set core_y1 [um [$core yMax]]
 set ko_core [expr {max(0.0, $core_x1 - max($ko_x0, $core_x0)) * max(0.0, min($ko_y1, $core_y1) - $core_y0)}]
 set usable [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $ko_core}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $usable}]
-# The outline was sized at 62% with the RTL freeze and is kept since, so the die is judged and utilization noted.
+# At the floorplan the die must be the outline that 62% at 1.3:1 gives these cells, which the
+# floorplan rounds to whole rows and sites: within one row and one site column.
 if {$stage eq "floorplan"} {
-    set die_w [expr {$die_x1 - $die_x0}]
-    set die_h [expr {$die_y1 - $die_y0}]
-    judge "die is the frozen outline 282.96 x 217.62 um" [expr {abs($die_w - 282.96) < 0.01 && abs($die_h - 217.62) < 0.01}] \
-        [format "%.3f x %.3f um" $die_w $die_h]
-    puts [format "note  starting utilization %.2f%% (62%% sized the outline at the freeze)" $utilization]
+    foreach lib [[ord::get_db] getLibs] {
+        if {[set site [$lib findSite $kit_site]] ne "NULL"} break
+    }
+    set site_width [um [$site getWidth]]
+    set row_height [um [$site getHeight]]
+    set space [expr {$core_x0 - $die_x0}]
+    set target [expr {($cell_area + $macro_area) / 0.62 + (40.0 - $space) ** 2}]
+    set b [expr {2 * $space * (1.3 + 1)}]
+    set rule_height [expr {($b + sqrt($b ** 2 - 4 * 1.3 * (4 * $space ** 2 - $target))) / (2 * 1.3)}]
+    set rule_rows [expr {($rule_height - 2 * $space) / $row_height}]
+    set rule_sites [expr {(1.3 * $rule_height - 2 * $space) / $site_width}]
+    set rows [expr {($die_y1 - $die_y0 - 2 * $space) / $row_height}]
+    set sites [expr {($die_x1 - $die_x0 - 2 * $space) / $site_width}]
+    judge "die is the 62% outline within one row and one site column" \
+        [expr {abs($rows - $rule_rows) <= 1.0 && abs($sites - $rule_sites) <= 1.0}] \
+        [format "%.2f rows of %.2f sites against %.2f of %.2f, starting utilization %.2f%%" $rows $sites $rule_rows $rule_sites $utilization]
 } else {
     puts [format "note  utilization after placement %.2f%% (judged at the floorplan only)" $utilization]
 }

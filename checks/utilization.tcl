@@ -1,8 +1,8 @@
-# openroad -exit -no_init checks/utilization.tcl, with TECH_DIR, NETLIST (synthesized), DEF (floorplan) and FIGURES set
+# openroad -exit -no_init checks/utilization.tcl, with TECH_DIR, DESIGN, NETLIST (synthesized), DEF (floorplan) and FIGURES set
 
 source checks/verdict.tcl
 set title "UTILIZATION"
-require $title {TECH_DIR NETLIST DEF} {NETLIST DEF}
+require $title {TECH_DIR DESIGN NETLIST DEF} {NETLIST DEF}
 source $::env(TECH_DIR)/kit.tcl
 source flow/cells.tcl
 
@@ -73,11 +73,29 @@ say [format "%-34s %12.1f" "keep-out within the core" $keepout_area]
 say ""
 say [format "note  floorplan's own instances without taps: %d, %.1f um2 (netlist %d, %.1f um2)" $placed $placed_area $cells [expr {$cell_area + $macro_area}]]
 judge "netlist read" [expr {$cells > 0 && $macro_area > 0}] "$cells instances"
-# The outline was sized at 62% with the RTL freeze and is kept since: the die is judged, and utilization is the figure.
+
+# The outline that the requirement's rule gives this netlist: cells and macros fill 62% of the core
+# less the keep-out, on a die of 1.3:1. The floorplan rounds it to whole rows and sites, so the die
+# may differ from it by up to one row and one site column.
+source flow/$::env(DESIGN)/settings.tcl
+foreach lib [$db getLibs] {
+    if {[set site [$lib findSite $kit_site]] ne "NULL"} break
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set space $die_core_space
+set target [expr {($cell_area + $macro_area) / 0.62 + ($keepout_size - $space) ** 2}]
+set b [expr {2 * $space * (1.3 + 1)}]
+set die_height [expr {($b + sqrt($b ** 2 - 4 * 1.3 * (4 * $space ** 2 - $target))) / (2 * 1.3)}]
+set rule_rows [expr {($die_height - 2 * $space) / $row_height}]
+set rule_sites [expr {(1.3 * $die_height - 2 * $space) / $site_width}]
 set die [$block getDieArea]
-set die_w [um [$die dx]]
-set die_h [um [$die dy]]
-say [format "starting utilization %.2f%% (62%% sized the outline at the freeze)" $utilization]
-judge "die is the frozen outline 282.96 x 217.62 um" [expr {abs($die_w - 282.96) < 0.01 && abs($die_h - 217.62) < 0.01}] \
-    [format "%.3f x %.3f um" $die_w $die_h]
+set rows [expr {([um [$die dy]] - 2 * $space) / $row_height}]
+set sites [expr {([um [$die dx]] - 2 * $space) / $site_width}]
+say [format "starting utilization %.2f%%" $utilization]
+say [format "outline at 62%%, 1.3:1: %.2f rows of %.2f sites, die %.3f x %.3f um" $rule_rows $rule_sites \
+    [expr {1.3 * $die_height}] $die_height]
+judge "die is the 62% outline within one row and one site column" \
+    [expr {abs($rows - $rule_rows) <= 1.0 && abs($sites - $rule_sites) <= 1.0}] \
+    [format "%.2f rows of %.2f sites, die %.3f x %.3f um" $rows $sites [um [$die dx]] [um [$die dy]]]
 finish $title

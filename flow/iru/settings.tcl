@@ -1,11 +1,7 @@
 # die
-# The outline was frozen with the RTL: 62% starting utilization of the frozen design at 1.3:1 gave a core of
-# 798 rows of 5,200 sites (die 282.96 x 217.62 um). Later RTL keeps that outline, so its utilization can differ.
 set die_utilization 0.62
 set die_aspect 1.3
 set die_core_space 1.08
-set die_rows 798
-set die_sites 5200
 
 # process monitor keep-out, southeast corner of the die
 set keepout_size 40.0
