@@ -20,9 +20,11 @@ ci-signoff: $(ci_signoff_targets)
 $(ci_signoff_targets): ci-signoff-%:
 	signoff run signoff/$(DESIGN).toml --only $(subst -,$(comma),$*) --out build/signoff/ci-$*
 
-# the array bound checks reach inside the design, so they run in a bench of their own beside sign-off's
+# the array bound and hit latency checks reach inside the design, so they run in a bench of their own beside sign-off's
+BOUNDS_DIR ?= build/bounds
 ci-bounds:
-	$(MAKE) --no-print-directory bench BENCH_DIR=build/bounds BENCH_SRC="model/iru_model.sv tb/iru_tb.sv tb/iru_bounds.sv"
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(BOUNDS_DIR) BENCH_SRC="model/iru_model.sv tb/iru_tb.sv tb/iru_bounds.sv"
+	@grep -H '^FIGURE hit_latency_fifo' $(BOUNDS_DIR)/*.log
 
 ci-flow: $(CI_FLOW_STAGE)
 

@@ -102,6 +102,9 @@ module iru_tb;
 
   iru_model model = new();
 
+  // checks bound into the design report at this event, ahead of the verdict
+  event run_end;
+
   // cycles of an invalidation on a quiet engine besides one for each slot of
   // its chain; a second-stage drop takes three more
   localparam int INVAL_FIXED = 9;
@@ -5078,6 +5081,8 @@ module iru_tb;
     drain("end of run");
     cycles(300);
     model.final_check();
+    -> run_end;
+    #0;
     $display("msis %0d interrupts %0d faults %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d completions %0d command errors %0d parity reports %0d reads %0d max outstanding %0d",
              model.msis, model.irqs, model.faults[1], model.faults[2], model.faults[3], model.faults[4], model.faults[5],
              model.faults[6], model.faults[7], model.faults[8], model.faults[9], model.faults[10], model.completions,
