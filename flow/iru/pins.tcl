@@ -21,26 +21,17 @@ set_io_pin_constraint -region left:* -pin_names [ports_matching {msi_* fab_clk f
 # north: interrupts and events
 set_io_pin_constraint -region top:* -pin_names [ports_matching {irq_* evt_*}]
 
-# east, north of the keep-out: axi
-set_io_pin_constraint -region right:$clear-$die_height -pin_names [ports_matching {axi_*}]
+# east, between the keep-out and the north row: axi
+# Pins beside the north row's entry macro reached their registers over it, and took the worst setup paths.
+set_io_pin_constraint -region right:$clear-[expr {$north_y - $macro_halo}] -pin_names [ports_matching {axi_*}]
 
-# south, west of the keep-out, only where no macro stands on the edge: a pin under a reverse-map macro
-# reached its logic over the macro on M6 alone, and those wires overflowed the edge's gcells.
-# The command stream takes the widest gap, beside the command decode; the clock, reset and scan
-# take the one next to the keep-out.
-set edge_macros [lsort -real -index 0 [lmap inst [dict values $reverse_maps] {
-    list [expr {[ord::dbu_to_microns [[$inst getBBox] xMin]] - $macro_halo}] [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + $macro_halo}]
-}]]
-set gaps {}
-set from $die_llx
-foreach macro [concat $edge_macros [list [list [expr {$die_urx - $clear}] $die_urx]]] {
-    lassign $macro low high
-    if {$low - $from > 2.0} { lappend gaps [list $from $low] }
-    set from [expr {max($from, $high)}]
-}
-set command_gap [lindex [lsort -real -decreasing -index 0 [lmap gap $gaps { list [expr {[lindex $gap 1] - [lindex $gap 0]}] {*}$gap }]] 0]
-set test_gap [lindex $gaps end]
-set_io_pin_constraint -region bottom:[lindex $command_gap 1]-[lindex $command_gap 2] -pin_names [ports_matching {cmd_*}]
-set_io_pin_constraint -region bottom:[lindex $test_gap 0]-[lindex $test_gap 1] -pin_names [ports_matching {clk rst_n scan_*}]
+# south, between the reverse-map block and the keep-out: the command stream, then the clock, reset
+# and scan next to the keep-out. Pins stay off the macros' edges, since a pin under a reverse-map
+# macro reaches its logic over the macro on M6 alone.
+set south_x0 [expr {$reverse_map_x1 + $macro_halo + 2.0}]
+set south_x1 [expr {$die_urx - $clear}]
+set test_x0 [expr {$south_x1 - $test_pin_span}]
+set_io_pin_constraint -region bottom:$south_x0-[expr {$test_x0 - 2.0}] -pin_names [ports_matching {cmd_*}]
+set_io_pin_constraint -region bottom:$test_x0-$south_x1 -pin_names [ports_matching {clk rst_n scan_*}]
 
 place_pins -hor_layers $pin_layer_vertical_edges -ver_layers $pin_layer_horizontal_edges -corner_avoidance 2

@@ -14,10 +14,17 @@ set macro_channel_east 10.0
 set macro_column_gap 4.0
 set macro_stack_gap 1.08
 set macro_keepout_gap 10.0
+set macro_edge_gap_east 12.0
+
+# reverse-map block: its channel width, the seam between its tiers, and where it stands between the west edge (0) and the keep-out (1)
+set macro_channel_reverse_map 24.0
+set reverse_map_seam 10.8
+set reverse_map_west 0.5
 
 # pins, horizontal edges on M5 and vertical edges on M6, above the macros' blockages
 set pin_layer_horizontal_edges M5
 set pin_layer_vertical_edges M6
+set test_pin_span 20.0
 
 # placement
 set place_density 0.72
