@@ -1,6 +1,6 @@
-# laypnr, with TECH_DIR, DESIGN, RESULTS, SDC, THREADS and ESTIMATE (a folder) set: the final netlist
-# routed globally afresh with the global-route stage's settings, and what the stage's estimate makes
-# of it (estimate_slow.spef, nets.tsv, endpoints.tsv, lengths.tsv)
+# laypnr, with TECH_DIR, DESIGN, RESULTS, SDC, THREADS and ESTIMATE (a folder) set: what the global-route
+# stage's estimate makes of the final netlist on the global routes stored with it (estimate.spef, nets.tsv,
+# endpoints.tsv, lengths.tsv)
 
 source flow/load.tcl
 source flow/$::env(DESIGN)/settings.tcl
@@ -17,21 +17,40 @@ set_routing_layers -signal [join $kit_signal_layers -] -clock [join $kit_clock_l
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
 
-# fill and routed wires go, since the global-route stage sees neither
+# The database keeps the global-route stage's routes, and the ECO's incremental routes for the nets of
+# its new cells, so those are priced rather than a fresh global route. A fresh route of release-d's
+# netlist took net16560 229 um round the south pin rows, where the stage had routed it along them in
+# 76 um, and its endpoint read 157 ps pessimistic.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {![llength [$net getGuides]]} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no stored global route, among them [lrange $unrouted 0 4]"
+}
+
+# fill and routed wires go, so that only the global routes are priced
 remove_fillers
 foreach net [$block getNets] {
     if {[$net getSigType] in {SIGNAL CLOCK} && [set wire [$net getWire]] ne "NULL"} { odb::dbWire_destroy $wire }
 }
-
-# the stage's settings, as flow/grt.tcl gives them
-dict for {layer share} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $share
-}
-global_route -congestion_report_file $out/congestion.rpt
-report_wire_length -summary -global_route
 estimate_parasitics -global_routing -spef_file $out/estimate.spef
 file rename -force $out/estimate_slow.spef $out/estimate.spef
 file delete $out/estimate_fast.spef
+
+# Port budgets count from the register nearest the mean clock arrival, chosen when the constraints are
+# read. Chosen before any wire, it was one 10 ps late on release-d's estimate, so they are read again here.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+    set reference [lindex [at_mean_arrival $clock] end]
+    if {$reference eq $clock} continue
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $reference }
+    regexp "\\([get_name $clock] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
+    puts [format "estimate: port budgets of %s count from %s, late arrival %.1f ps at the slow corner" \
+        [get_name $clock] [get_full_name $reference] $late]
+}
 
 # setup slack of every endpoint, and the parts of the 1,000 worst
 source checks/path_parts.tcl
@@ -94,13 +113,21 @@ for {set i 0} {$i < [llength $names]} {incr i} {
 }
 close $handle
 
-# total estimated length with the stage's layer adjustments and without them
+# total estimated length on the stored routes, and on fresh global routes with the stage's layer
+# adjustments and without them
 set handle [open $out/lengths.tsv w]
 puts $handle "route\testimated_um"
-puts $handle "stage settings\t[format %.0f [tcl::mathop::+ 0.0 {*}[unit_lengths $estimate_layers]]]"
+puts $handle "stored global routes\t[format %.0f [tcl::mathop::+ 0.0 {*}[unit_lengths $estimate_layers]]]"
+source $kit_rc
+dict for {layer share} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $out/congestion.rpt
+report_wire_length -summary -global_route
+puts $handle "fresh global route with the stage's layer adjustments\t[format %.0f [tcl::mathop::+ 0.0 {*}[unit_lengths $estimate_layers]]]"
 foreach layer $estimate_layers {
     set_global_routing_layer_adjustment $layer 0.0
 }
 global_route -allow_congestion
-puts $handle "no layer adjustments\t[format %.0f [tcl::mathop::+ 0.0 {*}[unit_lengths $estimate_layers]]]"
+puts $handle "fresh global route without layer adjustments\t[format %.0f [tcl::mathop::+ 0.0 {*}[unit_lengths $estimate_layers]]]"
 close $handle
