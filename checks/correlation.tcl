@@ -69,9 +69,22 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# Sign-off's order: the extraction, then the constraints, whose port budgets count from the register
+# nearest the mean clock arrival on it. The extraction is read again before it is timed, as sign-off does,
+# since the timer keeps each net's reduced model from the first.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set references {}
+foreach clock [all_clocks] {
+    set words [at_mean_arrival $clock]
+    if {[llength $words] > 2} { dict set references [get_name $clock] [lindex $words end] }
+}
+proc reference_arrivals {} {
+    global references
+    dict map {clock pin} $references { get_property $pin arrival_max_rise }
+}
 
 # checks as sign-off's timing session enables them
 sta::set_analysis_type_cmd on_chip_variation
@@ -104,9 +117,11 @@ proc timed_parts {} {
 # the estimate's own parasitics in this timer, to tell the two timers apart
 read_spef $::env(ESTIMATE)/estimate.spef
 set timer_parts [timed_parts]
+set estimate_arrivals [reference_arrivals]
 
 read_spef $::env(SPEF)
 set extracted_parts [timed_parts]
+set extracted_arrivals [reference_arrivals]
 set extracted_wns [worst_slack -max]
 set extracted_caps {}
 foreach net [get_nets *] {
@@ -186,7 +201,7 @@ set centres_total [tcl::mathop::+ 0.0 {*}[lmap {name values} $estimated { lindex
 say [format "note  priced from gcell centres, the same routes are %.0f um (%+.1f%% on routed)" $centres_total \
     [expr {100.0 * ($centres_total / $all_routed - 1.0)}]]
 foreach {route total} $route_totals {
-    say [format "note  estimated length, global route with %s: %.0f um" $route $total]
+    say [format "note  estimated length, %s: %.0f um" $route $total]
 }
 set short {}
 foreach row $rows {
@@ -224,6 +239,17 @@ foreach {pin values} $worst estimate_parts $timer_parts extracted $extracted_par
     if {[llength $values] == 6 && [llength $extracted] == 6 && ([lindex $values 2] == 0.0 || [lindex $extracted 2] == 0.0)} {
         lset values 2 0.0
         lset extracted 2 0.0
+    }
+    # The router gives an output's reference arrival as network latency inside the output delay, where
+    # this timer takes it as the capture clock, so it goes into the setup part on both sides. A delay bound
+    # that ignores clock latency (the reset inputs) counts no capture clock, though this timer reports one.
+    if {[llength $values] == 6 && [llength $extracted] == 6 && ([lindex $values 3] == 0.0 || [lindex $extracted 3] == 0.0)} {
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+            lset values 5 [expr {[lindex $values 5] - [lindex $values 3]}]
+            lset extracted 5 [expr {[lindex $extracted 5] - [lindex $extracted 3]}]
+        }
+        lset values 3 0.0
+        lset extracted 3 0.0
     }
     set extracted [split_parts $extracted]
     set estimate [split_parts $values]
@@ -278,4 +304,8 @@ if {[llength [lindex $largest_row 1]] == 6 && [llength [lindex $largest_row 2]] 
 set sorted [lsort -real $timer_differences]
 say [format "note  the router's timer less this one on the same estimated parasitics: min %.1f, median %.1f, max %.1f ps" \
     [lindex $sorted 0] [median $timer_differences] [lindex $sorted end]]
+dict for {clock pin} $references {
+    say [format "note  %s port budgets count from %s here, late arrival %.1f ps estimated, %.1f ps extracted" \
+        $clock [get_full_name $pin] [dict get $estimate_arrivals $clock] [dict get $extracted_arrivals $clock]]
+}
 finish $title
