@@ -44,6 +44,12 @@ run $work/utilization.log TECH_DIR=$tech DESIGN=$design NETLIST=$results/synth.v
   openroad -exit -no_init checks/utilization.tcl
 expect "utilization" $? $work/utilization.log "^FAIL  die is the 62% outline"
 
+# a netlist with one cell that the kit does not have
+sed '0,/^  AO32x1_ASAP7_75t_R /s//  AO32x9_ASAP7_75t_R /' $results/synth.v > $work/unknown_cell.v
+run $work/utilization_cell.log TECH_DIR=$tech DESIGN=$design NETLIST=$work/unknown_cell.v DEF=$results/2_floorplan.def \
+  openroad -exit -no_init checks/utilization.tcl
+expect "utilization, unknown cell" $? $work/utilization_cell.log "^FAIL  every instance's cell known: 1 unknown"
+
 # a committed layer table whose M4 capacitance is 30% high against a fresh fit, the other values as fitted
 run $work/rc_fit_fresh.log TECH_DIR=$tech DEF=$results/6_final.def SPEF=$parasitics/SS.spef ESTIMATE=$estimate \
   TABLE=$layer_rc FIT=$work/fit.tcl openroad -exit -no_init -threads 4 checks/rc_fit.tcl

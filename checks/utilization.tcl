@@ -21,11 +21,15 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set flops 0
+set unknown {}
 set handle [open $::env(NETLIST)]
 while {[gets $handle line] >= 0} {
     if {![regexp {^\s+([A-Za-z]\w*)\s+(\S+)\s*\($} $line -> name instance]} continue
     set master [$db findMaster $name]
-    if {$master eq "NULL"} continue
+    if {$master eq "NULL"} {
+        lappend unknown $name
+        continue
+    }
     if {[dict exists $cells_scan_swap $name]} {
         set master [$db findMaster [dict get $cells_scan_swap $name]]
         incr flops
@@ -73,6 +77,8 @@ say [format "%-34s %12.1f" "keep-out within the core" $keepout_area]
 say ""
 say [format "note  floorplan's own instances without taps: %d, %.1f um2 (netlist %d, %.1f um2)" $placed $placed_area $cells [expr {$cell_area + $macro_area}]]
 judge "netlist read" [expr {$cells > 0 && $macro_area > 0}] "$cells instances"
+judge "every instance's cell known" [expr {[llength $unknown] == 0}] \
+    "[llength $unknown] unknown [lrange [lsort -unique $unknown] 0 4]"
 
 # The outline that the requirement's rule gives this netlist: cells and macros fill 62% of the core
 # less the keep-out, on a die of 1.3:1. The floorplan rounds it to whole rows and sites, so the die
