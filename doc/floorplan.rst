@@ -1,8 +1,8 @@
 Carnelian-IRU floorplan, clocking and power
 ===========================================
 
-The block is one flat level ``iru`` on ASAP7, with 34 SRAM macros and about
-105,800 standard cells at 59 walk entries. The floorplan follows the hit
+The block is one flat level ``iru`` on ASAP7, with 34 SRAM macros and
+103,250 standard cells at 59 walk entries. The floorplan follows the hit
 path. An MSI enters on the west edge, is looked up in the shadow cache along
 the north edge and leaves on the interrupt pins above it. Misses run from
 the tracker in the middle to the walker and the AXI pins on the east edge.
@@ -36,8 +36,68 @@ The core area is then (14,800 + 20,961) / 0.62 + 1,600 = 59,280 um2, where
 the last term is the keep-out. At 1.3:1 this is 277.6 by 213.5 um, rounded
 to 278 by 214 um. Measured over the whole core, keep-out included, the same
 design fills 60%. The floorplan step recomputes the outline by the same
-rule from the cell area of the scan-inserted netlist. The die is therefore
-set by the first netlist, not by this estimate.
+rule from the cell area of the scan-inserted netlist, and rounds it to
+whole rows and sites. The die is therefore set by the netlist, not by this
+estimate.
+
+Release 1.2 synthesizes to 103,250 cells, of which 29,911 are registers.
+With every flop at the size of its scan flop they take 18,900.7 um2, and
+with the macros 39,861.5 um2. This gives a core of 832 rows of 5,422 sites
+(292.79 by 224.64 um) and a die of 294.95 by 226.80 um, or 66,894 um2. The
+cells and macros fill 62.03% of the core less the keep-out. The
+utilization check of the layout recomputes this outline from the netlist
+and requires the die to lie within one row and one site column of it.
+
+Cells since the freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline of releases 1.0 to 1.1 was sized at the RTL freeze (564586a),
+whose netlist has 87,505 cells. The count of 84,545 cells, from which the
+59 walk entries were taken, belongs to an earlier RTL (9fceed6,
+synthesized at 83e00af). The table gives each top-level unit's cells,
+registers and area at the freeze and at releases 1.0 and 1.1, counted in
+netlists synthesized from clean checkouts of those commits by
+checks/unit_area.tcl. Synthesis writes one flat module, so only registers,
+macros, clock gates and synchronizers keep their unit's name, and every
+other cell is counted with the unit whose registers, macros or outputs it
+feeds (with most of its readers, where several units read it). Areas count
+flops at their scan flop's size. Each total equals synthesis's own cell
+count and the floorplan's area for that netlist.
+
+=============== ======= ======= ======= ======= ======= ======= ======== ======== ========
+unit            cells                   registers               area (um2)
+--------------- ----------------------- ----------------------- --------------------------
+\               freeze  1.0     1.1     freeze  1.0     1.1     freeze   1.0      1.1
+=============== ======= ======= ======= ======= ======= ======= ======== ======== ========
+``u_inval``     9,451   15,801  26,826  2,626   4,430   8,115   1,800.5  2,951.5  5,140.0
+``u_walker``    29,395  28,383  28,474  6,973   6,973   6,973   4,768.6  4,753.8  4,744.2
+``u_tracker``   21,634  20,908  21,020  5,780   5,780   5,780   3,884.6  3,837.3  3,841.0
+``u_lookup``    19,070  18,631  19,129  6,422   6,423   6,447   3,695.5  3,670.6  3,717.9
+``u_config``    3,560   3,487   3,555   1,210   1,210   1,210   638.7    631.9    636.7
+``u_composer``  1,966   1,983   1,916   490     490     490     328.3    327.8    324.8
+``u_events``    1,379   1,355   1,319   396     396     396     274.2    276.3    273.4
+``u_intake``    707     708     701     492     492     492     202.6    203.2    202.5
+synchronizers   13      13      13      8       8       8       3.2      3.2      3.2
+top level       296     234     297                             15.7     14.1     17.0
+macros          34      34      34                              20,960.8 20,960.8 20,960.8
+total           87,505  91,537  103,284 24,397  26,202  29,911  36,572.8 37,630.6 39,861.5
+=============== ======= ======= ======= ======= ======= ======= ======== ======== ========
+
+Nearly all of the growth is in the invalidation engine, which gained 17,375
+cells, 5,489 flops and 3,339.5 um2, more than the 3,288.7 um2 that the
+standard cells gained in all. From the freeze to release 1.0 the doubly
+linked reverse map raised the chain heads from 64 buckets of 15 bits a
+class (1,920 flops) to 128 buckets of 12 bits (3,072 flops), and added the
+neighbour words beside the 8 macros (512 flops) and the job queue (156).
+Release 1.1's third reverse map raised the heads to 256 page and 128 host
+buckets (4,608 flops), and added the registers beside each macro (1,304
+flops in all), a link queue of 640 flops and two dead lists of 176 flops.
+The other units stayed within synthesis's own variation and the
+attribution at their borders, since the tracker's RTL did not change and
+the walker kept its 6,973 flops. Only the flops and macros of each unit
+are exact. At the frozen outline this growth took the starting utilization
+from 62.04% at the freeze to 63.84% in release 1.0 and 67.58% in release
+1.1, which is why release 1.2 sizes the outline again.
 
 Chain heads
 -----------
@@ -46,9 +106,9 @@ The reverse map keeps a head of 12 bits in flops for every bucket of its two
 classes, with a clock gate for each head, one read select and one write
 decode for each class (Carnelian-IRU specification, Reverse map). Release
 1.0 had 128 buckets a class. An invalidation walks every slot of its
-bucket, so more buckets give shorter walks, and the third reverse map takes
+bucket, so more buckets give shorter walks, and the third reverse map took
 as many as the cell limit, the scan chains and the starting utilization at
-the frozen outline allow.
+the outline then frozen allowed.
 
 The cost of the heads was measured by synthesizing them alone, built as
 release 1.0 builds them, at four bucket counts with the flow's synthesis
@@ -75,8 +135,8 @@ queue) was estimated at about 420 flops, 1,500 cells and 300 um2, and the
 link queue's 12 places beyond release 1.0's 4 at about 330 flops, 600 cells
 and 150 um2, 450 um2 in all.
 
-Release 1.0 synthesized to 91,537 cells (91,503 after layout) at 59 walk
-entries, the value that the specification keeps, with 16,668 um2 of
+Release 1.0 synthesized to 91,537 cells (91,503 standard cells and 34
+macros) at 59 walk entries, the value that the specification keeps, with 16,668 um2 of
 standard cells and 20,961 um2 of macros in the frozen core of 58,944 um2
 less the keep-out, 63.84% starting utilization. Its rows hold 33,430 um2,
 and its layout grew the cells by 11.5% (18,592 um2 after the ECO stage), to
@@ -108,9 +168,10 @@ in all, and the scan ports fix the number of chains, so 512 page buckets
 are out.
 
 The requirement's starting utilization of 62% sized the outline at the RTL
-freeze, when synthesis gave 84,545 cells. The outline is frozen at 282.96
-by 217.62 um, a die of 61,578 um2 within 22 um2 of the locked limit of
-61,600 um2, so the core cannot grow. Release 1.0 already starts at 63.84%.
+freeze, when synthesis gave 87,505 cells. Up to release 1.1 the outline
+stayed frozen at 282.96 by 217.62 um, a die of 61,578 um2 within 22 um2 of
+the die limit of that time, 61,600 um2, so the core could not grow, and the
+bucket count was chosen at that outline. Release 1.0 already starts at 63.84%.
 Every cell added since the freeze raises the figure, and with 59 walk
 entries no bucket count brings it back to 62%, since even 128 buckets a
 class start at 64.6% with the rest of the new engine. The figure is
@@ -200,18 +261,29 @@ misses it by its derivation. With the dead lists in flops the cells fill
 about 61.2% of the rows at the trial's growth and 62.9% at release 1.0's,
 so the layout of that RTL decides it.
 
-The heads are placed away from the command pins, in the band north of the
-reverse-map macros. Every page head flop lies within x = 10 to 105 um and y
-= 45 to 80 um, west of the command decode above R0 to R3, and every host
-head flop within x = 165 to 235 um and y = 45 to 80 um, above R5 to R7. The
-layout is checked against these two regions.
+Release 1.1 laid that RTL out at the frozen outline and started at 67.58%,
+with 571 tracks of global-route overflow and 7.1 ps of setup slack at SS.
+Release 1.2 lays out the same netlist in the outline that the 62% rule
+gives it (section Outline), so the starting utilization is met again and
+the limit on the rows, which stood in for it, no longer binds.
+
+The heads are placed west of the reverse-map block, away from the command
+pins. On the layout of release 1.2 (run c3, before its RC refit, which
+leaves placement as it is) every page head flop lies within x = 1.9 to 44.0
+um and y = 33.1 to 92.7 um, and every host head flop within x = 18.9 to
+61.3 um and y = 4.7 to 34.7 um, both west of the block's edge at x = 65.7
+um. checks/head_regions.tcl reports these regions from a layout's DEF. On
+release 1.1's layout (release-d) the page heads lay within x = 1.9 to 54.3
+um and y = 52.2 to 114.6 um, and the host heads within x = 16.4 to 60.2 um
+and y = 25.0 to 68.2 um.
 
 The walk's loop runs in one cycle from the read data of a reverse-map macro
 through the way select, the class select and the two-way select beside a
 macro to that macro's address. At SS the period of 869.5 ps, less 26.1 ps
 of uncertainty and the macro's setup of 50 ps, leaves 793.4 ps, of which
 the macro's access takes 240 ps. That leaves about 553 ps for three selects
-and the wire along the row of reverse-map macros, which spans 232 um. In
+and the wire across the reverse-map block, about 115 by 95 um (section
+Macro placement), where the row of release 1.1 spanned 232 um. In
 release 1.0 the same loop, with the engine's select of every source in
 place of the two-way select, arrived 475 ps after the macro's output, an
 81 ps hold buffer included, and met the period by 37.5 ps in the ECO stage
@@ -236,22 +308,23 @@ walk-context macros.
 
 ::
 
-                          north pins: irq_*, evt_*
-   +------------------------------------------------------------------+
-   | E0|E1   E2|E3   T0|T1   T2|T3   E4|E5   E6|E7                    |
-   |                 T4|T5   T6|T7                                    |
-   |   way select in each channel        compose, output registers   |
-   |                                                                  |
-   | intake     lookup control,   tracker      walker,      S0|S1    |
-   | FIFO,      array port        composer     AXI master   S2|S3    |
-   | hash                         events                    S4|S5    |
-   |                                                        S6|S7    |
-   |            invalidation engine, command decode         C0|C1    |
-   |                                                   +--------------+
-   | R0|R1   R2|R3     (cmd pins)     R4|R5   R6|R7    |   keep-out   |
-   +---------------------------------------------------+--------------+
-     west pins: msi_*, fab_*     east pins: axi_*
-     south pins: cmd_*, clk, rst_n, scan_*
+                            north pins: irq_*, evt_*
+   +----------------------------------------------------------------------+
+   | E0|E1   E2|E3   T0|T1   T2|T3   E4|E5   E6|E7                        |
+   |                 T4|T5   T6|T7                                        |
+   |   way select in each channel        compose, output registers       |
+   |                                                                      |
+   | intake          lookup control,   tracker      walker,      S0|S1    |
+   | FIFO,           array port        composer     AXI master   S2|S3    |
+   | hash                              events                    S4|S5    |
+   |                                                             S6|S7    |
+   |          invalidation engine, command decode                C0|C1    |
+   |                  R4|R5   R6|R7                                       |
+   | chain heads      ( seam )                          +-----------------+
+   |                  R0|R1   R2|R3                     |    keep-out     |
+   +----------------------------------------------------+-----------------+
+     west pins: msi_*, fab_*            east pins: axi_*
+     south pins: cmd_* east of R3, then clk, rst_n, scan_*
 
 The shadow cache takes the north edge, because the hit path runs from the
 intake on the west to the interrupt pins on the north, and a cache along
@@ -264,10 +337,10 @@ converge on the final OR and the compose stage below the eastern pairs.
 North-row macros use N and FN, which put the read data at the south end,
 next to the logic.
 
-The north row holds 8 x 16.72 + 4 x 8.93 = 169.5 um of macros. Across 278 um
-that leaves 108.5 um, or about 18 um for each of its six channels when the
-backs of neighbouring pairs abut. This is the tightest figure of the plan
-and is checked again when the outline is recomputed.
+The north row holds 8 x 16.72 + 4 x 8.93 = 169.5 um of macros. Across the
+core's 292.79 um that leaves 123.3 um, of which 1.15 um is kept for the
+rounding of pin edges described below, or about 20.4 um for each of its six
+channels.
 
 The set address leaves its cycle-0 register and must reach the address pins
 of all 16 macros, at the north end of the row, within cycle 1. The register
@@ -276,32 +349,56 @@ rather than at the intake, about 370 um from it. The hit pipeline has one
 spare cycle within its limit of 7, which can take a register stage on the
 set address if placement needs one.
 
-The reverse-map macros stand along the south edge in four facing pairs, two
-west and two east of the command decode, all west of the keep-out. They use
-S and FS, which put the read data at the north end. A chain walk issues its
-next read from a raw link that can name any way. That loop spans the whole
-row, which is why the row is kept together around the decode.
+The reverse-map macros form one block of two tiers on the south edge, each
+tier two facing pairs with channels of 24 um. The block measures 115.0 by
+94.8 um and stands midway between the west edge and the keep-out (x = 65.7
+to 180.7 um). The lower tier (R0 to R3) uses N and FN and the upper tier
+(R4 to R7) S and FS, so that the addresses, enables and clocks of all eight
+macros meet at the seam between the tiers and their read data lie at the
+outer ends. The seam between the tiers is a channel of rows 10.8 um high,
+which opens M2 and M4 across the block. A chain walk issues
+its next read from a raw link that can name any way, and that read holds
+off a waiting write of the macro that it takes, so both loops run from any
+macro's read data to any macro's address and write enable. In release 1.1
+the eight macros stood in one row of 232 um, four on each side of the
+command decode. Its worst setup path ran from R6's read data to R2's write
+enable (+7.1 ps at SS), and about 440 of the 467 congested places of its
+global route lay between the two groups (x = 80 to 140 um, y = 0 to 60 um),
+where the wires between them met the 130 command pins in a gap of about
+20 um. Trials of the block at placement and global route are recorded in
+the run record of release 1.2's floorplan.
+
+The command pins take the south edge between the block and the keep-out,
+and the chain heads fill the space west of the block (section Chain
+heads).
 
 The second-stage and walk-context macros stand on the east side beside the
 walker and the AXI master, north of the keep-out. The tag and data macros of
 each second-stage way face each other, and so do the two context macros.
-Stacked, they take 4 x 11.2 + 33.6 = 78.4 um of the 214 - 84 - 40 = 90 um
-between the keep-out and the north row. The tracker sits in the middle,
-between the broadcast source in the south and the walker in the east.
+Stacked, they take 4 x 11.2 + 3 x 1.08 = 48.0 um of the 224.64 - 84 - 40 =
+100.6 um between the keep-out and the north row, and the context pair
+beside them 33.6 um. The tracker sits in the middle, between the broadcast
+source in the south and the walker in the east.
+
+Each macro's pin edge stands on an M5 track, and a pair keeps two tracks
+(96 to 144 nm) from the macro west of it. With the walk-context files' edges
+between tracks, their pins, one every 0.144 um, left 339 shorts and
+spacing faults on M4 after detailed routing. Backs 16 or 64 nm apart broke
+the 72 nm spacing of wide M4 between the macros' blockages.
 
 Pins
 ----
 
-================== ====================================== ===== ==========================================
+================== ====================================== ===== ====================================================
 interface          ports                                  edge  position
-================== ====================================== ===== ==========================================
-intake             ``msi_*``, ``fab_clk``, ``fab_rst_n``  west  between the south and north macro rows
-interrupts, events ``irq_*``, ``evt_*``                   north above the eastern entry pairs
-AXI read master    ``axi_*``                              east  north of the keep-out, beside the walker
-command stream     ``cmd_*``                              south between R3 and R4, at the command decode
-core clock, reset  ``clk``, ``rst_n``                     south west of the keep-out
-scan               ``scan_en``, ``scan_in``, ``scan_out`` south west of the keep-out
-================== ====================================== ===== ==========================================
+================== ====================================== ===== ====================================================
+intake             ``msi_*``, ``fab_clk``, ``fab_rst_n``  west  along the edge (y = 2 to 225 um on release 1.2)
+interrupts, events ``irq_*``, ``evt_*``                   north over the middle of the north row (x = 84 to 173 um)
+AXI read master    ``axi_*``                              east  between the keep-out and the north row (y = 73 to 140 um)
+command stream     ``cmd_*``                              south east of the reverse-map block (x = 185 to 231 um)
+core clock, reset  ``clk``, ``rst_n``                     south next to the keep-out's clearance (x = 233 to 253 um)
+scan               ``scan_en``, ``scan_in``, ``scan_out`` south next to the keep-out's clearance (x = 233 to 253 um)
+================== ====================================== ===== ====================================================
 
 The 188 north pins reach their output registers over the entry macros on M5
 to M7, since the macros block only M1 to M4.

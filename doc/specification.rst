@@ -59,12 +59,12 @@ Units
 1.0) whatever the number of entries, so misses complete one every 638.38 /
 ``WALK_ENTRIES`` cycles, 10.82 at 59, and the miss goal (walk entries times
 that interval at most 640) was set for one about every 10 cycles. The value
-is therefore never lowered to save cells. It was taken at the RTL freeze as
-the one nearest the planned 85,000 cells (84,545), and the cells added since
-are paid in the count, which the third reverse map with its dead lists in
-flops brings to about 105,800 (Carnelian-IRU floorplan, clocking and power,
-section Chain heads), within the limit of 113,000. Only a count above that
-limit would lower it.
+is therefore never lowered to save cells. It was taken shortly before the
+RTL freeze as the one nearest the planned 85,000 cells (84,545), and the
+cells added since are paid in the count, which the third reverse map with
+its dead lists in flops brings to 103,284 with the macros (Carnelian-IRU
+floorplan, clocking and power, section Cells since the freeze), within the
+limit of 113,000. Only a count above that limit would lower it.
 
 Clocks and modes
 ----------------
