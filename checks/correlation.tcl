@@ -292,6 +292,7 @@ say ""
 say "estimate less extracted by part of the path, ps ([llength $part_differences] endpoints with a timed path; slack = capture + crpr - launch - data - setup + period)"
 say [format "%-8s %8s %8s %8s" part min median max]
 foreach name $names index {0 1 2 3 4 5} {
+    if {![llength $part_differences]} break
     set values [lsort -real [lmap row $part_differences { lindex $row $index }]]
     say [format "%-8s %8.1f %8.1f %8.1f" $name [lindex $values 0] [median $values] [lindex $values end]]
 }
