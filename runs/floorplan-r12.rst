@@ -136,3 +136,54 @@ ps (+7.1 ps at sign-off in release-d).
 
 c3 is the floorplan of commit 4940fe3. Its figures rest on the layer RC
 table of release 1.1, which the release refits on this layout.
+
+RC fixed point and the stages' port reference
+---------------------------------------------
+
+On c3's layout the layer RC table of release 1.1 lay 2.1% from a fresh fit
+in M6 capacitance (0.161 against 0.158 fF/um) and within 2% elsewhere. One
+round of ``make layer-rc-round`` wrote the fit and rebuilt the layout from
+the clock tree (r1), and the table then lay within 2% of a fresh fit on r1
+in all 12 values. Sign-off's parasitics run on r1 also timed it: setup +33.0
+ps at SS (``u_lookup.c5_key[27]`` to the tracker's key compare) and hold
++9.4 ps at FF.
+
+The correlation work of runs/correlation-r4.rst found that the clock-tree
+and global-route stages pick the port reference register before any
+parasitics are in, and proposed reading the constraints again on each
+stage's parasitics. That change was tried on r1's table (r2). The layout
+routed clean with 55 tracks of overflow, and the table still fitted within
+2%, but sign-off's timer read setup +14.6 ps at SS, on the AXI input
+``axi_rdata[44]``, against +33.0 ps without it. On that path the flow and
+sign-off took reference registers 2.8 ps apart. The rest of the difference
+lay in the port's input buffer, a hold cell (HB1xp67) that drives 10.6 fF to
+the register, 140.3 ps in sign-off against 128.5 ps on the flow's own
+parasitics. Setup after the tree and at global route moved by up to 40 ps
+between trials that differed as little as r1 and r2, so the trial shows no
+gain from the change, and release 1.2 was built without it. The stages'
+pick stays as release 1.1 had it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - global route
+     - overflow
+     - after ECO (flow)
+     - setup, sign-off's timer
+     - hold, sign-off's timer
+   * - r1, table refitted
+     - +45.2
+     - +14.0
+     - 72
+     - +17.8
+     - +33.0
+     - +9.4
+   * - r2, r1 with the stages' pick on parasitics
+     - +7.2
+     - +5.7
+     - 55
+     - +29.6
+     - +14.6
+     - +8.4
