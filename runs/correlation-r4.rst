@@ -160,12 +160,52 @@ that way arrives at 389.9 ps, against 379.7 ps for sign-off's register, so
 that stage timed ``clk`` outputs 10.2 ps optimistic and ``clk`` inputs
 10.2 ps pessimistic. A change to ``flow/cts.tcl`` and ``flow/grt.tcl``
 that reads the constraints on the stage's parasitics was handed over for
-the next layout run and is not part of this record's figures. In a trial
-of it from release-d's placement (``build/h11-corr-p``), both stages ran,
-and they ended at +27.3 and +26.2 ps of functional setup slack on the
-router's estimate, against +39.7 and +2.2 ps in release-d, with 5,165 SLVT
-cells after global route against 6,344. Each stage's repair then works on
-another set of paths, so these figures are not the reference's alone.
+the next layout run, and release-d's figures below do not include it.
+
+In a trial of that change from release-d's placement
+(``build/h11-corr-p``, routing and ECO unchanged), both stages ran. The
+route stage left no router violation. Sign-off's slack check passed on the
+trial (``build/signoff/h11-corr-1``)::
+
+    PASS  slack        42 of 42 items passed, 617 s
+    figures: period_ns=0.8695 setup_slack_ns=0.045702 hold_slack_ns=0.009564
+
+.. list-table:: Trial from release-d's placement, functional slack, ps
+   :header-rows: 1
+
+   * - figure
+     - release-d
+     - trial
+   * - clock tree, setup on the router's estimate
+     - +39.7
+     - +27.3
+   * - global route, setup on the router's estimate
+     - +2.2
+     - +26.2
+   * - ECO, setup and hold on the router's extraction
+     - +3.2, +10.2
+     - +41.8, +10.1
+   * - sign-off, setup at SS and hold
+     - +7.1, +10.2
+     - +45.7, +9.6
+   * - SLVT cells after the ECO
+     - 11,854 (4.8%)
+     - 9,943 (4.0%)
+   * - correlation: nets within 10%, endpoints over 30 ps, worst
+     - 77.9%, 9, -50.8
+     - 76.9%, 25, -47.7
+   * - timers on the same estimate
+     - -2.0 to +1.9
+     - -3.8 to +4.1
+
+Each stage's repair works on another set of paths once the reference
+moves, and a single run of this flow can move by some 20 ps on its own, so
+the gain in setup slack is not the reference's alone. On the trial the
+check picked ``u_tracker.g_entry[55].key[30]``, the register of sign-off's
+SS session, and the estimate a register 3.9 ps earlier on its wires, since
+it weighs both corners. The trial's route stage stopped at its drop
+analysis for want of the floorplan's source files in the trial folder,
+after writing its database, and went on once they were copied in.
 
 Figures on release-d
 --------------------
@@ -232,9 +272,15 @@ the fresh route.
 Not checked
 -----------
 
-``checks/figures_selftest.sh`` was not run with the changed check. The
-change to the flow's stages was not carried through routing, the ECO and
-sign-off, so the flow's own figures are unchanged. The by-part split was
+``checks/figures_selftest.sh`` was not run whole with the changed check.
+Its three correlation cases were run by hand on release-d: an extraction
+with every capacitance doubled fails (median ratio 0.6295), an estimate
+that reads the extracted slacks passes the slack bar (largest 0.0 ps), and
+the same 40 ps late fails it (-40.0 ps). The last two then stopped with an
+error on the empty table of parts, after their verdicts and in code that
+the change had not touched, and the check now leaves that table empty. The flow's own figures in the
+flow library are unchanged, since the change to the flow's stages is not
+in this record's layouts. The by-part split was
 compared in the functional mode at SS only. The estimate's pessimism on the
 worst remaining endpoints, such as the layers of ``net7040``, was not
 traced in sign-off's timer, and both targets are still missed.
