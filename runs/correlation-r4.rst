@@ -188,7 +188,7 @@ trial (``build/signoff/h11-corr-1``)::
    * - sign-off, setup at SS and hold
      - +7.1, +10.2
      - +45.7, +9.6
-   * - SLVT cells after the ECO
+   * - SLVT cells in the ECO's report, fill included
      - 11,854 (4.8%)
      - 9,943 (4.0%)
    * - correlation: nets within 10%, endpoints over 30 ps, worst
@@ -199,8 +199,8 @@ trial (``build/signoff/h11-corr-1``)::
      - -3.8 to +4.1
 
 Each stage's repair works on another set of paths once the reference
-moves, and a single run of this flow can move by some 20 ps on its own, so
-the gain in setup slack is not the reference's alone. On the trial the
+moves, so the gain in setup slack is not the reference's alone, and one
+trial does not show how much of it would stay. On the trial the
 check picked ``u_tracker.g_entry[55].key[30]``, the register of sign-off's
 SS session, and the estimate a register 3.9 ps earlier on its wires, since
 it weighs both corners. The trial's route stage stopped at its drop
