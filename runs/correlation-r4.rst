@@ -9,7 +9,7 @@ timer also lay up to 15.8 ps apart on the same estimated parasitics,
 against 3.4 ps on release-c (1.0.1). Both were traced on copies of
 release-d's final database and DEF (``build/h11-corr-d``) and of sign-off's
 SS extraction of it (``build/h11-corr-so``), so every figure below is of the
-release layout. Release 1.0.1 was built again from a clean clone of
+release layout, except those of the trial in the last section. Release 1.0.1 was built again from a clean clone of
 3a35dc1 for comparison. Its final DEF is byte-identical to release-c's, and
 its correlation check on a new sign-off extraction gave release-c's figures
 again (57 endpoints over 30 ps, worst -57.1 ps, timers -3.4 to +0.2 ps).
@@ -30,9 +30,9 @@ an output's reference arrival inside the output delay, as network latency
 as the capture clock, so the two parts traded 361.7 ps, and together they
 differed by 28.5 ps. The reset inputs' delay bound, which ignores clock
 latency, gave the check's timer a capture clock of 312.9 ps that its slack
-does not count. The check now moves an output's
-reference arrival into the setup part in both timers and gives a reset bound
-no capture clock in either.
+does not count. The check now moves an output's reference arrival into the
+setup part in both timers and gives a reset bound no capture clock in
+either.
 
 At ``u_lookup.c4_pairs[10]`` itself the estimate lost 129.9 ps in the data
 path and 26.4 ps in setup time. Both come from the last net of the path,
@@ -152,61 +152,6 @@ extraction again before timing it, which is sign-off's order, and it picks
 sign-off's SS session. The estimate reads the constraints again once its
 parasitics are in. The two registers then lie 1.8 ps apart on the estimate.
 
-The flow's stages pick their register the same way. The clock tree reads
-the constraints after building the tree but before any parasitics, and the
-global-route stage reads them before routing. On release-d's own
-global-route stage (``5_1_grt.odb`` with its routes) the register picked in
-that way arrives at 389.9 ps, against 379.7 ps for sign-off's register, so
-that stage timed ``clk`` outputs 10.2 ps optimistic and ``clk`` inputs
-10.2 ps pessimistic. A change to ``flow/cts.tcl`` and ``flow/grt.tcl``
-that reads the constraints on the stage's parasitics was handed over for
-the next layout run, and release-d's figures below do not include it.
-
-In a trial of that change from release-d's placement
-(``build/h11-corr-p``, routing and ECO unchanged), both stages ran. The
-route stage left no router violation. Sign-off's slack check passed on the
-trial (``build/signoff/h11-corr-1``)::
-
-    PASS  slack        42 of 42 items passed, 617 s
-    figures: period_ns=0.8695 setup_slack_ns=0.045702 hold_slack_ns=0.009564
-
-.. list-table:: Trial from release-d's placement, functional slack, ps
-   :header-rows: 1
-
-   * - figure
-     - release-d
-     - trial
-   * - clock tree, setup on the router's estimate
-     - +39.7
-     - +27.3
-   * - global route, setup on the router's estimate
-     - +2.2
-     - +26.2
-   * - ECO, setup and hold on the router's extraction
-     - +3.2, +10.2
-     - +41.8, +10.1
-   * - sign-off, setup at SS and hold
-     - +7.1, +10.2
-     - +45.7, +9.6
-   * - SLVT cells in the ECO's report, fill included
-     - 11,854 (4.8%)
-     - 9,943 (4.0%)
-   * - correlation: nets within 10%, endpoints over 30 ps, worst
-     - 77.9%, 9, -50.8
-     - 76.9%, 25, -47.7
-   * - timers on the same estimate
-     - -2.0 to +1.9
-     - -3.8 to +4.1
-
-Each stage's repair works on another set of paths once the reference
-moves, so the gain in setup slack is not the reference's alone, and one
-trial does not show how much of it would stay. On the trial the
-check picked ``u_tracker.g_entry[55].key[30]``, the register of sign-off's
-SS session, and the estimate a register 3.9 ps earlier on its wires, since
-it weighs both corners. The trial's route stage stopped at its drop
-analysis for want of the floorplan's source files in the trial folder,
-after writing its database, and went on once they were copied in.
-
 Figures on release-d
 --------------------
 
@@ -269,6 +214,64 @@ rc-fit``'s check still passes on release-d: the committed table lies within
 ratio of 1.018 with 59.1% of nets within 10%, against 1.015 and 57.0% on
 the fresh route.
 
+The flow's stages
+-----------------
+
+The flow's stages pick their register the same way. The clock tree reads
+the constraints after building the tree but before any parasitics, and the
+global-route stage reads them before routing. On release-d's own
+global-route stage (``5_1_grt.odb`` with its routes) the register picked in
+that way arrives at 389.9 ps, against 379.7 ps for sign-off's register, so
+that stage timed ``clk`` outputs 10.2 ps optimistic and ``clk`` inputs
+10.2 ps pessimistic. A change to ``flow/cts.tcl`` and ``flow/grt.tcl``
+that reads the constraints on the stage's parasitics was handed over for
+the next layout run, and release-d's figures above do not include it.
+
+In a trial of that change from release-d's placement
+(``build/h11-corr-p``, routing and ECO unchanged), both stages ran. The
+route stage left no router violation. Sign-off's slack check passed on the
+trial (``build/signoff/h11-corr-1``)::
+
+    PASS  slack        42 of 42 items passed, 617 s
+    figures: period_ns=0.8695 setup_slack_ns=0.045702 hold_slack_ns=0.009564
+
+.. list-table:: Trial from release-d's placement, functional slack, ps
+   :header-rows: 1
+
+   * - figure
+     - release-d
+     - trial
+   * - clock tree, setup on the router's estimate
+     - +39.7
+     - +27.3
+   * - global route, setup on the router's estimate
+     - +2.2
+     - +26.2
+   * - ECO, setup and hold on the router's extraction
+     - +3.2, +10.2
+     - +41.8, +10.1
+   * - sign-off, setup at SS and hold
+     - +7.1, +10.2
+     - +45.7, +9.6
+   * - SLVT cells in the ECO's report, fill included
+     - 11,854 (4.8%)
+     - 9,943 (4.0%)
+   * - correlation with the new scripts: nets within 10%, endpoints over 30 ps, worst
+     - 77.9%, 9, -50.8
+     - 76.9%, 25, -47.7
+   * - timers on the same estimate
+     - -2.0 to +1.9
+     - -3.8 to +4.1
+
+Each stage's repair works on another set of paths once the reference
+moves, so the gain in setup slack is not the reference's alone, and one
+trial does not show how much of it would stay. On the trial the
+check picked ``u_tracker.g_entry[55].key[30]``, the register of sign-off's
+SS session, and the estimate a register 3.9 ps earlier on its wires, since
+it weighs both corners. The trial's route stage stopped at its drop
+analysis for want of the floorplan's source files in the trial folder,
+after writing its database, and went on once they were copied in.
+
 Not checked
 -----------
 
@@ -278,9 +281,9 @@ with every capacitance doubled fails (median ratio 0.6295), an estimate
 that reads the extracted slacks passes the slack bar (largest 0.0 ps), and
 the same 40 ps late fails it (-40.0 ps). The last two then stopped with an
 error on the empty table of parts, after their verdicts and in code that
-the change had not touched, and the check now leaves that table empty. The flow's own figures in the
-flow library are unchanged, since the change to the flow's stages is not
-in this record's layouts. The by-part split was
+the change had not touched, and the check now leaves that table empty. The
+flow's own figures in the flow library are unchanged, since the change to
+the flow's stages is not in release-d's layout. The by-part split was
 compared in the functional mode at SS only. The estimate's pessimism on the
 worst remaining endpoints, such as the layers of ``net7040``, was not
 traced in sign-off's timer, and both targets are still missed.
