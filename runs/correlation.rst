@@ -4,9 +4,12 @@ Correlation at global route
 The correlation targets compare what the flow's global-route stage sees of a
 layout with sign-off's extraction of it. ``make correlation`` measures this
 on the final netlist. The router takes fill and routed wires out of the
-final database and routes the netlist globally with the settings of
-``flow/grt.tcl``, and its parasitics estimate gives each net's capacitance
-and each endpoint's setup slack (``make grt-estimate``). The check reads the
+final database and estimates parasitics on the global routes stored with
+it, those of the global-route stage and the ECO's for its new cells, which
+give each net's capacitance and each endpoint's setup slack (``make
+grt-estimate``). Up to release 1.1 the estimate routed the netlist globally
+afresh with the settings of ``flow/grt.tcl``, which is another draw of the
+router on a crowded die (runs/correlation-r4.rst). The check reads the
 routed DEF and sign-off's SS extraction into one OpenSTA session and times
 the same endpoints there. Up to route-f the check had routed the netlist
 afresh with OpenROAD's global router, whose routes and estimate are not the

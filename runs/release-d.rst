@@ -135,10 +135,12 @@ Project scripts
        (``fab_clk``), in both modes, against 60 ps
 
 ``make signoff`` exited 2, because the correlation script failed on its
-open targets. Every other script passed. The correlation's worst endpoint
-is pessimistic: the estimate times its capture clock 361.7 ps early and
-its setup 390.2 ps late, which no endpoint of release-c showed, and this
-was not looked into further.
+open targets. Every other script passed. This record first gave the
+worst endpoint's capture clock as 361.7 ps early and its setup as 390.2 ps
+late in the estimate. Those are the minima of the check's table of parts,
+which belong to the output ``scan_out[0]``, not to the worst endpoint. The
+worst endpoint's error lay in a fresh global route of its last net, as
+runs/correlation-r4.rst traces.
 
 Hand-off
 --------
