@@ -158,10 +158,13 @@ routed clean with 55 tracks of overflow, and the table still fitted within
 sign-off took reference registers 2.8 ps apart. The rest of the difference
 lay in the port's input buffer, a hold cell (HB1xp67) that drives 10.6 fF to
 the register, 140.3 ps in sign-off against 128.5 ps on the flow's own
-parasitics. Setup after the tree and at global route moved by up to 40 ps
-between trials that differed as little as r1 and r2, so the trial shows no
-gain from the change, and release 1.2 was built without it. The stages'
-pick stays as release 1.1 had it.
+parasitics. A trial of the same change from release-d's placement
+(runs/correlation-r4.rst) passed sign-off's slack check at +45.7 ps where
+release-d read +7.1 ps, with repair then working on other paths. Setup
+after the tree and at global route moved by up to 40 ps between trials that
+differed as little as r1 and r2, so neither trial separates the change's
+own effect, and release 1.2 was built without it, with r1's figures in
+hand. The stages' pick stays as release 1.1 had it.
 
 .. list-table::
    :header-rows: 1
