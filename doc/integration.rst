@@ -7,17 +7,53 @@ writes from its root complex on the west edge, sends posted interrupts and
 events to the adjacent interrupt controller from the north edge, reads the
 remapping tables over an AXI4 read port on the east edge and takes
 invalidations and configuration on a command stream on the south edge. The
-die is 282.96 by 217.62 um. This outline was sized at 62% utilization, as
-Carnelian-IRU floorplan, clocking and power derives in section Outline, and
-was frozen with the RTL. The floorplan now takes it as a setting, and the
-cells of release 1.1 start at 67.58% utilization in it (utilization script, release-d).
+die is 294.95 by 226.80 um. Its outline follows the 62% rule for the
+shipped netlist, as Carnelian-IRU floorplan, clocking and power derives in
+section Outline. The floorplan sizes the core so that the cells and macros
+of the scan-inserted netlist fill 62% of it less the keep-out, and rounds
+it to whole rows and sites, so the outline can change with the netlist.
+Releases 1.0 and 1.1 kept the outline sized at the RTL freeze, and the
+cells of release 1.1 started at 67.58% utilization in it.
 
-Figures below name the run that measured them. The layout, its sign-off,
-its extraction and the hand-off views are those of release-d, the release
-run of 1.1 from a clean checkout of 9177e57, which carries the third
-design of the reverse map. A few figures come from earlier runs, which
-they name. The kit's SRAM models have a typical view only, so a figure
-that rests on their timing or power is marked as an estimate.
+Figures below name the run that measured them. The layout of release 1.2
+is that of release-e, the release run of 1.2 from a clean checkout of
+0105c48. It carries the RTL, netlist and bench of release 1.1 in the new
+outline, with a new floorplan and a refitted layer RC table. Sign-off
+figures, the extraction and the hand-off views are still those of
+release-d, the release run of 1.1 from a clean checkout of 9177e57, and
+are named so. Where the change of outline matters to the integrator, the
+figure of release-d stands beside that of release-e. The kit's SRAM models
+have a typical view only, so a figure that rests on their timing or power
+is marked as an estimate.
+
+.. list-table:: Outline and area
+   :header-rows: 1
+
+   * - figure
+     - release-e (1.2)
+     - release-d (1.1)
+   * - die
+     - 294.95 by 226.80 um
+     - 282.96 by 217.62 um
+   * - die area
+     - 66,894 um2
+     - 61,578 um2
+   * - core
+     - 832 rows of 5,422 sites
+     - 798 rows of 5,200 sites
+   * - starting utilization
+     - 62.03%
+     - 67.58%
+   * - keep-out
+     - x 254.95 to 294.95 um, y 0 to 40 um
+     - x 242.96 to 282.96 um, y 0 to 40 um
+   * - signal pins
+     - 702
+     - 702
+
+The die of release 1.2 is 11.99 um wider and 9.18 um taller than that of
+release 1.1, and 5,316 um2 (8.6%) larger. The starting utilization is the
+utilization script's figure on each release's netlist and floorplan.
 
 Views
 -----
@@ -213,47 +249,65 @@ Pins
 Pins on the north and south edges are on M5, and pins on the east and west
 edges on M6, above the macros, which block M1 to M4. Positions are along the
 edge from the die's lower-left corner, in orientation N. The floorplan
-gives each interface its edge, and the pin placer chooses the positions
-along it, so they can move from one netlist to the next.
+gives each interface an edge and, on the east and south edges, a stretch of
+it (Carnelian-IRU floorplan, clocking and power, section Pins). The pin
+placer chooses the positions within that, so they can move from one
+netlist to the next.
 
-.. list-table:: Pins of release-d
+.. list-table:: Pins of release-e, with release-d's positions
    :header-rows: 1
 
    * - interface
      - ports
      - edge, layer
-     - position um
+     - position um, release-e (1.2)
+     - position um, release-d (1.1)
      - pins
    * - intake
      - ``msi_*``, ``fab_clk``, ``fab_rst_n``
      - west, M6
-     - y 125.84 to 173.46; the unread ``msi_data[31:16]`` at y 2.06 to
-       3.47 and 214.54 to 214.93
+     - y 136.08 to 181.39; the unread ``msi_data[31:16]`` at y 2.06 to
+       2.96 and 223.76 to 224.66
+     - y 125.84 to 173.46; ``msi_data[31:16]`` at y 2.06 to 3.47 and
+       214.54 to 214.93
      - 132
    * - interrupts, events
      - ``irq_*``, ``evt_*``
      - north, M5
+     - x 83.63 to 173.29
      - x 76.24 to 168.59
      - 188
    * - AXI read master
      - ``axi_*``
      - east, M6
+     - y 72.85 to 139.66
      - y 47.89 to 193.04
      - 217
    * - command stream
      - ``cmd_*``
      - south, M5
+     - x 184.72 to 230.89
      - x 107.15 to 126.92
      - 130
    * - core clock, reset and scan
      - ``clk``, ``rst_n``, ``scan_*``
      - south, M5
+     - x 233.00 to 236.27
      - x 235.02 to 240.88
      - 35
 
-``clk`` lies at x 235.21 on the south edge and ``fab_clk`` at y 127.63 on the
-west edge. The south pins stay west of the keep-out, which starts at x
-242.96, and the east pins north of it (y 40). The block has 702 signal pins.
+``clk`` lies at x 233.20 on the south edge and ``fab_clk`` at y 138.38 on
+the west edge (x 235.21 and y 127.63 on release-d). The block has 702
+signal pins. The south pins end 18.68 um west of the keep-out, which starts
+at x 254.95, and the east pins start 32.85 um north of it (y 40).
+
+Two interfaces moved along their edges. The command pins, which stood in
+the middle of the south edge between the two groups of reverse-map macros,
+now lie between the reverse-map block and the keep-out. The AXI pins, which
+spread over most of the east edge, now lie between the keep-out and the
+north row of macros, because a pin beside the north row's last entry macro
+reaches its register over the macro, which gave the worst setup paths in a
+trial of the floorplan.
 
 Ports and budgets
 -----------------
@@ -295,7 +349,7 @@ relation between them. The intake FIFO is the only data crossing. In shift
 no scan chain crosses between the clocks, so the tester may drive both from
 one source or from two. Both modes use the same tree.
 
-.. list-table:: Clock tree of release-d
+.. list-table:: Clock tree, flow figures of release-e and sign-off figures of release-d
    :header-rows: 1
 
    * - figure
@@ -305,45 +359,45 @@ one source or from two. Both modes use the same tree.
    * - mean arrival at the registers, SS
      - 340.2 ps
      - 160.6 ps
-     - sign-off
+     - sign-off, release-d
    * - mean arrival at the registers, TT
      - 255.9 ps
      - 118.5 ps
-     - sign-off
+     - sign-off, release-d
    * - mean arrival at the registers, FF
      - 209.3 ps
      - 95.4 ps
-     - sign-off
+     - sign-off, release-d
    * - arrival range at the registers, SS
-     - 325.4 to 357.1 ps (29,469 pins)
-     - 156.8 to 163.8 ps (476 pins)
-     - flow
+     - 319.3 to 353.6 ps (29,469 pins)
+     - 151.1 to 157.9 ps (476 pins)
+     - flow, release-e
    * - arrival range at the registers, FF
-     - 197.2 to 218.5 ps
-     - 91.8 to 98.8 ps
-     - flow
+     - 194.7 to 218.6 ps
+     - 87.8 to 94.4 ps
+     - flow, release-e
    * - port registers, furthest from the mean
      - 16.8 ps at SS, 11.8 ps at FF (642 registers)
      - 4.2 ps at SS, 3.7 ps at FF (470 registers)
-     - sign-off
+     - sign-off, release-d
    * - macro clock pins after the registers' mean, SS (estimate)
-     - 30.9 to 45.1 ps
+     - 32.1 to 44.2 ps
      -
-     - flow
+     - flow, release-e
    * - widest arrival range at the registers, over both clocks and the
        three corners (sign-off's clock skew)
      - 31.3 ps
      -
-     - sign-off
+     - sign-off, release-d
    * - worst slew at a register clock pin, TT (sign-off, limit 60)
      - 36.0 ps
      -
-     - sign-off
+     - sign-off, release-d
    * - worst slew at a clock pin, SS and FF (the constraints' limit,
        60)
-     - 53.6 ps, none of 31,827 pins over
+     - 51.0 ps, none of 31,871 pins over
      -
-     - flow
+     - flow, release-e
 
 The mean arrival is the block's insertion delay, and the port budgets count
 from it. The SoC balances its own registers on the far side of each port
@@ -351,7 +405,11 @@ against it. The constraints of both modes limit the slew on every pin of
 the clock paths to 60 ps at every corner, which ``make signoff`` checks on
 the final layout. The flow rows come from the flow's clock report at the
 end of the ECO, on the router's estimate of the wires. The sign-off rows
-come from sign-off's timing of the same layout on its own extraction.
+come from sign-off's timing of release-d's layout on its own extraction.
+On release-d the flow read the ``clk`` registers at 325.4 to 357.1 ps at SS
+and 197.2 to 218.5 ps at FF, the ``fab_clk`` registers at 156.8 to 163.8 ps
+and 91.8 to 98.8 ps, and the macro clock pins 30.9 to 45.1 ps after the
+registers' mean.
 
 Resets
 ------
@@ -476,27 +534,32 @@ error, as given in Carnelian-IRU interface, section Commands.
      - 464
      - true
 
-The lengths are those of release-d's stitch, 24 flops are left out as
-synchronizer stages, and one load takes at most 1,962 shift cycles, 19.6 us
-at 100 MHz. The polarity was traced in the netlist of release-d from each
-``scan_in`` to its ``scan_out``, and follows the parity of the chain's
-flops. The netlist gives the order of each chain. The scan shift
-simulation of release-d shifted every chain of the routed netlist at 10 ns
-(2,062 edges) with no wrong bit.
+The lengths are those of release-e's stitch and equal release-d's. 24 flops
+are left out as synchronizer stages, and one load takes at most 1,962 shift
+cycles, 19.6 us at 100 MHz. The polarity was traced in the final netlist of
+release-e from each ``scan_out`` back to its ``scan_in``, through the
+flops' ``SI`` to ``QN`` arcs and the buffers and inverters between them,
+and follows the parity of the chain's flops, as on release-d. The stitch
+orders the flops by placement, so the order of each chain changes with the
+layout, and the netlist gives it. The scan shift simulation of release-d
+shifted every chain of its routed netlist at 10 ns (2,062 edges) with no
+wrong bit.
 
 Supply and static drop
 ----------------------
 
 The block has one supply, VDD and VSS, with no power domains or switches.
 Its supply pins are the M9 straps, 2 um wide and vertical, one pair every
-8 um with VDD and VSS 4 um apart, over the whole core. M8 runs horizontal
-straps of 1.6 um below them. The block uses every layer from M1 to M9, so
+8 um with VDD and VSS 4 um apart, over the whole core. Release-e has 37 VDD
+and 36 VSS straps, and release-d had 35 of each. M8 runs horizontal straps
+of 1.6 um below them. The block uses every layer from M1 to M9, so
 SoC wires route around it.
 
 The design assumes that VDD and VSS enter from the SoC's bump array at M9,
 with feed points on a 40 um pitch for each rail, each VSS point half a
-pitch north of a VDD point and 4 um east of it. On the frozen outline that
-gives 35 VDD and 42 VSS points, listed in signoff/iru.power.toml. The
+pitch north of a VDD point and 4 um east of it. The floorplan places them
+on the outline, and on that of release 1.2 they come to 35 VDD and 42 VSS
+points, as on release 1.1's, listed in signoff/iru.power.toml. The
 block's static drop is counted from those points, which sign-off takes as
 ideal supplies.
 
@@ -540,9 +603,25 @@ M1 to M4 there, and its LEF leaves those layers of the square open. Block
 signals on M5 to M7 and the power straps and mesh above M4 cross the
 square, so the monitor and its wires must stay on M1 to M4. They reach it
 across the south or east edge of the block, where no block pin lies within
-the square. Every copy has the keep-out. On release-d, 26 block signal nets
-cross the square in 24 wire segments on M5, 26 on M6 and 2 on M7, and none
-on M1 to M4.
+the square. On release-e the nearest block pins are 18.68 um west of it on
+the south edge and 32.85 um north of it on the east edge. Every copy has the
+keep-out.
+
+.. list-table:: Block wires over the keep-out
+   :header-rows: 1
+
+   * - figure
+     - release-e (1.2)
+     - release-d (1.1)
+   * - signal nets crossing it
+     - 31
+     - 26
+   * - wire segments on M5, M6, M7
+     - 26, 32, 6
+     - 24, 26, 2
+   * - wire segments on M1 to M4
+     - none
+     - none
 
 Four copies
 -----------
@@ -573,8 +652,8 @@ What was not checked
 * Over the keep-out, the flow sets routing obstructions on M1 to M4, the
   layout checks of CI confirm them at floorplan and placement, and the
   read-back of the views finds no GDS shape on those layers there. The
-  count of block wires on M5 to M7 over the square was made once on
-  release-d.
+  block wires on M5 to M7 over the square were counted in the final DEFs of
+  release-e and release-d, and no script of the project repeats the count.
 * The SoC's drop above the feed points, and the drop with the bumps at
   other places, were not analysed.
 * The macro timing and power rest on the kit's typical-only models, which
