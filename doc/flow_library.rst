@@ -147,23 +147,38 @@ The flow does not time the shift mode, where the condition would count.
 
 The comparison of every endpoint above was made on release-b and was not
 repeated on release-d. On release-d the correlation check times its 500
-worst endpoints in both timers on the same estimated parasitics, and there
-the timers lie up to 15.8 ps apart, against 3.4 ps on release-c. All 114
-endpoints more than 5 ps apart lie on paths from or to a port. The router
-reads the 112 paths from an input port to a register 15.7 to 15.8 ps
-better than the check's own timer, which times with sign-off's settings,
-and the two paths to an output (``axi_rready`` and ``scan_out[0]``) 15.7
-and 15.8 ps worse. That is the pattern of a port reference that reads
-differently in the two timers, as under the first difference above, but
-larger. The cause was not traced.
+worst endpoints in both timers on the same estimated parasitics. There the
+timers first lay up to 15.8 ps apart, against 3.4 ps on release-c, on the
+112 paths from an input port to a register, which the router read 15.7 to
+15.8 ps worse, and the two paths to an output (``axi_rready`` and
+``scan_out[0]``), which it read 15.7 and 15.8 ps better. Each timer had
+picked its port reference register when the constraints were read, before
+any parasitics, where the ``clk`` registers arrive within a few picoseconds
+of each other, and the two picks lay 15.7 ps apart on the estimate's wires.
+Sign-off reads its extraction before the constraints and picks on it. The
+check now reads the extraction first and picks sign-off's register
+(``u_config.cfg_slot_s2b[260]`` on release-d), and the global-route
+estimate reads the constraints again on its own parasitics. The timers then
+lie within 2.0 ps (runs/correlation-r4.rst).
+
+The flow's clock-tree and global-route stages still pick their register
+without wires. On release-d's global-route stage that register read
+``clk`` outputs 10.2 ps optimistic and ``clk`` inputs 10.2 ps pessimistic
+against sign-off's register. A trial that read the constraints again on
+each stage's parasitics (r2, on release 1.2's floorplan) routed clean, but
+sign-off's timer read setup +14.6 ps at SS on the AXI input
+``axi_rdata[44]``, against +33.0 ps without the change. Stage figures move
+by up to 40 ps between trials that differ as little, so the trial showed
+no gain, and release 1.2 keeps the stages' pick as release 1.1 had it (run
+record of release 1.2's floorplan).
 
 Layer RC
 --------
 
 ``make layer-rc`` writes tech/iru_layer_rc.tcl with checks/rc_fit.tcl. It
 reads the routed layout (its DEF), sign-off's extraction of it at SS, and
-the flow's own global route and estimate of the same netlist (``make
-grt-estimate``). Only nets routed over 20 um are used, since vias and pin
+the flow's own estimate of the same netlist on the global routes stored
+with it (``make grt-estimate``). Only nets routed over 20 um are used, since vias and pin
 shapes dominate shorter ones. For each net it takes the total capacitance
 and resistance from the extraction, and takes off the kit's resistance of
 every via cut on the net.
@@ -188,7 +203,7 @@ which fails when the committed table is further than 2% from a fresh fit
 on the layout that it built. Rounds go on until it passes, and the rounds
 are recorded in runs/rc-fit.rst. The table below is the one committed.
 
-.. list-table:: Committed table, fitted on rc-r3 with sign-off's extraction of it
+.. list-table:: Committed table, fitted on trial c3 of release 1.2's floorplan with sign-off's extraction of it
    :header-rows: 1
 
    * - layer
@@ -198,48 +213,55 @@ are recorded in runs/rc-fit.rst. The table below is the one committed.
      - C fitted fF/um
    * - M2
      - 46.23
-     - 31.03
+     - 30.75
      - 0.1845
-     - 0.1702
+     - 0.1691
    * - M3
      - 36.33
-     - 32.41
+     - 32.36
      - 0.1540
-     - 0.1432
+     - 0.1421
    * - M4
      - 20.31
-     - 18.45
+     - 18.49
      - 0.1894
-     - 0.1735
+     - 0.1723
    * - M5
      - 19.30
-     - 19.10
+     - 19.15
      - 0.1716
-     - 0.1595
+     - 0.1587
    * - M6
      - 11.86
-     - 11.97
+     - 11.96
      - 0.1761
-     - 0.1612
+     - 0.1579
    * - M7
      - 12.53
-     - 12.72
+     - 12.71
      - 0.1470
-     - 0.1375
+     - 0.1376
 
-The table was fitted on rc-r3, the first layout of the third reverse map
-with a whole sign-off run, where the table before it lay 2.5% from a fresh
-fit in M6 capacitance (runs/rc-r3.rst). The layout rebuilt with it refit
-within 2% in all 12 values, so the table is at its fixed point. release-d,
-the release run of 1.1 from a clean checkout of 9177e57, was built with
-it, and ``make rc-fit`` passes there: a fresh fit with sign-off's
-extraction of release-d lies within 1.1% of the table in every value. On
-the 15,467 nets of release-d routed over 20 um, the fresh fit's
-capacitance has a median ratio of 1.015 to extraction with 57.0% of nets
-within 10%, and its resistance less the vias a median ratio of 1.000 with
-100.0% of nets within 10%. The 781 clock nets among them get 17.1% more
-capacitance from the fit than extraction finds (median ratio 1.171),
-because a per-layer table cannot tell clock nets from signal nets.
+The table was fitted on c3, the trial of release 1.2's floorplan in the
+outline of the 62% rule that the release took. There the table of release
+1.1, which had been fitted on rc-r3 at the frozen outline, lay 2.1% from a
+fresh fit in M6 capacitance (0.161 against 0.158 fF/um) and within 2% in
+every other value. The layout rebuilt from the clock tree on with the new
+table (r1) refit within 2% in all 12 values, so the table is at its fixed
+point on the new floorplan (run record of release 1.2's floorplan). Against
+release 1.1's table, M6 capacitance fell by 2.0% and no other value moved
+by more than 0.9%. release-e, the
+release run of 1.2 from a clean checkout of 0105c48, was built with it.
+
+release-d, the release run of 1.1, was built with the table before it, and
+``make rc-fit`` passed there: a fresh fit with sign-off's extraction of
+release-d lay within 1.1% of that table in every value. On the 15,467 nets
+of release-d routed over 20 um, the fresh fit's capacitance has a median
+ratio of 1.015 to extraction with 57.0% of nets within 10%, and its
+resistance less the vias a median ratio of 1.000 with 100.0% of nets within
+10%. The 781 clock nets among them get 17.1% more capacitance from the fit
+than extraction finds (median ratio 1.171), because a per-layer table
+cannot tell clock nets from signal nets.
 
 Cell lists
 ----------
@@ -299,12 +321,15 @@ Every pattern names all three thresholds unless a threshold is given.
 
 ``cells_scan_enable_buffer`` is set but read by no stage.
 
-The clock tree of release-d was traced from ``clk`` and ``fab_clk`` through
-its buffers and gates in the final netlist. It holds 1,243 buffers, all
-LVT from ``BUFx4`` to ``BUFx24``, no inverter, and 639 clock gates from
-``ICGx1`` to ``ICGx8DC`` in all three thresholds. Hold repair left 5,844
-delay cells, all RVT (5,412 ``HB1xp67``, 420 ``HB2xp67`` and 12
-``HB3xp67``). No script of the project repeats this count.
+The clock tree of release-e, the release run of 1.2 from a clean checkout
+of 0105c48, was traced from ``clk`` and ``fab_clk`` through its buffers and
+gates in the final netlist. It holds 1,287 buffers, all LVT from ``BUFx4``
+to ``BUFx24``, no inverter, and 639 clock gates from ``ICGx1`` to
+``ICGx8DC`` in all three thresholds. Hold repair left 5,119 delay cells,
+all RVT (4,608 ``HB1xp67``, 459 ``HB2xp67``, 49 ``HB3xp67`` and 3
+``HB4xp67``). Release-d, the release run of 1.1, had 1,243 buffers, the
+same 639 gates and 5,844 delay cells. No script of the project repeats
+this count.
 
 Stage margins
 -------------
@@ -366,6 +391,7 @@ the router's estimate after its incremental global route, not extraction
      - route-g
      - route-h1
      - release-d
+     - release-e
    * - placement
      - 40
      - +34.3
@@ -373,6 +399,7 @@ the router's estimate after its incremental global route, not extraction
      - +64.2
      - +22.6
      - +41.6 (estimate)
+     - +62.1
    * - clock tree
      - 25
      - +6.4
@@ -380,6 +407,7 @@ the router's estimate after its incremental global route, not extraction
      - +34.6
      - +7.1
      - +39.7 (estimate)
+     - +31.9
    * - global route
      - 15
      - +4.5
@@ -387,6 +415,7 @@ the router's estimate after its incremental global route, not extraction
      - +38.2
      - +13.5
      - +2.2 (estimate)
+     - +20.4 (estimate)
    * - ECO, after hold repair
      - setup 0
      - +27.3
@@ -394,6 +423,7 @@ the router's estimate after its incremental global route, not extraction
      - +23.3 (estimate)
      - -2.3 (estimate)
      - +3.2 (estimate)
+     - +37.9
    * - flow gate on the extraction
      -
      - not recorded
@@ -401,6 +431,7 @@ the router's estimate after its incremental global route, not extraction
      - +57.1
      - +20.7
      - +7.1
+     - +36.7
    * - sign-off, func SS
      -
      - not recorded
@@ -408,6 +439,7 @@ the router's estimate after its incremental global route, not extraction
      - +57.9 (final-g)
      - +20.8 (release-b, with two port buffers more)
      - +7.1 (estimate)
+     -
 
 Repair does not always reach the margin. route-e ended placement at
 -7.6 ps and route-c ended the clock tree at +6.4 ps, and both closed at the
@@ -418,12 +450,18 @@ release-d, the release run of 1.1 from a clean checkout of 9177e57, met
 the margin at placement and clock tree. Global route left it at +2.2 ps,
 on a path from one reverse-map macro's read data to another's write
 enable, and the ECO ended at +3.2 ps on the router's estimate, where the
-flow gate and sign-off both read +7.1 ps on their extractions. In the flow's
-clock report after the ECO of release-d, the clock arrivals at the ``clk``
-registers spread over 31.7 ps at SS (325.4 to 357.1 ps), and the macros'
-clock pins arrive 30.9 to 45.1 ps after the registers' mean (estimate).
-That is what the placement margin has to cover beyond the 26.1 ps setup
-uncertainty.
+flow gate and sign-off both read +7.1 ps on their extractions.
+release-e, the release run of 1.2 in its own outline and floorplan, met
+every margin. Placement ended at +62.1 ps, the clock tree at +31.9 ps,
+global route at +20.4 ps on a path from the set address to a tag macro
+(estimate), and the ECO at +37.9 ps on the router's estimate, on the AXI
+input ``axi_arready``, where the flow gate, run on the final DEF, reads
++36.7 ps on its own extraction. In the flow's clock report after the ECO of
+release-e, the clock arrivals at the ``clk`` registers spread over 34.3 ps
+at SS (319.3 to 353.6 ps), and the macros' clock pins arrive 32.1 to
+44.2 ps after the registers' mean (estimate), against 31.7 ps and 30.9 to
+45.1 ps on release-d. That is what the placement margin has to cover
+beyond the 26.1 ps setup uncertainty.
 
 The global-route margin rests on a correlation target that is not met.
 With a fresh global route of OpenROAD, the estimate was pessimistic by a
@@ -434,11 +472,15 @@ pessimistic by a median of 13.0 ps on the 500 worst endpoints, and 114 of
 them read more than 30 ps pessimistic, the worst by 151.3 ps at
 ``u_inval.fields[83]`` after a few long detours of the global route
 (runs/correlation.rst, ``correlation`` in signoff/pending). On release-d
-the estimate is pessimistic by a median of 14.3 ps, and 14 endpoints read
-more than 30 ps apart (11 on the parasitics alone), the worst 157.1 ps
-pessimistic at ``u_lookup.c4_pairs[10]``. The most optimistic reads
-23.6 ps, more than the margin, so on release-d the 15 ps add to the error
-at most endpoints and do not cover the worst optimistic one.
+the estimate first routed the final netlist afresh, and that route took
+``net16560`` 229 um round the congested south pin rows, where the
+global-route stage had routed it in 93 um, so ``u_lookup.c4_pairs[10]``
+read 157.1 ps pessimistic. The estimate now prices the global routes stored
+with the final database, which are the stage's own and the ECO's. On
+release-d it is then pessimistic by a median of 12.7 ps, 9 endpoints read
+more than 30 ps apart, the worst 50.8 ps pessimistic at
+``u_inval.kill_push``, and the most optimistic reads +4.7 ps, which the
+15 ps margin covers.
 
 For hold, the ECO of release-d closes at +10.2 ps on the router's
 estimate, the flow gate reads +8.2 ps on the extraction, and sign-off reads
