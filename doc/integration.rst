@@ -167,9 +167,9 @@ less the same arrival. The arrivals are those of one register near the
 mean, with the derates of the constraints.
 
 Every functional input is captured by a register and every output is driven
-by one. On the netlist of release-d, as sign-off exported it, the
+by one. On the final netlist of release-e, in the functional mode, the
 timer found no path from a data input to an output or to a macro pin, and
-none from a macro to an output, so the Liberty arcs do not depend on the
+none from a macro to an output, as on release-d, so the Liberty arcs do not depend on the
 macros' typical-only timing. The resets are the exception, given under
 Resets. For flat timing at the top, the netlist and SPEF are read once for
 each copy's instance path.
@@ -457,18 +457,46 @@ of the lengths in Carnelian-IRU specification, section Resets.
 A reset takes effect at the outputs as soon as the pin falls, through the
 asynchronous clear of the reset synchronizers. These paths are not clocked,
 and the block's constraints time them only to the synchronizers. The timer
-measured them at SS on the netlist and extraction of release-d.
+measured them at SS on the final netlist and sign-off's extraction of each
+release, as the latest fall of each output after the pin falls, with the
+clear arcs of the synchronizers enabled and the derates of the
+constraints.
 
-.. list-table:: From reset assertion to the outputs, SS
+.. list-table:: From reset assertion to the outputs, SS, ps
    :header-rows: 1
 
    * - pin
-     - output low after
+     - output
+     - release-e (1.2)
+     - release-d (1.1)
    * - ``rst_n``
-     - ``axi_arvalid`` 569 ps, ``axi_rready`` 579 ps, ``cmd_ready`` 615
-       ps, ``evt_valid`` 653 ps, ``irq_valid`` 654 ps, ``msi_ready`` 764 ps
+     - ``axi_arvalid``
+     - 515.3
+     - 644.6
+   * - ``rst_n``
+     - ``axi_rready``
+     - 515.4
+     - 658.4
+   * - ``rst_n``
+     - ``cmd_ready``
+     - 482.3
+     - 685.4
+   * - ``rst_n``
+     - ``evt_valid``
+     - 561.7
+     - 725.2
+   * - ``rst_n``
+     - ``irq_valid``
+     - 560.1
+     - 726.0
+   * - ``rst_n``
+     - ``msi_ready``
+     - 880.8
+     - 844.0
    * - ``fab_rst_n``
-     - ``msi_ready`` 383 ps
+     - ``msi_ready``
+     - 305.2
+     - 440.8
 
 AXI read port
 -------------
@@ -647,8 +675,8 @@ What was not checked
   loads only, so their 10 ps margin is shown for ``BUFx4_ASAP7_75t_R``
   drivers alone. There is no model of the shift mode.
 * The GDS is merged and read back by the same tool, KLayout.
-* The reset assertion paths to the outputs were measured once with the
-  timer, and no script repeats that.
+* The reset assertion paths to the outputs were measured with the timer on
+  release-e and release-d alike, and no script of the project repeats that.
 * Over the keep-out, the flow sets routing obstructions on M1 to M4, the
   layout checks of CI confirm them at floorplan and placement, and the
   read-back of the views finds no GDS shape on those layers there. The
