@@ -268,11 +268,11 @@ gives it (section Outline), so the starting utilization is met again and
 the limit on the rows, which stood in for it, no longer binds.
 
 The heads are placed west of the reverse-map block, away from the command
-pins. On the layout of release 1.2 (run c3, before its RC refit, which
-leaves placement as it is) every page head flop lies within x = 1.9 to 44.0
-um and y = 33.1 to 92.7 um, and every host head flop within x = 18.9 to
-61.3 um and y = 4.7 to 34.7 um, both west of the block's edge at x = 65.7
-um. checks/head_regions.tcl reports these regions from a layout's DEF. On
+pins. On the final layout of release 1.2 (release-e) every page head flop
+lies within x = 1.9 to 44.6 um and y = 34.2 to 93.6 um, and every host head
+flop within x = 18.5 to 60.7 um and y = 4.5 to 34.7 um, both west of the
+block's edge at x = 65.7 um; on the floorplan trial c3 they lay within 1.1
+um of these boxes. checks/head_regions.tcl reports these regions from a layout's DEF. On
 release 1.1's layout (release-d) the page heads lay within x = 1.9 to 54.3
 um and y = 52.2 to 114.6 um, and the host heads within x = 16.4 to 60.2 um
 and y = 25.0 to 68.2 um.
