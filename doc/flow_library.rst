@@ -146,9 +146,9 @@ router's setup and hold slacks on release-b did not change at any endpoint.
 The flow does not time the shift mode, where the condition would count.
 
 The comparison of every endpoint above was made on release-b and was not
-repeated on release-d. On release-d the correlation check times its 500
-worst endpoints in both timers on the same estimated parasitics. There the
-timers first lay up to 15.8 ps apart, against 3.4 ps on release-c, on the
+repeated on later releases. On release-d the correlation check times its
+500 worst endpoints in both timers on the same estimated parasitics. There
+the timers first lay up to 15.8 ps apart, against 3.4 ps on release-c, on the
 112 paths from an input port to a register, which the router read 15.7 to
 15.8 ps worse, and the two paths to an output (``axi_rready`` and
 ``scan_out[0]``), which it read 15.7 and 15.8 ps better. Each timer had
@@ -159,7 +159,10 @@ Sign-off reads its extraction before the constraints and picks on it. The
 check now reads the extraction first and picks sign-off's register
 (``u_config.cfg_slot_s2b[260]`` on release-d), and the global-route
 estimate reads the constraints again on its own parasitics. The timers then
-lie within 2.0 ps (runs/correlation-r4.rst).
+lie within 2.0 ps (runs/correlation-r4.rst). On release-e, the release run
+of 1.2 from a clean checkout of 0105c48, the check picks
+``u_lookup.u_port.skid_data[39]$_DFFE_PP_/CLK`` for ``clk``, and the two
+timers lie within 1.6 ps on all 500 endpoints.
 
 The flow's clock-tree and global-route stages still pick their register
 without wires. On release-d's global-route stage that register read
@@ -250,18 +253,26 @@ every other value. The layout rebuilt from the clock tree on with the new
 table (r1) refit within 2% in all 12 values, so the table is at its fixed
 point on the new floorplan (run record of release 1.2's floorplan). Against
 release 1.1's table, M6 capacitance fell by 2.0% and no other value moved
-by more than 0.9%. release-e, the
-release run of 1.2 from a clean checkout of 0105c48, was built with it.
+by more than 0.9%.
 
-release-d, the release run of 1.1, was built with the table before it, and
-``make rc-fit`` passed there: a fresh fit with sign-off's extraction of
-release-d lay within 1.1% of that table in every value. On the 15,467 nets
-of release-d routed over 20 um, the fresh fit's capacitance has a median
-ratio of 1.015 to extraction with 57.0% of nets within 10%, and its
-resistance less the vias a median ratio of 1.000 with 100.0% of nets within
-10%. The 781 clock nets among them get 17.1% more capacitance from the fit
-than extraction finds (median ratio 1.171), because a per-layer table
-cannot tell clock nets from signal nets.
+release-e was built with this table, and ``make rc-fit`` passed there. A
+fresh fit with sign-off's extraction of release-e lies within 2% of the
+table in all 12 values. Every resistance is within 0.4% of it, and every
+capacitance of the table lies 1.8% to 2.0% below the fresh fit, the
+closest to the limit on M5 (0.1587 against 0.1619 fF/um). On the 15,452
+nets of release-e routed over 20 um, the fresh fit's capacitance has a
+median ratio of 1.010 to extraction with 58.6% of nets within 10%, and its
+resistance less the vias a median ratio of 1.001 with 100.0% of nets within
+10%. The 814 clock nets among them get 19.6% more capacitance from the fit
+than extraction finds (median ratio 1.196), because a per-layer table
+cannot tell clock nets from signal nets. release-d, the release run of 1.1,
+was built with the table before it, and a fresh fit on release-d lay within
+1.1% of that table in every value.
+
+The specification's target for the table is met at the median only. On
+release-e the global-route estimate of the final netlist gives the same
+15,452 nets a median capacitance ratio of 0.9959 to sign-off's extraction,
+but 76.9% of them lie within 10%, against the 95% required.
 
 Cell lists
 ----------
@@ -439,7 +450,7 @@ the router's estimate after its incremental global route, not extraction
      - +57.9 (final-g)
      - +20.8 (release-b, with two port buffers more)
      - +7.1 (estimate)
-     -
+     - +38.2
 
 Repair does not always reach the margin. route-e ended placement at
 -7.6 ps and route-c ended the clock tree at +6.4 ps, and both closed at the
@@ -456,12 +467,13 @@ every margin. Placement ended at +62.1 ps, the clock tree at +31.9 ps,
 global route at +20.4 ps on a path from the set address to a tag macro
 (estimate), and the ECO at +37.9 ps on the router's estimate, on the AXI
 input ``axi_arready``, where the flow gate, run on the final DEF, reads
-+36.7 ps on its own extraction. In the flow's clock report after the ECO of
-release-e, the clock arrivals at the ``clk`` registers spread over 34.3 ps
-at SS (319.3 to 353.6 ps), and the macros' clock pins arrive 32.1 to
-44.2 ps after the registers' mean (estimate), against 31.7 ps and 30.9 to
-45.1 ps on release-d. That is what the placement margin has to cover
-beyond the 26.1 ps setup uncertainty.
++36.7 ps on its own extraction. Sign-off reads +38.2 ps at SS on the same
+input, to ``u_walker.u_arport.main_data[30]``. In the flow's clock report
+after the ECO of release-e, the clock arrivals at the ``clk`` registers
+spread over 34.3 ps at SS (319.3 to 353.6 ps), and the macros' clock pins
+arrive 32.1 to 44.2 ps after the registers' mean (estimate), against
+31.7 ps and 30.9 to 45.1 ps on release-d. That is what the placement
+margin has to cover beyond the 26.1 ps setup uncertainty.
 
 The global-route margin rests on a correlation target that is not met.
 With a fresh global route of OpenROAD, the estimate was pessimistic by a
@@ -480,7 +492,12 @@ with the final database, which are the stage's own and the ECO's. On
 release-d it is then pessimistic by a median of 12.7 ps, 9 endpoints read
 more than 30 ps apart, the worst 50.8 ps pessimistic at
 ``u_inval.kill_push``, and the most optimistic reads +4.7 ps, which the
-15 ps margin covers.
+15 ps margin covers. On release-e the estimate is pessimistic by a median
+of 1.7 ps, 6 endpoints read more than 30 ps apart, the worst 36.5 ps
+pessimistic at ``u_lookup.c4_pairs[27]$_DFF_P_/SI``, and the most
+optimistic reads +18.2 ps, at ``u_inval.g_way[7].wd_q[59]$_DFFE_PP_/D``.
+That is more than the 15 ps margin, but on an endpoint that sign-off's
+extraction gives 88.5 ps of slack.
 
 For hold, the ECO of release-d closes at +10.2 ps on the router's
 estimate, the flow gate reads +8.2 ps on the extraction, and sign-off reads
@@ -488,7 +505,10 @@ estimate, the flow gate reads +8.2 ps on the extraction, and sign-off reads
 between the flow's last estimate and extraction. On route-h1 and release-b
 it covered 3.4 to 4.6 ps (ECO +10.2 ps, flow gate +5.6 ps, sign-off +6.8 ps
 at FF), and on route-g 4.0 to 4.8 ps (ECO +10.4 ps, flow gate +5.6 ps,
-sign-off +6.4 ps at FF in final-g). A 40 ps hold margin in the ECO
+sign-off +6.4 ps at FF in final-g). On release-e it covered 3.2 ps (ECO
++10.2 ps, sign-off +7.0 ps at FF at the entry macro
+``u_lookup.g_way[4].u_entry``, ``wd_in[96]`` from
+``u_lookup.ins_entry[96]``). A 40 ps hold margin in the ECO
 (route-d) took 22,055 delay cells, reached only +14.3 ps and cost 22 ps of
 setup, and was withdrawn.
 
