@@ -192,6 +192,33 @@ netlist at the floorplan.
      - 571
      - 0
      - 39,860
+   * - c3
+     - 545ae74; 4940fe3
+     - routed ECO, floorplan for the 62% outline (floorplan-r12.rst)
+     - +30.1
+     - 0
+     - +10.3
+     - 56
+     - 0
+     - 39,860
+   * - r1
+     - 545ae74; 0105c48
+     - routed ECO, c3 with the refitted layer RC table; sign-off's slack check
+     - +33.0 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 72
+     - 0
+     - 39,860
+   * - release-e
+     - 545ae74; 0105c48, release 1.2
+     - routed ECO and GDS from a clean checkout; whole sign-off, SIGNOFF PASS
+     - +38.2 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 64
+     - 0
+     - 39,860
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -263,3 +290,11 @@ with the layer RC table refitted on rc-r3's layout, from a clean checkout
 of 9177e57. Its final DEF is byte-identical to a developer's build of the
 same commit, on which the refit was checked (``s8-rc1``) and sign-off's
 slack read +7.08 ps (``s8-slack1``) before the release run.
+
+c3 and r1 are trials of the floorplan for the outline that 62% gives the
+netlist (floorplan-r12.rst): c3 the floorplan of 4940fe3, r1 the same with
+the layer RC table refitted on c3 and at its fixed point. release-e is the
+release run of 1.2 (release-e.rst) from a clean checkout of 0105c48. Its
+placement differs from r1's, although the floorplan and table are the same,
+because the timing-driven placement's repair differed between the two build
+folders.
