@@ -140,3 +140,15 @@ survivors as the draw recorded in bench-mutants.rst (23 and 26 of all, 93,
 stopped its flow branch at once, because the flow needs ``FLOW_HOME`` from
 the machine, and is not counted as a CI run. Its mutant branch ran to the
 end (457 s), and that draw is the one quoted in bench-mutants.rst.
+
+ci-e ran ``.ci/run`` in a clean clone of aecba45 (release 1.2's flow and
+checks, with later records) with an empty ``HOME`` from 04:00:32 UTC and
+passed in 1,073 s, while the release run release-e shared the machine with
+its project scripts and hand-off. The mutant draw took 538 s and left the
+same five survivors (23 and 26 of all, 93, 104 and 109 in control). The
+bound bench printed the hit latency from the FIFO read in each of the
+twelve runs: 6 cycles at most and typically, 6,099 hits judged in all, as
+in runs/hit-latency.rst. The flow gate on the final layout read setup
++36.7 ps and hold +1.3 ps on OpenROAD's extraction, every net routed and
+no router violation, and equivalence of the final netlist with the RTL
+passed.
