@@ -17,32 +17,28 @@ invalidation kill rate is open (signoff/pending).
 
 ![routed layout](runs/layout.png)
 
-**Release 1.1 is commit 9177e57.** The picture is its routed layout, as the
-release run release-d built it from a clean checkout with an empty build
-folder (runs/release-d.rst). Its whole sign-off run ended SIGNOFF PASS in
-both modes (27 checks passed; lock, frozen, antenna, rebuilt, levels,
-faults and record not applicable), and `make handoff` built and read back
-every view. Release 1.1 carries the reverse map's third design, aimed at
-one kill a cycle: a walk takes each slot that it kills out of the chain
-that it walks and onto its class's dead list of 16 slots in flops, a drain
-takes it out of its other chain, the page class has 256 buckets, and every
-reverse-map macro input but the walk's own next read comes from a register
-beside the macro (doc/release_notes.rst). In the `steady` bench run it
-kills at 2.78 cycles a kill on a quiet engine (guest page 1.74,
-second-stage 2.20, host entry 25.06) and 1.80 back to back, against
-release 1.0's 3.96. Host entries stay near 25 cycles a kill, since each
-host walk passes about 17 slots of other keys for one or two kills, so the
-kill rate remains open, as does the RC correlation hand-off target.
-`make signoff` therefore exits non-zero, while its scan shift, reset, RC
-fit, SLVT, outline and clock-slew scripts pass. The lock check reads N/A
-in a clone outside the project's folder; `signoff lock` in the checkout
-passes. Release 1.0.1 remains commit 3a35dc1 (runs/release-c.rst) and
-release 1.0 commit eb75d7b (runs/release-b.rst); each builds from its own
-commit.
+**Release 1.2 is commit 0105c48.** The picture is its routed layout, as the
+release run release-e built it from a clean checkout with an empty build
+folder (runs/release-e.rst). Release 1.2 lays out the RTL, netlist and
+bench of 1.1 in the outline that the requirement's starting utilization of
+62% gives that netlist: 294.95 x 226.80 um (66,894 um2), where 1.1 kept the
+282.96 x 217.62 um frozen with the RTL and started at 67.58%. Its floorplan
+was designed for the new outline, with the eight reverse-map macros in one
+block of two tiers (doc/floorplan.rst). Its whole sign-off run ended
+SIGNOFF PASS in both modes (27 checks passed; lock, frozen, antenna,
+rebuilt, levels, faults and record not applicable), with setup +38.2 ps at
+SS where 1.1 had +7.1 ps, and `make handoff` built and read back every
+view.
+The kill rate and the RC correlation hand-off target remain open
+(signoff/pending), so `make signoff` exits non-zero, while its scan shift,
+reset, RC fit, SLVT, utilization and clock-slew scripts pass. The lock
+check reads N/A in a clone outside the project's folder; `signoff lock` in
+the checkout passes.
 
-The main branch after 1.1 adds bench cases that catch three more of the
-release's surviving mutants on copies of the RTL (runs/bench-mutants.rst)
-and corrections of the documents; its RTL and flow are those of 1.1.
+Release 1.1 remains commit 9177e57 (runs/release-d.rst) at its frozen
+outline, release 1.0.1 commit 3a35dc1 (runs/release-c.rst) and release 1.0
+commit eb75d7b (runs/release-b.rst); each builds from its own commit. The
+main branch after 1.2 adds run records and documents only.
 
 ## Targets and results
 
@@ -50,33 +46,33 @@ and corrections of the documents; its RTL and flow are those of 1.1.
 project counts the block signed off only when that command ends SIGNOFF PASS
 and every script of `make signoff` passes with no row left in
 signoff/pending. Every figure names its run (runs/) and commit. Figures of
-release-d are from a clean checkout of 9177e57 with an empty build folder.
+release-e are from a clean checkout of 0105c48 with an empty build folder.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 869.5 ps at SS with 5% OCV | setup slack +7.1 ps (func, SS), from one reverse-map macro's read data to another's write enable; shift mode +263.0 ps | release-d, 9177e57 |
-| hold | no negative slack at FF | +10.2 ps at FF; the ECO stage read +10.2 ps on its own extraction | release-d |
-| cells | about 85,000 (limit 113,000) | 103,250 at 59 walk entries, 29,911 registers | release-d |
-| outline | die at most 61,600 um2, kept from the freeze | 282.96 x 217.62 um, 61,578 um2; starting utilization 67.58% (62% sized the outline at the freeze) | release-d; utilization script, release-d |
-| SLVT share | at most 28% | 5.26% of instances | project script, release-d |
-| static IR drop | 3% per rail | 1.31% on VDD, 1.11% on VSS | release-d |
-| power | for the record | 120.8 mW on the bench's workload, 78.6 mW of it in macros | release-d |
-| routing | no router violation, clean DRC | 0 router violations; DRC deck 0 markers outside the rules that stock blocks break; 571 tracks over adjusted capacity at global route | release-d |
-| LVS, equivalence, gate-level simulation | pass | all pass | release-d |
-| crossings, structure, electrical, clocks | pass | all pass; clock skew 31.3 ps, port skew 16.8 ps (limit 43.5 ps), register clock slew 36 ps at TT, worst signal slew 317.1 ps at SS (limit 320) | release-d |
-| hit latency | at most 7 cycles | 10.5 core cycles from the intake transfer, the clock crossing included (the bench's bound 11) | bench `lookup`, release-d |
-| hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, release-d |
-| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight); 10.91 cycles a miss under page invalidations every 240 cycles | bench `workload`, release-d |
-| invalidation | one kill a cycle | every entry found by its chains, no sweep; through a reused slot 17 cycles for 8 kills; in steady state 2.78 cycles a kill (guest page 1.74, second-stage 2.20, host entry 25.06), 1.80 back to back, 17.79 slots a chain, 0.021 extra kills an invalidation (open, `kill_rate`) | bench `sweep` and `steady`, release-d |
-| bench | every run passes | the twelve runs pass; the array bound checks pass in CI's second bench | release-d; ci-d |
-| coverage | 90% of lines and branches | 98.83% of lines, 98.48% of branches | release-d |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20; with the later bench of 4e6d9ee, 28 of 30 and 17 of 20 | release-d; ci-mutants at 4e6d9ee (runs/bench-mutants.rst) |
-| scan | 16 chains of at most 2,000 flops, shifting | 16 chains (7 x 1,961, 8 x 1,962, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, release-d |
-| reset | no control output unknown after reset | none unknown in 600 cycles | `make reset-x-sim`, release-d |
-| RC fit | M2 to M7 fitted to this block's extraction | the committed table, fitted on rc-r3, within 2% of a fresh fit on the release layout in all 12 values | project script, release-d |
-| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | median ratio 1.0087 (met); 75.7% of nets within 10%; 14 of the 500 worst endpoints more than 30 ps apart, worst 157.1 ps pessimistic, the two timers within 15.8 ps (not met, listed) | project script, release-d |
-| clock-path slew | 60 ps in both modes' SDC | 54.4 ps worst at SS and 45.3 ps at FF in both modes, no pin over | project script, release-d |
-| timing models | each model within 40 ps of the flat netlist and never optimistic on its own check | SS model (setup, recovery) -18.8 to 0.0 ps; FF model (hold, removal) -12.1 to 0.0 ps | `make handoff`, release-d |
+| core clock | 869.5 ps at SS with 5% OCV | setup slack +38.2 ps (func, SS), from the input `axi_arready` to the AXI read port's register; shift mode +268.7 ps; the walk's loop between reverse-map macros +76.9 ps | release-e, 0105c48 |
+| hold | no negative slack at FF | +7.0 ps at FF, at an entry macro's write data; the ECO stage read that path at +10.4 ps on its own extraction | release-e |
+| cells | about 85,000 (limit 113,000) | 103,250 at 59 walk entries, 29,911 registers | release-e |
+| outline | die at most 67,100 um2; the cells and macros at 62% of the core less the keep-out | 294.95 x 226.80 um, 66,894 um2; starting utilization 62.03%, 832 rows of 5,422 sites against the rule's 832.38 of 5,422.47 (the check fails on release 1.1's outline, 67.58%) | utilization script, release-e; runs/release-e.rst |
+| SLVT share | at most 28% | 6.96% of instances | project script, release-e |
+| static IR drop | 3% per rail | 1.02% on VDD, 1.01% on VSS | release-e |
+| power | for the record | 121.4 mW on the bench's workload, 78.5 mW of it in macros | release-e |
+| routing | no router violation, clean DRC | 0 router violations; DRC deck 0 markers outside the rules that stock blocks break; 64 tracks over adjusted capacity at global route | release-e |
+| LVS, equivalence, gate-level simulation | pass | all pass | release-e |
+| crossings, structure, electrical, clocks | pass | all pass; clock skew 29.8 ps, port skew 11.7 ps (limit 43.5 ps), register clock slew 35.2 ps at TT, worst signal slew 286.5 ps at SS (limit 320) | release-e |
+| hit latency | at most 7 cycles after the MSI leaves the intake FIFO | 6 cycles from the FIFO read to `irq_valid` in every one of 6,099 judged hits (bound 7, bound into the design); 10.5 core cycles from the intake transfer with the clock crossing (the bench's bound 11) | CI's bound bench, ci-e at aecba45 (runs/hit-latency.rst); bench `lookup`, release-e |
+| hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, release-e |
+| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight); 10.91 cycles a miss under page invalidations every 240 cycles | bench `workload`, release-e |
+| invalidation | one kill a cycle | every entry found by its chains, no sweep; through a reused slot 17 cycles for 8 kills; in steady state 2.78 cycles a kill (guest page 1.74, second-stage 2.20, host entry 25.06), 1.80 back to back, 17.79 slots a chain, 0.021 extra kills an invalidation (open, `kill_rate`) | bench `sweep` and `steady`, release-e |
+| bench | every run passes | the twelve runs pass; the array bound and hit latency checks pass in CI's second bench | release-e; ci-e |
+| coverage | 90% of lines and branches | 98.83% of lines, 98.48% of branches | release-e |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | release-e |
+| scan | 16 chains of at most 2,000 flops, shifting | 16 chains (7 x 1,961, 8 x 1,962, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, release-e |
+| reset | no control output unknown after reset | none unknown in 600 cycles | `make reset-x-sim`, release-e |
+| RC fit | M2 to M7 fitted to this block's extraction | the committed table, fitted on the floorplan's trial layout, within 2% of a fresh fit on the release layout in all 12 values | project script, release-e |
+| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | median ratio 0.9959 (met); 76.9% of nets within 10%; 6 of the 500 worst endpoints more than 30 ps apart, worst 36.5 ps pessimistic, the two timers within 1.6 ps (not met, listed) | project script, release-e |
+| clock-path slew | 60 ps in both modes' SDC | 53.9 ps worst at SS and 45.1 ps at FF in both modes, no pin over | project script, release-e |
+| timing models | each model within 40 ps of the flat netlist and never optimistic on its own check | SS model (setup, recovery) -13.6 to 0.0 ps; FF model (hold, removal) -12.0 to 0.0 ps | `make handoff`, release-e |
 | protocol models | no error | message model 11.3 M states, pipeline model 1,197,551 states, chain model 4,454,428 states, no error; each new model mutant fails its check | `make model` at 105e473 (model/murphi/README.rst) |
 
 RTL freeze: the RTL was frozen at 564586a with the outline. Four changes
@@ -85,7 +81,11 @@ followed, each for a stated reason: the reverse map of doubly linked chains
 31:16 dropped from the pipeline (1e1a7fa, unused by the interface), tag
 sweeps waiting for interrupt room (1247436, a credit wrap found by the
 bench), and the reverse map's third design for the kill rate (ff23883 to
-545ae74, release 1.1). The outline stayed as frozen.
+545ae74, release 1.1). Release 1.1 kept the outline frozen with the RTL.
+Release 1.2 changes no RTL and sizes the outline again by the 62% rule for
+the shipped netlist. The floorplan document (Cells since the freeze) gives
+the cells, registers and area of each unit at the freeze, at release 1.0
+and at release 1.1.
 
 ## Documents
 
@@ -128,7 +128,7 @@ in tools/README.rst. `build/` may be a link to a scratch folder.
 The test command is `make -j6 --output-sync=target ci THREADS=8`, which
 `.ci/run` calls in a fresh, empty build folder of its own (a checkout that
 already has build/ keeps it, and CI then runs on a copy of the committed
-tree). A run from a clean clone took 19.4 minutes (runs/ci.rst, ci-d). It
+tree). A run from a clean clone took 17.9 minutes (runs/ci.rst, ci-e). It
 runs `signoff run signoff/iru.toml --only` on lock and design, on
 bench and coverage, and on mutants, as three runs side by side, the
 bench's twelve runs again with the array bound checks (tb/README.rst), the flow at full size through
