@@ -1,6 +1,123 @@
 Carnelian-IRU release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 of the block ``iru`` is commit 0105c48. It lays out the RTL,
+netlist and bench of 1.1 in the outline that the requirement's starting
+utilization of 62% gives that netlist, with a floorplan designed for it,
+and keeps the rest of 1.1. Its layout was built and signed off from a clean
+checkout with an empty build folder (release-e in the runs folder):
+SIGNOFF PASS in both modes, 27 checks, setup +38.2 ps at SS and hold
++7.0 ps at FF.
+
+Changes
+~~~~~~~
+
+* The die is 294.95 by 226.80 um (66,894 um2), 832 rows of 5,422 sites,
+  where 1.1 kept the 282.96 by 217.62 um (61,578 um2) frozen with the RTL.
+  The netlist's cells and macros start at 62.03% of the core less the
+  keep-out, against 67.58% in 1.1. The 40 by 40 um keep-out stays at the
+  southeast corner.
+* The eight reverse-map macros form one block of two tiers on the south
+  edge, with their addresses and enables at a 10.8 um seam of rows between
+  the tiers, where 1.1 had them in one row of 232 um in two groups. The
+  command pins take the south edge east of the block, and the clock, reset
+  and scan pins the 20 um next to the keep-out's clearance.
+* The AXI pins lie on the east edge between the keep-out and the north
+  row (1.1: up to the north-east corner), and a strip of rows 12 um wide
+  separates the second-stage macros from that edge.
+* Every macro's pin edge stands on an M5 track, and abutting macros stand
+  two tracks apart.
+* The layer RC table was refitted on the new layout and is at its fixed
+  point.
+* The global-route estimate that the correlation and RC-fit scripts use
+  prices the stored global routes, and the correlation check picks its
+  port reference register as sign-off does (runs/correlation-r4.rst).
+* The utilization script and the floorplan targets judge the die against
+  the outline that 62% gives the netlist, within one row and one site
+  column. Both fail on release 1.1's outline.
+* The bench that binds checks into the design measures the hit latency
+  from the intake FIFO's read to ``irq_valid``: 6 cycles in every hit
+  judged, against the limit of 7 (runs/hit-latency.rst).
+
+The pins keep their names, directions and clocks. Their positions, the
+outline and the abstract change, so a top that placed release 1.1 must take
+the new views.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.2 (release-e) against release 1.1 (release-d)
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.1
+   * - die
+     - 294.95 x 226.80 um
+     - 282.96 x 217.62 um
+   * - starting utilization
+     - 62.03%
+     - 67.58%
+   * - global-route overflow
+     - 64 tracks
+     - 571 tracks
+   * - setup at SS, hold at FF
+     - +38.2 ps, +7.0 ps
+     - +7.1 ps, +10.2 ps
+   * - SLVT share
+     - 6.96%
+     - 5.26%
+   * - power on the bench's workload
+     - 121.4 mW
+     - 120.8 mW
+   * - static IR drop, VDD and VSS
+     - 1.02%, 1.01%
+     - 1.31%, 1.11%
+   * - clock skew, port skew
+     - 29.8 ps, 11.7 ps
+     - 31.3 ps, 16.8 ps
+   * - worst signal slew at SS
+     - 286.5 ps
+     - 317.1 ps
+
+The bench figures are those of 1.1. The walk's loop between reverse-map
+macros meets by 76.9 ps at SS, where 1.1's worst path, from one macro's
+read data to another's write enable, met by 7.1 ps.
+
+Use
+~~~
+
+The timing models, SDC and the rules for their use are those of 1.1, on
+the new layout, and the abstract's outline and pins change. On the release
+layout the SS model reads setup and recovery 0.0 to 13.6 ps more
+pessimistic than the flat netlist, and the FF model hold and removal 0.0 to
+12.0 ps more pessimistic.
+
+Open items
+~~~~~~~~~~
+
+These stand in signoff/pending with their best figures.
+
+* ``kill_rate``: unchanged from 1.1, 2.78 cycles a kill in ``steady``.
+* ``correlation``: the median target is met, but 76.9% of nets lie within
+  10% (target 95%) and 6 of the 500 worst endpoints are more than 30 ps
+  apart, worst 36.5 ps pessimistic. The two timers agree within 1.6 ps.
+
+Known limits
+~~~~~~~~~~~~
+
+* Hold at FF is +7.0 ps at an entry macro's write data, 3.4 ps less than
+  the flow's ECO stage read on its own extraction, where the stage keeps a
+  margin of 10 ps.
+* The SLVT share rose from 5.26% to 6.96%, in the global-route stage's
+  sizing of paths that already met.
+* The worst setup path, +38.2 ps at SS, runs from the input
+  ``axi_arready`` through two HB1xp67 delay cells, the port's input buffer
+  and a hold buffer, which take 94 ps of it.
+
 Release 1.1
 -----------
 
