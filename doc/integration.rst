@@ -15,16 +15,15 @@ it to whole rows and sites, so the outline can change with the netlist.
 Releases 1.0 and 1.1 kept the outline sized at the RTL freeze, and the
 cells of release 1.1 started at 67.58% utilization in it.
 
-Figures below name the run that measured them. The layout of release 1.2
-is that of release-e, the release run of 1.2 from a clean checkout of
-0105c48. It carries the RTL, netlist and bench of release 1.1 in the new
-outline, with a new floorplan and a refitted layer RC table. Sign-off
-figures, the extraction and the hand-off views are still those of
-release-d, the release run of 1.1 from a clean checkout of 9177e57, and
-are named so. Where the change of outline matters to the integrator, the
-figure of release-d stands beside that of release-e. The kit's SRAM models
-have a typical view only, so a figure that rests on their timing or power
-is marked as an estimate.
+Figures below name the run that measured them. The layout of release 1.2 is
+that of release-e, the release run of 1.2 from a clean checkout of 0105c48.
+It carries the RTL, netlist and bench of release 1.1 in the new outline,
+with a new floorplan and a refitted layer RC table. Its sign-off, its
+extraction and the hand-off views are those of release-e as well. Where the
+change of outline matters to the integrator, the figure of release-d, the
+release run of 1.1 from a clean checkout of 9177e57, stands beside that of
+release-e. The kit's SRAM models have a typical view only, so a figure that
+rests on their timing or power is marked as an estimate.
 
 .. list-table:: Outline and area
    :header-rows: 1
@@ -123,18 +122,18 @@ variable ``corner`` (SS or FF) selects the numbers, and they hold only for
 the layout that the file names. The GDS is merged and read back by KLayout
 alike, and sign-off's DRC and LVS read the same file.
 
-.. list-table:: Read-back of the views of release-d
+.. list-table:: Read-back of the views of release-e
    :header-rows: 1
 
    * - view
      - result
    * - LEF, GDS
-     - outline 282.96 by 217.62 um; 702 signal pins on their edges and
-       layers, each labelled at the same place in the GDS; VDD and VSS of
-       35 straps each on M9; obstructions on M1 to M8; M1 to M4 open over
-       the keep-out in both
+     - outline 294.95 by 226.80 um; 702 signal pins on their edges and
+       layers, each labelled at the same place in the GDS; VDD on 37 and
+       VSS on 36 straps of M9; obstructions on M1 to M8; M1 to M4 open
+       over the keep-out in both
    * - netlist
-     - 245,477 instances, as many as the layout, 124,879 of them
+     - 262,988 instances, as many as the layout, 141,124 of them
        physical-only; supply ports VDD and VSS
    * - SDC with netlist and SPEF
      - 1,230 port slacks in ``func`` and 1,226 in ``shift``, at SS and FF,
@@ -142,7 +141,7 @@ alike, and sign-off's DRC and LVS read the same file.
    * - Liberty
      - see Timing models
 
-.. list-table:: Clock arrivals in the hand-off SDC of release-d, ps
+.. list-table:: Clock arrivals in the hand-off SDC of release-e, ps
    :header-rows: 1
 
    * - mode, corner
@@ -151,28 +150,31 @@ alike, and sign-off's DRC and LVS read the same file.
      - ``fab_clk`` late
      - ``fab_clk`` early
    * - func and shift, SS
-     - 365.248
-     - 315.227
-     - 174.402
-     - 146.907
+     - 362.617
+     - 312.694
+     - 167.176
+     - 141.091
    * - func and shift, FF
-     - 225.153
-     - 193.446
-     - 102.971
-     - 87.798
+     - 224.489
+     - 192.618
+     - 98.196
+     - 83.479
 
 An input delay of the hand-off SDC is its budget plus the late arrival
 (``-max``) or the early arrival (``-min``), and an output delay its budget
 less the same arrival. The arrivals are those of one register near the
-mean, with the derates of the constraints.
+mean, with the derates of the constraints. On release-d they were
+365.248, 315.227, 174.402 and 146.907 ps at SS and 225.153, 193.446,
+102.971 and 87.798 ps at FF, in the order of the table, so each port
+delay of the hand-off SDC moved by up to 7.2 ps between the two releases.
 
 Every functional input is captured by a register and every output is driven
-by one. On the final netlist of release-e, in the functional mode, the
-timer found no path from a data input to an output or to a macro pin, and
-none from a macro to an output, as on release-d, so the Liberty arcs do not depend on the
-macros' typical-only timing. The resets are the exception, given under
-Resets. For flat timing at the top, the netlist and SPEF are read once for
-each copy's instance path.
+by one. On the final netlist of release-e, in the functional mode, the timer
+found no path from a data input to an output or to a macro pin, and none
+from a macro to an output, as on release-d, so the Liberty arcs do not
+depend on the macros' typical-only timing. The resets are the exception,
+given under Resets. For flat timing at the top, the netlist and SPEF are
+read once for each copy's instance path.
 
 Timing models
 -------------
@@ -212,7 +214,7 @@ netlist's ports see RC nets, which moved the model's slacks by up to 8.1 ps
 either way with ``BUFx4_ASAP7_75t_R`` drivers (handoff-hold, on the layout
 of release-b). A weaker driver at the top can take more than that margin.
 
-.. list-table:: Model slack less flat slack, ps, release-d
+.. list-table:: Model slack less flat slack, ps, release-e
    :header-rows: 1
 
    * - model
@@ -221,27 +223,32 @@ of release-b). A weaker driver at the top can take more than that margin.
      - recovery
      - removal
    * - SS
-     - -18.8 to -2.3
-     - -14.6 to +225.0, not for hold
-     - -6.6 to -5.7
-     - -11.8 to -11.0
+     - -13.6 to -1.0
+     - -14.6 to +255.8, not for hold
+     - -6.3 to -6.2
+     - -11.2 to -11.0
    * - FF
-     - -13.4 to +147.5, not for setup
-     - -12.1 to -7.9
-     - -8.8 to -8.5
-     - -10.7 to -10.4
+     - -11.5 to +132.0, not for setup
+     - -12.0 to -8.4
+     - -8.7
+     - -10.5 to -10.4
 
-The SS model must not be used for hold, nor the FF model for setup. The
-release-b models, from the writer alone, read hold up to 105.9 ps
-optimistic at FF and setup up to 34.6 ps optimistic at SS.
+The table leaves out ``scan_en``, which the functional mode holds at 0 and
+both read alike. The SS model must not be used for hold, nor the FF model
+for setup. At the intake inputs ``msi_rid[6]``, ``[8]``, ``[9]``, ``[10]``
+and ``[14]`` the SS model reads setup only 1.0 to 2.8 ps below the flat
+netlist, so little of the 10 ps margin is left there. The release-b models,
+from the writer alone, read hold up to 105.9 ps optimistic at FF and setup
+up to 34.6 ps optimistic at SS.
 
-In the FF model the removal of ``rst_n`` is 85.1 ps and that of
-``fab_rst_n`` 75.4 ps, because the arcs hold the clock tree's latency to
-the synchronizers. The synchronizers take a release at any time, so a
-release outside these arcs costs one cycle of reset length, not a fault.
-The block's own bound on the assertion (434.75 ps from the pin, without
-the clock's latency) cannot be held by a model, and the models read it up
-to 284.7 ps optimistic. It is met in the block's sign-off.
+In the FF model the removal of ``rst_n`` is 143.3 ps and that of
+``fab_rst_n`` 102.3 ps (85.1 and 75.4 ps on release-d), because the arcs
+hold the clock tree's latency to the synchronizers. The synchronizers take a
+release at any time, so a release outside these arcs costs one cycle of
+reset length, not a fault. The block's own bound on the assertion (434.75 ps
+from the pin, without the clock's latency) cannot be held by a model, and
+the models read it up to 288.8 ps optimistic. It is met in the block's
+sign-off.
 
 Pins
 ----
@@ -349,7 +356,7 @@ relation between them. The intake FIFO is the only data crossing. In shift
 no scan chain crosses between the clocks, so the tester may drive both from
 one source or from two. Both modes use the same tree.
 
-.. list-table:: Clock tree, flow figures of release-e and sign-off figures of release-d
+.. list-table:: Clock tree of release-e
    :header-rows: 1
 
    * - figure
@@ -357,47 +364,47 @@ one source or from two. Both modes use the same tree.
      - ``fab_clk``
      - source
    * - mean arrival at the registers, SS
-     - 340.2 ps
-     - 160.6 ps
-     - sign-off, release-d
+     - 337.7 ps
+     - 154.1 ps
+     - sign-off
    * - mean arrival at the registers, TT
-     - 255.9 ps
-     - 118.5 ps
-     - sign-off, release-d
+     - 254.6 ps
+     - 113.2 ps
+     - sign-off
    * - mean arrival at the registers, FF
-     - 209.3 ps
-     - 95.4 ps
-     - sign-off, release-d
+     - 208.6 ps
+     - 90.8 ps
+     - sign-off
    * - arrival range at the registers, SS
      - 319.3 to 353.6 ps (29,469 pins)
      - 151.1 to 157.9 ps (476 pins)
-     - flow, release-e
+     - flow
    * - arrival range at the registers, FF
      - 194.7 to 218.6 ps
      - 87.8 to 94.4 ps
-     - flow, release-e
+     - flow
    * - port registers, furthest from the mean
-     - 16.8 ps at SS, 11.8 ps at FF (642 registers)
-     - 4.2 ps at SS, 3.7 ps at FF (470 registers)
-     - sign-off, release-d
+     - 9.6 ps at SS, 11.7 ps at FF (642 registers)
+     - 4.2 ps at SS, 3.9 ps at FF (470 registers)
+     - sign-off
    * - macro clock pins after the registers' mean, SS (estimate)
      - 32.1 to 44.2 ps
      -
-     - flow, release-e
+     - flow
    * - widest arrival range at the registers, over both clocks and the
        three corners (sign-off's clock skew)
-     - 31.3 ps
+     - 29.8 ps
      -
-     - sign-off, release-d
+     - sign-off
    * - worst slew at a register clock pin, TT (sign-off, limit 60)
-     - 36.0 ps
+     - 35.2 ps, none of 29,911 pins over
      -
-     - sign-off, release-d
-   * - worst slew at a clock pin, SS and FF (the constraints' limit,
+     - sign-off
+   * - worst slew on the clock paths, SS and FF (the constraints' limit,
        60)
-     - 51.0 ps, none of 31,871 pins over
-     -
-     - flow, release-e
+     - 53.9 ps at SS, 45.1 ps at FF
+     - 38.3 ps at SS, 27.9 ps at FF
+     - ``make signoff``, 33,801 pins, none over
 
 The mean arrival is the block's insertion delay, and the port budgets count
 from it. The SoC balances its own registers on the far side of each port
@@ -405,11 +412,18 @@ against it. The constraints of both modes limit the slew on every pin of
 the clock paths to 60 ps at every corner, which ``make signoff`` checks on
 the final layout. The flow rows come from the flow's clock report at the
 end of the ECO, on the router's estimate of the wires. The sign-off rows
-come from sign-off's timing of release-d's layout on its own extraction.
-On release-d the flow read the ``clk`` registers at 325.4 to 357.1 ps at SS
-and 197.2 to 218.5 ps at FF, the ``fab_clk`` registers at 156.8 to 163.8 ps
-and 91.8 to 98.8 ps, and the macro clock pins 30.9 to 45.1 ps after the
-registers' mean.
+come from sign-off's timing of the layout on its own extraction, and the
+slew on the clock paths from the clock-slew script of ``make signoff`` on
+the same extraction, at every pin of the tree in both modes.
+
+On release-d, sign-off read the mean arrival of ``clk`` at 340.2, 255.9 and
+209.3 ps at SS, TT and FF, and that of ``fab_clk`` at 160.6, 118.5 and 95.4
+ps. Its port registers lay up to 16.8 ps from the mean at SS and 11.8 ps at
+FF (``clk``), and 4.2 and 3.7 ps (``fab_clk``). Its clock skew was 31.3 ps
+and its register clock slew 36.0 ps at TT. The flow read the ``clk``
+registers of release-d at 325.4 to 357.1 ps at SS and 197.2 to 218.5 ps at
+FF, the ``fab_clk`` registers at 156.8 to 163.8 ps and 91.8 to 98.8 ps, and
+the macro clock pins 30.9 to 45.1 ps after the registers' mean.
 
 Resets
 ------
@@ -448,7 +462,7 @@ At the functional frequencies the minimum length is 5 ns, set by
 ``fab_clk``. Either pin may be asserted and released at any time relative
 to either clock. After each release of ``rst_n`` the block clears its
 arrays, and it accepts the first command at most 300 ``clk`` cycles later.
-The four-state reset simulation of the RTL, in release-d's sign-off
+The four-state reset simulation of the RTL, in release-e's sign-off
 scripts, first saw ``cmd_ready`` high in cycle 262 after the release. The
 outcomes of each reset are given in
 Carnelian-IRU interface, section Reset and first access, and the derivation
@@ -569,7 +583,7 @@ release-e from each ``scan_out`` back to its ``scan_in``, through the
 flops' ``SI`` to ``QN`` arcs and the buffers and inverters between them,
 and follows the parity of the chain's flops, as on release-d. The stitch
 orders the flops by placement, so the order of each chain changes with the
-layout, and the netlist gives it. The scan shift simulation of release-d
+layout, and the netlist gives it. The scan shift simulation of release-e
 shifted every chain of its routed netlist at 10 ns (2,062 edges) with no
 wrong bit.
 
@@ -591,29 +605,27 @@ points, as on release 1.1's, listed in signoff/iru.power.toml. The
 block's static drop is counted from those points, which sign-off takes as
 ideal supplies.
 
-.. list-table:: Static drop of release-d, at 0.7 V on the workload's power (estimate)
+.. list-table:: Static drop of release-e, at 0.7 V on the workload's power (estimate)
    :header-rows: 1
 
    * - rail
      - feed points
      - worst drop
      - at
-     - run
    * - VDD
      - 35
-     - 1.31% (9.16 mV)
-     - ``u_lookup.g_way[2].u_tag.u_macro``
-     - release-d
+     - 1.02% (7.13 mV)
+     - ``u_walker.g_way[3].u_s2data.u_macro``
    * - VSS
      - 42
-     - 1.11% (7.80 mV)
-     - ``u_walker.g_way[2].u_s2data.u_macro``
-     - release-d
+     - 1.01% (7.10 mV)
+     - ``u_lookup.g_way[1].u_tag.u_macro``
 
-The workload drew 120.8 mW, of which 78.6 mW in the macros (release-d).
-The macro power is the kit's Liberty power plus 2 mW for each 256-word
-macro and 0.8 mW for each smaller one, because the kit's SRAM models give
-typical figures only, so the drop is an estimate.
+The workload drew 121.4 mW, of which 78.5 mW in the macros. On release-d it
+drew 120.8 mW, 78.6 mW in the macros, and the worst drop was 1.31% on VDD
+and 1.11% on VSS. The macro power is the kit's Liberty power plus 2 mW for
+each 256-word macro and 0.8 mW for each smaller one, because the kit's SRAM
+models give typical figures only, so the drop is an estimate.
 
 The specification gives the block 3% of the supply on each rail, counted
 from the feed points. In the chip the drops of the levels add, so the SoC
