@@ -460,14 +460,14 @@ route, and ended the ECO at -2.3 ps on the router's estimate
 release-d, the release run of 1.1 from a clean checkout of 9177e57, met
 the margin at placement and clock tree. Global route left it at +2.2 ps,
 on a path from one reverse-map macro's read data to another's write
-enable, and the ECO ended at +3.2 ps on the router's estimate, where the
-flow gate and sign-off both read +7.1 ps on their extractions.
+enable, and the ECO ended at +3.2 ps on its own extraction, where the
+flow gate and sign-off both read +7.1 ps on theirs.
 release-e, the release run of 1.2 in its own outline and floorplan, met
 every margin. Placement ended at +62.1 ps, the clock tree at +31.9 ps,
 global route at +20.4 ps on a path from the set address to a tag macro
-(estimate), and the ECO at +37.9 ps on the router's estimate, on the AXI
-input ``axi_arready``, where the flow gate, run on the final DEF, reads
-+36.7 ps on its own extraction. Sign-off reads +38.2 ps at SS on the same
+(estimate), and the ECO at +37.9 ps on its own extraction, on the AXI
+input ``axi_arready``, where the flow gate, run on the same final DEF in CI
+(ci-e), reads +36.7 ps on OpenROAD's extraction. Sign-off reads +38.2 ps at SS on the same
 input, to ``u_walker.u_arport.main_data[30]``. In the flow's clock report
 after the ECO of release-e, the clock arrivals at the ``clk`` registers
 spread over 34.3 ps at SS (319.3 to 353.6 ps), and the macros' clock pins
