@@ -466,8 +466,9 @@ release-e, the release run of 1.2 in its own outline and floorplan, met
 every margin. Placement ended at +62.1 ps, the clock tree at +31.9 ps,
 global route at +20.4 ps on a path from the set address to a tag macro
 (estimate), and the ECO at +37.9 ps on its own extraction, on the AXI
-input ``axi_arready``, where the flow gate, run on the same final DEF in CI
-(ci-e), reads +36.7 ps on OpenROAD's extraction. Sign-off reads +38.2 ps at SS on the same
+input ``axi_arready``. The flow gate, run in CI (ci-e) on the final layout
+that CI's own flow built from the same inputs, read +36.7 ps on OpenROAD's
+extraction. Sign-off reads +38.2 ps at SS on the same
 input, to ``u_walker.u_arport.main_data[30]``. In the flow's clock report
 after the ECO of release-e, the clock arrivals at the ``clk`` registers
 spread over 34.3 ps at SS (319.3 to 353.6 ps), and the macros' clock pins
