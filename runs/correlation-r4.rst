@@ -98,7 +98,7 @@ The port reference
 ------------------
 
 Port budgets count from the register nearest the mean clock arrival, which
-the sign-off helper picks when the constraints are read. The global-route
+the constraints' port-budget procedure picks when the constraints are read. The global-route
 estimate read them right after the database, and the check right after the
 DEF, so both picked a register on a timing without any wire. There the
 ``clk`` registers arrive within a few picoseconds of each other (206 to 209 ps
