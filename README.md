@@ -96,7 +96,7 @@ and at release 1.1.
 | doc/interface.rst | ports, memory formats, commands, events and the outcome wherever requests meet |
 | doc/integration.rst | integration notes: pins, budgets, clocks, resets, scan, supply, keep-out and the hand-off views |
 | doc/flow_library.rst | the flow library handed off with the block: technology set-up, cell lists, layer RC table and stage margins |
-| doc/release_notes.rst | what releases 1.0, 1.0.1 and 1.1 contain, their hand-off views and their open items |
+| doc/release_notes.rst | what releases 1.0, 1.0.1, 1.1 and 1.2 contain, their hand-off views and their open items |
 | doc/design_review.rst | review findings, their fixes and the runs that cover them |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
