@@ -152,3 +152,9 @@ in runs/hit-latency.rst. The flow gate on the final layout read setup
 +36.7 ps and hold +1.3 ps on OpenROAD's extraction, every net routed and
 no router violation, and equivalence of the final netlist with the RTL
 passed.
+
+ci-f ran ``.ci/run`` again in a clean clone of bf3d940, with the release
+records, on an otherwise idle machine with an empty ``HOME``, from 04:54:51
+UTC, and passed in 1,085 s. The mutant draw (533 s) left the same five
+survivors, and the flow gate read the same +36.7 ps setup and +1.3 ps hold
+as ci-e.
