@@ -99,8 +99,7 @@ figure = "bench_hit_accept_pct"
 min = 99.0
 
 # outline: 62% starting utilization at 1.3:1 for the netlist of the reverse map's
-# third design (103,250 cells, about 295.0 x 226.8 um); the outline frozen with the
-# RTL, 282.96 x 217.62 um, held 84,545 cells at 62%
+# third design (103,250 cells, about 295.0 x 226.8 um)
 [[goal]]
 figure = "die_area_um2"
 max = 67100.0
