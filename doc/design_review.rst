@@ -994,3 +994,105 @@ loose by a few cycles (M10, the host walk's delay corrected to 61 cycles
 and the drain of its kills counted against the second-stage walk, which
 leaves the 4.5 cycles a kill as it was).
 
+Review of synthesized clock gating
+----------------------------------
+
+This review took the change to synthesis that turns every enable shared by
+8 or more register bits into a kit clock gate whose test enable the
+floorplan script joins to ``scan_en``. It worked from the requirements, the
+plan and the RTL, and checked its cases on the synthesized netlist (1,267
+gates in front of 13,541 bits, 84,625 cells) and on a layout of that netlist
+taken through the clock tree in the outline of 817 rows of 5,323 sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The install's entry register ``u_lookup.ins_entry`` (127 bits) now
+       sits behind 11 inferred gates, on a branch of its own, while the
+       entry macros stay behind their own gates. At the clock tree stage
+       the block's worst setup path runs from ``ins_entry[124]`` to the
+       parity bit ``wd_in[127]`` of way 0's entry macro and meets by only
+       23.6 ps at SS (way 1 by 25.3 ps), inside the tree stage's margin of
+       25 ps, where release-e's tree stage read +31.9 ps. The register's
+       clock arrives at 388.0 ps through ``clockgate$_174`` and two
+       buffers, the macro's at 343.7 ps, and the two branches share the tree
+       only down to ``clkbuf_4_0__f_clk`` (27.8 ps of reconvergence
+       credit). The plan balances each macro against the registers that
+       drive its pins, which no longer holds for these registers nor for
+       the reverse-map write registers ``g_way[].wd_q`` and ``addr_q``
+       (576 bits).
+     - minor
+     - Registers that drive macro data, address or enable pins are left
+       out of gate inference, so that they stay on the branch that their
+       macro is balanced against. For ``wd_q`` and ``addr_q`` this costs no
+       saving (G2).
+     - open; the tree stage's setup report of the gated layout
+   * - G2
+     - 122 inferred gates (1,322 bits) have enables that are on in nearly
+       every cycle, so they save nothing and add a gate's clock pin to a
+       branch that runs anyway. In the four port skid buffers
+       (``u_lookup.u_port``, ``u_events.u_port``, ``u_walker.u_rport`` and
+       ``u_arport``, 746 bits behind 66 gates) ``skid_data`` loads whenever
+       the skid is empty and ``main_data`` whenever the port is idle or its
+       ready is high. An idle interrupt port with ``irq_ready`` high
+       therefore opens all 20 gates of ``u_lookup.u_port`` in every cycle.
+       The reverse-map write registers ``wd_q`` and ``addr_q`` (576 bits
+       behind 56 gates) load in every cycle without a chain walk. The
+       clock pin of ``ICGx2_ASAP7_75t_R`` is 2.19 fF against 0.47 fF for
+       a flop in the kit's typical Liberty, and the tree stage sized 676
+       of the inferred gates to ``ICGx4`` in SLVT.
+     - minor
+     - The enables are narrowed in the RTL: ``skid_data`` loads only when
+       a word is stalled into it, ``main_data`` only when it takes a word,
+       and ``wd_q`` and ``addr_q`` only when their macro is loaded. Outputs
+       change only while their valid is low. Otherwise these registers are
+       left out of inference.
+     - open; power of the workload on the gated netlist
+
+The following cases were worked and showed no fault:
+
+* Fixed latencies. Gating adds no cycle anywhere. Each stale bit has an
+  enable of its own and stays ungated, and the worst path into them, from
+  the key of a domain broadcast, met by 87.6 ps at the tree stage. The set
+  address register ``c1_set``, now behind a gate whose enable is the
+  cycle-0 select, met the 16 macros by 118.6 ps, so the spare cycle of the
+  hit pipeline is still unused.
+* Enable timing. The tree reaches the gates up to 117.2 ps before their last
+  register. Every inferred gate's enable met by at least 83.4 ps at SS and
+  held by at least 31.0 ps at FF at the tree stage.
+* Core reset. The enable of each inferred gate was evaluated on the
+  synthesized netlist in three-valued logic with every other flop unknown
+  and the reset synchronizers in reset. All 125 gates in front of registers
+  with a synchronous reset are open, so the reset term is present. Of the
+  gates in front of registers without reset, 74 are shut and 1,068 depend
+  on state that is not reset, and those registers hold or load as the
+  multiplexer had them do. No gate serves registers with and without reset.
+* Fabric reset alone. Both pointer gates of the intake FIFO are open, and
+  every other gate follows its functional enable while the core runs on.
+* Intake crossing. The only ``fab_clk`` gate is in front of ``write_bin``
+  and ``write_gray`` (enable ``fab_side_rst`` or push), and the read
+  pointers have a ``clk`` gate. The four Gray bits share one gate, no
+  synchronizer stage is behind a gate, and no gate's enable cone reaches a
+  flop of the other clock. An asynchronous assertion of the reset copy can
+  reach the gate's latch only at a rising edge, as it reached the flops'
+  inputs before.
+* Scan. All 1,267 test enables were joined to ``scan_en`` in the
+  floorplan, and no chain holds more than 1,962 flops. In capture the gates
+  follow their functional enables, which come from scanned flops.
+* Macros. No inferred gate drives a macro or another gate, so the macros
+  stay behind their own gates.
+* Parity injection. The arm register (6 bits) is not gated, and the
+  injected parity bit of the entry macros is the path of G1.
+* Outline. 38,373.5 um2 of cells and macros in 817 rows of 5,323 sites
+  give 62.04%. The north row's channels narrow from about 20.4 to 19.5 um.
+
+Not run in this review: equivalence of the gated netlist, the four-state
+reset and scan shift simulations on it, the layout beyond the clock tree,
+timing in the ``shift`` mode and a power figure.
