@@ -37,3 +37,39 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan swap: $swapped flops swapped, $kept synchronizer flops left plain"
+
+# Clock gates that synthesis inferred have their test enable tied low, so in shift their registers would
+# miss the scan clock. Each such gate takes scan_en instead, as the gates of the RTL do.
+set tie_low_master [lindex $cells_tie_low 0]
+set rewired 0
+set ties [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    set driver ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $tie_low_master} {
+        error "scan swap: clock gate [$inst getName] has a test enable that is neither scan_en nor tied low"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    dict set ties [$driver getName] $driver
+    incr rewired
+}
+
+# ties left with no load go
+set removed 0
+dict for {name tie} $ties {
+    set net [[$tie findITerm [lindex $cells_tie_low 1]] getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+}
+puts "scan swap: $rewired clock gates take scan_en as test enable, $removed tie cells removed"
