@@ -11,3 +11,8 @@ set router_hold_options {-hold_missed_only}
 # sign-off's timer does not: on the release layout it read clock-gate enables up to 56 ps and register
 # and SRAM inputs up to 42 ps worse than sign-off on the same extraction. Each input is timed alone, as there.
 set_joint_inputs 0
+
+# Setup repair on global routes sizes every cell together by default, whichever ends fail: on a layout
+# 2.6 ps under its margin it resized 16,205 cells, 11,156 of them to another threshold voltage. There it
+# changes only cells of the failing paths.
+set router_grt_setup_options {-few_cells}
