@@ -23,8 +23,17 @@ global_route -congestion_report_file $::env(REPORTS)/5_1_grt.congestion.rpt -ver
 # it once routed and extracted.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
+
+# Setup repair runs only where an end is under the stage margin, and then on the failing paths. Called on
+# a layout that met it, the repair resized 5,053 cells (3,163 of them to a lower threshold voltage).
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $margin_setup_grt
+set setup_before_repair [worst_slack -max]
+if {![info exists router_grt_setup_options]} { set router_grt_setup_options {} }
+if {$setup_before_repair < $margin_setup_grt} {
+    repair_timing -setup -setup_margin $margin_setup_grt {*}$router_grt_setup_options
+}
+puts [format "grt: setup %.1f ps before repair, %.1f ps after, margin %.1f ps" \
+    $setup_before_repair [worst_slack -max] $margin_setup_grt]
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 unset_dont_use $cells_hold
