@@ -1,8 +1,6 @@
 #!/usr/bin/env python3
-"""Power of a signed-off layout by kind, class, unit and cell group, from the sign-off command's output.
-
-usage: checks/power_groups.py SIGNOFF_OUT [--rst] [--hold-causes TABLE]
-"""
+# checks/power_groups.py SIGNOFF_OUT [--rst] [--hold-causes TABLE], SIGNOFF_OUT being the sign-off command's
+# output folder of one design
 
 import argparse
 import collections
@@ -296,7 +294,7 @@ def main():
                 lines = handle.read().splitlines()
             for number, line in enumerate(lines[2:], start=3):
                 fields = line.split("\t")
-                if len(fields) != 9:
+                if len(fields) not in (9, 10):
                     raise InputError(f"{arguments.hold_causes} line {number} not parsed")
                 causes[fields[0]] = fields[2]
     except InputError as error:
@@ -368,22 +366,25 @@ def main():
             fed[6] += values[3]
     rows = []
     order = sorted(by_unit, key=lambda unit: (not unit.startswith("u_"), -(by_unit[unit][1] + by_unit[unit][3] + by_unit[unit][4])))
-    total = [0, 0.0, 0, 0.0, 0.0, 0, 0.0]
+    total = [0, 0.0, 0, 0.0, 0.0, 0, 0.0, 0.0]
     for unit in order:
         figures = by_unit[unit]
         if unit in ("unnamed logic", "repair remaps"):
-            shown = [figures[0], mw(figures[1]), "", "", "", "to units", "to units", mw(figures[1] + figures[3] + figures[4])]
+            shown = [figures[0], mw(figures[1]), "", "", "", "", "", "in units"]
+            unit_total = 0.0
         else:
+            unit_total = figures[1] + figures[3] + figures[4] + figures[6]
             shown = [figures[0], mw(figures[1]), figures[2] or "", mw(figures[3]) if figures[2] else "",
-                     mw(figures[4]) if figures[2] else "", figures[5] or "", mw(figures[6]) if figures[5] else "",
-                     mw(figures[1] + figures[3] + figures[4])]
+                     mw(figures[4]) if figures[2] else "", figures[5] or "", mw(figures[6]) if figures[5] else "", mw(unit_total)]
         rows.append([unit] + shown)
-        total = [a + b for a, b in zip(total, figures)]
-    rows.append(["total", total[0], mw(total[1]), total[2], mw(total[3]), mw(total[4]), total[5], mw(total[6]),
-                 mw(total[1] + total[3] + total[4])])
-    table("power by top-level instance; logic without a name of its own is shown apart and, in the columns 'fed', by the unit that it feeds",
+        total = [a + b for a, b in zip(total, figures)] + [total[7] + unit_total]
+    rows.append(["total", total[0], mw(total[1]), total[2], mw(total[3]), mw(total[4]), total[5], mw(total[6]), mw(total[7])])
+    table("power by top-level instance; logic without a name of its own (unnamed logic, repair remaps) counts in the unit "
+          "that it feeds, in the columns 'fed'",
           ["unit", "cells", "cells mW", "macros", "macro Liberty mW", "macro adders mW", "unnamed cells fed", "unnamed mW fed", "total mW"],
           rows, rst)
+    if abs(total[7] - report["power_mw"]) > TOLERANCE_MW:
+        failures.append(f"the units add up to {total[7]:.3f} mW, sign-off gives {report['power_mw']:.3f} mW")
 
     # c. cell groups
     groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
