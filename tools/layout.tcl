@@ -16,3 +16,6 @@ set_joint_inputs 0
 # 2.6 ps under its margin it resized 16,205 cells, 11,156 of them to another threshold voltage. There it
 # changes only cells of the failing paths.
 set router_grt_setup_options {-few_cells}
+
+# The ECO's setup repair works on a routed layout: it changes a few cells at a time and moves none.
+set router_eco_setup_options {-few_cells -skip_cell_moves}
