@@ -21,10 +21,18 @@ set setup_before [worst_slack -max]
 
 set existing [dict create]
 foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
+    dict set existing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 remove_fillers
 global_route -start_incremental
+
+# Setup is repaired here only where extraction reads an end under the global-route margin, and then only
+# on the failing paths, since the global-route stage no longer resizes paths that met it there.
+if {![info exists router_eco_setup_options]} { set router_eco_setup_options {} }
+if {$setup_before < $margin_setup_grt} {
+    repair_timing -setup -setup_margin $margin_setup_grt {*}$router_eco_setup_options
+}
+
 set_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 unset_dont_use $cells_hold
 if {![info exists router_hold_options]} { set router_hold_options {} }
@@ -50,13 +58,18 @@ foreach bterm [$block getBTerms] {
     puts "eco: buffer at input [$bterm getName]"
 }
 
-# only the new cells move, into the room that the fill left
+# only new, resized or moved cells move, into the room that the fill left
 set added {}
+set resized 0
 foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } else {
+    set name [$inst getName]
+    if {![dict exists $existing $name]} {
         lappend added $inst
+    } elseif {[dict get $existing $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend added $inst
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
@@ -76,7 +89,8 @@ foreach inst $added {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
 }
-puts [format "eco: %d hold cells added, %d nets routed again" [llength $added] [dict size $rerouted]]
+puts [format "eco: %d cells added, %d resized or moved, %d nets routed again" [expr {[llength $added] - $resized}] \
+    $resized [dict size $rerouted]]
 global_route -end_incremental
 
 filler_placement $cells_fill
