@@ -48,7 +48,7 @@ unset_case_analysis [get_ports scan_en]
 # scan_en stays free here, so that the shift paths get their hold repair too.
 set_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 unset_dont_use $cells_hold
-repair_timing -hold -hold_margin $margin_hold
+repair_timing -hold -hold_margin $margin_hold -setup_margin $margin_setup_cts
 unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 set_dont_use $cells_dont_use
 

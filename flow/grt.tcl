@@ -37,7 +37,7 @@ puts [format "grt: setup %.1f ps before repair, %.1f ps after, margin %.1f ps" \
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 unset_dont_use $cells_hold
-repair_timing -hold -hold_margin $margin_hold
+repair_timing -hold -hold_margin $margin_hold -setup_margin $margin_setup_grt
 unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 set_dont_use $cells_dont_use
 detailed_placement
