@@ -84,8 +84,16 @@ Clocks and modes
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 ``scan_en`` is 1 and both resets are held inactive. Setup uncertainty is 3%
-of each period and hold uncertainty 8 ps. Clock gating uses
-``iru_clock_gate``, whose test enable is ``scan_en``.
+of each period and hold uncertainty 8 ps.
+
+The RTL gates the clock of the SRAMs, the intake FIFO words, the
+reverse-map head rows and the tracker's keys through ``iru_clock_gate``.
+Synthesis puts a kit clock gate (ICGx2) in front of every other set of
+8 or more register bits that share an enable, except registers that drive
+SRAM pins, the port skid buffers and the invalidation key
+``u_inval.fields``, which launches the compare that must set a stale bit
+in the cycle of broadcast. The test enable of every gate is ``scan_en``,
+so that each register takes the scan clock in ``shift``.
 
 The only crossings are the intake FIFO (Gray pointers through two-stage
 synchronizers, data words read under the synchronized write pointer) and
