@@ -37,9 +37,10 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $env(SYNTH_SDC)] $env(SY
 # Enables of eight bits or more become clock gates, since the free-running enable flops drew a fifth of
 # the block's power on the workload. Their test enable is tied low here and joined to scan_en in layout.
 # Registers that drive SRAM pins stay on their macro's branch of the tree, and the port skid buffers load
-# in nearly every cycle, so neither gets a gate.
+# in nearly every cycle, so neither gets a gate. The invalidation key launches the tracker's compare, which
+# must set a stale bit in the cycle of broadcast; behind a gate it started 47 ps late and met by 10.8 ps.
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8 -not_behind_gates -except {
-    u_inval.g_way*wd_q* u_inval.g_way*addr_q* u_lookup.ins_entry* u_lookup.c1_set*
+    u_inval.fields* u_inval.g_way*wd_q* u_inval.g_way*addr_q* u_lookup.ins_entry* u_lookup.c1_set*
     u_walker.r2_data* u_walker.eng_hpn* u_walker.start_rid*
     u_lookup.u_port.* u_events.u_port.* u_walker.u_rport.* u_walker.u_arport.*
 }
