@@ -5,6 +5,11 @@ design = "design.json"
 [vars]
 results = "build/iru"
 
+# power on the workload, at most 117 mW, from release 1.2's 121.4 mW
+[[goal]]
+figure = "power_mw"
+max = 117.0
+
 [files]
 synth = "$results/synth.v"
 def = "$results/6_final.def"
