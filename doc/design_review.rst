@@ -1032,8 +1032,10 @@ taken through the clock tree in the outline of 817 rows of 5,323 sites.
      - Registers that drive macro data, address or enable pins are left
        out of gate inference, so that they stay on the branch that their
        macro is balanced against. For ``wd_q`` and ``addr_q`` this costs no
-       saving (G2).
-     - open; the tree stage's setup report of the gated layout
+       saving (G2). Synthesis now leaves out ``ins_entry``, ``c1_set``,
+       ``wd_q``, ``addr_q``, ``r2_data``, ``eng_hpn`` and ``start_rid``.
+     - the stage and sign-off setup reports of the release run of 1.3
+       (runs/power-r13.rst)
    * - G2
      - 122 inferred gates (1,322 bits) have enables that are on in nearly
        every cycle, so they save nothing and add a gate's clock pin to a
@@ -1053,8 +1055,10 @@ taken through the clock tree in the outline of 817 rows of 5,323 sites.
        a word is stalled into it, ``main_data`` only when it takes a word,
        and ``wd_q`` and ``addr_q`` only when their macro is loaded. Outputs
        change only while their valid is low. Otherwise these registers are
-       left out of inference.
-     - open; power of the workload on the gated netlist
+       left out of inference. The RTL was left as it is, and synthesis
+       leaves the four skid buffers, ``wd_q`` and ``addr_q`` out.
+     - sign-off's power of the workload on the gated layouts
+       (runs/power-r13.rst)
 
 The following cases were worked and showed no fault:
 
