@@ -520,3 +520,14 @@ extracted. The ECO repairs hold with a setup margin of 0, so that no hold
 cell takes a path below zero setup slack. On route-h1 a delay cell on a
 net shared with a setup path still left that path at -2.3 ps on the
 router's estimate.
+
+Since release 1.3 the margins are applied as follows. Hold repair at the
+clock tree and at global route keeps that stage's setup margin, since with
+none it put 159 ps of delay cells on a met path from ``cmd_valid`` and
+left it at +9.5 ps. Global route repairs setup only where an end is under
+its margin, and then changes only the cells of failing paths. Called on a
+layout that already met the margin, the router's repair resized every cell
+that it could (5,053 cells, 3,163 of them to another threshold voltage).
+The ECO repairs setup on its own extraction up to the global-route margin,
+again on failing paths alone, and moves no cell. The values of the margins
+are unchanged. The trials behind these rules are in runs/power-r13.rst.
