@@ -219,6 +219,78 @@ netlist at the floorplan.
      - 64
      - 0
      - 39,860
+   * - gate-a
+     - 545ae74; the working tree's clock gating of every enable, before 1023757
+     - routed ECO and GDS; sign-off's power check alone
+     - +36.2 (ECO's extraction)
+     - 0
+     - +10.1 (ECO)
+     - 314
+     - 0
+     - 38,374
+   * - gate-b
+     - 545ae74; SRAM-pin registers and skid buffers ungated, 1023757
+     - routed ECO and GDS
+     - +10.8 (ECO's extraction)
+     - 0
+     - +10.3 (ECO)
+     - 142
+     - 0
+     - 38,461
+   * - gate-c
+     - 545ae74; global-route repair on failing paths, 2756f3d
+     - routed ECO and GDS
+     - +12.1 (ECO's extraction)
+     - 0
+     - +10.3 (ECO)
+     - 142
+     - 0
+     - 38,461
+   * - gate-d
+     - 545ae74; ``u_inval.fields`` ungated, 9e962db
+     - routed ECO and GDS; sign-off's power check alone
+     - +10.9 (ECO's extraction)
+     - 0
+     - +10.1 (ECO)
+     - 172
+     - 0
+     - 38,535
+   * - gate-e
+     - 545ae74; hold repair keeps the stage margin, 6b68df7
+     - routed ECO and GDS
+     - +11.3 (ECO's extraction)
+     - 0
+     - +10.2 (ECO)
+     - 144
+     - 0
+     - 38,535
+   * - gate-f
+     - 545ae74; ECO setup repair, 2cfef2a (gate-e's route)
+     - routed ECO
+     - +15.1 (ECO's extraction)
+     - 0
+     - +10.2 (ECO)
+     - 144
+     - 0
+     - 38,535
+   * - gate-g
+     - 545ae74; layer RC table refitted, df6f9d9
+     - routed ECO and GDS; sign-off's parasitics, slack, clocks and electrical checks
+     - +29.8 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 124
+     - 0
+     - 38,535
+   * - release-f
+     - 545ae74; f250079, release 1.3
+     - routed ECO and GDS from a clean checkout; whole sign-off, SIGNOFF PASS
+     - +43.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 126
+     - 0
+     - 38,535
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -298,3 +370,12 @@ release run of 1.2 (release-e.rst) from a clean checkout of 0105c48. Its
 placement differs from r1's, although the floorplan and table are the same,
 because the timing-driven placement's repair differed between the two build
 folders.
+
+gate-a to gate-g are the trials of the power recovery for release 1.3, each
+a whole flow from synthesis in its own build folder (power-r13.rst):
+synthesis's clock gating, the registers that it leaves out, and the way the
+stages apply their setup margins. gate-g built the layout of the refitted
+layer RC table, and sign-off's slack check read +29.8 ps on it before the
+release run. release-f is the release run of 1.3 (release-f.rst) from a
+clean checkout of f250079; its layout differs from gate-g's, built from the
+same inputs in another folder.
