@@ -7,7 +7,7 @@ writes from its root complex on the west edge, sends posted interrupts and
 events to the adjacent interrupt controller from the north edge, reads the
 remapping tables over an AXI4 read port on the east edge and takes
 invalidations and configuration on a command stream on the south edge. The
-die is 294.95 by 226.80 um. Its outline follows the 62% rule for the
+die of release 1.3 is 290.20 by 223.29 um. Its outline follows the 62% rule for the
 shipped netlist, as Carnelian-IRU floorplan, clocking and power derives in
 section Outline. The floorplan sizes the core so that the cells and macros
 of the scan-inserted netlist fill 62% of it less the keep-out, and rounds
@@ -15,7 +15,16 @@ it to whole rows and sites, so the outline can change with the netlist.
 Releases 1.0 and 1.1 kept the outline sized at the RTL freeze, and the
 cells of release 1.1 started at 67.58% utilization in it.
 
-Figures below name the run that measured them. The layout of release 1.2 is
+Figures below name the run that measured them. The layout of release 1.3 is
+that of release-f, the release run of 1.3 from a clean checkout of f250079.
+It carries the RTL and bench of release 1.2, with clock gates that synthesis
+infers for the enables of 8 bits or more, in the outline that 62% gives that
+smaller netlist. Its outline, supply and power figures are given below.
+The pin positions, clock arrivals and timing-model figures in the sections
+that name release-e are those of release 1.2 and were not measured again
+for 1.3: the interfaces keep their edges and stretches, but the pin placer
+chose new positions in the smaller outline, and the LEF of release 1.3
+gives them. The layout of release 1.2 is
 that of release-e, the release run of 1.2 from a clean checkout of 0105c48.
 It carries the RTL, netlist and bench of release 1.1 in the new outline,
 with a new floorplan and a refitted layer RC table. Its sign-off, its
@@ -29,29 +38,38 @@ rests on their timing or power is marked as an estimate.
    :header-rows: 1
 
    * - figure
+     - release-f (1.3)
      - release-e (1.2)
      - release-d (1.1)
    * - die
+     - 290.20 by 223.29 um
      - 294.95 by 226.80 um
      - 282.96 by 217.62 um
    * - die area
+     - 64,798 um2
      - 66,894 um2
      - 61,578 um2
    * - core
+     - 819 rows of 5,334 sites
      - 832 rows of 5,422 sites
      - 798 rows of 5,200 sites
    * - starting utilization
+     - 61.98%
      - 62.03%
      - 67.58%
    * - keep-out
+     - x 250.20 to 290.20 um, y 0 to 40 um
      - x 254.95 to 294.95 um, y 0 to 40 um
      - x 242.96 to 282.96 um, y 0 to 40 um
    * - signal pins
      - 702
      - 702
+     - 702
 
-The die of release 1.2 is 11.99 um wider and 9.18 um taller than that of
-release 1.1, and 5,316 um2 (8.6%) larger. The starting utilization is the
+The die of release 1.3 is 4.75 um narrower and 3.51 um lower than that of
+release 1.2, and 2,096 um2 (3.1%) smaller, since the gated netlist has
+1,532 um2 less cell area. The die of release 1.2 is 11.99 um wider and
+9.18 um taller than that of release 1.1, and 5,316 um2 (8.6%) larger. The starting utilization is the
 utilization script's figure on each release's netlist and floorplan.
 
 Views
@@ -592,20 +610,20 @@ Supply and static drop
 
 The block has one supply, VDD and VSS, with no power domains or switches.
 Its supply pins are the M9 straps, 2 um wide and vertical, one pair every
-8 um with VDD and VSS 4 um apart, over the whole core. Release-e has 37 VDD
-and 36 VSS straps, and release-d had 35 of each. M8 runs horizontal straps
+8 um with VDD and VSS 4 um apart, over the whole core. Release-f has 36 of
+each, release-e 37 VDD and 36 VSS straps, and release-d had 35 of each. M8 runs horizontal straps
 of 1.6 um below them. The block uses every layer from M1 to M9, so
 SoC wires route around it.
 
 The design assumes that VDD and VSS enter from the SoC's bump array at M9,
 with feed points on a 40 um pitch for each rail, each VSS point half a
 pitch north of a VDD point and 4 um east of it. The floorplan places them
-on the outline, and on that of release 1.2 they come to 35 VDD and 42 VSS
-points, as on release 1.1's, listed in signoff/iru.power.toml. The
+on the outline, and on those of releases 1.3, 1.2 and 1.1 they come to
+35 VDD and 42 VSS points, listed in signoff/iru.power.toml. The
 block's static drop is counted from those points, which sign-off takes as
 ideal supplies.
 
-.. list-table:: Static drop of release-e, at 0.7 V on the workload's power (estimate)
+.. list-table:: Static drop of release-f, at 0.7 V on the workload's power (estimate)
    :header-rows: 1
 
    * - rail
@@ -614,16 +632,45 @@ ideal supplies.
      - at
    * - VDD
      - 35
-     - 1.02% (7.13 mV)
-     - ``u_walker.g_way[3].u_s2data.u_macro``
+     - 1.01% (7.07 mV)
+     - ``u_lookup.g_way[2].u_tag.u_macro``
    * - VSS
      - 42
-     - 1.01% (7.10 mV)
-     - ``u_lookup.g_way[1].u_tag.u_macro``
+     - 0.86% (6.05 mV)
+     - ``clkbuf_leaf_438_clk``
 
-The workload drew 121.4 mW, of which 78.5 mW in the macros. On release-d it
-drew 120.8 mW, 78.6 mW in the macros, and the worst drop was 1.31% on VDD
-and 1.11% on VSS. The macro power is the kit's Liberty power plus 2 mW for
+.. list-table:: Power on the bench's workload at TT, sign-off's power check, mW
+   :header-rows: 1
+
+   * - figure
+     - release-f (1.3)
+     - release-e (1.2)
+   * - total
+     - 104.6
+     - 121.4
+   * - internal, switching, leakage
+     - 34.9, 9.2, 4.5
+     - 49.1, 11.7, 4.5
+   * - clock tree and clock gates
+     - 12.1
+     - 13.7
+   * - flops
+     - 11.0
+     - 25.9
+   * - other logic
+     - 3.0
+     - 3.3
+   * - macros (Liberty and adders)
+     - 78.5 (22.5 and 56.0)
+     - 78.5 (22.5 and 56.0)
+
+The workload drew 104.6 mW on release-f, of which 78.5 mW in the macros, and
+121.4 mW on release-e, where the worst drop was 1.02% on VDD and 1.01% on
+VSS. The difference lies in the flops and the clock tree behind the clock
+gates that synthesis infers since 1.3. On release-d it drew 120.8 mW,
+78.6 mW in the macros, and the worst drop was 1.31% on VDD and 1.11% on
+VSS. A top that budgets its supply can take 104.6 mW for each copy at the
+workload's activity, and more where its traffic keeps more enables on. The macro power is the kit's Liberty power plus 2 mW for
 each 256-word macro and 0.8 mW for each smaller one, because the kit's SRAM
 models give typical figures only, so the drop is an estimate.
 
