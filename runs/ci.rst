@@ -158,3 +158,15 @@ records, on an otherwise idle machine with an empty ``HOME``, from 04:54:51
 UTC, and passed in 1,085 s. The mutant draw (533 s) left the same five
 survivors, and the flow gate read the same +36.7 ps setup and +1.3 ps hold
 as ci-e.
+
+ci-g ran ``.ci/run`` in a clean clone of f250079 (release 1.3) with an
+empty ``HOME`` from 08:31:25 UTC, while the release run release-f built its
+hand-off views, and passed in 811 s. The mutant draw (495 s) left the same
+five survivors (23 and 26 of all, 93, 104 and 109 in control). The bound
+bench read the hit latency from the FIFO read as 6 cycles at most and
+typically in each of the twelve runs, 6,099 hits judged in all. The flow
+gate on the final layout read setup +44.2 ps and hold +5.3 ps on OpenROAD's
+extraction, every net routed and no router violation, and equivalence of
+the final netlist with the RTL passed. CI's flow met the global-route
+margin before repair (+39.6 ps) and ended the ECO at +40.2 ps, as the
+release run did.
