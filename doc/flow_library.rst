@@ -403,6 +403,7 @@ the router's estimate after its incremental global route, not extraction
      - route-h1
      - release-d
      - release-e
+     - release-f
    * - placement
      - 40
      - +34.3
@@ -411,6 +412,7 @@ the router's estimate after its incremental global route, not extraction
      - +22.6
      - +41.6 (estimate)
      - +62.1
+     - +33.6
    * - clock tree
      - 25
      - +6.4
@@ -419,6 +421,7 @@ the router's estimate after its incremental global route, not extraction
      - +7.1
      - +39.7 (estimate)
      - +31.9
+     - +43.4
    * - global route
      - 15
      - +4.5
@@ -427,6 +430,7 @@ the router's estimate after its incremental global route, not extraction
      - +13.5
      - +2.2 (estimate)
      - +20.4 (estimate)
+     - +28.3 (estimate)
    * - ECO, after hold repair
      - setup 0
      - +27.3
@@ -435,6 +439,7 @@ the router's estimate after its incremental global route, not extraction
      - -2.3 (estimate)
      - +3.2 (estimate)
      - +37.9
+     - +40.2
    * - flow gate on the extraction
      -
      - not recorded
@@ -443,6 +448,7 @@ the router's estimate after its incremental global route, not extraction
      - +20.7
      - +7.1
      - +36.7
+     - +44.2 (ci-g)
    * - sign-off, func SS
      -
      - not recorded
@@ -451,6 +457,7 @@ the router's estimate after its incremental global route, not extraction
      - +20.8 (release-b, with two port buffers more)
      - +7.1 (estimate)
      - +38.2
+     - +43.8
 
 Repair does not always reach the margin. route-e ended placement at
 -7.6 ps and route-c ended the clock tree at +6.4 ps, and both closed at the
@@ -475,6 +482,13 @@ spread over 34.3 ps at SS (319.3 to 353.6 ps), and the macros' clock pins
 arrive 32.1 to 44.2 ps after the registers' mean (estimate), against
 31.7 ps and 30.9 to 45.1 ps on release-d. That is what the placement
 margin has to cover beyond the 26.1 ps setup uncertainty.
+release-f, the release run of 1.3 with clock gates inferred by synthesis,
+ended placement at +33.6 ps, under its margin, and met the later ones.
+Global route read +39.6 ps before repair, so no cell was
+resized for setup there, and +28.3 ps after its hold repair, which now
+keeps the margin. The ECO ended at +40.2 ps on its own extraction with no
+setup repair needed, and sign-off reads +43.8 ps at SS, from the command
+input ``cmd_valid`` to ``u_inval.fields[63]``.
 
 The global-route margin rests on a correlation target that is not met.
 With a fresh global route of OpenROAD, the estimate was pessimistic by a
@@ -509,7 +523,10 @@ at FF), and on route-g 4.0 to 4.8 ps (ECO +10.4 ps, flow gate +5.6 ps,
 sign-off +6.4 ps at FF in final-g). On release-e it covered 3.2 ps (ECO
 +10.2 ps, sign-off +7.0 ps at FF at the entry macro
 ``u_lookup.g_way[4].u_entry``, ``wd_in[96]`` from
-``u_lookup.ins_entry[96]``). A 40 ps hold margin in the ECO
+``u_lookup.ins_entry[96]``). On release-f it covered 2.3 ps (ECO +10.2 ps,
+sign-off +7.9 ps at FF at ``u_lookup.g_way[7].u_entry``, ``wd_in[113]``);
+the difference lies in how the router's extraction spreads the clock
+trunks' delay along their resistance (runs/review-findings.rst). A 40 ps hold margin in the ECO
 (route-d) took 22,055 delay cells, reached only +14.3 ps and cost 22 ps of
 setup, and was withdrawn.
 
