@@ -29,17 +29,17 @@ iru,bench_reused_chain_cycles_per_kill,2.12
 iru,bench_reused_chain_kills,8
 iru,bench_steady_miss_interval_cycles,10.8
 iru,bench_walk_entries,59
-iru,cell_area_um2,20580.4
-iru,core_area_um2,65771.9
-iru,die_area_um2,66894.2
+iru,cell_area_um2,19048.5
+iru,core_area_um2,63693.4
+iru,die_area_um2,64797.9
 iru,excepted_endpoints,304
 iru,exceptions,10
-iru,hold_slack_ns,0.006969
+iru,hold_slack_ns,0.007931
 iru,max_delays_ns,1.30425
 iru,miss_occupancy_cycles,638.38
 iru,period_ns,0.8695
-iru,power_mw,121.431
-iru,setup_slack_ns,0.038173
-iru,synth_cells,103250
-iru,timed_endpoints,125832
-iru,wire_length_um,1.07067e+06
+iru,power_mw,104.551
+iru,setup_slack_ns,0.043794
+iru,synth_cells,85939
+iru,timed_endpoints,127856
+iru,wire_length_um,1.01614e+06
