@@ -1,6 +1,130 @@
 Carnelian-IRU release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 of the block ``iru`` is commit f250079. It is the power
+recovery of release 1.2: the same RTL, bench, pins and outline rule, with
+clock gates that synthesis infers, and less power for the same work. Its
+layout was built and signed off from a clean checkout with an empty build
+folder (release-f in the runs folder): SIGNOFF PASS in both modes, 27
+checks, 104.6 mW on the bench's workload against 121.4 mW in 1.2, setup
++43.8 ps at SS and hold +7.9 ps at FF.
+
+Changes
+~~~~~~~
+
+* Synthesis turns every enable shared by 8 or more register bits into a
+  kit clock gate (ICGx2), beside the gates that the RTL places. Registers
+  that drive SRAM pins, the port skid buffers and the invalidation key
+  ``u_inval.fields`` stay ungated (specification, Clocks and modes). The
+  floorplan joins each inferred gate's test enable to ``scan_en``. 1,119
+  gates hold 11,819 register bits, and the multiplexers in front of them
+  are gone: 85,939 cells after synthesis against 103,250.
+* The die follows the 62% rule for the smaller netlist: 290.20 by
+  223.29 um (64,798 um2), 819 rows of 5,334 sites. The floorplan's rules
+  are unchanged, so the interfaces keep their edges and stretches, and the
+  pins move within them.
+* Global route repairs setup only where an end is under its margin, and
+  then only the cells of failing paths. Hold repair at the tree and at
+  global route keeps the stage's setup margin. The ECO repairs setup on its
+  own extraction up to the global-route margin, on failing paths alone.
+  The margins themselves are unchanged (flow library, Stage margins).
+* The layer RC table was refitted on a layout of the gated netlist.
+* ``make power`` gives the flow's own power estimate of a layout on the
+  bench's workload, and ``make power-groups`` splits sign-off's power by
+  kind, class, unit and cell group.
+
+The pins keep their names, directions and clocks. Their positions, the
+outline and the abstract change, so a top that placed release 1.2 must take
+the new views.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.3 (release-f) against release 1.2 (release-e)
+   :header-rows: 1
+
+   * - figure
+     - 1.3
+     - 1.2
+   * - power on the bench's workload
+     - 104.6 mW
+     - 121.4 mW
+   * - internal, switching, leakage, macro adders
+     - 34.9, 9.2, 4.5, 56.0 mW
+     - 49.1, 11.7, 4.5, 56.0 mW
+   * - clock, sequential, combinational, macro
+     - 12.1, 11.0, 3.0, 78.5 mW
+     - 13.7, 25.9, 3.3, 78.5 mW
+   * - clock-tree buffers, clock gates
+     - 1,067, 1,758
+     - 1,287, 639
+   * - hold delay cells
+     - 5,951
+     - 5,301
+   * - other logic, LVT, RVT, SLVT cells
+     - 8,478, 49,879, 4,687
+     - 8,262, 68,358, 7,694
+   * - SLVT share
+     - 6.15%
+     - 6.96%
+   * - setup at SS, hold at FF
+     - +43.8 ps, +7.9 ps
+     - +38.2 ps, +7.0 ps
+   * - static IR drop, VDD and VSS
+     - 1.01%, 0.86%
+     - 1.02%, 1.01%
+   * - standard-cell area
+     - 19,048 um2
+     - 20,580 um2
+   * - wire length
+     - 1,016,140 um
+     - 1,070,667 um
+   * - die
+     - 290.20 x 223.29 um
+     - 294.95 x 226.80 um
+   * - global-route overflow
+     - 126 tracks
+     - 64 tracks
+
+The macros' 78.5 mW rests on typical-only Liberty and the specification's
+adders, so it is an estimate, and it did not change. The bench figures are
+those of 1.2.
+
+Use
+~~~
+
+The timing models, SDC and the rules for their use are those of 1.2, on
+the new layout. On the release layout the SS model reads setup and
+recovery 0.0 to 15.6 ps more pessimistic than the flat netlist, and the FF
+model hold and removal 0.0 to 12.1 ps more pessimistic.
+
+Open items
+~~~~~~~~~~
+
+These stand in signoff/pending with their best figures.
+
+* ``kill_rate``: unchanged from 1.1, 2.78 cycles a kill in ``steady``.
+* ``correlation``: the median target is met, but 74.5% of nets lie within
+  10% (target 95%) and 60 of the 500 worst endpoints are more than 30 ps
+  apart, worst 54.9 ps pessimistic. The two timers agree within 5.4 ps.
+
+Known limits
+~~~~~~~~~~~~
+
+* Hold at FF is 2.4 ps thinner in sign-off than in the ECO stage at the
+  entry macros' write data, because the router's extraction spreads the
+  clock trunks' delay differently along their resistance
+  (runs/review-findings.rst).
+* Inputs with a minimum delay of 0 carry hold delay cells. On release-e
+  the two on ``axi_arready`` were shown not to be needed by sign-off: the
+  global-route stage read that hold some 4.5 ps worse than sign-off, and
+  the smallest delay cell adds 18.6 ps at FF (runs/review-findings.rst).
+  The worst setup path of 1.3, from ``cmd_valid``, passes two such cells
+  (111 ps at SS) and meets by 43.8 ps.
+
 Release 1.2
 -----------
 
