@@ -3,8 +3,9 @@ Release run release-f: 1.3 at f250079, SIGNOFF PASS
 
 A clean clone of f250079, with an empty build folder, ran ``make gds
 THREADS=8`` from 07:37:59 UTC (321 s), then ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` (2,811 s, exit 2), ``make handoff`` and ``make
-picture``. The layout picture in runs/layout.png and the figures in
+SIGNOFF_ARGS=--record`` (2,811 s, exit 2), ``make handoff`` (1,677 s,
+exit 0, 10 views each read back) and ``make picture`` (11 s), ending at
+08:58:19. The layout picture in runs/layout.png and the figures in
 runs/signoff.csv are this run's. The RTL and bench are those of 1.2.
 Synthesis now gates the clock of every enable of 8 bits or more, with the
 exceptions listed in the specification (Clocks and modes), and the stages
@@ -142,6 +143,16 @@ within 10% (target 95%), and 60 of the 500 worst endpoints read more than
 the clock nets carry 22% more capacitance in the estimate than extracted,
 on a tree that now has 1,758 gated branches. The two timers agree within
 5.4 ps on the same parasitics.
+
+Hand-off
+--------
+
+The SS timing model reads setup and recovery 0.0 to 15.6 ps more
+pessimistic than the flat netlist at the 1,228 port slacks compared, and
+the FF model hold and removal 0.0 to 12.1 ps (release-e: 13.6 and
+12.0 ps), never optimistic. The flow's own power estimate of the final
+layout (``make power``, 1,287 s) reads 104.76 mW on the workload, 0.2 mW
+above sign-off's 104.55 mW, with every pin annotated.
 
 Not checked
 -----------
