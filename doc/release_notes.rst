@@ -32,9 +32,11 @@ Changes
   own extraction up to the global-route margin, on failing paths alone.
   The margins themselves are unchanged (flow library, Stage margins).
 * The layer RC table was refitted on a layout of the gated netlist.
-* ``make power`` gives the flow's own power estimate of a layout on the
-  bench's workload, and ``make power-groups`` splits sign-off's power by
-  kind, class, unit and cell group.
+* ``make power-groups`` splits sign-off's power by kind, class, unit and
+  cell group, and ``make hold-causes`` counts the hold delay cells by
+  cause. ``make power``, the flow's own power estimate of a layout on the
+  bench's workload, came on the main branch after the release commit; it
+  changes no input of the layout or of sign-off.
 
 The pins keep their names, directions and clocks. Their positions, the
 outline and the abstract change, so a top that placed release 1.2 must take
