@@ -2,7 +2,7 @@ Carnelian-IRU floorplan, clocking and power
 ===========================================
 
 The block is one flat level ``iru`` on ASAP7, with 34 SRAM macros and
-103,250 standard cells at 59 walk entries. The floorplan follows the hit
+85,973 standard cells at 59 walk entries. The floorplan follows the hit
 path. An MSI enters on the west edge, is looked up in the shadow cache along
 the north edge and leaves on the interrupt pins above it. Misses run from
 the tracker in the middle to the walker and the AXI pins on the east edge.
@@ -40,11 +40,14 @@ rule from the cell area of the scan-inserted netlist, and rounds it to
 whole rows and sites. The die is therefore set by the netlist, not by this
 estimate.
 
-Release 1.2 synthesizes to 103,250 cells, of which 29,911 are registers.
-With every flop at the size of its scan flop they take 18,900.7 um2, and
-with the macros 39,861.5 um2. This gives a core of 832 rows of 5,422 sites
-(292.79 by 224.64 um) and a die of 294.95 by 226.80 um, or 66,894 um2. The
-cells and macros fill 62.03% of the core less the keep-out. The
+Release 1.3 synthesizes to 85,973 cells, of which 29,911 are registers
+and 1,119 are clock gates that synthesis infers. With every flop at the
+size of its scan flop they take 17,575.3 um2, and with the macros
+38,536.1 um2. This gives a core of 819 rows of 5,334 sites (288.04 by
+221.13 um) and a die of 290.20 by 223.29 um, or 64,798 um2. The cells and
+macros fill 61.98% of the core less the keep-out. Release 1.2 synthesized
+to 103,250 cells without the inferred gates, which gave 832 rows of 5,422
+sites and a die of 294.95 by 226.80 um. The
 utilization check of the layout recomputes this outline from the netlist
 and requires the die to lie within one row and one site column of it.
 
