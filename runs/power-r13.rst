@@ -80,7 +80,13 @@ Trials
      - 85,973
      - -7.6 to +33.7 ps; repair on failing paths
      - +21.4 ps, no ECO change needed
-     - see release-f
+     - not run
+   * - release-f
+     - release 1.3, the inputs of gate-g from a clean checkout of f250079
+     - 85,973
+     - +39.6 ps, no repair
+     - +40.2 ps, no setup repair needed
+     - 104.6 mW
 
 Clock gating
 ------------
@@ -158,6 +164,36 @@ routing them again. The flow's setup went from +36.2 to +18.0 ps. With
 nothing. The step was not taken, since it spent 18 ps of setup on a few
 hundred cells of a group (SLVT logic) that drew 0.9 mW in release-e, and no
 power figure was measured for it.
+
+Estimates against sign-off
+--------------------------
+
+The trials were judged by sign-off's power check alone, since the flow's
+own estimate (``make power``, runs/power-flow.rst) was written while they
+ran. It was run afterwards on the same layouts, on the ECO stage's
+extraction, with every pin annotated:
+
+.. list-table:: Power on the workload at TT, mW
+   :header-rows: 1
+
+   * - layout
+     - flow's estimate (``make power``)
+     - sign-off's power check
+   * - release-e
+     - 122.47
+     - 121.43
+   * - gate-a
+     - 103.90
+     - 103.97
+   * - gate-d
+     - 103.55
+     - 103.50
+   * - release-f
+     - 104.76
+     - 104.55
+
+Both figures carry the same macro estimate (typical-only Liberty and the
+specification's adders) and leave glitches out.
 
 Not done
 --------
