@@ -9,7 +9,7 @@ translation cache. Invalidations and configuration arrive on a command
 stream; faults, parity reports and completions leave on an event stream,
 and a reverse map of doubly linked chains, from which each invalidation's
 walk splices the slots that it kills, finds every shadow entry of an
-invalidated key. The block is one flat level, `iru`, of about 103,000 cells
+invalidated key. The block is one flat level, `iru`, of about 86,000 cells
 and 34 SRAM macros, on ASAP7 at 1.15 GHz. The block is not signed off by
 the project's own definition: the sign-off command ends SIGNOFF PASS on the
 release layout, but `make signoff` fails on its correlation script, and the
@@ -17,28 +17,28 @@ invalidation kill rate is open (signoff/pending).
 
 ![routed layout](runs/layout.png)
 
-**Release 1.2 is commit 0105c48.** The picture is its routed layout, as the
-release run release-e built it from a clean checkout with an empty build
-folder (runs/release-e.rst). Release 1.2 lays out the RTL, netlist and
-bench of 1.1 in the outline that the requirement's starting utilization of
-62% gives that netlist: 294.95 x 226.80 um (66,894 um2), where 1.1 kept the
-282.96 x 217.62 um frozen with the RTL and started at 67.58%. Its floorplan
-was designed for the new outline, with the eight reverse-map macros in one
-block of two tiers (doc/floorplan.rst). Its whole sign-off run ended
-SIGNOFF PASS in both modes (27 checks passed; lock, frozen, antenna,
-rebuilt, levels, faults and record not applicable), with setup +38.2 ps at
-SS where 1.1 had +7.1 ps, and `make handoff` built and read back every
-view.
+**Release 1.3 is commit f250079.** The picture is its routed layout, as the
+release run release-f built it from a clean checkout with an empty build
+folder (runs/release-f.rst). Release 1.3 is the block's power recovery: the
+RTL, bench, pins and outline rule of 1.2, with synthesis now gating the
+clock of every enable of 8 bits or more (runs/power-r13.rst). On the
+bench's workload it draws 104.6 mW, against 121.4 mW in 1.2 and the goal of
+117.0 mW. Its whole sign-off run ended SIGNOFF PASS in both modes (27
+checks passed; lock, frozen, antenna, rebuilt, levels, faults and record
+not applicable), with setup +43.8 ps at SS and hold +7.9 ps at FF, in an
+outline of 290.20 x 223.29 um that 62% gives the gated netlist.
 The kill rate and the RC correlation hand-off target remain open
 (signoff/pending), so `make signoff` exits non-zero, while its scan shift,
 reset, RC fit, SLVT, utilization and clock-slew scripts pass. The lock
 check reads N/A in a clone outside the project's folder; `signoff lock` in
 the checkout passes.
 
-Release 1.1 remains commit 9177e57 (runs/release-d.rst) at its frozen
-outline, release 1.0.1 commit 3a35dc1 (runs/release-c.rst) and release 1.0
-commit eb75d7b (runs/release-b.rst); each builds from its own commit. The
-main branch after 1.2 adds run records and documents only.
+Release 1.2 remains commit 0105c48 (runs/release-e.rst), release 1.1
+commit 9177e57 (runs/release-d.rst), release 1.0.1 commit 3a35dc1
+(runs/release-c.rst) and release 1.0 commit eb75d7b (runs/release-b.rst);
+each builds from its own commit. The main branch after 1.3 adds run records,
+documents and `make power`, the flow's own power estimate, which changes no
+input of the layout or of sign-off.
 
 ## Targets and results
 
@@ -46,33 +46,33 @@ main branch after 1.2 adds run records and documents only.
 project counts the block signed off only when that command ends SIGNOFF PASS
 and every script of `make signoff` passes with no row left in
 signoff/pending. Every figure names its run (runs/) and commit. Figures of
-release-e are from a clean checkout of 0105c48 with an empty build folder.
+release-f are from a clean checkout of f250079 with an empty build folder.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 869.5 ps at SS with 5% OCV | setup slack +38.2 ps (func, SS), from the input `axi_arready` to the AXI read port's register; shift mode +268.7 ps; the walk's loop between reverse-map macros +76.9 ps | release-e, 0105c48 |
-| hold | no negative slack at FF | +7.0 ps at FF, at an entry macro's write data; the ECO stage read that path at +10.4 ps on its own extraction | release-e |
-| cells | about 85,000 (limit 113,000) | 103,250 at 59 walk entries, 29,911 registers | release-e |
-| outline | die at most 67,100 um2; the cells and macros at 62% of the core less the keep-out | 294.95 x 226.80 um, 66,894 um2; starting utilization 62.03%, 832 rows of 5,422 sites against the rule's 832.38 of 5,422.47 (the check fails on release 1.1's outline, 67.58%) | utilization script, release-e; runs/release-e.rst |
-| SLVT share | at most 28% | 6.96% of instances | project script, release-e |
-| static IR drop | 3% per rail | 1.02% on VDD, 1.01% on VSS | release-e |
-| power | for the record | 121.4 mW on the bench's workload, 78.5 mW of it in macros | release-e |
-| routing | no router violation, clean DRC | 0 router violations; DRC deck 0 markers outside the rules that stock blocks break; 64 tracks over adjusted capacity at global route | release-e |
-| LVS, equivalence, gate-level simulation | pass | all pass | release-e |
-| crossings, structure, electrical, clocks | pass | all pass; clock skew 29.8 ps, port skew 11.7 ps (limit 43.5 ps), register clock slew 35.2 ps at TT, worst signal slew 286.5 ps at SS (limit 320) | release-e |
-| hit latency | at most 7 cycles after the MSI leaves the intake FIFO | 6 cycles from the FIFO read to `irq_valid` in every one of 6,099 judged hits (bound 7, bound into the design); 10.5 core cycles from the intake transfer with the clock crossing (the bench's bound 11) | CI's bound bench, ci-e at aecba45 (runs/hit-latency.rst); bench `lookup`, release-e |
-| hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, release-e |
-| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight); 10.91 cycles a miss under page invalidations every 240 cycles | bench `workload`, release-e |
-| invalidation | one kill a cycle | every entry found by its chains, no sweep; through a reused slot 17 cycles for 8 kills; in steady state 2.78 cycles a kill (guest page 1.74, second-stage 2.20, host entry 25.06), 1.80 back to back, 17.79 slots a chain, 0.021 extra kills an invalidation (open, `kill_rate`) | bench `sweep` and `steady`, release-e |
-| bench | every run passes | the twelve runs pass; the array bound and hit latency checks pass in CI's second bench | release-e; ci-e |
-| coverage | 90% of lines and branches | 98.83% of lines, 98.48% of branches | release-e |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | release-e |
-| scan | 16 chains of at most 2,000 flops, shifting | 16 chains (7 x 1,961, 8 x 1,962, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, release-e |
-| reset | no control output unknown after reset | none unknown in 600 cycles | `make reset-x-sim`, release-e |
-| RC fit | M2 to M7 fitted to this block's extraction | the committed table, fitted on the floorplan's trial layout, within 2% of a fresh fit on the release layout in all 12 values | project script, release-e |
-| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | median ratio 0.9959 (met); 76.9% of nets within 10%; 6 of the 500 worst endpoints more than 30 ps apart, worst 36.5 ps pessimistic, the two timers within 1.6 ps (not met, listed) | project script, release-e |
-| clock-path slew | 60 ps in both modes' SDC | 53.9 ps worst at SS and 45.1 ps at FF in both modes, no pin over | project script, release-e |
-| timing models | each model within 40 ps of the flat netlist and never optimistic on its own check | SS model (setup, recovery) -13.6 to 0.0 ps; FF model (hold, removal) -12.0 to 0.0 ps | `make handoff`, release-e |
+| core clock | 869.5 ps at SS with 5% OCV | setup slack +43.8 ps (func, SS), from the command input `cmd_valid` to `u_inval.fields[63]`; shift mode +317.1 ps | release-f, f250079 |
+| hold | no negative slack at FF | +7.9 ps at FF, at an entry macro's write data; the ECO stage read that path at +10.3 ps on its own extraction, with its 10 ps hold margin met (+10.2 ps worst) | release-f |
+| cells | about 85,000 (limit 113,000) | 85,939 at 59 walk entries, 29,911 registers, 1,119 clock gates inferred by synthesis beside the RTL's | release-f |
+| outline | die at most 67,100 um2; the cells and macros at 62% of the core less the keep-out | 290.20 x 223.29 um, 64,798 um2; starting utilization 61.98%, 819 rows of 5,334 sites against the rule's 818.73 of 5,333.76 | utilization script, release-f |
+| SLVT share | at most 28% | 6.15% of instances (6,284 of 102,155) | project script, release-f |
+| static IR drop | 3% per rail | 1.01% on VDD, 0.86% on VSS | release-f |
+| power | goal: at most 117.0 mW on the bench's workload (the project's own, from 1.2's 121.4 mW) | 104.6 mW: 78.5 mW in macros (56.0 mW of it the specification's adders, the rest typical-only Liberty, so an estimate), 11.0 mW sequential, 12.1 mW clock, 3.0 mW combinational; the flow's own estimate (`make power`) reads 104.8 mW on the same layout | release-f; runs/power-r13.rst |
+| routing | no router violation, clean DRC | 0 router violations; DRC deck 0 markers outside the rules that stock blocks break; 126 tracks over adjusted capacity at global route | release-f |
+| LVS, equivalence, gate-level simulation | pass | all pass | release-f |
+| crossings, structure, electrical, clocks | pass | all pass; clock skew 24.5 ps, port skew 14.0 ps (limit 43.5 ps), register clock slew 34.5 ps at TT, worst signal slew 278.5 ps at SS (limit 320) | release-f |
+| hit latency | at most 7 cycles after the MSI leaves the intake FIFO | 6 cycles from the FIFO read to `irq_valid` in every one of 6,099 judged hits (bound 7, bound into the design); 10.5 core cycles from the intake transfer with the clock crossing (the bench's bound 11) | CI's bound bench, ci-g at f250079 (runs/ci.rst, runs/hit-latency.rst); bench `lookup`, release-f |
+| hit throughput | goal: at least 99% of MSIs taken | 100.00% | bench `workload`, release-f |
+| miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight); 10.91 cycles a miss under page invalidations every 240 cycles | bench `workload`, release-f |
+| invalidation | one kill a cycle | every entry found by its chains, no sweep; through a reused slot 17 cycles for 8 kills; in steady state 2.78 cycles a kill (guest page 1.74, second-stage 2.20, host entry 25.06), 1.80 back to back, 17.79 slots a chain, 0.021 extra kills an invalidation (open, `kill_rate`) | bench `sweep` and `steady`, release-f |
+| bench | every run passes | the twelve runs pass; the array bound and hit latency checks pass in CI's second bench | release-f; ci-g |
+| coverage | 90% of lines and branches | 98.83% of lines, 98.48% of branches | release-f |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | release-f |
+| scan | 16 chains of at most 2,000 flops, shifting | 16 chains (7 x 1,961, 8 x 1,962, 464 on `fab_clk`); all shift in simulation | `make scan-shift-sim`, release-f |
+| reset | no control output unknown after reset | none unknown in 600 cycles | `make reset-x-sim`, release-f |
+| RC fit | M2 to M7 fitted to this block's extraction | the committed table, fitted on a layout of the gated netlist, within 2% of a fresh fit on the release layout in all 12 values (1.4 to 1.8% above it) | project script, release-f |
+| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | median ratio 1.0133 (met); 74.5% of nets within 10%; 60 of the 500 worst endpoints more than 30 ps apart, worst 54.9 ps pessimistic, the two timers within 5.4 ps (not met, listed) | project script, release-f |
+| clock-path slew | 60 ps in both modes' SDC | 50.3 ps worst at SS and 45.0 ps at FF in both modes, no pin over | project script, release-f |
+| timing models | each model within 40 ps of the flat netlist and never optimistic on its own check | SS model (setup, recovery) -15.6 to 0.0 ps; FF model (hold, removal) -12.1 to 0.0 ps | `make handoff`, release-f |
 | protocol models | no error | message model 11.3 M states, pipeline model 1,197,551 states, chain model 4,454,428 states, no error; each new model mutant fails its check | `make model` at 105e473 (model/murphi/README.rst) |
 
 RTL freeze: the RTL was frozen at 564586a with the outline. Four changes
@@ -83,7 +83,9 @@ sweeps waiting for interrupt room (1247436, a credit wrap found by the
 bench), and the reverse map's third design for the kill rate (ff23883 to
 545ae74, release 1.1). Release 1.1 kept the outline frozen with the RTL.
 Release 1.2 changes no RTL and sizes the outline again by the 62% rule for
-the shipped netlist. The floorplan document (Cells since the freeze) gives
+the shipped netlist. Release 1.3 changes no RTL either: synthesis gates the
+clock of enables, and the outline follows the smaller netlist by the same
+rule. The floorplan document (Cells since the freeze) gives
 the cells, registers and area of each unit at the freeze, at release 1.0
 and at release 1.1.
 
@@ -96,7 +98,7 @@ and at release 1.1.
 | doc/interface.rst | ports, memory formats, commands, events and the outcome wherever requests meet |
 | doc/integration.rst | integration notes: pins, budgets, clocks, resets, scan, supply, keep-out and the hand-off views |
 | doc/flow_library.rst | the flow library handed off with the block: technology set-up, cell lists, layer RC table and stage margins |
-| doc/release_notes.rst | what releases 1.0, 1.0.1, 1.1 and 1.2 contain, their hand-off views and their open items |
+| doc/release_notes.rst | what releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 contain, their hand-off views and their open items |
 | doc/design_review.rst | review findings, their fixes and the runs that cover them |
 | runs/ | the table of runs and a record of each run that decided something |
 | tools/README.rst | the synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
@@ -121,6 +123,8 @@ in tools/README.rst. `build/` may be a link to a scratch folder.
 | `make handoff-selftest` | breaks each view in turn and requires its read-back to fail |
 | `make bench` | the testbench's runs on the RTL |
 | `make signoff` | the whole sign-off run, then the scan shift and four-state reset simulations and the layout figures (RC fit, correlation, SLVT share, starting utilization, clock-path slew) |
+| `make power` | the flow's own power estimate of the final layout on the bench's workload (about 28 minutes, mostly the gate-level simulation) |
+| `make power-groups`, `make hold-causes` | sign-off's power split by kind, class, unit and cell group, and the hold delay cells by cause |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make rc-fit`, `make layer-rc-round` | the layer RC table against a fresh fit on the final layout, and one round of its fixed point |
 | `make -j6 ci` | the landing checks, the source checks beside the flow; `.ci/run` calls it |
@@ -128,7 +132,7 @@ in tools/README.rst. `build/` may be a link to a scratch folder.
 The test command is `make -j6 --output-sync=target ci THREADS=8`, which
 `.ci/run` calls in a fresh, empty build folder of its own (a checkout that
 already has build/ keeps it, and CI then runs on a copy of the committed
-tree). A run from a clean clone took 17.9 minutes (runs/ci.rst, ci-e). It
+tree). A run from a clean clone took 13.5 minutes (runs/ci.rst, ci-g). It
 runs `signoff run signoff/iru.toml --only` on lock and design, on
 bench and coverage, and on mutants, as three runs side by side, the
 bench's twelve runs again with the array bound checks (tb/README.rst), the flow at full size through
