@@ -20,11 +20,11 @@ that of release-f, the release run of 1.3 from a clean checkout of f250079.
 It carries the RTL and bench of release 1.2, with clock gates that synthesis
 infers for the enables of 8 bits or more, in the outline that 62% gives that
 smaller netlist. Its outline, supply and power figures are given below.
-The pin positions, clock arrivals and timing-model figures in the sections
-that name release-e are those of release 1.2 and were not measured again
-for 1.3: the interfaces keep their edges and stretches, but the pin placer
-chose new positions in the smaller outline, and the LEF of release 1.3
-gives them. The layout of release 1.2 is
+The pin positions and the other figures in the sections that name
+release-e are those of release 1.2 and were not measured again for 1.3:
+the interfaces keep their edges and stretches, but the pin placer chose
+new positions in the smaller outline, and the LEF of release 1.3 gives
+them. The layout of release 1.2 is
 that of release-e, the release run of 1.2 from a clean checkout of 0105c48.
 It carries the RTL, netlist and bench of release 1.1 in the new outline,
 with a new floorplan and a refitted layer RC table. Its sign-off, its
@@ -140,26 +140,26 @@ variable ``corner`` (SS or FF) selects the numbers, and they hold only for
 the layout that the file names. The GDS is merged and read back by KLayout
 alike, and sign-off's DRC and LVS read the same file.
 
-.. list-table:: Read-back of the views of release-e
+.. list-table:: Read-back of the views of release-f
    :header-rows: 1
 
    * - view
      - result
    * - LEF, GDS
-     - outline 294.95 by 226.80 um; 702 signal pins on their edges and
-       layers, each labelled at the same place in the GDS; VDD on 37 and
-       VSS on 36 straps of M9; obstructions on M1 to M8; M1 to M4 open
-       over the keep-out in both
+     - outline 290.20 by 223.29 um; 702 signal pins on their edges and
+       layers, each matched in the GDS; VDD on 36 and VSS on 37 shapes of
+       M9; obstructions on M1 to M8; M1 to M4 open over the keep-out in
+       both
    * - netlist
-     - 262,988 instances, as many as the layout, 141,124 of them
+     - 229,972 instances, as many as the layout, 127,783 of them
        physical-only; supply ports VDD and VSS
    * - SDC with netlist and SPEF
      - 1,230 port slacks in ``func`` and 1,226 in ``shift``, at SS and FF,
-       each within 0.001 ps of the committed constraints
+       each within 0.002 ps of the committed constraints
    * - Liberty
      - see Timing models
 
-.. list-table:: Clock arrivals in the hand-off SDC of release-e, ps
+.. list-table:: Clock arrivals in the hand-off SDC of release-f, ps
    :header-rows: 1
 
    * - mode, corner
@@ -168,20 +168,23 @@ alike, and sign-off's DRC and LVS read the same file.
      - ``fab_clk`` late
      - ``fab_clk`` early
    * - func and shift, SS
-     - 362.617
-     - 312.694
-     - 167.176
-     - 141.091
+     - 373.148
+     - 320.336
+     - 168.434
+     - 142.142
    * - func and shift, FF
-     - 224.489
-     - 192.618
-     - 98.196
-     - 83.479
+     - 234.399
+     - 202.824
+     - 99.289
+     - 85.014
 
 An input delay of the hand-off SDC is its budget plus the late arrival
 (``-max``) or the early arrival (``-min``), and an output delay its budget
 less the same arrival. The arrivals are those of one register near the
-mean, with the derates of the constraints. On release-d they were
+mean, with the derates of the constraints. On release-e (1.2) they were
+362.617, 312.694, 167.176 and 141.091 ps at SS and 224.489, 192.618,
+98.196 and 83.479 ps at FF, so each port delay of the hand-off SDC of 1.3
+moved by up to 10.5 ps from 1.2's. On release-d they were
 365.248, 315.227, 174.402 and 146.907 ps at SS and 225.153, 193.446,
 102.971 and 87.798 ps at FF, in the order of the table, so each port
 delay of the hand-off SDC moved by up to 7.2 ps between the two releases.
@@ -231,6 +234,32 @@ netlist's, because the model's pins are lumped capacitances where the
 netlist's ports see RC nets, which moved the model's slacks by up to 8.1 ps
 either way with ``BUFx4_ASAP7_75t_R`` drivers (handoff-hold, on the layout
 of release-b). A weaker driver at the top can take more than that margin.
+
+.. list-table:: Model slack less flat slack, ps, release-f, by the hand-off's read-back
+   :header-rows: 1
+
+   * - model
+     - inputs
+     - outputs
+     - recovery
+     - removal
+   * - SS, for setup
+     - -15.6 to 0.0
+     - -11.3 to -6.1
+     - -7.1 to -5.9
+     - not for removal
+   * - FF, for hold
+     - -12.1 to 0.0
+     - -11.7 to -8.6
+     - not for recovery
+     - -10.6 to -10.3
+
+On release-f, in the functional mode, the SS model reads setup at least
+3.9 ps below the flat netlist at every functional input (closest
+``msi_did[15]``) and 1.1 to 3.3 ps below at ``scan_in[4]``, ``[5]`` and
+``[8]``, and the FF model reads hold at least 6.2 ps below it (closest
+``axi_arready``). The read-back's 0.0 is ``scan_en``. The table below is
+release-e's.
 
 .. list-table:: Model slack less flat slack, ps, release-e
    :header-rows: 1
@@ -610,8 +639,9 @@ Supply and static drop
 
 The block has one supply, VDD and VSS, with no power domains or switches.
 Its supply pins are the M9 straps, 2 um wide and vertical, one pair every
-8 um with VDD and VSS 4 um apart, over the whole core. Release-f has 36 of
-each, release-e 37 VDD and 36 VSS straps, and release-d had 35 of each. M8 runs horizontal straps
+8 um with VDD and VSS 4 um apart, over the whole core. The LEF of
+release-f has 36 VDD and 37 VSS shapes on M9, release-e's 37 VDD and 36 VSS
+straps, and release-d had 35 of each. M8 runs horizontal straps
 of 1.6 um below them. The block uses every layer from M1 to M9, so
 SoC wires route around it.
 
