@@ -308,52 +308,55 @@ it (Carnelian-IRU floorplan, clocking and power, section Pins). The pin
 placer chooses the positions within that, so they can move from one
 netlist to the next.
 
-.. list-table:: Pins of release-e, with release-d's positions
+.. list-table:: Pins of release-f, with release-e's positions
    :header-rows: 1
 
    * - interface
      - ports
      - edge, layer
+     - position um, release-f (1.3)
      - position um, release-e (1.2)
-     - position um, release-d (1.1)
      - pins
    * - intake
      - ``msi_*``, ``fab_clk``, ``fab_rst_n``
      - west, M6
-     - y 136.08 to 181.39; the unread ``msi_data[31:16]`` at y 2.06 to
-       2.96 and 223.76 to 224.66
-     - y 125.84 to 173.46; ``msi_data[31:16]`` at y 2.06 to 3.47 and
-       214.54 to 214.93
+     - y 128.14 to 160.14; the unread ``msi_data[31:16]`` at y 2.06 to
+       3.73 and 221.07 to 221.20
+     - y 136.08 to 181.39; ``msi_data[31:16]`` at y 2.06 to 2.96 and
+       223.76 to 224.66
      - 132
    * - interrupts, events
      - ``irq_*``, ``evt_*``
      - north, M5
+     - x 119.63 to 168.97
      - x 83.63 to 173.29
-     - x 76.24 to 168.59
      - 188
    * - AXI read master
      - ``axi_*``
      - east, M6
+     - y 55.18 to 116.11
      - y 72.85 to 139.66
-     - y 47.89 to 193.04
      - 217
    * - command stream
      - ``cmd_*``
      - south, M5
+     - x 182.32 to 226.19
      - x 184.72 to 230.89
-     - x 107.15 to 126.92
      - 130
    * - core clock, reset and scan
      - ``clk``, ``rst_n``, ``scan_*``
      - south, M5
+     - x 228.20 to 248.17
      - x 233.00 to 236.27
-     - x 235.02 to 240.88
      - 35
 
-``clk`` lies at x 233.20 on the south edge and ``fab_clk`` at y 138.38 on
-the west edge (x 235.21 and y 127.63 on release-d). The block has 702
-signal pins. The south pins end 18.68 um west of the keep-out, which starts
-at x 254.95, and the east pins start 32.85 um north of it (y 40).
+Positions are the pins' centres in the LEF of release-f. ``clk`` lies at
+x 228.30 on the south edge and ``fab_clk`` at y 131.34 on the west edge
+(x 233.20 and y 138.38 on release-e). The block has 702 signal pins. The
+south pins end 2.03 um west of the keep-out, which starts at x 250.20, and
+the east pins start 15.18 um north of it (y 40). On release-e the south
+pins ended 18.68 um west of the keep-out and the east pins started
+32.85 um north of it.
 
 Two interfaces moved along their edges. The command pins, which stood in
 the middle of the south edge between the two groups of reverse-map macros,
