@@ -20,11 +20,10 @@ that of release-f, the release run of 1.3 from a clean checkout of f250079.
 It carries the RTL and bench of release 1.2, with clock gates that synthesis
 infers for the enables of 8 bits or more, in the outline that 62% gives that
 smaller netlist. Its outline, supply and power figures are given below.
-The pin positions and the other figures in the sections that name
-release-e are those of release 1.2 and were not measured again for 1.3:
-the interfaces keep their edges and stretches, but the pin placer chose
-new positions in the smaller outline, and the LEF of release 1.3 gives
-them. The layout of release 1.2 is
+Figures in the sections that name release-e alone are those of release
+1.2 and were not measured again for 1.3. The interfaces keep their edges
+and stretches, and the pin placer chose new positions for them in the
+smaller outline (section Pins). The layout of release 1.2 is
 that of release-e, the release run of 1.2 from a clean checkout of 0105c48.
 It carries the RTL, netlist and bench of release 1.1 in the new outline,
 with a new floorplan and a refitted layer RC table. Its sign-off, its
@@ -358,7 +357,7 @@ the east pins start 15.18 um north of it (y 40). On release-e the south
 pins ended 18.68 um west of the keep-out and the east pins started
 32.85 um north of it.
 
-Two interfaces moved along their edges. The command pins, which stood in
+From release 1.1 to 1.2 two interfaces moved along their edges. The command pins, which stood in
 the middle of the south edge between the two groups of reverse-map macros,
 now lie between the reverse-map block and the keep-out. The AXI pins, which
 spread over most of the east edge, now lie between the keep-out and the
