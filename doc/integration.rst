@@ -405,7 +405,7 @@ relation between them. The intake FIFO is the only data crossing. In shift
 no scan chain crosses between the clocks, so the tester may drive both from
 one source or from two. Both modes use the same tree.
 
-.. list-table:: Clock tree of release-e
+.. list-table:: Clock tree of release-f (release-e's in brackets)
    :header-rows: 1
 
    * - figure
@@ -413,305 +413,41 @@ one source or from two. Both modes use the same tree.
      - ``fab_clk``
      - source
    * - mean arrival at the registers, SS
-     - 337.7 ps
-     - 154.1 ps
+     - 346.7 ps (337.7)
+     - 155.3 ps (154.1)
      - sign-off
    * - mean arrival at the registers, TT
-     - 254.6 ps
-     - 113.2 ps
+     - 264.5 ps (254.6)
+     - 114.5 ps (113.2)
      - sign-off
    * - mean arrival at the registers, FF
-     - 208.6 ps
-     - 90.8 ps
+     - 218.6 ps (208.6)
+     - 92.1 ps (90.8)
      - sign-off
    * - arrival range at the registers, SS
-     - 319.3 to 353.6 ps (29,469 pins)
-     - 151.1 to 157.9 ps (476 pins)
+     - 335.2 to 358.2 ps, 29,469 pins (319.3 to 353.6)
+     - 153.5 to 158.1 ps, 476 pins (151.1 to 157.9)
      - flow
    * - arrival range at the registers, FF
-     - 194.7 to 218.6 ps
-     - 87.8 to 94.4 ps
+     - 204.9 to 225.0 ps (194.7 to 218.6)
+     - 89.2 to 96.0 ps (87.8 to 94.4)
      - flow
    * - port registers, furthest from the mean
-     - 9.6 ps at SS, 11.7 ps at FF (642 registers)
-     - 4.2 ps at SS, 3.9 ps at FF (470 registers)
+     - 14.0 ps at SS, 8.8 ps at FF, 640 registers (9.6 and 11.7)
+     - 2.7 ps at SS, 3.9 ps at FF, 470 registers (4.2 and 3.9)
      - sign-off
    * - macro clock pins after the registers' mean, SS (estimate)
-     - 32.1 to 44.2 ps
+     - 20.0 to 39.4 ps (32.1 to 44.2)
      -
      - flow
    * - widest arrival range at the registers, over both clocks and the
        three corners (sign-off's clock skew)
-     - 29.8 ps
+     - 24.5 ps (29.8)
      -
-     - sign-off
-   * - worst slew at a register clock pin, TT (sign-off, limit 60)
-     - 35.2 ps, none of 29,911 pins over
      -
-     - sign-off
-   * - worst slew on the clock paths, SS and FF (the constraints' limit,
-       60)
-     - 53.9 ps at SS, 45.1 ps at FF
-     - 38.3 ps at SS, 27.9 ps at FF
-     - ``make signoff``, 33,801 pins, none over
 
-The mean arrival is the block's insertion delay, and the port budgets count
-from it. The SoC balances its own registers on the far side of each port
-against it. The constraints of both modes limit the slew on every pin of
-the clock paths to 60 ps at every corner, which ``make signoff`` checks on
-the final layout. The flow rows come from the flow's clock report at the
-end of the ECO, on the router's estimate of the wires. The sign-off rows
-come from sign-off's timing of the layout on its own extraction, and the
-slew on the clock paths from the clock-slew script of ``make signoff`` on
-the same extraction, at every pin of the tree in both modes.
-
-On release-d, sign-off read the mean arrival of ``clk`` at 340.2, 255.9 and
-209.3 ps at SS, TT and FF, and that of ``fab_clk`` at 160.6, 118.5 and 95.4
-ps. Its port registers lay up to 16.8 ps from the mean at SS and 11.8 ps at
-FF (``clk``), and 4.2 and 3.7 ps (``fab_clk``). Its clock skew was 31.3 ps
-and its register clock slew 36.0 ps at TT. The flow read the ``clk``
-registers of release-d at 325.4 to 357.1 ps at SS and 197.2 to 218.5 ps at
-FF, the ``fab_clk`` registers at 156.8 to 163.8 ps and 91.8 to 98.8 ps, and
-the macro clock pins 30.9 to 45.1 ps after the registers' mean.
-
-Resets
-------
-
-``rst_n`` resets the core domain and is also the reset of the AXI port, so
-the interconnect's side of that port must be reset by the same signal. While
-``rst_n`` is asserted, ``axi_arvalid`` and ``axi_rready`` are low, as AXI
-requires. ``fab_rst_n`` resets the fabric domain only.
-
-The fabric port resets with ``rst_n`` as well. Either reset empties the
-intake FIFO, and an MSI that was accepted but not yet read is lost. After a
-release, both sides of the FIFO stay in reset until both domains have seen
-it, and ``msi_ready`` stays low until then. The root complex must therefore
-treat ``rst_n`` as a reset of its intake port, even when ``fab_rst_n`` stays
-high.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - minimum length
-     - effect when asserted alone
-   * - ``rst_n``
-     - 4 cycles of ``clk`` and 4 of ``fab_clk``, both clocks running
-     - clears the core domain, empties the intake FIFO, forgets the AXI
-       reads in flight, and starts a clear sweep of the arrays at its
-       release
-   * - ``fab_rst_n``
-     - 4 cycles of ``fab_clk`` and 4 of ``clk``, both clocks running
-     - empties the intake FIFO; MSIs already read complete normally
-   * - both
-     - the longer of the two
-     - as ``rst_n``
-
-At the functional frequencies the minimum length is 5 ns, set by
-``fab_clk``. Either pin may be asserted and released at any time relative
-to either clock. After each release of ``rst_n`` the block clears its
-arrays, and it accepts the first command at most 300 ``clk`` cycles later.
-The four-state reset simulation of the RTL, in release-e's sign-off
-scripts, first saw ``cmd_ready`` high in cycle 262 after the release. The
-outcomes of each reset are given in
-Carnelian-IRU interface, section Reset and first access, and the derivation
-of the lengths in Carnelian-IRU specification, section Resets.
-
-A reset takes effect at the outputs as soon as the pin falls, through the
-asynchronous clear of the reset synchronizers. These paths are not clocked,
-and the block's constraints time them only to the synchronizers. The timer
-measured them at SS on the final netlist and sign-off's extraction of each
-release, as the latest fall of each output after the pin falls, with the
-clear arcs of the synchronizers enabled and the derates of the
-constraints.
-
-.. list-table:: From reset assertion to the outputs, SS, ps
-   :header-rows: 1
-
-   * - pin
-     - output
-     - release-e (1.2)
-     - release-d (1.1)
-   * - ``rst_n``
-     - ``axi_arvalid``
-     - 515.3
-     - 644.6
-   * - ``rst_n``
-     - ``axi_rready``
-     - 515.4
-     - 658.4
-   * - ``rst_n``
-     - ``cmd_ready``
-     - 482.3
-     - 685.4
-   * - ``rst_n``
-     - ``evt_valid``
-     - 561.7
-     - 725.2
-   * - ``rst_n``
-     - ``irq_valid``
-     - 560.1
-     - 726.0
-   * - ``rst_n``
-     - ``msi_ready``
-     - 880.8
-     - 844.0
-   * - ``fab_rst_n``
-     - ``msi_ready``
-     - 305.2
-     - 440.8
-
-AXI read port
--------------
-
-The port is a read-only AXI4 master with 48-bit addresses and 128-bit data.
-It has no write channels, and no lock, QoS, region or user signals, which
-the interconnect ties to their defaults. Every read is one beat of 16 bytes
-at a 16-byte aligned address, and the other address-channel fields are
-constant.
-
-================= ======= ====================================================
-field             value   meaning
-================= ======= ====================================================
-``axi_arlen``     0       one beat
-``axi_arsize``    4       16 bytes
-``axi_arburst``   1       INCR
-``axi_arcache``   4'b0010 normal, non-cacheable, non-bufferable
-``axi_arprot``    3'b010  unprivileged, non-secure, data
-================= ======= ====================================================
-
-``axi_arid`` is the number of the walk, below ``WALK_ENTRIES`` (59 in this
-build). Each ID has at most one read outstanding, and up to
-``WALK_ENTRIES`` reads may be outstanding together. Beats may return in any
-order between IDs. Every beat must have ``axi_rlast`` high, and SLVERR or
-DECERR ends the walk with a fault record. The miss throughput was sized for
-a read latency of 300 core cycles. The four copies use the same ID values,
-so the interconnect must extend the ID to tell them apart.
-
-Scan
-----
-
-================= ===== ======================================================
-port              width use
-================= ===== ======================================================
-``scan_en``       1     shift enable, 1 in shift and 0 in functional operation
-``scan_in``       16    chain inputs, bit 15 for the ``fab_clk`` chain
-``scan_out``      16    chain outputs, bit 15 for the ``fab_clk`` chain
-================= ===== ======================================================
-
-Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``fab_clk``. In shift
-``scan_en`` is 1, both resets are held high, and every clock gate passes its
-clock. Synchronizer stages and the macros are not in the chains. For
-power-on test of the arrays, a configuration packet can force a parity
-error, as given in Carnelian-IRU interface, section Commands.
-
-.. list-table:: Scan chains
-   :header-rows: 1
-
-   * - chain
-     - clock
-     - flops
-     - ``scan_out`` against ``scan_in``
-   * - 1, 3, 5, 7, 9, 11, 13 and 14
-     - ``clk``
-     - 1,962 each
-     - true
-   * - 0, 2, 4, 6, 8, 10 and 12
-     - ``clk``
-     - 1,961 each
-     - inverted
-   * - 15
-     - ``fab_clk``
-     - 464
-     - true
-
-The lengths are those of release-e's stitch and equal release-d's. 24 flops
-are left out as synchronizer stages, and one load takes at most 1,962 shift
-cycles, 19.6 us at 100 MHz. The polarity was traced in the final netlist of
-release-e from each ``scan_out`` back to its ``scan_in``, through the
-flops' ``SI`` to ``QN`` arcs and the buffers and inverters between them,
-and follows the parity of the chain's flops, as on release-d. The stitch
-orders the flops by placement, so the order of each chain changes with the
-layout, and the netlist gives it. The scan shift simulation of release-e
-shifted every chain of its routed netlist at 10 ns (2,062 edges) with no
-wrong bit.
-
-Supply and static drop
-----------------------
-
-The block has one supply, VDD and VSS, with no power domains or switches.
-Its supply pins are the M9 straps, 2 um wide and vertical, one pair every
-8 um with VDD and VSS 4 um apart, over the whole core. The LEF of
-release-f has 36 VDD and 37 VSS shapes on M9, release-e's 37 VDD and 36 VSS
-straps, and release-d had 35 of each. M8 runs horizontal straps
-of 1.6 um below them. The block uses every layer from M1 to M9, so
-SoC wires route around it.
-
-The design assumes that VDD and VSS enter from the SoC's bump array at M9,
-with feed points on a 40 um pitch for each rail, each VSS point half a
-pitch north of a VDD point and 4 um east of it. The floorplan places them
-on the outline, and on those of releases 1.3, 1.2 and 1.1 they come to
-35 VDD and 42 VSS points, listed in signoff/iru.power.toml. The
-block's static drop is counted from those points, which sign-off takes as
-ideal supplies.
-
-.. list-table:: Static drop of release-f, at 0.7 V on the workload's power (estimate)
-   :header-rows: 1
-
-   * - rail
-     - feed points
-     - worst drop
-     - at
-   * - VDD
-     - 35
-     - 1.01% (7.07 mV)
-     - ``u_lookup.g_way[2].u_tag.u_macro``
-   * - VSS
-     - 42
-     - 0.86% (6.05 mV)
-     - ``clkbuf_leaf_438_clk``
-
-.. list-table:: Power on the bench's workload at TT, sign-off's power check, mW
-   :header-rows: 1
-
-   * - figure
-     - release-f (1.3)
-     - release-e (1.2)
-   * - total
-     - 104.6
-     - 121.4
-   * - internal, switching, leakage
-     - 34.9, 9.2, 4.5
-     - 49.1, 11.7, 4.5
-   * - clock tree and clock gates
-     - 12.1
-     - 13.7
-   * - flops
-     - 11.0
-     - 25.9
-   * - other logic
-     - 3.0
-     - 3.3
-   * - macros (Liberty and adders)
-     - 78.5 (22.5 and 56.0)
-     - 78.5 (22.5 and 56.0)
-
-The workload drew 104.6 mW on release-f, of which 78.5 mW in the macros, and
-121.4 mW on release-e, where the worst drop was 1.02% on VDD and 1.01% on
-VSS. The difference lies in the flops and the clock tree behind the clock
-gates that synthesis infers since 1.3. On release-d it drew 120.8 mW,
-78.6 mW in the macros, and the worst drop was 1.31% on VDD and 1.11% on
-VSS. A top that budgets its supply can take 104.6 mW for each copy at the
-workload's activity, and more where its traffic keeps more enables on. The macro power is the kit's Liberty power plus 2 mW for
-each 256-word macro and 0.8 mW for each smaller one, because the kit's SRAM
-models give typical figures only, so the drop is an estimate.
-
-The specification gives the block 3% of the supply on each rail, counted
-from the feed points. In the chip the drops of the levels add, so the SoC
-must budget its bumps, package and any grid above the block within the
-chip's total less this 3%. The chip should budget against the 3% rather
-than the measured drop, since the measured one rests on estimated macro
-power and will change with each layout.
+The tree of release-f drives 1,758 clock gates, 1,119 of them inferred by
+synthesis, and 1,067 buffers and inverters.
 
 Process monitor keep-out
 ------------------------
@@ -722,8 +458,9 @@ M1 to M4 there, and its LEF leaves those layers of the square open. Block
 signals on M5 to M7 and the power straps and mesh above M4 cross the
 square, so the monitor and its wires must stay on M1 to M4. They reach it
 across the south or east edge of the block, where no block pin lies within
-the square. On release-e the nearest block pins are 18.68 um west of it on
-the south edge and 32.85 um north of it on the east edge. Every copy has the
+the square. On release-f the nearest block pins are 2.03 um west of it on
+the south edge and 15.18 um north of it on the east edge (18.68 and
+32.85 um on release-e). Every copy has the
 keep-out.
 
 .. list-table:: Block wires over the keep-out
