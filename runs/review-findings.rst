@@ -1,5 +1,5 @@
 Release 1.2 review: AXI input delay cells and ECO hold at an entry macro
-=======================================================================
+========================================================================
 
 Both findings were traced on release-e's own databases (1.2 at 0105c48):
 the routed and final layouts, the ECO stage's extraction (6_final.spef) and
