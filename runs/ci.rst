@@ -170,3 +170,9 @@ extraction, every net routed and no router violation, and equivalence of
 the final netlist with the RTL passed. CI's flow met the global-route
 margin before repair (+39.6 ps) and ended the ECO at +40.2 ps, as the
 release run did.
+
+ci-h ran ``.ci/run`` again in a clean clone of a3067d4, which adds
+``make power`` and the release records to f250079, with an empty ``HOME``
+from 09:11:16 UTC, and passed in 770 s with the same figures as ci-g (five
+mutant survivors, flow gate +44.2 ps setup and +5.3 ps hold, equivalence
+passed).
