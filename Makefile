@@ -7,6 +7,17 @@ RTL ?= $(sort $(wildcard rtl/*.v))
 WALK_ENTRIES ?= 59
 THREADS ?= 8
 
+# Speed grades, by core clock in MHz. One layout is built for the fastest grade and signed off at each.
+GRADES := 1150 1250
+BUILD_GRADE ?= 1250
+core_period_1150 := 869.5
+core_period_1250 := 800
+# the core period in ps that the constraints read, in synthesis, layout and the project's own checks
+export IRU_CORE_PERIOD := $(core_period_$(BUILD_GRADE))
+ifeq ($(IRU_CORE_PERIOD),)
+$(error BUILD_GRADE $(BUILD_GRADE) is none of the grades $(GRADES))
+endif
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -31,7 +42,7 @@ picture: $(RESULTS)/6_final.png
 # each stamp is rewritten only when its checksums differ from the last run's.
 %.sum: FORCE
 	@mkdir -p $(@D) $(REPORTS) $(LOGS)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(settings_$(notdir $*))'; } > $@.new
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(settings_$(notdir $*)) core_period=$(IRU_CORE_PERIOD)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 settings_synth = WALK_ENTRIES=$(WALK_ENTRIES)

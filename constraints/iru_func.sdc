@@ -2,8 +2,10 @@ source /opt/signoff/sdc.tcl
 set constraints [file dirname [info script]]
 source $constraints/iru_ports.sdc
 
-# core clock, 1.15 GHz
-create_clock -name clk -period 869.5 [get_ports clk]
+# core clock at the speed grade's period: 869.5 ps (1.15 GHz) or 800 ps (1.25 GHz). Setup uncertainty
+# is 26.1 ps at both, the floor of the specification's limits: 3% of 869.5 ps, and 3.26% of 800 ps,
+# more than the 3% that the specification asks.
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 26.1 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_max_transition -clock_path 60 [get_clocks clk]
@@ -34,9 +36,9 @@ set_input_delay {*}$core -max 390 $command_inputs
 set_input_delay {*}$core -min 0 $command_inputs
 set_output_delay {*}$core -max 390 $command_outputs
 set_output_delay {*}$core -min 0 $command_outputs
-set_input_delay {*}$core -max 434.75 $scan_core_inputs
+set_input_delay {*}$core -max [expr {$core_period / 2.0}] $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
-set_output_delay {*}$core -max 434.75 $scan_core_outputs
+set_output_delay {*}$core -max [expr {$core_period / 2.0}] $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
 
 # fab_clk interfaces

@@ -1,3 +1,10 @@
+# Core clock period in ps, that of the speed grade being built or signed off:
+# 869.5 for 1.15 GHz (the specification's) or 800 for 1.25 GHz. Nothing is assumed when it is unset.
+if {![info exists ::env(IRU_CORE_PERIOD)]} {
+    error "IRU_CORE_PERIOD is unset: give the speed grade's core period in ps"
+}
+set core_period $::env(IRU_CORE_PERIOD)
+
 # intake, fab_clk
 set intake_inputs [get_ports {msi_valid msi_addr[*] msi_data[*] msi_rid[*] msi_did[*]}]
 set intake_outputs [get_ports msi_ready]

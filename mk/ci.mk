@@ -1,6 +1,6 @@
 # the landing checks: sign-off of the sources, bench, coverage and mutants, the flow at full size through the routed ECO,
 # equivalence of its netlist with the RTL, the early sign-off of the placed design, and the project's own
-# layout checks
+# layout checks. The early sign-off and the flow gate read the grade that the layout is built for (BUILD_GRADE).
 #
 # Run with make -j: the source checks run beside the flow, and the early sign-off and the placed-design checks
 # start once placement is written, while the clock tree and routing go on. Each stage is built once.
@@ -18,7 +18,7 @@ ci-signoff: $(ci_signoff_targets)
 
 .PHONY: $(ci_signoff_targets)
 $(ci_signoff_targets): ci-signoff-%:
-	signoff run signoff/$(DESIGN).toml --only $(subst -,$(comma),$*) --out build/signoff/ci-$*
+	$(call signoff_cmd,$(SIGNOFF_GRADE)) --only $(subst -,$(comma),$*) --out build/signoff/ci-$*
 
 # the array bound and hit latency checks reach inside the design, so they run in a bench of their own beside sign-off's
 BOUNDS_DIR ?= build/bounds
@@ -32,7 +32,7 @@ ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv
 
 ci-early: place
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out build/signoff/ci-early
+	$(call signoff_cmd,$(BUILD_GRADE)) --early $(RESULTS)/3_place.def --out build/signoff/ci-early
 
 ci-layout-checks: ci-place-checks ci-route-checks
 

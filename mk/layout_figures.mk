@@ -34,7 +34,7 @@ $(RESULTS)/cts.sum $(RESULTS)/grt.sum: $(LAYER_RC)
 .PHONY: layer-rc-round
 layer-rc-round: layer-rc
 	$(MAKE) gds
-	signoff run signoff/$(DESIGN).toml --only parasitics -D results=$(RESULTS) --out $(SIGNOFF_OUT)
+	$(call signoff_cmd,$(SIGNOFF_GRADE)) --only parasitics -D results=$(RESULTS) --out $(SIGNOFF_OUT)
 	$(MAKE) rc-fit
 
 # the global-route stage's routes and estimate of the final netlist, made by the router

@@ -2,11 +2,16 @@
 SIGNOFF_SCRIPTS ?= scan-shift-sim reset-x-sim layout-figures
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
+# the grade signed off, 1150 or 1250, on the same layout; its results go to build/signoff/iru or iru-1250
+SIGNOFF_GRADE ?= 1150
+signoff_name = $(if $(filter 1150,$(1)),$(DESIGN),$(DESIGN)-$(1))
+# sign-off takes the grade's period from its configuration alone
+signoff_cmd = env -u IRU_CORE_PERIOD signoff run signoff/$(DESIGN).toml -D grade=$(1)
 
 .PHONY: signoff
 signoff: gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
+	$(call signoff_cmd,$(SIGNOFF_GRADE)) $(SIGNOFF_ARGS) --out build/signoff/$(call signoff_name,$(SIGNOFF_GRADE)) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
 

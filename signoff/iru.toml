@@ -1,27 +1,17 @@
-include = ["signoff/iru.limits.toml", "signoff/iru.power.toml"]
-design = "design.json"
+# Two speed grades of one layout, by core clock in MHz: 1150 (the specification's 1.15 GHz) and 1250.
+# The grade's own file holds what differs: the core period that the SDC reads, the design description
+# whose first clock the bench runs at, and its goals. Run with -D grade=1250 for the faster grade.
+include = ["signoff/iru.limits.toml", "signoff/iru.power.toml", "signoff/iru.grade$grade.toml"]
 
 # the flow's results folder; another run's with -D results=build/NAME
 [vars]
 results = "build/iru"
-
-# power on the workload, at most 117 mW, from release 1.2's 121.4 mW
-[[goal]]
-figure = "power_mw"
-max = 117.0
+grade = "1150"
 
 [files]
 synth = "$results/synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/iru_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/iru_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x34"
