@@ -448,6 +448,12 @@ def main():
           [[key, figures[0], mw(figures[1]), mw(figures[2])] for key, figures in sorted(by_threshold.items())], rst)
 
     if causes:
+        # A table of another layout, or a cut copy, would split only part of the hold cells' power.
+        delay_cells = {name for name, (cell, values) in instances.items() if cell.startswith("HB") or name.startswith("hold")}
+        untimed = sorted(delay_cells - set(causes))
+        if untimed:
+            failures.append(f"hold cause table lacks {len(untimed)} of the {len(delay_cells)} delay cells of instances.tsv "
+                            f"({', '.join(untimed[:3])})")
         by_cause = collections.defaultdict(lambda: [0, 0.0])
         for name, cause in causes.items():
             if name not in instances:
