@@ -66,8 +66,9 @@ foreach inst [$block getInsts] {
     set inst_macro($id) [$master isBlock]
     set inst_register($id) [expr {![$master isBlock] && [dict exists $register_names $name]}]
 
-    # a flattened name starts with its top-level instance, made-up names (_123_) have none
-    if {[regexp {^_[0-9]+_$} $name]} {
+    # A flattened name starts with its top-level instance. Made-up names (_123_) have none, and neither do
+    # the clock gates that synthesis infers (clockgate$_12), which go with the registers that they clock.
+    if {[regexp {^(_[0-9]+_|clockgate\$_[0-9]+)$} $name]} {
         set inst_unit($id) ""
     } elseif {[set dot [string first . $name]] > 0} {
         set inst_unit($id) [string range $name 0 $dot-1]

@@ -67,3 +67,11 @@ $(CLOCK_SLEW_RUNS): clock-slew-%:
 # each check must fail on a bad input
 layout-figures-selftest: grt-estimate
 	checks/figures_selftest.sh $(TECH_DIR) $(DESIGN) $(RESULTS) $(PARASITICS) $(LAYER_RC) $(ESTIMATE)
+
+# The unit table of the floorplan document, from the synthesized netlist of RESULTS. UNIT_RUN names the
+# run in the table's comment line, and the text around the table must then name it too.
+.PHONY: unit-table
+unit-table:
+	@test -n "$(UNIT_RUN)" || { echo "unit-table: UNIT_RUN must name the run, for example UNIT_RUN='release-f (f250079)'"; exit 1; }
+	$(call figure_run,unit_area,unit_area,NETLIST=$(RESULTS)/synth.v FLOORPLAN_REPORT=$(REPORTS)/floorplan.rpt)
+	python3 checks/unit_table.py $(FIGURES)/unit_area.txt $(RESULTS)/synth.v.sync "$(UNIT_RUN)" doc/floorplan.rst
