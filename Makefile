@@ -61,8 +61,9 @@ $(RESULTS)/grt.sum: $(RESULTS)/4_cts.odb tools/layout.tcl flow/grt.tcl flow/repo
 	flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
 $(RESULTS)/route.sum: $(RESULTS)/5_1_grt.odb tools/layout.tcl flow/route.tcl flow/report.tcl flow/clock_report.tcl flow/ir.tcl \
 	flow/load.tcl flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
-$(RESULTS)/eco.sum: $(RESULTS)/5_2_route.odb tools/layout.tcl flow/eco.tcl flow/report.tcl flow/clock_report.tcl flow/ir.tcl \
-	flow/load.tcl flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
+$(RESULTS)/eco.sum: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_rcx.spef tools/layout.tcl flow/eco.tcl flow/report.tcl \
+	flow/clock_report.tcl flow/ir.tcl flow/load.tcl flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) \
+	$(wildcard constraints/*.sdc)
 
 $(TECH_DIR)/kit.tcl: $(TECH_DIR)/tech.sum
 	tclsh flow/tech.tcl $(TECH_DIR)
@@ -95,8 +96,12 @@ $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.def &: $(RESULTS)/grt.sum
 $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.def &: $(RESULTS)/route.sum
 	$(call layout,flow/route.tcl,5_2_route)
 
+# The ECO repairs hold on OpenROAD's extraction of the routed layout, made as sign-off's is.
+$(RESULTS)/5_2_route_rcx.spef: $(RESULTS)/5_2_route.def flow/extract.tcl $(TECH_DIR)/kit.tcl
+	TECH_DIR=$(TECH_DIR) DEF=$< SPEF=$@ openroad -exit -no_init -threads 1 flow/extract.tcl 2>&1 | tee $(LOGS)/5_2_rcx.log
+
 $(RESULTS)/5_3_eco.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/eco.sum
-	$(call layout,flow/eco.tcl,5_3_eco)
+	ECO_SPEF=$(RESULTS)/5_2_route_rcx.spef $(call layout,flow/eco.tcl,5_3_eco)
 
 # GDS merge, with KLayout, from the kit's layer map and cell layouts
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def flow/gds.py $(TECH_DIR)/kit.tcl

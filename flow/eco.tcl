@@ -5,12 +5,14 @@ source flow/$::env(DESIGN)/routing.tcl
 read_db $::env(RESULTS)/5_2_route.odb
 
 # Hold is repaired once more on the extracted wires, because the global routes under-estimate the short
-# wires into the SRAM data pins, where the macros ask 50 ps of hold. Extraction reaches the timer only
-# through a SPEF file, and it is read ahead of the constraints, whose port delays follow the tree's arrival.
+# wires into the SRAM data pins, where the macros ask 50 ps of hold. The extraction is OpenROAD's of
+# 5_2_route.def, made as sign-off makes its own (ECO_SPEF). The router's engine spreads the clock trunks'
+# capacitance differently along their resistance and read the entry macros' write data 2 to 5 ps better
+# than sign-off. The rules have one model, so one file serves both corners. It is read ahead of the
+# constraints, whose port delays follow the tree's arrival.
 source $kit_rc
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $::env(RESULTS)/5_2_route.spef
-read_spef $::env(RESULTS)/5_2_route.spef
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
