@@ -89,3 +89,91 @@ with the router's timer reading as sign-off's. The route stage closed at
 port buffer and three delay cells and closed at +18.6 and +10.3 ps, and
 sign-off read +25.6 and +9.1 ps on the same layout. The flow now reads hold
 1.2 ps better than sign-off and setup 7.0 ps worse.
+
+On sign-off's extraction (eco-rcx)
+----------------------------------
+
+On release 1.3 (release-f) sign-off read hold +7.93 ps at FF from
+``u_lookup.ins_entry[113]`` to ``wd_in[113]`` of
+``u_lookup.g_way[7].u_entry.u_macro``. The ECO stage had read the same path
+at +10.28 ps and left it alone. The router's extraction spreads the
+capacitance of the clock trunks differently along their resistance from
+OpenROAD's, which sign-off uses, as the record "Release 1.2 review" traces
+in its section "Hold at the entry macro".
+
+The ECO stage now repairs hold on OpenROAD's extraction of
+``5_2_route.def``, made as sign-off makes its own. It uses the kit's rules
+with their first model and the default coupling threshold and merge limit,
+and it gives each cut the kit's resistance, which neither the technology LEF
+nor the rules carry. Make writes the result to ``5_2_route_rcx.spef`` with
+``flow/extract.tcl``, and the ECO reads it for both corners. On release-f's
+``6_final.def`` the script writes sign-off's ``FF.spef`` again byte for
+byte, apart from the date line. The ECO's closing figures are still taken on
+the router's extraction of the final layout.
+
+eco-rcx ran the ECO stage of this change at 869.5 ps (``BUILD_GRADE=1150``)
+on a copy of release-f's ``5_2_route.odb``. Its final layout was extracted
+with the same script and timed in OpenROAD with one corner a session, the
+func constraints and the kit's Liberty files. That session gives sign-off's
++7.93 ps again on release-f's final layout. From the ECO's log::
+
+    eco: 7 cells added, 1 resized or moved, 16 nets routed again
+    eco: hold 7.3 ps before, 10.2 ps after; setup 43.5 ps before, 38.9 ps after, on extracted wires
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-f, router's extraction
+     - eco-rcx, OpenROAD's extraction
+   * - ECO hold before repair, worst, ps
+     - +5.8
+     - +7.3
+   * - ECO setup before repair, worst, ps
+     - +40.2
+     - +43.5
+   * - ECO reading of the entry macro path, ps
+     - +10.28
+     - +8.38
+   * - ends under the 10 ps hold margin
+     - 3
+     - 7
+   * - cells added
+     - 4 delay cells, 1 port buffer
+     - 6 delay cells, 1 buffer made a delay cell, 1 port buffer
+   * - ECO closing hold and setup, router's extraction of the final layout, ps
+     - +10.2, +40.2
+     - +10.2, +38.9
+   * - final layout, hold at FF, OpenROAD's extraction, ps
+     - +7.93 (sign-off)
+     - +10.12 (``u_inval.dec_word[43]`` scan input)
+   * - final layout, entry macro path at FF, ps
+     - +7.93 (sign-off)
+     - +30.26
+   * - final layout, setup at SS, OpenROAD's extraction, ps
+     - +43.79 (sign-off)
+     - +43.79
+
+OpenROAD reads the entry macro path at +7.93 ps on the routed layout too, so
+the ECO's reading is now 0.45 ps optimistic, where it was 2.35 ps. The
+remaining difference lies in the two timers, since both read the same file.
+The launch arrives at 279.49 ps in both, and the capture clock differs at one
+cell, ``clkbuf_0__032203_`` behind the way's clock gate (19.45 against
+19.94 ps into 25.2 fF). The seven ends under the margin on the new extraction
+are ``u_lookup.c4_pairs[334]`` (scan input, +7.32 ps), ``u_inval.fields[18]``
+(+7.49), ``u_inval.fields[12]`` (+8.24), the entry macro path (+8.38),
+``u_inval.fields[82]`` (+9.77), ``u_lookup.u_replay.g_entry[2].stored[38]``
+(scan input, +9.86) and ``u_walker.arq_walk[14][5]`` (scan input, +9.98).
+
+The extraction runs on one core. It took 52 to 61 s in three timed runs on
+this block, with the machine at a load average of about 11 on 15 cores, and
+peaked at 585 MB. Four threads did not shorten it. It replaces the router's
+extraction inside the ECO (2.8 s on release-f), and reading the file for both
+corners takes 1.7 s, so the flow through the ECO, which CI runs, takes about
+50 s longer. Two extractions of the same DEF gave the same file apart from
+the date line.
+
+Not checked: sign-off did not run on eco-rcx, and only func hold at FF and
+setup at SS were timed. The flow was not run from a clean checkout, nor at
+800 ps. Slacks through the macros rest on their typical-only Liberty and are
+estimates.
