@@ -54,10 +54,10 @@ $(RESULTS)/floorplan.sum: $(RESULTS)/synth.v tools/layout.tcl flow/floorplan.tcl
 $(RESULTS)/place.sum: $(RESULTS)/2_floorplan.odb tools/layout.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/ir.tcl flow/load.tcl \
 	flow/cells.tcl flow/margins.tcl $(DESIGN_SETTINGS) $(wildcard constraints/*.sdc)
 
-$(RESULTS)/cts.sum: $(RESULTS)/3_place.odb tools/layout.tcl flow/cts.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
+$(RESULTS)/cts.sum: $(RESULTS)/3_place.odb tools/layout.tcl flow/cts.tcl flow/hold_ports.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
 	flow/cells.tcl flow/margins.tcl $(DESIGN_SETTINGS) $(wildcard constraints/*.sdc)
 
-$(RESULTS)/grt.sum: $(RESULTS)/4_cts.odb tools/layout.tcl flow/grt.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
+$(RESULTS)/grt.sum: $(RESULTS)/4_cts.odb tools/layout.tcl flow/grt.tcl flow/hold_ports.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
 	flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
 $(RESULTS)/route.sum: $(RESULTS)/5_1_grt.odb tools/layout.tcl flow/route.tcl flow/report.tcl flow/clock_report.tcl flow/ir.tcl \
 	flow/load.tcl flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)

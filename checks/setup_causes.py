@@ -67,14 +67,17 @@ def make_up(check, period, input_delays=()):
             parts["wires"] += delta
         elif is_macro(point["cell"]):
             parts["macro_clock_to_output"] += delta
-        elif before is path[0] and path[0]["instance"] != "":
-            parts["clock_to_output"] += delta
         elif is_delay_cell(point):
             parts["delay_cells"] += delta
             parts["delay_cell_count"] += 1
         else:
             parts["logic"] += delta
             parts["logic_count"] += 1
+    if launch is not None and path[0]["instance"] != "":
+        if is_macro(path[0]["cell"]):
+            parts["macro_clock_to_output"] += path[0]["arrival"] - launch
+        else:
+            parts["clock_to_output"] += path[0]["arrival"] - launch
     target = check.get("target_clock_path") or []
     capture = target[-1]["arrival"] if target else None
     parts["launch_clock"] = launch

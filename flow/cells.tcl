@@ -26,6 +26,11 @@ set cells_hold {
     HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 }
 
+# hold at input ports: the smallest delay cell, one at a time, and what it costs a setup path at SS
+# (38 ps seen on a single load, taken with some room)
+set cells_hold_port HB1xp67_ASAP7_75t_R
+set cells_hold_port_setup_cost 45
+
 # clock tree: drive 4 or more, low threshold
 # LVT gives faster edges than RVT at the slow corner, and the specification limits only SLVT
 set cells_clock_buffers {

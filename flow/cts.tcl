@@ -48,6 +48,8 @@ unset_case_analysis [get_ports scan_en]
 # scan_en stays free here, so that the shift paths get their hold repair too.
 set_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 unset_dont_use $cells_hold
+source flow/hold_ports.tcl
+repair_port_hold $margin_hold $margin_setup_cts $cells_hold_port $cells_hold_port_setup_cost
 repair_timing -hold -hold_margin $margin_hold -setup_margin $margin_setup_cts
 unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 set_dont_use $cells_dont_use

@@ -37,6 +37,8 @@ puts [format "grt: setup %.1f ps before repair, %.1f ps after, margin %.1f ps" \
 unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 unset_dont_use $cells_hold
+source flow/hold_ports.tcl
+repair_port_hold $margin_hold $margin_setup_grt $cells_hold_port $cells_hold_port_setup_cost
 repair_timing -hold -hold_margin $margin_hold -setup_margin $margin_setup_grt
 unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 set_dont_use $cells_dont_use

@@ -24,6 +24,13 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $margin_setup_place
 detailed_placement
+
+# Cells that the repair rebuilds or inserts land where there is no room, and legalizing them cost 86 ps
+# on the parity paths into the entry macros at 800 ps. A second repair on the legal placement takes
+# that back at the cost of a few hundred buffers.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $margin_setup_place
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
