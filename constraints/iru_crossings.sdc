@@ -15,6 +15,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks fab_clk]
 # asynchronous reset inputs
 # Assertion reaches the reset synchronizers' clear pins within half a core period,
 # and release is synchronized there.
-set_max_delay -ignore_clock_latency -from $resets [expr {$core_period / 2.0}]
+set_max_delay -ignore_clock_latency -from $resets $core_half_period
 # the reset synchronizers take any arrival, so no hold check
 set_false_path -hold -from $resets

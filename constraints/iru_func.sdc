@@ -36,9 +36,9 @@ set_input_delay {*}$core -max 390 $command_inputs
 set_input_delay {*}$core -min 0 $command_inputs
 set_output_delay {*}$core -max 390 $command_outputs
 set_output_delay {*}$core -min 0 $command_outputs
-set_input_delay {*}$core -max [expr {$core_period / 2.0}] $scan_core_inputs
+set_input_delay {*}$core -max $core_half_period $scan_core_inputs
 set_input_delay {*}$core -min 0 $scan_core_inputs
-set_output_delay {*}$core -max [expr {$core_period / 2.0}] $scan_core_outputs
+set_output_delay {*}$core -max $core_half_period $scan_core_outputs
 set_output_delay {*}$core -min 0 $scan_core_outputs
 
 # fab_clk interfaces

@@ -4,6 +4,7 @@ if {![info exists ::env(IRU_CORE_PERIOD)]} {
     error "IRU_CORE_PERIOD is unset: give the speed grade's core period in ps"
 }
 set core_period $::env(IRU_CORE_PERIOD)
+set core_half_period [expr {$core_period / 2.0}]
 
 # intake, fab_clk
 set intake_inputs [get_ports {msi_valid msi_addr[*] msi_data[*] msi_rid[*] msi_did[*]}]

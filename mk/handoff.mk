@@ -1,6 +1,10 @@
 # hand-off views of the final layout, each read back by a tool other than its writer
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-HANDOFF ?= $(RESULTS)/handoff
+# the speed grade whose constraints the views carry, by default the one that the layout is built for;
+# another grade's views go to a folder of their own
+HANDOFF_GRADE ?= $(BUILD_GRADE)
+HANDOFF ?= $(RESULTS)/handoff$(if $(filter $(BUILD_GRADE),$(HANDOFF_GRADE)),,-$(HANDOFF_GRADE))
+handoff_period = $(core_period_$(HANDOFF_GRADE))
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := SS FF
@@ -28,7 +32,7 @@ $(HANDOFF)/readback.txt: $(handoff_views) $(handoff_readbacks)
 	@echo "handoff: $(words $(handoff_views)) views in $(HANDOFF), each read back"
 
 # $(call handoff_run,tool and script,log,variables)
-handoff_run = @echo "handoff: $(2)" && mkdir -p $(HANDOFF_WORK) && $(3) TECH_DIR=$(TECH_DIR) DESIGN=$(DESIGN) \
+handoff_run = @echo "handoff: $(2)" && mkdir -p $(HANDOFF_WORK) && $(3) IRU_CORE_PERIOD=$(handoff_period) TECH_DIR=$(TECH_DIR) DESIGN=$(DESIGN) \
 	HANDOFF=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 && test -s $@ \
 	|| { tail -20 $(HANDOFF_WORK)/$(2).log; echo "handoff: $(2) failed, see $(HANDOFF_WORK)/$(2).log"; exit 1; }
 openroad_run = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
@@ -53,7 +57,7 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef $(HANDOFF_LAYOUT)
 
 $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrival_%_$(corner).tcl) \
 		$(HANDOFF_LAYOUT) flow/handoff/sdc.tcl
-	tclsh flow/handoff/sdc.tcl $< $@ $(HANDOFF_LAYOUT) $$(sha256sum $(HANDOFF_LAYOUT) | cut -d' ' -f1) \
+	IRU_CORE_PERIOD=$(handoff_period) tclsh flow/handoff/sdc.tcl $< $@ $(HANDOFF_LAYOUT) $$(sha256sum $(HANDOFF_LAYOUT) | cut -d' ' -f1) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_WORK)/arrival_$*_$(corner).tcl)
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF)/$(DESIGN)_func.sdc \

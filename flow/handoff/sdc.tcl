@@ -51,6 +51,21 @@ proc add_file {path} {
             continue
         }
         if {[regexp {^source } $line] || [regexp {^set constraints } $line]} continue
+
+        # the speed grade's period, which the committed constraints take from the environment, as a number
+        if {[regexp {^if \{!\[info exists ::env\(IRU_CORE_PERIOD\)\]\} \{$} $line]} {
+            set skip_guard 1
+            continue
+        }
+        if {[info exists skip_guard]} {
+            if {$line eq "\}"} { unset skip_guard }
+            continue
+        }
+        if {[regexp {^set core_period \$::env\(IRU_CORE_PERIOD\)$} $line]} {
+            if {![info exists ::env(IRU_CORE_PERIOD)]} { error "IRU_CORE_PERIOD is unset: the hand-off needs the grade's core period" }
+            lappend lines "set core_period $::env(IRU_CORE_PERIOD)"
+            continue
+        }
         if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
             if {!$propagated} {
                 lappend lines "# clocks are propagated, since the arrivals below are those of the built tree" "set_propagated_clock \[all_clocks\]"
@@ -78,7 +93,7 @@ proc add_file {path} {
 add_file $mode_sdc
 
 set text [join $lines "\n"]
-foreach leftover {at_mean_arrival mean_clock_arrival "\{*\}\$" "info script" "\$constraints" "\nsource "} {
+foreach leftover {at_mean_arrival mean_clock_arrival "\{*\}\$" "info script" "\$constraints" "\nsource " "::env("} {
     if {[string first $leftover $text] >= 0} { error "$mode_sdc: '$leftover' is left in the hand-off constraints" }
 }
 set stream [open $out w]
