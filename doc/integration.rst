@@ -392,13 +392,14 @@ section Port budgets.
 Clocks
 ------
 
-=========== =========================== ========== ==========================
-clock       source                      functional shift
-=========== =========================== ========== ==========================
-``clk``     core clock of the SoC       1.15 GHz   100 MHz from the tester
-``fab_clk`` fabric clock of the root    800 MHz    100 MHz from the tester
+=========== =========================== ============ ==========================
+clock       source                      functional   shift
+=========== =========================== ============ ==========================
+``clk``     core clock of the SoC       1.15 GHz, or 100 MHz from the tester
+                                        1.25 GHz
+``fab_clk`` fabric clock of the root    800 MHz      100 MHz from the tester
             complex
-=========== =========================== ========== ==========================
+=========== =========================== ============ ==========================
 
 The two clocks are asynchronous, and the block needs no phase or frequency
 relation between them. The intake FIFO is the only data crossing. In shift

@@ -31,7 +31,7 @@ high, and a source holds its valid and data until the transfer.
      - in
      - 1
      -
-     - core clock, 1.15 GHz
+     - core clock, 1.15 GHz (1.25 GHz in the faster grade)
    * - ``rst_n``
      - in
      - 1

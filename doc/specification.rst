@@ -76,7 +76,7 @@ Clocks and modes
      - period
      - domain
    * - ``clk``
-     - 869.5 ps (1.15 GHz)
+     - 869.5 ps (1.15 GHz), or 800 ps (1.25 GHz) in the faster grade
      - all logic except the write side of the intake FIFO
    * - ``fab_clk``
      - 1250 ps (800 MHz)
@@ -85,6 +85,14 @@ Clocks and modes
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 ``scan_en`` is 1 and both resets are held inactive. Setup uncertainty is 3%
 of each period and hold uncertainty 8 ps.
+
+The block is sold in two speed grades of one layout. The 1.15 GHz grade is
+the one above. The 1.25 GHz grade runs ``clk`` at 800 ps and keeps every
+other figure: the fabric and shift clocks, the port budgets in ps, the hold
+uncertainty, and the setup uncertainty of 26.1 ps, which is 3.26% of
+800 ps. Budgets given as half a core period (the scan ports, reset
+assertion) and the crossings' bound of one core period follow the grade's
+period. Function, latencies in cycles and pins are the same in both grades.
 
 The RTL gates the clock of the SRAMs, the intake FIFO words, the
 reverse-map head rows and the tracker's keys through ``iru_clock_gate``.
