@@ -12,7 +12,7 @@ signoff_cmd = env -u IRU_CORE_PERIOD signoff run signoff/$(DESIGN).toml -D grade
 signoff: gds
 	@status=0; \
 	$(call signoff_cmd,$(SIGNOFF_GRADE)) $(SIGNOFF_ARGS) --out build/signoff/$(call signoff_name,$(SIGNOFF_GRADE)) || status=1; \
-	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1; \
+	$(if $(strip $(SIGNOFF_SCRIPTS)),$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) || status=1;) \
 	exit $$status
 
 include tools/signoff_sims.mk
