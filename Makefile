@@ -47,25 +47,27 @@ picture: $(RESULTS)/6_final.png
 
 settings_synth = WALK_ENTRIES=$(WALK_ENTRIES)
 DESIGN_SETTINGS := flow/$(DESIGN)/settings.tcl flow/$(DESIGN)/macros.tcl flow/$(DESIGN)/pins.tcl
+# every stage from placement on times its wires with the layer RC table, which rc.tcl alone carries
+LAYOUT_KIT := $(TECH_DIR)/kit.tcl $(TECH_DIR)/rc.tcl
 $(TECH_DIR)/tech.sum: flow/tech.tcl tech/iru_layer_rc.tcl
 $(RESULTS)/synth.sum: $(RTL) tools/synth.tcl flow/cells.tcl $(wildcard constraints/*.sdc) $(TECH_DIR)/kit.tcl
-$(RESULTS)/floorplan.sum: $(RESULTS)/synth.v tools/layout.tcl flow/floorplan.tcl flow/load.tcl flow/cells.tcl flow/margins.tcl \
+$(RESULTS)/floorplan.sum: $(RESULTS)/synth.v $(TECH_DIR)/kit.tcl tools/layout.tcl flow/floorplan.tcl flow/load.tcl flow/cells.tcl flow/margins.tcl \
 	flow/scan_swap.tcl flow/pdn.tcl $(DESIGN_SETTINGS) $(wildcard constraints/*.sdc)
-$(RESULTS)/place.sum: $(RESULTS)/2_floorplan.odb tools/layout.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/ir.tcl flow/load.tcl \
+$(RESULTS)/place.sum: $(RESULTS)/2_floorplan.odb $(LAYOUT_KIT) tools/layout.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/ir.tcl flow/load.tcl \
 	flow/cells.tcl flow/margins.tcl $(DESIGN_SETTINGS) $(wildcard constraints/*.sdc)
 
-$(RESULTS)/cts.sum: $(RESULTS)/3_place.odb tools/layout.tcl flow/cts.tcl flow/hold_ports.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
+$(RESULTS)/cts.sum: $(RESULTS)/3_place.odb $(LAYOUT_KIT) tools/layout.tcl flow/cts.tcl flow/hold_ports.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
 	flow/cells.tcl flow/margins.tcl $(DESIGN_SETTINGS) $(wildcard constraints/*.sdc)
 
-$(RESULTS)/grt.sum: $(RESULTS)/4_cts.odb tools/layout.tcl flow/grt.tcl flow/hold_ports.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
+$(RESULTS)/grt.sum: $(RESULTS)/4_cts.odb $(LAYOUT_KIT) tools/layout.tcl flow/grt.tcl flow/hold_ports.tcl flow/report.tcl flow/clock_report.tcl flow/load.tcl \
 	flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
-$(RESULTS)/route.sum: $(RESULTS)/5_1_grt.odb tools/layout.tcl flow/route.tcl flow/report.tcl flow/clock_report.tcl flow/ir.tcl \
+$(RESULTS)/route.sum: $(RESULTS)/5_1_grt.odb $(LAYOUT_KIT) tools/layout.tcl flow/route.tcl flow/report.tcl flow/clock_report.tcl flow/ir.tcl \
 	flow/load.tcl flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) $(wildcard constraints/*.sdc)
-$(RESULTS)/eco.sum: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_rcx.spef tools/layout.tcl flow/eco.tcl flow/report.tcl \
+$(RESULTS)/eco.sum: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_rcx.spef $(LAYOUT_KIT) tools/layout.tcl flow/eco.tcl flow/report.tcl \
 	flow/clock_report.tcl flow/ir.tcl flow/load.tcl flow/cells.tcl flow/margins.tcl $(wildcard flow/$(DESIGN)/*.tcl) \
 	$(wildcard constraints/*.sdc)
 
-$(TECH_DIR)/kit.tcl: $(TECH_DIR)/tech.sum
+$(TECH_DIR)/kit.tcl $(TECH_DIR)/rc.tcl &: $(TECH_DIR)/tech.sum
 	tclsh flow/tech.tcl $(TECH_DIR)
 
 $(RESULTS)/synth.v: $(RESULTS)/synth.sum

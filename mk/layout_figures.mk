@@ -26,9 +26,6 @@ layer-rc: grt-estimate
 	test -s $(FIGURES)/layer_rc.tcl
 	cp $(FIGURES)/layer_rc.tcl $(LAYER_RC)
 
-# The clock tree and the global route read the table, so a new table rebuilds the layout from the tree on.
-$(RESULTS)/cts.sum $(RESULTS)/grt.sum: $(LAYER_RC)
-
 # One round towards a table that fits the layout that it builds: refit on the last layout, rebuild,
 # extract as sign-off does and judge the drift. Rounds go on until rc-fit passes; commit the table then.
 .PHONY: layer-rc-round
