@@ -66,7 +66,8 @@ puts $kit "set kit_macro_libs [list $macro_libs]"
 puts $kit "set kit_macros [list $macros]"
 puts $kit "set kit_site asap7sc7p5t"
 puts $kit "set kit_tracks [list [kit_file $platform/openRoad/make_tracks.tcl]]"
-puts $kit "set kit_rc [list [file normalize $out/rc.tcl]]"
+# rc.tcl is found beside this file when it is read, so that the kit names no build folder
+puts $kit {set kit_rc [file join [file dirname [info script]] rc.tcl]}
 puts $kit "set kit_rcx_rules [list [kit_file $platform/rcx_patterns.rules]]"
 puts $kit "set kit_signal_layers {M2 M7}"
 # clocks from M4 up, where the kit gives 20.3 ohm/um against 46.2 on M2
