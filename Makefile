@@ -99,8 +99,10 @@ $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.def &: $(RESULTS)/route.sum
 	$(call layout,flow/route.tcl,5_2_route)
 
 # The ECO repairs hold on OpenROAD's extraction of the routed layout, made as sign-off's is.
-$(RESULTS)/5_2_route_rcx.spef: $(RESULTS)/5_2_route.def flow/extract.tcl $(TECH_DIR)/kit.tcl
+# Its date line is emptied, since the ECO's stamp hashes the file and would change with every extraction.
+$(RESULTS)/5_2_route_rcx.spef: $(RESULTS)/5_2_route.def flow/extract.tcl $(LAYOUT_KIT)
 	TECH_DIR=$(TECH_DIR) DEF=$< SPEF=$@ openroad -exit -no_init -threads 1 flow/extract.tcl 2>&1 | tee $(LOGS)/5_2_rcx.log
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $@
 
 $(RESULTS)/5_3_eco.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(RESULTS)/eco.sum
 	ECO_SPEF=$(RESULTS)/5_2_route_rcx.spef $(call layout,flow/eco.tcl,5_3_eco)
