@@ -32,9 +32,12 @@ release 1.2 was rebuilt from the clock tree after its refit in the same way
 (run record of release 1.2's floorplan), which accounts for its difference
 from release-e as well.
 
-The kit also named ``rc.tcl`` by its absolute path in the build folder, so
-``kit.tcl`` differed from one folder to the next. That changed no layout,
-but every stamp that carries the kit would have differed too.
+Two smaller dependences changed no layout. The kit named ``rc.tcl`` by its
+absolute path in the build folder, so ``kit.tcl`` and every stamp that
+carries it differed from one folder to the next. The ECO's extraction of the
+routed layout, which OpenROAD now makes, writes the time into the date line
+of its SPEF, and the ECO stamp hashes that file, so every new extraction
+reran the ECO even on the same wires.
 
 Fix
 ---
@@ -44,7 +47,9 @@ carry ``kit.tcl`` and ``rc.tcl`` by content, and the floorplan stamp carries
 ``kit.tcl``. Since ``rc.tcl`` holds the table's lines, the separate rule that
 tied the clock tree and global route to the table is removed. ``kit.tcl``
 now finds ``rc.tcl`` beside itself when it is read, so it is the same file in
-every folder.
+every folder. The ECO's extraction empties the date line of its SPEF, and it
+is made again when ``rc.tcl`` changes, since it reads the cut resistances
+there.
 
 The stamps were computed with only the table changed (the former table of
 release 1.2 in place of the refitted one), with every stage output held by
@@ -75,20 +80,23 @@ release 1.2 in place of the refitted one), with every stage output held by
 Clean builds
 ------------
 
-Three builds ran ``make eco THREADS=4`` from empty build folders whose paths
-are 19, 20 and 21 characters long. The first two are separate clones with
-the fix, and the third is 6ee6834 itself. Each took 359 to 381 s. Their
-results are byte-equal in all 72 files compared: the netlist of synthesis,
-the DEF of every stage, the final netlist, both SPEF files (whose date lines
-are empty), the scan chain order, the power sources and every stage report.
-The stamps and ``kit.tcl`` of the two builds with the fix are byte-equal as
-well.
+Every build ran ``make eco THREADS=4`` from an empty build folder. The
+folders' paths are 19, 20 and 21 characters long, and the builds of one
+commit ran in separate clones. Three builds were made of 6ee6834, two of
+them with the stamp and kit changes (359 to 381 s each), and two of c0192a2,
+whose ECO repairs hold on OpenROAD's extraction, with all of the fix (472
+and 502 s). The builds of each commit are byte-equal in every file compared
+(72 at 6ee6834, 73 at c0192a2): the netlist of synthesis, the DEF of every
+stage, the final netlist, the SPEF files, the scan chain order, the power
+sources and every stage report. No file needed a date line removed, since
+every SPEF date line is empty. The stamps and ``kit.tcl`` are byte-equal
+between the folders with the fix.
 
-.. list-table:: Clean builds at 800 ps, functional mode, figures of each stage's summary report
+.. list-table:: Clean builds at 800 ps, functional mode, from each stage's summary report
    :header-rows: 1
 
    * - output
-     - byte-equal in all three builds
+     - byte-equal between folders
      - setup WNS
      - hold WNS
    * - ``synth.v``
@@ -115,21 +123,24 @@ well.
      - yes
      - +20.5 ps
      - +9.9 ps
-   * - ``6_final.def``
+   * - ``6_final.def``, 6ee6834
      - yes
      - +20.5 ps
      - +10.4 ps
+   * - ``6_final.def``, c0192a2
+     - yes
+     - +23.8 ps
+     - +10.6 ps
 
-Global route met its margin before repair (+16.7 ps), and the ECO added one
-cell and rerouted two nets in every build.
+Global route met its margin before repair (+16.7 ps) in every build. The
+ECO added one cell and rerouted two nets at 6ee6834, and added three cells
+and rerouted six nets at c0192a2.
 
 Incremental builds
 ------------------
 
-The first folder with the fix was then rebuilt with the former table and
-again with the refitted one, and the folder at 6ee6834 with the former
-table, as gate-g had been. The slacks are those of the summary reports in
-functional mode.
+Folders were then rebuilt on top of their earlier results. The slacks are
+those of the summary reports in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -139,8 +150,8 @@ functional mode.
      - placement setup
      - global route setup
      - ECO setup, hold
-     - DEFs against a build from the same placement table
-   * - fix, former table
+     - outputs
+   * - 6ee6834 with the fix, former table
      - placement on
      - +32.0 ps
      - +15.1 ps
@@ -151,13 +162,25 @@ functional mode.
      - -82.5 ps
      - +15.3 ps
      - +0.9 ps, +10.1 ps
-     - placement and every later DEF differ from the row above
-   * - fix, refitted table again
+     - every DEF from placement on differs from the row above
+   * - 6ee6834 with the fix, refitted table again
      - placement on
      - -82.5 ps
      - +16.7 ps
      - +20.5 ps, +10.4 ps
-     - all 72 files byte-equal to the clean builds
+     - byte-equal to the clean builds of 6ee6834
+   * - 6ee6834's results, then c0192a2 with the fix
+     - extraction, ECO
+     - -82.5 ps
+     - +16.7 ps
+     - +23.8 ps, +10.6 ps
+     - byte-equal to the clean builds of c0192a2
+   * - c0192a2 with the fix, extraction deleted
+     - extraction
+     -
+     -
+     -
+     - SPEF byte-equal, ECO stamp unchanged
 
 At 6ee6834 the placement DEF stayed byte-equal to that of the refitted
 table, so the layout mixed two tables as gate-g's did, and its ECO ended
