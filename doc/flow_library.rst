@@ -548,3 +548,21 @@ that it could (5,053 cells, 3,163 of them to another threshold voltage).
 The ECO repairs setup on its own extraction up to the global-route margin,
 again on failing paths alone, and moves no cell. The values of the margins
 are unchanged. The trials behind these rules are in runs/power-r13.rst.
+
+Since release 1.4 the flow builds the layout for the 1.25 GHz grade's
+800 ps, and three steps were added at the causes that the grade's paths
+showed (runs/grade-1250.rst). Placement repairs setup a second time on the
+legal placement, because legalizing the cells that the first repair had
+rebuilt or inserted cost up to 86 ps on the parity paths into the entry
+macros. Ahead of the general hold repair at the clock tree and at global
+route, every input-port path under the hold margin gets a delay cell
+(``HB1xp67``) at the pin nearest its end where setup has room for it
+(45 ps above the stage's margin), so that the delay slows only the branch
+that needs it. The router's hold repair had put that delay at the port or
+made the port buffer a delay cell, on every branch of the port. The ECO
+repairs hold on OpenROAD's extraction of the routed layout, made as
+sign-off makes its own, where it had read the router's extraction
+(runs/eco-extraction.rst); its reading of the entry-macro hold path now
+lies within 0.5 ps of sign-off's. The values of the margins are unchanged,
+and every stage's stamp now carries the layer RC table and the kit set-up
+(runs/reproducibility.rst).

@@ -76,7 +76,14 @@ Views
 
 ``make handoff`` writes the views of the final layout to
 ``build/iru/handoff/`` and reads each one back. It also copies the flow
-library there, as Carnelian-IRU flow library describes it.
+library there, as Carnelian-IRU flow library describes it. The views carry
+the constraints of one speed grade, by default the 1.25 GHz grade that the
+layout is built for. ``make handoff HANDOFF_GRADE=1150`` writes the
+1.15 GHz grade's views to ``build/iru/handoff-1150/``. The two sets differ
+only in the core period of the constraints and in what follows from it:
+the half-period budgets of the scan ports and the reset, the crossings'
+bound, and the slacks that the Liberty models are checked against. GDS,
+LEF, netlists and extraction are the same files.
 
 .. list-table::
    :header-rows: 1
