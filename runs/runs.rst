@@ -1,7 +1,8 @@
 Carnelian-IRU runs
 ==================
 
-Every run is of the full design, 34 macros, at 869.5 ps. Timing is at SS
+Every run is of the full design, 34 macros, at 869.5 ps, except where a
+run names 800 ps, the 1.25 GHz grade's period. Timing is at SS
 with 5% OCV (10% on the macros, whose Liberty is typical only, so slack
 through a macro is an estimate) and the specification's uncertainties; hold
 is at FF. WNS and TNS are functional-mode setup, hold is the worst hold
@@ -291,6 +292,51 @@ netlist at the floorplan.
      - 126
      - 0
      - 38,535
+   * - t800-f
+     - release-f's layout with 6ee6834's constraints at 800 ps
+     - sign-off's timing checks only
+     - -25.7 (sign-off, 800 ps)
+     - -340.9
+     - +7.9 (sign-off)
+     - 126
+     - 0
+     - 38,535
+   * - g0
+     - 545ae74; 6ee6834, built at 800 ps
+     - routed ECO and GDS; sign-off's timing checks at 800 ps
+     - +25.4 (sign-off, 800 ps)
+     - 0
+     - +9.8 (sign-off)
+     - 71
+     - 0
+     - 38,457
+   * - g2
+     - 545ae74; 3de3fee with placement's second repair, at 800 ps
+     - routed ECO and GDS; sign-off's slack and electrical checks at 800 ps
+     - +29.4 (sign-off, 800 ps)
+     - 0
+     - +10.0 (sign-off)
+     - 97
+     - 0
+     - 38,457
+   * - g3
+     - 545ae74; c7aaa08, at 800 ps
+     - routed ECO and GDS; whole sign-off at 800 ps, failed on the workload run
+     - +33.8 (sign-off, 800 ps)
+     - 0
+     - +10.1 (sign-off)
+     - 108
+     - 0
+     - 38,457
+   * - g4
+     - 545ae74; 3e9e62d with the clock capacitance factor, at 800 ps
+     - routed ECO and GDS
+     - +14.6 (ECO)
+     - 0
+     - +10.9 (ECO)
+     - 108
+     - 0
+     - 38,457
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -379,3 +425,12 @@ layer RC table, and sign-off's slack check read +29.8 ps on it before the
 release run. release-f is the release run of 1.3 (release-f.rst) from a
 clean checkout of f250079; its layout differs from gate-g's, built from the
 same inputs in another folder.
+
+t800-f timed release 1.3's layout at 800 ps in sign-off, and g0 to g4 are
+the flow's trials at 800 ps for release 1.4, each a whole flow from
+synthesis (grade-1250.rst). g3's final DEF is byte-equal to that of the
+release run of 1.4 and of a developer's build of the same commit, so its
+whole sign-off at 800 ps is that of the release layout. g4 carried the
+clock capacitance factor of the global-route estimate, which was not taken
+(correlation-r14.rst).
+
