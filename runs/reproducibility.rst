@@ -200,3 +200,17 @@ overwritten in its folder, so its placement is known from its log, not from
 a comparison. The refit check on gate-g (1.1 to 1.7% from a fresh fit)
 was made on that mixed layout, while release-f's check was made on a clean
 one.
+
+At 8 threads
+------------
+
+The release run of 1.4 (release-g, a clean clone of 9d3d92b with an empty
+build folder, /var/cache/iru-release7-build) and a developer's build of the
+same commit (/var/cache/iru-build, rebuilt incrementally from the results
+of trial g3 at c7aaa08, whose stages reran from synthesis because the
+constraints' text had changed) both ran at 8 threads. Every output from
+synthesis to the ECO is byte-equal between them (synth.v, the DEFs of
+floorplan, placement, clock tree, global route, route and ECO, and the
+final netlist), and equal to g3's final DEF. The merged GDS files differ
+in 1,408 bytes, the date fields of the library and of each structure that
+KLayout writes; their size and every other byte are the same.
