@@ -206,9 +206,10 @@ At 8 threads
 
 The release run of 1.4 (release-g, a clean clone of 9d3d92b with an empty
 build folder, /var/cache/iru-release7-build) and a developer's build of the
-same commit (/var/cache/iru-build, rebuilt incrementally from the results
-of trial g3 at c7aaa08, whose stages reran from synthesis because the
-constraints' text had changed) both ran at 8 threads. Every output from
+same commit (/var/cache/iru-build, rebuilt incrementally: synthesis,
+floorplan and placement had been rebuilt once the constraints' text
+changed after trial g3 at c7aaa08, and this build reran the clock tree and
+the later stages under the new stamps) both ran at 8 threads. Every output from
 synthesis to the ECO is byte-equal between them (synth.v, the DEFs of
 floorplan, placement, clock tree, global route, route and ECO, and the
 final netlist), and equal to g3's final DEF. The merged GDS files differ
