@@ -708,7 +708,14 @@ ends a job 4 cycles after its own word. The RTL of this release registers
 each word first, which adds a cycle to each neighbour and about 2 cycles
 to a job, and the ``workload`` run with a page invalidation every 240
 cycles measured 10.91 cycles a miss against 10.82 without, within its 1%
-(run record Third reverse map with dead lists in flops). A merge on the raw
+(run record Third reverse map with dead lists in flops). That margin is
+not the engine's: the run's second miss phase, on other keys, runs at
+10.82 to 10.94 cycles even with the invalidations taken out, and the first
+phase at 10.65 cycles at most clock periods and at 10.82 only from 869.5 to
+900 ps among those tried, so the check fails at 800, 865 and 1,000 ps
+(run record Release 1.4: the 1.25 GHz grade). The engine was measured busy
+91% of the cycles of the second phase at 800 ps, with jobs of about 7.6
+cycles. A merge on the raw
 word was built and left out: it took drain steps from 4.2 to 2.8 cycles
 and jobs from 5.9 to 5.6 and saved 600 flops, and its path from the macro's clock through the merge and the
 parity to the write register met the period by 58.8 ps in synthesis, but

@@ -265,24 +265,69 @@ The same binary of the bench, built from the RTL of c7aaa08, was run with
      - 5.4%
      - fail
 
-With invalidations the interval stays near 10.9 cycles at every period,
-which is the link engine's limit that the specification derives (section
-Reverse map): installs take 61% of the engine at a miss every 10.8 cycles,
-and a page invalidation of 16 entries about every 240 cycles takes the
-rest. Without invalidations the interval is 10.65 cycles at most periods
-and 10.82 at 860 ps and from 869.5 to 900 ps. Only the fabric clock, at
-1,250 ps in every run, counts in time rather than core cycles, so the ratio
-of the two clocks is the likely cause of the two values, but it was not
-traced. So the 1.15 GHz grade
-passes because its plain interval is the slower one, and the check fails
-at 865 ps and at 1,000 ps as well as at 800 ps. This is a weakness of the
-design at the 1.15 GHz grade too, found here and not mended.
+With invalidations the interval stays near 10.9 cycles at every period.
+Without them it is 10.65 cycles at most periods and 10.82 at 860 ps and
+from 869.5 to 900 ps, so the 1.15 GHz grade passes because its first
+phase is the slower one, and the check fails at 865 ps and at 1,000 ps as
+well as at 800 ps. This is a weakness at the 1.15 GHz grade too, found here
+and not mended.
 
-The engine would need about 2.5% more capacity. One RTL trial was run in a
-scratch copy: the install job queue at 32 entries instead of 16 took the
-interval with invalidations at 800 ps from 10.92 to 10.88 cycles, and the
-run still failed, since the queue only delays the engine's backlog. The
-specification's record of the third reverse map names the change that
-would give the capacity, the merge of each word as it leaves its macro (drain
-steps from 4.2 to 2.8 cycles), which was built once and failed the
-``steady`` run. It was not tried again for this release.
+The link engine is not the cause. Three scratch copies of the RTL, none
+committed, were run the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - period ns
+     - RTL of c7aaa08
+     - page invalidations dropped at decode
+     - broadcast kept, no walk
+   * - 0.75
+     - 10.79 / 11.21
+     - 10.79 / 10.94
+     - 10.79 / 10.94
+   * - 0.80
+     - 10.65 / 10.92
+     - 10.65 / 10.93
+     - 10.65 / 10.93
+   * - 0.83
+     - 10.65 / 10.91
+     - 10.65 / 10.84
+     - 10.65 / 10.84
+   * - 0.865
+     - 10.65 / 10.95
+     - 10.65 / 10.93
+     - 10.65 / 10.93
+   * - 0.8695
+     - 10.82 / 10.91
+     - 10.82 / 10.93
+     - 10.82 / 10.93
+   * - 0.88
+     - 10.82 / 10.92
+     - 10.82 / 10.82
+     - 10.82 / 10.82
+   * - 1.00
+     - 10.65 / 11.22
+     - 10.65 / 10.94
+     - 10.65 / 10.94
+
+Each cell gives the miss interval of the first phase and of the second, in
+cycles. With no invalidation at all, the second phase, which misses on
+other keys, still runs at 10.93 cycles at 800 ps, so no change to the
+engine can pass the check there. The invalidations themselves cost about
+0.28 cycles a miss at 750 and 1,000 ps and next to nothing from 800 to
+865 ps. An install queue of 32 jobs instead of 16 gave 10.88 at 800 ps,
+since installs waited for room in only 123 of some 8,700 cycles.
+Monitors in the scratch copy put the difference on the miss side: the
+tracker holds 58.6 to 59 of its 59 walk entries in both phases, and each
+walk lasts about the same (at least 629 cycles from allocation to install),
+but in the second phase 55% of allocations come from misses that found the
+tracker full and were woken and replayed (5% in the first), and an entry
+then stands idle 5.4 cycles on average between walks against 2.3. That
+accounts for part of the 0.27 cycles; the rest is within the measurement's
+error and was not traced. The tracker's wake and replay path is where a
+change would have to go, and none was tried for this release. The
+specification's account of the 1.15 GHz figure (the engine's remaining
+share) is therefore not what sets it; the engine was measured busy 91% of
+the cycles of the second phase at 800 ps, with jobs of about 7.6 cycles
+against the derived 5.8.
