@@ -1,6 +1,136 @@
 Carnelian-IRU release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 of the block ``iru`` is commit 7f248bc. It adds the block's
+1.25 GHz speed grade: the same RTL, bench, pins, interfaces and latencies,
+with the flow building one layout for a core clock of 800 ps, which is
+signed off at both grades. The layout was built from a clean checkout of
+9d3d92b with an empty build folder (release-g in the runs folder; 7f248bc
+changes only documents, run records and the pending list). At 1.15 GHz the
+layout signs off: SIGNOFF PASS in both modes, 27 checks, setup +99.1 ps at
+SS, hold +10.1 ps at FF and 106.3 mW on the bench's workload. At 1.25 GHz
+it meets every layout, timing and logic check, with setup +33.8 ps at SS
+and hold +10.1 ps at FF, but the grade is not signed off, because the
+bench's ``workload`` run fails its check that page invalidations slow
+misses by at most 1% (2.5% at 800 ps), on the RTL as well as on the
+netlists.
+
+Changes
+~~~~~~~
+
+* The constraints take the core period of the grade (869.5 or 800 ps) from
+  the build or from sign-off's configuration. Setup uncertainty stays
+  26.1 ps, the specification's floor, which is 3.26% of 800 ps. The scan
+  ports' and the reset's half-period budgets and the crossings' one-period
+  bound follow the period; every other budget is unchanged in ps.
+* Sign-off reads the grade as a variant (``-D grade=1150`` or ``1250``),
+  each with its own period, design description and goals; the 1.15 GHz
+  grade keeps the power goal of at most 117.0 mW.
+* Placement repairs setup a second time on the legal placement. Input-port
+  paths get their hold delay at the pin nearest the capture register where
+  setup has room, ahead of the general hold repair. The ECO repairs hold on
+  OpenROAD's extraction, made as sign-off makes it. Every stage's stamp
+  carries the layer RC table and the kit set-up, so the same inputs give
+  the same layout in any build folder (flow library, Stage margins).
+* The hand-off views carry one grade's constraints, 1.25 GHz by default
+  (``HANDOFF_GRADE``).
+
+The pins keep their names, directions, clocks and edges. The outline by the
+62% rule is 289.93 by 223.02 um (1.3: 290.20 by 223.29 um), so a top must
+take the new views.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 1.4 (release-g) against release 1.3 (release-f)
+   :header-rows: 1
+
+   * - figure
+     - 1.4 at 1.15 GHz
+     - 1.4 at 1.25 GHz
+     - 1.3 at 1.15 GHz
+   * - setup at SS, hold at FF
+     - +99.1 ps, +10.1 ps
+     - +33.8 ps, +10.1 ps
+     - +43.8 ps, +7.9 ps
+   * - power on the bench's workload
+     - 106.3 mW
+     - not measured (about 110.3 mW derived)
+     - 104.6 mW
+   * - clock, sequential, combinational, macro
+     - 13.4, 11.2, 3.2, 78.5 mW
+     -
+     - 12.1, 11.0, 3.0, 78.5 mW
+   * - internal, switching, leakage, macro adders
+     - 36.1, 9.6, 4.6, 56.0 mW
+     -
+     - 34.9, 9.2, 4.5, 56.0 mW
+   * - SLVT share
+     - 12.05%
+     - the same layout
+     - 6.15%
+   * - placed cells, standard-cell area
+     - 105,142, 19,157 um2
+     - the same layout
+     - 102,155, 19,048 um2
+   * - static IR drop, VDD and VSS
+     - 1.02%, 0.91%
+     - not measured
+     - 1.01%, 0.86%
+   * - wire length, global-route overflow
+     - 1,053,543 um, 108 tracks
+     - the same layout
+     - 1,016,140 um, 126 tracks
+
+The 1.25 GHz figure of power is derived, not measured: the Liberty's
+dynamic power at 1.15 GHz scaled by 869.5/800, with the macros' adders and
+leakage kept. The speed costs 1.7 mW (1.7%) at 1.15 GHz, 109 um2 (0.6%) of
+standard cells and 2,987 more placed cells, most of them buffers and
+delay cells, and twice the SLVT share, still far under the 28% limit.
+
+Use
+~~~
+
+The timing models and SDC of ``make handoff`` are those of the 1.25 GHz
+grade; ``make handoff HANDOFF_GRADE=1150`` writes the 1.15 GHz grade's. On
+the release layout the SS model reads setup and recovery 0.0 to 18.9 ps
+more pessimistic than the flat netlist, and the FF model hold and removal
+0.0 to 11.8 ps more pessimistic (1.25 GHz views).
+
+Open items
+~~~~~~~~~~
+
+These stand in signoff/pending with their best figures.
+
+* The 1.25 GHz grade's workload-bound items (bench, gate-level
+  simulation, coverage, mutants, power, drop, hit-acceptance and occupancy
+  goals): the ``workload`` run's second miss phase runs at 10.92 cycles a
+  miss against 10.65 in the first. With the invalidations taken out of a
+  scratch copy of the RTL it still runs at 10.93, so the cause lies on the
+  miss side, where misses that find the tracker full are replayed, and not
+  in the link engine (runs/grade-1250.rst).
+* ``kill_rate``: unchanged, 2.78 cycles a kill in ``steady``.
+* ``rc_fit``: the layer RC table lies 2.2 to 3.0% above a fresh fit of the
+  release layout, against the 2% bar; a refit rebuilds the layout.
+* ``correlation``: the median target is met, but 74.3% of nets lie within
+  10% and 17 of the 500 worst endpoints are more than 30 ps apart, worst
+  43.0 ps pessimistic (60 on 1.3). A clock capacitance factor of the
+  estimate was tried and not taken (runs/correlation-r14.rst).
+
+Known limits
+~~~~~~~~~~~~
+
+* The 1.15 GHz grade passes the bench's invalidation check only near its
+  own period: the same RTL fails it at 865 ps and at 1,000 ps.
+* Placement ends 17 ps under its 40 ps margin at 800 ps and the clock tree
+  0.8 ps under its 25 ps margin; the later stages meet theirs.
+* Where a port path is both the short and the long path to its register,
+  it carries its hold delay; the worst setup path at 800 ps, from
+  ``axi_rdata[40]``, carries 114.5 ps of delay cells at SS.
+
 Release 1.3
 -----------
 
