@@ -68,6 +68,18 @@ Figures
      - 36.1, 9.6, 4.6, 56.0 mW
      -
      - 34.9, 9.2, 4.5, 56.0 mW
+   * - clock-tree buffers (mW), clock gates
+     - 1,418 (11.9), 1,758
+     - the same layout
+     - 1,067 (10.5), 1,758
+   * - hold delay cells
+     - 6,797
+     - the same layout
+     - 5,951
+   * - other logic, LVT, RVT, SLVT cells
+     - 11,998, 42,126, 10,603
+     - the same layout
+     - 8,478, 49,879, 4,687
    * - SLVT share
      - 12.05%
      - the same layout
@@ -87,9 +99,12 @@ Figures
 
 The 1.25 GHz figure of power is derived, not measured: the Liberty's
 dynamic power at 1.15 GHz scaled by 869.5/800, with the macros' adders and
-leakage kept. The speed costs 1.7 mW (1.7%) at 1.15 GHz, 109 um2 (0.6%) of
-standard cells and 2,987 more placed cells, most of them buffers and
-delay cells, and twice the SLVT share, still far under the 28% limit.
+leakage kept. The speed costs 1.7 mW (1.7%) at 1.15 GHz, of which 1.4 mW
+in the clock tree's 351 more buffers, 109 um2 (0.6%) of standard cells and
+2,987 more placed cells (among them 846 hold delay cells, 351 clock-tree buffers and
+1,683 other logic cells more), and twice the SLVT share, still far under
+the 28% limit. The cell groups are those of ``make power-groups`` on each
+release's sign-off output.
 
 Use
 ~~~

@@ -86,7 +86,7 @@ column gives only what differs from the 1.15 GHz column.
 | scan | 16 chains of at most 2,000 flops, shifting | 16 chains (7 x 1,961, 8 x 1,962, 464 on `fab_clk`); all shift in simulation | the same | `make scan-shift-sim`, release-g |
 | reset | no control output unknown after reset | none unknown in 600 cycles | the same | `make reset-x-sim`, release-g |
 | RC fit | M2 to M7 fitted to this block's extraction, within 2% | not met: the committed table, fitted on a 1.3 layout, lies 2.2 to 3.0% above a fresh fit of release-g in five capacitances (M2 to M5, M7); a refit rebuilds the layout and was not run (listed, `rc_fit`) | the same layout | project script, release-g |
-| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | median ratio 1.0203 (met); 74.3% of nets within 10%; 17 of the 500 worst endpoints more than 30 ps apart, worst 43.0 ps pessimistic (not met, listed) | measured with the constraints at 800 ps, as the flow builds | project script, release-g |
+| correlation | capacitance within 5% at the median, within 10% for 95% of nets; 500 worst endpoints within 30 ps | median ratio 1.0203 (met); 74.3% of nets within 10%; 17 of the 500 worst endpoints more than 30 ps apart (1.3: 60), worst 43.0 ps pessimistic (not met, listed) | the same figures with the constraints at 800 ps | `make correlation BUILD_GRADE=1150` and `make signoff`, release-g |
 | clock-path slew | 60 ps in both modes' SDC | 55.4 ps worst at SS, no pin over | the same layout | project script, release-g |
 | timing models | each model within 40 ps of the flat netlist and never optimistic on its own check | see the 1.25 GHz column; the 1.15 GHz grade's views are in their own folder | SS model (setup, recovery) -18.9 to 0.0 ps; FF model (hold, removal) -11.8 to 0.0 ps | `make handoff`, release-g |
 | protocol models | no error | message model 11.3 M states, pipeline model 1,197,551 states, chain model 4,454,428 states, no error; each new model mutant fails its check | the same | `make model` at 105e473 (model/murphi/README.rst) |
