@@ -79,11 +79,13 @@ Views
 library there, as Carnelian-IRU flow library describes it. The views carry
 the constraints of one speed grade, by default the 1.25 GHz grade that the
 layout is built for. ``make handoff HANDOFF_GRADE=1150`` writes the
-1.15 GHz grade's views to ``build/iru/handoff-1150/``. The two sets differ
-only in the core period of the constraints and in what follows from it:
-the half-period budgets of the scan ports and the reset, the crossings'
-bound, and the slacks that the Liberty models are checked against. GDS,
-LEF, netlists and extraction are the same files.
+1.15 GHz grade's views to ``build/iru/handoff-1150/``. On release 1.4
+(release-g) the two sets differ in the constraints' core period, from which
+the half-period budgets of the scan ports and the reset and the crossings'
+bound follow. GDS, LEF and netlists are the same files, the extractions
+differ only in their date line, and the Liberty models agree within
+0.001 ps; each set was read back against the flat netlist with its own
+constraints.
 
 .. list-table::
    :header-rows: 1
