@@ -331,3 +331,70 @@ specification's account of the 1.15 GHz figure (the engine's remaining
 share) is therefore not what sets it; the engine was measured busy 91% of
 the cycles of the second phase at 800 ps, with jobs of about 7.6 cycles
 against the derived 5.8.
+
+The release layout
+------------------
+
+The release run (runs/release-g.rst) built 9d3d92b, whose flow is g3's,
+and its final DEF is byte-equal to g3's. Both grades were signed off on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.25 GHz grade
+     - 1.15 GHz grade
+     - release 1.3 (release-f)
+   * - verdict
+     - not signed off: the workload run fails; every other check passes
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 27 checks
+   * - setup at SS, func and shift
+     - +33.8 ps, +285.6 ps
+     - +99.1 ps, +355.1 ps
+     - +43.8 ps, +317.1 ps
+   * - hold at FF
+     - +10.1 ps
+     - +10.1 ps
+     - +7.9 ps
+   * - power on the workload
+     - not measured (about 110.3 mW derived)
+     - 106.3 mW: clock 13.4, sequential 11.2, combinational 3.2, macro 78.5
+     - 104.6 mW: clock 12.1, sequential 11.0, combinational 3.0, macro 78.5
+   * - SLVT share
+     - 12.05% (one layout)
+     - 12.05%
+     - 6.15%
+   * - placed cells, standard-cell area
+     - 105,142, 19,157 um2 (one layout)
+     - 105,142, 19,157 um2
+     - 102,155, 19,048 um2
+
+What the speed cost, measured at 1.15 GHz on the two layouts: 1.7 mW of
+power (1.4 mW of it in 351 more clock-tree buffers), 109 um2 (0.6%) of
+standard cells, 2,987 placed cells, and SLVT from 6.15% to 12.05% of
+instances. The die shrank by 139 um2, since the 62% rule follows the
+netlist, which synthesis at 800 ps made 12 cells larger in count and
+78 um2 smaller in area. Power at 1.25 GHz could not be measured, because
+sign-off and the flow's own estimate both read it on the workload run,
+which fails. The derived figure scales the Liberty's dynamic power at
+1.15 GHz (internal and switching, 45.7 mW) by 869.5/800 and keeps the
+macros' 56.0 mW of adders and the 4.6 mW of leakage.
+
+The stage margins at 800 ps: placement ended at +23.0 ps, 17 ps under its
+margin, and the clock tree at +24.2 ps, 0.8 ps under; global route met its
+own (+18.4 ps), and the ECO closed at +28.8 ps with hold at +10.1 ps on
+its extraction, which sign-off then read at +33.8 and +10.1 ps. No setup
+was repaired by sizing or threshold beyond what the stages' repairs did,
+and the clock tree's arrivals were left as built (port skew 8.1 ps, clock
+skew 22.4 ps).
+
+Not checked
+-----------
+
+No RTL change was made, and none on the miss side was tried. A constraints
+change that would count port budgets from the registers' mean arrival as a
+number (which would give every ``clk`` port about 16 ps on both checks,
+runs/review-findings.rst) was not made. The 1.25 GHz grade's hand-off
+models were read back against the flat netlist; the 1.15 GHz grade's are
+recorded in runs/release-g.rst.
