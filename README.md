@@ -31,9 +31,10 @@ layout for 800 ps. On the same GDS the 1.15 GHz grade's whole sign-off run
 ended SIGNOFF PASS in both modes (27 checks passed; lock, frozen, antenna,
 rebuilt, levels, faults and record not applicable), with setup +99.1 ps at
 SS, hold +10.1 ps at FF and 106.3 mW on the bench's workload (1.3: 104.6
-mW, goal 117.0 mW). The 1.25 GHz grade's run at 800 ps passed every
-layout, timing and logic check, with setup +33.8 ps at SS and hold +10.1 ps
-at FF, and failed on the bench's `workload` run: its second miss phase,
+mW, goal 117.0 mW). The 1.25 GHz grade's run at 800 ps ended SIGNOFF
+OPEN: it passed every layout, timing and logic check, with setup +33.8 ps
+at SS and hold +10.1 ps at FF, and the bench's `workload` run fails: its
+second miss phase,
 with a page invalidation every 240 cycles, runs 2.5% slower than the first
 where the bench allows 1%. The run fails on the RTL too, and at 865 and
 1,000 ps as well, so it is a weakness of the design that the 1.15 GHz grade
@@ -64,7 +65,7 @@ column gives only what differs from the 1.15 GHz column.
 | target | specification | 1.15 GHz grade (869.5 ps) | 1.25 GHz grade (800 ps) | run, commit |
 |---|---|---|---|---|
 | core clock | the grade's period at SS with 5% OCV; setup uncertainty 26.1 ps (3% of 869.5 ps, 3.26% of 800 ps) | setup +99.1 ps (func, SS); shift mode +355.1 ps | setup +33.8 ps (func, SS), from `axi_rdata[40]` to `u_walker.u_rport.skid_data[40]` through three delay cells that the port path needs for hold (runs/grade-1250.rst); shift mode +285.6 ps | release-g |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | not signed off: 20 checks pass, the workload run fails (bench, gate-level simulation, coverage, mutants, power, drop and two goals stand in signoff/pending for this grade) | release-g |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | SIGNOFF OPEN, not signed off: 20 checks pass, the workload run fails (bench, gate-level simulation, coverage, mutants, power, drop and two goals stand in signoff/pending for this grade) | release-g |
 | hold | no negative slack at FF | +10.1 ps at FF; the ECO stage, now on an extraction made as sign-off makes it, closed at +10.1 ps (runs/eco-extraction.rst) | the same layout and hold | release-g |
 | stage margins | placement 40, clock tree 25, global route 15 ps of setup; 10 ps of hold | at 800 ps: placement +23.0 ps (under its margin, runs/grade-1250.rst), clock tree +24.2 ps (0.8 ps under), global route +18.4 ps, ECO +28.8 ps after hold repair, hold +10.1 ps | the layout is built at this grade | flow stage reports, release-g |
 | cells | about 85,000 (limit 113,000) | 85,951 at 59 walk entries, 29,911 registers; 105,142 placed cells (1.3: 102,155) | the same layout | release-g |
