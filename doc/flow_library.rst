@@ -404,6 +404,7 @@ the router's estimate after its incremental global route, not extraction
      - release-d
      - release-e
      - release-f
+     - release-g (800 ps)
    * - placement
      - 40
      - +34.3
@@ -413,6 +414,7 @@ the router's estimate after its incremental global route, not extraction
      - +41.6 (estimate)
      - +62.1
      - +33.6
+     - +23.0
    * - clock tree
      - 25
      - +6.4
@@ -422,6 +424,7 @@ the router's estimate after its incremental global route, not extraction
      - +39.7 (estimate)
      - +31.9
      - +43.4
+     - +24.2
    * - global route
      - 15
      - +4.5
@@ -431,6 +434,7 @@ the router's estimate after its incremental global route, not extraction
      - +2.2 (estimate)
      - +20.4 (estimate)
      - +28.3 (estimate)
+     - +18.4
    * - ECO, after hold repair
      - setup 0
      - +27.3
@@ -440,6 +444,7 @@ the router's estimate after its incremental global route, not extraction
      - +3.2 (estimate)
      - +37.9
      - +40.2
+     - +28.8 (OpenROAD's extraction)
    * - flow gate on the extraction
      -
      - not recorded
@@ -449,6 +454,7 @@ the router's estimate after its incremental global route, not extraction
      - +7.1
      - +36.7
      - +44.2 (ci-g)
+     - +34.3 (ci-i)
    * - sign-off, func SS
      -
      - not recorded
@@ -458,6 +464,7 @@ the router's estimate after its incremental global route, not extraction
      - +7.1 (estimate)
      - +38.2
      - +43.8
+     - +33.8 (+99.1 at 869.5 ps)
 
 Repair does not always reach the margin. route-e ended placement at
 -7.6 ps and route-c ended the clock tree at +6.4 ps, and both closed at the
@@ -565,4 +572,8 @@ sign-off makes its own, where it had read the router's extraction
 (runs/eco-extraction.rst); its reading of the entry-macro hold path now
 lies within 0.5 ps of sign-off's. The values of the margins are unchanged,
 and every stage's stamp now carries the layer RC table and the kit set-up
-(runs/reproducibility.rst).
+(runs/reproducibility.rst). release-g, the release run of 1.4 at 800 ps,
+ended placement at +23.0 ps, 17 ps under its margin, and the clock tree at
++24.2 ps, 0.8 ps under; global route met its margin (+18.4 ps, -17.7 ps
+before repair), and the ECO closed at +28.8 ps and hold +10.1 ps on its
+extraction, where sign-off read +33.8 and +10.1 ps at 800 ps.

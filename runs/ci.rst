@@ -176,3 +176,16 @@ ci-h ran ``.ci/run`` again in a clean clone of a3067d4, which adds
 from 09:11:16 UTC, and passed in 770 s with the same figures as ci-g (five
 mutant survivors, flow gate +44.2 ps setup and +5.3 ps hold, equivalence
 passed).
+
+ci-i ran ``.ci/run`` in a clean clone of 32ed203 (release 1.4's commit
+7f248bc with documents and run records after it) with an empty ``HOME``
+from 13:40:37 UTC, after the release run's sign-offs, and passed in 959 s.
+The source checks ran at the 1.15 GHz grade and the flow, the early
+sign-off and the flow gate at the 1.25 GHz grade that the layout is built
+for. The mutant draw (445 s) caught 28 of 30 and 17 of 20 in control. The
+bound bench read the hit latency from the FIFO read as 6 cycles at most and
+typically, 6,099 hits judged in all. The flow gate on the final layout read
+setup +34.3 ps and hold +8.3 ps at 800 ps on OpenROAD's extraction, every
+net routed and no router violation, and equivalence of the final netlist
+with the RTL passed. CI's build folder was kept: its outputs from synthesis
+to the ECO are byte-equal to the release run's.

@@ -215,3 +215,8 @@ floorplan, placement, clock tree, global route, route and ECO, and the
 final netlist), and equal to g3's final DEF. The merged GDS files differ
 in 1,408 bytes, the date fields of the library and of each structure that
 KLayout writes; their size and every other byte are the same.
+
+CI's run ci-i, in a third folder (/var/cache/iru-ci.QfGmrg/build) from a
+clean clone of 32ed203, which changes no input of the flow after 9d3d92b,
+gave the same bytes again in every output from synthesis to the ECO
+(runs/ci.rst).

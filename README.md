@@ -77,7 +77,7 @@ column gives only what differs from the 1.15 GHz column.
 | routing | no router violation, clean DRC | 0 router violations; DRC deck 0 markers outside the rules that stock blocks break; 108 tracks over adjusted capacity at global route | the same layout | release-g |
 | LVS, equivalence, gate-level simulation | pass | all pass | LVS and equivalence pass; gate-level simulation fails on the workload run alone | release-g |
 | crossings, structure, electrical, clocks | pass | all pass; clock skew 22.4 ps, port skew 8.1 ps, register clock slew 35.8 ps at TT | all pass, the same figures | release-g |
-| hit latency | at most 7 cycles after the MSI leaves the intake FIFO | 6 cycles from the FIFO read to `irq_valid` (CI's bound bench); the RTL is that of 1.3 | in cycles, as at 1.15 GHz | ci-g at f250079 (runs/ci.rst, runs/hit-latency.rst) |
+| hit latency | at most 7 cycles after the MSI leaves the intake FIFO | 6 cycles from the FIFO read to `irq_valid` in every one of 6,099 judged hits (CI's bound bench, bound into the design) | in cycles, as at 1.15 GHz | ci-i at 32ed203 (runs/ci.rst, runs/hit-latency.rst) |
 | hit throughput | goal: at least 99% of MSIs taken | 100.00% | 100.00% (the run then fails its invalidation check) | bench `workload`, release-g |
 | miss throughput | goal: walks x interval at most 640 | 59 x 10.82 = 638.38 (tight); 10.91 cycles a miss under page invalidations every 240 cycles | 59 x 10.65 = 628.35; 10.92 cycles under page invalidations, 2.5% slower, over the bench's 1% (open) | bench `workload`, release-g; RTL bench at 0.8 ns (runs/grade-1250.rst) |
 | invalidation | one kill a cycle | every entry found by its chains, no sweep; in steady state 2.78 cycles a kill (guest page 1.74, second-stage 2.20, host entry 25.06), 1.80 back to back, 0.021 extra kills an invalidation (open, `kill_rate`) | in steady state 2.69 cycles a kill (guest page 1.90, second-stage 2.05, host entry 20.05), 1.86 back to back | bench `sweep` and `steady`, release-g |
@@ -91,7 +91,7 @@ column gives only what differs from the 1.15 GHz column.
 | clock-path slew | 60 ps in both modes' SDC | 55.4 ps worst at SS, no pin over | the same layout | project script, release-g |
 | timing models | each model within 40 ps of the flat netlist and never optimistic on its own check | see the 1.25 GHz column; the 1.15 GHz grade's views are in their own folder | SS model (setup, recovery) -18.9 to 0.0 ps; FF model (hold, removal) -11.8 to 0.0 ps | `make handoff`, release-g |
 | protocol models | no error | message model 11.3 M states, pipeline model 1,197,551 states, chain model 4,454,428 states, no error; each new model mutant fails its check | the same | `make model` at 105e473 (model/murphi/README.rst) |
-| reproducibility | the same inputs give the same layout | two clean builds in different folders at 4 threads, and the release run and a developer's build at 8 threads, byte-equal at every stage; the GDS files differ only in their date fields | the same layout | runs/reproducibility.rst |
+| reproducibility | the same inputs give the same layout | two clean builds in different folders at 4 threads, and the release run, a developer's build and CI's build at 8 threads, byte-equal at every stage; the GDS files differ only in their date fields | the same layout | runs/reproducibility.rst, ci-i |
 
 RTL freeze: the RTL was frozen at 564586a with the outline. Four changes
 followed, each for a stated reason: the reverse map of doubly linked chains
@@ -153,7 +153,7 @@ in tools/README.rst. `build/` may be a link to a scratch folder.
 The test command is `make -j6 --output-sync=target ci THREADS=8`, which
 `.ci/run` calls in a fresh, empty build folder of its own (a checkout that
 already has build/ keeps it, and CI then runs on a copy of the committed
-tree). A run from a clean clone took 13.5 minutes (runs/ci.rst, ci-g). It
+tree). A run from a clean clone took 16.0 minutes (runs/ci.rst, ci-i). It
 runs `signoff run signoff/iru.toml --only` on lock and design, on
 bench and coverage, and on mutants, as three runs side by side, the
 bench's twelve runs again with the array bound checks (tb/README.rst), the flow at full size through
