@@ -7,7 +7,8 @@ writes from its root complex on the west edge, sends posted interrupts and
 events to the adjacent interrupt controller from the north edge, reads the
 remapping tables over an AXI4 read port on the east edge and takes
 invalidations and configuration on a command stream on the south edge. The
-die of release 1.3 is 290.20 by 223.29 um. Its outline follows the 62% rule for the
+die of release 1.4 is 289.93 by 223.02 um (release-g; 1.3: 290.20 by
+223.29 um). Its outline follows the 62% rule for the
 shipped netlist, as Carnelian-IRU floorplan, clocking and power derives in
 section Outline. The floorplan sizes the core so that the cells and macros
 of the scan-inserted netlist fill 62% of it less the keep-out, and rounds
@@ -15,7 +16,14 @@ it to whole rows and sites, so the outline can change with the netlist.
 Releases 1.0 and 1.1 kept the outline sized at the RTL freeze, and the
 cells of release 1.1 started at 67.58% utilization in it.
 
-Figures below name the run that measured them. The layout of release 1.3 is
+Figures below name the run that measured them. The layout of release 1.4 is
+that of release-g, built for the 1.25 GHz grade from a clean checkout of
+9d3d92b and signed off at both grades (runs/release-g.rst): 64,659 um2,
+starting utilization 61.99%, static drop 1.02% on VDD and 0.91% on VSS at
+106.3 mW at 1.15 GHz, clock skew 22.4 ps and port skew 8.1 ps. Its pins,
+clock tree and hand-off read-back were not described again here, so the
+sections below that name release-f give release 1.3's figures; the
+interfaces keep their edges and stretches in 1.4. The layout of release 1.3 is
 that of release-f, the release run of 1.3 from a clean checkout of f250079.
 It carries the RTL and bench of release 1.2, with clock gates that synthesis
 infers for the enables of 8 bits or more, in the outline that 62% gives that
