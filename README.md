@@ -49,7 +49,8 @@ Release 1.3 remains commit f250079 (runs/release-f.rst), release 1.2
 commit 0105c48 (runs/release-e.rst), release 1.1 commit 9177e57
 (runs/release-d.rst), release 1.0.1 commit 3a35dc1 (runs/release-c.rst) and
 release 1.0 commit eb75d7b (runs/release-b.rst); each builds from its own
-commit. The main branch after 1.4 adds run records and documents only.
+commit. The main branch after 1.4 adds run records, documents and the
+project's own pending rows (`rc_fit`, the correlation figures of release-g).
 
 ## Targets and results
 
