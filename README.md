@@ -23,7 +23,7 @@ timing and logic check at 800 ps, and is not signed off: the bench's
 
 **Release 1.4 is commit 7f248bc.** The picture is its routed layout, as the
 release run release-g built it from a clean checkout of 9d3d92b with an
-empty build folder (runs/grade-1250.rst); 7f248bc changes only documents,
+empty build folder (runs/release-g.rst); 7f248bc changes only documents,
 run records and signoff/pending after 9d3d92b, and both sign-off runs ran
 at 7f248bc on that build. Release 1.4 is the block's 1.25 GHz speed grade:
 the RTL, bench, pins and outline rule of 1.3, with the flow building the
@@ -34,11 +34,11 @@ SS, hold +10.1 ps at FF and 106.3 mW on the bench's workload (1.3: 104.6
 mW, goal 117.0 mW). The 1.25 GHz grade's run at 800 ps ended SIGNOFF
 OPEN: it passed every layout, timing and logic check, with setup +33.8 ps
 at SS and hold +10.1 ps at FF, and the bench's `workload` run fails: its
-second miss phase,
-with a page invalidation every 240 cycles, runs 2.5% slower than the first
+second miss phase, with a page invalidation every 240 cycles, runs 2.5% slower than the first
 where the bench allows 1%. The run fails on the RTL too, and at 865 and
 1,000 ps as well, so it is a weakness of the design that the 1.15 GHz grade
-passes only at its own period (runs/grade-1250.rst). The items that need
+passes only near its own period (at 860 ps and from 869.5 to 900 ps among
+those tried; runs/grade-1250.rst). The items that need
 the workload stand in signoff/pending for that grade. The kill rate, the RC
 fit and the correlation targets remain open, so `make signoff` exits
 non-zero, while its scan shift, reset, SLVT, utilization and clock-slew
