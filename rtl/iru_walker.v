@@ -280,7 +280,6 @@ module iru_walker #(
   reg  [19:0]  eng_page;
   reg  [35:0]  eng_s2b;
   reg  [35:0]  eng_hpn;
-  reg  [N-1:0] eng_onehot;
   reg  [15:0]  drop_mask;
   reg          drop_all;
   reg  [14:0]  drop_tag;
@@ -291,6 +290,7 @@ module iru_walker #(
   reg          fill_valid;
   reg          fill_aged;
   reg          fill_stale;
+  reg          fill_held;
   reg  [6:0]   fill_walk;
   reg  [3:0]   fill_slot;
   reg  [19:0]  fill_page;
@@ -332,7 +332,7 @@ module iru_walker #(
   wire         eng_idle   = (eng_state == ENG_IDLE);
   wire         own_ok     = ~s2_hold & ~hold_q;
   wire         start_drop = eng_idle & s2_drop_valid;
-  wire         start_fill = eng_idle & ~s2_drop_valid & own_ok & fill_valid & fill_aged;
+  wire         start_fill = eng_idle & ~s2_drop_valid & own_ok & fill_valid & fill_aged & ~fill_stale;
   wire         start_look = eng_idle & ~s2_drop_valid & own_ok & ~(fill_valid & fill_aged) & lr_valid & ~res_valid;
 
   assign lr_take       = start_look;
@@ -389,7 +389,6 @@ module iru_walker #(
   wire report_any  = (|report_tag) | (|report_data);
   wire report_send = (eng_state == ENG_REPORT) & ~eev_valid & report_any;
   wire report_more = (|(report_tag & (report_tag - 4'd1))) | (report_data != 4'd0 && report_tag != 4'd0) | (|(report_data & (report_data - 4'd1)));
-  wire fill_stale_now = |(trk_stale[N-1:0] & eng_onehot);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -411,9 +410,8 @@ module iru_walker #(
             eng_set   <= s2_drop_all ? 5'd0 : s2_drop_page[4:0];
             eng_state <= ENG_DR_RD;
           end else if (start_fill) begin
-            eng_set <= fill_page[4:0];
-            if (~fill_stale)
-              eng_state <= ENG_FL_RD;
+            eng_set   <= fill_page[4:0];
+            eng_state <= ENG_FL_RD;
           end else if (start_look) begin
             eng_set <= lr_page[4:0];
             if (lr_found)
@@ -479,10 +477,6 @@ module iru_walker #(
       eng_page <= lr_page;
       eng_s2b  <= lr_s2b;
     end
-    for (i = 0; i < N; i = i + 1) begin
-      if (start_fill)
-        eng_onehot[i] <= (fill_walk == i[6:0]);
-    end
   end
 
   always @(posedge clk) begin
@@ -505,7 +499,7 @@ module iru_walker #(
     if (rst) begin
       for (i = 0; i < 32; i = i + 1)
         fill_pointer[i] <= 2'd0;
-    end else if (eng_state == ENG_FL_WR && ~fill_stale_now) begin
+    end else if (eng_state == ENG_FL_WR) begin
       fill_pointer[eng_set] <= fill_pointer[eng_set] + 2'd1;
     end
   end
@@ -560,7 +554,7 @@ module iru_walker #(
       eev_data <= {4'd2, (report_tag != 4'd0) ? 4'd2 : 4'd3, 6'd0, report_way, 8'd0, 3'd0, eng_set, 32'd0};
   end
 
-  // fill request register; a drop or a restart of its walk cancels it
+  // fill request register
   wire       act_fill;
   wire [6:0] act_fill_walk;
   wire [3:0] act_fill_slot;
@@ -569,7 +563,14 @@ module iru_walker #(
   wire       restart_any;
   wire [6:0] restart_walk;
 
-  wire fill_cancel = start_drop | (restart_any & (restart_walk == fill_walk));
+  // A fill keeps its own stale flag, since its walk may end or its tracker
+  // entry pass to another walk before the engine takes it. The walk's stale
+  // bit sets it in the cycle after the request, while the walk still waits
+  // for its guest entry, and so does any drop that covers the fill while it
+  // waits. A drop held at the request is judged a cycle later, against the
+  // fill's slot and page; the command's fields stay put until then.
+  wire fill_covered = s2_drop_all ? s2_drop_slots[fill_slot] : (s2_drop_page == fill_page);
+  wire fill_cancel  = fill_valid & fill_stale;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -578,7 +579,7 @@ module iru_walker #(
     end else if (start_fill | fill_cancel) begin
       fill_valid <= 1'b0;
       fill_aged  <= 1'b0;
-    end else if (act_fill & ~fill_valid) begin
+    end else if (act_fill) begin
       fill_valid <= 1'b1;
       fill_aged  <= 1'b0;
     end else begin
@@ -587,13 +588,19 @@ module iru_walker #(
   end
 
   always @(posedge clk) begin
-    if (act_fill & ~fill_valid) begin
-      fill_walk <= act_fill_walk;
-      fill_slot <= act_fill_slot;
-      fill_page <= act_fill_page;
-      fill_hpn  <= act_fill_hpn;
+    if (act_fill) begin
+      fill_walk  <= act_fill_walk;
+      fill_slot  <= act_fill_slot;
+      fill_page  <= act_fill_page;
+      fill_hpn   <= act_fill_hpn;
+      fill_stale <= 1'b0;
+      fill_held  <= s2_hold;
+    end else begin
+      fill_stale <= fill_stale
+                  | ((s2_hold | fill_held) & fill_covered)
+                  | (~fill_aged & (fill_walk <= LAST) & trk_stale[fill_walk]);
+      fill_held  <= 1'b0;
     end
-    fill_stale <= (fill_walk <= LAST) & trk_stale[fill_walk];
   end
 
   // lookup result register
@@ -682,16 +689,14 @@ module iru_walker #(
         tag_ce = 4'hf;
       end
       ENG_FL_WR: begin
-        tag_ce = found_tag_bad;
-        tag_we = found_tag_bad;
-        if (~fill_stale_now) begin
-          tag_ce[fill_way]  = 1'b1;
-          tag_we[fill_way]  = 1'b1;
-          data_ce[fill_way] = 1'b1;
-          data_we[fill_way] = 1'b1;
-          data_inject       = inject_arm[1];
-          tag_wd[fill_way]  = {~^fill_tag_bits, fill_tag_bits};
-        end
+        tag_ce            = found_tag_bad;
+        tag_we            = found_tag_bad;
+        tag_ce[fill_way]  = 1'b1;
+        tag_we[fill_way]  = 1'b1;
+        data_ce[fill_way] = 1'b1;
+        data_we[fill_way] = 1'b1;
+        data_inject       = inject_arm[1];
+        tag_wd[fill_way]  = {~^fill_tag_bits, fill_tag_bits};
       end
       ENG_DR_RD: begin
         tag_ce = 4'hf;
@@ -921,12 +926,13 @@ module iru_walker #(
       act_ctx_start = 1'b1;
     end
 
+    // a descriptor beat waits while the fill register is taken
     if (act_restart)
       act_go = ~done_valid;
     else if (act_cmp)
       act_go = cmp_ready;
     else if (sel_res | sel_start | act_push)
-      act_go = 1'b1;
+      act_go = ~(act_fill_req & fill_valid);
   end
 
   assign res_take = sel_res & act_go;
