@@ -153,6 +153,13 @@ module iru_tb;
   always @(posedge fab_clk)
     fab_cycle <= fab_cycle + 1;
 
+  // Delays round to 1 ps, so a clk half period of 434.75 ps runs as 435 ps
+  // and edges drift off a grid computed from period_ns. Phases are taken
+  // from the last real edge instead.
+  real clk_rise_ns = 0.0;
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
   // Functions that use no bench state are kept out of line, because Verilator
   // otherwise copies each into every call and the C++ of the runs takes many
   // minutes to compile.
@@ -2520,8 +2527,7 @@ module iru_tb;
     real phase;
     do begin
       @(posedge fab_clk);
-      phase = $realtime - (0.2 + period_ns / 2.0);
-      phase = phase - $floor(phase / period_ns) * period_ns;
+      phase = $realtime - clk_rise_ns;
     end while (phase < 0.40 * period_ns || phase > 0.48 * period_ns);
   endtask
 
@@ -2537,11 +2543,15 @@ module iru_tb;
     logic [7:0]  high;
     int          pointer;
     int          release_at;
+    int          reader_wait;
     did1 = dom_did[1];
     release_at = 3;
+    reader_wait = 2;
     for (int way = 0; way < 8; way++) begin
       int gap;
       int tries;
+      int last_gap;
+      int last_release;
       // a fresh set for every four ways, its pointer learned from a bad tag
       if (way % 4 == 0) begin
         logic [15:0] probe;
@@ -2610,7 +2620,7 @@ module iru_tb;
         edge_at = cycle;
         fork
           begin
-            #(0.1 + 2.0 * fab_period_ns);
+            #(0.1 + real'(reader_wait) * fab_period_ns);
             send_raw(msi_address(reader, 1'b0), $urandom, sid_of(did1, reader), did1);
           end
           begin
@@ -2636,8 +2646,8 @@ module iru_tb;
         end
         gap = int'(fresh_at - reader_at);
         seen_way = model.parity_reports > reports0 ? model.parity_last_way : -1;
-        $display("install %0d cycles behind the lookup of a bad tag, beat released %0d cycles after the phase edge, interrupts %0d and %0d cycles after it, tag report of way %0d",
-                 gap, release_at, reader_at - edge_at, fresh_at - edge_at, seen_way);
+        $display("install %0d cycles behind the lookup of a bad tag, reader sent %0d fabric cycles and beat released %0d core cycles after the phase edge, interrupts %0d and %0d cycles after it, tag report of way %0d",
+                 gap, reader_wait, release_at, reader_at - edge_at, fresh_at - edge_at, seen_way);
         if (gap >= 1 && seen_way != way)
           model.error($sformatf("bench: the bad tag was read in way %0d, expected way %0d", seen_way, way));
         reads0 = ar_count(guest_addr(1, fresh));
@@ -2647,6 +2657,16 @@ module iru_tb;
                     guest_addr(1, fresh), reads0);
         model.parity_allowed.delete();
         pointer = (way + 1) % 8;
+
+        // Gaps on both sides of 1 at neighbouring releases mean that the
+        // reader crossed in a different cycle at each. The reader's send then
+        // moves by a fabric cycle, which moves it by one or two core cycles,
+        // so that the search cannot swing between the two releases for good.
+        if (tries > 1 && gap != 1 && (gap < 1) != (last_gap < 1) &&
+            (release_at == last_release + 1 || release_at == last_release - 1))
+          reader_wait = 5 - reader_wait;
+        last_gap = gap;
+        last_release = release_at;
         release_at += gap < 1 ? 1 : 1 - gap;
         if (release_at < 0)
           release_at = 0;
