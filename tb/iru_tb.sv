@@ -3610,6 +3610,283 @@ module iru_tb;
     end
   endtask
 
+  // key at an offset into a page of slot 0; the offset is rotated by the
+  // page so that successive pages fill different sets
+  function automatic logic [15:0] load_index(int high, int offset);
+    return {8'(high), 8'(offset + 16 * high)};
+  endfunction
+
+  // Misses of one domain under guest-page invalidations. The intake FIFO is
+  // kept full so that every walk entry stays busy, and keys are offered a
+  // page at a time. The first phase has misses alone on pages 0 to 31, and
+  // is measured once the shadow cache has filled. The second takes pages 32
+  // to 127 and invalidates, every 240 cycles, the page whose keys have last
+  // all completed, so that its chain holds exactly those entries. A page
+  // goes back into use only after its invalidation, and pages passed over
+  // are not used again. With +empty_pages=1 every invalidation names a page
+  // from 128 to 255, which holds no entry.
+  task automatic test_inval_load();
+    int          entries;
+    int          empty_pages;
+    int          phase;
+    logic        stop;
+    logic        watch;
+    int          visit_high[$];
+    int          visit_first[$];
+    int          visit_done[$];
+    int          visit_phase[$];
+    int          visit_of[logic [15:0]];
+    int          page_next[128];
+    int          pool[$];
+    int          ready[$];
+    longint      inval_at[$];
+    int          last_killed;
+    int          last_kept;
+    int          reads0[3];
+    int          cache_full;
+    longint      busy_sum;
+    longint      busy_cycles;
+    real         busy[2];
+    real         interval[2];
+    int          misses[2];
+    int          invals;
+    real         slower;
+
+    entries = 16;
+    empty_pages = 0;
+    void'($value$plusargs("page_entries=%d", entries));
+    void'($value$plusargs("empty_pages=%d", empty_pages));
+    if (entries < 1 || entries > 64) begin
+      model.error($sformatf("bench: +page_entries=%0d outside 1 to 64", entries));
+      return;
+    end
+
+    standard_domains(1);
+    for (int high = 0; high < 128; high++)
+      populate(0, high * 256, 256);
+    bring_up();
+
+    // The beat is driven in the cycle after it falls due, so a latency of
+    // 299 offers it for an R handshake 300 cycles after the AR handshake.
+    lat_min = 299;
+    lat_max = 299;
+    msi_gap_pct = 0;
+
+    // Second-stage lines of all 128 pages, four to a set, and the one entry
+    // that each fill leaves in its page killed again. The fills are spaced
+    // 16 cycles apart because descriptor beats that return within about two
+    // cycles of each other keep only one fill.
+    for (int high = 0; high < 128; high++) begin
+      send_key(0, load_index(high, 255));
+      cycles(16);
+    end
+    drain("second-stage fill");
+    if (ar_kind_total[0] != 128)
+      model.error($sformatf("second-stage fill of 128 pages made %0d descriptor reads", ar_kind_total[0]));
+    for (int high = 0; high < 128; high++) begin
+      cmd_inval(1, dom_did[0], page_of(0, {8'(high), 8'h00}));
+      void'(cmd_wait());
+      wait_commands();
+      cycles(16);
+    end
+
+    for (int high = 32; high < 128; high++)
+      pool.push_back(high);
+    reads0 = ar_kind_total;
+    model.irq_keys.delete();
+    model.record_irq_keys = 1'b1;
+    phase = 1;
+    stop = 1'b0;
+    watch = 1'b1;
+    last_killed = -1;
+    last_kept = -1;
+    busy_sum = 0;
+    busy_cycles = 0;
+    cache_full = irq_count + 2100;
+    fork
+      // keys offered a page at a time, eight always waiting behind the FIFO
+      begin
+        int          visit;
+        int          left;
+        int          first_pages;
+        logic [15:0] index;
+        left = 0;
+        first_pages = 0;
+        while (!stop) begin
+          while (msi_q.size() < 8 && !stop) begin
+            if (left == 0) begin
+              int high;
+              if (phase == 1) begin
+                high = first_pages % 32;
+                first_pages++;
+              end else if (pool.size() == 0) begin
+                model.error("bench: no page left for the invalidation phase");
+                stop = 1'b1;
+                break;
+              end else begin
+                high = pool.pop_front();
+                if (empty_pages != 0)
+                  pool.push_back(high);
+              end
+              if (page_next[high] + entries > 255) begin
+                model.error($sformatf("bench: page %0d has no %0d keys left", high, entries));
+                stop = 1'b1;
+                break;
+              end
+              visit_high.push_back(high);
+              visit_first.push_back(page_next[high]);
+              visit_done.push_back(0);
+              visit_phase.push_back(phase);
+              page_next[high] += entries;
+              visit = visit_high.size() - 1;
+              left = entries;
+            end
+            index = load_index(visit_high[visit], visit_first[visit] + entries - left);
+            visit_of[index] = visit;
+            send_key(0, index);
+            left--;
+          end
+          @(posedge fab_clk);
+        end
+      end
+
+      // completed pages, and the walks' reads in flight
+      while (watch) begin
+        @(posedge clk);
+        busy_sum += outstanding;
+        busy_cycles++;
+        while (model.irq_keys.size() > 0) begin
+          logic [31:0] seen;
+          seen = model.irq_keys.pop_front();
+          if (visit_of.exists(seen[15:0])) begin
+            int visit;
+            visit = visit_of[seen[15:0]];
+            visit_done[visit]++;
+            if (visit_done[visit] == entries && visit_phase[visit] == 2)
+              ready.push_back(visit);
+          end
+        end
+      end
+
+      // one guest-page invalidation every 240 cycles in the second phase
+      begin
+        int returning;
+        returning = -1;
+        while (phase != 2 && !stop)
+          @(posedge clk);
+        while (!stop) begin
+          if (empty_pages != 0)
+            cmd_inval(1, dom_did[0], page_of(0, {8'(128 + inval_at.size() % 128), 8'h00}));
+          else begin
+            int visit;
+            while (ready.size() == 0 && !stop)
+              @(posedge clk);
+            if (stop)
+              break;
+            visit = ready.pop_back();
+            if (ready.size() > 0)
+              last_kept = ready[$];
+            ready.delete();
+            cmd_inval(1, dom_did[0], page_of(0, {8'(visit_high[visit]), 8'h00}));
+            last_killed = visit;
+            if (returning >= 0)
+              pool.push_back(returning);
+            returning = visit_high[visit];
+          end
+          inval_at.push_back(cycle);
+          cycles(240);
+        end
+      end
+    join_none
+
+    // each phase measured over 24,000 cycles after its lead-in
+    for (int p = 0; p < 2; p++) begin
+      longint start;
+      int     irqs;
+      phase = p + 1;
+      if (p == 0)
+        while (irq_count < cache_full)
+          @(posedge clk);
+      else
+        cycles(2400);
+      start = cycle;
+      irqs = irq_count;
+      busy_sum = 0;
+      busy_cycles = 0;
+      cycles(24000);
+      misses[p] = irq_count - irqs;
+      interval[p] = misses[p] > 0 ? 24000.0 / real'(misses[p]) : 0.0;
+      busy[p] = busy_cycles > 0 ? real'(busy_sum) / real'(busy_cycles) : 0.0;
+      if (p == 1) begin
+        invals = 0;
+        foreach (inval_at[i])
+          if (inval_at[i] >= start && inval_at[i] < start + 24000)
+            invals++;
+      end
+    end
+    stop = 1'b1;
+    drain("misses under page invalidations", 40000);
+    watch = 1'b0;
+    model.record_irq_keys = 1'b0;
+    if (empty_pages != 0 && ready.size() > 0)
+      last_kept = ready[$];
+
+    // no descriptor read, and every walk read its guest and host entries
+    // once; a walk that restarts reads its guest entry again
+    begin
+      int keys;
+      int repeated;
+      keys = 0;
+      repeated = 0;
+      foreach (visit_of[index]) begin
+        keys++;
+        if (ar_count(guest_addr(0, index)) != 1)
+          repeated++;
+      end
+      $display("keys %0d, descriptor reads %0d, guest reads %0d, host reads %0d, keys read more than once %0d",
+               keys, ar_kind_total[0] - reads0[0], ar_kind_total[1] - reads0[1], ar_kind_total[2] - reads0[2], repeated);
+      if (ar_kind_total[0] != reads0[0])
+        model.error($sformatf("%0d descriptor reads with every second-stage line cached", ar_kind_total[0] - reads0[0]));
+      if (repeated > 0 || ar_kind_total[1] - reads0[1] != keys || ar_kind_total[2] - reads0[2] != keys)
+        model.error($sformatf("walks restarted: %0d keys read more than once, %0d guest and %0d host reads for %0d keys",
+                              repeated, ar_kind_total[1] - reads0[1], ar_kind_total[2] - reads0[2], keys));
+    end
+
+    // Every key of the last invalidated page must miss again. Keys of the
+    // last page passed over are only counted, since the block may remove
+    // more entries than an invalidation names.
+    begin
+      logic [15:0] keys[$];
+      int          missing;
+      if (last_killed >= 0) begin
+        for (int j = 0; j < entries; j++)
+          keys.push_back(load_index(visit_high[last_killed], visit_first[last_killed] + j));
+        lookups_missing(keys, missing);
+        if (missing != entries)
+          model.error($sformatf("%0d of %0d keys of invalidated page %0d walked again", missing, entries, visit_high[last_killed]));
+      end
+      if (last_kept >= 0) begin
+        keys.delete();
+        for (int j = 0; j < entries; j++)
+          keys.push_back(load_index(visit_high[last_kept], visit_first[last_kept] + j));
+        lookups_missing(keys, missing);
+        $display("%0d of %0d keys of page %0d walked again without an invalidation", missing, entries, visit_high[last_kept]);
+      end
+    end
+
+    slower = 100.0 * (interval[1] / interval[0] - 1.0);
+    $display("misses %0d alone and %0d with %0d page invalidations of %0s, walk reads in flight %0.1f and %0.1f",
+             misses[0], misses[1], invals, empty_pages != 0 ? "empty pages" : $sformatf("%0d entries", entries), busy[0], busy[1]);
+    $display("FIGURE inval_load_miss_cycles %0.2f", interval[0]);
+    $display("FIGURE inval_load_miss_inval_cycles %0.2f", interval[1]);
+    $display("FIGURE inval_load_slower_pct %0.2f", slower);
+    if (misses[0] < 1000 || misses[1] < 1000)
+      model.error($sformatf("only %0d and %0d misses completed in the two phases", misses[0], misses[1]));
+    else if (interval[1] > interval[0] * 1.01)
+      model.error($sformatf("page invalidations every 240 cycles slowed misses from %0.2f to %0.2f cycles, %0.2f%% slower",
+                            interval[0], interval[1], slower));
+  endtask
+
   // a fresh chain and a chain that passed a reused slot, each timed
 
   task automatic lookups_missing(logic [15:0] keys[$], output int missing, input int slot = 0);
@@ -5127,6 +5404,7 @@ module iru_tb;
       "workload": fork test_workload(); join
       "sweep": fork test_sweep(); join
       "steady": fork test_steady(); join
+      "inval_load": fork test_inval_load(); join
       default: model.error({"unknown test ", test_name});
     endcase
     finish_run();
