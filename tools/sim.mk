@@ -1,6 +1,7 @@
 # top-level testbench in Verilator
 #   make bench           build, then every run of tb/runs.txt
-#   make bench-NAME      one run, NAME as listed by make bench-list (stress-seed1, workload)
+#   make bench-NAME      one run, NAME as listed by make bench-list (stress-seed1, workload), or of the claims list
+#   make claims          every run of tb/runs_claims.txt
 
 BENCH_TOP ?= iru_tb
 BENCH_DIR ?= build/bench
@@ -10,6 +11,8 @@ BENCH_SRC ?= model/iru_model.sv tb/iru_tb.sv
 FLOW_HOME ?= /opt/orfs/flow
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RUNS ?= tb/runs.txt
+# runs of claims that the design misses, kept out of sign-off's list
+BENCH_CLAIMS ?= tb/runs_claims.txt
 BENCH_PERIOD_NS ?= 0.8695
 BENCH_JOBS ?= 4
 BENCH_VERILATOR ?= verilator
@@ -39,7 +42,7 @@ define bench_run
 	fi
 endef
 
-.PHONY: bench bench-build bench-list
+.PHONY: bench bench-build bench-list claims
 bench-build: $(BENCH_BIN)
 
 bench-list:
@@ -58,10 +61,20 @@ bench: $(BENCH_BIN)
 
 bench-%: $(BENCH_BIN)
 	@failed=0; \
-	args=$$(while read -r line; do \
+	args=$$(cat $(BENCH_RUNS) $(BENCH_CLAIMS) | while read -r line; do \
 	  if [ "$$(echo "$$line" | sed '$(BENCH_NAME_SED)')" = "$*" ]; then echo "$$line"; fi; \
-	done < $(BENCH_RUNS)); \
-	[ -n "$$args" ] || { echo "no run $* in $(BENCH_RUNS)"; exit 1; }; \
+	done); \
+	[ -n "$$args" ] || { echo "no run $* in $(BENCH_RUNS) or $(BENCH_CLAIMS)"; exit 1; }; \
 	$(bench_run); \
 	grep -h '^FIGURE' $(BENCH_DIR)/$*.log 2>/dev/null || true; \
+	exit $$failed
+
+# every run of the claims list; it fails while the design misses one
+claims: $(BENCH_BIN)
+	@failed=0; \
+	while read -r args; do \
+	  [ -n "$$args" ] || continue; \
+	  $(bench_run); \
+	  grep -h '^FIGURE' $(BENCH_DIR)/$$name.log 2>/dev/null || true; \
+	done < $(BENCH_CLAIMS); \
 	exit $$failed
