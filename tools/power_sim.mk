@@ -4,6 +4,8 @@
 POWER_DIR ?= build/power
 POWER_NETLIST ?= $(RESULTS)/6_final.v
 POWER_RUN ?= +test=workload
+# text of the one error that the run may end with, for a miss that signoff/pending lists; empty: none
+POWER_ACCEPT_ERROR ?=
 POWER_PERIOD_NS ?= $(BENCH_PERIOD_NS)
 POWER_SAIF := $(POWER_DIR)/workload.saif
 POWER_BIN := $(POWER_DIR)/obj/Vpower
@@ -41,7 +43,8 @@ $(POWER_BIN): $(POWER_DIR)/sources.sum $(POWER_CELLS)
 	echo "power-activity: bench built on $(POWER_NETLIST) in $$(( $$(date +%s) - start )) s"
 
 # The SAIF is written once a time step, so glitches within a step are not counted.
-# The run must end BENCH PASS on the netlist, as it does on the RTL.
+# The run must end BENCH PASS on the netlist, as it does on the RTL, or, with POWER_ACCEPT_ERROR, fail
+# on that one error alone.
 $(POWER_SAIF): $(POWER_BIN)
 	@rm -f $@
 	@start=$$(date +%s); \
@@ -49,10 +52,16 @@ $(POWER_SAIF): $(POWER_BIN)
 	seconds=$$(( $$(date +%s) - start )); \
 	grep -h '^FIGURE' $(POWER_DIR)/workload.log || true; \
 	last=$$(grep -v '^- ' $(POWER_DIR)/workload.log | tail -n 1); \
-	if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(POWER_DIR)/workload.log; then \
+	errors=$$(grep -c 'ERROR' $(POWER_DIR)/workload.log || true); \
+	accepted=$$(grep 'ERROR' $(POWER_DIR)/workload.log | grep -cF -- '$(POWER_ACCEPT_ERROR)' || true); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(POWER_DIR)/workload.log; then \
+	  verdict="BENCH PASS"; \
+	elif [ -n '$(POWER_ACCEPT_ERROR)' ] && [ "$$last" = "BENCH FAIL (1 errors)" ] && [ "$$errors" = 1 ] && [ "$$accepted" = 1 ]; then \
+	  verdict="BENCH FAIL on the accepted error alone: $$(grep 'ERROR' $(POWER_DIR)/workload.log)"; \
+	else \
 	  echo "power-activity: $(POWER_RUN) failed on $(POWER_NETLIST), see $(POWER_DIR)/workload.log"; rm -f $@; exit 1; fi; \
 	test -s $@ || { echo "power-activity: no SAIF written"; exit 1; }; \
-	echo "power-activity: BENCH PASS on $(POWER_NETLIST) in $$seconds s"
+	echo "power-activity: $$verdict, on $(POWER_NETLIST) in $$seconds s"
 
 .PHONY: power-activity
 power-activity: $(POWER_SAIF)
