@@ -67,7 +67,8 @@
       "+test=reset_sweep",
       "+test=workload",
       "+test=sweep",
-      "+test=steady"
+      "+test=steady",
+      "+test=s2fill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -369,6 +369,8 @@ module iru_tb;
   int     r_valid_pct = 100;
   int     lat_min = 8;
   int     lat_max = 30;
+  // fixed latency of one kind of read, or -1 for lat_min to lat_max
+  int     kind_latency[3] = '{-1, -1, -1};
   logic   r_random_order = 1'b0;
   int     r_hold_mask = 0;
   logic   keep_beats_on_reset = 1'b0;
@@ -421,6 +423,8 @@ module iru_tb;
       b.last = w.last;
       b.due = cycle + $urandom_range(lat_max, lat_min);
       b.kind = addr_kind(axi_araddr);
+      if (kind_latency[b.kind] >= 0)
+        b.due = cycle + kind_latency[b.kind];
       b.orphan = 1'b0;
       beats.push_back(b);
       ar_total++;
@@ -492,6 +496,13 @@ module iru_tb;
       id_busy[i] = 1'b0;
     outstanding = 0;
   endtask
+
+  // a read still queued is answered in a given cycle
+  function automatic void beat_due(logic [47:0] a, longint due);
+    foreach (beats[i])
+      if (beats[i].addr == a && !beats[i].orphan)
+        beats[i].due = due;
+  endfunction
 
   // a beat whose ID has no read outstanding, to be taken and dropped
   task automatic stray_beat(int id, logic [127:0] data);
@@ -5075,6 +5086,276 @@ module iru_tb;
     end
   endtask
 
+  // second-stage fills
+
+  // cycle of each read's address transfer, and of the first cycle in which
+  // its beat is shown on the read data channel
+  longint      read_issued_at[logic [47:0]];
+  longint      beat_shown_at[logic [47:0]];
+  logic [47:0] read_addr_of_id[128];
+  logic        r_waiting = 1'b0;
+
+  always @(posedge clk) begin
+    if (axi_arvalid && axi_arready && rst_n) begin
+      read_issued_at[axi_araddr] = cycle;
+      read_addr_of_id[axi_arid] = axi_araddr;
+    end
+    if (axi_rvalid && !r_waiting && rst_n)
+      beat_shown_at[read_addr_of_id[axi_rid]] = cycle;
+    r_waiting = axi_rvalid && !axi_rready;
+  end
+
+  task automatic wait_read(logic [47:0] a, int reads, string what, int limit = 2000);
+    int n;
+    n = 0;
+    while (ar_count(a) < reads) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        model.error($sformatf("%s: no read of %h", what, a));
+        return;
+      end
+    end
+  endtask
+
+  int beats_misplaced = 0;
+
+  task automatic await_outputs(int count, string what, int limit = 3000);
+    int n;
+    n = 0;
+    while (irq_count + evt_count < count || msi_q.size() > 0 || msi_busy) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        model.error($sformatf("%s: %0d outputs, expected %0d", what, irq_count + evt_count, count));
+        return;
+      end
+    end
+    cycles(20);
+  endtask
+
+  function automatic string at_a(int offset);
+    /*verilator no_inline_task*/
+    return offset < 0 ? $sformatf("A-%0d", -offset) : $sformatf("A+%0d", offset);
+  endfunction
+
+  function automatic string offset_text(int offsets[$]);
+    string text;
+    text = "";
+    foreach (offsets[i])
+      text = {text, $sformatf(" %0d", offsets[i])};
+    return text;
+  endfunction
+
+  // A domain slot configuration of slot 2 is taken in cycle A while a walk of
+  // guest page P waits for its descriptor, whose beat is shown in cycle
+  // A + offset. The configuration gives the slot a new second-stage base
+  // (handover 0) or hands it to another domain (handover 1). After the
+  // wait, a key of P, of the new domain for a handover, must be walked
+  // through the new table and read its guest entry from the new host page.
+  task automatic config_over_fill(logic handover, int step, int offset, output logic failed);
+    logic [15:0] index;
+    logic [15:0] next_index;
+    logic [19:0] page;
+    logic [35:0] old_host;
+    logic [47:0] old_desc;
+    logic [47:0] new_desc;
+    logic [47:0] old_guest;
+    logic [47:0] new_guest;
+    logic [31:0] gpa;
+    longint      issued;
+    longint      accepted;
+    longint      shown;
+    int          sent0;
+    int          reads0;
+    int          new_reads;
+    int          outputs0;
+
+    // the walk under the old base
+    page = (handover ? 20'h00300 : 20'h00181) + 20'(step);
+    index = {8'(page - dom_gtb[2]), 8'h05};
+    next_index = index + 16'd1;
+    outputs0 = irq_count + evt_count;
+    put_desc(2, page, new_host_page(2, 2 * step, page));
+    old_host = hpage_now(2, page);
+    old_desc = desc_beat(2, page);
+    populate(2, index, handover ? 1 : 2);
+    kind_latency = '{120, 4, 4};
+    reads0 = ar_count(old_desc);
+    send_key(2, index);
+    wait_read(old_desc, reads0 + 1, "walk under the old second-stage base");
+    issued = read_issued_at[old_desc];
+
+    // new bases and tables
+    model.bump();
+    if (handover) begin
+      if (dom_did[2] == 16'h5a17)
+        set_domain(2, 16'h6c29, 20'h002c0, 36'h20000 + 36'(step * 16));
+      else
+        set_domain(2, 16'h5a17, 20'h00280, 36'h20000 + 36'(step * 16));
+      next_index = {8'(page - dom_gtb[2]), 8'h06};
+    end else
+      dom_s2b[2] = 36'h28000 + 36'(step * 16);
+    put_desc(2, page, new_host_page(2, 2 * step + 1, page));
+    if (!handover)
+      change_page_guests(2, page);
+    populate(2, next_index, 1);
+    new_desc = desc_beat(2, page);
+    new_reads = ar_count(new_desc);
+    gpa = gpa_of(2, next_index);
+    old_guest = {old_host, gpa[11:0]};
+    new_guest = guest_addr(2, next_index);
+
+    // configuration placed against the beat, which is shown 121 cycles
+    // after its read and 1 cycle after the command is queued
+    while (cycle < issued + 120 - offset)
+      @(posedge clk);
+    sent0 = cmd_sent;
+    cmd_slot(2);
+    void'(cmd_wait());
+    while (cmd_sent == sent0)
+      @(posedge clk);
+    accepted = cmd_accept_at[sent0 + 1];
+    wait_commands();
+
+    // a key of the page after the completion; an interrupt that matches no
+    // outcome leaves its MSI owed, so the point ends on its count of outputs
+    kind_latency = '{20, 4, 4};
+    send_key(2, next_index);
+    await_outputs(outputs0 + 3, "a key of the page after a slot configuration");
+    shown = beat_shown_at.exists(old_desc) ? beat_shown_at[old_desc] : -1;
+    if (shown - accepted != offset) begin
+      model.error($sformatf("bench: descriptor beat shown at %s, meant for %s", at_a(int'(shown - accepted)), at_a(offset)));
+      beats_misplaced++;
+    end
+
+    failed = 1'b0;
+    new_reads = ar_count(new_desc) - new_reads;
+    if (new_reads == 0) begin
+      model.error($sformatf("slot configuration, beat at %s: no read of the new descriptor %h", at_a(offset), new_desc));
+      failed = 1'b1;
+    end
+    if (ar_count(old_guest) != 0) begin
+      model.error($sformatf("slot configuration, beat at %s: guest entry of key %h read at %h through the old descriptor",
+                            at_a(offset), next_index, old_guest));
+      failed = 1'b1;
+    end
+    if (ar_count(new_guest) != 1) begin
+      model.error($sformatf("slot configuration, beat at %s: %0d reads of the guest entry of key %h at %h, expected 1",
+                            at_a(offset), ar_count(new_guest), next_index, new_guest));
+      failed = 1'b1;
+    end
+  endtask
+
+  // Two walks of one second-stage set, in pages of one slot or of two,
+  // whose descriptor beats are returned gap cycles apart. The read channel
+  // carries one beat a cycle, so a gap of 0 shows them in consecutive
+  // cycles. Both translations must stay cached, so that keys of both pages
+  // walked after them read no descriptor.
+  task automatic fills_of_one_set(int gap, logic two_slots, output logic failed);
+    logic [4:0]  set;
+    int          slot_b;
+    logic [19:0] page_a;
+    logic [19:0] page_b;
+    logic [15:0] index_a;
+    logic [15:0] index_b;
+    logic [47:0] desc_a;
+    logic [47:0] desc_b;
+    longint      due;
+    int          reads0;
+    int          reads_a;
+    int          reads_b;
+    int          apart;
+
+    set = 5'(1 + gap + (two_slots ? 4 : 0));
+    slot_b = two_slots ? 1 : 0;
+    page_a = dom_gtb[0] + 20'd32 + 20'(set);
+    page_b = dom_gtb[slot_b] + 20'd64 + 20'(set);
+    index_a = {8'(page_a - dom_gtb[0]), 8'h09};
+    index_b = {8'(page_b - dom_gtb[slot_b]), 8'h0a};
+    populate(0, index_a, 2);
+    populate(slot_b, index_b, 2);
+    desc_a = desc_beat(0, page_a);
+    desc_b = desc_beat(slot_b, page_b);
+
+    reads0 = ar_kind_total[0];
+    reads_a = ar_count(desc_a);
+    reads_b = ar_count(desc_b);
+    kind_latency = '{1000000, 4, 4};
+    send_key(0, index_a);
+    send_key(slot_b, index_b);
+    wait_read(desc_a, reads_a + 1, "first walk of a set");
+    wait_read(desc_b, reads_b + 1, "second walk of a set");
+    due = cycle + 4;
+    beat_due(desc_a, due);
+    beat_due(desc_b, due + gap);
+    drain("two fills of one set");
+    apart = int'(beat_shown_at[desc_b] - beat_shown_at[desc_a]);
+    if (apart != (gap == 0 ? 1 : gap))
+      model.error($sformatf("bench: descriptor beats returned %0d cycles apart were shown %0d apart", gap, apart));
+
+    kind_latency = '{20, 4, 4};
+    send_key(0, index_a + 16'd1);
+    send_key(slot_b, index_b + 16'd1);
+    drain("keys of two filled pages");
+    failed = ar_kind_total[0] - reads0 != 2;
+    if (failed)
+      model.error($sformatf("two fills of set %0d, beats returned %0d cycles apart, slots 0 and %0d: %0d descriptor reads, expected 2",
+                            set, gap, slot_b, ar_kind_total[0] - reads0));
+  endtask
+
+  task automatic test_s2fill();
+    int   offsets[$];
+    int   failing[$];
+    logic failed;
+    int   step;
+
+    standard_domains(3);
+    bring_up();
+
+    // two descriptor fills of one set
+    for (int two = 0; two < 2; two++)
+      for (int gap = 0; gap < 4; gap++) begin
+        fills_of_one_set(gap, two != 0, failed);
+        if (failed)
+          $display("two fills of one set, slots 0 and %0d, beats returned %0d cycles apart: one fill lost", two, gap);
+        else
+          $display("two fills of one set, slots 0 and %0d, beats returned %0d cycles apart: both cached", two, gap);
+      end
+
+    // slot configuration against a descriptor beat
+    offsets = '{-8, -4, -2, -1};
+    for (int offset = 0; offset <= 44; offset++)
+      offsets.push_back(offset);
+    for (int offset = 48; offset <= 90; offset += 6)
+      offsets.push_back(offset);
+    step = 0;
+    for (int handover = 0; handover < 2; handover++) begin
+      failing.delete();
+      if (handover != 0) begin
+        set_domain(2, 16'h6c29, 20'h002c0, 36'h27000);
+        cmd_slot(2);
+        void'(cmd_wait());
+        wait_commands();
+      end
+      foreach (offsets[i]) begin
+        config_over_fill(handover != 0, step, offsets[i], failed);
+        step++;
+        if (failed)
+          failing.push_back(offsets[i]);
+      end
+      if (handover != 0)
+        $display("slot configuration to another domain: %0d of %0d beat offsets from %s to %s failed:%s", failing.size(),
+                 offsets.size(), at_a(offsets[0]), at_a(offsets[$]), offset_text(failing));
+      else
+        $display("slot configuration with a new second-stage base: %0d of %0d beat offsets from %s to %s failed:%s",
+                 failing.size(), offsets.size(), at_a(offsets[0]), at_a(offsets[$]), offset_text(failing));
+    end
+    if (beats_misplaced != 0)
+      $display("bench: %0d descriptor beats shown at another offset than meant", beats_misplaced);
+    kind_latency = '{-1, -1, -1};
+  endtask
+
   // run control
 
   task automatic finish_run();
@@ -5127,6 +5408,7 @@ module iru_tb;
       "workload": fork test_workload(); join
       "sweep": fork test_sweep(); join
       "steady": fork test_steady(); join
+      "s2fill": fork test_s2fill(); join
       default: model.error({"unknown test ", test_name});
     endcase
     finish_run();
