@@ -136,11 +136,13 @@ Second review
        the old line.
      - serious
      - The cache port is held from the first drop until the broadcast has
-       set the stale bits; a fill checks the stale bit in its write cycle and
-       is cancelled by a drop; a table-base change drops its lines before
-       the broadcast.
+       set the stale bits; a fill carries its own stale flag, set by its
+       walk's stale bit after the request and by any drop that covers it
+       while it waits; a table-base change drops its lines before the
+       broadcast.
      - ``order`` (second-stage invalidation with the address channel held);
-       ``inval`` (table bases changed); message model
+       ``inval`` (table bases changed); ``s2fill`` (slot configurations
+       across the descriptor beat); message model
    * - C2
      - A sweep clears the chain head after it ends, losing an entry
        installed into the bucket during the sweep.
@@ -653,9 +655,9 @@ taken in part, as its row says.
        The cells are paid in the count, about 96,200 with the heads chosen
        in D14, within the limit of 113,000. Only a count above that limit
        would lower it.
-     - ``workload`` (``walk_entries`` 59 and the miss interval of 10.82
-       cycles, 638.38 against the goal of 640); the cell count of the first
-       synthesis of the third reverse map at 59 walk entries
+     - ``workload`` (``walk_entries`` 59 and the miss interval, against the
+       goal of 640); the cell count of the first synthesis of the third
+       reverse map at 59 walk entries
    * - D5
      - The jobs' share of the engine left out the 2 cycles of a job that
        starts on an idle engine. At one install every 10.8 cycles it is
@@ -666,12 +668,13 @@ taken in part, as its row says.
      - minor
      - The share is derived with the idle start. The link queue holds 16
        jobs, so installs find room behind such an invalidation and its
-       drain, and the cycles that installs would lose are recovered. The
-       engine's remaining 39% sustains a page invalidation about every 240
-       cycles, or a host invalidation about every 65.
+       drain. That holds for installs that arrive evenly; the rounds of a
+       fixed-latency stream overload the engine, and the misses then run
+       slower than the 1% allows (specification, section Expected walks).
+       The miss is listed in the pending list of both grades.
      - ``workload`` (a second miss phase with a page invalidation of 16
        cached entries every 240 cycles, miss interval within 1% of the first
-       phase's)
+       phase's: fails); ``inval_load`` (fails)
    * - D6
      - The extra kills of a host invalidation were taken as 8 slots with a
        chance of 1/128 each. The 8-bit hash and the signature fix ``h`` up
@@ -875,11 +878,11 @@ no later design may loosen.
      - minor
      - The early read of the next operation's own word may leave in the
        last cycle of the operation before it, so jobs follow one another
-       with fewer idle cycles: 10.91 cycles a miss at 545ae74. A merge on
-       the word as it leaves its macro was also built and left out, since
-       ``steady`` then failed (run record Third reverse map with dead lists
-       in flops).
-     - ``workload`` (second phase)
+       with fewer idle cycles. A merge on the word as it leaves its macro
+       was also built and left out, since ``steady`` then failed (run record
+       Third reverse map with dead lists in flops). The misses stay slower
+       than the 1% allows, as D5 records.
+     - ``workload`` (second phase: fails)
    * - B4
      - The build has 30,570 registers, of which 30,082 are scanned on
        ``clk``, more than the 30,000 that 15 chains of 2,000 flops hold,

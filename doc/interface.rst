@@ -18,6 +18,9 @@ All ports of the core clock are sampled and driven on the rising edge of
 ``clk``, and those of the intake on the rising edge of ``fab_clk``. Every
 stream uses valid/ready: a transfer happens in a cycle in which both are
 high, and a source holds its valid and data until the transfer.
+``fab_clk`` may stop, low, between transfers: an MSI already taken
+completes with it stopped, since the FIFO word and the write pointer are
+written at the transfer's own edge. Both clocks must run during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +198,12 @@ Reset and first access
 
 ``rst_n`` resets the core domain and the AXI interface, ``fab_rst_n`` the
 fabric domain. Each is asserted asynchronously and released synchronously to
-its own clock. Either reset empties the intake FIFO and holds both of its
-sides until both domains have seen the release.
+its own clock. Either reset empties the intake FIFO. A core reset holds
+both of its sides until both domains have seen the release. The fabric
+reset reaches the FIFO's read side two to three ``clk`` cycles after
+``fab_rst_n`` falls, and MSIs read from the FIFO before then complete.
+After a fabric reset alone the write side may leave reset first, and keeps
+what it takes while the read side is still in reset.
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +244,9 @@ domains.
 A reset is asserted asynchronously at the pin. Every valid and ready output
 of the core domain falls while ``rst_n`` is low, and ``msi_ready`` while
 either reset pin is low and until the fabric side has left reset. MSIs that
-are in the intake FIFO when either reset is asserted, and MSIs in the core
-pipeline at a core reset, are lost without an outcome.
+are in the intake FIFO when its read side enters reset (at once for a core
+reset, two to three ``clk`` cycles after the pin for a fabric reset), and
+MSIs in the core pipeline at a core reset, are lost without an outcome.
 These are the only MSIs that end without one.
 
 MSI intake
@@ -301,7 +309,9 @@ guest entry of index ``i`` lies at guest physical address ``A = GTB * 4096 +
 The second-stage table of the domain is a flat array of 8-byte descriptors
 at host physical address ``S2B * 4096``, one for each guest page. The
 descriptor of page ``P`` lies at ``S2B * 4096 + 8 * P``; the block reads the
-16-byte beat that contains it and uses half ``P[0]``.
+16-byte beat that contains it and uses half ``P[0]``. Host physical
+addresses are 48 bits, and this address, like the host entry's below, wraps
+modulo 2\ :sup:`48`.
 
 .. list-table:: Second-stage descriptor
    :header-rows: 1
@@ -456,8 +466,8 @@ A parity error injection arms a forced error for the next write to the
 named array: 0 shadow tags, 1 shadow entries, 2 second-stage tags, 3
 second-stage data, 4 walk context, 5 reverse map. That write stores the word
 with its parity bit inverted, so the next read of it finds a parity error. A
-second injection before that write replaces the first. Array codes 6 and 7
-are ignored.
+second injection before that write replaces the first. An injection with
+array code 6 or 7 arms nothing and cancels an armed injection.
 
 Events
 ------
@@ -508,6 +518,11 @@ completion against interrupts.
      - AXI error response, or a beat without ``axi_rlast``
    * - 10
      - walk-context parity error
+
+Where several reasons apply, reason 10 is given over every other, and
+reason 9 over the content of its beat. Otherwise the first check in walk
+order decides: 2, then 3, then 4 before 5 for the guest entry, then 6
+before 8 for the host entry.
 
 .. list-table:: Parity report, type 2
    :header-rows: 1
@@ -582,10 +597,14 @@ Outcomes where requests meet
        its install and its interrupts carry data read after the invalidation
    * - an install and an invalidation that covers it, in one cycle
      - the install is dropped and the walk starts again
-   * - a second-stage fill and a second-stage invalidation of the same page
-     - the fill is either written before the line is dropped or dropped
-       with its walk; the old translation is never in the cache after the
-       invalidation
+   * - a second-stage fill and a second-stage invalidation of its page, or
+       a domain slot configuration that drops its slot's lines
+     - the fill is either written before the line is dropped or discarded,
+       whether or not its walk has ended; the old translation is never in
+       the cache after the invalidation
+   * - two second-stage fills of one set
+     - both are written, the second after the first, in two ways unless
+       both hold one page for one slot
    * - an invalidation and MSIs in the hit pipeline
      - MSIs whose tags were read before the kill may leave with the old
        entry; a following wait completes only after they have left
@@ -607,8 +626,14 @@ The hit pipeline takes one lookup per core cycle, so it accepts MSIs at the
 full fabric rate of one per ``fab_clk`` cycle while every output is ready.
 With no contention, ``irq_valid`` of a hit is high in the sixth cycle after
 the cycle in which the MSI is read from the intake FIFO. The limit is the
-seventh cycle after it.
+seventh cycle after it. Counted at the ports, ``irq_valid`` of such a hit
+rises at the tenth rising edge of ``clk`` after the ``fab_clk`` edge of the
+transfer, or the eleventh when a synchronizer resolves late (two
+synchronizer stages and one more register on the write pointer, then the
+six cycles of the pipeline).
 With ``WALK_ENTRIES`` = 64 and 300 cycles of memory latency, misses complete
 about one every 10 cycles while their second-stage translations are cached,
-so that each walk makes two reads. A walk that also reads a descriptor
+so that each walk makes two reads. The latency counts from the AR handshake
+to the R handshake of the beat, and the figure holds for misses that keep
+every walk entry busy. A walk that also reads a descriptor
 takes about 300 cycles more.

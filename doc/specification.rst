@@ -55,11 +55,16 @@ Units
      - wrappers of the macros, the clock-gating cell and synchronizers
 
 ``WALK_ENTRIES`` is the sizing parameter, 16 to 96, with 64 planned. It is
-59. A walk holds its entry for the miss occupancy (638.38 cycles in release
-1.0) whatever the number of entries, so misses complete one every 638.38 /
-``WALK_ENTRIES`` cycles, 10.82 at 59, and the miss goal (walk entries times
-that interval at most 640) was set for one about every 10 cycles. The value
-is therefore never lowered to save cells. It was taken shortly before the
+59. A walk holds its entry for the miss occupancy, about 636 cycles at 300
+cycles of memory latency, so misses complete one every 636 /
+``WALK_ENTRIES`` cycles (39.69 at 16 entries, 10.78 at 59), and the miss
+goal (walk entries times that interval at most 640) was set for one about
+every 10 cycles. The lookup takes one install at a time and holds its
+install register about 7 cycles, from acceptance until the install reaches
+cycle 4, so installs are taken at most one about every 7 cycles and the
+occupancy holds up to about 88 entries. At 96 entries misses complete one
+every 7.24 cycles (occupancy 695). The value is never lowered to save
+cells. It was taken shortly before the
 RTL freeze as the one nearest the planned 85,000 cells (84,545), and the
 cells added since are paid in the count, which the third reverse map with
 its dead lists in flops brings to 103,284 with the macros (Carnelian-IRU
@@ -114,10 +119,8 @@ Resets
 two-stage ``iru_sync`` whose flops are asserted asynchronously. All other
 registers use a synchronous reset or none, because the kit's scan flops have
 no asynchronous reset. Each domain's synchronized reset is passed through a
-further two-stage synchronizer into the other domain, likewise asserted
-asynchronously. A FIFO side is held in reset while its own reset or the
-other domain's reset is asserted, so both sides are held until both have
-seen the release.
+further two-stage synchronizer into the other domain. A FIFO side is held in
+reset while its own reset or the other domain's copy is asserted.
 
 The core-side copy of the fabric reset, which resets the read side of the
 FIFO, is synchronized on both edges, because the rest of the core domain
@@ -135,17 +138,22 @@ other domain. The synchronizer releases two edges after the pin, so the
 logic sees at least two edges in reset whatever the pin's length. The
 minimum length of 4 cycles of each clock is set so that the pin is sampled
 low at two consecutive edges of both clocks, which also tolerates a
-synchronizer stage that resolves late. A FIFO side releases two to three of
-its own cycles after its own pin, or, when the other domain's pin releases
-later, two to three cycles of the other clock and then two to three of its
-own after that pin.
+synchronizer stage that resolves late. A FIFO side releases at the later of
+two paths: two to three of its own cycles after its own pin, and two to
+three cycles of the other clock and then two to three of its own after the
+other domain's pin.
 
 A core reset alone clears everything in the core domain, empties the FIFO
 and forgets the AXI reads in flight. The AXI slave is reset with ``rst_n``,
 so no beat of a read from before the reset returns. A fabric reset alone
-empties the FIFO; MSIs already read stay in the pipeline and complete. No
-port accepts a transfer while the logic behind it is in reset. MSIs in the
-FIFO, and in the pipeline or replay buffer at a core reset, are lost
+empties the FIFO. Its core-side copy reaches the read side two to three
+``clk`` cycles after ``fab_rst_n`` falls, and MSIs read from the FIFO before
+then complete, as do those already in the pipeline. On release the write
+side may leave reset first, so ``msi_ready`` can rise while the read side is
+still in reset, and the write side keeps what it takes. No MSI is lost or
+doubled other than those below. No port accepts a transfer while the logic
+behind it is in reset. MSIs still in the FIFO when its read side enters
+reset, and MSIs in the pipeline or replay buffer at a core reset, are lost
 without an outcome.
 
 Clear sweep
@@ -305,10 +313,11 @@ ways.
 
 A tag compare ignores ways with bad parity. The lookup hits if a way with
 good parity matches and is a miss otherwise, and every way with bad tag
-parity is killed in one kill. An entry word with bad parity makes the hit a
-miss and kills its slot. Each detection gives one parity report, so a bad
-word that several lookups read before its kill can be reported more than
-once. When the armed injection meets a kill of several ways, the lowest of
+parity is killed in one kill. A lookup that meets several bad tags gives
+one report, for the lowest bad way, as a sweep does. An entry word with bad
+parity makes the hit a miss and kills its slot. Each detection gives one
+parity report, so a bad word that several lookups read before its kill can
+be reported more than once. When the armed injection meets a kill of several ways, the lowest of
 them takes the inverted parity.
 
 Walks
@@ -324,13 +333,25 @@ domain ID. With no valid slot it ends with fault reason 2. It computes the guest
 second-stage cache. At that read it writes the guest-page and second-stage
 keys, ``{did, P}``, into its tracker entry. On a hit it issues the guest
 entry read, on a miss the descriptor read, and fills the cache when the
-descriptor returns. The fill checks the stale bit in its write cycle, and
+descriptor returns. When the guest entry returns, a guest entry that is not
+present ends the walk with fault reason 4, and one with a reserved bit set
+or source-validation type 3 with reason 5, and no host entry is read.
+Otherwise the walk writes its host-entry key ``h`` into the tracker entry,
+stores the guest fields in the walk context and issues the host entry read.
+When the host entry returns, the composer checks both entries and either
+requests an install or produces a fault record.
+
+A fill waits in the walker's one fill register for the cache port, and a
+descriptor beat waits while that register is taken. The fill carries its
+own stale flag, because its walk can end, and its tracker entry pass to
+another walk, before the fill is written. The walk's stale bit sets the flag
+in the cycle after the request, while the walk waits for its guest entry.
+A second-stage drop that covers the fill (a slot's drop for the fill's slot,
+a page's drop for its page) sets it while the fill waits, a drop under way
+at the request included. A fill with the flag set is discarded. The fill
 overwrites the way that already holds the page for the slot if there is
-one, else the set's round-robin victim. When the guest entry returns,
-the walk writes its host-entry key ``h`` into the tracker entry, stores the
-guest fields in the walk context and issues the host entry read. When the
-host entry returns, the composer checks both entries and either requests an
-install or produces a fault record.
+one, else a free way (not valid, or with bad tag parity), else the set's
+round-robin victim.
 
 A walk has at most one read outstanding, counted from the cycle in which the
 walker queues the request until its beat returns. Beats whose ID has no
@@ -706,16 +727,10 @@ The figures of the table were derived for a merge of each word as it
 leaves its macro, which writes a neighbour two cycles after its read and
 ends a job 4 cycles after its own word. The RTL of this release registers
 each word first, which adds a cycle to each neighbour and about 2 cycles
-to a job, and the ``workload`` run with a page invalidation every 240
-cycles measured 10.91 cycles a miss against 10.82 without, within its 1%
-(run record Third reverse map with dead lists in flops). That margin is
-not the engine's: the run's second miss phase, on other keys, runs at
-10.82 to 10.94 cycles even with the invalidations taken out, and the first
-phase at 10.65 cycles at most clock periods and at 10.82 only from 869.5 to
-900 ps among those tried, so the check fails at 800, 865 and 1,000 ps
-(run record Release 1.4: the 1.25 GHz grade). The engine was measured busy
-91% of the cycles of the second phase at 800 ps, with jobs of about 7.6
-cycles. A merge on the raw
+to a job. On the ``workload`` run at 869.5 ps jobs take 7.1 cycles under
+misses alone and 7.8 under page invalidations, and a drain about 5.1
+cycles a slot, which section Expected walks weighs against the misses. A
+merge on the raw
 word was built and left out: it took drain steps from 4.2 to 2.8 cycles
 and jobs from 5.9 to 5.6 and saved 600 flops, and its path from the macro's clock through the merge and the
 parity to the write register met the period by 58.8 ps in synthesis, but
@@ -1053,19 +1068,22 @@ the queue, of at most 14 cycles each, with 2 cycles for the first job's own
 read and 1 for the head read after the last job's head write, 227 cycles in
 all.
 
-Under misses alone, at one install every 10.8 cycles (the ``workload``
-run), a job takes 5.8 cycles and 2 more when it starts on an idle engine,
-so jobs hold the engine for a share ``u`` = (5.8 + 2(1 - ``u``)) / 10.8 =
-0.61 of the cycles. Installs find room in the queue as in release 1.0, and
-the miss occupancy of 638.38 does not change. A page invalidation of 16
-entries in a chain of 20 holds the engine for about 92 cycles (2 to start
-on an idle engine, 20 of walk, 1 for its last writes and 68.8 of drain)
-after the J jobs queued at its broadcast, since with jobs queued behind it
-the drain runs at once. (92 + 5.8 J) / 10.8 installs arrive meanwhile,
-8.5 with no job queued and 13 with 8. The queue of 16
-takes them, where one of 8 would make installs wait and hold their walk
-entries. The engine's remaining 39% sustains a page invalidation of 16
-entries about every 240 cycles, or a host invalidation about every 65. In
+Under misses alone at a fixed memory latency the walks complete in rounds.
+Every tracker entry is taken again as soon as it frees, and installs pass
+the lookup's install register at most one every 7 cycles, so the 59
+installs of a round come 7 cycles apart and are followed by about 224
+cycles with none (the ``workload`` run: a round every 637 cycles, 10.80
+cycles a miss). A link job takes 7.1 cycles, so during a round the jobs
+alone keep the engine busy, and the queue of 16 holds the backlog. A page
+invalidation of 16 entries holds the engine for about 21 cycles of walk and
+80 to 87 of drain. The engine therefore does not sustain a page
+invalidation of 16 entries every 240 cycles without slowing the misses. On
+the ``workload`` run's stimulus the misses run 2.5% slower with such
+invalidations (11.07 cycles a miss over whole rounds), and on pages that
+each hold the 16 entries installed since their last invalidation (the
+``inval_load`` run) 19.4% slower (12.89 cycles). Installs that arrive
+evenly, one every 10.8 cycles, would leave the engine 39% of its cycles,
+at a job of 5.8 cycles, but a fixed-latency stream does not give them. In
 the ``steady`` fill the churned invalidations take at most about 40 cycles
 of walk and drain in every 1,000, 4% of the engine.
 
@@ -1154,7 +1172,8 @@ pipeline, the output register included, and every entry of the interrupt
 queue. A mark leaves with its item, when the interrupt is taken at the port
 or when the item ends without an interrupt (a miss or a fault). When no
 marked item remains, the completion record is queued to the event stream.
-Later commands wait until then.
+Later commands wait until then. On an idle block with ``evt_ready`` high the
+completion record is taken 7 cycles after the wait is accepted.
 
 Parity and error injection
 --------------------------
