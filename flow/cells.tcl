@@ -26,6 +26,9 @@ set cells_hold {
     HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 }
 
+# a buffer after a delay cell that drives a long net
+set cells_hold_slew_buffer BUFx4_ASAP7_75t_R
+
 # hold at input ports: the smallest delay cell, one at a time, and what it costs a setup path at SS
 # (38 ps seen on a single load, taken with some room)
 set cells_hold_port HB1xp67_ASAP7_75t_R

@@ -41,6 +41,8 @@ if {![info exists router_hold_options]} { set router_hold_options {} }
 repair_timing -hold -hold_margin $margin_hold -setup_margin 0 {*}$router_hold_options
 unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 set_dont_use $cells_dont_use
+source flow/hold_ports.tcl
+buffer_slow_delay_cells $cells_hold_slew_buffer $cells_hold
 
 # Remapping in timing repair can hang logic straight on an input port beside its buffer (msi_did[3] and
 # msi_did[9] on route-h1, where sign-off's port check failed), so such a port gets one buffer for all its loads.

@@ -42,6 +42,7 @@ repair_port_hold $margin_hold $margin_setup_grt $cells_hold_port $cells_hold_por
 repair_timing -hold -hold_margin $margin_hold -setup_margin $margin_setup_grt
 unset_dont_use [get_lib_cells -quiet {*/BUF* */HB*}]
 set_dont_use $cells_dont_use
+buffer_slow_delay_cells $cells_hold_slew_buffer $cells_hold
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -45,3 +45,24 @@ proc repair_port_hold {hold_margin setup_margin cell setup_cost {rounds 6}} {
     }
     return $total
 }
+
+# A delay cell from hold repair can be left driving a long net, as on the second-stage write data, where
+# one cell fed the pins of four macros and its output reached 425 ps at SS against the library's 320. The
+# repair does not judge slew, and a slew repair could resize the cell into a faster one, so each delay
+# cell over its limit gets a buffer on its output, which only adds delay to its path.
+proc buffer_slow_delay_cells {cell delay_cells} {
+    set text [with_output_to_variable report { report_check_types -max_slew -violators }]
+    set count 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ni $delay_cells} continue
+        set net [get_nets -of_objects [get_pins $inst_name/$pin_name]]
+        set box [$inst getBBox]
+        insert_buffer -buffer_cell $cell -net $net -buffer_name hold_slew -net_name hold_slew \
+            -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+        incr count
+    }
+    puts "hold slew: $count delay cells over their slew limit given a buffer"
+    return $count
+}
