@@ -4674,6 +4674,7 @@ module iru_tb;
     logic [31:0] code;
     logic        valid;
     logic        linked;
+    longint      order;
   } shadow_slot_t;
 
   // every slot's last installed key {slot, index}, oldest first in each set,
@@ -4694,6 +4695,8 @@ module iru_tb;
     return set_of(dom_did[code[31:16]], code[15:0]);
   endfunction
 
+  longint shadow_order = 0;
+
   function automatic void shadow_install(logic [31:0] code);
     shadow_slot_t entry;
     logic [7:0]   set;
@@ -4704,6 +4707,7 @@ module iru_tb;
     entry.code = code;
     entry.valid = 1'b1;
     entry.linked = 1'b0;
+    entry.order = shadow_order++;
     shadow_slots[set].push_back(entry);
     if (shadow_slots[set].size() > 8)
       void'(shadow_slots[set].pop_front());
@@ -4744,6 +4748,52 @@ module iru_tb;
     foreach (shadow_slots[set][i])
       if (shadow_slots[set][i].code == code && !shadow_slots[set][i].valid)
         shadow_slots[set][i].linked = 1'b1;
+  endfunction
+
+  // A chain runs from its newest job to its oldest, so a walk takes out
+  // the newest of its kills while its dead list has room and leaves the
+  // rest linked. Linked slots of its bucket and signature are killed again.
+  function automatic void walk_leaves(int kind, logic [35:0] key, int room);
+    logic [7:0] bucket;
+    logic [6:0] signature;
+    longint     orders[$];
+    logic [7:0] sets[longint];
+    bucket = rmap_bucket(kind, key);
+    signature = rmap_signature(key);
+    for (int set = 0; set < 256; set++)
+      foreach (shadow_slots[set][i]) begin
+        logic [31:0] code;
+        logic [35:0] member;
+        code = shadow_slots[set][i].code;
+        member = class_key(kind, int'(code[31:16]), code[15:0]);
+        if ((shadow_slots[set][i].valid || shadow_slots[set][i].linked)
+            && rmap_bucket(kind, member) == bucket && rmap_signature(member) == signature) begin
+          orders.push_back(shadow_slots[set][i].order);
+          sets[shadow_slots[set][i].order] = 8'(set);
+        end
+      end
+    orders.rsort();
+    foreach (orders[k])
+      foreach (shadow_slots[sets[orders[k]]][i])
+        if (shadow_slots[sets[orders[k]]][i].order == orders[k])
+          shadow_slots[sets[orders[k]]][i].linked = k >= room;
+  endfunction
+
+  // linked slots of a chain that its walk kills
+  function automatic int linked_kills(int kind, logic [35:0] key);
+    int count;
+    count = 0;
+    for (int set = 0; set < 256; set++)
+      foreach (shadow_slots[set][i])
+        if (!shadow_slots[set][i].valid && shadow_slots[set][i].linked) begin
+          logic [31:0] code;
+          logic [35:0] member;
+          code = shadow_slots[set][i].code;
+          member = class_key(kind, int'(code[31:16]), code[15:0]);
+          if (rmap_bucket(kind, member) == rmap_bucket(kind, key) && rmap_signature(member) == rmap_signature(key))
+            count++;
+        end
+    return count;
   endfunction
 
   function automatic logic [31:0] any_valid_slot();
@@ -5125,7 +5175,7 @@ module iru_tb;
       looked = chain_members;
       judge_own = chain_own;
       judge_alike = chain_alike;
-      slots = chain_members.size();
+      slots = chain_members.size() + chain_linked;
       others = chain_others;
       foreach (looked[i])
         listed[looked[i]] = 1'b1;
@@ -5146,6 +5196,7 @@ module iru_tb;
         default: remap_page(slot, page_of(slot, index));
       endcase
       timed_inval(kind, dom_did[slot], page_of(slot, index), key[15:0], span);
+      walk_leaves(kind, key, 16);
       look_up(looked);
       what = $sformatf("invalidation %0d (class %0d, key %h)", n, kind, key);
       judge(what, looked);
@@ -5263,7 +5314,7 @@ module iru_tb;
         int          pushed;
         code = page_members[chosen[k]][0];
         chain_at(1, page_key(int'(code[31:16]), code[15:0]));
-        run_kills = chain_own.size() + chain_alike.size();
+        run_kills = chain_own.size() + chain_alike.size() + linked_kills(1, page_key(int'(code[31:16]), code[15:0]));
         slots = chain_members.size() + chain_linked;
         pushed = run_kills < room ? run_kills : room;
         room -= pushed;
