@@ -806,8 +806,10 @@ A walk writes a kept slot only where a slot was taken out beside it, so a
 chain of L slots with k kept slots takes at most L + k cycles of walk, and
 at most 2L, its last writes included.
 
-A chain whose walk kills every slot that it visits writes no word at all,
-only the head in flops, and never stalls, whatever its ways. That is the
+A chain whose walk kills every slot that it visits, with every kill taken
+out onto the dead list, writes no word at all, only the head in flops, and
+never stalls, whatever its ways. When its kills overflow the dead list, the
+walk also writes the first slot left linked, and still never stalls. That is the
 case of a page's entries in a bucket of their own, and of a chain of kills
 in one macro, which took about 2L cycles while each killed slot's word was
 written beside the one macro that the walk reads. A stall needs two kept
@@ -1103,8 +1105,10 @@ Ln) cycles of the first acceptance, with 3 more for each second-stage page
 among them. No drain step starts while the next invalidation waits at the
 command port, so each invalidation of the run is followed by the next
 acceptance within its quiet time, 9 + Li cycles when its walk does not
-stall. A walk that kills every slot of its chain, or whose kills all find
-the dead list full, writes no word and cannot stall. In ``reset_core`` every
+stall, where Li counts every linked slot of the chain, killed slots left
+linked included. A walk whose kills all fit on its dead list, or all find
+it full, writes no word; when they overflow it, the walk writes the head
+and the first slot left linked. Neither can stall. In ``reset_core`` every
 one of the 128 invalidations of 1 or 2 entries is of that kind, so each is
 held to 9 + 2 cycles as in release 1.0, and in ``steady`` every walk of the
 back-to-back run once the first has filled the dead list.
