@@ -14,6 +14,8 @@ BENCH_RUNS ?= tb/runs.txt
 # runs of claims that the design misses, kept out of sign-off's list
 BENCH_CLAIMS ?= tb/runs_claims.txt
 BENCH_PERIOD_NS ?= 0.8695
+# "run=text": that run may end on one error holding the text, a miss that signoff/pending lists
+BENCH_LISTED ?=
 BENCH_JOBS ?= 4
 BENCH_VERILATOR ?= verilator
 BENCH_FLAGS ?= --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS)
@@ -35,8 +37,12 @@ define bench_run
 	$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	listed=$$(for entry in $(BENCH_LISTED); do [ "$${entry%%=*}" = "$$name" ] && echo "$${entry#*=}"; done | tr '_' ' '); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	  printf '%-22s pass  %6.2f s\n' "$$name" "$$seconds"; \
+	elif [ -n "$$listed" ] && [ "$$last" = "BENCH FAIL (1 errors)" ] && [ "$$(grep -c 'ERROR' $$log)" = 1 ] && \
+	  grep 'ERROR' $$log | grep -qF -- "$$listed"; then \
+	  printf '%-22s listed miss  %6.2f s  (%s)\n' "$$name" "$$seconds" "$$(grep 'ERROR' $$log)"; \
 	else \
 	  printf '%-22s FAIL  %6.2f s  (%s)\n' "$$name" "$$seconds" "$$log"; failed=1; \
 	fi
