@@ -5467,6 +5467,7 @@ module iru_tb;
     int          reads0;
     int          new_reads;
     int          outputs0;
+    int          latency;
 
     // the walk under the old base
     page = (handover ? 20'h00300 : 20'h00181) + 20'(step);
@@ -5477,7 +5478,8 @@ module iru_tb;
     old_host = hpage_now(2, page);
     old_desc = desc_beat(2, page);
     populate(2, index, handover ? 1 : 2);
-    kind_latency = '{120, 4, 4};
+    latency = offset > 0 ? 30 + offset : 30;
+    kind_latency = '{latency, 4, 4};
     reads0 = ar_count(old_desc);
     send_key(2, index);
     wait_read(old_desc, reads0 + 1, "walk under the old second-stage base");
@@ -5503,9 +5505,10 @@ module iru_tb;
     old_guest = {old_host, gpa[11:0]};
     new_guest = guest_addr(2, next_index);
 
-    // configuration placed against the beat, which is shown 121 cycles
-    // after its read and 1 cycle after the command is queued
-    while (cycle < issued + 120 - offset)
+    // The configuration is placed against the beat, which is shown a cycle
+    // after its latency and a cycle after the command is queued. The
+    // latency keeps the command at least 30 cycles behind the read.
+    while (cycle < issued + latency - offset)
       @(posedge clk);
     sent0 = cmd_sent;
     cmd_slot(2);
@@ -5601,12 +5604,52 @@ module iru_tb;
                             set, gap, slot_b, ar_kind_total[0] - reads0));
   endtask
 
+  // AXI slave and port settings of a fresh run
+  function automatic void bench_defaults();
+    lat_min = 8;
+    lat_max = 30;
+    kind_latency = '{-1, -1, -1};
+    r_random_order = 1'b0;
+    r_hold_mask = 0;
+    r_valid_pct = 100;
+    ar_hold_low = 1'b0;
+    ar_ready_pct = 100;
+    keep_beats_on_reset = 1'b0;
+    irq_hold_low = 1'b0;
+    irq_ready_pct = 100;
+    evt_hold_low = 1'b0;
+    evt_ready_pct = 100;
+    msi_gap_pct = 0;
+    msi_enable = 1'b1;
+    cmd_enable = 1'b1;
+    junk_commands = 1'b0;
+    reset_junk = 1'b0;
+  endfunction
+
   task automatic test_s2fill();
     int   offsets[$];
     int   failing[$];
     logic failed;
     int   step;
+    int   n;
 
+    // The cases time beats to the cycle, so they start from a reset with
+    // the bench's own settings. The run before them may leave beats
+    // released in random order, other latencies or domain slots in use.
+    bench_defaults();
+    drain("before the second-stage fills");
+    n = 0;
+    while (beats.size() > 0 || beat_busy || outstanding > 0) begin
+      @(posedge clk);
+      n++;
+      if (n > 20000) begin
+        model.error("reads still outstanding before the second-stage fills");
+        break;
+      end
+    end
+    model.core_reset(1.5 * period_ns);
+    foreach (dom_slot_valid[s])
+      dom_slot_valid[s] = 0;
     standard_domains(3);
     bring_up();
 
