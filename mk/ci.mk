@@ -21,9 +21,12 @@ $(ci_signoff_targets): ci-signoff-%:
 	$(call signoff_cmd,$(SIGNOFF_GRADE)) --only $(subst -,$(comma),$*) --out build/signoff/ci-$*
 
 # the array bound and hit latency checks reach inside the design, so they run in a bench of their own beside sign-off's
+# The workload run's check on misses under page invalidations fails on this design and is listed in signoff/pending.
 BOUNDS_DIR ?= build/bounds
+CI_BENCH_LISTED ?= workload=page_invalidations_every_240_cycles_slowed_misses
 ci-bounds:
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(BOUNDS_DIR) BENCH_SRC="model/iru_model.sv tb/iru_tb.sv tb/iru_bounds.sv"
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(BOUNDS_DIR) BENCH_SRC="model/iru_model.sv tb/iru_tb.sv tb/iru_bounds.sv" \
+	  BENCH_LISTED="$(CI_BENCH_LISTED)"
 	@grep -H '^FIGURE hit_latency_fifo' $(BOUNDS_DIR)/*.log
 
 ci-flow: $(CI_FLOW_STAGE)

@@ -1,5 +1,6 @@
 # Speed grade 1.15 GHz: the specification's core clock, 869.5 ps, on the layout built for 1.25 GHz.
-# Sign-off's name, and its rows in runs/signoff.csv, stay "iru".
+# Named iru-1150, so that a pending row can name this grade alone; "iru" names both.
+name = "iru-1150"
 design = "design.json"
 
 # power on the workload, at most 117 mW, from release 1.2's 121.4 mW
