@@ -337,6 +337,24 @@ netlist at the floorplan.
      - 108
      - 0
      - 38,457
+   * - fill-a
+     - d9773d4, the corrected walker, at 800 ps
+     - routed ECO and GDS; sign-off's slack and electrical checks at 800 ps, electrical failed on two delay cells
+     - +20.2 (sign-off, 800 ps)
+     - 0
+     - +10.0 (sign-off)
+     - 140
+     - 0
+     - 38,524
+   * - fill-b
+     - d9773d4; f90b4ea's flow, a buffer after each delay cell over its slew limit, at 800 ps
+     - routed ECO and GDS; sign-off's slack and electrical checks at 800 ps
+     - +19.9 (sign-off, 800 ps)
+     - 0
+     - +10.1 (sign-off)
+     - 140
+     - 0
+     - 38,524
 
 place-a is the first placement that met the trial bar of -43 ps; its worst
 paths and the fixes that took place-b to positive slack are in
@@ -434,3 +452,6 @@ whole sign-off at 800 ps is that of the release layout. g4 carried the
 clock capacitance factor of the global-route estimate, which was not taken
 (correlation-r14.rst).
 
+fill-a and fill-b carry the walker whose second-stage fills carry their own
+stale flag and wait for the fill register (fill.rst). fill-b adds the flow
+step that buffers a delay cell left driving a net over its slew limit.
