@@ -37,7 +37,7 @@ define bench_run
 	$(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	last=$$(grep -v '^- ' $$log | tail -n 1); \
-	listed=$$(for entry in $(BENCH_LISTED); do [ "$${entry%%=*}" = "$$name" ] && echo "$${entry#*=}"; done | tr '_' ' '); \
+	listed=$$(for entry in $(BENCH_LISTED); do if [ "$${entry%%=*}" = "$$name" ]; then echo "$${entry#*=}"; fi; done | tr '_' ' '); \
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	  printf '%-22s pass  %6.2f s\n' "$$name" "$$seconds"; \
 	elif [ -n "$$listed" ] && [ "$$last" = "BENCH FAIL (1 errors)" ] && [ "$$(grep -c 'ERROR' $$log)" = 1 ] && \
