@@ -3,6 +3,10 @@
 # whose first clock the bench runs at, and its goals. Run with -D grade=1250 for the faster grade.
 include = ["signoff/iru.limits.toml", "signoff/iru.power.toml", "signoff/iru.grade$grade.toml"]
 
+# The timing audit of constraints and exceptions took about 27 minutes alone and over 60 beside the run's other
+# checks at 800 ps, where three times the tools' time-out stopped it, so every time-out is four times its own.
+patience = 4
+
 # the flow's results folder; another run's with -D results=build/NAME
 [vars]
 results = "build/iru"
