@@ -7,8 +7,8 @@ writes from its root complex on the west edge, sends posted interrupts and
 events to the adjacent interrupt controller from the north edge, reads the
 remapping tables over an AXI4 read port on the east edge and takes
 invalidations and configuration on a command stream on the south edge. The
-die of release 1.4 is 289.93 by 223.02 um (release-g; 1.3: 290.20 by
-223.29 um). Its outline follows the 62% rule for the
+die of release 1.5 is 290.14 by 223.29 um (release-h; 1.4: 289.93 by
+223.02 um). Its outline follows the 62% rule for the
 shipped netlist, as Carnelian-IRU floorplan, clocking and power derives in
 section Outline. The floorplan sizes the core so that the cells and macros
 of the scan-inserted netlist fill 62% of it less the keep-out, and rounds
@@ -16,59 +16,64 @@ it to whole rows and sites, so the outline can change with the netlist.
 Releases 1.0 and 1.1 kept the outline sized at the RTL freeze, and the
 cells of release 1.1 started at 67.58% utilization in it.
 
-Figures below name the run that measured them. The layout of release 1.4 is
-that of release-g, built for the 1.25 GHz grade from a clean checkout of
-9d3d92b and signed off at both grades (runs/release-g.rst): 64,659 um2,
-starting utilization 61.99%, static drop 1.02% on VDD and 0.91% on VSS at
-106.3 mW at 1.15 GHz, clock skew 22.4 ps and port skew 8.1 ps. Its pins,
-clock tree and hand-off read-back were not described again here, so the
-sections below that name release-f give release 1.3's figures; the
-interfaces keep their edges and stretches in 1.4. The layout of release 1.3 is
+Figures below name the run that measured them. The layout of release 1.5 is
+that of release-h, built for the 1.25 GHz grade from a clean checkout of
+052ca13 and signed off at both grades (runs/release-h.rst): 64,786 um2,
+starting utilization 61.97%. Sign-off measured neither its power nor its
+static drop, because both read the bench's workload run, which fails its
+check on misses under page invalidations (section Supply and static drop).
+The sections Resets, AXI read port, Scan and Supply and static drop give
+release 1.5's figures. The pins, clock tree and hand-off read-back were not
+described again for 1.4 or 1.5, so the sections that name release-f give
+release 1.3's figures; the interfaces keep their edges and stretches. The
+layout of release 1.3 is
 that of release-f, the release run of 1.3 from a clean checkout of f250079.
 It carries the RTL and bench of release 1.2, with clock gates that synthesis
 infers for the enables of 8 bits or more, in the outline that 62% gives that
-smaller netlist. Its outline, supply and power figures are given below.
-Figures in the sections that name release-e alone are those of release
-1.2 and were not measured again for 1.3. The interfaces keep their edges
-and stretches, and the pin placer chose new positions for them in the
-smaller outline (section Pins). The layout of release 1.2 is
-that of release-e, the release run of 1.2 from a clean checkout of 0105c48.
-It carries the RTL, netlist and bench of release 1.1 in the new outline,
-with a new floorplan and a refitted layer RC table. Its sign-off, its
-extraction and the hand-off views are those of release-e as well. Where the
-change of outline matters to the integrator, the figure of release-d, the
-release run of 1.1 from a clean checkout of 9177e57, stands beside that of
-release-e. The kit's SRAM models have a typical view only, so a figure that
-rests on their timing or power is marked as an estimate.
+smaller netlist. Figures in the sections that name release-e alone are
+those of release 1.2 and were not measured again for 1.3. The layout of
+release 1.2 is that of release-e, the release run of 1.2 from a clean
+checkout of 0105c48. Where the change of outline matters to the
+integrator, the figure of release-d, the release run of 1.1 from a clean
+checkout of 9177e57, stands beside that of release-e. The kit's SRAM models
+have a typical view only, so a figure that rests on their timing or power is
+marked as an estimate.
 
 .. list-table:: Outline and area
    :header-rows: 1
 
    * - figure
+     - release-h (1.5)
      - release-f (1.3)
      - release-e (1.2)
      - release-d (1.1)
    * - die
+     - 290.14 by 223.29 um
      - 290.20 by 223.29 um
      - 294.95 by 226.80 um
      - 282.96 by 217.62 um
    * - die area
+     - 64,786 um2
      - 64,798 um2
      - 66,894 um2
      - 61,578 um2
    * - core
+     - 819 rows of 5,333 sites
      - 819 rows of 5,334 sites
      - 832 rows of 5,422 sites
      - 798 rows of 5,200 sites
    * - starting utilization
+     - 61.97%
      - 61.98%
      - 62.03%
      - 67.58%
    * - keep-out
+     - x 250.14 to 290.14 um, y 0 to 40 um
      - x 250.20 to 290.20 um, y 0 to 40 um
      - x 254.95 to 294.95 um, y 0 to 40 um
      - x 242.96 to 282.96 um, y 0 to 40 um
    * - signal pins
+     - 702
      - 702
      - 702
      - 702
@@ -467,6 +472,210 @@ one source or from two. Both modes use the same tree.
 The tree of release-f drives 1,758 clock gates, 1,119 of them inferred by
 synthesis, and 1,067 buffers and inverters.
 
+Resets
+------
+
+``rst_n`` resets the core domain and is also the reset of the AXI port, so
+the interconnect's side of that port must be reset by the same signal. While
+``rst_n`` is asserted, ``axi_arvalid`` and ``axi_rready`` are low, as AXI
+requires. ``fab_rst_n`` resets the fabric domain only.
+
+The fabric port resets with ``rst_n`` as well: a core reset empties the
+intake FIFO and holds both of its sides until both domains have seen the
+release, and ``msi_ready`` stays low until then. The root complex must
+therefore treat ``rst_n`` as a reset of its intake port, even when
+``fab_rst_n`` stays high. A fabric reset alone reaches the FIFO's read side
+two to three ``clk`` cycles after ``fab_rst_n`` falls, and MSIs read before
+then complete.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect when asserted alone
+   * - ``rst_n``
+     - 4 cycles of ``clk`` and 4 of ``fab_clk``, both clocks running
+     - clears the core domain, empties the intake FIFO, forgets the AXI
+       reads in flight, and starts a clear sweep of the arrays at its
+       release
+   * - ``fab_rst_n``
+     - 4 cycles of ``fab_clk`` and 4 of ``clk``, both clocks running
+     - empties the intake FIFO; MSIs already read complete normally
+   * - both
+     - the longer of the two
+     - as ``rst_n``
+
+At the functional frequencies the minimum length is 5 ns, set by
+``fab_clk``. Either pin may be asserted and released at any time relative
+to either clock. After each release of ``rst_n`` the block clears its
+arrays, and it accepts the first command at most 300 ``clk`` cycles later.
+The outcomes of each reset are given in Carnelian-IRU interface, section
+Reset and first access, and the derivation of the lengths in
+Carnelian-IRU specification, section Resets.
+
+A reset takes effect at the outputs as soon as the pin falls, through the
+asynchronous clear of the reset synchronizers. These paths are not clocked,
+and the block's constraints time them only to the synchronizers.
+``checks/reset_outputs.tcl`` measures them at SS on the final layout and
+sign-off's extraction, as the latest fall of each output after the pin
+falls, with the clear arcs enabled and the constraints' derates.
+
+.. list-table:: From reset assertion to the outputs, SS, ps (release-h)
+   :header-rows: 1
+
+   * - pin
+     - output
+     - fall
+   * - ``rst_n``
+     - ``axi_arvalid``
+     - 445.6
+   * - ``rst_n``
+     - ``axi_rready``
+     - 444.8
+   * - ``rst_n``
+     - ``cmd_ready``
+     - 496.7
+   * - ``rst_n``
+     - ``evt_valid``
+     - 504.9
+   * - ``rst_n``
+     - ``irq_valid``
+     - 521.5
+   * - ``rst_n``
+     - ``msi_ready``
+     - 979.6
+   * - ``fab_rst_n``
+     - ``msi_ready``
+     - 389.9
+
+AXI read port
+-------------
+
+The port is a read-only AXI4 master with 48-bit addresses and 128-bit data.
+It has no write channels, and no lock, QoS, region or user signals, which
+the interconnect ties to their defaults. Every read is one beat of 16 bytes
+at a 16-byte aligned address, and the other address-channel fields are
+constant.
+
+================= ======= ====================================================
+field             value   meaning
+================= ======= ====================================================
+``axi_arlen``     0       one beat
+``axi_arsize``    4       16 bytes
+``axi_arburst``   1       INCR
+``axi_arcache``   4'b0010 normal, non-cacheable, non-bufferable
+``axi_arprot``    3'b010  unprivileged, non-secure, data
+================= ======= ====================================================
+
+``axi_arid`` is the number of the walk, below ``WALK_ENTRIES`` (59 in this
+build). Each ID has at most one read outstanding, and up to
+``WALK_ENTRIES`` reads may be outstanding together. Beats may return in any
+order between IDs. Every beat must have ``axi_rlast`` high, and SLVERR or
+DECERR ends the walk with a fault record. The miss throughput was sized for
+a read latency of 300 core cycles from the AR handshake to the R handshake.
+The four copies use the same ID values, so the interconnect must extend the
+ID to tell them apart.
+
+Scan
+----
+
+================= ===== ======================================================
+port              width use
+================= ===== ======================================================
+``scan_en``       1     shift enable, 1 in shift and 0 in functional operation
+``scan_in``       16    chain inputs, bit 15 for the ``fab_clk`` chain
+``scan_out``      16    chain outputs, bit 15 for the ``fab_clk`` chain
+================= ===== ======================================================
+
+Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``fab_clk``. In shift
+``scan_en`` is 1, both resets are held high, and every clock gate passes its
+clock. Synchronizer stages and the macros are not in the chains. For
+power-on test of the arrays, a configuration packet can force a parity
+error, as given in Carnelian-IRU interface, section Commands.
+
+.. list-table:: Scan chains (release-h)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13 and 14
+     - ``clk``
+     - 1,958 each
+     - true
+   * - 0, 3, 6, 9 and 12
+     - ``clk``
+     - 1,957 each
+     - inverted
+   * - 15
+     - ``fab_clk``
+     - 464
+     - true
+
+One load takes at most 1,958 shift cycles, 19.6 us at 100 MHz. The
+polarity is traced in the final netlist from each ``scan_out`` back to its
+``scan_in``, through the flops' ``SI`` to ``QN`` arcs and the buffers and
+inverters between them (``make scan-chains``). The stitch orders the flops
+by placement, so the order and the polarity of each chain change with the
+layout, and the netlist gives them. The scan shift simulation of ``make
+signoff`` shifted every chain of release-h's routed netlist at 10 ns
+(2,058 edges) with no wrong bit.
+
+Supply and static drop
+----------------------
+
+The block has one supply, VDD and VSS, with no power domains or switches.
+Its supply pins are the M9 straps, 2 um wide and vertical, over the whole
+core, 36 of VDD and 36 of VSS in release-h's final DEF. M8 runs horizontal straps of 1.6 um below them. The block
+uses every layer from M1 to M9, so SoC wires route around it.
+
+The design assumes that VDD and VSS enter from the SoC's bump array at M9,
+with feed points on a 40 um pitch for each rail, each VSS point half a
+pitch north of a VDD point and 4 um east of it. The floorplan places them
+on the outline, 35 VDD and 42 VSS points on release-h's outline, listed in signoff/iru.power.toml. The
+block's static drop is counted from those points, which sign-off takes as
+ideal supplies. The specification allows the block 3% of the supply on each
+rail, so the chip budgets its own drop, from the bumps to the feed points,
+within its total less those 3%. Sign-off did not measure the drop of release 1.5, because it reads the drop
+at the power of the bench's workload run, which fails its 1% check; on the
+layout of release 1.4 it read 1.02% on VDD and 0.91% on VSS at 106.3 mW.
+
+.. list-table:: Power of release-h on the workload's activity, the flow's own estimate at TT (``make power``), mW
+   :header-rows: 1
+
+   * - figure
+     - 1.15 GHz
+     - 1.25 GHz
+   * - total
+     - 104.45
+     - 108.04
+   * - internal, switching, leakage
+     - 34.67, 9.22, 4.55
+     - 37.47, 10.02, 4.55
+   * - clock tree and clock gates
+     - 12.25
+     - 13.30
+   * - flops
+     - 11.26
+     - 12.23
+   * - other logic
+     - 2.89
+     - 3.13
+   * - macros, with the specification's adders of 56.0
+     - 78.04
+     - 79.39
+
+The workload run ends on its one listed error on the final netlist too,
+and ``make power`` takes its activity only for that error. On release-e
+the flow's estimate read 1.04 mW above sign-off's. A top that budgets its
+supply can take about 105 mW for each copy at 1.15 GHz at the workload's
+activity, and more where its traffic keeps more enables on. The macro power
+is the kit's Liberty power plus 2 mW for each 256-word macro and 0.8 mW for
+each smaller one, because the kit's SRAM models give typical figures only,
+so every figure here is an estimate.
+
 Process monitor keep-out
 ------------------------
 
@@ -521,8 +730,8 @@ What was not checked
   loads only, so their 10 ps margin is shown for ``BUFx4_ASAP7_75t_R``
   drivers alone. There is no model of the shift mode.
 * The GDS is merged and read back by the same tool, KLayout.
-* The reset assertion paths to the outputs were measured with the timer on
-  release-e and release-d alike, and no script of the project repeats that.
+* The reset assertion paths to the outputs are measured by
+  ``checks/reset_outputs.tcl``, which no make target runs.
 * Over the keep-out, the flow sets routing obstructions on M1 to M4, the
   layout checks of CI confirm them at floorplan and placement, and the
   read-back of the views finds no GDS shape on those layers there. The
