@@ -189,3 +189,18 @@ setup +34.3 ps and hold +8.3 ps at 800 ps on OpenROAD's extraction, every
 net routed and no router violation, and equivalence of the final netlist
 with the RTL passed. CI's build folder was kept: its outputs from synthesis
 to the ECO are byte-equal to the release run's.
+
+ci-j ran ``.ci/run`` in a clean clone of 8cdee61 (release 1.5) with an
+empty ``HOME`` from 07:45 UTC, beside the release run's 1.15 GHz sign-off
+and its scripts, and passed in 1,990 s. The source checks ended SIGNOFF
+PARTIAL with bench, coverage and mutants open on the listed workload run:
+coverage and mutants need every run to pass, so while that run fails CI
+judges neither. The bound bench passed eleven runs and took the workload's
+one listed error as a listed miss; it read the hit latency from the FIFO
+read as 6 cycles at most and typically in every run, 6,228 hits judged in
+all. Sign-off's bench took 60 s for the twelve runs, over the 40 s it
+advises. The flow gate on the final layout read setup +19.4 ps and hold
++6.1 ps at 800 ps on OpenROAD's extraction, every net routed and no router
+violation, and equivalence of the final netlist with the RTL passed. An
+earlier attempt, ci-i2 at 81031ca, failed at once in the bound bench,
+whose listed-miss lookup failed under the Makefile's pipefail (151e27b).
