@@ -63,8 +63,8 @@ every 10 cycles. The lookup takes one install at a time and holds its
 install register about 7 cycles, from acceptance until the install reaches
 cycle 4, so installs are taken at most one about every 7 cycles and the
 occupancy holds up to about 88 entries. At 96 entries misses complete one
-every 7.24 cycles (occupancy 695). The value is never lowered to save
-cells. It was taken shortly before the
+every 7.1 to 7.4 cycles (occupancy 680 to 710), depending on the keys. The
+value is never lowered to save cells. It was taken shortly before the
 RTL freeze as the one nearest the planned 85,000 cells (84,545), and the
 cells added since are paid in the count, which the third reverse map with
 its dead lists in flops brings to 103,284 with the macros (Carnelian-IRU
